@@ -1,0 +1,134 @@
+Sambre-BXID design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked from the requirements and the plan alone. Each row gives a case that
+failed on the plan, its severity, what changed, and the testbench run or flow
+run that shows the fix. Rows R1 to R16 come from that review, rows C1 to C6
+from a second reading of the plan, and rows D1 onwards from later changes of
+the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Refits shared the lane's starts with new candidates, so with one refit per candidate a lane took a new candidate every 32 cycles while a count of passes still read 8.
+     - serious
+     - A lane starts a pass every 8 cycles and holds two at once. New candidates take at most every other start. The throughput figure counts finished candidates.
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``, passes per cycle and refit fraction)
+   * - R2
+     - The overlap copy of a hit on wire 24 presented with the closing crossing number reached slice 0 after its window closed, so the two slices fitted different hit sets.
+     - serious
+     - Windows close a fixed allowance of 12 cycles after the slice sees the closing crossing number, which covers ingest, the overlap hop and internal stalls.
+     - testbench run ``overlap`` (boundary hit in the closing cycle in both superlayers at once, one segment, no late count)
+   * - R3
+     - A register write on table port A while port B looked up the same entry read undefined data from the macro.
+     - serious
+     - Each entry lives on the port of its superlayer, so every access to a word is ordered on one port.
+     - testbench run ``ecc`` (offset writes on a wire that receives a hit every cycle) and the SRAM wrapper's assertion
+   * - R4
+     - A register write between a scrub read and its write-back was undone by the write-back.
+     - serious
+     - The scrub read and write-back form a pair, and a register write to that entry in between cancels the write-back.
+     - testbench run ``ecc`` (injected single error, register write during the scrub, new value read back)
+   * - R5
+     - Under full traffic on both superlayers a register access to the table never found a free cycle.
+     - moderate
+     - Each table port reserves a slot every ``SLOT_INTERVAL`` cycles, and register requests go first in it. The wait is at most ``SLOT_INTERVAL + 4`` cycles.
+     - testbench run ``table_access``
+   * - R6
+     - Error injection was consumed by whichever write came next, a scrub write-back included, with no stated outcome.
+     - moderate
+     - Injection is armed per target and taken by the first hit record (or table register write) to that target, never by a scrub write-back or a marker.
+     - testbench run ``ecc``
+   * - R7
+     - A register access in the first cycle after a core reset reached a slice still in reset and got no response.
+     - moderate
+     - The core reset is retimed by equal depth everywhere. The configuration bus has a ready that is low in reset, and the bridge answers SLVERR until it has been seen high.
+     - testbench run ``resets``
+   * - R8
+     - In shift mode, resets driven by synchroniser and retiming flops cleared every chain when a 0 was shifted through them.
+     - moderate
+     - In test mode every asynchronous reset comes straight from its pin through a test-mode select.
+     - scan shift simulation through every chain (not run yet, chains are stitched in the next flow step)
+   * - R9
+     - Crossing arithmetic modulo 4096 lost hits and produced crossings that do not exist across the orbit wrap.
+     - moderate
+     - Crossing numbers run 0 to 3563, and every window, time and offset calculation is done modulo 3564 crossings.
+     - testbench run ``wrap``
+   * - R10
+     - The SRAMs did not fit along a slice's outer edges in R0 or MX, and R90 turned their pins the wrong way.
+     - moderate
+     - The macros form a stack in the slice's outer corner, the hit buffers facing each other across one pin channel and the table beyond them, R0 and MX only.
+     - floorplan script and the CI floorplan check
+   * - R11
+     - The 60 um vertical channel could not carry the planned buses and also hold the merger.
+     - serious
+     - The merger and the output go to the north margin, north-bound hits drop reserved bits, and the south pair's segments travel as one 34-bit link in two beats.
+     - top global route with the channel's congestion map (not reached yet)
+   * - R12
+     - With a 2.5 ns slice tree and top registers on the branch points, the top's registers led the slices' by about 2.3 ns.
+     - serious
+     - A fixed 1.5 ns tap-to-register insertion in each slice and a matching delay on the top's own subtrees.
+     - flat timing across both levels (not reached yet)
+   * - R13
+     - The slice size counted no scan flops, so a placed slice read about 58% against the 54% target.
+     - moderate
+     - The floorplan is sized from the synthesized count with scan flops.
+     - CI floorplan check of slice utilization
+   * - R14
+     - ``axi_phase`` came from the root divider, 1.1 mm from its pin.
+     - moderate
+     - ``axi_phase`` has its own flop beside the west pin.
+     - sign-off clocks check and testbench run ``registers`` (``axi_phase`` against the AXI handshakes)
+   * - R15
+     - Choosing ``FIT_LANES`` by nearness to 18,000 cells alone could pick one lane, which misses the throughput.
+     - moderate
+     - ``FIT_LANES`` is the value nearest 18,000 cells among those that meet the throughput, so at least 2.
+     - first synthesis record in runs/
+   * - R16
+     - Mirrored copies put each link pin opposite the neighbour's pin of the same name, so every link net crossed the others.
+     - moderate
+     - Link in and out pins are interleaved bit by bit.
+     - pin placement script and the CI pin-side check
+   * - C1
+     - Each crossing has its own window, and the seeder re-read shared hits from the buffer for every window through one port, so with more than three hits per window it fell further behind at every window.
+     - serious
+     - The seeder reads each hit once into per-layer registers of four entries and evaluates windows from them, one window per cycle. Hits beyond four in a layer within the drift span replace the oldest and are counted.
+     - testbench run ``workload`` (backlog, no seeder overflow expected at the stated rate)
+   * - C2
+     - One overlap link carried both superlayers, so twelve boundary copies in eight cycles left four cycles late and no fixed allowance was enough.
+     - serious
+     - Each link direction has one stream per superlayer, each feeding its superlayer's write port, so the allowance covers the hop and a bounded arbitration.
+     - testbench run ``overlap``
+   * - C3
+     - The south pair's 32-bit link had no capacity left for the end-of-window markers of two slices.
+     - serious
+     - The pair's markers are combined into one single-beat marker per window before the link, for a load of at most 0.8 beats per cycle.
+     - testbench runs ``workload`` and ``backpressure``
+   * - C4
+     - A stalled seeder could find its window's entries retired and overwritten by new hits.
+     - moderate
+     - The hit buffer is a FIFO whose entries are freed only when the seeder has read them. A hit at a full buffer is dropped and counted, and every window still gets its marker.
+     - testbench run ``backpressure``
+   * - C5
+     - Scan capture was never timed, although the test clock select changes the AXI clock's latency.
+     - moderate
+     - A capture mode (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is to be added to the constraints and the flat timing at both corners.
+     - not built yet: constraints for capture come with the clock tree
+   * - C6
+     - The divider and the ``axi_phase`` flop toggled on their own, so after separate resets ``axi_phase`` could stay inverted for good.
+     - moderate
+     - One toggle flop drives both: the divider output loads it and the ``axi_phase`` flop loads its inverse in every cycle, so they realign from any state.
+     - testbench run ``resets`` (random start, each reset alone)
+   * - D1
+     - With the rule that a new candidate may not follow a new one, a refit always fell two starts after its own pass, so with one refit per candidate every third start stayed empty and a lane finished a candidate only every 24 cycles.
+     - serious
+     - The rule is withdrawn. A refit keeps priority, and a new candidate takes any start that no refit needs, which gives 16 cycles per candidate with one refit.
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``)
