@@ -1,0 +1,683 @@
+"""Generate the top-level test cases and their expected results."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import bxid_model as model  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+WINDOW_LENGTH = 17
+SLOT_SCRUB_OFF = 0x010
+SLOT_DEFAULT = 0x110
+DRAIN_CYCLES = 160
+
+# Latency budget in core cycles, in pipeline order
+LATENCY_BUDGET = (
+    ("top input, router", 3),
+    ("slice input register", 1),
+    ("ingest", 4),
+    ("window allowance", 12),
+    ("seeder", 4),
+    ("three fit passes", 48),
+    ("segment queue", 2),
+    ("pair link, merge, output", 7),
+)
+
+
+def first_cycle(crossing):
+    """First cycle showing a crossing, counted from the case start (steps of 3, 3, 4 cycles)."""
+    return 10 * (crossing // 3) + (0, 3, 6)[crossing % 3]
+
+
+def crossing_at(cycle):
+    crossing = 3 * (cycle // 10)
+    while first_cycle(crossing + 1) <= cycle:
+        crossing += 1
+    return crossing
+
+
+class PlacementError(Exception):
+    pass
+
+
+class Case:
+    def __init__(self, name, seed, start, description):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.start = start
+        self.description = list(description)
+        self.notes = []
+        self.offsets = {}
+        self.registers = []
+        self.table_injections = []
+        self.late_writes = []
+        self.buffer_injections = []
+        self.final_slot = SLOT_DEFAULT
+        self.slots = [dict(), dict()]
+        self.last_crossing = 0
+        self.extra_reads = []
+        self.table_bad_slices = []
+        self.present_delays = ()
+        self.muons = []
+        self.clean_muons = False
+
+    # timing
+
+    def bus(self, cycle):
+        return (self.start + crossing_at(cycle)) % model.CROSSINGS
+
+    def word_time(self, counts):
+        return (32 * self.start + counts) % model.M
+
+    # stimulus
+
+    def offset(self, layer, wire):
+        return self.offsets.get((layer, wire), 0)
+
+    def put(self, sl, cycle, word, crossing):
+        if cycle in self.slots[sl]:
+            raise PlacementError(f"stream {sl} cycle {cycle} taken")
+        self.slots[sl][cycle] = word
+        self.last_crossing = max(self.last_crossing, crossing)
+
+    def track_hits(self, crossing, fine, x0, slope):
+        """Hits of a straight track: list of (layer, wire, corrected counts)."""
+        hits = []
+        for layer in range(model.LAYERS):
+            x = x0 + slope * model.Z[layer]
+            stagger = 512 * (layer % 2)
+            wire = math.floor((x - stagger) / 1024 + 0.5)
+            if not 0 <= wire <= 95:
+                continue
+            drift = math.floor(abs(x - (1024 * wire + stagger)) + 0.5)
+            hits.append((layer, wire, 32 * crossing + fine + drift))
+        return hits
+
+    def muon_usable(self, hits, crossing, max_d=500):
+        """Mean-timer passes and every hit lands well inside its window."""
+        d = {}
+        for layer, wire, counts in hits:
+            d[layer] = counts - 32 * crossing
+            if d[layer] + self.offset(layer, wire) > max_d:
+                return False
+        if len(d) < 6:
+            return False
+        for a, b, c in ((0, 1, 2), (1, 2, 3), (4, 5, 6), (5, 6, 7)):
+            if a in d and b in d and c in d:
+                return 0 <= d[a] + 2 * d[b] + d[c] - 1024 < 128
+        return False
+
+    def place_hit(self, layer, wire, counts, latest=None, exact=None):
+        """Present a hit between the first cycles of its crossing and the next.
+
+        A hit presented no later than the first cycle of crossing c + 1 belongs
+        to every window that contains its crossing c, whatever the exact
+        closing delay of the hardware.
+        """
+        raw = counts + self.offset(layer, wire)
+        sl = layer // 4
+        word = model.hit_word(self.word_time(raw), wire, layer % 4)
+        if exact is not None:
+            self.put(sl, exact, word, raw >> 5)
+            return exact
+        crossing = counts >> 5
+        first, last = first_cycle(crossing), first_cycle(crossing + 1)
+        if latest is not None:
+            last = min(last, latest)
+        free = [cycle for cycle in range(first, last + 1) if cycle not in self.slots[sl]]
+        if not free:
+            raise PlacementError("no free cycle")
+        cycle = self.rng.choice(free)
+        self.put(sl, cycle, word, raw >> 5)
+        return cycle
+
+    def place_muon(self, crossing, fine, x0, slope, margin=3, exact_last=None):
+        """Place all hits of a muon before its window closes, or none."""
+        hits = self.track_hits(crossing, fine, x0, slope)
+        deadline = first_cycle(crossing + WINDOW_LENGTH) - margin
+        placed = []
+        try:
+            for index, (layer, wire, counts) in enumerate(sorted(hits, key=lambda h: h[2])):
+                if exact_last is not None and index == len(hits) - 1:
+                    cycle = self.place_hit(layer, wire, counts, exact=exact_last)
+                else:
+                    cycle = self.place_hit(layer, wire, counts, latest=deadline)
+                placed.append((layer // 4, cycle))
+        except PlacementError:
+            for sl, cycle in placed:
+                del self.slots[sl][cycle]
+            raise
+        self.muons.append((crossing, fine, x0, slope))
+        return hits
+
+    def place_background(self, crossing, rng, wire_range=(0, 95), layers=range(8)):
+        layer = rng.choice(list(layers))
+        wire = rng.randint(*wire_range)
+        counts = 32 * crossing + rng.randint(0, 31)
+        try:
+            self.place_hit(layer, wire, counts)
+        except PlacementError:
+            pass
+
+    # registers
+
+    def setup_writes(self):
+        writes = []
+        for s in range(model.SLICES):
+            writes.append((model.slice_address(s, 0x03), SLOT_SCRUB_OFF))
+        writes.extend(self.registers)
+        injected = {}
+        for s, entry, mask, value in self.table_injections:
+            injected.setdefault((s, entry), []).append((mask, value))
+        for s in range(model.SLICES):
+            for layer in range(model.LAYERS):
+                for lw in range(28):
+                    wire = lw + 24 * s - 2
+                    value = self.offset(layer, wire) if 0 <= wire <= 95 else 0
+                    entry = layer * 32 + lw
+                    address = model.table_address(s, entry)
+                    if (s, entry) in injected:
+                        for mask, injected_value in injected[(s, entry)]:
+                            writes.append((model.slice_address(s, 0x07), mask))
+                            writes.append((model.slice_address(s, 0x06), 4))
+                            writes.append((address, injected_value))
+                    else:
+                        writes.append((address, value))
+        for s in range(model.SLICES):
+            writes.append((model.slice_address(s, 0x03), self.final_slot))
+            writes.append((model.slice_address(s, 0x04), 0x3F))
+            writes.append((model.slice_address(s, 0x1C), 0))
+            writes.append((model.slice_address(s, 0x1D), 0))
+        writes.extend(self.late_writes)
+        for s, mask, arm in self.buffer_injections:
+            writes.append((model.slice_address(s, 0x07), mask))
+            writes.append((model.slice_address(s, 0x06), arm))
+        return writes
+
+    def cycles(self):
+        last_hit = max([max(slots) for slots in self.slots if slots] or [0])
+        end = max(first_cycle(self.last_crossing + WINDOW_LENGTH + 2), last_hit + 1) + DRAIN_CYCLES
+        self.end_cycle = end
+        groups = []
+        for cycle in range(end):
+            groups.append((self.bus(cycle), self.slots[0].get(cycle), self.slots[1].get(cycle)))
+        return groups
+
+    def reads(self, block):
+        uncertain = block.uncertain_addresses()
+        addresses = []
+        for s in range(model.SLICES):
+            addresses.append(model.slice_address(s, 0x04))
+            if s in self.table_bad_slices:
+                addresses.append(model.slice_address(s, 0x08))
+            for word in range(0x10, 0x20):
+                address = model.slice_address(s, word)
+                if address not in uncertain:
+                    addresses.append(address)
+        addresses.extend([0x0008, 0x0024, 0x0028, 0x002C])
+        addresses.extend(self.extra_reads)
+        return addresses
+
+    # output
+
+    def build(self):
+        writes = self.setup_writes()
+        cycles = self.cycles()
+        block = model.run_case(writes, cycles)
+        reads = self.reads(block)
+        extra = [
+            model.Knobs(close_delay=close_delay, present_delay=delay)
+            for delay in self.present_delays
+            for close_delay in (delay + 1, 14, 21)
+        ]
+        reference, differing = model.check_robust(writes, cycles, reads, extra)
+        if self.clean_muons:
+            differing += self.unfitted_muons(reference)
+        self.writes, self.cycle_groups, self.block = writes, cycles, reference
+        self.read_addresses = reads
+        self.read_values = []
+        for address in reads:
+            self.read_values.append((address, reference.read(address)[0]))
+        return differing
+
+    def unfitted_muons(self, block):
+        accepted = {(s.index, k) for s in block.slices for k, _, outcome in s.fits if outcome.accepted}
+        missing = []
+        for crossing, _, x0, _ in self.muons:
+            owner = min(3, max(0, int(x0 // (24 * 1024))))
+            if (owner, (self.start + crossing) % model.CROSSINGS) not in accepted:
+                missing.append(f"muon at crossing {crossing} not accepted")
+        return missing
+
+    def header(self, kind):
+        lines = [f"// generated by {GENERATOR}: case {self.name}, seed {self.seed}, {kind}"]
+        for text in self.description + self.notes:
+            lines.append(f"// {text}")
+        return lines
+
+    def write(self, folder):
+        lines = self.header("stimulus")
+        lines.append(f"// the crossing bus starts at {self.start}, more than 64 crossings from any value held before it")
+        lines.append(f"{len(self.writes):08x}")
+        for address, data in self.writes:
+            lines.append(f"{address:08x} {data:08x}")
+        lines.append(f"{len(self.cycle_groups):08x}")
+        for index, (bus, hit0, hit1) in enumerate(self.cycle_groups):
+            lines.append(
+                f"{bus:08x} {int(hit0 is not None):08x} {hit0 or 0:08x} "
+                f"{int(hit1 is not None):08x} {hit1 or 0:08x}"
+            )
+        with open(os.path.join(folder, f"{self.name}.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+        lines = self.header("expected")
+        lines.append(f"{len(self.block.segments):08x}")
+        for word in self.block.segments:
+            f = model.segment_fields(word)
+            lines.append(
+                f"{word >> 32:08x} {word & 0xFFFFFFFF:08x} // k {f['k']} fine {f['fine']} pos {f['pos']} "
+                f"slope {f['slope']} chi2 {f['chi2']} n {f['n']} mask {f['mask']:02x}"
+            )
+        lines.append(f"{len(self.read_values):08x}")
+        for address, value in self.read_values:
+            lines.append(f"{address:08x} {value:08x} // {register_name(address)}")
+        with open(os.path.join(folder, f"{self.name}.exp"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def summary(self):
+        totals = {name: sum(s.counters[name] for s in self.block.slices) for name in model.COUNTER_NAMES}
+        hits = sum(len(slots) for slots in self.slots)
+        return (f"{self.name}: {len(self.cycle_groups)} cycles, {len(self.writes)} writes, {hits} hits, "
+                f"{len(self.block.segments)} segments out, candidates {totals['CANDIDATES']}, "
+                f"passes {totals['PASSES']}, refits {totals['REFITS']}, accepted {totals['SEGMENTS']}, "
+                f"rejected {totals['REJECTED']}, duplicates {self.block.dup_cancelled}, "
+                f"overflow {totals['SEEDER_OVERFLOW']}, late {totals['LATE_HITS']}")
+
+
+def register_name(address):
+    top = {0x0008: "IRQ_STATUS", 0x0024: "SEG_OUT", 0x0028: "DUP_CANCELLED", 0x002C: "BAD_WIRE"}
+    if address in top:
+        return top[address]
+    if 0x0400 <= address < 0x0600:
+        s, word = (address - 0x400) // 0x80, (address - 0x400) % 0x80 // 4
+        names = {0x04: "ERR_STATUS", 0x08: "TABLE_BAD"}
+        names.update({v: k for k, v in model.COUNTER_WORD.items()})
+        return f"slice {s} {names.get(word, hex(word))}"
+    if 0x1000 <= address < 0x2000:
+        s, entry = (address - 0x1000) // 0x400, (address - 0x1000) % 0x400 // 4
+        return f"slice {s} table entry {entry:#04x} (layer {entry // 32}, lw {entry % 32})"
+    return hex(address)
+
+
+def random_track(rng, wire_low, wire_high, slope_limit):
+    x0 = rng.uniform(1024 * wire_low, 1024 * wire_high)
+    slope = rng.uniform(-slope_limit, slope_limit)
+    return round(x0), round(slope)
+
+
+def find_muon(case, rng, crossing, wire_low, wire_high, slope_limit, max_d=500, tries=400):
+    for _ in range(tries):
+        fine = rng.randint(2, 29)
+        x0, slope = random_track(rng, wire_low, wire_high, slope_limit)
+        hits = case.track_hits(crossing, fine, x0, slope)
+        if len(hits) == 8 and case.muon_usable(hits, crossing, max_d):
+            return fine, x0, slope
+    raise PlacementError("no usable track")
+
+
+def add_muon(case, rng, crossing, wire_low, wire_high, slope_limit, max_d=500, tries=50):
+    for _ in range(tries):
+        fine, x0, slope = find_muon(case, rng, crossing, wire_low, wire_high, slope_limit, max_d)
+        try:
+            return case.place_muon(crossing, fine, x0, slope)
+        except PlacementError:
+            continue
+    raise PlacementError("muon does not fit the streams")
+
+
+# Cases
+
+def case_workload(seed):
+    case = Case("workload", seed, 900, [
+        "Sustained workload: in every slice a pair of muons two crossings apart, whose",
+        "hits the seeder mixes, then four muons far enough apart to be seeded alone,",
+        "with background hits over the whole chamber. Also the activity for power.",
+    ])
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    crossings = 620
+    for s in range(model.SLICES):
+        crossing = 4 + 9 * s
+        while crossing < crossings:
+            plan = [crossing, crossing + 2, crossing + 36, crossing + 70, crossing + 104, crossing + 138]
+            for k in plan:
+                if k >= crossings:
+                    break
+                try:
+                    add_muon(case, rng, k, 24 * s + 4, 24 * s + 19, 120)
+                except PlacementError:
+                    pass
+            crossing += 172
+    for crossing in range(1, crossings + 16):
+        if rng.random() < 0.05:
+            case.place_background(crossing, rng)
+    case.registers.append((0x000C, 0xF))
+    return case
+
+
+def case_backpressure(seed):
+    case = Case("backpressure", seed, 2100, [
+        "Workload for replay with random seg_ready and hit backpressure. The expected",
+        "result holds while no hit waits more than 8 cycles in its stream queue.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    case.present_delays = (4, 8)
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 16)
+    crossings = 300
+    for s in range(model.SLICES):
+        crossing = 3 + 8 * s
+        while crossing < crossings:
+            try:
+                add_muon(case, rng, crossing, 24 * s + 4, 24 * s + 20, 100, max_d=440)
+            except PlacementError:
+                pass
+            crossing += rng.randint(34, 40)
+    for crossing in range(1, crossings + 16):
+        if rng.random() < 0.03:
+            case.place_background(crossing, rng)
+    return case
+
+
+def case_latency(seed):
+    case = Case("latency", seed, 1200, [
+        "One muon whose candidate needs exactly two refits, with no other traffic.",
+    ])
+    rng = case.rng
+    crossing = 30
+    closing = first_cycle(crossing + WINDOW_LENGTH)
+    for _ in range(5000):
+        fine = rng.randint(4, 27)
+        x0, slope = random_track(rng, 30, 42, 330)
+        hits = case.track_hits(crossing, fine, x0, slope)
+        if len(hits) < 7 or not case.muon_usable(hits, crossing, 520):
+            continue
+        trial = Case("trial", 0, case.start, [])
+        try:
+            trial.place_muon(crossing, fine, x0, slope, exact_last=closing)
+        except PlacementError:
+            continue
+        block = model.run_case(trial.setup_writes(), trial.cycles())
+        fits = [fit for s in block.slices for fit in s.fits]
+        if len(fits) == 1 and fits[0][2].passes == 3 and fits[0][2].accepted and len(block.segments) == 1:
+            case.place_muon(crossing, fine, x0, slope, exact_last=closing)
+            break
+    else:
+        raise PlacementError("no latency track found")
+    budget = sum(cycles for _, cycles in LATENCY_BUDGET)
+    case.latency_budget = budget
+    case.notes += [
+        f"last hit presented in cycle {closing}, together with crossing number "
+        f"{(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}, which closes window "
+        f"{(case.start + crossing) % model.CROSSINGS}",
+        f"budgeted latency {budget} cycles, segment expected at the north pins in cycle {closing + budget}",
+    ]
+    return case
+
+
+def boundary_track(case, rng, crossing, boundary, spread, slope_limit, max_d=500):
+    centre = 1024 * 24 * boundary - 256
+    for _ in range(2000):
+        fine = rng.randint(2, 29)
+        x0 = round(centre + rng.uniform(-spread, spread))
+        slope = round(rng.uniform(-slope_limit, slope_limit))
+        hits = case.track_hits(crossing, fine, x0, slope)
+        if len(hits) == 8 and case.muon_usable(hits, crossing, max_d):
+            return fine, x0, slope, hits
+    raise PlacementError("no boundary track")
+
+
+def case_overlap(seed):
+    case = Case("overlap", seed, 400, [
+        "Muons across every slice boundary in both superlayers. The muons at windows 40",
+        "and later have their last boundary hits presented in the cycle of the closing",
+        "crossing number, on both streams at once.",
+    ])
+    rng = case.rng
+    crossing = 4
+    for boundary in (1, 2, 3):
+        for spread, slope_limit in ((300, 40), (1200, 60)):
+            fine, x0, slope, hits = boundary_track(case, rng, crossing, boundary, spread, slope_limit)
+            case.place_muon(crossing, fine, x0, slope)
+            crossing += 20
+    crossing = max(crossing, 130)
+    for boundary in (1, 2, 3):
+        closing = first_cycle(crossing + WINDOW_LENGTH)
+        overlap_wires = set(range(24 * boundary - 2, 24 * boundary + 2))
+        for _ in range(2000):
+            fine, x0, slope, hits = boundary_track(case, rng, crossing, boundary, 300, 40, max_d=520)
+            last = {}
+            for layer, wire, counts in hits:
+                sl = layer // 4
+                if sl not in last or counts > last[sl][2]:
+                    last[sl] = (layer, wire, counts)
+            if not all(last[sl][1] in overlap_wires for sl in (0, 1)):
+                continue
+            placed = []
+            try:
+                for layer, wire, counts in hits:
+                    sl = layer // 4
+                    if (layer, wire, counts) == last[sl]:
+                        placed.append((sl, case.place_hit(layer, wire, counts, exact=closing)))
+                    else:
+                        placed.append((sl, case.place_hit(layer, wire, counts, latest=closing - 3)))
+                break
+            except PlacementError:
+                for sl, cycle in placed:
+                    del case.slots[sl][cycle]
+        else:
+            raise PlacementError("no boundary track with boundary hits last")
+        case.muons.append((crossing, fine, x0, slope))
+        case.notes.append(
+            f"window {(case.start + crossing) % model.CROSSINGS}: last hits (wires {last[0][1]} and "
+            f"{last[1][1]}) in cycle {closing} with crossing number "
+            f"{(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}")
+        crossing += 40
+    return case
+
+
+def case_wrap(seed):
+    case = Case("wrap", seed, 3420, [
+        "Windows and time offsets across the crossing number step from 3563 to 0.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(8, 31)
+    wrap = model.CROSSINGS - case.start
+    targets = {0: (-34, 0, 34), 1: (-24, 10), 2: (-14, 20), 3: (-1, 33)}
+    for s, shifts in targets.items():
+        for shift in shifts:
+            add_muon(case, rng, wrap + shift, 24 * s + 4, 24 * s + 19, 120)
+    for crossing in range(wrap - 40, wrap + 50):
+        if rng.random() < 0.05:
+            case.place_background(crossing, rng)
+    crossed = 0
+    for layer, wire in ((1, 30), (2, 33), (5, 36), (6, 39)):
+        case.offsets[(layer, wire)] = 20
+        counts = 32 * (wrap - 1) + 25
+        try:
+            case.place_hit(layer, wire, counts)
+            crossed += 1
+        except PlacementError:
+            pass
+    case.notes.append(f"{crossed} single hits in crossing 3563 whose raw time lies after the step to 0")
+    case.notes.append(f"the bus steps from 3563 to 0 in cycle {first_cycle(wrap)}")
+    return case
+
+
+def case_ecc_buffer(seed):
+    case = Case("ecc_buffer", seed, 700, [
+        "Error injection into the hit buffers: slice 0 single data-bit errors in both",
+        "buffers, slice 1 double errors in both, slice 2 single check-bit errors in both,",
+        "slice 3 a double error in buffer 1 only. The first hit record written to an armed",
+        "buffer takes the error. A second muon in every slice is clean.",
+    ])
+    rng = case.rng
+    masks = {0: (1 << 9, 3), 1: ((1 << 3) | (1 << 20), 3), 2: (1 << 27, 3), 3: ((1 << 24) | (1 << 28), 2)}
+    for s, (mask, arm) in masks.items():
+        case.buffer_injections.append((s, mask, arm))
+        for crossing in (3 + 2 * s, 40 + 2 * s):
+            add_muon(case, rng, crossing, 24 * s + 4, 24 * s + 19, 80)
+    return case
+
+
+def case_ecc_table(seed):
+    case = Case("ecc_table", seed, 1500, [
+        "Offset table errors found by lookups, with the scrubber off: in every slice one",
+        "entry holds a single error and one a double error, both on wires that muons",
+        "cross. One more entry takes a single error and is then written again, and its",
+        "new value is read back.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 20)
+    case.final_slot = SLOT_SCRUB_OFF
+    for s in range(model.SLICES):
+        crossings = (5 + 3 * s, 45 + 3 * s, 85 + 3 * s)
+        tracks = []
+        for crossing in crossings:
+            tracks.append(add_muon(case, rng, crossing, 24 * s + 6, 24 * s + 18, 60))
+        single_layer, single_wire, _ = tracks[0][1]
+        double_layer, double_wire, _ = tracks[1][5]
+        for layer, wire, kind in ((single_layer, single_wire, "single"), (double_layer, double_wire, "double")):
+            lw = wire - 24 * s + 2
+            entry = layer * 32 + lw
+            mask = 1 << rng.randint(0, 10) if kind == "single" else 0b11 << rng.randint(11, 14)
+            case.table_injections.append((s, entry, mask, case.offset(layer, wire)))
+            if kind == "single":
+                case.extra_reads.append(model.table_address(s, entry))
+        rewrite_entry = 7 * 32 + 1
+        rewrite_wire = 24 * s - 1
+        new_value = rng.randint(100, 2000)
+        case.offsets[(7, rewrite_wire)] = new_value
+        case.table_injections.append((s, rewrite_entry, 1 << 4, 5))
+        case.table_injections.append((s, rewrite_entry, 0, new_value))
+        case.extra_reads.append(model.table_address(s, rewrite_entry))
+    case.registers.append((0x000C, 0xF))
+    return case
+
+
+def case_ecc_scrub(seed):
+    case = Case("ecc_scrub", seed, 2500, [
+        "Scrubber with the default slot interval: in slices 0 and 3 one table entry with a",
+        "single error, one with a double error, and one written with a single error and",
+        "then written again eight times while the scrubber runs. No hit looks these entries",
+        "up. The rewritten value must be read back, the single error corrected, and",
+        "TABLE_BAD must hold the double-error entry. Table error counters depend on the",
+        "scrubber's phase and are not checked.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for s, layers in ((0, (1, 2, 3)), (3, (5, 6, 7))):
+        single_entry, double_entry, rewrite_entry = (layer * 32 + 26 - i for i, layer in enumerate(layers))
+        case.table_injections.append((s, single_entry, 1 << 2, 77))
+        case.offsets[(layers[0], single_entry % 32 + 24 * s - 2)] = 77
+        case.table_injections.append((s, double_entry, (1 << 0) | (1 << 13), 33))
+        case.table_bad_slices.append(s)
+        for round_index in range(8):
+            value = 200 + round_index
+            case.late_writes += [
+                (model.slice_address(s, 0x07), 1 << (round_index % 11)),
+                (model.slice_address(s, 0x06), 4),
+                (model.table_address(s, rewrite_entry), 900 + round_index),
+                (model.table_address(s, rewrite_entry), value),
+            ]
+        case.extra_reads += [model.table_address(s, single_entry), model.table_address(s, rewrite_entry)]
+    case.registers.append((0x000C, 0xF))
+    for index, crossing in enumerate(range(10, 700, 45)):
+        s = index % 4
+        add_muon(case, rng, crossing, 24 * s + 3, 24 * s + 12, 60)
+    return case
+
+
+def case_drops(seed):
+    case = Case("drops", seed, 3000, [
+        "Hits that are dropped or lost: late hits, wire numbers above 95, and six hits in",
+        "layer 2 of slice 1 within one window, which overflow the seeder's layer registers",
+        "twice. A muon in every slice before them and one in slice 1 after them are clean.",
+    ])
+    rng = case.rng
+    for s in range(model.SLICES):
+        add_muon(case, rng, 5 + s, 24 * s + 4, 24 * s + 20, 80)
+    late_cycle = first_cycle(60)
+    for index in range(6):
+        layer = index % 8
+        wire = 24 * (index % 4) + 10
+        counts = 32 * (60 - WINDOW_LENGTH - 12 - index) + 7
+        case.place_hit(layer, wire, counts, exact=late_cycle + index)
+    for index in range(5):
+        sl = index % 2
+        wire = 96 + 7 * index
+        word = model.hit_word(case.word_time(32 * 70 + index), wire, index % 4)
+        case.put(sl, first_cycle(70) + index, word, 70)
+    for index in range(6):
+        counts = 32 * (100 + 2 * index) + 9
+        case.place_hit(2, 24 + 8 + index, counts, exact=first_cycle(100 + 2 * index) + 1)
+    add_muon(case, rng, 150, 24 + 14, 24 + 20, 40)
+    case.notes.append(f"late hits in cycles {late_cycle} to {late_cycle + 5}, bad wires from cycle {first_cycle(70)}")
+    case.registers.append((model.slice_address(1, 0x05), 0x3F))
+    case.registers.append((0x000C, 0xF))
+    return case
+
+
+CASES = (
+    case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
+    case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops,
+)
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=20261)
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+    failures = 0
+    for index, factory in enumerate(CASES):
+        name = factory.__name__[len("case_"):]
+        if args.only and name not in args.only:
+            continue
+        for attempt in range(20):
+            seed = args.seed + 1000 * index + attempt
+            case = factory(seed)
+            differing = case.build()
+            if not differing:
+                break
+        else:
+            print(f"{name}: no usable seed, last problem: {differing[0]}")
+            failures += 1
+            continue
+        case.write(args.out)
+        print(case.summary())
+        if hasattr(case, "latency_budget"):
+            print(f"{name}: {case.notes[-2]}; {case.notes[-1]}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
