@@ -132,3 +132,8 @@ the architecture.
      - serious
      - The rule is withdrawn. A refit keeps priority, and a new candidate takes any start that no refit needs, which gives 16 cycles per candidate with one refit.
      - testbench run ``workload`` (``FIGURE fit_interval_cycles``)
+   * - D2
+     - With the mean-timer test, the earliest-hit selection lets an older track's hits spoil a newer track's windows for about 16 crossings, so a slice forms at most one clean candidate per 9 to 17 crossings and its lanes can never be loaded to the stated rate.
+     - moderate
+     - ``MEANTIMER`` in ``WINDOW`` switches the test off, so every window with enough layers is fitted and the fitted time picks the owning window. Closely spaced tracks in one slice remain a known limit of the mean-timer mode.
+     - testbench run ``workload`` (throughput phase with the mean-timer off)

@@ -118,7 +118,7 @@ Slice registers
 word   name                  access     reset         fields
 ====== ===================== ========== ============= ================================================================
 0x00   ``SLICE_INFO``        RO                       [1:0] ``slice_index``, [7:4] FIT_LANES, [15:8] hit registers per layer (4)
-0x01   ``WINDOW``            RW         0x00000611    [4:0] window length ``L``, [11:8] ``MIN_LAYERS``
+0x01   ``WINDOW``            RW         0x00001611    [4:0] window length ``L``, [11:8] ``MIN_LAYERS``, [12] ``MEANTIMER``
 0x02   ``CHI2_MAX``          RW         100           [15:0]
 0x03   ``SLOT``              RW         0x00000110    [7:0] ``SLOT_INTERVAL``, [8] scrub enable
 0x04   ``ERR_STATUS``        RW1C       0             [0] buffer double error, [1] table double error, [2] late hit, [3] buffer full drop, [4] overlap overflow, [5] seeder overflow

@@ -283,6 +283,17 @@ For the common pattern of wires at ``X0``, ``X0 + 512``, ``X0``, ``X0 + 512``
 this gives +1, -1, +1, -1, which is the pattern for a track between the two
 columns of wires.
 
+The mean-timer test can be switched off (``MEANTIMER`` in ``WINDOW``). Every
+window with ``MIN_LAYERS`` layers is then fitted. All windows that hold a
+track's whole hit set fit the same hits, with the time shifted by 32 counts
+per window, so only the window whose fitted fine time lies in 0 to 31 keeps
+the segment, and the others count as rejected. This mode costs about 17 fits
+per track, so it suits low rates. It is also the mode in which a slice's lanes
+can be kept busy for the throughput measurement, because with the mean-timer
+on a slice forms at most one candidate per 16 crossings or so: an older
+track's hits stay in the hit registers with smaller drift times for about 16
+crossings and spoil the selection for a newer track in the same slice.
+
 Every evaluated window takes one entry in the segment queue, with or without a
 candidate, so at most one candidate is formed per window in each slice. The
 seeder stalls while the queue is full or no lane can take its candidate.

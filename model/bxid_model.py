@@ -367,6 +367,8 @@ class Seeder:
         if n < self.owner.min_layers:
             return None
         for a, b, c in ((0, 1, 2), (1, 2, 3), (4, 5, 6), (5, 6, 7)):
+            if not self.owner.meantimer_enable:
+                break
             if selection[a] and selection[b] and selection[c]:
                 mt = selection[a][1] + 2 * selection[b][1] + selection[c][1] - 1024
                 if not 0 <= mt < 128:
@@ -392,6 +394,11 @@ class Seeder:
         segment = None
         if hits is not None:
             outcome = fit_candidate(k, owner.index, hits, owner.chi2_max)
+            if outcome.accepted and not owner.meantimer_enable:
+                # Without the mean-timer only the window whose fitted time lies
+                # in its own crossing keeps the segment.
+                if not 0 <= outcome.results[-1].p[2] >> 4 <= 31:
+                    outcome = FitOutcome(False, 0, outcome.passes, outcome.results)
             owner.count("PASSES", outcome.passes)
             owner.count("REFITS", outcome.passes - 1)
             owner.count("CANDIDATES")
@@ -411,7 +418,7 @@ class Seeder:
 class Slice:
     def __init__(self, index):
         self.index = index
-        self.window_reg = 0x0611
+        self.window_reg = 0x1611
         self.chi2_reg = 100
         self.slot_reg = 0x0110
         self.err_status = 0
@@ -434,6 +441,10 @@ class Slice:
     @property
     def min_layers(self):
         return self.window_reg >> 8 & 0xF
+
+    @property
+    def meantimer_enable(self):
+        return bool(self.window_reg >> 12 & 1)
 
     @property
     def chi2_max(self):
@@ -460,7 +471,7 @@ class Slice:
         if word == 0x01:
             length = max(4, min(24, data & 0x1F))
             layers = max(3, min(8, data >> 8 & 0xF))
-            self.window_reg = layers << 8 | length
+            self.window_reg = (data & 0x1000) | layers << 8 | length
         elif word == 0x02:
             self.chi2_reg = data & 0xFFFF
         elif word == 0x03:
