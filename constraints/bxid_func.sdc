@@ -1,0 +1,111 @@
+# Sambre-BXID top level, functional mode
+
+# Core clock
+create_clock -name clk -period 7.518 [get_ports clk]
+
+# AXI clock
+# axi_clk is clk divided by two at the clock root. It is defined on the output of
+# the divider's clock buffer, one gate after the register, because the tree
+# builder fails on a generated clock placed on a register output.
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 \
+  [get_pins u_clock_root.u_divider_buffer.u_cell/X]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  # Before the tree, each slice's clock pin leads the top's registers by the
+  # 1.5 ns of tree inside the slice, which its timing view already counts.
+  # The top's tree is built to the same offset.
+  set_clock_latency -1.5 [get_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}]
+}
+
+# Test controls
+# Functional mode holds test_mode low, so the clock select passes the divided
+# clock and every reset comes from its synchroniser.
+set_case_analysis 0 [get_ports test_mode]
+# The timer keeps clk on the select's output despite the constant select, so
+# the test arc is cut by hand to leave axi_clk alone on the AXI registers.
+set_disable_timing -from A1 -to X [get_cells u_clock_root.u_axi_clock_select.u_cell]
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Functional mode holds scan_en low. The layout flow sets SCAN_EN_FREE and
+  # leaves it free, so that the shift paths also get hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Design rules
+set_max_fanout 8 [current_design]
+
+# Port loads and drivers
+set_load 0.020 [all_outputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set axi [at_mean_arrival axi_clk]
+
+# Hit streams, south edge
+set hit_inputs [get_ports {hit0_valid hit0_data[*] hit1_valid hit1_data[*]}]
+set_input_delay {*}$core -max 4.9 $hit_inputs
+set_input_delay {*}$core -min 0.0 $hit_inputs
+set hit_outputs [get_ports {hit0_ready hit1_ready}]
+set_output_delay {*}$core -max 4.9 $hit_outputs
+set_output_delay {*}$core -min 0.0 $hit_outputs
+
+# Crossing number, west edge
+set_input_delay {*}$core -max 3.4 [get_ports {crossing_number[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {crossing_number[*]}]
+
+# Segment stream, north edge
+set_input_delay {*}$core -max 3.0 [get_ports seg_ready]
+set_input_delay {*}$core -min 0.0 [get_ports seg_ready]
+set seg_outputs [get_ports {seg_valid seg_data[*]}]
+set_output_delay {*}$core -max 3.0 $seg_outputs
+set_output_delay {*}$core -min 0.0 $seg_outputs
+
+# AXI phase, west edge
+set_output_delay {*}$core -max 3.0 [get_ports axi_phase]
+set_output_delay {*}$core -min 0.0 [get_ports axi_phase]
+
+# AXI4-Lite slave and interrupt, west edge
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
+  s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set_input_delay {*}$axi -max 6.8 $axi_inputs
+set_input_delay {*}$axi -min 0.0 $axi_inputs
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
+  s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
+set_output_delay {*}$axi -max 6.8 $axi_outputs
+set_output_delay {*}$axi -min 0.0 $axi_outputs
+
+# Test ports, east edge
+# They carry no data in this mode, but keep a loose budget so that the chain
+# ends stay constrained while scan_en is free in the layout flow.
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 1.0 $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets, west edge
+# Their input delays count from the clock edge, not from a register's
+# arrival, so that the bound below stays a bound on the route alone.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
+# rst_n and axi_rst_n are asynchronous and reach only the reset synchronisers
+# and the retiming flops at the clock root. The bound keeps the route from the
+# pin to the root short, and removal is covered by the synchronisers. It ends
+# at the registers because the test-mode reset selects stop the pins' other
+# paths in this mode.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] \
+  -to [all_registers -async_pins]
+# The resets have no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
