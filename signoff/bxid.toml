@@ -1,0 +1,65 @@
+# Sambre-BXID top level
+include = "signoff/bxid.limits.toml"
+design = "designs/bxid.json"
+
+[files]
+synth = "build/bxid/synth/bxid.v"
+def = "build/bxid/5_detail_place.def"
+gds = "build/bxid/bxid.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "bxid_slice"
+lef = "build/bxid_slice/views/bxid_slice.lef"
+gds = "build/bxid_slice/bxid_slice.gds"
+lib = { slow = "build/bxid_slice/views/bxid_slice_slow.lib", typical = "build/bxid_slice/views/bxid_slice_typ.lib", fast = "build/bxid_slice/views/bxid_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bxid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bxid_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Test ports, clock and resets
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+load_ff = 20
+
+[[timing.port]]
+name = ["clk", "rst_n", "axi_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The flow platform's technology LEF lacks the top via arrays of the grid
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]

@@ -1,0 +1,100 @@
+# Sambre-BXID slice partition
+include = "signoff/bxid_slice.limits.toml"
+design = "designs/bxid_slice.json"
+
+[files]
+synth = "build/synth/bxid_slice/bxid_slice.v"
+def = "build/bxid_slice/8_detail_place.def"
+gds = "build/bxid_slice/bxid_slice.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bxid_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bxid_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the partition, derived from the top's data flow
+[[timing.port]]
+name = ["hit0_*", "hit1_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["row_*", "col_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "crossing_number"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "seg_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_*", "alert"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["rst_n", "slice_index"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The flow platform's technology LEF lacks the top via arrays of the grid
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
