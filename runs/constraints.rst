@@ -67,9 +67,9 @@ rst_n, slice_index                 in    2.0 ns retiming flop copy beside    5.3
 scan_en, test_mode, scan_in        in    3.0 ns top pin (1.0 ns budget),     4.32 ns
                                                 up to 1.9 mm of route and
                                                 the clock, about 2.3 ns
-scan_out                           out   4.5 ns up to 1.9 mm to the east     2.82 ns
-                                                edge and the top pin's
-                                                2.0 ns, about 3.3 ns
+scan_out                           out   1.5 ns up to 1.9 mm to the east     2.3 ns after the falling-edge
+                                                edge and the top pin's       lockup latch that ends each chain
+                                                1.0 ns, about 2.3 ns         (launch at half the period)
 ================================== ===== ====== ============================ =====================================
 
 The registered interfaces (hits, crossing number, links) get the largest
@@ -111,7 +111,7 @@ entries, with sg13g2_buf_4 as the driver and 20 fF as the load:
 - slice, func: the table above, plus a driver entry for clk.
 - slice, shift: inputs at least 2.0 ns and outputs at least 4.0 ns.
 - top, func: the locked budgets, plus scan_en, test_mode and scan_in at
-  1.0 ns in, scan_out at 2.0 ns out, and drivers on clk, rst_n and
+  1.0 ns in, scan_out at 1.0 ns out, and drivers on clk, rst_n and
   axi_rst_n (input delay 0 ns).
 - top, shift: inputs from 0 ns and outputs from 3.0 ns.
 

@@ -1,0 +1,195 @@
+# Sambre-BXID build: synthesis, slice layout, views and checks
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-slice synth-slice-trial place-slice abstract-slice \
+        eqcheck-slice eqcheck-slice-rtl eqcheck-slice-layout check-floorplan \
+        signoff-early-slice ci clean-slice
+
+THREADS ?= 6
+BUILD   := build
+
+# Kit views
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAMS     := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+SRAM_LEFS := $(foreach macro,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+CELL_LIB_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_typ  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_CORNER_typ  := typ_1p20V_25C
+# The first library sets the units, so the macros' views come last.
+LIBS_slow := $(CELL_LIB_slow) $(foreach macro,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_slow).lib)
+LIBS_fast := $(CELL_LIB_fast) $(foreach macro,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_fast).lib)
+LIBS_typ  := $(CELL_LIB_typ) $(foreach macro,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(SRAM_CORNER_typ).lib)
+
+# Extraction rules
+# The kit's pattern rules serve every corner. Its corner files made from
+# the layout editor's extraction read three to four times the wire
+# capacitance at placement, far from what sign-off extracts.
+RCX_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_RULES_slow := $(RCX_RULES)
+RCX_RULES_typ  := $(RCX_RULES)
+RCX_RULES_fast := $(RCX_RULES)
+
+# Cells that synthesis leaves to the layout flow or never uses. Scan flops
+# come in by swap after the floorplan, and the only clock gate is the one
+# with a test enable.
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+SYNTH_DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+                   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+SIGNOFF_SDC_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# Content sums
+# A stage is redone when the sum of its inputs changes, never for a date
+# alone. $(call content_sum,SUM,FILES,SETTINGS)
+content_sum = mkdir -p $(dir $1) && \
+  { sha256sum $2 | sed 's/ .*\// /'; echo '$3'; } > $1.new && \
+  if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+
+# Slice RTL and constraints
+SLICE_TOP     := bxid_slice
+SLICE_RTL     := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC     ?= constraints/bxid_slice_func.sdc
+SLICE_KEEP    ?= slice_front seeder fit_lane segment_queue slice_regs
+SLICE_PARAMETERS ?=
+
+# Synthesis
+SYNTH_DIR     := $(BUILD)/synth
+SLICE_SYNTH   := $(SYNTH_DIR)/$(SLICE_TOP)
+SLICE_NETLIST := $(SLICE_SYNTH)/$(SLICE_TOP).v
+
+$(SLICE_SYNTH).sum: FORCE
+	@$(call content_sum,$@,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_PARAMETERS) $(SLICE_KEEP) $(SYNTH_DONT_USE))
+
+$(SLICE_NETLIST): $(SLICE_SYNTH).sum
+	$(call run_synthesis,$(SLICE_SYNTH),$(SLICE_TOP),$(SLICE_RTL),$(SLICE_SDC),$(SLICE_PARAMETERS),$(SLICE_KEEP))
+	$(call run_reference,$(SLICE_SYNTH)/reference,$(SLICE_TOP),$(SLICE_RTL),)
+	python3 tools/cell_counts.py $(SLICE_SYNTH)
+
+synth-slice: $(SLICE_NETLIST)
+
+# Trial of another lane count, in a folder of its own
+FIT_LANES ?= 3
+synth-slice-trial:
+	$(call run_synthesis,$(SYNTH_DIR)/$(SLICE_TOP)_lanes$(FIT_LANES),$(SLICE_TOP),$(SLICE_RTL),$(SLICE_SDC),FIT_LANES=$(FIT_LANES),$(SLICE_KEEP))
+	python3 tools/cell_counts.py $(SYNTH_DIR)/$(SLICE_TOP)_lanes$(FIT_LANES)
+
+# Slice layout through detailed placement
+# Each stage reads the database of the one before and writes its own, with
+# a DEF beside it for the open tools.
+SLICE_OUT    := $(BUILD)/bxid_slice
+SLICE_FLOW   := flow/bxid_slice
+FLOW_LIB     := $(filter-out flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+SLICE_SCRIPT_1_floorplan     := floorplan.tcl
+SLICE_SCRIPT_2_macros        := macros.tcl
+SLICE_SCRIPT_3_pins          := pins.tcl
+SLICE_SCRIPT_4_scan_swap     := scan_swap.tcl
+SLICE_SCRIPT_5_grid          := grid.tcl
+SLICE_SCRIPT_6_global_place  := global_place.tcl
+SLICE_SCRIPT_7_scan_stitch   := scan_stitch.tcl
+SLICE_SCRIPT_8_detail_place  := detail_place.tcl
+
+slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
+
+# $(call slice_stage,PREVIOUS,STAGE)
+define slice_stage
+$(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) FORCE
+	@$$(call content_sum,$$@,$(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST) $(SLICE_SDC)) \
+	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(THREADS) $(RCX_RULES_slow) $(LIBS_slow))
+
+$(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
+	$(slice_stage_env) STAGE=$2 STAGE_SCRIPT=$(SLICE_SCRIPT_$2) \
+	  STAGE_INPUT=$(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST)) \
+	  $$(call run_layout,flow/lib/run_stage.tcl,$(SLICE_OUT)/$2.log)
+endef
+$(eval $(call slice_stage,,1_floorplan))
+$(eval $(call slice_stage,1_floorplan,2_macros))
+$(eval $(call slice_stage,2_macros,3_pins))
+$(eval $(call slice_stage,3_pins,4_scan_swap))
+$(eval $(call slice_stage,4_scan_swap,5_grid))
+$(eval $(call slice_stage,5_grid,6_global_place))
+$(eval $(call slice_stage,6_global_place,7_scan_stitch))
+$(eval $(call slice_stage,7_scan_stitch,8_detail_place))
+
+place-slice: $(SLICE_OUT)/8_detail_place.odb
+
+# Timing views and abstract of the slice
+# Each corner is written in a session of its own, from constraints without
+# the driving cells, which name the slow library. Until the slice is routed,
+# the views come from the placed database and are estimates.
+ABSTRACT_STAGE ?= 8_detail_place
+SLICE_CORNERS  := slow typ fast
+
+$(SLICE_OUT)/abstract.sdc: $(SLICE_SDC)
+	mkdir -p $(dir $@)
+	grep -v 'set_driving_cell' $< > $@
+
+$(SLICE_OUT)/views/$(SLICE_TOP)_%.lib: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(SLICE_OUT)/abstract.sdc flow/lib/abstract.tcl
+	mkdir -p $(dir $@)
+	$(slice_stage_env) LIBS='$(LIBS_$*)' RCX_RULES=$(RCX_RULES_$*) CORNER=$* STAGE_INPUT=$< SDC=$(SLICE_OUT)/abstract.sdc \
+	  $(call run_layout,flow/lib/abstract.tcl,$(SLICE_OUT)/views/abstract_$*.log)
+
+abstract-slice: $(foreach corner,$(SLICE_CORNERS),$(SLICE_OUT)/views/$(SLICE_TOP)_$(corner).lib)
+
+$(SLICE_OUT)/views/$(SLICE_TOP).lef: $(SLICE_OUT)/views/$(SLICE_TOP)_slow.lib
+
+# Equivalence of the placed, stitched netlist with the RTL, in two proofs:
+# the RTL against the synthesized netlist, guided by the hints of synthesis,
+# then that netlist against the placed one, whose logic timing repair has
+# rebuilt in places. Both drop the scan outputs and hold scan_en low.
+SLICE_EQUIVALENCE := $(SLICE_OUT)/equivalence
+
+$(SLICE_EQUIVALENCE)/synthesized.v: $(SLICE_NETLIST) tools/equivalence_netlist.tcl
+$(SLICE_EQUIVALENCE)/placed.v: $(SLICE_OUT)/8_detail_place.odb tools/equivalence_netlist.tcl
+$(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v:
+	mkdir -p $(dir $@)
+	$(slice_stage_env) STAGE_INPUT=$< NETLIST=$@ \
+	  $(call run_layout,tools/equivalence_netlist.tcl,$(@:.v=.log))
+
+eqcheck-slice-rtl: $(SLICE_NETLIST)
+	$(call run_equivalence,$(SLICE_EQUIVALENCE)/rtl,$(SLICE_TOP),$(SLICE_SYNTH)/reference,$<,$(SLICE_SYNTH)/stages,scan_en)
+
+eqcheck-slice-layout: $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v
+	$(call run_netlist_equivalence,$(SLICE_EQUIVALENCE)/layout,$(SLICE_TOP),$<,$(word 2,$^),scan_en)
+
+eqcheck-slice: eqcheck-slice-rtl eqcheck-slice-layout
+
+# Floorplan and scan targets on the placed slice
+CHECK_DEF ?= $(SLICE_OUT)/8_detail_place.def
+check-floorplan: $(if $(filter $(CHECK_DEF),$(SLICE_OUT)/8_detail_place.def),$(SLICE_OUT)/8_detail_place.odb)
+	CHECK_DEF=$(CHECK_DEF) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' \
+	  SETUP=$(SLICE_FLOW)/setup.tcl openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Sign-off's early check of the placed slice: constraints and taps
+signoff-early-slice: $(SLICE_OUT)/8_detail_place.odb
+	signoff run signoff/$(SLICE_TOP).toml --early $(SLICE_OUT)/8_detail_place.def
+
+# Continuous integration
+# Each check runs even when one before it fails, and the count closes the
+# output. Included makefiles add their own checks to CI_CHECKS.
+CI_CHECKS := check-floorplan eqcheck-slice $(if $(wildcard signoff/$(SLICE_TOP).toml),signoff-early-slice)
+
+ci: place-slice
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-slice:
+	rm -rf $(SLICE_OUT) $(SLICE_SYNTH) $(SLICE_SYNTH).sum
+
+# Top level rules
+-include flow/bxid/bxid.mk
+
+FORCE:

@@ -1,0 +1,14 @@
+# Electrical repair and detailed placement
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+require_constrained
+write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $::env(OUT_DIR)/$stage.v

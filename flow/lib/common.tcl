@@ -1,0 +1,176 @@
+# Shared procedures of the layout flow, for the slice and the top
+
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Views and design
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc load_design {input} {
+  if {[file extension $input] eq ".odb"} {
+    read_db $input
+    read_timing_views
+  } else {
+    read_views
+    read_timing_views
+    read_verilog $input
+    link_design $::env(BLOCK)
+  }
+  read_sdc $::env(SDC)
+  if {[env_or RCX_RULES ""] ne ""} {
+    set_extraction_rules_file $::env(RCX_RULES)
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+# Unit conversion
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {round(floor($value / $step + 1e-9) * $step * 1000.0) / 1000.0}]
+}
+
+# Object queries
+proc instances_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_instance_names $found]
+}
+
+proc compare_instance_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Ports of a pattern, in bit order
+proc ordered_ports {args} {
+  set names {}
+  foreach pattern $args {
+    set matched {}
+    foreach bterm [[block] getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend matched [$bterm getName]
+      }
+    }
+    if {[llength $matched] == 0} {
+      error "no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $matched]
+  }
+  return $names
+}
+
+# Bit by bit: a[0] b[0] a[1] b[1] ...
+proc interleave {first second} {
+  if {[llength $first] != [llength $second]} {
+    error "interleaved groups differ in width"
+  }
+  set names {}
+  foreach a $first b $second {
+    lappend names $a $b
+  }
+  return $names
+}
+
+# Standard-cell area, with each flop counted as the scan flop that will replace it
+proc standard_cell_area {scan_twins} {
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isPad]} {
+      continue
+    }
+    set name [$master getName]
+    if {[dict exists $scan_twins $name]} {
+      set master [[ord::get_db] findMaster [dict get $scan_twins $name]]
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+# Saving and reporting
+proc save_stage {stage} {
+  set out $::env(OUT_DIR)
+  write_db $out/$stage.odb.tmp
+  write_def $out/$stage.def
+  file rename -force $out/$stage.odb.tmp $out/$stage.odb
+}
+
+proc report_stage {stage} {
+  set report $::env(OUT_DIR)/$stage.rpt
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set channel [open $report w]
+  puts $channel "stage $stage"
+  puts $channel [format "cells %d" $cells]
+  puts $channel [format "standard_cell_area_um2 %.0f" $cell_area]
+  puts $channel [format "macro_area_um2 %.0f" $macro_area]
+  puts $channel [format "core_area_um2 %.0f" $core_area]
+  close $channel
+  report_design_area >> $report
+  report_wns -digits 3 >> $report
+  report_tns -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 >> $report
+}
+
+# Stops the stage on an endpoint that no constraint reaches or a register
+# that no clock reaches
+proc require_constrained {} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints -no_clock
+  set findings [string trim [sta::redirect_string_end]]
+  if {$findings ne ""} {
+    error "constraints leave gaps: $findings"
+  }
+}
