@@ -92,7 +92,9 @@ set_output_delay {*}$axi -min 0.0 $axi_outputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 1.0 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 2.0 [get_ports {scan_out[*]}]
+# The slices' chains end on falling-edge lockup latches, so their scan
+# outputs leave half a period late. The budget allows for that.
+set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets, west edge

@@ -91,5 +91,7 @@ set_input_delay {*}$core -min 0.0 $static_inputs
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 3.0 $test_inputs
 set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max 4.5 [get_ports {scan_out[*]}]
+# Each chain ends on a lockup latch that opens on the falling edge, so a
+# chain end leaves half a period late. The budget allows for that.
+set_output_delay {*}$core -max 1.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

@@ -43,7 +43,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 1.0]
 load_ff = 20
 
 [[timing.port]]

@@ -78,7 +78,7 @@ load_ff = 20
 name = ["scan_*", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 1.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
