@@ -45,7 +45,7 @@ wire of layer ``l`` and local index ``lw`` sits at
 
 .. math::
 
-   x(l, lw) = 1024 \, lw + 512 \, (l \bmod 2),
+   x(l, lw) = 1024 \, lw + 512 \, (l \,\mathrm{mod}\, 2),
 
 because odd layers are staggered by half a cell. Layer heights are in units of
 one layer pitch (13 mm), measured from the chamber's centre:
@@ -77,7 +77,7 @@ A segment is a 64-bit word:
 bits      field
 ========= ======================================================================
 11:0      crossing number ``k`` of the window that found it
-18:12     fine time, ``floor(P3/16)``, two's complement, counts after ``32k``
+18:12     fine time, low 7 bits of ``floor(P3/16)``, two's complement, counts after ``32k``
 34:19     position, ``clamp((P1 + 16384 (24s - 2)) >> 5, 0, 65535)``, in units of two x-units from wire 0
 44:35     slope, ``clamp(floor(P2/16), -512, 511)``, two's complement, x-units per z-unit
 51:45     chi-square, ``min(127, chi2 >> 4)``
@@ -86,9 +86,9 @@ bits      field
 ========= ======================================================================
 
 ``P1``, ``P2``, ``P3`` and ``chi2`` are the results of the last fit pass (see
-`Fit arithmetic`_). For example, a vertical track in slice 1 a quarter cell past wire 30 (local
-wire 8), found 8 counts after the start of its crossing, has
-``P1 = 16 * 8448 = 135168`` in the slice's frame, a position field of
+`Fit arithmetic`_). For example, a vertical track in slice 1 a quarter cell
+past wire 30 (local wire 8), found 8 counts after the start of its crossing,
+has ``P1 = 16 * 8448 = 135168`` in the slice's frame, a position field of
 ``(135168 + 16384 * 22) >> 5 = 15488`` (30,976 x-units, wire 30.25), a slope
 field of 0 and a fine time field of 8.
 
@@ -122,22 +122,28 @@ outcome:
 ``s``         ``p``         outcome
 ============= ============= ==============================================
 0             0             clean
-any           1             single error at position ``s`` (``s = 0``: the overall bit), corrected
+inside        1             single error at position ``s`` (``s = 0``: the overall bit), corrected
+outside       1             uncorrectable, treated as a double error
 not 0         0             double error, not correctable
 ============= ============= ==============================================
+
+"Inside" means that ``s`` is 0 or names a position of the codeword (1 to 29
+for the hit record, 1 to 15 for the offset). The 24-bit code has 32 syndromes
+for 29 positions, so an odd number of flips can point outside the word, and
+such a read is never "corrected".
 
 Data flow
 ---------
 
 Hits enter on the south edge. Each ``hit_input`` holds a pin register and a
-two-entry skid buffer, so that ready leaves from a flop. The ``hit_router``
-sends each hit to the slice that owns its wire (``wire / 24``) in two
-registered steps: the first, in the south margin, chooses between the south
-pair (slices 0 and 1) and the north pair, and the second, in the vertical
-channel, splits the north pair. A path that is blocked stalls its superlayer's
-stream, so hits stay in order per superlayer. The crossing number takes an
-equal-delay pipeline, so that a hit and a crossing number presented together
-at the pins reach a slice in the same cycle, four cycles later.
+two-entry buffer, so that ready leaves from a flop. The ``hit_router`` sends
+each hit to the slice that owns its wire (``wire / 24``) in two registered
+steps: the first, in the south margin, chooses between slice 0, slice 1 and
+the north pair, and the second, in the vertical channel, splits the north pair.
+A path that is blocked stalls its superlayer's stream, so hits stay in order
+per superlayer. The crossing number takes an equal-delay pipeline, so that a
+hit and a crossing number presented together at the pins reach a slice in the
+same cycle, four cycles later.
 
 In a slice, ``hit_ingest`` maps the wire to the local index, looks up the
 wire's time offset, corrects the time, checks that the hit is not late,
@@ -195,6 +201,11 @@ superlayer cannot exceed the one hit per cycle of its input stream for longer
 than the hop's skew, so a FIFO of four never overflows in operation. An
 overflow would drop the word and count it.
 
+A direct hit on a boundary wire (local 2 and 3 toward the lower neighbour,
+24 and 25 toward the higher) is copied onto the link as soon as ingest takes
+it, before its own table lookup and late check. The neighbour therefore gets
+the copy even when the sending slice then drops its own record.
+
 Offset table
 ~~~~~~~~~~~~
 
@@ -231,7 +242,8 @@ read. When the buffer is full, ingest drops the word and counts it. A dropped
 marker does no harm, because the next marker closes every window up to its
 own index. Read data are registered after the SRAM, decoded in the next
 cycle, corrected and counted on a single error, and discarded and counted on
-a double error.
+a double error. A marker that fails doubly is discarded in the same way, and
+the next marker covers its windows.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -241,19 +253,34 @@ Injection is armed per target (hit buffer 0, hit buffer 1, offset table) in
 to that target. For a hit buffer that is the first hit record written after
 arming, direct or overlap. Markers never take it. For the table it is the next
 register write. A scrub write-back never takes it. The arm bit clears when it
-is used.
+is used. A write to ``INJECT_ARM`` replaces the armed bits, and wins over a
+consumption in the same cycle.
 
 Seeder
 ------
 
-The seeder reads both buffers in order. Hit records go into per-layer hit
-registers of four entries. A new hit enters entry 0 and shifts the others down,
-and a valid entry pushed out of entry 3 is lost and counted
-(``SEEDER_OVERFLOW``). A marker stops its stream. When both streams show a
-marker, the seeder evaluates every window from its next window up to the
-earlier of the two indices, in order, and then removes the marker or markers
-with that index. After evaluating window ``k`` it clears every entry whose
-crossing is not after ``k``, since no later window can use it.
+Records and windows
+~~~~~~~~~~~~~~~~~~~
+
+The seeder reads both buffers in order, through a two-entry input buffer per
+stream. Hit records go into per-layer hit registers of four entries. A new hit
+enters entry 0 and shifts the others down, and a valid entry pushed out of
+entry 3 is lost and counted (``SEEDER_OVERFLOW``). A marker stops its stream.
+When both streams show a marker, the seeder evaluates every window from its
+next window up to the earlier of the two indices, in order, and then removes
+the marker or markers with that index, so equal indices remove both.
+
+The first marker pair after reset evaluates only the earlier marker's own
+window, because the seeder has no earlier window to continue from. After that
+the run always starts at the last evaluated window plus one. A marker that is
+not after the last evaluated window (for example after a restart of the
+crossing sequence) is removed without evaluating anything.
+
+When window ``k`` is issued for evaluation, every entry whose crossing is not
+after ``k`` is cleared in the same cycle, since no later window can use it.
+
+Window evaluation
+~~~~~~~~~~~~~~~~~
 
 For window ``k``, each entry's drift time is ``d = (time - 32k) mod M``, and the
 entry is in the window when ``d < 32 L``. In each layer the in-window entry
@@ -281,7 +308,8 @@ count of the superlayer's selected wire positions, the hit gets ``s = -1``
 (track at lower x than the wire) when ``q x_i > X`` and ``s = +1`` otherwise.
 For the common pattern of wires at ``X0``, ``X0 + 512``, ``X0``, ``X0 + 512``
 this gives +1, -1, +1, -1, which is the pattern for a track between the two
-columns of wires.
+columns of wires. A layer without a selection has its whole 17-bit field of
+the candidate at zero.
 
 The mean-timer test can be switched off (``MEANTIMER`` in ``WINDOW``). Every
 window with ``MIN_LAYERS`` layers is then fitted. All windows that hold a
@@ -294,9 +322,27 @@ on a slice forms at most one candidate per 16 crossings or so: an older
 track's hits stay in the hit registers with smaller drift times for about 16
 crossings and spoil the selection for a newer track in the same slice.
 
-Every evaluated window takes one entry in the segment queue, with or without a
-candidate, so at most one candidate is formed per window in each slice. The
-seeder stalls while the queue is full or no lane can take its candidate.
+Pipeline
+~~~~~~~~
+
+After one planning cycle for the run of windows, the seeder issues one window
+per cycle into four evaluation stages:
+
+===== ===========================================================
+stage work
+===== ===========================================================
+1     drift times and the in-window test for every entry
+2     earliest in-window entry of each layer
+3     layer count and the mean-timer sums
+4     laterality and the candidate decision
+===== ===========================================================
+
+Issue runs on credits, 16 for the segment queue's slots and 4 for the
+candidate queue, so a window is issued only when both its queue entry and a
+possible candidate have room. Every evaluated window takes one entry in the
+segment queue, with or without a candidate, so at most one candidate is
+formed per window in each slice. Candidates wait in a four-deep queue, and
+the head goes to the lowest-numbered lane that is ready.
 
 Fit lanes
 ---------
@@ -317,25 +363,63 @@ Passes and reselection
 A lane starts a pass at most every eight cycles and holds at most two passes
 at once. A pass delivers its result and the reselection decision in time for
 a refit to start 16 cycles after the pass started. A refit goes ahead of a new
-candidate, and a new candidate takes any start that no refit needs. An idle
-lane starts a new candidate at once. With one refit per candidate the starts
-then alternate between pairs of new candidates and their refits (new A, new B,
-refit A, refit B), so a lane finishes a candidate every 16 cycles, and every 8
-cycles when no refit is needed.
+candidate. A new candidate starts only when the lane is idle or when every
+pass in flight started exactly eight cycles earlier, because only then can no
+pass in flight claim the start for its refit. ``cand_ready`` is therefore a
+function of the lane's own state. With one refit per candidate the starts
+alternate between pairs of new candidates and their refits (new A, new B,
+refit A, refit B), so a lane finishes a candidate every 16 cycles. It takes
+8 cycles per candidate with no refit and 24 with two.
 
 After pass ``p`` (1, 2 or 3) the reselection unit decides:
 
-* a singular pass (determinant not positive) finishes the candidate, which is
-  rejected;
-* if ``chi2 <= CHI2_MAX`` or ``p = 3``, the candidate finishes, and it is
-  accepted when ``chi2 <= CHI2_MAX`` and ``-32 <= floor(P3/16) <= 63``;
-* after pass 1 the laterality of the worst hit is flipped and the candidate is
-  refitted;
-* after pass 2 the worst hit is dropped if the candidate has five hits or more,
+* A singular pass (determinant not positive) finishes the candidate, which is
+  rejected.
+* If ``chi2 <= CHI2_MAX`` or ``p = 3``, the candidate finishes, and it is
+  accepted when ``chi2 <= CHI2_MAX`` and ``-32 <= floor(P3/16) <= 63``.
+* After pass 1 the laterality of the worst hit is flipped and the candidate is
+  refitted.
+* After pass 2 the worst hit is dropped if the candidate has five hits or more,
   and otherwise its laterality is flipped, and the candidate is refitted.
 
 The worst hit is the valid hit with the largest ``|r_i|`` (on a tie, the lower
-layer).
+layer). A flip changes ``y_i`` to ``2 x_i - y_i``. A dropped hit keeps its
+laterality bit, which no later pass reads. A singular candidate still
+returns a segment word, which is never sent. It keeps ``k``, the hit count and
+the layer mask, with fine time, position and slope at 0 and the chi-square
+field at 127.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+Every pass runs the same schedule, counted in cycles after its start. No unit
+is busy for more than eight cycles of a pass, which is what lets two passes
+overlap.
+
+=========== ====================================================================
+cycles      work
+=========== ====================================================================
+0           capture of ``y_i = x_i + s_i d_i``
+1           sums and adjugate (cofactors)
+2           determinant
+2 to 4      adjugate products ``N1``, ``N2``, ``N3``
+3           normalisation of the determinant (``e`` and ``dn``)
+4 to 8      reciprocal ``R``, two radix-4 steps a cycle
+5 to 9      ``Nj * R``, four bits of ``R`` a cycle
+10          parameters ``P1``, ``P2``, ``P3``
+10 to 13    residuals, one layer pair a cycle on two units
+11 to 14    squares, sum and worst hit
+15          reselection decision
+16          result (``res_valid``) or refit start
+=========== ====================================================================
+
+``ev_pass`` and ``ev_refit`` come from flops one cycle after the start, and
+``ev_done`` is ``res_valid``. ``res_valid`` is a one-cycle pulse, and the tag,
+verdict and segment hold until the next result (they have no reset).
+``slice_index`` is read in cycle 11 and ``CHI2_MAX`` in cycle 15, so
+both, and ``MEANTIMER``, must stay unchanged while candidates are in flight.
+Three passes of one candidate with no contention give ``res_valid`` 48 cycles
+after the first start.
 
 Fit arithmetic
 ~~~~~~~~~~~~~~
@@ -373,21 +457,57 @@ sixteenths of an x-unit, of an x-unit per z-unit and of a count. The residuals
 are in sixteenths of a count, so the sum of their squares is shifted right by
 8 to give counts squared.
 
-The widest intermediate values set the datapath widths: ``|B2|`` stays below
-``2^22``, the cofactors below ``2^13``, the numerators ``Nj`` below ``2^34``
-and the products ``Nj * R`` below ``2^53``.
+The datapath widths come from bounds enumerated over every hit pattern:
+``|B2|`` stays below ``2^22``, the cofactors below ``2^13``, and
+``|N1| < 2^31``, ``|N2| < 2^27``, ``|N3| < 2^30``. With ``R <= 2^18`` the
+products ``Nj * R`` take 50, 46 and 49 bits. The squares are formed on 12-bit
+magnitudes. A residual of magnitude 4096 or more forces ``chi2`` to 65535,
+which is what the formula gives for it anyway.
 
 Segment queue
 -------------
 
 The queue holds 16 window entries in window order. A candidate's tag is its
-entry's slot number, so the lanes can return results in any order. The head
-entry is sent when its result, if any, is in: an accepted segment first, then
-the window's marker. The queue sends a marker for every window, with or
-without a candidate, so the merger can close each crossing.
+entry's slot number (the queue's write pointer when the entry was made), so
+the lanes can return results in any order. The head entry is sent when its
+result, if any, is in: an accepted segment first, then the window's marker.
+Bits 11:0 of a sent segment come from the queue entry. The slot is freed when
+its marker is sent. A result reaches ``seg_valid`` two cycles after the lane's
+``res_valid`` when the queue is waiting for it. The queue sends a marker for
+every window, with or without a candidate, so the merger can close each
+crossing.
+
+With ``MEANTIMER`` at 0, a lane-accepted segment whose fine time field lies
+outside 0 to 31 is turned into a rejection here, before it reaches the queue
+and the ``SEGMENTS`` and ``REJECTED`` counters.
 
 Top level
 ---------
+
+Hit inputs and router
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``hit_input`` pin register loads in every cycle without an enable. Bits
+31:26 of the hit word are not registered. Behind the pin register sits a
+two-entry buffer that is passed by while it is empty, so an unblocked stream
+moves one hit per cycle with no added delay. Ready for the next cycle is
+computed one cycle ahead. It is high when the buffer's next count plus the
+word now in the pin register is at most 1, so that the word accepted in a
+cycle always finds room.
+
+Each router stage is a two-entry register whose ready comes from a flop. Step
+1 computes a slice-3 flag for the north-bound word, which travels with it, so
+step 2 needs no compare. Step 2 also registers the south pair's paths, so
+that every slice sees its hits three top flops after the pins. A hit with a
+wire above 95 is taken and dropped at step 1 and never blocks the stream.
+
+Crossing-number pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``crossing_input`` delays the crossing number by exactly three flops: the pin
+register, one stage and one copy for each slice, placed beside that slice's
+pins. The slice's own input register makes four, the same as the hit path.
+These flops have no reset.
 
 Pair link
 ~~~~~~~~~
@@ -395,22 +515,132 @@ Pair link
 The south pair's two streams travel north as one 34-bit link (a 2-bit kind
 and 32 bits of data). A segment takes two beats, low half first. Slice 0's
 segments of a window go before slice 1's, and one combined marker follows
-once both slices have sent their marker for that window. A pair gives at most
-one segment every four cycles and a marker every 3.3 cycles, so the link
-carries at most 0.8 beats per cycle.
+once both slices have sent their marker. Markers of the two slices are
+paired in arrival order, so the link relies on both slices closing the same
+windows. The link has a two-entry arrival register on each slice port and
+a two-entry output register. A pair gives at most one segment every four
+cycles and a marker every 3.3 cycles, so the link carries at most 0.8 beats
+per cycle.
 
 Merge
 ~~~~~
 
-The merger handles crossings in order. For crossing ``k`` it takes every
-segment of ``k`` from the pair link and from slices 2 and 3 (at most one from
-each slice), and it finishes the crossing when all three sources have sent
-their marker for ``k``. It orders the segments by hit count (more first), then
-chi-square field (lower first), then position (lower first). Going down that
-order, a segment cancels every later one whose position differs by at most
-``DUP_POS`` and whose slope differs by at most ``DUP_SLOPE``. A cancelled
-segment cancels nothing. The best two that remain leave on ``seg_``, best
-first. ``DUP_POS`` and ``DUP_SLOPE`` default to 8 and 4.
+The merger works in rounds, one per crossing and in crossing order. A round
+collects segments from the pair link and from slices 2 and 3 until all three
+sources show a marker, and then takes the three markers together, in arrival
+order. It keeps at most two segments from the pair link and one from each
+north slice. Any further segment of the same source in that round is dropped
+without being counted, which cannot happen while each slice sends at most one
+segment per window.
+
+The round's segments are then ordered by hit count (more first), chi-square
+field (lower first) and position (lower first). Equal keys keep slice order
+0, 1, 2, 3. Going down that order, a segment cancels every later one whose
+position differs by at most ``DUP_POS`` and whose slope differs by at most
+``DUP_SLOPE``. A cancelled segment cancels nothing. The best two that remain
+leave on ``seg_``, best first. ``DUP_POS`` and ``DUP_SLOPE`` default to 8 and
+4. ``DUP_CANCELLED`` counts only the cancelled segments, not the ones beyond
+the best two. The latency from a slice's marker at its port to ``seg_valid``
+is 7 cycles.
+
+The merge runs as three registered stages behind the gather: pairwise order
+and duplicate flags, ranks, then cancellation and the choice of the best two.
+
+Registers at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The AXI4-Lite slave serves one transaction at a time on ``axi_clk``. Core
+registers and slice registers are reached through ``config_bridge``, which
+passes a request and its response as single-cycle paths marked by a toggle on
+each side, since the two clocks have a fixed phase. Three flags do pass
+through two-flop synchronisers to the AXI side: core active, slice has shown
+ready, and bridge busy. A core reset clears them asynchronously, so they are
+not in step with ``axi_clk`` when it is released. Both toggles are cleared
+only while both resets are asserted, and the core side realigns its toggle in
+its first cycle after a core reset. A request is issued only while the core
+side is idle.
+
+The top's counters (``SEG_OUT``, ``DUP_CANCELLED``, ``BAD_WIRE``) and the
+slices' counters follow one rule. A write clears the counter, and the events
+of that same cycle start the new count. ``SEG_OUT`` counts handshakes on
+``seg_``, two cycles after they happen.
+
+Error handling
+--------------
+
+Every error is counted, and the ones marked in the last column also set a bit
+of ``ERR_STATUS``, which drives the slice's ``alert`` through ``ERR_ENABLE``
+and reaches ``irq`` through ``IRQ_STATUS`` and ``IRQ_ENABLE``. An error event
+in the same cycle as a write that clears its ``ERR_STATUS`` bit leaves the bit
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 18 16
+
+   * - error
+     - outcome
+     - counter
+     - ERR_STATUS bit
+   * - wire above 95 at the top
+     - hit dropped at router step 1
+     - ``BAD_WIRE`` (top)
+     -
+   * - local wire outside 0 to 27 in a slice
+     - hit dropped
+     - ``DROPPED_OTHER``
+     -
+   * - double error on a table lookup
+     - hit dropped
+     - ``DROPPED_OTHER``, ``TABLE_DOUBLE``
+     - 1
+   * - single error on a table lookup
+     - offset corrected, hit kept
+     - ``TABLE_SINGLE``
+     -
+   * - late hit
+     - hit dropped
+     - ``LATE_HITS``
+     - 2
+   * - hit buffer full
+     - hit or marker dropped
+     - ``DROPPED_FULL``
+     - 3
+   * - overlap FIFO overflow
+     - overlap word dropped
+     - ``DROPPED_OTHER``
+     - 4
+   * - single error on a hit buffer read
+     - record corrected
+     - ``BUF_SINGLE``
+     -
+   * - double error on a hit buffer read
+     - record discarded (hit or marker)
+     - ``BUF_DOUBLE``
+     - 0
+   * - seeder hit register overflow
+     - oldest entry of the layer lost
+     - ``SEEDER_OVERFLOW``
+     - 5
+   * - scrub read, single error
+     - corrected word written back in the next slot
+     - ``TABLE_SINGLE``
+     -
+   * - scrub read, double error
+     - no write-back, address in ``TABLE_BAD``
+     - ``TABLE_DOUBLE``
+     - 1
+   * - register read of a table entry, single error
+     - corrected value returned, memory left as it is
+     - ``TABLE_SINGLE``
+     -
+   * - register read of a table entry, double error
+     - raw offset bits returned with SLVERR
+     - ``TABLE_DOUBLE``
+     - 1
+
+``HITS_DIRECT`` and ``HITS_OVERLAP`` count records written into a hit buffer,
+so a hit dropped for any of the reasons above is not among them.
 
 Throughput and latency
 ----------------------
@@ -418,11 +648,11 @@ Throughput and latency
 Throughput
 ~~~~~~~~~~
 
-A lane takes a new candidate at most every 16 cycles, and uses the starts in
-between for refits. With refits averaging at most one per candidate, two
-lanes finish one candidate every 8 cycles in each slice while candidates
-wait. The testbench measures this as the worst slice's mean number of cycles
-per finished candidate while that slice has a backlog.
+A lane takes a new candidate at most every 16 cycles when each candidate needs
+one refit, and uses the starts in between for refits. With refits averaging at
+most one per candidate, two lanes finish one candidate every 8 cycles in each
+slice while candidates wait. The testbench measures this as the worst slice's
+mean number of cycles per finished candidate while that slice has a backlog.
 
 The input streams carry at most two hits per cycle for the whole chamber, so
 four slices can only be kept busy together when the hits are reused across
@@ -451,7 +681,10 @@ pair link, merge, duplicate cancel, sort, output register   7
 total                                                       77
 ========================================================== ========
 
-That leaves 11 cycles of margin.
+That leaves 11 cycles of margin. The seeder's row is the budget of the plan.
+The pipeline as built adds the input buffer and the planning cycle in front of
+its four evaluation stages, and the testbench's latency run gives the figure
+that counts.
 
 Clocks, resets and modes
 ------------------------
@@ -467,20 +700,28 @@ The divider keeps one toggle flop on ``clk``. The divider's output flop loads
 the toggle in every cycle and drives ``axi_clk`` through a clock buffer and the
 test-mode clock select. The ``axi_phase`` flop loads the inverted toggle in
 every cycle, so it is high in the core cycle that ends with a rising edge of
-``axi_clk``. Both follow the toggle, so they realign within one cycle from any
-state. The toggle is cleared only while both resets are asserted, through a
-reset synchroniser, so a reset of one domain never stops or shifts the other
-domain's clock.
+``axi_clk``. It sits in ``u_clock_root`` and the flow fixes it beside its pin.
+All three flops are cleared by a reset taken from ``rst_n | axi_rst_n``, that
+is only while both resets are asserted, through a reset synchroniser on
+``clk`` (straight from the pins in test mode). A reset of one domain therefore
+never stops or shifts the other domain's clock.
+
+Both resets must be asserted together at power-up. Nothing else clears the
+toggle, and a four-state simulation keeps ``axi_clk`` unknown until that
+happens. After the joint reset, ``axi_clk`` gives its first rising edge on the
+second ``clk`` edge after the divider's synchroniser releases.
 
 Resets
 ~~~~~~
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Each has its own
-synchroniser at the root (asynchronous assertion, synchronous release). The
-core reset is then retimed through three flops, with one copy of the last
-stage for each slice and one for the top's core logic, so the whole core
-leaves reset in the same cycle. The resets' minimum lengths and what each
-does alone are given in the interface document.
+two-flop synchroniser at the root (asynchronous assertion, synchronous
+release). The core reset is then retimed through three flops, with one copy of
+the last stage for each slice and one for the top's core logic, so the whole
+core leaves reset in the same cycle, five ``clk`` edges after ``rst_n`` rises.
+The AXI reset gets one retiming flop on ``axi_clk``. The synchroniser and
+retiming flops clear directly from their reset pin. The resets' minimum
+lengths and what each does alone are given in the interface document.
 
 Modes
 ~~~~~
@@ -499,6 +740,15 @@ flops, so that shifting a 0 through those flops never clears a chain. A chain
 that crosses from one branch of the clock tree to another gets a lockup
 latch.
 
+Each slice has four scan chains, one for each vertical strip of its core.
+A chain runs south through the west half of its strip and back north through
+the east half, and ends on a negative-level lockup latch. The layout flow
+swaps in the scan flops after the floorplan and stitches the chains by
+location after global placement, which in run ``slice_place_1`` gave 2,160 or
+2,161 flops per chain. The top's own two chains (``scan_in[17:16]``,
+``scan_out[17:16]``) are tied off in the RTL and are to be stitched the same
+way by the top's flow.
+
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
 
@@ -516,3 +766,383 @@ That is 12 SRAMs in the block. BIST pins are tied off, ``A_DLY`` and ``B_DLY``
 are tied to 1 and the bit masks to all ones. The wrappers assert in simulation
 that the two ports never address one entry in a cycle in which either
 writes.
+
+Size
+----
+
+The slice was synthesized at the slow corner with two lanes in run
+``synth_slice`` (run record Slice synthesis). Each unit stays a module of its
+own, so the counts are per unit. They hold no scan flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan (cells)
+     - cells
+     - flops
+     - clock gates
+     - area (um2)
+   * - fit_lane with its reselect, lane 0
+     - 5,300
+     - 19,582
+     - 1,242
+     - 89
+     - 237,113
+   * - fit_lane with its reselect, lane 1
+     - 5,300
+     - 19,777
+     - 1,242
+     - 89
+     - 238,894
+   * - seeder
+     - 3,000
+     - 9,798
+     - 2,342
+     - 182
+     - 191,295
+   * - slice_front
+     - 4,100
+     - 5,820
+     - 2,014
+     - 177
+     - 141,056
+   * - segment_queue
+     - 500
+     - 4,747
+     - 1,152
+     - 152
+     - 91,481
+   * - slice_regs
+     - 800
+     - 2,914
+     - 651
+     - 14
+     - 53,495
+   * - slice's own logic
+     -
+     - 49
+     - 0
+     - 0
+     - 361
+   * - slice, standard cells
+     - 18,000
+     - 62,687
+     - 8,643
+     - 703
+     - 953,695
+
+The three SRAMs add 250,054 um2. A lane is nearly four times its plan, even
+after time-sharing the residual stage and rebuilding the adjugate took it down
+from 22,552 cells. The seeder holds 32 hit registers with their drift
+arithmetic, and the segment queue 16 entries with 64-bit segments.
+
+FIT_LANES sets the slice's size. Runs ``synth_slice_lanes2`` and
+``synth_slice_lanes3`` synthesized both candidate values from one state of the
+RTL:
+
+========== ============== ====== ==========================
+FIT_LANES  standard cells flops  standard-cell area (um2)
+========== ============== ====== ==========================
+2          64,266         8,682  970,135
+3          85,026         9,945  1,218,824
+========== ============== ====== ==========================
+
+A lane costs about 20,400 cells, so even one lane would leave about 43,900
+cells, far from the planned 18,000. FIT_LANES is 2, the least that meets the
+throughput of one candidate every 8 cycles per slice, and so also the count
+nearest 18,000 among those that meet it.
+
+The planned sizes are corrected to the synthesized ones:
+
+=========== =============== ======================= ================
+level       plan (cells)    synthesized (cells)     locked ceiling
+=========== =============== ======================= ================
+slice       18,000          62,700                  36,000
+top         10,000          15,300                  20,000
+block       82,000          266,000
+=========== =============== ======================= ================
+
+The top's 15,264 cells come from its first synthesis, with the slices as
+black boxes. About 7,500 of them are in the merger with its arrival registers,
+about 3,200 in the router with its 14 two-entry stages, 1,500 in the pair
+link, 1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
+The block's figure counts four slices and the top. The slice stands above its
+locked ceiling and misses that limit. The floorplan below is sized from the
+synthesized count, never from a ceiling.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice's core is sized for its standard cells at 54% utilization, with each
+flop counted as its scan flop, plus the SRAM stack with its halos. In run
+``slice_place_1`` (run record Slice placement):
+
+.. code-block:: text
+
+   cells with scan flops                1,079,361 um2
+   at 54 %                              1,998,817 um2
+   SRAM stack with halos                  438,842 um2
+   core                                 2,437,659 um2
+   core at 1.05 : 1                     1,599.9 x 1,523.7 um
+   outline with margins                 1,620.48 x 1,549.80 um
+
+The margins between die and core are 10.08 um on the east and west sides (21
+sites) and 11.34 um on the north and south sides (3 rows), and the outline is
+rounded up to whole sites and rows. The slice is 1.05 times wider than tall,
+which keeps the die square once the top's margins are added. Utilization is
+the standard-cell area over the core minus the stack with its halos. The
+floorplan check accepts 0.50 to 0.60 after repair, and ``slice_place_1``
+read 0.537. The plan's 1,050 um rested on 18,000 cells.
+
+SRAM stack
+~~~~~~~~~~
+
+The three SRAMs stand in the slice's outer corner (south-west in slice 0's
+frame), in R0 or MX only, because their signal pins are Metal2 squares on one
+long edge. From the south:
+
+=========================== ======== ============= ==========================================
+instance                    orient   height (um)   pins face
+=========================== ======== ============= ==========================================
+hit buffer, SL 0            MX       136.97        north, into the pin channel
+pin channel                          120.96        ingest and ECC logic of both superlayers
+hit buffer, SL 1            R0       136.97        south, into the pin channel
+gap                                  18.9          no pins on either side
+offset table                MX       136.97        north, toward the logic
+=========================== ======== ============= ==========================================
+
+The stack is 702.83 um wide (the hit buffer) and 550.77 um tall, with a 40 um
+halo that holds no rows and a hard blockage. Its north and east halos take
+core area, so it costs ``742.83 x 590.77 = 438,842`` um2. Positions snap to
+whole rows.
+
+Slice pins
+~~~~~~~~~~
+
+Pins sit only on the two edges that face the channels, in slice 0's frame the
+east and the north edge. The mirrored copies turn these edges toward the
+centre.
+
+====== ========= ================================================================================
+edge   layer     pins, in order
+====== ========= ================================================================================
+east   Metal3    from 60 um above the south corner: ``seg_`` (valid, ready, marker, data), ``hit0_``, ``hit1_``, ``clk`` at the edge's midpoint, ``rst_n``, ``crossing_number``, the row link
+north  Metal2    from 40 um east of the west corner: configuration bus and ``alert``, the column link, ``slice_index``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``
+====== ========= ================================================================================
+
+Pins are four tracks apart, 1.68 um on the east edge and 1.92 um on the north
+edge. Each link's in and out pins, and the scan pins, are interleaved bit by
+bit (``row_in_data[i]`` beside ``row_out_data[i]``), so that a pin always
+faces the pin of the same name on its mirrored neighbour and every link net
+jogs by one pitch. In the north slices (R180 and MX) the segment pins end up
+at the north end of the channel edge, next to the merger.
+
+The slice routes on Metal1 to Metal5 only. Global placement aims at a density
+of 0.68, and global routing takes 80%, 65%, 50%, 15% and 15% of the tracks
+of Metal1 to Metal5 out of its capacity, which this kit needs at this size. Every port has
+an input or output budget against the mean clock arrival at the slice's
+registers, derived in the run record Port budgets of the slice.
+
+Die
+~~~
+
+The die holds two slices and a channel in each direction, a margin ring for
+the top's logic and the supply ring:
+
+.. code-block:: text
+
+   width   = 40.32 + west + 2 * slice width  + 60.00 + east  + 40.32
+   height  = 41.58 + south + 2 * slice height + 56.70 + north + 41.58
+
+The top's first floorplan ran on a slice outline of 1,628.16 x 1,557.36 um
+(an earlier state of the slice) and gave a square die of 3,617.76 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - units
+     - cell area with scan flops (um2)
+     - depth from area (um)
+     - depth (um)
+   * - south
+     - hit inputs, router step 1, pair link
+     - 76,531
+     - 117.18
+     - 117.18
+   * - north
+     - merger, segment output
+     - 162,207
+     - 245.70
+     - 245.70
+   * - west
+     - AXI slave, bridge, crossing-number pin register
+     - 46,100
+     - 72.96
+     - 125.76
+   * - east
+     - scan pin buffers only
+     - 0
+     - 40.32
+     - 93.12
+
+Each margin holds its units at 50% utilization over 40% of its edge, because
+the units gather near their pins and the channel mouths, and is at least
+40 um deep. South and north round up to whole rows, west and east to whole
+sites. For the north margin, ``162,207 / (0.5 x 0.4 x 3,316.32) = 244.6`` um
+gives 65 rows, 245.70 um. The array is then taller than wide (3,534.30 um of
+core against 3,429.60 um), so the west and east margins grow alike, by
+52.80 um each, to make the die square. The supply ring takes 40.32 um (x) and
+41.58 um (y) between die and core.
+
+The slice outline has since become 1,620.48 x 1,549.80 um. The same rules then
+give a die of about 3,602 um, and the top's next floorplan takes the outline
+from the slice's view.
+
+The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
+2 north-east in R180 and 3 north-west in MX. The units are placed in regions
+named by their instance paths (south, north, west, a 200 um centre region for
+the clock root, and four short regions in the vertical channel beside the
+slice pins they drive), and the regions are removed after global placement so
+that repair can buffer anywhere.
+
+Channels
+~~~~~~~~
+
+The vertical channel is 60.00 um wide (125 sites), the limit itself. The
+horizontal channel is 56.70 um, 15 rows. It is kept to whole rows so that the
+north slices and the north margin stay on the top's row grid, and 16 rows
+(60.48 um) would exceed the 60 um limit.
+
+The vertical channel holds only router step 2 and the last crossing-number and
+reset flops, each beside the slice pins it drives, and the clock root at the
+centre. Its tracks along the channel are for buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - tracks along it
+     - nets along it
+     - nets across it
+   * - vertical
+     - 125 on Metal2, 125 on Metal4, 18 on TopMetal1
+     - north-bound hits without their reserved bits, the pair link, crossing number and resets to the slice pins
+     - row links between slices 0 and 1 and between 2 and 3
+   * - horizontal
+     - 135 each on Metal1, Metal3 and Metal5, 14 on TopMetal2
+     - configuration bus from the west margin, crossing number to the centre, scan
+     - column link between slices 1 and 2
+
+The top's global-route adjustments (Metal2 0.25, Metal4 0.10, TopMetal1 0.05)
+leave ``125 x 0.75 + 125 x 0.90 + 18 x 0.95``, about 223 vertical tracks in
+the vertical channel. The top's first
+global route counted, at cuts a quarter of the die from each end, 105 nets
+across the south half of the vertical channel and 117 across the north half,
+close to the plan's 110. The horizontal channel's cuts read 155 and 137 nets,
+at most 52% of any layer.
+
+The two mouths of the vertical channel do not fit. There the hit, segment and
+configuration nets from the margins meet the channel's own traffic, about 270
+nets against the 223 tracks, and the global route ended with an overflow of
+7,132 tracks. The worst spot lies at the south mouth, at (1,900.8, 201.6) um,
+with 460% of what detailed routing can fill. This is open.
+
+Clock tree and power grid
+-------------------------
+
+H-tree
+~~~~~~
+
+The clock enters at the west pin, at the height of the horizontal channel, and
+an entry buffer beside the pin drives a trunk on TopMetal2 along the channel to
+the root buffer at the die centre. From the root, two equal trunks on
+TopMetal1 run north and south along the centre line of the vertical channel to
+a branch point level with each pair's slice clock pins (the midpoints of their
+channel edges). Every root-to-tap path therefore has the same length and the
+same buffers. The trunks use a rule of double width and double spacing.
+
+Each branch buffer drives its two slice clock pins and the root of the
+subtree of the top's own registers on its side of the die. The slice's own
+tree is built to a mean insertion of 1.5 ns from its clock pin at the slow
+corner, padded with delay cells at the pin when it falls short, and its timing
+view carries that delay. The top's subtrees get delay cells in front until the
+mean arrival at their registers equals the taps' arrival plus 1.5 ns, so the
+registers of both levels see the same mean edge. The divider's flop hangs on
+the root and is levelled the same way, measured at the AXI registers. Until
+the top's tree exists, the constraints give the slice clock pins an ideal
+latency of -1.5 ns for the same reason.
+
+============================ ================ =============================
+figure                       target           split of the plan
+============================ ================ =============================
+spread of the four taps      60 ps            by symmetry
+skew, all registers          0.6 ns
+insertion delay              at most 5.1 ns   0.5 ns pin to root,
+                                              0.6 ns root to tap,
+                                              1.5 ns tap to register
+============================ ================ =============================
+
+The slice's tree was tried once on the placed slice of ``slice_place_1``. It
+reached 1.50 ns of insertion with 0.21 ns of skew by the tree builder's own
+report, and it is not yet a stage of the slice flow.
+
+Power grid
+~~~~~~~~~~
+
+============ ============================ ============= =========== =============================================
+level        layer                        width (um)    pitch (um)  purpose
+============ ============================ ============= =========== =============================================
+slice        Metal1 rails                 0.44          one row     standard-cell supply
+slice        Metal5 straps                1.6           52.92       between two rails (14 rows), so they never cover a rail's via stack
+slice        Metal5 straps over SRAMs     1.6           20          cross the macros' Metal4 supply pins
+slice        TopMetal1 straps             4.0           75          the slice's supply pins
+top          TopMetal1 and TopMetal2 ring 10, 5 apart                round the core
+top          Metal1 rails                 0.44          one row     margins and channels
+top          TopMetal1 straps             6.0           36          feed the top's rails
+top          TopMetal2 straps             10.0          90          whole die, land on the slices' TopMetal1 pins
+============ ============================ ============= =========== =============================================
+
+In each channel the two nets' TopMetal1 straps stand a quarter pitch either
+side of the centre line, which leaves the centre line for the clock trunk. The
+3% static drop of the requirements is shared as 2% inside a slice and 1% at
+the top, because the two levels' drops add.
+
+Status
+------
+
+The RTL is not frozen yet. Units were still changing while the runs above were
+made, so their counts moved by up to a few thousand cells between drops, and
+the outline is not frozen as a limit either.
+
+=========================== ===================================================================================
+run                         result
+=========================== ===================================================================================
+``synth_slice``             62,687 cells, meets the 7.518 ns clock by 0.004 ns by synthesis' estimate
+``synth_slice_lanes2``      64,266 cells
+``synth_slice_lanes3``      85,026 cells
+``slice_place_1``           through detailed placement, every functional endpoint met (worst +0.386 ns), the four ``scan_out`` ports fail their 4.5 ns budget in ``func``, equivalence holds in two proofs
+top, first synthesis        15,264 cells
+top, first global route     overflow of 7,132 tracks at the mouths of the vertical channel
+=========================== ===================================================================================
+
+Equivalence is proved in two steps, the RTL against the synthesized netlist
+and that netlist against the placed one, with ``scan_en`` held at 0 and the
+scan outputs left out, because a single proof ran out of its budget on a
+product that timing repair had rebuilt. The slices' timing at every corner
+uses the kit's pattern extraction rules.
+
+Not yet run: detailed routing of either level, scan insertion at the top, the
+top's clock tree figures, static IR drop, flat timing across both levels, the
+scan shift simulation and the sign-off command beyond its early check.
+
+The reference model does not simulate overlap FIFO overflow, full hit buffers
+or the scrubber cycle by cycle. Its cases keep each hit between the first cycle of its crossing and the first
+cycle of the next, start the crossing bus more than 64 crossings from 0, and
+put injected table errors on wires that no hit uses. Every case is also
+checked to give the same segments with the window closing 1 to 21 cycles late
+and with an overlap delay of 2 or 6 cycles.
