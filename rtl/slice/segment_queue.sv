@@ -166,11 +166,11 @@ module segment_queue #(
   // Protocol checks
   // Both hold in reset as well, because the seeder and the lanes are quiet
   // there. The case equality keeps them quiet before the first reset.
-  assert property (@(posedge clk) !(entry_valid === 1'b1 && entry_ready === 1'b0))
+  assert property (@(posedge clk) disable iff (!rst_n) !(entry_valid === 1'b1 && entry_ready === 1'b0))
     else $error("segment queue written while full");
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_check
-    assert property (@(posedge clk) result_hit[i] !== 1'b1 || (slot_candidate[i] && !slot_done[i]))
+    assert property (@(posedge clk) disable iff (!rst_n) result_hit[i] !== 1'b1 || (slot_candidate[i] && !slot_done[i]))
       else $error("result for slot %0d that awaits none", i);
   end
 

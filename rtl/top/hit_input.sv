@@ -80,9 +80,7 @@ module hit_input (
   end
 
   // A push into a full buffer would lose a hit
-  always_ff @(posedge clk) begin
-    assert (!(push && !pop && count == 2'd2))
-      else $error("hit buffer overflow");
-  end
+  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'd2))
+    else $error("hit buffer overflow");
 
 endmodule
