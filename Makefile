@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-slice synth-slice-trial place-slice abstract-slice \
+.PHONY: FORCE pictures synth-slice synth-slice-trial place-slice abstract-slice \
         eqcheck-slice eqcheck-slice-rtl eqcheck-slice-layout check-floorplan \
         signoff-early-slice ci clean-slice
 
@@ -193,3 +193,13 @@ clean-slice:
 -include flow/bxid/bxid.mk
 
 FORCE:
+
+# Layout pictures for the README
+picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
+
+pictures: $(SLICE_OUT)/8_detail_place.odb $(TOP_OUT)/5_detail_place.odb
+	mkdir -p doc/images
+	$(picture_env) MACRO_LEFS='$(SRAM_LEFS)' DEF=$(SLICE_OUT)/8_detail_place.def UM_PER_PIXEL=3 \
+	  PNG=doc/images/bxid_slice_placed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1
+	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/5_detail_place.def UM_PER_PIXEL=6 \
+	  PNG=doc/images/bxid_placed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1

@@ -137,3 +137,8 @@ the architecture.
      - moderate
      - ``MEANTIMER`` in ``WINDOW`` switches the test off, so every window with enough layers is fitted and the fitted time picks the owning window. Closely spaced tracks in one slice remain a known limit of the mean-timer mode.
      - testbench run ``workload`` (throughput phase with the mean-timer off)
+   * - D3
+     - The front end (six-stage ingest, read-ahead buffer) and the seeder (input buffer, planning cycle, four stages) took 8 cycles more than their rows in the latency budget, and the latency run read 90 cycles against 88.
+     - serious
+     - The window allowance is cut from 12 to 10 cycles, which still covers the overlap hop with five cycles to spare. The latency run reads 88 cycles with no margin left.
+     - testbench runs ``latency`` and ``overlap`` (run record bench_2)

@@ -168,10 +168,11 @@ drift can belong to a muon of crossing ``k``, because the longest drift (512
 counts) spans 16 crossings. Window ``k`` closes when the crossing number
 reaches ``k + L``, so one window closes per crossing.
 
-A slice closes a window a fixed allowance of ``A = 12`` cycles after it sees
-the closing crossing number. The allowance covers the four cycles of ingest,
-the three-cycle overlap hop and the stalls that the block itself can cause (a
-reserved table slot and write-port arbitration), so a hit presented at the
+A slice closes a window a fixed allowance of ``A = 10`` cycles after it sees
+the closing crossing number. The allowance covers the issue into ingest, the
+overlap hop (link flop, arrival flop and FIFO, about five cycles from the
+sender's input) and the stalls that the block itself can cause (a reserved
+table slot and write-port arbitration), so a hit presented at the
 pins in the same cycle as the closing crossing number still reaches both
 slices that hold its wire. When a window closes, ``window_control`` has a
 marker record written into both hit buffers behind every hit accepted before
@@ -673,18 +674,24 @@ step                                                        cycles
 ========================================================== ========
 hit input, router steps 1 and 2                             3
 slice input register                                        1
-allowance (ingest 4 and overlap hop 3 fit inside it)        12
-seeder: marker read, decode, evaluate, candidate            4
+allowance, to the marker token entering ingest              10
+ingest: issue, table data, offset, correction, encode,      6
+buffer write
+hit buffer read ahead, decode, seeder input buffer          4
+seeder: planning and four evaluation stages, hand-off       6
 three fit passes                                            48
 segment queue to the slice port                             2
 pair link, merge, duplicate cancel, sort, output register   7
-total                                                       77
+total (margin included)                                     88
 ========================================================== ========
 
-That leaves 11 cycles of margin. The seeder's row is the budget of the plan.
-The pipeline as built adds the input buffer and the planning cycle in front of
-its four evaluation stages, and the testbench's latency run gives the figure
-that counts.
+The plan gave the allowance 12 cycles and the seeder 4, with 6 cycles of
+margin. The front end and the seeder as built take 8 cycles more than their
+rows, so the allowance was cut from 12 to 10 cycles, which still covers the
+overlap hop with five cycles to spare. The testbench's latency run measures
+88 cycles (run ``bench_2`` in the run table), exactly the bound, so there is
+no margin left. Rows in this table that the pipeline shares (the hit buffer
+read ahead overlaps the marker's own write) are counted once, as measured.
 
 Clocks, resets and modes
 ------------------------

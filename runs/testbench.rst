@@ -1,0 +1,69 @@
+Testbench runs on the RTL
+=========================
+
+The ten runs of the top-level testbench were built with Verilator
+(``--binary --timing``) from one state of the RTL and run with the cases in
+tests/cases. Two of their figures decided changes to the design.
+
+bench_1: throughput and latency missed
+--------------------------------------
+
+The workload's throughput phase loads one slice at a time with six-layer
+vertical tracks. With the mean-timer test on, a slice formed one candidate
+per track only, because an older track's hits stay in the hit registers with
+smaller drift times for about 16 crossings and win the per-layer selection
+for a newer track. The pins could therefore never build a backlog, and the
+figure read the feed rate instead of the lanes' rate:
+
+::
+
+   slice 0: 29.88 cycles per candidate, 14.48 cycles per pass, refit fraction 0.485
+   FIGURE fit_interval_cycles 29.88
+   FIGURE latency_cycles 90
+
+The latency run lost two cycles to the front end and the seeder, which take
+8 cycles more than their rows in the plan's budget.
+
+Fixes
+-----
+
+``WINDOW`` bit 12 (``MEANTIMER``) now switches the mean-timer test off. Every
+window with ``MIN_LAYERS`` layers is then fitted, and only the window whose
+fitted fine time lies in 0 to 31 keeps the segment. The throughput phase runs
+with the test off, the bus stepping every three cycles (one crossing per
+25 ns is 3.3 cycles) and every fourth track spoilt on layer 6 so that it needs
+refits. The window allowance was cut from 12 to 10 cycles, which still leaves
+five cycles over the overlap hop.
+
+bench_2: after the fixes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench_1
+     - bench_2
+     - limit
+   * - fit_interval_cycles (worst slice)
+     - 29.88
+     - 5.69
+     - 8
+   * - pass_interval_cycles (slice 0)
+     - 14.48
+     - 3.98
+     -
+   * - refit_fraction (refits per pass, slice 0)
+     - 0.485
+     - 0.300
+     -
+   * - latency_cycles
+     - 90
+     - 88
+     - 88
+
+All ten runs end with BENCH PASS in bench_2. The latency has no margin left
+against its bound. With the mean-timer on, the feed limit of one candidate
+per 9 to 17 crossings in one slice stands as a known limit of that mode.
+Not run in bench_2: the four-state simulator from a random start (see
+tb/pending), coverage and mutants.
