@@ -323,7 +323,6 @@ module bxid_tb;
   logic [63:0] seg_words [$];
 
   function automatic string segment_text(logic [63:0] segment);
-    /*verilator no_inline_task*/
     return $sformatf("k=%0d fine=%0d pos=%0d slope=%0d chi2=%0d n=%0d mask=%02h",
                      segment[11:0], $signed(segment[18:12]), segment[34:19],
                      $signed(segment[44:35]), segment[51:45], segment[55:52], segment[63:56]);
@@ -506,12 +505,10 @@ module bxid_tb;
   endtask
 
   function automatic logic [12:0] slice_address(int slice, int word);
-    /*verilator no_inline_task*/
     return 13'h0400 + 13'(slice * 'h80) + 13'(word * 4);
   endfunction
 
   function automatic logic [12:0] table_address(int slice, int layer, int local_wire);
-    /*verilator no_inline_task*/
     return 13'h1000 + 13'(slice * 'h400) + 13'((layer * 32 + local_wire) * 4);
   endfunction
 
@@ -537,7 +534,6 @@ module bxid_tb;
   endfunction
 
   function automatic logic [31:0] slice_reset_value(int slice, int word);
-    /*verilator no_inline_task*/
     case (word)
       SLICE_INFO: return 32'h0000_0420 | 32'(slice);
       WINDOW: return 32'h0000_1611;
@@ -680,7 +676,6 @@ module bxid_tb;
 
 
   function automatic logic [31:0] hit_word(int layer_in_sl, int wire_index, int time_counts);
-    /*verilator no_inline_task*/
     return {6'b0, 2'(layer_in_sl), 7'(wire_index), 17'(time_counts)};
   endfunction
 

@@ -34,3 +34,5 @@ pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+require_supplies

@@ -174,3 +174,22 @@ proc require_constrained {} {
     error "constraints leave gaps: $findings"
   }
 }
+
+# Stops the stage on a supply pin of any instance that no net reaches
+proc require_supplies {} {
+  set open_pins {}
+  foreach inst [[block] getInsts] {
+    foreach term [[$inst getMaster] getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set iterm [$inst findITerm [$term getName]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        lappend open_pins "[$inst getName]/[$term getName]"
+      }
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    error "[llength $open_pins] supply pins unconnected: [lrange $open_pins 0 4]"
+  }
+}
