@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE pictures synth-slice synth-slice-trial place-slice abstract-slice \
         eqcheck-slice eqcheck-slice-rtl eqcheck-slice-layout check-floorplan \
-        signoff-early-slice ci clean-slice
+        signoff-early-slice ci clean-slice model-tests signoff-function-slice signoff-function-top
 
 THREADS ?= 6
 BUILD   := build
@@ -170,12 +170,25 @@ check-floorplan: $(if $(filter $(CHECK_DEF),$(SLICE_OUT)/8_detail_place.def),$(S
 
 # Sign-off's early check of the placed slice: constraints and taps
 signoff-early-slice: $(SLICE_OUT)/8_detail_place.odb
-	signoff run signoff/$(SLICE_TOP).toml --early $(SLICE_OUT)/8_detail_place.def
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/early_slice --early $(SLICE_OUT)/8_detail_place.def
+
+# Function checks of the sign-off command, each into a folder of its own
+SIGNOFF_THREADS ?= $(THREADS)
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+signoff-function-slice:
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_slice --only lock,design,bench
+
+signoff-function-top:
+	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_top --only lock,design,bench,mutants
 
 # Continuous integration
 # Each check runs even when one before it fails, and the count closes the
 # output. Included makefiles add their own checks to CI_CHECKS.
-CI_CHECKS := check-floorplan eqcheck-slice $(if $(wildcard signoff/$(SLICE_TOP).toml),signoff-early-slice)
+CI_CHECKS := model-tests signoff-function-slice signoff-function-top \
+             check-floorplan eqcheck-slice signoff-early-slice signoff-early-top
 
 ci: place-slice
 	@passed=0; failed=0; \

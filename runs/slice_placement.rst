@@ -182,10 +182,43 @@ placement stages take about 5 s up to the grid, 20 s for global placement,
 1 s for the stitch and 30 s for repair and detailed placement. The two
 equivalence proofs take 1 to 2 minutes each.
 
+slice_place_2: scan_out budget
+------------------------------
+
+The functional budget of ``scan_out`` now allows for the falling-edge
+lockup latch: 1.5 ns at the slice and 1.0 ns at the top's pins, where it was
+4.5 and 2.0 ns. The rerun from synthesis meets every endpoint after detailed
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice_place_1 WNS (ns)
+     - slice_place_2 WNS (ns)
+   * - global placement
+     - -0.176
+     - -0.176
+   * - detailed placement
+     - -1.569
+     - +0.306
+
+::
+
+   u_seeder/plan_window[3]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)    6.949    6.643    0.306 (MET)
+
+The grid stage also stops now when any instance's supply pin has no net. On
+a copy of the grid database with one cell's ground pin disconnected it
+fails as it should:
+
+::
+
+   bad database fails: 1 supply pins unconnected: {g_lane\[0\].u_lane/_18585_/VSS}
+
 Not run or not passing
 ----------------------
 
-The ``scan_out`` budget above fails. The clock tree was tried once on the
+The clock tree was tried once on the
 placed slice (insertion 1.50 ns against the 1.5 ns target, 0.21 ns of skew
 in the tree builder's own report), but it is not yet a stage of the flow.
 Routing and sign-off are not run. The slack figures rest on placement

@@ -1,6 +1,6 @@
 # Top level: synthesis, layout through the clock tree and global route, equivalence
 
-.PHONY: synth-top place-top clock-top route-top check-top eqcheck-top clean-top
+.PHONY: synth-top place-top clock-top route-top check-top eqcheck-top clean-top signoff-early-top
 
 TOP     := bxid
 TOP_OUT := $(BUILD)/bxid
@@ -94,3 +94,7 @@ eqcheck-top: $(TOP_OUT)/equivalence/net.v
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.sum $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.rpt \
 	  $(TOP_OUT)/checks_* $(TOP_OUT)/equivalence $(TOP_SYNTH) $(TOP_SYNTH).sum
+
+# Constraints of the top against its limits, on the synthesized netlist
+signoff-early-top: $(TOP_NETLIST)
+	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/early_top --early $(TOP_NETLIST)
