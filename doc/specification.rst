@@ -738,7 +738,17 @@ mode         test_mode   scan_en   clk            axi_clk
 ============ =========== ========= ============== ================================
 ``func``     0           0         7.518 ns       ``clk`` / 2
 ``shift``    1           1         40 ns          ``clk`` through the test select
+``capture``  1           0         40 ns          ``clk`` through the test select
 ============ =========== ========= ============== ================================
+
+Capture must be timed as a mode of its own. With ``test_mode`` at 1 the test
+select bypasses the divider, so the AXI registers are clocked earlier against
+the core than in ``func`` by the divider flop's delay, and a short path from an
+AXI register to a core register that holds in ``func`` can fail hold in
+capture. Neither ``func`` (test_mode 0) nor ``shift`` (functional data inputs
+disabled by scan_en) sees such a path. The capture constraints and their flat
+timing at both corners come with the clock trees, which do not exist yet, so
+this mode is not constrained in the present runs.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
