@@ -6,10 +6,8 @@
     "rtl/common/clock_select.sv",
     "rtl/common/reset_select.sv",
     "rtl/common/reset_sync.sv",
-    "rtl/common/secded_decode_11.sv",
-    "rtl/common/secded_decode_24.sv",
-    "rtl/common/secded_encode_11.sv",
-    "rtl/common/secded_encode_24.sv",
+    "rtl/common/secded_decode.sv",
+    "rtl/common/secded_encode.sv",
     "rtl/common/sram_2p_256x16.sv",
     "rtl/common/sram_2p_256x32.sv",
     "rtl/common/sync_cell.sv",

@@ -65,7 +65,10 @@ module hit_buffer (
 
   assign unused_spare = ^read_data[31:30];
 
-  secded_decode_24 u_decode (
+  secded_decode #(
+    .DATA_BITS    (24),
+    .HAMMING_BITS (5)
+  ) u_decode (
     .data           (word_decode[23:0]),
     .check          (word_decode[29:24]),
     .data_corrected (corrected),

@@ -389,7 +389,10 @@ module hit_ingest (
     assign late = !is_ahead(s4_time[16:5], closed_window);
     assign s4_record = s4_token ? {2'b00, 5'd31, 5'd0, s4_window} : {s4_layer, s4_lw, s4_time};
 
-    secded_encode_24 u_encode (
+    secded_encode #(
+      .DATA_BITS    (24),
+      .HAMMING_BITS (5)
+    ) u_encode (
       .data  (s4_record),
       .check (s4_check)
     );

@@ -101,7 +101,10 @@ module offset_table (
 
   assign request_accept = table_req_valid && table_req_ready;
 
-  secded_encode_11 u_request_encode (
+  secded_encode #(
+    .DATA_BITS    (11),
+    .HAMMING_BITS (4)
+  ) u_request_encode (
     .data  (request_wdata),
     .check (request_check)
   );
@@ -208,7 +211,10 @@ module offset_table (
       end
     end
 
-    secded_decode_11 u_decode (
+    secded_decode #(
+      .DATA_BITS    (11),
+      .HAMMING_BITS (4)
+    ) u_decode (
       .data           (word_decode[p][10:0]),
       .check          (word_decode[p][15:11]),
       .data_corrected (decoded[p]),
@@ -216,7 +222,10 @@ module offset_table (
       .double_error   (decoded_double[p])
     );
 
-    secded_encode_11 u_recheck (
+    secded_encode #(
+      .DATA_BITS    (11),
+      .HAMMING_BITS (4)
+    ) u_recheck (
       .data  (decoded[p]),
       .check (recheck[p])
     );

@@ -1,33 +1,36 @@
-// Extended Hamming check and correction of a 24-bit record
-module secded_decode_24 (
-  input  logic [23:0] data,
-  input  logic [5:0]  check,
-  output logic [23:0] data_corrected,
+// Extended Hamming check and correction of a data word
+module secded_decode #(
+  parameter int DATA_BITS = 24,
+  parameter int HAMMING_BITS = 5
+) (
+  input  logic [DATA_BITS-1:0]  data,
+  input  logic [HAMMING_BITS:0] check,
+  output logic [DATA_BITS-1:0]  data_corrected,
   output logic        single_error,
   output logic        double_error
 );
 
-  function automatic logic [4:0] data_position(input int index);
+  function automatic logic [HAMMING_BITS-1:0] data_position(input int index);
     int found;
     found = 0;
     data_position = '0;
-    for (int position = 3; position < 32; position++) begin
+    for (int position = 3; position < 2 ** HAMMING_BITS; position++) begin
       if ((position & (position - 1)) != 0) begin
         if (found == index) begin
-          data_position = 5'(position);
+          data_position = HAMMING_BITS'(position);
         end
         found++;
       end
     end
   endfunction
 
-  logic [4:0] syndrome;
+  logic [HAMMING_BITS-1:0] syndrome;
   logic       parity;
 
   always_comb begin
-    syndrome = check[4:0];
-    for (int i = 0; i < 24; i++) begin
-      for (int j = 0; j < 5; j++) begin
+    syndrome = check[HAMMING_BITS-1:0];
+    for (int i = 0; i < DATA_BITS; i++) begin
+      for (int j = 0; j < HAMMING_BITS; j++) begin
         if (data_position(i)[j]) begin
           syndrome[j] = syndrome[j] ^ data[i];
         end
@@ -40,7 +43,7 @@ module secded_decode_24 (
   // A syndrome that points past the last position (three or more flipped
   // bits) still counts as a single error and leaves the data unchanged.
   always_comb begin
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < DATA_BITS; i++) begin
       data_corrected[i] = data[i] ^ (parity && syndrome == data_position(i));
     end
   end
