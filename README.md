@@ -40,7 +40,7 @@ runs/runs.csv and the records beside it.
 | static IR drop | 2% slice, 1% top | not measured: no routed grid yet | |
 | top global route | no overflow | 7,132 tracks over at the vertical channel's mouths, **open** | top_route_trial |
 
-What is open is listed in signoff/pending and tb/pending.
+What is open, the testbench's own misses included, is listed in signoff/pending.
 
 ## Tools
 
