@@ -1143,8 +1143,11 @@ run                         result
 ``synth_slice_lanes2``      64,266 cells
 ``synth_slice_lanes3``      85,026 cells
 ``slice_place_1``           through detailed placement, every functional endpoint met (worst +0.386 ns), the four ``scan_out`` ports fail their 4.5 ns budget in ``func``, equivalence holds in two proofs
-top, first synthesis        15,264 cells
-top, first global route     overflow of 7,132 tracks at the mouths of the vertical channel
+``slice_place_2``           with the ``scan_out`` budget at 1.5 ns, every endpoint met after detailed placement (worst +0.306 ns)
+``synth_top``               15,260 cells
+``top_place_1``             through detailed placement, every endpoint met (+0.278 ns after global placement, +0.960 ns after detailed placement)
+``top_route_trial``         overflow of 7,132 tracks at the mouths of the vertical channel
+``bench_2``                 all ten testbench runs pass, 5.69 cycles per candidate, latency 88 cycles
 =========================== ===================================================================================
 
 Equivalence is proved in two steps, the RTL against the synthesized netlist
