@@ -81,7 +81,9 @@
       "+test=registers",
       "+test=ecc",
       "+test=table_access",
-      "+test=resets"
+      "+test=resets",
+      "+test=fitstress",
+      "+test=modes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,8 +13,13 @@ import bxid_model as model  # noqa: E402
 GENERATOR = "model/gen_cases.py"
 WINDOW_LENGTH = 17
 SLOT_SCRUB_OFF = 0x010
+SLOT_SETUP = 0x004
 SLOT_DEFAULT = 0x110
 DRAIN_CYCLES = 160
+
+# Fit-stress traffic: crossings between tracks of one slice, share of spoilt tracks
+SPACING = 90
+SPOILT = 0.2
 
 # Latency budget in core cycles, in pipeline order
 LATENCY_BUDGET = (
@@ -66,11 +71,19 @@ class Case:
         self.present_delays = ()
         self.muons = []
         self.clean_muons = False
+        self.steady_bus = False
 
     # timing
 
+    def first_cycle(self, crossing):
+        """First cycle showing a crossing; a steady bus steps every four cycles."""
+        return 4 * crossing if self.steady_bus else first_cycle(crossing)
+
+    def crossing_at(self, cycle):
+        return cycle // 4 if self.steady_bus else crossing_at(cycle)
+
     def bus(self, cycle):
-        return (self.start + crossing_at(cycle)) % model.CROSSINGS
+        return (self.start + self.crossing_at(cycle)) % model.CROSSINGS
 
     def word_time(self, counts):
         return (32 * self.start + counts) % model.M
@@ -127,7 +140,7 @@ class Case:
             self.put(sl, exact, word, raw >> 5)
             return exact
         crossing = counts >> 5
-        first, last = first_cycle(crossing), first_cycle(crossing + 1)
+        first, last = self.first_cycle(crossing), self.first_cycle(crossing + 1)
         if latest is not None:
             last = min(last, latest)
         free = [cycle for cycle in range(first, last + 1) if cycle not in self.slots[sl]]
@@ -140,7 +153,7 @@ class Case:
     def place_muon(self, crossing, fine, x0, slope, margin=3, exact_last=None):
         """Place all hits of a muon before its window closes, or none."""
         hits = self.track_hits(crossing, fine, x0, slope)
-        deadline = first_cycle(crossing + WINDOW_LENGTH) - margin
+        deadline = self.first_cycle(crossing + WINDOW_LENGTH) - margin
         placed = []
         try:
             for index, (layer, wire, counts) in enumerate(sorted(hits, key=lambda h: h[2])):
@@ -170,7 +183,7 @@ class Case:
     def setup_writes(self):
         writes = []
         for s in range(model.SLICES):
-            writes.append((model.slice_address(s, 0x03), SLOT_SCRUB_OFF))
+            writes.append((model.slice_address(s, 0x03), SLOT_SETUP))
         writes.extend(self.registers)
         injected = {}
         for s, entry, mask, value in self.table_injections:
@@ -202,7 +215,7 @@ class Case:
 
     def cycles(self):
         last_hit = max([max(slots) for slots in self.slots if slots] or [0])
-        end = max(first_cycle(self.last_crossing + WINDOW_LENGTH + 2), last_hit + 1) + DRAIN_CYCLES
+        end = max(self.first_cycle(self.last_crossing + WINDOW_LENGTH + 2), last_hit + 1) + DRAIN_CYCLES
         self.end_cycle = end
         groups = []
         for cycle in range(end):
@@ -583,21 +596,29 @@ def case_ecc_table(seed):
 
 def case_ecc_scrub(seed):
     case = Case("ecc_scrub", seed, 2500, [
-        "Scrubber with the default slot interval: in slices 0 and 3 one table entry with a",
-        "single error, one with a double error, and one written with a single error and",
-        "then written again eight times while the scrubber runs. No hit looks these entries",
-        "up. The rewritten value must be read back, the single error corrected, and",
-        "TABLE_BAD must hold the double-error entry. Table error counters depend on the",
-        "scrubber's phase and are not checked.",
+        "Scrubber with the default slot interval, in every slice: three table entries with",
+        "a single error on each port, a double error on one port, and one entry written with",
+        "a single error and then written again eight times while the scrubber runs. No hit",
+        "looks these entries up. Every single error sits on an even local wire with an even",
+        "offset, and each double error on an even local wire. The rewritten value must be",
+        "read back, the single errors corrected with fresh check bits, and TABLE_BAD must",
+        "hold the double-error entry. Table error counters depend on the scrubber's phase",
+        "and are not checked.",
     ])
     case.clean_muons = True
     rng = case.rng
-    for s, layers in ((0, (1, 2, 3)), (3, (5, 6, 7))):
-        single_entry, double_entry, rewrite_entry = (layer * 32 + 26 - i for i, layer in enumerate(layers))
-        case.table_injections.append((s, single_entry, 1 << 2, 77))
-        case.offsets[(layers[0], single_entry % 32 + 24 * s - 2)] = 77
-        case.table_injections.append((s, double_entry, (1 << 0) | (1 << 13), 33))
+    for s in range(model.SLICES):
+        double_layer, rewrite_layer = (3, 5) if s % 2 else (7, 1)
+        for layer, lw in ((1, 18), (2, 20), (2, 22), (5, 18), (6, 20), (6, 22)):
+            entry = layer * 32 + lw
+            # a zero offset leaves every partial sum of its check bits at 0
+            value = 0 if lw == 18 else 2 * rng.randrange(1024)
+            case.table_injections.append((s, entry, 1 << 2, value))
+            case.offsets[(layer, lw + 24 * s - 2)] = value
+            case.extra_reads.append(model.table_address(s, entry))
+        case.table_injections.append((s, double_layer * 32 + 24, (1 << 0) | (1 << 13), 33))
         case.table_bad_slices.append(s)
+        rewrite_entry = rewrite_layer * 32 + 26
         for round_index in range(8):
             value = 200 + round_index
             case.late_writes += [
@@ -606,7 +627,7 @@ def case_ecc_scrub(seed):
                 (model.table_address(s, rewrite_entry), 900 + round_index),
                 (model.table_address(s, rewrite_entry), value),
             ]
-        case.extra_reads += [model.table_address(s, single_entry), model.table_address(s, rewrite_entry)]
+        case.extra_reads.append(model.table_address(s, rewrite_entry))
     case.registers.append((0x000C, 0xF))
     for index, crossing in enumerate(range(10, 700, 45)):
         s = index % 4
@@ -644,9 +665,141 @@ def case_drops(seed):
     return case
 
 
+def place_hit_set(case, hits):
+    """Place a chosen set of a track's hits, or none of them."""
+    placed = []
+    try:
+        for layer, wire, counts in hits:
+            placed.append((layer // 4, case.place_hit(layer, wire, counts)))
+    except PlacementError:
+        for sl, cycle in placed:
+            del case.slots[sl][cycle]
+        raise
+
+
+def preview_fit(slice_index, crossing, hits, chi2_max=100):
+    """Fit a track's hits in its own window as the seeder would present them."""
+    candidate = [(0, 0, 0, 0)] * model.LAYERS
+    for sl in (0, 1):
+        chosen = [(layer, wire, counts) for layer, wire, counts in hits if layer // 4 == sl]
+        xs = [1024 * (wire - 24 * slice_index + 2) + 512 * (layer % 2) for layer, wire, _ in chosen]
+        for (layer, wire, counts), x in zip(chosen, xs):
+            lat = 1 if len(chosen) * x > sum(xs) else 0
+            candidate[layer] = (1, wire - 24 * slice_index + 2, counts - 32 * crossing, lat)
+    return model.fit_candidate(crossing, slice_index, candidate, chi2_max)
+
+
+def case_fitstress(seed):
+    case = Case("fitstress", seed, 1700, [
+        "Fit lanes under load, with the mean-timer test off and MIN_LAYERS at 3, so that",
+        "every window with three layers is fitted and both lanes of every slice stay busy.",
+        "A track crosses every wire of the chamber in every layer, steep tracks saturate",
+        "the slope field both ways, partial tracks give candidates of three to five hits",
+        "and of one superlayer, and spoilt hits force refits decided by mid-size residuals.",
+        "The bus steps every four cycles, the slowest rate allowed, so that the slices and",
+        "the merger work off each track's backlog of fits before the next one arrives.",
+    ])
+    rng = case.rng
+    case.steady_bus = True
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for s in range(model.SLICES):
+        case.registers.append((model.slice_address(s, 0x01), 0x0311))
+
+    # Tracks of each slice in the order they are sent. The second item is the wire
+    # of a wire track, the layer of a flip track and the superlayer of a tie track.
+    plans = [[] for _ in range(model.SLICES)]
+    wires = list(range(96))
+    rng.shuffle(wires)
+    for wire in wires:
+        plans[wire // 24].append(("wire", wire))
+    for s in range(model.SLICES):
+        extra = [("steep+", None), ("steep-", None), ("steep+", None), ("steep-", None), ("part3", None),
+                 ("part4", None), ("part5", None), ("single0", None), ("single1", None)]
+        extra += [("flip", layer) for layer in range(8)] + [("tie", sl) for sl in (0, 1, 0, 1)]
+        for item in extra:
+            plans[s].insert(rng.randrange(len(plans[s]) + 1), item)
+
+    for s, plan in enumerate(plans):
+        for index, (kind, target) in enumerate(plan):
+            crossing = 6 + 2 * s + SPACING * index
+            for _ in range(2000):
+                fine = rng.randint(2, 29)
+                if kind == "wire":
+                    x0 = 1024 * target + rng.randint(300, 724)
+                    slope = rng.randint(-60, 60)
+                elif kind.startswith("steep"):
+                    x0 = 1024 * (24 * s + rng.randint(7, 16)) + rng.randint(0, 1023)
+                    slope = rng.randint(520, 900) * (1 if kind == "steep+" else -1)
+                else:
+                    x0 = 1024 * (24 * s + rng.randint(4, 19)) + rng.randint(0, 1023)
+                    slope = rng.randint(-300, 300)
+                    if kind == "flip":
+                        slope = rng.randint(-500, 500)
+                    elif kind == "tie":
+                        slope = rng.randint(-1000, 1000)
+                hits = case.track_hits(crossing, fine, x0, slope)
+                if kind.startswith("part"):
+                    hits = sorted(rng.sample(hits, min(int(kind[4]), len(hits))))
+                elif kind.startswith("single"):
+                    hits = [hit for hit in hits if hit[0] // 4 == int(kind[6])]
+                elif kind == "flip":
+                    # wrong initial laterality in the target layer, mended by the first refit
+                    hits = [hit for hit in hits if 0 <= hit[1] - 24 * s + 2 <= 27]
+                    if len(hits) < 6:
+                        continue
+                    outcome = preview_fit(s, crossing, hits)
+                    if outcome.passes != 2 or not outcome.accepted or outcome.results[0].worst != target:
+                        continue
+                elif kind == "tie":
+                    # Four hits of one superlayer leave residuals of equal size, so the
+                    # lowest layer wins the worst-hit choice, and only its flip mends
+                    # the wrong laterality there.
+                    hits = [hit for hit in hits if hit[0] // 4 == target and 0 <= hit[1] - 24 * s + 2 <= 27]
+                    if len(hits) != 4:
+                        continue
+                    # an odd time error makes the residual size an odd multiple of 4
+                    spoilt = rng.randrange(4)
+                    layer, w, counts = hits[spoilt]
+                    hits[spoilt] = (layer, w, counts + rng.choice((-3, -1, 1, 3)))
+                    outcome = preview_fit(s, crossing, hits)
+                    residuals = {abs(r) for r in outcome.results[0].residuals if r}
+                    if outcome.passes != 2 or not outcome.accepted or outcome.results[0].worst != 4 * target:
+                        continue
+                    if len(residuals) != 1 or not min(residuals) & 4:
+                        continue
+                elif kind.startswith("steep"):
+                    hits = [hit for hit in hits if 0 <= hit[1] - 24 * s + 2 <= 27]
+                    if len(hits) < 6:
+                        continue
+                    outcome = preview_fit(s, crossing, hits)
+                    slope_field = outcome.segment >> 35 & 0x3FF
+                    if not outcome.accepted or slope_field not in (0x1FF, 0x200):
+                        continue
+                if len(hits) < 3 or any(counts - 32 * crossing + case.offset(layer, w) > 500
+                                        for layer, w, counts in hits):
+                    continue
+                if kind == "wire" and rng.random() < SPOILT:
+                    spoilt = rng.randrange(len(hits))
+                    layer, w, counts = hits[spoilt]
+                    counts += rng.choice((-1, 1)) * rng.randint(12, 70)
+                    if not 0 <= counts - 32 * crossing <= 500:
+                        continue
+                    hits[spoilt] = (layer, w, counts)
+                try:
+                    place_hit_set(case, hits)
+                except PlacementError:
+                    continue
+                break
+            else:
+                raise PlacementError(f"no {kind} track for slice {s}")
+    return case
+
+
 CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
-    case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops,
+    case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
 )
 
 

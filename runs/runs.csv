@@ -12,3 +12,4 @@ top_place_1,detailed placement,0.960,0.000,,,,10358894
 bench_1,RTL simulation,,,,,,
 bench_2,RTL simulation,,,,,,
 top_route_trial,global route,,,,7132,,
+bench_3,RTL simulation,,,,,,

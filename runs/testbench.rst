@@ -1,7 +1,7 @@
 Testbench runs on the RTL
 =========================
 
-The ten runs of the top-level testbench were built with Verilator
+The runs of the top-level testbench (ten, then twelve) were built with Verilator
 (``--binary --timing``) from one state of the RTL and run with the cases in
 tests/cases. Two of their figures decided changes to the design.
 
@@ -67,3 +67,47 @@ against its bound. With the mean-timer on, the feed limit of one candidate
 per 9 to 17 crossings in one slice stands as a known limit of that mode.
 Not run in bench_2: the four-state simulator from a random start (see
 tb/pending), coverage and mutants.
+
+bench_3: mutants
+----------------
+
+The sign-off command's mutant check on the top caught 18 of the 30 mutants
+drawn over all modules (bar 26) and 15 of 20 in control logic (bar 14) with
+the ten runs of bench_2. The survivors sat where no run looked: a counter's
+clearing write, slope saturation, the reciprocal's leading-one detector on
+small determinants, wires that no case used, backpressure into slice 3's
+superlayer 1, the table's re-encoder, and the capture mode and divider
+restart, which no run exercised. Two runs were added (``fitstress``, a model
+case with the mean-timer off and MIN_LAYERS 3, with a track on every wire,
+steep tracks both ways and 3- to 5-hit sets; ``modes``, the divider's phase
+after both resets and capture mode), and the other runs now check counter
+clearing, back-to-back hits into every slice and superlayer, and the
+scrubber's write-backs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench_2
+     - bench_3
+     - bar
+   * - all modules
+     - 18 of 30
+     - 29 of 30
+     - 26
+   * - control logic
+     - 15 of 20
+     - 18 of 20
+     - 14
+
+The twelve runs take 16.9 s together in the sign-off command's simulator
+build. The survivors left are the upper half of the BAD_WIRE counter, which
+needs about 2^20 events, the merge's first-stage valid without a reset, which
+any core reset clears within one edge because no round is taken, and the
+segment queue's ready stuck at 1, which the seeder's credits never test. A
+second draw (``--seed 2``) caught 26 of 30 and 19 of 20.
+
+While building ``fitstress`` with the mean-timer off, the hit buffers
+overflowed when tracks came every 60 crossings in a slice, which the model
+does not show (it models no full buffer). ``fitstress`` steps the bus every
+four cycles with 90 crossings between tracks. The overflow is listed as open.

@@ -223,8 +223,9 @@ module bxid_tb;
     if (since_both_reset >= 8 && snap_axi_phase == previous_phase)
       fail("axi_phase did not toggle");
 
-    // AXI outputs may change only after a rising edge of axi_clk
-    if (since_axi_reset >= 2 && axi_outputs != previous_axi_outputs && !previous_phase)
+    // AXI outputs may change only after a rising edge of axi_clk, which is every
+    // clk edge in test mode
+    if (since_axi_reset >= 2 && axi_outputs != previous_axi_outputs && !previous_phase && !test_mode)
       fail($sformatf("AXI outputs changed after a core edge that was not an axi_clk edge (%h -> %h)",
                      previous_axi_outputs, axi_outputs));
 
@@ -359,7 +360,7 @@ module bxid_tb;
   bit axi_abort = 1'b0;
 
   task automatic axi_edge();
-    do @(posedge clk); while (!snap_axi_phase);
+    do @(posedge clk); while (!snap_axi_phase && !test_mode);
   endtask
 
   // One process runs the bus, so that the protocol code exists once. Kind 1 is
@@ -651,8 +652,31 @@ module bxid_tb;
       read_expect(expected[base + 2 * i][12:0], expected[base + 2 * i + 1], "counter");
   endtask
 
+  // Every counter that the case left above zero must read 0 after a write to it.
+  // When another case follows, WINDOWS and SEG_OUT are left standing, so that the
+  // next case's counts show whether the reset between the two cleared them.
+  task automatic check_counter_clearing(bit keep_some);
+    int count;
+    int base;
+    logic [12:0] address;
+    count = int'(expected[1 + 2 * expected_count]);
+    base = 2 + 2 * expected_count;
+    for (int i = 0; i < count; i++) begin
+      address = expected[base + 2 * i][12:0];
+      if (expected[base + 2 * i + 1] == 0)
+        continue;
+      if (keep_some && (address == ADDR_SEG_OUT || (address[12:10] == 3'b001 && address[6:2] == 5'h1F)))
+        continue;
+      if ((address >= 13'h0400 && address < 13'h0600 && address[6:2] >= 5'h10) ||
+          address == ADDR_SEG_OUT || address == ADDR_DUP_CANCELLED || address == ADDR_BAD_WIRE) begin
+        write_ok(address, 32'(i) * 32'h0101_0101);
+        read_expect(address, 32'h0, "counter after a clearing write");
+      end
+    end
+  endtask
+
   // Replays a loaded case and compares every segment and the final counters
-  task automatic run_case(bit with_reset = 1'b1);
+  task automatic run_case(bit with_reset = 1'b1, bit last = 1'b1);
     if (with_reset)
       reset_all();
     apply_case_config();
@@ -669,6 +693,7 @@ module bxid_tb;
     if (expected_index != expected_count)
       fail($sformatf("%0d segments seen, %0d expected", expected_index, expected_count));
     check_case_counters();
+    check_counter_clearing(!last);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1144,6 +1169,23 @@ module bxid_tb;
     write_ok(ADDR_IRQ_ENABLE, 32'h0);
   endtask
 
+  // After the scrub case every single error has been written back with fresh check
+  // bits, so register reads of the case's table entries find none.
+  task automatic scrubbed_clean();
+    int count;
+    int base;
+    logic [31:0] data;
+    count = int'(expected[1 + 2 * expected_count]);
+    base = 2 + 2 * expected_count;
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, TABLE_SINGLE, 32'h0);
+    for (int i = 0; i < count; i++)
+      if (expected[base + 2 * i] >= 32'h1000 && expected[base + 2 * i] < 32'h2000)
+        read_value(expected[base + 2 * i][12:0], data);
+    for (int slice = 0; slice < 4; slice++)
+      slice_expect(slice, TABLE_SINGLE, 32'h0);
+  endtask
+
   task automatic run_ecc();
     int slice;
     int segments_before;
@@ -1152,8 +1194,9 @@ module bxid_tb;
     string cases [3] = '{"ecc_buffer", "ecc_table", "ecc_scrub"};
     foreach (cases[i]) begin
       load_case(cases[i]);
-      run_case();
+      run_case(1'b1, i == 2);
     end
+    scrubbed_clean();
     slice = 1;
     reset_all();
     for (int other = 0; other < 4; other++) begin
@@ -1322,6 +1365,47 @@ module bxid_tb;
     cycles = int'(edge_count - start);
   endtask
 
+  // Back-to-back hits into every slice on both streams, while the bus advances and
+  // a table slot is reserved every fourth cycle, so that markers and slots take the
+  // write ports and ingest and the router stages must hold words back. Hits far
+  // behind the bus (late) and far ahead of it (never late while this runs) are
+  // mixed at random, so a lost or repeated word changes the counts.
+  task automatic stream_into_slices();
+    int hits;
+    int late_count;
+    int timely_count;
+    int start_bus;
+    bit late;
+    hits = 160;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_write(slice, SLOT, 32'h0000_0004);
+      write_ok(table_address(slice, 0, 14), 32'h0);
+      write_ok(table_address(slice, 4, 14), 32'h0);
+      slice_write(slice, HITS_DIRECT, 32'h0);
+      slice_write(slice, LATE_HITS, 32'h0);
+      late_count = 0;
+      timely_count = 0;
+      start_bus = current_bus;
+      gen_begin();
+      gen_advance(120);
+      for (int i = 0; i < hits; i++)
+        for (int stream = 0; stream < 2; stream++) begin
+          late = $urandom_range(1);
+          gen_hit(stream, i, hit_word(0, 24 * slice + 12, late ? 32 * (start_bus - 40) + i % 32
+                                                                 : 32 * (start_bus + 300) + i % 32));
+          if (late)
+            late_count++;
+          else
+            timely_count++;
+        end
+      play_generated();
+      step(30);
+      slice_expect(slice, HITS_DIRECT, 32'(timely_count));
+      slice_expect(slice, LATE_HITS, 32'(late_count));
+      slice_write(slice, SLOT, 32'h0000_0110);
+    end
+  endtask
+
   task automatic run_table_access();
     int slice;
     int cycles;
@@ -1376,6 +1460,7 @@ module bxid_tb;
       slice_expect(slice, LATE_HITS, 32'd0);
       slice_expect(slice, DROPPED_OTHER, 32'd0);
     end
+    stream_into_slices();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1585,6 +1670,119 @@ module bxid_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Divider phase and test mode
+
+  // Both resets from a random phase. The divider is cleared while both are low
+  // and axi_phase is first high in the cycle that ends with the fourth clk edge
+  // after the joint release (two synchroniser edges, then the second edge after
+  // them), or the second edge in test mode, where the reset comes from the pins.
+  task automatic divider_restart(int length);
+    int first_high;
+    first_high = 0;
+    step($urandom_range(8, 1));
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    queue0.delete();
+    queue1.delete();
+    for (int i = 0; i < length; i++) begin
+      @(posedge clk);
+      if (i > 0 && snap_axi_phase !== 1'b0)
+        fail($sformatf("axi_phase is %b in cycle %0d of a joint reset", snap_axi_phase, i));
+      #(output_delay);
+    end
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    for (int edge_index = 1; edge_index <= 8 && first_high == 0; edge_index++) begin
+      @(posedge clk);
+      if (snap_axi_phase === 1'b1)
+        first_high = edge_index;
+    end
+    #(output_delay);
+    if (first_high != (test_mode ? 2 : 4))
+      fail($sformatf("axi_phase first high at clk edge %0d after a joint release of length %0d",
+                     first_high, length));
+  endtask
+
+  // clk edges from the release of rst_n alone to hit0_ready high
+  task automatic core_release(output int edges);
+    rst_n = 1'b0;
+    step(10);
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (!snap_hit0_ready && edges < 40);
+    #(output_delay);
+  endtask
+
+  task automatic timed_scratch_read(input logic [31:0] want, output int cycles);
+    longint start;
+    start = edge_count;
+    read_expect(ADDR_SCRATCH, want, "SCRATCH");
+    cycles = int'(edge_count - start);
+  endtask
+
+  task automatic run_modes();
+    int func_release;
+    int capture_release;
+    int func_read;
+    int capture_read;
+    reset_all();
+
+    for (int trial = 0; trial < 4; trial++) begin
+      divider_restart(8 + trial);
+      step(10);
+    end
+    wait_slices_ready();
+    core_release(func_release);
+    write_ok(ADDR_SCRATCH, 32'h3C3C_A5A5);
+    timed_scratch_read(32'h3C3C_A5A5, func_read);
+
+    // Capture: axi_clk is clk and every reset follows its pin
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    step(2);
+    test_mode = 1'b1;
+    step(8);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    step(40);
+    for (int trial = 0; trial < 2; trial++) begin
+      divider_restart(8 + trial);
+      step(10);
+    end
+    read_expect(ADDR_ID, 32'h4258_4944, "ID in test mode");
+    write_ok(ADDR_SCRATCH, 32'h5A5A_C3C3);
+    timed_scratch_read(32'h5A5A_C3C3, capture_read);
+    axi_rst_n = 1'b0;
+    step(8);
+    axi_rst_n = 1'b1;
+    step(2);
+    read_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after an AXI reset in test mode");
+    core_release(capture_release);
+    $display("func: read %0d cycles, core release %0d; test mode: read %0d cycles, core release %0d",
+             func_read, func_release, capture_read, capture_release);
+
+    // axi_clk runs at the clk rate, so an access takes half the clk cycles, and the
+    // two synchroniser and three retiming edges of the core reset drop out
+    if (2 * capture_read > func_read + 2)
+      fail($sformatf("an AXI read took %0d clk cycles in test mode and %0d in func", capture_read, func_read));
+    if (capture_release != func_release - 5)
+      fail($sformatf("hit0_ready rose %0d edges after rst_n in test mode and %0d in func",
+                     capture_release, func_release));
+
+    // back to func
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    step(2);
+    test_mode = 1'b0;
+    step(8);
+    reset_all();
+    read_expect(ADDR_ID, 32'h4258_4944, "ID after test mode");
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     step(2);
@@ -1599,6 +1797,8 @@ module bxid_tb;
       "ecc": run_ecc();
       "table_access": run_table_access();
       "resets": run_resets();
+      "fitstress": run_case_test();
+      "modes": run_modes();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     step(20);
