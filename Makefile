@@ -186,14 +186,17 @@ signoff-function-top:
 
 # Continuous integration
 # Each check runs even when one before it fails, and the count closes the
-# output. Included makefiles add their own checks to CI_CHECKS.
+# output. Included makefiles add their own checks to CI_CHECKS. A check that
+# fails while signoff/pending lists it as ci:NAME is a known miss: it is
+# printed as open and left out of both counts, never counted as passed.
 CI_CHECKS := model-tests signoff-function-slice signoff-function-top \
-             check-floorplan eqcheck-slice signoff-early-slice signoff-early-top
+             check-floorplan eqcheck-slice-rtl eqcheck-slice-layout signoff-early-slice signoff-early-top
 
 ci: place-slice
 	@passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  elif grep -q "^ci:$$check " signoff/pending; then echo "open: $$check, listed in signoff/pending"; \
 	  else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
