@@ -35,6 +35,8 @@ run_reference = mkdir -p $1 && \
   || { tail -20 $1/ref.log; exit 1; }
 
 # Equivalence of a netlist with the RTL
+# The proofs run alone in CI, so they get more threads than the other steps.
+EQUIVALENCE_THREADS ?= 12
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs in in/ below it.
 # Against the RTL: $(call run_equivalence,FOLDER,TOP,REFERENCE,NETLIST,STAGES,CONSTANTS)
@@ -42,7 +44,7 @@ run_equivalence = rm -rf $1 && mkdir -p $1/in && \
   cp $3/ref.v $3/ref.v.boxes $3/findings.txt $1/in/ && \
   cp $4 $1/in/net.v && cp -r $5 $1/in/stages && \
   python3 tools/equivalence_job.py --top $2 --libs '$(LIBS_slow)' --constants '$6' \
-    --threads $(THREADS) --findings $1/in/findings.txt > $1/job.yaml && \
+    --threads $(EQUIVALENCE_THREADS) --findings $1/in/findings.txt > $1/job.yaml && \
   cd $$(realpath $1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1; \
   status=$$?; tail -5 check.log; exit $$status
 
@@ -51,6 +53,6 @@ run_equivalence = rm -rf $1 && mkdir -p $1/in && \
 run_netlist_equivalence = rm -rf $1 && mkdir -p $1/in && \
   cp $3 $1/in/golden.v && cp $4 $1/in/net.v && \
   python3 tools/equivalence_job.py --top $2 --golden netlist --libs '$(LIBS_slow)' --constants '$5' \
-    --threads $(THREADS) > $1/job.yaml && \
+    --threads $(EQUIVALENCE_THREADS) > $1/job.yaml && \
   cd $$(realpath $1) && $(EQUIVALENCE_TOOL) --config job.yaml > check.log 2>&1; \
   status=$$?; tail -5 check.log; exit $$status
