@@ -21,8 +21,8 @@ run are the next work. RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit `HEAD` of this branch; the run names refer to
-runs/runs.csv and the records beside it.
+The run names refer to runs/runs.csv and the records beside them; each
+record says which state of the design it ran on.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,6 +30,7 @@ runs/runs.csv and the records beside it.
 | AXI clock | 15.037 ns (clk / 2) | timed in the top placement, met | top_place_1 |
 | throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | bench_2 |
 | latency, two refits, no contention | at most 88 cycles | 88 | bench_2 |
+| testbench mutants (sign-off command) | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 18 of 20 | bench_3 |
 | slice cells | planned 18,000 (ceiling 36,000) | 62,687, **over** | synth_slice |
 | top cells | planned 10,000 (ceiling 20,000) | 15,260 | synth_top |
 | slice utilization | 54% | sized at 54%, 56% of the core after placement with the SRAMs | slice_place_2 |
@@ -63,7 +64,10 @@ macro or an open supply pin), and then runs the model's tests, the sign-off
 command's lock, design and testbench checks on both levels (with mutants on
 the top), the floorplan and scan check, equivalence of the placed slice with
 the RTL, and the sign-off command's early constraint check on both levels.
-It closes with a line `N passed, N failed`.
+It closes with a line `N passed, N failed`. A check that fails while
+signoff/pending lists it as `ci:NAME` is printed as open and counted in
+neither number. At present that is the proof of the synthesized slice
+against its RTL, whose search ends inconclusive on one product bit.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`,
 `make synth-top`, `make place-top`, `make eqcheck-slice`, `make eqcheck-top`,
