@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE pictures synth-slice synth-slice-trial place-slice abstract-slice \
-        eqcheck-slice eqcheck-slice-rtl eqcheck-slice-layout check-floorplan \
+        equivalence-slice equivalence-slice-rtl equivalence-slice-layout check-floorplan \
         signoff-early-slice ci clean-slice model-tests signoff-function-slice signoff-function-top
 
 THREADS ?= 6
@@ -154,13 +154,13 @@ $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v:
 	$(slice_stage_env) STAGE_INPUT=$< NETLIST=$@ \
 	  $(call run_layout,tools/equivalence_netlist.tcl,$(@:.v=.log))
 
-eqcheck-slice-rtl: $(SLICE_NETLIST)
+equivalence-slice-rtl: $(SLICE_NETLIST)
 	$(call run_equivalence,$(SLICE_EQUIVALENCE)/rtl,$(SLICE_TOP),$(SLICE_SYNTH)/reference,$<,$(SLICE_SYNTH)/stages,scan_en)
 
-eqcheck-slice-layout: $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v
+equivalence-slice-layout: $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v
 	$(call run_netlist_equivalence,$(SLICE_EQUIVALENCE)/layout,$(SLICE_TOP),$<,$(word 2,$^),scan_en)
 
-eqcheck-slice: eqcheck-slice-rtl eqcheck-slice-layout
+equivalence-slice: equivalence-slice-rtl equivalence-slice-layout
 
 # Floorplan and scan targets on the placed slice
 CHECK_DEF ?= $(SLICE_OUT)/8_detail_place.def
@@ -190,7 +190,7 @@ signoff-function-top:
 # fails while signoff/pending lists it as ci:NAME is a known miss: it is
 # printed as open and left out of both counts, never counted as passed.
 CI_CHECKS := model-tests signoff-function-slice signoff-function-top \
-             check-floorplan eqcheck-slice-rtl eqcheck-slice-layout signoff-early-slice signoff-early-top
+             check-floorplan equivalence-slice-rtl equivalence-slice-layout signoff-early-slice signoff-early-top
 
 ci: place-slice
 	@passed=0; failed=0; \

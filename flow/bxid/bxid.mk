@@ -1,6 +1,6 @@
 # Top level: synthesis, layout through the clock tree and global route, equivalence
 
-.PHONY: synth-top place-top clock-top route-top check-top eqcheck-top clean-top signoff-early-top
+.PHONY: synth-top place-top clock-top route-top check-top equivalence-top clean-top signoff-early-top
 
 TOP     := bxid
 TOP_OUT := $(BUILD)/bxid
@@ -88,7 +88,7 @@ $(TOP_OUT)/equivalence/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.
 	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ \
 	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_OUT)/equivalence/netlist.log)
 
-eqcheck-top: $(TOP_OUT)/equivalence/net.v
+equivalence-top: $(TOP_OUT)/equivalence/net.v
 	$(call run_top_equivalence,$(TOP_OUT)/equivalence/run,$(TOP),$(TOP_RTL),$<,$(TOP_SYNTH)/stages)
 
 clean-top:

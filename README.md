@@ -70,7 +70,7 @@ neither number. At present that is the proof of the synthesized slice
 against its RTL, whose search ends inconclusive on one product bit.
 
 Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`,
-`make synth-top`, `make place-top`, `make eqcheck-slice`, `make eqcheck-top`,
+`make synth-top`, `make place-top`, `make equivalence-slice`, `make equivalence-top`,
 `make check-floorplan` and `make pictures`. The reference model writes the
 test cases with `python3 model/gen_cases.py --out tests/cases`.
 
