@@ -2,11 +2,11 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE pictures synth-slice synth-slice-trial place-slice abstract-slice \
+.PHONY: FORCE pictures synth-slice synth-slice-trial place-slice clock-slice route-slice finish-slice gds-slice abstract-slice \
         equivalence-slice equivalence-slice-rtl equivalence-slice-layout check-floorplan \
         signoff-early-slice ci clean-slice model-tests signoff-function-slice signoff-function-top
 
-THREADS ?= 6
+THREADS ?= 8
 BUILD   := build
 
 # Kit views
@@ -95,6 +95,13 @@ SLICE_SCRIPT_5_grid          := grid.tcl
 SLICE_SCRIPT_6_global_place  := global_place.tcl
 SLICE_SCRIPT_7_scan_stitch   := scan_stitch.tcl
 SLICE_SCRIPT_8_detail_place  := detail_place.tcl
+SLICE_SCRIPT_9_clock         := clock.tcl
+SLICE_SCRIPT_10_global_route := global_route.tcl
+SLICE_SCRIPT_11_detail_route := detail_route.tcl
+SLICE_SCRIPT_12_finish       := finish.tcl
+# From the clock tree on, hold is repaired, so the fast corner is loaded too.
+SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 12_finish
+SLICE_TREE_STAGES := 10_global_route 11_detail_route 12_finish
 
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
@@ -103,10 +110,11 @@ slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT)
 define slice_stage
 $(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST) $(SLICE_SDC)) \
-	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(THREADS) $(RCX_RULES_slow) $(LIBS_slow))
+	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
 
 $(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
-	$(slice_stage_env) STAGE=$2 STAGE_SCRIPT=$(SLICE_SCRIPT_$2) \
+	$(slice_stage_env) $(if $(filter $2,$(SLICE_FAST_STAGES)),LIBS_FAST='$(LIBS_fast)') \
+	  $(if $(filter $2,$(SLICE_TREE_STAGES)),CLOCK_TREE_BUILT=1) STAGE=$2 STAGE_SCRIPT=$(SLICE_SCRIPT_$2) \
 	  STAGE_INPUT=$(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST)) \
 	  $$(call run_layout,flow/lib/run_stage.tcl,$(SLICE_OUT)/$2.log)
 endef
@@ -118,14 +126,22 @@ $(eval $(call slice_stage,4_scan_swap,5_grid))
 $(eval $(call slice_stage,5_grid,6_global_place))
 $(eval $(call slice_stage,6_global_place,7_scan_stitch))
 $(eval $(call slice_stage,7_scan_stitch,8_detail_place))
+$(eval $(call slice_stage,8_detail_place,9_clock))
+$(eval $(call slice_stage,9_clock,10_global_route))
+$(eval $(call slice_stage,10_global_route,11_detail_route))
+$(eval $(call slice_stage,11_detail_route,12_finish))
 
 place-slice: $(SLICE_OUT)/8_detail_place.odb
+clock-slice: $(SLICE_OUT)/9_clock.odb
+route-slice: $(SLICE_OUT)/11_detail_route.odb
+finish-slice: $(SLICE_OUT)/12_finish.odb
 
 # Timing views and abstract of the slice
 # Each corner is written in a session of its own, from constraints without
 # the driving cells, which name the slow library. Until the slice is routed,
 # the views come from the placed database and are estimates.
-ABSTRACT_STAGE ?= 8_detail_place
+ABSTRACT_STAGE ?= 12_finish
+ABSTRACT_SPEF  := $(if $(filter 12_finish,$(ABSTRACT_STAGE)),$(SLICE_OUT)/final.spef)
 SLICE_CORNERS  := slow typ fast
 
 $(SLICE_OUT)/abstract.sdc: $(SLICE_SDC)
@@ -134,12 +150,28 @@ $(SLICE_OUT)/abstract.sdc: $(SLICE_SDC)
 
 $(SLICE_OUT)/views/$(SLICE_TOP)_%.lib: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(SLICE_OUT)/abstract.sdc flow/lib/abstract.tcl
 	mkdir -p $(dir $@)
-	$(slice_stage_env) LIBS='$(LIBS_$*)' RCX_RULES=$(RCX_RULES_$*) CORNER=$* STAGE_INPUT=$< SDC=$(SLICE_OUT)/abstract.sdc \
+	$(slice_stage_env) LIBS='$(LIBS_$*)' RCX_RULES=$(RCX_RULES_$*) CORNER=$* STAGE_INPUT=$< SDC=$(SLICE_OUT)/abstract.sdc SPEF=$(ABSTRACT_SPEF) \
 	  $(call run_layout,flow/lib/abstract.tcl,$(SLICE_OUT)/views/abstract_$*.log)
 
 abstract-slice: $(foreach corner,$(SLICE_CORNERS),$(SLICE_OUT)/views/$(SLICE_TOP)_$(corner).lib)
 
 $(SLICE_OUT)/views/$(SLICE_TOP).lef: $(SLICE_OUT)/views/$(SLICE_TOP)_slow.lib
+
+# GDS of a block: the router's DEF with the cells' and macros' own layouts
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+CELL_GDS     := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS     := $(foreach macro,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+PYTHON_EXE   ?= python3
+# $(call merge_gds,DEF,MACRO_LEFS,MACRO_GDS,OUT)
+merge_gds = $(PYTHON_EXE) scripts/merge_gds.py --def $1 --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$2) \
+  --gds $(CELL_GDS) $(addprefix --gds ,$3) --out $4
+
+$(SLICE_OUT)/$(SLICE_TOP).gds: $(SLICE_OUT)/12_finish.odb scripts/merge_gds.py
+	$(call merge_gds,$(SLICE_OUT)/12_finish.def,$(SRAM_LEFS),$(SRAM_GDS),$@) > $(SLICE_OUT)/gds.log 2>&1 \
+	  || { tail -5 $(SLICE_OUT)/gds.log; exit 1; }
+
+gds-slice: $(SLICE_OUT)/$(SLICE_TOP).gds
 
 # Equivalence of the placed, stitched netlist with the RTL, in two proofs:
 # the RTL against the synthesized netlist, guided by the hints of synthesis,

@@ -4,7 +4,7 @@ design = "designs/bxid_slice.json"
 
 [files]
 synth = "build/synth/bxid_slice/bxid_slice.v"
-def = "build/bxid_slice/8_detail_place.def"
+def = "build/bxid_slice/12_finish.def"
 gds = "build/bxid_slice/bxid_slice.gds"
 
 [[macro]]

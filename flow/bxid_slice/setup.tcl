@@ -75,10 +75,15 @@ set scan_band 15.12
 
 # Routing
 set routing_layers Metal1-Metal5
-set layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Placement
 set placement_density 0.68
+
+# Repair
+# Hold is repaired with some margin, since flat timing reads a few ps worse
+set hold_margin 0.05
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*

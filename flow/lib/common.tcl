@@ -16,13 +16,28 @@ proc read_views {} {
   }
 }
 
+# With LIBS_FAST given, the session holds two corners, slow and fast
 proc read_timing_views {} {
+  if {[env_or LIBS_FAST ""] eq ""} {
+    foreach lib $::env(LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib $::env(LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
   }
 }
 
+# After the tree, the constraints' port budgets follow the clock arrival.
 proc load_design {input} {
+  if {[env_or CLOCK_TREE_BUILT 0]} {
+    set ::clock_tree_built 1
+  }
   if {[file extension $input] eq ".odb"} {
     read_db $input
     read_timing_views

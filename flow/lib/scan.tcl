@@ -200,7 +200,7 @@ proc stitch_scan_chains {flop_pattern chains scan_in scan_out lockup_master tie_
     set clock [[$last findITerm CLK] getNet]
     set lockup [odb::dbInst_create [block] $lockup_cell "scan_lockup_$chain"]
     set tie [odb::dbInst_create [block] $tie_cell "scan_lockup_tie_$chain"]
-    set tie_net [new_net "scan_lockup_tie_$chain"]
+    set tie_net [new_net "scan_lockup_high_$chain"]
     [$tie findITerm [lindex $tie_high 1]] connect $tie_net
     connect_pin $lockup D $previous
     connect_pin $lockup GATE_N $clock
