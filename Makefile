@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE pictures synth-slice synth-slice-trial place-slice clock-slice route-slice finish-slice gds-slice abstract-slice \
+.PHONY: FORCE signoff signoff-slice signoff-top scan-shift-final pictures synth-slice synth-slice-trial place-slice clock-slice route-slice finish-slice gds-slice abstract-slice \
         equivalence-slice equivalence-slice-rtl equivalence-slice-layout check-floorplan \
         signoff-early-slice ci clean-slice model-tests signoff-function-slice signoff-function-top
 
@@ -106,11 +106,16 @@ SLICE_TREE_STAGES := 10_global_route 11_detail_route 12_finish
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
 
+# The slice's stages always run on the same number of threads, whatever
+# THREADS a caller gives, because results differ between thread counts.
+SLICE_THREADS := 8
+$(SLICE_OUT)/%.odb: override THREADS := $(SLICE_THREADS)
+
 # $(call slice_stage,PREVIOUS,STAGE)
 define slice_stage
 $(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST) $(SLICE_SDC)) \
-	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
+	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(SLICE_THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
 
 $(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
 	$(slice_stage_env) $(if $(filter $2,$(SLICE_FAST_STAGES)),LIBS_FAST='$(LIBS_fast)') \
@@ -216,6 +221,26 @@ signoff-function-slice:
 signoff-function-top:
 	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_top --only lock,design,bench,mutants
 
+# Full sign-off of both levels from the netlists to GDS, then the
+# measurements that the sign-off command leaves to the project. Every step
+# runs even when one before it fails, and the list of failures closes the
+# output. The slice's run goes to build/signoff/bxid_slice, where the top's
+# levels check looks for it.
+SIGNOFF_STEPS = signoff-slice signoff-top $(MEASUREMENTS)
+
+signoff-slice: gds-slice abstract-slice
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(SLICE_TOP)
+
+signoff-top: gds-top
+	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bxid
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all steps passed"
+
 # Continuous integration
 # Each check runs even when one before it fails, and the count closes the
 # output. Included makefiles add their own checks to CI_CHECKS. A check that
@@ -239,6 +264,19 @@ clean-slice:
 
 # Top level rules
 -include flow/bxid/bxid.mk
+
+# Scan shift simulation of the netlists
+include tools/scan.mk
+CI_CHECKS += scan-shift-slice
+
+# Measurements of the routed levels
+scan-shift-final: $(SLICE_OUT)/12_finish.odb
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_OUT)/final.v
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_SLICE_NETLIST=$(SLICE_OUT)/final.v
+
+MEASUREMENTS := scan-shift-final
+-include flow/reports.mk
+MEASUREMENTS += flat-timing clock-report layout-figures ir-share
 
 FORCE:
 

@@ -98,3 +98,19 @@ load_ff = 20
 # The flow platform's technology LEF lacks the top via arrays of the grid
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch, added with the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "no slice register has bits 31:30; a write ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset comes already selected from the top in test mode and its clock gates take scan_en, so the slice has no use for test_mode; the port keeps the four copies' scan interface uniform"

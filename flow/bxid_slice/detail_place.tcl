@@ -1,5 +1,7 @@
 # Electrical repair and detailed placement
 
+# Every port gets its own buffer beside the pin, as the top level expects
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

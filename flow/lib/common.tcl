@@ -175,6 +175,8 @@ proc report_stage {stage} {
   report_design_area >> $report
   report_wns -digits 3 >> $report
   report_tns -digits 3 >> $report
+  report_worst_slack -max -digits 3 >> $report
+  report_worst_slack -min -digits 3 >> $report
   report_checks -path_delay max -group_path_count 20 -format end -digits 3 >> $report
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 >> $report
 }

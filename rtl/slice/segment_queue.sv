@@ -30,9 +30,10 @@ module segment_queue #(
 
   // Slot storage
   // Bits 11:0 of a segment repeat the window index, so only bits 63:12 are
-  // stored and the index is taken from the slot.
+  // stored (as 51:0) and the index is taken from the slot. The stores are
+  // zero-based so that every tool names their bits alike.
   logic [11:0] slot_window    [SLOTS];
-  logic [63:12] slot_segment  [SLOTS];
+  logic [51:0] slot_segment   [SLOTS];
   logic [SLOTS-1:0] slot_candidate;
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_accept;
@@ -68,7 +69,7 @@ module segment_queue #(
   // Result capture
   logic [SLOTS-1:0] result_hit;
   logic [SLOTS-1:0] result_accept;
-  logic [63:12]     result_segment [SLOTS];
+  logic [51:0]      result_segment [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
