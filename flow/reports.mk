@@ -1,0 +1,144 @@
+# Measurements of both levels that sign-off leaves to the project
+
+.PHONY: flat-timing clock-report layout-figures ir-share
+
+REPORTS        := $(BUILD)/reports
+REPORT_THREADS ?= 4
+REPORT_CORNERS := slow fast
+REPORT_MODES   := func shift
+
+# The sessions read large netlists, so they take their own thread count.
+flat-timing clock-report layout-figures ir-share: THREADS = $(REPORT_THREADS)
+
+# Inputs
+# By default the final stage of each level, with its extracted SPEF. With
+# PARASITICS=estimate the placed databases stand in, with parasitics
+# estimated from the placement, and every report says so.
+PARASITICS ?= extracted
+
+ifeq ($(PARASITICS),estimate)
+SLICE_LAYOUT ?= $(SLICE_OUT)/8_detail_place.odb
+TOP_LAYOUT   ?= $(TOP_OUT)/5_detail_place.odb
+else ifeq ($(PARASITICS),extracted)
+SLICE_LAYOUT ?= $(SLICE_OUT)/12_finish.odb
+TOP_LAYOUT   ?= $(TOP_OUT)/10_finish.odb
+else
+$(error PARASITICS is $(PARASITICS), not extracted or estimate)
+endif
+
+# Estimated parasitics, one session per level, which also writes the
+# netlist that matches them. Placement is cheap to estimate again, so they
+# are redone on every call. A level can still be given its extracted
+# netlist and SPEF on the command line, and is then not estimated.
+ESTIMATE := $(REPORTS)/estimate
+ESTIMATE_SLICE := $(ESTIMATE)/$(SLICE_TOP).v $(foreach corner,$(REPORT_CORNERS),$(ESTIMATE)/$(SLICE_TOP)_$(corner).spef)
+ESTIMATE_TOP   := $(ESTIMATE)/$(TOP).v $(foreach corner,$(REPORT_CORNERS),$(ESTIMATE)/$(TOP)_$(corner).spef)
+
+ifeq ($(PARASITICS),estimate)
+FLAT_SLICE_NETLIST ?= $(ESTIMATE)/$(SLICE_TOP).v
+FLAT_TOP_NETLIST   ?= $(ESTIMATE)/$(TOP).v
+$(foreach corner,$(REPORT_CORNERS),$(eval FLAT_SLICE_SPEF_$(corner) ?= $(ESTIMATE)/$(SLICE_TOP)_$(corner).spef))
+$(foreach corner,$(REPORT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) ?= $(ESTIMATE)/$(TOP)_$(corner).spef))
+else
+FLAT_SLICE_NETLIST ?= $(SLICE_OUT)/final.v
+FLAT_TOP_NETLIST   ?= $(TOP_OUT)/final.v
+# One extraction serves both corners at each level, since the kit's
+# pattern rules do. A level with extractions per corner names them here.
+FLAT_SLICE_SPEF_slow ?= $(SLICE_OUT)/final.spef
+FLAT_SLICE_SPEF_fast ?= $(SLICE_OUT)/final.spef
+FLAT_TOP_SPEF_slow   ?= $(TOP_OUT)/final.spef
+FLAT_TOP_SPEF_fast   ?= $(TOP_OUT)/final.spef
+endif
+FLAT_INPUTS := $(filter $(ESTIMATE_SLICE) $(ESTIMATE_TOP),$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST))
+
+# A level's layout may be a database or a DEF, which then needs the views.
+slice_views = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)'
+top_views   = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)'
+
+$(ESTIMATE_SLICE) &: scripts/flat_timing.tcl FORCE
+	mkdir -p $(ESTIMATE)
+	$(slice_views) LIBS='$(LIBS_slow)' LIBS_FAST='$(LIBS_fast)' \
+	  RCX_RULES=$(RCX_RULES_slow) BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) SDC=$(SLICE_SDC) ESTIMATE_LAYOUT=$(SLICE_LAYOUT) \
+	  ESTIMATE_SPEF=$(ESTIMATE)/$(SLICE_TOP).spef ESTIMATE_NETLIST=$(ESTIMATE)/$(SLICE_TOP).v \
+	  $(call run_layout,scripts/flat_timing.tcl,$(ESTIMATE)/$(SLICE_TOP).log)
+
+# The top's estimate reads the slice's timing views, as its layout does.
+$(ESTIMATE_TOP) &: scripts/flat_timing.tcl FORCE
+	mkdir -p $(ESTIMATE)
+	$(top_views) LIBS='$(CELL_LIB_slow) $(SLICE_VIEWS)/$(SLICE_TOP)_slow.lib' LIBS_FAST='$(CELL_LIB_fast) $(SLICE_VIEWS)/$(SLICE_TOP)_fast.lib' \
+	  RCX_RULES=$(RCX_RULES_slow) BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) SDC=$(TOP_SDC) ESTIMATE_LAYOUT=$(TOP_LAYOUT) \
+	  ESTIMATE_SPEF=$(ESTIMATE)/$(TOP).spef ESTIMATE_NETLIST=$(ESTIMATE)/$(TOP).v \
+	  $(call run_layout,scripts/flat_timing.tcl,$(ESTIMATE)/$(TOP).log)
+
+# Flat sessions
+# $(call flat_env,CORNER)
+flat_env = PARASITICS=$(PARASITICS) ESTIMATE_DIR=$(ESTIMATE) TOP=$(TOP) SLICE=$(SLICE_TOP) LIBS='$(LIBS_$1)' CORNER=$1 \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  TOP_SPEF=$(FLAT_TOP_SPEF_$1) SLICE_SPEF=$(FLAT_SLICE_SPEF_$1)
+
+# Every session runs even when one before it fails, so that all reports
+# are written, and the target fails at the end on a missing input or
+# figure or a missed limit.
+FLAT_TIMING := $(REPORTS)/flat_timing
+
+flat-timing: $(FLAT_INPUTS)
+	mkdir -p $(FLAT_TIMING)
+	rm -f $(FLAT_TIMING)/* $(REPORTS)/flat_timing.rpt
+	@status=0; \
+	$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
+	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=constraints/$(TOP)_$(mode).sdc REPORT=$(FLAT_TIMING)/$(mode)_$(corner).rpt \
+	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_TIMING)/$(mode)_$(corner).log) ) || status=1; )) \
+	cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(FLAT_TIMING)/$(mode)_$(corner).rpt)) \
+	  > $(REPORTS)/flat_timing.rpt || status=1; \
+	grep -h '^flat timing' $(FLAT_TIMING)/*.log; \
+	exit $$status
+
+# Clock tree figures at each corner, in functional mode
+CLOCK_REPORT := $(REPORTS)/clock_report
+
+clock-report: $(FLAT_INPUTS)
+	mkdir -p $(CLOCK_REPORT)
+	rm -f $(CLOCK_REPORT)/* $(REPORTS)/clock_report.rpt
+	@status=0; \
+	$(foreach corner,$(REPORT_CORNERS), \
+	  ( $(call flat_env,$(corner)) SDC=constraints/$(TOP)_func.sdc REPORT=$(CLOCK_REPORT)/$(corner).rpt \
+	    $(call run_layout,scripts/clock_report.tcl,$(CLOCK_REPORT)/$(corner).log) ) || status=1; ) \
+	cat $(foreach corner,$(REPORT_CORNERS),$(CLOCK_REPORT)/$(corner).rpt) > $(REPORTS)/clock_report.rpt || status=1; \
+	grep -h '^clock report' $(CLOCK_REPORT)/*.log; \
+	exit $$status
+
+# Layout figures of each level, the slice first, since the top's hold
+# buffer share counts every slice copy
+LAYOUT_FIGURES := $(REPORTS)/layout_figures
+
+layout-figures:
+	mkdir -p $(LAYOUT_FIGURES)
+	rm -f $(LAYOUT_FIGURES)/* $(REPORTS)/layout_figures.rpt
+	@status=0; \
+	( $(slice_views) LEVEL=slice LAYOUT=$(SLICE_LAYOUT) SETUP=$(SLICE_FLOW)/setup.tcl \
+	    REPORT=$(LAYOUT_FIGURES)/slice.rpt FIGURES=$(LAYOUT_FIGURES)/slice.txt \
+	    $(call run_layout,scripts/layout_figures.tcl,$(LAYOUT_FIGURES)/slice.log) ) || status=1; \
+	( $(top_views) LEVEL=top LAYOUT=$(TOP_LAYOUT) SLICE=$(SLICE_TOP) SLICE_FIGURES=$(LAYOUT_FIGURES)/slice.txt \
+	    REPORT=$(LAYOUT_FIGURES)/top.rpt FIGURES=$(LAYOUT_FIGURES)/top.txt \
+	    $(call run_layout,scripts/layout_figures.tcl,$(LAYOUT_FIGURES)/top.log) ) || status=1; \
+	cat $(LAYOUT_FIGURES)/slice.rpt $(LAYOUT_FIGURES)/top.rpt > $(REPORTS)/layout_figures.rpt || status=1; \
+	grep -h '^layout figures' $(LAYOUT_FIGURES)/*.log; \
+	exit $$status
+
+# Drop of both levels added at each slice copy, at the typical corner
+# that sign-off's power and drop checks use
+IR_SHARE := $(REPORTS)/ir_share
+IR_SLICE_SPEF ?= $(SLICE_OUT)/final.spef
+IR_TOP_SPEF   ?= $(TOP_OUT)/final.spef
+
+ir-share:
+	mkdir -p $(IR_SHARE)
+	rm -f $(IR_SHARE)/* $(REPORTS)/ir_share.rpt
+	$(slice_views) PARASITICS=$(PARASITICS) LEVEL=slice LAYOUT=$(SLICE_LAYOUT) LIBS='$(LIBS_typ)' SDC=$(SLICE_SDC) SPEF=$(IR_SLICE_SPEF) \
+	  OUT_DIR=$(IR_SHARE) FIGURES=$(IR_SHARE)/slice.txt \
+	  $(call run_layout,scripts/ir_share.tcl,$(IR_SHARE)/slice.log)
+	$(top_views) PARASITICS=$(PARASITICS) LEVEL=top LAYOUT=$(TOP_LAYOUT) LIBS='$(CELL_LIB_typ) $(SLICE_VIEWS)/$(SLICE_TOP)_typ.lib' \
+	  SDC=$(TOP_SDC) SPEF=$(IR_TOP_SPEF) SLICE=$(SLICE_TOP) SLICE_FIGURES=$(IR_SHARE)/slice.txt \
+	  OUT_DIR=$(IR_SHARE) FIGURES=$(IR_SHARE)/top.txt REPORT=$(REPORTS)/ir_share.rpt \
+	  $(call run_layout,scripts/ir_share.tcl,$(IR_SHARE)/top.log)
+	@grep -h '^ir share' $(IR_SHARE)/*.log

@@ -1,0 +1,431 @@
+Measurements across the levels
+==============================
+
+Sign-off times each level on its own, with the slice as a Liberty view at
+the top. A path between two slices, or between a slice and the top, is
+then timed only through that view, the top's H-tree is never seen together
+with the slices' trees, and the drops of the two grids are never added up.
+Four make targets measure these from the two levels' own databases,
+netlists and SPEF files. Each writes a short report under
+``build/reports`` and fails when an input, a report section or a figure is
+missing, or when a limit is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - sessions
+     - limits
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - slow and fast, each in ``func`` and ``shift``
+     - setup and hold WNS >= 0, tap spread <= 60 ps, hold buffers <= 8% of
+       cell area
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl``
+     - slow and fast, ``func``
+     - insertion delay <= 5.1 ns, skew over both levels <= 0.6 ns, tap
+       spread <= 60 ps
+   * - ``layout-figures``
+     - ``scripts/layout_figures.tcl``
+     - slice database, then top database
+     - channels <= 60 um, the slice's outline the same at both levels,
+       hold buffers <= 8%, utilization against the 54% target
+   * - ``ir-share``
+     - ``scripts/ir_share.tcl``
+     - slice database, then top database, typical corner
+     - drop of both levels added <= 3% of the supply per rail
+
+By default the targets read the final stage of each level
+(``12_finish.odb``, ``final.v`` and ``final.spef`` of the slice and
+``10_finish.odb``, ``final.v`` and ``final.spef`` of the top). One extraction
+serves both corners at each level, as the kit's pattern rules do.
+``PARASITICS=estimate`` takes the placed databases instead and estimates
+their wires from the placement, with the flow's own estimate settings,
+propagated clocks and a free ``scan_en``. Every report of such a run says
+``ESTIMATE`` and marks each estimated SPEF. One level can still be given
+its extracted netlist and SPEF on the command line, for example::
+
+   make flat-timing clock-report PARASITICS=estimate \
+     FLAT_SLICE_NETLIST=build/bxid_slice/final.v \
+     FLAT_SLICE_SPEF_slow=build/bxid_slice/final.spef \
+     FLAT_SLICE_SPEF_fast=build/bxid_slice/final.spef
+
+The sessions run with four threads (``REPORT_THREADS``). A flat session of
+the whole block (about 290,000 instances) takes about 15 s, so the flat
+timing takes about a minute and the clock report about 40 s, estimates
+included.
+
+How the figures are taken
+-------------------------
+
+The flat design links the top's netlist with the slice's netlist as the
+``bxid_slice`` module. Each copy reads the slice's SPEF with
+``read_spef -path u_sliceN``, and the top reads its own. The SPEF files are
+read ahead of the constraints, because the port budgets count from the
+registers' mean clock arrival, which the constraints work out as they are
+read.
+
+* Setup and hold WNS and TNS are taken over every path group, so recovery,
+  removal, clock gating and the reset ``set_max_delay`` count too.
+* A cross-partition path is sorted by the level of its start and end
+  registers (slice to slice, slice to top, top to slice). Top ports are
+  left out. The slices' boundary pins are not used as ``-through`` points
+  because a link net joins two slices directly, both pins fall on one
+  wire, and the timer then finds no path.
+* A clock arrival is the rising edge's arrival midway between early and
+  late, as the port budgets count it. The tap of a slice is the cell input
+  that its ``clk`` pin drives, which is the first buffer of its tree.
+* The insertion delay is the latest register arrival of either level. The
+  skew is the latest minus the earliest arrival over the registers of both
+  levels. ``report_clock_skew`` between related registers is printed
+  beside it for comparison only.
+* SRAMs, clock gates and the divider register are no sinks of the tree and
+  are left out. The registers behind a clock gate whose enable is tied off
+  (the column link inputs of slices 0 and 3, 104 registers) see no clock,
+  and are counted apart.
+* Hold buffers are the cells that hold repair inserts, named ``holdN``.
+  Their share counts all four slice copies and the top, over the
+  standard-cell area without SRAMs, fill and decap cells.
+* Slice utilization is the standard-cell area over the core area less the
+  SRAMs grown by the flow's 40 um halo (overlapping halos counted once).
+  The 54% target holds at RTL freeze, so the figure is reported against it
+  and not judged, since the tree and the repairs add area later.
+* A channel is the gap between the facing edges of two slice copies that
+  overlap along the other axis. The copies take the slice's own outline,
+  which must be the one that the top was placed with.
+
+Drop shares
+-----------
+
+Each level's sign-off run already judges its own grid's worst static drop
+against that level's share, 2% for the slice and 1% for the top, and the
+top's run counts each slice copy with the slice's own power. What it leaves
+out is the sum that a slice cell sees: the top's drop at the copy's supply
+pins plus the slice's own drop. ``ir-share`` adds these for each copy and
+rail and holds the sum to the 3% of the rail. It runs
+``analyze_power_grid`` at the typical corner, with the supply from the
+cell library (1.20 V) and the timer's default activity, since no workload
+activity is read. Each grid is fed over its top layer, which holds the
+level's supply pins (TopMetal1 straps in the slice, TopMetal2 straps and
+ring at the top). Each slice copy takes the slice's power from the first
+session, which its timing view does not carry. The level shares are
+printed below the sums for reference.
+
+Runs
+----
+
+The main run reads the final stage of both levels, with extracted SPEF:
+the slice's ``12_finish`` database, ``final.v`` and ``final.spef``, and the
+top's ``10_finish`` database, ``final.v`` and ``final.spef``, which was
+placed and routed on that slice's abstract. A run on the top's previous
+``10_finish``, built from the same slice, came first and is summed up after
+it. Three earlier runs on estimated parasitics developed the scripts and
+are kept below for the record.
+
+Final stages, extracted
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+     - worst hold path
+   * - func
+     - slow
+     - +0.237
+     - +0.220
+     - 0
+     - write pointer into a hit buffer SRAM, in ``u_slice3``
+   * - func
+     - fast
+     - +1.641
+     - +0.056
+     - 0
+     - ingest word into a hit buffer SRAM, in ``u_slice2``
+   * - shift
+     - slow
+     - +3.741
+     - +0.071
+     - 0
+     - ``u_axi_regs/s_axi_rdata[22]`` to its port
+   * - shift
+     - fast
+     - +7.251
+     - -0.066
+     - -1.522
+     - ``u_axi_regs/s_axi_rdata[22]`` to its port
+
+Setup TNS is 0 everywhere. The functional mode passes at both corners, and
+the worst setup path lies inside a slice, in a fit lane's moment sums
+(``u_slice3/g_lane[1].u_lane``). In shift mode at fast, the AXI read data
+leave their registers before the mean clock arrival, which the outputs'
+0 ns minimum budget does not allow, so shift hold misses by 66 ps. Note
+that the port budgets count from the mean arrival over the registers of
+both levels here, while the top's sign-off run counts only the top's own
+registers, whose mean lies 0.11 ns later at fast. That later reference
+makes the same miss larger there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - slice to slice (links)
+     - +4.53 to +5.28
+     - +0.90 to +1.44
+     - +0.30 to +0.53
+   * - slice to top
+     - +1.62 to +1.73
+     - +0.73 to +0.95
+     - +0.23 to +0.28
+   * - top to slice
+     - +0.73 to +2.09
+     - +1.03 to +1.09
+     - +0.39 to +0.40
+
+The tightest crossing is the configuration request from
+``u_config_bridge`` into a slice's response register (+0.734 ns at slow).
+The slice copies that are not neighbours have no path between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - slice taps (ns)
+     - 0.608 to 0.611
+     - 0.274 to 0.277
+     -
+   * - tap spread (ps)
+     - 3.0
+     - 2.6
+     - 60
+   * - slice registers (ns)
+     - 2.036 to 2.225
+     - 0.917 to 1.051
+     -
+   * - top registers (ns)
+     - 2.198 to 2.358
+     - 1.025 to 1.186
+     -
+   * - insertion delay (ns)
+     - 2.358
+     - 1.186
+     - 5.1
+   * - skew, both levels (ns)
+     - 0.322
+     - 0.269
+     - 0.6
+
+The slice's tree takes 1.43 to 1.61 ns from its tap at slow, and the top's
+own registers land 0.13 to 0.16 ns after the slices' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - slice utilization
+     - 56.94%
+     - target 54%
+   * - channels, vertical and horizontal (um)
+     - 60.00, 56.70
+     - 60
+   * - hold buffers in the slice
+     - 310 cells, 0.24% of its cell area
+     -
+   * - hold buffers at the top
+     - 3,405 cells, 5.88% of its cell area
+     -
+   * - hold buffers, top and four slices
+     - 4,645 cells, 0.75% (38,852 of 5,191,381 um2)
+     - 8%
+
+The flat count and the layout count of hold buffers agree. The slice
+outline in the top's database is the slice's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice's own drop (mV)
+     - top at the copies (mV)
+     - worst sum
+     - limit
+   * - VDD
+     - 15.5 (1.29%)
+     - 0.23 to 0.30
+     - 1.317%
+     - 3%
+   * - VSS
+     - 13.5 (1.13%)
+     - 0.23 to 0.30
+     - 1.150%
+     - 3%
+
+The slice draws 0.302 W per copy and the block 1.28 W at the default
+activity. The top's own grid drops at most 2.75 mV on VDD and 3.54 mV on
+VSS (0.30%), away from the slices.
+
+On the top's previous ``10_finish`` the same run read setup +0.237 and
+hold +0.220 ns at slow and +1.585 and +0.019 ns at fast in the functional
+mode, and missed shift hold at both corners (-0.057 ns at slow, -0.128 ns
+at fast, both on ``s_axi_rdata``). Its skew was 0.309 ns and its hold
+buffers 0.77% of the cell area.
+
+Earlier runs on estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice input
+     - top input
+   * - placed
+     - ``8_detail_place``, estimated
+     - ``5_detail_place``, estimated
+   * - tree
+     - ``9_clock``, estimated
+     - ``6_clock`` (earlier abstract), estimated
+   * - routed slice
+     - ``12_finish``, ``final.v`` and ``final.spef``, extracted
+     - ``6_clock`` (earlier abstract), estimated
+
+Neither placed database has a clock tree, and with propagated clocks their
+unbuffered clock nets give arrivals of 130 to 180 ns, so the placed run
+only showed that the targets run from end to end. The top's ``6_clock``
+database of that time was built on an earlier abstract of the slice, with
+the divider register behind a 7 ns chain of delay cells, so its clock and
+hold figures said nothing about the design. The estimates follow the
+flow's own estimate settings of each level, so they move when those
+settings change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS, func slow (ns)
+     - hold WNS, func slow (ns)
+     - skew, slow (ns)
+     - channels (um)
+     - worst drop sum
+   * - placed
+     - -173.1
+     - -376.0
+     - 170.5
+     - 61.92, 60.48
+     - 2.122%
+   * - tree
+     - -1.412
+     - -7.894
+     - 0.717
+     - 69.60, 68.04
+     - 1.952%
+   * - routed slice
+     - -1.412
+     - -7.894
+     - 0.757
+     - 69.60, 68.04
+     - 1.952%
+
+These runs found two faults of the scripts' first versions, both mended:
+links that join two slices directly were missed by a search through the
+slices' boundary pins, and the SRAMs counted as standard cells in the
+hold-buffer share, because a Liberty-only design marks no cell as a macro.
+They also showed the outline check at work. Both top databases had been
+placed with an earlier, larger abstract of the slice (1620.48 x 1549.80 um
+and 1628.16 x 1557.36 um, against 1618.56 x 1546.02 um), so with the
+slice's own outline every channel read wider than 60 um, while the top's
+database alone read 60.00 and 56.70 um.
+
+Cross-check with OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat script also runs unchanged in ``sta``, where one session takes
+about 14 minutes against 15 s in the layout tool. On the top's previous
+final stage (``func``, slow) the two agree within 1 ps on setup WNS (+0.238 ns in
+``sta``), exactly on hold WNS, the tap spread and the hold-buffer share,
+and within 7 ps on every cross-partition path.
+
+On the routed-slice run's inputs they had differed on setup WNS, -6.273 ns
+in ``sta`` against -1.412 ns:
+
+.. code-block:: text
+
+   Startpoint: axi_rst_n (input port clocked by axi_clk)
+   Endpoint: u_clock_root.u_divider_sync.stage$_DFF_PP0_
+   Path Group: path delay
+      0.000    8.212 ^ input external delay
+      9.044   data arrival time
+      3.000    3.000   max_delay
+     -6.273   slack (VIOLATED)
+
+``sta`` starts the reset's input delay at the AXI clock's propagated edge,
+8.21 ns behind the divider's delay chain in that earlier top tree, although
+the ``set_max_delay`` on the reset pins ignores clock latency. The layout
+tool starts it at 0. Sign-off times with OpenSTA, so it reads such a path
+as ``sta`` does. The final top's AXI clock comes early enough that the
+path no longer binds, but the reset's input delay is best tied to a clock
+whose edge comes straight from the pin.
+
+``sta`` also finds pins in the SPEF files that the netlists lack: 220 in
+the final top's (such as ``scan_lockup_1_tie:3``) and 17 per copy in an
+earlier slice's, all on tie cells whose net carries the cell's own name.
+The layout tool passes over them without a word.
+
+Bad inputs
+----------
+
+Each script was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - input
+     - message
+   * - all four
+     - final inputs of the top not built yet
+     - ``TOP_NETLIST names build/bxid/final.v, which is not there``
+       (``LAYOUT`` for the layout and drop targets)
+   * - ``flat-timing``
+     - the slice's netlist given as the top's
+     - ``No module bxid has been read``
+   * - ``clock-report``
+     - an empty slice SPEF
+     - ``syntax error at the end of the file``
+   * - ``layout-figures``
+     - the top's database given as the slice's
+     - ``u_slice0 is a bxid_slice, not one of the slice's SRAMs``
+   * - ``layout-figures``
+     - the top placed with an older abstract of the slice
+     - ``slice outline in the top and in the slice  differs  same  FAIL``
+   * - ``ir-share``
+     - the slice's database given as the top's
+     - ``create_generated_clock: it names no pin``
+
+Each session of the runs above that missed a limit wrote its report and
+then failed, and so did its target.
+
+Not run
+-------
+
+No workload activity is read for the drop, and sign-off's own drop
+figures were not yet there to compare with. The fast corner and the shift
+mode were not cross-checked in ``sta``. Of the 290 drivers that carry no
+parasitics in the final run, 72 per slice copy are the unused port-A
+outputs of the SRAMs and tie cells. An earlier slice SPEF also left 87
+loads of 56 nets without resistors to their drivers, and the final one no
+longer does.
