@@ -5,7 +5,7 @@
 REPORTS        := $(BUILD)/reports
 REPORT_THREADS ?= 4
 REPORT_CORNERS := slow fast
-REPORT_MODES   := func shift
+REPORT_MODES   := func shift capture
 
 # The sessions read large netlists, so they take their own thread count.
 flat-timing clock-report layout-figures ir-share: THREADS = $(REPORT_THREADS)
