@@ -13,3 +13,56 @@ bench_1,RTL simulation,,,,,,
 bench_2,RTL simulation,,,,,,
 top_route_trial,global route,,,,7132,,
 bench_3,RTL simulation,,,,,,
+slice_route_1,global route,-1.675,,-1.948,38,,
+slice_route_2,global route,0.247,0.000,0.047,20,,1173752
+slice_route_2,detailed route,,,,,0,1173752
+slice_route_2,extraction,0.153,0.000,0.034,,0,1173752
+slice_route_3,extraction,0.090,0.000,0.053,0,0,1173752
+slice_route_4,global placement,-0.327,-1.368,,,,1105913
+slice_route_4,detailed placement,0.345,0.000,,,,1116682
+slice_route_4,clock tree,0.087,0.000,0.050,,,1171919
+slice_route_4,global route,0.087,0.000,0.080,0,,1179280
+slice_route_4,detailed route,,,,0,0,1179280
+slice_route_4,extraction,0.046,0.000,0.056,0,0,1179280
+top_route_1,global route,-0.878,,-1.800,109,,
+top_route_2,global route,0.164,,0.052,0,,
+top_route_2,detailed route,,,,,0,
+top_route_2,finish,-1.287,-145.521,0.049,,0,
+top_route_3,global route,0.727,,0.052,0,,10470942
+top_route_3,detailed route,,,,,0,10470942
+top_route_3,finish,-0.154,-1.374,-0.028,,0,10470942
+top_route_4,global route,0.846,,0.101,0,,10465918
+top_route_4,detailed route,,,,,0,10465918
+top_route_4,finish,0.290,0.000,-0.047,,0,10465918
+top_route_5,global route,0.815,,0.200,0,,
+top_route_5,detailed route,,,,,0,
+top_route_5,finish,0.319,0.000,0.074,,0,
+top_route_6,global placement,-0.224,-1.889,,,,10367400
+top_route_6,detailed placement,0.202,0.000,,,,10437158
+top_route_6,clock tree,0.160,,-0.048,,,10447478
+top_route_6,repair,0.506,0.000,0.050,,,10450577
+top_route_6,global route,0.449,,0.199,0,,10487729
+top_route_6,detailed route,,,,,0,10487729
+top_route_6,finish,0.148,0.000,0.191,,0,10487729
+top_route_6,GDS,,,,,,10487729
+top_route_7,global placement,-0.224,-1.889,,,,10367400
+top_route_7,detailed placement,0.202,0.000,,,,10437158
+top_route_7,clock tree,0.145,,-0.057,,,10447473
+top_route_7,repair,0.532,0.000,0.049,,,10441046
+top_route_7,global route,0.734,,0.186,0,,10483705
+top_route_7,detailed route,,,,,0,10483705
+top_route_7,finish,0.534,0.000,0.099,,0,10483705
+top_route_7,GDS,,,,,,10483705
+top_route_8,global route,,,,0,,
+top_route_9,global route,,,,9,,
+top_route_10,global route,,,,14,,
+top_route_11,global route,,,,19,,
+top_route_12,global route,,,,8,,
+top_route_13,global placement,-0.133,-0.611,,,,10368926
+top_route_13,detailed placement,0.098,0.000,,,,10438849
+top_route_13,clock tree,0.194,,-0.032,,,10449387
+top_route_13,repair,0.574,0.000,0.050,,,10442440
+top_route_13,global route,0.660,,0.187,0,,10481792
+top_route_13,detailed route,,,,,0,10481792
+top_route_13,finish,0.446,0.000,0.187,,0,10481792
+top_route_13,GDS,,,,,,10481792

@@ -4,7 +4,7 @@ design = "designs/bxid.json"
 
 [files]
 synth = "build/bxid/synth/bxid.v"
-def = "build/bxid/5_detail_place.def"
+def = "build/bxid/10_finish.def"
 gds = "build/bxid/bxid.gds"
 
 [[macro]]

@@ -1,6 +1,7 @@
-# Top level: synthesis, layout through the clock tree and global route, equivalence
+# Top level: synthesis, layout to GDS, equivalence
 
-.PHONY: synth-top place-top clock-top route-top check-top equivalence-top clean-top signoff-early-top
+.PHONY: synth-top place-top clock-top route-top finish-top gds-top check-top equivalence-top clean-top \
+        signoff-early-top
 
 TOP     := bxid
 TOP_OUT := $(BUILD)/bxid
@@ -17,6 +18,8 @@ TOP_KEEP ?= hit_input hit_router stream_skid crossing_input segment_pair_link \
 SLICE_VIEWS    ?= $(SLICE_OUT)/views
 SLICE_LEF      := $(SLICE_VIEWS)/$(SLICE_TOP).lef
 SLICE_LIB_slow := $(SLICE_VIEWS)/$(SLICE_TOP)_slow.lib
+SLICE_LIB_fast := $(SLICE_VIEWS)/$(SLICE_TOP)_fast.lib
+SLICE_GDS      ?= $(SLICE_OUT)/$(SLICE_TOP).gds
 
 include tools/bxid.mk
 
@@ -41,20 +44,37 @@ TOP_SCRIPT_3_grid         := grid.tcl
 TOP_SCRIPT_4_global_place := global_place.tcl
 TOP_SCRIPT_5_detail_place := detail_place.tcl
 TOP_SCRIPT_6_clock        := clock.tcl
-TOP_SCRIPT_7_global_route := global_route.tcl
+TOP_SCRIPT_7_repair       := repair.tcl
+TOP_SCRIPT_8_global_route := global_route.tcl
+TOP_SCRIPT_9_detail_route := detail_route.tcl
+TOP_SCRIPT_10_finish      := finish.tcl
+# From the clock tree on, hold is repaired, so the fast corner is loaded too.
+TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 10_finish
 
 top_stage_env = BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) OUT_DIR=$(TOP_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)' \
   LIBS='$(CELL_LIB_slow) $(SLICE_LIB_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(TOP_SDC) SCAN_EN_FREE=1
+top_fast_env = LIBS_FAST='$(CELL_LIB_fast) $(SLICE_LIB_fast)'
 
 # $(call top_stage,PREVIOUS,STAGE)
+# A stage is redone when the sum of its inputs changes: the stage before,
+# the flow's scripts and, for the first, the netlist, constraints and slice
+# views. The slice's views are summed again from the tree on, since its
+# timing and its fast view matter there.
+# The top's stages always run on four threads, whatever THREADS a caller
+# gives, because results differ between thread counts.
+TOP_THREADS := 4
+$(TOP_OUT)/%.odb: override THREADS := $(TOP_THREADS)
+
 define top_stage
 $(TOP_OUT)/$2.sum: $(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST)) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_slow)) \
-	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2),$(THREADS))
+	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2) \
+	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(TOP_FLOW)/clock_report.tcl tools/layout_hooks.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast)),$(TOP_THREADS) \
+	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(CELL_LIB_fast)))
 
 $(TOP_OUT)/$2.odb: $(TOP_OUT)/$2.sum | $(if $1,$(TOP_OUT)/$1.odb,$(TOP_NETLIST))
-	$(top_stage_env) STAGE=$2 STAGE_SCRIPT=$(TOP_SCRIPT_$2) \
+	$(top_stage_env) $(if $(filter $2,$(TOP_FAST_STAGES)),$(top_fast_env)) STAGE=$2 STAGE_SCRIPT=$(TOP_SCRIPT_$2) \
 	  STAGE_INPUT=$(if $1,$(TOP_OUT)/$1.odb,$(TOP_NETLIST)) \
 	  $$(call run_layout,flow/lib/run_stage.tcl,$(TOP_OUT)/$2.log)
 endef
@@ -64,7 +84,10 @@ $(eval $(call top_stage,2_pins,3_grid))
 $(eval $(call top_stage,3_grid,4_global_place))
 $(eval $(call top_stage,4_global_place,5_detail_place))
 $(eval $(call top_stage,5_detail_place,6_clock))
-$(eval $(call top_stage,6_clock,7_global_route))
+$(eval $(call top_stage,6_clock,7_repair))
+$(eval $(call top_stage,7_repair,8_global_route))
+$(eval $(call top_stage,8_global_route,9_detail_route))
+$(eval $(call top_stage,9_detail_route,10_finish))
 
 # Constraints of each mode, slices and supplies on the placed top
 TOP_MODES := func shift
@@ -77,10 +100,26 @@ check-top: $(foreach mode,$(TOP_MODES),$(TOP_OUT)/checks_$(mode).txt)
 
 place-top: $(TOP_OUT)/5_detail_place.odb check-top
 
-# Clock tree, then global route with the channels' track use in channels.rpt
+# Clock tree (clock.rpt), repair, global route with the channels' track use
+# (channels.rpt), detailed route, then extraction and the final netlist
 clock-top: $(TOP_OUT)/6_clock.odb
 
-route-top: $(TOP_OUT)/7_global_route.odb
+route-top: $(TOP_OUT)/9_detail_route.odb
+
+finish-top: $(TOP_OUT)/10_finish.odb
+
+# GDS: the top's DEF with the cells' layouts and the slice's own GDS. The
+# slice's GDS is read as the slice's flow left it, never rebuilt from here,
+# and its content joins the sum.
+$(TOP_OUT)/gds.sum: $(TOP_OUT)/10_finish.sum FORCE
+	@test -f $(SLICE_GDS) || { echo "no slice GDS at $(SLICE_GDS)"; exit 1; }
+	@$(call content_sum,$@,$(TOP_OUT)/10_finish.sum $(SLICE_GDS) $(SLICE_LEF) scripts/merge_gds.py,)
+
+$(TOP_OUT)/$(TOP).gds: $(TOP_OUT)/gds.sum | $(TOP_OUT)/10_finish.odb
+	$(call merge_gds,$(TOP_OUT)/10_finish.def,$(SLICE_LEF),$(SLICE_GDS),$@) > $(TOP_OUT)/gds.log 2>&1 \
+	  || { tail -5 $(TOP_OUT)/gds.log; exit 1; }
+
+gds-top: $(TOP_OUT)/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL
 $(TOP_OUT)/equivalence/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.tcl
@@ -93,7 +132,8 @@ equivalence-top: $(TOP_OUT)/equivalence/net.v
 
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.sum $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.rpt \
-	  $(TOP_OUT)/checks_* $(TOP_OUT)/equivalence $(TOP_SYNTH) $(TOP_SYNTH).sum
+	  $(TOP_OUT)/checks_* $(TOP_OUT)/equivalence $(TOP_SYNTH) $(TOP_SYNTH).sum \
+	  $(TOP_OUT)/$(TOP).gds $(TOP_OUT)/final.spef $(TOP_OUT)/final.v $(TOP_OUT)/scan_chains.txt
 
 # Constraints of the top against its limits, on the synthesized netlist
 signoff-early-top: $(TOP_NETLIST)

@@ -1,21 +1,27 @@
 # Clock H-tree of the top
 #
-# The clock enters at the west pin and runs along the horizontal channel to
-# the root at the centre. From the root, two equal trunks run down the
-# vertical channel to a branch point beside each pair of slice clock pins.
-# Each branch buffer drives its two slices and, behind a delay that matches
-# the slices' own 1.5 ns tree, the subtree of the top's registers on its side
-# of the die. The divider taps the root, so that the AXI registers reach the
-# same insertion as the core registers.
+# The clock enters at the west pin and runs on TopMetal2 along the
+# horizontal channel to the root at the die centre. From the root, two equal
+# branches run on TopMetal1 down the vertical channel to a branch point
+# level with each pair of slice clock pins. Each branch buffer drives its
+# two slices and, behind a delay that matches the slices' own 1.5 ns tree,
+# the subtree of the top's registers on its side of the centre line.
+#
+# The divide-by-two, its clock buffer and the test clock select stand at the
+# west entry, placed with the pins, and tap the trunk there, next to the AXI
+# registers that they clock. Hung on the root, the divided clock reached
+# those registers 1.6 ns after the core registers, through the divider and
+# back along the horizontal channel, which no delay at the core could level.
+# The AXI tree is then levelled to the same insertion as the core registers.
 
-set clock_port clk
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set slice_insertion 1.5
+set trunk_cell sg13g2_buf_16
+set subtree_cell sg13g2_buf_8
 # Delay cells for levelling, coarse then fine, with their rough delays in ns
 set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_2 0.1}
 set delay_cells_most 16
 
-# Points of the tree, from the slices' own clock pins
+# Points of the tree
 proc pin_centre {name} {
   set box [[[block] findITerm $name] getBBox]
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -29,19 +35,23 @@ if {abs($south_y - $south_east_y) > 1.0 || abs($north_y - $north_east_y) > 1.0} 
   error "slice clock pins of a pair are not level: $south_y $south_east_y $north_y $north_east_y"
 }
 set centre_x [expr {($south_west_x + $south_east_x) / 2}]
-set centre_y [expr {($south_y + $north_y) / 2}]
+set centre_y [expr {([microns [[[[block] findInst u_slice0] getBBox] yMax]] + \
+                     [microns [[[[block] findInst u_slice2] getBBox] yMin]]) / 2}]
+set arm [expr {($north_y - $south_y) / 2}]
+set south_point [list $centre_x [expr {$centre_y - $arm}]]
+set north_point [list $centre_x [expr {$centre_y + $arm}]]
 set port_box [[lindex [[[block] findBTerm $clock_port] getBPins] 0] getBBox]
-set entry_y [microns [$port_box yMin]]
-set entry_x [expr {[microns [[[block] getCoreArea] xMin]] + 10.0}]
-puts [format "clock: root (%.1f, %.1f), branches at %.1f and %.1f um" \
-  $centre_x $centre_y $south_y $north_y]
+set entry_point [list [expr {[microns [[[block] getCoreArea] xMin]] + 10.0}] \
+  [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+puts [format "clock: root (%.1f, %.1f), branch points %.1f um above and below" $centre_x $centre_y $arm]
 
-# Sinks of the top, split by side; the divider moves to the root
+# Sinks, split at the centre line as the scan chains are
 set slice_pins {}
 set divider_pins {}
+set select_pins {}
 set south_sinks {}
 set north_sinks {}
-foreach iterm [[[block] findNet $clock_port] getITerms] {
+foreach iterm [[port_net $clock_port] getITerms] {
   if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
     continue
   }
@@ -51,61 +61,70 @@ foreach iterm [[[block] findNet $clock_port] getITerms] {
     lappend slice_pins $name
   } elseif {[string match $divider_pattern [$inst getName]]} {
     lappend divider_pins $name
-  } elseif {[microns [lindex [$inst getLocation] 1]] < $centre_y} {
+  } elseif {[$inst getName] eq $clock_select_cell} {
+    lappend select_pins $name
+  } elseif {[lindex [center_of $inst] 1] < $centre_y} {
     lappend south_sinks $name
   } else {
     lappend north_sinks $name
   }
 }
 puts "clock: [llength $slice_pins] slice pins, [llength $south_sinks] south and\
-  [llength $north_sinks] north sinks, [llength $divider_pins] at the root"
+  [llength $north_sinks] north sinks, [llength $divider_pins] divider and\
+  [llength $select_pins] clock select on the trunk"
+if {[llength $slice_pins] != 4 || [llength $divider_pins] != 1 || [llength $select_pins] != 1} {
+  error "expected four slice pins, one divider flop and the test clock select"
+}
 
-# Subtree roots of the top's registers, at the branch points
-set south_top [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $south_sinks] \
-  -location [list $centre_x $south_y] -buffer_name clock_top_south -net_name clock_top_south]
-set north_top [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $north_sinks] \
-  -location [list $centre_x $north_y] -buffer_name clock_top_north -net_name clock_top_north]
+# Tree buffers, from the leaves up
+set south_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $south_sinks] \
+  -location $south_point -buffer_name clock_top_south -net_name clock_top_south]
+set north_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $north_sinks] \
+  -location $north_point -buffer_name clock_top_north -net_name clock_top_north]
 
-# Branch buffers drive two slices and their side's subtree
 set south_loads [concat [lsearch -all -inline $slice_pins u_slice0/*] \
   [lsearch -all -inline $slice_pins u_slice1/*] "[get_full_name $south_top]/A"]
 set north_loads [concat [lsearch -all -inline $slice_pins u_slice2/*] \
   [lsearch -all -inline $slice_pins u_slice3/*] "[get_full_name $north_top]/A"]
-set south_branch [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $south_loads] \
-  -location [list $centre_x $south_y] -buffer_name clock_branch_south -net_name clock_branch_south]
-set north_branch [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $north_loads] \
-  -location [list $centre_x $north_y] -buffer_name clock_branch_north -net_name clock_branch_north]
+set south_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $south_loads] \
+  -location $south_point -buffer_name clock_branch_south -net_name clock_branch_south]
+set north_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $north_loads] \
+  -location $north_point -buffer_name clock_branch_north -net_name clock_branch_north]
 
-# Root, with the divider on its own output
-set root_loads [concat "[get_full_name $south_branch]/A" "[get_full_name $north_branch]/A" $divider_pins]
-set root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $root_loads] \
+set root_loads [list "[get_full_name $south_branch]/A" "[get_full_name $north_branch]/A"]
+set root [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $root_loads] \
   -location [list $centre_x $centre_y] -buffer_name clock_root -net_name clock_root]
 
-# Entry buffer beside the west pin
-set entry [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins "[get_full_name $root]/A"] \
-  -location [list $entry_x $entry_y] -buffer_name clock_entry -net_name clock_trunk]
+set entry [insert_buffer -buffer_cell $trunk_cell \
+  -load_pins [get_pins [concat "[get_full_name $root]/A" $divider_pins $select_pins]] \
+  -location $entry_point -buffer_name clock_entry -net_name clock_trunk]
 
-proc output_net {inst} {
+proc output_net_of {inst} {
   return [[[[block] findInst [get_full_name $inst]] findITerm X] getNet]
 }
 
-# Trunks on the thick top metals, at double width and spacing
+# Trunk and branches at double width and spacing, on the thick metals
 create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets [list [output_net $entry] [output_net $root] [output_net $south_branch] \
-  [output_net $north_branch]]
-foreach net $trunk_nets {
+set trunk_net [output_net_of $entry]
+set branch_nets [list [output_net_of $root] [output_net_of $south_branch] [output_net_of $north_branch]]
+foreach net [concat [list $trunk_net] $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers TopMetal1-TopMetal2 [get_nets [lmap net $trunk_nets {$net getName}]]
+source tools/layout_hooks.tcl
+keep_nets_on_layers TopMetal2 [$trunk_net getName]
+keep_nets_on_layers TopMetal1 [lmap net $branch_nets {$net getName}]
 
-# The trunk's buffers go to legal sites next to their points and stay there.
+# The tree's buffers go to legal sites at their points and stay there.
 detailed_placement
-foreach inst [list $entry $root $south_branch $north_branch $south_top $north_top] {
-  [[block] findInst [get_full_name $inst]] setPlacementStatus FIRM
+set tree_buffers [list $entry $root $south_branch $north_branch $south_top $north_top]
+foreach buffer $tree_buffers {
+  [[block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
 }
 
 # Subtrees of the top's registers and of the AXI clock
-# The slices' pins lose their ideal lead now that the tree is built.
+# The slices' pins lose their ideal lead now that the tree is built. The
+# subtrees take no rule of their own, since timing repair after the tree
+# can stop on nets that carry one.
 set axi_net [[[[block] findInst $clock_select_cell] findITerm X] getNet]
 set axi_sinks {}
 foreach iterm [$axi_net getITerms] {
@@ -114,8 +133,9 @@ foreach iterm [$axi_net getITerms] {
   }
 }
 unset_clock_latency [get_pins $slice_pins]
-clock_tree_synthesis -buf_list $tree_cells -root_buf sg13g2_buf_16 -sink_clustering_size 8 \
-  -clk_nets [list [[output_net $south_top] getName] [[output_net $north_top] getName] [$axi_net getName]]
+clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -sink_clustering_size 8 \
+  -max_skew 0.1 -apply_ndr none \
+  -clk_nets [list [[output_net_of $south_top] getName] [[output_net_of $north_top] getName] [$axi_net getName]]
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -123,28 +143,17 @@ estimate_parasitics -placement
 
 # Levelling
 # Each subtree root gets delay cells in front until its registers' mean
-# arrival reaches the slices' taps plus the slices' own tree. The divider
-# gets the same, measured at the AXI registers.
-proc mean_arrival {pins} {
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    with_output_to_variable report [list report_arrival -digits 6 $pin]
-    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $report -> early late]} {
-      set total [expr {$total + ($early + $late) / 2}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    error "no clock arrival at [lindex $pins 0] and the rest"
-  }
-  return [expr {$total / $count}]
-}
+# arrival at the slow corner reaches the slices' taps plus the slices' own
+# tree. The divider gets the same, measured at the AXI registers.
+source $::env(FLOW_DIR)/clock_report.tcl
 
 proc level_subtree {input_pin sample target location name} {
   set cells {}
+  set last [lindex $::delay_cells end]
   foreach {cell step} $::delay_cells {
-    while {[set mean [mean_arrival $sample]] < $target - $step / 2} {
+    # Coarse cells while a whole one fits, fine ones to the nearest
+    set slack [expr {$step == $last ? $step / 2 : $step}]
+    while {[set arrival [mean [arrivals $sample slow]]] < $target - $slack} {
       insert_buffer -buffer_cell $cell -load_pins [get_pins $input_pin] \
         -location $location -buffer_name ${name}_delay -net_name ${name}_delay
       estimate_parasitics -placement
@@ -155,21 +164,32 @@ proc level_subtree {input_pin sample target location name} {
     }
   }
   puts [format "clock: %s mean arrival %.3f ns for %.3f, %d delay cells" \
-    $name $mean $target [llength $cells]]
+    $name $arrival $target [llength $cells]]
 }
 
-set taps [mean_arrival $slice_pins]
+set taps [mean [arrivals $slice_pins slow]]
 set target [expr {$taps + $slice_insertion}]
-puts [format "clock: slice taps at %.3f ns" $taps]
-level_subtree "[get_full_name $south_top]/A" $south_sinks $target [list $centre_x $south_y] clock_top_south
-level_subtree "[get_full_name $north_top]/A" $north_sinks $target [list $centre_x $north_y] clock_top_north
-level_subtree [lindex $divider_pins 0] $axi_sinks $target [list $centre_x $centre_y] clock_divider
+puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
+level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
+level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north
+level_subtree [lindex $divider_pins 0] $axi_sinks $target $entry_point clock_divider
+
+# In test mode the select passes the core clock to the AXI registers. Its
+# test input is levelled to the divided clock at the other input, so that
+# the AXI registers keep their insertion in shift mode too. It lags a
+# little at the slow corner, because its delay cells shrink faster than the
+# core's tree towards the fast corner, where the AXI registers then led the
+# ports' mean arrival and missed output hold.
+set divided_input [regsub {/[^/]*$} [lindex $select_pins 0] {}]/A0
+set divided [rising_arrival $divided_input slow]
+level_subtree [lindex $select_pins 0] $select_pins [expr {$divided + $select_lag}] $entry_point \
+  clock_test_select
 detailed_placement
 check_placement
 
-foreach pin $slice_pins {
-  puts [format "clock: tap %s at %.3f ns" $pin [mean_arrival [list $pin]]]
-}
+# Tap spread and insertion at both corners
+write_clock_report $::env(OUT_DIR)/clock.rpt
+
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -61,7 +61,8 @@ proc margin_depth {area length step} {
   set depth [expr {max($area / ($::margin_utilization * $::margin_span * $length), $::margin_least)}]
   return [expr {ceil($depth / $step - 1e-9) * $step}]
 }
-set margin_south [margin_depth [dict get $region_area south] $array_width $row_height]
+set margin_south [margin_depth [expr {[dict get $region_area south] + [dict get $region_area hits]}] \
+  $array_width $row_height]
 set margin_north [margin_depth [dict get $region_area north] $array_width $row_height]
 set margin_west [margin_depth [dict get $region_area west] $array_height $site_width]
 set margin_east [margin_depth 0.0 $array_height $site_width]
@@ -152,6 +153,12 @@ set region_boxes [list \
   centre [list [list $channel_x0 [expr {$centre_y - $centre_length / 2}] \
                      $channel_x1 [expr {$centre_y + $centre_length / 2}]]]]
 
+# The hit inputs and the router's first step hold the east end of the south
+# margin, under their pins. The channel's south mouth is then left to the
+# south slices' segments.
+set hits_length [expr {[dict get $region_area hits] / ($hits_utilization * ($array_y - $core_y0))}]
+dict set region_boxes hits [list [list [expr {$core_x1 - $hits_length}] $core_y0 $core_x1 $array_y]]
+
 # Channel regions
 # Each spans the vertical channel over the height of its slice pins, and
 # far enough beyond them to hold its cells at the margin utilization. Its
@@ -212,9 +219,15 @@ foreach {region names pin_patterns patterns} $channel_regions {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
-  set reach [expr {$area / ($margin_utilization * $vertical_channel) / 2}]
-  dict set region_boxes $region [list [list $channel_x0 [expr {$low - $reach}] \
-    $channel_x1 [expr {$high + $reach}]]]
+  # A region grows away from the nearer end of the channel, so that no cell
+  # stands in the channel's mouth, where the slices' buses leave it.
+  set reach [expr {$area / ($margin_utilization * $vertical_channel)}]
+  if {$low < $centre_y} {
+    set box [list $channel_x0 $low $channel_x1 [expr {$high + $reach}]]
+  } else {
+    set box [list $channel_x0 [expr {$low - $reach}] $channel_x1 $high]
+  }
+  dict set region_boxes $region [list $box]
   puts [format "floorplan: %-14s %8.0f um2 beside pins at %.1f to %.1f um" $region $area $low $high]
 }
 

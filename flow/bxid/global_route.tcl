@@ -1,8 +1,73 @@
-# Global route and the track use of the channels
+# Antenna cells, global route, the channels' track use, filler cells
 
-# The clock has no tree yet, so its one net of some 3,000 pins is left out.
-global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt -allow_congestion -verbose \
-  -skip_large_fanout_nets 1000
+# Antenna cells at the slices
+# The slices' abstract carries no antenna areas, so a net across a slice's
+# edge can break the rule in the GDS while the check here passes. Every
+# slice input and every gate that a slice drives gets a diode beside it.
+set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
+set diode_pin [lindex $antenna_cell 1]
+set diodes 0
+proc add_diode {net location} {
+  global diode_master diode_pin diodes
+  set diode [odb::dbInst_create [block] $diode_master "slice_diode_$diodes"]
+  [$diode findITerm $diode_pin] connect $net
+  $diode setLocation {*}$location
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+set held_nets [release_held_nets]
+foreach slice [instances_of_master $slice_master] {
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [list [$box xMin] [$box yMin]]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+          add_diode $net [$gate getLocation]
+        }
+      }
+    }
+  }
+}
+hold_nets $held_nets
+puts "antenna: $diodes diodes at the slices"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Global route
+# The stage stops on any overflow in the router's own final count, which
+# detailed routing would only carry forward as shorts.
+proc total_overflow {text} {
+  set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text]
+  if {[llength $totals] == 0} {
+    error "the global route printed no congestion total"
+  }
+  return [lindex $totals end]
+}
+
+proc checked_global_route {args} {
+  utl::redirectStringBegin
+  set failed [catch {global_route -verbose {*}$args} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {$failed} {
+    error $message
+  }
+  set overflow [total_overflow $output]
+  if {$overflow > 0} {
+    error "global route overflows by $overflow tracks"
+  }
+}
+
+set_propagated_clock [all_clocks]
+checked_global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 estimate_parasitics -global_routing
 
 # Channel track use
@@ -14,18 +79,22 @@ set x0 [[$south_west getBBox] xMax]
 set x1 [[$north_east getBBox] xMin]
 set y0 [[$south_west getBBox] yMax]
 set y1 [[$north_east getBBox] yMin]
-set die [[block] getDieArea]
+set bottom [[$south_west getBBox] yMin]
+set top [[$north_east getBBox] yMax]
 
-# Cuts: the vertical channel at a quarter and three quarters of the die
-# height, the horizontal channel halfway along each arm
+# Cuts: the vertical channel just inside each mouth and halfway to the
+# centre, and the horizontal channel just inside each end
+set mouth [dbu 20.0]
 set cuts [list \
-  vertical_south VERTICAL [expr {([$die yMin] + $y0) / 2}] \
-  vertical_north VERTICAL [expr {($y1 + [$die yMax]) / 2}] \
-  horizontal_west HORIZONTAL [expr {([$die xMin] + $x0) / 2}] \
-  horizontal_east HORIZONTAL [expr {($x1 + [$die xMax]) / 2}]]
+  vertical_south_mouth VERTICAL [expr {$bottom + $mouth}] \
+  vertical_south VERTICAL [expr {($bottom + $y0) / 2}] \
+  vertical_north VERTICAL [expr {($y1 + $top) / 2}] \
+  vertical_north_mouth VERTICAL [expr {$top - $mouth}] \
+  horizontal_west_end HORIZONTAL [expr {[[$south_west getBBox] xMin] + $mouth}] \
+  horizontal_east_end HORIZONTAL [expr {[[$north_east getBBox] xMax] - $mouth}]]
 
 set report [open $::env(OUT_DIR)/channels.rpt w]
-puts $report [format "%-16s %-10s %6s %6s %6s" cut layer nets tracks use]
+puts $report [format "%-22s %-10s %6s %6s %6s" cut layer nets tracks use]
 foreach {cut direction position} $cuts {
   set counts {}
   foreach net [[block] getNets] {
@@ -59,8 +128,43 @@ foreach {cut direction position} $cuts {
     set width [expr {$direction eq "VERTICAL" ? $x1 - $x0 : $y1 - $y0}]
     set tracks [expr {int($width / [$layer getPitch])}]
     set nets [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
-    puts $report [format "%-16s %-10s %6d %6d %5.0f%%" $cut $name $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    puts $report [format "%-22s %-10s %6d %6d %5.0f%%" $cut $name $nets $tracks [expr {100.0 * $nets / $tracks}]]
   }
 }
 close $report
-puts [read [open $::env(OUT_DIR)/channels.rpt]]
+set channel [open $::env(OUT_DIR)/channels.rpt]
+puts [read $channel]
+close $channel
+
+# Repair against the global route, rerouting only what changes
+global_route -start_incremental
+repair_design -cap_margin $capacitance_margin
+repair_timing -setup -skip_pin_swap -skip_size_down -setup_margin $routed_setup_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental
+
+# The repair's own reroute of its few thousand hold buffers left a handful
+# of single-track overflows, which a fresh route of the whole top clears.
+checked_global_route -congestion_report_file $::env(OUT_DIR)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Antenna repair on the global route, rerouting only what changes
+global_route -start_incremental
+repair_antennas [lindex $antenna_cell 0] -ratio_margin 30
+detailed_placement
+checked_global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_antenna.rpt
+check_antennas -report_file $::env(OUT_DIR)/antenna_global.rpt
+
+# Filler cells go in before detailed routing, without decaps
+filler_placement $filler_cells
+check_placement -verbose
+global_connect
+require_supplies
+estimate_parasitics -global_routing
+require_constrained
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3

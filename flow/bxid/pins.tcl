@@ -1,9 +1,10 @@
 # Top pins
 #
-# Hits enter on the south edge and segments leave on the north edge, both
-# at the mouth of the vertical channel. The clock, resets, crossing number
-# and AXI4-Lite use the west edge, with the clock at the horizontal channel
-# so that its trunk runs straight to the root. Scan uses the east edge.
+# Hits enter on the south edge under the south-east slice, and segments
+# leave on the north edge at the mouth of the vertical channel. The clock,
+# resets, crossing number and AXI4-Lite use the west edge, with the clock at
+# the horizontal channel so that its trunk runs straight to the root. Scan
+# uses the east edge.
 
 set track_y [lindex [dict get $track_pitches $pin_layer_horizontal] 1]
 set track_x [lindex [dict get $track_pitches $pin_layer_vertical] 0]
@@ -22,7 +23,8 @@ proc centred_row {names edge centre track} {
 
 # South and north
 set hits [ordered_ports hit0_valid hit0_ready hit0_data* hit1_valid hit1_ready hit1_data*]
-centred_row $hits south $centre_x $track_x
+set hits_x [expr {[microns [[[block] getCoreArea] xMax]] - $hits_pin_inset}]
+centred_row $hits south $hits_x $track_x
 set segments [ordered_ports seg_valid seg_ready seg_data*]
 centred_row $segments north $centre_x $track_x
 
@@ -54,22 +56,45 @@ set phase_pin [lindex [[[block] findBTerm axi_phase] getBPins] 0]
 set phase_y [microns [[$phase_pin getBBox] yMin]]
 set row_y [expr {$core_margin_y + floor(($phase_y - $core_margin_y) / $row_height) * $row_height}]
 set phase_x [expr {$core_margin_x + 2 * $site_width}]
-set orientation R0
-foreach row [[block] getRows] {
-  if {[[$row getBBox] yMin] == [dbu $row_y] && [[$row getBBox] xMin] <= [dbu $phase_x]} {
-    set orientation [$row getOrient]
+proc row_orientation {x y} {
+  set orientation R0
+  foreach row [[block] getRows] {
+    if {[[$row getBBox] yMin] == [dbu $y] && [[$row getBBox] xMin] <= [dbu $x]} {
+      set orientation [$row getOrient]
+    }
   }
+  return $orientation
 }
 set placed 0
 foreach inst [[block] getInsts] {
   foreach pattern [dict get $unit_regions phase] {
     if {[string match $pattern [$inst getName]]} {
       place_inst -name [$inst getName] -location [list $phase_x $row_y] \
-        -orientation $orientation -status FIRM
+        -orientation [row_orientation $phase_x $row_y] -status FIRM
       incr placed
     }
   }
 }
 if {$placed != 1} {
   error "expected one axi_phase flop, found $placed"
+}
+
+# The divider, its clock buffer and the test clock select stand beside the
+# clock pin, where the trunk enters, and next to the AXI registers.
+set clock_pin [lindex [[[block] findBTerm $clock_port] getBPins] 0]
+set clock_row_y [expr {$core_margin_y + floor(([microns [[$clock_pin getBBox] yMin]] - $core_margin_y) \
+  / $row_height) * $row_height}]
+set divider_x [expr {$core_margin_x + round($divider_offset / $site_width) * $site_width}]
+set placed 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[string match $divider_pattern $name] || $name in [list $divider_buffer_cell $clock_select_cell]} {
+    set y [expr {$clock_row_y + $placed * $row_height}]
+    place_inst -name $name -location [list $divider_x $y] -orientation [row_orientation $divider_x $y] \
+      -status FIRM
+    incr placed
+  }
+}
+if {$placed != 3} {
+  error "expected the divider, its buffer and the clock select, found $placed"
 }

@@ -23,6 +23,15 @@ set site_width 0.48
 # No rows within this distance of a slice, to keep its edge pins reachable
 set slice_halo 3.78
 
+# Scan
+# The top's own flops form two chains on scan_in[17:16] and scan_out[17:16].
+set scan_ports {16 17}
+set scan_enable scan_en
+set scan_band 15.12
+set lockup_latch {sg13g2_dllrq_1 RESET_B}
+set tie_high {sg13g2_tiehi L_HI}
+set scan_port_buffer sg13g2_buf_2
+set clock_port clk
 # Scan flop of each plain flop
 set scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -47,11 +56,13 @@ set track_pitches {
 # by their hierarchical path in the flattened netlist, and an instance takes
 # the last region whose pattern it matches.
 set unit_regions {
-  south {u_hit_input0/* u_hit_input1/* u_pair_link/* u_hit_router/*}
+  south {u_pair_link/*}
+  hits {u_hit_input0/* u_hit_input1/* u_hit_router/*}
   north {u_segment_merge/* u_segment_output/*}
   west {u_axi_regs/* u_config_bridge/* u_crossing_input/pin_crossing*}
   centre {u_clock_root.*}
   phase {u_clock_root.axi_phase*}
+  divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
 }
 # The vertical channel holds only the router's second step and the last
 # pipeline flops, each beside the slice pins that it drives. A pair of
@@ -66,15 +77,22 @@ set channel_regions {
 set centre_length 200.0
 
 # Clock tree
-# The divider's output flop hangs on the root, and the test clock select's
-# output carries the AXI clock. Stages behind the tree read the constraints
-# with the tree in place.
-set clock_tree_stages {7_global_route}
+# The divider flop taps the trunk at the west entry, and the test clock
+# select's output carries the AXI clock. Stages behind the tree read the
+# constraints with the tree in place. The top's registers are levelled to
+# the slices' own insertion at the slow corner.
+set clock_tree_stages {7_repair 8_global_route 9_detail_route 10_finish}
+set slice_insertion 1.5
 if {[info exists ::env(STAGE)] && $::env(STAGE) in $clock_tree_stages} {
   set ::clock_tree_built 1
 }
 set divider_pattern {u_clock_root.divider_out*}
+set divider_buffer_cell u_clock_root.u_divider_buffer.u_cell
 set clock_select_cell u_clock_root.u_axi_clock_select.u_cell
+# Distance of the divider from the core's west edge, beside the clock pin
+set divider_offset 15.0
+# Lag of the clock select's test input behind the divided clock, slow corner
+set select_lag 0.12
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -83,6 +101,12 @@ set pin_width_horizontal 0.3
 set pin_width_vertical 0.3
 set pin_depth 1.0
 set pin_pitch [expr {8 * 0.42}]
+# The hit pins stand this far from the core's east edge, under the
+# south-east slice, next to their own region.
+set hits_pin_inset 400.0
+# The hits region is filled more loosely than the other margins: the east
+# lane's chains start there, and hold repair pads every hit input.
+set hits_utilization 0.4
 
 # Power grid
 set ring_layers {TopMetal1 TopMetal2}
@@ -91,20 +115,61 @@ set ring_spacing 5.0
 set ring_offset 4.0
 set rail_width 0.44
 set strap_layer_channel TopMetal1
-set strap_width_channel 6.0
-set strap_pitch_channel 36.0
+# One narrow pair of straps in each channel: their via stacks down to the
+# rails take the vertical tracks under them, and four wide straps took 40%
+# of the vertical channel's tracks.
+set strap_width_channel 3.0
+set strap_pitch_channel 72.0
+set strap_gap_channel 16.0
 set strap_layer_die TopMetal2
 set strap_width_die 10.0
 set strap_pitch_die 90.0
+
+# East lane
+# Nets between the south margin and the channel or the north margin run
+# round by the east margin through repeaters at most this far apart.
+set repeater_cell sg13g2_buf_8
+set repeater_spacing 500.0
+set chain_fanout 8
+# Distance of the lanes from the core's edge and the slices' halos
+set lane_inset 10.0
+# Drives the leg across a slice on the upper metals
+set leg_driver_cell sg13g2_buf_16
+set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 # Long nets of the top run on the upper thin metals, so estimates take
 # Metal4 and Metal5 in place of the two lowest layers.
 set routing_layers Metal1-TopMetal2
 set estimate_layers {Metal4 Metal5}
+# The top's clock subtrees span a whole margin. On the lower layers their
+# wires came out 0.6 ns slower at global route than the tree was built for,
+# so they keep to the layers that the estimates assume.
+set clock_routing_layers Metal4-TopMetal2
 # The margins are far less dense than a slice, so the lower layers keep
-# more of their tracks than in the slice.
-set layer_adjustments {Metal1 0.8 Metal2 0.25 Metal3 0.25 Metal4 0.1 Metal5 0.1 TopMetal1 0.05 TopMetal2 0.05}
+# more of their tracks than in the slice. The channels' mouths and the west
+# end of the horizontal channel hold buses and few cells, and need the
+# horizontal layers' tracks most: the west end came within two tracks of
+# overflow with a tenth of Metal3 and a twentieth of Metal5 held back.
+set layer_adjustments {Metal1 0.8 Metal2 0.2 Metal3 0.05 Metal4 0.1 Metal5 0.0 TopMetal1 0.05 TopMetal2 0.0}
+
+# Repair and finishing
+# Extraction read the long paths about 1.3 ns slower than the global route
+# did, most of it in cells that repair had sized down for area while they
+# had slack. Repair sizes nothing down and keeps a setup margin.
+set setup_margin 0.3
+set hold_margin 0.05
+# Against the global route the repair keeps more in hand. Extraction read
+# the long east-lane paths 0.9 ns slower, and the hit inputs' hold 0.15 ns
+# shorter, than the global route's estimates did, and the sign-off corner's
+# wires add about 0.2 ns more on those paths.
+set routed_setup_margin 1.1
+set routed_hold_margin 0.2
+# The sign-off corner's wires loaded a few drivers 10% over their
+# capacitance limit, so repair keeps that much in hand.
+set capacitance_margin 15
+set antenna_cell {sg13g2_antennanp A}
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Placement
 set placement_density 0.55
@@ -117,11 +182,31 @@ set layout_dont_use {
 proc apply_block_settings {} {
   set_dont_use $::layout_dont_use
   set_wire_rc -signal -layers $::estimate_layers
+  set_wire_rc -clock -layers $::estimate_layers
   if {[llength [[block] getTrackGrids]] == 0} {
     return
   }
-  set_routing_layers -signal $::routing_layers -clock $::routing_layers
+  set_routing_layers -signal $::routing_layers -clock $::clock_routing_layers
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# The east lane's nets are marked dont_touch in the database, which also
+# refuses edits made on purpose. These lift the mark and set it again.
+proc release_held_nets {} {
+  set held {}
+  foreach net [[block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch 0
+    }
+  }
+  return $held
+}
+
+proc hold_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
   }
 }

@@ -1,0 +1,126 @@
+Slice clock tree and routing
+============================
+
+The slice goes from detailed placement through four more stages: the
+clock tree with repair at the slow and fast corners, global route with
+repair and antenna diodes (filler cells go in at the end of this stage),
+detailed route, and extraction with the final netlist. The GDS comes from
+the router's DEF with the kit's cell and SRAM layouts merged in, and the
+timing views for the top are written from the extracted database, one
+corner per session. Each stage takes a minute or two on eight threads;
+detailed routing takes about two.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - slice_route_1
+     - first pass through global route
+     - 10,934 hold misses at global route, 2,747 hold buffers, stopped
+   * - slice_route_2
+     - port budgets follow the tree in every later session
+     - routed with no violations, WNS +0.153 ns, hold +0.034 ns
+   * - slice_route_3
+     - Metal2 global-route adjustment 0.65 to 0.5
+     - first route overflow 63 to 2 tracks, WNS +0.090 ns
+   * - slice_route_4
+     - port buffers, zero-based segment store, eight threads pinned
+     - WNS +0.046 ns, hold +0.056 ns after extraction
+
+slice_route_1 read the constraints in the global-route session without
+the flag that makes port budgets follow the clock arrival. The input
+delays then stood 1.6 ns ahead of the register clocks, and hold repair
+padded every input path. From slice_route_2 on, every session after the
+tree sets the flag before it reads the constraints.
+
+The first global route of slice_route_2 left 20 gcell edges one track over
+the adjusted capacity on Metal2, in the 10 um strip west of the inner hit
+buffer, where nets from the pin channel between the hit buffers leave the
+SRAM stack. The strip had free tracks, but the adjustment of 0.65 left it
+17 tracks per gcell. With 0.5 the overflow fell to 2 tracks and, in
+slice_route_4, to 19 single-track edges east of the stack before repair and
+none after the repair route. Detailed routing ended with no violations in
+every run.
+
+Sign-off of slice_route_3 (run slice_3 of the sign-off command) failed the
+structure check on the lockup latches and two unread inputs, which are now
+listed with their reasons, and the electrical check on 281 ports that met
+logic with no buffer. Its RTL comparison paired 192 segment-queue
+registers wrongly, because the RTL reader and synthesis name the bits of a
+``[63:12]`` store differently. All 42 slack items passed.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice_route_4
+   * - sinks
+     - 8,627
+   * - clock buffers
+     - 2,998
+   * - insertion at slow (tree builder)
+     - 1.570 to 1.715 ns
+   * - mean insertion at slow (timer)
+     - 1.610 ns, target 1.500 ns
+   * - hold buffers (tree, global route)
+     - 180, 130
+
+The tree alone reaches 1.61 ns, so no padding cell goes in. It stands
+0.11 ns over the 1.5 ns of the plan, because leaves of eight sinks give
+ten levels across 8,627 sinks. The top's tree is balanced against the
+insertion that the slice's timing view reports, not against the plan's
+figure.
+
+Stage figures of slice_route_4
+------------------------------
+
+Slow corner for setup, fast for hold, 5% derates and 0.2 ns setup
+uncertainty. Before the tree the clocks are ideal; from the tree on they
+are propagated. Global-route figures use the router's estimates, the last
+row the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um2)
+     - WNS (ns)
+     - hold WNS (ns)
+   * - global placement
+     - 67,340
+     - 1,105,913
+     - -0.327
+     -
+   * - detailed placement
+     - 68,484
+     - 1,116,682
+     - +0.345
+     -
+   * - clock tree
+     - 71,637
+     - 1,171,919
+     - +0.087
+     - +0.050
+   * - global route
+     - 72,017
+     - 1,179,280
+     - +0.087
+     - +0.080
+   * - extraction
+     - 72,017
+     - 1,179,280
+     - +0.046
+     - +0.056
+
+Not run here: an ECO round on the routed database (none was needed for
+timing) and metal fill, which the kit's fill script adds only inside a
+seal ring.

@@ -1,0 +1,269 @@
+Top routing
+===========
+
+These runs take the top (``bxid``) from detailed placement to GDS: scan
+chains, the clock H-tree, repair at the slow and fast corners, global route,
+antenna cells, detailed route, extraction and the GDS merge. The four slices
+are read as abstracts (LEF and one Liberty per corner). Runs 1 to 4 used the
+views of the placed slice, the later runs the views of the routed slice.
+
+Congestion at the mouths of the vertical channel
+------------------------------------------------
+
+The global route trial of the earlier flow overflowed by 7,132 tracks, and
+the same flow on today's placement by 8,559, nearly all of it in the
+vertical channel within 300 um of its south mouth and, less, at its north
+mouth. A cut across the channel 50 um above the south mouth met 280 to 290
+routes against 170 tracks:
+
+::
+
+   violation type: Vertical congestion
+       comment: capacity:27 usage:36 congestion:9
+       bbox = (1792.8000, 208.8000) - (1800.0000, 216.0000) on Layer -
+   [INFO GRT-9011] Tightest area (1756.8, 201.6) (1785.6, 230.4) um: 401% of what detailed routing can fill
+
+There were two causes.
+
+- Demand. The slices' pin order puts both the segment pins and the hit pins
+  of a slice at the end of its channel edge nearest its own margin. For the
+  south pair that end is the south mouth, so every net between the south
+  margin and anything above it passes there: the segment buses of slices 0
+  and 1 down to the pair link (134), the router's streams from its first
+  step to the four slices (112 to the south pair, 58 north-bound), and the
+  pair link's output north (36). That is about 340 nets through a 60 um
+  opening.
+- Supply. The channel's TopMetal1 power straps (four 6 um straps, a VDD and
+  VSS pair every 18 um) drop via stacks to the Metal1 rails of every row, and
+  these take the Metal2 and Metal4 tracks under them: 170 of the 276 raw
+  vertical tracks were left.
+
+The fixes are in the top's pin plan, placement and layer use. The design
+and its constraints are unchanged.
+
+- One narrow strap pair in the vertical channel (3 um, 16 um apart, a set
+  every 72 um): the mouth keeps 195 tracks after derating.
+- The hit pins move along the south edge under the south-east slice (centre
+  400 um from the core's east edge). The pin registers and the router's
+  first step get a region of their own at the east end of the south margin,
+  filled to 40%.
+- Nets between the south margin and the channel or the north margin run
+  round by the east margin through repeaters (``buf_8`` at most 500 um apart,
+  placed by the global placement stage). A chain into the channel crosses
+  the slice in one leg on TopMetal2, driven by a ``buf_16``. The repeaters
+  and their nets are dont_touch in the database, since timing repair
+  otherwise rebuffered them along the straight line through the mouth. The
+  buffers that timing-driven placement adds along straight lines go first,
+  and the chains are planned from legal positions.
+- Channel regions grow away from the nearer mouth, so no cell stands in it.
+- With the south mouth clear, the west end of the horizontal channel
+  overflowed (96 tracks): it carried the configuration buses of all four
+  slices. The buses of slices 1 and 2 now go round by the north and east
+  margins into the channel's east end, on the same kind of chain, spread a
+  row apart over the north margin's depth.
+- Layer derating was relaxed (Metal2 0.2, Metal3 0.05, Metal5 and TopMetal2
+  none), since the channels hold buses and few cells.
+
+326 nets run on the east lane through 3,052 repeaters. The global route
+stage now stops when the router's final count shows any overflow, at each
+of its three routes. After repair had added its 3,300 hold buffers, the
+incremental reroute left 8 to 19 single-track overflows (runs 9 to 12), so
+the stage routes the whole top again after repair.
+
+.. list-table:: Global route, before and after
+   :header-rows: 1
+
+   * - figure
+     - before (today's placement)
+     - top_route_13
+   * - overflow (tracks), first route / after repair / after antennas
+     - 8,559
+     - 0 / 0 / 0
+   * - vertical tracks at the south mouth (derated)
+     - 170
+     - 195
+   * - routes 20 um inside the south mouth, Metal2 / Metal4 (of 125 each)
+     - about 285 in all
+     - 84 / 101
+   * - routes 20 um inside the north mouth, Metal2 / Metal4
+     -
+     - 69 / 82
+   * - routes at the west end of the horizontal channel, Metal3 / Metal5 (of 135)
+     - 102 / 107, and 96 tracks over
+     - 72 / 74
+
+Timing closure
+--------------
+
+The first full run (top_route_1) routed with 109 tracks over and missed
+setup by 0.88 ns and hold by 1.80 ns at global route. The top's clock
+subtrees, built on estimates for Metal1 and Metal2, came out 0.6 ns late
+and 1 ns uneven on the routed lower layers. They now keep to Metal4 and
+above, with estimates to match, and repair also runs on the global route.
+
+Extraction then read the long chains 1.3 ns slower than the global route
+(top_route_2): repair had sized their repeaters and the gates behind them
+down for area while they had slack. The repeaters are now held at their
+size, repair sizes nothing down, and it keeps 0.3 ns of setup in hand on
+placement and, against the global route, 1.1 ns of setup, 0.2 ns of hold
+and 15% of each capacitance limit. The hold margin costs 3,405 hold buffers,
+5.9% of the top's cell area (472,488 um2, 26,353 cells).
+
+.. list-table:: Runs (setup at the slow corner, hold over slow and fast)
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow
+     - WNS (ns) on the global route
+     - WNS / hold (ns) extracted
+   * - top_route_1
+     - narrow straps, hit pins in the south-east, east lane for the hit
+       streams and the pair link, no repair on the route
+     - 109
+     - -0.878
+     - not reached
+   * - top_route_2
+     - clock subtrees on Metal4 and up, repair on the route, eastern
+       configuration buses round the margins
+     - 0
+     - +0.164
+     - -1.287 / +0.049
+   * - top_route_3
+     - repeaters held at ``buf_8``, no sizing down, setup margin
+     - 0
+     - +0.727
+     - -0.154 / -0.028
+   * - top_route_4
+     - margins of 0.9 ns setup and 0.1 ns hold on the route
+     - 0
+     - +0.846
+     - +0.290 / -0.047
+   * - top_route_5
+     - hold margin of 0.2 ns on the route
+     - 0
+     - +0.815
+     - +0.319 / +0.074
+   * - top_route_6
+     - routed slice views, divider out of the chains
+     - 0
+     - +0.449
+     - +0.148 / +0.191
+   * - top_route_7
+     - test clock select on the trunk, setup margin 1.1 ns
+     - 0
+     - +0.734
+     - +0.534 / +0.099
+   * - top_route_8 to 12
+     - capacitance margin, select lag, derating, hits region and lanes;
+       stopped at global route
+     - 0 to 19
+     -
+     -
+   * - top_route_13
+     - whole top routed again after repair
+     - 0
+     - +0.660
+     - +0.446 / +0.187
+
+Run 8 stopped at the first version of the overflow check, which counted the
+router's congestion report. Its 48 entries were over in the two-dimensional
+grid only, and the router's own total was 0, so the check now reads that
+total.
+
+Clock tree
+----------
+
+The trunk runs on TopMetal2 from the west pin to the root at the centre,
+the branches on TopMetal1 down the vertical channel to the branch points
+level with each pair of slice clock pins (801 um either side of the root),
+all at double width and spacing. The top's registers hang below the branch
+points behind delay cells that level them to the slices' taps plus 1.5 ns.
+The divider, its clock buffer and the test clock select stand beside the
+clock pin and tap the trunk there. Hung on the root, the divided clock had
+reached the AXI registers 1.6 ns after the core registers.
+
+.. list-table:: Clock, top_route_13, extracted
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - tap spread (ps)
+     - 3.1
+     - 2.8
+     - 60
+   * - insertion (ns)
+     - 2.36
+     - 1.19
+     - 5.1
+   * - top registers, mean (ns)
+     - 2.26
+     - 1.07
+     -
+   * - slices' registers, taps plus the slices' own tree (ns)
+     - 2.21
+     - 1.05
+     -
+
+Scan
+----
+
+The top's 3,575 flops form two chains (scan_in[17:16] to scan_out[17:16]),
+ordered by location within each branch of the clock tree (south, AXI,
+north), with a lockup latch where a chain changes branch and at each end:
+four latches in all. No chain ends on a synchronizer's first stage. The
+divider flop stays a plain flop out of the chains, since it only makes the
+AXI clock, which test mode replaces. The order is written to
+``build/bxid/scan_chains.txt``.
+
+Sign-off checks
+---------------
+
+On top_route_6, ``signoff run signoff/bxid.toml --only slack,electrical,clocks``
+passed electrical and clocks and failed slack:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.07934 ns (at least 0), u_config_bridge/cfg_req_write$_DFFE_PP_/Q to u_slice1/cfg_req_write; 4 of 7927 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.62944 ns (at least 0), u_config_bridge/response_rdata[6]$_DFFE_PP_/Q to u_config_bridge/response_rdata_axi[6]$_DFF_P_/D; 89 of 7923 endpoints miss
+
+The clock select's test input sat on a leaf of the north subtree, so that in
+shift mode the AXI registers were clocked 1.2 ns after the core registers.
+It now taps the trunk beside the divider, levelled to the divided clock,
+and the setup margin against the global route went from 0.9 to 1.1 ns. On
+top_route_7 two drivers were 10% over their 300 fF limit and the AXI read
+data missed output hold in shift mode at the fast corner by 22 ps, since
+the select's delay cells shrink faster than the core's tree towards that
+corner. The capacitance margin and a 0.12 ns lag of the select's input at
+the slow corner followed. On top_route_13 the three groups pass:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 176 s
+   PASS  slack        45 of 45 items passed, 177 s
+   PASS  clocks       13 of 13 items passed, 268 s
+   figures: period_ns=7.518 setup_slack_ns=0.11264 hold_slack_ns=0.012456
+
+The layout groups pass on the same database (``--only
+placement,macros,grid,routing,antenna``):
+
+::
+
+   PASS  placement    3 of 3 items passed, 27 s
+   PASS  antenna      1 of 1 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 152 s
+   PASS  routing      5 of 5 items passed, 209 s
+   PASS  macros       7 of 7 items passed, 212 s
+   figures: die_area_um2=1.295e+07 core_area_um2=1.2358e+07 cell_area_um2=4.7249e+05 wire_length_um=3.2612e+06
+
+Not run or open
+---------------
+
+- Whole sign-off, DRC and LVS of the merged GDS, the stricter antenna deck,
+  static IR drop and flat timing across both levels were not run here. The
+  router reports no DRC violation after detailed routing.
+- The equivalence check of the placed top still expects scan_out[17:16]
+  tied low and scan_en free, and the scan shift simulation was not run on
+  the routed netlist.
