@@ -233,6 +233,12 @@ A register access therefore waits at most one slot interval plus four cycles
 for the table: ``N + 4`` cycles, or 20 cycles at the default, under full
 traffic.
 
+After a reset the SRAM holds no valid code words, so for the first 128
+cycles each port writes offset 0 with its check bits to one of its 128
+addresses per cycle. Lookups in that time return offset 0 without reading
+the SRAM, and the table's register port stays not ready, so a register
+access to the table waits until the clear has ended.
+
 Hit buffers
 ~~~~~~~~~~~
 

@@ -87,7 +87,10 @@ def main():
     if missing:
         print(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}", file=sys.stderr)
         return 1
-    layout.write(arguments.out)
+    # No timestamps, so that a rebuild from the same inputs is byte for byte the same
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.out, options)
     print(f"{arguments.out}: top {top.name}, {len(needed)} cells merged from {len(arguments.gds)} libraries")
     return 0
 

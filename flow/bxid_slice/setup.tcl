@@ -1,15 +1,15 @@
 # bxid_slice layout settings, by stage
 
 # Outline
-# The outline is sized from the synthesized cell area with scan flops at
+# The outline was sized from the synthesized cell area with scan flops at
 # the target utilization, over the core left beside the SRAM stack and its
-# halos. Set die_size to freeze it.
+# halos, and is frozen with the RTL at the size that gave (62,469 cells).
 set target_utilization 0.54
 set aspect_ratio 1.05
 # Margins between die and core, on the site grid (x) and the rows (y)
 set core_margin_x 10.08
 set core_margin_y 11.34
-set die_size {}
+set die_size {1618.56 1546.02}
 
 set site CoreSite
 set row_height 3.78
