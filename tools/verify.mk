@@ -1,0 +1,11 @@
+# Simulator commands behind the verification targets
+
+SIMULATOR ?= poppy
+
+# Four-state run of a testbench. The simulator exits 1 on $error or a failed
+# assertion. Cell models run without their specify blocks, since the RTL only
+# instantiates a few cells behind wrappers and no delays are wanted.
+# $(call run_four_state,FOLDER,TOP,FILE_LIST,LIBRARY_FILES,DEFINES)
+run_four_state = $(SIMULATOR) sim $(addprefix +define+,$5) -nospecify $(addprefix -v ,$4) \
+    --timescale 1ns/1ps -f $3 --top $2 --seed 1 --threads $(VERIFY_THREADS) > $1/simulation.log 2>&1 \
+  || { grep -E '^ERROR' $1/simulation.log | head -20; tail -3 $1/simulation.log; exit 1; }
