@@ -265,6 +265,9 @@ clean-slice:
 # Top level rules
 -include flow/bxid/bxid.mk
 
+# Coverage and the four-state reset check
+include verify.mk
+
 # Scan shift simulation of the netlists
 include tools/scan.mk
 CI_CHECKS += scan-shift-slice

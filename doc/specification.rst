@@ -237,7 +237,10 @@ After a reset the SRAM holds no valid code words, so for the first 128
 cycles each port writes offset 0 with its check bits to one of its 128
 addresses per cycle. Lookups in that time return offset 0 without reading
 the SRAM, and the table's register port stays not ready, so a register
-access to the table waits until the clear has ended.
+access to the table waits until the clear has ended. A core reset alone
+therefore loses the offsets as well, and they must be written again after
+every core reset. While ``rst_n`` is held, the clear stands at its first
+address.
 
 Hit buffers
 ~~~~~~~~~~~
@@ -919,7 +922,9 @@ rounded up to whole sites and rows. The slice is 1.05 times wider than tall,
 which keeps the die square once the top's margins are added. Utilization is
 the standard-cell area over the core minus the stack with its halos. The
 floorplan check accepts 0.50 to 0.60 after repair, and ``slice_place_1``
-read 0.537. The plan's 1,050 um rested on 18,000 cells.
+read 0.537. The plan's 1,050 um rested on 18,000 cells. After the last RTL
+change the same rules gave 1,618.56 x 1,546.02 um (1,076,230 um2 with scan
+flops), and that outline is frozen.
 
 SRAM stack
 ~~~~~~~~~~
@@ -1022,9 +1027,11 @@ core against 3,429.60 um), so the west and east margins grow alike, by
 52.80 um each, to make the die square. The supply ring takes 40.32 um (x) and
 41.58 um (y) between die and core.
 
-The slice outline has since become 1,620.48 x 1,549.80 um. The same rules then
-give a die of about 3,602 um, and the top's next floorplan takes the outline
-from the slice's view.
+The frozen slice outline is 1,618.56 x 1,546.02 um, and the routed top
+takes it from the slice's view. The die came out at 3,598.56 um square, with
+margins of 166.08 um (west), 135.36 um (east), 158.76 um (south) and
+291.06 um (north), after the hit pins moved along the south edge and the
+repeater lane took part of the east margin (run record Top routing).
 
 The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
 2 north-east in R180 and 3 north-west in MX. The units are placed in regions
@@ -1110,9 +1117,11 @@ insertion delay              at most 5.1 ns   0.5 ns pin to root,
                                               1.5 ns tap to register
 ============================ ================ =============================
 
-The slice's tree was tried once on the placed slice of ``slice_place_1``. It
-reached 1.50 ns of insertion with 0.21 ns of skew by the tree builder's own
-report, and it is not yet a stage of the slice flow.
+The slice's tree reaches 1.61 ns at the slow corner without padding, 0.11 ns
+over the plan, because leaves of eight sinks give ten levels over 8,627
+sinks (``slice_route_4``). The top's registers are levelled to the taps plus
+1.5 ns, which puts them within 0.05 ns of the slices' registers, and the
+skew over both levels is 0.32 ns at slow.
 
 Power grid
 ~~~~~~~~~~
@@ -1138,37 +1147,39 @@ the top, because the two levels' drops add.
 Status
 ------
 
-The RTL is not frozen yet. Units were still changing while the runs above were
-made, so their counts moved by up to a few thousand cells between drops, and
-the outline is not frozen as a limit either.
+The RTL is frozen. A later change needs a reason from a report, a review or
+a failing test, and the run that shows it. The last changes before the
+freeze were a zero-based segment store in the segment queue, because the
+sign-off RTL comparison paired its bits wrongly under the old ``[63:12]``
+range, and port buffers on every slice port, which the sign-off electrical
+check asks for.
+
+The slice outline is frozen with it at 1,618.56 x 1,546.02 um, the size that
+the frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with
+scan flops, beside a stack of 438,842 um2 with its halos). The die is
+3,598.56 um square: a west margin of 166.08 um, an east margin of 135.36 um,
+a south margin of 158.76 um and a north margin of 291.06 um around two
+slices and a 60.00 um channel across, and two slices and a 56.70 um channel
+up. The north margin is the widest because it holds the merger and the
+output stage, and the east margin carries the lane of repeaters between the
+south margin and the north.
 
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``synth_slice``             62,687 cells, meets the 7.518 ns clock by 0.004 ns by synthesis' estimate
-``synth_slice_lanes2``      64,266 cells
-``synth_slice_lanes3``      85,026 cells
-``slice_place_1``           through detailed placement, every functional endpoint met (worst +0.386 ns), the four ``scan_out`` ports fail their 4.5 ns budget in ``func``, equivalence holds in two proofs
-``slice_place_2``           with the ``scan_out`` budget at 1.5 ns, every endpoint met after detailed placement (worst +0.306 ns)
+``synth_slice``             62,469 cells after the last RTL change (60,635 by the sign-off count, buffers and ties aside)
 ``synth_top``               15,260 cells
-``top_place_1``             through detailed placement, every endpoint met (+0.278 ns after global placement, +0.960 ns after detailed placement)
-``top_route_trial``         overflow of 7,132 tracks at the mouths of the vertical channel
-``bench_2``                 all ten testbench runs pass, 5.69 cycles per candidate, latency 88 cycles
+``slice_route_4``           slice routed with no violations, setup +0.046 ns and hold +0.056 ns after extraction
+``top_route_13``            top routed with no overflow and no violations, setup +0.446 ns and hold +0.187 ns after extraction
+``flat_timing``             both levels flat: func met at both corners, shift and capture miss hold by 0.066 ns at fast
+``scan_shift``              all 18 chains shift without a corrupted bit; the top's divider flop is not on a chain
 =========================== ===================================================================================
 
-Equivalence is proved in two steps, the RTL against the synthesized netlist
-and that netlist against the placed one, with ``scan_en`` held at 0 and the
-scan outputs left out, because a single proof ran out of its budget on a
-product that timing repair had rebuilt. The slices' timing at every corner
-uses the kit's pattern extraction rules.
-
-Not yet run: detailed routing of either level, scan insertion at the top, the
-top's clock tree figures, static IR drop, flat timing across both levels, the
-scan shift simulation and the sign-off command beyond its early check.
-
-The reference model does not simulate overlap FIFO overflow, full hit buffers
-or the scrubber cycle by cycle. Its cases keep each hit between the first cycle of its crossing and the first
-cycle of the next, start the crossing bus more than 64 crossings from 0, and
-put injected table errors on wires that no hit uses. Every case is also
-checked to give the same segments with the window closing 1 to 21 cycles late
-and with an overlap delay of 2 or 6 cycles.
+The sign-off command's runs of both levels and the project's own
+measurements are listed in the README with their figures. The reference
+model does not simulate overlap FIFO overflow, full hit buffers or the
+scrubber cycle by cycle. Its cases keep each hit between the first cycle of
+its crossing and the first cycle of the next, start the crossing bus more
+than 64 crossings from 0, and put injected table errors on wires that no hit
+uses. Every case is also checked to give the same segments with the window
+closing 1 to 21 cycles late and with an overlap delay of 2 or 6 cycles.

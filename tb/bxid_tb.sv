@@ -38,6 +38,7 @@ module bxid_tb;
   localparam int INJECT_MASK = 'h07;
   localparam int TABLE_BAD = 'h08;
   localparam int HITS_DIRECT = 'h10;
+  localparam int HITS_OVERLAP = 'h11;
   localparam int LATE_HITS = 'h12;
   localparam int DROPPED_OTHER = 'h14;
   localparam int CANDIDATES = 'h15;
@@ -51,8 +52,8 @@ module bxid_tb;
 
   // design ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
   logic hit0_valid = 1'b0;
   logic hit0_ready;
   logic [31:0] hit0_data = '0;
@@ -129,6 +130,15 @@ module bxid_tb;
     void'($urandom(seed));
     output_delay = period_ns / 5.0;
     forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Both resets fall after time zero, before the first clock edge. Held low
+  // from time zero they would clear no flop that waits for a falling edge,
+  // and the AXI domain would keep its start state until axi_clk ran.
+  initial begin
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
   end
 
   always @(posedge clk)
@@ -320,6 +330,7 @@ module bxid_tb;
   bit compare_segments = 1'b0;
   int seg_count = 0;
   int ready_percent = 100;
+  bit hold_output = 1'b0;
   longint seg_edge [$];
   logic [63:0] seg_words [$];
 
@@ -351,6 +362,8 @@ module bxid_tb;
       end
       #(output_delay);
       seg_ready = ready_percent >= 100 ? 1'b1 : ($urandom_range(99) < ready_percent);
+      if (hold_output)
+        seg_ready = 1'b0;
     end
   end
 
@@ -358,6 +371,10 @@ module bxid_tb;
   // AXI4-Lite master on the rising edges of axi_clk
 
   bit axi_abort = 1'b0;
+
+  // AXI edges for which the master leaves a response waiting before it
+  // raises bready or rready
+  int response_delay = 0;
 
   task automatic axi_edge();
     do @(posedge clk); while (!snap_axi_phase && !test_mode);
@@ -381,6 +398,12 @@ module bxid_tb;
     bit response_done;
     bit read_address_done;
     bit read_done;
+    bit write_response_held;
+    bit read_response_held;
+    int response_wait;
+    logic [1:0] held_bresp;
+    logic [1:0] held_rresp;
+    logic [31:0] held_rdata;
     int waited;
     forever begin
       wait (axi_request != 0);
@@ -395,6 +418,9 @@ module bxid_tb;
       axi_read_response = 2'bxx;
       axi_read_data = 'x;
       waited = 0;
+      write_response_held = 1'b0;
+      read_response_held = 1'b0;
+      response_wait = 0;
       axi_edge();
       #(output_delay);
       if (write_active) begin
@@ -403,16 +429,29 @@ module bxid_tb;
         s_axi_wvalid = 1'b1;
         s_axi_wdata = axi_request_data;
         s_axi_wstrb = axi_request_strobe;
-        s_axi_bready = 1'b1;
+        s_axi_bready = response_delay == 0;
       end
       if (read_active) begin
         s_axi_arvalid = 1'b1;
         s_axi_araddr = axi_request_address;
-        s_axi_rready = 1'b1;
+        s_axi_rready = response_delay == 0;
       end
       while (!(response_done && read_done)) begin
         axi_edge();
         waited++;
+
+        // a response that the master has not taken stays on the bus unchanged
+        if (write_response_held && (snap_bvalid !== 1'b1 || snap_bresp !== held_bresp))
+          fail($sformatf("write response for %h changed before bready", axi_request_address));
+        if (read_response_held && (snap_rvalid !== 1'b1 || snap_rresp !== held_rresp || snap_rdata !== held_rdata))
+          fail($sformatf("read response for %h changed before rready", axi_request_address));
+        write_response_held = snap_bvalid && !s_axi_bready && !response_done;
+        read_response_held = snap_rvalid && !s_axi_rready && !read_done;
+        if (write_response_held || read_response_held)
+          response_wait++;
+        held_bresp = snap_bresp;
+        held_rresp = snap_rresp;
+        held_rdata = snap_rdata;
 
         // responses only after their requests were taken at an earlier edge
         if (s_axi_bready && snap_bvalid) begin
@@ -442,10 +481,8 @@ module bxid_tb;
           s_axi_wvalid = 1'b0;
         if (read_address_done)
           s_axi_arvalid = 1'b0;
-        if (response_done)
-          s_axi_bready = 1'b0;
-        if (read_done)
-          s_axi_rready = 1'b0;
+        s_axi_bready = write_active && !response_done && response_wait >= response_delay;
+        s_axi_rready = read_active && !read_done && response_wait >= response_delay;
         if (axi_abort)
           break;
         if (waited > AXI_TIMEOUT) begin
@@ -762,12 +799,16 @@ module bxid_tb;
   // counts, so the mean-timer gives 4*tau. A time offset on layer 6 spoils the
   // chi-square without touching the mean-timer triple, which forces refits.
   function automatic void gen_track(int slice, int window, int group, int tau, int extra);
+    gen_track_at(24 * slice + 12, window, group, tau, extra);
+  endfunction
+
+  function automatic void gen_track_at(int wire_number, int window, int group, int tau, int extra);
     int layer;
     int hit_time;
     for (int i = 0; i < track_layer_count; i++) begin
       layer = track_layers[i];
       hit_time = (32 * window + tau + 256 + (layer == 6 ? extra : 0)) % (32 * ORBIT);
-      gen_hit(layer / 4, group, hit_word(layer % 4, 24 * slice + 12, hit_time));
+      gen_hit(layer / 4, group, hit_word(layer % 4, wire_number, hit_time));
     end
   endfunction
 
@@ -928,6 +969,214 @@ module bxid_tb;
     run_case();
     for (int slice = 0; slice < 4; slice++)
       slice_expect(slice, LATE_HITS, 32'd0);
+    best_two();
+  endtask
+
+  // The fit's reciprocal truncates, so a position may read a unit low
+  function automatic bit near_wire(logic [15:0] position, int wire_number);
+    int ideal;
+    ideal = (1024 * wire_number + 256) / 2;
+    return int'(position) >= ideal - 2 && int'(position) <= ideal + 2;
+  endfunction
+
+  function automatic bit near_track(logic [15:0] position, int slice);
+    return near_wire(position, 24 * slice + 12);
+  endfunction
+
+  task automatic expect_pair(int first, int window, int first_slice, int second_slice, string what);
+    if (seg_words.size() < first + 2) begin
+      fail($sformatf("%s: %0d segments, expected 2", what, seg_words.size() - first));
+      return;
+    end
+    if (seg_words[first][11:0] != 12'(window) || seg_words[first + 1][11:0] != 12'(window))
+      fail($sformatf("%s: segments of windows %0d and %0d, expected %0d", what,
+                     seg_words[first][11:0], seg_words[first + 1][11:0], window));
+    if (!near_track(seg_words[first][34:19], first_slice) || !near_track(seg_words[first + 1][34:19], second_slice))
+      fail($sformatf("%s: %s then %s, expected the tracks of slices %0d and %0d", what,
+                     segment_text(seg_words[first]), segment_text(seg_words[first + 1]),
+                     first_slice, second_slice));
+  endtask
+
+  // Tracks in several slices in one window. The merger sends the best two,
+  // ordered by hit count, then chi-square, then position.
+  task automatic best_two();
+    int window;
+    int first;
+    int windows [3];
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      write_track_offsets(slice);
+      slice_write(slice, SEGMENTS, 32'h0);
+    end
+    write_ok(ADDR_SEG_OUT, 32'h0);
+    write_ok(ADDR_DUP_CANCELLED, 32'h0);
+    seg_words.delete();
+
+    // equal tracks: the lowest positions win
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    for (int slice = 0; slice < 4; slice++)
+      gen_track(slice, window, 0, 5, 0);
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    expect_pair(0, window, 0, 1, "four equal tracks");
+
+    // tracks in slices 0 and 1 lose a hit or fit worse, so 2 and 3 win
+    first = seg_words.size();
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    for (int slice = 0; slice < 4; slice++)
+      gen_track(slice, window, 0, 5, slice < 2 ? 80 : 0);
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    expect_pair(first, window, 2, 3, "two spoilt tracks");
+    for (int slice = 0; slice < 4; slice++)
+      slice_expect(slice, SEGMENTS, 32'd2);
+
+    // three such windows while seg_ready is held low, then released
+    first = seg_words.size();
+    hold_output = 1'b1;
+    gen_begin();
+    gen_hold(2);
+    for (int i = 0; i < 3; i++) begin
+      windows[i] = (current_bus - 8 + ORBIT) % ORBIT;
+      for (int slice = 0; slice < 4; slice++)
+        gen_track(slice, windows[i], gen_groups, 5, 0);
+      gen_advance(9);
+    end
+    play_generated();
+    step(300);
+    if (seg_words.size() != first)
+      fail("a segment moved while seg_ready was low");
+    hold_output = 1'b0;
+    close_windows();
+    for (int i = 0; i < 3; i++)
+      expect_pair(first + 2 * i, windows[i], 0, 1, $sformatf("stalled window %0d", i));
+    if (seg_words.size() != first + 6)
+      fail($sformatf("%0d segments after the stall, expected 6", seg_words.size() - first));
+    read_expect(ADDR_SEG_OUT, 32'd10, "SEG_OUT after the merge runs");
+    read_expect(ADDR_DUP_CANCELLED, 32'd0, "DUP_CANCELLED after the merge runs");
+
+    // a track on wire 24, which slices 0 and 1 both fit, and one in slice 3:
+    // the second-ranked segment is cancelled and the third is sent
+    foreach (track_layers[i]) begin
+      write_ok(table_address(0, track_layers[i], 26), 32'h0);
+      write_ok(table_address(1, track_layers[i], 2), 32'h0);
+    end
+    first = seg_words.size();
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    gen_track_at(24, window, 0, 5, 0);
+    gen_track(3, window, 0, 5, 0);
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    if (seg_words.size() != first + 2) begin
+      fail($sformatf("duplicate and third track: %0d segments, expected 2", seg_words.size() - first));
+    end else if (seg_words[first][11:0] != 12'(window) || seg_words[first + 1][11:0] != 12'(window) ||
+                 !near_wire(seg_words[first][34:19], 24) || !near_track(seg_words[first + 1][34:19], 3)) begin
+      fail($sformatf("duplicate and third track: %s then %s", segment_text(seg_words[first]),
+                     segment_text(seg_words[first + 1])));
+    end
+    read_expect(ADDR_SEG_OUT, 32'd12, "SEG_OUT after a duplicate");
+    read_expect(ADDR_DUP_CANCELLED, 32'd1, "DUP_CANCELLED after a duplicate");
+  endtask
+
+  // A track that falls about seven wires per layer through superlayer 1 of
+  // slice 3 meets z = 0 far beyond the last wire, so the segment's position and
+  // slope fields are clamped. Its drift times do not satisfy the mean-timer,
+  // so the test is switched off and only window k keeps a fine time in 0..31.
+  int steep_wires [4] = '{24, 17, 10, 3};
+  int steep_drifts [4] = '{300, 412, 500, 388};
+
+  task automatic steep_track();
+    int slice;
+    int window;
+    int segments_before;
+    logic [31:0] segments;
+    logic [63:0] segment;
+    slice = 3;
+    current_bus = int'(crossing_number);
+    slice_write(slice, WINDOW, 32'h0000_0411);
+    clear_counters(slice);
+    for (int layer = 0; layer < 4; layer++)
+      write_ok(table_address(slice, 4 + layer, steep_wires[layer]), 32'h0);
+    segments_before = seg_count;
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    for (int layer = 0; layer < 4; layer++)
+      gen_hit(1, 0, hit_word(layer, 24 * slice - 2 + steep_wires[layer], (32 * window + 5 + steep_drifts[layer]) % (32 * ORBIT)));
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    slice_read(slice, SEGMENTS, segments);
+    if (segments != 1 || seg_count != segments_before + 1) begin
+      fail($sformatf("steep track: %0d segments accepted, %0d sent", segments, seg_count - segments_before));
+    end else begin
+      segment = seg_words[seg_words.size() - 1];
+      if (segment[11:0] != 12'(window) || segment[18:12] != 7'd5 || segment[34:19] != 16'hFFFF ||
+          segment[44:35] != 10'h200 || segment[55:52] != 4'd4 || segment[63:56] != 8'hF0)
+        fail($sformatf("steep track: %s", segment_text(segment)));
+    end
+    slice_write(slice, WINDOW, 32'h0000_1611);
+  endtask
+
+  // A slice takes a hit on one of its boundary wires in nearly every cycle
+  // and copies each to the neighbour, whose superlayer 1 path loses every
+  // fourth cycle to its table slot. The neighbour's overlap queue overflows,
+  // and every copy is either written or dropped and counted.
+  task automatic overlap_overflow(int source, int target, int wire_number);
+    int hits;
+    logic [31:0] direct;
+    logic [31:0] overlap;
+    logic [31:0] dropped;
+    logic [31:0] status;
+    hits = 120;
+    current_bus = int'(crossing_number);
+    slice_write(target, SLOT, 32'h0000_0004);
+    slice_write(source, ERR_STATUS, 32'h3F);
+    slice_write(target, ERR_STATUS, 32'h3F);
+    clear_counters(source);
+    clear_counters(target);
+    write_ok(table_address(source, 4, wire_number - 24 * source + 2), 32'h0);
+    write_ok(table_address(target, 4, wire_number - 24 * target + 2), 32'h0);
+    gen_begin();
+    for (int i = 0; i < hits; i++)
+      gen_hit(1, i, hit_word(0, wire_number, (32 * (current_bus + 40) + i % 32) % (32 * ORBIT)));
+    play_generated();
+    step(50);
+    slice_read(source, HITS_DIRECT, direct);
+    slice_read(target, HITS_OVERLAP, overlap);
+    slice_read(target, DROPPED_OTHER, dropped);
+    slice_read(target, ERR_STATUS, status);
+    $display("overlap overflow on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
+             wire_number, direct, source, overlap, dropped, target);
+    if (direct != hits || overlap + dropped != hits || dropped == 0 || status[4] !== 1'b1)
+      fail($sformatf("overlap overflow on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
+                     wire_number, direct, overlap, dropped, status));
+    slice_expect(target, LATE_HITS, 32'h0);
+    slice_write(target, ERR_STATUS, 32'h3F);
+    slice_expect(target, ERR_STATUS, 32'h0);
+    slice_write(target, SLOT, 32'h0000_0110);
+  endtask
+
+  task automatic run_drops();
+    load_case(case_name);
+    run_case();
+    overlap_overflow(1, 0, 24);
+    overlap_overflow(0, 1, 22);
+  endtask
+
+  task automatic run_fitstress();
+    load_case(case_name);
+    run_case();
+    steep_track();
   endtask
 
   task automatic run_backpressure();
@@ -1086,6 +1335,41 @@ module bxid_tb;
     slice_expect(2, HITS_DIRECT, 32'h0);
     slice_expect(2, LATE_HITS, 32'h0);
     slice_expect(2, DROPPED_OTHER, 32'h0);
+
+    // a master that takes its responses late
+    response_delay = 3;
+    write_ok(ADDR_SCRATCH, 32'h6996_0FF0);
+    read_expect(ADDR_SCRATCH, 32'h6996_0FF0, "SCRATCH with late response ready");
+    slice_write(3, CHI2_MAX, 32'h0000_0123);
+    slice_expect(3, CHI2_MAX, 32'h0000_0123);
+    read_expect(table_address(1, 7, 13), 32'(11'h3FF - 64 - 13), "table entry with late response ready");
+    axi_read(unmapped[0], data, response);
+    if (response !== SLVERR)
+      fail($sformatf("read of unmapped %h with late response ready answered %b", unmapped[0], response));
+    write_read_together(ADDR_SCRATCH, 32'h0F1E_2D3C);
+    response_delay = 0;
+    slice_write(3, CHI2_MAX, 32'd100);
+
+    // BAD_WIRE past the carry out of its lower 16 bits
+    bad_wire_flood(33000);
+  endtask
+
+  int flood_index = 0;
+
+  task automatic bad_wire_flood(int cycles);
+    gen_begin();
+    gen_advance(cycles / 3);
+    flood_index = 0;
+    while (flood_index < cycles) begin
+      gen_hit(0, flood_index, hit_word(flood_index % 4, 96 + flood_index % 32, 32 * current_bus));
+      gen_hit(1, flood_index, hit_word(flood_index % 4, 127 - flood_index % 32, 32 * current_bus));
+      flood_index++;
+    end
+    play_generated();
+    step(20);
+    read_expect(ADDR_BAD_WIRE, 32'(2 * cycles), "BAD_WIRE after a flood of bad wires");
+    write_ok(ADDR_BAD_WIRE, 32'h0);
+    read_expect(ADDR_BAD_WIRE, 32'h0, "BAD_WIRE cleared after the flood");
   endtask
 
   task automatic write_read_together(logic [12:0] address, logic [31:0] data);
@@ -1792,12 +2076,12 @@ module bxid_tb;
       "backpressure": run_backpressure();
       "overlap": run_overlap();
       "wrap": run_case_test();
-      "drops": run_case_test();
+      "drops": run_drops();
       "registers": run_registers();
       "ecc": run_ecc();
       "table_access": run_table_access();
       "resets": run_resets();
-      "fitstress": run_case_test();
+      "fitstress": run_fitstress();
       "modes": run_modes();
       default: fail($sformatf("no run named %s", test_name));
     endcase

@@ -1,0 +1,40 @@
+# Verification checks: RTL coverage of both levels and the four-state reset check
+
+.PHONY: coverage coverage-top coverage-slice reset-check
+
+VERIFY_THREADS ?= 4
+
+include tools/verify.mk
+
+# Coverage of the testbench runs on the RTL
+coverage: coverage-top coverage-slice
+
+coverage-top:
+	signoff run signoff/bxid.toml -j $(VERIFY_THREADS) --out build/signoff/coverage_top --only design,bench,coverage
+
+coverage-slice:
+	signoff run signoff/bxid_slice.toml -j $(VERIFY_THREADS) --out build/signoff/coverage_slice --only design,bench,coverage
+
+# Four-state reset check
+# The kit's SRAM and cell models are read as they are, with every register
+# and memory word unknown at the start. FUNCTIONAL selects the SRAM models'
+# behavioural core. RESET_CHECK_RTL and RESET_CHECK_BENCH may name other
+# copies of the sources or the testbench.
+RESET_CHECK_OUT   ?= build/verif/reset_check
+RESET_CHECK_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bxid.json"))["files"]))')
+RESET_CHECK_BENCH ?= tb/bxid_reset_tb.sv
+RESET_CHECK_KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RESET_CHECK_MODELS := $(RESET_CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                      $(RESET_CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+                      $(RESET_CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RESET_CHECK_CELLS := $(RESET_CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                     $(RESET_CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+reset-check:
+	rm -rf $(RESET_CHECK_OUT)
+	mkdir -p $(RESET_CHECK_OUT)
+	printf '%s\n' $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) $(RESET_CHECK_BENCH) > $(RESET_CHECK_OUT)/sources.f
+	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
+	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
+
+CI_CHECKS += coverage reset-check
