@@ -53,6 +53,11 @@ class Importer:
         if name in self.filled:
             return self.target.cell(name).cell_index()
         existing = self.target.cell(name)
+        # A cell that the DEF already drew, such as a via of the technology,
+        # is the same in every library and is shared, never drawn twice.
+        if existing is not None and not existing.is_empty():
+            self.filled.add(name)
+            return existing.cell_index()
         cell = existing if existing is not None else self.target.create_cell(name)
         for layer in source.layer_indexes():
             shapes = source_cell.shapes(layer)

@@ -63,3 +63,29 @@ load_ff = 20
 # The flow platform's technology LEF lacks the top via arrays of the grid
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# Structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch, added with the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["hit0_data[26]", "hit0_data[27]", "hit0_data[28]", "hit0_data[29]", "hit0_data[30]", "hit0_data[31]",
+         "hit1_data[26]", "hit1_data[27]", "hit1_data[28]", "hit1_data[29]", "hit1_data[30]", "hit1_data[31]"]
+reason = "hit bits 31:26 are reserved in the hit word and are dropped at the inputs"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_clock_root.axi_retime_n", "u_clock_root.u_axi_sync.reset_out_n", "u_clock_root.u_axi_sync.stage", "u_clock_root.u_divider_sync.reset_out_n", "u_clock_root.u_divider_sync.stage"]
+modes = ["func"]
+reason = "the AXI reset is asynchronous at its pin and reaches only its own synchronizer and the divider's, whose clear needs both resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous at its pin and reaches only its synchronizers, then the retiming flops to every slice and the top's core logic"
