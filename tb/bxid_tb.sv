@@ -49,6 +49,7 @@ module bxid_tb;
   localparam int BUF_DOUBLE = 'h1B;
   localparam int TABLE_SINGLE = 'h1C;
   localparam int TABLE_DOUBLE = 'h1D;
+  localparam int WINDOWS = 'h1F;
 
   // design ports
   logic clk = 1'b0;
@@ -825,11 +826,6 @@ module bxid_tb;
   //--------------------------------------------------------------------------
   // Runs
 
-  task automatic run_case_test();
-    load_case(case_name);
-    run_case();
-  endtask
-
   // Throughput: one slice at a time gets a six-layer track every 9 crossings,
   // with the bus stepping every three cycles and every fourth track spoilt on
   // layer 6 so that it needs refits. The mean-timer test is off, so every
@@ -1166,6 +1162,30 @@ module bxid_tb;
     slice_write(target, SLOT, 32'h0000_0110);
   endtask
 
+  // A forward bus step of more than 64 crossings restarts every window control
+  // without markers. The first marker after it makes each seeder evaluate every
+  // window from where it stood, in one run, so WINDOWS counts every crossing
+  // that the bus went through.
+  task automatic bus_restart(int jump, int crossings);
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, WINDOWS, 32'h0);
+    gen_begin();
+    gen_group((current_bus + jump) % ORBIT);
+    gen_hold(2);
+    gen_advance(crossings);
+    play();
+    step(300);
+    for (int slice = 0; slice < 4; slice++)
+      slice_expect(slice, WINDOWS, 32'(jump + crossings));
+  endtask
+
+  task automatic run_wrap();
+    load_case(case_name);
+    run_case();
+    bus_restart(100, 20);
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
@@ -1173,10 +1193,60 @@ module bxid_tb;
     overlap_overflow(0, 1, 22);
   endtask
 
+  // An inclined track through all eight layers of slice 0, 5 counts after the
+  // start of its window. Layers 1 and 3 lie on different wires and layer 7 on a
+  // wire above 15, and every initial laterality is right, so the first pass fits
+  // and gives this segment exactly (bits 63:12, from the reference model).
+  // Three later hits out of the window in layers 1, 3 and 7 push the track's
+  // hits there into the oldest hit register.
+  int inclined_wires [8] = '{11, 11, 12, 12, 16, 16, 17, 17};
+  int inclined_drifts [8] = '{290, 78, 144, 356, 270, 58, 164, 376};
+  int filler_layers [3] = '{1, 3, 7};
+  localparam logic [51:0] INCLINED_SEGMENT = 52'hF_F800_958C_3504;
+
+  task automatic inclined_track();
+    int window;
+    int segments_before;
+    logic [31:0] segments;
+    logic [63:0] segment;
+    current_bus = int'(crossing_number);
+    slice_write(0, WINDOW, 32'h0000_0411);
+    clear_counters(0);
+    for (int layer = 0; layer < 8; layer++)
+      write_ok(table_address(0, layer, inclined_wires[layer]), 32'h0);
+    foreach (filler_layers[i])
+      write_ok(table_address(0, filler_layers[i], 20), 32'h0);
+    segments_before = seg_count;
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    for (int layer = 0; layer < 8; layer++)
+      gen_hit(layer / 4, 0, hit_word(layer % 4, inclined_wires[layer] - 2,
+                                     (32 * window + inclined_drifts[layer]) % (32 * ORBIT)));
+    for (int i = 0; i < 3; i++)
+      foreach (filler_layers[j])
+        gen_hit(filler_layers[j] / 4, 0, hit_word(filler_layers[j] % 4, 18,
+                                                  (32 * (window + 20) + 100 + i) % (32 * ORBIT)));
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    slice_read(0, SEGMENTS, segments);
+    if (segments != 1 || seg_count != segments_before + 1) begin
+      fail($sformatf("inclined track: %0d segments accepted, %0d sent", segments, seg_count - segments_before));
+    end else begin
+      segment = seg_words[seg_words.size() - 1];
+      if (segment !== {INCLINED_SEGMENT, 12'(window)})
+        fail($sformatf("inclined track: got %h (%s), expected %h", segment, segment_text(segment),
+                       {INCLINED_SEGMENT, 12'(window)}));
+    end
+    slice_write(0, WINDOW, 32'h0000_1611);
+  endtask
+
   task automatic run_fitstress();
     load_case(case_name);
     run_case();
     steep_track();
+    inclined_track();
   endtask
 
   task automatic run_backpressure();
@@ -1350,8 +1420,9 @@ module bxid_tb;
     response_delay = 0;
     slice_write(3, CHI2_MAX, 32'd100);
 
-    // BAD_WIRE past the carry out of its lower 16 bits
-    bad_wire_flood(33000);
+    // BAD_WIRE past the second carry out of its lower 16 bits, which is the
+    // first that the upper half takes from its precomputed next value
+    bad_wire_flood(66000);
   endtask
 
   int flood_index = 0;
@@ -2075,7 +2146,7 @@ module bxid_tb;
       "latency": run_latency();
       "backpressure": run_backpressure();
       "overlap": run_overlap();
-      "wrap": run_case_test();
+      "wrap": run_wrap();
       "drops": run_drops();
       "registers": run_registers();
       "ecc": run_ecc();

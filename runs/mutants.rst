@@ -1,0 +1,184 @@
+Mutant survivors of the testbench
+=================================
+
+The sign-off command's mutant check draws the same mutants on every run. With
+the twelve runs of the testbench record (bench_3), the slice configuration
+(``signoff/bxid_slice.toml``, whose mutated slice stands for all four
+instances in the testbench) kept 7 survivors and the top configuration
+(``signoff/bxid.toml``) kept 3. Each survivor was traced to the behaviour it breaks. Where a legal input shows it, stimulus and
+checks went into the run whose subject it is, and the mutant was tried by hand
+in the check's own mutated netlist with the new testbench before the final
+runs. Where no input can show it, the reason is given below. The figures
+before and after are under Results.
+
+Slice configuration
+-------------------
+
+**2 (all)**, ``seeder.sv:332``: the read of layer 3, entry 3 for
+``stage1_wire`` takes layer 1's register instead. **23 (all)**, the same line:
+bit 4 of the wire read from layer 7, entry 3 is stuck at 0. Yosys keeps the
+four entries of a layer in one 20-bit word, and bits 4:0 hold entry 3, the
+oldest. No run had a track hit sitting in entry 3 of layer 3 or layer 7 when
+its window was evaluated, and the tracks built in the testbench use layers
+0, 1, 2, 4, 5 and 6 only.
+
+``fitstress`` now ends with an inclined track through all eight layers of
+slice 0 (slope 300 x-units per z-unit, local wires 11, 11, 12, 12, 16, 16, 17,
+17, drift times 290, 78, 144, 356, 270, 58, 164 and 376 counts from the start
+of window k). Three later hits on wire 18 in layers 1, 3 and 7, 20 crossings
+ahead, push the track's hits there into entry 3 without entering window k.
+Every initial laterality is right, so the first pass fits, and the run compares
+the whole segment with the reference model's word (``FF800958C3504`` in bits
+63:12, n = 8, layer mask FF). With mutant 2 layer 3 is fitted on wire 11 and
+the model drops it (n = 7). With mutant 23 layer 7 moves to wire 1 and the
+candidate is rejected.
+
+**5 (all)**, ``fit_lane.sv:94``: bit 3 of lane 0's ``front_tag`` is inverted at
+the flop's output. This mutant is equivalent. The inverted output also feeds
+the flop's own hold path, so while no pass starts the stored bit toggles every
+cycle and the output equals the loaded tag in every second cycle after the
+load. The only reader is the hand-over to the back half, which takes
+``front_tag`` in the cycle with ``stage[8]`` set, eight cycles after the start.
+A lane's starts are at least eight cycles apart (``cand_ready`` is low while
+``stage[7:1]`` is set, and a refit comes exactly 16 cycles after its pass), so
+the tag is never reloaded in between and the back half always gets the tag
+that was loaded. The result tags and the segment queue see no change.
+
+**91 (control)**, ``overlap_link.sv:76``: ``col_load[1]`` is stuck at 1, so
+the column link's superlayer 1 data flops follow the head of the direct stream
+in every cycle. A copy is sent only when the head is a boundary hit, and that
+hit also sets ``col_load``, so in every cycle with ``col_out_valid[1]`` high
+the data are the same as without the mutant. The data differ only while the
+valid bit is low, and a receiving slice registers link data only with its
+valid bit. Slice 0's column link is not connected in ``bxid`` at all. The
+mutant changes no output of the chip, and the testbench, which sees only the
+pins of ``bxid``, cannot show it.
+
+**99 (control)**, ``seeder.sv:152``: ``stream1_earlier`` is stuck at 1, so the
+run always ends at the superlayer 1 marker. The two head markers differ only
+when hit buffer 1 has lost a marker that buffer 0 kept. Error injection never
+applies to markers, so the only legal cause is a full hit buffer 1 with room
+left in buffer 0. That needs the seeder held off for more than 256 writes
+(the segment queue full behind a stalled output) while superlayer 1 alone
+takes hits. No such test was written, and this mutant is still a survivor.
+
+**102 (control)**, ``seeder.sv:207``: ``plan_done`` follows every issue, so a
+run ends after its first window. **109 (control)**, ``seeder.sv:158``:
+``run_continues`` is inverted, so a run holds only its last window. Both change
+only runs of more than one window, which no run produced: every case keeps the
+bus stepping by one crossing, so each marker pair opens a run of one window.
+
+``wrap`` now ends with a restart of the crossing sequence. After the case the
+bus jumps 100 crossings ahead, which closes those windows without markers,
+and then steps 20 crossings. The first marker pair after the jump makes every
+seeder evaluate the 101 windows from its last one up to the marker in one run,
+and the run checks that ``WINDOWS`` reads 120 in every slice. Each of the two
+mutants leaves 100 windows out.
+
+Top configuration
+-----------------
+
+**13 (all)**, ``event_counter.sv:38``: bit 4 of the increment of
+``high_next`` in the ``BAD_WIRE`` counter is stuck at 1. The first carry out of
+the low half takes ``high_next`` from its reset value, so the error appears
+only at the second carry, after 131,072 events. The flood of bad wires in
+``registers`` grew from 33,000 to 66,000 cycles with two bad hits a cycle
+(132,000 events), and the run reads ``BAD_WIRE`` at the end of it.
+
+**91 (control)**, ``segment_merge.sv:185``: ``stage1_valid`` has no reset.
+This mutant is equivalent under the reset rules. The core reset of the merge
+comes from the retiming flops of ``clock_root``, which assert with ``rst_n``
+and release only on clock edges, and ``rst_n`` must stay low for at least 8
+cycles, so every reset spans clock edges. While reset is asserted,
+``stage2_valid`` is cleared, so ``stage1_free`` is high, and the skid buffers
+in front of the merge are empty, so ``take_round`` is low. The first edge in
+reset therefore loads ``stage1_valid`` with 0, the value that the reset would
+have given, and nothing that reads it leaves reset before that edge.
+
+**110 (control)**, ``segment_queue.sv:48``: slice 0's ``entry_ready`` is stuck
+at 1. This mutant is equivalent. ``entry_ready`` feeds only the queue's own
+push condition (the slice leaves the output unconnected). The seeder holds one
+of 16 queue credits for every window from its issue until its entry leaves the
+queue, and every issued window reaches the queue three cycles later with no
+stall, so the queue holds at most 15 entries whenever an entry arrives and
+``entry_ready`` is always high then.
+
+Checks by hand
+--------------
+
+Each new check was run on the check's own mutated netlists (slice and top
+draws), built with the new testbench, once with the mutant on and once with
+none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - with the mutant
+   * - slice 2
+     - ``fitstress``
+     - ``inclined track: got f7700958c3504899 (k=2201 fine=4 pos=6250 slope=299 chi2=0 n=7 mask=f7)``
+   * - slice 23
+     - ``fitstress``
+     - ``inclined track: 0 segments accepted, 0 sent``
+   * - slice 102
+     - ``wrap``
+     - ``read slice 0 word 1f at 047c: got 00000014, expected 00000078``
+   * - slice 109
+     - ``wrap``
+     - ``read slice 0 word 1f at 047c: got 00000014, expected 00000078``
+   * - top 13
+     - ``registers``
+     - ``read BAD_WIRE after a flood of bad wires at 002c: got 001203a0, expected 000203a0``
+
+With no mutant all twelve runs end with BENCH PASS. They take 24.5 s of
+processor time together in the sign-off command's top build and 27.4 s in its
+slice build (``registers`` 3.7 s, ``fitstress`` 2.7 s, ``wrap`` 1.6 s in the
+hand build).
+
+Results
+-------
+
+Both configurations were run with ``signoff run CONFIG --only
+design,bench,mutants -j 4``, side by side, into ``build/mutants2/slice`` and
+``build/mutants2/top``. Design and bench passed in both, and so did the
+mutant check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all modules, before
+     - all modules, after
+     - control logic, before
+     - control logic, after
+     - bar
+   * - slice
+     - 27 of 30
+     - 29 of 30
+     - 16 of 20
+     - 18 of 20
+     - 26 and 14
+   * - top
+     - 29 of 30
+     - 30 of 30
+     - 18 of 20
+     - 18 of 20
+     - 26 and 14
+
+::
+
+   slice: PASS  mutants      2 of 2 items passed, 691 s
+          note: survivor 5 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted
+          note: survivor 91 (control): rtl/slice/overlap_link.sv:76: u_front.u_overlap_link.col_load[1] stuck at 1 ...
+          note: survivor 99 (control): rtl/slice/seeder.sv:152: u_seeder.stream1_earlier stuck at 1
+   top:   PASS  mutants      2 of 2 items passed, 998 s
+          note: survivor 91 (control): rtl/top/segment_merge.sv:185: u_segment_merge.stage1_valid is never reset
+          note: survivor 110 (control): rtl/slice/segment_queue.sv:48: u_slice0.u_queue.entry_ready stuck at 1
+
+Of the five survivors left, four are argued above to change no output of the
+chip (slice 5 and 91, top 91 and 110). Slice 99 is a real gap: no run loses a
+marker in hit buffer 1 alone. The bench took 27.4 s of processor time in the
+slice run and 24.5 s in the top run (the limit is 40 s). Coverage, the
+gate-level runs and every later check were not part of these runs.
