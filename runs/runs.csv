@@ -66,3 +66,7 @@ top_route_13,global route,0.660,,0.187,0,,10481792
 top_route_13,detailed route,,,,,0,10481792
 top_route_13,finish,0.446,0.000,0.187,,0,10481792
 top_route_13,GDS,,,,,,10481792
+flat_timing,flat timing func,0.237,0.000,0.056,,,
+flat_timing,flat timing shift,3.741,0.000,-0.066,,,
+flat_timing,flat timing capture,3.741,0.000,-0.066,,,
+signoff_bxid_slice,sign-off,0.171,0.000,0.054,0,0,1179280

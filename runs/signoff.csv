@@ -1,0 +1,17 @@
+name,figure,value
+bxid_slice,bench_fit_interval_cycles,5.69
+bxid_slice,bench_latency_cycles,88
+bxid_slice,bench_pass_interval_cycles,3.98
+bxid_slice,bench_refit_fraction,0.3
+bxid_slice,cell_area_um2,1.17928e+06
+bxid_slice,core_area_um2,2.43491e+06
+bxid_slice,die_area_um2,2.50233e+06
+bxid_slice,excepted_endpoints,0
+bxid_slice,exceptions,4
+bxid_slice,hold_slack_ns,0.054303
+bxid_slice,period_ns,7.518
+bxid_slice,power_mw,35.7443
+bxid_slice,setup_slack_ns,0.170947
+bxid_slice,synth_cells,62469
+bxid_slice,timed_endpoints,39042
+bxid_slice,wire_length_um,3.72808e+06

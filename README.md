@@ -10,38 +10,56 @@ bunch crossing on a 64-bit stream. The top level `bxid` holds the slices, the
 hit router, the segment merger and the AXI4-Lite registers. It is built in
 IHP SG13G2 for a 133 MHz core clock.
 
-Placed slice (left, 1,620 x 1,550 um, SRAM stack in the outer corner) and
-placed top (right, 3,602 um square, slices as mirrored copies):
+Routed slice (1,618.56 x 1,546.02 um, SRAM stack in the outer corner):
 
-<img src="doc/images/bxid_slice_placed.png" width="300"> <img src="doc/images/bxid_placed.png" width="300">
+<img src="doc/images/bxid_slice_routed.png" width="400">
 
-**Status: not signed off.** The design is placed at both levels with timing
-met at the slow corner. The clock trees, routing, GDS and the full sign-off
-run are the next work. RTL is not frozen.
+Routed top (3,598.56 um square, the four slices as mirrored copies):
+
+<img src="doc/images/bxid_routed.png" width="400">
+
+**Status: not signed off.** Both levels are routed to GDS and have run the
+sign-off command in full (runs `bxid_slice` and `bxid` of the command,
+below). The slice ends `SIGNOFF OPEN` on its cell count. The top's full run
+passed every check it finished except gate simulation and mutants, which
+read a testbench while it was being edited, and LVS, which ran before the
+slice's run had written its report; those three were run again on the
+final testbench and slice report (runs `top_function` and `top_levels`) and
+pass, and the top's levels check is open because the slice is. The RTL is
+frozen: later changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and results
 
-The run names refer to runs/runs.csv and the records beside them; each
+The run names refer to runs/runs.csv and the records beside it, or to a run
+of the sign-off command (its output folder under build/signoff/). Each
 record says which state of the design it ran on.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice WNS +0.306 ns, top WNS +0.960 ns after detailed placement (ideal clocks) | slice_place_2, top_place_1 |
-| AXI clock | 15.037 ns (clk / 2) | timed in the top placement, met | top_place_1 |
-| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | bench_2 |
-| latency, two refits, no contention | at most 88 cycles | 88 | bench_2 |
-| testbench mutants (sign-off command) | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 18 of 20 | bench_3 |
-| slice cells | planned 18,000 (ceiling 36,000) | 62,687, **over** | synth_slice |
-| top cells | planned 10,000 (ceiling 20,000) | 15,260 | synth_top |
-| slice utilization | 54% | sized at 54%, 56% of the core after placement with the SRAMs | slice_place_2 |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | top_place_1 |
-| port budgets (hits 4.9 ns, crossing number 3.4 ns, segments 3.0 ns, AXI 6.8 ns) | as specified | in the constraints, met at placement | top_place_1 |
-| full scan, four chains per slice | 18 chains | slice: 4 chains of 2,160 or 2,161 flops; the top's 2 chains are not stitched yet | slice_place_2 |
-| tap spread, skew, insertion, hold buffers | 60 ps, 0.6 ns, 5.1 ns, 8% | not measured: no clock tree yet | |
-| static IR drop | 2% slice, 1% top | not measured: no routed grid yet | |
-| top global route | no overflow | 7,132 tracks over at the vertical channel's mouths, **open** | top_route_trial |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice setup +0.171 ns (func, slow), hold +0.054 ns (func, fast); top setup +0.113 ns (func, slow), hold +0.013 ns (shift, fast), with the slices as their timing views | sign-off bxid_slice, bxid |
+| flat timing of both levels, func | met | setup +0.237 ns (slow), hold +0.056 ns (fast) | flat_timing on slice_route_4, top_route_13 |
+| flat timing, shift and capture | met | hold -0.066 ns at fast on AXI outputs, **open** | flat_timing |
+| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | sign-off top_function (bench) |
+| latency, two refits, no contention | at most 88 cycles | 88, no margin | sign-off top_function (bench) |
+| coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | sign-off slice_function, top_function |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | mutants2/slice, top_function |
+| slice cells | 18,000 planned, 36,000 in the limits (the check allows 54,000) | 60,635 by the sign-off count, **over**, open | sign-off bxid_slice |
+| top cells | planned 10,000 (ceiling 20,000) | 15,260 from synthesis, 26,353 placed with the repeater lane, clock tree and repair | synth_top, top_route_13 |
+| slice utilization | 54% | 56.9% of the core less the SRAMs and halos after routing | layout_figures |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures |
+| tap spread | 60 ps | 3.0 ps slow, 2.6 ps fast | clock_report |
+| skew over both levels | 0.6 ns | 0.322 ns slow, 0.269 ns fast | clock_report |
+| insertion delay | 5.1 ns | 2.358 ns slow, 1.186 ns fast | clock_report |
+| slice tree insertion | 1.5 ns at slow (plan) | 1.610 ns, open | slice_route_4 |
+| hold buffers | under 8% of cell area | 0.75% over both levels | flat_timing |
+| static IR drop | 2% slice, 1% top | slice 0.05%, top 0.11% (sign-off, ideal supplies at the pins, the slices counted only by their views); 1.32% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | sign-off bxid_slice, bxid; ir_share |
+| routing | no overflow, no DRC | slice and top: no global-route overflow, no router violations; DRC: slice pass (density not checked); top: the first full run found one Metal2 area marker, caused by via cells drawn twice in the GDS merge and since mended, and the final run's DRC had not ended when these figures were written | slice_route_4, top_route_13, sign-off |
+| LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | sign-off bxid_slice, top_levels |
+| full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,787 and 1,788; all 18 shift without a corrupted bit, but the top's clock divider flop is on no chain, **open** | scan_shift on the routed netlists |
 
-What is open, the testbench's own misses included, is listed in signoff/pending.
+What is open, the testbench's own misses included, is listed in
+signoff/pending.
 
 ## Tools
 
@@ -49,8 +67,13 @@ The sign-off command `signoff` is a tool this project needs; only its
 `SIGNOFF PASS` counts as signed off. The synthesis, layout, simulation and
 equivalence tools and the exact commands behind each make target are listed
 in [tools/README.rst](tools/README.rst). The open tools used besides them are
-OpenROAD (pictures, checks), Verilator (through the sign-off command) and
+OpenROAD (pictures, checks), KLayout's Python module (the GDS merge, with the
+Python that `PYTHON_EXE` names), Verilator (through the sign-off command) and
 Python 3 with pytest (the reference model's tests).
+
+Where the sign-off command itself was seen to judge wrongly, the item is
+listed in signoff/pending with a reason that starts with `tool:`, and the
+project's own check that stands in is named there.
 
 ## Building and testing
 
@@ -62,29 +85,53 @@ It synthesizes the slice, places it through detailed placement (stopping on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an open supply pin), and then runs the model's tests, the sign-off
 command's lock, design and testbench checks on both levels (with mutants on
-the top), the floorplan and scan check, equivalence of the placed slice with
-the RTL, and the sign-off command's early constraint check on both levels.
-It closes with a line `N passed, N failed`. A check that fails while
-signoff/pending lists it as `ci:NAME` is printed as open and counted in
-neither number. At present that is the proof of the synthesized slice
-against its RTL, whose search ends inconclusive on one product bit.
+the top), the floorplan and scan check, the two equivalence proofs of the
+placed slice, the sign-off command's early constraint check on both levels,
+its coverage check on both levels, the four-state reset check and the scan
+shift through the placed slice's chains. It closes with a line
+`N passed, N failed`. A check that fails while signoff/pending lists it as
+`ci:NAME` is printed as open and counted in neither number. At present that
+is the proof of the synthesized slice against its RTL, whose search ends
+inconclusive on one product bit.
 
-Other targets: `make synth-slice`, `make place-slice`, `make abstract-slice`,
-`make synth-top`, `make place-top`, `make equivalence-slice`, `make equivalence-top`,
-`make check-floorplan` and `make pictures`. The reference model writes the
-test cases with `python3 model/gen_cases.py --out tests/cases`.
+The full sign-off is
+
+    make signoff
+
+It builds both levels from the netlists to GDS (slice: clock tree, global
+and detailed route, extraction, GDS and one timing view per corner; top:
+the same on the slice's views and GDS), runs the sign-off command on each
+level into build/signoff/bxid_slice and build/signoff/bxid, and then the
+project's own measurements: the scan shift through every chain of both
+routed netlists (`scan-shift-final`), flat timing of both levels in func,
+shift and capture at the slow and fast corners (`flat-timing`), the clock
+figures (`clock-report`), slice utilization and channel widths
+(`layout-figures`) and the drop of both levels added together (`ir-share`).
+Every step runs, and the list of failed steps closes the output. On the
+present design it ends with the slice OPEN (cell count) and with the scan
+shift of the top and the flat timing failing, as listed in signoff/pending.
+
+Other targets: `make synth-slice`, `make place-slice`, `make clock-slice`,
+`make route-slice`, `make finish-slice`, `make gds-slice`,
+`make abstract-slice`, `make synth-top`, `make place-top`, `make clock-top`,
+`make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`,
+`make check-floorplan`, `make coverage`, `make reset-check`,
+`make scan-shift-slice`, `make scan-shift-top` and `make pictures`. The
+reference model writes the test cases with
+`python3 model/gen_cases.py --out tests/cases`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, slice units, top units |
-| tb/ | self-checking top-level testbench |
+| tb/ | self-checking top-level testbench, four-state reset testbench, scan shift testbench |
 | model/ | bit-exact reference model and case generator |
 | tests/ | generated cases and the model's tests |
 | constraints/ | SDC by level and mode |
-| flow/ | Tcl flow library and per-level stage scripts |
+| flow/ | Tcl flow library, per-level stage scripts, measurement rules |
+| scripts/ | GDS merge, pictures, floorplan check, scan shift, flat timing and other measurements |
 | signoff/, designs/ | sign-off configuration and design descriptions |
 | doc/ | specification, interface, design review |
-| runs/ | run table and records |
+| runs/ | run table, run records and sign-off excerpts |
 | tools/ | everything that names the implementation tools |
