@@ -121,7 +121,7 @@ the architecture.
      - Scan capture was never timed, although the test clock select changes the AXI clock's latency.
      - moderate
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is to be added to the constraints and the flat timing at both corners.
-     - not built yet: constraints for capture come with the clock tree
+     - built: capture constraints and flat timing at both corners; hold misses by 0.066 ns at fast on AXI outputs, as in shift, and is listed as open
    * - C6
      - The divider and the ``axi_phase`` flop toggled on their own, so after separate resets ``axi_phase`` could stay inverted for good.
      - moderate

@@ -755,9 +755,13 @@ select bypasses the divider, so the AXI registers are clocked earlier against
 the core than in ``func`` by the divider flop's delay, and a short path from an
 AXI register to a core register that holds in ``func`` can fail hold in
 capture. Neither ``func`` (test_mode 0) nor ``shift`` (functional data inputs
-disabled by scan_en) sees such a path. The capture constraints and their flat
-timing at both corners come with the clock trees, which do not exist yet, so
-this mode is not constrained in the present runs.
+disabled by scan_en) sees such a path. The sign-off command knows only
+``func`` and ``shift``, so capture is timed by the project's flat timing of
+both levels at the slow and fast corners, with constraints that take the
+shift mode's and hold ``scan_en`` at 0. On the routed levels it meets setup
+by 3.741 ns and misses hold by 0.066 ns at fast on the AXI read-data outputs,
+the same miss as shift, while the paths between the partitions meet hold by
+at least 0.23 ns (``flat_timing``).
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
