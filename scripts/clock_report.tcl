@@ -1,19 +1,7 @@
 # Clock tree figures of both levels from the flat design, one corner per session
 
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "clock report: $name is not given"
-  }
-  return $::env($name)
-}
-
-proc input_file {name} {
-  set path [input $name]
-  if {![file readable $path]} {
-    error "clock report: $name names $path, which is not there"
-  }
-  return $path
-}
+set report_name "clock report"
+source scripts/report_inputs.tcl
 
 set corner [input CORNER]
 set parasitics [input PARASITICS]
@@ -21,45 +9,12 @@ if {$parasitics ni {extracted estimate}} {
   error "clock report: PARASITICS is $parasitics, not extracted or estimate"
 }
 
-# A SPEF from the estimate folder holds estimates, not extraction
-proc spef_text {name} {
-  set path [input $name]
-  if {$::parasitics eq "estimate" && [string first [input ESTIMATE_DIR]/ $path] == 0} {
-    return "$path (estimated from placement)"
-  }
-  return $path
-}
-
 set insertion_limit 5.1
 set skew_limit 0.6
 set tap_spread_limit 0.060
 
 # Design, parasitics and functional constraints
-# The standard cells come first among the libraries, ahead of the SRAMs.
-foreach lib [input LIBS] {
-  if {![file readable $lib]} {
-    error "clock report: library $lib is not there"
-  }
-  read_liberty $lib
-  if {![info exists cell_library]} {
-    set cell_library [get_name [get_libs *]]
-  }
-}
-read_verilog [input_file TOP_NETLIST]
-read_verilog [input_file SLICE_NETLIST]
-link_design [input TOP]
-
-set slices [lsort [lmap cell [get_cells -filter "ref_name == [input SLICE]" *] {get_full_name $cell}]]
-if {[llength $slices] == 0} {
-  error "clock report: no instance of [input SLICE] in the top netlist"
-}
-
-read_spef [input_file TOP_SPEF]
-foreach slice $slices {
-  read_spef -path $slice [input_file SLICE_SPEF]
-}
-set ::clock_tree_built 1
-read_sdc [input_file SDC]
+set slices [read_flat_design]
 
 # Arrival of the rising clock edge, midway between early and late, as the
 # port budgets count it

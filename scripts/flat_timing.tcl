@@ -1,19 +1,7 @@
 # Flat timing of the top and its slices, one corner and one mode per session
 
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "flat timing: $name is not given"
-  }
-  return $::env($name)
-}
-
-proc input_file {name} {
-  set path [input $name]
-  if {![file readable $path]} {
-    error "flat timing: $name names $path, which is not there"
-  }
-  return $path
-}
+set report_name "flat timing"
+source scripts/report_inputs.tcl
 
 # Estimate step
 # Before a level is extracted, its placed database gives estimated SPEF
@@ -49,49 +37,12 @@ if {$parasitics ni {extracted estimate}} {
   error "flat timing: PARASITICS is $parasitics, not extracted or estimate"
 }
 
-# A SPEF from the estimate folder holds estimates, not extraction
-proc spef_text {name} {
-  set path [input $name]
-  if {$::parasitics eq "estimate" && [string first [input ESTIMATE_DIR]/ $path] == 0} {
-    return "$path (estimated from placement)"
-  }
-  return $path
-}
-
 set hold_buffer_pattern {^hold[0-9]+$}
 set tap_spread_limit 0.060
 set hold_share_limit 8.0
 
-# Design
-# The standard cells come first among the libraries, ahead of the SRAMs.
-foreach lib [input LIBS] {
-  if {![file readable $lib]} {
-    error "flat timing: library $lib is not there"
-  }
-  read_liberty $lib
-  if {![info exists cell_library]} {
-    set cell_library [get_name [get_libs *]]
-  }
-}
-read_verilog [input_file TOP_NETLIST]
-read_verilog [input_file SLICE_NETLIST]
-link_design [input TOP]
-
-set slices [lsort [lmap cell [get_cells -filter "ref_name == [input SLICE]" *] {get_full_name $cell}]]
-if {[llength $slices] == 0} {
-  error "flat timing: no instance of [input SLICE] in the top netlist"
-}
-
-# Parasitics, then constraints
-# The port budgets count from the registers' mean clock arrival, which the
-# constraints work out as they are read, so the wires must be there first.
-read_spef [input_file TOP_SPEF]
-foreach slice $slices {
-  read_spef -path $slice [input_file SLICE_SPEF]
-}
-
-set ::clock_tree_built 1
-read_sdc [input_file SDC]
+# Design, parasitics, constraints
+set slices [read_flat_design]
 
 # Text of a report command, for parsing
 proc report_text {args} {

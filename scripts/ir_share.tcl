@@ -1,19 +1,7 @@
 # Static drop of the slice's grid added to the top's drop at each slice copy
 
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "ir share: $name is not given"
-  }
-  return $::env($name)
-}
-
-proc input_file {name} {
-  set path [input $name]
-  if {![file readable $path]} {
-    error "ir share: $name names $path, which is not there"
-  }
-  return $path
-}
+set report_name "ir share"
+source scripts/report_inputs.tcl
 
 set level [input LEVEL]
 if {$level ni {slice top}} {

@@ -1,19 +1,7 @@
 # Layout figures of one level, from its database or DEF
 
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "layout figures: $name is not given"
-  }
-  return $::env($name)
-}
-
-proc input_file {name} {
-  set path [input $name]
-  if {![file readable $path]} {
-    error "layout figures: $name names $path, which is not there"
-  }
-  return $path
-}
+set report_name "layout figures"
+source scripts/report_inputs.tcl
 
 set level [input LEVEL]
 if {$level ni {slice top}} {

@@ -1,0 +1,59 @@
+# Inputs of the measurement scripts, all given by the environment. Each
+# script names itself in report_name for its messages.
+
+proc input {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$::report_name: $name is not given"
+  }
+  return $::env($name)
+}
+
+proc input_file {name} {
+  set path [input $name]
+  if {![file readable $path]} {
+    error "$::report_name: $name names $path, which is not there"
+  }
+  return $path
+}
+
+# A SPEF from the estimate folder holds estimates, not extraction
+proc spef_text {name} {
+  set path [input $name]
+  if {$::parasitics eq "estimate" && [string first [input ESTIMATE_DIR]/ $path] == 0} {
+    return "$path (estimated from placement)"
+  }
+  return $path
+}
+
+# Both levels' netlists linked flat, each slice copy's SPEF under its
+# instance, then the constraints. The port budgets count from the
+# registers' mean clock arrival, which the constraints work out as they are
+# read, so the wires must be there first. The standard cells come first
+# among the libraries, ahead of the SRAMs. Returns the slice instances.
+proc read_flat_design {} {
+  foreach lib [input LIBS] {
+    if {![file readable $lib]} {
+      error "$::report_name: library $lib is not there"
+    }
+    read_liberty $lib
+    if {![info exists ::cell_library]} {
+      set ::cell_library [get_name [get_libs *]]
+    }
+  }
+  read_verilog [input_file TOP_NETLIST]
+  read_verilog [input_file SLICE_NETLIST]
+  link_design [input TOP]
+
+  set slices [lsort [lmap cell [get_cells -filter "ref_name == [input SLICE]" *] {get_full_name $cell}]]
+  if {[llength $slices] == 0} {
+    error "$::report_name: no instance of [input SLICE] in the top netlist"
+  }
+
+  read_spef [input_file TOP_SPEF]
+  foreach slice $slices {
+    read_spef -path $slice [input_file SLICE_SPEF]
+  }
+  set ::clock_tree_built 1
+  read_sdc [input_file SDC]
+  return $slices
+}
