@@ -73,8 +73,11 @@ branches 99.70% and mutants 30 of 30 and 18 of 20. Run ``top_levels``
 repeated LVS (10 of 10 items pass, the slice clean by its own run) and the
 levels check, which is open because the slice's run is open.
 
-The top's DRC had not ended when this record was written. The first full
-run of the top, on the same layout, found one marker: Metal2 area (M2.d)
+The top's DRC had not ended when this record was written: after 105
+minutes its front-end, well and one back-end deck had ended with no marker,
+and four decks were still running. No run has finished the top's DRC yet.
+The first full run of the top, on the same layout, ended six of its decks
+before it was stopped and found one marker: Metal2 area (M2.d)
 at slice 3's ``seg_data[60]`` pin stub. The stub's merged area is
 0.1449 um2 against 0.144, and the slice's own DRC passes it, but the merge
 had drawn the slice's via shapes twice over the top's own via cells, and the

@@ -54,7 +54,7 @@ record says which state of the design it ran on.
 | slice tree insertion | 1.5 ns at slow (plan) | 1.610 ns, open | slice_route_4 |
 | hold buffers | under 8% of cell area | 0.75% over both levels | flat_timing |
 | static IR drop | 2% slice, 1% top | slice 0.05%, top 0.11% (sign-off, ideal supplies at the pins, the slices counted only by their views); 1.32% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | sign-off bxid_slice, bxid; ir_share |
-| routing | no overflow, no DRC | slice and top: no global-route overflow, no router violations; DRC: slice pass (density not checked); top: the first full run found one Metal2 area marker, caused by via cells drawn twice in the GDS merge and since mended, and the final run's DRC had not ended when these figures were written | slice_route_4, top_route_13, sign-off |
+| routing | no overflow, no DRC | slice and top: no global-route overflow, no router violations; DRC: slice pass (density not checked); top: the first full run found one Metal2 area marker, caused by via cells drawn twice in the GDS merge and since mended, and the final run's DRC had not ended when these figures were written (three decks clean, four still running), **open** | slice_route_4, top_route_13, sign-off |
 | LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | sign-off bxid_slice, top_levels |
 | full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,787 and 1,788; all 18 shift without a corrupted bit, but the top's clock divider flop is on no chain, **open** | scan_shift on the routed netlists |
 
