@@ -89,3 +89,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at its pin and reaches only its synchronizers, then the retiming flops to every slice and the top's core logic"
+
+# The kit's maximal rule set runs flat and single-threaded: on the 13 mm2 die
+# one of its decks did not end in two hours. The top runs the main rules,
+# which a release of over 10,000 cells runs; the slice runs both sets.
+[decks]
+extra_rules = false
