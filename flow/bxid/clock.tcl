@@ -4,7 +4,7 @@
 # horizontal channel to the root at the die centre. From the root, two equal
 # branches run on TopMetal1 down the vertical channel to a branch point
 # level with each pair of slice clock pins. Each branch buffer drives its
-# two slices and, behind a delay that matches the slices' own 1.5 ns tree,
+# two slices and, behind a delay that matches the slices' own tree,
 # the subtree of the top's registers on its side of the centre line.
 #
 # The divide-by-two, its clock buffer and the test clock select stand at the
@@ -20,6 +20,8 @@ set subtree_cell sg13g2_buf_8
 # Delay cells for levelling, coarse then fine, with their rough delays in ns
 set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_buf_2 0.1}
 set delay_cells_most 16
+# Rough scale of those delays at each corner
+set delay_scale {slow 1.0 fast 0.45}
 
 # Points of the tree
 proc pin_centre {name} {
@@ -59,7 +61,7 @@ foreach iterm [[port_net $clock_port] getITerms] {
   set name "[$inst getName]/[[$iterm getMTerm] getName]"
   if {[[$inst getMaster] isBlock]} {
     lappend slice_pins $name
-  } elseif {[string match $divider_pattern [$inst getName]]} {
+  } elseif {[string match $divider_pattern [$inst getName]] || [$inst getName] eq $divider_lockup} {
     lappend divider_pins $name
   } elseif {[$inst getName] eq $clock_select_cell} {
     lappend select_pins $name
@@ -70,10 +72,10 @@ foreach iterm [[port_net $clock_port] getITerms] {
   }
 }
 puts "clock: [llength $slice_pins] slice pins, [llength $south_sinks] south and\
-  [llength $north_sinks] north sinks, [llength $divider_pins] divider and\
+  [llength $north_sinks] north sinks, [llength $divider_pins] divider pins and\
   [llength $select_pins] clock select on the trunk"
-if {[llength $slice_pins] != 4 || [llength $divider_pins] != 1 || [llength $select_pins] != 1} {
-  error "expected four slice pins, one divider flop and the test clock select"
+if {[llength $slice_pins] != 4 || [llength $divider_pins] != 2 || [llength $select_pins] != 1} {
+  error "expected four slice pins, the divider flop with its lockup latch and the test clock select"
 }
 
 # Tree buffers, from the leaves up
@@ -147,15 +149,19 @@ estimate_parasitics -placement
 # tree. The divider gets the same, measured at the AXI registers.
 source $::env(FLOW_DIR)/clock_report.tcl
 
-proc level_subtree {input_pin sample target location name} {
+proc level_subtree {input_pins sample target location name {scene slow}} {
   set cells {}
   set last [lindex $::delay_cells end]
   foreach {cell step} $::delay_cells {
     # Coarse cells while a whole one fits, fine ones to the nearest
     set slack [expr {$step == $last ? $step / 2 : $step}]
-    while {[set arrival [mean [arrivals $sample slow]]] < $target - $slack} {
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $input_pin] \
-        -location $location -buffer_name ${name}_delay -net_name ${name}_delay
+    set slack [expr {$slack * [dict get $::delay_scale $scene]}]
+    while {[set arrival [mean [arrivals $sample $scene]]] < $target - $slack} {
+      set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $input_pins] \
+        -location $location -buffer_name ${name}_delay -net_name ${name}_delay]
+      # Repair would take the test select's cells out, since functional
+      # timing never sees their arc.
+      [[block] findInst [get_full_name $delay]] setDoNotTouch 1
       estimate_parasitics -placement
       lappend cells $cell
       if {[llength $cells] > $::delay_cells_most} {
@@ -163,27 +169,33 @@ proc level_subtree {input_pin sample target location name} {
       }
     }
   }
-  puts [format "clock: %s mean arrival %.3f ns for %.3f, %d delay cells" \
-    $name $arrival $target [llength $cells]]
+  puts [format "clock: %s mean arrival %.3f ns for %.3f at %s, %d delay cells" \
+    $name $arrival $target $scene [llength $cells]]
 }
 
+# The slices' registers sit their own tree, as their timing views give it,
+# behind the taps.
 set taps [mean [arrivals $slice_pins slow]]
-set target [expr {$taps + $slice_insertion}]
+set target [expr {$taps + [slice_tree_delay slow]}]
 puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
 level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
 level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north
-level_subtree [lindex $divider_pins 0] $axi_sinks $target $entry_point clock_divider
+level_subtree $divider_pins $axi_sinks $target $entry_point clock_divider
 
-# In test mode the select passes the core clock to the AXI registers. Its
-# test input is levelled to the divided clock at the other input, so that
-# the AXI registers keep their insertion in shift mode too. It lags a
-# little at the slow corner, because its delay cells shrink faster than the
-# core's tree towards the fast corner, where the AXI registers then led the
-# ports' mean arrival and missed output hold.
-set divided_input [regsub {/[^/]*$} [lindex $select_pins 0] {}]/A0
-set divided [rising_arrival $divided_input slow]
-level_subtree [lindex $select_pins 0] $select_pins [expr {$divided + $select_lag}] $entry_point \
-  clock_test_select
+# In test mode the select passes the core clock to the AXI registers, which
+# then belong with the slices' registers. They are levelled at the fast
+# corner, since the delay cells shrink faster than the tree towards it and
+# the AXI outputs' hold budget, counted from the mean arrival over both
+# levels, has the least room there.
+# The functional constraints cut the select's test arc, so it is opened
+# for the measurement and cut again after it.
+set select_cell [get_cells $clock_select_cell]
+unset_disable_timing -from A1 -to X $select_cell
+set_case_analysis 1 [get_ports test_mode]
+set fast_target [expr {[mean [arrivals $slice_pins fast]] + [slice_tree_delay fast]}]
+level_subtree $select_pins $axi_sinks $fast_target $entry_point clock_test_select fast
+set_case_analysis 0 [get_ports test_mode]
+set_disable_timing -from A1 -to X $select_cell
 detailed_placement
 check_placement
 

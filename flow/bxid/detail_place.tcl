@@ -20,15 +20,10 @@ set centre_y [expr {([microns [[[[block] findInst u_slice0] getBBox] yMax]] + \
 set core_clock [port_net $clock_port]
 set groups {}
 foreach flop [instances_of_master sg13g2_sdf*] {
-  # The divider is clocked from the trunk ahead of every branch, and only
-  # makes the AXI clock, which test mode replaces. It goes back to its
-  # plain flop and stays out of the chains.
+  # The divider is clocked from the trunk ahead of every branch, so it is a
+  # branch of its own, and its lockup latch joins its clock in the tree.
   if {[string match $divider_pattern [$flop getName]]} {
-    set plain [dict get [lreverse $scan_twins] [[$flop getMaster] getName]]
-    set held_nets [release_held_nets]
-    [$flop findITerm SCE] disconnect
-    replace_master $flop [[ord::get_db] findMaster $plain]
-    hold_nets $held_nets
+    dict lappend groups divider $flop
     continue
   }
   set clock [[$flop findITerm CLK] getNet]
@@ -78,8 +73,11 @@ set lockup_cell [[ord::get_db] findMaster [lindex $lockup_latch 0]]
 set tie_cell [[ord::get_db] findMaster [lindex $tie_high 0]]
 set lockups 0
 proc add_lockup {flop data} {
-  global lockup_cell tie_cell lockup_latch tie_high lockups
+  global lockup_cell tie_cell lockup_latch tie_high lockups divider_pattern divider_lockup
   set name "scan_lockup_$lockups"
+  if {[string match $divider_pattern [$flop getName]]} {
+    set name $divider_lockup
+  }
   set latch [odb::dbInst_create [block] $lockup_cell $name]
   set tie [odb::dbInst_create [block] $tie_cell "${name}_tie"]
   set tie_net [new_net "${name}_high"]

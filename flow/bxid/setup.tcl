@@ -82,17 +82,15 @@ set centre_length 200.0
 # constraints with the tree in place. The top's registers are levelled to
 # the slices' own insertion at the slow corner.
 set clock_tree_stages {7_repair 8_global_route 9_detail_route 10_finish}
-set slice_insertion 1.5
 if {[info exists ::env(STAGE)] && $::env(STAGE) in $clock_tree_stages} {
   set ::clock_tree_built 1
 }
 set divider_pattern {u_clock_root.divider_out*}
+set divider_lockup scan_lockup_divider
 set divider_buffer_cell u_clock_root.u_divider_buffer.u_cell
 set clock_select_cell u_clock_root.u_axi_clock_select.u_cell
 # Distance of the divider from the core's west edge, beside the clock pin
 set divider_offset 15.0
-# Lag of the clock select's test input behind the divided clock, slow corner
-set select_lag 0.12
 
 # Pins
 set pin_layer_horizontal Metal3
