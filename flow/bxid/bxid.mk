@@ -47,9 +47,10 @@ TOP_SCRIPT_6_clock        := clock.tcl
 TOP_SCRIPT_7_repair       := repair.tcl
 TOP_SCRIPT_8_global_route := global_route.tcl
 TOP_SCRIPT_9_detail_route := detail_route.tcl
+TOP_SCRIPT_9_1_eco        := eco.tcl
 TOP_SCRIPT_10_finish      := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
-TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 10_finish
+TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 10_finish
 
 top_stage_env = BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) OUT_DIR=$(TOP_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)' \
@@ -87,7 +88,8 @@ $(eval $(call top_stage,5_detail_place,6_clock))
 $(eval $(call top_stage,6_clock,7_repair))
 $(eval $(call top_stage,7_repair,8_global_route))
 $(eval $(call top_stage,8_global_route,9_detail_route))
-$(eval $(call top_stage,9_detail_route,10_finish))
+$(eval $(call top_stage,9_detail_route,9_1_eco))
+$(eval $(call top_stage,9_1_eco,10_finish))
 
 # Constraints of each mode, slices and supplies on the placed top
 TOP_MODES := func shift
