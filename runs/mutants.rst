@@ -60,7 +60,34 @@ when hit buffer 1 has lost a marker that buffer 0 kept. Error injection never
 applies to markers, so the only legal cause is a full hit buffer 1 with room
 left in buffer 0. That needs the seeder held off for more than 256 writes
 (the segment queue full behind a stalled output) while superlayer 1 alone
-takes hits. No such test was written, and this mutant is still a survivor.
+takes hits.
+
+``drops`` now ends with that case. With ``seg_ready`` held low, three windows
+get a track in every slice and the bus steps 40 crossings more, so every
+seeder stops behind its full segment queue. With the bus standing, slice 0
+then takes 300 hits on superlayer 1 alone (layer 7, wire 10, all in one
+crossing), which is more than hit buffer 1 can hold. The bus then steps 10
+crossings, and the markers of those windows are dropped in buffer 1 and kept
+in buffer 0. After the release the seeder has to stop at each superlayer 0
+marker in turn until the two streams meet again. A track in slice 0 comes
+after that, and its hits of both superlayers sit behind those markers.
+
+The run compares all seven segments with the reference model's words (the
+stalled windows' best two from slices 0 and 1, then the new track), and
+checks in slice 0 that the words written and dropped add up to the words sent
+(334: 24 track hits, 300 hits and 10 markers), that every written hit of
+layer 7 but four overflows the seeder's registers, that ``ERR_STATUS`` reads
+28 (buffer full and seeder overflow), and that there are 4 candidates and 4
+segments. Every slice must have evaluated all 107 windows. The split between
+written and dropped hits depends on how deep the stall reached, which the
+specification leaves open. In this RTL 235 of the 300 hits are written, and
+65 hits and 10 markers are dropped.
+
+With the mutant the first unequal pair (superlayer 0 at the earlier window)
+runs up to the superlayer 1 marker and removes only that one, so superlayer 0
+stays behind its marker for good. Every window is still evaluated and
+counted, but the track never gets its superlayer 0 hits and forms no
+candidate. The mutant is now caught (see Results).
 
 **102 (control)**, ``seeder.sv:207``: ``plan_done`` follows every issue, so a
 run ends after its first window. **109 (control)**, ``seeder.sv:158``:
@@ -108,7 +135,9 @@ Checks by hand
 
 Each new check was run on the check's own mutated netlists (slice and top
 draws), built with the new testbench, once with the mutant on and once with
-none:
+none. Mutant 99 was tried on the RTL instead, with line 152 of the seeder
+changed in a copy outside the repository, and then in the check itself
+(Results):
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +151,9 @@ none:
    * - slice 23
      - ``fitstress``
      - ``inclined track: 0 segments accepted, 0 sent``
+   * - slice 99
+     - ``drops``
+     - ``full hit buffer: 6 segments, expected 7``
    * - slice 102
      - ``wrap``
      - ``read slice 0 word 1f at 047c: got 00000014, expected 00000078``
@@ -182,3 +214,20 @@ chip (slice 5 and 91, top 91 and 110). Slice 99 is a real gap: no run loses a
 marker in hit buffer 1 alone. The bench took 27.4 s of processor time in the
 slice run and 24.5 s in the top run (the limit is 40 s). Coverage, the
 gate-level runs and every later check were not part of these runs.
+
+mutants3: full hit buffer
+-------------------------
+
+With ``drops`` ending in the full hit buffer phase, the slice configuration
+was run again with ``signoff run signoff/bxid_slice.toml --only
+lock,design,bench,mutants -j 4`` into ``build/signoff/mut99``. Lock, design,
+bench (15 of 15 items, 51 s) and mutants (237 s) passed::
+
+   PASS  mutants      2 of 2 items passed, 237 s
+         note: survivor 5 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted
+         note: survivor 91 (control): rtl/slice/overlap_link.sv:76: u_front.u_overlap_link.col_load[1] stuck at 1 ...
+
+Slice 99 is caught, so the slice now kills 29 of 30 mutants in all modules
+and 19 of 20 in control logic. The two survivors left are argued above to
+change no output of the chip. The top configuration runs the same testbench
+in the full sign-off of the top.

@@ -111,3 +111,19 @@ While building ``fitstress`` with the mean-timer off, the hit buffers
 overflowed when tracks came every 60 crossings in a slice, which the model
 does not show (it models no full buffer). ``fitstress`` steps the bus every
 four cycles with 90 crossings between tracks. The overflow is listed as open.
+
+Full hit buffer in drops
+------------------------
+
+``drops`` ends with a phase in which hit buffer 1 of slice 0 fills while
+buffer 0 keeps room, so that the seeder meets two different head markers,
+which no other run reaches. The output is held until the seeders stop, 300
+hits go into superlayer 1 of slice 0 with the bus standing, and 10 more
+windows close into the full buffer. The run then checks every segment against
+the reference model, the sum of written and dropped words, the seeder
+overflow, ``ERR_STATUS`` and the window counts (see Mutant survivors of the
+testbench, mutant 99). The phase writes 235 of the 300 hits and drops
+65 hits and 10 markers. It adds about 0.3 s of processor time to ``drops``
+(1.48 s in the sign-off command's slice build ``tb_slice``). Coverage stays at
+100% of lines and 99.56% of branches in the slice run and 99.70% in the top
+run (``tb_top``).

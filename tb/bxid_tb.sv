@@ -40,6 +40,7 @@ module bxid_tb;
   localparam int HITS_DIRECT = 'h10;
   localparam int HITS_OVERLAP = 'h11;
   localparam int LATE_HITS = 'h12;
+  localparam int DROPPED_FULL = 'h13;
   localparam int DROPPED_OTHER = 'h14;
   localparam int CANDIDATES = 'h15;
   localparam int PASSES = 'h16;
@@ -49,6 +50,7 @@ module bxid_tb;
   localparam int BUF_DOUBLE = 'h1B;
   localparam int TABLE_SINGLE = 'h1C;
   localparam int TABLE_DOUBLE = 'h1D;
+  localparam int SEEDER_OVERFLOW = 'h1E;
   localparam int WINDOWS = 'h1F;
 
   // design ports
@@ -1186,11 +1188,139 @@ module bxid_tb;
     bus_restart(100, 20);
   endtask
 
+  // The output is held until every seeder has stopped behind its full segment
+  // queue, and then superlayer 1 of slice 0 alone takes more hits than its hit
+  // buffer holds, with the bus standing. The windows that close next lose their
+  // markers in hit buffer 1 only, so the seeder meets a pair of unequal markers
+  // and must stop at the earlier one, window by window. A track in slice 0 after
+  // the release needs the hits of both superlayers behind those markers.
+  //
+  // How many hits are written depends on how deep the stall reached, so the run
+  // checks the sum of written and dropped words. Every written hit sits in layer
+  // 7 and stays there until its window is evaluated, so all but four of them
+  // overflow the seeder's layer registers. The segment of a track from
+  // gen_track, bits 63:12, is the reference model's word for slice 0, and each
+  // slice up adds 12288 to the position.
+  localparam logic [51:0] TRACK_SEGMENT = 52'h7_7600_000C_3F84;
+  localparam logic [51:0] TRACK_SEGMENT_STEP = 52'h18_0000;
+
+  task automatic full_hit_buffer();
+    int hits;
+    int lost_markers;
+    int crossings;
+    int window;
+    int windows [3];
+    logic [31:0] direct;
+    logic [31:0] dropped;
+    logic [31:0] overflow;
+    logic [63:0] want;
+    hits = 300;
+    lost_markers = 10;
+
+    // The overlap runs leave hits 40 crossings ahead in layer 4 of slices 0
+    // and 1. Their windows are closed first, so that the counts below start
+    // from empty hit registers.
+    current_bus = int'(crossing_number);
+    gen_begin();
+    gen_advance(60);
+    play();
+    step(50);
+    for (int slice = 0; slice < 4; slice++) begin
+      write_track_offsets(slice);
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    write_ok(table_address(0, 7, 12), 32'h0);
+    write_ok(ADDR_SEG_OUT, 32'h0);
+    seg_words.delete();
+
+    // stall every seeder behind three windows of segments
+    hold_output = 1'b1;
+    gen_begin();
+    gen_hold(2);
+    for (int i = 0; i < 3; i++) begin
+      windows[i] = (current_bus - 8 + ORBIT) % ORBIT;
+      for (int slice = 0; slice < 4; slice++)
+        gen_track(slice, windows[i], gen_groups, 5, 0);
+      gen_advance(9);
+    end
+    gen_advance(40);
+    play_generated();
+    crossings = 3 * 9 + 40;
+
+    // fill hit buffer 1 of slice 0, then close windows into it
+    gen_begin();
+    gen_hold(20);
+    for (int i = 0; i < hits; i++)
+      gen_hit(1, 20 + i, hit_word(3, 10, 32 * current_bus + i % 32));
+    play_generated();
+    gen_begin();
+    gen_hold(20);
+    gen_advance(lost_markers);
+    gen_hold(20);
+    play();
+    step(20);
+    crossings += lost_markers;
+    if (seg_words.size() != 0)
+      fail("a segment moved while seg_ready was low");
+    slice_read(0, HITS_DIRECT, direct);
+    slice_read(0, DROPPED_FULL, dropped);
+    $display("full hit buffer: %0d hits written and %0d words dropped in slice 0", direct, dropped);
+    if (direct + dropped != 32'(18 + hits + lost_markers) || dropped <= 32'(lost_markers))
+      fail($sformatf("full hit buffer: %0d written and %0d dropped, expected %0d in all with more than %0d dropped",
+                     direct, dropped, 18 + hits + lost_markers, lost_markers));
+
+    // The seeder takes the written hits at one a cycle after the release, so
+    // the track waits until hit buffer 1 has room again.
+    hold_output = 1'b0;
+    step(1000);
+    gen_begin();
+    gen_hold(2);
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    gen_track(0, window, 0, 5, 0);
+    gen_hold(4);
+    play_generated();
+    close_windows();
+    crossings += 30;
+
+    if (seg_words.size() != 7) begin
+      fail($sformatf("full hit buffer: %0d segments, expected 7", seg_words.size()));
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        want = {TRACK_SEGMENT + 52'(i % 2) * TRACK_SEGMENT_STEP, 12'(i < 6 ? windows[i / 2] : window)};
+        if (seg_words[i] !== want)
+          fail($sformatf("full hit buffer: segment %0d is %h (%s), expected %h (%s)", i, seg_words[i],
+                         segment_text(seg_words[i]), want, segment_text(want)));
+      end
+    end
+    read_expect(ADDR_SEG_OUT, 32'd7, "SEG_OUT after a full hit buffer");
+    slice_read(0, HITS_DIRECT, direct);
+    slice_read(0, DROPPED_FULL, dropped);
+    slice_read(0, SEEDER_OVERFLOW, overflow);
+    if (direct + dropped != 32'(24 + hits + lost_markers) || overflow != direct - 32'(24 + 4))
+      fail($sformatf("full hit buffer: %0d written, %0d dropped and %0d overflowed in slice 0", direct, dropped,
+                     overflow));
+    slice_expect(0, ERR_STATUS, 32'h28);
+    slice_expect(0, CANDIDATES, 32'd4);
+    slice_expect(0, SEGMENTS, 32'd4);
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_expect(slice, WINDOWS, 32'(crossings));
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+      if (slice != 0) begin
+        slice_expect(slice, DROPPED_FULL, 32'd0);
+        slice_expect(slice, SEGMENTS, 32'd3);
+      end
+    end
+    slice_write(0, ERR_STATUS, 32'h3F);
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
     overlap_overflow(1, 0, 24);
     overlap_overflow(0, 1, 22);
+    full_hit_buffer();
   endtask
 
   // An inclined track through all eight layers of slice 0, 5 counts after the
