@@ -42,7 +42,9 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort high
+# The inner stages are written beside the hints, so that the equivalence
+# check steps from the RTL through them to the netlist.
+synthesize -effort high -stages $out/stages
 
 # Results
 report_results > $out/results.txt
