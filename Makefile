@@ -181,7 +181,8 @@ gds-slice: $(SLICE_OUT)/$(SLICE_TOP).gds
 # Equivalence of the placed, stitched netlist with the RTL, in two proofs:
 # the RTL against the synthesized netlist, guided by the hints of synthesis,
 # then that netlist against the placed one, whose logic timing repair has
-# rebuilt in places. Both drop the scan outputs and hold scan_en low.
+# rebuilt in places. Both hold scan_en low, and the second drops the scan
+# outputs, which the chains drive and the RTL ties low.
 SLICE_EQUIVALENCE := $(SLICE_OUT)/equivalence
 
 $(SLICE_EQUIVALENCE)/synthesized.v: $(SLICE_NETLIST) tools/equivalence_netlist.tcl

@@ -124,13 +124,23 @@ $(TOP_OUT)/$(TOP).gds: $(TOP_OUT)/gds.sum | $(TOP_OUT)/10_finish.odb
 gds-top: $(TOP_OUT)/$(TOP).gds
 
 # Equivalence of the placed netlist with the RTL
-$(TOP_OUT)/equivalence/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.tcl
+# The slices are compared at their pins. The AXI clock comes from the
+# divider through the test clock select, so the proof sees several clocks
+# and runs without the control rule. It holds scan_en and test_mode low,
+# and the netlist's copy ties the top's own scan outputs low as the RTL does.
+TOP_EQUIVALENCE := $(TOP_OUT)/equivalence
+
+$(TOP_EQUIVALENCE)/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.tcl
 	mkdir -p $(dir $@)
 	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ \
-	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_OUT)/equivalence/netlist.log)
+	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_EQUIVALENCE)/netlist.log)
 
-equivalence-top: $(TOP_OUT)/equivalence/net.v
-	$(call run_top_equivalence,$(TOP_OUT)/equivalence/run,$(TOP),$(TOP_RTL),$<,$(TOP_SYNTH)/stages)
+$(TOP_EQUIVALENCE)/reference/ref.v: $(TOP_SYNTH).sum
+	rm -rf $(dir $@)
+	$(call run_reference,$(dir $@),$(TOP),$(TOP_RTL),,$(SLICE_TOP))
+
+equivalence-top: $(TOP_EQUIVALENCE)/net.v $(TOP_EQUIVALENCE)/reference/ref.v
+	$(call run_equivalence,$(TOP_EQUIVALENCE)/run,$(TOP),$(TOP_EQUIVALENCE)/reference,$<,$(TOP_SYNTH)/stages,scan_en test_mode,--control-rule-off)
 
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.sum $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.rpt \

@@ -1,7 +1,27 @@
-# Netlist of a placed stage, for the equivalence check
+# Placed netlist of the top for the equivalence check
 
 source flow/lib/common.tcl
+source flow/lib/scan.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(STAGE_INPUT)
+
+# Top chain ends
+# The RTL ties scan_out[17:16] low and leaves the chains to the layout, so
+# this copy ties them low again and leaves the lockup latches unread. The
+# slices' scan outputs stay connected and are compared at the slice pins.
+set tie_low {sg13g2_tielo L_LO}
+set tie_cell [[ord::get_db] findMaster [lindex $tie_low 0]]
+foreach chain $scan_ports {
+  set port [[block] findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL"} {
+    error "no port scan_out\[$chain\]"
+  }
+  $port disconnect
+  set tie [odb::dbInst_create [block] $tie_cell "equivalence_tie_$chain"]
+  set net [new_net "equivalence_scan_out_$chain"]
+  [$tie findITerm [lindex $tie_low 1]] connect $net
+  $port connect $net
+}
+
 write_verilog $::env(NETLIST)
