@@ -226,8 +226,9 @@ signoff-function-top:
 # measurements that the sign-off command leaves to the project. Every step
 # runs even when one before it fails, and the list of failures closes the
 # output. The slice's run goes to build/signoff/bxid_slice, where the top's
-# levels check looks for it.
-SIGNOFF_STEPS = signoff-slice signoff-top $(MEASUREMENTS)
+# levels check looks for it. The proof of the placed top against its RTL
+# runs here, since CI does not build the top.
+SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top $(MEASUREMENTS)
 
 signoff-slice: gds-slice abstract-slice
 	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(SLICE_TOP)
