@@ -751,17 +751,16 @@ mode         test_mode   scan_en   clk            axi_clk
 ============ =========== ========= ============== ================================
 
 Capture must be timed as a mode of its own. With ``test_mode`` at 1 the test
-select bypasses the divider, so the AXI registers are clocked earlier against
-the core than in ``func`` by the divider flop's delay, and a short path from an
-AXI register to a core register that holds in ``func`` can fail hold in
+select bypasses the divider, so the AXI registers take ``clk`` through the
+select's own delay cells instead of through the divider, and a short path from
+an AXI register to a core register that holds in ``func`` can fail hold in
 capture. Neither ``func`` (test_mode 0) nor ``shift`` (functional data inputs
 disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
 shift mode's and hold ``scan_en`` at 0. On the routed levels it meets setup
-by 3.741 ns and misses hold by 0.066 ns at fast on the AXI read-data outputs,
-the same miss as shift, while the paths between the partitions meet hold by
-at least 0.23 ns (``flat_timing``).
+by 4.226 ns and hold by 0.056 ns at fast, and the paths between the
+partitions meet hold with more room (``flat_timing_2`` on ``top_route_16``).
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -776,8 +775,13 @@ the east half, and ends on a negative-level lockup latch. The layout flow
 swaps in the scan flops after the floorplan and stitches the chains by
 location after global placement, which in run ``slice_place_1`` gave 2,160 or
 2,161 flops per chain. The top's own two chains (``scan_in[17:16]``,
-``scan_out[17:16]``) are tied off in the RTL and are to be stitched the same
-way by the top's flow.
+``scan_out[17:16]``) are tied off in the RTL and stitched by the top's flow
+after global placement, grouped by the branch of the tree that clocks each
+flop: the core clock south and north of the centre line, the AXI clock, and
+the divider's flop, which taps the trunk at the west entry. Each group
+change and each chain end gets a lockup latch on the clock of the flop before
+it, and the divider's latch is hung on the divider's own clock, behind its
+levelling cells. In ``top_route_16`` the chains hold 1,788 flops each.
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -1105,11 +1109,22 @@ subtree of the top's own registers on its side of the die. The slice's own
 tree is built to a mean insertion of 1.5 ns from its clock pin at the slow
 corner, padded with delay cells at the pin when it falls short, and its timing
 view carries that delay. The top's subtrees get delay cells in front until the
-mean arrival at their registers equals the taps' arrival plus 1.5 ns, so the
-registers of both levels see the same mean edge. The divider's flop hangs on
-the root and is levelled the same way, measured at the AXI registers. Until
-the top's tree exists, the constraints give the slice clock pins an ideal
-latency of -1.5 ns for the same reason.
+mean arrival at their registers equals the taps' arrival plus the tree delay
+that the slice's slow view gives, so the registers of both levels see the
+same mean edge. The divider's flop and its lockup latch tap the trunk at the
+west entry and are levelled the same way, measured at the AXI registers.
+Until the top's tree exists, the constraints give the slice clock pins an
+ideal latency of -1.5 ns for the same reason.
+
+In test mode the clock select passes ``clk`` to the AXI registers through
+delay cells of its own. These are levelled at the fast corner, with
+``test_mode`` held at 1, to the taps' arrival plus the tree delay of the
+slice's fast view. The AXI outputs' hold budget in shift mode counts from the
+mean arrival over both levels, which is the slices' registers, and it has
+the least room at fast. Functional timing never sees these cells, so they
+are marked dont_touch: levelled at slow and unmarked, two of three were taken
+out by timing repair, and the AXI registers came 0.3 ns early at fast
+(``top_route_13``).
 
 ============================ ================ =============================
 figure                       target           split of the plan
@@ -1123,9 +1138,8 @@ insertion delay              at most 5.1 ns   0.5 ns pin to root,
 
 The slice's tree reaches 1.61 ns at the slow corner without padding, 0.11 ns
 over the plan, because leaves of eight sinks give ten levels over 8,627
-sinks (``slice_route_4``). The top's registers are levelled to the taps plus
-1.5 ns, which puts them within 0.05 ns of the slices' registers, and the
-skew over both levels is 0.32 ns at slow.
+sinks (``slice_route_4``). Its slow view gives 1.603 ns, and the top's
+registers are levelled to the taps plus that figure.
 
 Power grid
 ~~~~~~~~~~
@@ -1174,9 +1188,9 @@ run                         result
 ``synth_slice``             62,469 cells after the last RTL change (60,635 by the sign-off count, buffers and ties aside)
 ``synth_top``               15,260 cells
 ``slice_route_4``           slice routed with no violations, setup +0.046 ns and hold +0.056 ns after extraction
-``top_route_13``            top routed with no overflow and no violations, setup +0.446 ns and hold +0.187 ns after extraction
-``flat_timing``             both levels flat: func met at both corners, shift and capture miss hold by 0.066 ns at fast
-``scan_shift``              all 18 chains shift without a corrupted bit; the top's divider flop is not on a chain
+``top_route_16``            top routed with no overflow and no violations, electrical ECO, setup +0.451 ns and hold +0.126 ns after extraction
+``flat_timing_2``           both levels flat: every mode met at both corners, hold +0.056 ns at fast
+``scan_shift_2``            all 18 chains shift without a corrupted bit, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

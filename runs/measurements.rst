@@ -124,8 +124,127 @@ placed and routed on that slice's abstract. A run on the top's previous
 it. Three earlier runs on estimated parasitics developed the scripts and
 are kept below for the record.
 
-Final stages, extracted
-~~~~~~~~~~~~~~~~~~~~~~~
+Final stages on top_route_16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs ``flat_timing_2``, ``clock_report_2``, ``layout_figures_2`` and
+``ir_share_2`` read the slice of ``slice_route_4`` and the top of
+``top_route_16`` (the top with the divider on a scan chain, its tree
+levelled to the slice's views and the electrical ECO), both extracted, with
+``make scan-shift-final flat-timing clock-report layout-figures ir-share``.
+Every figure is within its limit, and no session missed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - worst hold path
+   * - func
+     - slow
+     - +0.237
+     - +0.220
+     - write pointer into a hit buffer SRAM, in ``u_slice2``
+   * - func
+     - fast
+     - +1.648
+     - +0.056
+     - ingest word into a hit buffer SRAM, in ``u_slice3``
+   * - shift and capture
+     - slow
+     - +4.226
+     - +0.106
+     - ``u_config_bridge/slice_shown_ready[3]`` into its synchronizer
+   * - shift and capture
+     - fast
+     - +7.530
+     - +0.056
+     - the same SRAM input as func
+
+TNS is 0 for setup and hold in every session. The AXI read data, which
+had missed hold at fast in shift and capture by 66 ps on ``top_route_13``,
+now pass: the test select's delay cells are levelled at fast, with
+``test_mode`` at 1, to the slices' registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup, func slow (ns)
+     - hold, func slow (ns)
+     - hold, func fast (ns)
+     - hold, shift fast (ns)
+   * - slice to slice (links)
+     - +4.51 to +5.27
+     - +0.90 to +1.44
+     - +0.30 to +0.53
+     - +0.30 to +0.53
+   * - slice to top
+     - +1.31 to +2.31
+     - +0.59 to +0.78
+     - +0.24 to +0.27
+     - +0.13 to +0.27
+   * - top to slice
+     - +0.66 to +1.95
+     - +1.12 to +1.21
+     - +0.40 to +0.46
+     - +0.40 to +0.46
+
+The tightest crossing is still the configuration request from
+``u_config_bridge`` into a slice's response register (+0.660 ns at slow).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - slice taps (ns)
+     - 0.615 to 0.618
+     - 0.291 to 0.293
+     -
+   * - tap spread (ps)
+     - 2.3
+     - 1.6
+     - 60
+   * - slice registers, mean (ns)
+     - 2.127 to 2.131
+     - 0.983 to 0.986
+     -
+   * - top registers, earliest to latest, mean (ns)
+     - 2.267 to 2.474, 2.362
+     - 1.045 to 1.213, 1.090
+     -
+   * - insertion delay (ns)
+     - 2.474
+     - 1.213
+     - 5.1
+   * - skew, both levels (ns)
+     - 0.430
+     - 0.279
+     - 0.6
+
+The top's registers were levelled in the tree stage to the taps plus the
+slice view's tree delay with the placement's wire estimate. With the
+extracted wires of the routed top their mean lies 0.23 ns after the
+slices' at slow and 0.10 ns at fast, so the skew over both levels grew from
+0.322 to 0.430 ns at slow. It stays within the 0.6 ns limit, and the
+flat timing above includes it.
+
+Slice utilization is 56.94% against the 54% target, the channels are
+60.00 um (vertical) and 56.70 um (horizontal), and hold buffers take
+0.735% of the cell area of the top and four slices (4,512 cells; 3,272 at
+the top, 5.70% of its own area). The drop of both levels added is at most
+1.317% on VDD and 1.150% on VSS at a slice copy, against 3%; the top's own
+grid drops at most 2.36 mV on VDD and 3.27 mV on VSS (0.27%). The scan
+shift passes through all 18 chains (38,044 scan flops, 4,530 cycles) and
+through the slice's four (8,617 flops).
+
+Final stages, extracted, on top_route_13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,18 @@ flat_timing,flat timing func,0.237,0.000,0.056,,,
 flat_timing,flat timing shift,3.741,0.000,-0.066,,,
 flat_timing,flat timing capture,3.741,0.000,-0.066,,,
 signoff_bxid_slice,sign-off,0.171,0.000,0.054,0,0,1179280
+top_route_15,global route,0.770,,0.124,0,,10484333
+top_route_16,global placement,-0.133,-0.611,,,,10368926
+top_route_16,detailed placement,0.098,0.000,,,,10439141
+top_route_16,clock tree,0.263,,-0.072,,,10449084
+top_route_16,repair,0.563,0.000,0.051,,,10441560
+top_route_16,global route,0.770,,0.124,0,,10484333
+top_route_16,detailed route,,,,,0,10484333
+top_route_16,ECO,0.451,0.000,0.126,,0,10484342
+top_route_16,finish,0.451,0.000,0.126,,0,10484342
+top_route_16,GDS,,,,,,10484342
+flat_timing_2,flat timing func,0.237,0.000,0.056,,,
+flat_timing_2,flat timing shift,4.226,0.000,0.056,,,
+flat_timing_2,flat timing capture,4.226,0.000,0.056,,,
+signoff_bxid_slice_2,sign-off,0.171,0.000,0.054,0,0,1179280
+signoff_bxid_2,sign-off,0.136,0.000,0.083,0,0,475037

@@ -177,6 +177,20 @@ An earlier placed netlist named a lockup latch's tie cell and its net alike
 netlist. The current placed and routed netlists name the net
 ``scan_lockup_high_0``.
 
+Routed netlists (scan_shift_2)
+------------------------------
+
+``make scan-shift-final`` on the routed netlists of ``slice_route_4`` and
+``top_route_16``:
+
+::
+
+   scan shift bxid_slice: PASS, 4 chains, 8617 scan flops, 4506 cycles
+   scan shift bxid: PASS, 18 chains, 38044 scan flops, 4530 cycles
+
+The top's divider flop is on a chain since ``top_route_14``, so no plain
+flop is left at either level.
+
 Limits
 ------
 

@@ -1,20 +1,23 @@
 Sign-off runs
 =============
 
-Both levels ran the sign-off command in full on the frozen RTL: the slice
-(``signoff/bxid_slice.toml``) on the layout of ``slice_route_4``, the top
-(``signoff/bxid.toml``) on ``top_route_13`` with the slice's views and GDS.
-Each run covers both modes (func and shift) at the slow, typical and fast
-corners. The run names below are the command's output folders under
-``build/signoff/``; excerpts of their output stand in
-``runs/signoff_bxid_slice.txt`` and ``runs/signoff_bxid.txt``.
+Both levels ran the sign-off command in full on the frozen RTL and the
+final testbench: the slice (``signoff/bxid_slice.toml``) on the layout of
+``slice_route_4``, then the top (``signoff/bxid.toml``) on
+``top_route_16`` with the slice's views and GDS. Each run covers both modes
+(func and shift) at the slow, typical and fast corners, with ``--record
+-j 8``. In the run table they are ``signoff_bxid_slice_2`` and
+``signoff_bxid_2``; the command's output folders are
+``build/signoff/bxid_slice`` and ``build/signoff/bxid``. Excerpts of their
+output stand in ``runs/signoff_bxid_slice.txt`` and
+``runs/signoff_bxid.txt``.
 
 Slice
 -----
 
-Run ``bxid_slice`` ended ``SIGNOFF OPEN`` (27 checks passed). Every check passed except the cell
-count, which stays open (60,635 cells by the command's count against the
-54,000 that it allows).
+Run ``signoff_bxid_slice_2`` ended ``SIGNOFF OPEN`` (27 checks passed, in
+26 minutes). Every check passed except the cell count, which stays open
+(60,635 cells by the command's count against the 54,000 that it allows).
 
 .. list-table::
    :header-rows: 1
@@ -25,65 +28,97 @@ count, which stays open (60,635 cells by the command's count against the
      - +0.171 ns (func, slow)
    * - hold slack, worst
      - +0.054 ns (func, fast)
-   * - clock latency and skew at slow
-     - 1.596 ns, 0.204 ns
-   * - cells (logic, placed)
-     - 60,635, 72,017
-   * - utilization of the core (the command's own figure, SRAMs included)
-     - 58.7%
+   * - cells (logic, by the command's count)
+     - 60,635
+   * - standard-cell area
+     - 1,179,280 um2
    * - wire length
-     - 3,728,084 um
-   * - router violations, DRC violations
-     - 0, 0
+     - 3,728,080 um
+   * - DRC
+     - 862 rules (main and extra rule sets), no marker; density not checked
+   * - LVS
+     - pass (the kit's SRAMs as black boxes)
    * - static IR drop
-     - 0.05% (0.64 mV)
+     - 0.053% on VDD (0.64 mV), 0.034% on VSS
    * - power, workload
      - 35.7 mW
    * - coverage, lines and branches
-     - 100.0%, 99.56%
+     - 100% (1,222 of 1,222), 99.56% (452 of 454)
    * - mutants, all and control
-     - 90%, 80%
-
+     - 29 of 30, 19 of 20
 
 The RTL comparison passes, but 1,050 of its 26,417 compare points rest on
 20,000 random cycles instead of a proof: the fit lanes' moment products and
-the offset table's data bit 15. DRC ran the kit's deck without the density
-rules, which the command leaves out for a block. The testbench of this run is
-the one before the tests for surviving mutants were added; with those, the
-slice's mutants read 29 of 30 and 18 of 20 (run ``mutants2/slice``), and
-gate simulation and coverage were run again in ``slice_function``.
+the offset table's data bit 15. The two surviving mutants (slice 5 and 91)
+are argued in ``runs/mutants.rst`` to change no output of the chip.
 
 Top
 ---
 
-Run ``bxid`` took the top's layout with the slice as a hardened block
-(its LEF, one Liberty per corner and its GDS). Timing with the slices as
-their views passed every corner and mode: setup +0.113 ns (func, slow), hold
-+0.013 ns (shift, fast). Structure, crossings, equivalence, RTL comparison,
-placement, grid, routing, antenna, power, IR (0.11% on VDD, 0.10% on VSS),
-parasitics, electrical, clocks, constraints and coverage passed.
+Run ``signoff_bxid_2`` took the top's layout with the slice as a hardened
+block (its LEF, one Liberty per corner and its GDS) and ended ``SIGNOFF
+OPEN`` (29 checks passed, in 19 minutes). Its only open check is levels,
+which is open because the slice's run is open on its cell count.
 
-Three checks of that run read inputs that were changing under it. Gate
-simulation and mutants compiled the testbench while the tests for surviving
-mutants were being added, and failed on its unfinished ``ecc`` run. LVS
-looked for the slice's report while the slice's own run had emptied its
-folder. Run ``top_function`` repeated design, bench, gate simulation,
-coverage and mutants on the final testbench: all pass, with lines 100%,
-branches 99.70% and mutants 30 of 30 and 18 of 20. Run ``top_levels``
-repeated LVS (10 of 10 items pass, the slice clean by its own run) and the
-levels check, which is open because the slice's run is open.
+.. list-table::
+   :header-rows: 1
 
-The top's DRC had not ended when this record was written: after 105
-minutes its front-end, well and one back-end deck had ended with no marker,
-and four decks were still running. No run has finished the top's DRC yet.
-The first full run of the top, on the same layout, ended six of its decks
-before it was stopped and found one marker: Metal2 area (M2.d)
-at slice 3's ``seg_data[60]`` pin stub. The stub's merged area is
-0.1449 um2 against 0.144, and the slice's own DRC passes it, but the merge
-had drawn the slice's via shapes twice over the top's own via cells, and the
-deck's minimum-coherence merge then split the polygon. The merge now shares
-the DEF's cells, and the slice's GDS came out the same to the byte.
+   * - figure
+     - value
+   * - setup slack, worst, with the slices as their views
+     - +0.136 ns (func, slow)
+   * - hold slack, worst
+     - +0.083 ns (shift, fast)
+   * - cells (top logic, by the command's count)
+     - 13,884 of 30,000 allowed (15,260 from synthesis)
+   * - standard-cell area
+     - 475,037 um2
+   * - wire length
+     - 3,252,700 um
+   * - DRC
+     - 590 rules of the kit's main set, no marker, the slices as black
+       boxes clean by their own run; extra rules and density not run
+   * - LVS
+     - pass, 165,323 instances, 25,699 nets, 299 ports compared
+   * - static IR drop (the top's own grid)
+     - 0.107% on VDD (1.28 mV), 0.10% on VSS
+   * - power, workload
+     - 169.7 mW
+   * - coverage, lines and branches
+     - 100% (1,711 of 1,711), 99.70% (658 of 660)
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
 
+Electrical, slack, clocks, constraints, crossings, equivalence, RTL
+comparison, gate simulation and the layout checks passed. The DRC ran the
+kit's main rule set only: ``signoff/bxid.toml`` sets
+``[decks] extra_rules = false``, because the maximal set runs flat on one
+thread and had not ended after more than two hours on the 13 mm2 die, and
+the command itself leaves it out of a release of over 10,000 cells. The
+command does not check density at either level. The two surviving mutants
+of the top (91 and 110) are argued in ``runs/mutants.rst``.
+
+Run on top_route_15, before the ECO
+-----------------------------------
+
+The first full run on ``top_route_15`` failed its electrical check at the
+slow corner, in func and shift::
+
+   u_segment_merge/max_length18010/X: 319.2 fF against 300 fF
+
+Every other check that it finished passed, DRC and LVS included. The ECO
+stage that followed is described in ``runs/top_routing.rst``. On its
+database, ``--only electrical,slack,clocks,routing,antenna`` passed all
+five groups (setup +0.136 ns, hold +0.083 ns) before the full run above.
+
+Runs on top_route_13
+--------------------
+
+The full run on ``top_route_13`` ended ``SIGNOFF OPEN`` with 29 checks
+passed, DRC included (three decks of the main set, no marker, 910 s), and
+levels open. Timing read setup +0.113 ns and hold +0.013 ns (shift, fast).
+Its flat timing missed hold in shift and capture (``runs/measurements.rst``),
+and the divider flop was on no chain, which led to ``top_route_14`` and 15.
 
 Earlier runs
 ------------

@@ -165,6 +165,17 @@ and 15% of each capacitance limit. The hold margin costs 3,405 hold buffers,
      - 0
      - +0.660
      - +0.446 / +0.187
+   * - top_route_14, 15
+     - divider flop on a chain, top subtrees levelled to the slice view's
+       tree, test select levelled at fast and kept
+     - 0
+     - +0.770
+     - see below
+   * - top_route_16
+     - electrical ECO stage after detailed routing
+     - 0
+     - +0.770
+     - +0.451 / +0.126
 
 Run 8 stopped at the first version of the overflow check, which counted the
 router's congestion report. Its 48 entries were over in the two-dimensional
@@ -178,10 +189,22 @@ The trunk runs on TopMetal2 from the west pin to the root at the centre,
 the branches on TopMetal1 down the vertical channel to the branch points
 level with each pair of slice clock pins (801 um either side of the root),
 all at double width and spacing. The top's registers hang below the branch
-points behind delay cells that level them to the slices' taps plus 1.5 ns.
-The divider, its clock buffer and the test clock select stand beside the
-clock pin and tap the trunk there. Hung on the root, the divided clock had
-reached the AXI registers 1.6 ns after the core registers.
+points behind delay cells that level them to the slices' taps plus 1.5 ns
+(runs up to 13) or plus the slice view's own tree delay, 1.603 ns at slow
+(runs 14 on). The divider, its clock buffer and the test clock select stand
+beside the clock pin and tap the trunk there. Hung on the root, the divided
+clock had reached the AXI registers 1.6 ns after the core registers.
+
+In the global route of runs 13 to 16 the router gave up the rule for its own
+estimate on the two branch nets (``clock_branch_south``,
+``clock_branch_north``) after 35 of its extra iterations, with 8 tracks
+short on 4 edges at the die's north and south edges, away from the branches,
+and then ended with no overflow. The rule stays on both nets in the
+database, and the detailed route drew them with it: in the final DEF both
+carry ``NONDEFAULTRULE clock_trunk``, and their TopMetal1 and Metal5 wires
+are drawn at the rule's width, only the pin accesses tapered. The sign-off
+routing check notes that it holds nets with a non-default rule to the LEF's
+spacing, not to the rule's, so the double spacing is not checked by it.
 
 .. list-table:: Clock, top_route_13, extracted
    :header-rows: 1
@@ -213,10 +236,45 @@ Scan
 The top's 3,575 flops form two chains (scan_in[17:16] to scan_out[17:16]),
 ordered by location within each branch of the clock tree (south, AXI,
 north), with a lockup latch where a chain changes branch and at each end:
-four latches in all. No chain ends on a synchronizer's first stage. The
-divider flop stays a plain flop out of the chains, since it only makes the
-AXI clock, which test mode replaces. The order is written to
-``build/bxid/scan_chains.txt``.
+four latches in all. No chain ends on a synchronizer's first stage. Up to
+run 13 the divider flop stayed a plain flop out of the chains, since it
+only makes the AXI clock, which test mode replaces, and the top was not
+full scan by that flop. From run 14 on it is a scan flop in a branch of its
+own, with its lockup latch (``scan_lockup_divider``) hung on the divider's
+clock behind the levelling cells, so the two chains hold 1,788 flops each
+and the scan shift of all 18 chains passes on the routed netlists
+(38,044 scan flops). The order is written to ``build/bxid/scan_chains.txt``.
+
+Test select levelling (top_route_14, 15)
+----------------------------------------
+
+On top_route_13 the flat timing missed hold in shift and capture at the
+fast corner by 66 ps on the AXI read-data outputs: in test mode their
+registers take ``clk`` through the test select's delay cells, and timing
+repair had removed two of its three cells, since functional timing never
+sees them. The cells are now levelled at the fast corner with ``test_mode``
+at 1 to the taps plus the tree delay of the slice's fast view, and marked
+dont_touch. On top_route_15 flat timing met hold in every mode, +0.056 ns at
+fast (shift and capture setup +4.226 ns at slow).
+
+Electrical ECO (top_route_16)
+-----------------------------
+
+The full sign-off run on top_route_15 failed its electrical check at the
+slow corner in func and shift: ``u_segment_merge/max_length18010/X`` drove
+319.2 fF against its 300 fF limit. Sign-off counts the extraction rules'
+nominal capacitance 12% higher at the slow corner, and the global route's
+estimate had read less load on this long net than extraction does. Stage
+``9_1_eco`` (``flow/bxid/eco.tcl``) now follows detailed routing: it
+extracts, reads the parasitics at every corner, repairs design rules with
+the capacitance margin, legalizes only new or changed cells with the others
+locked, takes up the wires of every net on such a cell and routes those
+nets again, then fills and checks antennas. On the same routed database
+it resized 2 cells, inserted 1 buffer and routed 3 nets again, with no
+router violation and no antenna violation. The finish stage then read
+setup +0.451 ns and hold +0.126 ns. Every stage before the ECO was
+identical to top_route_15's; a rebuild from the floorplan gave the same
+databases byte for byte at four threads.
 
 Sign-off checks
 ---------------
@@ -261,9 +319,10 @@ placement,macros,grid,routing,antenna``):
 Not run or open
 ---------------
 
-- Whole sign-off, DRC and LVS of the merged GDS, the stricter antenna deck,
-  static IR drop and flat timing across both levels were not run here. The
-  router reports no DRC violation after detailed routing.
-- The equivalence check of the placed top still expects scan_out[17:16]
-  tied low and scan_en free, and the scan shift simulation was not run on
-  the routed netlist.
+- The whole sign-off of top_route_16 is in ``runs/signoff.rst``, the flat
+  timing and the clock figures in ``runs/measurements.rst``.
+- The kit's stricter antenna deck was not run as a check of the project.
+- The routed top has not been proved equivalent to the placed one; the
+  project's proof (``make equivalence-top``) compares the RTL with the
+  placed netlist, and the sign-off command compares the RTL with the
+  final netlist.

@@ -19,44 +19,52 @@ Routed top (3,598.56 um square, the four slices as mirrored copies):
 <img src="doc/images/bxid_routed.png" width="400">
 
 **Status: not signed off.** Both levels are routed to GDS and have run the
-sign-off command in full (runs `bxid_slice` and `bxid` of the command,
-below). The slice ends `SIGNOFF OPEN` on its cell count. The top's full run
-passed every check it finished except gate simulation and mutants, which
-read a testbench while it was being edited, and LVS, which ran before the
-slice's run had written its report; those three were run again on the
-final testbench and slice report (runs `top_function` and `top_levels`) and
-pass, and the top's levels check is open because the slice is. The RTL is
-frozen: later changes need a reason from a report, a review or a failing
-test.
+sign-off command in full, in both modes at every corner (runs
+`signoff_bxid_slice_2` and `signoff_bxid_2`, below). The slice ends
+`SIGNOFF OPEN` on its cell count alone, and the top ends `SIGNOFF OPEN` on
+its levels check alone, which is open because the slice is; every other
+check of both runs passes, DRC and LVS included. The project's own flat
+timing, clock, layout, drop and scan measurements across both levels pass
+every limit. The RTL is frozen: later changes need a reason from a report,
+a review or a failing test.
+
+Outline: the slice is 1,618.56 x 1,546.02 um, from the frozen RTL at 54%
+utilization; the die is 3,598.56 um square, with two slices and a 60.00 um
+channel across, two slices and a 56.70 um channel up, and margins of
+166.08 um (west), 135.36 um (east), 158.76 um (south) and 291.06 um
+(north).
 
 ## Targets and results
 
-The run names refer to runs/runs.csv and the records beside it, or to a run
-of the sign-off command (its output folder under build/signoff/). Each
-record says which state of the design it ran on.
+The run names refer to runs/runs.csv and the records beside it. The
+sign-off runs are `signoff_bxid_slice_2` (slice_route_4) and
+`signoff_bxid_2` (top_route_16, on the slice's views and GDS); the
+measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
+`ir_share_2` and `scan_shift_2` read the same two layouts.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice setup +0.171 ns (func, slow), hold +0.054 ns (func, fast); top setup +0.113 ns (func, slow), hold +0.013 ns (shift, fast), with the slices as their timing views | sign-off bxid_slice, bxid |
-| flat timing of both levels, func | met | setup +0.237 ns (slow), hold +0.056 ns (fast) | flat_timing on slice_route_4, top_route_13 |
-| flat timing, shift and capture | met | hold -0.066 ns at fast on AXI outputs, **open** | flat_timing |
-| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | sign-off top_function (bench) |
-| latency, two refits, no contention | at most 88 cycles | 88, no margin | sign-off top_function (bench) |
-| coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | sign-off slice_function, top_function |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 | mutants2/slice, top_function |
-| slice cells | 18,000 planned, 36,000 in the limits (the check allows 54,000) | 60,635 by the sign-off count, **over**, open | sign-off bxid_slice |
-| top cells | planned 10,000 (ceiling 20,000) | 15,260 from synthesis, 26,353 placed with the repeater lane, clock tree and repair | synth_top, top_route_13 |
-| slice utilization | 54% | 56.9% of the core less the SRAMs and halos after routing | layout_figures |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures |
-| tap spread | 60 ps | 3.0 ps slow, 2.6 ps fast | clock_report |
-| skew over both levels | 0.6 ns | 0.322 ns slow, 0.269 ns fast | clock_report |
-| insertion delay | 5.1 ns | 2.358 ns slow, 1.186 ns fast | clock_report |
-| slice tree insertion | 1.5 ns at slow (plan) | 1.610 ns, open | slice_route_4 |
-| hold buffers | under 8% of cell area | 0.75% over both levels | flat_timing |
-| static IR drop | 2% slice, 1% top | slice 0.05%, top 0.11% (sign-off, ideal supplies at the pins, the slices counted only by their views); 1.32% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | sign-off bxid_slice, bxid; ir_share |
-| routing | no overflow, no DRC | slice and top: no global-route overflow, no router violations; DRC: slice pass (density not checked); top: the first full run found one Metal2 area marker, caused by via cells drawn twice in the GDS merge and since mended, and the final run's DRC had not ended when these figures were written (three decks clean, four still running), **open** | slice_route_4, top_route_13, sign-off |
-| LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | sign-off bxid_slice, top_levels |
-| full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,787 and 1,788; all 18 shift without a corrupted bit, but the top's clock divider flop is on no chain, **open** | scan_shift on the routed netlists |
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice setup +0.171 ns (func, slow), hold +0.054 ns (func, fast); top setup +0.136 ns (func, slow), hold +0.083 ns (shift, fast), with the slices as their timing views | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| flat timing of both levels, func | met | setup +0.237 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
+| flat timing, shift and capture | met | setup +4.226 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
+| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_2 (bench) | closed |
+| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_2 (bench) | met, no margin, listed |
+| coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | signoff_bxid_slice_2, signoff_bxid_2; in CI | closed |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| slice cells | 18,000 planned, 36,000 in the limits (the check allows 54,000) | 60,635 by the sign-off count | signoff_bxid_slice_2 | **open** |
+| top cells | planned 10,000 (ceiling 20,000) | 13,884 by the sign-off count (15,260 from synthesis) | signoff_bxid_2 | closed |
+| slice utilization | 54% | 56.94% of the core less the SRAMs and halos after routing | layout_figures_2 | reported |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_2 | closed |
+| tap spread | 60 ps | 2.3 ps slow, 1.6 ps fast | clock_report_2 | closed |
+| skew over both levels | 0.6 ns | 0.430 ns slow, 0.279 ns fast | clock_report_2 | closed |
+| insertion delay | 5.1 ns | 2.474 ns slow, 1.213 ns fast | clock_report_2 | closed |
+| slice tree insertion | 1.5 ns at slow (plan) | 1.610 ns; the top is levelled to the view's 1.603 ns | slice_route_4 | **open** (plan) |
+| hold buffers | under 8% of cell area | 0.735% over both levels | flat_timing_2, layout_figures_2 | closed |
+| static IR drop | 2% slice, 1% top | slice 0.053%, top 0.107% (sign-off, ideal supplies at the pins); 1.317% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | signoff_bxid_slice_2, signoff_bxid_2, ir_share_2 | closed |
+| routing | no overflow, no DRC | no global-route overflow and no router violations at either level; DRC clean at both levels (slice: 862 rules of both rule sets; top: 590 rules of the main set); the top's extra rules and density at both levels not run | slice_route_4, top_route_16, signoff_bxid_slice_2, signoff_bxid_2 | closed, except the top's extra rules (**open**) |
+| LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,788; all 18 shift without a corrupted bit, every flop on a chain | scan_shift_2 | closed |
+| equivalence with the RTL | proved | slice: synthesized against RTL 1,012 points, placed against synthesized 28,971 points; top: placed against RTL 1,040 points, all proved (scan_en and test_mode held low) | eq_2 | closed |
 
 What is open, the testbench's own misses included, is listed in
 signoff/pending.
@@ -90,9 +98,8 @@ placed slice, the sign-off command's early constraint check on both levels,
 its coverage check on both levels, the four-state reset check and the scan
 shift through the placed slice's chains. It closes with a line
 `N passed, N failed`. A check that fails while signoff/pending lists it as
-`ci:NAME` is printed as open and counted in neither number. At present that
-is the proof of the synthesized slice against its RTL, whose search ends
-inconclusive on one product bit.
+`ci:NAME` is printed as open and counted in neither number. At present no
+check is listed so.
 
 The full sign-off is
 
@@ -107,14 +114,16 @@ routed netlists (`scan-shift-final`), flat timing of both levels in func,
 shift and capture at the slow and fast corners (`flat-timing`), the clock
 figures (`clock-report`), slice utilization and channel widths
 (`layout-figures`) and the drop of both levels added together (`ir-share`).
-Every step runs, and the list of failed steps closes the output. On the
-present design it ends with the slice OPEN (cell count) and with the scan
-shift of the top and the flat timing failing, as listed in signoff/pending.
+The proof of the placed top against its RTL (`equivalence-top`) runs here
+too, since CI does not build the top. Every step runs, and the list of
+failed steps closes the output. On the present design it ends with both
+sign-off runs OPEN (the slice's cell count, and the top's levels check
+behind it), and every other step passing.
 
 Other targets: `make synth-slice`, `make place-slice`, `make clock-slice`,
 `make route-slice`, `make finish-slice`, `make gds-slice`,
 `make abstract-slice`, `make synth-top`, `make place-top`, `make clock-top`,
-`make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`,
+`make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`, `make equivalence-top`,
 `make check-floorplan`, `make coverage`, `make reset-check`,
 `make scan-shift-slice`, `make scan-shift-top` and `make pictures`. The
 reference model writes the test cases with
