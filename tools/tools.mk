@@ -61,9 +61,11 @@ run_equivalence = rm -rf $1 && mkdir -p $1/in && \
   $(run_checker)
 
 # Between two netlists of one block, such as synthesis and placement
-# $(call run_netlist_equivalence,FOLDER,TOP,GOLDEN,CANDIDATE,CONSTANTS)
+# A level above the slices gives their Liberty view in LIBS, so that they
+# are compared at their pins, and its job options in JOB_OPTIONS.
+# $(call run_netlist_equivalence,FOLDER,TOP,GOLDEN,CANDIDATE,CONSTANTS,LIBS,JOB_OPTIONS)
 run_netlist_equivalence = rm -rf $1 && mkdir -p $1/in && \
   cp $3 $1/in/golden.v && cp $4 $1/in/net.v && \
-  python3 tools/equivalence_job.py job --top $2 --golden netlist --libs '$(LIBS_slow)' --constants '$5' \
+  python3 tools/equivalence_job.py job --top $2 --golden netlist --libs '$(LIBS_slow) $6' --constants '$5' $7 \
     --threads $(EQUIVALENCE_THREADS) --budget $(EQUIVALENCE_BUDGET) > $1/job.yaml && \
   $(run_checker)
