@@ -187,7 +187,8 @@ SLICE_EQUIVALENCE := $(SLICE_OUT)/equivalence
 
 $(SLICE_EQUIVALENCE)/synthesized.v: $(SLICE_NETLIST) tools/equivalence_netlist.tcl
 $(SLICE_EQUIVALENCE)/placed.v: $(SLICE_OUT)/8_detail_place.odb tools/equivalence_netlist.tcl
-$(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v:
+$(SLICE_EQUIVALENCE)/routed.v: $(SLICE_OUT)/12_finish.odb tools/equivalence_netlist.tcl
+$(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v $(SLICE_EQUIVALENCE)/routed.v:
 	mkdir -p $(dir $@)
 	$(slice_stage_env) STAGE_INPUT=$< NETLIST=$@ \
 	  $(call run_layout,tools/equivalence_netlist.tcl,$(@:.v=.log))
@@ -197,6 +198,12 @@ equivalence-slice-rtl: $(SLICE_NETLIST)
 
 equivalence-slice-layout: $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v
 	$(call run_netlist_equivalence,$(SLICE_EQUIVALENCE)/layout,$(SLICE_TOP),$<,$(word 2,$^),scan_en)
+
+# The routed slice against the placed one: the clock tree, hold buffers and
+# the repairs after placement. It needs the routed slice, so it runs in the
+# full sign-off and not in CI.
+equivalence-slice-route: $(SLICE_EQUIVALENCE)/placed.v $(SLICE_EQUIVALENCE)/routed.v
+	$(call run_netlist_equivalence,$(SLICE_EQUIVALENCE)/route,$(SLICE_TOP),$<,$(word 2,$^),scan_en)
 
 equivalence-slice: equivalence-slice-rtl equivalence-slice-layout
 
@@ -227,8 +234,9 @@ signoff-function-top:
 # runs even when one before it fails, and the list of failures closes the
 # output. The slice's run goes to build/signoff/bxid_slice, where the top's
 # levels check looks for it. The proof of the placed top against its RTL
-# runs here, since CI does not build the top.
-SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top $(MEASUREMENTS)
+# and the proofs of each routed level against its placed netlist run here,
+# since CI builds neither the top nor the routed slice.
+SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS)
 
 signoff-slice: gds-slice abstract-slice
 	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(SLICE_TOP)

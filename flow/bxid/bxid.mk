@@ -142,6 +142,16 @@ $(TOP_EQUIVALENCE)/reference/ref.v: $(TOP_SYNTH).sum
 equivalence-top: $(TOP_EQUIVALENCE)/net.v $(TOP_EQUIVALENCE)/reference/ref.v
 	$(call run_equivalence,$(TOP_EQUIVALENCE)/run,$(TOP),$(TOP_EQUIVALENCE)/reference,$<,$(TOP_SYNTH)/stages,scan_en test_mode,--control-rule-off)
 
+# The routed top against the placed one, the slices compared at their pins
+# through their slow view
+$(TOP_EQUIVALENCE)/routed.v: $(TOP_OUT)/10_finish.odb $(TOP_FLOW)/netlist.tcl
+	mkdir -p $(dir $@)
+	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ \
+	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_EQUIVALENCE)/routed.log)
+
+equivalence-top-route: $(TOP_EQUIVALENCE)/net.v $(TOP_EQUIVALENCE)/routed.v
+	$(call run_netlist_equivalence,$(TOP_EQUIVALENCE)/route,$(TOP),$<,$(word 2,$^),scan_en test_mode,$(abspath $(SLICE_VIEWS)/$(SLICE_TOP)_slow.lib),--control-rule-off)
+
 clean-top:
 	rm -rf $(TOP_OUT)/*.odb $(TOP_OUT)/*.sum $(TOP_OUT)/*.def $(TOP_OUT)/*.log $(TOP_OUT)/*.rpt \
 	  $(TOP_OUT)/checks_* $(TOP_OUT)/equivalence $(TOP_SYNTH) $(TOP_SYNTH).sum \

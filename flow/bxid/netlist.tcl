@@ -1,4 +1,5 @@
-# Placed netlist of the top for the equivalence check
+# Netlist of a placed or routed top for the equivalence check, without
+# fill, decap and antenna cells
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
@@ -24,4 +25,4 @@ foreach chain $scan_ports {
   $port connect $net
 }
 
-write_verilog $::env(NETLIST)
+write_verilog -remove_cells {sg13g2_fill* sg13g2_decap* sg13g2_antennanp} $::env(NETLIST)
