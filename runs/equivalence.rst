@@ -142,11 +142,25 @@ them, at the twelve threads of CI:
 - ``make equivalence-slice-rtl EQUIVALENCE_BUDGET=5`` fails, as it must:
   the verdict step reads ``INCONCLUSIVE`` and 0 of 1,012 points compared.
 
+eq_3: routed levels against placed
+----------------------------------
+
+``make equivalence-slice-route`` proves the routed slice of
+``slice_route_4`` (``12_finish``) against its placed netlist
+(``8_detail_place``): equivalent, 46,217 of 46,217 compare points, 2 s.
+``make equivalence-top-route`` proves the routed top of ``top_route_16``
+(``10_finish``) against its placed netlist, the four slices compared at
+their pins through the slice's slow Liberty view: equivalent, 18,935 of
+18,935 compare points, under 1 s. Both hold ``scan_en`` low, the top also
+``test_mode``, and leave out fill, decap and antenna cells. With one NAND2
+turned into a NOR2 in a copy of either routed netlist (slice
+``g_lane[0].u_lane/_19285_``, top ``u_axi_regs/_1229_``), the proof fails
+with one difference (10 and 1 compare points failing).
+
 Open
 ----
 
-- The top's proof runs on the placed netlist only, in ``make signoff`` and
-  not in CI, which does not build the top. The routed top has not been
-  proved against the placed one.
+- The top's proofs and the routed slice's proof run in ``make signoff`` and
+  not in CI, which builds neither the top nor the routed slice.
 - Both RTL proofs hold ``scan_en`` low (and the top's ``test_mode``), so
   the scan paths are checked only by the scan shift simulation.

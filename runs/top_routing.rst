@@ -322,7 +322,6 @@ Not run or open
 - The whole sign-off of top_route_16 is in ``runs/signoff.rst``, the flat
   timing and the clock figures in ``runs/measurements.rst``.
 - The kit's stricter antenna deck was not run as a check of the project.
-- The routed top has not been proved equivalent to the placed one; the
-  project's proof (``make equivalence-top``) compares the RTL with the
-  placed netlist, and the sign-off command compares the RTL with the
-  final netlist.
+- The routed top is proved against the placed one (``make
+  equivalence-top-route``, 18,935 compare points), and the placed one
+  against the RTL (``make equivalence-top``); see ``runs/equivalence.rst``.

@@ -64,7 +64,7 @@ measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
 | routing | no overflow, no DRC | no global-route overflow and no router violations at either level; DRC clean at both levels (slice: 862 rules of both rule sets; top: 590 rules of the main set); the top's extra rules and density at both levels not run | slice_route_4, top_route_16, signoff_bxid_slice_2, signoff_bxid_2 | closed, except the top's extra rules (**open**) |
 | LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | signoff_bxid_slice_2, signoff_bxid_2 | closed |
 | full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,788; all 18 shift without a corrupted bit, every flop on a chain | scan_shift_2 | closed |
-| equivalence with the RTL | proved | slice: synthesized against RTL 1,012 points, placed against synthesized 28,971 points; top: placed against RTL 1,040 points, all proved (scan_en and test_mode held low) | eq_2 | closed |
+| equivalence with the RTL | proved | slice: synthesized against RTL 1,012 points, placed against synthesized 28,971, routed against placed 46,217; top: placed against RTL 1,040, routed against placed 18,935; all proved, scan_en and test_mode held low | eq_2, eq_3 | closed |
 
 What is open, the testbench's own misses included, is listed in
 signoff/pending.
@@ -114,8 +114,10 @@ routed netlists (`scan-shift-final`), flat timing of both levels in func,
 shift and capture at the slow and fast corners (`flat-timing`), the clock
 figures (`clock-report`), slice utilization and channel widths
 (`layout-figures`) and the drop of both levels added together (`ir-share`).
-The proof of the placed top against its RTL (`equivalence-top`) runs here
-too, since CI does not build the top. Every step runs, and the list of
+The proof of the placed top against its RTL (`equivalence-top`) and those
+of each routed level against its placed netlist (`equivalence-slice-route`,
+`equivalence-top-route`) run here too, since CI builds neither the top nor
+the routed slice. Every step runs, and the list of
 failed steps closes the output. On the present design it ends with both
 sign-off runs OPEN (the slice's cell count, and the top's levels check
 behind it), and every other step passing.
@@ -123,7 +125,7 @@ behind it), and every other step passing.
 Other targets: `make synth-slice`, `make place-slice`, `make clock-slice`,
 `make route-slice`, `make finish-slice`, `make gds-slice`,
 `make abstract-slice`, `make synth-top`, `make place-top`, `make clock-top`,
-`make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`, `make equivalence-top`,
+`make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`, `make equivalence-slice-route`, `make equivalence-top`, `make equivalence-top-route`,
 `make check-floorplan`, `make coverage`, `make reset-check`,
 `make scan-shift-slice`, `make scan-shift-top` and `make pictures`. The
 reference model writes the test cases with
