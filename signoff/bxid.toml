@@ -1,6 +1,9 @@
 # Sambre-BXID top level
 include = "signoff/bxid.limits.toml"
 design = "designs/bxid.json"
+# Every tool's time-out four times the default, for the extra rules on the
+# 13 mm2 die
+patience = 4
 
 [files]
 synth = "build/bxid/synth/bxid.v"
@@ -90,8 +93,7 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous at its pin and reaches only its synchronizers, then the retiming flops to every slice and the top's core logic"
 
-# The kit's maximal rule set runs flat and single-threaded: on the 13 mm2 die
-# one of its decks did not end in two hours. The top runs the main rules,
-# which a release of over 10,000 cells runs; the slice runs both sets.
+# The top runs the kit's extra rules too, as the slice does: on the final
+# layout both rule sets end in about 21 minutes.
 [decks]
-extra_rules = false
+extra_rules = true
