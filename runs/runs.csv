@@ -85,3 +85,6 @@ flat_timing_2,flat timing shift,4.226,0.000,0.056,,,
 flat_timing_2,flat timing capture,4.226,0.000,0.056,,,
 signoff_bxid_slice_2,sign-off,0.171,0.000,0.054,0,0,1179280
 signoff_bxid_2,sign-off,0.136,0.000,0.083,0,0,475037
+signoff_bxid_3,sign-off,0.136,0.000,0.083,0,0,475037
+top_drc_extra,DRC both rule sets,,,,,0,
+make_signoff_1,make signoff,,,,,,

@@ -7,7 +7,8 @@ final testbench: the slice (``signoff/bxid_slice.toml``) on the layout of
 ``top_route_16`` with the slice's views and GDS. Each run covers both modes
 (func and shift) at the slow, typical and fast corners, with ``--record
 -j 8``. In the run table they are ``signoff_bxid_slice_2`` and
-``signoff_bxid_2``; the command's output folders are
+``signoff_bxid_3`` (the top's run again with both DRC rule sets, after
+``signoff_bxid_2`` with the main set alone); the command's output folders are
 ``build/signoff/bxid_slice`` and ``build/signoff/bxid``. Excerpts of their
 output stand in ``runs/signoff_bxid_slice.txt`` and
 ``runs/signoff_bxid.txt``.
@@ -55,10 +56,12 @@ are argued in ``runs/mutants.rst`` to change no output of the chip.
 Top
 ---
 
-Run ``signoff_bxid_2`` took the top's layout with the slice as a hardened
+Run ``signoff_bxid_3`` took the top's layout with the slice as a hardened
 block (its LEF, one Liberty per corner and its GDS) and ended ``SIGNOFF
-OPEN`` (29 checks passed, in 19 minutes). Its only open check is levels,
-which is open because the slice's run is open on its cell count.
+OPEN`` (29 checks passed, in 24 minutes, DRC the longest at 1,404 s). Its
+only open check is levels, which is open because the slice's run is open on
+its cell count. Run ``signoff_bxid_2`` before it, with the main rule set
+alone, gave the same result and the same figures in 19 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +79,8 @@ which is open because the slice's run is open on its cell count.
    * - wire length
      - 3,252,700 um
    * - DRC
-     - 590 rules of the kit's main set, no marker, the slices as black
-       boxes clean by their own run; extra rules and density not run
+     - 862 rules (main and extra rule sets), no marker, the slices as black
+       boxes clean by their own run; density not checked
    * - LVS
      - pass, 165,323 instances, 25,699 nets, 299 ports compared
    * - static IR drop (the top's own grid)
@@ -90,13 +93,28 @@ which is open because the slice's run is open on its cell count.
      - 30 of 30, 18 of 20
 
 Electrical, slack, clocks, constraints, crossings, equivalence, RTL
-comparison, gate simulation and the layout checks passed. The DRC ran the
-kit's main rule set only: ``signoff/bxid.toml`` sets
-``[decks] extra_rules = false``, because the maximal set runs flat on one
-thread and had not ended after more than two hours on the 13 mm2 die, and
-the command itself leaves it out of a release of over 10,000 cells. The
-command does not check density at either level. The two surviving mutants
+comparison, gate simulation and the layout checks passed. The extra rule
+set had been left out of the top's runs (``[decks] extra_rules = false``),
+since on ``top_route_13`` one of its decks had not ended after two hours.
+On ``top_route_16`` a run of the DRC alone with both sets and four times the
+default time-outs passed in 1,282 s (``top_drc_extra``), so the
+configuration now runs both sets with ``patience = 4``, and
+``signoff_bxid_3`` is the full run with it. The command does not check
+density at either level; it is left to the chip's fill. The two surviving mutants
 of the top (91 and 110) are argued in ``runs/mutants.rst``.
+
+make signoff from a clean clone
+-------------------------------
+
+Run ``make_signoff_1``: ``make signoff`` in a fresh clone at the commit
+that added the ECO records, before the routed-level proofs and before the
+top's extra DRC rules, with an empty home folder and twelve proof threads.
+It rebuilt both levels to GDS, ran both sign-off runs (slice ``SIGNOFF
+OPEN`` on size, top ``SIGNOFF OPEN`` on levels, every figure the same as
+in ``runs/signoff.csv``, 19 of 19 recorded figures compared equal at the
+top) and every measurement, and ended ``all steps passed`` after 43 min 49 s.
+The routed-level proofs and the top's run with both rule sets came later
+and were run in the working tree only (``eq_3``, ``signoff_bxid_3``).
 
 Run on top_route_15, before the ECO
 -----------------------------------

@@ -20,7 +20,7 @@ Routed top (3,598.56 um square, the four slices as mirrored copies):
 
 **Status: not signed off.** Both levels are routed to GDS and have run the
 sign-off command in full, in both modes at every corner (runs
-`signoff_bxid_slice_2` and `signoff_bxid_2`, below). The slice ends
+`signoff_bxid_slice_2` and `signoff_bxid_3`, below). The slice ends
 `SIGNOFF OPEN` on its cell count alone, and the top ends `SIGNOFF OPEN` on
 its levels check alone, which is open because the slice is; every other
 check of both runs passes, DRC and LVS included. The project's own flat
@@ -38,21 +38,21 @@ channel across, two slices and a 56.70 um channel up, and margins of
 
 The run names refer to runs/runs.csv and the records beside it. The
 sign-off runs are `signoff_bxid_slice_2` (slice_route_4) and
-`signoff_bxid_2` (top_route_16, on the slice's views and GDS); the
+`signoff_bxid_3` (top_route_16, on the slice's views and GDS); the
 measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
 `ir_share_2` and `scan_shift_2` read the same two layouts.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice setup +0.171 ns (func, slow), hold +0.054 ns (func, fast); top setup +0.136 ns (func, slow), hold +0.083 ns (shift, fast), with the slices as their timing views | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty | 7.518 ns | slice setup +0.171 ns (func, slow), hold +0.054 ns (func, fast); top setup +0.136 ns (func, slow), hold +0.083 ns (shift, fast), with the slices as their timing views | signoff_bxid_slice_2, signoff_bxid_3 | closed |
 | flat timing of both levels, func | met | setup +0.237 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
 | flat timing, shift and capture | met | setup +4.226 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
-| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_2 (bench) | closed |
-| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_2 (bench) | met, no margin, listed |
-| coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | signoff_bxid_slice_2, signoff_bxid_2; in CI | closed |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_3 (bench) | closed |
+| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_3 (bench) | met, no margin, listed |
+| coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | signoff_bxid_slice_2, signoff_bxid_3; in CI | closed |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_2, signoff_bxid_3 | closed |
 | slice cells | 18,000 planned, 36,000 in the limits (the check allows 54,000) | 60,635 by the sign-off count | signoff_bxid_slice_2 | **open** |
-| top cells | planned 10,000 (ceiling 20,000) | 13,884 by the sign-off count (15,260 from synthesis) | signoff_bxid_2 | closed |
+| top cells | planned 10,000 (ceiling 20,000) | 13,884 by the sign-off count (15,260 from synthesis) | signoff_bxid_3 | closed |
 | slice utilization | 54% | 56.94% of the core less the SRAMs and halos after routing | layout_figures_2 | reported |
 | channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_2 | closed |
 | tap spread | 60 ps | 2.3 ps slow, 1.6 ps fast | clock_report_2 | closed |
@@ -60,9 +60,9 @@ measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
 | insertion delay | 5.1 ns | 2.474 ns slow, 1.213 ns fast | clock_report_2 | closed |
 | slice tree insertion | 1.5 ns at slow (plan) | 1.610 ns; the top is levelled to the view's 1.603 ns | slice_route_4 | **open** (plan) |
 | hold buffers | under 8% of cell area | 0.735% over both levels | flat_timing_2, layout_figures_2 | closed |
-| static IR drop | 2% slice, 1% top | slice 0.053%, top 0.107% (sign-off, ideal supplies at the pins); 1.317% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | signoff_bxid_slice_2, signoff_bxid_2, ir_share_2 | closed |
-| routing | no overflow, no DRC | no global-route overflow and no router violations at either level; DRC clean at both levels (slice: 862 rules of both rule sets; top: 590 rules of the main set); the top's extra rules and density at both levels not run | slice_route_4, top_route_16, signoff_bxid_slice_2, signoff_bxid_2 | closed, except the top's extra rules (**open**) |
-| LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | signoff_bxid_slice_2, signoff_bxid_2 | closed |
+| static IR drop | 2% slice, 1% top | slice 0.053%, top 0.107% (sign-off, ideal supplies at the pins); 1.317% with the top's drop at each slice copy added to the slice's own at the timer's default activity (0.30 W a slice, about eight times the workload's), against 3% | signoff_bxid_slice_2, signoff_bxid_3, ir_share_2 | closed |
+| routing | no overflow, no DRC | no global-route overflow and no router violations at either level; DRC clean at both levels, 862 rules of the kit's main and extra sets each; density not checked at either level (left to the chip's fill) | slice_route_4, top_route_16, signoff_bxid_slice_2, signoff_bxid_3 | closed |
+| LVS | clean | slice pass, top pass (the slice as a black box, clean by its own run) | signoff_bxid_slice_2, signoff_bxid_3 | closed |
 | full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,788; all 18 shift without a corrupted bit, every flop on a chain | scan_shift_2 | closed |
 | equivalence with the RTL | proved | slice: synthesized against RTL 1,012 points, placed against synthesized 28,971, routed against placed 46,217; top: placed against RTL 1,040, routed against placed 18,935; all proved, scan_en and test_mode held low | eq_2, eq_3 | closed |
 
