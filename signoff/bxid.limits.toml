@@ -74,3 +74,8 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 88
+
+# Outline at RTL freeze: four slices, channels of at most 60 um, 3,598.56 um square
+[[goal]]
+figure = "die_area_um2"
+max = 12949635

@@ -2,7 +2,9 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 36000
+# Planned size corrected at RTL freeze: two fit lanes, the least that meets the
+# throughput, give about 60,000 cells. The ceiling is twice that.
+cells = 120000
 
 [limits]
 ir_drop_pct = 2.0
@@ -23,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# Outline from the frozen RTL at 54% utilization: 1,618.56 x 1,546.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 2502327
