@@ -81,7 +81,7 @@ module bxid_slice #(
   logic [1:0]  ev_hit_overlap;
   logic [1:0]  ev_late;
   logic [1:0]  ev_dropped_full;
-  logic [1:0]  ev_dropped_other;
+  logic [3:0]  ev_dropped_other;
   logic [1:0]  ev_overlap_overflow;
   logic [1:0]  ev_buffer_single;
   logic [1:0]  ev_buffer_double;

@@ -55,7 +55,7 @@ module hit_ingest (
   output logic [1:0]  ev_hit_overlap,
   output logic [1:0]  ev_late,
   output logic [1:0]  ev_dropped_full,
-  output logic [1:0]  ev_dropped_other,
+  output logic [3:0]  ev_dropped_other,
   output logic [1:0]  ev_overlap_overflow
 );
 
@@ -70,12 +70,6 @@ module hit_ingest (
       return difference <= 13'(-1783);
     end
     return difference != 13'd0 && difference <= 13'd1781;
-  endfunction
-
-  function automatic logic [3:0] add_saturate(input logic [3:0] count, input logic [1:0] more);
-    logic [4:0] sum;
-    sum = {1'b0, count} + {3'd0, more};
-    return sum[4] ? 4'hF : sum[3:0];
   endfunction
 
   // local wire = wire - wire_base, with wire_base = 24s - 2 taken from the strap.
@@ -441,32 +435,15 @@ module hit_ingest (
       end
     end
 
-    // events; drops of several sources in one cycle are paid out one per cycle
-    logic [3:0] other_pending;
-    logic [3:0] other_total;
-    logic [3:0] overflow_pending;
-    logic [3:0] overflow_total;
-
+    // events
+    // Both overlap FIFOs and the late stage can drop a word in one cycle, so
+    // the other-drop event is a count of up to three.
     assign ev_hit_direct[p] = buffer_write[p] && !s5_token && !s5_overlap;
     assign ev_hit_overlap[p] = buffer_write[p] && !s5_token && s5_overlap;
     assign ev_late[p] = s5_late;
     assign ev_dropped_full[p] = s5_write && buffer_full[p];
-
-    assign overflow_total = add_saturate(overflow_pending, {1'b0, overflow_q[0]} + {1'b0, overflow_q[1]});
-    assign other_total = add_saturate(other_pending,
-                                      {1'b0, overflow_q[0]} + {1'b0, overflow_q[1]} + {1'b0, s5_other});
-    assign ev_overlap_overflow[p] = overflow_total != 4'd0;
-    assign ev_dropped_other[p] = other_total != 4'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        overflow_pending <= '0;
-        other_pending <= '0;
-      end else begin
-        overflow_pending <= overflow_total - {3'd0, ev_overlap_overflow[p]};
-        other_pending <= other_total - {3'd0, ev_dropped_other[p]};
-      end
-    end
+    assign ev_overlap_overflow[p] = |overflow_q;
+    assign ev_dropped_other[2*p +: 2] = {1'b0, overflow_q[0]} + {1'b0, overflow_q[1]} + {1'b0, s5_other};
   end
 
 endmodule

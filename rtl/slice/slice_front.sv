@@ -39,7 +39,7 @@ module slice_front (
   output logic [1:0]  ev_hit_overlap,
   output logic [1:0]  ev_late,
   output logic [1:0]  ev_dropped_full,
-  output logic [1:0]  ev_dropped_other,
+  output logic [3:0]  ev_dropped_other,
   output logic [1:0]  ev_overlap_overflow,
   output logic [1:0]  ev_buffer_single,
   output logic [1:0]  ev_buffer_double,

@@ -44,7 +44,7 @@ module slice_regs #(
   input  logic [1:0]           ev_hit_overlap,
   input  logic [1:0]           ev_late,
   input  logic [1:0]           ev_dropped_full,
-  input  logic [1:0]           ev_dropped_other,
+  input  logic [3:0]           ev_dropped_other,
   input  logic [1:0]           ev_overlap_overflow,
   input  logic [1:0]           ev_buffer_single,
   input  logic [1:0]           ev_buffer_double,
@@ -255,14 +255,14 @@ module slice_regs #(
   assign lane_segment = 4'(ev_segment);
   assign lane_rejected = 4'(ev_rejected);
 
-  // The front end already folds overlap FIFO overflows into its other-drop
+  // The front end already counts overlap FIFO overflows in its other-drop
   // event, so ev_overlap_overflow only sets its error bit.
   always_comb begin
     increment[COUNTER_HITS_DIRECT] = bit_count({2'b00, ev_hit_direct});
     increment[COUNTER_HITS_OVERLAP] = bit_count({2'b00, ev_hit_overlap});
     increment[COUNTER_LATE_HITS] = bit_count({2'b00, ev_late});
     increment[COUNTER_DROPPED_FULL] = bit_count({2'b00, ev_dropped_full});
-    increment[COUNTER_DROPPED_OTHER] = bit_count({2'b00, ev_dropped_other});
+    increment[COUNTER_DROPPED_OTHER] = {1'b0, ev_dropped_other[1:0]} + {1'b0, ev_dropped_other[3:2]};
     increment[COUNTER_CANDIDATES] = bit_count(lane_done);
     increment[COUNTER_PASSES] = bit_count(lane_pass);
     increment[COUNTER_REFITS] = bit_count(lane_refit);
