@@ -86,7 +86,7 @@ synth-slice-trial:
 # a DEF beside it for the open tools.
 SLICE_OUT    := $(BUILD)/bxid_slice
 SLICE_FLOW   := flow/bxid_slice
-FLOW_LIB     := $(filter-out flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB     := $(filter-out flow/lib/abstract.tcl flow/lib/electrical_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SLICE_SCRIPT_1_floorplan     := floorplan.tcl
 SLICE_SCRIPT_2_macros        := macros.tcl
 SLICE_SCRIPT_3_pins          := pins.tcl
@@ -98,10 +98,11 @@ SLICE_SCRIPT_8_detail_place  := detail_place.tcl
 SLICE_SCRIPT_9_clock         := clock.tcl
 SLICE_SCRIPT_10_global_route := global_route.tcl
 SLICE_SCRIPT_11_detail_route := detail_route.tcl
+SLICE_SCRIPT_11_1_eco        := ../lib/electrical_eco.tcl
 SLICE_SCRIPT_12_finish       := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
-SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 12_finish
-SLICE_TREE_STAGES := 10_global_route 11_detail_route 12_finish
+SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 11_1_eco 12_finish
+SLICE_TREE_STAGES := 10_global_route 11_detail_route 11_1_eco 12_finish
 
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
@@ -134,7 +135,8 @@ $(eval $(call slice_stage,7_scan_stitch,8_detail_place))
 $(eval $(call slice_stage,8_detail_place,9_clock))
 $(eval $(call slice_stage,9_clock,10_global_route))
 $(eval $(call slice_stage,10_global_route,11_detail_route))
-$(eval $(call slice_stage,11_detail_route,12_finish))
+$(eval $(call slice_stage,11_detail_route,11_1_eco))
+$(eval $(call slice_stage,11_1_eco,12_finish))
 
 place-slice: $(SLICE_OUT)/8_detail_place.odb
 clock-slice: $(SLICE_OUT)/9_clock.odb

@@ -166,6 +166,7 @@ set routed_hold_margin 0.2
 # The sign-off corner's wires loaded a few drivers 10% over their
 # capacitance limit, so repair keeps that much in hand.
 set capacitance_margin 15
+set slew_margin 0
 set antenna_cell {sg13g2_antennanp A}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -1,4 +1,4 @@
-# Electrical ECO on the routed top
+# Electrical ECO on a routed block
 #
 # The global route's estimate can read less load than extraction on a long
 # net, and sign-off counts the slow corner's capacitance 12% above the
@@ -24,7 +24,36 @@ foreach inst [[block] getInsts] {
 
 # Repair, with the cells that were there locked around legalization
 global_route -start_incremental
-repair_design -cap_margin $capacitance_margin
+repair_design -cap_margin $capacitance_margin -slew_margin $slew_margin
+
+# Repair sizes a driver only within its own family, and some have no
+# stronger size. A macro input still over the slew target gets a buffer
+# beside the pin.
+if {[info exists macro_input_slew_limit]} {
+  set slew_target [expr {$macro_input_slew_limit * (1.0 - $slew_margin / 100.0)}]
+  set dbu [[block] getDbUnitsPerMicron]
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]
+      set pin [get_pins "[$inst getName]/$pin_name"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $slew_target} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $macro_input_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name macro_input_buffer -net_name macro_input_net
+      puts "eco: buffer at [$inst getName]/[[$iterm getMTerm] getName], slew [format %.3f $slew] ns"
+    }
+  }
+}
 proc set_status {names status} {
   foreach name $names {
     set inst [[block] findInst $name]
