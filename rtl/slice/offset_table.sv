@@ -118,22 +118,22 @@ module offset_table (
   logic [31:0] port_wdata;
   logic [31:0] port_rdata;
 
-  read_op_t    op_issue [2];
-  read_op_t    op_wait [2];
-  read_op_t    op_decode [2];
-  logic [7:0]  addr_wait [2];
-  logic [7:0]  addr_decode [2];
-  logic [15:0] word_decode [2];
+  read_op_t [1:0] op_issue;
+  read_op_t [1:0] op_wait;
+  read_op_t [1:0] op_decode;
+  logic [1:0][7:0]  addr_wait;
+  logic [1:0][7:0]  addr_decode;
+  logic [1:0][15:0] word_decode;
 
-  logic [6:0]  scrub_next [2];
-  logic        pair_open [2];
-  logic        pair_cancel [2];
-  logic [7:0]  pair_addr [2];
-  logic        writeback_pending [2];
-  logic [15:0] writeback_word [2];
+  logic [1:0][6:0]  scrub_next;
+  logic [1:0]       pair_open;
+  logic [1:0]       pair_cancel;
+  logic [1:0][7:0]  pair_addr;
+  logic [1:0]       writeback_pending;
+  logic [1:0][15:0] writeback_word;
 
-  logic [10:0] decoded [2];
-  logic [4:0]  recheck [2];
+  logic [1:0][10:0] decoded;
+  logic [1:0][4:0]  recheck;
   logic [1:0]  decoded_single;
   logic [1:0]  decoded_double;
   logic [1:0]  cancel_now;
