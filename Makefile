@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: FORCE signoff signoff-slice signoff-top scan-shift-final pictures synth-slice synth-slice-trial place-slice clock-slice route-slice finish-slice gds-slice abstract-slice \
+.PHONY: FORCE release signoff signoff-slice signoff-top scan-shift-final pictures synth-slice synth-slice-trial place-slice clock-slice route-slice finish-slice gds-slice abstract-slice \
         equivalence-slice equivalence-slice-rtl equivalence-slice-layout check-floorplan \
         signoff-early-slice ci clean-slice model-tests signoff-function-slice signoff-function-top
 
@@ -240,11 +240,15 @@ signoff-function-top:
 # since CI builds neither the top nor the routed slice.
 SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS)
 
+# SIGNOFF_FLAGS=--record writes each level's main figures to
+# runs/signoff.csv, which the release run then holds them to.
+SIGNOFF_FLAGS ?=
+
 signoff-slice: gds-slice abstract-slice
-	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(SLICE_TOP)
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(SLICE_TOP) $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top
-	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bxid
+	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/bxid $(SIGNOFF_FLAGS)
 
 signoff:
 	@failed=""; \
@@ -252,6 +256,14 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "all steps passed"
+
+# Release
+# The release run of each level, after make signoff, which leaves the
+# slice's report where the top's levels check reads it. Nothing may be
+# open, and the main figures must lie within 2% of runs/signoff.csv.
+release:
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release_$(SLICE_TOP) --release
+	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release_bxid --release
 
 # Continuous integration
 # Each check runs even when one before it fails, and the count closes the
