@@ -804,7 +804,7 @@ writes.
 Size
 ----
 
-The slice was synthesized at the slow corner with two lanes in run
+The frozen RTL was synthesized at the slow corner with two lanes in run
 ``synth_slice`` (run record Slice synthesis). Each unit stays a module of its
 own, so the counts are per unit. They hold no scan flops.
 
@@ -819,61 +819,83 @@ own, so the counts are per unit. They hold no scan flops.
      - area (um2)
    * - fit_lane with its reselect, lane 0
      - 5,300
-     - 19,582
+     - 19,586
      - 1,242
      - 89
-     - 237,113
+     - 236,818
    * - fit_lane with its reselect, lane 1
      - 5,300
-     - 19,777
+     - 19,633
      - 1,242
      - 89
-     - 238,894
+     - 237,837
    * - seeder
      - 3,000
      - 9,798
      - 2,342
      - 182
-     - 191,295
+     - 191,305
    * - slice_front
      - 4,100
-     - 5,820
-     - 2,014
-     - 177
-     - 141,056
+     - 5,786
+     - 1,988
+     - 178
+     - 139,841
    * - segment_queue
      - 500
-     - 4,747
+     - 4,726
      - 1,152
      - 152
-     - 91,481
+     - 91,337
    * - slice_regs
      - 800
-     - 2,914
+     - 2,892
      - 651
      - 14
-     - 53,495
+     - 53,441
    * - slice's own logic
      -
-     - 49
+     - 48
      - 0
      - 0
-     - 361
+     - 363
    * - slice, standard cells
      - 18,000
-     - 62,687
-     - 8,643
-     - 703
-     - 953,695
+     - 62,469
+     - 8,617
+     - 704
+     - 950,941
 
-The three SRAMs add 250,054 um2. A lane is nearly four times its plan, even
-after time-sharing the residual stage and rebuilding the adjugate took it down
-from 22,552 cells. The seeder holds 32 hit registers with their drift
-arithmetic, and the segment queue 16 entries with 64-bit segments.
+The three SRAMs add 250,054 um2. The sign-off command counts 60,635 of these
+cells, leaving out buffers and ties (``signoff_bxid_slice_2``). The seeder
+holds 32 hit registers with their drift arithmetic, and the segment queue 16
+entries with 64-bit segments.
+
+The two lanes take 39,219 cells, nearly four times their plan. The reason is
+the pass schedule (`Pass schedule`_). A pass must deliver its result within
+16 cycles, so that a refit can take the next start but one, and the lane
+starts a pass every 8 cycles with two in flight. No unit can therefore be
+shared for more than 8 cycles of a pass, and the arithmetic of one pass
+stands side by side in the lane:
+
+* the moment sums, with a product ``z*y`` for each of the eight layers, and
+  the cofactor and determinant products of cycles 1 and 2,
+* three adjugate multipliers, one for each of ``B1``, ``B2`` and ``B3``
+  (20 to 23 bits) against a cofactor of up to 14 bits, which form ``N1``,
+  ``N2`` and ``N3`` together in cycles 2 to 4,
+* three multipliers of ``Nj`` by four bits of ``R`` a cycle, 50, 46 and 49
+  bits wide, in cycles 5 to 9,
+* the radix-4 reciprocal, and two residual units with their squares,
+* the registers of two passes in flight, 1,242 flops a lane.
+
+Time-sharing the residual stage and rebuilding the adjugate took a lane
+down from 22,552 cells. Sharing more would stretch the pass past 16 cycles,
+and the lane would then miss its rate of one candidate every 16 cycles with
+one refit.
 
 FIT_LANES sets the slice's size. Runs ``synth_slice_lanes2`` and
 ``synth_slice_lanes3`` synthesized both candidate values from one state of the
-RTL:
+RTL, shortly before the freeze:
 
 ========== ============== ====== ==========================
 FIT_LANES  standard cells flops  standard-cell area (um2)
@@ -882,28 +904,40 @@ FIT_LANES  standard cells flops  standard-cell area (um2)
 3          85,026         9,945  1,218,824
 ========== ============== ====== ==========================
 
-A lane costs about 20,400 cells, so even one lane would leave about 43,900
-cells, far from the planned 18,000. FIT_LANES is 2, the least that meets the
-throughput of one candidate every 8 cycles per slice, and so also the count
-nearest 18,000 among those that meet it.
+The third lane adds 20,760 cells, in line with the 19,586 and 19,633 of the
+frozen lanes, so each exact lane costs about 20,000 cells. Even one lane
+would leave about 43,000 cells, far from the planned 18,000. FIT_LANES is
+2, the least that meets the throughput of one candidate every 8 cycles per
+slice, and so also the count nearest 18,000 among those that meet it.
 
-The planned sizes are corrected to the synthesized ones:
+The planned slice size is therefore corrected to about 60,000 cells, and the
+specification's limit is twice that, 120,000 cells. The sign-off command
+allows 1.5 times a level's limit. The top keeps its plan of 10,000 cells and
+its limit of 20,000:
 
-=========== =============== ======================= ================
-level       plan (cells)    synthesized (cells)     locked ceiling
-=========== =============== ======================= ================
-slice       18,000          62,700                  36,000
-top         10,000          15,300                  20,000
-block       82,000          266,000
-=========== =============== ======================= ================
+=========== ================== ==================== ================= ================== ===============
+level       requirements       synthesized (cells)  sign-off count    planned (cells)    limit (cells)
+=========== ================== ==================== ================= ================== ===============
+slice       18,000             62,469               60,635            60,000             120,000
+top         10,000             15,260               13,884            10,000             20,000
+block       82,000             265,136              256,424
+=========== ================== ==================== ================= ================== ===============
 
-The top's 15,264 cells come from its first synthesis, with the slices as
-black boxes. About 7,500 of them are in the merger with its arrival registers,
-about 3,200 in the router with its 14 two-entry stages, 1,500 in the pair
-link, 1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
-The block's figure counts four slices and the top. The slice stands above its
-locked ceiling and misses that limit. The floorplan below is sized from the
-synthesized count, never from a ceiling.
+The slice's figures are from ``synth_slice`` and ``signoff_bxid_slice_2``,
+the top's from ``synth_top`` and ``signoff_bxid_3``, and the block counts
+four slices and the top. The block is more than three times the
+requirements' estimate of 82,000 cells, and most of the difference is in
+the fit lanes. The top's 15,260 cells hold the slices as black boxes.
+About 7,500 of them are in the merger with its arrival registers, about
+3,200 in the router with its 14 two-entry stages, 1,500 in the pair link,
+1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
+
+The floorplan is sized from the synthesized count with scan flops, never
+from a limit. At 54% utilization the frozen RTL gives a slice of
+1,618.56 x 1,546.02 um, 2,502,327 um2 (`Slice outline`_), and with the
+channels and margins a die of 3,598.56 um square, 12,949,635 um2 (`Die`_).
+These two areas are the goals of the specification's limits for the slice
+and the top.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
-synth_slice,synthesis,0.004,,,,,1203749
+synth_slice,synthesis,0.01,,,,,1200995
 synth_slice_lanes2,synthesis,0.02,,,,,1220189
 synth_slice_lanes3,synthesis,0.03,,,,,1468878
 synth_top,synthesis,0.035,,,,,277383

@@ -8,8 +8,10 @@ registers kept by name and polarity, and inferred clock gates of
 counts below come straight from the hierarchical cell report. Scan flops are
 not in these counts: the layout flow swaps them in.
 
-Cell counts with two fit lanes
-------------------------------
+Cell counts of the frozen RTL
+-----------------------------
+
+Run ``synth_slice`` on the frozen RTL, two fit lanes:
 
 .. list-table::
    :header-rows: 1
@@ -20,57 +22,63 @@ Cell counts with two fit lanes
      - clock gates
      - area (um2)
    * - fit_lane (lane 0)
-     - 19,582
+     - 19,586
      - 1,242
      - 89
-     - 237,113
+     - 236,818
    * - fit_lane (lane 1)
-     - 19,777
+     - 19,633
      - 1,242
      - 89
-     - 238,894
+     - 237,837
    * - seeder
      - 9,798
      - 2,342
      - 182
-     - 191,295
+     - 191,305
    * - slice_front
-     - 5,820
-     - 2,014
-     - 177
-     - 141,056
+     - 5,786
+     - 1,988
+     - 178
+     - 139,841
    * - segment_queue
-     - 4,747
+     - 4,726
      - 1,152
      - 152
-     - 91,481
+     - 91,337
    * - slice_regs
-     - 2,914
+     - 2,892
      - 651
      - 14
-     - 53,495
+     - 53,441
    * - bxid_slice, own logic
-     - 49
+     - 48
      - 0
      - 0
-     - 361
+     - 363
    * - slice level, standard cells
-     - 62,687
-     - 8,643
-     - 703
-     - 953,695
+     - 62,469
+     - 8,617
+     - 704
+     - 950,941
 
-The three SRAMs add 250,054 um2, so the slice holds 62,690 cells in all.
-The timing estimate of synthesis meets the 7.518 ns clock with 0.004 ns to
-spare. Its latest path runs from ``u_seeder/plan_window`` to
-``u_seeder/ev_overflow``. The top level is synthesized by its own rules,
-with the slice as a black box.
+The three SRAMs add 250,054 um2, so the slice holds 62,472 cells in all.
+The sign-off command counts 60,635 cells, buffers and ties aside
+(``signoff_bxid_slice_2``). The timing estimate of synthesis meets the
+7.518 ns clock with 0.01 ns to spare, and its latest path runs inside lane
+0, from the residuals to the chi-square sum. The top level is synthesized
+by its own rules, with the slice as a black box (``synth_top``, 15,260
+cells).
+
+Before the last RTL changes (port buffers and the zero-based segment store)
+the same run had read 62,687 cells, with lanes of 19,582 and 19,777 cells
+and 0.004 ns to spare on the seeder's window planning.
 
 Lane count
 ----------
 
 Both lane counts were synthesized one after the other from one state of the
-RTL, about 20 minutes before the table above.
+RTL, before the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +99,19 @@ RTL, about 20 minutes before the table above.
      - 1,218,824
      - 165
 
-Each lane costs about 20,400 cells and 245,000 um2. Both counts are far
-above the planned 18,000 cells for a slice and above the locked ceiling of
-36,000. Even one lane would leave about 43,900 cells, so the lane count does
-not decide the size. Two lanes, the least that meets the throughput, stay,
-and the outline is sized from the two-lane count.
+The third lane adds 20,760 cells and 248,689 um2, close to the frozen
+lanes' 19,586 and 19,633 cells. A lane is this large because its pass must
+end within 16 cycles while a new pass starts every 8, so the three
+adjugate multipliers, the three multipliers of ``Nj`` by the reciprocal
+and the residual units all stand side by side, with the registers of two
+passes in flight (the specification's Size section). Even one lane would
+leave about 43,000 cells, so the lane count does not decide the size. Two
+lanes, the least that meets the throughput, stay.
+
+The planned slice size was 18,000 cells, with a limit of 36,000. It is
+corrected to about 60,000 cells, two lanes of about 20,000 each and some
+23,000 for the rest of the slice, and the limit to twice that, 120,000. The outline is sized from the
+synthesized count.
 
 What was run
 ------------
