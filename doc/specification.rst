@@ -652,6 +652,11 @@ set.
 ``HITS_DIRECT`` and ``HITS_OVERLAP`` count records written into a hit buffer,
 so a hit dropped for any of the reasons above is not among them.
 
+In one cycle a superlayer path can drop a word from each of its two overlap
+FIFOs and a hit at its lookup (a wire out of range or a table double error).
+``DROPPED_OTHER`` counts all of them, up to three a cycle for each
+superlayer, so no drop is ever lost from the count.
+
 Throughput and latency
 ----------------------
 
@@ -1195,6 +1200,32 @@ In each channel the two nets' TopMetal1 straps stand a quarter pitch either
 side of the centre line, which leaves the centre line for the clock trunk. The
 3% static drop of the requirements is shared as 2% inside a slice and 1% at
 the top, because the two levels' drops add.
+
+Known limits
+------------
+
+These targets are met, each with a caveat:
+
+* The latency is exactly at its bound. The testbench's latency run reads 88
+  cycles against 88 (``bench_2``), and so does the sign-off bench figure
+  ``bench_latency_cycles`` (``signoff_bxid_3``). Any cycle added to the
+  path from the south pins to the north pins misses the bound.
+* The sign-off RTL comparison of the slice passes, but 1,050 of its 26,417
+  compare points rest on 20,000 random cycles instead of a proof: the fit
+  lanes' moment products and the offset table's data bit 15
+  (``signoff_bxid_slice_2``). The project's own proofs are complete: the
+  synthesized slice against the RTL with 1,012 of 1,012 compare points and
+  the placed slice against the synthesized one with 28,971 (``eq_2``), and
+  the routed slice against the placed one with 46,217 (``eq_3``).
+* The sign-off DRC of both levels does not check density
+  (``signoff_bxid_slice_2``, ``signoff_bxid_3``). Fill and its density are
+  left to the chip.
+* In the global route of ``top_route_16`` the router gave up the clock
+  trunk's double-width, double-spacing rule on the two branch nets
+  (``clock_branch_south``, ``clock_branch_north``) for its own estimate.
+  The detailed route drew both with the rule, at its width. The sign-off
+  routing check holds nets with a non-default rule to the LEF spacing, not
+  to the rule's, so the double spacing is not checked (``signoff_bxid_3``).
 
 Status
 ------

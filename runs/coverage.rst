@@ -148,7 +148,11 @@ so an exclusion would not be justified:
   events saturating at 15. It needs more than one drop per cycle for over a
   dozen cycles (overlap overflow and table double errors together). The hits
   of one superlayer reach a slice at about one per cycle, so we have not found
-  a sequence that reaches it, but have not shown that none exists.
+  a sequence that reaches it, but have not shown that none exists. The count
+  has since left the RTL: the other-drop event now carries up to three drops
+  a cycle for each superlayer, and ``DROPPED_OTHER`` adds them (the
+  specification's Error handling), so this branch is gone. The slice's
+  directed drop-count test checks the new count.
 
 No coverage exclusion is needed, so the configurations list none.
 

@@ -61,7 +61,7 @@ measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
 | flat timing of both levels, func | met | setup +0.237 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
 | flat timing, shift and capture | met | setup +4.226 ns (slow), hold +0.056 ns (fast) | flat_timing_2 | closed |
 | throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_3 (bench) | closed |
-| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_3 (bench) | met, no margin, listed |
+| latency, two refits, no contention | at most 88 cycles | 88, no margin | bench_2, signoff_bxid_3 (bench) | met, known limit |
 | coverage, lines and branches | 90% each | slice 100% and 99.56%, top 100% and 99.70% | signoff_bxid_slice_2, signoff_bxid_3; in CI | closed |
 | testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_2, signoff_bxid_3 | closed |
 | slice cells | about 60,000 planned, 120,000 in the limits (two lanes of about 20,000 cells each) | 60,635 by the sign-off count (62,469 from synthesis) | signoff_bxid_slice_2 | to be confirmed by signoff_bxid_slice_3 |
@@ -79,8 +79,29 @@ measurements `flat_timing_2`, `clock_report_2`, `layout_figures_2`,
 | full scan | four chains per slice, two for the top | slice 4 chains of 2,154 or 2,155 flops; top 2 chains of 1,788; all 18 shift without a corrupted bit, every flop on a chain | scan_shift_2 | closed |
 | equivalence with the RTL | proved | slice: synthesized against RTL 1,012 points, placed against synthesized 28,971, routed against placed 46,217; top: placed against RTL 1,040, routed against placed 18,935; all proved, scan_en and test_mode held low | eq_2, eq_3 | closed |
 
-What is open, the testbench's own misses included, is listed in
-signoff/pending.
+What fails or is unmet is listed in signoff/pending, each with its figure
+and run.
+
+### Known limits
+
+These are met, each with a caveat:
+
+- Latency: 88 cycles against the bound of 88, no margin left (run `bench_2`;
+  the sign-off bench figure `bench_latency_cycles` is 88 in `signoff_bxid_3`).
+- RTL comparison of the slice: the sign-off comparison passes, but 1,050 of
+  its 26,417 compare points (the fit lanes' moment products and the offset
+  table's data bit 15) rest on 20,000 random cycles instead of a proof
+  (`signoff_bxid_slice_2`). The project's own proofs are complete: 1,012 of
+  1,012 compare points of the synthesized slice against the RTL and 28,971
+  of the placed slice against the synthesized one (`eq_2`), 46,217 of the
+  routed slice against the placed one (`eq_3`).
+- Density: not checked by the sign-off DRC at either level
+  (`signoff_bxid_slice_2`, `signoff_bxid_3`), left to the chip's fill.
+- Clock trunk rule: the global route of `top_route_16` relaxed the
+  double-width, double-spacing rule on the two branch nets for its own
+  estimate, and the detailed route drew them with it. The sign-off routing
+  check holds nets with a non-default rule to the LEF spacing, so the double
+  spacing is not checked (`signoff_bxid_3`).
 
 ## Tools
 
