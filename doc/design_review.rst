@@ -75,8 +75,8 @@ the architecture.
    * - R12
      - With a 2.5 ns slice tree and top registers on the branch points, the top's registers led the slices' by about 2.3 ns.
      - serious
-     - A fixed 1.5 ns tap-to-register insertion in each slice and a matching delay on the top's own subtrees.
-     - flat timing across both levels (not reached yet)
+     - Each slice's tree has a known insertion from its clock pin, read from its timing view, and the top's own subtrees get a matching delay. The plan's 1.5 ns is revised to the tree as built, 1.610 ns at slow (``slice_route_4``), and the top is levelled to the view's 1.603 ns.
+     - flat timing and clock figures across both levels at slow and fast: hold +0.056 ns at fast in every mode (``flat_timing_2``), skew 0.430 ns at slow against 0.6 ns, insertion 2.474 ns against 5.1 ns (``clock_report_2``), hold buffers 0.735% of the cell area (``layout_figures_2``)
    * - R13
      - The slice size counted no scan flops, so a placed slice read about 58% against the 54% target.
      - moderate

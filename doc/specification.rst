@@ -1145,15 +1145,19 @@ same buffers. The trunks use a rule of double width and double spacing.
 
 Each branch buffer drives its two slice clock pins and the root of the
 subtree of the top's own registers on its side of the die. The slice's own
-tree is built to a mean insertion of 1.5 ns from its clock pin at the slow
-corner, padded with delay cells at the pin when it falls short, and its timing
-view carries that delay. The top's subtrees get delay cells in front until the
-mean arrival at their registers equals the taps' arrival plus the tree delay
-that the slice's slow view gives, so the registers of both levels see the
-same mean edge. The divider's flop and its lockup latch tap the trunk at the
-west entry and are levelled the same way, measured at the AXI registers.
-Until the top's tree exists, the constraints give the slice clock pins an
-ideal latency of -1.5 ns for the same reason.
+tree has leaves of at most eight sinks, the kit's fanout limit, and gets
+delay cells at the pin only when its mean insertion at the slow corner falls
+short of 1.5 ns. Over 8,627 sinks that gives ten levels and a mean of
+1.610 ns from the clock pin at slow, with no delay cell (``slice_route_4``),
+and the slice's slow timing view carries 1.603 ns. The top's subtrees get
+delay cells in front until the mean arrival at their registers equals the
+taps' arrival plus the tree delay that the slice's slow view gives, so the
+registers of both levels see the same mean edge. The divider's flop and its
+lockup latch tap the trunk at the west entry and are levelled the same way,
+measured at the AXI registers. Until the top's tree exists, the constraints
+give the slice clock pins an ideal latency of -1.5 ns, the plan's figure,
+for the same reason. It serves placement only and is removed when the tree
+is built.
 
 In test mode the clock select passes ``clk`` to the AXI registers through
 delay cells of its own. These are levelled at the fast corner, with
@@ -1165,20 +1169,53 @@ are marked dont_touch: levelled at slow and unmarked, two of three were taken
 out by timing repair, and the AXI registers came 0.3 ns early at fast
 (``top_route_13``).
 
-============================ ================ =============================
-figure                       target           split of the plan
-============================ ================ =============================
-spread of the four taps      60 ps            by symmetry
-skew, all registers          0.6 ns
-insertion delay              at most 5.1 ns   0.5 ns pin to root,
-                                              0.6 ns root to tap,
-                                              1.5 ns tap to register
-============================ ================ =============================
+The plan split the insertion delay as 0.5 ns from the pin to the root,
+0.6 ns from the root to a tap and 1.5 ns from a slice's clock pin to its
+registers. The slice's ten levels already take 1.610 ns, and delay cells
+can only add to that, so the split is revised to the tree as built, 1.6 ns
+from the slice's clock pin. The top's registers follow the slice's
+view, and the flat run of both levels (``clock_report_2`` on
+``top_route_16``) shows every clock target still met:
 
-The slice's tree reaches 1.61 ns at the slow corner without padding, 0.11 ns
-over the plan, because leaves of eight sinks give ten levels over 8,627
-sinks (``slice_route_4``). Its slow view gives 1.603 ns, and the top's
-registers are levelled to the taps plus that figure.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - split
+     - slow
+     - fast
+   * - spread of the four taps
+     - 60 ps
+     - by symmetry
+     - 2.3 ps
+     - 1.6 ps
+   * - skew, all registers of both levels
+     - 0.6 ns
+     -
+     - 0.430 ns
+     - 0.279 ns
+   * - pin to tap
+     -
+     - 1.1 ns
+     - 0.615 to 0.618 ns
+     - 0.291 to 0.293 ns
+   * - slice clock pin to register, mean
+     -
+     - 1.6 ns
+     - 1.610 ns (``slice_route_4``)
+     -
+   * - insertion delay, latest register
+     - at most 5.1 ns
+     - 2.7 ns
+     - 2.474 ns
+     - 1.213 ns
+
+The trunk comes in under its share, so the insertion delay keeps 2.6 ns of
+room at slow. With the extracted wires of the routed top, the top's
+registers land 0.23 ns after the slices' on average at slow, because they
+were levelled on the placement's wire estimate. That is most of the skew,
+and the flat timing of both levels includes it (``flat_timing_2``).
 
 Power grid
 ~~~~~~~~~~

@@ -4,10 +4,11 @@ Port budgets of the slice
 The slice is hardened on its own, so every one of its ports gets a budget,
 and the top is then timed through the slice's timing views. A budget is an
 input or output delay against the mean clock arrival at the slice's own
-registers, exactly as the top's port budgets are. The slice tree is built to
-a fixed 1.5 ns from its clock pin, and the top hangs its own registers below a
-matching delay, so a register of the top and a register of a slice see the
-same mean arrival. That lets us split each cycle between the two levels
+registers, exactly as the top's port budgets are. The slice tree was
+planned at a fixed 1.5 ns from its clock pin (it came out at 1.610 ns in
+``slice_route_4``), and the top hangs its own registers below a delay that
+matches the slice's timing view, so a register of the top and a register of
+a slice see the same mean arrival. That lets us split each cycle between the two levels
 without knowing the trees in detail.
 
 Both levels run at 7.518 ns with 0.2 ns of setup uncertainty, which leaves
@@ -118,9 +119,10 @@ entries, with sg13g2_buf_4 as the driver and 20 fF as the load:
 Before the clock tree
 ---------------------
 
-A slice's timing view already holds the 1.5 ns from its clock pin to its
-registers. Until the top's tree exists, the top's constraints therefore give
-the four slice clock pins an ideal latency of -1.5 ns, so that the slices'
+A slice's timing view already holds the delay from its clock pin to its
+registers (1.603 ns at slow in the view of ``slice_route_4``). Until the
+top's tree exists, the top's constraints therefore give the four slice
+clock pins an ideal latency of -1.5 ns, the plan's figure, so that the slices'
 registers and the top's registers stand at the same ideal edge, as the tree
 will later put them. After the tree the clocks are propagated and this line
 no longer applies.
