@@ -142,3 +142,8 @@ the architecture.
      - serious
      - The window allowance is cut from 12 to 10 cycles, which still covers the overlap hop with five cycles to spare. The latency run reads 88 cycles with no margin left.
      - testbench runs ``latency`` and ``overlap`` (run record bench_2)
+   * - D4
+     - The requirements divide the AXI clock at the clock root in the block's centre. Hung on the root, the divided clock went back along the horizontal channel to the AXI registers beside the west pins and reached them 1.6 ns after the core registers (``top_route_1``), which no delay at the core could level.
+     - moderate
+     - The divider's output flop, its clock buffer and the test clock select stand at the west entry beside the clock pin and tap the trunk there, and the top's subtrees, the AXI one included, are levelled with delay cells to the slice taps plus the slice view's tree delay. This departs from the requirements, and the specification's clock section states it.
+     - top clock stage: AXI registers' mean arrival 2.146 ns against 2.126 ns aimed at, at slow (``top_route_16``); flat timing in func, shift and capture at both corners, hold +0.056 ns (``flat_timing_2``); sign-off clocks check (``signoff_bxid_3``)

@@ -713,9 +713,21 @@ Clocks, resets and modes
 Clocks
 ~~~~~~
 
-``clk`` is the core clock at 7.518 ns. ``axi_clk`` is ``clk`` divided by two at
-the clock root. The two clocks have a fixed phase and are timed together, so
-no path between them is a crossing.
+``clk`` is the core clock at 7.518 ns. ``axi_clk`` is ``clk`` divided by two.
+The two clocks have a fixed phase and are timed together, so no path between
+them is a crossing.
+
+The requirements divide the AXI clock at the clock root in the block's
+centre. In the layout the divider stands at the west entry instead: its
+output flop, its clock buffer and the test-mode clock select are placed
+beside the ``clk`` pin and tap the trunk there, next to the AXI registers
+that they clock. Hung on the root, the divided clock had to come back along
+the horizontal channel, and it reached the AXI registers 1.6 ns after the
+core registers (``top_route_1``), which no delay at the core could level.
+At the west entry the AXI subtree gets delay cells like the top's other
+subtrees (`H-tree`_). In ``top_route_16`` the tree stage put the AXI
+registers' mean arrival at 2.146 ns at slow, against the 2.126 ns aimed at,
+on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
 the toggle in every cycle and drives ``axi_clk`` through a clock buffer and the
@@ -1085,7 +1097,9 @@ The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
 named by their instance paths (south, north, west, a 200 um centre region for
 the clock root, and four short regions in the vertical channel beside the
 slice pins they drive), and the regions are removed after global placement so
-that repair can buffer anywhere.
+that repair can buffer anywhere. The ``axi_phase`` flop, the divider's output
+flop, its clock buffer and the test clock select are fixed beside their west
+pins before placement.
 
 Channels
 ~~~~~~~~
@@ -1257,6 +1271,10 @@ These targets are met, each with a caveat:
 * The sign-off DRC of both levels does not check density
   (``signoff_bxid_slice_2``, ``signoff_bxid_3``). Fill and its density are
   left to the chip.
+* The AXI clock is divided at the west entry, not at the clock root in the
+  block's centre as the requirements have it (`Clocks`_). Hung on the root,
+  the divided clock reached the AXI registers 1.6 ns after the core
+  registers (``top_route_1``).
 * In the global route of ``top_route_16`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch nets
   (``clock_branch_south``, ``clock_branch_north``) for its own estimate.

@@ -193,7 +193,11 @@ points behind delay cells that level them to the slices' taps plus 1.5 ns
 (runs up to 13) or plus the slice view's own tree delay, 1.603 ns at slow
 (runs 14 on). The divider, its clock buffer and the test clock select stand
 beside the clock pin and tap the trunk there. Hung on the root, the divided
-clock had reached the AXI registers 1.6 ns after the core registers.
+clock had reached the AXI registers 1.6 ns after the core registers
+(top_route_1). This departs from the requirements, which divide the clock at
+the root, and the specification's clock section says so. In the tree stage
+of top_route_16 the AXI registers' mean arrival was 2.146 ns at slow against
+the 2.126 ns aimed at, with one delay cell.
 
 In the global route of runs 13 to 16 the router gave up the rule for its own
 estimate on the two branch nets (``clock_branch_south``,

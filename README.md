@@ -95,6 +95,13 @@ These are met, each with a caveat:
   1,012 compare points of the synthesized slice against the RTL and 28,971
   of the placed slice against the synthesized one (`eq_2`), 46,217 of the
   routed slice against the placed one (`eq_3`).
+- AXI clock divider: it stands at the west entry beside the clock pin,
+  with its clock buffer and the test clock select, and not at the clock
+  root in the block's centre as the requirements have it. Hung on the root,
+  the divided clock reached the AXI registers 1.6 ns after the core
+  registers (`top_route_1`). At the entry the AXI subtree is levelled like
+  the top's other subtrees, to a mean of 2.146 ns against the 2.126 ns aimed
+  at, at slow (`top_route_16`).
 - Density: not checked by the sign-off DRC at either level
   (`signoff_bxid_slice_2`, `signoff_bxid_3`), left to the chip's fill.
 - Clock trunk rule: the global route of `top_route_16` relaxed the
