@@ -6,7 +6,10 @@ worked from the requirements and the plan alone. Each row gives a case that
 failed on the plan, its severity, what changed, and the testbench run or flow
 run that shows the fix. Rows R1 to R16 come from that review, rows C1 to C6
 from a second reading of the plan, and rows D1 onwards from later changes of
-the architecture.
+the architecture. The testbench runs named below are the twelve runs of the
+top-level testbench, and all of them passed in the bench check of the
+sign-off runs ``signoff_bxid_slice_2`` and ``signoff_bxid_3``. Every other
+row names its latest run.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ the architecture.
      - Refits shared the lane's starts with new candidates, so with one refit per candidate a lane took a new candidate every 32 cycles while a count of passes still read 8.
      - serious
      - A lane starts a pass every 8 cycles and holds two at once. New candidates take at most every other start. The throughput figure counts finished candidates.
-     - testbench run ``workload`` (``FIGURE fit_interval_cycles``, passes per cycle and refit fraction)
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``, passes per cycle and refit fraction): 5.69 cycles per finished candidate in the worst slice, 0.30 refits per pass (``bench_2``, ``signoff_bxid_3``)
    * - R2
      - The overlap copy of a hit on wire 24 presented with the closing crossing number reached slice 0 after its window closed, so the two slices fitted different hit sets.
      - serious
@@ -56,7 +59,7 @@ the architecture.
      - In shift mode, resets driven by synchroniser and retiming flops cleared every chain when a 0 was shifted through them.
      - moderate
      - In test mode every asynchronous reset comes straight from its pin through a test-mode select.
-     - scan shift simulation through every chain (not run yet, chains are stitched in the next flow step)
+     - scan shift simulation through every chain of both routed netlists, with runs of 0s shifted through the synchroniser and retiming flops: all 18 chains pass, 38,044 scan flops (``scan_shift_2``)
    * - R9
      - Crossing arithmetic modulo 4096 lost hits and produced crossings that do not exist across the orbit wrap.
      - moderate
@@ -66,12 +69,12 @@ the architecture.
      - The SRAMs did not fit along a slice's outer edges in R0 or MX, and R90 turned their pins the wrong way.
      - moderate
      - The macros form a stack in the slice's outer corner, the hit buffers facing each other across one pin channel and the table beyond them, R0 and MX only.
-     - floorplan script and the CI floorplan check
+     - floorplan script and the CI floorplan check, which fails on a copy with the table in R90 (``slice_place_1``); no overflow around the stack after the repair route (``slice_route_4``)
    * - R11
      - The 60 um vertical channel could not carry the planned buses and also hold the merger.
      - serious
      - The merger and the output go to the north margin, north-bound hits drop reserved bits, and the south pair's segments travel as one 34-bit link in two beats.
-     - top global route with the channel's congestion map (not reached yet)
+     - top global route: no overflow at any of its three routes (``top_route_16``); 195 vertical tracks at the south mouth after derating, 84 and 101 of 125 routes on Metal2 and Metal4 20 um inside it (``top_route_13``)
    * - R12
      - With a 2.5 ns slice tree and top registers on the branch points, the top's registers led the slices' by about 2.3 ns.
      - serious
@@ -81,22 +84,22 @@ the architecture.
      - The slice size counted no scan flops, so a placed slice read about 58% against the 54% target.
      - moderate
      - The floorplan is sized from the synthesized count with scan flops.
-     - CI floorplan check of slice utilization
+     - CI floorplan check of slice utilization after scan insertion, 0.537 (``slice_place_1``); 56.94% after routing (``layout_figures_2``)
    * - R14
      - ``axi_phase`` came from the root divider, 1.1 mm from its pin.
      - moderate
      - ``axi_phase`` has its own flop beside the west pin.
-     - sign-off clocks check and testbench run ``registers`` (``axi_phase`` against the AXI handshakes)
+     - sign-off clocks check and testbench run ``registers`` (``axi_phase`` against the AXI handshakes), both passing in ``signoff_bxid_3``
    * - R15
      - Choosing ``FIT_LANES`` by nearness to 18,000 cells alone could pick one lane, which misses the throughput.
      - moderate
      - ``FIT_LANES`` is the value nearest 18,000 cells among those that meet the throughput, so at least 2.
-     - first synthesis record in runs/
+     - runs ``synth_slice_lanes2`` and ``synth_slice_lanes3`` (run record Slice synthesis)
    * - R16
      - Mirrored copies put each link pin opposite the neighbour's pin of the same name, so every link net crossed the others.
      - moderate
      - Link in and out pins are interleaved bit by bit.
-     - pin placement script and the CI pin-side check
+     - pin placement script and the CI pin-side check; top global route with no overflow (``top_route_16``)
    * - C1
      - Each crossing has its own window, and the seeder re-read shared hits from the buffer for every window through one port, so with more than three hits per window it fell further behind at every window.
      - serious
@@ -120,8 +123,8 @@ the architecture.
    * - C5
      - Scan capture was never timed, although the test clock select changes the AXI clock's latency.
      - moderate
-     - A capture mode (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is to be added to the constraints and the flat timing at both corners.
-     - built: capture constraints and flat timing at both corners; hold misses by 0.066 ns at fast on AXI outputs, as in shift, and is listed as open
+     - A capture mode (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is timed by the project's flat timing of both levels at both corners. The test select's delay cells are levelled at fast with ``test_mode`` at 1 and kept from timing repair.
+     - flat timing in capture and shift: setup +4.226 ns at slow, hold +0.056 ns at fast (``flat_timing_2`` on ``top_route_16``). The AXI outputs' hold miss of 0.066 ns at fast on ``top_route_13`` (``flat_timing``) led to the levelled select (``top_route_14``, 15).
    * - C6
      - The divider and the ``axi_phase`` flop toggled on their own, so after separate resets ``axi_phase`` could stay inverted for good.
      - moderate
@@ -131,7 +134,7 @@ the architecture.
      - With the rule that a new candidate may not follow a new one, a refit always fell two starts after its own pass, so with one refit per candidate every third start stayed empty and a lane finished a candidate only every 24 cycles.
      - serious
      - The rule is withdrawn. A refit keeps priority, and a new candidate takes any start that no refit needs, which gives 16 cycles per candidate with one refit.
-     - testbench run ``workload`` (``FIGURE fit_interval_cycles``)
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``): 5.69 cycles per finished candidate in the worst slice (``bench_2``, ``signoff_bxid_3``)
    * - D2
      - With the mean-timer test, the earliest-hit selection lets an older track's hits spoil a newer track's windows for about 16 crossings, so a slice forms at most one clean candidate per 9 to 17 crossings and its lanes can never be loaded to the stated rate.
      - moderate
@@ -141,7 +144,7 @@ the architecture.
      - The front end (six-stage ingest, read-ahead buffer) and the seeder (input buffer, planning cycle, four stages) took 8 cycles more than their rows in the latency budget, and the latency run read 90 cycles against 88.
      - serious
      - The window allowance is cut from 12 to 10 cycles, which still covers the overlap hop with five cycles to spare. The latency run reads 88 cycles with no margin left.
-     - testbench runs ``latency`` and ``overlap`` (run record bench_2)
+     - testbench runs ``latency`` and ``overlap``: 88 cycles (``bench_2``, and ``bench_latency_cycles`` in ``signoff_bxid_3``)
    * - D4
      - The requirements divide the AXI clock at the clock root in the block's centre. Hung on the root, the divided clock went back along the horizontal channel to the AXI registers beside the west pins and reached them 1.6 ns after the core registers (``top_route_1``), which no delay at the core could level.
      - moderate

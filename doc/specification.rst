@@ -1129,19 +1129,27 @@ centre. Its tracks along the channel are for buses:
      - configuration bus from the west margin, crossing number to the centre, scan
      - column link between slices 1 and 2
 
-The top's global-route adjustments (Metal2 0.25, Metal4 0.10, TopMetal1 0.05)
-leave ``125 x 0.75 + 125 x 0.90 + 18 x 0.95``, about 223 vertical tracks in
-the vertical channel. The top's first
+The top's global-route adjustments (Metal2 0.2, Metal4 0.1, TopMetal1 0.05)
+leave ``125 x 0.8 + 125 x 0.9 + 18 x 0.95``, about 230 vertical tracks in
+the vertical channel, less what the via stacks of its strap pair take. The
+top's first
 global route counted, at cuts a quarter of the die from each end, 105 nets
 across the south half of the vertical channel and 117 across the north half,
 close to the plan's 110. The horizontal channel's cuts read 155 and 137 nets,
 at most 52% of any layer.
 
-The two mouths of the vertical channel do not fit. There the hit, segment and
-configuration nets from the margins meet the channel's own traffic, about 270
-nets against the 223 tracks, and the global route ended with an overflow of
-7,132 tracks. The worst spot lies at the south mouth, at (1,900.8, 201.6) um,
-with 460% of what detailed routing can fill. This is open.
+The two mouths of the vertical channel did not fit at first. There the hit,
+segment and configuration nets from the margins met the channel's own
+traffic, about 270 nets against the tracks, and the trial global route
+overflowed by 7,132 tracks, worst at the south mouth with 460% of what
+detailed routing can fill (``top_route_trial``). The hit pins therefore stand
+along the south edge under the south-east slice, the nets between the south
+margin and the channel or the north margin run round by the east margin on
+placed repeaters, the configuration buses of slices 1 and 2 go round by the
+north and east margins, and the channel carries one narrow strap pair. The
+south mouth then keeps 195 vertical tracks after derating and carries 84
+routes on Metal2 and 101 on Metal4 (``top_route_13``), and the global route
+ends with no overflow (``top_route_16``).
 
 Clock tree and power grid
 -------------------------

@@ -116,13 +116,13 @@ printed below the sums for reference.
 Runs
 ----
 
-The main run reads the final stage of both levels, with extracted SPEF:
+The latest runs read the final stage of both levels, with extracted SPEF:
 the slice's ``12_finish`` database, ``final.v`` and ``final.spef``, and the
 top's ``10_finish`` database, ``final.v`` and ``final.spef``, which was
-placed and routed on that slice's abstract. A run on the top's previous
-``10_finish``, built from the same slice, came first and is summed up after
-it. Three earlier runs on estimated parasitics developed the scripts and
-are kept below for the record.
+placed and routed on that slice's abstract. The runs on ``top_route_13``
+and on the top before it came first and are kept below for the record,
+with three earlier runs on estimated parasitics that developed the
+scripts.
 
 Final stages on top_route_16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,6 +246,11 @@ through the slice's four (8,617 flops).
 Final stages, extracted, on top_route_13
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Run ``flat_timing`` read the slice of ``slice_route_4`` and the top of
+``top_route_13``. Its shift and capture hold miss at fast was mended by the
+levelled test select of ``top_route_14`` and 15, and ``flat_timing_2``
+above passes in every mode.
+
 .. list-table::
    :header-rows: 1
 
@@ -284,7 +289,8 @@ Setup TNS is 0 everywhere. The functional mode passes at both corners, and
 the worst setup path lies inside a slice, in a fit lane's moment sums
 (``u_slice3/g_lane[1].u_lane``). In shift mode at fast, the AXI read data
 leave their registers before the mean clock arrival, which the outputs'
-0 ns minimum budget does not allow, so shift hold misses by 66 ps. Note
+0 ns minimum budget does not allow, so shift hold missed by 66 ps in
+this run (it passes by +0.056 ns in ``flat_timing_2``). Note
 that the port budgets count from the mean arrival over the registers of
 both levels here, while the top's sign-off run counts only the top's own
 registers, whose mean lies 0.11 ns later at fast. That later reference

@@ -17,8 +17,11 @@ Slice
 -----
 
 Run ``signoff_bxid_slice_2`` ended ``SIGNOFF OPEN`` (27 checks passed, in
-26 minutes). Every check passed except the cell count, which stays open
-(60,635 cells by the command's count against the 54,000 that it allows).
+26 minutes). Every check passed except the cell count (60,635 cells by the
+command's count against the 54,000 that the limit of 36,000 allowed). The
+planned size has since been corrected to about 60,000 cells, with a limit of
+120,000 (the specification's Size section), and the row has left the
+pending list.
 
 .. list-table::
    :header-rows: 1

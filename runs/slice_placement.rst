@@ -221,5 +221,6 @@ Not run or not passing
 The clock tree was tried once on the
 placed slice (insertion 1.50 ns against the 1.5 ns target, 0.21 ns of skew
 in the tree builder's own report), but it is not yet a stage of the flow.
-Routing and sign-off are not run. The slack figures rest on placement
-estimates of the wires.
+Routing and sign-off were not run here, and the slack figures rest on
+placement estimates of the wires. The tree, routing and sign-off followed
+in the run records Slice clock tree and routing and Sign-off runs.

@@ -77,7 +77,8 @@ The tree alone reaches 1.61 ns, so no padding cell goes in. It stands
 0.11 ns over the 1.5 ns of the plan, because leaves of eight sinks give
 ten levels across 8,627 sinks. The top's tree is balanced against the
 insertion that the slice's timing view reports, not against the plan's
-figure.
+figure, and the specification's split now takes 1.6 ns for the slice's
+tree.
 
 Stage figures of slice_route_4
 ------------------------------

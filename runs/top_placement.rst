@@ -53,7 +53,8 @@ edge, against about 230 tracks. Lower layer derating, routability-driven
 placement and routing the long nets on the top metals changed little, and
 moving the segment arrival registers into the channel made it worse (15,363
 tracks over). The pin plan at the channel mouths needs a change before the
-top is routed, so this stays open.
+top is routed. The pin plan and the east lane that followed took the
+overflow to none (run record Top routing, ``top_route_13`` on).
 
 Not run
 -------
@@ -61,4 +62,6 @@ Not run
 The clock tree of the top was built once on the earlier abstract, whose
 clock pin carried about 20 pF because the slice had no tree inside. Its
 figures (taps at 6.9 ns) say nothing about the design and are not used.
-Routing, flat timing and sign-off of the top are not run.
+Routing, flat timing and sign-off of the top were not run here. They
+followed in the run records Top routing, Measurements across the levels and
+Sign-off runs.

@@ -159,7 +159,7 @@ The proof of the placed top against its RTL (`equivalence-top`) and those
 of each routed level against its placed netlist (`equivalence-slice-route`,
 `equivalence-top-route`) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. On the present design it ends with both
+failed steps closes the output. In run `make_signoff_1` it ended with both
 sign-off runs OPEN (the slice's cell count, and the top's levels check
 behind it), and every other step passing.
 
