@@ -1,0 +1,153 @@
+# Hand-off of both levels as hardened blocks, with every view read back
+
+.PHONY: handoff handoff-files handoff-checks handoff-check-lef
+
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
+STA          := sta -no_init -no_splash -exit
+LAYER_MAP    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+HANDOFF_COMMIT = $(shell git describe --always --dirty)
+HANDOFF_THREADS ?= 4
+handoff handoff-files handoff-checks: THREADS = $(HANDOFF_THREADS)
+
+# The view check may be pointed at other files, such as a damaged copy.
+HANDOFF_SLICE_LEF ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef
+HANDOFF_TOP_LEF   ?= $(HANDOFF)/$(TOP)/$(TOP).lef
+
+# Port slacks of the top's view against the flat run. The tolerance is
+# derived in the hand-off record.
+PORT_CORNERS   := slow fast
+PORT_TOLERANCE := 0.030
+
+# Inputs
+# Read as make signoff left them, never rebuilt from here: a missing one
+# stops the hand-off.
+SLICE_SIGNOFF := $(BUILD)/signoff/$(SLICE_TOP)
+TOP_SIGNOFF   := $(BUILD)/signoff/$(TOP)
+HANDOFF_INPUTS := $(SLICE_OUT)/12_finish.odb $(SLICE_OUT)/12_finish.def $(SLICE_OUT)/final.v $(SLICE_OUT)/final.spef \
+  $(SLICE_OUT)/$(SLICE_TOP).gds $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
+  $(TOP_OUT)/10_finish.odb $(TOP_OUT)/10_finish.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef $(TOP_OUT)/$(TOP).gds \
+  $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+
+# $(call handoff_copy,SOURCE,TARGET,RUN): copy, and note the file for the manifest
+handoff_copy = cp $1 $2 && echo '$2|$3|$1' >> $(HANDOFF_WORK)/manifest.in
+
+handoff-files:
+	@for file in $(HANDOFF_INPUTS); do \
+	  test -f $$file || { echo "handoff: $$file is not there, make signoff makes it"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/$(SLICE_TOP) $(HANDOFF)/$(TOP) $(HANDOFF_WORK)/$(TOP) $(HANDOFF_CHECKS)
+	: > $(HANDOFF_WORK)/manifest.in
+
+	# Slice, as signed off
+	$(call handoff_copy,$(SLICE_OUT)/$(SLICE_TOP).gds,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).gds,$(SLICE_SIGNOFF))
+	$(call handoff_copy,$(SLICE_LEF),$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef,$(SLICE_SIGNOFF))
+	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).lib,$(SLICE_SIGNOFF)) && ) true
+	$(call handoff_copy,$(SLICE_OUT)/final.v,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v,$(SLICE_SIGNOFF))
+	$(call handoff_copy,$(SLICE_OUT)/final.spef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef,$(SLICE_SIGNOFF))
+	$(call handoff_copy,$(SLICE_OUT)/12_finish.odb,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).odb,$(SLICE_SIGNOFF))
+	$(call handoff_copy,$(SLICE_OUT)/12_finish.def,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).def,$(SLICE_SIGNOFF))
+	$(foreach mode,func shift,$(call handoff_copy,constraints/$(SLICE_TOP)_$(mode).sdc,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(mode).sdc,$(SLICE_SIGNOFF)) && ) true
+	STAGE_INPUT=$(SLICE_OUT)/12_finish.odb NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v \
+	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(SLICE_TOP)_power.log)
+	echo '$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v|make handoff|$(SLICE_OUT)/12_finish.odb' >> $(HANDOFF_WORK)/manifest.in
+
+	# Top, as signed off
+	$(call handoff_copy,$(TOP_OUT)/$(TOP).gds,$(HANDOFF)/$(TOP)/$(TOP).gds,$(TOP_SIGNOFF))
+	$(call handoff_copy,$(TOP_OUT)/final.v,$(HANDOFF)/$(TOP)/$(TOP).v,$(TOP_SIGNOFF))
+	$(call handoff_copy,$(TOP_OUT)/final.spef,$(HANDOFF)/$(TOP)/$(TOP).spef,$(TOP_SIGNOFF))
+	$(call handoff_copy,$(TOP_OUT)/10_finish.odb,$(HANDOFF)/$(TOP)/$(TOP).odb,$(TOP_SIGNOFF))
+	$(call handoff_copy,$(TOP_OUT)/10_finish.def,$(HANDOFF)/$(TOP)/$(TOP).def,$(TOP_SIGNOFF))
+	$(foreach mode,func shift capture,$(call handoff_copy,constraints/$(TOP)_$(mode).sdc,$(HANDOFF)/$(TOP)/$(TOP)_$(mode).sdc,$(TOP_SIGNOFF)) && ) true
+	STAGE_INPUT=$(TOP_OUT)/10_finish.odb NETLIST=$(HANDOFF)/$(TOP)/$(TOP)_power.v \
+	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(TOP)_power.log)
+	echo '$(HANDOFF)/$(TOP)/$(TOP)_power.v|make handoff|$(TOP_OUT)/10_finish.odb' >> $(HANDOFF_WORK)/manifest.in
+
+	# Top's views, the slices inside, one corner per session
+	grep -v 'set_driving_cell' $(TOP_SDC) > $(HANDOFF_WORK)/$(TOP)_abstract.sdc
+	$(foreach corner,$(SLICE_CORNERS), \
+	  $(top_stage_env) LIBS='$(CELL_LIB_$(corner)) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).lib' RCX_RULES=$(RCX_RULES_$(corner)) \
+	    OUT_DIR=$(HANDOFF_WORK)/$(TOP) CORNER=$(corner) STAGE_INPUT=$(TOP_OUT)/10_finish.odb CLOCK_TREE_BUILT=1 \
+	    SDC=$(HANDOFF_WORK)/$(TOP)_abstract.sdc SPEF=$(TOP_OUT)/final.spef \
+	    $(call run_layout,flow/lib/abstract.tcl,$(HANDOFF_WORK)/$(TOP)/abstract_$(corner).log) && \
+	  $(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP)_$(corner).lib,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib,make handoff) && ) true
+	$(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP).lef,make handoff)
+
+	# Manifest
+	$(PYTHON_EXE) scripts/handoff.py manifest --root $(HANDOFF) --commit $(HANDOFF_COMMIT) --out $(HANDOFF)/manifest.csv \
+	  --note "Views of $(SLICE_TOP) and $(TOP) at the corners slow, typ and fast; netlists without supply pins (NAME.v) and with them (NAME_power.v)." \
+	  --note "One SPEF a level: the kit's pattern rules are the only extraction rule set and serve every corner." \
+	  --note "The SDC files source the sign-off command's port budget helper (/opt/signoff/sdc.tcl)." \
+	  --note "The run column names the sign-off run folder that checked a file, or make handoff for files written here." \
+	  --entries $(HANDOFF_WORK)/manifest.in
+
+# Read-back of every view, each in a fresh session of the tool that reads it
+# $(call handoff_log,NAME): run into a check's log, which the summary reads
+handoff_log = > $(HANDOFF_CHECKS)/$1.txt 2>&1; cat $(HANDOFF_CHECKS)/$1.txt | grep -E '^(handoff|  )'; exit 0
+
+# A supply pin is no port of a Liberty cell, so the netlist with supply
+# pins gives one warning for each. Any other warning or error fails it.
+supply_warning := port (VDD|VSS) not found
+
+handoff-check-lef:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_SLICE_LEF) --gds $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).gds \
+	  --map $(LAYER_MAP) $(call handoff_log,lef_gds_$(SLICE_TOP))
+	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_TOP_LEF) --gds $(HANDOFF)/$(TOP)/$(TOP).gds \
+	  --map $(LAYER_MAP) $(call handoff_log,lef_gds_$(TOP))
+
+handoff-checks: handoff-check-lef
+	# Netlists and SPEF
+	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v SPEF=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef \
+	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(SLICE_TOP))
+	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef \
+	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(TOP))
+	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v \
+	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,power_$(SLICE_TOP))
+	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF)/$(TOP)/$(TOP)_power.v \
+	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,power_$(TOP))
+	@rm -f $(HANDOFF_CHECKS)/messages.txt; for block in $(SLICE_TOP) $(TOP); do \
+	  for log in netlist_$$block power_$$block; do \
+	    others=$$(grep -E '^(Warning|Error)' $(HANDOFF_CHECKS)/$$log.txt | grep -vcE '$(supply_warning)'); \
+	    supply=$$(grep -cE '$(supply_warning)' $(HANDOFF_CHECKS)/$$log.txt); \
+	    if [ $$others -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "handoff messages $$log: $$verdict, $$others other warnings or errors, $$supply on supply pins" \
+	      | tee -a $(HANDOFF_CHECKS)/messages.txt; \
+	  done; done
+
+	# Port slacks of the top's view against the flat run
+	mkdir -p $(HANDOFF_WORK)/ports
+	$(PYTHON_EXE) scripts/handoff.py wrapper --netlist $(HANDOFF)/$(TOP)/$(TOP).v --module $(TOP) --wrapper $(TOP)_chip \
+	  --instance u_$(TOP) --out $(HANDOFF_WORK)/ports/wrapper.v
+	$(foreach corner,$(PORT_CORNERS), \
+	  SCAN_EN_FREE=1 TOP=$(TOP) SLICE=$(SLICE_TOP) LIBS='$(LIBS_$(corner))' CORNER=$(corner) \
+	    TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v SLICE_NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v \
+	    TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef SLICE_SPEF=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef \
+	    SDC=$(TOP_SDC) REPORT=$(HANDOFF_WORK)/ports/flat_$(corner).txt \
+	    $(call run_layout,flow/handoff/flat_ports.tcl,$(HANDOFF_WORK)/ports/flat_$(corner).log) && \
+	  SCAN_EN_FREE=1 LIBS='$(CELL_LIB_$(corner)) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib' CORNER=$(corner) \
+	    WRAPPER=$(HANDOFF_WORK)/ports/wrapper.v WRAPPER_TOP=$(TOP)_chip VIEW_INSTANCE=u_$(TOP) \
+	    FLAT_REPORT=$(HANDOFF_WORK)/ports/flat_$(corner).txt SDC=$(TOP_SDC) REPORT=$(HANDOFF_WORK)/ports/view_$(corner).txt \
+	    $(STA) flow/handoff/view_ports.tcl > $(HANDOFF_WORK)/ports/view_$(corner).log 2>&1 && ) true
+	$(PYTHON_EXE) scripts/handoff.py compare-ports --folder $(HANDOFF_WORK)/ports --block $(TOP) --corners $(PORT_CORNERS) \
+	  --tolerance $(PORT_TOLERANCE) > $(HANDOFF_CHECKS)/ports_$(TOP).txt 2>&1; cat $(HANDOFF_CHECKS)/ports_$(TOP).txt
+
+# Every check must have printed exactly one verdict, and every verdict must be a pass.
+HANDOFF_VERDICTS := lef_gds_$(SLICE_TOP) lef_gds_$(TOP) netlist_$(SLICE_TOP):2 netlist_$(TOP):2 \
+  power_$(SLICE_TOP) power_$(TOP) messages:4 ports_$(TOP)
+
+handoff: handoff-files
+	@$(MAKE) --no-print-directory handoff-checks || true
+	@failed=0; \
+	for entry in $(HANDOFF_VERDICTS); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; [ "$$expected" = "$$entry" ] && expected=1; \
+	  file=$(HANDOFF_CHECKS)/$$name.txt; \
+	  if [ ! -f $$file ]; then echo "handoff: no report $$file"; failed=1; continue; fi; \
+	  verdicts=$$(grep -cE '^handoff .*: (PASS|FAIL)' $$file); \
+	  if [ $$verdicts -ne $$expected ]; then echo "handoff: $$file holds $$verdicts verdicts, not $$expected"; failed=1; fi; \
+	  if grep -qE '^handoff .*: FAIL' $$file; then failed=1; fi; \
+	done; \
+	grep -hE '^handoff .*: (PASS|FAIL)' $(HANDOFF_CHECKS)/*.txt | sort > $(HANDOFF)/checks.txt; \
+	echo "handoff: $$(grep -c ': PASS' $(HANDOFF)/checks.txt) passed, $$(grep -c ': FAIL' $(HANDOFF)/checks.txt) failed"; \
+	test $$failed -eq 0

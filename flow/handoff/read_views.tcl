@@ -1,0 +1,55 @@
+# Read-back of a handed-off netlist, and of its SPEF, in a fresh session
+
+set block $::env(BLOCK)
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $block
+set instances [llength [get_cells -hierarchical *]]
+puts "handoff netlist $block: PASS, [file tail $::env(NETLIST)] linked, $instances instances"
+
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $text - unannotated]} {
+    error "no annotation count in: $text"
+  }
+
+  # A driver whose net reaches no load has no wire to annotate.
+  set open_outputs 0
+  set missing {}
+  foreach line [lrange [split [string trim $text] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "unparsed line of the annotation report: $line"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads {}
+    if {$net ne "" && $net ne "NULL"} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    }
+    if {[llength $loads] == 0} {
+      incr open_outputs
+    } else {
+      lappend missing $name
+    }
+  }
+  if {$unannotated != $open_outputs + [llength $missing]} {
+    error "counted [expr {$open_outputs + [llength $missing]}] of $unannotated unannotated drivers"
+  }
+  set verdict [expr {[llength $missing] == 0 ? "PASS" : "FAIL"}]
+  puts "handoff spef $block: $verdict, [llength $missing] unannotated nets with loads, $open_outputs drivers without a load ([file tail $::env(SPEF)])"
+  foreach name [lrange $missing 0 9] {
+    puts "  unannotated: $name"
+  }
+}

@@ -1,0 +1,287 @@
+"""Steps of the block hand-off: wrapper netlist, view checks and manifest."""
+
+import argparse
+import hashlib
+import os
+import re
+import sys
+
+
+# LEF abstract against GDS
+
+def read_layer_map(path):
+    """Pin layer of each routing layer name, as (layer, datatype)."""
+    layers = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 4 and not line.startswith("#") and fields[1] == "PIN,LEFPIN":
+                layers[fields[0]] = (int(fields[2]), int(fields[3]))
+    if not layers:
+        raise SystemExit(f"no pin layers in {path}")
+    return layers
+
+
+def read_lef_macro(path):
+    """Name, size and pin rectangles {pin: [(layer, x1, y1, x2, y2)]} of the one macro."""
+    macro, size, pins = None, None, {}
+    pin, layer, in_obs = None, None, False
+    with open(path) as stream:
+        for line in stream:
+            fields = line.replace(";", " ").split()
+            if not fields:
+                continue
+            keyword = fields[0]
+            if keyword == "MACRO":
+                if macro is not None:
+                    raise SystemExit(f"{path} holds more than one macro")
+                macro = fields[1]
+            elif keyword == "SIZE" and macro is not None:
+                size = (float(fields[1]), float(fields[3]))
+            elif keyword == "PIN":
+                pin = fields[1]
+                pins[pin] = []
+            elif keyword == "OBS":
+                in_obs = True
+            elif keyword == "LAYER" and (pin is not None or in_obs):
+                layer = fields[1]
+            elif keyword == "RECT" and pin is not None and not in_obs:
+                pins[pin].append((layer, *[float(value) for value in fields[1:5]]))
+            elif keyword == "END" and len(fields) > 1 and fields[1] == pin:
+                pin = None
+            elif keyword == "END" and in_obs and len(fields) == 1:
+                in_obs = False
+    if macro is None or size is None:
+        raise SystemExit(f"{path}: no macro with a size")
+    return macro, size, pins
+
+
+def check_lef_gds(arguments):
+    import klayout.db as db
+
+    layer_map = read_layer_map(arguments.map)
+    macro, size, lef_pins = read_lef_macro(arguments.lef)
+    layout = db.Layout()
+    layout.read(arguments.gds)
+    tops = layout.top_cells()
+    problems = []
+    if len(tops) != 1:
+        problems.append(f"GDS has {len(tops)} top cells")
+    top = layout.cell(macro)
+    if top is None or top not in tops:
+        problems.append(f"no top cell {macro} in the GDS (top: {' '.join(cell.name for cell in tops)})")
+        top = tops[0]
+    dbu = layout.dbu
+
+    box = top.bbox()
+    width, height = box.width() * dbu, box.height() * dbu
+    if abs(width - size[0]) > dbu or abs(height - size[1]) > dbu:
+        problems.append(f"outline {width:.3f} x {height:.3f} um in GDS, {size[0]} x {size[1]} in LEF")
+
+    # Labels of the top cell on the pin layers, any datatype
+    pin_layer_numbers = {number for number, _ in layer_map.values()}
+    labels = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in pin_layer_numbers:
+            continue
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            point = shape.text.trans.disp
+            labels.setdefault(shape.text_string, []).append((info.layer, point.x * dbu, point.y * dbu))
+
+    missing = sorted(set(lef_pins) - set(labels))
+    extra = sorted(set(labels) - set(lef_pins))
+    for name in missing:
+        problems.append(f"LEF pin {name} has no label in the GDS")
+    for name in extra:
+        problems.append(f"GDS label {name} is no pin of the LEF")
+
+    # Each label on its pin's layer and inside one of its rectangles, on
+    # pin-purpose metal
+    pin_regions = {}
+    for name in sorted(set(lef_pins) & set(labels)):
+        placed = False
+        for layer_name, x1, y1, x2, y2 in lef_pins[name]:
+            if layer_name not in layer_map:
+                problems.append(f"LEF pin {name} on {layer_name}, which has no pin layer in the map")
+                continue
+            number, datatype = layer_map[layer_name]
+            for label_layer, x, y in labels[name]:
+                if label_layer == number and x1 - dbu <= x <= x2 + dbu and y1 - dbu <= y <= y2 + dbu:
+                    placed = True
+            key = (number, datatype)
+            if key not in pin_regions:
+                index = layout.find_layer(number, datatype)
+                pin_regions[key] = db.Region(top.shapes(index)) if index is not None else db.Region()
+            probe = db.Box(round(x1 / dbu), round(y1 / dbu), round(x2 / dbu), round(y2 / dbu))
+            if not pin_regions[key].interacting(db.Region(probe)).count():
+                problems.append(f"LEF pin {name} rectangle ({x1} {y1} {x2} {y2}) on {layer_name} has no pin shape in the GDS")
+        if not placed:
+            problems.append(f"label {name} lies outside the LEF pin's rectangles")
+
+    checked = len(set(lef_pins) & set(labels))
+    verdict = "FAIL" if problems else "PASS"
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  and {len(problems) - 20} more")
+    print(f"handoff lef-gds {macro}: {verdict}, {len(lef_pins)} LEF pins, {len(labels)} GDS labels, "
+          f"{checked} matched, {len(problems)} problems ({os.path.basename(arguments.lef)} against {os.path.basename(arguments.gds)})")
+    return 1 if problems else 0
+
+
+# Wrapper that instantiates a block with the same ports
+
+def write_wrapper(arguments):
+    with open(arguments.netlist) as stream:
+        text = stream.read()
+    found = re.search(r"^module\s+" + re.escape(arguments.module) + r"\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not found:
+        raise SystemExit(f"no module {arguments.module} in {arguments.netlist}")
+    declarations = []
+    names = []
+    for statement in found.group(2).split(";"):
+        statement = " ".join(statement.split())
+        match = re.match(r"^(input|output|inout)\s+(\[[^\]]+\]\s+)?(.+)$", statement)
+        if match:
+            declarations.append(statement + ";")
+            names.extend(name.strip() for name in match.group(3).split(","))
+    if not names:
+        raise SystemExit(f"no ports in module {arguments.module}")
+    with open(arguments.out, "w") as stream:
+        stream.write(f"// Written by scripts/handoff.py from {arguments.netlist}\n")
+        stream.write(f"module {arguments.wrapper} ({', '.join(names)});\n")
+        for declaration in declarations:
+            stream.write(f"  {declaration}\n")
+        connections = ",\n    ".join(f".{name}({name})" for name in names)
+        stream.write(f"  {arguments.module} {arguments.instance} (\n    {connections});\n")
+        stream.write("endmodule\n")
+    return 0
+
+
+# Port slacks of the Liberty view against the flat run
+
+def read_port_slacks(path):
+    """{kind: {(group, delay): slack}} from a port slack report."""
+    slacks = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if not fields or line.startswith("#"):
+                continue
+            if fields[0] in ("group", "without_crpr") and len(fields) == 4:
+                kind, group, delay, value = fields
+                slacks.setdefault(kind, {})[(group, delay)] = None if value == "none" else float(value)
+            elif fields[0] != "reference" or len(fields) != 4:
+                raise SystemExit(f"{path}: unparsed line: {line.rstrip()}")
+    if not slacks.get("group"):
+        raise SystemExit(f"{path}: no port groups")
+    return slacks
+
+
+def compare_ports(arguments):
+    """The view against the flat run without the reconvergence credit,
+    which a view cannot give, within the tolerance either way."""
+    failed = False
+    tolerance = arguments.tolerance
+    for corner in arguments.corners:
+        flat = read_port_slacks(os.path.join(arguments.folder, f"flat_{corner}.txt"))
+        view = read_port_slacks(os.path.join(arguments.folder, f"view_{corner}.txt"))["group"]
+        flat_credit, flat_plain = flat["group"], flat.get("without_crpr", {})
+        if set(flat_credit) != set(view) or set(flat_plain) != set(view):
+            print(f"  port groups differ between the flat run and the view at {corner}")
+            failed = True
+        print(f"Port slacks at {corner} (ns)")
+        print(f"  {'group':<10} {'check':<6} {'flat':>8} {'no CRPR':>8} {'view':>8} {'diff ps':>8}")
+        worst = 0.0
+        for key in sorted(set(view) & set(flat_plain) & set(flat_credit)):
+            group, delay = key
+            check = "setup" if delay == "max" else "hold"
+            figures = (flat_credit[key], flat_plain[key], view[key])
+            if None in figures:
+                state = "" if figures == (None, None, None) else "  FAIL"
+                failed |= bool(state)
+                print(f"  {group:<10} {check:<6} " + " ".join(f"{str(value):>8}" for value in figures) + state)
+                continue
+            difference = view[key] - flat_plain[key]
+            worst = max(worst, abs(difference))
+            state = "" if abs(difference) <= tolerance else "  FAIL"
+            failed |= bool(state)
+            print(f"  {group:<10} {check:<6} {figures[0]:8.3f} {figures[1]:8.3f} {figures[2]:8.3f} {difference * 1000:8.1f}{state}")
+        print(f"  largest difference {worst * 1000:.1f} ps")
+    verdict = "FAIL" if failed else "PASS"
+    print(f"handoff port-slacks {arguments.block}: {verdict}, corners {' '.join(arguments.corners)}, "
+          f"tolerance {tolerance * 1000:.0f} ps")
+    return 1 if failed else 0
+
+
+# Manifest
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def write_manifest(arguments):
+    rows = []
+    with open(arguments.entries) as stream:
+        entries = [line.strip() for line in stream if line.strip()]
+    for entry in entries:
+        path, run, source = entry.split("|")
+        if not os.path.isfile(path):
+            raise SystemExit(f"manifest: {path} is not there")
+        rows.append((os.path.relpath(path, arguments.root), os.path.getsize(path), sha256(path), run, source))
+    with open(arguments.out, "w") as stream:
+        stream.write(f"# Hand-off of bxid and bxid_slice, written by scripts/handoff.py\n")
+        stream.write(f"# commit {arguments.commit}\n")
+        for note in arguments.note:
+            stream.write(f"# {note}\n")
+        stream.write("file,bytes,sha256,run,source,commit\n")
+        for path, size, digest, run, source in rows:
+            stream.write(f"{path},{size},{digest},{run},{source},{arguments.commit}\n")
+    print(f"handoff manifest: {len(rows)} files, commit {arguments.commit}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    lef_gds = commands.add_parser("lef-gds")
+    lef_gds.add_argument("--lef", required=True)
+    lef_gds.add_argument("--gds", required=True)
+    lef_gds.add_argument("--map", required=True, help="the kit's layer map")
+    lef_gds.set_defaults(run=check_lef_gds)
+
+    wrapper = commands.add_parser("wrapper")
+    wrapper.add_argument("--netlist", required=True)
+    wrapper.add_argument("--module", required=True)
+    wrapper.add_argument("--wrapper", required=True)
+    wrapper.add_argument("--instance", required=True)
+    wrapper.add_argument("--out", required=True)
+    wrapper.set_defaults(run=write_wrapper)
+
+    ports = commands.add_parser("compare-ports")
+    ports.add_argument("--folder", required=True)
+    ports.add_argument("--block", required=True)
+    ports.add_argument("--corners", nargs="+", required=True)
+    ports.add_argument("--tolerance", type=float, required=True, help="ns")
+    ports.set_defaults(run=compare_ports)
+
+    manifest = commands.add_parser("manifest")
+    manifest.add_argument("--root", required=True)
+    manifest.add_argument("--commit", required=True)
+    manifest.add_argument("--entries", required=True, help="file of PATH|RUN|SOURCE lines")
+    manifest.add_argument("--note", action="append", default=[])
+    manifest.add_argument("--out", required=True)
+    manifest.set_defaults(run=write_manifest)
+
+    arguments = parser.parse_args()
+    return arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
