@@ -87,8 +87,9 @@ handoff-files:
 handoff_log = > $(HANDOFF_CHECKS)/$1.txt 2>&1; cat $(HANDOFF_CHECKS)/$1.txt | grep -E '^(handoff|  )'; exit 0
 
 # A supply pin is no port of a Liberty cell, so the netlist with supply
-# pins gives one warning for each. Any other warning or error fails it.
-supply_warning := port (VDD|VSS) not found
+# pins gives one warning for each, the SRAMs' VDD!, VDDARRAY! and VSS!
+# included. Any other warning or error fails it.
+supply_warning := port (VDD|VSS|VDD!|VDDARRAY!|VSS!) not found
 
 handoff-check-lef:
 	mkdir -p $(HANDOFF_CHECKS)
