@@ -88,3 +88,5 @@ signoff_bxid_2,sign-off,0.136,0.000,0.083,0,0,475037
 signoff_bxid_3,sign-off,0.136,0.000,0.083,0,0,475037
 top_drc_extra,DRC both rule sets,,,,,0,
 make_signoff_1,make signoff,,,,,,
+handoff_fail_1,hand-off (damaged slice LEF),,,,,,
+handoff_1,hand-off,,,,,,
