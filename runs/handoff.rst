@@ -163,7 +163,7 @@ The drivers without a load are the SRAMs' unused read outputs of port A and
 bits 31:30 of port B in each slice, and buffers whose outputs the router
 left open.
 
-The first run on the previous commit failed the messages check of the
+A first run, on commit ``89e6ec1``, failed the messages check of the
 slice's netlist with supply pins, on nine warnings for the SRAMs' supply
 pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). These are supply pins like the
 cells' ``VDD`` and ``VSS``, and the pattern now names them.
