@@ -2027,6 +2027,7 @@ module bxid_tb;
     logic [31:0] data;
     logic [1:0] response;
     int delay;
+    int transfer_cycles;
 
     // reference run
     fresh_start();
@@ -2114,10 +2115,26 @@ module bxid_tb;
     join
     step(400);
 
-    // each reset in each cycle of a transfer to a slice register
+    // Each reset in each cycle of a transfer to and from a slice register.
+    // The sweep starts as the access is requested and runs at least two
+    // cycles past its response, as timed here.
+    transfer_cycles = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      longint start;
+      start = edge_count;
+      if (kind == 0)
+        slice_write(0, CHI2_MAX, 32'd100);
+      else
+        slice_expect(0, CHI2_MAX, 32'd100);
+      if (int'(edge_count - start) > transfer_cycles)
+        transfer_cycles = int'(edge_count - start);
+    end
+    $display("slice register transfer: %0d clk cycles at most", transfer_cycles);
     for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < 36; offset++)
+      for (int offset = 0; offset < transfer_cycles + 2 || offset < 36; offset++) begin
         reset_during_transfer(kind == 0 || kind == 2, kind == 1 || kind == 2, offset);
+        reset_during_read(kind == 0 || kind == 2, kind == 1 || kind == 2, offset);
+      end
 
     // the same traffic after all of that gives the reference output
     fresh_start();
@@ -2152,6 +2169,33 @@ module bxid_tb;
     slice_write(0, CHI2_MAX, 32'd100);
     write_ok(ADDR_SCRATCH, value);
     read_expect(ADDR_SCRATCH, value, "SCRATCH after a reset during a transfer");
+  endtask
+
+  // A read that a core reset cuts short answers SLVERR with data 0. After an
+  // AXI reset its response is not waited for.
+  task automatic reset_during_read(bit core, bit axi, int offset);
+    logic [1:0] response;
+    logic [31:0] data;
+
+    // Another slice's data goes through the bridge first, so that a cut-short
+    // read that passed on the last response would be seen.
+    slice_expect(1, SLICE_INFO, 32'h0000_0421);
+    fork
+      axi_read(slice_address(0, CHI2_MAX), data, response);
+      begin
+        step(offset);
+        pulse_reset(core, axi);
+      end
+    join
+    axi_abort = 1'b0;
+    step(2);
+    if (!axi && !(response === OKAY && data === 32'd100) && !(core && response === SLVERR && data === 32'h0))
+      fail($sformatf("read of CHI2_MAX answered %b with %h after a core reset at offset %0d", response, data, offset));
+    if (core)
+      slice_comes_back(0);
+    slice_expect(0, CHI2_MAX, 32'd100);
+    write_ok(ADDR_SCRATCH, 32'h600 + 32'(offset));
+    read_expect(ADDR_SCRATCH, 32'h600 + 32'(offset), "SCRATCH after a reset during a read");
   endtask
 
   //--------------------------------------------------------------------------
