@@ -1,6 +1,6 @@
-# Verification checks: RTL coverage of both levels and the four-state reset check
+# Verification checks: RTL coverage of both levels and the reset checks
 
-.PHONY: coverage coverage-top coverage-slice reset-check
+.PHONY: coverage coverage-top coverage-slice reset-check reset-start
 
 VERIFY_THREADS ?= 4
 
@@ -38,3 +38,26 @@ reset-check:
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
 CI_CHECKS += coverage reset-check
+
+# Resets of the minimum length from a random start state
+# Each seed draws a new start state and runs both orders: the two resets
+# together, and each alone (AXI first, then core). RESET_START_RTL may name a
+# copy of the sources.
+RESET_START_OUT   ?= build/verif/reset_start
+RESET_START_RTL   ?= $(RESET_CHECK_RTL)
+RESET_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RESET_START_CASE  ?= overlap
+RESET_START_ORDERS := together alone
+
+reset-start:
+	rm -rf $(RESET_START_OUT)
+	mkdir -p $(RESET_START_OUT)
+	printf '%s\n' $(RESET_START_RTL) $(RESET_CHECK_MODELS) tb/bxid_reset_start_tb.sv > $(RESET_START_OUT)/sources.f
+	failed=0; \
+	for seed in $(RESET_START_SEEDS); do for order in $(RESET_START_ORDERS); do \
+	  run=$(RESET_START_OUT)/$$order-$$seed; mkdir -p $$run; \
+	  if ( $(call run_random_start,$$run,bxid_reset_start_tb,$(RESET_START_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL,bxid,$$seed,+order=$$order +case=$(RESET_START_CASE)) ) \
+	    && grep -q '^RESET START PASS' $$run/simulation.log; then echo "pass  $$order seed $$seed"; \
+	  else echo "FAIL  $$order seed $$seed"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "$$failed failed"; test $$failed -eq 0
