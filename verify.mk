@@ -37,7 +37,7 @@ reset-check:
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
-CI_CHECKS += coverage reset-check
+CI_CHECKS += coverage reset-check reset-start
 
 # Resets of the minimum length from a random start state
 # Each seed draws a new start state and runs both orders: the two resets

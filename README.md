@@ -95,7 +95,8 @@ macro or an open supply pin), and then runs the model's tests, the sign-off
 command's lock, design and testbench checks on both levels (with mutants on
 the top), the floorplan and scan check, the two equivalence proofs of the
 placed slice, the sign-off command's early constraint check on both levels,
-its coverage check on both levels, the four-state reset check and the scan
+its coverage check on both levels, the four-state reset check, the resets
+from a random start state (`make reset-start`) and the scan
 shift through the placed slice's chains. It closes with a line
 `N passed, N failed`. A check that fails while signoff/pending lists it as
 `ci:NAME` is printed as open and counted in neither number. At present no
@@ -126,7 +127,7 @@ Other targets: `make synth-slice`, `make place-slice`, `make clock-slice`,
 `make route-slice`, `make finish-slice`, `make gds-slice`,
 `make abstract-slice`, `make synth-top`, `make place-top`, `make clock-top`,
 `make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`, `make equivalence-slice-route`, `make equivalence-top`, `make equivalence-top-route`,
-`make check-floorplan`, `make coverage`, `make reset-check`,
+`make check-floorplan`, `make coverage`, `make reset-check`, `make reset-start`,
 `make scan-shift-slice`, `make scan-shift-top` and `make pictures`. The
 reference model writes the test cases with
 `python3 model/gen_cases.py --out tests/cases`.
@@ -136,13 +137,13 @@ reference model writes the test cases with
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog: common wrappers, slice units, top units |
-| tb/ | self-checking top-level testbench, four-state reset testbench, scan shift testbench |
+| tb/ | self-checking top-level testbench, four-state and random-start reset testbenches, scan shift testbench |
 | model/ | bit-exact reference model and case generator |
 | tests/ | generated cases and the model's tests |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library, per-level stage scripts, measurement rules |
 | scripts/ | GDS merge, pictures, floorplan check, scan shift, flat timing and other measurements |
 | signoff/, designs/ | sign-off configuration and design descriptions |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records and sign-off excerpts |
 | tools/ | everything that names the implementation tools |
