@@ -1162,6 +1162,131 @@ side of the centre line, which leaves the centre line for the clock trunk. The
 3% static drop of the requirements is shared as 2% inside a slice and 1% at
 the top, because the two levels' drops add.
 
+Verification
+------------
+
+Each test that the block's requirements ask for is listed here with the run
+that covers it. The testbench runs are named by their ``+test`` argument in
+the sign-off command's bench check, which builds ``tb/bxid_tb.sv`` in
+Verilator and runs it once for each argument. Run records are in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 14 16
+
+   * - test asked for
+     - what is run and checked
+     - run
+     - state
+   * - each reset alone, in mid-traffic
+     - ``resets``: 16 tracks over the four slices, and the AXI reset alone,
+       then the core reset alone, at 8 cycles from a random point 60 to 300
+       cycles into the traffic. The port monitor holds the hit ready lines
+       and ``seg_valid`` low from the fourth cycle of a core reset and the AXI
+       handshakes and ``irq`` low from the sixth cycle of an AXI reset. After
+       the AXI reset the segments equal those of a run without reset, and the
+       configuration stands
+     - ``bench_4``
+     - covered at one point for each reset, the same in every run (fixed
+       seed)
+   * - an access in the first cycle after each reset ends
+     - ``resets``: after the AXI reset a write to ``SCRATCH`` is presented at
+       the first ``axi_clk`` edge after the release; after the core reset
+       each slice is read from the first edge on and must answer SLVERR until
+       ready, then OKAY for good, while hits are presented throughout.
+       ``reset-start`` presents an access at the first ``axi_clk`` edge after
+       each release, together and alone
+     - ``bench_4``, ``reset_start_1``
+     - covered
+   * - resets at the minimum length, together, from a random start state
+     - ``reset-start``: every flop and SRAM word of ``bxid`` drawn at random
+       (8 seeds), both resets held for exactly 8 cycles after 1 to 40 cycles,
+       ports closed in the last reset cycle, ``hit0_ready`` set at the sixth
+       ``clk`` edge after the release, every top and slice register at its
+       reset value, then case ``overlap`` giving the model's segments and
+       counters without writing the table entries of offset 0
+     - ``reset_start_1``
+     - covered
+   * - resets at the minimum length, alone, from a random start state
+     - ``reset-start``: from the same drawn states, ``axi_rst_n`` alone for 8
+       cycles and then ``rst_n`` alone for 8 cycles, with the same checks
+     - ``reset_start_1``
+     - covered for the AXI reset first; the core reset first is not run
+   * - resets at the minimum length together, mid-traffic
+     - ``resets``: both resets for 8 cycles at a random point of the traffic,
+       then every slice comes back, and ``SCRATCH`` and a slice register read
+       their reset values
+     - ``bench_4``
+     - covered
+   * - each reset in each cycle of a transfer between the clocks
+     - ``resets``: the core reset, the AXI reset and both, for 8 cycles,
+       starting at each of 36 core cycles from the request of a slice
+       register write and of a slice register read (a transfer takes at most
+       26 cycles, timed in the run). A write lands whole or not at all, a read
+       answers OKAY with the value or SLVERR with 0, and the next accesses
+       work
+     - ``bench_4``
+     - covered for slice registers; the top's core-domain registers and the
+       alert synchroniser are not swept
+   * - no control output unknown after reset (four states)
+     - ``make reset-check``: every flop unknown at the start, both resets for
+       8 cycles, control outputs checked at every falling edge from the
+       assertion on
+     - ``reset_check_1``
+     - covered
+   * - sustained workload, throughput and activity for power
+     - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
+       its activity gives the sign-off power, 35.7 mW a slice and 169.7 mW
+       for the block at typical
+     - ``bench_4``, ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - covered
+   * - latency
+     - ``latency``: 88 cycles against 88, two refits, no contention
+     - ``bench_4``
+     - met, no margin
+   * - scan shift through every chain
+     - ``make scan-shift-final``: all 18 chains of the routed netlists,
+       every flop on a chain, no corrupted bit
+     - ``scan_shift_2``
+     - covered; capture not simulated
+   * - coverage, lines and branches
+     - sign-off coverage check: slice 100% and 99.56%, top 100% and 99.70%
+     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - covered
+   * - testbench mutants
+     - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
+       of 30 and 18 of 20
+     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - covered
+   * - equivalence with the RTL
+     - project proofs of each netlist stage of both levels, ``scan_en`` and
+       ``test_mode`` held low; the sign-off RTL comparison rests 1,050 slice
+       compare points on random cycles
+     - ``eq_2``, ``eq_3``, ``signoff_bxid_slice_2``
+     - proved by the project's proofs
+   * - flat timing of both levels
+     - func, shift and capture at slow and fast with extracted parasitics
+     - ``flat_timing_2``
+     - met
+   * - clock targets (tap spread, skew, insertion)
+     - flat clock report at slow and fast
+     - ``clock_report_2``
+     - met
+   * - utilization, channels, hold buffers
+     - layout figures of both routed levels
+     - ``layout_figures_2``
+     - met; utilization reported
+   * - static IR drop shared between the levels
+     - each level against its share in sign-off, and both added at each
+       slice copy
+     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``, ``ir_share_2``
+     - met
+   * - setup and hold in every mode and corner, crossings, electrical,
+       DRC, LVS, testbench on the netlists
+     - the sign-off command's full run of each level
+     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - passed; both runs OPEN on the slice's cell count
+
 Status
 ------
 
