@@ -1,0 +1,565 @@
+Sambre-BXID integration notes
+=============================
+
+Sambre-BXID is handed to the chip as one hard block, ``bxid``, which holds
+four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
+core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
+clock inside. These notes give what the chip needs to place, supply, clock,
+reset, time and test the block. The figures come from the routed layouts of
+``slice_route_4`` and ``top_route_16`` and the runs named beside each
+figure. The block is not signed off: both sign-off runs end OPEN, the
+slice on its cell count and the top on its levels check, which follows from
+the slice's (``signoff_bxid_slice_2``, ``signoff_bxid_3``).
+
+Outline
+-------
+
+The block is 3,598.56 um square, with its origin at the south-west corner.
+It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
+wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
+mirrored copies around a vertical channel of 60.00 um and a horizontal
+channel of 56.70 um (``layout_figures_2``). The top's own logic fills the
+margins around them. The supply ring takes 40.32 um (west and east) and
+41.58 um (south and north) between the die edge and the core.
+
+Pins
+----
+
+Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
+the west and east edges and on Metal2 on the south and north edges. They are
+placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
+the edge in the routed DEF of ``top_route_16``, counted from the west end
+(south and north edges) or from the south end (west and east edges).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 20 64
+
+   * - edge
+     - layer
+     - span (um)
+     - pins, in order
+   * - south
+     - Metal2
+     - 3,043.44 to 3,268.56
+     - ``hit0_valid``, ``hit0_ready``, ``hit0_data[0]`` to ``[31]``,
+       ``hit1_valid``, ``hit1_ready``, ``hit1_data[0]`` to ``[31]``
+   * - north
+     - Metal2
+     - 1,705.68 to 1,924.08
+     - ``seg_valid``, ``seg_ready``, ``seg_data[0]`` to ``[63]``
+   * - west
+     - Metal3
+     - 1,524.81 to 1,948.17
+     - ``s_axi_awaddr[0]`` to ``[12]``, ``s_axi_awready``,
+       ``s_axi_awvalid``, ``s_axi_wdata[0]`` to ``[31]``, ``s_axi_wready``,
+       ``s_axi_wstrb[0]`` to ``[3]``, ``s_axi_wvalid``, ``s_axi_bready``,
+       ``s_axi_bresp[0]`` to ``[1]``, ``s_axi_bvalid``, ``irq``,
+       ``axi_rst_n``, ``rst_n``, ``axi_phase``, ``clk`` (1,733.13),
+       ``crossing_number[0]`` to ``[11]``, ``s_axi_araddr[0]`` to ``[12]``,
+       ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_rdata[0]`` to ``[31]``,
+       ``s_axi_rready``, ``s_axi_rresp[0]`` to ``[1]``, ``s_axi_rvalid``
+   * - east
+     - Metal3
+     - 1,670.97 to 1,795.29
+     - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]``
+       interleaved from ``i`` = 0 to 17
+   * - (top face)
+     - TopMetal2
+     - whole die
+     - ``VDD`` and ``VSS`` (next section)
+
+The south pins sit under the south-east slice, centred 400 um west of the
+core's east edge, and the north pins at the mouth of the vertical channel. The
+clock pin is level with the horizontal channel, so that the clock trunk runs
+straight from it to the centre.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's only supply pins, both on TopMetal2. Each
+is a set of horizontal straps 10.0 um wide at a pitch of 90 um across the
+whole die, plus its two horizontal sides of the TopMetal2 ring. The chip's
+TopMetal2 straps must continue these at the same positions, or meet the
+straps' ends at the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps (centre y, um)
+     - ring sides (centre y, um)
+     - x extent (um)
+   * - ``VDD``
+     - 135.63 + 90 k, k = 0 to 37 (to 3,465.63)
+     - 17.58 and 3,580.98
+     - 11.32 to 3,584.84
+   * - ``VSS``
+     - 90.63 + 90 k, k = 0 to 38 (to 3,510.63)
+     - 32.58 and 3,565.98
+     - 26.32 to 3,569.84
+
+The two nets alternate every 45 um. The ring is 10 um wide on TopMetal1 and
+TopMetal2 with 5 um between the nets. Under the TopMetal2 straps, TopMetal1
+straps feed the top's Metal1 rails and each slice brings its own grid up to
+TopMetal1, where the top's straps land on it with vias. The grid's layers and
+pitches inside the block are tabled in the specification (section Power
+grid).
+
+The static drop inside the block, with ideal supplies at these pins, is
+0.107% on ``VDD`` at the top (``signoff_bxid_3``) and 0.053% inside a slice
+(``signoff_bxid_slice_2``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.302 W a slice, far above
+the workload's), the worst cell sees 15.80 mV, 1.317% of 1.20 V
+(``ir_share_2``). The chip's own grid drop comes on top of this and is not
+part of the block's 3% budget.
+
+Power
+-----
+
+The sign-off command's power check reads the activity of the testbench's
+sustained workload run (``test=workload``, 335.6 us of simulated time) at the
+typical corner (1.20 V, 25 C) in functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - run
+   * - one slice
+     - 35.7 (clock 15.5, sequential 18.6, combinational 1.5, SRAMs 0.12)
+     - ``signoff_bxid_slice_2``
+   * - the top's own logic
+     - 26.7
+     - ``signoff_bxid_3``
+   * - the block, four slices included
+     - 169.7
+     - ``signoff_bxid_3``
+
+That is about 141 mA from a 1.20 V supply. The SRAM figure is an estimate,
+since it comes from the kit's Liberty models of the memories. Leakage is
+0.015 mW a slice and 0.007 mW at the top. No figure was taken at the slow or fast corner. The drop
+analysis above uses the timer's default activity instead (1.28 W for the
+block), which is a bound for supply sizing rather than a figure of use.
+
+Clock
+-----
+
+Clock pin
+~~~~~~~~~
+
+``clk`` is the only clock input. The block was timed with every input,
+``clk`` included, driven by ``sg13g2_buf_4`` (output ``X``) and every output
+loaded with 20 fF. The top's constraints set no input transition, so the
+transition at the pin is that of the driving cell into the pin wire and the
+one load behind it, the entry buffer (``sg13g2_buf_16``) beside the pin. The
+chip must drive ``clk`` at least as strongly. The functional period is
+7.518 ns, the shift and capture period 40 ns, with 0.2 ns setup and 50 ps
+hold uncertainty, and 5% on-chip variation on cells and wires.
+
+H-tree
+~~~~~~
+
+The entry buffer drives a trunk on TopMetal2 along the horizontal channel to
+the root buffer at the die centre. Two equal branches run on TopMetal1 north
+and south along the vertical channel to a branch point level with each pair
+of slice clock pins, 801 um either side of the root, so every path from the
+pin to a slice tap has the same length and the same buffers. Trunk and
+branches use double width and double spacing. Each branch buffer also drives
+the subtree of the top's registers on its side, behind delay cells that
+bring their mean arrival to the taps' arrival plus the slice's own tree
+(1.603 ns at slow in its timing view).
+
+The figures below are from the flat clock report over both extracted
+levels (``clock_report_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - slice taps, from the ``clk`` pin (ns)
+     - 0.615 to 0.618
+     - 0.291 to 0.293
+     -
+   * - tap spread (ps)
+     - 2.3
+     - 1.6
+     - 60
+   * - slice registers, mean (ns)
+     - 2.127 to 2.131
+     - 0.983 to 0.986
+     -
+   * - top registers, mean (ns)
+     - 2.362
+     - 1.090
+     -
+   * - all registers, mean (ns)
+     - 2.150
+     - 0.994
+     -
+   * - skew over both levels (ns)
+     - 0.430
+     - 0.279
+     - 0.6
+   * - insertion delay, latest register (ns)
+     - 2.474
+     - 1.213
+     - 5.1
+
+The mean arrival over all registers is what the port budgets count from
+(section Port budgets).
+
+AXI clock
+~~~~~~~~~
+
+``axi_clk`` is ``clk`` divided by two. The divider flop, its clock buffer and
+the test clock select stand at the west entry beside the clock pin and tap
+the trunk there, not at the root at the centre. This departs from the
+requirements, which place the divider at the root. Hung on the root, the
+divided clock ran from the centre back along the horizontal channel to the
+AXI registers in the west margin, and they saw their edge 1.6 ns after the
+core registers, which no delay at the core side could level. At the entry
+the AXI subtree is levelled like the others, to the same mean insertion as
+the core registers. The two clocks keep a fixed phase and are timed
+together, so no path between them is a crossing. In test mode the select
+passes ``clk`` to the AXI registers through delay cells that are levelled
+at the fast corner.
+
+``axi_phase`` is an output on the west edge, from a flop placed beside its
+pin. It is high in the core cycle that ends with a rising edge of
+``axi_clk``. The chip's AXI master must change and sample the AXI signals
+only at those ``clk`` edges. ``axi_phase`` is timed on ``clk`` with a
+3.0 ns output budget. Its value is undefined until both resets have been
+asserted together once.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are
+asynchronous and active low, and each reaches only its synchroniser and
+retiming flops beside the pins, which release it on the clock. The chip must
+follow these rules, which the interface document gives in full (section
+Resets):
+
+* At power-up both resets must be asserted together, because the clock
+  divider is cleared only while both are low. Until then ``axi_clk`` and
+  ``axi_phase`` are undefined.
+* Each reset must be held for at least 8 core cycles (four ``axi_clk``
+  cycles for ``axi_rst_n``), counted on a running ``clk``.
+* The core leaves reset at the fifth rising ``clk`` edge after ``rst_n``
+  rises, and the AXI domain at the third rising ``axi_clk`` edge after
+  ``axi_rst_n`` rises. Slice registers answer SLVERR until their slice shows
+  ready, a few AXI cycles later.
+* Either reset may be asserted alone at any time. A reset of one domain
+  never stops or shifts the other domain's clock.
+
+The constraints give both pins an input delay of 0 ns and bound the route from
+each pin to its registers by 3.0 ns (``set_max_delay``), with no hold
+relation to either clock. Release is safe at any time because of the
+synchronisers.
+
+Port budgets
+------------
+
+Every budget is an input or output delay against the mean clock arrival at
+the block's registers, not against the ``clk`` pin. At the slow corner that
+arrival is 2.150 ns after the pin (``clock_report_2``). A chip register that
+launches into the block must therefore see its own edge at about the same
+time as the block's registers, or the difference comes out of the budget.
+For example, a chip register clocked 0.5 ns earlier than the block's mean
+has 4.4 ns, not 4.9 ns, for a hit from its clock pin to the block's pin.
+
+Top
+~~~
+
+The top's budgets are the requirements' figures. They stand in
+``signoff/bxid.toml`` as ``[[timing.port]]`` entries and in the constraints
+of each mode (``constraints/bxid_func.sdc``, ``bxid_shift.sdc`` and
+``bxid_capture.sdc``). Every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 12 12 38
+
+   * - ports
+     - dir
+     - clock
+     - budget outside (ns)
+     - derivation
+   * - ``hit0_*``, ``hit1_*`` (valid, data)
+     - in
+     - clk
+     - 4.9
+     - 65% of the period, because the TDC's outputs cross the die; the block
+       keeps 2.6 ns to its pin register
+   * - ``hit0_ready``, ``hit1_ready``
+     - out
+     - clk
+     - 4.9
+     - from a flop near the pin, the same share as the data
+   * - ``crossing_number``
+     - in
+     - clk
+     - 3.4
+     - requirement
+   * - ``seg_ready``
+     - in
+     - clk
+     - 3.0
+     - requirement for the segment port
+   * - ``seg_valid``, ``seg_data``
+     - out
+     - clk
+     - 3.0
+     - requirement
+   * - ``axi_phase``
+     - out
+     - clk
+     - 3.0
+     - a flop beside the pin, same budget as the segments
+   * - AXI inputs
+     - in
+     - axi_clk
+     - 6.8
+     - requirement, of the 15.036 ns AXI period
+   * - AXI outputs and ``irq``
+     - out
+     - axi_clk
+     - 6.8
+     - requirement
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - clk
+     - 1.0 (func), 10.0 (``scan_in``, shift)
+     - they carry no data in func; the chains shift at 40 ns
+   * - ``scan_out``
+     - out
+     - clk
+     - 1.0 (func), 10.0 (shift)
+     - a slice chain ends on a falling-edge latch, half a period late
+   * - ``rst_n``, ``axi_rst_n``
+     - in
+     - clk, axi_clk
+     - 0 (3.0 ns route bound)
+     - asynchronous, section Resets
+
+In shift and capture the functional ports keep their functional budgets
+against ``clk``, so that no chain end is left unconstrained.
+
+Slice
+~~~~~
+
+The slice is hardened on its own, so each of its ports has a budget too,
+against the mean arrival at the slice's registers. Both levels run at
+7.518 ns with 0.2 ns of setup uncertainty, which leaves 7.318 ns for a path
+that crosses the slice boundary. The split is derived in the run record Port
+budgets of the slice and stands in ``signoff/bxid_slice.toml`` and
+``constraints/bxid_slice_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - outside (ns)
+     - inside (ns)
+   * - ``hit0_*``, ``hit1_*`` valid and data
+     - in
+     - 4.5
+     - 2.82
+   * - ``hit0_ready``, ``hit1_ready``
+     - out
+     - 4.0
+     - 3.32
+   * - ``row_in_*``, ``col_in_*``
+     - in
+     - 4.5
+     - 2.82
+   * - ``row_out_*``, ``col_out_*``
+     - out
+     - 4.5
+     - 2.82
+   * - ``crossing_number``
+     - in
+     - 4.5
+     - 2.82
+   * - ``seg_ready``
+     - in
+     - 3.5
+     - 3.82
+   * - ``seg_valid``, ``seg_marker``, ``seg_data``
+     - out
+     - 4.0
+     - 3.32
+   * - ``cfg_req_*``
+     - in
+     - 4.0
+     - 3.32
+   * - ``cfg_req_ready``, ``cfg_rsp_*``, ``alert``
+     - out
+     - 4.0
+     - 3.32
+   * - ``rst_n``, ``slice_index``
+     - in
+     - 2.0
+     - 5.32
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - in
+     - 3.0
+     - 4.32
+   * - ``scan_out``
+     - out
+     - 1.5
+     - 2.3 after the falling-edge latch
+
+In shift mode every slice input has at least 2.0 ns and every output 4.0 ns.
+A link between two slices uses one slice's output share and the other's
+input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
+channel and the clock between two slices. The budgets are judged by the flat
+timing of both extracted levels, where every crossing path meets setup by
+0.660 ns or more at slow and hold by 0.13 ns or more at fast
+(``flat_timing_2``).
+
+Test mode and scan
+------------------
+
+``test_mode`` at 1 puts the block in scan: ``axi_clk`` is replaced by ``clk``,
+and every internal reset follows its pin directly. With ``scan_en`` at 1 the
+18 chains shift from ``scan_in`` to ``scan_out`` on the rising edge of
+``clk``, at 40 ns. Clock gates take their test enable from ``scan_en``.
+Capture (``test_mode`` 1, ``scan_en`` 0) is timed as a mode of its own, by the
+flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - flops per chain
+     - lockup latches
+   * - 0 to 15 (``4s`` to ``4s+3`` for slice ``s``)
+     - the four slices, one chain per vertical strip of the core
+     - 2,154, the last of each slice 2,155
+     - one negative-level latch at each chain's end, so ``scan_out``
+       changes after the falling edge
+   * - 16 and 17
+     - the top
+     - 1,788 each
+     - five in all in the netlist of ``top_route_16``, one at each change
+       of clock branch and chain end on the clock of the flop before it; the
+       divider flop's latch hangs on the divider's own clock
+
+Every flop of both levels is on a chain (38,044 scan flops), and all 18
+chains shift a full pattern without a corrupted bit in the simulation of the
+routed netlists (``scan_shift_2``). The chain record of each level
+(``scan_chains.txt`` beside its layout) gives each chain's length and its
+first and last flops. No test patterns were generated; the capture cycle was
+not simulated.
+
+Fill and density
+----------------
+
+The block carries no metal fill, and the sign-off command checks density at
+neither level. Fill and the density rules are left to the chip, over the
+block's area as over its own. The block's DRC is clean without density, at
+both levels, with 862 rules of the kit's main and extra rule sets
+(``signoff_bxid_slice_2``, ``signoff_bxid_3``).
+
+Views and how to rebuild them
+-----------------------------
+
+``make handoff`` builds the views of both levels from the routed databases
+into ``build/handoff/bxid_slice`` and ``build/handoff/bxid``, writes a
+manifest of every file with the build it came from, and then reads every
+view back, failing on any that does not read. It starts from the routed
+databases that ``make signoff`` leaves in ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - slice
+     - top
+   * - GDS
+     - ``bxid_slice.gds``
+     - ``bxid.gds``, the slices' GDS merged in
+   * - abstract LEF
+     - ``bxid_slice.lef``
+     - ``bxid.lef``
+   * - Liberty, slow, typical and fast
+     - ``bxid_slice_slow.lib``, ``_typ``, ``_fast``
+     - ``bxid_slow.lib``, ``_typ``, ``_fast``
+   * - netlist, without and with power pins
+     - ``bxid_slice.v``, ``bxid_slice_power.v``
+     - ``bxid.v``, ``bxid_power.v``
+   * - parasitics
+     - ``bxid_slice.spef``
+     - ``bxid.spef``
+   * - constraints, one per mode
+     - ``bxid_slice_func.sdc``, ``bxid_slice_shift.sdc``
+     - ``bxid_func.sdc``, ``bxid_shift.sdc``, ``bxid_capture.sdc``
+   * - routed database, and as DEF
+     - ``bxid_slice.odb``, ``bxid_slice.def``
+     - ``bxid.odb``, ``bxid.def``
+
+The top's netlist instantiates ``bxid_slice``, so a flat timing run reads
+both netlists and both SPEF files. The corners are slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views are the kit's
+and are not copied.
+
+Two items are handed over for the chip's own work besides the views:
+
+* the H-tree script, ``flow/bxid/clock.tcl``, which builds the trunk,
+  branches, top subtrees and levelling described above from queries on the
+  placed database, and
+* the port budgets of both levels, as ``[[timing.port]]`` entries in
+  ``signoff/bxid.toml`` and ``signoff/bxid_slice.toml`` and in the
+  constraints of each mode.
+
+What was run
+------------
+
+Both levels ran the sign-off command in full, in func and shift at the slow,
+typical and fast corners with extracted parasitics and 5% OCV
+(``signoff_bxid_slice_2``, ``signoff_bxid_3``). Setup has +0.171 ns in the
+slice and +0.136 ns at the top (func, slow), and hold +0.054 ns and
++0.083 ns (fast). The flat timing of both levels meets func, shift and
+capture at slow and fast, setup +0.237 ns and hold +0.056 ns in func
+(``flat_timing_2``). DRC and LVS pass at both levels. The equivalence of each
+level's netlists with the RTL is proved with ``scan_en`` and ``test_mode``
+held low (``eq_2``, ``eq_3``). The testbench, coverage, mutants, the
+four-state reset check and the scan shift are listed with their runs in the
+specification (section Verification).
+
+Not run: a timing-annotated gate-level simulation, test pattern generation,
+simulation of the capture cycle, power at the slow and fast corners, dynamic
+drop, electromigration, metal fill and density, and any check of the block in
+the chip's context (the chip's own clock tree, supply and pads).
+
+Known limits
+------------
+
+* The latency bound has no margin. The latency run measures 88 cycles
+  against the bound of 88 (``bench_2``).
+* The sign-off RTL comparison of the slice passes, but 1,050 of its 26,417
+  compare points (the fit lanes' moment products and the offset table's
+  data bit 15) rest on 20,000 random cycles instead of a proof
+  (``signoff_bxid_slice_2``). The project's own proofs of the slice's
+  netlists against the RTL and against each other are complete (``eq_2``,
+  ``eq_3``).
+* Density is not checked at either level (section Fill and density).
+* With the mean-timer test on, one slice forms at most one candidate per 9
+  to 17 crossings when tracks come close together in it (``bench_2``).
+  **[Mean-timer envelope: the figures are being measured and will be
+  entered here with their run.]**
+* With the mean-timer test off and a track every 60 crossings in one slice,
+  the hit buffers overflow and count the drops in ``DROPPED_FULL``. The
+  testbench keeps 90 crossings between tracks (``bench_3``).
+* The slice's cell count (60,635 by the sign-off count) stands above the
+  planned 36,000, and its tree reaches a mean insertion of 1.610 ns at slow
+  against the planned 1.5 ns (``signoff_bxid_slice_2``, ``slice_route_4``).
+  Neither changes the interface.
