@@ -93,11 +93,11 @@ straps' ends at the west and east edges.
    * - ``VDD``
      - 135.63 + 90 k, k = 0 to 37 (to 3,465.63)
      - 17.58 and 3,580.98
-     - 11.32 to 3,584.84
+     - 11.32 to 3,584.84, straps and ring
    * - ``VSS``
      - 90.63 + 90 k, k = 0 to 38 (to 3,510.63)
      - 32.58 and 3,565.98
-     - 26.32 to 3,569.84
+     - 11.32 to 3,584.84 for the straps, 26.32 to 3,569.84 for the ring
 
 The two nets alternate every 45 um. The ring is 10 um wide on TopMetal1 and
 TopMetal2 with 5 um between the nets. Under the TopMetal2 straps, TopMetal1
@@ -210,7 +210,7 @@ levels (``clock_report_2``).
      - 1.213
      - 5.1
 
-The mean arrival over all registers is what the port budgets count from
+The port budgets count from the mean arrival at the top's own registers
 (section Port budgets).
 
 AXI clock
@@ -241,9 +241,9 @@ Resets
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are
 asynchronous and active low, and each reaches only its synchroniser and
-retiming flops beside the pins, which release it on the clock. The chip must
-follow these rules, which the interface document gives in full (section
-Resets):
+retiming flops in the clock root at the die centre, which release it on the
+clock. The chip must follow these rules, which the interface document gives
+in full (section Resets):
 
 * At power-up both resets must be asserted together, because the clock
   divider is cleared only while both are low. Until then ``axi_clk`` and
@@ -266,10 +266,11 @@ Port budgets
 ------------
 
 Every budget is an input or output delay against the mean clock arrival at
-the block's registers, not against the ``clk`` pin. At the slow corner that
-arrival is 2.150 ns after the pin (``clock_report_2``). A chip register that
-launches into the block must therefore see its own edge at about the same
-time as the block's registers, or the difference comes out of the budget.
+the registers of its level, not against the ``clk`` pin. At the top that
+arrival is 2.346 ns after the pin for ``clk`` and 2.258 ns for ``axi_clk`` at
+slow, and 1.005 ns and 0.938 ns at fast (``signoff_bxid_3``). A chip register
+that launches into the block or captures from it must therefore see its own
+edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
 has 4.4 ns, not 4.9 ns, for a hit from its clock pin to the block's pin.
 
