@@ -40,14 +40,14 @@ reset-check:
 CI_CHECKS += coverage reset-check reset-start
 
 # Resets of the minimum length from a random start state
-# Each seed draws a new start state and runs both orders: the two resets
-# together, and each alone (AXI first, then core). RESET_START_RTL may name a
-# copy of the sources.
+# Each seed draws a new start state and runs three orders: the two resets
+# together, and each alone, the AXI reset first or the core reset first.
+# RESET_START_RTL may name a copy of the sources.
 RESET_START_OUT   ?= build/verif/reset_start
 RESET_START_RTL   ?= $(RESET_CHECK_RTL)
 RESET_START_SEEDS ?= 1 2 3 4 5 6 7 8
 RESET_START_CASE  ?= overlap
-RESET_START_ORDERS := together alone
+RESET_START_ORDERS := together axi_first core_first
 
 reset-start:
 	rm -rf $(RESET_START_OUT)

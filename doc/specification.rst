@@ -1195,7 +1195,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
        each slice is read from the first edge on and must answer SLVERR until
        ready, then OKAY for good, while hits are presented throughout.
        ``reset-start`` presents an access at the first ``axi_clk`` edge after
-       each release, together and alone
+       each release, together and with the AXI reset first
      - ``bench_4``, ``reset_start_1``
      - covered
    * - resets at the minimum length, together, from a random start state
@@ -1208,10 +1208,10 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``reset_start_1``
      - covered
    * - resets at the minimum length, alone, from a random start state
-     - ``reset-start``: from the same drawn states, ``axi_rst_n`` alone for 8
-       cycles and then ``rst_n`` alone for 8 cycles, with the same checks
+     - ``reset-start``: from the same drawn states, each reset alone for 8
+       cycles, then the other alone, in both orders, with the same checks
      - ``reset_start_1``
-     - covered for the AXI reset first; the core reset first is not run
+     - covered
    * - resets at the minimum length together, mid-traffic
      - ``resets``: both resets for 8 cycles at a random point of the traffic,
        then every slice comes back, and ``SCRATCH`` and a slice register read

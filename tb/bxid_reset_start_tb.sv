@@ -416,9 +416,8 @@ module bxid_reset_start_tb;
       end
 
       // The AXI reset alone, then the core reset alone, each with an access in
-      // its first cycle. The AXI domain goes first, so that a bridge state drawn
-      // at random cannot write into a slice after the core reset.
-      "alone": begin
+      // its first cycle
+      "axi_first": begin
         pulse(1'b0, 1'b1, reset_cycles);
         read_expect(13'h0010, 32'h0);
         read_expect(13'h000C, 32'h0);
@@ -427,6 +426,15 @@ module bxid_reset_start_tb;
           core_release("rst_n alone");
           wait_slice(0);
         join
+      end
+
+      // The core reset alone first, with the AXI domain still as drawn, then
+      // the AXI reset alone
+      "core_first": begin
+        pulse(1'b1, 1'b0, reset_cycles);
+        core_release("rst_n alone");
+        pulse(1'b0, 1'b1, reset_cycles);
+        read_expect(13'h0010, 32'h0);
       end
 
       default: fail($sformatf("no order named %s", order));
