@@ -88,3 +88,10 @@ signoff_bxid_2,sign-off,0.136,0.000,0.083,0,0,475037
 signoff_bxid_3,sign-off,0.136,0.000,0.083,0,0,475037
 top_drc_extra,DRC both rule sets,,,,,0,
 make_signoff_1,make signoff,,,,,,
+bench_4,RTL simulation,,,,,,
+bench_4_fault,RTL simulation,,,,,,
+bench_4_mutants,RTL simulation,,,,,,
+reset_check_1,RTL simulation,,,,,,
+reset_start_1,RTL simulation,,,,,,
+reset_start_retime,RTL simulation,,,,,,
+reset_start_enable,RTL simulation,,,,,,
