@@ -90,3 +90,10 @@ top_drc_extra,DRC both rule sets,,,,,0,
 make_signoff_1,make signoff,,,,,,
 handoff_fail_1,hand-off (damaged slice LEF),,,,,,
 handoff_1,hand-off,,,,,,
+bench_4,RTL simulation,,,,,,
+bench_4_fault,RTL simulation,,,,,,
+bench_4_mutants,RTL simulation,,,,,,
+reset_check_1,RTL simulation,,,,,,
+reset_start_1,RTL simulation,,,,,,
+reset_start_retime,RTL simulation,,,,,,
+reset_start_enable,RTL simulation,,,,,,
