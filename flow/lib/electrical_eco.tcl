@@ -1,4 +1,4 @@
-# Electrical ECO on a routed block
+# Electrical and setup ECO on a routed block
 #
 # The global route's estimate can read less load than extraction on a long
 # net, and sign-off counts the slow corner's capacitance 12% above the
@@ -53,6 +53,11 @@ if {[info exists macro_input_slew_limit]} {
       puts "eco: buffer at [$inst getName]/[[$iterm getMTerm] getName], slew [format %.3f $slew] ns"
     }
   }
+}
+
+# Setup repair on the extracted wires, for a level that sets a margin
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -skip_pin_swap -skip_size_down -setup_margin $eco_setup_margin
 }
 proc set_status {names status} {
   foreach name $names {
