@@ -66,6 +66,19 @@ proc checked_global_route {args} {
   }
 }
 
+# South-east corner of the margins
+# The east lane turns north there, past slice 1's corner, and its repeaters'
+# pins crowd Metal1. On the rebuilt slice's views one gcell edge there stayed
+# a track over Metal1's adjusted capacity, with the real tracks free, so the
+# corner keeps more of Metal1.
+set corner_slice [[[block] findInst u_slice1] getBBox]
+set die [[block] getDieArea]
+set corner_reach 50.0
+set_global_routing_region_adjustment [list \
+  [expr {[microns [$corner_slice xMax]] - $corner_reach}] [microns [$die yMin]] \
+  [microns [$die xMax]] [expr {[microns [$corner_slice yMin]] + $corner_reach}]] \
+  -layer Metal1 -adjustment 0.6
+
 set_propagated_clock [all_clocks]
 checked_global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
 estimate_parasitics -global_routing
