@@ -1,6 +1,7 @@
-# Verification checks: RTL coverage of both levels and the four-state reset check
+# Verification checks: RTL coverage of both levels, the four-state reset check
+# and the slice's other-drop count
 
-.PHONY: coverage coverage-top coverage-slice reset-check
+.PHONY: coverage coverage-top coverage-slice reset-check drop-count
 
 VERIFY_THREADS ?= 4
 
@@ -37,4 +38,19 @@ reset-check:
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
-CI_CHECKS += coverage reset-check
+# Other-drop count of the slice under a flood of bad-wire overlap words
+# Same models as the reset check. DROP_COUNT_RTL may name another copy of the
+# slice's sources.
+DROP_COUNT_OUT   ?= build/verif/drop_count
+DROP_COUNT_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bxid_slice.json"))["files"]))')
+DROP_COUNT_BENCH ?= tb/drop_count_tb.sv
+
+drop-count:
+	rm -rf $(DROP_COUNT_OUT)
+	mkdir -p $(DROP_COUNT_OUT)
+	printf '%s\n' $(DROP_COUNT_RTL) $(RESET_CHECK_MODELS) $(DROP_COUNT_BENCH) > $(DROP_COUNT_OUT)/sources.f
+	$(call run_four_state,$(DROP_COUNT_OUT),drop_count_tb,$(DROP_COUNT_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
+	grep '^DROP COUNT' $(DROP_COUNT_OUT)/simulation.log
+	grep -q '^DROP COUNT PASS' $(DROP_COUNT_OUT)/simulation.log
+
+CI_CHECKS += coverage reset-check drop-count

@@ -95,8 +95,9 @@ macro or an open supply pin), and then runs the model's tests, the sign-off
 command's lock, design and testbench checks on both levels (with mutants on
 the top), the floorplan and scan check, the two equivalence proofs of the
 placed slice, the sign-off command's early constraint check on both levels,
-its coverage check on both levels, the four-state reset check and the scan
-shift through the placed slice's chains. It closes with a line
+its coverage check on both levels, the four-state reset check, the slice's
+other-drop count under a flood of dropped overlap words and the scan shift
+through the placed slice's chains. It closes with a line
 `N passed, N failed`. A check that fails while signoff/pending lists it as
 `ci:NAME` is printed as open and counted in neither number. At present no
 check is listed so.
@@ -126,7 +127,7 @@ Other targets: `make synth-slice`, `make place-slice`, `make clock-slice`,
 `make route-slice`, `make finish-slice`, `make gds-slice`,
 `make abstract-slice`, `make synth-top`, `make place-top`, `make clock-top`,
 `make route-top`, `make finish-top`, `make gds-top`, `make equivalence-slice`, `make equivalence-slice-route`, `make equivalence-top`, `make equivalence-top-route`,
-`make check-floorplan`, `make coverage`, `make reset-check`,
+`make check-floorplan`, `make coverage`, `make reset-check`, `make drop-count`,
 `make scan-shift-slice`, `make scan-shift-top` and `make pictures`. The
 reference model writes the test cases with
 `python3 model/gen_cases.py --out tests/cases`.
