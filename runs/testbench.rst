@@ -127,3 +127,76 @@ testbench, mutant 99). The phase writes 235 of the 300 hits and drops
 (1.48 s in the sign-off command's slice build ``tb_slice``). Coverage stays at
 100% of lines and 99.56% of branches in the slice run and 99.70% in the top
 run (``tb_top``).
+
+Other-drop count under a flood
+------------------------------
+
+``DROPPED_OTHER`` counts overlap FIFO overflows, hits with a local wire
+outside 0 to 27 and hits that find a table double error. Up to three of these
+can fall in one cycle on one superlayer: an overflow on each link and a drop at
+the lookup of a word taken five cycles earlier. The slice testbench
+tb/drop_count_tb.sv runs ``bxid_slice`` with ``slice_index`` at 1 and the
+kit's SRAM models (``FUNCTIONAL``) in the four-state simulator. ``make
+drop-count`` runs it, and ``DROP_COUNT_RTL`` can point it at another copy of
+the sources.
+
+After the reset and the table's clear, a prelude sends 12 words on each link
+of superlayer 0 on the slice's overlap wires and 8 direct hits on wire 30, a
+few cycles apart and in the current crossing, so that ``HITS_OVERLAP`` must
+read 24 and ``HITS_DIRECT`` 8. Then both links of superlayer 0 are valid in
+every cycle for 400 cycles, and the direct stream is offered in every cycle.
+Every word of the flood lies on a wire that slice 1 does not hold (0 to 21 and
+50 to 95). The links carry no ready and one write port takes at most one word
+a cycle, so a link word is either dropped at a full FIFO or taken and dropped
+at the lookup. Either way it is exactly one count. A direct hit taken at the
+port is dropped at the lookup too. The expected figure is therefore the number
+of link words plus the direct hits seen to move at the port. ``LATE_HITS``
+and ``DROPPED_FULL`` must read 0, and ``ERR_STATUS`` must have bit 4 set and
+bits 1:0 clear. Bit 5 is set by the prelude, whose hits overflow the seeder's
+layer registers, and is not checked.
+
+drop_count_1 ran on the slice sources of commit 05e2427, taken with ``git
+archive`` into the build folder, where the front end still queued the events
+in a four-bit count that paid out one a cycle and saturated at 15.
+drop_count_2 ran on the sources with the two-bit event count per superlayer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - sources
+     - expected
+     - read
+     - result
+   * - drop_count_1
+     - before the two-bit event count
+     - 803
+     - 424
+     - ``DROP COUNT FAIL``
+   * - drop_count_2
+     - with the two-bit event count
+     - 803
+     - 803
+     - ``DROP COUNT PASS``
+
+From drop_count_1:
+
+::
+
+   link words 800, direct hits taken 3
+   HITS_DIRECT 8 (expected 8), HITS_OVERLAP 24 (expected 24), LATE_HITS 0, DROPPED_FULL 0, ERR_STATUS 00000030
+   DROP COUNT FAIL expected 803 read 424, 1 checks failed
+   ERROR: tb/drop_count_tb.sv:228: DROPPED_OTHER or the hit counters do not match
+
+The old count lost 379 drops. A copy of the testbench with a probe on the
+front end's events (not kept) counted, over the same run, 229 cycles with two
+drop events on superlayer 0, 82 with three and 99 with one. The old queue
+held 14 events at most before a cycle's new ones and first saturated about 20
+cycles into the flood. The flood reaches a steady two drops a cycle because
+the higher link's FIFO is never served while the lower one holds words, and
+three in the cycles where a marker or a table slot stalls the write port.
+
+Each run takes well under a second. The same testbench also passed in
+Verilator (``--binary --timing``) with the same figures, outside the make
+target. Not run: superlayer 1, whose path is a copy of the same code, drops
+from table double errors, and any netlist.
