@@ -1126,38 +1126,47 @@ module bxid_tb;
   endtask
 
   // A slice takes a hit on one of its boundary wires in nearly every cycle
-  // and copies each to the neighbour, whose superlayer 1 path loses every
-  // fourth cycle to its table slot. The neighbour's overlap queue overflows,
-  // and every copy is either written or dropped and counted.
-  task automatic overlap_overflow(int source, int target, int wire_number);
+  // and copies each to the neighbour, whose path for that superlayer loses
+  // every fourth cycle to its table slot. The neighbour's overlap queue
+  // overflows, and every copy is either written or dropped and counted.
+  //
+  // The bus steps every three cycles until well after the source has taken
+  // the last hit (about 170 cycles), so window tokens take issue cycles as
+  // well. Every hit carries the crossing the bus ends on, so none is late.
+  task automatic overlap_overflow(int superlayer, int source, int target, int wire_number);
     int hits;
+    int crossings;
+    int hit_crossing;
     logic [31:0] direct;
     logic [31:0] overlap;
     logic [31:0] dropped;
     logic [31:0] status;
     hits = 120;
+    crossings = 64;
     current_bus = int'(crossing_number);
+    hit_crossing = current_bus + crossings;
     slice_write(target, SLOT, 32'h0000_0004);
     slice_write(source, ERR_STATUS, 32'h3F);
     slice_write(target, ERR_STATUS, 32'h3F);
     clear_counters(source);
     clear_counters(target);
-    write_ok(table_address(source, 4, wire_number - 24 * source + 2), 32'h0);
-    write_ok(table_address(target, 4, wire_number - 24 * target + 2), 32'h0);
+    write_ok(table_address(source, 4 * superlayer, wire_number - 24 * source + 2), 32'h0);
+    write_ok(table_address(target, 4 * superlayer, wire_number - 24 * target + 2), 32'h0);
     gen_begin();
+    gen_advance(crossings);
     for (int i = 0; i < hits; i++)
-      gen_hit(1, i, hit_word(0, wire_number, (32 * (current_bus + 40) + i % 32) % (32 * ORBIT)));
+      gen_hit(superlayer, i, hit_word(0, wire_number, (32 * hit_crossing + i % 32) % (32 * ORBIT)));
     play_generated();
     step(50);
     slice_read(source, HITS_DIRECT, direct);
     slice_read(target, HITS_OVERLAP, overlap);
     slice_read(target, DROPPED_OTHER, dropped);
     slice_read(target, ERR_STATUS, status);
-    $display("overlap overflow on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
-             wire_number, direct, source, overlap, dropped, target);
+    $display("overlap overflow in superlayer %0d on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
+             superlayer, wire_number, direct, source, overlap, dropped, target);
     if (direct != hits || overlap + dropped != hits || dropped == 0 || status[4] !== 1'b1)
-      fail($sformatf("overlap overflow on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
-                     wire_number, direct, overlap, dropped, status));
+      fail($sformatf("overlap overflow in superlayer %0d on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
+                     superlayer, wire_number, direct, overlap, dropped, status));
     slice_expect(target, LATE_HITS, 32'h0);
     slice_write(target, ERR_STATUS, 32'h3F);
     slice_expect(target, ERR_STATUS, 32'h0);
@@ -1217,9 +1226,9 @@ module bxid_tb;
     hits = 300;
     lost_markers = 10;
 
-    // The overlap runs leave hits 40 crossings ahead in layer 4 of slices 0
-    // and 1. Their windows are closed first, so that the counts below start
-    // from empty hit registers.
+    // The overlap runs leave hits of the last crossing in layers 0 and 4 of
+    // slices 0 and 1. Their windows are closed first, so that the counts below
+    // start from empty hit registers.
     current_bus = int'(crossing_number);
     gen_begin();
     gen_advance(60);
@@ -1318,8 +1327,10 @@ module bxid_tb;
   task automatic run_drops();
     load_case(case_name);
     run_case();
-    overlap_overflow(1, 0, 24);
-    overlap_overflow(0, 1, 22);
+    for (int superlayer = 0; superlayer < 2; superlayer++) begin
+      overlap_overflow(superlayer, 1, 0, 24);
+      overlap_overflow(superlayer, 0, 1, 22);
+    end
     full_hit_buffer();
   endtask
 
