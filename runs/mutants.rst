@@ -231,3 +231,93 @@ Slice 99 is caught, so the slice now kills 29 of 30 mutants in all modules
 and 19 of 20 in control logic. The two survivors left are argued above to
 change no output of the chip. The top configuration runs the same testbench
 in the full sign-off of the top.
+
+mutants_4 and mutants_5: overlap overflow in superlayer 0
+---------------------------------------------------------
+
+Once the other-drop event became a count per superlayer path, the slice's
+full sign-off run (on a clean clone, before the change below) caught 28 of
+30 mutants in all modules and kept a new survivor::
+
+   note: survivor 3 (all): rtl/slice/hit_ingest.sv:446: u_front.u_hit_ingest.g_path[0].overflow_q[1] stuck at 0 ...
+
+With this mutant a word dropped by superlayer 0's overlap FIFO from the
+higher neighbour is neither counted in ``DROPPED_OTHER`` nor flagged in
+``ERR_STATUS`` bit 4. The overflow phase of ``drops`` only ever flooded
+superlayer 1 (slice 1 into slice 0 on wire 24, slice 0 into slice 1 on wire
+22), so no superlayer 0 FIFO was filled faster than it drained, in either
+direction.
+
+The phase now takes the superlayer as a parameter and runs four times, once
+per superlayer and direction. In each run the source slice gets 120 hits back
+to back on one stream in layer 0 of the superlayer, on its boundary wire (24
+for slice 1, 22 for slice 0), with zero offsets in both slices' tables. The
+target slice runs with ``SLOT`` = 4, so it loses every fourth issue cycle to
+its table slot and the 4-deep FIFO overflows. The run checks that the source
+wrote all 120 hits, that the target's written and dropped copies add up to
+120 with at least one dropped, and that ``ERR_STATUS`` bit 4 is set.
+
+The old phase also held the crossing bus still for the whole hit stream,
+which the interface (section Top-level ports) does not allow. The bus now
+steps every three cycles over 64 crossings, which outlasts the source's
+intake by about 20 cycles, and every hit carries the crossing the bus ends
+on, so none is late. The window tokens now take issue cycles as well.
+
+Tried by hand with the mutant edited into a copy of the slice, the old
+testbench passed ``drops`` and the new one fails::
+
+   ERROR cycle 31335: overlap overflow in superlayer 0 on wire 24: 120 direct, 99 overlap, 0 dropped, ERR_STATUS 00000020
+
+The testbench was first run with ``signoff run signoff/bxid.toml --only
+lock,design,bench -j 4`` into ``build/signoff/bench_drops``. Lock, design
+and bench (15 of 15 items, 36 s) passed, and every overflow run writes 99
+copies and drops 21::
+
+   overlap overflow in superlayer 0 on wire 24: 120 direct hits in slice 1, 99 written and 21 dropped in slice 0
+   overlap overflow in superlayer 0 on wire 22: 120 direct hits in slice 0, 99 written and 21 dropped in slice 1
+   overlap overflow in superlayer 1 on wire 24: 120 direct hits in slice 1, 99 written and 21 dropped in slice 0
+   overlap overflow in superlayer 1 on wire 22: 120 direct hits in slice 0, 99 written and 21 dropped in slice 1
+   full hit buffer: 253 hits written and 75 words dropped in slice 0
+   BENCH PASS
+
+The mutant runs used ``--only lock,design,bench,mutants -j 4``, mutants_4 on
+the slice configuration into ``build/signoff/mutants_slice`` and mutants_5 on
+the top configuration into ``build/signoff/mutants_top``::
+
+   mutants_4: PASS  mutants      2 of 2 items passed, 292 s
+              note: survivor 6 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted ...
+              note: survivor 91 (control): rtl/slice/overlap_link.sv:76: u_front.u_overlap_link.col_load[1] stuck at 1 ...
+   mutants_5: PASS  mutants      2 of 2 items passed, 682 s
+              note: survivor 91 (control): rtl/top/segment_merge.sv:185: u_segment_merge.stage1_valid is never reset
+              note: survivor 110 (control): rtl/slice/segment_queue.sv:48: u_slice0.u_queue.entry_ready stuck at 1
+
+Mutant 3 is now caught by ``drops``. The two slice survivors left are 5 and
+91 above (the fit lane's tag bit is numbered 6 since the RTL change), both
+argued to change no output of the chip. The top keeps its two survivors of
+mutants2, 91 and 110, argued above as well. Lock, design and bench passed in
+both runs (bench 15 of 15 items, 61 s in mutants_4 and 48 s in mutants_5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - all modules, before
+     - all modules, after
+     - control logic, before
+     - control logic, after
+   * - slice
+     - 28 of 30 (clean-clone sign-off)
+     - 29 of 30 (mutants_4)
+     - 19 of 20 (clean-clone sign-off)
+     - 19 of 20 (mutants_4)
+   * - top
+     - 30 of 30 (mutants2)
+     - 30 of 30 (mutants_5)
+     - 18 of 20 (mutants2)
+     - 18 of 20 (mutants_5)
+
+Mutants 100 and 108 of the slice's control logic were proved equivalent in
+both slice runs and are left out of the count. Coverage, the gate-level runs
+and every later check were not part of these runs. The full hit buffer phase
+still fills hit buffer 1 with the bus standing, as described above, and was
+left as it is.
