@@ -1,6 +1,7 @@
-# Verification checks: RTL coverage of both levels and the reset checks
+# Verification checks: RTL coverage of both levels, the reset checks and
+# the slice's other-drop count
 
-.PHONY: coverage coverage-top coverage-slice reset-check reset-start
+.PHONY: coverage coverage-top coverage-slice reset-check reset-start drop-count
 
 VERIFY_THREADS ?= 4
 
@@ -37,7 +38,7 @@ reset-check:
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
-CI_CHECKS += coverage reset-check reset-start
+CI_CHECKS += coverage reset-check reset-start drop-count
 
 # Resets of the minimum length from a random start state
 # Each seed draws a new start state and runs three orders: the two resets
@@ -61,3 +62,18 @@ reset-start:
 	  else echo "FAIL  $$order seed $$seed"; failed=$$((failed + 1)); fi; \
 	done; done; \
 	echo "$$failed failed"; test $$failed -eq 0
+
+# Other-drop count of the slice under a flood of bad-wire overlap words
+# Same models as the reset check. DROP_COUNT_RTL may name another copy of the
+# slice's sources.
+DROP_COUNT_OUT   ?= build/verif/drop_count
+DROP_COUNT_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bxid_slice.json"))["files"]))')
+DROP_COUNT_BENCH ?= tb/drop_count_tb.sv
+
+drop-count:
+	rm -rf $(DROP_COUNT_OUT)
+	mkdir -p $(DROP_COUNT_OUT)
+	printf '%s\n' $(DROP_COUNT_RTL) $(RESET_CHECK_MODELS) $(DROP_COUNT_BENCH) > $(DROP_COUNT_OUT)/sources.f
+	$(call run_four_state,$(DROP_COUNT_OUT),drop_count_tb,$(DROP_COUNT_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
+	grep '^DROP COUNT' $(DROP_COUNT_OUT)/simulation.log
+	grep -q '^DROP COUNT PASS' $(DROP_COUNT_OUT)/simulation.log
