@@ -9,3 +9,9 @@ SIMULATOR ?= poppy
 run_four_state = $(SIMULATOR) sim $(addprefix +define+,$5) -nospecify $(addprefix -v ,$4) \
     --timescale 1ns/1ps -f $3 --top $2 --seed 1 --threads $(VERIFY_THREADS) > $1/simulation.log 2>&1 \
   || { grep -E '^ERROR' $1/simulation.log | head -20; tail -3 $1/simulation.log; exit 1; }
+
+# Four-state run of a testbench with plusargs, for runs that take a case or a
+# test name. $(call run_bench,FOLDER,TOP,FILE_LIST,LIBRARY_FILES,DEFINES,PLUSARGS)
+run_bench = $(SIMULATOR) sim $(addprefix +define+,$5) -nospecify $(addprefix -v ,$4) \
+    --timescale 1ns/1ps -f $3 --top $2 --seed 1 --threads $(VERIFY_THREADS) $6 > $1/simulation.log 2>&1 \
+  || { grep -E '^ERROR' $1/simulation.log | head -20; tail -3 $1/simulation.log; exit 1; }
