@@ -21,6 +21,14 @@ DRAIN_CYCLES = 160
 SPACING = 90
 SPOILT = 0.2
 
+# Envelope traffic: track spacing of each phase in crossings, tracks per phase,
+# quiet crossings after a phase's last track, and the slice that takes them
+ENVELOPE_SPACINGS = (200, 150, 120, 100, 90, 80, 70, 60, 50, 40, 30, 25, 20, 18, 17)
+ENVELOPE_TRACKS = 16
+ENVELOPE_GAP = 300
+ENVELOPE_READ_AHEAD = 100
+ENVELOPE_SLICE = 1
+
 # Latency budget in core cycles, in pipeline order
 LATENCY_BUDGET = (
     ("top input, router", 3),
@@ -797,9 +805,95 @@ def case_fitstress(seed):
     return case
 
 
+def envelope_case(name, seed, meantimer):
+    setting = "on" if meantimer else "off"
+    spacings = ", ".join(str(spacing) for spacing in ENVELOPE_SPACINGS)
+    case = Case(name, seed, 200, [
+        f"Operating envelope with the mean-timer test {setting}: eight-hit tracks in slice {ENVELOPE_SLICE}",
+        f"only, in phases of {ENVELOPE_TRACKS} tracks spaced {spacings} crossings apart,",
+        f"each phase followed by {ENVELOPE_GAP} quiet crossings. The phases file gives, for every",
+        "phase, its spacing, its first group, the group at which the counters are read, the",
+        "group at which the next phase starts, and the window, closing group and expected",
+        "segment of every track, as the model gives them with nothing dropped.",
+    ])
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for s in range(model.SLICES):
+        case.registers.append((model.slice_address(s, 0x01), 0x1611 if meantimer else 0x0611))
+
+    low, high = 24 * ENVELOPE_SLICE + 4, 24 * ENVELOPE_SLICE + 19
+    phases = []
+    first = 4
+    for spacing in ENVELOPE_SPACINGS:
+        tracks = [first + spacing * index for index in range(ENVELOPE_TRACKS)]
+        for crossing in tracks:
+            add_muon(case, rng, crossing, low, high, 120)
+        following = tracks[-1] + ENVELOPE_GAP
+        phases.append((spacing, tracks, first, following - ENVELOPE_READ_AHEAD, following))
+        first = following
+    case.last_crossing = max(case.last_crossing, first)
+    case.phases = phases
+    return case
+
+
+def case_envelope_on(seed):
+    return envelope_case("envelope_on", seed, True)
+
+
+def case_envelope_off(seed):
+    return envelope_case("envelope_off", seed, False)
+
+
+def envelope_segments(case):
+    """Expected segment of every phase's tracks, or the problems that stop the case.
+
+    Window numbers repeat every orbit, so the segments, which leave in window
+    order, are taken in turn.
+    """
+    problems = []
+    segments = list(case.block.segments)
+    tracks = sum(len(phase[1]) for phase in case.phases)
+    if len(segments) != tracks:
+        problems.append(f"{len(segments)} segments for {tracks} tracks")
+        segments += [0] * tracks
+    table = []
+    position = 0
+    for spacing, crossings, first, read, following in case.phases:
+        expected = []
+        for crossing in crossings:
+            window = (case.start + crossing) % model.CROSSINGS
+            word = segments[position]
+            position += 1
+            if word & 0xFFF != window:
+                problems.append(f"track at crossing {crossing} has no segment of its own")
+            expected.append((window, case.first_cycle(crossing + WINDOW_LENGTH), word))
+        table.append((spacing, first, read, following, expected))
+    return table, problems
+
+
+def write_phases(case, folder):
+    groups = len(case.cycle_groups)
+    lines = case.header("phases")
+    lines.append("// phase count and the slice with the tracks, then per phase: spacing in crossings,")
+    lines.append("// track count, first group, counter read group, end group, and per track the window,")
+    lines.append("// the group that first shows its closing crossing, and the expected segment")
+    lines.append(f"{len(case.phase_table):08x} {ENVELOPE_SLICE:08x}")
+    for spacing, first, read, following, expected in case.phase_table:
+        end = min(case.first_cycle(following), groups)
+        lines.append(f"{spacing:08x} {len(expected):08x} {case.first_cycle(first):08x} "
+                     f"{case.first_cycle(read):08x} {end:08x}")
+        for window, closing, word in expected:
+            lines.append(f"{window:08x} {closing:08x} {word >> 32:08x} {word & 0xFFFFFFFF:08x}")
+    with open(os.path.join(folder, f"{case.name}.phases"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
     case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
+    case_envelope_on, case_envelope_off,
 )
 
 
@@ -819,6 +913,9 @@ def main(argv):
             seed = args.seed + 1000 * index + attempt
             case = factory(seed)
             differing = case.build()
+            if hasattr(case, "phases"):
+                case.phase_table, problems = envelope_segments(case)
+                differing += problems
             if not differing:
                 break
         else:
@@ -826,6 +923,8 @@ def main(argv):
             failures += 1
             continue
         case.write(args.out)
+        if hasattr(case, "phases"):
+            write_phases(case, args.out)
         print(case.summary())
         if hasattr(case, "latency_budget"):
             print(f"{name}: {case.notes[-2]}; {case.notes[-1]}")
