@@ -2267,6 +2267,320 @@ module bxid_tb;
     read_expect(ADDR_ID, 32'h4258_4944, "ID after test mode");
   endtask
 
+
+  //--------------------------------------------------------------------------
+  // Operating envelope: drops and lost tracks in each phase of track spacing
+
+  localparam int PHASE_WORDS = 1 << 12;
+  localparam int MAX_PHASES = 32;
+  localparam int MAX_TRACKS = 64;
+  localparam int DROP_COUNTERS = 5;
+
+  // Rise in the fastest latency from the first to the last quarter of a
+  // phase's tracks above which its backlog is taken to grow. The fastest
+  // track of a quarter waits for no other candidate in a steady phase, so the
+  // two stay within a few cycles, while a slice that falls behind rises by
+  // hundreds and would fill its hit buffers over a longer phase.
+  localparam int BACKLOG_GROWTH = 32;
+
+  logic [31:0] phase_words [PHASE_WORDS];
+  int phase_count = 0;
+  int envelope_slice = 0;
+  int phase_spacing [MAX_PHASES];
+  int phase_tracks [MAX_PHASES];
+  int phase_first [MAX_PHASES];
+  int phase_read [MAX_PHASES];
+  int phase_end [MAX_PHASES];
+  logic [11:0] track_window [MAX_PHASES][MAX_TRACKS];
+  int track_closing [MAX_PHASES][MAX_TRACKS];
+  logic [63:0] track_segment [MAX_PHASES][MAX_TRACKS];
+  bit phase_done [MAX_PHASES];
+  longint phase_drops [MAX_PHASES][DROP_COUNTERS];
+  longint phase_other_full [MAX_PHASES];
+  longint phase_candidates [MAX_PHASES];
+  int drop_words [DROP_COUNTERS] = '{DROPPED_FULL, DROPPED_OTHER, LATE_HITS, SEEDER_OVERFLOW, BUF_DOUBLE};
+  string drop_names [DROP_COUNTERS] = '{"DROPPED_FULL", "DROPPED_OTHER", "LATE_HITS", "SEEDER_OVERFLOW", "BUF_DOUBLE"};
+
+  // No word of a phase file is all ones, so that value marks a word that the
+  // file did not fill, also in two-state simulators.
+  function automatic bit phase_word_bad(int index);
+    return index >= PHASE_WORDS || $isunknown(phase_words[index]) || phase_words[index] == 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic load_phases(string name);
+    int file;
+    int index;
+    string phase_file;
+    phase_file = {case_folder, "/", name, ".phases"};
+    file = $fopen(phase_file, "r");
+    if (file == 0) begin
+      fail($sformatf("phase file %s is missing", phase_file));
+      $fatal(1, "envelope run has no phases");
+    end
+    $fclose(file);
+    foreach (phase_words[i])
+      phase_words[i] = 32'hFFFF_FFFF;
+    $readmemh(phase_file, phase_words);
+    if (phase_word_bad(0) || phase_word_bad(1) || phase_words[0] == 0 || phase_words[0] > MAX_PHASES ||
+        phase_words[1] > 3) begin
+      fail($sformatf("phase file %s could not be read", phase_file));
+      $fatal(1, "envelope run has no phases");
+    end
+    phase_count = int'(phase_words[0]);
+    envelope_slice = int'(phase_words[1]);
+    index = 2;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      for (int i = 0; i < 5; i++)
+        if (phase_word_bad(index + i)) begin
+          fail($sformatf("phase %0d of %0d missing from %s", phase + 1, phase_count, phase_file));
+          $fatal(1, "envelope run has a phase without a record");
+        end
+      phase_spacing[phase] = int'(phase_words[index]);
+      phase_tracks[phase] = int'(phase_words[index + 1]);
+      phase_first[phase] = int'(phase_words[index + 2]);
+      phase_read[phase] = int'(phase_words[index + 3]);
+      phase_end[phase] = int'(phase_words[index + 4]);
+      index += 5;
+      if (phase_tracks[phase] < 1 || phase_tracks[phase] > MAX_TRACKS ||
+          phase_first[phase] >= phase_read[phase] || phase_read[phase] >= phase_end[phase] ||
+          phase_end[phase] > stim_groups || (phase > 0 && phase_first[phase] != phase_end[phase - 1])) begin
+        fail($sformatf("phase %0d in %s has bad groups", phase + 1, phase_file));
+        $fatal(1, "envelope run has a bad phase record");
+      end
+      for (int track = 0; track < phase_tracks[phase]; track++) begin
+        if (phase_word_bad(index) || phase_word_bad(index + 1) || phase_word_bad(index + 2) ||
+            phase_word_bad(index + 3)) begin
+          fail($sformatf("track %0d of phase %0d missing from %s", track + 1, phase + 1, phase_file));
+          $fatal(1, "envelope run has a phase without its tracks");
+        end
+        track_window[phase][track] = phase_words[index][11:0];
+        track_closing[phase][track] = int'(phase_words[index + 1]);
+        track_segment[phase][track] = {phase_words[index + 2], phase_words[index + 3]};
+        index += 4;
+      end
+    end
+    if (!phase_word_bad(index)) begin
+      fail($sformatf("%s holds more than %0d phases", phase_file, phase_count));
+      $fatal(1, "envelope run has a bad phase file");
+    end
+  endtask
+
+  // Drop counters and candidates of the track slice, full-buffer drops of the others
+  task automatic read_drop_counters(output longint drops [DROP_COUNTERS], output longint other_full,
+                                    output longint candidates);
+    logic [31:0] value;
+    for (int i = 0; i < DROP_COUNTERS; i++) begin
+      slice_read(envelope_slice, drop_words[i], value);
+      if ($isunknown(value))
+        fail($sformatf("slice %0d %s read as %h", envelope_slice, drop_names[i], value));
+      drops[i] = value;
+    end
+    other_full = 0;
+    for (int slice = 0; slice < 4; slice++)
+      if (slice != envelope_slice) begin
+        slice_read(slice, DROPPED_FULL, value);
+        if ($isunknown(value))
+          fail($sformatf("slice %0d DROPPED_FULL read as %h", slice, value));
+        other_full += value;
+      end
+    slice_read(envelope_slice, CANDIDATES, value);
+    if ($isunknown(value))
+      fail($sformatf("slice %0d CANDIDATES read as %h", envelope_slice, value));
+    candidates = value;
+  endtask
+
+  task automatic run_envelope();
+    logic [31:0] window_value;
+    longint play_edge;
+    int seg_base;
+    int edge_base;
+    int clean_spacing;
+    bit envelope_open;
+    longint previous_drops [DROP_COUNTERS];
+    longint previous_other;
+    longint previous_candidates;
+    int matched [MAX_PHASES][MAX_TRACKS];
+    int changed [MAX_PHASES][MAX_TRACKS];
+    int latency [MAX_PHASES][MAX_TRACKS];
+    int extra [MAX_PHASES];
+    int spill [MAX_PHASES];
+
+    load_case(case_name);
+    load_phases(case_name);
+    reset_all();
+    apply_case_config();
+    slice_read(envelope_slice, WINDOW, window_value);
+    $display("envelope: %0d phases in slice %0d, WINDOW %h, MEANTIMER %0d",
+             phase_count, envelope_slice, window_value, window_value[12]);
+    read_drop_counters(previous_drops, previous_other, previous_candidates);
+    foreach (phase_done[i])
+      phase_done[i] = 1'b0;
+
+    // The output is compared per phase below, since drops change the order.
+    compare_segments = 1'b0;
+    seg_base = seg_words.size();
+    edge_base = seg_edge.size();
+    play_edge = edge_count;
+    fork
+      play();
+      for (int phase = 0; phase < phase_count; phase++) begin
+        longint now [DROP_COUNTERS];
+        longint other_full;
+        longint candidates;
+        wait (play_index >= phase_read[phase]);
+        read_drop_counters(now, other_full, candidates);
+        for (int i = 0; i < DROP_COUNTERS; i++) begin
+          phase_drops[phase][i] = now[i] - previous_drops[i];
+          previous_drops[i] = now[i];
+        end
+        phase_other_full[phase] = other_full - previous_other;
+        previous_other = other_full;
+        phase_candidates[phase] = candidates - previous_candidates;
+        previous_candidates = candidates;
+        if (play_index >= phase_end[phase])
+          fail($sformatf("counter reads of phase %0d ran into the next phase", phase + 1));
+        else
+          phase_done[phase] = 1'b1;
+      end
+    join
+    wait_hits_taken();
+    step(3000);
+
+    // The other slices carry only markers, so any other drop there is one
+    // that no phase would show.
+    for (int slice = 0; slice < 4; slice++)
+      for (int i = 1; i < DROP_COUNTERS && slice != envelope_slice; i++) begin
+        logic [31:0] value;
+        slice_read(slice, drop_words[i], value);
+        if (value !== 0)
+          fail($sformatf("slice %0d %s reads %h at the end", slice, drop_names[i], value));
+      end
+
+    // Segments belong to the phase whose groups were playing when they left.
+    foreach (matched[p, t]) begin
+      matched[p][t] = 0;
+      changed[p][t] = 0;
+      latency[p][t] = -1;
+    end
+    foreach (extra[p]) begin
+      extra[p] = 0;
+      spill[p] = 0;
+    end
+    for (int i = seg_base; i < seg_words.size(); i++) begin
+      longint group;
+      int phase;
+      bit found;
+      group = seg_edge[edge_base + i - seg_base] - play_edge - 1;
+      phase = 0;
+      while (phase + 1 < phase_count && group >= phase_end[phase])
+        phase++;
+      found = 1'b0;
+      for (int track = 0; track < phase_tracks[phase] && !found; track++)
+        if (seg_words[i][11:0] == track_window[phase][track]) begin
+          found = 1'b1;
+          latency[phase][track] = int'(group) - track_closing[phase][track];
+          if (seg_words[i] === track_segment[phase][track])
+            matched[phase][track]++;
+          else
+            changed[phase][track]++;
+        end
+
+      // a window of the previous phase, whose backlog outlasted the gap
+      for (int track = 0; phase > 0 && track < phase_tracks[phase - 1] && !found; track++)
+        if (seg_words[i][11:0] == track_window[phase - 1][track]) begin
+          found = 1'b1;
+          spill[phase]++;
+          latency[phase - 1][track] = int'(group) - track_closing[phase - 1][track];
+          if (seg_words[i] === track_segment[phase - 1][track])
+            matched[phase - 1][track]++;
+          else
+            changed[phase - 1][track]++;
+        end
+
+      if (!found)
+        extra[phase]++;
+    end
+
+    clean_spacing = 0;
+    envelope_open = 1'b1;
+    for (int phase = 0; phase < phase_count; phase++) begin
+      int exact;
+      int lost;
+      int altered;
+      int slowest;
+      int early_sum;
+      int late_sum;
+      int early_fastest;
+      int late_fastest;
+      int quarter;
+      longint dropped;
+      bit growing;
+      bit clean;
+      string verdict;
+      if (!phase_done[phase]) begin
+        fail($sformatf("phase %0d (spacing %0d) has no result", phase + 1, phase_spacing[phase]));
+        continue;
+      end
+      exact = 0;
+      lost = 0;
+      altered = 0;
+      slowest = 0;
+      for (int track = 0; track < phase_tracks[phase]; track++) begin
+        if (matched[phase][track] == 1) begin
+          exact++;
+        end else begin
+          lost++;
+          if (changed[phase][track] != 0)
+            altered++;
+        end
+        if (latency[phase][track] > slowest)
+          slowest = latency[phase][track];
+      end
+
+      // latency of the first and last quarter of the tracks, which tells a
+      // backlog that grows through the phase from a steady one
+      quarter = (phase_tracks[phase] + 3) / 4;
+      early_sum = 0;
+      late_sum = 0;
+      early_fastest = -1;
+      late_fastest = -1;
+      for (int track = 0; track < quarter; track++) begin
+        early_sum += latency[phase][track];
+        late_sum += latency[phase][phase_tracks[phase] - 1 - track];
+        if (latency[phase][track] >= 0 && (early_fastest < 0 || latency[phase][track] < early_fastest))
+          early_fastest = latency[phase][track];
+        if (latency[phase][phase_tracks[phase] - 1 - track] >= 0 &&
+            (late_fastest < 0 || latency[phase][phase_tracks[phase] - 1 - track] < late_fastest))
+          late_fastest = latency[phase][phase_tracks[phase] - 1 - track];
+      end
+      dropped = phase_other_full[phase];
+      for (int i = 0; i < DROP_COUNTERS; i++)
+        dropped += phase_drops[phase][i];
+      growing = late_fastest - early_fastest > BACKLOG_GROWTH;
+      clean = dropped == 0 && lost == 0 && extra[phase] == 0 && spill[phase] == 0 && !growing;
+      verdict = "not clean";
+      if (clean)
+        verdict = "clean";
+      else if (growing && dropped == 0 && lost == 0)
+        verdict = "backlog grows";
+      $display("PHASE spacing %0d: tracks %0d, out %0d, lost %0d (changed %0d), extra %0d, spill %0d, DROPPED_FULL %0d, DROPPED_OTHER %0d, LATE_HITS %0d, SEEDER_OVERFLOW %0d, BUF_DOUBLE %0d, other slices DROPPED_FULL %0d, candidates %0d, latency first quarter fastest %0d mean %0d, last quarter fastest %0d mean %0d, max %0d, %s",
+               phase_spacing[phase], phase_tracks[phase], exact, lost, altered, extra[phase], spill[phase],
+               phase_drops[phase][0], phase_drops[phase][1], phase_drops[phase][2], phase_drops[phase][3],
+               phase_drops[phase][4], phase_other_full[phase], phase_candidates[phase], early_fastest,
+               early_sum / quarter, late_fastest, late_sum / quarter, slowest, verdict);
+      if (clean && envelope_open)
+        clean_spacing = phase_spacing[phase];
+      else
+        envelope_open = 1'b0;
+    end
+
+    if (error_count != 0)
+      $fatal(1, "envelope run failed with %0d errors", error_count);
+    if (clean_spacing == 0)
+      $display("ENVELOPE MEANTIMER %0d: no clean spacing down from %0d crossings", window_value[12], phase_spacing[0]);
+    else
+      $display("ENVELOPE MEANTIMER %0d: shortest clean spacing %0d crossings", window_value[12], clean_spacing);
+  endtask
   //--------------------------------------------------------------------------
 
   initial begin
@@ -2284,6 +2598,7 @@ module bxid_tb;
       "resets": run_resets();
       "fitstress": run_fitstress();
       "modes": run_modes();
+      "envelope": run_envelope();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     step(20);
