@@ -1,6 +1,6 @@
 # Verification checks: RTL coverage of both levels and the four-state reset check
 
-.PHONY: coverage coverage-top coverage-slice reset-check
+.PHONY: coverage coverage-top coverage-slice reset-check envelope envelope-on envelope-off
 
 VERIFY_THREADS ?= 4
 
@@ -36,5 +36,23 @@ reset-check:
 	printf '%s\n' $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) $(RESET_CHECK_BENCH) > $(RESET_CHECK_OUT)/sources.f
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
+
+# Operating envelope of the mean-timer setting
+# One testbench run for each setting of MEANTIMER, each replaying its model
+# case of phases with shorter and shorter track spacing in one slice. A run
+# fails when a counter can't be read or a phase has no result, and passes
+# with whatever spacing it measures, so the closing line is the figure.
+ENVELOPE_OUT   ?= build/verif/envelope
+ENVELOPE_CASES ?= tests/cases
+
+envelope: envelope-on envelope-off
+
+envelope-on envelope-off: envelope-%:
+	rm -rf $(ENVELOPE_OUT)/$*
+	mkdir -p $(ENVELOPE_OUT)/$*
+	printf '%s\n' $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) tb/bxid_tb.sv > $(ENVELOPE_OUT)/$*/sources.f
+	$(call run_bench,$(ENVELOPE_OUT)/$*,bxid_tb,$(ENVELOPE_OUT)/$*/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL,+test=envelope +case=envelope_$* +cases=$(ENVELOPE_CASES))
+	grep -q '^BENCH PASS' $(ENVELOPE_OUT)/$*/simulation.log
+	grep '^ENVELOPE MEANTIMER' $(ENVELOPE_OUT)/$*/simulation.log
 
 CI_CHECKS += coverage reset-check
