@@ -88,3 +88,9 @@ signoff_bxid_2,sign-off,0.136,0.000,0.083,0,0,475037
 signoff_bxid_3,sign-off,0.136,0.000,0.083,0,0,475037
 top_drc_extra,DRC both rule sets,,,,,0,
 make_signoff_1,make signoff,,,,,,
+envelope_1,RTL simulation,,,,,,
+envelope_2,RTL simulation,,,,,,
+envelope_3,RTL simulation,,,,,,
+envelope_4,RTL simulation,,,,,,
+envelope_5,RTL simulation,,,,,,
+envelope_6,reference model,,,,,,

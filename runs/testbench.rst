@@ -127,3 +127,291 @@ testbench, mutant 99). The phase writes 235 of the 300 hits and drops
 (1.48 s in the sign-off command's slice build ``tb_slice``). Coverage stays at
 100% of lines and 99.56% of branches in the slice run and 99.70% in the top
 run (``tb_top``).
+
+envelope_1 and envelope_2: operating envelope of the mean-timer setting
+--------------------------------------------------------------------------
+
+These two runs find how closely tracks can follow each other in one slice
+before the slice drops hits or loses segments, once with the mean-timer test
+on (``MEANTIMER`` 1, run envelope_1) and once with it off (``MEANTIMER`` 0,
+run envelope_2). The model cases ``envelope_on`` and ``envelope_off`` place
+eight-hit tracks, made as in the other cases, in slice 1 only. Each case has
+15 phases of 16 tracks, spaced 200, 150, 120, 100, 90, 80, 70, 60, 50, 40,
+30, 25, 20, 18 and 17 crossings apart, and every phase is followed by 300
+quiet crossings. The bus steps at the LHC rate (3, 3 and 4 cycles), with the
+window length at 17, ``MIN_LAYERS`` at 6, ``CHI2_MAX`` at 100 and random
+offsets of 0 to 24 counts. ``make envelope`` runs the testbench's
+``envelope`` run on both cases in the simulator, about 3 s each. The runs
+here were made with ``make -j2 envelope VERIFY_THREADS=2``.
+
+We judge each phase as follows.
+
+* Dropped hits are the rise over the phase in ``DROPPED_FULL``,
+  ``DROPPED_OTHER``, ``LATE_HITS``, ``SEEDER_OVERFLOW`` and ``BUF_DOUBLE`` of
+  slice 1, and in ``DROPPED_FULL`` of the other three slices. Those slices
+  see only markers, and their other counters must still read 0 at the end of
+  the run. The counters are read in each quiet gap, 100 crossings before the
+  next phase starts.
+* The reference model is given the same hits and keeps every one of them,
+  because it models no full buffer. It gives each track exactly one segment,
+  in the track's own window, and the generator rejects a seed where it does
+  not. A track is lost when that segment does not leave the north pins, bit
+  for bit, during its phase or the next one. A segment of the track's window
+  that differs from the model's also counts as lost.
+* A phase of 16 tracks can end before a slice that falls behind has filled
+  its buffers, so the backlog must also be steady. The latency of a track is
+  counted from the first cycle that shows its closing crossing number to its
+  segment's handshake. The fastest latency among the last four tracks may
+  exceed that among the first four by at most 32 cycles. In the steady phases
+  below, the two stay within 2 cycles of each other.
+
+A phase is clean when nothing is dropped, no track is lost, no other segment
+comes out and the backlog is steady. The figure is the shortest spacing at
+which that phase and every longer one are clean.
+
+The cases stop at 17 crossings because below that the older track's hits are
+still in the seeder's hit registers when the newer track's window is
+evaluated, and they win the per-layer selection (Sambre-BXID specification,
+Seeder, Records and windows and Window evaluation). The model itself then
+gives some tracks no segment. A trial of the model alone (envelope_6, from a
+script kept outside the repository) with three seeds at 16, 14 and 12
+crossings gave 28 to 35 segments for 48 tracks in either setting. So 17
+crossings is the floor that the seeder sets for tracks in one slice.
+
+.. list-table:: envelope_1, ``MEANTIMER`` 1
+   :header-rows: 1
+
+   * - spacing (crossings)
+     - dropped
+     - lost
+     - candidates
+     - fastest latency, first and last quarter (cycles)
+     - longest latency (cycles)
+     - phase
+   * - 200 to 30 (11 phases)
+     - 0
+     - 0
+     - 16 each
+     - 56 and 56
+     - 72 to 88
+     - clean
+   * - 25
+     - 0
+     - 0
+     - 17
+     - 56 and 56
+     - 72
+     - clean
+   * - 20
+     - 0
+     - 0
+     - 24
+     - 56 and 56
+     - 75
+     - clean
+   * - 18
+     - 0
+     - 0
+     - 25
+     - 56 and 58
+     - 88
+     - clean
+   * - 17
+     - 0
+     - 0
+     - 27
+     - 56 and 56
+     - 83
+     - clean
+
+.. list-table:: envelope_2, ``MEANTIMER`` 0
+   :header-rows: 1
+
+   * - spacing (crossings)
+     - dropped
+     - lost
+     - candidates
+     - fastest latency, first and last quarter (cycles)
+     - longest latency (cycles)
+     - phase
+   * - 200
+     - 0
+     - 0
+     - 196
+     - 60 and 60
+     - 99
+     - clean
+   * - 150
+     - 0
+     - 0
+     - 192
+     - 57 and 58
+     - 117
+     - clean
+   * - 120
+     - 0
+     - 0
+     - 197
+     - 58 and 60
+     - 90
+     - clean
+   * - 100
+     - 0
+     - 0
+     - 195
+     - 60 and 59
+     - 91
+     - clean
+   * - 90
+     - 0
+     - 0
+     - 189
+     - 58 and 60
+     - 122
+     - clean
+   * - 80
+     - 0
+     - 0
+     - 184
+     - 60 and 60
+     - 119
+     - clean
+   * - 70
+     - 0
+     - 0
+     - 185
+     - 59 and 58
+     - 157
+     - clean
+   * - 60
+     - 0
+     - 0
+     - 198
+     - 58 and 58
+     - 157
+     - clean
+   * - 50
+     - 0
+     - 0
+     - 213
+     - 60 and 59
+     - 157
+     - clean
+   * - 40
+     - 0
+     - 0
+     - 187
+     - 59 and 58
+     - 109
+     - clean
+   * - 30
+     - 0
+     - 0
+     - 192
+     - 60 and 58
+     - 137
+     - clean
+   * - 25
+     - 0
+     - 0
+     - 209
+     - 60 and 97
+     - 168
+     - backlog grows
+   * - 20
+     - 0
+     - 0
+     - 203
+     - 60 and 265
+     - 333
+     - backlog grows
+   * - 18
+     - 0
+     - 0
+     - 238
+     - 60 and 706
+     - 819
+     - backlog grows
+   * - 17
+     - ``DROPPED_FULL`` 140 in slice 1, 364 markers in the others
+     - 0
+     - 155
+     - 449 and 1,309
+     - 1,419
+     - not clean
+
+The closing lines of the two runs:
+
+::
+
+   ENVELOPE MEANTIMER 1: shortest clean spacing 17 crossings
+   ENVELOPE MEANTIMER 0: shortest clean spacing 30 crossings
+
+With the mean-timer test on, every phase was clean down to the seeder's floor
+of 17 crossings, and no latency exceeded 88 cycles, the specification's bound
+with two refits. There is one candidate per track down to 30 crossings, and
+a few more below (27 for 16 tracks at 17 crossings). There a window a few
+crossings after a track also holds early hits of the next one and sometimes
+passes the mean-timer test. The model rejects every such candidate after
+three passes, and the design sent no segment that the model does not give.
+
+With the test off, a slice forms about 12 candidates per track (184 to 238 in
+a phase), one for each window that holds six of its hits, at 1.4 passes each
+(4,262 passes for 3,018 candidates in the case). The slice keeps up down to
+30 crossings. At 25 crossings the backlog rose by
+37 cycles over the phase, just above the limit, and at 20 and 18 it rose by
+hundreds of cycles. At 17 crossings the hit buffers filled, and both
+``DROPPED_FULL`` and the other slices' dropped markers rose. No track was
+lost there yet, because ``DROPPED_FULL`` also counts markers, which cost
+nothing, and every segment still matched the model's. The 30-crossing figure rests on one seed, and 25
+crossings lies at the edge (see envelope_4 below).
+
+Two probe runs were made from copies of the generator with other settings,
+run through the same make target. Their cases are not committed.
+
+* envelope_4, ``MEANTIMER`` 0, ``MIN_LAYERS`` 6, phases of 48 tracks at 25
+  and 20 crossings: 25 stayed clean (fastest latency 59 and 60 cycles), and
+  20 dropped 197 words in slice 1 and 480 markers in the others, with 7 of
+  48 tracks lost. A phase that grows its backlog over 16 tracks therefore
+  does overflow once it runs longer, and 25 crossings held with this seed's
+  tracks.
+* envelope_5, ``MEANTIMER`` 0, ``MIN_LAYERS`` 3 (the setting of
+  ``fitstress``), phases from 200 to 25 crossings: about 22 candidates per
+  track, and the shortest clean spacing was 70 crossings. The backlog grew
+  at 60 crossings (fastest latency 62 to 144 cycles), held at 50 and 40, and
+  grew at 30 and 25.
+
+The fitstress claim
+~~~~~~~~~~~~~~~~~~~
+
+bench_3 saw the hit buffers overflow with the mean-timer off and a track
+every 60 crossings in a slice, and ``fitstress`` keeps 90 crossings. That
+case runs at ``MIN_LAYERS`` 3, steps the bus every four cycles and loads all
+four slices. envelope_5 reproduces the growing backlog at 60 crossings with
+``MIN_LAYERS`` 3 in one slice, so the overflow is consistent with these
+figures. The 90 crossings of ``fitstress`` (360 cycles, about 108 crossings
+at the LHC rate) are well above the 70 crossings (233 cycles) of envelope_5.
+At the reset value of ``MIN_LAYERS`` (6), 60 crossings is clean (envelope_2),
+so the overflow at 60 belongs to ``MIN_LAYERS`` 3 and not to the mode as a
+whole. Four slices loaded at once were not measured here.
+
+A failing run
+~~~~~~~~~~~~~
+
+To see the run fail on a bad input, envelope_3 ran ``make envelope-off``
+with ``ENVELOPE_CASES`` set to a copy of ``envelope_off`` whose phases file
+lacked the last phase's record (the phase count still said 15). The
+testbench stopped before the reset, and make failed:
+
+::
+
+   ERROR cycle 2: phase 15 of 15 missing from build/verif/envelope_bad_cases/envelope_off.phases
+   FATAL: tb/bxid_tb.sv:2336: envelope run has a phase without a record
+   make: *** [verify.mk:54: envelope-off] Error 1
+
+Not run: loads in more than one slice at once, other seeds of the committed
+cases, ``MIN_LAYERS`` other than 6 in the committed cases, backpressure on
+``seg_ready``, spacings below 17 crossings and the netlists. The envelope
+run is not in CI or in the sign-off bench's list. Both runs were also
+built with Verilator by hand, outside the make target, and printed the same
+phase and closing lines.
