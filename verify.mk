@@ -1,4 +1,5 @@
-# Verification checks: RTL coverage of both levels and the four-state reset check
+# Verification checks: RTL coverage of both levels, the four-state reset check
+# and the envelope of the mean-timer setting
 
 .PHONY: coverage coverage-top coverage-slice reset-check envelope envelope-on envelope-off
 
