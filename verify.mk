@@ -1,7 +1,7 @@
-# Verification checks: RTL coverage of both levels, the reset checks and
-# the slice's other-drop count
+# Verification checks: RTL coverage of both levels, the reset checks, the
+# slice's other-drop count and the envelope of the mean-timer setting
 
-.PHONY: coverage coverage-top coverage-slice reset-check reset-start drop-count
+.PHONY: coverage coverage-top coverage-slice reset-check reset-start drop-count envelope envelope-on envelope-off
 
 VERIFY_THREADS ?= 4
 
@@ -77,3 +77,21 @@ drop-count:
 	$(call run_four_state,$(DROP_COUNT_OUT),drop_count_tb,$(DROP_COUNT_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep '^DROP COUNT' $(DROP_COUNT_OUT)/simulation.log
 	grep -q '^DROP COUNT PASS' $(DROP_COUNT_OUT)/simulation.log
+
+# Operating envelope of the mean-timer setting
+# One testbench run for each setting of MEANTIMER, each replaying its model
+# case of phases with shorter and shorter track spacing in one slice. A run
+# fails when a counter can't be read or a phase has no result, and passes
+# with whatever spacing it measures, so the closing line is the figure.
+ENVELOPE_OUT   ?= build/verif/envelope
+ENVELOPE_CASES ?= tests/cases
+
+envelope: envelope-on envelope-off
+
+envelope-on envelope-off: envelope-%:
+	rm -rf $(ENVELOPE_OUT)/$*
+	mkdir -p $(ENVELOPE_OUT)/$*
+	printf '%s\n' $(RESET_CHECK_RTL) $(RESET_CHECK_MODELS) tb/bxid_tb.sv > $(ENVELOPE_OUT)/$*/sources.f
+	$(call run_bench,$(ENVELOPE_OUT)/$*,bxid_tb,$(ENVELOPE_OUT)/$*/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL,+test=envelope +case=envelope_$* +cases=$(ENVELOPE_CASES))
+	grep -q '^BENCH PASS' $(ENVELOPE_OUT)/$*/simulation.log
+	grep '^ENVELOPE MEANTIMER' $(ENVELOPE_OUT)/$*/simulation.log
