@@ -139,7 +139,7 @@ row names its latest run.
      - With the mean-timer test, the earliest-hit selection lets an older track's hits spoil a newer track's windows for about 16 crossings, so a slice forms at most one clean candidate per 9 to 17 crossings and its lanes can never be loaded to the stated rate.
      - moderate
      - ``MEANTIMER`` in ``WINDOW`` switches the test off, so every window with enough layers is fitted and the fitted time picks the owning window. Closely spaced tracks in one slice remain a known limit of the mean-timer mode.
-     - testbench run ``workload`` (throughput phase with the mean-timer off)
+     - testbench run ``workload`` (throughput phase with the mean-timer off); envelope runs ``envelope_1`` (17 crossings between tracks in one slice, mean-timer on) and ``envelope_2`` (30 crossings, mean-timer off)
    * - D3
      - The front end (six-stage ingest, read-ahead buffer) and the seeder (input buffer, planning cycle, four stages) took 8 cycles more than their rows in the latency budget, and the latency run read 90 cycles against 88.
      - serious

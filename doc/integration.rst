@@ -553,13 +553,15 @@ Known limits
   netlists against the RTL and against each other are complete (``eq_2``,
   ``eq_3``).
 * Density is not checked at either level (section Fill and density).
-* With the mean-timer test on, one slice forms at most one candidate per 9
-  to 17 crossings when tracks come close together in it (``bench_2``).
-  **[Mean-timer envelope: the figures are being measured and will be
-  entered here with their run.]**
-* With the mean-timer test off and a track every 60 crossings in one slice,
-  the hit buffers overflow and count the drops in ``DROPPED_FULL``. The
-  testbench keeps 90 crossings between tracks (``bench_3``).
+* Keep the mean-timer test on in operation. With it on, a slice takes a
+  track every 17 crossings without a dropped hit or a lost segment
+  (``envelope_1``); closer tracks in one slice are limited by the seeder's
+  per-layer selection, not by the buffers. With it off and ``MIN_LAYERS``
+  at 6, every window with six of a track's hits is fitted (about 12
+  candidates per track), and a slice keeps up with one track every 30
+  crossings (``envelope_2``). Below that its backlog grows, and at 17
+  crossings its hit buffers overflow. A lower ``MIN_LAYERS`` raises the
+  spacing (70 crossings at 3, probe ``envelope_5``).
 * The slice's cell count (60,635 by the sign-off count) stands above the
   planned 36,000, and its tree reaches a mean insertion of 1.610 ns at slow
   against the planned 1.5 ns (``signoff_bxid_slice_2``, ``slice_route_4``).

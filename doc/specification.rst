@@ -332,6 +332,11 @@ on a slice forms at most one candidate per 16 crossings or so: an older
 track's hits stay in the hit registers with smaller drift times for about 16
 crossings and spoil the selection for a newer track in the same slice.
 
+Runs ``envelope_1`` and ``envelope_2`` measured the closest spacing of tracks
+in one slice at which no hit is dropped and no segment is lost: 17 crossings
+with the mean-timer test on, the shortest spacing in the case, and 30
+crossings with it off and ``MIN_LAYERS`` at 6 (run record Testbench runs).
+
 Pipeline
 ~~~~~~~~
 
@@ -1289,6 +1294,12 @@ These targets are met, each with a caveat:
   The detailed route drew both with the rule, at its width. The sign-off
   routing check holds nets with a non-default rule to the LEF spacing, not
   to the rule's, so the double spacing is not checked (``signoff_bxid_3``).
+* The mean-timer test sets how closely tracks can follow each other in one
+  slice. With it on, a track every 17 crossings passes without a dropped
+  hit or a lost segment (``envelope_1``). With it off and ``MIN_LAYERS`` at
+  6, the slice keeps up with a track every 30 crossings (``envelope_2``),
+  and its hit buffers overflow at 17. The requirements give no track rate,
+  so neither figure misses a target.
 
 Verification
 ------------
