@@ -97,3 +97,9 @@ reset_check_1,RTL simulation,,,,,,
 reset_start_1,RTL simulation,,,,,,
 reset_start_retime,RTL simulation,,,,,,
 reset_start_enable,RTL simulation,,,,,,
+envelope_1,RTL simulation,,,,,,
+envelope_2,RTL simulation,,,,,,
+envelope_3,RTL simulation,,,,,,
+envelope_4,RTL simulation,,,,,,
+envelope_5,RTL simulation,,,,,,
+envelope_6,reference model,,,,,,
