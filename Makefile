@@ -308,12 +308,13 @@ MEASUREMENTS += flat-timing clock-report layout-figures ir-share
 
 FORCE:
 
-# Layout pictures for the README
+# Layout pictures: the routed top for the README, the routed slice for the
+# specification's floorplan, each about 450 pixels across
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 
 pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb
 	mkdir -p doc/images
-	$(picture_env) MACRO_LEFS='$(SRAM_LEFS)' DEF=$(SLICE_OUT)/12_finish.def UM_PER_PIXEL=2 \
+	$(picture_env) MACRO_LEFS='$(SRAM_LEFS)' DEF=$(SLICE_OUT)/12_finish.def UM_PER_PIXEL=3.6 \
 	  PNG=doc/images/bxid_slice_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1
-	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/10_finish.def UM_PER_PIXEL=4 \
+	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/10_finish.def UM_PER_PIXEL=8 \
 	  PNG=doc/images/bxid_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
