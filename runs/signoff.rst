@@ -1,6 +1,194 @@
 Sign-off runs
 =============
 
+Final pass
+----------
+
+Run ``make_signoff_2`` is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone at commit e54d98c. It rebuilt both levels from the netlists to GDS and
+ran the sign-off command on each with ``--record -j 8``: the slice
+(``signoff/bxid_slice.toml``) on the layout of ``slice_route_6``, then the top
+(``signoff/bxid.toml``) on ``top_route_18`` with the slice's views and GDS.
+Each run covers both modes (func and shift) at the slow, typical and fast
+corners. Both ended ``SIGNOFF PASS``: ``signoff_bxid_slice_5`` with 29 checks
+passed in 35 minutes and ``signoff_bxid_6`` with 30 checks
+passed in 27 minutes, the top's DRC with both rule sets. The
+layouts are the same, bit for bit, as those built on the working copy before
+it (``signoff_bxid_slice_4``, ``signoff_bxid_5``). Excerpts of the output
+stand in ``runs/signoff_bxid_slice.txt`` and ``runs/signoff_bxid.txt``, and
+the recorded figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, ``signoff_bxid_slice_5``
+     - top, ``signoff_bxid_6``
+   * - setup slack, worst of every corner and mode
+     - +0.166 ns (func, slow)
+     - +0.288 ns (func, slow)
+   * - hold slack, worst
+     - +0.072 ns (func and shift, fast)
+     - +0.087 ns (shift, fast)
+   * - cells by the command's count (from synthesis)
+     - 60,548 (62,467)
+     - 13,884 (15,260)
+   * - die area (goal)
+     - 2,502,326 um2 (at most 2,502,327)
+     - 12,949,634 um2 (at most 12,949,635)
+   * - standard-cell area
+     - 1,178,622 um2
+     - 476,289 um2
+   * - wire length
+     - 3,766,072 um
+     - 3,254,588 um
+   * - DRC
+     - no marker, main and extra rule sets; density not checked
+     - no marker, main and extra rule sets; density not checked
+   * - LVS
+     - pass (the kit's SRAMs as black boxes)
+     - pass (the slice as a black box)
+   * - static IR drop
+     - 0.050% (0.60 mV)
+     - 0.113% (1.36 mV)
+   * - power, workload
+     - 34.7 mW
+     - 165.9 mW (138.9 mW in the four slices)
+   * - coverage, lines and branches
+     - 100%, 99.78%
+     - 100%, 99.85%
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+
+The slice's RTL comparison passes with 1,051 of its 26,379 compare points on
+20,000 random cycles instead of a proof (the fit lanes' moment products and
+the offset table's data bit 15); the project's own proofs are complete
+(``eq_4``). The surviving mutants are argued in the record Mutant survivors
+of the testbench.
+
+Fixes between the first and the final pass
+-------------------------------------------
+
+The slice's other-drop count changed after the first pass (specification,
+section Error handling), so both levels were built again from a clean clone
+at that commit. Its sign-off runs, ``signoff_bxid_slice_3`` on
+``slice_route_5`` and ``signoff_bxid_4`` on ``top_route_17``, failed four
+checks between them. Each was fixed at its cause, and the trial runs
+``signoff_bxid_slice_4`` (``slice_route_6``) and ``signoff_bxid_5``
+(``top_route_18``) on the fixed scripts passed them.
+
+Electrical (slice)
+~~~~~~~~~~~~~~~~~~
+
+::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst
+     u_front/g_buffer[1].u_hit_buffer.u_sram.u_macro/A_DIN[1] 0.6392 ns (at most 0.5952)
+
+The pin's driver is an ``sg13g2_xnor2_1``. The flow's own timer
+read 0.593 ns there on the extracted wires, just under the limit, but the
+sign-off corner loads the wires 12% above the extraction rules' nominal
+figure. The slice had no repair after detailed routing. The top's
+electrical ECO now lives in the flow library and runs on the slice as stage
+``11_1_eco``, with margins of 15% on slew and load. Repair alone could not
+help, because the xnor2 has no stronger size (``RSZ-9430``), so the stage
+also puts a ``sg13g2_buf_4`` beside any macro input still over the target.
+In ``slice_route_6`` it buffered two SRAM data pins (0.593 and 0.542 ns)
+and routed them with no violation, and ``signoff_bxid_slice_4`` passed all
+19 electrical items.
+
+RTL comparison (slice)
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   fail registers: 103 of 8387 registers' next states differ from the RTL:
+     u_front.u_hit_ingest.g_path[0].s3_offset[0], ...
+   note: 73 registers of the RTL have no partner: u_front.u_offset_table.writeback_pending[1], ...
+   note: 73 registers of the final netlist have no partner: u_front.u_offset_table.op_decode[0][0], ...
+
+Every difference came through the offset table's per-port registers, which
+were unpacked arrays in the RTL. On this netlist the command read the RTL a
+second time with its own optimisation, and that read names the arrays'
+bits differently from the netlist, so none of them found a partner. The
+netlists were not at fault: the project's proof of the synthesized slice
+against the same RTL passed with 1,012 of 1,012 compare points, and the
+command's own ``equiv`` check of the final netlist against the synthesized
+one passed. The same check on the layout of ``slice_route_4`` and its RTL
+still passed. As packed arrays the registers keep one name in every read;
+with that change alone the check passed in 478 s, with 1,051 of 26,379
+compare points on random cycles as before.
+
+Setup (top)
+~~~~~~~~~~~
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.39568 ns (at least 0),
+     u_pair_link/u_link/out_valid$_DFFE_PN0P_/Q to u_segment_merge/u_pair_arrival/skid_data[5]$_DFFE_PP_/D;
+     7 of 7929 endpoints miss, by 1.984 ns in all
+
+The path runs down the east lane from the pair link to the merger's
+arrival skid, through 13 repeaters and a chain of ``inv_1`` cells that
+repair had left on nets of up to 116 fF. The flow itself ended 0.123 ns
+short on it, and sign-off's heavier wires added the rest. The top's ECO
+stage now also repairs setup on the extracted wires, with 0.4 ns in hand,
+and reroutes only the nets of resized and new cells. On a trial build it
+repaired 16 endpoints and rerouted 17 nets, and on ``top_route_18`` the
+flow ends at +0.435 ns, so the stage had nothing left to repair.
+
+Global route (top)
+~~~~~~~~~~~~~~~~~~
+
+With the fixed slice's views, the top's global route stopped on one track
+of overflow::
+
+   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+   Error: run_stage.tcl, 12 global route overflows by 1 tracks
+
+The edge lies on Metal1 at (3,449 um, 122 um), where the east lane turns
+north past slice 1's corner and its repeaters' pins crowd the lowest layer.
+Given 100 extra iterations, the router stopped after 31 on the same single
+edge, and a lower Metal1 adjustment over the whole die (0.75 for 0.8) moved the
+overflow to two other edges. A region adjustment of 0.6 on Metal1 within
+50 um of that corner routes with no overflow, and the top flow ends with
++0.435 ns setup and +0.133 ns hold.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``signoff_bxid_slice_3``, ``signoff_bxid_4``
+     - ``signoff_bxid_slice_4``, ``signoff_bxid_5``
+   * - slice electrical
+     - 17 of 19, SRAM data pin 0.639 ns for 0.595
+     - 19 of 19
+   * - slice RTL comparison
+     - 4 of 6, 73 registers without a partner
+     - 7 of 7
+   * - slice size
+     - failed on the stale ``bxid_slice:size`` pending row
+     - 2 of 2, the row removed
+   * - top setup, func, slow
+     - -0.396 ns, 7 endpoints
+     - +0.288 ns
+   * - top levels
+     - failed behind the slice
+     - passed once the slice's run passed (``signoff_bxid_slice_5``)
+
+The two trial runs failed only their record check, because runs/signoff.csv
+still held the first pass's figures (slice power 34.7 mW against 35.7 mW,
+top setup +0.288 ns against +0.136 ns), and the top's levels check followed
+the slice's verdict. The final pass wrote the figures anew with
+``--record``.
+
+First full pass
+---------------
+
 Both levels ran the sign-off command in full on the frozen RTL and the
 final testbench: the slice (``signoff/bxid_slice.toml``) on the layout of
 ``slice_route_4``, then the top (``signoff/bxid.toml``) on
@@ -14,7 +202,7 @@ output stand in ``runs/signoff_bxid_slice.txt`` and
 ``runs/signoff_bxid.txt``.
 
 Slice
------
+~~~~~
 
 Run ``signoff_bxid_slice_2`` ended ``SIGNOFF OPEN`` (27 checks passed, in
 26 minutes). Every check passed except the cell count (60,635 cells by the
@@ -54,10 +242,10 @@ pending list.
 The RTL comparison passes, but 1,050 of its 26,417 compare points rest on
 20,000 random cycles instead of a proof: the fit lanes' moment products and
 the offset table's data bit 15. The two surviving mutants (slice 5 and 91)
-are argued in ``runs/mutants.rst`` to change no output of the chip.
+are argued in the record Mutant survivors of the testbench to change no output of the chip.
 
 Top
----
+~~~
 
 Run ``signoff_bxid_3`` took the top's layout with the slice as a hardened
 block (its LEF, one Liberty per corner and its GDS) and ended ``SIGNOFF
@@ -104,10 +292,10 @@ default time-outs passed in 1,282 s (``top_drc_extra``), so the
 configuration now runs both sets with ``patience = 4``, and
 ``signoff_bxid_3`` is the full run with it. The command does not check
 density at either level; it is left to the chip's fill. The two surviving mutants
-of the top (91 and 110) are argued in ``runs/mutants.rst``.
+of the top (91 and 110) are argued in the record Mutant survivors of the testbench.
 
 make signoff from a clean clone
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``make_signoff_1``: ``make signoff`` in a fresh clone at the commit
 that added the ECO records, before the routed-level proofs and before the
@@ -120,7 +308,7 @@ The routed-level proofs and the top's run with both rule sets came later
 and were run in the working tree only (``eq_3``, ``signoff_bxid_3``).
 
 Run on top_route_15, before the ECO
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first full run on ``top_route_15`` failed its electrical check at the
 slow corner, in func and shift::
@@ -128,21 +316,21 @@ slow corner, in func and shift::
    u_segment_merge/max_length18010/X: 319.2 fF against 300 fF
 
 Every other check that it finished passed, DRC and LVS included. The ECO
-stage that followed is described in ``runs/top_routing.rst``. On its
+stage that followed is described in the record Top routing. On its
 database, ``--only electrical,slack,clocks,routing,antenna`` passed all
 five groups (setup +0.136 ns, hold +0.083 ns) before the full run above.
 
 Runs on top_route_13
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The full run on ``top_route_13`` ended ``SIGNOFF OPEN`` with 29 checks
 passed, DRC included (three decks of the main set, no marker, 910 s), and
 levels open. Timing read setup +0.113 ns and hold +0.013 ns (shift, fast).
-Its flat timing missed hold in shift and capture (``runs/measurements.rst``),
+Its flat timing missed hold in shift and capture (record Measurements across the levels),
 and the divider flop was on no chain, which led to ``top_route_14`` and 15.
 
 Earlier runs
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,91 @@
+Building and checking Sambre-BXID
+=================================
+
+The test command, which ``.ci/run`` calls, is ``make ci``.
+
+It synthesizes the slice, places it through detailed placement (stopping on
+an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an open supply pin), and then runs the model's tests, the sign-off
+command's lock, design and testbench checks on both levels (with mutants on
+the top), the floorplan and scan check, the two equivalence proofs of the
+placed slice, the sign-off command's early constraint check on both levels,
+its coverage check on both levels, the four-state reset check, the resets
+from a random start state (``make reset-start``), the slice's other-drop
+count under a flood of dropped overlap words (``make drop-count``) and the
+scan shift through the placed slice's chains. It closes with a line
+``N passed, N failed``. A check that fails while signoff/pending lists it as
+``ci:NAME`` is printed as open and counted in neither number. At present no
+check is listed so.
+
+The full sign-off is ``make signoff``.
+
+It builds both levels from the netlists to GDS (slice: clock tree, global
+and detailed route, extraction, GDS and one timing view per corner; top:
+the same on the slice's views and GDS), runs the sign-off command on each
+level into build/signoff/bxid_slice and build/signoff/bxid, and then the
+project's own measurements: the scan shift through every chain of both
+routed netlists (``scan-shift-final``), flat timing of both levels in func,
+shift and capture at the slow and fast corners (``flat-timing``), the clock
+figures (``clock-report``), slice utilization and channel widths
+(``layout-figures``) and the drop of both levels added together (``ir-share``).
+The proof of the placed top against its RTL (``equivalence-top``) and those
+of each routed level against its placed netlist (``equivalence-slice-route``,
+``equivalence-top-route``) run here too, since CI builds neither the top nor
+the routed slice. Every step runs, and the list of
+failed steps closes the output. In run ``make_signoff_2`` every step passed,
+with ``SIGNOFF PASS`` at both levels.
+
+The views for chip integration are built by ``make handoff`` after ``make
+signoff``, into build/handoff/bxid_slice and build/handoff/bxid: GDS, abstract
+LEF, Liberty at the slow, typical and fast corners, netlists with and without
+supply pins, SPEF, the SDC of each mode and the routed databases, with a
+manifest that gives each file's sum, the run that made it and the commit. The
+target then reads every view back in a fresh session and stops on an error
+(run record Hand-off). ``make release`` runs the sign-off command's release
+bars on both levels after ``make signoff``, with nothing open and the main
+figures within 2% of runs/signoff.csv, which ``make signoff
+SIGNOFF_FLAGS=--record`` writes.
+
+``make envelope`` runs the testbench once for each setting of ``MEANTIMER``
+and prints the closest track spacing in one slice without a dropped hit or a
+lost segment (run record Testbench runs). It is not part of CI.
+
+Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
+``make route-slice``, ``make finish-slice``, ``make gds-slice``,
+``make abstract-slice``, ``make synth-top``, ``make place-top``, ``make clock-top``,
+``make route-top``, ``make finish-top``, ``make gds-top``, ``make equivalence-slice``, ``make equivalence-slice-route``, ``make equivalence-top``, ``make equivalence-top-route``,
+``make check-floorplan``, ``make coverage``, ``make reset-check``, ``make reset-start``, ``make drop-count``,
+``make scan-shift-slice``, ``make scan-shift-top`` and ``make pictures``. The
+reference model writes the test cases with
+``python3 model/gen_cases.py --out tests/cases``.
+
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - rtl/
+     - SystemVerilog: common wrappers, slice units, top units
+   * - tb/
+     - self-checking top-level testbench, four-state and random-start reset testbenches, scan shift testbench
+   * - model/
+     - bit-exact reference model and case generator
+   * - tests/
+     - generated cases and the model's tests
+   * - constraints/
+     - SDC by level and mode
+   * - flow/
+     - Tcl flow library, per-level stage scripts, measurement rules
+   * - scripts/
+     - GDS merge, pictures, floorplan check, scan shift, flat timing and other measurements
+   * - signoff/, designs/
+     - sign-off configuration and design descriptions
+   * - doc/
+     - specification, interface, design review, integration notes
+   * - runs/
+     - run table, run records and sign-off excerpts
+   * - tools/
+     - everything that names the implementation tools
