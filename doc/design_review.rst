@@ -8,7 +8,7 @@ run that shows the fix. Rows R1 to R16 come from that review, rows C1 to C6
 from a second reading of the plan, and rows D1 onwards from later changes of
 the architecture. The testbench runs named below are the twelve runs of the
 top-level testbench, and all of them passed in the bench check of the
-sign-off runs ``signoff_bxid_slice_2`` and ``signoff_bxid_3``. Every other
+sign-off runs ``signoff_bxid_slice_5`` and ``signoff_bxid_6``. Every other
 row names its latest run.
 
 .. list-table::
@@ -24,11 +24,11 @@ row names its latest run.
      - Refits shared the lane's starts with new candidates, so with one refit per candidate a lane took a new candidate every 32 cycles while a count of passes still read 8.
      - serious
      - A lane starts a pass every 8 cycles and holds two at once. New candidates take at most every other start. The throughput figure counts finished candidates.
-     - testbench run ``workload`` (``FIGURE fit_interval_cycles``, passes per cycle and refit fraction): 5.69 cycles per finished candidate in the worst slice, 0.30 refits per pass (``bench_2``, ``signoff_bxid_3``)
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``, passes per cycle and refit fraction): 5.69 cycles per finished candidate in the worst slice, 0.30 refits per pass (``signoff_bxid_6``)
    * - R2
      - The overlap copy of a hit on wire 24 presented with the closing crossing number reached slice 0 after its window closed, so the two slices fitted different hit sets.
      - serious
-     - Windows close a fixed allowance of 12 cycles after the slice sees the closing crossing number, which covers ingest, the overlap hop and internal stalls.
+     - Windows close a fixed allowance after the slice sees the closing crossing number, which covers ingest, the overlap hop and internal stalls. The allowance was 12 cycles and is 10 since D3.
      - testbench run ``overlap`` (boundary hit in the closing cycle in both superlayers at once, one segment, no late count)
    * - R3
      - A register write on table port A while port B looked up the same entry read undefined data from the macro.
@@ -59,7 +59,7 @@ row names its latest run.
      - In shift mode, resets driven by synchroniser and retiming flops cleared every chain when a 0 was shifted through them.
      - moderate
      - In test mode every asynchronous reset comes straight from its pin through a test-mode select.
-     - scan shift simulation through every chain of both routed netlists, with runs of 0s shifted through the synchroniser and retiming flops: all 18 chains pass, 38,044 scan flops (``scan_shift_2``)
+     - scan shift simulation through every chain of both routed netlists, with runs of 0s shifted through the synchroniser and retiming flops: all 18 chains pass, 37,980 scan flops (``scan_shift_3``)
    * - R9
      - Crossing arithmetic modulo 4096 lost hits and produced crossings that do not exist across the orbit wrap.
      - moderate
@@ -69,27 +69,27 @@ row names its latest run.
      - The SRAMs did not fit along a slice's outer edges in R0 or MX, and R90 turned their pins the wrong way.
      - moderate
      - The macros form a stack in the slice's outer corner, the hit buffers facing each other across one pin channel and the table beyond them, R0 and MX only.
-     - floorplan script and the CI floorplan check, which fails on a copy with the table in R90 (``slice_place_1``); no overflow around the stack after the repair route (``slice_route_4``)
+     - floorplan script and the CI floorplan check, which fails on a copy with the table in R90 (``slice_place_1``); no overflow around the stack in the slice's global route (``slice_route_6``)
    * - R11
      - The 60 um vertical channel could not carry the planned buses and also hold the merger.
      - serious
      - The merger and the output go to the north margin, north-bound hits drop reserved bits, and the south pair's segments travel as one 34-bit link in two beats.
-     - top global route: no overflow at any of its three routes (``top_route_16``); 195 vertical tracks at the south mouth after derating, 84 and 101 of 125 routes on Metal2 and Metal4 20 um inside it (``top_route_13``)
+     - top global route: no overflow at any of its three routes (``top_route_18``); 195 vertical tracks at the south mouth after derating, 84 and 101 of 125 routes on Metal2 and Metal4 20 um inside it (``top_route_13``)
    * - R12
      - With a 2.5 ns slice tree and top registers on the branch points, the top's registers led the slices' by about 2.3 ns.
      - serious
-     - Each slice's tree has a known insertion from its clock pin, read from its timing view, and the top's own subtrees get a matching delay. The plan's 1.5 ns is revised to the tree as built, 1.610 ns at slow (``slice_route_4``), and the top is levelled to the view's 1.603 ns.
-     - flat timing and clock figures across both levels at slow and fast: hold +0.056 ns at fast in every mode (``flat_timing_2``), skew 0.430 ns at slow against 0.6 ns, insertion 2.474 ns against 5.1 ns (``clock_report_2``), hold buffers 0.735% of the cell area (``layout_figures_2``)
+     - Each slice's tree has a known insertion from its clock pin, read from its timing view, and the top's own subtrees get a matching delay. The first pass's slice tree took 1.610 ns at slow (``slice_route_4``), and the split was revised for it. The rebuilt slice meets the plan's 1.5 ns with 1.483 ns (``slice_route_6``, ``signoff_bxid_slice_5``), and the top is levelled to the view's 1.544 ns (``top_route_18``).
+     - flat timing and clock figures across both levels at slow and fast: hold +0.060 ns at fast in every mode (``flat_timing_3``), skew 0.340 ns at slow against 0.6 ns, insertion 2.316 ns against 5.1 ns (``clock_report_3``), hold buffers 0.685% of the cell area (``layout_figures_3``)
    * - R13
      - The slice size counted no scan flops, so a placed slice read about 58% against the 54% target.
      - moderate
      - The floorplan is sized from the synthesized count with scan flops.
-     - CI floorplan check of slice utilization after scan insertion, 0.537 (``slice_place_1``); 56.94% after routing (``layout_figures_2``)
+     - CI floorplan check of slice utilization after scan insertion, 0.537 (``slice_place_1``); 56.91% after routing (``layout_figures_3``)
    * - R14
      - ``axi_phase`` came from the root divider, 1.1 mm from its pin.
      - moderate
      - ``axi_phase`` has its own flop beside the west pin.
-     - sign-off clocks check and testbench run ``registers`` (``axi_phase`` against the AXI handshakes), both passing in ``signoff_bxid_3``
+     - sign-off clocks check and testbench run ``registers`` (``axi_phase`` against the AXI handshakes), both passing in ``signoff_bxid_6``
    * - R15
      - Choosing ``FIT_LANES`` by nearness to 18,000 cells alone could pick one lane, which misses the throughput.
      - moderate
@@ -99,7 +99,7 @@ row names its latest run.
      - Mirrored copies put each link pin opposite the neighbour's pin of the same name, so every link net crossed the others.
      - moderate
      - Link in and out pins are interleaved bit by bit.
-     - pin placement script and the CI pin-side check; top global route with no overflow (``top_route_16``)
+     - pin placement script and the CI pin-side check; top global route with no overflow (``top_route_18``)
    * - C1
      - Each crossing has its own window, and the seeder re-read shared hits from the buffer for every window through one port, so with more than three hits per window it fell further behind at every window.
      - serious
@@ -124,7 +124,7 @@ row names its latest run.
      - Scan capture was never timed, although the test clock select changes the AXI clock's latency.
      - moderate
      - A capture mode (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is timed by the project's flat timing of both levels at both corners. The test select's delay cells are levelled at fast with ``test_mode`` at 1 and kept from timing repair.
-     - flat timing in capture and shift: setup +4.226 ns at slow, hold +0.056 ns at fast (``flat_timing_2`` on ``top_route_16``). The AXI outputs' hold miss of 0.066 ns at fast on ``top_route_13`` (``flat_timing``) led to the levelled select (``top_route_14``, 15).
+     - flat timing in capture and shift: setup +3.226 ns at slow, hold +0.060 ns at fast (``flat_timing_3`` on ``top_route_18``). The AXI outputs' hold miss of 0.066 ns at fast on ``top_route_13`` (``flat_timing``) led to the levelled select (``top_route_14``, 15).
    * - C6
      - The divider and the ``axi_phase`` flop toggled on their own, so after separate resets ``axi_phase`` could stay inverted for good.
      - moderate
@@ -134,7 +134,7 @@ row names its latest run.
      - With the rule that a new candidate may not follow a new one, a refit always fell two starts after its own pass, so with one refit per candidate every third start stayed empty and a lane finished a candidate only every 24 cycles.
      - serious
      - The rule is withdrawn. A refit keeps priority, and a new candidate takes any start that no refit needs, which gives 16 cycles per candidate with one refit.
-     - testbench run ``workload`` (``FIGURE fit_interval_cycles``): 5.69 cycles per finished candidate in the worst slice (``bench_2``, ``signoff_bxid_3``)
+     - testbench run ``workload`` (``FIGURE fit_interval_cycles``): 5.69 cycles per finished candidate in the worst slice (``signoff_bxid_6``)
    * - D2
      - With the mean-timer test, the earliest-hit selection lets an older track's hits spoil a newer track's windows for about 16 crossings, so a slice forms at most one clean candidate per 9 to 17 crossings and its lanes can never be loaded to the stated rate.
      - moderate
@@ -144,9 +144,9 @@ row names its latest run.
      - The front end (six-stage ingest, read-ahead buffer) and the seeder (input buffer, planning cycle, four stages) took 8 cycles more than their rows in the latency budget, and the latency run read 90 cycles against 88.
      - serious
      - The window allowance is cut from 12 to 10 cycles, which still covers the overlap hop with five cycles to spare. The latency run reads 88 cycles with no margin left.
-     - testbench runs ``latency`` and ``overlap``: 88 cycles (``bench_2``, and ``bench_latency_cycles`` in ``signoff_bxid_3``)
+     - testbench runs ``latency`` and ``overlap``: 88 cycles (``bench_latency_cycles`` in ``signoff_bxid_6``)
    * - D4
      - The requirements divide the AXI clock at the clock root in the block's centre. Hung on the root, the divided clock went back along the horizontal channel to the AXI registers beside the west pins and reached them 1.6 ns after the core registers (``top_route_1``), which no delay at the core could level.
      - moderate
      - The divider's output flop, its clock buffer and the test clock select stand at the west entry beside the clock pin and tap the trunk there, and the top's subtrees, the AXI one included, are levelled with delay cells to the slice taps plus the slice view's tree delay. This departs from the requirements, and the specification's clock section states it.
-     - top clock stage: AXI registers' mean arrival 2.146 ns against 2.126 ns aimed at, at slow (``top_route_16``); flat timing in func, shift and capture at both corners, hold +0.056 ns (``flat_timing_2``); sign-off clocks check (``signoff_bxid_3``)
+     - top clock stage: AXI registers' mean arrival 2.079 ns against 2.054 ns aimed at, at slow (``top_route_18``); flat timing in func, shift and capture at both corners, hold +0.060 ns (``flat_timing_3``); sign-off clocks check (``signoff_bxid_6``)

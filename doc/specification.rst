@@ -707,10 +707,11 @@ total (margin included)                                     88
 The plan gave the allowance 12 cycles and the seeder 4, with 6 cycles of
 margin. The front end and the seeder as built take 8 cycles more than their
 rows, so the allowance was cut from 12 to 10 cycles, which still covers the
-overlap hop with five cycles to spare. The testbench's latency run measures
-88 cycles (run ``bench_2`` in the run table), exactly the bound, so there is
-no margin left. Rows in this table that the pipeline shares (the hit buffer
-read ahead overlaps the marker's own write) are counted once, as measured.
+overlap hop with five cycles to spare. The testbench's latency run measures 88
+cycles, exactly the bound, so there is no margin left (sign-off figure
+``bench_latency_cycles`` in ``signoff_bxid_6``). Rows in this table that the
+pipeline shares (the hit buffer read ahead overlaps the marker's own write)
+are counted once, as measured.
 
 Clocks, resets and modes
 ------------------------
@@ -730,8 +731,8 @@ that they clock. Hung on the root, the divided clock had to come back along
 the horizontal channel, and it reached the AXI registers 1.6 ns after the
 core registers (``top_route_1``), which no delay at the core could level.
 At the west entry the AXI subtree gets delay cells like the top's other
-subtrees (`H-tree`_). In ``top_route_16`` the tree stage put the AXI
-registers' mean arrival at 2.146 ns at slow, against the 2.126 ns aimed at,
+subtrees (`H-tree`_). In ``top_route_18`` the tree stage put the AXI
+registers' mean arrival at 2.079 ns at slow, against the 2.054 ns aimed at,
 on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
@@ -780,9 +781,9 @@ capture. Neither ``func`` (test_mode 0) nor ``shift`` (functional data inputs
 disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
-shift mode's and hold ``scan_en`` at 0. On the routed levels it meets setup
-by 4.226 ns and hold by 0.056 ns at fast, and the paths between the
-partitions meet hold with more room (``flat_timing_2`` on ``top_route_16``).
+shift mode's and hold ``scan_en`` at 0. On the routed levels shift and
+capture meet setup by 3.226 ns at slow and hold by 0.060 ns at fast
+(``flat_timing_3`` on ``top_route_18``).
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -791,19 +792,20 @@ flops, so that shifting a 0 through those flops never clears a chain. A chain
 that crosses from one branch of the clock tree to another gets a lockup
 latch.
 
-Each slice has four scan chains, one for each vertical strip of its core.
-A chain runs south through the west half of its strip and back north through
-the east half, and ends on a negative-level lockup latch. The layout flow
-swaps in the scan flops after the floorplan and stitches the chains by
-location after global placement, which in run ``slice_place_1`` gave 2,160 or
-2,161 flops per chain. The top's own two chains (``scan_in[17:16]``,
+Each slice has four scan chains, one for each vertical strip of its core. A
+chain runs south through the west half of its strip and back north through the
+east half, and ends on a negative-level lockup latch. The layout flow swaps in
+the scan flops after the floorplan and stitches the chains by location after
+global placement. In the final slice the chains hold 2,150 or 2,151 flops
+(``scan_shift_3``). The top's own two chains (``scan_in[17:16]``,
 ``scan_out[17:16]``) are tied off in the RTL and stitched by the top's flow
 after global placement, grouped by the branch of the tree that clocks each
 flop: the core clock south and north of the centre line, the AXI clock, and
-the divider's flop, which taps the trunk at the west entry. Each group
-change and each chain end gets a lockup latch on the clock of the flop before
-it, and the divider's latch is hung on the divider's own clock, behind its
-levelling cells. In ``top_route_16`` the chains hold 1,788 flops each.
+the divider's flop, which taps the trunk at the west entry. Each group change
+and each chain end gets a lockup latch on the clock of the flop before it, and
+the divider's latch is hung on the divider's own clock, behind its levelling
+cells. In ``top_route_18`` the chains hold 1,788 flops each
+(``scan_shift_3``).
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -888,8 +890,10 @@ own, so the counts are per unit. They hold no scan flops.
      - 704
      - 950,941
 
-The three SRAMs add 250,054 um2. The sign-off command counts 60,635 of these
-cells, leaving out buffers and ties (``signoff_bxid_slice_2``). The seeder
+The three SRAMs add 250,054 um2. The two RTL changes after the freeze (the
+other-drop count and the packed offset-table arrays, see `Status`_) took the
+total down by 2 cells, to 62,467, of which the sign-off command counts
+60,548, leaving out buffers and ties (``signoff_bxid_slice_5``). The seeder
 holds 32 hit registers with their drift arithmetic, and the segment queue 16
 entries with 64-bit segments.
 
@@ -940,26 +944,27 @@ its limit of 20,000:
 =========== ================== ==================== ================= ================== ===============
 level       requirements       synthesized (cells)  sign-off count    planned (cells)    limit (cells)
 =========== ================== ==================== ================= ================== ===============
-slice       18,000             62,469               60,635            60,000             120,000
+slice       18,000             62,467               60,548            60,000             120,000
 top         10,000             15,260               13,884            10,000             20,000
-block       82,000             265,136              256,424
+block       82,000             265,128              256,076
 =========== ================== ==================== ================= ================== ===============
 
-The slice's figures are from ``synth_slice`` and ``signoff_bxid_slice_2``,
-the top's from ``synth_top`` and ``signoff_bxid_3``, and the block counts
-four slices and the top. The block is more than three times the
-requirements' estimate of 82,000 cells, and most of the difference is in
-the fit lanes. The top's 15,260 cells hold the slices as black boxes.
-About 7,500 of them are in the merger with its arrival registers, about
-3,200 in the router with its 14 two-entry stages, 1,500 in the pair link,
-1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
+The slice's figures are from ``signoff_bxid_slice_5`` and the top's from
+``signoff_bxid_6``, whose synthesis of the top gives the 15,260 cells of
+``synth_top``. The block counts four slices and the top. The block is more
+than three times the requirements' estimate of 82,000 cells, and most of the
+difference is in the fit lanes. The top's 15,260 cells hold the slices as
+black boxes. About 7,500 of them are in the merger with its arrival registers,
+about 3,200 in the router with its 14 two-entry stages, 1,500 in the pair
+link, 1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
 
 The floorplan is sized from the synthesized count with scan flops, never
 from a limit. At 54% utilization the frozen RTL gives a slice of
 1,618.56 x 1,546.02 um, 2,502,327 um2 (`Slice outline`_), and with the
 channels and margins a die of 3,598.56 um square, 12,949,635 um2 (`Die`_).
 These two areas are the goals of the specification's limits for the slice
-and the top.
+and the top, and the routed levels meet them with 2,502,326 um2
+(``signoff_bxid_slice_5``) and 12,949,634 um2 (``signoff_bxid_6``).
 
 Floorplan
 ---------
@@ -1153,8 +1158,8 @@ margin and the channel or the north margin run round by the east margin on
 placed repeaters, the configuration buses of slices 1 and 2 go round by the
 north and east margins, and the channel carries one narrow strap pair. The
 south mouth then keeps 195 vertical tracks after derating and carries 84
-routes on Metal2 and 101 on Metal4 (``top_route_13``), and the global route
-ends with no overflow (``top_route_16``).
+routes on Metal2 and 101 on Metal4 (``top_route_13``). Every global route of
+the final top ends with no overflow (``top_route_18``).
 
 Clock tree and power grid
 -------------------------
@@ -1170,21 +1175,23 @@ a branch point level with each pair's slice clock pins (the midpoints of their
 channel edges). Every root-to-tap path therefore has the same length and the
 same buffers. The trunks use a rule of double width and double spacing.
 
-Each branch buffer drives its two slice clock pins and the root of the
-subtree of the top's own registers on its side of the die. The slice's own
-tree has leaves of at most eight sinks, the kit's fanout limit, and gets
-delay cells at the pin only when its mean insertion at the slow corner falls
-short of 1.5 ns. Over 8,627 sinks that gives ten levels and a mean of
-1.610 ns from the clock pin at slow, with no delay cell (``slice_route_4``),
-and the slice's slow timing view carries 1.603 ns. The top's subtrees get
-delay cells in front until the mean arrival at their registers equals the
-taps' arrival plus the tree delay that the slice's slow view gives, so the
-registers of both levels see the same mean edge. The divider's flop and its
-lockup latch tap the trunk at the west entry and are levelled the same way,
-measured at the AXI registers. Until the top's tree exists, the constraints
-give the slice clock pins an ideal latency of -1.5 ns, the plan's figure,
-for the same reason. It serves placement only and is removed when the tree
-is built.
+Each branch buffer drives its two slice clock pins and the root of the subtree
+of the top's own registers on its side of the die. The slice's own tree has
+leaves of at most eight sinks, the kit's fanout limit, and gets delay cells at
+the pin only when its mean insertion at the slow corner falls short of 1.5 ns.
+In ``slice_route_6`` the tree over 8,611 sinks has up to nine levels and
+reached 1.387 ns on the placement's wire estimate, so the tree stage added one
+buffer at the pin. The routed slice reads a mean of 1.483 ns from the clock
+pin at slow (``signoff_bxid_slice_5``), and its slow timing view carries 1.544
+ns, the tree delay that the top's tree stage takes (``top_route_18``). The
+top's subtrees get delay cells in front until the mean arrival at their
+registers equals the taps' arrival plus the tree delay that the slice's slow
+view gives, so the registers of both levels see the same mean edge. The
+divider's flop and its lockup latch tap the trunk at the west entry and are
+levelled the same way, measured at the AXI registers. Until the top's tree
+exists, the constraints give the slice clock pins an ideal latency of -1.5 ns,
+the plan's figure, for the same reason. It serves placement only and is
+removed when the tree is built.
 
 In test mode the clock select passes ``clk`` to the AXI registers through
 delay cells of its own. These are levelled at the fast corner, with
@@ -1198,11 +1205,12 @@ out by timing repair, and the AXI registers came 0.3 ns early at fast
 
 The plan split the insertion delay as 0.5 ns from the pin to the root,
 0.6 ns from the root to a tap and 1.5 ns from a slice's clock pin to its
-registers. The slice's ten levels already take 1.610 ns, and delay cells
-can only add to that, so the split is revised to the tree as built, 1.6 ns
-from the slice's clock pin. The top's registers follow the slice's
-view, and the flat run of both levels (``clock_report_2`` on
-``top_route_16``) shows every clock target still met:
+registers. The first pass's slice read 1.610 ns for the last share, with ten
+levels and no delay cell (``slice_route_4``), and the split was revised to
+1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
+1.483 ns (``slice_route_6``), so the split below is the plan's again. The
+flat run of both levels (``clock_report_3`` on ``top_route_18``) shows every
+clock target met:
 
 .. list-table::
    :header-rows: 1
@@ -1215,34 +1223,37 @@ view, and the flat run of both levels (``clock_report_2`` on
    * - spread of the four taps
      - 60 ps
      - by symmetry
-     - 2.3 ps
-     - 1.6 ps
+     - 1.4 ps
+     - 1.7 ps
    * - skew, all registers of both levels
      - 0.6 ns
      -
-     - 0.430 ns
-     - 0.279 ns
+     - 0.340 ns
+     - 0.268 ns
    * - pin to tap
      -
      - 1.1 ns
-     - 0.615 to 0.618 ns
-     - 0.291 to 0.293 ns
+     - 0.594 ns
+     -
    * - slice clock pin to register, mean
      -
-     - 1.6 ns
-     - 1.610 ns (``slice_route_4``)
-     -
+     - 1.5 ns
+     - 1.483 ns (``signoff_bxid_slice_5``)
+     - 0.648 ns (``signoff_bxid_slice_5``)
    * - insertion delay, latest register
      - at most 5.1 ns
-     - 2.7 ns
-     - 2.474 ns
-     - 1.213 ns
+     - 2.6 ns
+     - 2.316 ns
+     - 1.147 ns
 
-The trunk comes in under its share, so the insertion delay keeps 2.6 ns of
-room at slow. With the extracted wires of the routed top, the top's
-registers land 0.23 ns after the slices' on average at slow, because they
-were levelled on the placement's wire estimate. That is most of the skew,
-and the flat timing of both levels includes it (``flat_timing_2``).
+The trunk comes in under its share, so the insertion delay keeps 2.8 ns of
+room at slow. In the flat run the slices' registers sit 1.452 ns after their
+taps on average at slow, a little less than in the slice on its own. The
+top's registers are levelled to the slice view's 1.544 ns on the placement's
+wire estimate, and with the extracted wires of the routed top they land
+0.19 ns after the slices' registers on average at slow (2.240 ns against
+2.046 ns, ``clock_report_3``). That accounts for much of the skew, and the
+flat timing of both levels includes it (``flat_timing_3``).
 
 Power grid
 ~~~~~~~~~~
@@ -1263,7 +1274,10 @@ top          TopMetal2 straps             10.0          90          whole die, l
 In each channel the two nets' TopMetal1 straps stand a quarter pitch either
 side of the centre line, which leaves the centre line for the clock trunk. The
 3% static drop of the requirements is shared as 2% inside a slice and 1% at
-the top, because the two levels' drops add.
+the top, because the two levels' drops add. At the timer's default activity
+the slice's own grid drops 17.70 mV on VSS (1.475%) and the top's own grid
+3.14 mV on VSS (0.262%), and the worst sum at a slice copy is 18.01 mV on
+VSS, 1.501% (``ir_share_3``).
 
 Known limits
 ------------
@@ -1271,29 +1285,29 @@ Known limits
 These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
-  cycles against 88 (``bench_2``), and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_3``). Any cycle added to the
+  cycles against 88, and so does the sign-off bench figure
+  ``bench_latency_cycles`` (``signoff_bxid_6``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
-* The sign-off RTL comparison of the slice passes, but 1,050 of its 26,417
-  compare points rest on 20,000 random cycles instead of a proof: the fit
-  lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_2``). The project's own proofs are complete: the
-  synthesized slice against the RTL with 1,012 of 1,012 compare points and
-  the placed slice against the synthesized one with 28,971 (``eq_2``), and
-  the routed slice against the placed one with 46,217 (``eq_3``).
+* The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
+  compare points rest on random runs of 20,000 cycles instead of a proof:
+  the fit lanes' moment products and the offset table's data bit 15
+  (``signoff_bxid_slice_5``). The project's own proofs are complete
+  (``eq_4``): the synthesized slice against the RTL with 1,012 of 1,012
+  compare points, the placed slice against the synthesized one with 28,923
+  and the routed slice against the placed one with 46,137.
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_2``, ``signoff_bxid_3``). Fill and its density are
+  (``signoff_bxid_slice_5``, ``signoff_bxid_6``). Fill and its density are
   left to the chip.
 * The AXI clock is divided at the west entry, not at the clock root in the
   block's centre as the requirements have it (`Clocks`_). Hung on the root,
   the divided clock reached the AXI registers 1.6 ns after the core
   registers (``top_route_1``).
-* In the global route of ``top_route_16`` the router gave up the clock
+* In the global route of ``top_route_18`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch nets
-  (``clock_branch_south``, ``clock_branch_north``) for its own estimate.
-  The detailed route drew both with the rule, at its width. The sign-off
-  routing check holds nets with a non-default rule to the LEF spacing, not
-  to the rule's, so the double spacing is not checked (``signoff_bxid_3``).
+  (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
+  The sign-off routing check
+  holds nets with a non-default rule to the LEF spacing, not to the rule's,
+  so the double spacing is not checked (``signoff_bxid_6``).
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
   hit or a lost segment (``envelope_1``). With it off and ``MIN_LAYERS`` at
@@ -1375,9 +1389,9 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - covered
    * - sustained workload, throughput and activity for power
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
-       its activity gives the sign-off power, 35.7 mW a slice and 169.7 mW
+       its activity gives the sign-off power, 34.7 mW a slice and 165.9 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - ``bench_4``, ``signoff_bxid_slice_5``, ``signoff_bxid_6``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1385,76 +1399,108 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - met, no margin
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
-       every flop on a chain, no corrupted bit
-     - ``scan_shift_2``
+       37,980 scan flops, every flop on a chain, no corrupted bit
+     - ``scan_shift_3``
      - covered; capture not simulated
    * - coverage, lines and branches
-     - sign-off coverage check: slice 100% and 99.56%, top 100% and 99.70%
-     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
+     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
+     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
-       ``test_mode`` held low; the sign-off RTL comparison rests 1,050 slice
+       ``test_mode`` held low; the sign-off RTL comparison rests 1,051 slice
        compare points on random cycles
-     - ``eq_2``, ``eq_3``, ``signoff_bxid_slice_2``
+     - ``eq_4``, ``signoff_bxid_slice_5``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics
-     - ``flat_timing_2``
+     - ``flat_timing_3``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast
-     - ``clock_report_2``
+     - ``clock_report_3``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_2``
+     - ``layout_figures_3``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``, ``ir_share_2``
+     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``, ``ir_share_3``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_2``, ``signoff_bxid_3``
-     - passed; both runs OPEN on the slice's cell count
+     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
+     - SIGNOFF PASS at both levels
 
 Status
 ------
+
+The design is signed off at commit e54d98c. Run ``make_signoff_2`` ran the
+recorded sign-off (``make signoff SIGNOFF_FLAGS=--record``) from a clean
+clone of that commit. It rebuilt both layouts from the committed files, with
+the same DEF, SPEF and Liberty as ``slice_route_6`` and ``top_route_18`` in
+the working copy, and gave SIGNOFF PASS for the slice
+(``signoff_bxid_slice_5``) and for the top (``signoff_bxid_6``). The
+project's own checks passed in the same run: ``scan_shift_3``,
+``flat_timing_3``, ``clock_report_3``, ``layout_figures_3``, ``ir_share_3``
+and the proofs ``eq_4``.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The last changes before the
 freeze were a zero-based segment store in the segment queue, because the
 sign-off RTL comparison paired its bits wrongly under the old ``[63:12]``
 range, and port buffers on every slice port, which the sign-off electrical
-check asks for.
+check asks for. Two changes followed the freeze:
 
-The slice outline is frozen with it at 1,618.56 x 1,546.02 um, the size that
-the frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with
-scan flops, beside a stack of 438,842 um2 with its halos). The die is
-3,598.56 um square: a west margin of 166.08 um, an east margin of 135.36 um,
-a south margin of 158.76 um and a north margin of 291.06 um around two
-slices and a 60.00 um channel across, and two slices and a 56.70 um channel
-up. The north margin is the widest because it holds the merger and the
-output stage, and the east margin carries the lane of repeaters between the
-south margin and the north.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 40 14
+
+   * - commit
+     - change
+     - reason
+     - run
+   * - b14400e
+     - the other-drop event is a count of up to three a cycle
+       (`Error handling`_)
+     - the drop-count test failed with 424 drops read against 803 expected
+       (``drop_count_1``)
+     - ``drop_count_2``
+   * - ac8d6a9
+     - the offset table's per-port registers are packed arrays, with no
+       change of function
+     - the sign-off RTL comparison's second read named the unpacked arrays
+       differently and left 73 registers unpaired (``signoff_bxid_slice_3``)
+     - ``eq_4``
+
+The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
+frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
+flops, beside a stack of 438,842 um2 with its halos). The final RTL's
+62,467 cells fill it to 56.91% after routing (``layout_figures_3``). The die
+is 3,598.56 um square: a west margin of 166.08 um, an east margin of
+135.36 um, a south margin of 158.76 um and a north margin of 291.06 um
+around two slices and a 60.00 um channel across, and two slices and a
+56.70 um channel up. The north margin is the widest because it holds the
+merger and the output stage, and the east margin carries the lane of
+repeaters between the south margin and the north.
 
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``synth_slice``             62,469 cells after the last RTL change (60,635 by the sign-off count, buffers and ties aside)
-``synth_top``               15,260 cells
-``slice_route_4``           slice routed with no violations, setup +0.046 ns and hold +0.056 ns after extraction
-``top_route_16``            top routed with no overflow and no violations, electrical ECO, setup +0.451 ns and hold +0.126 ns after extraction
-``flat_timing_2``           both levels flat: every mode met at both corners, hold +0.056 ns at fast
-``scan_shift_2``            all 18 chains shift without a corrupted bit, every flop of both levels on a chain
+``signoff_bxid_slice_5``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
+``signoff_bxid_6``          SIGNOFF PASS; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.288 ns, hold +0.087 ns
+``slice_route_6``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
+``top_route_18``            top routed with no overflow and no violations, ECO stage repairs setup as well; setup +0.435 ns and hold +0.133 ns after extraction
+``flat_timing_3``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
+``scan_shift_3``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own
