@@ -972,6 +972,12 @@ Floorplan
 Slice outline
 ~~~~~~~~~~~~~
 
+.. figure:: images/bxid_slice_routed.png
+   :width: 450
+
+   The routed slice of ``slice_route_6``, with the SRAM stack in the outer
+   corner.
+
 The slice's core is sized for its standard cells at 54% utilization, with each
 flop counted as its scan flop, plus the SRAM stack with its halos. In run
 ``slice_place_1`` (run record Slice placement):
