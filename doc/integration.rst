@@ -6,10 +6,10 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_4`` and ``top_route_16`` and the runs named beside each
-figure. The block is not signed off: both sign-off runs end OPEN, the
-slice on its cell count and the top on its levels check, which follows from
-the slice's (``signoff_bxid_slice_2``, ``signoff_bxid_3``).
+``slice_route_6`` and ``top_route_18`` and the runs named beside each
+figure. The block is signed off at commit e54d98c. Run ``make_signoff_2``
+rebuilt both layouts from a clean clone and ended SIGNOFF PASS at both
+levels (``signoff_bxid_slice_5``, ``signoff_bxid_6``).
 
 Outline
 -------
@@ -18,7 +18,7 @@ The block is 3,598.56 um square, with its origin at the south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_2``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_3``). The top's own logic fills the
 margins around them. The supply ring takes 40.32 um (west and east) and
 41.58 um (south and north) between the die edge and the core.
 
@@ -28,7 +28,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_16``, counted from the west end
+the edge in the routed DEF of ``top_route_18``, counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
 .. list-table::
@@ -107,11 +107,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.107% on ``VDD`` at the top (``signoff_bxid_3``) and 0.053% inside a slice
-(``signoff_bxid_slice_2``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.302 W a slice, far above
-the workload's), the worst cell sees 15.80 mV, 1.317% of 1.20 V
-(``ir_share_2``). The chip's own grid drop comes on top of this and is not
+0.113% on ``VDD`` at the top (``signoff_bxid_6``) and 0.050% inside a slice
+(``signoff_bxid_slice_5``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.313 W a slice, far above
+the workload's), the worst cell sees 18.01 mV on ``VSS``, 1.501% of 1.20 V,
+and 15.11 mV (1.259%) on ``VDD`` (``ir_share_3``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -128,20 +128,20 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 35.7 (clock 15.5, sequential 18.6, combinational 1.5, SRAMs 0.12)
-     - ``signoff_bxid_slice_2``
+     - 34.7 (clock 14.6, sequential 18.5, combinational 1.6, SRAMs 0.12)
+     - ``signoff_bxid_slice_5``
    * - the top's own logic
-     - 26.7
-     - ``signoff_bxid_3``
+     - 27.0
+     - ``signoff_bxid_6``
    * - the block, four slices included
-     - 169.7
-     - ``signoff_bxid_3``
+     - 165.9 (138.9 in the four slices)
+     - ``signoff_bxid_6``
 
-That is about 141 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 138 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.015 mW a slice and 0.007 mW at the top. No figure was taken at the slow or fast corner. The drop
-analysis above uses the timer's default activity instead (1.28 W for the
-block), which is a bound for supply sizing rather than a figure of use.
+0.015 mW a slice and 0.007 mW at the top. No figure was taken at the slow
+or fast corner. The drop analysis above uses the timer's default activity
+instead (1.330 W for the block, ``ir_share_3``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -169,10 +169,14 @@ pin to a slice tap has the same length and the same buffers. Trunk and
 branches use double width and double spacing. Each branch buffer also drives
 the subtree of the top's registers on its side, behind delay cells that
 bring their mean arrival to the taps' arrival plus the slice's own tree
-(1.603 ns at slow in its timing view).
+(1.544 ns at slow in its timing view, as the clock stage of
+``top_route_18`` read it).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_2``).
+levels (``clock_report_3``). The top's registers come 0.19 ns after the
+slices' at slow, within the skew limit. The slice's own tree has a mean
+insertion of 1.483 ns at slow and 0.648 ns at fast from its ``clk`` pin
+(``signoff_bxid_slice_5``), inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -182,32 +186,32 @@ levels (``clock_report_2``).
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.615 to 0.618
-     - 0.291 to 0.293
+     - 0.594 to 0.595
+     - 0.266 to 0.267
      -
    * - tap spread (ps)
-     - 2.3
-     - 1.6
+     - 1.4
+     - 1.7
      - 60
    * - slice registers, mean (ns)
-     - 2.127 to 2.131
-     - 0.983 to 0.986
+     - 2.046 to 2.048
+     - 0.936 to 0.938
      -
    * - top registers, mean (ns)
-     - 2.362
-     - 1.090
+     - 2.240
+     - 1.058
      -
    * - all registers, mean (ns)
-     - 2.150
-     - 0.994
+     - 2.063
+     - 0.947
      -
    * - skew over both levels (ns)
-     - 0.430
-     - 0.279
+     - 0.340
+     - 0.268
      - 0.6
    * - insertion delay, latest register (ns)
-     - 2.474
-     - 1.213
+     - 2.316
+     - 1.147
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -267,8 +271,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.346 ns after the pin for ``clk`` and 2.258 ns for ``axi_clk`` at
-slow, and 1.005 ns and 0.938 ns at fast (``signoff_bxid_3``). A chip register
+arrival is 2.231 ns after the pin for ``clk`` and 2.223 ns for ``axi_clk`` at
+slow, and 0.978 ns and 0.913 ns at fast (``signoff_bxid_6``). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -422,8 +426,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, where every crossing path meets setup by
-0.660 ns or more at slow and hold by 0.13 ns or more at fast
-(``flat_timing_2``).
+0.528 ns or more at slow and hold by 0.136 ns or more at fast, in every mode
+(``flat_timing_3``).
 
 Test mode and scan
 ------------------
@@ -444,19 +448,19 @@ flat timing of both levels.
      - lockup latches
    * - 0 to 15 (``4s`` to ``4s+3`` for slice ``s``)
      - the four slices, one chain per vertical strip of the core
-     - 2,154, the last of each slice 2,155
+     - 2,150 or 2,151
      - one negative-level latch at each chain's end, so ``scan_out``
        changes after the falling edge
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the netlist of ``top_route_16``, one at each change
+     - five in all in the routed DEF of ``top_route_18``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
-Every flop of both levels is on a chain (38,044 scan flops), and all 18
-chains shift a full pattern without a corrupted bit in the simulation of the
-routed netlists (``scan_shift_2``). The chain record of each level
+Every flop of both levels is on a chain (37,980 scan flops), and all 18
+chains shift a full pattern of 4,522 cycles without a corrupted bit in the
+simulation of the routed netlists (``scan_shift_3``). The chain record of each level
 (``scan_chains.txt`` beside its layout) gives each chain's length and its
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.
@@ -468,7 +472,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_2``, ``signoff_bxid_3``).
+(``signoff_bxid_slice_5``, ``signoff_bxid_6``).
 
 Views and how to rebuild them
 -----------------------------
@@ -526,13 +530,13 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with extracted parasitics and 5% OCV
-(``signoff_bxid_slice_2``, ``signoff_bxid_3``). Setup has +0.171 ns in the
-slice and +0.136 ns at the top (func, slow), and hold +0.054 ns and
-+0.083 ns (fast). The flat timing of both levels meets func, shift and
-capture at slow and fast, setup +0.237 ns and hold +0.056 ns in func
-(``flat_timing_2``). DRC and LVS pass at both levels. The equivalence of each
-level's netlists with the RTL is proved with ``scan_en`` and ``test_mode``
-held low (``eq_2``, ``eq_3``). The testbench, coverage, mutants, the
+(``signoff_bxid_slice_5``, ``signoff_bxid_6``, both in ``make_signoff_2``).
+Setup has +0.166 ns in the slice and +0.288 ns at the top (func, slow), and
+hold +0.072 ns and +0.087 ns (fast). The flat timing of both levels meets
+func, shift and capture at slow and fast, setup +0.042 ns and hold
++0.060 ns in func (``flat_timing_3``). DRC and LVS pass at both levels. The
+equivalence of each level's netlists with the RTL is proved with
+``scan_en`` and ``test_mode`` held low (``eq_4``). The testbench, coverage, mutants, the
 four-state reset check and the scan shift are listed with their runs in the
 specification (section Verification).
 
@@ -544,14 +548,14 @@ the chip's context (the chip's own clock tree, supply and pads).
 Known limits
 ------------
 
-* The latency bound has no margin. The latency run measures 88 cycles
-  against the bound of 88 (``bench_2``).
-* The sign-off RTL comparison of the slice passes, but 1,050 of its 26,417
+* The latency bound has no margin. The sign-off bench measures 88 cycles
+  against the bound of 88 (``signoff_bxid_6``).
+* The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_2``). The project's own proofs of the slice's
-  netlists against the RTL and against each other are complete (``eq_2``,
-  ``eq_3``).
+  (``signoff_bxid_slice_5``). The project's own proofs of the slice's
+  netlists against the RTL and against each other are complete
+  (``eq_4``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
@@ -562,7 +566,3 @@ Known limits
   crossings (``envelope_2``). Below that its backlog grows, and at 17
   crossings its hit buffers overflow. A lower ``MIN_LAYERS`` raises the
   spacing (70 crossings at 3, probe ``envelope_5``).
-* The slice's cell count (60,635 by the sign-off count) stands above the
-  planned 36,000, and its tree reaches a mean insertion of 1.610 ns at slow
-  against the planned 1.5 ns (``signoff_bxid_slice_2``, ``slice_route_4``).
-  Neither changes the interface.
