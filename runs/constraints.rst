@@ -6,7 +6,8 @@ and the top is then timed through the slice's timing views. A budget is an
 input or output delay against the mean clock arrival at the slice's own
 registers, exactly as the top's port budgets are. The slice tree was
 planned at a fixed 1.5 ns from its clock pin (it came out at 1.610 ns in
-``slice_route_4``), and the top hangs its own registers below a delay that
+``slice_route_4`` and at 1.483 ns in the final ``slice_route_6``,
+``signoff_bxid_slice_5``), and the top hangs its own registers below a delay that
 matches the slice's timing view, so a register of the top and a register of
 a slice see the same mean arrival. That lets us split each cycle between the two levels
 without knowing the trees in detail.
@@ -120,7 +121,8 @@ Before the clock tree
 ---------------------
 
 A slice's timing view already holds the delay from its clock pin to its
-registers (1.603 ns at slow in the view of ``slice_route_4``). Until the
+registers (1.603 ns at slow in the view of ``slice_route_4``, 1.544 ns in
+that of ``slice_route_6``). Until the
 top's tree exists, the top's constraints therefore give the four slice
 clock pins an ideal latency of -1.5 ns, the plan's figure, so that the slices'
 registers and the top's registers stand at the same ideal edge, as the tree

@@ -133,6 +133,32 @@ a delay counted from the request had run out before a slice access answered.
 The master now counts the edges on which the response waits, and the
 duplicate scenario was added for line 298.
 
+Final pass
+----------
+
+The sign-off runs of ``make_signoff_2`` measured the final RTL, with the
+other-drop count and the packed offset-table arrays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - run
+   * - top
+     - 100% (1,700 of 1,700)
+     - 99.85% (655 of 656)
+     - ``signoff_bxid_6``
+   * - slice
+     - 100% (1,211 of 1,211)
+     - 99.78% (449 of 450)
+     - ``signoff_bxid_slice_5``
+
+The one branch left at each level is ``offset_table.sv:271`` (else),
+described below. The saturating count of ``hit_ingest.sv:78`` has left the
+RTL, and with it the second branch.
+
 Branches left open
 ------------------
 

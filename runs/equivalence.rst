@@ -157,6 +157,38 @@ turned into a NOR2 in a copy of either routed netlist (slice
 ``g_lane[0].u_lane/_19285_``, top ``u_axi_regs/_1229_``), the proof fails
 with one difference (10 and 1 compare points failing).
 
+eq_4: the final pass
+--------------------
+
+The five proofs ran again on the layouts of the final pass,
+``slice_route_6`` and ``top_route_18``, first on the working copy and then
+in ``make_signoff_2``, with the same result. The slice's offset table now
+keeps its per-port registers as packed arrays, and the proofs against the
+RTL show that this changed no function. All hold ``scan_en`` and
+``test_mode`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - compare points
+     - result
+   * - slice, synthesized against RTL
+     - 1,012 of 1,012
+     - equivalent
+   * - slice, placed against synthesized
+     - 28,923
+     - equivalent
+   * - slice, routed against placed
+     - 46,137
+     - equivalent
+   * - top, placed against RTL
+     - 1,040
+     - equivalent
+   * - top, routed against placed
+     - 18,935
+     - equivalent
+
 Open
 ----
 

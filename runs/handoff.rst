@@ -8,9 +8,12 @@ the views of both levels from what ``make signoff`` left (sign-off runs
 and ``top_route_16``), writes the few that the flow does not write, and then
 reads every view back in a fresh session of the tool that consumes it. It
 never rebuilds a layout: its inputs are plain files, and a missing one stops
-it. Note that the design is not signed off (the slice's cell count and the
-top's levels check stay open, see the sign-off record), so this is a hand-off
-of the best routed databases.
+it. At the time of the runs below the design was not signed off (the
+slice's cell count and the top's levels check were open, see the run record
+Sign-off runs), so they hand off the best routed databases of then. The
+final pass has since been signed off at both levels (``signoff_bxid_slice_5``
+and ``signoff_bxid_6`` in ``make_signoff_2``, layouts ``slice_route_6`` and
+``top_route_18``). The hand-off was not run again on those layouts.
 
 Contents
 --------

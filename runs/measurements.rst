@@ -116,16 +116,102 @@ printed below the sums for reference.
 Runs
 ----
 
-The latest runs read the final stage of both levels, with extracted SPEF:
-the slice's ``12_finish`` database, ``final.v`` and ``final.spef``, and the
+Every run reads the final stage of both levels, with extracted SPEF: the
+slice's ``12_finish`` database, ``final.v`` and ``final.spef``, and the
 top's ``10_finish`` database, ``final.v`` and ``final.spef``, which was
-placed and routed on that slice's abstract. The runs on ``top_route_13``
-and on the top before it came first and are kept below for the record,
-with three earlier runs on estimated parasitics that developed the
-scripts.
+placed and routed on that slice's abstract. The final pass comes first.
+The runs on ``top_route_16``, ``top_route_13`` and the top before them are
+kept below for the record, with three earlier runs on estimated parasitics
+that developed the scripts.
 
-Final stages on top_route_16
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Final pass, on slice_route_6 and top_route_18
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs ``scan_shift_3``, ``flat_timing_3``, ``clock_report_3``,
+``layout_figures_3`` and ``ir_share_3`` are part of ``make_signoff_2``, the
+sign-off from a clean clone at commit e54d98c. They read the slice of
+``slice_route_6`` (packed offset-table arrays, electrical ECO stage) and
+the top of ``top_route_18`` (setup repair in the ECO). The same targets on
+the working copy before it gave the same figures. Every figure is within
+its limit, and no session missed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func
+     - slow
+     - +0.042
+     - +0.216
+   * - func
+     - fast
+     - +1.621
+     - +0.060
+   * - shift and capture
+     - slow
+     - +3.226
+     - +0.139
+   * - shift and capture
+     - fast
+     - +7.087
+     - +0.060
+
+TNS is 0 for setup and hold in every session. The tightest crossing is
+again a configuration request from ``u_config_bridge`` into a slice's
+response register, +0.528 ns at slow (``u_slice2``). Crossing hold is at
+least +0.211 ns at fast in func and +0.136 ns in shift and capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+     - limit
+   * - slice taps (ns)
+     - 0.594 to 0.595
+     - 0.266 to 0.267
+     -
+   * - tap spread (ps)
+     - 1.4
+     - 1.7
+     - 60
+   * - slice registers, mean (ns)
+     - 2.046 to 2.048
+     - 0.936 to 0.938
+     -
+   * - top registers, earliest to latest, mean (ns)
+     - 2.182 to 2.316, 2.240
+     - 1.004 to 1.147, 1.058
+     -
+   * - insertion delay (ns)
+     - 2.316
+     - 1.147
+     - 5.1
+   * - skew, both levels (ns)
+     - 0.340
+     - 0.268
+     - 0.6
+
+The slices' registers sit 1.452 ns after their taps on average at slow, and
+the top's mean lies 0.19 ns after theirs.
+
+Slice utilization is 56.91% against the 54% target, with 261 hold buffers
+(0.239% of its cell area). The channels are 60.00 um (vertical) and
+56.70 um (horizontal). Hold buffers take 0.685% of the cell area of the top
+and four slices (4,008 cells; 2,964 at the top, 5.100% of its own area).
+At the timer's default activity (0.313 W a slice copy, 1.330 W for the
+block) the drop of both levels added is at most 18.01 mV on VSS (1.501%)
+and 15.11 mV on VDD (1.259%) at a slice copy, against 3%. The slice's own
+grid drops 14.80 mV on VDD and 17.70 mV on VSS, the top's own 2.61 mV and
+3.14 mV. The scan shift passes through all 18 chains (37,980 scan flops,
+4,522 cycles).
+
+Stages on top_route_16
+~~~~~~~~~~~~~~~~~~~~~~
 
 Runs ``flat_timing_2``, ``clock_report_2``, ``layout_figures_2`` and
 ``ir_share_2`` read the slice of ``slice_route_4`` and the top of
@@ -249,7 +335,7 @@ Final stages, extracted, on top_route_13
 Run ``flat_timing`` read the slice of ``slice_route_4`` and the top of
 ``top_route_13``. Its shift and capture hold miss at fast was mended by the
 levelled test select of ``top_route_14`` and 15, and ``flat_timing_2``
-above passes in every mode.
+above passes in every mode, as does ``flat_timing_3``.
 
 .. list-table::
    :header-rows: 1

@@ -191,6 +191,22 @@ Routed netlists (scan_shift_2)
 The top's divider flop is on a chain since ``top_route_14``, so no plain
 flop is left at either level.
 
+Final pass (scan_shift_3)
+-------------------------
+
+The figures above belong to the layouts before the final pass. In
+``make_signoff_2`` the same target ran on the routed netlists of
+``slice_route_6`` and ``top_route_18``, and gave the same result on the
+working copy before it:
+
+::
+
+   scan shift bxid_slice: PASS, 4 chains, 8601 scan flops, 4498 cycles
+   scan shift bxid: PASS, 18 chains, 37980 scan flops, 4522 cycles
+
+A slice chain now holds 2,150 or 2,151 flops (16 chains over the four
+copies) and each of the top's two chains 1,788.
+
 Limits
 ------
 

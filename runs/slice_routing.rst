@@ -31,6 +31,12 @@ Runs
    * - slice_route_4
      - port buffers, zero-based segment store, eight threads pinned
      - WNS +0.046 ns, hold +0.056 ns after extraction
+   * - slice_route_5
+     - RTL with the other-drop count, from a clean clone
+     - WNS +0.004 ns, hold +0.072 ns, sign-off failed (section Final pass)
+   * - slice_route_6
+     - packed offset-table arrays, electrical ECO stage
+     - WNS +0.042 ns, hold +0.059 ns, signed off
 
 slice_route_1 read the constraints in the global-route session without
 the flag that makes port budgets follow the clock arrival. The input
@@ -125,3 +131,89 @@ row the extracted wires.
 Not run here: an ECO round on the routed database (none was needed for
 timing) and metal fill, which the kit's fill script adds only inside a
 seal ring.
+
+Final pass
+----------
+
+slice_route_5 rebuilt the slice from a clean clone at b14400e, the RTL in
+which the other-drop event became a count of up to three a cycle. Its
+sign-off run (``signoff_bxid_slice_3``) failed the electrical check on SRAM
+data pin slews, the RTL comparison and a stale size figure. The failures
+and their fixes are recorded in the run record Sign-off runs (section Fixes
+between the first and the final pass).
+
+Two changes answer them in slice_route_6. The offset table keeps its
+per-port registers as packed arrays, so that the sign-off comparison reads
+the same register names as synthesis, and the routed slice goes through an
+electrical ECO stage (``11_1_eco``) after detailed routing. The stage
+extracts the routed wires, repairs slew and capacitance with 15% in hand,
+and puts a buffer beside any SRAM input still over 85% of its slew limit.
+In slice_route_6 it found nothing to do (no net repaired, no buffer
+inserted), and the sign-off run of this layout passed
+(``signoff_bxid_slice_5``). slice_route_6 was built on the working copy and
+rebuilt bit for bit in ``make_signoff_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice_route_5
+     - slice_route_6
+   * - sinks, clock buffers
+     - 8,611, 3,068
+     - 8,611, 2,853
+   * - tree insertion at slow (tree builder)
+     - 1.613 ns, no padding
+     - 1.474 ns with one padding buffer
+   * - mean insertion at slow (sign-off timer)
+     - 1.642 ns
+     - 1.483 ns
+   * - placed cells
+     - 73,078
+     - 71,884
+   * - cell area (um2)
+     - 1,185,257
+     - 1,178,622
+   * - WNS, hold WNS after extraction (ns)
+     - +0.004, +0.072
+     - +0.042, +0.059
+
+The tree of slice_route_6 now sits inside the planned 1.5 ns, so the
+figure of 1.61 ns above belongs to slice_route_4 only.
+
+Stage figures of slice_route_6, as for slice_route_4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um2)
+     - WNS (ns)
+     - hold WNS (ns)
+   * - global placement
+     - 67,218
+     - 1,104,119
+     - -0.185
+     -
+   * - detailed placement
+     - 68,403
+     - 1,113,430
+     - +0.360
+     -
+   * - clock tree
+     - 71,617
+     - 1,172,877
+     - +0.182
+     - +0.050
+   * - global route
+     - 71,884
+     - 1,178,622
+     - +0.171
+     - +0.057
+   * - electrical ECO and extraction
+     - 71,884
+     - 1,178,622
+     - +0.042
+     - +0.059
+

@@ -74,6 +74,18 @@ Before the last RTL changes (port buffers and the zero-based segment store)
 the same run had read 62,687 cells, with lanes of 19,582 and 19,777 cells
 and 0.004 ns to spare on the seeder's window planning.
 
+Final RTL
+---------
+
+The counts above are those of the frozen RTL. Two slice changes followed it:
+the other-drop event became a count of up to three a cycle (b14400e), and
+the offset table keeps its per-port registers as packed arrays (ac8d6a9).
+The final synthesis of commit e54d98c, run in ``make_signoff_2``, gives
+62,467 cells, 949,579 um2 of standard cells beside the SRAMs and 8,601
+registers. The sign-off command counts 60,548 cells, buffers and ties aside
+(``signoff_bxid_slice_5``). The top's synthesis is unchanged at 15,260
+cells (13,884 by the sign-off count, ``signoff_bxid_6``).
+
 Lane count
 ----------
 

@@ -176,6 +176,17 @@ and 15% of each capacitance limit. The hold margin costs 3,405 hold buffers,
      - 0
      - +0.770
      - +0.451 / +0.126
+   * - top_route_17
+     - clean clone at b14400e, on the slice of slice_route_5
+     - 0
+     - +0.742
+     - -0.123 / +0.065
+   * - top_route_18
+     - setup repair in the ECO, Metal1 kept in the south-east corner, on
+       the slice of slice_route_6
+     - 0
+     - +0.704
+     - +0.435 / +0.133
 
 Run 8 stopped at the first version of the overflow check, which counted the
 router's congestion report. Its 48 entries were over in the two-dimensional
@@ -280,6 +291,62 @@ setup +0.451 ns and hold +0.126 ns. Every stage before the ECO was
 identical to top_route_15's; a rebuild from the floorplan gave the same
 databases byte for byte at four threads.
 
+Final pass (top_route_17, 18)
+-----------------------------
+
+top_route_17 rebuilt the top from a clean clone at b14400e on the slice of
+slice_route_5. Its electrical ECO left the finish stage at -0.123 ns setup
+at slow, and its sign-off run read -0.396 ns (``signoff_bxid_4``). The
+ECO then repaired design rules only, so nothing mended the setup paths that
+extraction made slower than the global route had estimated.
+
+The ECO now also repairs setup on the extracted wires, keeping 0.4 ns in
+hand, with no cell sized down and no pin swapped. On the rebuilt slice's
+views one gcell edge in the south-east corner of the margins stayed a
+track over Metal1's adjusted capacity, where the east lane turns north
+past slice 1's corner and its repeaters' pins crowd Metal1. The real tracks
+were free, and Metal1 now keeps more of its tracks within 50 um of that
+corner (adjustment 0.6), so the corner routes with no overflow.
+
+top_route_18 carries both changes. The flow ends at +0.435 ns setup and
++0.133 ns hold after extraction, and the sign-off run reads +0.288 ns setup
+(func, slow) and +0.087 ns hold (shift, fast) (``signoff_bxid_6``). The
+clock stage levels the top's registers to the slice view's tree of
+1.544 ns at slow. The layout was built on the working copy and rebuilt bit
+for bit in ``make_signoff_2``.
+
+.. list-table:: top_route_18 by stage (setup at slow, hold over slow and fast)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - WNS (ns)
+     - hold WNS (ns)
+   * - global placement
+     - 19,312
+     - -0.083
+     -
+   * - detailed placement
+     - 20,992
+     - +0.338
+     -
+   * - clock tree
+     - 21,591
+     - +0.318
+     - -0.061
+   * - repair
+     - 21,721
+     - +0.687
+     - +0.050
+   * - global route
+     - 26,616
+     - +0.704
+     - +0.125
+   * - ECO and finish
+     - 26,616
+     - +0.435
+     - +0.133
+
 Sign-off checks
 ---------------
 
@@ -323,9 +390,11 @@ placement,macros,grid,routing,antenna``):
 Not run or open
 ---------------
 
-- The whole sign-off of top_route_16 is in ``runs/signoff.rst``, the flat
-  timing and the clock figures in ``runs/measurements.rst``.
+- The sign-off runs of top_route_16 to 18 are in the run record Sign-off
+  runs, the flat timing and the clock figures in the run record
+  Measurements across the levels.
 - The kit's stricter antenna deck was not run as a check of the project.
 - The routed top is proved against the placed one (``make
   equivalence-top-route``, 18,935 compare points), and the placed one
-  against the RTL (``make equivalence-top``); see ``runs/equivalence.rst``.
+  against the RTL (``make equivalence-top``); see the run record on
+  equivalence (section eq_4: the final pass).
