@@ -103,3 +103,49 @@ envelope_3,RTL simulation,,,,,,
 envelope_4,RTL simulation,,,,,,
 envelope_5,RTL simulation,,,,,,
 envelope_6,reference model,,,,,,
+slice_route_5,global placement,-0.415,-0.747,,,,1102488
+slice_route_5,detailed placement,0.393,0.000,,,,1112643
+slice_route_5,clock tree,0.103,0.000,0.050,,,1171068
+slice_route_5,global route,0.236,0.000,0.077,21,,1185257
+slice_route_5,detailed route,,,,,0,1185257
+slice_route_5,extraction,0.004,0.000,0.072,,0,1185257
+signoff_bxid_slice_3,sign-off,0.122,0.000,0.084,0,0,1185257
+top_route_17,global placement,-0.195,-0.782,,,,10368140
+top_route_17,detailed placement,0.181,0.000,,,,10437824
+top_route_17,clock tree,0.346,,-0.043,,,10448344
+top_route_17,repair,0.638,0.000,0.047,,,10442518
+top_route_17,global route,0.742,,0.121,0,,10488881
+top_route_17,detailed route,,,,,0,10488881
+top_route_17,ECO,-0.123,-0.562,0.065,,0,10488938
+top_route_17,finish,-0.123,-0.564,0.065,,0,10488938
+top_route_17,GDS,,,,,,10488938
+signoff_bxid_4,sign-off,-0.396,-1.984,0.059,0,0,479633
+slice_route_6,global placement,-0.185,-0.570,,,,1104119
+slice_route_6,detailed placement,0.360,0.000,,,,1113430
+slice_route_6,clock tree,0.182,0.000,0.050,,,1172877
+slice_route_6,global route,0.171,0.000,0.057,0,,1178622
+slice_route_6,detailed route,,,,0,0,1178622
+slice_route_6,ECO,0.042,0.000,0.059,,0,1178622
+slice_route_6,extraction,0.042,0.000,0.059,0,0,1178622
+signoff_bxid_slice_4,sign-off,0.166,0.000,0.072,0,0,1178622
+top_route_18,global placement,-0.083,-0.167,,,,10368605
+top_route_18,detailed placement,0.338,0.000,,,,10437768
+top_route_18,clock tree,0.318,,-0.061,,,10447957
+top_route_18,repair,0.687,0.000,0.050,,,10450137
+top_route_18,global route,0.704,,0.125,0,,10485586
+top_route_18,detailed route,,,,,0,10485586
+top_route_18,ECO,0.435,0.000,0.133,,0,10485594
+top_route_18,finish,0.435,0.000,0.133,,0,10485594
+top_route_18,GDS,,,,,,10485594
+signoff_bxid_5,sign-off,0.288,0.000,0.087,0,0,476289
+signoff_bxid_slice_5,sign-off,0.166,0.000,0.072,0,0,1178622
+signoff_bxid_6,sign-off,0.288,0.000,0.087,0,0,476289
+scan_shift_3,scan shift,,,,,,
+flat_timing_3,flat timing func,0.042,0.000,0.060,,,
+flat_timing_3,flat timing shift,3.226,0.000,0.060,,,
+flat_timing_3,flat timing capture,3.226,0.000,0.060,,,
+clock_report_3,clock report,,,,,,
+layout_figures_3,layout figures,,,,,,
+ir_share_3,drop of both levels,,,,,,
+eq_4,equivalence,,,,,,
+make_signoff_2,make signoff,,,,,,
