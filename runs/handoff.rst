@@ -8,12 +8,9 @@ the views of both levels from what ``make signoff`` left (sign-off runs
 and ``top_route_16``), writes the few that the flow does not write, and then
 reads every view back in a fresh session of the tool that consumes it. It
 never rebuilds a layout: its inputs are plain files, and a missing one stops
-it. At the time of the runs below the design was not signed off (the
-slice's cell count and the top's levels check were open, see the run record
-Sign-off runs), so they hand off the best routed databases of then. The
-final pass has since been signed off at both levels (``signoff_bxid_slice_5``
-and ``signoff_bxid_6`` in ``make_signoff_2``, layouts ``slice_route_6`` and
-``top_route_18``). The hand-off was not run again on those layouts.
+it. The first runs, ``handoff_1`` and ``handoff_fail_1``, used the layouts of
+the first pass (``slice_route_4``, ``top_route_16``). ``handoff_2`` ran on the
+signed-off layouts of ``make_signoff_2`` (section Final layouts).
 
 Contents
 --------
@@ -400,6 +397,27 @@ failed as it should, in 59 s, and every other check passed::
    handoff lef-gds bxid_slice: FAIL, 445 LEF pins, 446 GDS labels, 445 matched, 1 problems (bxid_slice.lef against bxid_slice.gds)
    handoff: 12 passed, 1 failed
    make: *** [flow/handoff.mk:143: handoff] Error 1
+
+Final layouts (handoff_2)
+-------------------------
+
+``make handoff`` ran again after ``make signoff`` in ``make_signoff_2``, on
+the layouts of ``slice_route_6`` and ``top_route_18`` at commit e54d98c. All
+13 checks passed in 70 s: the LEF and GDS agree on 446 of 446 slice pins
+and 299 of 299 top pins, every netlist links (71,887 slice instances and
+26,620 top instances), no net with a load lacks parasitics, and the top's
+Liberty gives port slacks within 9.0 ps of the flat run at slow and 9.2 ps
+at fast, against the tolerance of 30 ps. The largest difference at both
+corners is on the test inputs' setup, and every other port group lies
+within 6 ps. From its output, at fast::
+
+   group      check      flat  no CRPR     view  diff ps
+   hit        hold      0.101    0.101    0.099     -2.4
+   crossing   hold      0.113    0.113    0.110     -2.4
+   axi_out    hold      0.209    0.111    0.113      1.7
+   test_in    setup     3.889    3.889    3.880     -9.2
+   largest difference 9.2 ps
+   handoff: 13 passed, 0 failed
 
 Not checked
 -----------

@@ -149,3 +149,4 @@ layout_figures_3,layout figures,,,,,,
 ir_share_3,drop of both levels,,,,,,
 eq_4,equivalence,,,,,,
 make_signoff_2,make signoff,,,,,,
+handoff_2,hand-off,,,,,,

@@ -94,8 +94,10 @@ electrical ECO now lives in the flow library and runs on the slice as stage
 ``11_1_eco``, with margins of 15% on slew and load. Repair alone could not
 help, because the xnor2 has no stronger size (``RSZ-9430``), so the stage
 also puts a ``sg13g2_buf_4`` beside any macro input still over the target.
-In ``slice_route_6`` it buffered two SRAM data pins (0.593 and 0.542 ns)
-and routed them with no violation, and ``signoff_bxid_slice_4`` passed all
+On a trial build of the unpacked RTL it buffered two SRAM data pins (0.593
+and 0.542 ns) and routed them with no violation. On ``slice_route_6``, whose
+placement moved with the packed arrays below, it found nothing over its
+targets, and ``signoff_bxid_slice_4`` and ``signoff_bxid_slice_5`` passed all
 19 electrical items.
 
 RTL comparison (slice)
@@ -134,9 +136,10 @@ arrival skid, through 13 repeaters and a chain of ``inv_1`` cells that
 repair had left on nets of up to 116 fF. The flow itself ended 0.123 ns
 short on it, and sign-off's heavier wires added the rest. The top's ECO
 stage now also repairs setup on the extracted wires, with 0.4 ns in hand,
-and reroutes only the nets of resized and new cells. On a trial build it
-repaired 16 endpoints and rerouted 17 nets, and on ``top_route_18`` the
-flow ends at +0.435 ns, so the stage had nothing left to repair.
+and reroutes only the nets of resized and new cells. On a trial build on
+older slice views it repaired 16 endpoints and rerouted 17 nets. On
+``top_route_18`` it repaired the 5 endpoints inside its margin by resizing 2
+cells and rerouted 7 nets, and the flow ends at +0.435 ns.
 
 Global route (top)
 ~~~~~~~~~~~~~~~~~~
