@@ -67,6 +67,16 @@ the offset table's data bit 15); the project's own proofs are complete
 (``eq_4``). The surviving mutants are argued in the record Mutant survivors
 of the testbench.
 
+Release runs
+~~~~~~~~~~~~
+
+``make release`` followed ``make signoff`` and ``make handoff`` in the same
+clone. It ran the command with ``--release`` on both levels, which allows
+nothing open and holds the main figures to within 2% of runs/signoff.csv:
+``release_bxid_slice_1`` ended ``SIGNOFF PASS`` with 30 checks and
+``release_bxid_1`` with 31, the record check included. Their output stands
+in ``runs/release_bxid_slice.txt`` and ``runs/release_bxid.txt``.
+
 Fixes between the first and the final pass
 -------------------------------------------
 
