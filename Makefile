@@ -237,8 +237,9 @@ signoff-function-top:
 # output. The slice's run goes to build/signoff/bxid_slice, where the top's
 # levels check looks for it. The proof of the placed top against its RTL
 # and the proofs of each routed level against its placed netlist run here,
-# since CI builds neither the top nor the routed slice.
-SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS)
+# since CI builds neither the top nor the routed slice. The envelope runs
+# close it, so that every figure of the README comes out of one run.
+SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS) envelope
 
 # SIGNOFF_FLAGS=--record writes each level's main figures to
 # runs/signoff.csv, which the release run then holds them to.
