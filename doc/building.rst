@@ -48,10 +48,10 @@ SIGNOFF_FLAGS=--record`` writes.
 
 ``make envelope`` runs the testbench once for each setting of ``MEANTIMER``
 and prints the closest track spacing in one slice without a dropped hit or a
-lost segment (run record Testbench runs). ``make signoff`` runs it last,
-after commit e54d98c of release 1.0, and CI does not run it. On the working
-copy after that commit it gave the figures of ``envelope_1`` and
-``envelope_2`` again (17 and 30 crossings).
+lost segment (run record Testbench runs). Since release 1.0,
+``make signoff`` runs it as its last step, and CI does not run it. Run on
+its own after that change, it repeated the figures of ``envelope_1`` and
+``envelope_2`` (17 and 30 crossings).
 
 Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
 ``make route-slice``, ``make finish-slice``, ``make gds-slice``,
