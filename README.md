@@ -68,11 +68,6 @@ These targets are met, each with a caveat:
   17 crossings without a dropped hit or a lost segment (`envelope_1`); with
   it off and `MIN_LAYERS` at 6, every 30 crossings (`envelope_2`). The
   requirements state no track rate.
-- AXI clock divider: it stands at the west entry beside the clock pin, with
-  its clock buffer and the test clock select, and not at the clock root in
-  the block's centre as the requirements have it. Hung on the root, the
-  divided clock reached the AXI registers 1.6 ns after the core registers
-  (`top_route_1`).
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
 - The sign-off routing check holds nets with a non-default rule to the LEF
@@ -80,7 +75,16 @@ These targets are met, each with a caveat:
 
 ## Pending
 
-signoff/pending is empty: nothing fails or is unmet.
+signoff/pending lists what is unmet:
+
+- `clock_divider_at_root`: the AXI clock's divider, its clock buffer and
+  the test clock select stand at the west entry beside the clock pin, and
+  not at the clock root in the block's centre as the requirements have it
+  ("The AXI clock divides by two at the root"). The only run behind that
+  placement is `top_route_1`, the first full run of the top, in which the
+  divided clock reached the AXI registers 1.6 ns after the core registers
+  with the top's subtrees still on Metal1 and Metal2; the tree that later
+  closed was never tried with the divider at the root.
 
 ## Release 1.0
 
@@ -91,8 +95,8 @@ ran in turn. The release runs hold both levels to the sign-off command's
 release bars, with nothing open and the main figures within 2% of
 runs/signoff.csv: `release_bxid_slice_1` ended `SIGNOFF PASS` (30 checks)
 and `release_bxid_1` ended `SIGNOFF PASS` (31 checks). Excerpts of both stand in
-runs/release_bxid_slice.txt and runs/release_bxid.txt. Nothing of the
-design is left unsigned: the limits above are met with the caveats given.
+runs/release_bxid_slice.txt and runs/release_bxid.txt. The clock divider's place, listed under Pending, is
+unmet in this release.
 
 ## Building and checking
 
