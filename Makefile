@@ -86,7 +86,7 @@ synth-slice-trial:
 # a DEF beside it for the open tools.
 SLICE_OUT    := $(BUILD)/bxid_slice
 SLICE_FLOW   := flow/bxid_slice
-FLOW_LIB     := $(filter-out flow/lib/abstract.tcl flow/lib/electrical_eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB     := $(filter-out flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SLICE_SCRIPT_1_floorplan     := floorplan.tcl
 SLICE_SCRIPT_2_macros        := macros.tcl
 SLICE_SCRIPT_3_pins          := pins.tcl
@@ -98,7 +98,7 @@ SLICE_SCRIPT_8_detail_place  := detail_place.tcl
 SLICE_SCRIPT_9_clock         := clock.tcl
 SLICE_SCRIPT_10_global_route := global_route.tcl
 SLICE_SCRIPT_11_detail_route := detail_route.tcl
-SLICE_SCRIPT_11_1_eco        := ../lib/electrical_eco.tcl
+SLICE_SCRIPT_11_1_eco        := eco.tcl
 SLICE_SCRIPT_12_finish       := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
 SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 11_1_eco 12_finish

@@ -47,7 +47,7 @@ TOP_SCRIPT_6_clock        := clock.tcl
 TOP_SCRIPT_7_repair       := repair.tcl
 TOP_SCRIPT_8_global_route := global_route.tcl
 TOP_SCRIPT_9_detail_route := detail_route.tcl
-TOP_SCRIPT_9_1_eco        := ../lib/electrical_eco.tcl
+TOP_SCRIPT_9_1_eco        := eco.tcl
 TOP_SCRIPT_10_finish      := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
 TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 10_finish

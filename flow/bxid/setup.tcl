@@ -166,11 +166,6 @@ set routed_hold_margin 0.2
 # The sign-off corner's wires loaded a few drivers 10% over their
 # capacitance limit, so repair keeps that much in hand.
 set capacitance_margin 15
-set slew_margin 0
-# The routed ECO repairs setup on extracted wires too. Sign-off read a
-# pair-link path 0.27 ns worse than the flow's extraction did, so it keeps
-# 0.4 ns in hand.
-set eco_setup_margin 0.4
 set antenna_cell {sg13g2_antennanp A}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

@@ -83,14 +83,6 @@ set placement_density 0.68
 # Repair
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 set hold_margin 0.05
-# Sign-off loads the slow corner's wires 12% above the extraction rules'
-# nominal figure, which left an SRAM data pin 7% over its slew limit, so
-# the electrical ECO keeps 15% in hand on both.
-set capacitance_margin 15
-set slew_margin 15
-# Input slew limit of the SRAMs' slow Liberty views
-set macro_input_slew_limit 0.5952
-set macro_input_buffer sg13g2_buf_4
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
