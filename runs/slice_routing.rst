@@ -37,6 +37,10 @@ Runs
    * - slice_route_6
      - packed offset-table arrays, electrical ECO stage
      - WNS +0.042 ns, hold +0.059 ns, signed off
+   * - slice_route_7
+     - ECO settings and SRAM input buffers in the slice's own ECO script,
+       rebuilt from the ECO stage on
+     - WNS +0.042 ns, hold +0.059 ns, routed DEF the same as release 1.0's
 
 slice_route_1 read the constraints in the global-route session without
 the flag that makes port budgets follow the clock arrival. The input
@@ -217,3 +221,60 @@ Stage figures of slice_route_6, as for slice_route_4:
      - +0.042
      - +0.059
 
+ECO script of the slice (slice_route_7)
+---------------------------------------
+
+The slice's ECO settings (the 15% capacitance and slew margins, the SRAM
+inputs' slew limit of 0.5952 ns and the ``sg13g2_buf_4`` put beside an
+input over it) moved out of the slice's layout settings into its own ECO
+script, ``flow/bxid_slice/eco.tcl``, together with the SRAM input buffers,
+a step that only the slice runs. The flow library keeps the part that both
+levels share: extraction at every corner before the repairs, then
+legalization with the standing cells locked, the reroute of the nets on
+new or changed cells, fillers and the antenna check. Stage ``11_1_eco``
+now runs the slice's script, and the library is summed with the rest of
+the flow library.
+
+slice_route_7 rebuilt ``11_1_eco`` and ``12_finish`` at eight threads on
+the working copy at 78c92ff, from the detailed-route database of the
+release 1.0 build. Because the move changes the layout settings, which
+every stage sums, the detailed-route stage was held with make's ``-o``
+option on its database and its sum:
+
+::
+
+   make -o build/bxid_slice/11_detail_route.sum -o build/bxid_slice/11_detail_route.odb \
+     build/bxid_slice/12_finish.odb
+
+Both stages match the release 1.0 build, whose figures are those of
+slice_route_6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - slice_route_7
+   * - cells, cell area (um2)
+     - 71,884, 1,178,622
+     - 71,884, 1,178,622
+   * - WNS, hold WNS after ECO and extraction (ns)
+     - +0.042, +0.059
+     - +0.042, +0.059
+   * - nets routed again by the ECO, router violations
+     - 0, 0
+     - 0, 0
+   * - sha256 of ``12_finish.def``
+     - 11ffca36bb090280f746f8a0faeb7ceb4d3cb16e45246735e81a12cd5d89d5b0
+     - 11ffca36bb090280f746f8a0faeb7ceb4d3cb16e45246735e81a12cd5d89d5b0
+
+The DEF holds no date or header comment, so the sum was taken of the
+whole file, and it is the same with such lines filtered out. The stage
+reports, ``final.v``, ``final.spef`` and both databases are identical byte
+for byte as well. Only the logs differ, in run times and the build path.
+
+Not run: the stages before the ECO, the timing views, the GDS and the
+sign-off. A plain ``make`` now redoes every stage of the slice, since the
+layout settings and the flow library changed. The moved settings are read
+by no stage before the ECO, so we expect the same layout, but that full
+rebuild has not been run.
