@@ -154,3 +154,5 @@ release_bxid_slice_1,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_1,release sign-off,0.288,0.000,0.087,0,0,476289
 slice_route_7,ECO,0.042,0.000,0.059,,0,1178622
 slice_route_7,extraction,0.042,0.000,0.059,,0,1178622
+top_route_19,ECO,0.435,0.000,0.133,,0,10485594
+top_route_19,finish,0.435,0.000,0.133,,0,10485594

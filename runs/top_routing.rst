@@ -187,6 +187,12 @@ and 15% of each capacitance limit. The hold margin costs 3,405 hold buffers,
      - 0
      - +0.704
      - +0.435 / +0.133
+   * - top_route_19
+     - ECO settings and setup repair in the top's own ECO script, rebuilt
+       from the ECO stage on
+     - 0 (top_route_18)
+     - +0.704 (top_route_18)
+     - +0.435 / +0.133
 
 Run 8 stopped at the first version of the overflow check, which counted the
 router's congestion report. Its 48 entries were over in the two-dimensional
@@ -346,6 +352,61 @@ for bit in ``make_signoff_2``.
      - 26,616
      - +0.435
      - +0.133
+
+ECO script of the top (top_route_19)
+------------------------------------
+
+The top's ECO settings (slew margin 0 and the setup margin of 0.4 ns)
+moved out of the top's layout settings into its own ECO script,
+``flow/bxid/eco.tcl``, together with the setup repair on the extracted
+wires, a step that only the top runs. The capacitance margin of 15% stays
+with the layout settings, since the repair and global-route stages use it
+too. The shared part of the round (extraction, legalization with the
+standing cells locked, the reroute of the changed nets, fillers and the
+antenna check) is left in the flow library, which both levels' scripts
+call, and the library is now summed with the rest of the flow library.
+
+top_route_19 rebuilt ``9_1_eco`` and ``10_finish`` at four threads on the
+working copy at 78c92ff, from the detailed-route database and the slice
+views of the release 1.0 build, after slice_route_7. The detailed-route
+stage was held with make's ``-o`` option, as for the slice:
+
+::
+
+   make -o build/bxid/9_detail_route.sum -o build/bxid/9_detail_route.odb build/bxid/10_finish.odb
+
+Both stages match the release 1.0 build, whose figures are those of
+top_route_18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - top_route_19
+   * - ECO: cells resized by design repair, by setup repair
+     - 1, 2
+     - 1, 2
+   * - ECO: nets routed again, router violations
+     - 7, 0
+     - 7, 0
+   * - cells, design area (um2)
+     - 26,616, 10,485,594
+     - 26,616, 10,485,594
+   * - WNS, hold WNS after extraction (ns)
+     - +0.435, +0.133
+     - +0.435, +0.133
+   * - sha256 of ``10_finish.def``
+     - 1ae57bbaba439de202bb8e0ef142dae5505f2a895a74698b99737f51f29868db
+     - 1ae57bbaba439de202bb8e0ef142dae5505f2a895a74698b99737f51f29868db
+
+As for the slice, the DEF holds no date or header comment, and the sum is
+the same with such lines filtered out. The stage reports, the routed clock
+figures, ``final.v``, ``final.spef`` and both databases are identical byte
+for byte. Not run: the stages before the ECO, the GDS, the flat timing and
+the sign-off. A plain ``make`` now redoes every stage of the top, since
+the layout settings and the flow library changed, and that full rebuild
+has not been run.
 
 Sign-off checks
 ---------------
