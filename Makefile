@@ -305,7 +305,7 @@ scan-shift-final: $(SLICE_OUT)/12_finish.odb
 MEASUREMENTS := scan-shift-final
 -include flow/reports.mk
 -include flow/handoff.mk
-MEASUREMENTS += flat-timing clock-report layout-figures ir-share
+MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing
 
 FORCE:
 

@@ -142,3 +142,23 @@ ir-share:
 	  OUT_DIR=$(IR_SHARE) FIGURES=$(IR_SHARE)/top.txt REPORT=$(REPORTS)/ir_share.rpt \
 	  $(call run_layout,scripts/ir_share.tcl,$(IR_SHARE)/top.log)
 	@grep -h '^ir share' $(IR_SHARE)/*.log
+
+# Spacing of the nets with a non-default rule, held to that rule's own
+# spacing, which the sign-off routing check does not do. Both levels carry
+# such nets (the top's clock trunk and branches, the slice's upper clock
+# tree). It reads each level's DEF, since openroad cannot read the layout
+# tool's databases.
+.PHONY: rule-spacing
+RULE_SPACING_TOP_DEF   ?= $(TOP_OUT)/10_finish.def
+RULE_SPACING_SLICE_DEF ?= $(SLICE_OUT)/12_finish.def
+
+rule-spacing:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/rule_spacing.rpt
+	@status=0; \
+	openroad -python -exit scripts/rule_spacing.py --report $(REPORTS)/rule_spacing.rpt \
+	  --level $(TOP) $(RULE_SPACING_TOP_DEF) $(TECH_LEF) $(CELL_LEF) $(SLICE_LEF) \
+	  --level $(SLICE_TOP) $(RULE_SPACING_SLICE_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  > $(REPORTS)/rule_spacing.log 2>&1 || status=1; \
+	grep '^rule spacing: ' $(REPORTS)/rule_spacing.rpt || { tail -5 $(REPORTS)/rule_spacing.log; status=1; }; \
+	exit $$status
