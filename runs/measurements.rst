@@ -640,3 +640,338 @@ parasitics in the final run, 72 per slice copy are the unused port-A
 outputs of the SRAMs and tie cells. An earlier slice SPEF also left 87
 loads of 56 nets without resistors to their drivers, and the final one no
 longer does.
+
+Spacing of the non-default-rule nets
+------------------------------------
+
+The top's clock trunk and branches are routed under the rule
+``clock_trunk``, at twice the LEF width and spacing, and the slice's tree
+builder gave the upper levels of the slice's tree a rule of its own
+(``CTS_NDR_0``). The sign-off routing check passes at both levels, but it
+does not hold these nets to their rules' spacing. Its note in
+``signoff_bxid_6`` and ``signoff_bxid_slice_5`` reads:
+
+::
+
+   note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+``make rule-spacing`` (``scripts/rule_spacing.py``, run by ``openroad
+-python``) stands in for that item and writes
+``build/reports/rule_spacing.rpt``. It reads the routed DEF of each level
+with its LEF files, because openroad cannot read the layout tool's
+databases. The stage writes the DEF beside its database. The rule's spacing
+on each layer is read from the DEF's ``NONDEFAULTRULES`` section through the
+database. For every net that carries a rule, on every layer where it has
+wire, the check finds the least edge-to-edge distance from the net's wire
+and via shapes to any shape of anything else on that layer: other nets'
+wires, vias and patches, the special nets' straps, rings and vias, the pins
+and obstructions of cells and blocks, and the ports. Corners count
+diagonally, as a spacing rule does. The report gives, per net and layer,
+the rule's spacing, the least distance, the nearest other net or object and
+the midpoint of the gap, and the target fails on any distance under the
+rule, a rule net without wire, a layer with wire but no spacing in the
+rule, a level with no rule net or nothing measured, and a missing or
+unreadable input. ``make signoff`` runs it with the other measurements.
+``RULE_SPACING_TOP_DEF`` and ``RULE_SPACING_SLICE_DEF`` name other DEF
+files. The two levels take about 40 s together.
+
+Wire that the router drew as ``TAPER`` takes the default rule by the DEF's
+definition. They are mostly the pin accesses on the lower metals, and the
+report counts them but does not hold them to the rule. The database's path
+iterator leaves out wire patches (DEF ``RECT``), so the script reads them
+from the DEF text and stops when their count for any net differs from the
+database's.
+
+.. list-table:: Rule spacing as read from the DEF (um), with the LEF's minimum
+   :header-rows: 1
+
+   * - layer
+     - LEF
+     - ``clock_trunk`` (top)
+     - ``CTS_NDR_0`` (slice)
+   * - Metal1
+     - 0.180
+     - 0.360
+     - 0.520
+   * - Metal2
+     - 0.210
+     - 0.420
+     - 0.560
+   * - Metal3
+     - 0.210
+     - 0.420
+     - 0.440
+   * - Metal4
+     - 0.210
+     - 0.420
+     - 0.560
+   * - Metal5
+     - 0.210
+     - 0.420
+     - 0.440
+   * - TopMetal1
+     - 1.640
+     - 3.280
+     - 3.280
+   * - TopMetal2
+     - 2.000
+     - 4.000
+     - 4.000
+
+Release 1.0 (rule_spacing_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rule_spacing_1`` read the routed layouts of release 1.0, the top of
+``top_route_18`` (``10_finish.def``) on the slice's abstract and the slice
+of ``slice_route_6`` (``12_finish.def``), with ``make rule-spacing``. Both
+levels pass:
+
+::
+
+   rule spacing: pass; bxid 19 nets, 45 net-layer pairs measured, 34 tapered only (6 nets tapered throughout),
+   least margin +0.000 um (clock_branch_north21132 Metal3, 0.420 against 0.420); bxid_slice 17 nets,
+   51 net-layer pairs measured, 18 tapered only, least margin +0.004 um (clknet_3_3__f_clk Metal2, 0.564 against 0.560)
+
+At the top, 19 nets carry ``clock_trunk``: the trunk, the root's net, the
+two branches and 15 nets of the levelling delay cells, which took the rule
+when the cells were inserted on ruled nets. Six of those delay nets are
+drawn tapered throughout, so none of their wire is held to the rule. The
+tree proper reads as follows.
+
+.. list-table:: Top, rule_spacing_1: the trunk, the root's net and the branches (um)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - rule
+     - least
+     - nearest
+   * - ``clock_trunk21134``
+     - Metal1
+     - 0.360
+     - 0.370
+     - VSS pin of ``clock_entry21133``
+   * -
+     - Metal2
+     - 0.420
+     - 0.495
+     - ``net17770``
+   * -
+     - Metal3
+     - 0.420
+     - 0.540
+     - ``net17614``
+   * -
+     - Metal4
+     - 0.420
+     - 0.530
+     - ``net17766``
+   * -
+     - Metal5
+     - 0.420
+     - 2.530
+     - ``clk``
+   * -
+     - TopMetal1
+     - 3.280
+     - 4.467
+     - ``clock_divider_delay21157``
+   * -
+     - TopMetal2
+     - 4.000
+     - 4.000
+     - ``clock_divider_delay21157``
+   * - ``clock_root21133``
+     - Metal2
+     - 0.420
+     - 0.933
+     - ``clock_top_south21129``
+   * -
+     - Metal3
+     - 0.420
+     - 0.535
+     - ``net22027``
+   * -
+     - Metal4
+     - 0.420
+     - 0.430
+     - ``clock_branch_south21131``
+   * -
+     - Metal5
+     - 0.420
+     - 0.540
+     - ``clknet_3_4_0_clock_top_north21130``
+   * -
+     - TopMetal1
+     - 3.280
+     - 4.260
+     - VDD strap
+   * - ``clock_branch_south21131``
+     - Metal2
+     - 0.420
+     - 0.639
+     - ``clock_top_south_delay21135``
+   * -
+     - Metal3
+     - 0.420
+     - 0.420
+     - obstruction of ``u_slice1``
+   * -
+     - Metal4
+     - 0.420
+     - 0.430
+     - ``clock_root21133``
+   * -
+     - Metal5
+     - 0.420
+     - 0.730
+     - obstruction of ``u_slice0``
+   * -
+     - TopMetal1
+     - 3.280
+     - 3.420
+     - ``u_hit_router/g_superlayer[1].g_south[1].u_step2/east_lane16646``
+   * - ``clock_branch_north21132``
+     - Metal2
+     - 0.420
+     - 1.235
+     - ``net20811``
+   * -
+     - Metal3
+     - 0.420
+     - 0.420
+     - obstruction of ``u_slice2``
+   * -
+     - Metal4
+     - 0.420
+     - 0.530
+     - ``clock_top_north21130``
+   * -
+     - Metal5
+     - 0.420
+     - 0.730
+     - obstruction of ``u_slice3``
+   * -
+     - TopMetal1
+     - 3.280
+     - 3.280
+     - VDD strap
+
+The root's net and the branches reach their cell pins on Metal1 through
+tapered wire only. Four pairs of the tree, and the delay net beside the
+trunk on TopMetal2, sit at exactly the rule's spacing, where the router
+spaced them at the rule's value. The delay nets
+and the slice's 17 nets are summed up by layer below, each row giving the
+least margin over the nets.
+
+.. list-table:: Least distance by layer, rule_spacing_1 (um)
+   :header-rows: 1
+
+   * - level, nets
+     - layer
+     - rule
+     - least
+     - net, nearest
+   * - top, delay nets (23 pairs)
+     - Metal2
+     - 0.420
+     - 0.425
+     - ``clock_top_north_delay21146``, ``clock_top_north_delay21148``
+   * -
+     - Metal3
+     - 0.420
+     - 0.489
+     - ``clock_test_select_delay21160``, ``net19413``
+   * -
+     - Metal4
+     - 0.420
+     - 0.530
+     - ``clock_top_south_delay21137``, ``net17999``
+   * -
+     - Metal5
+     - 0.420
+     - 0.540
+     - ``clock_divider_delay21151``, ``net17690``
+   * -
+     - TopMetal1
+     - 3.280
+     - 4.220
+     - ``clock_divider_delay21157``, VSS strap
+   * -
+     - TopMetal2
+     - 4.000
+     - 4.000
+     - ``clock_divider_delay21157``, ``clock_trunk21134``
+   * - slice (51 pairs)
+     - Metal2
+     - 0.560
+     - 0.564
+     - ``clknet_3_3__f_clk``, ``g_lane[1].u_lane/_17649_``
+   * -
+     - Metal3
+     - 0.440
+     - 0.470
+     - ``clknet_3_1__f_clk``, ``clknet_leaf_4_clk``
+   * -
+     - Metal4
+     - 0.560
+     - 0.595
+     - ``clknet_1_0_0_clk``, VDD strap
+   * -
+     - Metal5
+     - 0.440
+     - 0.551
+     - ``clknet_1_0_0_clk``, VDD strap
+
+The slice's rule nets have no wire on TopMetal1 or TopMetal2, and only
+tapered wire on Metal1.
+
+Damaged top (rule_spacing_fail_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``rule_spacing_fail_1`` read a copy of the top's DEF in which one
+TopMetal2 wire of ``net17910`` was moved down to y = 1740.000 um, where it
+runs over the trunk for about 275 um with its lower edge 3.0 um above the
+trunk's upper edge, which lies inside the rule's 4.0 um and outside the
+LEF's 2.0 um. The slice was read as released.
+
+::
+
+   sed 's/NEW TopMetal2 ( 115140 3358000 ) ( 388740 \* )/NEW TopMetal2 ( 115140 1740000 ) ( 388740 * )/' \
+     build/bxid/10_finish.def > build/damaged/10_finish_moved.def
+   make rule-spacing RULE_SPACING_TOP_DEF=build/damaged/10_finish_moved.def
+
+The target failed, on that wire alone, with every other figure as in
+``rule_spacing_1``:
+
+::
+
+   clock_trunk21134  TopMetal2  6  0  4.000  3.000  -1.000  net17910  (251.940, 1737.500)  FAIL
+   FAIL bxid: clock_trunk21134 TopMetal2: 3.000 um to net17910 at (251.940, 1737.500), against 4.000 um
+   rule spacing: FAIL; bxid 19 nets, 45 net-layer pairs measured, 34 tapered only (6 nets tapered throughout),
+   least margin -1.000 um (clock_trunk21134 TopMetal2, 3.000 against 4.000), 1 short or unchecked; ...
+
+Given a missing DEF, or the placed top, whose nets carry no rule yet, the
+script also failed (``DEF ... is not there``, ``no net carries a non-default
+rule``).
+
+What the check leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Tapered wire. The 34 tapered-only layer pairs at the top and 18 in the
+  slice, the tapered stubs on the other layers, and six delay nets drawn
+  tapered throughout are held only to the LEF's spacing, by the router and
+  the sign-off routing check.
+- Only the rule's one spacing value is checked. Its width, the cut layers,
+  the LEF's wider spacing for wide wires and line ends, and spacing within
+  one net are not.
+- At the top each slice is its abstract, whose obstruction covers the whole
+  outline on Metal1 to TopMetal1, so the top's rule wires are held to the
+  slice's outline and not to its real wires. A rule wire reaching a block
+  pin inside such an obstruction would read 0 um. The branches reach the
+  slice clock pins through tapered wire, so this does not arise here.
+- Each net and layer reports its nearest neighbour only. A net with several
+  shortfalls fails as one row.
+- The DEF is read, not the stage's database. A polygon obstruction, an
+  unparsed wire patch or a patch count that disagrees with the database
+  stops the check.
