@@ -156,3 +156,5 @@ slice_route_7,ECO,0.042,0.000,0.059,,0,1178622
 slice_route_7,extraction,0.042,0.000,0.059,,0,1178622
 top_route_19,ECO,0.435,0.000,0.133,,0,10485594
 top_route_19,finish,0.435,0.000,0.133,,0,10485594
+rule_spacing_1,rule spacing,,,,,,
+rule_spacing_fail_1,rule spacing (damaged top DEF),,,,,,
