@@ -70,8 +70,6 @@ These targets are met, each with a caveat:
   requirements state no track rate.
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
-- The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, so the clock trunk's double spacing is not checked.
 
 ## Pending
 
@@ -85,6 +83,15 @@ signoff/pending lists what is unmet:
   divided clock reached the AXI registers 1.6 ns after the core registers
   with the top's subtrees still on Metal1 and Metal2; the tree that later
   closed was never tried with the divider at the root.
+- `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
+  with `tool:`): the sign-off routing check notes that "nets with a
+  non-default rule were held to the LEF's spacing, not to that rule's", so
+  it checks nothing of the clock trunk's and branches' double spacing. The
+  project's own `make rule-spacing` stands in. It holds the top's clock rule
+  nets and the slice's upper clock tree to their rules' spacing, and passes
+  on release 1.0 at both levels with a least margin of 0 um
+  (`rule_spacing_1`). Tapered pin accesses, the rules' widths and the cut
+  layers are not checked by it.
 
 ## Release 1.0
 
