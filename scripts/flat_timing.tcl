@@ -95,13 +95,14 @@ foreach level [concat top $slices] {
   }
 }
 
-# Worst path of a query, as {slack startpoint endpoint}, or {} when none
+# Worst path of a query, as {slack startpoint endpoint CRPR}, or {} when none
 proc worst_path {delay args} {
   set worst {}
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint]]
+      set worst [list $slack [get_property $path_end startpoint] [get_property $path_end endpoint] \
+        [sta::time_sta_ui [$path_end crpr]]]
     }
   }
   return $worst
@@ -285,6 +286,307 @@ close $report
 
 puts [format "flat timing %s %s: setup %.3f ns, hold %.3f ns, tap spread %.1f ps, hold buffers %.2f%%, %d limits missed" \
   $mode $corner $setup_wns $hold_wns [expr {1000 * $tap_spread}] $hold_share $misses]
-if {$misses > 0} {
+
+# Worst paths by group
+# AXI registers are the registers that the AXI clock select reaches through
+# the clock tree. In func they must be exactly the registers on the divided
+# clock that the select carries. The test modes pass clk through the
+# select, so there the fan-out alone finds them.
+set axi_clock_select u_clock_root.u_axi_clock_select.u_cell/X
+set select_pin [get_pins -quiet $axi_clock_select]
+if {$select_pin eq ""} {
+  error "flat timing: no AXI clock select pin $axi_clock_select"
+}
+
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+set axi_cells {}
+set axi_registers {}
+set visited {}
+set drivers [list $select_pin]
+while {[llength $drivers] > 0} {
+  set drivers [lassign $drivers driver]
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[dict exists $visited $name]} {
+      continue
+    }
+    dict set visited $name 1
+    if {[get_property $load is_hierarchical]} {
+      error "flat timing: the AXI clock enters $name, which the fan-out does not follow"
+    }
+    set cell [get_cells -of_objects $load]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $registers $cell_name]} {
+      if {[get_property $load is_register_clock]} {
+        dict set axi_cells $cell_name 1
+        lappend axi_registers $cell_name
+      }
+      continue
+    }
+    if {[get_property $cell is_clock_gate]} {
+      dict set axi_cells $cell_name 1
+    }
+    lappend drivers {*}[get_pins -of_objects $cell -filter "direction == output"]
+  }
+}
+if {[llength $axi_registers] == 0} {
+  error "flat timing: the AXI clock select $axi_clock_select reaches no register"
+}
+
+if {$mode eq "func"} {
+  set select_clocks [get_property $select_pin clocks]
+  if {[llength $select_clocks] != 1 || ![get_property [lindex $select_clocks 0] is_generated]} {
+    error "flat timing: in func the AXI clock select carries [lmap clock $select_clocks {get_name $clock}], not the divided clock"
+  }
+  set axi_clock [get_name [lindex $select_clocks 0]]
+  set on_axi_clock [lsort [lmap cell [all_registers -clock $axi_clock -cells] {get_full_name $cell}]]
+  if {$on_axi_clock ne [lsort -unique $axi_registers]} {
+    error "flat timing: [llength $on_axi_clock] registers are on $axi_clock, but the clock select reaches [llength $axi_registers]"
+  }
+  set axi_source "the same as the registers on $axi_clock"
+} else {
+  set select_clocks [lmap clock [get_property $select_pin clocks] {get_name $clock}]
+  if {[llength $select_clocks] == 0} {
+    set select_clocks none
+  }
+  set axi_source "clock at the select in $mode: [join $select_clocks {, }]"
+}
+
+# Sides of a group
+# Launching registers by their clock pins, capturing ones by their data,
+# reset and clock gate enable pins, each by level and by AXI or core.
+proc cell_of {pin_name} {
+  return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+}
+
+set enables [get_pins -of_objects [get_cells -hierarchical -filter "is_clock_gate == 1" *] \
+  -filter "direction == input && is_clock == 0"]
+set ends $end_pins
+set start_domains {}
+set end_domains {}
+foreach pin $enables {
+  dict lappend ends [level_of [get_full_name $pin]] $pin
+}
+foreach pin [all_registers -clock_pins] {
+  set domain [expr {[dict exists $axi_cells [cell_of [get_full_name $pin]]] ? "axi" : "core"}]
+  dict lappend start_domains $domain $pin
+}
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] $enables] {
+  set domain [expr {[dict exists $axi_cells [cell_of [get_full_name $pin]]] ? "axi" : "core"}]
+  dict lappend end_domains $domain $pin
+}
+
+proc pins_at {sides names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[dict get $sides $name]
+  }
+  return $pins
+}
+
+set all_levels [concat top $slices]
+set group_queries {}
+foreach slice $slices {
+  dict lappend group_queries within-slice [list -from [dict get $start_pins $slice] -to [dict get $ends $slice]]
+}
+dict lappend group_queries within-top [list -from [dict get $start_pins top] -to [dict get $ends top]]
+dict lappend group_queries top-to-slice [list -from [dict get $start_pins top] -to [pins_at $ends $slices]]
+dict lappend group_queries slice-to-top [list -from [pins_at $start_pins $slices] -to [dict get $ends top]]
+foreach slice $slices {
+  dict lappend group_queries slice-to-slice [list -from [dict get $start_pins $slice] \
+    -to [pins_at $ends [lsearch -all -inline -not -exact $slices $slice]]]
+}
+dict lappend group_queries input-to-register [list -from [all_inputs -no_clocks] -to [pins_at $ends $all_levels]]
+dict lappend group_queries register-to-output [list -from [pins_at $start_pins $all_levels] -to [all_outputs]]
+dict lappend group_queries axi-to-core [list -from [pins_at $start_domains axi] -to [pins_at $end_domains core]]
+dict lappend group_queries core-to-axi [list -from [pins_at $start_domains core] -to [pins_at $end_domains axi]]
+
+# Worst path of each group and check
+set group_worst {}
+dict for {group queries} $group_queries {
+  foreach delay {max min} {
+    set worst {}
+    foreach query $queries {
+      set path [worst_path $delay {*}$query]
+      if {$path ne "" && ($worst eq "" || [lindex $path 0] < [lindex $worst 0])} {
+        set worst $path
+      }
+    }
+    dict set group_worst $group $delay $worst
+  }
+}
+
+# Reason for a group without a path
+proc any_clocked {pins} {
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      return 1
+    }
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      if {[llength [get_property $clock_pin clocks]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc no_path_reason {queries} {
+  set from {}
+  set to {}
+  foreach query $queries {
+    lappend from {*}[dict get $query -from]
+    lappend to {*}[dict get $query -to]
+  }
+  if {![any_clocked $from]} {
+    return "no clock reaches its launching registers in this mode"
+  }
+  if {![any_clocked $to]} {
+    return "no clock reaches its capturing registers in this mode"
+  }
+  return "no timed path joins its two sides"
+}
+
+# Path details from the expanded report
+# The launch clock path is the part of the launch that comes before the
+# startpoint. An input's delay counts from a register's clock arrival, which
+# the timer takes as the port's own reference and gives no CRPR credit, so
+# an input path has no launch clock path here.
+proc path_details {delay start end slack crpr} {
+  set text [report_text report_checks -path_delay $delay -from $start -to $end \
+    -format full_clock_expanded -digits 4 -group_path_count 1 -sort_by_slack]
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $end]
+  set number {-?[0-9]+\.[0-9]+}
+  if {![regexp -line {^Startpoint: (\S+)} $text -> startpoint]} {
+    error "flat timing: no startpoint in the report of $start_name -> $end_name"
+  }
+
+  set section launch
+  set launch {}
+  set capture {}
+  set start_index -1
+  set text_slack ""
+  set text_crpr ""
+  foreach line [split $text \n] {
+    if {[regexp "^\\s*($number)\\s+slack \\(" $line -> text_slack]} {
+      break
+    }
+    if {[string match "*data arrival time*" $line] && $section eq "launch"} {
+      set section capture
+      continue
+    }
+    if {[string match "*data required time*" $line]} {
+      set section done
+      continue
+    }
+    if {[regexp "^\\s*$number\\s+$number\\s+\[\\^v\]?\\s*input external delay" $line] && $section eq "launch"} {
+      set launch {}
+      continue
+    }
+    if {[regexp "^\\s*($number)\\s+$number\\s+clock reconvergence pessimism" $line -> text_crpr]} {
+      continue
+    }
+    if {![regexp "^\\s*$number\\s+$number\\s+\[\\^v\]\\s+(\\S+)\\s+\\((\\S+)\\)\\s*$" $line -> pin]} {
+      continue
+    }
+    if {$section eq "launch"} {
+      if {$pin eq $start_name} {
+        set start_index [llength $launch]
+      }
+      lappend launch $pin
+    } elseif {$section eq "capture"} {
+      lappend capture $pin
+    }
+  }
+
+  if {$text_slack eq "" || abs($text_slack - $slack) > 0.0001} {
+    error "flat timing: the report of $start_name -> $end_name gives slack '$text_slack', not [format %.4f $slack]"
+  }
+  if {$start_index < 0 || [lindex $launch end] ne $end_name} {
+    error "flat timing: no data path from $start_name to $end_name in its report"
+  }
+  if {$text_crpr eq ""} {
+    set text_crpr 0.0
+  }
+  if {abs(abs($text_crpr) - abs($crpr)) > 0.0001} {
+    error "flat timing: the report of $start_name -> $end_name gives CRPR $text_crpr, the path [format %.4f $crpr]"
+  }
+
+  set depth [expr {[llength $launch] - $start_index - 2}]
+  set launch_clock [lrange $launch 0 [expr {$start_index - 1}]]
+  set common none
+  foreach launch_pin $launch_clock capture_pin $capture {
+    if {$launch_pin eq "" || $launch_pin ne $capture_pin} {
+      break
+    }
+    set common $launch_pin
+  }
+  if {$common eq "none" && abs($crpr) > 0.0001} {
+    error "flat timing: $start_name -> $end_name has a CRPR credit of [format %.4f $crpr] ns but no common clock pin"
+  }
+  return [list $startpoint $depth $common]
+}
+
+set worst_paths [open [input WORST_PATHS] w]
+puts $worst_paths "Worst path of each group, mode $mode, corner $corner"
+puts $worst_paths "Written by scripts/flat_timing.tcl in make flat-timing, with the inputs of [file tail [input REPORT]]"
+puts $worst_paths "AXI registers: [llength $axi_registers], reached from $axi_clock_select, $axi_source"
+puts $worst_paths ""
+set columns "%-7s %-6s %-5s %-18s %8s %5s %6s  %-34s %s -> %s"
+puts $worst_paths [format $columns mode corner check group "slack ns" depth "CRPR" "common point" startpoint endpoint]
+
+set failed_groups 0
+set group_floor(max) {}
+set group_floor(min) {}
+foreach delay {max min} check {setup hold} {
+  dict for {group queries} $group_queries {
+    set worst [dict get $group_worst $group $delay]
+    if {$worst eq ""} {
+      puts $worst_paths [format "%-7s %-6s %-5s %-18s %8s  FAIL, no path: %s" $mode $corner $check $group none \
+        [no_path_reason $queries]]
+      puts "flat timing: $group has no $check path in $mode $corner"
+      incr failed_groups
+      continue
+    }
+    lassign $worst slack start end crpr
+    lassign [path_details $delay $start $end $slack $crpr] startpoint depth common
+    puts $worst_paths [format $columns $mode $corner $check $group [format %.3f $slack] $depth \
+      [format %.3f [expr {abs($crpr)}]] $common $startpoint [get_full_name $end]]
+    if {$group_floor($delay) eq "" || $slack < [lindex $group_floor($delay) 0]} {
+      set group_floor($delay) [list $slack $group]
+    }
+  }
+}
+
+# Every path of the block must fall in a group
+puts $worst_paths ""
+foreach delay {max min} check {setup hold} wns [list $setup_wns $hold_wns] {
+  if {$group_floor($delay) eq "" || [lindex $group_floor($delay) 0] > $wns + 0.0005} {
+    lassign [worst_path $delay] slack start end
+    puts $worst_paths [format "FAIL, the worst %s path (%.3f ns, %s -> %s) is in no group" $check $slack \
+      [get_full_name $start] [get_full_name $end]]
+    puts "flat timing: the worst $check path in $mode $corner is in no group"
+    incr failed_groups
+  } else {
+    puts $worst_paths [format "The worst %s path of the block (%.3f ns) is in %s." $check $wns [lindex $group_floor($delay) 1]]
+  }
+}
+close $worst_paths
+
+set floors {}
+foreach delay {max min} check {setup hold} {
+  if {$group_floor($delay) eq ""} {
+    lappend floors "no $check path"
+  } else {
+    lappend floors [format "%s %.3f ns in %s" $check {*}$group_floor($delay)]
+  }
+}
+puts [format "worst paths %s %s: %d groups, %s, %d failed" $mode $corner [dict size $group_queries] \
+  [join $floors {, }] $failed_groups]
+if {$misses > 0 || $failed_groups > 0} {
   exit 1
 }
