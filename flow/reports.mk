@@ -79,15 +79,17 @@ flat_env = PARASITICS=$(PARASITICS) ESTIMATE_DIR=$(ESTIMATE) TOP=$(TOP) SLICE=$(
 # Every session runs even when one before it fails, so that all reports
 # are written, and the target fails at the end on a missing input or
 # figure, a missed limit, or a group of the worst-path summary that has no
-# path or cannot be reported.
+# path or cannot be reported. FLAT_CONSTRAINTS names another folder with
+# the top's SDC files, such as a copy altered to test the summary.
 FLAT_TIMING := $(REPORTS)/flat_timing
+FLAT_CONSTRAINTS ?= constraints
 
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_TIMING)
 	rm -f $(FLAT_TIMING)/* $(REPORTS)/flat_timing.rpt $(REPORTS)/worst_paths.rpt
 	@status=0; \
 	$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
-	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=constraints/$(TOP)_$(mode).sdc \
+	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=$(FLAT_CONSTRAINTS)/$(TOP)_$(mode).sdc \
 	    REPORT=$(FLAT_TIMING)/$(mode)_$(corner).rpt WORST_PATHS=$(FLAT_TIMING)/$(mode)_$(corner).paths \
 	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_TIMING)/$(mode)_$(corner).log) ) || status=1; )) \
 	cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(FLAT_TIMING)/$(mode)_$(corner).rpt)) \
