@@ -596,6 +596,156 @@ the final top's (such as ``scan_lockup_1_tie:3``) and 17 per copy in an
 earlier slice's, all on tie cells whose net carries the cell's own name.
 The layout tool passes over them without a word.
 
+Worst paths by group
+--------------------
+
+Beside its slack figures, each flat timing session writes the worst setup
+and the worst hold path of nine groups, so that every figure comes with the
+path behind it. The target collects them in
+``build/reports/worst_paths.rpt``. A group is set by where a path starts
+and ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - startpoints
+     - endpoints
+   * - ``within-slice``
+     - registers of one slice
+     - registers of the same slice
+   * - ``within-top``
+     - top registers
+     - top registers
+   * - ``top-to-slice``
+     - top registers
+     - slice registers
+   * - ``slice-to-top``
+     - slice registers
+     - top registers
+   * - ``slice-to-slice``
+     - registers of one slice
+     - registers of the other slices (the overlap links)
+   * - ``input-to-register``
+     - input ports other than ``clk``
+     - registers of both levels
+   * - ``register-to-output``
+     - registers of both levels
+     - output ports
+   * - ``axi-to-core``
+     - AXI registers
+     - all other registers
+   * - ``core-to-axi``
+     - all other registers
+     - AXI registers
+
+A register ends a path at its data or reset pin, and a clock gate at its
+enable, so the slice-to-slice setup path here (+4.467 ns at slow in func,
+into a clock gate) is tighter than the crossing table of the flat report,
+which stops at register pins. The AXI registers are the ones that the
+clock tree reaches from the AXI clock select's output
+(``u_clock_root.u_axi_clock_select.u_cell/X``). In func the session
+requires them to be exactly the registers on ``axi_clk``. In shift and
+capture the select passes ``clk``, and the same 351 registers are found.
+The two sortings overlap, so a path from a slice into the AXI registers
+counts in ``slice-to-top`` and in ``core-to-axi``.
+
+Each line gives the slack, the depth (cells on the data path between
+startpoint and endpoint, buffers and hold cells included), the common
+point and the CRPR credit. The common point is the last pin that the launch
+and capture clock paths of the expanded report share. An input's delay
+counts from a register's clock arrival, which the timer takes as the port's
+own reference without CRPR credit, so input paths show ``none``. So do the
+reset paths under ``set_max_delay``, which have no capture clock. Slack and
+credit are checked against the expanded report. A session fails when a
+group has no path (its line then gives the reason), when a line cannot be
+formed, or when the block's worst setup or hold path falls in no group.
+In ``flat_timing_4`` every group has paths in every mode.
+
+Run ``flat_timing_4`` is ``make flat-timing`` at commit 28977a3 on the
+routed layouts of commit 4ade42d, whose design is that of release 1.0
+(e54d98c). Its slack figures equal those of ``flat_timing_3``, and TNS is
+0 for setup and hold in every session. It took 71 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - group
+     - hold WNS (ns)
+     - group
+   * - func
+     - slow
+     - +0.042
+     - ``within-slice``
+     - +0.216
+     - ``within-slice``
+   * - func
+     - fast
+     - +1.621
+     - ``register-to-output``
+     - +0.060
+     - ``within-slice``
+   * - shift and capture
+     - slow
+     - +3.226
+     - ``input-to-register``
+     - +0.139
+     - ``within-top``
+   * - shift and capture
+     - fast
+     - +7.087
+     - ``input-to-register``
+     - +0.060
+     - ``within-slice``
+
+runs/worst_paths.txt is cut from that report: setup at slow and hold at
+fast for every group, and both checks at both corners for the two AXI
+groups. Some of its lines:
+
+.. code-block:: text
+
+   mode    corner check group              slack ns depth   CRPR  common point                       startpoint -> endpoint
+   func    slow   setup within-slice          0.042    26  0.116  u_slice1/clkbuf_1_0_0_clk/X        u_slice1/g_lane[1].u_lane/front_lat[3]$_DFFE_PP_ -> u_slice1/g_lane[1].u_lane/u_moments.c13[12]$_DFF_P_/D
+   func    slow   setup axi-to-core           4.544     0  0.087  u_clock_root.divider_out$_DFF_PN0_/CLK scan_lockup_1 -> u_clock_root.divider_out$_DFF_PN0_/SCD
+   func    fast   hold  within-slice          0.060     0  0.064  u_slice0/clkbuf_2_1_0_clk/X        u_slice0/g_lane[1].u_lane/front_window[7]$_DFFE_PP_ -> u_slice0/g_lane[1].u_lane/back_window[7]$_DFFE_PP_/SCD
+   shift   slow   setup input-to-register     3.226    31  0.000  none                               rst_n -> u_hit_router/g_superlayer[0].g_north[2].u_step2/in_ready$_DFF_PN0_/RESET_B
+
+The func setup WNS is a fit lane's moment sum in ``u_slice1``, 26 cells
+deep. The hold WNS at fast is a scan hop inside a fit lane with no cell
+between the flops, and the shift and capture setup WNS is the reset route
+from ``rst_n`` to a hit-router register, 31 cells. Shift and capture give
+the same lines. In func the worst AXI-to-core and core-to-AXI setup paths
+are the scan chain's hops across the two domains, since the scan inputs
+are timed in every mode. The AXI-to-core one ends on the divider register,
+whose clock pin lies on the divided clock's own path, so that pin is the
+common point.
+
+Run ``flat_timing_fail_1`` shows the summary failing on a bad input. It ran
+the same target on a copy of the shift constraints that holds
+``test_mode`` at 0, so that the AXI clock select passes the divided clock,
+which shift does not define::
+
+   make flat-timing REPORTS=build/reports_fail FLAT_CONSTRAINTS=build/bad_constraints \
+     REPORT_MODES=shift REPORT_CORNERS=slow
+
+The session's slack figures passed (setup +7.855 ns, hold +0.216 ns, no
+limit missed), but the summary found no AXI path, and the target failed:
+
+.. code-block:: text
+
+   shift   slow   setup axi-to-core            none  FAIL, no path: no clock reaches its launching registers in this mode
+   shift   slow   setup core-to-axi            none  FAIL, no path: no clock reaches its capturing registers in this mode
+   worst paths shift slow: 9 groups, setup 7.855 ns in register-to-output, hold 0.216 ns in within-slice, 4 failed
+
+The summary was not run in ``sta`` or on estimated parasitics, and not
+within ``make signoff``. The common point is read from the report's pin
+list. The timer does not report its own CRPR pin, so only the credit is
+compared. A path from an input port straight to an output port belongs to
+no group and is caught only if it is the block's worst.
+
 Bad inputs
 ----------
 

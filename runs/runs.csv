@@ -152,3 +152,7 @@ make_signoff_2,make signoff,,,,,,
 handoff_2,hand-off,,,,,,
 release_bxid_slice_1,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_1,release sign-off,0.288,0.000,0.087,0,0,476289
+flat_timing_4,flat timing func,0.042,0.000,0.060,,,
+flat_timing_4,flat timing shift,3.226,0.000,0.060,,,
+flat_timing_4,flat timing capture,3.226,0.000,0.060,,,
+flat_timing_fail_1,flat timing shift (test_mode held at 0),,,,,,
