@@ -93,18 +93,26 @@ flat-timing: $(FLAT_INPUTS)
 	grep -h '^flat timing' $(FLAT_TIMING)/*.log; \
 	exit $$status
 
-# Clock tree figures at each corner, in functional mode
+# Clock tree figures at each corner, in functional and in capture mode.
+# The divider's place comes from the top's DEF, which every stage writes
+# beside its database.
 CLOCK_REPORT := $(REPORTS)/clock_report
+CLOCK_MODES  := func capture
+TOP_DEF      ?= $(TOP_LAYOUT:.odb=.def)
+
+clock_report_name = $(if $(filter func,$1),$2,$1_$2)
 
 clock-report: $(FLAT_INPUTS)
 	mkdir -p $(CLOCK_REPORT)
 	rm -f $(CLOCK_REPORT)/* $(REPORTS)/clock_report.rpt
 	@status=0; \
-	$(foreach corner,$(REPORT_CORNERS), \
-	  ( $(call flat_env,$(corner)) SDC=constraints/$(TOP)_func.sdc REPORT=$(CLOCK_REPORT)/$(corner).rpt \
-	    $(call run_layout,scripts/clock_report.tcl,$(CLOCK_REPORT)/$(corner).log) ) || status=1; ) \
-	cat $(foreach corner,$(REPORT_CORNERS),$(CLOCK_REPORT)/$(corner).rpt) > $(REPORTS)/clock_report.rpt || status=1; \
-	grep -h '^clock report' $(CLOCK_REPORT)/*.log; \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS), \
+	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=constraints/$(TOP)_$(mode).sdc TOP_DEF=$(TOP_DEF) CELL_LEF=$(CELL_LEF) \
+	    REPORT=$(CLOCK_REPORT)/$(call clock_report_name,$(mode),$(corner)).rpt \
+	    $(call run_layout,scripts/clock_report.tcl,$(CLOCK_REPORT)/$(call clock_report_name,$(mode),$(corner)).log) ) || status=1; )) \
+	cat $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),$(CLOCK_REPORT)/$(call clock_report_name,$(mode),$(corner)).rpt)) \
+	  > $(REPORTS)/clock_report.rpt || status=1; \
+	grep -h '^clock report' $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(REPORT_CORNERS),$(CLOCK_REPORT)/$(call clock_report_name,$(mode),$(corner)).log)); \
 	exit $$status
 
 # Layout figures of each level, the slice first, since the top's hold
