@@ -310,7 +310,8 @@ MEASUREMENTS += flat-timing clock-report layout-figures ir-share
 FORCE:
 
 # Layout pictures: the routed top for the README, the routed slice for the
-# specification's floorplan, each about 450 pixels across
+# specification's floorplan, each about 450 pixels across, and the top's
+# clock tree for the specification, 500 pixels across
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 
 pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb
@@ -319,3 +320,7 @@ pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb
 	  PNG=doc/images/bxid_slice_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1
 	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/10_finish.def UM_PER_PIXEL=8 \
 	  PNG=doc/images/bxid_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
+	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' LIBS='$(CELL_LIB_slow)' DEF=$(TOP_OUT)/10_finish.def PIXELS_ACROSS=500 \
+	  PNG=doc/images/bxid_clock_tree.png openroad -no_init -exit scripts/clock_picture.tcl > $(BUILD)/picture_clock.log 2>&1 \
+	  || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
+	@grep '^clock picture' $(BUILD)/picture_clock.log
