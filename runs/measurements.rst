@@ -596,6 +596,220 @@ the final top's (such as ``scan_lockup_1_tie:3``) and 17 per copy in an
 earlier slice's, all on tie cells whose net carries the cell's own name.
 The layout tool passes over them without a word.
 
+AXI clock and capture mode in the clock report
+----------------------------------------------
+
+The AXI clock's divider, its clock buffer and the test clock select are to
+move from the west entry to the clock root, with an AXI branch back to the
+AXI registers. To compare that layout with release 1.0 in like figures,
+``clock-report`` now also measures the AXI registers, runs a capture-mode
+session per corner (``constraints/bxid_capture.sdc``, ``test_mode`` high)
+and reports where the divider stands. It runs four sessions, func and
+capture at slow and fast, in about 35 s. Each session times one corner
+only, because with several corners loaded the timer gives a divided clock
+the slow corner's latency up to its divider at the fast corner too. Every
+report says so in its header.
+
+The divider and the AXI registers are found by query, not by name:
+
+* The test clock select is the one cell on the top's ``clk`` network that
+  takes inputs other than ``clk``. Back from its other input through
+  buffers lies the divider's output flop. In func, ``axi_clk`` must be
+  defined on that path (at the divider's clock buffer) and the flop must be
+  in its fan-in.
+* The AXI registers are the registers behind the select. In func they must
+  be exactly the registers on ``axi_clk``, and their arrival is that of
+  ``axi_clk`` from the ``clk`` pin, the divider's source latency included.
+  In capture every register runs on ``clk``, and the AXI registers are
+  taken apart from the core registers. The divider's flop stays out in both
+  modes.
+* The cell centres come from the top's DEF (``TOP_DEF``, by default the DEF
+  beside the top's layout) with the cell sizes from the LEF, and the
+  distance is the straight line to the die centre.
+* The AXI clock path is listed level by level from the select's output to
+  the leaf buffers. The AXI branch is the leading levels of repeaters named
+  ``clock_axi``. Without them the select drives the local tree, and the
+  branch ends at the select's output.
+
+The limits hold in both modes: tap spread 60 ps, skew over both levels
+0.6 ns with and without the AXI registers, insertion delay 5.1 ns with and
+without them. A missing input, object or figure stops the session, and the
+target fails.
+
+Release 1.0 layout, clock_report_4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_report_4`` ran ``make clock-report`` at commit 2d9105b on the
+routed layouts of commit 4ade42d, whose design is that of release 1.0
+(e54d98c). The ``clk`` figures equal those of ``clock_report_3`` at both
+corners, and every limit is met in both modes:
+
+.. code-block:: text
+
+   clock report slow: insertion 2.316 ns, skew 0.340 ns, tap spread 1.4 ps, skew with AXI 0.340 ns, AXI offset +0.173 ns, 0 limits missed
+   clock report fast: insertion 1.147 ns, skew 0.268 ns, tap spread 1.7 ps, skew with AXI 0.268 ns, AXI offset +0.007 ns, 0 limits missed
+   clock report slow capture: insertion 2.316 ns, skew 0.340 ns, tap spread 1.4 ps, skew with AXI 0.418 ns, AXI offset +0.314 ns, 0 limits missed
+   clock report fast capture: insertion 1.147 ns, skew 0.268 ns, tap spread 1.7 ps, skew with AXI 0.268 ns, AXI offset +0.082 ns, 0 limits missed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns unless given)
+     - func, slow
+     - func, fast
+     - capture, slow
+     - capture, fast
+     - limit
+   * - core registers of both levels, mean
+     - 2.063
+     - 0.947
+     - 2.063
+     - 0.947
+     -
+   * - AXI registers (350), earliest to latest
+     - 2.216 to 2.254
+     - 0.944 to 0.976
+     - 2.357 to 2.395
+     - 1.018 to 1.051
+     -
+   * - AXI registers, mean and spread
+     - 2.236, 0.038
+     - 0.955, 0.032
+     - 2.377, 0.038
+     - 1.029, 0.032
+     -
+   * - AXI mean minus core mean
+     - +0.173
+     - +0.007
+     - +0.314
+     - +0.082
+     -
+   * - tap spread (ps)
+     - 1.4
+     - 1.7
+     - 1.4
+     - 1.7
+     - 60
+   * - skew over both levels, core registers
+     - 0.340
+     - 0.268
+     - 0.340
+     - 0.268
+     - 0.6
+   * - skew over both levels with the AXI registers
+     - 0.340
+     - 0.268
+     - 0.418
+     - 0.268
+     - 0.6
+   * - insertion delay, core registers
+     - 2.316
+     - 1.147
+     - 2.316
+     - 1.147
+     - 5.1
+   * - insertion delay with the AXI registers
+     - 2.316
+     - 1.147
+     - 2.395
+     - 1.147
+     - 5.1
+   * - select output
+     - 1.516
+     - 0.632
+     - 1.658
+     - 0.706
+     -
+   * - AXI leaf buffers' outputs, mean
+     - 2.234
+     - 0.953
+     - 2.375
+     - 1.028
+     -
+
+In func the AXI registers fall inside the range of the core registers at
+both corners, with their mean 4 ps ahead of the top's own registers at slow
+(2.236 against 2.240 ns), since the tree stage levels the AXI subtree to
+the same target as the top's other subtrees. On the placement's estimate
+the tree stage had put them at 2.079 ns (``top_route_18``). In capture the
+select's own delay cells bring them 0.141 ns later at slow, and the skew
+with them grows to 0.418 ns. At fast, where those cells were levelled,
+they lie 0.082 ns after the core mean.
+
+The divider stands at the west entry, 1.73 to 1.74 mm from the die centre
+(1799.28, 1799.28 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - instance
+     - type
+     - centre (um)
+     - from die centre (um)
+   * - divider flop
+     - ``u_clock_root.divider_out$_DFF_PN0_``
+     - ``sg13g2_sdfrbpq_1``
+     - 70.32, 1733.13
+     - 1730.22
+   * - clock buffer
+     - ``u_clock_root.u_divider_buffer.u_cell``
+     - ``sg13g2_buf_4``
+     - 57.12, 1740.69
+     - 1743.14
+   * - test clock select
+     - ``u_clock_root.u_axi_clock_select.u_cell``
+     - ``sg13g2_mux2_2``
+     - 57.84, 1736.91
+     - 1742.56
+
+There is no ``clock_axi`` repeater, so the branch ends at the select's
+output and the path is the local tree alone: one ``sg13g2_buf_16``, then
+four buffers (one ``buf_16``, one ``buf_8``, two ``buf_4``), seven (one
+``buf_16``, six ``buf_8``) and 48 ``sg13g2_buf_4`` leaf buffers. These
+clock the 350 AXI registers and the lockup latch ``scan_lockup_1``.
+
+Bad input, clock_report_fail_1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clock_report_fail_1`` ran the same target on a damaged copy of the top's
+SPEF, with 2 pF added to the select's output net (``_1400_``, a ground
+capacitance at its node next to the subtree's first buffer, and the net's
+total raised to match). The copy was passed as ``FLAT_TOP_SPEF_slow`` and
+``FLAT_TOP_SPEF_fast``. Every session wrote its report, the AXI registers
+came 5.3 ns (slow) and 2.1 ns (fast) later than in ``clock_report_4``, the
+skew with them missed its limit in all four sessions and the insertion
+delay with them at slow, and the target failed:
+
+.. code-block:: text
+
+   clock report slow: insertion 2.316 ns, skew 0.340 ns, tap spread 1.4 ps, skew with AXI 5.600 ns, AXI offset +5.499 ns, 2 limits missed
+   clock report fast: insertion 1.147 ns, skew 0.268 ns, tap spread 1.7 ps, skew with AXI 2.188 ns, AXI offset +2.097 ns, 1 limits missed
+   clock report slow capture: insertion 2.316 ns, skew 0.340 ns, tap spread 1.4 ps, skew with AXI 5.746 ns, AXI offset +5.645 ns, 2 limits missed
+   clock report fast capture: insertion 1.147 ns, skew 0.268 ns, tap spread 1.7 ps, skew with AXI 2.263 ns, AXI offset +2.172 ns, 1 limits missed
+   make: *** [flow/reports.mk:108: clock-report] Error 1
+
+A ``TOP_DEF`` that is not there stops each session at once
+(``TOP_DEF names build/bxid/nothing.def, which is not there``).
+
+Picture of the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pictures`` now also draws the top's clock tree into
+doc/images/bxid_clock_tree.png (500 pixels across) with
+``scripts/clock_picture.tcl``: the trunk and branches (nets with the rule
+``clock_trunk``) in yellow, the root, entry and branch buffers in red, the
+divider cells in magenta, the AXI branch in cyan and the subtrees' buffers
+and nets in green, over the other cells' grey outlines. The committed
+picture comes from the release 1.0 layout above. That layout has no AXI
+branch, which the script logs and leaves out. On the placed top
+(``5_detail_place.def``) the script stops with ``no net with the rule
+clock_trunk``.
+
+Not checked: the listing of ``clock_axi`` levels has not yet met a layout
+that has them, and the new sessions were not run with
+``PARASITICS=estimate``.
+
 Bad inputs
 ----------
 

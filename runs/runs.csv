@@ -152,3 +152,5 @@ make_signoff_2,make signoff,,,,,,
 handoff_2,hand-off,,,,,,
 release_bxid_slice_1,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_1,release sign-off,0.288,0.000,0.087,0,0,476289
+clock_report_4,clock report,,,,,,
+clock_report_fail_1,clock report,,,,,,
