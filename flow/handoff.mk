@@ -11,9 +11,21 @@ HANDOFF_COMMIT = $(shell git describe --always --dirty)
 HANDOFF_THREADS ?= 4
 handoff handoff-files handoff-checks: THREADS = $(HANDOFF_THREADS)
 
-# The view check may be pointed at other files, such as a damaged copy.
-HANDOFF_SLICE_LEF ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef
-HANDOFF_TOP_LEF   ?= $(HANDOFF)/$(TOP)/$(TOP).lef
+# Inputs of the checks
+# Each check reads the handed-off file unless pointed at another, such as a
+# damaged copy, so that it can be seen to fail without touching the views.
+HANDOFF_SLICE_LEF           ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef
+HANDOFF_TOP_LEF             ?= $(HANDOFF)/$(TOP)/$(TOP).lef
+HANDOFF_SLICE_GDS           ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).gds
+HANDOFF_TOP_GDS             ?= $(HANDOFF)/$(TOP)/$(TOP).gds
+HANDOFF_SLICE_NETLIST       ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v
+HANDOFF_TOP_NETLIST         ?= $(HANDOFF)/$(TOP)/$(TOP).v
+HANDOFF_SLICE_POWER_NETLIST ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v
+HANDOFF_TOP_POWER_NETLIST   ?= $(HANDOFF)/$(TOP)/$(TOP)_power.v
+HANDOFF_SLICE_SPEF          ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef
+HANDOFF_TOP_SPEF            ?= $(HANDOFF)/$(TOP)/$(TOP).spef
+HANDOFF_TOP_LIB_slow        ?= $(HANDOFF)/$(TOP)/$(TOP)_slow.lib
+HANDOFF_TOP_LIB_fast        ?= $(HANDOFF)/$(TOP)/$(TOP)_fast.lib
 
 # Port slacks of the top's view against the flat run. The tolerance is
 # derived in the hand-off record.
@@ -93,20 +105,20 @@ supply_warning := port (VDD|VSS|VDD!|VDDARRAY!|VSS!) not found
 
 handoff-check-lef:
 	mkdir -p $(HANDOFF_CHECKS)
-	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_SLICE_LEF) --gds $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).gds \
+	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_SLICE_LEF) --gds $(HANDOFF_SLICE_GDS) \
 	  --map $(LAYER_MAP) $(call handoff_log,lef_gds_$(SLICE_TOP))
-	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_TOP_LEF) --gds $(HANDOFF)/$(TOP)/$(TOP).gds \
+	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_TOP_LEF) --gds $(HANDOFF_TOP_GDS) \
 	  --map $(LAYER_MAP) $(call handoff_log,lef_gds_$(TOP))
 
 handoff-checks: handoff-check-lef
 	# Netlists and SPEF
-	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v SPEF=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef \
+	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF_SLICE_NETLIST) SPEF=$(HANDOFF_SLICE_SPEF) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(SLICE_TOP))
-	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef \
+	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF_TOP_NETLIST) SPEF=$(HANDOFF_TOP_SPEF) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(TOP))
-	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v \
+	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF_SLICE_POWER_NETLIST) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,power_$(SLICE_TOP))
-	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF)/$(TOP)/$(TOP)_power.v \
+	BLOCK=$(TOP) LIBS='$(CELL_LIB_slow) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.lib' NETLIST=$(HANDOFF_TOP_POWER_NETLIST) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,power_$(TOP))
 	@rm -f $(HANDOFF_CHECKS)/messages.txt; for block in $(SLICE_TOP) $(TOP); do \
 	  for log in netlist_$$block power_$$block; do \
@@ -127,7 +139,7 @@ handoff-checks: handoff-check-lef
 	    TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef SLICE_SPEF=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef \
 	    SDC=$(TOP_SDC) REPORT=$(HANDOFF_WORK)/ports/flat_$(corner).txt \
 	    $(call run_layout,flow/handoff/flat_ports.tcl,$(HANDOFF_WORK)/ports/flat_$(corner).log) && \
-	  SCAN_EN_FREE=1 LIBS='$(CELL_LIB_$(corner)) $(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib' CORNER=$(corner) \
+	  SCAN_EN_FREE=1 LIBS='$(CELL_LIB_$(corner)) $(HANDOFF_TOP_LIB_$(corner))' CORNER=$(corner) \
 	    WRAPPER=$(HANDOFF_WORK)/ports/wrapper.v WRAPPER_TOP=$(TOP)_chip VIEW_INSTANCE=u_$(TOP) \
 	    FLAT_REPORT=$(HANDOFF_WORK)/ports/flat_$(corner).txt SDC=$(TOP_SDC) REPORT=$(HANDOFF_WORK)/ports/view_$(corner).txt \
 	    $(STA) flow/handoff/view_ports.tcl > $(HANDOFF_WORK)/ports/view_$(corner).log 2>&1 && ) true
