@@ -1,6 +1,6 @@
 # Hand-off of both levels as hardened blocks, with every view read back
 
-.PHONY: handoff handoff-files handoff-checks handoff-check-lef
+.PHONY: handoff handoff-files handoff-checks handoff-check-lef handoff-check-manifest
 
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -26,6 +26,7 @@ HANDOFF_SLICE_SPEF          ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef
 HANDOFF_TOP_SPEF            ?= $(HANDOFF)/$(TOP)/$(TOP).spef
 HANDOFF_TOP_LIB_slow        ?= $(HANDOFF)/$(TOP)/$(TOP)_slow.lib
 HANDOFF_TOP_LIB_fast        ?= $(HANDOFF)/$(TOP)/$(TOP)_fast.lib
+HANDOFF_MANIFEST_ROOT       ?= $(HANDOFF)
 
 # Port slacks of the top's view against the flat run. The tolerance is
 # derived in the hand-off record.
@@ -110,7 +111,12 @@ handoff-check-lef:
 	$(PYTHON_EXE) scripts/handoff.py lef-gds --lef $(HANDOFF_TOP_LEF) --gds $(HANDOFF_TOP_GDS) \
 	  --map $(LAYER_MAP) $(call handoff_log,lef_gds_$(TOP))
 
-handoff-checks: handoff-check-lef
+# Listed files against the folder
+handoff-check-manifest:
+	mkdir -p $(HANDOFF_CHECKS)
+	$(PYTHON_EXE) scripts/handoff.py check-manifest --root $(HANDOFF_MANIFEST_ROOT) $(call handoff_log,manifest)
+
+handoff-checks: handoff-check-manifest handoff-check-lef
 	# Netlists and SPEF
 	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF_SLICE_NETLIST) SPEF=$(HANDOFF_SLICE_SPEF) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(SLICE_TOP))
@@ -147,7 +153,7 @@ handoff-checks: handoff-check-lef
 	  --tolerance $(PORT_TOLERANCE) > $(HANDOFF_CHECKS)/ports_$(TOP).txt 2>&1; cat $(HANDOFF_CHECKS)/ports_$(TOP).txt
 
 # Every check must have printed exactly one verdict, and every verdict must be a pass.
-HANDOFF_VERDICTS := lef_gds_$(SLICE_TOP) lef_gds_$(TOP) netlist_$(SLICE_TOP):2 netlist_$(TOP):2 \
+HANDOFF_VERDICTS := manifest lef_gds_$(SLICE_TOP) lef_gds_$(TOP) netlist_$(SLICE_TOP):2 netlist_$(TOP):2 \
   power_$(SLICE_TOP) power_$(TOP) messages:4 ports_$(TOP)
 
 handoff: handoff-files

@@ -246,6 +246,63 @@ def write_manifest(arguments):
     return 0
 
 
+def check_manifest(arguments):
+    """Every listed file present with its size and SHA-256, and every file of
+    the folder listed, but the manifest and the summary of the checks."""
+    root = arguments.root
+    manifest = os.path.join(root, "manifest.csv")
+    problems = []
+    listed = {}
+    header = None
+    with open(manifest) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if not line or line.startswith("#"):
+                continue
+            fields = line.split(",")
+            if header is None:
+                header = fields
+                if header[:3] != ["file", "bytes", "sha256"]:
+                    raise SystemExit(f"{manifest}: no header line of file, bytes and sha256")
+                continue
+            if len(fields) != len(header) or not fields[1].isdigit() or len(fields[2]) != 64:
+                raise SystemExit(f"{manifest}: unparsed line: {line}")
+            if fields[0] in listed:
+                problems.append(f"{fields[0]} is listed twice")
+            listed[fields[0]] = (int(fields[1]), fields[2])
+    if not listed:
+        raise SystemExit(f"{manifest}: no files listed")
+
+    matched = 0
+    for name, (size, digest) in sorted(listed.items()):
+        path = os.path.join(root, name)
+        if not os.path.isfile(path):
+            problems.append(f"{name} is listed but not there")
+        elif os.path.getsize(path) != size:
+            problems.append(f"{name} has {os.path.getsize(path)} bytes, the manifest lists {size}")
+        elif sha256(path) != digest:
+            problems.append(f"{name} has another SHA-256 than the manifest lists")
+        else:
+            matched += 1
+
+    unlisted = []
+    for folder, _, files in os.walk(root):
+        for file in files:
+            name = os.path.relpath(os.path.join(folder, file), root)
+            if name not in listed and name not in ("manifest.csv", "checks.txt"):
+                unlisted.append(name)
+    problems.extend(f"{name} is not listed" for name in sorted(unlisted))
+
+    verdict = "FAIL" if problems else "PASS"
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  and {len(problems) - 20} more")
+    print(f"handoff manifest {os.path.normpath(root)}: {verdict}, {len(listed)} files listed, "
+          f"{matched} matched in size and SHA-256, {len(unlisted)} not listed, {len(problems)} problems")
+    return 1 if problems else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -278,6 +335,10 @@ def main():
     manifest.add_argument("--note", action="append", default=[])
     manifest.add_argument("--out", required=True)
     manifest.set_defaults(run=write_manifest)
+
+    check = commands.add_parser("check-manifest")
+    check.add_argument("--root", required=True, help="hand-off folder, with its manifest.csv")
+    check.set_defaults(run=check_manifest)
 
     arguments = parser.parse_args()
     return arguments.run(arguments)
