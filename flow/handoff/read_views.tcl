@@ -5,9 +5,33 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_verilog $::env(NETLIST)
-link_design $block
-set instances [llength [get_cells -hierarchical *]]
-puts "handoff netlist $block: PASS, [file tail $::env(NETLIST)] linked, $instances instances"
+set netlist [file tail $::env(NETLIST)]
+if {[catch {link_design $block} message] || ![sta::network_is_linked]} {
+  puts "handoff netlist $block: FAIL, $netlist not linked: $message"
+  if {[info exists ::env(SPEF)]} {
+    puts "handoff spef $block: FAIL, not read, since the netlist did not link"
+  }
+  exit
+}
+
+# The link makes a black box of any instance whose master is in no library
+# and no module of the netlist, and goes on with a warning only.
+set instances 0
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  incr instances
+  if {[get_property $cell liberty_cell] eq "NULL"} {
+    lappend black_boxes "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+set verdict [expr {[llength $black_boxes] == 0 ? "PASS" : "FAIL"}]
+puts "handoff netlist $block: $verdict, $netlist linked, $instances instances, [llength $black_boxes] without a library cell"
+foreach name [lrange $black_boxes 0 9] {
+  puts "  black box: $name"
+}
 
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
