@@ -162,55 +162,92 @@ def write_wrapper(arguments):
 # Port slacks of the Liberty view against the flat run
 
 def read_port_slacks(path):
-    """{kind: {(group, delay): slack}} from a port slack report."""
+    """{kind: {(group, port, delay): slack}} from a port slack report."""
     slacks = {}
     with open(path) as stream:
         for line in stream:
             fields = line.split()
             if not fields or line.startswith("#"):
                 continue
-            if fields[0] in ("group", "without_crpr") and len(fields) == 4:
-                kind, group, delay, value = fields
-                slacks.setdefault(kind, {})[(group, delay)] = None if value == "none" else float(value)
+            if fields[0] in ("port", "without_crpr") and len(fields) == 5:
+                kind, group, port, delay, value = fields
+                slacks.setdefault(kind, {})[(group, port, delay)] = None if value == "none" else float(value)
             elif fields[0] != "reference" or len(fields) != 4:
                 raise SystemExit(f"{path}: unparsed line: {line.rstrip()}")
-    if not slacks.get("group"):
-        raise SystemExit(f"{path}: no port groups")
+    if not slacks.get("port"):
+        raise SystemExit(f"{path}: no ports")
     return slacks
 
 
+def worst_of_groups(slacks):
+    """{(group, delay): least slack of the group's ports, or None}"""
+    worst = {}
+    for (group, _, delay), slack in slacks.items():
+        key = (group, delay)
+        if slack is not None and (worst.get(key) is None or slack < worst[key]):
+            worst[key] = slack
+        else:
+            worst.setdefault(key, None)
+    return worst
+
+
+def figure(value):
+    return f"{'none':>8}" if value is None else f"{value:8.3f}"
+
+
 def compare_ports(arguments):
-    """The view against the flat run without the reconvergence credit,
-    which a view cannot give, within the tolerance either way."""
+    """Each port of the view against the flat run without the reconvergence
+    credit, which a view cannot give, within the tolerance either way."""
     failed = False
     tolerance = arguments.tolerance
+    ports = set()
     for corner in arguments.corners:
         flat = read_port_slacks(os.path.join(arguments.folder, f"flat_{corner}.txt"))
-        view = read_port_slacks(os.path.join(arguments.folder, f"view_{corner}.txt"))["group"]
-        flat_credit, flat_plain = flat["group"], flat.get("without_crpr", {})
+        view = read_port_slacks(os.path.join(arguments.folder, f"view_{corner}.txt"))["port"]
+        flat_credit, flat_plain = flat["port"], flat.get("without_crpr", {})
         if set(flat_credit) != set(view) or set(flat_plain) != set(view):
-            print(f"  port groups differ between the flat run and the view at {corner}")
+            print(f"  ports differ between the flat run and the view at {corner}")
             failed = True
-        print(f"Port slacks at {corner} (ns)")
-        print(f"  {'group':<10} {'check':<6} {'flat':>8} {'no CRPR':>8} {'view':>8} {'diff ps':>8}")
-        worst = 0.0
+
+        # Every port and check
+        worst, worst_key, misses = 0.0, None, []
         for key in sorted(set(view) & set(flat_plain) & set(flat_credit)):
-            group, delay = key
-            check = "setup" if delay == "max" else "hold"
-            figures = (flat_credit[key], flat_plain[key], view[key])
-            if None in figures:
-                state = "" if figures == (None, None, None) else "  FAIL"
-                failed |= bool(state)
-                print(f"  {group:<10} {check:<6} " + " ".join(f"{str(value):>8}" for value in figures) + state)
+            group, port, delay = key
+            ports.add(port)
+            if view[key] is None or flat_plain[key] is None:
+                if view[key] is not None or flat_plain[key] is not None:
+                    misses.append((key, None))
                 continue
             difference = view[key] - flat_plain[key]
-            worst = max(worst, abs(difference))
-            state = "" if abs(difference) <= tolerance else "  FAIL"
-            failed |= bool(state)
-            print(f"  {group:<10} {check:<6} {figures[0]:8.3f} {figures[1]:8.3f} {figures[2]:8.3f} {difference * 1000:8.1f}{state}")
-        print(f"  largest difference {worst * 1000:.1f} ps")
+            if abs(difference) > abs(worst):
+                worst, worst_key = difference, key
+            if abs(difference) > tolerance:
+                misses.append((key, difference))
+
+        # Worst of each group, as the chip sees it
+        group_credit, group_plain, group_view = (worst_of_groups(table) for table in (flat_credit, flat_plain, view))
+        print(f"Port slacks at {corner} (ns), worst of each group")
+        print(f"  {'group':<10} {'check':<6} {'flat':>8} {'no CRPR':>8} {'view':>8} {'diff ps':>8}")
+        for key in sorted(group_view):
+            group, delay = key
+            check = "setup" if delay == "max" else "hold"
+            figures = (group_credit.get(key), group_plain.get(key), group_view[key])
+            line = f"  {group:<10} {check:<6} " + " ".join(figure(value) for value in figures)
+            if None not in figures:
+                line += f" {(figures[2] - figures[1]) * 1000:8.1f}"
+            print(line)
+        for (group, port, delay), difference in misses:
+            check = "setup" if delay == "max" else "hold"
+            key = (group, port, delay)
+            if difference is None:
+                print(f"  FAIL {port} {check}: flat {flat_plain[key]}, view {view[key]}")
+            else:
+                print(f"  FAIL {port} {check}: flat {flat_plain[key]:.3f}, view {view[key]:.3f}, diff {difference * 1000:.1f} ps")
+        failed |= bool(misses)
+        where = f" ({worst_key[1]} {'setup' if worst_key[2] == 'max' else 'hold'})" if worst_key else ""
+        print(f"  largest difference of a port {abs(worst) * 1000:.1f} ps{where}, {len(misses)} over the tolerance")
     verdict = "FAIL" if failed else "PASS"
-    print(f"handoff port-slacks {arguments.block}: {verdict}, corners {' '.join(arguments.corners)}, "
+    print(f"handoff port-slacks {arguments.block}: {verdict}, {len(ports)} ports, corners {' '.join(arguments.corners)}, "
           f"tolerance {tolerance * 1000:.0f} ps")
     return 1 if failed else 0
 

@@ -21,12 +21,12 @@ foreach clock {clk axi_clk} {
   puts $report [format "reference %s min %.4f" $clock [get_property $pin arrival_min_rise]]
 }
 
-write_group_slacks $report
+write_port_slacks $report
 
 # The same without the credit for clock reconvergence pessimism, which the
 # view cannot give: its launch and the budget's reference register share
 # no clock path there.
 set sta_crpr_enabled 0
-write_group_slacks $report without_crpr
+write_port_slacks $report without_crpr
 close $report
 puts "port slacks flat [input CORNER]: written"

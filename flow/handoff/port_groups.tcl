@@ -1,4 +1,4 @@
-# Port groups of the top in functional mode, and their worst slacks
+# Port groups of the top in functional mode, and the worst slacks of each port
 
 set port_groups {
   in  hit       {hit0_valid hit0_data[*] hit1_valid hit1_data[*]}
@@ -15,11 +15,11 @@ set port_groups {
   out scan_out  {scan_out[*]}
 }
 
-# Worst slack of the paths from (in) or to (out) the ports, or none
-proc group_slack {direction patterns delay} {
+# Worst slack of the paths from (in) or to (out) one port, or none
+proc port_slack {direction port delay} {
   set side [expr {$direction eq "in" ? "-from" : "-to"}]
   set worst none
-  foreach path_end [find_timing_paths $side [get_ports $patterns] -path_delay $delay \
+  foreach path_end [find_timing_paths $side $port -path_delay $delay \
                       -group_path_count 1 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     if {$worst eq "none" || $slack < $worst} {
@@ -29,14 +29,22 @@ proc group_slack {direction patterns delay} {
   return $worst
 }
 
-proc write_group_slacks {channel {kind group}} {
+# One line a port and check, so that a port that is not the worst of its
+# group is compared too. The group's worst slack is the least of its lines.
+proc write_port_slacks {channel {kind port}} {
   foreach {direction group patterns} $::port_groups {
-    foreach delay {max min} {
-      set slack [group_slack $direction $patterns $delay]
-      if {$slack ne "none"} {
-        set slack [format %.4f $slack]
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} {
+      error "port slacks: no ports in group $group"
+    }
+    foreach port $ports {
+      foreach delay {max min} {
+        set slack [port_slack $direction $port $delay]
+        if {$slack ne "none"} {
+          set slack [format %.4f $slack]
+        }
+        puts $channel "$kind $group [get_full_name $port] $delay $slack"
       }
-      puts $channel "$kind $group $delay $slack"
     }
   }
 }

@@ -85,6 +85,6 @@ close $sdc
 source flow/handoff/port_groups.tcl
 set report [open $::env(REPORT) w]
 puts $report "# view $::env(VIEW_INSTANCE), corner $::env(CORNER), $::env(SDC)"
-write_group_slacks $report
+write_port_slacks $report
 close $report
 puts "port slacks view $::env(CORNER): written"
