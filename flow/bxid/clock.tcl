@@ -8,11 +8,11 @@
 # the subtree of the top's registers on its side of the centre line.
 #
 # The divide-by-two, its clock buffer and the test clock select stand at the
-# west entry, placed with the pins, and tap the trunk there, next to the AXI
-# registers that they clock. Hung on the root, the divided clock reached
-# those registers 1.6 ns after the core registers, through the divider and
-# back along the horizontal channel, which no delay at the core could level.
-# The AXI tree is then levelled to the same insertion as the core registers.
+# root and hang on its output. Their AXI clock runs back west on TopMetal2
+# beside the trunk, with the trunk's rule and drivers, to a subtree over the
+# AXI registers. That subtree is levelled at the slow corner to the same
+# insertion as the core registers, and the select's test path at the fast
+# corner to the functional AXI arrival there.
 
 set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set trunk_cell sg13g2_buf_16
@@ -73,10 +73,28 @@ foreach iterm [[port_net $clock_port] getITerms] {
 }
 puts "clock: [llength $slice_pins] slice pins, [llength $south_sinks] south and\
   [llength $north_sinks] north sinks, [llength $divider_pins] divider pins and\
-  [llength $select_pins] clock select on the trunk"
+  [llength $select_pins] clock select at the root"
 if {[llength $slice_pins] != 4 || [llength $divider_pins] != 2 || [llength $select_pins] != 1} {
   error "expected four slice pins, the divider flop with its lockup latch and the test clock select"
 }
+
+# AXI registers, on the select's output
+set axi_net [[[[block] findInst $clock_select_cell] findITerm X] getNet]
+set axi_sinks {}
+set axi_x 0.0
+set axi_y 0.0
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [center_of [$iterm getInst]] x y
+    set axi_x [expr {$axi_x + $x}]
+    set axi_y [expr {$axi_y + $y}]
+  }
+}
+set axi_point [list [expr {$axi_x / [llength $axi_sinks]}] [expr {$axi_y / [llength $axi_sinks]}]]
+set divider_point [center_of [[block] findInst $clock_select_cell]]
+puts [format "clock: %d AXI registers around (%.1f, %.1f), divider at (%.1f, %.1f)" \
+  [llength $axi_sinks] {*}$axi_point {*}$divider_point]
 
 # Tree buffers, from the leaves up
 set south_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $south_sinks] \
@@ -93,13 +111,20 @@ set south_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $s
 set north_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $north_loads] \
   -location $north_point -buffer_name clock_branch_north -net_name clock_branch_north]
 
-set root_loads [list "[get_full_name $south_branch]/A" "[get_full_name $north_branch]/A"]
+set root_loads [concat "[get_full_name $south_branch]/A" "[get_full_name $north_branch]/A" \
+  $divider_pins $select_pins]
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $root_loads] \
   -location [list $centre_x $centre_y] -buffer_name clock_root -net_name clock_root]
 
-set entry [insert_buffer -buffer_cell $trunk_cell \
-  -load_pins [get_pins [concat "[get_full_name $root]/A" $divider_pins $select_pins]] \
+set entry [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins "[get_full_name $root]/A"] \
   -location $entry_point -buffer_name clock_entry -net_name clock_trunk]
+
+# AXI branch: a trunk driver beside the select, and the subtree's root at
+# the AXI registers
+set axi_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $axi_sinks] \
+  -location $axi_point -buffer_name clock_axi_top -net_name clock_axi_top]
+set axi_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins "[get_full_name $axi_top]/A"] \
+  -location $divider_point -buffer_name clock_axi_branch -net_name clock_axi_branch]
 
 proc output_net_of {inst} {
   return [[[[block] findInst [get_full_name $inst]] findITerm X] getNet]
@@ -108,36 +133,31 @@ proc output_net_of {inst} {
 # Trunk and branches at double width and spacing, on the thick metals
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_net [output_net_of $entry]
+set axi_branch_net [output_net_of $axi_branch]
 set branch_nets [list [output_net_of $root] [output_net_of $south_branch] [output_net_of $north_branch]]
-foreach net [concat [list $trunk_net] $branch_nets] {
+foreach net [concat [list $trunk_net $axi_branch_net] $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 source tools/layout_hooks.tcl
-keep_nets_on_layers TopMetal2 [$trunk_net getName]
+keep_nets_on_layers TopMetal2 [list [$trunk_net getName] [$axi_branch_net getName]]
 keep_nets_on_layers TopMetal1 [lmap net $branch_nets {$net getName}]
 
 # The tree's buffers go to legal sites at their points and stay there.
 detailed_placement
-set tree_buffers [list $entry $root $south_branch $north_branch $south_top $north_top]
+set tree_buffers [list $entry $root $south_branch $north_branch $south_top $north_top $axi_branch $axi_top]
 foreach buffer $tree_buffers {
   [[block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
 }
 
-# Subtrees of the top's registers and of the AXI clock
+# Subtrees of the top's registers and of the AXI registers
 # The slices' pins lose their ideal lead now that the tree is built. The
 # subtrees take no rule of their own, since timing repair after the tree
 # can stop on nets that carry one.
-set axi_net [[[[block] findInst $clock_select_cell] findITerm X] getNet]
-set axi_sinks {}
-foreach iterm [$axi_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend axi_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
 unset_clock_latency [get_pins $slice_pins]
 clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -sink_clustering_size 8 \
   -max_skew 0.1 -apply_ndr none \
-  -clk_nets [list [[output_net_of $south_top] getName] [[output_net_of $north_top] getName] [$axi_net getName]]
+  -clk_nets [list [[output_net_of $south_top] getName] [[output_net_of $north_top] getName] \
+    [[output_net_of $axi_top] getName]]
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -180,20 +200,23 @@ set target [expr {$taps + [slice_tree_delay slow]}]
 puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
 level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
 level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north
-level_subtree $divider_pins $axi_sinks $target $entry_point clock_divider
+level_subtree $divider_pins $axi_sinks $target $divider_point clock_divider
 
-# In test mode the select passes the core clock to the AXI registers, which
-# then belong with the slices' registers. They are levelled at the fast
-# corner, since the delay cells shrink faster than the tree towards it and
-# the AXI outputs' hold budget, counted from the mean arrival over both
-# levels, has the least room there.
+# In test mode the select passes the core clock to the AXI registers. That
+# path is levelled at the fast corner to the functional AXI arrival there,
+# so that hold between the AXI and core registers in capture rests on the
+# same arrival as in functional mode.
 # The functional constraints cut the select's test arc, so it is opened
 # for the measurement and cut again after it.
+# With both corners loaded, the timer can give a divided clock the slow
+# corner's delay up to its divider at the fast corner too. Here the AXI
+# registers' fast arrival read 0.852 ns, and 0.853 ns in a session with the
+# fast corner alone (top_route_20), so the figure is taken as it stands.
+set fast_target [mean [arrivals $axi_sinks fast]]
 set select_cell [get_cells $clock_select_cell]
 unset_disable_timing -from A1 -to X $select_cell
 set_case_analysis 1 [get_ports test_mode]
-set fast_target [expr {[mean [arrivals $slice_pins fast]] + [slice_tree_delay fast]}]
-level_subtree $select_pins $axi_sinks $fast_target $entry_point clock_test_select fast
+level_subtree $select_pins $axi_sinks $fast_target $divider_point clock_test_select fast
 set_case_analysis 0 [get_ports test_mode]
 set_disable_timing -from A1 -to X $select_cell
 detailed_placement

@@ -20,7 +20,7 @@ set centre_y [expr {([microns [[[[block] findInst u_slice0] getBBox] yMax]] + \
 set core_clock [port_net $clock_port]
 set groups {}
 foreach flop [instances_of_master sg13g2_sdf*] {
-  # The divider is clocked from the trunk ahead of every branch, so it is a
+  # The divider is clocked from the root ahead of both branches, so it is a
   # branch of its own, and its lockup latch joins its clock in the tree.
   if {[string match $divider_pattern [$flop getName]]} {
     dict lappend groups divider $flop

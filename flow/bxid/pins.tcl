@@ -79,17 +79,15 @@ if {$placed != 1} {
   error "expected one axi_phase flop, found $placed"
 }
 
-# The divider, its clock buffer and the test clock select stand beside the
-# clock pin, where the trunk enters, and next to the AXI registers.
-set clock_pin [lindex [[[block] findBTerm $clock_port] getBPins] 0]
-set clock_row_y [expr {$core_margin_y + floor(([microns [[$clock_pin getBBox] yMin]] - $core_margin_y) \
-  / $row_height) * $row_height}]
-set divider_x [expr {$core_margin_x + round($divider_offset / $site_width) * $site_width}]
+# The divider, its clock buffer and the test clock select stand at the
+# root of the clock tree, in a column just east of the array's centre.
+set divider_x [expr {$core_margin_x + round(($centre_x + $divider_offset - $core_margin_x) / $site_width) * $site_width}]
+set divider_row_y [expr {$core_margin_y + floor(($centre_y - $core_margin_y) / $row_height) * $row_height}]
 set placed 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[string match $divider_pattern $name] || $name in [list $divider_buffer_cell $clock_select_cell]} {
-    set y [expr {$clock_row_y + $placed * $row_height}]
+    set y [expr {$divider_row_y + $placed * $row_height}]
     place_inst -name $name -location [list $divider_x $y] -orientation [row_orientation $divider_x $y] \
       -status FIRM
     incr placed

@@ -59,8 +59,11 @@ set unit_regions {
   south {u_pair_link/*}
   hits {u_hit_input0/* u_hit_input1/* u_hit_router/*}
   north {u_segment_merge/* u_segment_output/*}
-  west {u_axi_regs/* u_config_bridge/* u_crossing_input/pin_crossing*}
   centre {u_clock_root.*}
+  west {
+    u_axi_regs/* u_config_bridge/* u_crossing_input/pin_crossing*
+    u_clock_root.u_axi_sync.* u_clock_root.axi_retime_n* u_clock_root.u_axi_select.*
+  }
   phase {u_clock_root.axi_phase*}
   divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
 }
@@ -77,10 +80,11 @@ set channel_regions {
 set centre_length 200.0
 
 # Clock tree
-# The divider flop taps the trunk at the west entry, and the test clock
-# select's output carries the AXI clock. Stages behind the tree read the
-# constraints with the tree in place. The top's registers are levelled to
-# the slices' own insertion at the slow corner.
+# The divider and the test clock select hang on the root, and the AXI clock
+# runs back west to a subtree of its own over the AXI registers. Stages
+# behind the tree read the constraints with the tree in place. The top's
+# registers, the AXI registers included, are levelled to the slices' own
+# insertion at the slow corner.
 set clock_tree_stages {7_repair 8_global_route 9_detail_route 9_1_eco 10_finish}
 if {[info exists ::env(STAGE)] && $::env(STAGE) in $clock_tree_stages} {
   set ::clock_tree_built 1
@@ -89,8 +93,9 @@ set divider_pattern {u_clock_root.divider_out*}
 set divider_lockup scan_lockup_divider
 set divider_buffer_cell u_clock_root.u_divider_buffer.u_cell
 set clock_select_cell u_clock_root.u_axi_clock_select.u_cell
-# Distance of the divider from the core's west edge, beside the clock pin
-set divider_offset 15.0
+# Distance of the divider's column east of the array's centre, clear of the
+# root buffer
+set divider_offset 8.0
 
 # Pins
 set pin_layer_horizontal Metal3
