@@ -103,8 +103,9 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 # rst_n and axi_rst_n are asynchronous and reach only the reset synchronisers
-# and the retiming flops at the clock root. The bound keeps the route from the
-# pin to the root short, and removal is covered by the synchronisers. It ends
+# and their retiming flops: the core's and the divider's at the clock root,
+# and the AXI domain's beside the AXI registers. The bound keeps the routes
+# from the pins short, and removal is covered by the synchronisers. It ends
 # at the registers because the test-mode reset selects stop the pins' other
 # paths in this mode.
 set_max_delay 3.0 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] \
