@@ -78,19 +78,26 @@ flat_env = PARASITICS=$(PARASITICS) ESTIMATE_DIR=$(ESTIMATE) TOP=$(TOP) SLICE=$(
 
 # Every session runs even when one before it fails, so that all reports
 # are written, and the target fails at the end on a missing input or
-# figure or a missed limit.
+# figure, a missed limit, or a group of the worst-path summary that has no
+# path or cannot be reported. FLAT_CONSTRAINTS names another folder with
+# the top's SDC files, such as a copy altered to test the summary.
 FLAT_TIMING := $(REPORTS)/flat_timing
+FLAT_CONSTRAINTS ?= constraints
 
 flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(FLAT_TIMING)
-	rm -f $(FLAT_TIMING)/* $(REPORTS)/flat_timing.rpt
+	rm -f $(FLAT_TIMING)/* $(REPORTS)/flat_timing.rpt $(REPORTS)/worst_paths.rpt
 	@status=0; \
 	$(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES), \
-	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=constraints/$(TOP)_$(mode).sdc REPORT=$(FLAT_TIMING)/$(mode)_$(corner).rpt \
+	  ( $(call flat_env,$(corner)) MODE=$(mode) SDC=$(FLAT_CONSTRAINTS)/$(TOP)_$(mode).sdc \
+	    REPORT=$(FLAT_TIMING)/$(mode)_$(corner).rpt WORST_PATHS=$(FLAT_TIMING)/$(mode)_$(corner).paths \
 	    $(call run_layout,scripts/flat_timing.tcl,$(FLAT_TIMING)/$(mode)_$(corner).log) ) || status=1; )) \
 	cat $(foreach corner,$(REPORT_CORNERS),$(foreach mode,$(REPORT_MODES),$(FLAT_TIMING)/$(mode)_$(corner).rpt)) \
 	  > $(REPORTS)/flat_timing.rpt || status=1; \
+	cat $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(FLAT_TIMING)/$(mode)_$(corner).paths)) \
+	  > $(REPORTS)/worst_paths.rpt || status=1; \
 	grep -h '^flat timing' $(FLAT_TIMING)/*.log; \
+	grep -h '^worst paths' $(FLAT_TIMING)/*.log; \
 	exit $$status
 
 # Clock tree figures at each corner, in functional mode
@@ -142,3 +149,23 @@ ir-share:
 	  OUT_DIR=$(IR_SHARE) FIGURES=$(IR_SHARE)/top.txt REPORT=$(REPORTS)/ir_share.rpt \
 	  $(call run_layout,scripts/ir_share.tcl,$(IR_SHARE)/top.log)
 	@grep -h '^ir share' $(IR_SHARE)/*.log
+
+# Spacing of the nets with a non-default rule, held to that rule's own
+# spacing, which the sign-off routing check does not do. Both levels carry
+# such nets (the top's clock trunk and branches, the slice's upper clock
+# tree). It reads each level's DEF, since openroad cannot read the layout
+# tool's databases.
+.PHONY: rule-spacing
+RULE_SPACING_TOP_DEF   ?= $(TOP_OUT)/10_finish.def
+RULE_SPACING_SLICE_DEF ?= $(SLICE_OUT)/12_finish.def
+
+rule-spacing:
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/rule_spacing.rpt
+	@status=0; \
+	openroad -python -exit scripts/rule_spacing.py --report $(REPORTS)/rule_spacing.rpt \
+	  --level $(TOP) $(RULE_SPACING_TOP_DEF) $(TECH_LEF) $(CELL_LEF) $(SLICE_LEF) \
+	  --level $(SLICE_TOP) $(RULE_SPACING_SLICE_DEF) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	  > $(REPORTS)/rule_spacing.log 2>&1 || status=1; \
+	grep '^rule spacing: ' $(REPORTS)/rule_spacing.rpt || { tail -5 $(REPORTS)/rule_spacing.log; status=1; }; \
+	exit $$status

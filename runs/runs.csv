@@ -156,3 +156,9 @@ slice_route_7,ECO,0.042,0.000,0.059,,0,1178622
 slice_route_7,extraction,0.042,0.000,0.059,,0,1178622
 top_route_19,ECO,0.435,0.000,0.133,,0,10485594
 top_route_19,finish,0.435,0.000,0.133,,0,10485594
+rule_spacing_1,rule spacing,,,,,,
+rule_spacing_fail_1,rule spacing (damaged top DEF),,,,,,
+flat_timing_4,flat timing func,0.042,0.000,0.060,,,
+flat_timing_4,flat timing shift,3.226,0.000,0.060,,,
+flat_timing_4,flat timing capture,3.226,0.000,0.060,,,
+flat_timing_fail_1,flat timing shift (test_mode held at 0),,,,,,
