@@ -162,3 +162,5 @@ flat_timing_4,flat timing func,0.042,0.000,0.060,,,
 flat_timing_4,flat timing shift,3.226,0.000,0.060,,,
 flat_timing_4,flat timing capture,3.226,0.000,0.060,,,
 flat_timing_fail_1,flat timing shift (test_mode held at 0),,,,,,
+clock_report_4,clock report,,,,,,
+clock_report_fail_1,clock report,,,,,,
