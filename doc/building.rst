@@ -25,14 +25,18 @@ the same on the slice's views and GDS), runs the sign-off command on each
 level into build/signoff/bxid_slice and build/signoff/bxid, and then the
 project's own measurements: the scan shift through every chain of both
 routed netlists (``scan-shift-final``), flat timing of both levels in func,
-shift and capture at the slow and fast corners (``flat-timing``), the clock
-figures (``clock-report``), slice utilization and channel widths
-(``layout-figures``) and the drop of both levels added together (``ir-share``).
+shift and capture at the slow and fast corners with the worst setup and hold
+path of each group (``flat-timing``, build/reports/worst_paths.rpt), the
+clock figures in func and capture with the AXI registers and the divider's
+place (``clock-report``), slice utilization and channel widths
+(``layout-figures``), the drop of both levels added together (``ir-share``)
+and the spacing of the clock rule nets against their rule
+(``rule-spacing``), which the sign-off routing check leaves out.
 The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_2`` every step passed,
+failed steps closes the output. In run ``make_signoff_3`` every step passed,
 with ``SIGNOFF PASS`` at both levels.
 
 The views for chip integration are built by ``make handoff`` after ``make
@@ -58,7 +62,8 @@ Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
 ``make abstract-slice``, ``make synth-top``, ``make place-top``, ``make clock-top``,
 ``make route-top``, ``make finish-top``, ``make gds-top``, ``make equivalence-slice``, ``make equivalence-slice-route``, ``make equivalence-top``, ``make equivalence-top-route``,
 ``make check-floorplan``, ``make coverage``, ``make reset-check``, ``make reset-start``, ``make drop-count``,
-``make scan-shift-slice``, ``make scan-shift-top`` and ``make pictures``. The
+``make scan-shift-slice``, ``make scan-shift-top`` and ``make pictures``
+(the routed top and slice, and the top's clock tree). The
 reference model writes the test cases with
 ``python3 model/gen_cases.py --out tests/cases``.
 

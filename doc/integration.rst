@@ -162,21 +162,22 @@ H-tree
 ~~~~~~
 
 The entry buffer drives a trunk on TopMetal2 along the horizontal channel to
-the root buffer at the die centre. Two equal branches run on TopMetal1 north
-and south along the vertical channel to a branch point level with each pair
-of slice clock pins, 801 um either side of the root, so every path from the
-pin to a slice tap has the same length and the same buffers. Trunk and
-branches use double width and double spacing. Each branch buffer also drives
-the subtree of the top's registers on its side, behind delay cells that
-bring their mean arrival to the taps' arrival plus the slice's own tree
-(1.544 ns at slow in its timing view, as the clock stage of
-``top_route_18`` read it).
+the root buffer at the centre of the slice array. Two equal branches run on
+TopMetal1 north and south along the vertical channel to a branch point level
+with each pair of slice clock pins, 801 um either side of the root, so every
+path from the pin to a slice tap has the same length and the same buffers.
+Trunk and branches use double width and double spacing. Each branch buffer
+also drives the subtree of the top's registers on its side, behind delay
+cells that bring their mean arrival to the taps' arrival plus the slice's own
+tree (1.544 ns at slow in its timing view, as the clock stage of
+``top_route_20`` read it). The AXI clock has a branch of its own from the
+root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_3``). The top's registers come 0.19 ns after the
-slices' at slow, within the skew limit. The slice's own tree has a mean
-insertion of 1.483 ns at slow and 0.648 ns at fast from its ``clk`` pin
-(``signoff_bxid_slice_5``), inside the planned 1.5 ns.
+levels (``clock_report_5``, one corner a session). The top's registers come
+0.22 ns after the slices' at slow, within the skew limit. The slice's own
+tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
+``clk`` pin (``signoff_bxid_slice_6``), inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -186,32 +187,36 @@ insertion of 1.483 ns at slow and 0.648 ns at fast from its ``clk`` pin
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.594 to 0.595
-     - 0.266 to 0.267
+     - 0.604 to 0.607
+     - 0.273 to 0.274
      -
    * - tap spread (ps)
-     - 1.4
-     - 1.7
+     - 2.1
+     - 1.1
      - 60
    * - slice registers, mean (ns)
-     - 2.046 to 2.048
-     - 0.936 to 0.938
+     - 2.057 to 2.060
+     - 0.944
      -
    * - top registers, mean (ns)
-     - 2.240
-     - 1.058
+     - 2.277
+     - 1.085
+     -
+   * - AXI registers, mean (ns)
+     - 2.203
+     - 0.952
      -
    * - all registers, mean (ns)
-     - 2.063
-     - 0.947
+     - 2.077
+     - 0.956
      -
-   * - skew over both levels (ns)
-     - 0.340
-     - 0.268
+   * - skew over both levels, AXI registers included (ns)
+     - 0.372
+     - 0.234
      - 0.6
    * - insertion delay, latest register (ns)
-     - 2.316
-     - 1.147
+     - 2.359
+     - 1.120
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -220,18 +225,19 @@ The port budgets count from the mean arrival at the top's own registers
 AXI clock
 ~~~~~~~~~
 
-``axi_clk`` is ``clk`` divided by two. The divider flop, its clock buffer and
-the test clock select stand at the west entry beside the clock pin and tap
-the trunk there, not at the root at the centre. This departs from the
-requirements, which place the divider at the root. Hung on the root, the
-divided clock ran from the centre back along the horizontal channel to the
-AXI registers in the west margin, and they saw their edge 1.6 ns after the
-core registers, which no delay at the core side could level. At the entry
-the AXI subtree is levelled like the others, to the same mean insertion as
-the core registers. The two clocks keep a fixed phase and are timed
-together, so no path between them is a crossing. In test mode the select
-passes ``clk`` to the AXI registers through delay cells that are levelled
-at the fast corner.
+``axi_clk`` is ``clk`` divided by two at the clock root. The divider flop,
+its clock buffer and the test clock select stand beside the root buffer and
+hang on its output. A trunk-size buffer beside the select drives a branch on
+TopMetal2, with the trunk's rule, 1.7 mm back west along the horizontal
+channel to a subtree buffer among the AXI registers in the west margin, and
+the AXI registers' own tree hangs below it. The AXI subtree is levelled like
+the others, to the same mean insertion as the core registers at slow. The two
+clocks keep a fixed phase and are timed together, so no path between them is
+a crossing. In test mode the select passes ``clk`` to the AXI registers
+through delay cells that are levelled at the fast corner to the functional
+AXI arrival there. The AXI registers see their edge 0.126 ns after the mean
+of all registers at slow and 0.005 ns before it at fast, and in capture
+0.128 ns and 0.008 ns after it (``clock_report_5``).
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of
@@ -245,8 +251,9 @@ Resets
 
 ``rst_n`` resets the core and ``axi_rst_n`` the AXI domain. Both are
 asynchronous and active low, and each reaches only its synchroniser and
-retiming flops in the clock root at the die centre, which release it on the
-clock. The chip must follow these rules, which the interface document gives
+retiming flops, which release it on the clock. Those of ``rst_n`` stand in
+the clock root at the centre. Those of ``axi_rst_n`` stand beside the AXI
+registers in the west margin, near the pin. The chip must follow these rules, which the interface document gives
 in full (section Resets):
 
 * At power-up both resets must be asserted together, because the clock

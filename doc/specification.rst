@@ -723,23 +723,23 @@ Clocks
 The two clocks have a fixed phase and are timed together, so no path between
 them is a crossing.
 
-The requirements divide the AXI clock at the clock root in the block's
-centre. In the layout the divider stands at the west entry instead: its
-output flop, its clock buffer and the test-mode clock select are placed
-beside the ``clk`` pin and tap the trunk there, next to the AXI registers
-that they clock. Hung on the root, the divided clock had to come back along
-the horizontal channel, and it reached the AXI registers 1.6 ns after the
-core registers (``top_route_1``), which no delay at the core could level.
-At the west entry the AXI subtree gets delay cells like the top's other
-subtrees (`H-tree`_). In ``top_route_18`` the tree stage put the AXI
-registers' mean arrival at 2.079 ns at slow, against the 2.054 ns aimed at,
-on the placement's wire estimate.
+The AXI clock is divided at the clock root. The divider's output flop, its
+clock buffer and the test-mode clock select stand beside the root buffer in
+the horizontal channel, and the AXI clock runs back west from there to the
+AXI registers in the west margin on a branch of its own (`H-tree`_). The
+AXI subtree is levelled like the top's other subtrees. In ``top_route_20``
+the tree stage put the AXI registers' mean arrival at 2.027 ns at slow,
+against the 2.054 ns aimed at, on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
 the toggle in every cycle and drives ``axi_clk`` through a clock buffer and the
 test-mode clock select. The ``axi_phase`` flop loads the inverted toggle in
 every cycle, so it is high in the core cycle that ends with a rising edge of
 ``axi_clk``. It sits in ``u_clock_root`` and the flow fixes it beside its pin.
+The toggle flop is not moved to the root with the divider. It stays on the
+levelled subtree of the top's registers, because on the root's own clock its
+output would reach the ``axi_phase`` flop about 1.8 ns ahead of that flop's
+edge and miss hold.
 All three flops are cleared by a reset taken from ``rst_n | axi_rst_n``, that
 is only while both resets are asserted, through a reset synchroniser on
 ``clk`` (straight from the pins in test mode). A reset of one domain therefore
@@ -758,8 +758,11 @@ two-flop synchroniser at the root (asynchronous assertion, synchronous
 release). The core reset is then retimed through three flops, with one copy of
 the last stage for each slice and one for the top's core logic, so the whole
 core leaves reset in the same cycle, five ``clk`` edges after ``rst_n`` rises.
-The AXI reset gets one retiming flop on ``axi_clk``. The synchroniser and
-retiming flops clear directly from their reset pin. The resets' minimum
+The AXI reset gets one retiming flop on ``axi_clk``. The AXI reset's
+synchroniser, its retiming flop and its test-mode select stand in the west
+margin beside the AXI registers whose reset they release, so that they sit
+on the same subtree and the release never leads those registers. The
+synchroniser and retiming flops clear directly from their reset pin. The resets' minimum
 lengths and what each does alone are given in the interface document.
 
 Modes
@@ -782,8 +785,9 @@ disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
 shift mode's and hold ``scan_en`` at 0. On the routed levels shift and
-capture meet setup by 3.226 ns at slow and hold by 0.060 ns at fast
-(``flat_timing_3`` on ``top_route_18``).
+capture meet setup by 4.028 ns at slow and hold by 0.060 ns at fast
+(``flat_timing_5`` on ``top_route_20``). Between the AXI and core registers
+capture holds by 0.169 ns (AXI to core) and 0.210 ns (core to AXI) at fast.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -801,11 +805,11 @@ global placement. In the final slice the chains hold 2,150 or 2,151 flops
 ``scan_out[17:16]``) are tied off in the RTL and stitched by the top's flow
 after global placement, grouped by the branch of the tree that clocks each
 flop: the core clock south and north of the centre line, the AXI clock, and
-the divider's flop, which taps the trunk at the west entry. Each group change
+the divider's flop, which hangs on the root. Each group change
 and each chain end gets a lockup latch on the clock of the flop before it, and
 the divider's latch is hung on the divider's own clock, behind its levelling
-cells. In ``top_route_18`` the chains hold 1,788 flops each
-(``scan_shift_3``).
+cells. In ``top_route_20`` the chains hold 1,788 flops each
+(``scan_shift_4``).
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -1113,9 +1117,11 @@ The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
 named by their instance paths (south, north, west, a 200 um centre region for
 the clock root, and four short regions in the vertical channel beside the
 slice pins they drive), and the regions are removed after global placement so
-that repair can buffer anywhere. The ``axi_phase`` flop, the divider's output
-flop, its clock buffer and the test clock select are fixed beside their west
-pins before placement.
+that repair can buffer anywhere. The ``axi_phase`` flop is fixed beside its
+west pin before placement, and the divider's output flop, its clock buffer
+and the test clock select in a column 8 um east of the array's centre, beside
+the root buffer. The AXI reset's synchroniser and retiming flop belong to
+the west region.
 
 Channels
 ~~~~~~~~
@@ -1181,6 +1187,20 @@ a branch point level with each pair's slice clock pins (the midpoints of their
 channel edges). Every root-to-tap path therefore has the same length and the
 same buffers. The trunks use a rule of double width and double spacing.
 
+.. image:: images/bxid_clock_tree.png
+   :width: 450
+   :alt: clock tree of the routed top: trunk, root with the divider, branches, AXI branch and subtrees
+
+The root buffer stands at the centre of the slice array, where the two
+channels cross, at (1,815.1, 1,733.1) um. That is 67 um from the die's
+centre, because the north margin is deeper than the south one. The AXI
+clock's divider flop, its clock buffer and the test clock select stand
+within 25 um of the root buffer, and their clock pins hang on the root's
+output. From the select, a trunk-size buffer drives a branch on TopMetal2
+with the trunk's rule back west along the horizontal channel, 1.7 mm to the
+AXI registers in the west margin, where a subtree buffer at their centroid
+feeds their own tree. The figure above comes from ``make pictures``.
+
 Each branch buffer drives its two slice clock pins and the root of the subtree
 of the top's own registers on its side of the die. The slice's own tree has
 leaves of at most eight sinks, the kit's fanout limit, and gets delay cells at
@@ -1193,21 +1213,24 @@ ns, the tree delay that the top's tree stage takes (``top_route_18``). The
 top's subtrees get delay cells in front until the mean arrival at their
 registers equals the taps' arrival plus the tree delay that the slice's slow
 view gives, so the registers of both levels see the same mean edge. The
-divider's flop and its lockup latch tap the trunk at the west entry and are
-levelled the same way, measured at the AXI registers. Until the top's tree
+divider's flop and its lockup latch hang on the root and are levelled the
+same way, measured at the AXI registers. In ``top_route_20`` they need two
+fine delay cells, where five coarse ones stood at the west entry in
+release 1.0, since the divider, its select and the branch back west now
+hold part of the AXI registers' insertion. Until the top's tree
 exists, the constraints give the slice clock pins an ideal latency of -1.5 ns,
 the plan's figure, for the same reason. It serves placement only and is
 removed when the tree is built.
 
 In test mode the clock select passes ``clk`` to the AXI registers through
-delay cells of its own. These are levelled at the fast corner, with
-``test_mode`` held at 1, to the taps' arrival plus the tree delay of the
-slice's fast view. The AXI outputs' hold budget in shift mode counts from the
-mean arrival over both levels, which is the slices' registers, and it has
-the least room at fast. Functional timing never sees these cells, so they
-are marked dont_touch: levelled at slow and unmarked, two of three were taken
-out by timing repair, and the AXI registers came 0.3 ns early at fast
-(``top_route_13``).
+delay cells of its own, which hang on the root beside the divider. These are
+levelled at the fast corner, with ``test_mode`` held at 1, to the AXI
+registers' functional arrival at the fast corner. Capture hold between the
+AXI and core registers then rests on the same AXI arrival as in functional
+mode, through the same branch and subtree. Functional timing never sees
+these cells, so they are marked dont_touch: levelled at slow and unmarked,
+two of three were taken out by timing repair, and the AXI registers came
+0.3 ns early at fast (``top_route_13``).
 
 The plan split the insertion delay as 0.5 ns from the pin to the root,
 0.6 ns from the root to a tap and 1.5 ns from a slice's clock pin to its
@@ -1215,8 +1238,9 @@ registers. The first pass's slice read 1.610 ns for the last share, with ten
 levels and no delay cell (``slice_route_4``), and the split was revised to
 1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
 1.483 ns (``slice_route_6``), so the split below is the plan's again. The
-flat run of both levels (``clock_report_3`` on ``top_route_18``) shows every
-clock target met:
+flat run of both levels (``clock_report_5`` on ``top_route_20``, one corner
+a session) shows every clock target met, with the AXI registers counted in
+the skew and the insertion delay:
 
 .. list-table::
    :header-rows: 1
@@ -1229,37 +1253,51 @@ clock target met:
    * - spread of the four taps
      - 60 ps
      - by symmetry
-     - 1.4 ps
-     - 1.7 ps
-   * - skew, all registers of both levels
+     - 2.1 ps
+     - 1.1 ps
+   * - skew, all registers of both levels, AXI registers included
      - 0.6 ns
      -
-     - 0.340 ns
-     - 0.268 ns
+     - 0.372 ns
+     - 0.234 ns
    * - pin to tap
      -
      - 1.1 ns
-     - 0.594 ns
+     - 0.605 ns
      -
    * - slice clock pin to register, mean
      -
      - 1.5 ns
-     - 1.483 ns (``signoff_bxid_slice_5``)
-     - 0.648 ns (``signoff_bxid_slice_5``)
+     - 1.483 ns (``signoff_bxid_slice_6``)
+     - 0.648 ns (``signoff_bxid_slice_6``)
    * - insertion delay, latest register
      - at most 5.1 ns
      - 2.6 ns
-     - 2.316 ns
-     - 1.147 ns
+     - 2.359 ns
+     - 1.120 ns
+   * - AXI registers, mean arrival in func (capture)
+     -
+     -
+     - 2.203 (2.205) ns
+     - 0.952 (0.964) ns
+   * - AXI registers' mean less the mean of all registers, func (capture)
+     -
+     -
+     - +0.126 (+0.128) ns
+     - -0.005 (+0.008) ns
 
-The trunk comes in under its share, so the insertion delay keeps 2.8 ns of
-room at slow. In the flat run the slices' registers sit 1.452 ns after their
+The trunk comes in under its share, so the insertion delay keeps 2.7 ns of
+room at slow. In the flat run the slices' registers sit 1.453 ns after their
 taps on average at slow, a little less than in the slice on its own. The
 top's registers are levelled to the slice view's 1.544 ns on the placement's
 wire estimate, and with the extracted wires of the routed top they land
-0.19 ns after the slices' registers on average at slow (2.240 ns against
-2.046 ns, ``clock_report_3``). That accounts for much of the skew, and the
-flat timing of both levels includes it (``flat_timing_3``).
+0.22 ns after the slices' registers on average at slow (2.277 ns against
+2.059 ns, ``clock_report_5``). That accounts for much of the skew, and the
+flat timing of both levels includes it (``flat_timing_5``). The AXI
+registers land between the two, 0.126 ns after the mean of all registers.
+In release 1.0, with the divider at the west entry, they stood 0.173 ns after
+that mean in func and 0.314 ns after it in capture at slow, where the skew
+with them counted was 0.418 ns (``clock_report_4``).
 
 Power grid
 ~~~~~~~~~~

@@ -164,3 +164,10 @@ flat_timing_4,flat timing capture,3.226,0.000,0.060,,,
 flat_timing_fail_1,flat timing shift (test_mode held at 0),,,,,,
 clock_report_4,clock report,,,,,,
 clock_report_fail_1,clock report,,,,,,
+top_route_20,finish,0.458,0.000,0.131,0,0,10477209
+top_route_20,sign-off slack and electrical groups,0.224,0.000,0.130,,,
+flat_timing_5,flat timing func,0.042,0.000,0.060,,,
+flat_timing_5,flat timing shift,4.028,0.000,0.060,,,
+flat_timing_5,flat timing capture,4.028,0.000,0.060,,,
+clock_report_5,clock report,,,,,,
+rule_spacing_2,rule spacing,,,,,,

@@ -408,6 +408,73 @@ the sign-off. A plain ``make`` now redoes every stage of the top, since
 the layout settings and the flow library changed, and that full rebuild
 has not been run.
 
+AXI clock divider at the root (top_route_20)
+--------------------------------------------
+
+Release 1.0 placed the AXI clock's divider, its clock buffer and the test
+clock select at the west entry, because in top_route_1, with the top's
+subtrees still on Metal1 and Metal2 estimates, the divided clock hung on
+the root had reached the AXI registers 1.6 ns after the core registers.
+That was never tried again with the tree that later closed. For
+top_route_20 the three cells are fixed in a column 8 um east of the array's
+centre and hang on the root buffer's output. A trunk-size buffer beside the
+select drives a TopMetal2 branch with the trunk's rule back west to a
+subtree buffer at the centroid of the 351 AXI clock pins (89.9, 1,739.6 um),
+and the AXI registers' own tree hangs below it. The AXI reset's
+synchroniser, retiming flop and test select moved from the centre region
+to the west region, with the registers they release. The toggle flop stays
+on the north subtree.
+
+The tree stage levelled the AXI registers at slow with two fine delay cells
+in front of the divider's clock pins, against five coarse ones at the west
+entry in release 1.0:
+
+::
+
+   clock: 351 AXI registers around (89.9, 1739.6), divider at (1825.7, 1736.9)
+   clock: slice taps at 0.510 ns, top registers aimed at 2.054 ns
+   clock: clock_top_south mean arrival 2.012 ns for 2.054 at slow, 2 delay cells
+   clock: clock_top_north mean arrival 2.056 ns for 2.054 at slow, 3 delay cells
+   clock: clock_divider mean arrival 2.027 ns for 2.054 at slow, 2 delay cells
+   clock: clock_test_select mean arrival 0.859 ns for 0.852 at fast, 2 delay cells
+
+The test select's target is the functional AXI arrival at fast, read in the
+tree stage's session, which holds both corners. A session of the same
+database with the fast corner alone read 0.853 ns for it, so the known
+mix-up of a divided clock's latency between corners does not touch this
+figure. The AXI branch runs 1.7 mm and adds 0.328 ns at slow from the
+select's output to the subtree buffer (``clock_report_5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_19 (release 1.0)
+     - top_route_20
+   * - delay cells on the divider, on the test select
+     - 5, 2
+     - 2, 2
+   * - global route overflow, final
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - WNS, hold WNS after extraction (ns)
+     - +0.435, +0.133
+     - +0.458, +0.131
+   * - sign-off slack and electrical groups, setup and hold (ns)
+     - +0.288, +0.087 (``signoff_bxid_6``)
+     - +0.224, +0.130
+
+The last row for top_route_20 is from ``signoff run signoff/bxid.toml --only
+slack,electrical`` on its database (19 of 19 electrical items). As in
+release 1.0, the global router gave up the trunk rule on the two branch nets
+to relieve congestion (GRT-0273), and the final route has no overflow. The
+flat figures of both levels are in the run record Measurements across the
+levels (``flat_timing_5``, ``clock_report_5``). One attempt met every clock
+target, so no second design was tried.
+
 Sign-off checks
 ---------------
 
