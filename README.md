@@ -73,16 +73,8 @@ These targets are met, each with a caveat:
 
 ## Pending
 
-signoff/pending lists what is unmet:
+signoff/pending lists what is open:
 
-- `clock_divider_at_root`: the AXI clock's divider, its clock buffer and
-  the test clock select stand at the west entry beside the clock pin, and
-  not at the clock root in the block's centre as the requirements have it
-  ("The AXI clock divides by two at the root"). The only run behind that
-  placement is `top_route_1`, the first full run of the top, in which the
-  divided clock reached the AXI registers 1.6 ns after the core registers
-  with the top's subtrees still on Metal1 and Metal2; the tree that later
-  closed was never tried with the divider at the root.
 - `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
@@ -95,15 +87,15 @@ signoff/pending lists what is unmet:
 
 ## Release 1.0
 
-Release 1.0 is commit e54d98c, tagged `v1.0`. From a clean clone at that
+Release 1.0 is commit e54d98c. From a clean clone at that
 commit, `make signoff SIGNOFF_FLAGS=--record` (run `make_signoff_2`), then
 `make handoff` (run `handoff_2`: 13 view checks pass) and `make release`
 ran in turn. The release runs hold both levels to the sign-off command's
 release bars, with nothing open and the main figures within 2% of
 runs/signoff.csv: `release_bxid_slice_1` ended `SIGNOFF PASS` (30 checks)
 and `release_bxid_1` ended `SIGNOFF PASS` (31 checks). Excerpts of both stand in
-runs/release_bxid_slice.txt and runs/release_bxid.txt. The clock divider's place, listed under Pending, is
-unmet in this release.
+runs/release_bxid_slice.txt and runs/release_bxid.txt. The clock divider stood at the west entry in this release, not at the
+root as the requirements have it.
 
 ## Building and checking
 
