@@ -171,3 +171,5 @@ flat_timing_5,flat timing shift,4.028,0.000,0.060,,,
 flat_timing_5,flat timing capture,4.028,0.000,0.060,,,
 clock_report_5,clock report,,,,,,
 rule_spacing_2,rule spacing,,,,,,
+rebuild_1_0,release 1.0 rebuilt (slice sign-off),0.166,0.000,0.072,0,0,1178622
+rebuild_1_0,release 1.0 rebuilt (top sign-off),0.288,0.000,0.087,0,0,476289

@@ -77,6 +77,24 @@ nothing open and holds the main figures to within 2% of runs/signoff.csv:
 ``release_bxid_1`` with 31, the record check included. Their output stands
 in ``runs/release_bxid_slice.txt`` and ``runs/release_bxid.txt``.
 
+Release 1.0 rebuilt (rebuild_1_0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To show that release 1.0 still builds from its commit, a clean clone at
+4ade42d built both levels (``make gds-top abstract-slice``) and ran the
+sign-off of each level (``make signoff-slice signoff-top``, six threads).
+That commit differs from release 1.0's e54d98c only in documents and in
+the envelope runs that it appends to ``make signoff``, so its layout and
+sign-off inputs are those of release 1.0. The routed DEFs of both levels
+came out byte for byte as in ``slice_route_7`` and ``top_route_19``, and
+both runs ended as ``make_signoff_2`` did:
+
+::
+
+   SIGNOFF PASS bxid_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bxid: 31 passed; not applicable: frozen, rebuilt, faults
+   setup_slack_ns=0.16625 (slice), 0.28773 (top)
+
 Fixes between the first and the final pass
 -------------------------------------------
 
