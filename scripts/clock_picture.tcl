@@ -151,21 +151,11 @@ if {[llength $divider_cells] < 3} {
 puts "clock picture: divider cells [join $divider_cells {, }]"
 puts "clock picture: [llength $tree_buffers] subtree buffers"
 
-# Nets of the subtrees, from their buffers and the select
-set subtree_nets {}
-foreach name [concat $tree_buffers [list $select]] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend subtree_nets [[$iterm getNet] getName]
-    }
-  }
-}
-
 # Drawing
 # Highlights need the GUI, which runs offscreen for this one procedure.
-# The highlight groups set the colours (0 green, 1 yellow, 2 cyan,
-# 3 magenta, 4 red), and a later group is drawn over an earlier one. The
-# other cells show as grey outlines, under every highlight.
+# The highlight groups set the colours (0 green for the subtree buffers,
+# 1 yellow, 2 cyan, 3 magenta, 4 red), and a later group is drawn over an
+# earlier one. The other cells show as grey outlines, under every highlight.
 proc highlight {group names {type inst}} {
   foreach name $names {
     gui::highlight_$type $name $group
@@ -182,6 +172,20 @@ proc label_at {name text anchor colour} {
   add_label -position [list [expr {$x + 30}] [expr {$y + $dy}]] -anchor $anchor -color $colour -size 10 $text
 }
 
+# A label halfway between two cells, clear of the channel
+proc label_between {first second text anchor colour} {
+  set points {}
+  foreach name [list $first $second] {
+    set box [[$::block findInst $name] getBBox]
+    lappend points [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign $points x0 y0 x1 y1
+  set dy [expr {[string match bottom* $anchor] ? 40 : -40}]
+  add_label -position [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2 + $dy}]] -anchor $anchor \
+    -color $colour -size 10 $text
+}
+
 proc draw_picture {} {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
@@ -190,7 +194,6 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Labels" visible true
 
   highlight 0 $::tree_buffers
-  highlight 0 $::subtree_nets net
   highlight 1 $::trunk_nets net
   highlight 2 $::axi_repeaters
   highlight 2 $::axi_nets net
@@ -199,6 +202,10 @@ proc draw_picture {} {
 
   label_at [lindex $::roots 0] root "bottom left" red
   label_at $::select divider "top left" magenta
+  label_between [lindex $::entries 0] [lindex $::roots 0] trunk "top left" yellow
+  if {[llength $::axi_repeaters] > 0} {
+    label_between [lindex $::axi_repeaters end] $::select "AXI branch" "bottom left" cyan
+  }
 
   set die [$::block getDieArea]
   set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
