@@ -10,7 +10,10 @@ reads every view back in a fresh session of the tool that consumes it. It
 never rebuilds a layout: its inputs are plain files, and a missing one stops
 it. The first runs, ``handoff_1`` and ``handoff_fail_1``, used the layouts of
 the first pass (``slice_route_4``, ``top_route_16``). ``handoff_2`` ran on the
-signed-off layouts of ``make_signoff_2`` (section Final layouts).
+signed-off layouts of ``make_signoff_2`` (section Final layouts), and
+``handoff_3`` on the same layouts of release 1.0 with 14 checks (section
+Release 1.0 layouts). ``handoff_fail_2`` to ``handoff_fail_6`` gave one check
+each a damaged copy of its input (section Damaged views).
 
 Contents
 --------
@@ -79,11 +82,18 @@ Checks
        labels on the pin layers of the top cell, and for each pin, a label
        inside one of its LEF rectangles and pin-purpose metal (datatype 2 in
        the kit's layer map) under each rectangle
+   * - manifest
+     - Python
+     - every file that ``manifest.csv`` lists is there with the listed size
+       and SHA-256, and every file of the hand-off folder is listed (the
+       manifest itself and ``checks.txt``, which is written after the
+       checks, excepted)
    * - netlist
      - OpenSTA
      - ``read_verilog`` and ``link_design`` against the kit's cell and SRAM
-       Liberty, and for the top the handed-off slice Liberty; a missing
-       module stops the link
+       Liberty, and for the top the handed-off slice Liberty. A missing top
+       module stops the link, and an instance whose master is in no library
+       and no module becomes a black box. Either fails.
    * - messages
      - (same session logs)
      - no warning or error in the netlist sessions, other than one warning
@@ -96,13 +106,46 @@ Checks
        to annotate). Any other fails.
    * - port-slacks
      - the router's timer (flat), OpenSTA (view)
-     - worst setup and hold slack of each input and output port group of the
-       top, its Liberty view against the flat run of both levels, at the slow
-       and fast corners
+     - worst setup and hold slack of each input and output port of the top,
+       its Liberty view against the flat run of both levels, at the slow and
+       fast corners, and the worst of each port group for the table
 
-Every check prints one ``handoff NAME: PASS`` or ``FAIL`` line. The target
-counts them against the list it expects, so a missing report, a crash or an
-unparsed line fails it as well.
+Every check prints one ``handoff NAME: PASS`` or ``FAIL`` line, 14 in all.
+The target counts them against the list it expects, so a missing report, a
+crash or an unparsed line fails it as well.
+
+Each check reads the handed-off file named by a make variable, which can
+point it at another file, such as a damaged copy. The flat run of the port
+comparison always reads the handed-off netlists and SPEF, so a damaged copy
+reaches only the check it is given to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default, under build/handoff
+     - check
+   * - ``HANDOFF_MANIFEST_ROOT``
+     - the folder itself
+     - manifest
+   * - ``HANDOFF_SLICE_LEF``, ``HANDOFF_TOP_LEF``
+     - ``NAME/NAME.lef``
+     - lef-gds
+   * - ``HANDOFF_SLICE_GDS``, ``HANDOFF_TOP_GDS``
+     - ``NAME/NAME.gds``
+     - lef-gds
+   * - ``HANDOFF_SLICE_NETLIST``, ``HANDOFF_TOP_NETLIST``
+     - ``NAME/NAME.v``
+     - netlist, messages
+   * - ``HANDOFF_SLICE_POWER_NETLIST``, ``HANDOFF_TOP_POWER_NETLIST``
+     - ``NAME/NAME_power.v``
+     - netlist, messages
+   * - ``HANDOFF_SLICE_SPEF``, ``HANDOFF_TOP_SPEF``
+     - ``NAME/NAME.spef``
+     - spef
+   * - ``HANDOFF_TOP_LIB_slow``, ``HANDOFF_TOP_LIB_fast``
+     - ``bxid/bxid_slow.lib``, ``bxid/bxid_fast.lib``
+     - port-slacks
 
 Port slack comparison
 ~~~~~~~~~~~~~~~~~~~~~
@@ -139,6 +182,52 @@ A driving cell counted once into an arc is worth about 25 ps at the slow
 corner, which is the largest single error we expect, and 30 ps is a third of
 the smallest port slack of the block (87 ps, hold of the hit inputs at the
 fast corner), so a view that passes cannot hide a port miss.
+
+Since commit 63522da every port is held to the tolerance on its own, and
+the worst of each group is printed for reading (section Damaged views). In
+``handoff_3`` the ports that differ most are three test inputs, which are
+also the compared inputs with by far the largest pin capacitance in the view
+(``scan_en`` 143 fF, ``scan_in[17]`` 141 fF, ``scan_in[16]`` 136 fF, against
+at most 21 fF for the others). We take the cause to be that load, lumped at
+the pin in the view and seen through the wire's resistance in the flat run,
+but did not look further. Every other port lies within 6.8 ps at slow and
+3.8 ps at fast. Differences in ps, view minus flat without the credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - slow
+     - fast
+   * - ``scan_in[17]``
+     - setup
+     - -21.9
+     - -18.9
+   * - ``scan_in[17]``
+     - hold
+     - 17.0
+     - 13.0
+   * - ``scan_in[16]``
+     - setup
+     - -17.4
+     - -15.4
+   * - ``scan_in[16]``
+     - hold
+     - 15.2
+     - 11.9
+   * - ``scan_en``
+     - setup
+     - -9.0
+     - -9.2
+   * - ``scan_en``
+     - hold
+     - 5.7
+     - 7.0
+
+The view is optimistic on the hold of ``scan_in[17]`` by 17 ps at slow and
+13 ps at fast, within the tolerance, and the flat run's hold slack on that
+port is 318 ps at fast.
 
 Runs
 ----
@@ -419,11 +508,186 @@ within 6 ps. From its output, at fast::
    largest difference 9.2 ps
    handoff: 13 passed, 0 failed
 
+Release 1.0 layouts (handoff_3)
+-------------------------------
+
+``make handoff`` ran at commit bfd8504 on the layouts of release 1.0
+(``slice_route_6``, ``top_route_18``), after a new sign-off of release 1.0
+had ended ``SIGNOFF PASS`` at both levels. All 14 checks passed in 46 s on
+four threads. The figures repeat those of ``handoff_2``: 446 and 299 pins
+matched, 71,887 slice and 26,620 top instances linked, none of them without
+a library cell, no net with a load lacking parasitics, and the worst of each
+port group within 9.0 ps at slow and 9.2 ps at fast. The manifest check
+found all 25 listed files with their size and SHA-256, and nothing unlisted::
+
+   handoff manifest build/handoff: PASS, 25 files listed, 25 matched in size and SHA-256, 0 not listed, 0 problems
+   handoff netlist bxid_slice: PASS, bxid_slice.v linked, 71887 instances, 0 without a library cell
+   handoff netlist bxid: PASS, bxid.v linked, 26620 instances, 0 without a library cell
+     largest difference of a port 21.9 ps (scan_in[17] setup), 0 over the tolerance
+     largest difference of a port 18.9 ps (scan_in[17] setup), 0 over the tolerance
+   handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 14 passed, 0 failed
+
+Damaged views
+-------------
+
+Each of these runs is ``make handoff`` at commit bfd8504 with one variable
+pointing a check at a damaged copy under build. The handed-off views were
+not touched. Each failed on the check it was aimed at, every other check
+passed, and each took 47 to 49 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - damaged view
+     - damage
+     - check
+     - verdict line
+   * - ``handoff_fail_2``
+     - slice netlist (``HANDOFF_SLICE_NETLIST``)
+     - master of ``g_lane[0].u_lane/_18649_`` renamed from
+       ``sg13g2_nand2_1`` to ``sg13g2_nand2_9``, which no library holds
+     - netlist
+     - ``handoff netlist bxid_slice: FAIL, bxid_slice.v linked, 71887
+       instances, 1 without a library cell``
+   * - ``handoff_fail_3``
+     - slice SPEF (``HANDOFF_SLICE_SPEF``)
+     - the ``*D_NET`` entry of ``g_lane[0].u_lane/_00377_``, the output of
+       that same NAND with two loads, removed
+     - spef
+     - ``handoff spef bxid_slice: FAIL, 1 unannotated nets with loads, 72
+       drivers without a load (bxid_slice.spef)``
+   * - ``handoff_fail_4``
+     - top Liberty, slow (``HANDOFF_TOP_LIB_slow``)
+     - every ``cell_rise`` and ``cell_fall`` entry of the two ``clk`` arcs
+       of ``s_axi_rdata[7]`` raised by 100 ps
+     - port-slacks
+     - ``handoff port-slacks bxid: FAIL, 293 ports, corners slow fast,
+       tolerance 30 ps``
+   * - ``handoff_fail_5``
+     - top GDS (``HANDOFF_TOP_GDS``), LEF intact
+     - text label ``irq`` (Metal3 text, 30/25) removed from the top cell
+     - lef-gds
+     - ``handoff lef-gds bxid: FAIL, 299 LEF pins, 298 GDS labels, 298
+       matched, 1 problems (bxid.lef against bxid.gds)``
+   * - ``handoff_fail_6``
+     - hand-off folder (``HANDOFF_MANIFEST_ROOT``)
+     - in a copy of the folder of ``handoff_3``, ``bxid/bxid_func.sdc``
+       edited at the same size (the input delay of ``rst_n`` from 0.0 to
+       0.1), ``bxid_slice/bxid_slice.def`` removed and a stale
+       ``bxid/bxid_old.lef`` added
+     - manifest
+     - ``handoff manifest build/handoff_fail_6/handoff: FAIL, 25 files
+       listed, 23 matched in size and SHA-256, 1 not listed, 3 problems``
+
+The netlist and SPEF copies were made from ``final.v`` and ``final.spef`` of
+the slice, which the hand-off copies unchanged, and the Liberty copy from the
+one that ``handoff_3`` wrote. The GDS copy was written by KLayout's Python
+module after the one label was erased. The folder copy is hard-linked, and
+each changed file in it was replaced rather than written through its link.
+
+The details under each verdict name the damage. From ``handoff_fail_2``,
+where the messages check failed on the link warning as well (12 passed, 2
+failed)::
+
+   Warning 198: build/handoff_fail_2/bxid_slice.v line 79013, module sg13g2_nand2_9 not found. Creating black box for \g_lane[0].u_lane/_18649_ .
+   handoff netlist bxid_slice: FAIL, bxid_slice.v linked, 71887 instances, 1 without a library cell
+     black box: g_lane[0].u_lane/_18649_ (sg13g2_nand2_9)
+
+From ``handoff_fail_3``::
+
+   handoff spef bxid_slice: FAIL, 1 unannotated nets with loads, 72 drivers without a load (bxid_slice.spef)
+     unannotated: g_lane\[0\].u_lane\/_18649_/Y
+
+From ``handoff_fail_4``, at slow::
+
+     axi_out    setup     7.013    6.788    6.785     -3.7
+     FAIL s_axi_rdata[7] setup: flat 6.928, view 6.819, diff -108.6 ps
+     FAIL s_axi_rdata[7] hold: flat 0.406, view 0.501, diff 95.2 ps
+     largest difference of a port 108.6 ps (s_axi_rdata[7] setup), 2 over the tolerance
+
+From ``handoff_fail_5`` and ``handoff_fail_6``::
+
+     LEF pin irq has no label in the GDS
+     bxid/bxid_func.sdc has another SHA-256 than the manifest lists
+     bxid_slice/bxid_slice.def is listed but not there
+     bxid/bxid_old.lef is not listed
+
+Two checks were mended
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same damage was first given to the checks of commit 451f9a2, before
+their mends, in ``handoff_weak_2`` and ``handoff_weak_4``. Two of them did not
+fail.
+
+The netlist check passed the renamed master. OpenSTA's link makes a black box
+of an instance whose master it cannot find and goes on with a warning, and
+the check printed its pass as soon as the link returned. Only the messages
+check caught the warning. The check now counts the leaf instances without a
+library cell after the link and fails on any (commit be44ab2). A link that
+fails outright, such as one with the top module missing, now prints a FAIL
+for the netlist and for its SPEF, where it printed no verdict before.
+
+The port check passed the slower output. It compared only the worst slack
+of each port group, and the setup slack of ``s_axi_rdata[7]`` in the view,
+6.924 ns, lay 139 ps above the worst of the AXI outputs (6.785 ns). A rise of
+100 ps left the group's worst slack unchanged, and the hold slack only grew.
+Any port but the worst of its group could have moved that far unseen. Every
+port is now compared on its own (commit 63522da), and the group table is
+kept for reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - damage
+     - netlist
+     - messages
+     - port-slacks
+     - summary
+   * - ``handoff_weak_2``
+     - 451f9a2
+     - renamed master
+     - PASS
+     - FAIL
+     - PASS
+     - 13 passed, 1 failed
+   * - ``handoff_fail_2``
+     - bfd8504
+     - renamed master
+     - FAIL
+     - FAIL
+     - PASS
+     - 12 passed, 2 failed
+   * - ``handoff_weak_4``
+     - 451f9a2
+     - slower ``s_axi_rdata[7]``
+     - PASS
+     - PASS
+     - PASS
+     - 14 passed, 0 failed
+   * - ``handoff_fail_4``
+     - bfd8504
+     - slower ``s_axi_rdata[7]``
+     - PASS
+     - PASS
+     - FAIL
+     - 13 passed, 1 failed
+
+The SPEF, GDS and manifest checks failed on their damage at the first
+attempt and were not changed.
+
 Not checked
 -----------
 
-- Only the LEF check was seen to fail on a damaged view. The netlist, SPEF
-  and port checks were not run on damaged inputs.
+- Every check but the messages check was seen to fail on one damaged view,
+  and the messages check failed alongside the netlist check in
+  ``handoff_fail_2``. The checks of the netlists with supply pins, of the
+  top's netlist and SPEF, of the slice's GDS and of the fast Liberty were
+  not given damaged copies of their own, and they share the code of the
+  checks that were.
 - The slice's views were not timed against a flat run of the slice here.
   The flat run of both levels reads the slice's netlist, and the top's
   view, which reads the slice's Liberty, agrees with it, which covers the

@@ -152,3 +152,11 @@ make_signoff_2,make signoff,,,,,,
 handoff_2,hand-off,,,,,,
 release_bxid_slice_1,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_1,release sign-off,0.288,0.000,0.087,0,0,476289
+handoff_3,hand-off,,,,,,
+handoff_fail_2,hand-off (damaged slice netlist),,,,,,
+handoff_fail_3,hand-off (damaged slice SPEF),,,,,,
+handoff_fail_4,hand-off (damaged top Liberty),,,,,,
+handoff_fail_5,hand-off (damaged top GDS),,,,,,
+handoff_fail_6,hand-off (damaged hand-off folder),,,,,,
+handoff_weak_2,hand-off (damaged slice netlist before the check's mend),,,,,,
+handoff_weak_4,hand-off (damaged top Liberty before the check's mend),,,,,,
