@@ -528,6 +528,11 @@ found all 25 listed files with their size and SHA-256, and nothing unlisted::
    handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
    handoff: 14 passed, 0 failed
 
+``handoff_4`` repeated it at commit d94f17a, which changed only the records,
+so that the hand-off folder comes from a commit with the final checks. It gave the
+same 14 verdict lines in 49 s, and its manifest lists the same files with the
+same sums.
+
 Damaged views
 -------------
 

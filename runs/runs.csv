@@ -160,3 +160,4 @@ handoff_fail_5,hand-off (damaged top GDS),,,,,,
 handoff_fail_6,hand-off (damaged hand-off folder),,,,,,
 handoff_weak_2,hand-off (damaged slice netlist before the check's mend),,,,,,
 handoff_weak_4,hand-off (damaged top Liberty before the check's mend),,,,,,
+handoff_4,hand-off,,,,,,
