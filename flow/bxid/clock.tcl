@@ -210,8 +210,8 @@ level_subtree $divider_pins $axi_sinks $target $divider_point clock_divider
 # for the measurement and cut again after it.
 # With both corners loaded, the timer can give a divided clock the slow
 # corner's delay up to its divider at the fast corner too. Here the AXI
-# registers' fast arrival read 0.852 ns, and 0.853 ns in a session with the
-# fast corner alone (top_route_20), so the figure is taken as it stands.
+# registers' fast arrival read 0.854 ns, and 0.856 ns in a session with the
+# fast corner alone (top_route_21), so the figure is taken as it stands.
 set fast_target [mean [arrivals $axi_sinks fast]]
 set select_cell [get_cells $clock_select_cell]
 unset_disable_timing -from A1 -to X $select_cell

@@ -123,11 +123,15 @@ foreach port $scan_ports flops $chains {
   [[add_lockup $previous_flop $previous] findITerm Q] connect $out_net
 
   # The scan input pin had no load when the ports were buffered, so its
-  # first flop gets a buffer of its own beside the pin.
+  # first flop gets a buffer of its own beside the pin. The buffer is kept
+  # out of timing repair: where the first flop stood across the die, repair
+  # replaced it with one 2.4 mm from the pin, and the pin's long wire made
+  # the top's timing view differ from flat timing by 75 ps at that port.
   set first [lindex $flops 0]
   set box [[lindex [$in_term getBPins] 0] getBBox]
-  insert_buffer -buffer_cell $scan_port_buffer -load_pins [get_pins "[$first getName]/SCD"] \
-    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_in_buffer -net_name scan_in
+  set in_buffer [insert_buffer -buffer_cell $scan_port_buffer -load_pins [get_pins "[$first getName]/SCD"] \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_in_buffer -net_name scan_in]
+  [[block] findInst [get_full_name $in_buffer]] setDoNotTouch 1
   puts $report [format "chain %d length %d first %s last %s" $port [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
