@@ -140,7 +140,12 @@ foreach net [concat [list $trunk_net $axi_branch_net] $branch_nets] {
 }
 source tools/layout_hooks.tcl
 keep_nets_on_layers TopMetal2 [list [$trunk_net getName] [$axi_branch_net getName]]
-keep_nets_on_layers TopMetal1 [lmap net $branch_nets {$net getName}]
+keep_nets_on_layers TopMetal1 [[output_net_of $root] getName]
+# The branch buffers' nets are short horizontal stubs to the slices' Metal3
+# pins. Held to TopMetal1, they ran against its direction and ended on the
+# root net's track above the branch buffer, 2.6 um from its line end where
+# the rule asks for 3.28 um.
+keep_nets_on_layers Metal3-Metal5 [list [[output_net_of $south_branch] getName] [[output_net_of $north_branch] getName]]
 
 # The tree's buffers go to legal sites at their points and stay there.
 detailed_placement
@@ -211,7 +216,7 @@ level_subtree $divider_pins $axi_sinks $target $divider_point clock_divider
 # With both corners loaded, the timer can give a divided clock the slow
 # corner's delay up to its divider at the fast corner too. Here the AXI
 # registers' fast arrival read 0.854 ns, and 0.856 ns in a session with the
-# fast corner alone (top_route_21), so the figure is taken as it stands.
+# fast corner alone (top_route_22), so the figure is taken as it stands.
 set fast_target [mean [arrivals $axi_sinks fast]]
 set select_cell [get_cells $clock_select_cell]
 unset_disable_timing -from A1 -to X $select_cell
