@@ -182,3 +182,14 @@ handoff_fail_6,hand-off (damaged hand-off folder),,,,,,
 handoff_weak_2,hand-off (damaged slice netlist before the check's mend),,,,,,
 handoff_weak_4,hand-off (damaged top Liberty before the check's mend),,,,,,
 handoff_4,hand-off,,,,,,
+make_signoff_3,make signoff,,,,,,
+signoff_bxid_slice_6,sign-off,0.166,0.000,0.072,0,0,1178622
+signoff_bxid_7,sign-off,0.224,0.000,0.130,0,0,467905
+handoff_5,hand-off (fails on scan_in[16]),,,,,,
+top_route_21,finish,0.485,0.000,0.133,0,0,
+rule_spacing_4,rule spacing (fails on top_route_21),,,,,,
+top_route_22,finish,0.521,0.000,0.133,0,0,10478080
+flat_timing_7,flat timing func,0.042,0.000,0.060,,,
+clock_report_7,clock report,,,,,,
+rule_spacing_5,rule spacing,,,,,,
+handoff_6,hand-off (trial on top_route_22),,,,,,

@@ -475,6 +475,62 @@ flat figures of both levels are in the run record Measurements across the
 levels (``flat_timing_5``, ``clock_report_5``). One attempt met every clock
 target, so no second design was tried.
 
+Scan input buffer and branch stubs (top_route_21, 22)
+-----------------------------------------------------
+
+The clean-clone run of top_route_20 (``make_signoff_3``) signed off both
+levels, but its hand-off failed one check: the top's slow Liberty view gave
+``scan_in[16]`` a setup slack 74.6 ps below flat timing and a hold slack
+57.9 ps above it, against the 30 ps allowed (``handoff_5``). The AXI reset
+flops' move to the west had changed the chain order, so the chain on
+``scan_in[16]`` now began at the ``axi_phase`` flop beside the west pins.
+Timing repair had replaced the buffer beside the east pin by one 2.4 mm
+away, and the pin carried that whole wire, which the view lumps into its
+pin capacitance. The buffer beside each scan input pin is now kept out of
+repair (``flow/bxid/detail_place.tcl``). top_route_21 then met every timing
+figure, but ``make rule-spacing`` failed:
+
+::
+
+   FAIL bxid: clock_branch_south21280 TopMetal1: 2.600 um to clock_root21282 at (1829.700, 925.470), against 3.280 um
+
+The root net and the south branch net ended on the same TopMetal1 track
+above the south branch buffer, line end to line end. The branch nets are
+short horizontal stubs from the branch buffers to the slices' clock pins,
+which are on Metal3, but they were held to TopMetal1, a vertical layer. In
+top_route_22 the root net alone is held to TopMetal1 and the stubs to
+Metal3 to Metal5. The global router still gives up the rule on the two
+stubs (GRT-0273), as in every earlier run, and the rule spacing passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_route_20
+     - top_route_21
+     - top_route_22
+   * - WNS, hold WNS after extraction (ns)
+     - +0.458, +0.131
+     - +0.485, +0.133
+     - +0.521, +0.133
+   * - rule spacing, least margin (um)
+     - 0.000, pass
+     - -0.680, FAIL
+     - 0.000, pass
+   * - hand-off port check, largest difference (ps)
+     - 74.6, FAIL (``handoff_5``)
+     -
+     - 3.9, pass (trial, ``handoff_6``)
+   * - AXI registers' arrival at slow, tree stage (ns)
+     - 2.027
+     - 2.034
+     - 2.034
+
+``handoff_6`` ran ``make handoff`` on the working copy's top_route_22 with
+the sign-off reports of ``make_signoff_3`` copied in, since the hand-off
+only checks that they exist. It is a trial of the port check; the hand-off
+of record is the one in the clean-clone run.
+
 Sign-off checks
 ---------------
 
