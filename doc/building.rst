@@ -36,7 +36,7 @@ The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_3`` every step passed,
+failed steps closes the output. In run ``make_signoff_4`` every step passed,
 with ``SIGNOFF PASS`` at both levels.
 
 The views for chip integration are built by ``make handoff`` after ``make

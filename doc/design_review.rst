@@ -149,7 +149,7 @@ row names its latest run.
      - The requirements divide the AXI clock at the clock root in the block's centre. In the first full run of the top the divided clock, hung on the root, reached the AXI registers beside the west pins 1.6 ns after the core registers (``top_route_1``), while the top's subtrees were still built on Metal1 and Metal2 estimates. Release 1.0 therefore placed the divider at the west entry, a departure that the tree which later closed never tested.
      - moderate
      - The divider's output flop with its lockup latch, its clock buffer and the test clock select stand beside the root buffer and hang on its output. A trunk-size buffer drives the AXI clock back west on TopMetal2 with the trunk's rule to a subtree over the AXI registers, which is levelled with delay cells at slow to the slice taps plus the slice view's tree delay, like the other subtrees. The test path through the select is levelled at fast to the functional AXI arrival there. The AXI reset's synchroniser and retiming flop stand with the AXI registers. The toggle flop stays on a levelled subtree, since on the root's clock it would miss hold into the ``axi_phase`` flop by about 1.8 ns.
-     - top clock stage: AXI registers' mean arrival 2.027 ns against 2.054 ns aimed at, at slow, with two fine delay cells (``top_route_20``); clock report: AXI registers 0.126 ns after the mean of all registers at slow, skew with them 0.372 ns (``clock_report_5``); flat timing in func, shift and capture at both corners (``flat_timing_5``); sign-off clocks check (``signoff_bxid_7``)
+     - top clock stage: AXI registers' mean arrival 2.034 ns against 2.054 ns aimed at, at slow, with two fine delay cells (``top_route_22``); clock report: AXI registers 0.140 ns after the mean of all registers at slow, skew with them 0.338 ns (``clock_report_8``); flat timing in func, shift and capture at both corners (``flat_timing_8``); sign-off clocks check (``signoff_bxid_9``)
 
 Review of release 1.0
 ---------------------
@@ -169,7 +169,7 @@ shows it.
    * - V1
      - The AXI clock was divided at the west entry, not at the root, on the strength of one early run (row D4).
      - The divider and the test clock select stand at the root, with an AXI branch back west (row D4).
-     - ``top_route_20``, ``clock_report_5``, ``flat_timing_5``, ``signoff_bxid_7``
+     - ``top_route_22``, ``clock_report_8``, ``flat_timing_8``, ``signoff_bxid_9``
    * - V2
      - Of the hand-off's view checks only the LEF check had been seen to fail on a damaged view.
      - Every check's input is a make variable, the manifest is read back as a check of its own, and each check was run once on a damaged copy of its view. The netlist check now fails on a cell that the link left as a black box, and the port check compares every port.
@@ -177,11 +177,11 @@ shows it.
    * - V3
      - The sign-off routing check holds nets with a non-default rule to the LEF's spacing, so the clock trunk's double spacing was checked by nothing.
      - ``make rule-spacing`` measures every rule net's distance to other nets on its layer against the rule, and the pending list carries a ``tool:`` row.
-     - ``rule_spacing_1``, ``rule_spacing_fail_1``, ``rule_spacing_2``
+     - ``rule_spacing_1``, ``rule_spacing_fail_1``, ``rule_spacing_6``
    * - V4
      - The run records gave the worst slack of each mode and corner but named no path.
      - The flat timing writes the worst setup and hold path of every group, with depth and common clock point, and runs/worst_paths.txt keeps an excerpt.
-     - ``flat_timing_4``, ``flat_timing_5``, ``flat_timing_fail_1``
+     - ``flat_timing_4``, ``flat_timing_8``, ``flat_timing_fail_1``
    * - V5
      - The release tag was not part of the repository, so a reader could not see which commit release 1.0 was.
      - The README's release table names each release's commit and sign-off runs, and how to rebuild it.

@@ -170,14 +170,14 @@ Trunk and branches use double width and double spacing. Each branch buffer
 also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
 tree (1.544 ns at slow in its timing view, as the clock stage of
-``top_route_20`` read it). The AXI clock has a branch of its own from the
+``top_route_22`` read it). The AXI clock has a branch of its own from the
 root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_5``, one corner a session). The top's registers come
+levels (``clock_report_8``, one corner a session). The top's registers come
 0.22 ns after the slices' at slow, within the skew limit. The slice's own
 tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
-``clk`` pin (``signoff_bxid_slice_6``), inside the planned 1.5 ns.
+``clk`` pin (``signoff_bxid_slice_8``), inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -187,36 +187,36 @@ tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.604 to 0.607
-     - 0.273 to 0.274
+     - 0.604 to 0.605
+     - 0.271 to 0.272
      -
    * - tap spread (ps)
-     - 2.1
      - 1.1
+     - 0.8
      - 60
    * - slice registers, mean (ns)
-     - 2.057 to 2.060
-     - 0.944
+     - 2.056 to 2.058
+     - 0.941 to 0.942
      -
    * - top registers, mean (ns)
-     - 2.277
-     - 1.085
+     - 2.272
+     - 1.075
      -
    * - AXI registers, mean (ns)
-     - 2.203
-     - 0.952
+     - 2.216
+     - 0.947
      -
    * - all registers, mean (ns)
-     - 2.077
-     - 0.956
+     - 2.075
+     - 0.953
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.372
-     - 0.234
+     - 0.338
+     - 0.261
      - 0.6
    * - insertion delay, latest register (ns)
-     - 2.359
-     - 1.120
+     - 2.324
+     - 1.145
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -235,9 +235,9 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.126 ns after the mean
-of all registers at slow and 0.005 ns before it at fast, and in capture
-0.128 ns and 0.008 ns after it (``clock_report_5``).
+AXI arrival there. The AXI registers see their edge 0.140 ns after the mean
+of all registers at slow and 0.006 ns before it at fast, and in capture
+0.098 ns after it and 0.013 ns before it (``clock_report_8``).
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of

@@ -727,8 +727,8 @@ The AXI clock is divided at the clock root. The divider's output flop, its
 clock buffer and the test-mode clock select stand beside the root buffer in
 the horizontal channel, and the AXI clock runs back west from there to the
 AXI registers in the west margin on a branch of its own (`H-tree`_). The
-AXI subtree is levelled like the top's other subtrees. In ``top_route_20``
-the tree stage put the AXI registers' mean arrival at 2.027 ns at slow,
+AXI subtree is levelled like the top's other subtrees. In ``top_route_22``
+the tree stage put the AXI registers' mean arrival at 2.034 ns at slow,
 against the 2.054 ns aimed at, on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
@@ -785,9 +785,9 @@ disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
 shift mode's and hold ``scan_en`` at 0. On the routed levels shift and
-capture meet setup by 4.028 ns at slow and hold by 0.060 ns at fast
-(``flat_timing_5`` on ``top_route_20``). Between the AXI and core registers
-capture holds by 0.169 ns (AXI to core) and 0.210 ns (core to AXI) at fast.
+capture meet setup by 4.676 ns at slow and hold by 0.060 ns at fast
+(``flat_timing_8`` on ``top_route_22``). Between the AXI and core registers
+capture holds by 0.241 ns (AXI to core) and 0.246 ns (core to AXI) at fast.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -808,8 +808,8 @@ flop: the core clock south and north of the centre line, the AXI clock, and
 the divider's flop, which hangs on the root. Each group change
 and each chain end gets a lockup latch on the clock of the flop before it, and
 the divider's latch is hung on the divider's own clock, behind its levelling
-cells. In ``top_route_20`` the chains hold 1,788 flops each
-(``scan_shift_4``).
+cells. In ``top_route_22`` the chains hold 1,788 flops each
+(``scan_shift_5``).
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -1186,6 +1186,10 @@ TopMetal1 run north and south along the centre line of the vertical channel to
 a branch point level with each pair's slice clock pins (the midpoints of their
 channel edges). Every root-to-tap path therefore has the same length and the
 same buffers. The trunks use a rule of double width and double spacing.
+Each branch buffer reaches its two slice clock pins, which are on Metal3,
+through short stubs on Metal3 to Metal5. Held to TopMetal1, those stubs ran
+against the layer's direction and met the root net's line end above the
+branch buffer closer than the rule allows (``top_route_21``).
 
 .. image:: images/bxid_clock_tree.png
    :width: 450
@@ -1214,7 +1218,7 @@ top's subtrees get delay cells in front until the mean arrival at their
 registers equals the taps' arrival plus the tree delay that the slice's slow
 view gives, so the registers of both levels see the same mean edge. The
 divider's flop and its lockup latch hang on the root and are levelled the
-same way, measured at the AXI registers. In ``top_route_20`` they need two
+same way, measured at the AXI registers. In ``top_route_22`` they need two
 fine delay cells, where five coarse ones stood at the west entry in
 release 1.0, since the divider, its select and the branch back west now
 hold part of the AXI registers' insertion. Until the top's tree
@@ -1238,7 +1242,7 @@ registers. The first pass's slice read 1.610 ns for the last share, with ten
 levels and no delay cell (``slice_route_4``), and the split was revised to
 1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
 1.483 ns (``slice_route_6``), so the split below is the plan's again. The
-flat run of both levels (``clock_report_5`` on ``top_route_20``, one corner
+flat run of both levels (``clock_report_8`` on ``top_route_22``, one corner
 a session) shows every clock target met, with the AXI registers counted in
 the skew and the insertion delay:
 
@@ -1253,13 +1257,13 @@ the skew and the insertion delay:
    * - spread of the four taps
      - 60 ps
      - by symmetry
-     - 2.1 ps
      - 1.1 ps
+     - 0.8 ps
    * - skew, all registers of both levels, AXI registers included
      - 0.6 ns
      -
-     - 0.372 ns
-     - 0.234 ns
+     - 0.338 ns
+     - 0.261 ns
    * - pin to tap
      -
      - 1.1 ns
@@ -1268,33 +1272,33 @@ the skew and the insertion delay:
    * - slice clock pin to register, mean
      -
      - 1.5 ns
-     - 1.483 ns (``signoff_bxid_slice_6``)
-     - 0.648 ns (``signoff_bxid_slice_6``)
+     - 1.483 ns (``signoff_bxid_slice_8``)
+     - 0.648 ns (``signoff_bxid_slice_8``)
    * - insertion delay, latest register
      - at most 5.1 ns
      - 2.6 ns
-     - 2.359 ns
-     - 1.120 ns
+     - 2.324 ns
+     - 1.145 ns
    * - AXI registers, mean arrival in func (capture)
      -
      -
-     - 2.203 (2.205) ns
-     - 0.952 (0.964) ns
+     - 2.216 (2.173) ns
+     - 0.947 (0.940) ns
    * - AXI registers' mean less the mean of all registers, func (capture)
      -
      -
-     - +0.126 (+0.128) ns
-     - -0.005 (+0.008) ns
+     - +0.140 (+0.098) ns
+     - -0.006 (-0.013) ns
 
-The trunk comes in under its share, so the insertion delay keeps 2.7 ns of
-room at slow. In the flat run the slices' registers sit 1.453 ns after their
+The trunk comes in under its share, so the insertion delay keeps 2.8 ns of
+room at slow. In the flat run the slices' registers sit 1.452 ns after their
 taps on average at slow, a little less than in the slice on its own. The
 top's registers are levelled to the slice view's 1.544 ns on the placement's
 wire estimate, and with the extracted wires of the routed top they land
-0.22 ns after the slices' registers on average at slow (2.277 ns against
-2.059 ns, ``clock_report_5``). That accounts for much of the skew, and the
-flat timing of both levels includes it (``flat_timing_5``). The AXI
-registers land between the two, 0.126 ns after the mean of all registers.
+0.22 ns after the slices' registers on average at slow (2.272 ns against
+2.057 ns, ``clock_report_8``). That accounts for much of the skew, and the
+flat timing of both levels includes it (``flat_timing_8``). The AXI
+registers land between the two, 0.140 ns after the mean of all registers.
 In release 1.0, with the divider at the west entry, they stood 0.173 ns after
 that mean in func and 0.314 ns after it in capture at slow, where the skew
 with them counted was 0.418 ns (``clock_report_4``).

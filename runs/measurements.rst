@@ -958,16 +958,19 @@ that has them, and the new sessions were not run with
 Release 1.1 layout against release 1.0
 ---------------------------------------
 
-``clock_report_5``, ``flat_timing_5`` and ``rule_spacing_2`` ran on
-``top_route_20``, the top with the AXI clock divided at the root, over the
-slice of ``slice_route_7``, in the working copies at 18486e6 (flat timing,
-rule spacing) and 71d2f2d (clock report). Every limit is met in every session: tap spread, skew with
-the AXI registers and insertion in func and capture at both corners, and
-setup and hold in func, shift and capture at both corners. The release 1.0
-column is ``clock_report_4`` and ``flat_timing_4``, the same scripts on the
-layouts of release 1.0. Distances are from the die's centre at (1,799.28,
-1,799.28) um; the root buffer stands 67 um from it, at the centre of the
-slice array.
+``clock_report_8``, ``flat_timing_8`` and ``rule_spacing_6`` ran in
+``make_signoff_4``, the clean-clone run of release 1.1, on ``top_route_22``
+(the top with the AXI clock divided at the root) over the slice of
+``slice_route_7``. Every limit is met in every session: tap spread, skew
+with the AXI registers and insertion in func and capture at both corners,
+and setup and hold in func, shift and capture at both corners. The release
+1.0 column is ``clock_report_4`` and ``flat_timing_4``, the same scripts on
+the layouts of release 1.0. Distances are from the die's centre at
+(1,799.28, 1,799.28) um; the root buffer stands 67 um from it, at the centre
+of the slice array. The first layout with the divider at the root,
+``top_route_20``, read within 0.04 ns of these figures (``clock_report_5``,
+``flat_timing_5``, ``rule_spacing_2``, on the working copies at 18486e6 and
+71d2f2d), and the run record Top routing gives the two fixes after it.
 
 .. list-table::
    :header-rows: 1
@@ -977,43 +980,43 @@ slice array.
      - release 1.1
    * - divider flop, from the die's centre (um)
      - 1,730.2
-     - 76.5
+     - 76.3
    * - test clock select, from the die's centre (um)
      - 1,742.6
      - 67.7
    * - select output, arrival slow / fast (ns)
      - 1.516 / 0.632
-     - 1.394 / 0.595
+     - 1.405 / 0.588
    * - AXI branch, select output to subtree buffer, slow (ns)
      - none
-     - 0.328, two repeaters
+     - 0.330, two repeaters
    * - AXI registers, mean slow / fast (ns)
      - 2.236 / 0.955
-     - 2.203 / 0.952
+     - 2.216 / 0.947
    * - AXI registers, spread slow / fast (ns)
      - 0.038 / 0.032
-     - 0.019 / 0.017
+     - 0.031 / 0.027
    * - AXI mean less the mean of all registers, func slow / fast (ns)
      - +0.173 / +0.007
-     - +0.126 / -0.005
+     - +0.140 / -0.006
    * - the same in capture, slow / fast (ns)
      - +0.314 / +0.082
-     - +0.128 / +0.008
+     - +0.098 / -0.013
    * - tap spread slow / fast (ps)
      - 1.4 / 1.7
-     - 2.1 / 1.1
+     - 1.1 / 0.8
    * - skew over both levels with the AXI registers, func slow / fast (ns)
      - 0.340 / 0.268
-     - 0.372 / 0.234
+     - 0.338 / 0.261
    * - the same in capture, slow / fast (ns)
      - 0.418 / 0.268
-     - 0.372 / 0.234
+     - 0.338 / 0.261
    * - insertion delay with the AXI registers, func slow / fast (ns)
      - 2.316 / 1.147
-     - 2.359 / 1.120
+     - 2.324 / 1.145
    * - hold buffers, share of cell area over both levels
      - 0.69%
-     - 0.66%
+     - 0.68%
 
 The tightest paths between the AXI and core registers, from the worst-path
 summary (slack in ns, the clock paths' common point in brackets). In func,
@@ -1030,30 +1033,29 @@ where in release 1.0 it shared it only from the entry buffer's.
      - release 1.1
    * - func setup, AXI to core / core to AXI, slow
      - 4.544 / 0.666
-     - 3.491 / 1.127
+     - 3.518 / 1.060
    * - func hold, AXI to core / core to AXI, slow
      - 0.900 / 0.282
-     - 0.574 / 0.422
+     - 0.823 / 0.351
    * - func hold, AXI to core / core to AXI, fast
      - 0.264 / 0.179 (``clock_entry``)
-     - 0.155 / 0.221 (``clock_root``)
+     - 0.245 / 0.237 (``clock_root``)
    * - shift and capture setup, AXI to core / core to AXI, slow
      - 16.737 / 17.047
-     - 15.891 / 17.373
+     - 15.964 / 17.265
    * - shift and capture hold, AXI to core / core to AXI, slow
      - 1.040 / 0.139
-     - 0.580 / 0.424
+     - 0.786 / 0.400
    * - shift and capture hold, AXI to core / core to AXI, fast
      - 0.337 / 0.103 (``clock_entry``)
-     - 0.169 / 0.210 (``clock_root``)
+     - 0.241 / 0.246 (``clock_root``)
 
 Shift and capture give the same lines in both releases. The worst setup of
 the whole block stays +0.042 ns inside a slice (func, slow) and the worst
 hold +0.060 ns inside a slice (fast), and shift and capture setup rose from
-+3.226 to +4.028 ns at slow. ``rule_spacing_2`` passes at both levels: the
-top's 14 rule nets, the AXI branch among them, keep at least the rule's
-spacing, the least margin being 0 um on the AXI branch's TopMetal2 wire
-(4.000 um against 4.000).
++3.226 to +4.676 ns at slow. ``rule_spacing_6`` passes at both levels, the
+least margin being 0 um on the AXI branch's TopMetal2 wire (4.000 um against
+4.000).
 
 Bad inputs
 ----------
