@@ -533,6 +533,25 @@ so that the hand-off folder comes from a commit with the final checks. It gave t
 same 14 verdict lines in 49 s, and its manifest lists the same files with the
 same sums.
 
+Release 1.1 (handoff_5, handoff_7)
+----------------------------------
+
+In ``make_signoff_3`` (ad5328c, ``top_route_20``) the port check failed at
+one port, the others all passing:
+
+::
+
+   FAIL scan_in[16] setup: flat 4.955, view 4.880, diff -74.6 ps
+   FAIL scan_in[16] hold: flat 0.488, view 0.546, diff 57.9 ps
+   handoff port-slacks bxid: FAIL, 293 ports, corners slow fast, tolerance 30 ps
+
+The pin drove a 2.4 mm wire to a repair buffer, which the view lumps into
+the pin's capacitance. The buffer beside each scan input pin is now kept
+out of timing repair (run record Top routing, section Scan input buffer and
+branch stubs). In ``make_signoff_4`` (3be47a6, ``top_route_22``)
+``handoff_7`` passed all 14 checks, the largest port difference 5.9 ps
+(``hit0_ready``, setup), and ``scan_in[16]`` within 3 ps at slow.
+
 Damaged views
 -------------
 

@@ -186,6 +186,15 @@ make_signoff_3,make signoff,,,,,,
 signoff_bxid_slice_6,sign-off,0.166,0.000,0.072,0,0,1178622
 signoff_bxid_7,sign-off,0.224,0.000,0.130,0,0,467905
 handoff_5,hand-off (fails on scan_in[16]),,,,,,
+scan_shift_4,scan shift (make_signoff_3),,,,,,
+flat_timing_6,flat timing func (make_signoff_3),0.042,0.000,0.060,,,
+clock_report_6,clock report (make_signoff_3),,,,,,
+layout_figures_4,layout figures (make_signoff_3),,,,,,
+ir_share_4,drop of both levels (make_signoff_3),,,,,,
+rule_spacing_3,rule spacing (make_signoff_3),,,,,,
+eq_5,equivalence (make_signoff_3),,,,,,
+envelope_3,RTL simulation (make_signoff_3),,,,,,
+envelope_4,RTL simulation (make_signoff_3),,,,,,
 top_route_21,finish,0.485,0.000,0.133,0,0,
 rule_spacing_4,rule spacing (fails on top_route_21),,,,,,
 top_route_22,finish,0.521,0.000,0.133,0,0,10478080
@@ -193,3 +202,20 @@ flat_timing_7,flat timing func,0.042,0.000,0.060,,,
 clock_report_7,clock report,,,,,,
 rule_spacing_5,rule spacing,,,,,,
 handoff_6,hand-off (trial on top_route_22),,,,,,
+release_bxid_slice_2,release sign-off (make_signoff_3),0.166,0.000,0.072,0,0,1178622
+release_bxid_2,release sign-off (make_signoff_3),0.224,0.000,0.130,0,0,467905
+make_signoff_4,make signoff,,,,,,
+signoff_bxid_slice_8,sign-off,0.166,0.000,0.072,0,0,1178622
+signoff_bxid_9,sign-off,0.458,0.000,0.118,0,0,468776
+scan_shift_5,scan shift,,,,,,
+flat_timing_8,flat timing func,0.042,0.000,0.060,,,
+flat_timing_8,flat timing shift,4.676,0.000,0.060,,,
+flat_timing_8,flat timing capture,4.676,0.000,0.060,,,
+clock_report_8,clock report,,,,,,
+layout_figures_5,layout figures,,,,,,
+ir_share_5,drop of both levels,,,,,,
+rule_spacing_6,rule spacing,,,,,,
+eq_6,equivalence,,,,,,
+envelope_5,RTL simulation (mean-timer on; 17 crossings),,,,,,
+envelope_6,RTL simulation (mean-timer off; 30 crossings),,,,,,
+handoff_7,hand-off,,,,,,

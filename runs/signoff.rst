@@ -1,8 +1,74 @@
 Sign-off runs
 =============
 
-Final pass
-----------
+Release 1.1 pass
+----------------
+
+Run ``make_signoff_4`` is ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean clone at commit 3be47a6, the top with the AXI clock divided at the
+root (``top_route_22``) over the unchanged slice (``slice_route_7``, the same
+DEF as ``slice_route_6``). Both levels ended ``SIGNOFF PASS``:
+``signoff_bxid_slice_8`` with 29 checks passed and ``signoff_bxid_9`` with
+30, the top's DRC with both rule sets. Every project step passed ("all steps
+passed"): ``scan_shift_5``, ``flat_timing_8``, ``clock_report_8``,
+``layout_figures_5``, ``ir_share_5``, ``rule_spacing_6``, the proofs
+``eq_6`` and the envelope runs ``envelope_5`` and ``envelope_6``. Excerpts
+stand in ``runs/signoff_bxid_slice.txt`` and ``runs/signoff_bxid.txt``, and
+the recorded figures in ``runs/signoff.csv``. ``make handoff`` then passed
+its 14 checks (``handoff_7``), the largest port difference 5.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice, ``signoff_bxid_slice_8``
+     - top, ``signoff_bxid_9``
+     - top in release 1.0, ``signoff_bxid_6``
+   * - setup slack, worst of every corner and mode
+     - +0.166 ns
+     - +0.458 ns
+     - +0.288 ns
+   * - hold slack, worst
+     - +0.072 ns
+     - +0.118 ns
+     - +0.087 ns
+   * - cells by the command's count (from synthesis)
+     - 60,548 (62,467)
+     - 13,884 (15,260)
+     - 13,884 (15,260)
+   * - standard-cell area
+     - 1,178,622 um2
+     - 468,776 um2
+     - 476,289 um2
+   * - wire length
+     - 3,766,072 um
+     - 3,203,885 um
+     - 3,254,588 um
+   * - static IR drop
+     - 0.050%
+     - 0.149%
+     - 0.113%
+   * - power, workload
+     - 34.7 mW
+     - 165.8 mW
+     - 165.9 mW
+   * - mutants, all and control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+The first clean-clone run of release 1.1, ``make_signoff_3`` at ad5328c on
+``top_route_20``, also ended ``SIGNOFF PASS`` at both levels
+(``signoff_bxid_slice_6``, 29 checks; ``signoff_bxid_7``, 30 checks, setup
++0.224 ns and hold +0.130 ns) with every project step passing, and its
+release runs passed too (``release_bxid_slice_2``, ``release_bxid_2``), the
+pending list holding the ``tool:`` row of the clock rule spacing. Its
+hand-off failed the port check at ``scan_in[16]`` (``handoff_5``), which the
+run record Top routing follows to its fix.
+
+Release 1.0 pass
+----------------
+
 
 Run ``make_signoff_2`` is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 clone at commit e54d98c. It rebuilt both levels from the netlists to GDS and
