@@ -6,10 +6,10 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_6`` and ``top_route_18`` and the runs named beside each
-figure. The block is signed off at commit e54d98c. Run ``make_signoff_2``
-rebuilt both layouts from a clean clone and ended SIGNOFF PASS at both
-levels (``signoff_bxid_slice_5``, ``signoff_bxid_6``).
+``slice_route_7`` and ``top_route_22`` and the runs named beside each
+figure. The block is signed off at commit 3be47a6, release 1.1. Run
+``make_signoff_4`` rebuilt both layouts from a clean clone and ended SIGNOFF
+PASS at both levels (``signoff_bxid_slice_8``, ``signoff_bxid_9``).
 
 Outline
 -------
@@ -18,7 +18,7 @@ The block is 3,598.56 um square, with its origin at the south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_3``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_5``). The top's own logic fills the
 margins around them. The supply ring takes 40.32 um (west and east) and
 41.58 um (south and north) between the die edge and the core.
 
@@ -28,7 +28,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_18``, counted from the west end
+the edge in the routed DEF of ``top_route_22``, counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
 .. list-table::
@@ -107,11 +107,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.113% on ``VDD`` at the top (``signoff_bxid_6``) and 0.050% inside a slice
-(``signoff_bxid_slice_5``). With the top's drop at each slice copy added to
+0.149% on ``VDD`` at the top (``signoff_bxid_9``) and 0.050% inside a slice
+(``signoff_bxid_slice_8``). With the top's drop at each slice copy added to
 the slice's own, at the timer's default activity (0.313 W a slice, far above
 the workload's), the worst cell sees 18.01 mV on ``VSS``, 1.501% of 1.20 V,
-and 15.11 mV (1.259%) on ``VDD`` (``ir_share_3``). The chip's own grid drop comes on top of this and is not
+and 15.11 mV (1.259%) on ``VDD`` (``ir_share_5``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -129,19 +129,19 @@ typical corner (1.20 V, 25 C) in functional mode.
      - run
    * - one slice
      - 34.7 (clock 14.6, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_5``
+     - ``signoff_bxid_slice_8``
    * - the top's own logic
-     - 27.0
-     - ``signoff_bxid_6``
+     - 26.9
+     - ``signoff_bxid_9``
    * - the block, four slices included
-     - 165.9 (138.9 in the four slices)
-     - ``signoff_bxid_6``
+     - 165.8 (138.9 in the four slices)
+     - ``signoff_bxid_9``
 
 That is about 138 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
 0.015 mW a slice and 0.007 mW at the top. No figure was taken at the slow
 or fast corner. The drop analysis above uses the timer's default activity
-instead (1.330 W for the block, ``ir_share_3``), which is a bound for supply sizing rather than a figure of use.
+instead (1.330 W for the block, ``ir_share_5``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -278,8 +278,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.231 ns after the pin for ``clk`` and 2.223 ns for ``axi_clk`` at
-slow, and 0.978 ns and 0.913 ns at fast (``signoff_bxid_6``). A chip register
+arrival is 2.256 ns after the pin for ``clk`` and 2.135 ns for ``axi_clk`` at
+slow, and 0.992 ns and 0.877 ns at fast (``signoff_bxid_9``). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -433,8 +433,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, where every crossing path meets setup by
-0.528 ns or more at slow and hold by 0.136 ns or more at fast, in every mode
-(``flat_timing_3``).
+0.684 ns or more at slow and hold by 0.255 ns or more at fast, in every mode
+(``flat_timing_8``).
 
 Test mode and scan
 ------------------
@@ -461,13 +461,13 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the routed DEF of ``top_route_18``, one at each change
+     - five in all in the routed DEF of ``top_route_22``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
 Every flop of both levels is on a chain (37,980 scan flops), and all 18
 chains shift a full pattern of 4,522 cycles without a corrupted bit in the
-simulation of the routed netlists (``scan_shift_3``). The chain record of each level
+simulation of the routed netlists (``scan_shift_5``). The chain record of each level
 (``scan_chains.txt`` beside its layout) gives each chain's length and its
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.
@@ -479,7 +479,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_5``, ``signoff_bxid_6``).
+(``signoff_bxid_slice_8``, ``signoff_bxid_9``).
 
 Views and how to rebuild them
 -----------------------------
@@ -537,13 +537,13 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with extracted parasitics and 5% OCV
-(``signoff_bxid_slice_5``, ``signoff_bxid_6``, both in ``make_signoff_2``).
-Setup has +0.166 ns in the slice and +0.288 ns at the top (func, slow), and
-hold +0.072 ns and +0.087 ns (fast). The flat timing of both levels meets
+(``signoff_bxid_slice_8``, ``signoff_bxid_9``, both in ``make_signoff_4``).
+Setup has +0.166 ns in the slice and +0.458 ns at the top (func, slow), and
+hold +0.072 ns and +0.118 ns (fast). The flat timing of both levels meets
 func, shift and capture at slow and fast, setup +0.042 ns and hold
-+0.060 ns in func (``flat_timing_3``). DRC and LVS pass at both levels. The
++0.060 ns in func (``flat_timing_8``). DRC and LVS pass at both levels. The
 equivalence of each level's netlists with the RTL is proved with
-``scan_en`` and ``test_mode`` held low (``eq_4``). The testbench, coverage, mutants, the
+``scan_en`` and ``test_mode`` held low (``eq_6``). The testbench, coverage, mutants, the
 four-state reset check and the scan shift are listed with their runs in the
 specification (section Verification).
 
@@ -556,13 +556,13 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_6``).
+  against the bound of 88 (``signoff_bxid_9``).
 * The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_5``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_8``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_4``).
+  (``eq_6``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

@@ -709,7 +709,7 @@ margin. The front end and the seeder as built take 8 cycles more than their
 rows, so the allowance was cut from 12 to 10 cycles, which still covers the
 overlap hop with five cycles to spare. The testbench's latency run measures 88
 cycles, exactly the bound, so there is no margin left (sign-off figure
-``bench_latency_cycles`` in ``signoff_bxid_6``). Rows in this table that the
+``bench_latency_cycles`` in ``signoff_bxid_9``). Rows in this table that the
 pipeline shares (the hit buffer read ahead overlaps the marker's own write)
 are counted once, as measured.
 
@@ -801,7 +801,7 @@ chain runs south through the west half of its strip and back north through the
 east half, and ends on a negative-level lockup latch. The layout flow swaps in
 the scan flops after the floorplan and stitches the chains by location after
 global placement. In the final slice the chains hold 2,150 or 2,151 flops
-(``scan_shift_3``). The top's own two chains (``scan_in[17:16]``,
+(``scan_shift_5``). The top's own two chains (``scan_in[17:16]``,
 ``scan_out[17:16]``) are tied off in the RTL and stitched by the top's flow
 after global placement, grouped by the branch of the tree that clocks each
 flop: the core clock south and north of the centre line, the AXI clock, and
@@ -897,7 +897,7 @@ own, so the counts are per unit. They hold no scan flops.
 The three SRAMs add 250,054 um2. The two RTL changes after the freeze (the
 other-drop count and the packed offset-table arrays, see `Status`_) took the
 total down by 2 cells, to 62,467, of which the sign-off command counts
-60,548, leaving out buffers and ties (``signoff_bxid_slice_5``). The seeder
+60,548, leaving out buffers and ties (``signoff_bxid_slice_8``). The seeder
 holds 32 hit registers with their drift arithmetic, and the segment queue 16
 entries with 64-bit segments.
 
@@ -953,8 +953,8 @@ top         10,000             15,260               13,884            10,000    
 block       82,000             265,128              256,076
 =========== ================== ==================== ================= ================== ===============
 
-The slice's figures are from ``signoff_bxid_slice_5`` and the top's from
-``signoff_bxid_6``, whose synthesis of the top gives the 15,260 cells of
+The slice's figures are from ``signoff_bxid_slice_8`` and the top's from
+``signoff_bxid_9``, whose synthesis of the top gives the 15,260 cells of
 ``synth_top``. The block counts four slices and the top. The block is more
 than three times the requirements' estimate of 82,000 cells, and most of the
 difference is in the fit lanes. The top's 15,260 cells hold the slices as
@@ -968,7 +968,7 @@ from a limit. At 54% utilization the frozen RTL gives a slice of
 channels and margins a die of 3,598.56 um square, 12,949,635 um2 (`Die`_).
 These two areas are the goals of the specification's limits for the slice
 and the top, and the routed levels meet them with 2,502,326 um2
-(``signoff_bxid_slice_5``) and 12,949,634 um2 (``signoff_bxid_6``).
+(``signoff_bxid_slice_8``) and 12,949,634 um2 (``signoff_bxid_9``).
 
 Floorplan
 ---------
@@ -1171,7 +1171,7 @@ placed repeaters, the configuration buses of slices 1 and 2 go round by the
 north and east margins, and the channel carries one narrow strap pair. The
 south mouth then keeps 195 vertical tracks after derating and carries 84
 routes on Metal2 and 101 on Metal4 (``top_route_13``). Every global route of
-the final top ends with no overflow (``top_route_18``).
+the final top ends with no overflow (``top_route_22``).
 
 Clock tree and power grid
 -------------------------
@@ -1212,8 +1212,8 @@ the pin only when its mean insertion at the slow corner falls short of 1.5 ns.
 In ``slice_route_6`` the tree over 8,611 sinks has up to nine levels and
 reached 1.387 ns on the placement's wire estimate, so the tree stage added one
 buffer at the pin. The routed slice reads a mean of 1.483 ns from the clock
-pin at slow (``signoff_bxid_slice_5``), and its slow timing view carries 1.544
-ns, the tree delay that the top's tree stage takes (``top_route_18``). The
+pin at slow (``signoff_bxid_slice_8``), and its slow timing view carries 1.544
+ns, the tree delay that the top's tree stage takes (``top_route_22``). The
 top's subtrees get delay cells in front until the mean arrival at their
 registers equals the taps' arrival plus the tree delay that the slice's slow
 view gives, so the registers of both levels see the same mean edge. The
@@ -1324,8 +1324,8 @@ side of the centre line, which leaves the centre line for the clock trunk. The
 3% static drop of the requirements is shared as 2% inside a slice and 1% at
 the top, because the two levels' drops add. At the timer's default activity
 the slice's own grid drops 17.70 mV on VSS (1.475%) and the top's own grid
-3.14 mV on VSS (0.262%), and the worst sum at a slice copy is 18.01 mV on
-VSS, 1.501% (``ir_share_3``).
+2.80 mV on VSS (0.233%), and the worst sum at a slice copy is 18.01 mV on
+VSS, 1.501% (``ir_share_5``).
 
 Known limits
 ------------
@@ -1334,28 +1334,26 @@ These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
   cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_6``). Any cycle added to the
+  ``bench_latency_cycles`` (``signoff_bxid_9``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
 * The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_5``). The project's own proofs are complete
-  (``eq_4``): the synthesized slice against the RTL with 1,012 of 1,012
+  (``signoff_bxid_slice_8``). The project's own proofs are complete
+  (``eq_6``): the synthesized slice against the RTL with 1,012 of 1,012
   compare points, the placed slice against the synthesized one with 28,923
   and the routed slice against the placed one with 46,137.
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_5``, ``signoff_bxid_6``). Fill and its density are
+  (``signoff_bxid_slice_8``, ``signoff_bxid_9``). Fill and its density are
   left to the chip.
-* The AXI clock is divided at the west entry, not at the clock root in the
-  block's centre as the requirements have it (`Clocks`_). Hung on the root,
-  the divided clock reached the AXI registers 1.6 ns after the core
-  registers (``top_route_1``).
-* In the global route of ``top_route_18`` the router gave up the clock
-  trunk's double-width, double-spacing rule on the two branch nets
+* In the global route of ``top_route_22`` the router gave up the clock
+  trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
-  The sign-off routing check
-  holds nets with a non-default rule to the LEF spacing, not to the rule's,
-  so the double spacing is not checked (``signoff_bxid_6``).
+  The sign-off routing check holds nets with a non-default rule to the LEF
+  spacing, not to the rule's (``signoff_bxid_9``), so the project's own
+  ``make rule-spacing`` measures every rule net against its rule. It passes
+  at both levels with a least margin of 0 um (``rule_spacing_6``), but does
+  not check tapered pin accesses, the rules' widths or the cut layers.
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
   hit or a lost segment (``envelope_1``). With it off and ``MIN_LAYERS`` at
@@ -1437,9 +1435,9 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - covered
    * - sustained workload, throughput and activity for power
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
-       its activity gives the sign-off power, 34.7 mW a slice and 165.9 mW
+       its activity gives the sign-off power, 34.7 mW a slice and 165.8 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_5``, ``signoff_bxid_6``
+     - ``bench_4``, ``signoff_bxid_slice_8``, ``signoff_bxid_9``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1448,58 +1446,65 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_3``
+     - ``scan_shift_5``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
+     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
+     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low; the sign-off RTL comparison rests 1,051 slice
        compare points on random cycles
-     - ``eq_4``, ``signoff_bxid_slice_5``
+     - ``eq_6``, ``signoff_bxid_slice_8``
      - proved by the project's proofs
    * - flat timing of both levels
-     - func, shift and capture at slow and fast with extracted parasitics
-     - ``flat_timing_3``
+     - func, shift and capture at slow and fast with extracted parasitics,
+       and the worst path of each group
+     - ``flat_timing_8``
      - met
    * - clock targets (tap spread, skew, insertion)
-     - flat clock report at slow and fast
-     - ``clock_report_3``
+     - flat clock report at slow and fast, func and capture, AXI registers
+       included
+     - ``clock_report_8``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_3``
+     - ``layout_figures_5``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``, ``ir_share_3``
+     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``, ``ir_share_5``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_5``, ``signoff_bxid_6``
+     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
      - SIGNOFF PASS at both levels
+   * - spacing of the clock rule nets
+     - ``make rule-spacing`` on both routed levels
+     - ``rule_spacing_6``
+     - met; stands in for the sign-off routing check
 
 Status
 ------
 
-The design is signed off at commit e54d98c. Run ``make_signoff_2`` ran the
-recorded sign-off (``make signoff SIGNOFF_FLAGS=--record``) from a clean
-clone of that commit. It rebuilt both layouts from the committed files, with
-the same DEF, SPEF and Liberty as ``slice_route_6`` and ``top_route_18`` in
-the working copy, and gave SIGNOFF PASS for the slice
-(``signoff_bxid_slice_5``) and for the top (``signoff_bxid_6``). The
-project's own checks passed in the same run: ``scan_shift_3``,
-``flat_timing_3``, ``clock_report_3``, ``layout_figures_3``, ``ir_share_3``
-and the proofs ``eq_4``.
+The design is signed off at commit 3be47a6, release 1.1. Run
+``make_signoff_4`` ran the recorded sign-off (``make signoff
+SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It rebuilt both
+layouts from the committed files, with the same DEF as ``slice_route_7`` and
+``top_route_22`` in the working copy, and gave SIGNOFF PASS for the slice
+(``signoff_bxid_slice_8``) and for the top (``signoff_bxid_9``). The
+project's own checks passed in the same run: ``scan_shift_5``,
+``flat_timing_8``, ``clock_report_8``, ``layout_figures_5``, ``ir_share_5``,
+``rule_spacing_6`` and the proofs ``eq_6``. Release 1.0 (commit e54d98c,
+``make_signoff_2``) had the AXI clock's divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The last changes before the
@@ -1532,7 +1537,7 @@ check asks for. Two changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells fill it to 56.91% after routing (``layout_figures_3``). The die
+62,467 cells fill it to 56.91% after routing (``layout_figures_5``). The die
 is 3,598.56 um square: a west margin of 166.08 um, an east margin of
 135.36 um, a south margin of 158.76 um and a north margin of 291.06 um
 around two slices and a 60.00 um channel across, and two slices and a
@@ -1543,12 +1548,12 @@ repeaters between the south margin and the north.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_5``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
-``signoff_bxid_6``          SIGNOFF PASS; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.288 ns, hold +0.087 ns
-``slice_route_6``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
-``top_route_18``            top routed with no overflow and no violations, ECO stage repairs setup as well; setup +0.435 ns and hold +0.133 ns after extraction
-``flat_timing_3``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
-``scan_shift_3``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``signoff_bxid_slice_8``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
+``signoff_bxid_9``          SIGNOFF PASS; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.458 ns, hold +0.118 ns
+``slice_route_7``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
+``top_route_22``            top routed with no overflow and no violations, AXI clock divided at the root; setup +0.521 ns and hold +0.133 ns after extraction
+``flat_timing_8``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
+``scan_shift_5``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

@@ -193,8 +193,8 @@ layout_figures_4,layout figures (make_signoff_3),,,,,,
 ir_share_4,drop of both levels (make_signoff_3),,,,,,
 rule_spacing_3,rule spacing (make_signoff_3),,,,,,
 eq_5,equivalence (make_signoff_3),,,,,,
-envelope_3,RTL simulation (make_signoff_3),,,,,,
-envelope_4,RTL simulation (make_signoff_3),,,,,,
+envelope_7,RTL simulation (make_signoff_3),,,,,,
+envelope_8,RTL simulation (make_signoff_3),,,,,,
 top_route_21,finish,0.485,0.000,0.133,0,0,
 rule_spacing_4,rule spacing (fails on top_route_21),,,,,,
 top_route_22,finish,0.521,0.000,0.133,0,0,10478080
@@ -216,6 +216,6 @@ layout_figures_5,layout figures,,,,,,
 ir_share_5,drop of both levels,,,,,,
 rule_spacing_6,rule spacing,,,,,,
 eq_6,equivalence,,,,,,
-envelope_5,RTL simulation (mean-timer on; 17 crossings),,,,,,
-envelope_6,RTL simulation (mean-timer off; 30 crossings),,,,,,
+envelope_9,RTL simulation (mean-timer on; 17 crossings),,,,,,
+envelope_10,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_7,hand-off,,,,,,

@@ -12,7 +12,7 @@ DEF as ``slice_route_6``). Both levels ended ``SIGNOFF PASS``:
 30, the top's DRC with both rule sets. Every project step passed ("all steps
 passed"): ``scan_shift_5``, ``flat_timing_8``, ``clock_report_8``,
 ``layout_figures_5``, ``ir_share_5``, ``rule_spacing_6``, the proofs
-``eq_6`` and the envelope runs ``envelope_5`` and ``envelope_6``. Excerpts
+``eq_6`` and the envelope runs ``envelope_9`` and ``envelope_10``. Excerpts
 stand in ``runs/signoff_bxid_slice.txt`` and ``runs/signoff_bxid.txt``, and
 the recorded figures in ``runs/signoff.csv``. ``make handoff`` then passed
 its 14 checks (``handoff_7``), the largest port difference 5.9 ps.
