@@ -11,32 +11,7 @@ foreach lib $::env(LIBS) {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-proc output_pins {cell} {
-  return [get_pins -of_objects $cell -filter "direction == output"]
-}
-
-proc input_pins {cell} {
-  return [get_pins -of_objects $cell -filter "direction == input"]
-}
-
-proc loads_of {driver} {
-  set loads {}
-  foreach pin [get_fanout -from $driver -flat -pin_levels 1 -trace_arcs all] {
-    if {[get_full_name $pin] ne [get_full_name $driver] && [get_property $pin direction] eq "input"} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-proc driver_of {load} {
-  foreach pin [get_fanin -to $load -flat -pin_levels 1 -trace_arcs all] {
-    if {[get_full_name $pin] ne [get_full_name $load]} {
-      return $pin
-    }
-  }
-  return {}
-}
+source scripts/clock_walk.tcl
 
 # Trunk, root, entry and branch buffers
 set trunk_nets {}

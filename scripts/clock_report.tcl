@@ -54,33 +54,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc output_pins {cell} {
-  return [get_pins -of_objects $cell -filter "direction == output"]
-}
-
-proc input_pins {cell} {
-  return [get_pins -of_objects $cell -filter "direction == input"]
-}
-
-# Cell inputs on the net of a driver, across the hierarchy
-proc loads_of {driver} {
-  set loads {}
-  foreach pin [get_fanout -from $driver -flat -pin_levels 1 -trace_arcs all] {
-    if {[get_full_name $pin] ne [get_full_name $driver] && [get_property $pin direction] eq "input"} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-proc driver_of {load} {
-  foreach pin [get_fanin -to $load -flat -pin_levels 1 -trace_arcs all] {
-    if {[get_full_name $pin] ne [get_full_name $load]} {
-      return $pin
-    }
-  }
-  error "clock report: nothing drives [get_full_name $load]"
-}
+source scripts/clock_walk.tcl
 
 # Test clock select
 # The select is the one cell on the top's clk network that takes inputs
@@ -130,7 +104,7 @@ foreach input [input_pins $select] {
   }
   set path {}
   set pin [driver_of $input]
-  while {![get_property $pin is_port]} {
+  while {$pin ne "" && ![get_property $pin is_port]} {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_sequential]} {
       if {$divider_flop ne ""} {
