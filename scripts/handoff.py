@@ -7,6 +7,14 @@ import re
 import sys
 
 
+def print_problems(problems):
+    """Prints the first 20 problems of a check and the count of the rest."""
+    for problem in problems[:20]:
+        print(f"  {problem}")
+    if len(problems) > 20:
+        print(f"  and {len(problems) - 20} more")
+
+
 # LEF abstract against GDS
 
 def read_layer_map(path):
@@ -121,10 +129,7 @@ def check_lef_gds(arguments):
 
     checked = len(set(lef_pins) & set(labels))
     verdict = "FAIL" if problems else "PASS"
-    for problem in problems[:20]:
-        print(f"  {problem}")
-    if len(problems) > 20:
-        print(f"  and {len(problems) - 20} more")
+    print_problems(problems)
     print(f"handoff lef-gds {macro}: {verdict}, {len(lef_pins)} LEF pins, {len(labels)} GDS labels, "
           f"{checked} matched, {len(problems)} problems ({os.path.basename(arguments.lef)} against {os.path.basename(arguments.gds)})")
     return 1 if problems else 0
@@ -331,10 +336,7 @@ def check_manifest(arguments):
     problems.extend(f"{name} is not listed" for name in sorted(unlisted))
 
     verdict = "FAIL" if problems else "PASS"
-    for problem in problems[:20]:
-        print(f"  {problem}")
-    if len(problems) > 20:
-        print(f"  and {len(problems) - 20} more")
+    print_problems(problems)
     print(f"handoff manifest {os.path.normpath(root)}: {verdict}, {len(listed)} files listed, "
           f"{matched} matched in size and SHA-256, {len(unlisted)} not listed, {len(problems)} problems")
     return 1 if problems else 0
