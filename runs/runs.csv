@@ -219,3 +219,5 @@ eq_6,equivalence,,,,,,
 envelope_9,RTL simulation (mean-timer on; 17 crossings),,,,,,
 envelope_10,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_7,hand-off,,,,,,
+release_bxid_slice_3,release sign-off,0.166,0.000,0.072,0,0,1178622
+release_bxid_3,release sign-off,0.458,0.000,0.118,0,0,468776

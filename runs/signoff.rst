@@ -15,7 +15,12 @@ passed"): ``scan_shift_5``, ``flat_timing_8``, ``clock_report_8``,
 ``eq_6`` and the envelope runs ``envelope_9`` and ``envelope_10``. Excerpts
 stand in ``runs/signoff_bxid_slice.txt`` and ``runs/signoff_bxid.txt``, and
 the recorded figures in ``runs/signoff.csv``. ``make handoff`` then passed
-its 14 checks (``handoff_7``), the largest port difference 5.9 ps.
+its 14 checks (``handoff_7``), the largest port difference 5.9 ps, and
+``make release`` ended ``SIGNOFF PASS`` at both levels:
+``release_bxid_slice_3`` with 30 checks and ``release_bxid_3`` with 31, the
+record check within 2% of runs/signoff.csv and the pending list holding
+only the ``tool:`` row of the clock rule spacing. Their output stands in
+``runs/release_bxid_slice.txt`` and ``runs/release_bxid.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +145,9 @@ Release runs
 clone. It ran the command with ``--release`` on both levels, which allows
 nothing open and holds the main figures to within 2% of runs/signoff.csv:
 ``release_bxid_slice_1`` ended ``SIGNOFF PASS`` with 30 checks and
-``release_bxid_1`` with 31, the record check included. Their output stands
-in ``runs/release_bxid_slice.txt`` and ``runs/release_bxid.txt``.
+``release_bxid_1`` with 31, the record check included. The output of
+release 1.1's runs now stands in ``runs/release_bxid_slice.txt`` and
+``runs/release_bxid.txt``.
 
 Release 1.0 rebuilt (rebuild_1_0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
