@@ -173,7 +173,7 @@ shows it.
    * - V2
      - Of the hand-off's view checks only the LEF check had been seen to fail on a damaged view.
      - Every check's input is a make variable, the manifest is read back as a check of its own, and each check was run once on a damaged copy of its view. The netlist check now fails on a cell that the link left as a black box, and the port check compares every port.
-     - ``handoff_fail_2`` to ``handoff_fail_6`` (run record Hand-off)
+     - ``handoff_fail_2`` to ``handoff_fail_6``, ``handoff_7`` (run record Hand-off)
    * - V3
      - The sign-off routing check holds nets with a non-default rule to the LEF's spacing, so the clock trunk's double spacing was checked by nothing.
      - ``make rule-spacing`` measures every rule net's distance to other nets on its layer against the rule, and the pending list carries a ``tool:`` row.
