@@ -1181,7 +1181,7 @@ H-tree
 
 The clock enters at the west pin, at the height of the horizontal channel, and
 an entry buffer beside the pin drives a trunk on TopMetal2 along the channel to
-the root buffer at the die centre. From the root, two equal trunks on
+the root buffer at the centre of the slice array. From the root, two equal trunks on
 TopMetal1 run north and south along the centre line of the vertical channel to
 a branch point level with each pair's slice clock pins (the midpoints of their
 channel edges). Every root-to-tap path therefore has the same length and the
