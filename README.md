@@ -97,6 +97,14 @@ signoff/pending lists what is open:
   (`rule_spacing_4`). Tapered pin accesses, the rules' widths and the cut
   layers are not checked by it.
 
+- `die_area_target` (the project's own row): release 1.1's die is
+  3,598.56 um square, 12.95 mm2 (`top_route_22`, `signoff_bxid_9`), with
+  margins sized for the merger over 40% of the north edge and the west and
+  east margins widened to square it. Release 1.2 aims at a square die of at
+  most 12.2 mm2 (a side of at most 3,492 um) with every target of the
+  requirements still met. The die-area goal of the limits stays at release
+  1.1's size, as a ceiling.
+
 ## Releases
 
 | release | commit | sign-off runs | what changed |
