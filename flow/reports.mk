@@ -133,7 +133,8 @@ layout-figures:
 	( $(slice_views) LEVEL=slice LAYOUT=$(SLICE_LAYOUT) SETUP=$(SLICE_FLOW)/setup.tcl \
 	    REPORT=$(LAYOUT_FIGURES)/slice.rpt FIGURES=$(LAYOUT_FIGURES)/slice.txt \
 	    $(call run_layout,scripts/layout_figures.tcl,$(LAYOUT_FIGURES)/slice.log) ) || status=1; \
-	( $(top_views) LEVEL=top LAYOUT=$(TOP_LAYOUT) SLICE=$(SLICE_TOP) SLICE_FIGURES=$(LAYOUT_FIGURES)/slice.txt \
+	( $(top_views) LEVEL=top LAYOUT=$(TOP_LAYOUT) SETUP=$(TOP_FLOW)/setup.tcl SLICE=$(SLICE_TOP) \
+	    SLICE_FIGURES=$(LAYOUT_FIGURES)/slice.txt \
 	    REPORT=$(LAYOUT_FIGURES)/top.rpt FIGURES=$(LAYOUT_FIGURES)/top.txt \
 	    $(call run_layout,scripts/layout_figures.tcl,$(LAYOUT_FIGURES)/top.log) ) || status=1; \
 	cat $(LAYOUT_FIGURES)/slice.rpt $(LAYOUT_FIGURES)/top.rpt > $(REPORTS)/layout_figures.rpt || status=1; \

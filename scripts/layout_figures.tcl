@@ -36,6 +36,7 @@ set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
 set macros {}
+set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -50,6 +51,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   set cell_area [expr {$cell_area + $area}]
+  lappend cells $inst $area
   if {[regexp $hold_buffer_pattern [lindex [split [$inst getName] /] end]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
@@ -57,6 +59,41 @@ foreach inst [$block getInsts] {
 }
 if {$cell_area <= 0.0} {
   error "layout figures: no standard cells in $layout"
+}
+
+proc inside {x y box} {
+  lassign $box left bottom right top
+  return [expr {$x >= $left && $x < $right && $y >= $bottom && $y < $top}]
+}
+
+# Overlap of two rectangles, or nothing
+proc clip {box frame} {
+  lassign $box left bottom right top
+  lassign $frame frame_left frame_bottom frame_right frame_top
+  set left [expr {max($left, $frame_left)}]
+  set bottom [expr {max($bottom, $frame_bottom)}]
+  set right [expr {min($right, $frame_right)}]
+  set top [expr {min($top, $frame_top)}]
+  if {$right <= $left || $top <= $bottom} {
+    return {}
+  }
+  return [list $left $bottom $right $top]
+}
+
+# Gaps {low high} between the spans {low high} that cover one axis
+proc gaps {spans} {
+  set found {}
+  set reach {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span low high
+    if {$reach ne "" && $low > $reach} {
+      lappend found [list $reach $low]
+    }
+    if {$reach eq "" || $high > $reach} {
+      set reach $high
+    }
+  }
+  return $found
 }
 
 # Area of the union of rectangles {x_low y_low x_high y_high}, by columns
@@ -104,13 +141,15 @@ proc result {name value limit passed} {
   lappend ::results [format "%-44s %10s %10s  %s" $name $value $limit $verdict]
 }
 
+# The database keeps no halos, so the flow's own settings are read.
+set setup [input_file SETUP]
+namespace eval settings {
+  proc block {} {}
+  source $::setup
+}
+
 if {$level eq "slice"} {
   # Utilization over the core less the SRAMs and their halos
-  # The database keeps no halos, so the flow's own setting is read.
-  namespace eval settings {
-    proc block {} {}
-    source $::env(SETUP)
-  }
   set halo $settings::macro_halo
   set sram_masters [list $settings::hit_buffer_master $settings::table_master]
   foreach macro $macros {
@@ -225,6 +264,161 @@ if {$level eq "slice"} {
   if {$channels == 0} {
     error "layout figures: no two slices face each other"
   }
+
+  # Margins and channels
+  # The array is the bounding box of the slices in the top's database, and
+  # each channel is the gap between their columns or their rows. South and
+  # north run the core's full width, west and east the array's height. The
+  # vertical channel runs the array's height and takes the crossing, so the
+  # horizontal channel is its two arms.
+  set slice_boxes {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] eq [input SLICE]} {
+      set box [$macro getBBox]
+      lappend slice_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set column_gaps [gaps [lmap box $slice_boxes {list [lindex $box 0] [lindex $box 2]}]]
+  set row_gaps [gaps [lmap box $slice_boxes {list [lindex $box 1] [lindex $box 3]}]]
+  if {[llength $column_gaps] != 1 || [llength $row_gaps] != 1} {
+    error "layout figures: the slices stand in [expr {[llength $column_gaps] + 1}] columns and\
+      [expr {[llength $row_gaps] + 1}] rows, not two of each"
+  }
+  lassign [lindex $column_gaps 0] channel_x0 channel_x1
+  lassign [lindex $row_gaps 0] channel_y0 channel_y1
+  set array_x0 [tcl::mathfunc::min {*}[lmap box $slice_boxes {lindex $box 0}]]
+  set array_y0 [tcl::mathfunc::min {*}[lmap box $slice_boxes {lindex $box 1}]]
+  set array_x1 [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 2}]]
+  set array_y1 [tcl::mathfunc::max {*}[lmap box $slice_boxes {lindex $box 3}]]
+  set quadrants [expr {($array_x1 - $array_x0 - $channel_x1 + $channel_x0) \
+    * ($array_y1 - $array_y0 - $channel_y1 + $channel_y0)}]
+  set covered [union_area $slice_boxes]
+  if {abs($covered - $quadrants) > 0.01} {
+    error [format "layout figures: the slices cover %.0f um2 of the array outside the channels, not %.0f um2" \
+      $covered $quadrants]
+  }
+
+  set core [$block getCoreArea]
+  set core_x0 [um [$core xMin]]
+  set core_y0 [um [$core yMin]]
+  set core_x1 [um [$core xMax]]
+  set core_y1 [um [$core yMax]]
+  set parts [list \
+    south "south margin" depth [expr {$array_y0 - $core_y0}] [list [list $core_x0 $core_y0 $core_x1 $array_y0]] \
+    north "north margin" depth [expr {$core_y1 - $array_y1}] [list [list $core_x0 $array_y1 $core_x1 $core_y1]] \
+    west "west margin" depth [expr {$array_x0 - $core_x0}] [list [list $core_x0 $array_y0 $array_x0 $array_y1]] \
+    east "east margin" depth [expr {$core_x1 - $array_x1}] [list [list $array_x1 $array_y0 $core_x1 $array_y1]] \
+    vertical "vertical channel" width [expr {$channel_x1 - $channel_x0}] \
+      [list [list $channel_x0 $array_y0 $channel_x1 $array_y1]] \
+    horizontal "horizontal channel" width [expr {$channel_y1 - $channel_y0}] \
+      [list [list $array_x0 $channel_y0 $channel_x0 $channel_y1] [list $channel_x1 $channel_y0 $array_x1 $channel_y1]]]
+  foreach {part label measure size frames} $parts {
+    if {$size <= 0.0} {
+      error [format "layout figures: the %s is %.2f um %s" $label $size [expr {$measure eq "depth" ? "deep" : "wide"}]]
+    }
+  }
+
+  # Room for cells: the rows, less the slices grown by their halo and any
+  # placement blockage. Every blockage counts as full, whatever its density.
+  set halo $settings::slice_halo
+  set keep_outs [lmap box $slice_boxes {
+    lassign $box left bottom right top
+    list [expr {$left - $halo}] [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]
+  }]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }]
+
+  # A cell counts where its centre lies.
+  set used [dict create]
+  dict set used slices 0.0
+  foreach {part label measure size frames} $parts {
+    dict set used $part 0.0
+  }
+  set over_slices 0
+  set strays {}
+  foreach {inst area} $cells {
+    set outline [$inst getBBox]
+    set x [expr {[um [expr {[$outline xMin] + [$outline xMax]}]] / 2}]
+    set y [expr {[um [expr {[$outline yMin] + [$outline yMax]}]] / 2}]
+    set place ""
+    foreach {part label measure size frames} $parts {
+      foreach frame $frames {
+        if {[inside $x $y $frame]} {
+          set place $part
+        }
+      }
+    }
+    foreach box $slice_boxes {
+      if {[inside $x $y $box]} {
+        set place slices
+        incr over_slices
+      }
+    }
+    if {$place eq ""} {
+      lappend strays [$inst getName]
+      continue
+    }
+    dict set used $place [expr {[dict get $used $place] + $area}]
+  }
+  if {[llength $strays] > 0} {
+    error "layout figures: [llength $strays] cells stand in no margin, channel or slice, such as\
+      [join [lrange $strays 0 4] {, }]"
+  }
+
+  # The specification sizes each margin for 50% utilization over 40% of its
+  # edge and sets no upper bound. Margins and channels are held to 70%, the
+  # placer's usable bound here, which a narrower die must still meet.
+  set part_limit 70.0
+  foreach {part label measure size frames} $parts {
+    set core_part 0.0
+    set room_boxes {}
+    foreach frame $frames {
+      lassign $frame left bottom right top
+      set core_part [expr {$core_part + ($right - $left) * ($top - $bottom)}]
+      foreach row $rows {
+        set piece [clip $row $frame]
+        if {$piece ne ""} {
+          lappend room_boxes $piece
+        }
+      }
+    }
+    set lost {}
+    foreach piece $room_boxes {
+      foreach keep_out $keep_outs {
+        set overlap [clip $piece $keep_out]
+        if {$overlap ne ""} {
+          lappend lost $overlap
+        }
+      }
+    }
+    set room [expr {[union_area $room_boxes] - [union_area $lost]}]
+    if {$room <= 0.0} {
+      error "layout figures: the $label has no rows left for cells"
+    }
+    set cells_part [dict get $used $part]
+    set utilization [expr {100.0 * $cells_part / $room}]
+    set kind [expr {$measure eq "depth" ? "margin" : "channel"}]
+    dict set figures "${kind}_${part}_${measure}_um" [format %.2f $size]
+    dict set figures "${kind}_${part}_core_area_um2" [format %.1f $core_part]
+    dict set figures "${kind}_${part}_area_for_cells_um2" [format %.1f $room]
+    dict set figures "${kind}_${part}_cell_area_um2" [format %.1f $cells_part]
+    dict set figures "${kind}_${part}_utilization_pct" [format %.2f $utilization]
+
+    result "$label $measure (um)" [format %.2f $size] "" ""
+    result "$label core area (um2)" [format %.0f $core_part] "" ""
+    result "$label area for cells (um2)" [format %.0f $room] "" ""
+    result "$label standard-cell area (um2)" [format %.0f $cells_part] "" ""
+    result "$label utilization (%)" [format %.2f $utilization] [format %.1f $part_limit] \
+      [expr {$utilization <= $part_limit}]
+  }
+  dict set figures cells_over_slices $over_slices
+  result "cells over the slices" $over_slices "" ""
 
   # Hold buffers of the whole block: each slice copy counts its own
   set copies [dict size $slices]
