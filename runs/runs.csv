@@ -221,3 +221,8 @@ envelope_10,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_7,hand-off,,,,,,
 release_bxid_slice_3,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_3,release sign-off,0.458,0.000,0.118,0,0,468776
+layout_figures_6,layout figures,,,,,,
+layout_figures_7,layout figures (routed top's DEF),,,,,,
+layout_figures_fail_2,layout figures (slices moved onto the core's south edge),,,,,,
+layout_figures_fail_3,layout figures (east margin's rows thinned),,,,,,
+layout_figures_fail_4,layout figures (tie cell moved out of the core),,,,,,
