@@ -28,8 +28,9 @@ routed netlists (``scan-shift-final``), flat timing of both levels in func,
 shift and capture at the slow and fast corners with the worst setup and hold
 path of each group (``flat-timing``, build/reports/worst_paths.rpt), the
 clock figures in func and capture with the AXI registers and the divider's
-place (``clock-report``), slice utilization and channel widths
-(``layout-figures``), the drop of both levels added together (``ir-share``)
+place (``clock-report``), slice utilization, channel widths and the
+utilization of the top's margins and channels (``layout-figures``), the
+drop of both levels added together (``ir-share``)
 and the spacing of the clock rule nets against their rule
 (``rule-spacing``), which the sign-off routing check leaves out.
 The proof of the placed top against its RTL (``equivalence-top``) and those
@@ -38,6 +39,14 @@ of each routed level against its placed netlist (``equivalence-slice-route``,
 the routed slice. Every step runs, and the list of
 failed steps closes the output. In run ``make_signoff_4`` every step passed,
 with ``SIGNOFF PASS`` at both levels.
+
+At the top, ``layout-figures`` also reports each margin and each channel:
+its depth, its core area, the area left for cells and how much of that
+the top's cells fill. The parts are derived from the slices' boxes and the
+core area in the database, and the target fails when a part is too full or
+when the geometry cannot be derived (run record Measurements across the
+levels). In release 1.1 the margins are 12% to 24% full
+(``layout_figures_6``).
 
 The views for chip integration are built by ``make handoff`` after ``make
 signoff``, into build/handoff/bxid_slice and build/handoff/bxid: GDS, abstract
