@@ -65,8 +65,12 @@ Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
 ``make abstract-slice``, ``make synth-top``, ``make place-top``, ``make clock-top``,
 ``make route-top``, ``make finish-top``, ``make gds-top``, ``make equivalence-slice``, ``make equivalence-slice-route``, ``make equivalence-top``, ``make equivalence-top-route``,
 ``make check-floorplan``, ``make coverage``, ``make reset-check``, ``make reset-start``, ``make drop-count``,
-``make scan-shift-slice``, ``make scan-shift-top`` and ``make pictures``
-(the routed top and slice, and the top's clock tree). The
+``make scan-shift-slice``, ``make scan-shift-top``, ``make pictures``
+(the routed top and slice, and the top's clock tree) and ``make
+path-compare``, which times slice paths in the slice alone, in the flat
+block and through the slice's timing view, with the flow's and with
+sign-off's parasitics and cell library (``SIGNOFF_SLICE`` names the
+sign-off run to read). The
 reference model writes the test cases with
 ``python3 model/gen_cases.py --out tests/cases``.
 

@@ -177,3 +177,55 @@ rule-spacing:
 	  > $(REPORTS)/rule_spacing.log 2>&1 || status=1; \
 	grep '^rule spacing: ' $(REPORTS)/rule_spacing.rpt || { tail -5 $(REPORTS)/rule_spacing.log; status=1; }; \
 	exit $$status
+
+# Slice paths timed in the slice alone and in the flat block, with the
+# flow's parasitics and library and with those that sign-off's timing reads
+# (SIGNOFF_SLICE names a sign-off run of the slice), and a path from a port
+# through the slice's slow timing view. Sign-off reads the flow platform's
+# copy of the cell library, an older revision than the kit's, and its slow
+# SPEF scales every capacitance by 1.12 through C_UNIT. A copy at C_UNIT 1
+# gives its extraction without the scaling.
+.PHONY: path-compare
+PATH_COMPARE    := $(REPORTS)/path_compare
+SIGNOFF_SLICE   ?= $(BUILD)/signoff/$(SLICE_TOP)
+PATH_SLICE_SPEF ?= $(SLICE_OUT)/final.spef
+PATH_PAIRS      ?= {g_lane[1].u_lane/front_lat[3]$$_DFFE_PP_ g_lane[1].u_lane/u_moments.c13[12]$$_DFF_P_/D} \
+  {hit1_data[17] u_front/u_hit_ingest.g_path[1].head_local[5]$$_DFFE_PP_/D}
+
+SIGNOFF_CELL_LIB_slow := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SIGNOFF_LIBS_slow     := $(SIGNOFF_CELL_LIB_slow) $(filter-out $(CELL_LIB_slow),$(LIBS_slow))
+SIGNOFF_SPEF          := $(SIGNOFF_SLICE)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_NOMINAL_SPEF  := $(PATH_COMPARE)/signoff_nominal.spef
+PATH_SESSIONS := slice_flow slice_signoff_library slice_signoff_nominal slice_signoff slice_signoff_parasitics \
+  flat_flow flat_signoff view
+
+path-compare: THREADS = $(REPORT_THREADS)
+
+# $(call path_session,NAME,CONTEXT,LIBS,SLICE_SPEF)
+path_session = ( SESSION=$1 CONTEXT=$2 LIBS='$3' SLICE_SPEF=$4 TOP=$(TOP) SLICE=$(SLICE_TOP) \
+    SLICE_NETLIST=$(SLICE_OUT)/final.v TOP_NETLIST=$(TOP_OUT)/final.v TOP_SPEF=$(TOP_OUT)/final.spef \
+    VIEW=$(SLICE_VIEWS)/$(SLICE_TOP)_slow.lib \
+    SDC=$(if $(filter flat,$2),constraints/$(TOP)_func.sdc,constraints/$(SLICE_TOP)_func.sdc) \
+    PATHS='$(PATH_PAIRS)' REPORT=$(PATH_COMPARE)/$1.rpt FIGURES=$(PATH_COMPARE)/$1.tsv \
+    $(call run_layout,scripts/path_compare.tcl,$(PATH_COMPARE)/$1.log) ) || status=1;
+
+path-compare:
+	mkdir -p $(PATH_COMPARE)
+	rm -f $(PATH_COMPARE)/* $(REPORTS)/path_compare.rpt $(REPORTS)/path_compare.tsv
+	test -f $(SIGNOFF_CELL_LIB_slow) || { echo "path compare: no library $(SIGNOFF_CELL_LIB_slow)"; exit 1; }
+	head -20 $(SIGNOFF_SPEF) | grep -qx '\*C_UNIT 1\.12 PF' \
+	  || { echo "path compare: $(SIGNOFF_SPEF) is not there or its C_UNIT is not 1.12 PF"; exit 1; }
+	sed '1,20s/^\*C_UNIT 1\.12 PF$$/*C_UNIT 1 PF/' $(SIGNOFF_SPEF) > $(SIGNOFF_NOMINAL_SPEF)
+	@status=0; \
+	$(call path_session,slice_flow,slice,$(LIBS_slow),$(PATH_SLICE_SPEF)) \
+	$(call path_session,slice_signoff_library,slice,$(SIGNOFF_LIBS_slow),$(PATH_SLICE_SPEF)) \
+	$(call path_session,slice_signoff_nominal,slice,$(SIGNOFF_LIBS_slow),$(SIGNOFF_NOMINAL_SPEF)) \
+	$(call path_session,slice_signoff,slice,$(SIGNOFF_LIBS_slow),$(SIGNOFF_SPEF)) \
+	$(call path_session,slice_signoff_parasitics,slice,$(LIBS_slow),$(SIGNOFF_SPEF)) \
+	$(call path_session,flat_flow,flat,$(LIBS_slow),$(PATH_SLICE_SPEF)) \
+	$(call path_session,flat_signoff,flat,$(SIGNOFF_LIBS_slow),$(SIGNOFF_SPEF)) \
+	$(call path_session,view,view,$(LIBS_slow),) \
+	cat $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).rpt) > $(REPORTS)/path_compare.rpt || status=1; \
+	cat $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).tsv) > $(REPORTS)/path_compare.tsv || status=1; \
+	grep -h '^path compare' $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).log); \
+	exit $$status
