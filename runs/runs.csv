@@ -221,3 +221,6 @@ envelope_10,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_7,hand-off,,,,,,
 release_bxid_slice_3,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_3,release sign-off,0.458,0.000,0.118,0,0,468776
+slice_timing_1,sign-off timing only (release 1.1),0.166,0.000,0.072,,,
+slice_path_1,path compare (func slow),,,,,,
+slice_path_fail_1,path compare (top SPEF given as the slice SPEF),,,,,,
