@@ -226,3 +226,6 @@ layout_figures_7,layout figures (routed top's DEF),,,,,,
 layout_figures_fail_2,layout figures (slices moved onto the core's south edge),,,,,,
 layout_figures_fail_3,layout figures (east margin's rows thinned),,,,,,
 layout_figures_fail_4,layout figures (tie cell moved out of the core),,,,,,
+slice_timing_1,sign-off timing only (release 1.1),0.166,0.000,0.072,,,
+slice_path_1,path compare (func slow),,,,,,
+slice_path_fail_1,path compare (top SPEF given as the slice SPEF),,,,,,
