@@ -229,3 +229,4 @@ layout_figures_fail_4,layout figures (tie cell moved out of the core),,,,,,
 slice_timing_1,sign-off timing only (release 1.1),0.166,0.000,0.072,,,
 slice_path_1,path compare (func slow),,,,,,
 slice_path_fail_1,path compare (top SPEF given as the slice SPEF),,,,,,
+routing_retry_1,sign-off routing check only (release 1.1; sign-off 1.6d),,,,,,
