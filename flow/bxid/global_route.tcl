@@ -42,8 +42,11 @@ detailed_placement
 check_placement -verbose
 
 # Global route
-# The stage stops on any overflow in the router's own final count, which
-# detailed routing would only carry forward as shorts.
+# The routes that detailed routing takes stop the stage on any overflow in
+# the router's own final count, which detailed routing would only carry
+# forward as shorts. The first route serves the repair's estimates. It
+# writes the track use of the channels and margins and prints its overflow,
+# and the full route after the repair is held to none.
 proc total_overflow {text} {
   set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text]
   if {[llength $totals] == 0} {
@@ -52,7 +55,7 @@ proc total_overflow {text} {
   return [lindex $totals end]
 }
 
-proc checked_global_route {args} {
+proc routed_overflow {args} {
   utl::redirectStringBegin
   set failed [catch {global_route -verbose {*}$args} message]
   set output [utl::redirectStringEnd]
@@ -60,55 +63,59 @@ proc checked_global_route {args} {
   if {$failed} {
     error $message
   }
-  set overflow [total_overflow $output]
+  return [total_overflow $output]
+}
+
+proc checked_global_route {args} {
+  set overflow [routed_overflow {*}$args]
   if {$overflow > 0} {
     error "global route overflows by $overflow tracks"
   }
 }
 
-# South-east corner of the margins
-# The east lane turns north there, past slice 1's corner, and its repeaters'
-# pins crowd Metal1. On the rebuilt slice's views one gcell edge there stayed
-# a track over Metal1's adjusted capacity, with the real tracks free, so the
-# corner keeps more of Metal1.
-set corner_slice [[[block] findInst u_slice1] getBBox]
-set die [[block] getDieArea]
-set corner_reach 50.0
-set_global_routing_region_adjustment [list \
-  [expr {[microns [$corner_slice xMax]] - $corner_reach}] [microns [$die yMin]] \
-  [microns [$die xMax]] [expr {[microns [$corner_slice yMin]] + $corner_reach}]] \
-  -layer Metal1 -adjustment 0.6
-
 set_propagated_clock [all_clocks]
-checked_global_route -congestion_report_file $::env(OUT_DIR)/congestion.rpt
-estimate_parasitics -global_routing
+set first_overflow [routed_overflow -allow_congestion -congestion_report_file $::env(OUT_DIR)/congestion.rpt]
 
-# Channel track use
-# Counts the nets whose route guides cross a cut across each channel, by
-# layer, against the tracks that the channel offers on that layer.
+# Channel and margin track use
+# Counts the nets whose route guides cross a cut, by layer, against the
+# tracks that the cut offers on that layer. A cut is a line across a
+# channel or a margin, from its low to its high edge. The channels are cut
+# just inside each mouth and halfway to the centre. The margins are cut
+# every 100 um along their length, and each margin reports its tightest cut.
 set south_west [[block] findInst u_slice0]
 set north_east [[block] findInst u_slice2]
 set x0 [[$south_west getBBox] xMax]
 set x1 [[$north_east getBBox] xMin]
 set y0 [[$south_west getBBox] yMax]
 set y1 [[$north_east getBBox] yMin]
+set left [[$south_west getBBox] xMin]
+set right [[$north_east getBBox] xMax]
 set bottom [[$south_west getBBox] yMin]
 set top [[$north_east getBBox] yMax]
+set core [[block] getCoreArea]
 
-# Cuts: the vertical channel just inside each mouth and halfway to the
-# centre, and the horizontal channel just inside each end
 set mouth [dbu 20.0]
 set cuts [list \
-  vertical_south_mouth VERTICAL [expr {$bottom + $mouth}] \
-  vertical_south VERTICAL [expr {($bottom + $y0) / 2}] \
-  vertical_north VERTICAL [expr {($y1 + $top) / 2}] \
-  vertical_north_mouth VERTICAL [expr {$top - $mouth}] \
-  horizontal_west_end HORIZONTAL [expr {[[$south_west getBBox] xMin] + $mouth}] \
-  horizontal_east_end HORIZONTAL [expr {[[$north_east getBBox] xMax] - $mouth}]]
+  vertical_south_mouth VERTICAL [expr {$bottom + $mouth}] $x0 $x1 \
+  vertical_south VERTICAL [expr {($bottom + $y0) / 2}] $x0 $x1 \
+  vertical_north VERTICAL [expr {($y1 + $top) / 2}] $x0 $x1 \
+  vertical_north_mouth VERTICAL [expr {$top - $mouth}] $x0 $x1 \
+  horizontal_west_end HORIZONTAL [expr {$left + $mouth}] $y0 $y1 \
+  horizontal_east_end HORIZONTAL [expr {$right - $mouth}] $y0 $y1]
+set step [dbu 100.0]
+set margins [list \
+  south HORIZONTAL [$core xMin] [$core xMax] [$core yMin] $bottom \
+  north HORIZONTAL [$core xMin] [$core xMax] $top [$core yMax] \
+  west VERTICAL $bottom $top [$core xMin] $left \
+  east VERTICAL $bottom $top $right [$core xMax]]
+foreach {margin direction from to low high} $margins {
+  for {set position [expr {$from + $step / 2}]} {$position < $to} {incr position $step} {
+    lappend cuts "$margin [format %.0f [microns $position]]" $direction $position $low $high
+  }
+}
 
-set report [open $::env(OUT_DIR)/channels.rpt w]
-puts $report [format "%-22s %-10s %6s %6s %6s" cut layer nets tracks use]
-foreach {cut direction position} $cuts {
+# Nets and tracks of one cut, by layer
+proc cut_use {direction position low high} {
   set counts {}
   foreach net [[block] getNets] {
     set layers {}
@@ -120,10 +127,10 @@ foreach {cut direction position} $cuts {
       set box [$guide getBox]
       if {$direction eq "VERTICAL"} {
         set across [expr {[$box yMin] <= $position && [$box yMax] >= $position &&
-                          [$box xMax] > $x0 && [$box xMin] < $x1}]
+                          [$box xMax] > $low && [$box xMin] < $high}]
       } else {
         set across [expr {[$box xMin] <= $position && [$box xMax] >= $position &&
-                          [$box yMax] > $y0 && [$box yMin] < $y1}]
+                          [$box yMax] > $low && [$box yMin] < $high}]
       }
       if {$across} {
         dict set layers [$layer getName] 1
@@ -133,21 +140,54 @@ foreach {cut direction position} $cuts {
       dict incr counts $layer
     }
   }
+  set rows {}
   foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne $direction} {
       continue
     }
     set name [$layer getName]
-    set width [expr {$direction eq "VERTICAL" ? $x1 - $x0 : $y1 - $y0}]
-    set tracks [expr {int($width / [$layer getPitch])}]
+    set tracks [expr {int(($high - $low) / [$layer getPitch])}]
     set nets [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
-    puts $report [format "%-22s %-10s %6d %6d %5.0f%%" $cut $name $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    lappend rows $name $nets $tracks
+  }
+  return $rows
+}
+
+set report [open $::env(OUT_DIR)/channels.rpt w]
+puts $report [format "%-22s %-10s %6s %6s %6s" cut layer nets tracks use]
+set tightest {}
+foreach {cut direction position low high} $cuts {
+  set rows [cut_use $direction $position $low $high]
+  set margin [lindex $cut 0]
+  if {[llength $cut] == 1} {
+    foreach {layer nets tracks} $rows {
+      puts $report [format "%-22s %-10s %6d %6d %5.0f%%" $cut $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
+    }
+    continue
+  }
+  set nets_all 0
+  set tracks_all 0
+  foreach {layer nets tracks} $rows {
+    incr nets_all $nets
+    incr tracks_all $tracks
+  }
+  set use [expr {double($nets_all) / $tracks_all}]
+  if {![dict exists $tightest $margin] || $use > [lindex [dict get $tightest $margin] 0]} {
+    dict set tightest $margin [list $use $cut $rows]
+  }
+}
+dict for {margin record} $tightest {
+  lassign $record use cut rows
+  foreach {layer nets tracks} $rows {
+    puts $report [format "%-22s %-10s %6d %6d %5.0f%%" "$cut um" $layer $nets $tracks [expr {100.0 * $nets / $tracks}]]
   }
 }
 close $report
 set channel [open $::env(OUT_DIR)/channels.rpt]
 puts [read $channel]
 close $channel
+puts "global route: first route overflows by $first_overflow tracks"
+estimate_parasitics -global_routing
 
 # Repair against the global route, rerouting only what changes
 global_route -start_incremental
