@@ -54,35 +54,64 @@ set array_width [expr {2 * $slice_width + $vertical_channel}]
 set array_height [expr {2 * $slice_height + $horizontal_channel}]
 
 # Margins
-# Each margin holds its units at the margin utilization along a share of
-# the array's edge. The east margin holds no unit, only the scan pins'
-# buffers.
-proc margin_depth {area length step} {
-  set depth [expr {max($area / ($::margin_utilization * $::margin_span * $length), $::margin_least)}]
+# Each margin holds its units at the margin utilization along its share of
+# the array's edge, with the area that routing adds to them.
+proc margin_depth {margin area length step} {
+  set area [expr {$area * [dict get $::margin_growth $margin]}]
+  set depth [expr {$area / ($::margin_utilization * [dict get $::margin_span $margin] * $length)}]
+  set depth [expr {max($depth, $::margin_least)}]
   return [expr {ceil($depth / $step - 1e-9) * $step}]
 }
-set margin_south [margin_depth [expr {[dict get $region_area south] + [dict get $region_area hits]}] \
+set margin_south [margin_depth south [expr {[dict get $region_area south] + [dict get $region_area hits]}] \
   $array_width $row_height]
-set margin_north [margin_depth [dict get $region_area north] $array_width $row_height]
-set margin_west [margin_depth [dict get $region_area west] $array_height $site_width]
-set margin_east [margin_depth 0.0 $array_height $site_width]
+set margin_north [margin_depth north [dict get $region_area north] $array_width $row_height]
+set margin_west [margin_depth west [dict get $region_area west] $array_height $site_width]
 
-# Square die: the margins of the short side grow alike
-set core_width [expr {$margin_west + $array_width + $margin_east}]
-set core_height [expr {$margin_south + $array_height + $margin_north}]
-if {$core_width > $core_height} {
-  set extra [expr {ceil(($core_width - $core_height) / 2 / $row_height) * $row_height}]
-  set margin_south [expr {$margin_south + $extra}]
-  set margin_north [expr {$margin_north + $extra}]
-} else {
-  set extra [expr {ceil(($core_height - $core_width) / 2 / $site_width) * $site_width}]
-  set margin_west [expr {$margin_west + $extra}]
-  set margin_east [expr {$margin_east + $extra}]
+# The east margin's depth comes from the lane's tracks: the vertical tracks
+# per micron that global routing leaves on each layer, less the two supply
+# straps that stand in the margin.
+set lane_tracks_per_um 0.0
+foreach {layer pitches} $track_pitches {
+  set record [[ord::get_db_tech] findLayer $layer]
+  if {[$record getDirection] ne "VERTICAL"} {
+    continue
+  }
+  set adjustment [dict get $layer_adjustments $layer]
+  set lane_tracks_per_um [expr {$lane_tracks_per_um + (1.0 - $adjustment) / [lindex $pitches 0]}]
+}
+set lane_depth [expr {$lane_chains * (1.0 + $lane_spare) / $lane_tracks_per_um + 2 * $strap_width_side}]
+set margin_east [expr {ceil(max($lane_depth, $margin_least) / $site_width - 1e-9) * $site_width}]
+puts [format "floorplan: lane %d chains at %.3f tracks per um, %.2f um" $lane_chains $lane_tracks_per_um $lane_depth]
+
+# Square die
+# The side is set by the longer direction, and the other direction's two
+# margins share what is left: the shallower one grows first, then both
+# alike, so that the array's centre lies as near the die's centre as whole
+# rows or sites allow.
+proc share_margins {first second total step} {
+  set spare [expr {round(($total - $first - $second) / $step)}]
+  set first_steps [expr {round($first / $step)}]
+  set second_steps [expr {round($second / $step)}]
+  while {$spare > 0} {
+    if {$first_steps <= $second_steps} {
+      incr first_steps
+    } else {
+      incr second_steps
+    }
+    incr spare -1
+  }
+  return [list [expr {$first_steps * $step}] [expr {$second_steps * $step}]]
 }
 set core_width [expr {$margin_west + $array_width + $margin_east}]
 set core_height [expr {$margin_south + $array_height + $margin_north}]
 set die_side [expr {max($core_width + 2 * $core_margin_x, $core_height + 2 * $core_margin_y)}]
 set die_side [expr {ceil($die_side / $site_width - 1e-9) * $site_width}]
+set height_left [expr {floor(($die_side - 2 * $core_margin_y - $array_height) / $row_height + 1e-9) * $row_height}]
+set width_left [expr {floor(($die_side - 2 * $core_margin_x - $array_width) / $site_width + 1e-9) * $site_width}]
+lassign [share_margins $margin_south $margin_north $height_left $row_height] margin_south margin_north
+lassign [share_margins $margin_west $margin_east $width_left $site_width] margin_west margin_east
+set core_width [expr {$margin_west + $array_width + $margin_east}]
+set core_height [expr {$margin_south + $array_height + $margin_north}]
 if {[llength $die_size] == 2} {
   lassign $die_size die_width die_height
 } else {
@@ -149,7 +178,9 @@ set array_y1 [expr {$array_y + $array_height}]
 set region_boxes [list \
   south [list [list $core_x0 $core_y0 $core_x1 $array_y]] \
   north [list [list $core_x0 $array_y1 $core_x1 $core_y1]] \
-  west [list [list $core_x0 $array_y $array_x $array_y1]] \
+  west [list [list $core_x0 $array_y $array_x $array_y1] \
+             [list $array_x [expr {$channel_y0 + $slice_halo}] [expr {$channel_x0 - $west_arm_clearance}] \
+                   [expr {$channel_y1 - $slice_halo}]]] \
   centre [list [list $channel_x0 [expr {$centre_y - $centre_length / 2}] \
                      $channel_x1 [expr {$centre_y + $centre_length / 2}]]]]
 

@@ -42,6 +42,7 @@ set array_y0 [microns [[$south_west getBBox] yMin]]
 set array_x1 [microns [[$north_east getBBox] xMax]]
 set array_y1 [microns [[$north_east getBBox] yMax]]
 set lane_x [expr {($array_x1 + [microns [[[block] getCoreArea] xMax]]) / 2}]
+set slice_width_top [microns [[$south_west getBBox] dx]]
 
 proc term_centre {iterm} {
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -53,37 +54,11 @@ proc term_centre {iterm} {
                [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# The configuration buses of the two eastern slices would share the west end
-# of the horizontal channel with those of the western slices, twice its
-# tracks. They go round by the north and east margins into the channel's
-# east end instead, clear of the south margin's lanes.
-set middle_x [expr {([microns [[$south_west getBBox] xMax]] + [microns [[$north_east getBBox] xMin]]) / 2}]
-set arm_y0 [microns [[$south_west getBBox] yMax]]
-set arm_y1 [microns [[$north_east getBBox] yMin]]
-# Their legs along the north margin are spread over its depth, a row apart.
-set north_lane_low [expr {$array_y1 + $lane_inset}]
-set north_lane_rows [expr {int(([microns [[[block] getCoreArea] yMax]] - $lane_inset - $north_lane_low) \
-  / $row_height)}]
-set north_lanes 0
-
-proc in_west_margin {point} {
-  lassign $point x y
-  return [expr {$x < $::array_x0 && $y > $::array_y0 && $y < $::array_y1}]
-}
-
-# A slice's pin lies just inside the slice's edge.
-proc in_east_arm {point} {
-  lassign $point x y
-  return [expr {$x > $::middle_x && $y > $::arm_y0 - 2.0 && $y < $::arm_y1 + 2.0}]
-}
-
-proc round_corners {west east} {
-  lassign $west x0 y0
-  lassign $east x1 y1
-  set lane_y [expr {$::north_lane_low + ($::north_lanes % $::north_lane_rows) * $::row_height}]
-  incr ::north_lanes
-  return [list $west [list $x0 $lane_y] [list $::lane_x $lane_y] [list $::lane_x $y1]]
-}
+# The configuration buses of the eastern slices run along the horizontal
+# channel from the bridge, which stands in the channel's west arm, and the
+# repair below buffers them there. Release 1.1 took them round by the north
+# and east margins, because its bridge stood in the west margin and the
+# channel's west end could not take both pairs of slices' buses.
 
 # Beyond the south margin: in the vertical channel or the north margin
 proc beyond_south {point} {
@@ -119,9 +94,30 @@ proc lane_corners {south far} {
   return [list $south [list $::lane_x $y0] [list $::lane_x $y1]]
 }
 
+# Legs into the channel
+# The router's second step stands in the channel beside the slices' hit
+# pins, a few hundred microns from the mouths, and its legs packed
+# TopMetal2 over the slice there: those that found no track ran round by
+# the south margin and through the channel's mouth. Each leg is drawn out
+# from the slice's outer edge by leg_stretch, so that the legs cover most of
+# the slice's height, and a repeater at the leg's height joins it to the
+# channel's cells. The repeater stands at the channel's east side, where
+# the leg comes in, clear of the strap pair at the channel's centre.
+proc leg_end {point} {
+  lassign $point x y
+  set x [expr {$::array_x0 + $::slice_width_top + $::vertical_channel - $::slice_halo - $::leg_inset}]
+  if {$y < ($::array_y0 + $::array_y1) / 2} {
+    set y [expr {$::array_y0 + ($y - $::array_y0) * $::leg_stretch}]
+  } else {
+    set y [expr {$::array_y1 - ($::array_y1 - $y) * $::leg_stretch}]
+  }
+  return [list $x $y]
+}
+
 # Repeaters at the points, placed from the loads back to the driver
 set chained 0
 set repeaters 0
+set longest_chain 0
 proc chain_repeaters {points targets strong} {
   global repeater_cell leg_driver_cell chained repeaters
   set chain {}
@@ -140,6 +136,7 @@ proc chain_repeaters {points targets strong} {
   }
   incr repeaters [llength $chain]
   incr chained
+  set ::longest_chain [expr {max($::longest_chain, [llength $chain])}]
 }
 
 foreach net [[block] getNets] {
@@ -168,33 +165,7 @@ foreach net [[block] getNets] {
   }
   set driver_point [term_centre $driver]
 
-  # Western configuration bus to the eastern slices, and back
-  set west {}
-  set east {}
-  foreach load $loads {
-    set point [term_centre $load]
-    if {[in_east_arm $point] && [[[$load getInst] getMaster] isBlock]} {
-      lappend east $load
-    } elseif {[in_west_margin $point]} {
-      lappend west $load
-    }
-  }
-  set strong {}
-  set from_slice [[[$driver getInst] getMaster] isBlock]
-  if {[in_west_margin $driver_point] && [llength $east] > 0} {
-    set points [leg_points [round_corners $driver_point [term_centre [lindex $east 0]]] $repeater_spacing]
-    set targets $east
-  } elseif {$from_slice && [in_east_arm $driver_point] && [llength $west] > 0} {
-    set points [lreverse [leg_points [round_corners [term_centre [lindex $west 0]] $driver_point] \
-      $repeater_spacing]]
-    set targets $west
-  } elseif {$block_pin} {
-    continue
-  } else {
-    set points {}
-  }
-  if {[llength $points] > 0} {
-    chain_repeaters $points $targets $strong
+  if {$block_pin} {
     continue
   }
 
@@ -213,23 +184,29 @@ foreach net [[block] getNets] {
   # leg across a slice
   if {[lindex $driver_point 1] < $array_y0 && [llength $far] > 0} {
     set far_point [term_centre [lindex $far 0]]
-    set points [leg_points [lane_corners $driver_point $far_point] $repeater_spacing]
     set strong {}
     if {[lindex $far_point 1] > $array_y1} {
+      set points [leg_points [lane_corners $driver_point $far_point] $repeater_spacing]
       set points [lrange $points 0 end-1]
     } else {
+      set leg_end [leg_end $far_point]
+      set points [leg_points [lane_corners $driver_point $leg_end] $repeater_spacing]
       set strong [lindex $points end]
+      lappend points $leg_end
     }
     set targets $far
   } elseif {[beyond_south $driver_point] && [llength $south] > 0} {
-    set points [lreverse [leg_points [lane_corners [term_centre [lindex $south 0]] $driver_point] \
-      $repeater_spacing]]
     set strong {}
     if {[lindex $driver_point 1] > $array_y1} {
+      set points [lreverse [leg_points [lane_corners [term_centre [lindex $south 0]] $driver_point] \
+        $repeater_spacing]]
       set points [lrange $points 1 end]
     } else {
-      set points [linsert $points 0 $driver_point]
-      set strong $driver_point
+      set leg_end [leg_end $driver_point]
+      set points [lreverse [leg_points [lane_corners [term_centre [lindex $south 0]] $leg_end] \
+        $repeater_spacing]]
+      set points [linsert $points 0 $leg_end]
+      set strong $leg_end
     }
     set targets $south
   } else {
@@ -238,7 +215,7 @@ foreach net [[block] getNets] {
 
   chain_repeaters $points $targets $strong
 }
-puts "east lane: $chained nets through $repeaters repeaters"
+puts "east lane: $chained nets through $repeaters repeaters, at most $longest_chain on a net"
 
 # Port buffers and long nets
 # The top's nets run up to a die side, and the reset fans out to every

@@ -1,17 +1,33 @@
 # bxid top-level layout settings, by stage
 
 # Outline
-# The slices stand in a 2x2 array of mirrored copies. The margin ring around
-# them is sized from the top's own cell area at the margin utilization, and
-# the die is then made square by widening the margins that have room to give.
+# The slices stand in a 2x2 array of mirrored copies. Each margin of the ring
+# around them is sized for what it holds: the north, south and west margins
+# for their units' cell area at the margin utilization over the share of the
+# edge that the units use, the east margin for the tracks of the lane's
+# chains. The die is square, so the margins of the shorter side then grow
+# alike, which keeps the clock root at the die's centre.
 set slice_master bxid_slice
 set vertical_channel 60.0
 set horizontal_channel 56.70
 set margin_utilization 0.50
 set margin_least 40.0
-# A margin's units gather near their pins and the channel mouths, so each
-# margin is sized for its logic over this share of its edge.
-set margin_span 0.4
+# Cell area after routing over the units' area with scan flops, which
+# covers the repair, hold and lane buffers that each margin gains, as
+# release 1.1 came out (top_route_22)
+set margin_growth {north 1.30 south 1.27 west 1.42}
+# Share of its edge that each margin's units use: the merger spreads along
+# the whole north edge, the south units gather round the hit pins and the
+# channel's mouth, and the AXI slave and the bridge run along most of the
+# west edge.
+set margin_span {north 1.0 south 0.5 west 0.9}
+# The east margin holds the east lane. Its tightest cut, in the south half
+# where the hit inputs' chains climb to their legs and to the north, was
+# crossed by 199 chains in the first layout of this floorplan
+# (top_route_25), and the margin keeps a fifth of its tracks spare besides
+# the tracks under its supply straps.
+set lane_chains 199
+set lane_spare 0.2
 # Die to core, for the supply ring
 set core_margin_x 40.32
 set core_margin_y 41.58
@@ -76,6 +92,11 @@ set channel_regions {
   north_middle {u_slice2 u_slice3} {crossing_number* rst_n} {}
   north_hits {u_slice2 u_slice3} {hit0_* hit1_*} {u_hit_router/*g_north*u_step2/*}
 }
+# The AXI slave and the bridge may also use the horizontal channel's west
+# arm, up to this distance from the vertical channel. In the narrow west
+# margin alone they spread along the edge, and their own nets took a third
+# of its vertical tracks next to the eastern slices' configuration chains.
+set west_arm_clearance 100.0
 # Length of the centre region along the vertical channel
 set centre_length 200.0
 
@@ -124,6 +145,20 @@ set strap_layer_channel TopMetal1
 set strap_width_channel 3.0
 set strap_pitch_channel 72.0
 set strap_gap_channel 16.0
+# The channel's straps repeat only over the array. A side margin narrower
+# than the pitch could hold one net's strap alone, and its rails would then
+# miss the other net, so each side margin has a pair of its own. It stands
+# near the core's edge, clear of the east lane's repeaters at the margin's
+# middle, whose legs climb to TopMetal2 and would otherwise detour round the
+# straps. Their straps are of the least width that TopMetal1 allows, since
+# the via stacks down to the rails take the vertical tracks under them, and
+# these margins are sized by their tracks.
+set strap_width_side 1.64
+set side_inset 2.0
+# Strap pairs that feed the horizontal channel's rails, and the stretch from
+# the channel's west end that has none
+set channel_feed_every 4
+set bridge_feed_clear 720.0
 set strap_layer_die TopMetal2
 set strap_width_die 10.0
 set strap_pitch_die 90.0
@@ -134,16 +169,23 @@ set strap_pitch_die 90.0
 set repeater_cell sg13g2_buf_8
 set repeater_spacing 500.0
 set chain_fanout 8
-# Distance of the lanes from the core's edge and the slices' halos
-set lane_inset 10.0
 # Drives the leg across a slice on the upper metals
 set leg_driver_cell sg13g2_buf_16
+# Legs into the channel are drawn out from the slice's outer edge by this
+# factor, which keeps the furthest clear of the horizontal channel.
+set leg_stretch 1.75
+# Distance of a leg's repeater in the channel from the slice's halo
+set leg_inset 4.0
 set buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Routing
 # Long nets of the top run on the upper thin metals, so estimates take
-# Metal4 and Metal5 in place of the two lowest layers.
-set routing_layers Metal1-TopMetal2
+# Metal4 and Metal5 in place of the two lowest layers. Signals route from
+# Metal2 up: where the bridge's cells stand beside the slices' pins in the
+# horizontal channel, the global route put short runs on Metal1 and
+# overflowed its small share of tracks, which the cells' pins and rails
+# take.
+set routing_layers Metal2-TopMetal2
 set estimate_layers {Metal4 Metal5}
 # The top's clock subtrees span a whole margin. On the lower layers their
 # wires came out 0.6 ns slower at global route than the tree was built for,
@@ -175,7 +217,10 @@ set antenna_cell {sg13g2_antennanp A}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Placement
-set placement_density 0.55
+# The bridge stands among the western slices' pins in the horizontal
+# channel, where at 0.55 the routes after repair came out a track over
+# capacity in four gcells.
+set placement_density 0.50
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
