@@ -199,9 +199,12 @@ proc level_subtree {input_pins sample target location name {scene slow}} {
 }
 
 # The slices' registers sit their own tree, as their timing views give it,
-# behind the taps.
+# behind the taps. The top's subtrees span whole margins, and on the
+# extracted wires of the routed top their registers came out later against
+# the slices' than the placement's estimate had them, so they are aimed
+# that much earlier.
 set taps [mean [arrivals $slice_pins slow]]
-set target [expr {$taps + [slice_tree_delay slow]}]
+set target [expr {$taps + [slice_tree_delay slow] - $extraction_allowance}]
 puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
 level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
 level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north

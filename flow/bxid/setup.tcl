@@ -117,6 +117,11 @@ set clock_select_cell u_clock_root.u_axi_clock_select.u_cell
 # Distance of the divider's column east of the array's centre, clear of the
 # root buffer
 set divider_offset 8.0
+# In top_route_36 extraction put the top's registers 0.36 ns and the
+# slices' registers 0.03 ns after the tree stage's aim at slow (2.41 and
+# 2.08 ns against 2.05 ns), which left the skew with both levels at 0.68 ns.
+# The top's registers are aimed earlier by about the difference.
+set extraction_allowance 0.3
 
 # Pins
 set pin_layer_horizontal Metal3
