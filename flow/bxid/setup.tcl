@@ -155,10 +155,13 @@ set strap_gap_channel 16.0
 # miss the other net, so each side margin has a pair of its own. It stands
 # near the core's edge, clear of the east lane's repeaters at the margin's
 # middle, whose legs climb to TopMetal2 and would otherwise detour round the
-# straps. Their straps are of the least width that TopMetal1 allows, since
-# the via stacks down to the rails take the vertical tracks under them, and
-# these margins are sized by their tracks.
-set strap_width_side 1.64
+# straps. Their straps are as narrow as a TopVia2 down from the die's
+# straps allows (0.9 um with 0.5 um of enclosure), since the via stacks
+# down to the rails take the vertical tracks under them and these margins
+# are sized by their tracks. At TopMetal1's least width, 1.64 um, no via
+# joined them to TopMetal2, and the east lane's rails dropped 63 mV, fed
+# only from the ring (top_route_37).
+set strap_width_side 2.0
 set side_inset 2.0
 # Strap pairs that feed the horizontal channel's rails, and the stretch from
 # the channel's west end that has none
