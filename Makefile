@@ -305,6 +305,7 @@ scan-shift-final: $(SLICE_OUT)/12_finish.odb
 MEASUREMENTS := scan-shift-final
 -include flow/reports.mk
 -include flow/handoff.mk
+-include flow/antenna.mk
 MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing
 
 FORCE:
