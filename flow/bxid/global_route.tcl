@@ -1,45 +1,10 @@
 # Antenna cells, global route, the channels' track use, filler cells
 
 # Antenna cells at the slices
-# The slices' abstract carries no antenna areas, so a net across a slice's
-# edge can break the rule in the GDS while the check here passes. Every
-# slice input and every gate that a slice drives gets a diode beside it.
-set diode_master [[ord::get_db] findMaster [lindex $antenna_cell 0]]
-set diode_pin [lindex $antenna_cell 1]
-set diodes 0
-proc add_diode {net location} {
-  global diode_master diode_pin diodes
-  set diode [odb::dbInst_create [block] $diode_master "slice_diode_$diodes"]
-  [$diode findITerm $diode_pin] connect $net
-  $diode setLocation {*}$location
-  $diode setPlacementStatus PLACED
-  incr diodes
-}
-set held_nets [release_held_nets]
-foreach slice [instances_of_master $slice_master] {
-  foreach iterm [$slice getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [list [$box xMin] [$box yMin]]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
-          add_diode $net [$gate getLocation]
-        }
-      }
-    }
-  }
-}
-hold_nets $held_nets
-puts "antenna: $diodes diodes at the slices"
-global_connect
-detailed_placement
-check_placement -verbose
+# A diode beside every slice input and every gate that a slice drives,
+# placed before the first route so that the router joins it on low metal
+source flow/lib/slice_antennas.tcl
+place_slice_antennas $antenna_cell
 
 # Global route
 # The stage stops on any overflow in the router's own final count, which

@@ -1,0 +1,256 @@
+# Antenna diodes where the top's nets meet its hardened blocks
+
+# The router sees a hardened block only through its abstract, and the kit's
+# stricter antenna deck counts a diffusion only from the layer at which it
+# joins a gate's net. A diode therefore goes on the free site nearest to
+# each block input pin, and to each gate that a block output drives, so that
+# the router joins it on the lowest metals. Blocks are the instances whose
+# master is a block, and every position comes from the rows and the placed
+# cells, so the procedure holds for any floorplan.
+proc place_slice_antennas {antenna_cell} {
+  lassign $antenna_cell master_name pin_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || [$master findMTerm $pin_name] eq "NULL"} {
+    error "antenna cell $master_name with pin $pin_name is not in the library"
+  }
+
+  set sites [free_row_sites]
+  set width [$master getWidth]
+  set height [$master getHeight]
+
+  # Block inputs and the gates that blocks drive
+  set targets {}
+  set block_inputs 0
+  set tied_inputs 0
+  set driven_gates 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        if {[tied_net $net]} {
+          incr tied_inputs
+          continue
+        }
+        lappend targets [list $net [box_centre [$iterm getBBox]]]
+        incr block_inputs
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_master [[$load getInst] getMaster]
+          if {![$load isInputSignal] || [$load_master isBlock] || [$load_master getType] eq "CORE_ANTENNACELL"} {
+            continue
+          }
+          lappend targets [list $net [box_centre [$load getBBox]]]
+          incr driven_gates
+        }
+      }
+    }
+  }
+
+  set count 0
+  set total_distance 0
+  set worst_distance 0
+  foreach target $targets {
+    lassign $target net point
+    lassign [nearest_free_site sites $point $width $height] x y orient distance
+
+    set name "slice_antenna_$count"
+    set diode [odb::dbInst_create [block] $master $name]
+    if {$diode eq "NULL"} {
+      error "cannot create antenna cell $name"
+    }
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+
+    # Nets that the flow holds dont_touch refuse a new pin, so the mark is
+    # lifted for the connection only.
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm $pin_name] connect $net
+    $net setDoNotTouch $held
+
+    incr count
+    set total_distance [expr {$total_distance + $distance}]
+    set worst_distance [expr {max($worst_distance, $distance)}]
+  }
+  if {$count == 0} {
+    error "no block pins found for antenna cells"
+  }
+  puts [format "antenna: %d diodes at block inputs, %d at gates driven by blocks, %d tied inputs left out" \
+    $block_inputs $driven_gates $tied_inputs]
+  puts [format "antenna: distance from pin to diode %.2f um mean, %.2f um worst" \
+    [expr {[microns $total_distance] / $count}] [microns $worst_distance]]
+
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  return $count
+}
+
+# A tie cell's own diffusion protects the pins it drives, and timing repair
+# gives each tied pin a tie cell of its own, which would leave a diode on
+# the old net with no gate.
+proc tied_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Free stretches of every row, as sorted, merged lists of taken intervals
+# per row height. The gaps between a row's segments count as taken, and so
+# does every block with its halo.
+proc free_row_sites {} {
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing] [$box dy]]
+  }
+  if {[dict size $rows] == 0} {
+    error "the block has no rows"
+  }
+
+  set taken {}
+  set sites {}
+  dict for {y segments} $rows {
+    set segments [lsort -integer -index 0 $segments]
+    set intervals {}
+    set previous_end -1000000000
+    foreach segment $segments {
+      lassign $segment x0 x1 orient spacing row_height
+      lappend intervals [list $previous_end $x0]
+      set previous_end $x1
+    }
+    lappend intervals [list $previous_end 1000000000]
+    dict set taken $y $intervals
+    dict set sites $y [list $orient $spacing $row_height]
+  }
+
+  set ys [lsort -integer [dict keys $rows]]
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        set x0 [expr {$x0 - [$halo xMin]}]
+        set x1 [expr {$x1 + [$halo xMax]}]
+        set y0 [expr {$y0 - [$halo yMin]}]
+        set y1 [expr {$y1 + [$halo yMax]}]
+      }
+    }
+    set index [expr {max([lsearch -bisect -integer $ys $y0], 0)}]
+    for {} {$index < [llength $ys]} {incr index} {
+      set y [lindex $ys $index]
+      if {$y >= $y1} {
+        break
+      }
+      if {$y + [lindex [dict get $sites $y] 2] > $y0} {
+        dict lappend taken $y [list $x0 $x1]
+      }
+    }
+  }
+
+  set free {}
+  dict for {y intervals} $taken {
+    set starts {}
+    set ends {}
+    foreach interval [lsort -integer -index 0 $intervals] {
+      lassign $interval start end
+      if {[llength $ends] > 0 && $start <= [lindex $ends end]} {
+        lset ends end [expr {max([lindex $ends end], $end)}]
+      } else {
+        lappend starts $start
+        lappend ends $end
+      }
+    }
+    dict set free $y [concat [dict get $sites $y] [list $starts $ends]]
+  }
+  return $free
+}
+
+# Nearest free site to a point for a cell of the given size, by the
+# distance from the point to the cell's centre. The site is taken in the
+# caller's table.
+proc nearest_free_site {sites_name point width height} {
+  upvar 1 $sites_name sites
+  lassign $point px py
+  set best {}
+  set best_distance inf
+  set rows [lsort -real -index 1 [lmap y [dict keys $sites] {
+    list $y [expr {abs($y + $height / 2.0 - $py)}]
+  }]]
+  foreach row $rows {
+    lassign $row y dy
+    if {$dy >= $best_distance} {
+      break
+    }
+    lassign [dict get $sites $y] orient spacing row_height starts ends
+    if {$row_height != $height} {
+      continue
+    }
+    set here [lsearch -bisect -integer $starts $px]
+    if {$here < 0} {
+      set here 0
+    }
+    # Gaps to the right of the interval at or left of the point, then to
+    # its left, each side until the gaps lie farther off than the best
+    foreach step {1 -1} {
+      set index [expr {$step == 1 ? $here : $here - 1}]
+      while {$index >= 0 && $index < [llength $starts] - 1} {
+        set gap_start [lindex $ends $index]
+        set gap_end [lindex $starts [expr {$index + 1}]]
+        set reach [expr {$step == 1 ? $gap_start - $px : $px - $gap_end}]
+        if {$reach + $dy >= $best_distance} {
+          break
+        }
+        set room [expr {($gap_end - $gap_start - $width) / $spacing}]
+        if {$room >= 0} {
+          set steps [expr {round(($px - $width / 2.0 - $gap_start) / double($spacing))}]
+          set steps [expr {min(max($steps, 0), $room)}]
+          set x [expr {$gap_start + $steps * $spacing}]
+          set distance [expr {abs($x + $width / 2.0 - $px) + $dy}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $x $y $orient $index]
+          }
+        }
+        incr index $step
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free site for an antenna cell near ([microns $px], [microns $py])"
+  }
+
+  lassign $best x y orient index
+  set row [dict get $sites $y]
+  lset row 3 [linsert [lindex $row 3] [expr {$index + 1}] $x]
+  lset row 4 [linsert [lindex $row 4] [expr {$index + 1}] [expr {$x + $width}]]
+  dict set sites $y $row
+  return [list $x $y $orient [expr {round($best_distance)}]]
+}
