@@ -116,8 +116,7 @@ proc box_centre {box} {
 }
 
 # Free stretches of every row, as sorted, merged lists of taken intervals
-# per row height. The gaps between a row's segments count as taken, and so
-# does every block with its halo.
+# per row height. The gaps between a row's segments count as taken.
 proc free_row_sites {} {
   set rows {}
   foreach row [[block] getRows] {
@@ -144,25 +143,35 @@ proc free_row_sites {} {
     dict set sites $y [list $orient $spacing $row_height]
   }
 
-  set ys [lsort -integer [dict keys $rows]]
+  # Placed cells, blocks with their halos and hard placement blockages
+  set boxes {}
   foreach inst [[block] getInsts] {
     if {![$inst isPlaced]} {
       continue
     }
     set box [$inst getBBox]
-    set x0 [$box xMin]
-    set x1 [$box xMax]
-    set y0 [$box yMin]
-    set y1 [$box yMax]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo NULL
     if {[[$inst getMaster] isBlock]} {
       set halo [$inst getHalo]
-      if {$halo ne "NULL"} {
-        set x0 [expr {$x0 - [$halo xMin]}]
-        set x1 [expr {$x1 + [$halo xMax]}]
-        set y0 [expr {$y0 - [$halo yMin]}]
-        set y1 [expr {$y1 + [$halo yMax]}]
-      }
     }
+    if {$halo ne "NULL"} {
+      lassign $bounds x0 y0 x1 y1
+      set bounds [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] \
+        [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+    }
+    lappend boxes $bounds
+  }
+  foreach blockage [[block] getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  set ys [lsort -integer [dict keys $rows]]
+  foreach bounds $boxes {
+    lassign $bounds x0 y0 x1 y1
     set index [expr {max([lsearch -bisect -integer $ys $y0], 0)}]
     for {} {$index < [llength $ys]} {incr index} {
       set y [lindex $ys $index]
