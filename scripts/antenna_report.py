@@ -8,22 +8,28 @@ import xml.etree.ElementTree as ElementTree
 from collections import Counter, defaultdict
 
 # Property that holds the cumulative ratio of each category, as the deck
-# names them
-CUMULATIVE = {
-    "Ant.b_Metal1": "m1_ratio",
-    "Ant.b_Metal2": "sum_m1_m2",
-    "Ant.b_Metal3": "sum_m1_m3",
-    "Ant.b_Metal4": "sum_m1_m4",
-    "Ant.b_Metal5": "sum_m1_m5",
-    "Ant.b_TopMetal1": "sum_m1_tm1",
-    "Ant.b_TopMetal2": "sum_m1_tm2",
-    "Ant.d_Via1": "sum_v1",
-    "Ant.d_Via2": "sum_v1_v2",
-    "Ant.d_Via3": "sum_v1_v3",
-    "Ant.d_Via4": "sum_v1_v4",
-    "Ant.d_TopVia1": "sum_v1_tv1",
-    "Ant.d_TopVia2": "sum_v1_tv2",
+# names them. Ant.b and Ant.d hold nets without a diode, Ant.e and Ant.f
+# nets with one.
+LAYER_SUMS = {
+    "Metal1": "m1_ratio",
+    "Metal2": "sum_m1_m2",
+    "Metal3": "sum_m1_m3",
+    "Metal4": "sum_m1_m4",
+    "Metal5": "sum_m1_m5",
+    "TopMetal1": "sum_m1_tm1",
+    "TopMetal2": "sum_m1_tm2",
 }
+VIA_SUMS = {
+    "Via1": "sum_v1",
+    "Via2": "sum_v1_v2",
+    "Via3": "sum_v1_v3",
+    "Via4": "sum_v1_v4",
+    "TopVia1": "sum_v1_tv1",
+    "TopVia2": "sum_v1_tv2",
+}
+CUMULATIVE = {f"Ant.{rule}_{layer}": name
+              for rules, sums in (("be", LAYER_SUMS), ("df", VIA_SUMS))
+              for rule in rules for layer, name in sums.items()}
 
 SHAPE = re.compile(r"^(polygon|box|edge|edge-pair|path): \((.*)\)$")
 PROPERTY = re.compile(r"^\[#(\w+)\] float: (\S+)$")
@@ -103,15 +109,16 @@ def main():
     parser.add_argument("--report", required=True, help="the deck's .lyrdb")
     parser.add_argument("--summary", required=True, help="text summary to write")
     parser.add_argument("--top", required=True, help="cell the run was asked to check")
+    parser.add_argument("--label", default="antenna strict", help="start of each printed line")
     args = parser.parse_args()
 
     try:
         top, markers = read_markers(args.report)
     except Unparsed as error:
-        print(f"antenna strict: FAIL, {error}")
+        print(f"{args.label}: FAIL, {error}")
         return 1
     if top != args.top:
-        print(f"antenna strict: FAIL, the report checks cell '{top}', not '{args.top}'")
+        print(f"{args.label}: FAIL, the report checks cell '{top}', not '{args.top}'")
         return 1
 
     # A gate over the limit shows once in every category from its layer up,
@@ -146,16 +153,16 @@ def main():
     # Every marker is over its category's limit, since the deck writes none
     # below it, and each one fails.
     rated = [marker for marker in worst if marker["ratio"] is not None]
-    text = f"antenna strict: {len(markers)} markers on {len(gates)} gates"
+    text = f"{args.label}: {len(markers)} markers on {len(gates)} gate{'' if len(gates) == 1 else 's'}"
     if rated:
         peak = max(rated, key=lambda marker: marker["ratio"])
         text += (f", worst ratio {peak['ratio']:.1f} against {peak['limit']:.0f}"
                  f" ({peak['category']}, {peak['cell']} at {peak['x']:.3f}, {peak['y']:.3f})")
     print(f"{text}; summary in {args.summary}")
     if markers:
-        print("antenna strict: FAIL")
+        print(f"{args.label}: FAIL")
         return 1
-    print("antenna strict: PASS")
+    print(f"{args.label}: PASS")
     return 0
 
 
