@@ -2,9 +2,10 @@
 
 # Antenna cells at the slices
 # A diode beside every slice input and every gate that a slice drives,
-# placed before the first route so that the router joins it on low metal
+# and a buffer beside a slice input with a far driver, all before the first
+# route so that the router joins them on low metal
 source flow/lib/slice_antennas.tcl
-place_slice_antennas $antenna_cell
+place_slice_antennas $antenna_cell $buffer_cells $slice_input_ratio
 
 # Global route
 # The stage stops on any overflow in the router's own final count, which

@@ -172,6 +172,11 @@ set routed_hold_margin 0.2
 # capacitance limit, so repair keeps that much in hand.
 set capacitance_margin 15
 set antenna_cell {sg13g2_antennanp A}
+# The kit's antenna deck caps the metal of a whole net at 20,000 times its
+# gate area, with a diode or without (rule Ant.e). A slice input gets a
+# buffer beside its pin where its driver is so far off that the widest
+# layer could bring its net within 30% of that cap.
+set slice_input_ratio 14000
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Placement

@@ -7,7 +7,14 @@
 # the router joins it on the lowest metals. Blocks are the instances whose
 # master is a block, and every position comes from the rows and the placed
 # cells, so the procedure holds for any floorplan.
-proc place_slice_antennas {antenna_cell} {
+#
+# A diode does not help against the kit's cap on the metal of a whole net,
+# 20,000 times its gate area even with a diode (rule Ant.e), which the
+# router's own rules exceed beside a large diffusion. A block input whose
+# driver is so far off that the widest layer could carry the net over
+# ratio_limit gets a buffer beside its pin, and the long net then ends on
+# that buffer's larger gate, with a diode of its own.
+proc place_slice_antennas {antenna_cell buffer_cells ratio_limit} {
   lassign $antenna_cell master_name pin_name
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL" || [$master findMTerm $pin_name] eq "NULL"} {
@@ -18,8 +25,35 @@ proc place_slice_antennas {antenna_cell} {
   set width [$master getWidth]
   set height [$master getHeight]
 
-  # Block inputs and the gates that blocks drive
+  # Far block inputs
+  set widest 0.0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set widest [expr {max($widest, [microns [$layer getWidth]])}]
+    }
+  }
   set targets {}
+  set buffered 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [tied_net $net]} {
+        continue
+      }
+      set gate [gate_area [$iterm getMTerm]]
+      set reach [driver_distance $net $iterm]
+      if {$gate > 0 && $reach * $widest / $gate > $ratio_limit} {
+        set buffer [buffer_block_input sites $iterm $buffer_cells [expr {$reach * $widest / $ratio_limit}]]
+        lappend targets [input_iterm $buffer]
+        incr buffered
+      }
+    }
+  }
+
+  # Block inputs and the gates that blocks drive
   set block_inputs 0
   set tied_inputs 0
   set driven_gates 0
@@ -37,7 +71,7 @@ proc place_slice_antennas {antenna_cell} {
           incr tied_inputs
           continue
         }
-        lappend targets [list $net [box_centre [$iterm getBBox]]]
+        lappend targets $iterm
         incr block_inputs
       } elseif {[$iterm isOutputSignal]} {
         foreach load [$net getITerms] {
@@ -45,7 +79,7 @@ proc place_slice_antennas {antenna_cell} {
           if {![$load isInputSignal] || [$load_master isBlock] || [$load_master getType] eq "CORE_ANTENNACELL"} {
             continue
           }
-          lappend targets [list $net [box_centre [$load getBBox]]]
+          lappend targets $load
           incr driven_gates
         }
       }
@@ -55,9 +89,14 @@ proc place_slice_antennas {antenna_cell} {
   set count 0
   set total_distance 0
   set worst_distance 0
+  set placed {}
   foreach target $targets {
-    lassign $target net point
-    lassign [nearest_free_site sites $point $width $height] x y orient distance
+    if {[dict exists $placed [$target getId]]} {
+      continue
+    }
+    dict set placed [$target getId] 1
+    set net [$target getNet]
+    lassign [nearest_free_site sites [box_centre [$target getBBox]] $width $height] x y orient distance
 
     set name "slice_antenna_$count"
     set diode [odb::dbInst_create [block] $master $name]
@@ -82,8 +121,9 @@ proc place_slice_antennas {antenna_cell} {
   if {$count == 0} {
     error "no block pins found for antenna cells"
   }
-  puts [format "antenna: %d diodes at block inputs, %d at gates driven by blocks, %d tied inputs left out" \
-    $block_inputs $driven_gates $tied_inputs]
+  puts [format "antenna: %d diodes, at %d block inputs, %d gates driven by blocks and %d buffers of far inputs" \
+    $count $block_inputs $driven_gates $buffered]
+  puts [format "antenna: %d tied block inputs left to their tie cells" $tied_inputs]
   puts [format "antenna: distance from pin to diode %.2f um mean, %.2f um worst" \
     [expr {[microns $total_distance] / $count}] [microns $worst_distance]]
 
@@ -91,6 +131,88 @@ proc place_slice_antennas {antenna_cell} {
   detailed_placement
   check_placement -verbose
   return $count
+}
+
+proc gate_area {mterm} {
+  set area 0.0
+  if {[$mterm hasDefaultAntennaModel]} {
+    foreach entry [[$mterm getDefaultAntennaModel] getGateArea] {
+      set area [expr {$area + [lindex $entry 0]}]
+    }
+  }
+  return $area
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no input"
+}
+
+# Manhattan distance in microns from a net's driver, a cell or a port, to
+# one of its pins
+proc driver_distance {net iterm} {
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getBBox]
+    }
+  }
+  foreach port [$net getBTerms] {
+    set driver [$port getBBox]
+  }
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  lassign [box_centre $driver] x0 y0
+  lassign [box_centre [$iterm getBBox]] x1 y1
+  return [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+
+# The smallest buffer whose input gate is at least least_gate, on the free
+# site nearest the pin. It is held dont_touch, since repair must not size
+# it down.
+proc buffer_block_input {sites_name iterm buffer_cells least_gate} {
+  upvar 1 $sites_name sites
+  set cell ""
+  foreach name $buffer_cells {
+    set master [[ord::get_db] findMaster $name]
+    if {[gate_area [input_mterm $master]] >= $least_gate} {
+      set cell $name
+      break
+    }
+  }
+  if {$cell eq ""} {
+    error "no buffer has an input gate of $least_gate um2 for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  lassign [nearest_free_site sites [box_centre [$iterm getBBox]] [$master getWidth] [$master getHeight]] x y orient
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  set pin [string cat [[$iterm getInst] getName] / [string map {[ \\[ ] \\]} [[$iterm getMTerm] getName]]]
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    -location [list [microns $x] [microns $y]] -buffer_name slice_input -net_name slice_input]
+  $net setDoNotTouch $held
+
+  set inst [[block] findInst [get_full_name $buffer]]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $inst
+}
+
+proc input_mterm {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      return $mterm
+    }
+  }
+  error "[$master getName] has no input"
 }
 
 # A tie cell's own diffusion protects the pins it drives, and timing repair
