@@ -30,9 +30,9 @@ KLAYOUT          ?= klayout
 # database fails it too.
 #
 # The GDS is summed by content rather than made a prerequisite, so that the
-# check never starts a layout run. Each deck works on one thread, and each
-# took about 35 minutes on the full top, so run the target in the
-# background with make -j 2, which runs the two decks side by side.
+# check never starts a layout run. Each deck works on one thread, and on the
+# full top they took 35 and 38 minutes, so run the target in the background
+# with make -j 2, which runs the two decks side by side.
 $(ANTENNA_REPORTS)/antenna.sum: FORCE
 	@test -f $(ANTENNA_GDS) || { echo "antenna strict: no GDS at $(ANTENNA_GDS)"; exit 1; }
 	@$(call content_sum,$@,$(ANTENNA_GDS) $(ANTENNA_KIT_DECK) scripts/antenna_deck.py,$(ANTENNA_TOP_CELL))
