@@ -60,6 +60,22 @@ lost segment (run record Testbench runs). Since release 1.0,
 its own after that change, it repeated the figures of ``envelope_1`` and
 ``envelope_2`` (17 and 30 crossings).
 
+``make antenna-strict`` runs the kit's antenna deck and a stricter copy of
+it on the top's merged GDS. The copy is derived from the kit's deck at run
+time and counts a diffusion only from the layer at which it joins a gate's
+net, so it sees nets across a slice's edge that the kit's deck and the
+layout tool pass. It no longer knows which nets have a diode, so it cannot
+apply the kit's cap on the metal of a whole net with a diode, and the kit's
+deck runs beside it for that. ``ANTENNA_GDS``, ``ANTENNA_TOP_CELL`` and
+``ANTENNA_REPORTS`` name another layout, its top cell and the report folder
+(by default build/reports/antenna_strict). The target prints a line
+``antenna strict: N markers ...`` and a line ``antenna kit: N markers ...``,
+and fails on any marker of either deck, on a missing GDS and on a result
+database that it cannot read (run record Top routing). Each deck runs on one
+thread, and on the top the two took 35 and 38 minutes side by side
+(``antenna_strict_5``), so the target is best started in the background with
+``make -j 2``. Neither CI nor ``make signoff`` runs it.
+
 Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
 ``make route-slice``, ``make finish-slice``, ``make gds-slice``,
 ``make abstract-slice``, ``make synth-top``, ``make place-top``, ``make clock-top``,

@@ -134,8 +134,9 @@ equivalence tools, their versions and the commands behind each make target
 are listed in [tools/README.rst](tools/README.rst). The open tools used
 besides them are OpenROAD (pictures, view checks), KLayout's Python module
 (the GDS merge and the hand-off's LEF check, with the Python that
-`PYTHON_EXE` names), Verilator (through the sign-off command) and Python 3
-with pytest (the reference model's tests).
+`PYTHON_EXE` names), KLayout in batch (the kit's antenna deck and its
+stricter copy, `make antenna-strict`), Verilator (through the sign-off
+command) and Python 3 with pytest (the reference model's tests).
 
 The chip team's notes are [doc/integration.rst](doc/integration.rst). The
 specification, the interface and the design review are in doc/, and the run
