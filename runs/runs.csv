@@ -221,3 +221,17 @@ envelope_10,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_7,hand-off,,,,,,
 release_bxid_slice_3,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_3,release sign-off,0.458,0.000,0.118,0,0,468776
+antenna_strict_fail_1,antenna strict (sample layout with two faults),,,,,,
+antenna_strict_1,antenna strict (release 1.1 top),,,,,,
+antenna_kit_1,kit antenna deck (release 1.1 top; fails on net17722),,,,,,
+top_route_23,finish,0.444,0.000,0.134,0,0,10477282
+top_route_23,sign-off slack and electrical groups,0.297,0.000,0.113,,,
+antenna_strict_2,antenna strict (top_route_23),,,,,,
+antenna_strict_3,antenna strict (release 1.1 top without its slice diodes; fails),,,,,,
+top_route_24,finish,0.576,0.000,0.133,0,0,10474918
+top_route_24,sign-off slack and electrical groups,0.132,0.000,0.124,,,
+antenna_strict_4,antenna strict (top_route_24),,,,,,
+antenna_strict_fail_2,antenna strict and kit decks (sample layout with two faults),,,,,,
+top_route_25,finish,0.552,0.000,0.133,0,0,10475391
+top_route_25,sign-off slack and electrical groups,0.316,0.000,0.118,,,
+antenna_strict_5,antenna strict and kit decks (top_route_25),,,,,,

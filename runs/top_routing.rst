@@ -571,13 +571,287 @@ placement,macros,grid,routing,antenna``):
    PASS  macros       7 of 7 items passed, 212 s
    figures: die_area_um2=1.295e+07 core_area_um2=1.2358e+07 cell_area_um2=4.7249e+05 wire_length_um=3.2612e+06
 
+Antenna checks with the kit's deck and a stricter copy
+------------------------------------------------------
+
+The router checks antennas on the slices' abstracts. These give the gate
+area behind 225 of the 228 slice inputs (0.109 to 1.451 um2) but none of
+the slice's own wiring, and the kit's antenna deck takes a gate as
+protected once any diffusion joins its net, at whatever layer. A net that
+crosses a slice's edge can therefore pass both and still break the rule.
+``make antenna-strict`` (``flow/antenna.mk``) runs a copy of the kit's deck
+that is derived at run time and counts a diffusion only from the layer at
+which it joins the gate's net. The derivation stops if one of its edits no
+longer matches the kit's deck. Since ``antenna_strict_5`` the target also
+runs the kit's deck unchanged (see below). Every marker of either deck
+fails it, so no ratio between 200 and 220 is allowed to stand, and none was
+found.
+
+.. list-table:: Runs of the antenna decks
+   :header-rows: 1
+
+   * - run
+     - layout
+     - decks
+     - markers
+     - deck run time
+   * - antenna_strict_fail_1
+     - sample layout (``scripts/antenna_sample.py``): a floating gate, one
+       whose diffusion joins over Metal2, one joined on Metal1, each on a
+       200 um Metal1 wire
+     - stricter
+     - 14 on 2 gates, ratio 616.0 (Ant.b_Metal1 to Ant.b_TopMetal2), FAIL as
+       meant; the gate joined on Metal1 passes
+     - 3 s
+   * - antenna_strict_1
+     - release 1.1 top, ``bxid.gds`` as built at 3be47a6 (sha256 8f2a41e1...)
+     - stricter
+     - 0
+     - 34.5 min
+   * - antenna_kit_1
+     - the same
+     - kit's, by hand (``klayout -b -r`` on the kit's deck, threads=1)
+     - 2 on 2 gates, Ant.e_TopMetal2, ratio 20,007.9 against 20,000
+     - 61 min, part of it on a busy core
+   * - antenna_strict_3
+     - the same with its 1,773 slice diodes taken out of the top cell by
+       KLayout's Python module
+     - stricter
+     - 212 on 52 gates of 21 nets, worst 3,189.1 (Ant.b_Metal3)
+     - 47.5 min, part of it on a busy core
+   * - antenna_strict_2
+     - top_route_23, the first version of the procedure below
+     - stricter
+     - 0
+     - 33.9 min
+   * - antenna_strict_4
+     - top_route_24 (bc1be07)
+     - stricter
+     - 0
+     - 34.9 min
+   * - antenna_strict_fail_2
+     - sample layout
+     - both
+     - stricter 14 on 2 gates, kit's 7 on 1 gate (the floating one), FAIL as
+       meant
+     - 3 s each
+   * - antenna_strict_5
+     - top_route_25 (06bf7b0)
+     - both
+     - 0 and 0, PASS
+     - 34.6 and 38.1 min, side by side
+
+``antenna_strict_fail_1`` ends with
+
+::
+
+   antenna strict: 14 markers on 2 gates, worst ratio 616.0 against 200 (Ant.b_Metal1, antenna_sample at 0.500, 0.250); summary in build/reports/antenna_strict_fail_1/antenna_summary.txt
+   antenna strict: FAIL
+
+The derivation was also seen to stop on a copy of the kit's deck with the
+diode's area threshold changed (``antenna deck: edit 'diode flag': 0
+matches``), and the summary to fail on a missing and on a truncated result
+database.
+
+What the slice diodes protect (antenna_strict_3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 passes the stricter deck. With its slice diodes taken out, 21
+nets go over 200, all of them across a slice's edge. The markers lie on the
+gates of the slices' input buffers (two gates each), and on two top gates
+that a slice drives. Each was related to its net by the gate's instance in
+the slice's or the top's DEF.
+
+.. list-table:: Nets over 200 without the slice diodes, release 1.1 top
+   :header-rows: 1
+
+   * - net
+     - gate
+     - ratio
+     - cause
+   * - net17717
+     - ``u_slice3/scan_in[0]``
+     - 3,189.1
+     - 2.95 mm of Metal3 from the port buffer on the east edge, which
+       joins over a short piece of Metal4
+   * - net19626
+     - ``u_slice0``, ``u_slice3/cfg_req_addr[7]``
+     - 1,585.8
+     - the driver joins over TopMetal2, TopMetal1 on the gates' side
+   * - net17722
+     - ``u_slice0/scan_in[2]``
+     - 1,538.8
+     - Metal5 and TopMetal1 on the gate's side, the port buffer on the
+       east edge joined over TopMetal2
+   * - _0873_
+     - top gate ``.../g_south\[1\].u_step2/_175_`` (A), driven by
+       ``u_slice1/hit1_ready``
+     - 422.9
+     - Metal4 on the gate's side
+   * - 13 nets
+     - hit data inputs of slices 0, 2 and 3
+     - 203.1 to 356.0
+     - Metal2 to Metal4 on the gates' side in the vertical channel
+   * - 6 nets
+     - configuration inputs of all four slices
+     - 209.3 to 283.6
+     - Metal3 and Metal4 on the gates' side
+   * - net17791
+     - top gate ``output17790`` (A), the port buffer of
+       ``u_slice2/scan_out[1]``
+     - 232.5
+     - Metal3 on the gate's side
+
+A cap that the stricter deck drops (antenna_kit_1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's own deck fails the release on one net:
+
+::
+
+   antenna kit: 2 markers on 2 gates, worst ratio 20007.9 against 20000 (Ant.e_TopMetal2, bxid at 611.645, 1690.695)
+
+The two gates are those of ``input9388`` (``sg13g2_buf_1``, 0.1807 um2), the
+buffer behind ``u_slice0/scan_in[2]``. Its top net, net17722, runs 2.9 mm
+from the ``scan_in[2]`` port buffer on the east edge: 1,667 um of TopMetal2
+and 1,233 um of Metal5, which alone give 18,469 and 1,316 times the gate
+area. With a diode on the net the kit's deck holds the whole net to 20,000
+times the gate area (Ant.e), however large the diode. The router's rules in
+the technology LEF let the ratio grow with the diffusion on the net, up to
+2,000,000 at 100 um2, and the stricter deck treats every net as one without
+a diode, so it never applies that cap. The stricter deck therefore no
+longer runs alone. The other three scan inputs that come from the east edge
+into slices 0 and 3 ran on Metal3 or Metal5 and were not marked.
+
+Fix in the top's flow
+~~~~~~~~~~~~~~~~~~~~~
+
+``place_slice_antennas`` (``flow/lib/slice_antennas.tcl``) replaces the
+inline diode code of the global-route stage and is called once there,
+before the first global route. It finds the slices as the instances whose
+master is a block and their pins from the instances' terminals, so it
+assumes nothing of the floorplan.
+
+- Each diode goes straight on the free row site nearest its pin, with
+  placed cells, the slices with any halo and hard placement blockages taken
+  as occupied, so detailed placement moves none. The inline code put each
+  diode at the pin's corner or at the gate's origin and left it to the
+  legalizer, which moved diodes up to 41.6 um.
+- Diodes already on a net are no longer counted as gates that a slice
+  drives. On nets from one slice to another, the inline code had put 162
+  diodes beside the receiving slice's own.
+- Tied slice inputs get none. Repair gives each tied pin a tie cell of its
+  own, and the inline code's 116 diodes stayed behind on nets without a gate.
+- A slice input whose driver is so far off that its net, laid on the widest
+  layer (TopMetal2, 2.0 um), could reach 14,000 times the pin's gate area
+  (``slice_input_ratio``, the cap of 20,000 less 30%) gets a buffer beside
+  its pin. The smallest buffer with a large enough input gate is taken,
+  held dont_touch, and given a diode at its input. On this floorplan these
+  are the four scan inputs from the east edge, each now behind a
+  ``sg13g2_buf_8``.
+
+The stage prints (top_route_25):
+
+::
+
+   antenna: 1499 diodes, at 796 block inputs, 699 gates driven by blocks and 4 buffers of far inputs
+   antenna: 116 tied block inputs left to their tie cells
+   antenna: distance from pin to diode 6.60 um mean, 43.10 um worst
+
+and ``antenna_strict_5`` ends with
+
+::
+
+   antenna strict: 0 markers on 0 gates; summary in build/reports/antenna_strict_5/strict_summary.txt
+   antenna strict: PASS
+   antenna kit: 0 markers on 0 gates; summary in build/reports/antenna_strict_5/kit_summary.txt
+   antenna kit: PASS
+
+.. list-table:: Before and after (flow figures after extraction)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (top_route_22)
+     - top_route_24
+     - top_route_25
+   * - diodes at the slices
+     - 1,773
+     - 1,495
+     - 1,499
+   * - diodes moved by the legalizer, largest move
+     - all, 41.6 um
+     - none
+     - none
+   * - diodes beside another slice diode, on a tie cell's net
+     - 162, 116
+     - 0, 0
+     - 0, 0
+   * - buffers beside far slice inputs
+     - 0
+     - 0
+     - 4
+   * - cells
+     - 25,891
+     - 25,405
+     - 25,473
+   * - global route overflow, router violations, router antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+     - 0, 0, 0
+   * - stricter deck, markers
+     - 0 (antenna_strict_1)
+     - 0 (antenna_strict_4)
+     - 0 (antenna_strict_5)
+   * - kit's deck, markers
+     - 2, ratio 20,007.9 (antenna_kit_1)
+     - not run
+     - 0 (antenna_strict_5)
+   * - WNS, hold WNS (ns)
+     - +0.521, +0.133
+     - +0.576, +0.133
+     - +0.552, +0.133
+   * - sign-off slack group, setup and hold (ns)
+     - +0.458, +0.118
+     - +0.132, +0.124
+     - +0.316, +0.118
+
+The release's column was rebuilt from its repair database with the
+release's own scripts, and its final DEF came out identical to the release
+build's. Each later column was built at the commit named, from the
+floorplan on, at four threads. The sign-off row comes from ``signoff run
+signoff/bxid.toml --only slack,electrical`` on each database (19 of 19
+electrical items pass on all three). Its setup figure moves with small
+changes of placement: top_route_23 read +0.297 ns (pair link to segment
+merge), top_route_24 +0.132 ns (``axi_rst_n`` to the divider's reset
+synchroniser, through seven buffers in place of four), and top_route_25
++0.316 ns, again on the pair link. All meet, with less margin than the
+release's +0.458 ns.
+
+Left open on top_route_25:
+
+- The diodes go in before the global-route stage's repair. Repair then adds
+  12 buffers behind slice outputs whose inputs have no diode, and rebuilds
+  the scan-enable tree so that the nearest diode on ``u_slice1/scan_en``'s
+  net is 2.4 mm off. The release has the same 12 and the same scan enable.
+  Neither deck marks them.
+- 38 slice inputs in the crowded centre of the vertical channel
+  (``crossing_number``, ``row_in_valid``, ``rst_n``) have their diode 25 to
+  45 um from the pin.
+- Not run on top_route_25: the full sign-off (DRC, LVS and its own antenna
+  group among them), flat timing, the clock report, the routed top's
+  equivalence proof and the hand-off. The flow library changed, so the
+  slice's stage sums change too, and the next ``make signoff`` rebuilds the
+  slice, which does not call the procedure. That rebuild was not run.
+
 Not run or open
 ---------------
 
 - The sign-off runs of top_route_16 to 18 are in the run record Sign-off
   runs, the flat timing and the clock figures in the run record
   Measurements across the levels.
-- The kit's stricter antenna deck was not run as a check of the project.
+- The kit's antenna deck and its stricter copy were run on release 1.1 and
+  on top_route_23 to 25 (section on the antenna checks above). The kit's
+  deck fails release 1.1 on one net, and top_route_25 is built to mend it.
 - The routed top is proved against the placed one (``make
   equivalence-top-route``, 18,935 compare points), and the placed one
   against the RTL (``make equivalence-top``); see the run record on
