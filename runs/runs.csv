@@ -230,3 +230,17 @@ slice_timing_1,sign-off timing only (release 1.1),0.166,0.000,0.072,,,
 slice_path_1,path compare (func slow),,,,,,
 slice_path_fail_1,path compare (top SPEF given as the slice SPEF),,,,,,
 routing_retry_1,sign-off routing check only (release 1.1; sign-off 1.6d),,,,,,
+antenna_strict_fail_1,antenna strict (sample layout with two faults),,,,,,
+antenna_strict_1,antenna strict (release 1.1 top),,,,,,
+antenna_kit_1,kit antenna deck (release 1.1 top; fails on net17722),,,,,,
+antenna_route_1,finish,0.444,0.000,0.134,0,0,10477282
+antenna_route_1,sign-off slack and electrical groups,0.297,0.000,0.113,,,
+antenna_strict_2,antenna strict (antenna_route_1),,,,,,
+antenna_strict_3,antenna strict (release 1.1 top without its slice diodes; fails),,,,,,
+antenna_route_2,finish,0.576,0.000,0.133,0,0,10474918
+antenna_route_2,sign-off slack and electrical groups,0.132,0.000,0.124,,,
+antenna_strict_4,antenna strict (antenna_route_2),,,,,,
+antenna_strict_fail_2,antenna strict and kit decks (sample layout with two faults),,,,,,
+antenna_route_3,finish,0.552,0.000,0.133,0,0,10475391
+antenna_route_3,sign-off slack and electrical groups,0.316,0.000,0.118,,,
+antenna_strict_5,antenna strict and kit decks (antenna_route_3),,,,,,
