@@ -68,10 +68,14 @@ pdngen
 # Across the horizontal channel, which carries the configuration buses,
 # that left the global route over capacity at every strap column from the
 # western slices' pins to the bridge. There the stacks stay at every fourth
-# pair only, the vertical channel's among them, and at none from the west
-# end to a little beyond the bridge's first cells. The west arm's rails are
-# then fed from the west margin's pair and the first pair beyond.
+# pair only, the vertical channel's among them. From the west end to a
+# little beyond the bridge, where the channel is busiest, every pair keeps
+# the stacks to every other rail of its net, in turn, so that each column
+# loses half as many tracks and each rail is still fed every 144 um. With
+# one pair feeding that stretch the bridge's rails, fed 820 um apart,
+# dropped 25 mV against the top's share of 12 mV (top_route_38).
 set bridge_x0 [expr {$array_x0 + $bridge_feed_clear}]
+set core_y0 [microns [$core yMin]]
 set channel_y0 [microns [[$south_west getBBox] yMax]]
 set channel_y1 [microns [[$north_east getBBox] yMin]]
 set removed 0
@@ -97,7 +101,8 @@ foreach net_name {VDD VSS} {
         continue
       }
       set pair [expr {round(($x - $centre_x + $pair_half - $strap_gap_channel / 2) / $strap_pitch_channel)}]
-      if {$pair % $channel_feed_every != 0 || $x < $bridge_x0} {
+      set rail [expr {round(($y - $core_y0) / $row_height)}]
+      if {$x < $bridge_x0 ? ($rail / 2 + $pair) % 2 != 0 : $pair % $channel_feed_every != 0} {
         odb::dbSBox_destroy $box
         incr removed
       }
