@@ -5,7 +5,9 @@
 # branches run on TopMetal1 down the vertical channel to a branch point
 # level with each pair of slice clock pins. Each branch buffer drives its
 # two slices and, behind a delay that matches the slices' own tree,
-# the subtree of the top's registers on its side of the centre line.
+# the subtree of the top's registers on its side of the centre line. The
+# core registers in the horizontal channel, the bridge's among them, have a
+# subtree of their own on a branch from the root along the channel.
 #
 # The divide-by-two, its clock buffer and the test clock select stand at the
 # root and hang on its output. Their AXI clock runs back west on TopMetal2
@@ -53,6 +55,11 @@ set divider_pins {}
 set select_pins {}
 set south_sinks {}
 set north_sinks {}
+set channel_sinks {}
+set channel_low [microns [[[[block] findInst u_slice0] getBBox] yMax]]
+set channel_high [microns [[[[block] findInst u_slice2] getBBox] yMin]]
+set channel_x 0.0
+set channel_y 0.0
 foreach iterm [[port_net $clock_port] getITerms] {
   if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
     continue
@@ -65,15 +72,21 @@ foreach iterm [[port_net $clock_port] getITerms] {
     lappend divider_pins $name
   } elseif {[$inst getName] eq $clock_select_cell} {
     lappend select_pins $name
+  } elseif {[lindex [center_of $inst] 1] > $channel_low && [lindex [center_of $inst] 1] < $channel_high} {
+    lappend channel_sinks $name
+    lassign [center_of $inst] x y
+    set channel_x [expr {$channel_x + $x}]
+    set channel_y [expr {$channel_y + $y}]
   } elseif {[lindex [center_of $inst] 1] < $centre_y} {
     lappend south_sinks $name
   } else {
     lappend north_sinks $name
   }
 }
-puts "clock: [llength $slice_pins] slice pins, [llength $south_sinks] south and\
-  [llength $north_sinks] north sinks, [llength $divider_pins] divider pins and\
+puts "clock: [llength $slice_pins] slice pins, [llength $south_sinks] south,\
+  [llength $north_sinks] north and [llength $channel_sinks] channel sinks, [llength $divider_pins] divider pins and\
   [llength $select_pins] clock select at the root"
+set channel_point [list [expr {$channel_x / [llength $channel_sinks]}] [expr {$channel_y / [llength $channel_sinks]}]]
 if {[llength $slice_pins] != 4 || [llength $divider_pins] != 2 || [llength $select_pins] != 1} {
   error "expected four slice pins, the divider flop with its lockup latch and the test clock select"
 }
@@ -111,8 +124,15 @@ set south_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $s
 set north_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $north_loads] \
   -location $north_point -buffer_name clock_branch_north -net_name clock_branch_north]
 
+# Channel branch: a trunk driver beside the root, and the subtree's root at
+# the channel registers
+set channel_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $channel_sinks] \
+  -location $channel_point -buffer_name clock_top_channel -net_name clock_top_channel]
+set channel_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins "[get_full_name $channel_top]/A"] \
+  -location [list $centre_x $centre_y] -buffer_name clock_branch_channel -net_name clock_branch_channel]
+
 set root_loads [concat "[get_full_name $south_branch]/A" "[get_full_name $north_branch]/A" \
-  $divider_pins $select_pins]
+  "[get_full_name $channel_branch]/A" $divider_pins $select_pins]
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins $root_loads] \
   -location [list $centre_x $centre_y] -buffer_name clock_root -net_name clock_root]
 
@@ -134,12 +154,13 @@ proc output_net_of {inst} {
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_net [output_net_of $entry]
 set axi_branch_net [output_net_of $axi_branch]
+set channel_branch_net [output_net_of $channel_branch]
 set branch_nets [list [output_net_of $root] [output_net_of $south_branch] [output_net_of $north_branch]]
-foreach net [concat [list $trunk_net $axi_branch_net] $branch_nets] {
+foreach net [concat [list $trunk_net $axi_branch_net $channel_branch_net] $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 source tools/layout_hooks.tcl
-keep_nets_on_layers TopMetal2 [list [$trunk_net getName] [$axi_branch_net getName]]
+keep_nets_on_layers TopMetal2 [list [$trunk_net getName] [$axi_branch_net getName] [$channel_branch_net getName]]
 keep_nets_on_layers TopMetal1 [[output_net_of $root] getName]
 # The branch buffers' nets are short horizontal stubs to the slices' Metal3
 # pins. Held to TopMetal1, they ran against its direction and ended on the
@@ -149,7 +170,8 @@ keep_nets_on_layers Metal3-Metal5 [list [[output_net_of $south_branch] getName] 
 
 # The tree's buffers go to legal sites at their points and stay there.
 detailed_placement
-set tree_buffers [list $entry $root $south_branch $north_branch $south_top $north_top $axi_branch $axi_top]
+set tree_buffers [list $entry $root $south_branch $north_branch $south_top $north_top $axi_branch $axi_top \
+  $channel_branch $channel_top]
 foreach buffer $tree_buffers {
   [[block] findInst [get_full_name $buffer]] setPlacementStatus FIRM
 }
@@ -162,7 +184,7 @@ unset_clock_latency [get_pins $slice_pins]
 clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -sink_clustering_size 8 \
   -max_skew 0.1 -apply_ndr none \
   -clk_nets [list [[output_net_of $south_top] getName] [[output_net_of $north_top] getName] \
-    [[output_net_of $axi_top] getName]]
+    [[output_net_of $axi_top] getName] [[output_net_of $channel_top] getName]]
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -208,6 +230,7 @@ set target [expr {$taps + [slice_tree_delay slow] - $extraction_allowance}]
 puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
 level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
 level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north
+level_subtree "[get_full_name $channel_top]/A" $channel_sinks $target $channel_point clock_top_channel
 level_subtree $divider_pins $axi_sinks $target $divider_point clock_divider
 
 # In test mode the select passes the core clock to the AXI registers. That
