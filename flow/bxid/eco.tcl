@@ -3,8 +3,14 @@
 source flow/lib/electrical_eco.tcl
 
 set standing [open_eco_round]
-set slew_margin 0
+# Sign-off's slow corner counts 12% more capacitance than this extraction.
+# The eastern slices' configuration nets run 3 mm along the horizontal
+# channel on repair's own buffers, and at sign-off 13 pins on them came out
+# up to 21% over the slew limit (top_route_43), so the repair keeps 15% of
+# slew in hand.
+set slew_margin 15
 repair_design -cap_margin $capacitance_margin -slew_margin $slew_margin
+report_check_types -max_capacitance -max_slew -violators
 
 # Setup repair on the extracted wires
 # Sign-off read a pair-link path 0.27 ns worse than the flow's extraction
