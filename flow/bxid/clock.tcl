@@ -230,7 +230,11 @@ set target [expr {$taps + [slice_tree_delay slow] - $extraction_allowance}]
 puts [format "clock: slice taps at %.3f ns, top registers aimed at %.3f ns" $taps $target]
 level_subtree "[get_full_name $south_top]/A" $south_sinks $target $south_point clock_top_south
 level_subtree "[get_full_name $north_top]/A" $north_sinks $target $north_point clock_top_north
-level_subtree "[get_full_name $channel_top]/A" $channel_sinks $target $channel_point clock_top_channel
+# The channel's delay cells stand at the root, in front of its branch, so
+# that the branch's 0.9 mm of TopMetal2 ends on the subtree buffer's gate.
+# Ended on a delay cell's small gate, the net broke the kit's cap on metal
+# over gate area, 33,212 against 20,000 (antenna_strict_6).
+level_subtree "[get_full_name $channel_branch]/A" $channel_sinks $target [list $centre_x $centre_y] clock_top_channel
 level_subtree $divider_pins $axi_sinks $target $divider_point clock_divider
 
 # In test mode the select passes the core clock to the AXI registers. That
