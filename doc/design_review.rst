@@ -194,3 +194,53 @@ shows it.
      - A constraints comment said that ``axi_clk`` is divided at the clock root, which release 1.0 did not do.
      - The layout now divides it there, and the reset comment names where each synchroniser stands.
      - constraints of the top, functional mode
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again for its area: the die was set by its height,
+and the margins ran near 24% utilization. Release 1.2 takes the top's
+floorplan and everything after it, with the slices, the RTL and the
+testbench as released. Each row gives a finding, what changed, and the runs
+that settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - row
+     - finding
+     - change
+     - covered by
+   * - W1
+     - The die was set by its height. The north margin was sized for the merger at 50% over 40% of its edge (249.48 um), and the west and east margins were then widened by about 52 um each to square the die.
+     - Each margin is sized for its own units over the share of the edge that they use, with the area that routing adds, the merger along the whole north edge. The die is now set by its width, 3,489.12 um square (12.17 mm2), and south and north are equal.
+     - specification, section Die; ``top_route_45``, ``layout_figures_8``, ``signoff_bxid_10``
+   * - W2
+     - The east margin was sized as if it held only the scan pins' buffers, though the east lane's chains fill its tracks.
+     - Its depth comes from the lane's chains at its tightest cut, the vertical tracks per micron after the router's adjustments, a fifth spare and its two straps.
+     - ``top_route_25``, channel and margin report of ``top_route_45``
+   * - W3
+     - In a narrow west margin the AXI slave and the bridge spread along the edge, and with the eastern slices' configuration chains climbing it the margin's tightest cut reached 96% of Metal2.
+     - The AXI slave and the bridge may use the horizontal channel's west arm, and the eastern slices' configuration buses run straight along the channel. The channel's rails are fed more sparsely under the bridge's buses.
+     - ``top_route_25`` to ``top_route_45`` (run record Top routing)
+   * - W4
+     - The TopMetal1 strap pairs stood at a 72 um pitch from the vertical channel's centre line, so a side margin narrower than about 73 um could hold one net's strap alone and leave the other net's rails unfed.
+     - The pairs repeat over the array only, and each side margin has a pair of its own, wide enough for TopVia2 from the die's straps.
+     - sign-off grid and IR checks, ``ir_share_6``; ``top_route_37`` (straps too narrow for TopVia2)
+   * - W5
+     - The kit's stricter antenna deck was never run on the top's GDS, where the slices' edges can hide antenna faults from the sign-off check.
+     - ``make antenna-strict`` runs the kit's deck and its stricter copy on a merged GDS. Release 1.1 passed the stricter copy and broke the kit's cap on one scan input net (20,008 against 20,000). A slice input with a far driver now gets a buffer beside its pin, and the clock branch along the channel ends on its subtree buffer, not on a delay cell. Release 1.2 passes both decks with no marker.
+     - ``antenna_strict_1``, ``antenna_kit_1``, ``antenna_strict_6``, ``antenna_strict_7`` (run record Top routing)
+   * - W6
+     - The slice's own sign-off reads +0.166 ns of setup at slow and the flat timing +0.042 ns on the same path.
+     - The 124 ps come from the inputs, not from the block. Sign-off reads an older revision of the cell library and scales its slow capacitances by 1.12, and the flat timing reads the flow's extraction. The slice's timing views carry the flow's figure.
+     - ``slice_timing_1``, ``slice_path_1`` (run record Measurements, section Slice margin at two levels)
+   * - W7
+     - The sign-off routing check holds nets with a non-default rule to the LEF's spacing (row V3).
+     - Tried again with sign-off 1.6d, which notes the same. The pending row and ``make rule-spacing`` stand.
+     - ``routing_retry_1``, ``rule_spacing_7``
+   * - W8
+     - The hand-off's port check holds every port of the top's Liberty view to flat timing within 30 ps.
+     - Not mended in release 1.2: ``scan_en``'s view slack is 82.9 ps off, since repair left the pin driving 2.8 mm of wire. A buffer beside the pin kept out of repair is the fix, as for the scan inputs.
+     - ``handoff_8``, signoff/pending row ``handoff_scan_en``

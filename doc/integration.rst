@@ -6,20 +6,23 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_7`` and ``top_route_22`` and the runs named beside each
-figure. The block is signed off at commit 3be47a6, release 1.1. Run
-``make_signoff_4`` rebuilt both layouts from a clean clone and ended SIGNOFF
-PASS at both levels (``signoff_bxid_slice_8``, ``signoff_bxid_9``).
+``slice_route_7`` and ``top_route_45`` and the runs named beside each
+figure. The block is signed off at commit 0438594, release 1.2. Run
+``make_signoff_7`` rebuilt both layouts from a clean clone and ended SIGNOFF
+PASS at both levels (``signoff_bxid_slice_9``, ``signoff_bxid_10``).
 
 Outline
 -------
 
-The block is 3,598.56 um square, with its origin at the south-west corner.
+The block is 3,489.12 um square (12.17 mm2), with its origin at the
+south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_5``). The top's own logic fills the
-margins around them. The supply ring takes 40.32 um (west and east) and
+channel of 56.70 um (``layout_figures_8``). The top's own logic fills the
+margins around them and part of the horizontal channel's west arm. The
+margins are 128.52 um deep on the south and north, 46.56 um on the west and
+64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
 41.58 um (south and north) between the die edge and the core.
 
 Pins
@@ -28,7 +31,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_22``, counted from the west end
+the edge in the routed DEF of ``top_route_45``, counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
 .. list-table::
@@ -41,27 +44,27 @@ the edge in the routed DEF of ``top_route_22``, counted from the west end
      - pins, in order
    * - south
      - Metal2
-     - 3,043.44 to 3,268.56
+     - 2,936.40 to 3,161.52
      - ``hit0_valid``, ``hit0_ready``, ``hit0_data[0]`` to ``[31]``,
        ``hit1_valid``, ``hit1_ready``, ``hit1_data[0]`` to ``[31]``
    * - north
      - Metal2
-     - 1,705.68 to 1,924.08
+     - 1,626.48 to 1,844.88
      - ``seg_valid``, ``seg_ready``, ``seg_data[0]`` to ``[63]``
    * - west
      - Metal3
-     - 1,524.81 to 1,948.17
+     - 1,536.15 to 1,959.51
      - ``s_axi_awaddr[0]`` to ``[12]``, ``s_axi_awready``,
        ``s_axi_awvalid``, ``s_axi_wdata[0]`` to ``[31]``, ``s_axi_wready``,
        ``s_axi_wstrb[0]`` to ``[3]``, ``s_axi_wvalid``, ``s_axi_bready``,
        ``s_axi_bresp[0]`` to ``[1]``, ``s_axi_bvalid``, ``irq``,
-       ``axi_rst_n``, ``rst_n``, ``axi_phase``, ``clk`` (1,733.13),
+       ``axi_rst_n``, ``rst_n``, ``axi_phase``, ``clk`` (1,744.47),
        ``crossing_number[0]`` to ``[11]``, ``s_axi_araddr[0]`` to ``[12]``,
        ``s_axi_arready``, ``s_axi_arvalid``, ``s_axi_rdata[0]`` to ``[31]``,
        ``s_axi_rready``, ``s_axi_rresp[0]`` to ``[1]``, ``s_axi_rvalid``
    * - east
      - Metal3
-     - 1,670.97 to 1,795.29
+     - 1,682.31 to 1,806.63
      - ``scan_en``, ``test_mode``, then ``scan_in[i]`` and ``scan_out[i]``
        interleaved from ``i`` = 0 to 17
    * - (top face)
@@ -91,13 +94,13 @@ straps' ends at the west and east edges.
      - ring sides (centre y, um)
      - x extent (um)
    * - ``VDD``
-     - 135.63 + 90 k, k = 0 to 37 (to 3,465.63)
-     - 17.58 and 3,580.98
-     - 11.32 to 3,584.84, straps and ring
+     - 146.97 + 90 k, k = 0 to 36 (to 3,386.97)
+     - 17.58 and 3,471.36
+     - 11.32 to 3,477.80, straps and ring
    * - ``VSS``
-     - 90.63 + 90 k, k = 0 to 38 (to 3,510.63)
-     - 32.58 and 3,565.98
-     - 11.32 to 3,584.84 for the straps, 26.32 to 3,569.84 for the ring
+     - 101.97 + 90 k, k = 0 to 37 (to 3,431.97)
+     - 32.58 and 3,456.36
+     - 11.32 to 3,477.80 for the straps, 26.32 to 3,462.80 for the ring
 
 The two nets alternate every 45 um. The ring is 10 um wide on TopMetal1 and
 TopMetal2 with 5 um between the nets. Under the TopMetal2 straps, TopMetal1
@@ -107,8 +110,8 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.149% on ``VDD`` at the top (``signoff_bxid_9``) and 0.050% inside a slice
-(``signoff_bxid_slice_8``). With the top's drop at each slice copy added to
+0.155% at the top (``signoff_bxid_10``) and 0.050% inside a slice
+(``signoff_bxid_slice_9``). With the top's drop at each slice copy added to
 the slice's own, at the timer's default activity (0.313 W a slice, far above
 the workload's), the worst cell sees 18.01 mV on ``VSS``, 1.501% of 1.20 V,
 and 15.11 mV (1.259%) on ``VDD`` (``ir_share_5``). The chip's own grid drop comes on top of this and is not
@@ -129,13 +132,13 @@ typical corner (1.20 V, 25 C) in functional mode.
      - run
    * - one slice
      - 34.7 (clock 14.6, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_8``
+     - ``signoff_bxid_slice_9``
    * - the top's own logic
-     - 26.9
-     - ``signoff_bxid_9``
+     - 27.1
+     - ``signoff_bxid_10``
    * - the block, four slices included
-     - 165.8 (138.9 in the four slices)
-     - ``signoff_bxid_9``
+     - 166.0 (138.9 in the four slices)
+     - ``signoff_bxid_10``
 
 That is about 138 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
@@ -169,15 +172,17 @@ path from the pin to a slice tap has the same length and the same buffers.
 Trunk and branches use double width and double spacing. Each branch buffer
 also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
-tree (1.544 ns at slow in its timing view, as the clock stage of
-``top_route_22`` read it). The AXI clock has a branch of its own from the
-root (section AXI clock).
+tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
+adds to the top's subtrees against the placement's estimate
+(``top_route_45``). The core registers in the horizontal channel have a
+subtree of their own on a branch from the root along the channel, and the
+AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_8``, one corner a session). The top's registers come
-0.22 ns after the slices' at slow, within the skew limit. The slice's own
+levels (``clock_report_9``, one corner a session). The top's registers come
+0.045 ns before the slices' at slow, within the skew limit. The slice's own
 tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
-``clk`` pin (``signoff_bxid_slice_8``), inside the planned 1.5 ns.
+``clk`` pin (``signoff_bxid_slice_9``), inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +240,9 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.140 ns after the mean
-of all registers at slow and 0.006 ns before it at fast, and in capture
-0.098 ns after it and 0.013 ns before it (``clock_report_8``).
+AXI arrival there. The AXI registers see their edge 0.146 ns after the mean
+of all registers at slow and 0.052 ns after it at fast, and in capture
+0.151 ns and 0.067 ns after it (``clock_report_9``).
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of
@@ -278,8 +283,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.256 ns after the pin for ``clk`` and 2.135 ns for ``axi_clk`` at
-slow, and 0.992 ns and 0.877 ns at fast (``signoff_bxid_9``). A chip register
+arrival is 2.018 ns after the pin for ``clk`` and 2.233 ns for ``axi_clk`` at
+slow, and 0.879 ns and 0.957 ns at fast (``signoff_bxid_10``). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -433,8 +438,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, where every crossing path meets setup by
-0.684 ns or more at slow and hold by 0.255 ns or more at fast, in every mode
-(``flat_timing_8``).
+0.892 ns or more at slow and hold by 0.116 ns or more at fast, in every mode
+(``flat_timing_9``).
 
 Test mode and scan
 ------------------
@@ -461,7 +466,7 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the routed DEF of ``top_route_22``, one at each change
+     - five in all in the routed DEF of ``top_route_45``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
@@ -479,7 +484,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_8``, ``signoff_bxid_9``).
+(``signoff_bxid_slice_9``, ``signoff_bxid_10``).
 
 Views and how to rebuild them
 -----------------------------
@@ -518,6 +523,13 @@ databases that ``make signoff`` leaves in ``build/``.
      - ``bxid_slice.odb``, ``bxid_slice.def``
      - ``bxid.odb``, ``bxid.def``
 
+In release 1.2 the read-back passed 13 of its 14 checks (``handoff_8``). The
+top's slow Liberty view gives ``scan_en`` a setup slack 82.9 ps below flat
+timing, against the 30 ps allowed, because timing repair left the pin
+driving a wire of 2.8 mm, which the view lumps into the pin. A chip timing
+``scan_en`` against the view sees it 83 ps pessimistic at slow and 68 ps
+optimistic for hold. Every other port is within 7 ps.
+
 The top's netlist instantiates ``bxid_slice``, so a flat timing run reads
 both netlists and both SPEF files. The corners are slow (1.08 V, 125 C),
 typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views are the kit's
@@ -537,13 +549,15 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with extracted parasitics and 5% OCV
-(``signoff_bxid_slice_8``, ``signoff_bxid_9``, both in ``make_signoff_4``).
-Setup has +0.166 ns in the slice and +0.458 ns at the top (func, slow), and
-hold +0.072 ns and +0.118 ns (fast). The flat timing of both levels meets
-func, shift and capture at slow and fast, setup +0.042 ns and hold
-+0.060 ns in func (``flat_timing_8``). DRC and LVS pass at both levels. The
+(``signoff_bxid_slice_9``, ``signoff_bxid_10``, both in ``make_signoff_7``).
+Setup has +0.166 ns in the slice and +0.128 ns at the top (func, slow),
+and hold +0.072 ns and +0.131 ns (fast). The flat timing of both levels
+meets func, shift and capture at slow and fast, setup +0.042 ns and hold
++0.060 ns in func (``flat_timing_9``). DRC and LVS pass at both levels. The
 equivalence of each level's netlists with the RTL is proved with
-``scan_en`` and ``test_mode`` held low (``eq_6``). The testbench, coverage, mutants, the
+``scan_en`` and ``test_mode`` held low (``eq_7``). The kit's antenna deck and
+a stricter copy of it were run on the top's merged GDS (``antenna_strict_7``,
+run record Top routing). The testbench, coverage, mutants, the
 four-state reset check and the scan shift are listed with their runs in the
 specification (section Verification).
 
@@ -556,13 +570,13 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_9``).
+  against the bound of 88 (``signoff_bxid_10``).
 * The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_8``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_9``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_6``).
+  (``eq_7``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

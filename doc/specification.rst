@@ -709,7 +709,7 @@ margin. The front end and the seeder as built take 8 cycles more than their
 rows, so the allowance was cut from 12 to 10 cycles, which still covers the
 overlap hop with five cycles to spare. The testbench's latency run measures 88
 cycles, exactly the bound, so there is no margin left (sign-off figure
-``bench_latency_cycles`` in ``signoff_bxid_9``). Rows in this table that the
+``bench_latency_cycles`` in ``signoff_bxid_10``). Rows in this table that the
 pipeline shares (the hit buffer read ahead overlaps the marker's own write)
 are counted once, as measured.
 
@@ -726,10 +726,11 @@ them is a crossing.
 The AXI clock is divided at the clock root. The divider's output flop, its
 clock buffer and the test-mode clock select stand beside the root buffer in
 the horizontal channel, and the AXI clock runs back west from there to the
-AXI registers in the west margin on a branch of its own (`H-tree`_). The
-AXI subtree is levelled like the top's other subtrees. In ``top_route_22``
-the tree stage put the AXI registers' mean arrival at 2.034 ns at slow,
-against the 2.054 ns aimed at, on the placement's wire estimate.
+AXI registers at the west end of the horizontal channel and in the west
+margin on a branch of its own (`H-tree`_). The AXI subtree is levelled like
+the top's other subtrees. In ``top_route_45`` the tree stage put the AXI
+registers' mean arrival at 1.878 ns at slow with no delay cell, against the
+1.760 ns aimed at, on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
 the toggle in every cycle and drives ``axi_clk`` through a clock buffer and the
@@ -785,9 +786,9 @@ disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
 shift mode's and hold ``scan_en`` at 0. On the routed levels shift and
-capture meet setup by 4.676 ns at slow and hold by 0.060 ns at fast
-(``flat_timing_8`` on ``top_route_22``). Between the AXI and core registers
-capture holds by 0.241 ns (AXI to core) and 0.246 ns (core to AXI) at fast.
+capture meet setup by 3.253 ns at slow and hold by 0.060 ns at fast
+(``flat_timing_9`` on ``top_route_45``). Between the AXI and core registers
+capture holds by 0.257 ns (AXI to core) and 0.116 ns (core to AXI) at fast.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -808,8 +809,13 @@ flop: the core clock south and north of the centre line, the AXI clock, and
 the divider's flop, which hangs on the root. Each group change
 and each chain end gets a lockup latch on the clock of the flop before it, and
 the divider's latch is hung on the divider's own clock, behind its levelling
-cells. In ``top_route_22`` the chains hold 1,788 flops each
-(``scan_shift_5``).
+cells. The core registers in the horizontal channel hang on a subtree of
+their own (`H-tree`_) but keep their place in the south and north groups,
+so a chain passes between that subtree and the south or north one without
+a latch. The subtrees are levelled to the same mean arrival, and the flat
+timing in shift mode holds every path inside the top by 0.145 ns or more at
+fast (``flat_timing_9``). In ``top_route_45`` the chains hold 1,788 flops
+each (``scan_shift_6``).
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -897,7 +903,7 @@ own, so the counts are per unit. They hold no scan flops.
 The three SRAMs add 250,054 um2. The two RTL changes after the freeze (the
 other-drop count and the packed offset-table arrays, see `Status`_) took the
 total down by 2 cells, to 62,467, of which the sign-off command counts
-60,548, leaving out buffers and ties (``signoff_bxid_slice_8``). The seeder
+60,548, leaving out buffers and ties (``signoff_bxid_slice_9``). The seeder
 holds 32 hit registers with their drift arithmetic, and the segment queue 16
 entries with 64-bit segments.
 
@@ -953,8 +959,8 @@ top         10,000             15,260               13,884            10,000    
 block       82,000             265,128              256,076
 =========== ================== ==================== ================= ================== ===============
 
-The slice's figures are from ``signoff_bxid_slice_8`` and the top's from
-``signoff_bxid_9``, whose synthesis of the top gives the 15,260 cells of
+The slice's figures are from ``signoff_bxid_slice_9`` and the top's from
+``signoff_bxid_10``, whose synthesis of the top gives the 15,260 cells of
 ``synth_top``. The block counts four slices and the top. The block is more
 than three times the requirements' estimate of 82,000 cells, and most of the
 difference is in the fit lanes. The top's 15,260 cells hold the slices as
@@ -965,10 +971,11 @@ link, 1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
 The floorplan is sized from the synthesized count with scan flops, never
 from a limit. At 54% utilization the frozen RTL gives a slice of
 1,618.56 x 1,546.02 um, 2,502,327 um2 (`Slice outline`_), and with the
-channels and margins a die of 3,598.56 um square, 12,949,635 um2 (`Die`_).
-These two areas are the goals of the specification's limits for the slice
-and the top, and the routed levels meet them with 2,502,326 um2
-(``signoff_bxid_slice_8``) and 12,949,634 um2 (``signoff_bxid_9``).
+channels and margins release 1.1's die of 3,598.56 um square,
+12,949,635 um2. These two areas are the goals of the specification's limits
+for the slice and the top. Release 1.2 sizes each margin for what it holds
+(`Die`_), and the routed levels meet the goals with 2,502,326 um2
+(``signoff_bxid_slice_9``) and 12,174,158 um2 (``signoff_bxid_10``).
 
 Floorplan
 ---------
@@ -1065,63 +1072,87 @@ the top's logic and the supply ring:
    width   = 40.32 + west + 2 * slice width  + 60.00 + east  + 40.32
    height  = 41.58 + south + 2 * slice height + 56.70 + north + 41.58
 
-The top's first floorplan ran on a slice outline of 1,628.16 x 1,557.36 um
-(an earlier state of the slice) and gave a square die of 3,617.76 um:
+With the frozen slice outline of 1,618.56 x 1,546.02 um the array is
+3,297.12 um wide and 3,148.74 um tall. Each margin is sized for what it
+holds. The north, south and west margins hold their units at 50%
+utilization over the share of the edge that the units use, with each flop
+counted as its scan flop and the area multiplied by what routing added to
+that margin in release 1.1 (repair, hold and lane buffers). The east margin
+holds no unit, only the east lane, so its depth comes from the lane's
+tracks. South and north round up to whole rows, west and east to whole
+sites.
 
 .. list-table::
    :header-rows: 1
 
    * - margin
-     - units
-     - cell area with scan flops (um2)
-     - depth from area (um)
+     - holds
+     - area with scan flops (um2)
+     - growth
+     - share of edge
+     - depth needed (um)
      - depth (um)
    * - south
      - hit inputs, router step 1, pair link
-     - 76,531
-     - 117.18
-     - 117.18
+     - 76,532
+     - 1.27
+     - 0.5
+     - 117.9
+     - 128.52
    * - north
      - merger, segment output
-     - 162,207
-     - 245.70
-     - 245.70
+     - 162,209
+     - 1.30
+     - 1.0
+     - 127.9
+     - 128.52
    * - west
      - AXI slave, bridge, crossing-number pin register
-     - 46,100
-     - 72.96
-     - 125.76
+     - 46,311
+     - 1.42
+     - 0.9
+     - 46.4
+     - 46.56
    * - east
-     - scan pin buffers only
-     - 0
-     - 40.32
-     - 93.12
+     - east lane
+     - 
+     - 
+     - 
+     - 64.3
+     - 64.80
 
-Each margin holds its units at 50% utilization over 40% of its edge, because
-the units gather near their pins and the channel mouths, and is at least
-40 um deep. South and north round up to whole rows, west and east to whole
-sites. For the north margin, ``162,207 / (0.5 x 0.4 x 3,316.32) = 244.6`` um
-gives 65 rows, 245.70 um. The array is then taller than wide (3,534.30 um of
-core against 3,429.60 um), so the west and east margins grow alike, by
-52.80 um each, to make the die square. The supply ring takes 40.32 um (x) and
-41.58 um (y) between die and core.
+For the north margin, ``162,209 x 1.30 / (0.5 x 1.0 x 3,297.12) = 127.9`` um
+gives 34 rows, 128.52 um, so the merger spreads along the whole north edge.
+The east lane's tightest cut, in the south half where the hit inputs'
+chains climb to their legs and to the north, was crossed by 199 chains in
+the first layout of this floorplan (``top_route_25``). Global routing leaves
+``0.8 / 0.48 + 0.9 / 0.48 + 0.95 / 2.28 = 3.958`` vertical tracks per micron
+on Metal2, Metal4 and TopMetal1, so with a fifth of the tracks spare and
+the 2.0 um of each of the margin's two supply straps the lane needs
+``199 x 1.2 / 3.958 + 2 x 2.0 = 64.3`` um.
 
-The frozen slice outline is 1,618.56 x 1,546.02 um, and the routed top
-takes it from the slice's view. The die came out at 3,598.56 um square, with
-margins of 166.08 um (west), 135.36 um (east), 158.76 um (south) and
-291.06 um (north), after the hit pins moved along the south edge and the
-repeater lane took part of the east margin (run record Top routing).
+The die is square and its side is set by the longer direction, here the
+width: ``40.32 + 46.56 + 3,297.12 + 64.80 + 40.32 = 3,489.12`` um. The
+height then has room for 68 rows of margin, two more than south and north
+need, and the shallower south margin takes both, so the two are equal. The
+die is 3,489.12 um square, 12.17 mm2, against 3,598.56 um (12.95 mm2) in
+release 1.1, where the north margin was sized for 40% of its edge (249.48
+um) and the west and east margins were widened to square the die. The
+array's centre, where the clock root stands, is 9.1 um west of the die's
+centre and level with it to 0.1 um.
 
 The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
 2 north-east in R180 and 3 north-west in MX. The units are placed in regions
 named by their instance paths (south, north, west, a 200 um centre region for
 the clock root, and four short regions in the vertical channel beside the
 slice pins they drive), and the regions are removed after global placement so
-that repair can buffer anywhere. The ``axi_phase`` flop is fixed beside its
-west pin before placement, and the divider's output flop, its clock buffer
-and the test clock select in a column 8 um east of the array's centre, beside
-the root buffer. The AXI reset's synchroniser and retiming flop belong to
-the west region.
+that repair can buffer anywhere. The west region also holds the horizontal
+channel's west arm, up to 100 um from the vertical channel, so the AXI
+slave and the bridge sit partly in the arm. The ``axi_phase`` flop is fixed
+beside its west pin before placement, and the divider's output flop, its
+clock buffer and the test clock select in a column 8 um east of the array's
+centre, beside the root buffer. The AXI reset's synchroniser and retiming
+flop belong to the west region.
 
 Channels
 ~~~~~~~~
@@ -1132,8 +1163,10 @@ north slices and the north margin stay on the top's row grid, and 16 rows
 (60.48 um) would exceed the 60 um limit.
 
 The vertical channel holds only router step 2 and the last crossing-number and
-reset flops, each beside the slice pins it drives, and the clock root at the
-centre. Its tracks along the channel are for buses:
+reset flops, each beside the slice pins it drives, the repeaters at the ends
+of the east lane's legs, and the clock root at the centre. The horizontal
+channel's west arm holds part of the AXI slave and the bridge. Its tracks
+along the channel are for buses:
 
 .. list-table::
    :header-rows: 1
@@ -1148,7 +1181,7 @@ centre. Its tracks along the channel are for buses:
      - row links between slices 0 and 1 and between 2 and 3
    * - horizontal
      - 135 each on Metal1, Metal3 and Metal5, 14 on TopMetal2
-     - configuration bus from the west margin, crossing number to the centre, scan
+     - configuration buses of all four slices from the bridge, crossing number to the centre, scan
      - column link between slices 1 and 2
 
 The top's global-route adjustments (Metal2 0.2, Metal4 0.1, TopMetal1 0.05)
@@ -1167,11 +1200,55 @@ overflowed by 7,132 tracks, worst at the south mouth with 460% of what
 detailed routing can fill (``top_route_trial``). The hit pins therefore stand
 along the south edge under the south-east slice, the nets between the south
 margin and the channel or the north margin run round by the east margin on
-placed repeaters, the configuration buses of slices 1 and 2 go round by the
-north and east margins, and the channel carries one narrow strap pair. The
-south mouth then keeps 195 vertical tracks after derating and carries 84
-routes on Metal2 and 101 on Metal4 (``top_route_13``). Every global route of
-the final top ends with no overflow (``top_route_22``).
+placed repeaters, and the channel carries one narrow strap pair.
+
+Release 1.1 also took the configuration buses of slices 1 and 2 round by
+the north and east margins. With the narrower margins of release 1.2 their
+climb took a third of the west margin's vertical tracks, so the AXI slave
+and the bridge may now use the horizontal channel's west arm, and those
+buses run straight along the channel from the bridge. Legs of the east
+lane into the vertical channel are drawn out over 1.75 times their height
+above the slice's outer edge, so that they spread over TopMetal2 across the
+slice instead of detouring through the south mouth, and a repeater at the
+channel's east side joins each to its cells. Signals route from Metal2 up.
+Each strap pair drops a via stack to every rail it crosses, which takes
+about a third of the Metal3 and Metal5 tracks under a strap, so the
+horizontal channel's rails are fed at every fourth strap pair only, and in
+the first 720 um from its west end, where the bridge's buses spread to the
+western slices' pins, every pair feeds every other rail of its net in turn.
+
+In ``top_route_45`` the first global route, which serves only the repair's
+estimates, crosses the tightest cut of each channel and margin as below,
+and the full route after the repair and the antenna route end with no
+overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets by layer
+     - use of the tracks
+   * - vertical channel, south mouth
+     - 77 on Metal2, 81 on Metal4
+     - 62%, 65%
+   * - vertical channel, north mouth
+     - 87 on Metal2, 91 on Metal4
+     - 70%, 73%
+   * - horizontal channel, west end
+     - 80 on Metal3, 81 on Metal5
+     - 59%, 60%
+   * - south margin, tightest (x = 3,390 um)
+     - 166 on Metal3, 144 on Metal5
+     - 54%, 47%
+   * - north margin, tightest (x = 790 um)
+     - 154 on Metal3, 146 on Metal5
+     - 50%, 48%
+   * - west margin, tightest (y = 1,820 um)
+     - 64 on Metal2, 64 on Metal4
+     - 66%, 66%
+   * - east margin (the lane), tightest (y = 620 um)
+     - 101 on Metal2, 97 on Metal4
+     - 75%, 72%
 
 Clock tree and power grid
 -------------------------
@@ -1196,32 +1273,45 @@ branch buffer closer than the rule allows (``top_route_21``).
    :alt: clock tree of the routed top: trunk, root with the divider, branches, AXI branch and subtrees
 
 The root buffer stands at the centre of the slice array, where the two
-channels cross, at (1,815.1, 1,733.1) um. That is 67 um from the die's
-centre, because the north margin is deeper than the south one. The AXI
-clock's divider flop, its clock buffer and the test clock select stand
-within 25 um of the root buffer, and their clock pins hang on the root's
-output. From the select, a trunk-size buffer drives a branch on TopMetal2
-with the trunk's rule back west along the horizontal channel, 1.7 mm to the
-AXI registers in the west margin, where a subtree buffer at their centroid
-feeds their own tree. The figure above comes from ``make pictures``.
+channels cross, at (1,735.4, 1,744.5) um. That is 9.1 um from the die's
+centre, since the east margin is 18 um deeper than the west one for the
+east lane (release 1.1: 67 um, with the north margin far deeper than the
+south). The AXI clock's divider flop, its clock buffer and the test clock
+select stand within 8 um of the die's centre, and their clock pins hang
+on the root's output. From the select, a trunk-size buffer drives a branch
+on TopMetal2 with the trunk's rule back west along the horizontal channel,
+1.56 mm to the AXI registers, which stand at the west end of the channel's
+west arm and in the west margin, where a subtree buffer at their centroid
+feeds their own tree. A third branch of the same kind runs from the root
+along the channel to a subtree over the core registers that stand in the
+horizontal channel, 161 of them, most in the bridge. Hung on the south and
+north subtrees, whose branch points are 800 um away, those registers came
+0.4 ns after the rest and the skew reached 0.595 ns (``top_route_39``). The
+branch's levelling cells stand at the root, so that its 0.9 mm of TopMetal2
+ends on the subtree buffer's gate (``top_route_45``). The figure above comes
+from ``make pictures``.
 
 Each branch buffer drives its two slice clock pins and the root of the subtree
-of the top's own registers on its side of the die. The slice's own tree has
+of the top's own registers on its side of the die, outside the horizontal
+channel. The slice's own tree has
 leaves of at most eight sinks, the kit's fanout limit, and gets delay cells at
 the pin only when its mean insertion at the slow corner falls short of 1.5 ns.
 In ``slice_route_6`` the tree over 8,611 sinks has up to nine levels and
 reached 1.387 ns on the placement's wire estimate, so the tree stage added one
 buffer at the pin. The routed slice reads a mean of 1.483 ns from the clock
-pin at slow (``signoff_bxid_slice_8``), and its slow timing view carries 1.544
-ns, the tree delay that the top's tree stage takes (``top_route_22``). The
+pin at slow (``signoff_bxid_slice_9``), and its slow timing view carries 1.544
+ns, the tree delay that the top's tree stage takes (``top_route_45``). The
 top's subtrees get delay cells in front until the mean arrival at their
 registers equals the taps' arrival plus the tree delay that the slice's slow
-view gives, so the registers of both levels see the same mean edge. The
-divider's flop and its lockup latch hang on the root and are levelled the
-same way, measured at the AXI registers. In ``top_route_22`` they need two
-fine delay cells, where five coarse ones stood at the west entry in
-release 1.0, since the divider, its select and the branch back west now
-hold part of the AXI registers' insertion. Until the top's tree
+view gives, less 0.3 ns, so the registers of both levels see the same mean
+edge once extracted. The placement's estimate reads the top's subtrees,
+which span whole margins, faster than extraction does: without that
+allowance the top's registers came 0.33 ns later against the slices' than
+the tree stage had aimed them (``top_route_36``). The divider's flop and its
+lockup latch hang on the root and are levelled the same way, measured at
+the AXI registers. In ``top_route_45`` they need no delay cell, since the
+divider, its select and the branch back west hold the AXI registers'
+insertion. The channel's subtree takes one delay cell at the root. Until the top's tree
 exists, the constraints give the slice clock pins an ideal latency of -1.5 ns,
 the plan's figure, for the same reason. It serves placement only and is
 removed when the tree is built.
@@ -1242,9 +1332,8 @@ registers. The first pass's slice read 1.610 ns for the last share, with ten
 levels and no delay cell (``slice_route_4``), and the split was revised to
 1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
 1.483 ns (``slice_route_6``), so the split below is the plan's again. The
-flat run of both levels (``clock_report_8`` on ``top_route_22``, one corner
-a session) shows every clock target met, with the AXI registers counted in
-the skew and the insertion delay:
+flat run of both levels (one corner a session) shows every clock target met, with the AXI registers counted in
+the skew and the insertion delay (``clock_report_9`` on ``top_route_45``):
 
 .. list-table::
    :header-rows: 1
@@ -1258,50 +1347,48 @@ the skew and the insertion delay:
      - 60 ps
      - by symmetry
      - 1.1 ps
-     - 0.8 ps
+     - 0.9 ps
    * - skew, all registers of both levels, AXI registers included
      - 0.6 ns
      -
-     - 0.338 ns
-     - 0.261 ns
+     - 0.306 ns
+     - 0.156 ns
    * - pin to tap
      -
      - 1.1 ns
-     - 0.605 ns
+     - 0.624 ns
      -
    * - slice clock pin to register, mean
      -
      - 1.5 ns
-     - 1.483 ns (``signoff_bxid_slice_8``)
-     - 0.648 ns (``signoff_bxid_slice_8``)
+     - 1.483 ns (``signoff_bxid_slice_9``)
+     - 0.648 ns (``signoff_bxid_slice_9``)
    * - insertion delay, latest register
      - at most 5.1 ns
      - 2.6 ns
-     - 2.324 ns
-     - 1.145 ns
+     - 2.269 ns
+     - 1.042 ns
    * - AXI registers, mean arrival in func (capture)
      -
      -
-     - 2.216 (2.173) ns
-     - 0.947 (0.940) ns
+     - 2.217 (2.223) ns
+     - 0.998 (1.012) ns
    * - AXI registers' mean less the mean of all registers, func (capture)
      -
      -
-     - +0.140 (+0.098) ns
-     - -0.006 (-0.013) ns
+     - +0.146 (+0.151) ns
+     - +0.052 (+0.067) ns
 
 The trunk comes in under its share, so the insertion delay keeps 2.8 ns of
 room at slow. In the flat run the slices' registers sit 1.452 ns after their
 taps on average at slow, a little less than in the slice on its own. The
-top's registers are levelled to the slice view's 1.544 ns on the placement's
-wire estimate, and with the extracted wires of the routed top they land
-0.22 ns after the slices' registers on average at slow (2.272 ns against
-2.057 ns, ``clock_report_8``). That accounts for much of the skew, and the
-flat timing of both levels includes it (``flat_timing_8``). The AXI
-registers land between the two, 0.140 ns after the mean of all registers.
-In release 1.0, with the divider at the west entry, they stood 0.173 ns after
-that mean in func and 0.314 ns after it in capture at slow, where the skew
-with them counted was 0.418 ns (``clock_report_4``).
+top's registers land 0.045 ns before the slices' registers on average at
+slow (2.030 ns against 2.075 ns), and the AXI registers 0.146 ns after the
+mean of all registers, which with their 0.07 ns of spread sets the skew
+with them counted. In release 1.1 the top's registers stood 0.22 ns after
+the slices' on average (``clock_report_8``). The figures of this section
+come from ``clock_report_9`` on ``top_route_45``, and the flat timing of
+both levels includes them (``flat_timing_9``).
 
 Power grid
 ~~~~~~~~~~
@@ -1315,12 +1402,21 @@ slice        Metal5 straps over SRAMs     1.6           20          cross the ma
 slice        TopMetal1 straps             4.0           75          the slice's supply pins
 top          TopMetal1 and TopMetal2 ring 10, 5 apart                round the core
 top          Metal1 rails                 0.44          one row     margins and channels
-top          TopMetal1 straps             6.0           36          feed the top's rails
+top          TopMetal1 strap pairs        3.0           72          over the array, feed the top's rails
+top          TopMetal1 strap pair         1.64          one a side  in each side margin, near the core's edge
 top          TopMetal2 straps             10.0          90          whole die, land on the slices' TopMetal1 pins
 ============ ============================ ============= =========== =============================================
 
-In each channel the two nets' TopMetal1 straps stand a quarter pitch either
-side of the centre line, which leaves the centre line for the clock trunk. The
+In the vertical channel the two nets' TopMetal1 straps stand 16 um apart
+either side of the centre line, which leaves the centre line for the clock
+trunk, and the pairs repeat every 72 um from there over the array only. A
+side margin narrower than the pitch could hold one net's strap alone and
+leave the other net's rails unfed, so each side margin has a pair of its
+own near the core's edge, of the least width that TopMetal1 allows, since
+the via stacks under a strap take the vertical tracks that the east lane
+needs. The horizontal channel's rails are fed at every fourth pair, and at
+half the rails of every pair in the first 720 um from its west end (section
+Channels). The
 3% static drop of the requirements is shared as 2% inside a slice and 1% at
 the top, because the two levels' drops add. At the timer's default activity
 the slice's own grid drops 17.70 mV on VSS (1.475%) and the top's own grid
@@ -1334,25 +1430,38 @@ These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
   cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_9``). Any cycle added to the
+  ``bench_latency_cycles`` (``signoff_bxid_10``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
 * The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_8``). The project's own proofs are complete
-  (``eq_6``): the synthesized slice against the RTL with 1,012 of 1,012
+  (``signoff_bxid_slice_9``). The project's own proofs are complete
+  (``eq_7``): the synthesized slice against the RTL with 1,012 of 1,012
   compare points, the placed slice against the synthesized one with 28,923
   and the routed slice against the placed one with 46,137.
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_8``, ``signoff_bxid_9``). Fill and its density are
+  (``signoff_bxid_slice_9``, ``signoff_bxid_10``). Fill and its density are
   left to the chip.
-* In the global route of ``top_route_22`` the router gave up the clock
+* The slice's sign-off reads +0.166 ns of setup at slow with the flow
+  platform's copy of the cell library (revision 0.1.3) and its own
+  extraction. The flat timing reads +0.042 ns on the same path with the
+  kit's library (revision 0.1.4) and the flow's extraction. With the kit's
+  library and sign-off's extraction together, that path reads -0.126 ns
+  (``slice_path_1``, run record Measurements, section Slice margin at two
+  levels). The slice is kept as frozen in release 1.1.
+* The detailed router left 1,499 of the AXI branch's 1,579 um off TopMetal2,
+  where the flow asks it to stay (DRT-9860 in ``top_route_45``). The AXI
+  registers still meet every clock target.
+* The core registers in the horizontal channel share scan chains with the
+  south and north groups without a lockup latch (section Clocks, resets and
+  modes).
+* In the global route of ``top_route_45`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, not to the rule's (``signoff_bxid_9``), so the project's own
+  spacing, not to the rule's (``signoff_bxid_10``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_6``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_7``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
@@ -1437,7 +1546,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
        its activity gives the sign-off power, 34.7 mW a slice and 165.8 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_8``, ``signoff_bxid_9``
+     - ``bench_4``, ``signoff_bxid_slice_9``, ``signoff_bxid_10``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1446,65 +1555,68 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_5``
+     - ``scan_shift_6``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
+     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
+     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low; the sign-off RTL comparison rests 1,051 slice
        compare points on random cycles
-     - ``eq_6``, ``signoff_bxid_slice_8``
+     - ``eq_7``, ``signoff_bxid_slice_9``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_8``
+     - ``flat_timing_9``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_8``
+     - ``clock_report_9``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_5``
+     - ``layout_figures_8``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``, ``ir_share_5``
+     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``, ``ir_share_6``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_8``, ``signoff_bxid_9``
+     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_6``
+     - ``rule_spacing_7``
      - met; stands in for the sign-off routing check
 
 Status
 ------
 
-The design is signed off at commit 3be47a6, release 1.1. Run
-``make_signoff_4`` ran the recorded sign-off (``make signoff
+The design is signed off at commit 0438594, release 1.2. Run
+``make_signoff_7`` ran the recorded sign-off (``make signoff
 SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It rebuilt both
 layouts from the committed files, with the same DEF as ``slice_route_7`` and
-``top_route_22`` in the working copy, and gave SIGNOFF PASS for the slice
-(``signoff_bxid_slice_8``) and for the top (``signoff_bxid_9``). The
-project's own checks passed in the same run: ``scan_shift_5``,
-``flat_timing_8``, ``clock_report_8``, ``layout_figures_5``, ``ir_share_5``,
-``rule_spacing_6`` and the proofs ``eq_6``. Release 1.0 (commit e54d98c,
-``make_signoff_2``) had the AXI clock's divider at the west entry.
+``top_route_45`` in the working copy, and gave SIGNOFF PASS for the slice
+(``signoff_bxid_slice_9``) and for the top (``signoff_bxid_10``). The
+project's own checks passed in the same run: ``scan_shift_6``,
+``flat_timing_9``, ``clock_report_9``, ``layout_figures_8``, ``ir_share_6``,
+``rule_spacing_7`` and the proofs ``eq_7``. Release 1.2 keeps the slices,
+the RTL and the testbench of release 1.1 (commit 3be47a6) and shrinks the
+die from 3,598.56 um to 3,489.12 um square. Release 1.1 divided the AXI
+clock at the root, and release 1.0 (commit e54d98c, ``make_signoff_2``) had
+the divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The last changes before the
@@ -1537,23 +1649,23 @@ check asks for. Two changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells fill it to 56.91% after routing (``layout_figures_5``). The die
-is 3,598.56 um square: a west margin of 166.08 um, an east margin of
-135.36 um, a south margin of 158.76 um and a north margin of 291.06 um
-around two slices and a 60.00 um channel across, and two slices and a
-56.70 um channel up. The north margin is the widest because it holds the
-merger and the output stage, and the east margin carries the lane of
-repeaters between the south margin and the north.
+62,467 cells fill it to 56.91% after routing (``layout_figures_8``). The die
+is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
+128.52 um (south and north) around two slices and a 60.00 um channel
+across, and two slices and a 56.70 um channel up (section Die). The east
+margin carries the lane of repeaters between the south margin and the
+north, and the north margin the merger and the output stage along the
+whole edge.
 
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_8``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
-``signoff_bxid_9``          SIGNOFF PASS; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.458 ns, hold +0.118 ns
+``signoff_bxid_slice_9``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
+``signoff_bxid_10``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.128 ns, hold +0.131 ns
 ``slice_route_7``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
-``top_route_22``            top routed with no overflow and no violations, AXI clock divided at the root; setup +0.521 ns and hold +0.133 ns after extraction
-``flat_timing_8``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
-``scan_shift_5``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``top_route_45``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations; setup +0.387 ns and hold +0.131 ns after extraction
+``flat_timing_9``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
+``scan_shift_6``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

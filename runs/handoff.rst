@@ -552,6 +552,34 @@ branch stubs). In ``make_signoff_4`` (3be47a6, ``top_route_22``)
 ``handoff_7`` passed all 14 checks, the largest port difference 5.9 ps
 (``hit0_ready``, setup), and ``scan_in[16]`` within 3 ps at slow.
 
+Release 1.2 (handoff_8)
+-----------------------
+
+In ``make_signoff_7`` (0438594, ``top_route_45``) 13 of the 14 checks
+passed and the port check failed at one port:
+
+::
+
+   FAIL scan_en setup: flat 0.384, view 0.301, diff -82.9 ps
+   FAIL scan_en hold: flat 0.862, view 0.930, diff 67.8 ps
+   FAIL scan_en setup: flat 3.381, view 3.334, diff -47.6 ps
+   FAIL scan_en hold: flat 0.350, view 0.385, diff 34.7 ps
+   handoff port-slacks bxid: FAIL, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 13 passed, 1 failed
+
+It is the fault that ``scan_in[16]`` had in ``make_signoff_3``: timing
+repair rebuffered ``scan_en``, and the pin on the east edge now drives an
+inverter 2.8 mm away in the north margin (``rebuffer21172`` at 2,387.5,
+3,386.9 um), a wire that the view lumps into the pin's capacitance. Every
+other port stays within 7 ps. Until repair, the pin drives the scan enable
+of every scan flop of the top directly, so the fix is a buffer of its own
+beside the pin, ahead of the enable's tree and kept out of repair, as the
+scan inputs have. A first try in the working copy marked the port net's
+loads dont_touch instead, which at that stage are the scan flops
+themselves, and the clock tree stage stopped on them; it was taken back.
+The fix was not made in release 1.2, whose layout is signed off as it
+stands, and the miss stands in signoff/pending under ``handoff_scan_en``.
+
 Damaged views
 -------------
 

@@ -244,3 +244,50 @@ antenna_strict_fail_2,antenna strict and kit decks (sample layout with two fault
 antenna_route_3,finish,0.552,0.000,0.133,0,0,10475391
 antenna_route_3,sign-off slack and electrical groups,0.316,0.000,0.118,,,
 antenna_strict_5,antenna strict and kit decks (antenna_route_3),,,,,,
+top_route_23,global route (first route; margins from area and tracks; die 3490.08 um),,,,23,,
+top_route_24,global route (first route; side pairs at the core's edge),,,,12,,
+top_route_25,global route (legs drawn out; west margin 96% of Metal2),0.589,,0.125,0,,
+top_route_26,global route (first route; eastern buses along the channel),,,,208,,
+top_route_27,global route (AXI slave and bridge in the west arm; after repair),0.495,,0.051,25,,
+top_route_28,global route (routability-driven placement; after repair),0.514,,0.051,192,,
+top_route_29,global route (west arm beyond the slices' pins; after repair),0.642,,0.047,35,,
+top_route_30,global route (signals from Metal2; after repair),0.623,,0.051,64,,
+top_route_31,global route (channel rails fed at every fourth pair; after repair),0.578,,0.051,31,,
+top_route_32,global route (no feed in the channel's west stretch; after repair),0.630,,0.051,7,,
+top_route_33,global route (west arm from the channel's end; after repair),0.529,,0.051,4,,
+top_route_34,global route (placement density 0.50; router clean; grid check at finish failed),0.676,,0.124,0,0,
+top_route_35,global route (fill patches removed; after repair),,,,1,,
+top_route_36,finish (legs' repeaters at the channel's east side; skew 0.679 ns),0.406,0.000,0.131,0,0,
+top_route_37,finish (top registers aimed 0.3 ns earlier; top drop 63 mV),0.354,0.000,0.110,0,0,
+top_route_38,global route (side straps 2.0 um; top drop 25 mV after finish),0.388,0.000,0.140,0,0,
+top_route_39,finish (diode procedure; skew 0.595 ns),0.320,0.000,0.116,0,0,
+top_route_40,global route (channel subtree; after repair),,,,3,,
+top_route_41,finish (channel's west stretch fed at one pair; top drop 15.3 mV),0.320,0.000,0.105,0,0,
+top_route_42,global route (half the stacks in the stretch, to 900 um; after repair),,,,1,,
+top_route_43,finish (release 1.2 layout),0.479,0.000,0.121,0,0,
+top_route_44,finish (release 1.2 layout; ECO keeps 15% of slew in hand),0.476,0.000,0.116,0,0,
+precheck_top,sign-off electrical and slack groups only (top_route_44),,,,,,
+rebuild_1_1,release 1.1 rebuilt at 0c3d44d (GDS identical),,,,,,
+antenna_strict_6,antenna strict and kit decks (top_route_44; kit deck 1 net over its cap),,,,,,
+top_route_45,finish (release 1.2 layout; channel levelling at the root),0.387,0.000,0.131,0,0,
+antenna_strict_7,antenna strict and kit decks (top_route_45; both pass with no marker),,,,,,
+make_signoff_5,make signoff (stopped when the ECO changed),,,,,,
+make_signoff_6,make signoff (stopped when the clock change came),,,,,,
+make_signoff_7,make signoff,,,,,,
+signoff_bxid_slice_9,sign-off,0.166,0.000,0.072,0,0,1178622
+signoff_bxid_10,sign-off,0.128,0.000,0.131,0,0,440585
+scan_shift_6,scan shift,,,,,,
+flat_timing_9,flat timing func,0.042,0.000,0.060,,,
+flat_timing_9,flat timing shift,3.253,0.000,0.060,,,
+flat_timing_9,flat timing capture,3.253,0.000,0.060,,,
+clock_report_9,clock report,,,,,,
+layout_figures_8,layout figures,,,,,,
+ir_share_6,drop of both levels,,,,,,
+rule_spacing_7,rule spacing,,,,,,
+eq_7,equivalence,,,,,,
+envelope_11,RTL simulation (mean-timer on; 17 crossings),,,,,,
+envelope_12,RTL simulation (mean-timer off; 30 crossings),,,,,,
+ci9,CI rehearsal at 0438594 (13 passed),,,,,,
+handoff_8,hand-off (13 passed; port check fails on scan_en by 82.9 ps),,,,,,
+release_bxid_slice_4,release sign-off,0.166,0.000,0.072,0,0,1178622
+release_bxid_4,release sign-off,0.128,0.000,0.131,0,0,440585

@@ -466,3 +466,23 @@ Earlier runs
    * - ``top_check``
      - top_route_13
      - structure and crossings pass with the entries
+
+Release 1.2 pass (make_signoff_7)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 0438594 rebuilt
+both levels, the slice byte for byte as ``slice_route_7`` and the top as
+``top_route_45``, and ended ``SIGNOFF PASS`` for the slice
+(``signoff_bxid_slice_9``, 29 checks) and the top (``signoff_bxid_10``, 30
+checks), with "all steps passed" for the project's own steps. The top's
+setup reads +0.128 ns at slow, on the path from ``axi_rst_n`` to the
+divider's reset synchroniser at the root, against +0.458 ns in release 1.1,
+and hold +0.131 ns. ``make handoff`` then passed 13 of 14 checks
+(``handoff_8``, the port check open on ``scan_en``, run record Hand-off),
+and ``make release`` ended ``SIGNOFF PASS`` for both levels
+(``release_bxid_slice_4``, 30 checks; ``release_bxid_4``, 31 checks).
+Excerpts stand in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
+runs/release_bxid_slice.txt and runs/release_bxid.txt. Two earlier clean
+clone runs were stopped before they ended, ``make_signoff_5`` when the
+ECO's slew margin came and ``make_signoff_6`` when the channel branch's
+antenna fix came.

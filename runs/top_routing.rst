@@ -843,6 +843,129 @@ Left open on antenna_route_3:
   slice's stage sums change too, and the next ``make signoff`` rebuilds the
   slice, which does not call the procedure. That rebuild was not run.
 
+Release 1.2 (antenna_strict_6, 7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The procedure and the buffers at far slice inputs went into the new
+floorplan (section Release 1.2 below), where 67 slice inputs have a far
+driver, most of them the eastern slices' configuration inputs. On
+top_route_44 the stricter deck found no marker, and the kit's deck marked
+one net, the clock branch from the root along the horizontal channel: 0.9
+mm of TopMetal2 at double width that ended on a delay cell's input, 33,212
+times its gate area against the cap of 20,000 (``Ant.e_TopMetal2``,
+antenna_strict_6, 30 and 34 minutes). The cause was the levelling cell at
+the far end of a thick branch. The channel's levelling cells now stand at
+the root, in front of the branch, which then ends on the subtree buffer's
+gate of 0.73 um2, a ratio of about 5,000 (top_route_45). On the release layout, whose GDS ``make_signoff_7``
+rebuilt byte for byte, both decks pass with no marker (antenna_strict_7,
+27 and 30 minutes).
+
+The slice's own nets were checked in the top's merged GDS as well, since
+the decks read the GDS flat. The 12 buffers behind slice outputs without
+a diode and the scan enable's far diode noted above stand as in release
+1.1, and neither deck marks them.
+
+Release 1.2: a smaller die (top_route_23 to 43)
+-----------------------------------------------
+
+Release 1.1 had a 3,598.56 um die, set by its height: the north margin was
+sized for the merger at 50% over 40% of its edge (249.48 um) and the west
+and east margins were widened by about 52 um each to square the die. For
+release 1.2 each margin is sized for what it holds (specification, section
+Die), with the slices, the RTL and the testbench as released. The whole top
+flow takes two to three minutes on four threads, so every attempt below was
+judged at the tree stage (levelling), at the first global route (overflow
+and the new track report of each channel and margin at its tightest cut),
+after the repair's full route, and on the routed layout with the clock
+report, flat timing and the top's own static drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - change
+     - what it showed
+   * - top_route_23
+     - margins from area and the lane's tracks: south and north 128.52 um, west 46.56 um, east 65.76 um, die 3,490.08 um; a 3 um strap pair in the middle of each side margin
+     - first route over by 23 tracks, all at the vertical channel's south mouth (Metal4 111 of 125): 47 legs of the east lane into the channel found no TopMetal2 track over slice 1 and ran round through the south margin and the mouth (37 in release 1.1)
+   * - top_route_24
+     - side pairs moved to the core's edge, clear of the lane's repeaters
+     - 12 tracks over, spread over the mouth, the north margin's lowest rows and two corners
+   * - top_route_25
+     - legs drawn out 1.75 times their height above the slice's outer edge, with a repeater in the channel at each leg's end
+     - no overflow in the first route; the mouth fell to 71% of Metal4, but the west margin's tightest cut reached 96% of Metal2: 64 configuration chains of the eastern slices climbed it beside 74 nets of the AXI slave spread along the edge. The east lane's tightest cut held 199 chains, the figure that sizes the east margin
+   * - top_route_26
+     - eastern configuration buses in chains along the horizontal channel, narrower side straps (1.64 um), east margin 63.84 um
+     - 208 tracks over: the channel's west end took 259 nets (Metal3 101%), since the buses of both pairs of slices entered it from the west margin
+   * - top_route_27
+     - the AXI slave and the bridge may use the channel's west arm; the eastern buses left to repair, straight along the channel
+     - west margin 75%, channel's west end 61%, but the routes after repair 25 tracks over on Metal1 in the arm beside the western slices' pins. A Metal1 region adjustment over the arm made it worse (21 in the first route)
+   * - top_route_28
+     - routability-driven global placement
+     - 159 and 192 tracks over; dropped
+   * - top_route_29, 30
+     - the arm's region starts beyond the slices' pins; then signals from Metal2 up
+     - the overflow moved to Metal3 (64 tracks) at the columns of the channel's strap pairs between x = 286 and 734 um: each pair's via stacks to the rails take about a third of Metal3 and Metal5 under its straps
+   * - top_route_31, 32
+     - the channel's rails fed at every fourth pair; then at none along the first 720 um
+     - 31 tracks over at the two kept columns in the arm; then 7 at the bridge's west edge
+   * - top_route_33, 34
+     - the arm's region from the channel's west end again; then placement density 0.50 for 0.55
+     - 4 tracks over; then every route of the stage without overflow and no router violation, but the finishing stage's grid check found 252 unconnected Metal5 fill patches left at the removed stacks
+   * - top_route_35, 36
+     - the patches removed with their stacks; then the legs' channel repeaters at the channel's east side, clear of the centre pair
+     - one track over in the channel; then a clean route, with the skew of both levels at 0.679 ns (limit 0.6): the top's registers came 0.36 ns after the tree stage's aim, the slices' 0.03 ns
+   * - top_route_37
+     - the top's registers aimed 0.3 ns earlier at the tree stage
+     - skew 0.313 ns, but the top's own static drop 63 mV: TopVia2 needs 1.9 um of strap, so the 1.64 um side straps were fed only from the ring
+   * - top_route_38
+     - side straps 2.0 um, east margin 64.80 um, die 3,489.12 um
+     - the top's own drop 25 mV against its share of 12 mV, at the bridge's rails in the arm, fed 820 um apart
+   * - top_route_39
+     - the diode procedure and the buffers at far slice inputs (section Antenna checks), one feeding pair in the arm's stretch
+     - drop 11.2 mV, but the skew 0.595 ns: the bridge's core registers in the arm, 800 um from either branch point, came 0.4 ns after the rest
+   * - top_route_40 to 42
+     - a subtree of its own for the core registers in the horizontal channel; feeding of the stretch varied
+     - one to three tracks over at feeding columns in the arm, or a drop of 15 mV with the stretch fed at one pair only
+   * - top_route_43
+     - in the stretch every pair feeds every other rail of its net, in turn
+     - no overflow after repair, no router violation, drop 4.9 mV, skew 0.217 ns; at sign-off's slow corner 13 pins on the eastern slices' configuration nets, 3 mm along the channel on repair's buffers, were up to 21% over the slew limit
+   * - top_route_44
+     - the ECO's electrical repair keeps 15% of slew in hand
+     - the ECO inserted 45 buffers and resized 83 cells, and sign-off's electrical group passes 19 of 19 (``precheck_top``); the kit's antenna deck marks the channel branch, 0.9 mm of TopMetal2 at double width ending on a delay cell's gate: 33,212 times its gate area against the cap of 20,000 (``antenna_strict_6``)
+   * - top_route_45
+     - the channel subtree's levelling cells at the root, in front of its branch, so that the branch ends on the subtree buffer
+     - the release layout: first route 5 tracks over, then no overflow, no router violation; skew 0.206 ns, tap spread 1.1 ps, the top's own drop 4.5 mV
+
+The first route of each stage serves the repair's estimates only. From
+top_route_27 on it prints its overflow and the track report and carries
+on, and the full route after the repair and the antenna route stay held to
+no overflow, as before. In top_route_45 the first route was 5 tracks over
+the adjusted capacity, with real tracks free at every one of those gcell
+edges (GRT-9010).
+
+::
+
+   floorplan: lane 199 chains at 3.958 tracks per um, 64.33 um
+   floorplan: margins south 128.52 north 128.52 west 46.56 east 64.80 um
+   floorplan: slices 1618.56 x 1546.02 um, die 3489.12 x 3489.12 um
+   grid: 45 strap pairs over the array, side pairs at 51.32 and 3437.80 um
+   east lane: 210 nets through 1428 repeaters, at most 18 on a net
+   clock: 4 slice pins, 1126 south, 1941 north and 161 channel sinks, 2 divider pins and 1 clock select at the root
+   clock: slice taps at 0.516 ns, top registers aimed at 1.760 ns
+   clock: clock_top_channel mean arrival 1.808 ns for 1.760 at slow, 1 delay cells
+   antenna: 1562 diodes, at 796 block inputs, 699 gates driven by blocks and 67 buffers of far inputs
+
+The track report of top_route_45's first route at the tightest cut of each
+channel and margin is in the specification, section Channels. The
+measurements against release 1.1 are in the run record Measurements across
+the levels, section Release 1.2 against release 1.1. The first
+floorplan's die already met the area target of 12.2 mm2, so the floorplan
+itself was not designed again. The later runs moved the west margin's
+logic, the channel's power feed and the clock tree until the layout routed
+and met every clock and drop target.
+
 Not run or open
 ---------------
 
@@ -850,7 +973,7 @@ Not run or open
   runs, the flat timing and the clock figures in the run record
   Measurements across the levels.
 - The kit's antenna deck and its stricter copy were run on release 1.1 and
-  on antenna_route_1 to 25 (section on the antenna checks above). The kit's
+  on antenna_route_1 to 3 (section on the antenna checks above). The kit's
   deck fails release 1.1 on one net, and antenna_route_3 is built to mend it.
 - The routed top is proved against the placed one (``make
   equivalence-top-route``, 18,935 compare points), and the placed one
