@@ -137,6 +137,20 @@ foreach port $scan_ports flops $chains {
 }
 close $report
 puts "scan: [llength $order] flops in [llength $chains] chains, $lockups lockup latches"
+
+# The scan enable pin likewise drives a buffer of its own beside it, ahead
+# of every load that the swap gave the pin. Buffer and pin net are kept out
+# of timing repair: repair had replaced the port's buffer with an inverter
+# 2.8 mm from the pin, and that wire made the top's timing view differ from
+# flat timing by 83 ps at the port (release 1.2). The fanout behind the
+# buffer is left to the repairs.
+set enable_term [[block] findBTerm $scan_enable]
+set box [[lindex [$enable_term getBPins] 0] getBBox]
+set enable_buffer [insert_buffer -buffer_cell $scan_enable_buffer -net [get_nets [[$enable_term getNet] getName]] \
+  -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name scan_en_buffer -net_name scan_en_fanout]
+[[block] findInst [get_full_name $enable_buffer]] setDoNotTouch 1
+[$enable_term getNet] setDoNotTouch 1
+puts "scan: $scan_enable drives [llength [[$enable_term getNet] getITerms]] pin through [get_full_name $enable_buffer]"
 global_connect
 require_supplies
 

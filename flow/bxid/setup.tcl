@@ -47,6 +47,7 @@ set scan_band 15.12
 set lockup_latch {sg13g2_dllrq_1 RESET_B}
 set tie_high {sg13g2_tiehi L_HI}
 set scan_port_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_8
 set clock_port clk
 # Scan flop of each plain flop
 set scan_twins {
