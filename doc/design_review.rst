@@ -238,9 +238,9 @@ that settle it.
      - ``slice_timing_1``, ``slice_path_1`` (run record Measurements, section Slice margin at two levels)
    * - W7
      - The sign-off routing check holds nets with a non-default rule to the LEF's spacing (row V3).
-     - Tried again with sign-off 1.6d, which notes the same. The pending row and ``make rule-spacing`` stand.
-     - ``routing_retry_1``, ``rule_spacing_7``
+     - Tried again with sign-off 1.6d, which notes the same, on release 1.1 and on release 1.3. The pending row and ``make rule-spacing`` stand.
+     - ``routing_retry_1``, ``signoff_bxid_11``, ``rule_spacing_7``, ``rule_spacing_8``
    * - W8
      - The hand-off's port check holds every port of the top's Liberty view to flat timing within 30 ps.
-     - Not mended in release 1.2: ``scan_en``'s view slack is 82.9 ps off, since repair left the pin driving 2.8 mm of wire. A buffer beside the pin kept out of repair is the fix, as for the scan inputs.
-     - ``handoff_8``, signoff/pending row ``handoff_scan_en``
+     - Not mended in release 1.2: ``scan_en``'s view slack was 82.9 ps off, since repair left the pin driving 2.8 mm of wire. Release 1.3 puts a buffer beside the pin, kept out of repair with the pin's net, as for the scan inputs; every port is then within 6.3 ps, ``scan_en`` within 3 ps, and the pending row is gone.
+     - ``handoff_8``; ``top_route_46``, ``handoff_9`` (run record Hand-off, section Release 1.3)

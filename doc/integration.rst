@@ -6,10 +6,11 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_7`` and ``top_route_45`` and the runs named beside each
-figure. The block is signed off at commit 0438594, release 1.2. Run
-``make_signoff_7`` rebuilt both layouts from a clean clone and ended SIGNOFF
-PASS at both levels (``signoff_bxid_slice_9``, ``signoff_bxid_10``).
+``slice_route_7`` and ``top_route_46`` and the runs named beside each
+figure. The block is signed off at commit 62df8af, release 1.3. Run
+``make_signoff_8`` rebuilt both layouts from a clean clone and ended SIGNOFF
+PASS at both levels (``signoff_bxid_slice_10``, ``signoff_bxid_11``).
+Release 1.3 has the outline, pins and supplies of release 1.2.
 
 Outline
 -------
@@ -19,7 +20,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_8``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_9``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -31,7 +32,8 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_45``, counted from the west end
+the edge in the routed DEF of ``top_route_46`` (the same as in
+``top_route_45``), counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
 .. list-table::
@@ -110,11 +112,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.155% at the top (``signoff_bxid_10``) and 0.050% inside a slice
-(``signoff_bxid_slice_9``). With the top's drop at each slice copy added to
+0.130% at the top (``signoff_bxid_11``) and 0.050% inside a slice
+(``signoff_bxid_slice_10``). With the top's drop at each slice copy added to
 the slice's own, at the timer's default activity (0.313 W a slice, far above
 the workload's), the worst cell sees 18.01 mV on ``VSS``, 1.501% of 1.20 V,
-and 15.11 mV (1.259%) on ``VDD`` (``ir_share_5``). The chip's own grid drop comes on top of this and is not
+and 15.11 mV (1.259%) on ``VDD`` (``ir_share_7``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -132,19 +134,19 @@ typical corner (1.20 V, 25 C) in functional mode.
      - run
    * - one slice
      - 34.7 (clock 14.6, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_9``
+     - ``signoff_bxid_slice_10``
    * - the top's own logic
-     - 27.1
-     - ``signoff_bxid_10``
+     - 29.8
+     - ``signoff_bxid_11``
    * - the block, four slices included
-     - 166.0 (138.9 in the four slices)
-     - ``signoff_bxid_10``
+     - 168.7 (138.9 in the four slices)
+     - ``signoff_bxid_11``
 
-That is about 138 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 141 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.015 mW a slice and 0.007 mW at the top. No figure was taken at the slow
+0.015 mW a slice and 0.006 mW at the top. No figure was taken at the slow
 or fast corner. The drop analysis above uses the timer's default activity
-instead (1.330 W for the block, ``ir_share_5``), which is a bound for supply sizing rather than a figure of use.
+instead (1.330 W for the block, ``ir_share_7``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -174,15 +176,15 @@ also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
 tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_45``). The core registers in the horizontal channel have a
+(``top_route_46``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_9``, one corner a session). The top's registers come
-0.045 ns before the slices' at slow, within the skew limit. The slice's own
+levels (``clock_report_10``, one corner a session). The top's registers come
+0.041 ns before the slices' at slow, within the skew limit. The slice's own
 tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
-``clk`` pin (``signoff_bxid_slice_9``), inside the planned 1.5 ns.
+``clk`` pin (``signoff_bxid_slice_10``), inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -192,36 +194,36 @@ tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.604 to 0.605
-     - 0.271 to 0.272
+     - 0.628 to 0.629
+     - 0.276 to 0.277
      -
    * - tap spread (ps)
+     - 1.0
      - 1.1
-     - 0.8
      - 60
    * - slice registers, mean (ns)
-     - 2.056 to 2.058
-     - 0.941 to 0.942
+     - 2.080 to 2.081
+     - 0.946 to 0.948
      -
    * - top registers, mean (ns)
-     - 2.272
-     - 1.075
+     - 2.040
+     - 0.948
      -
    * - AXI registers, mean (ns)
-     - 2.216
-     - 0.947
+     - 2.112
+     - 0.923
      -
    * - all registers, mean (ns)
-     - 2.075
-     - 0.953
+     - 2.077
+     - 0.947
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.338
-     - 0.261
+     - 0.244
+     - 0.157
      - 0.6
    * - insertion delay, latest register (ns)
-     - 2.324
-     - 1.145
+     - 2.174
+     - 1.045
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -240,9 +242,10 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.146 ns after the mean
-of all registers at slow and 0.052 ns after it at fast, and in capture
-0.151 ns and 0.067 ns after it (``clock_report_9``).
+AXI arrival there. The AXI registers see their edge 0.035 ns after the mean
+of all registers at slow and 0.024 ns before it at fast, and in capture
+0.018 ns after it at slow and 0.024 ns before it at fast
+(``clock_report_10``).
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of
@@ -283,8 +286,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.018 ns after the pin for ``clk`` and 2.233 ns for ``axi_clk`` at
-slow, and 0.879 ns and 0.957 ns at fast (``signoff_bxid_10``). A chip register
+arrival is 2.063 ns after the pin for ``clk`` and 2.102 ns for ``axi_clk`` at
+slow, and 0.888 ns and 0.869 ns at fast (``signoff_bxid_11``). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -438,8 +441,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, where every crossing path meets setup by
-0.892 ns or more at slow and hold by 0.116 ns or more at fast, in every mode
-(``flat_timing_9``).
+0.948 ns or more at slow and hold by 0.221 ns or more at fast, in every mode
+(``flat_timing_10``).
 
 Test mode and scan
 ------------------
@@ -466,7 +469,7 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the routed DEF of ``top_route_45``, one at each change
+     - five in all in the routed DEF of ``top_route_46``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
@@ -484,7 +487,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_9``, ``signoff_bxid_10``).
+(``signoff_bxid_slice_10``, ``signoff_bxid_11``).
 
 Views and how to rebuild them
 -----------------------------
@@ -523,12 +526,12 @@ databases that ``make signoff`` leaves in ``build/``.
      - ``bxid_slice.odb``, ``bxid_slice.def``
      - ``bxid.odb``, ``bxid.def``
 
-In release 1.2 the read-back passed 13 of its 14 checks (``handoff_8``). The
-top's slow Liberty view gives ``scan_en`` a setup slack 82.9 ps below flat
-timing, against the 30 ps allowed, because timing repair left the pin
-driving a wire of 2.8 mm, which the view lumps into the pin. A chip timing
-``scan_en`` against the view sees it 83 ps pessimistic at slow and 68 ps
-optimistic for hold. Every other port is within 7 ps.
+In release 1.3 the read-back passes all 14 checks (``handoff_9``). The
+top's views give every port's slack within 6.3 ps of flat timing at slow
+and fast, ``scan_en`` within 3 ps: that pin drives only a buffer beside it
+(``scan_en_buffer18476``), which repair leaves alone. In release 1.2 the
+pin drove a wire of 2.8 mm, and the view read its setup slack 82.9 ps
+below flat timing (``handoff_8``).
 
 The top's netlist instantiates ``bxid_slice``, so a flat timing run reads
 both netlists and both SPEF files. The corners are slow (1.08 V, 125 C),
@@ -549,14 +552,14 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with extracted parasitics and 5% OCV
-(``signoff_bxid_slice_9``, ``signoff_bxid_10``, both in ``make_signoff_7``).
-Setup has +0.166 ns in the slice and +0.128 ns at the top (func, slow),
-and hold +0.072 ns and +0.131 ns (fast). The flat timing of both levels
+(``signoff_bxid_slice_10``, ``signoff_bxid_11``, both in ``make_signoff_8``).
+Setup has +0.166 ns in the slice and +0.147 ns at the top (func, slow),
+and hold +0.072 ns and +0.145 ns (fast). The flat timing of both levels
 meets func, shift and capture at slow and fast, setup +0.042 ns and hold
-+0.060 ns in func (``flat_timing_9``). DRC and LVS pass at both levels. The
++0.060 ns in func (``flat_timing_10``). DRC and LVS pass at both levels. The
 equivalence of each level's netlists with the RTL is proved with
-``scan_en`` and ``test_mode`` held low (``eq_7``). The kit's antenna deck and
-a stricter copy of it were run on the top's merged GDS (``antenna_strict_7``,
+``scan_en`` and ``test_mode`` held low (``eq_8``). The kit's antenna deck and
+a stricter copy of it were run on the top's merged GDS (``antenna_strict_8``,
 run record Top routing). The testbench, coverage, mutants, the
 four-state reset check and the scan shift are listed with their runs in the
 specification (section Verification).
@@ -570,13 +573,13 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_10``).
+  against the bound of 88 (``signoff_bxid_11``).
 * The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_9``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_10``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_7``).
+  (``eq_8``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

@@ -728,9 +728,9 @@ clock buffer and the test-mode clock select stand beside the root buffer in
 the horizontal channel, and the AXI clock runs back west from there to the
 AXI registers at the west end of the horizontal channel and in the west
 margin on a branch of its own (`H-tree`_). The AXI subtree is levelled like
-the top's other subtrees. In ``top_route_45`` the tree stage put the AXI
-registers' mean arrival at 1.878 ns at slow with no delay cell, against the
-1.760 ns aimed at, on the placement's wire estimate.
+the top's other subtrees. In ``top_route_46`` the tree stage put the AXI
+registers' mean arrival at 1.826 ns at slow with no delay cell, against the
+1.759 ns aimed at, on the placement's wire estimate.
 
 The divider keeps one toggle flop on ``clk``. The divider's output flop loads
 the toggle in every cycle and drives ``axi_clk`` through a clock buffer and the
@@ -786,9 +786,9 @@ disabled by scan_en) sees such a path. The sign-off command knows only
 ``func`` and ``shift``, so capture is timed by the project's flat timing of
 both levels at the slow and fast corners, with constraints that take the
 shift mode's and hold ``scan_en`` at 0. On the routed levels shift and
-capture meet setup by 3.253 ns at slow and hold by 0.060 ns at fast
-(``flat_timing_9`` on ``top_route_45``). Between the AXI and core registers
-capture holds by 0.257 ns (AXI to core) and 0.116 ns (core to AXI) at fast.
+capture meet setup by 2.755 ns at slow and hold by 0.060 ns at fast
+(``flat_timing_10`` on ``top_route_46``). Between the AXI and core registers
+capture holds by 0.183 ns (AXI to core) and 0.221 ns (core to AXI) at fast.
 
 Clock gates are the kit's ``sg13g2_slgcp_1`` cell with the test enable on
 ``scan_en``. While ``test_mode`` is 1, each asynchronous reset is taken straight
@@ -813,9 +813,9 @@ cells. The core registers in the horizontal channel hang on a subtree of
 their own (`H-tree`_) but keep their place in the south and north groups,
 so a chain passes between that subtree and the south or north one without
 a latch. The subtrees are levelled to the same mean arrival, and the flat
-timing in shift mode holds every path inside the top by 0.145 ns or more at
-fast (``flat_timing_9``). In ``top_route_45`` the chains hold 1,788 flops
-each (``scan_shift_6``).
+timing in shift mode holds every path inside the top by 0.155 ns or more at
+fast (``flat_timing_10``). In ``top_route_46`` the chains hold 1,788 flops
+each (``scan_shift_7``).
 
 SRAMs, clock gates, clock selects, clock buffers and synchronisers appear only
 inside wrapper modules.
@@ -975,7 +975,7 @@ channels and margins release 1.1's die of 3,598.56 um square,
 12,949,635 um2. These two areas are the goals of the specification's limits
 for the slice and the top. Release 1.2 sizes each margin for what it holds
 (`Die`_), and the routed levels meet the goals with 2,502,326 um2
-(``signoff_bxid_slice_9``) and 12,174,158 um2 (``signoff_bxid_10``).
+(``signoff_bxid_slice_9``) and 12,173,958 um2 (``signoff_bxid_10``).
 
 Floorplan
 ---------
@@ -1217,7 +1217,7 @@ horizontal channel's rails are fed at every fourth strap pair only, and in
 the first 720 um from its west end, where the bridge's buses spread to the
 western slices' pins, every pair feeds every other rail of its net in turn.
 
-In ``top_route_45`` the first global route, which serves only the repair's
+In ``top_route_46`` the first global route, which serves only the repair's
 estimates, crosses the tightest cut of each channel and margin as below,
 and the full route after the repair and the antenna route end with no
 overflow.
@@ -1229,26 +1229,26 @@ overflow.
      - nets by layer
      - use of the tracks
    * - vertical channel, south mouth
-     - 77 on Metal2, 81 on Metal4
+     - 78 on Metal2, 81 on Metal4
      - 62%, 65%
    * - vertical channel, north mouth
-     - 87 on Metal2, 91 on Metal4
-     - 70%, 73%
+     - 89 on Metal2, 93 on Metal4
+     - 71%, 74%
    * - horizontal channel, west end
-     - 80 on Metal3, 81 on Metal5
-     - 59%, 60%
+     - 81 on Metal3, 80 on Metal5
+     - 60%, 59%
    * - south margin, tightest (x = 3,390 um)
-     - 166 on Metal3, 144 on Metal5
-     - 54%, 47%
-   * - north margin, tightest (x = 790 um)
-     - 154 on Metal3, 146 on Metal5
-     - 50%, 48%
+     - 167 on Metal3, 146 on Metal5
+     - 55%, 48%
+   * - north margin, tightest (x = 2,390 um)
+     - 163 on Metal3, 142 on Metal5
+     - 53%, 46%
    * - west margin, tightest (y = 1,820 um)
-     - 64 on Metal2, 64 on Metal4
-     - 66%, 66%
-   * - east margin (the lane), tightest (y = 620 um)
-     - 101 on Metal2, 97 on Metal4
-     - 75%, 72%
+     - 75 on Metal2, 67 on Metal4
+     - 77%, 69%
+   * - east margin (the lane), tightest (y = 220 um)
+     - 89 on Metal2, 96 on Metal4
+     - 66%, 71%
 
 Clock tree and power grid
 -------------------------
@@ -1288,7 +1288,8 @@ horizontal channel, 161 of them, most in the bridge. Hung on the south and
 north subtrees, whose branch points are 800 um away, those registers came
 0.4 ns after the rest and the skew reached 0.595 ns (``top_route_39``). The
 branch's levelling cells stand at the root, so that its 0.9 mm of TopMetal2
-ends on the subtree buffer's gate (``top_route_45``). The figure above comes
+ends on the subtree buffer's gate (``top_route_45``, and again in
+``top_route_46``). The figure above comes
 from ``make pictures``.
 
 Each branch buffer drives its two slice clock pins and the root of the subtree
@@ -1300,7 +1301,7 @@ In ``slice_route_6`` the tree over 8,611 sinks has up to nine levels and
 reached 1.387 ns on the placement's wire estimate, so the tree stage added one
 buffer at the pin. The routed slice reads a mean of 1.483 ns from the clock
 pin at slow (``signoff_bxid_slice_9``), and its slow timing view carries 1.544
-ns, the tree delay that the top's tree stage takes (``top_route_45``). The
+ns, the tree delay that the top's tree stage takes (``top_route_46``). The
 top's subtrees get delay cells in front until the mean arrival at their
 registers equals the taps' arrival plus the tree delay that the slice's slow
 view gives, less 0.3 ns, so the registers of both levels see the same mean
@@ -1309,7 +1310,7 @@ which span whole margins, faster than extraction does: without that
 allowance the top's registers came 0.33 ns later against the slices' than
 the tree stage had aimed them (``top_route_36``). The divider's flop and its
 lockup latch hang on the root and are levelled the same way, measured at
-the AXI registers. In ``top_route_45`` they need no delay cell, since the
+the AXI registers. In ``top_route_46`` they need no delay cell, since the
 divider, its select and the branch back west hold the AXI registers'
 insertion. The channel's subtree takes one delay cell at the root. Until the top's tree
 exists, the constraints give the slice clock pins an ideal latency of -1.5 ns,
@@ -1333,7 +1334,7 @@ levels and no delay cell (``slice_route_4``), and the split was revised to
 1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
 1.483 ns (``slice_route_6``), so the split below is the plan's again. The
 flat run of both levels (one corner a session) shows every clock target met, with the AXI registers counted in
-the skew and the insertion delay (``clock_report_9`` on ``top_route_45``):
+the skew and the insertion delay (``clock_report_10`` on ``top_route_46``):
 
 .. list-table::
    :header-rows: 1
@@ -1346,49 +1347,52 @@ the skew and the insertion delay (``clock_report_9`` on ``top_route_45``):
    * - spread of the four taps
      - 60 ps
      - by symmetry
+     - 1.0 ps
      - 1.1 ps
-     - 0.9 ps
    * - skew, all registers of both levels, AXI registers included
      - 0.6 ns
      -
-     - 0.306 ns
-     - 0.156 ns
+     - 0.244 ns
+     - 0.157 ns
    * - pin to tap
      -
      - 1.1 ns
-     - 0.624 ns
+     - 0.628 ns
      -
    * - slice clock pin to register, mean
      -
      - 1.5 ns
-     - 1.483 ns (``signoff_bxid_slice_9``)
-     - 0.648 ns (``signoff_bxid_slice_9``)
+     - 1.483 ns (``signoff_bxid_slice_10``)
+     - 0.648 ns (``signoff_bxid_slice_10``)
    * - insertion delay, latest register
      - at most 5.1 ns
      - 2.6 ns
-     - 2.269 ns
-     - 1.042 ns
+     - 2.174 ns
+     - 1.045 ns
    * - AXI registers, mean arrival in func (capture)
      -
      -
-     - 2.217 (2.223) ns
-     - 0.998 (1.012) ns
+     - 2.112 (2.096) ns
+     - 0.923 (0.923) ns
    * - AXI registers' mean less the mean of all registers, func (capture)
      -
      -
-     - +0.146 (+0.151) ns
-     - +0.052 (+0.067) ns
+     - +0.035 (+0.018) ns
+     - -0.024 (-0.024) ns
 
-The trunk comes in under its share, so the insertion delay keeps 2.8 ns of
-room at slow. In the flat run the slices' registers sit 1.452 ns after their
+The trunk comes in under its share, so the insertion delay keeps 2.9 ns of
+room at slow. In the flat run the slices' registers sit 1.453 ns after their
 taps on average at slow, a little less than in the slice on its own. The
-top's registers land 0.045 ns before the slices' registers on average at
-slow (2.030 ns against 2.075 ns), and the AXI registers 0.146 ns after the
-mean of all registers, which with their 0.07 ns of spread sets the skew
-with them counted. In release 1.1 the top's registers stood 0.22 ns after
-the slices' on average (``clock_report_8``). The figures of this section
-come from ``clock_report_9`` on ``top_route_45``, and the flat timing of
-both levels includes them (``flat_timing_9``).
+top's registers land 0.041 ns before the slices' registers on average at
+slow (2.040 ns against 2.081 ns), and the AXI registers 0.035 ns after the
+mean of all registers, with 0.046 ns of spread among them; the skew is set
+by the top's earliest register (1.930 ns) against the slices' latest
+(2.174 ns). In release 1.2 the AXI registers stood 0.146 ns after the mean
+and set the skew of 0.306 ns (``clock_report_9``), and in release 1.1 the
+top's registers stood 0.22 ns after the slices' on average
+(``clock_report_8``). The figures of this section come from
+``clock_report_10`` on ``top_route_46``, and the flat timing of both levels
+includes them (``flat_timing_10``).
 
 Power grid
 ~~~~~~~~~~
@@ -1449,19 +1453,20 @@ These targets are met, each with a caveat:
   library and sign-off's extraction together, that path reads -0.126 ns
   (``slice_path_1``, run record Measurements, section Slice margin at two
   levels). The slice is kept as frozen in release 1.1.
-* The detailed router left 1,499 of the AXI branch's 1,579 um off TopMetal2,
-  where the flow asks it to stay (DRT-9860 in ``top_route_45``). The AXI
-  registers still meet every clock target.
+* The detailed router reports the AXI branch off the layers that the flow
+  asks for (DRT-9860 in ``top_route_46``): 21 of its 1,704 um, at its ends,
+  lie below TopMetal2 (in ``top_route_45``, 1,499 of 1,579 um). The AXI
+  registers meet every clock target.
 * The core registers in the horizontal channel share scan chains with the
   south and north groups without a lockup latch (section Clocks, resets and
   modes).
-* In the global route of ``top_route_45`` the router gave up the clock
+* In the global route of ``top_route_46`` (as of ``top_route_45``) the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, not to the rule's (``signoff_bxid_10``), so the project's own
+  spacing, not to the rule's (``signoff_bxid_11``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_7``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_8``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
@@ -1544,9 +1549,9 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - covered
    * - sustained workload, throughput and activity for power
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
-       its activity gives the sign-off power, 34.7 mW a slice and 165.8 mW
+       its activity gives the sign-off power, 34.7 mW a slice and 168.7 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_9``, ``signoff_bxid_10``
+     - ``bench_4``, ``signoff_bxid_slice_10``, ``signoff_bxid_11``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1555,68 +1560,72 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_6``
+     - ``scan_shift_7``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
+     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
+     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low; the sign-off RTL comparison rests 1,051 slice
        compare points on random cycles
-     - ``eq_7``, ``signoff_bxid_slice_9``
+     - ``eq_8``, ``signoff_bxid_slice_10``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_9``
+     - ``flat_timing_10``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_9``
+     - ``clock_report_10``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_8``
+     - ``layout_figures_9``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``, ``ir_share_6``
+     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``, ``ir_share_7``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_9``, ``signoff_bxid_10``
+     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_7``
+     - ``rule_spacing_8``
      - met; stands in for the sign-off routing check
 
 Status
 ------
 
-The design is signed off at commit 0438594, release 1.2. Run
-``make_signoff_7`` ran the recorded sign-off (``make signoff
+The design is signed off at commit 62df8af, release 1.3. Run
+``make_signoff_8`` ran the recorded sign-off (``make signoff
 SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It rebuilt both
 layouts from the committed files, with the same DEF as ``slice_route_7`` and
-``top_route_45`` in the working copy, and gave SIGNOFF PASS for the slice
-(``signoff_bxid_slice_9``) and for the top (``signoff_bxid_10``). The
-project's own checks passed in the same run: ``scan_shift_6``,
-``flat_timing_9``, ``clock_report_9``, ``layout_figures_8``, ``ir_share_6``,
-``rule_spacing_7`` and the proofs ``eq_7``. Release 1.2 keeps the slices,
-the RTL and the testbench of release 1.1 (commit 3be47a6) and shrinks the
-die from 3,598.56 um to 3,489.12 um square. Release 1.1 divided the AXI
-clock at the root, and release 1.0 (commit e54d98c, ``make_signoff_2``) had
-the divider at the west entry.
+``top_route_46`` in the working copy, and gave SIGNOFF PASS for the slice
+(``signoff_bxid_slice_10``) and for the top (``signoff_bxid_11``). The
+project's own checks passed in the same run: ``scan_shift_7``,
+``flat_timing_10``, ``clock_report_10``, ``layout_figures_9``, ``ir_share_7``,
+``rule_spacing_8`` and the proofs ``eq_8``, and ``make handoff`` passed all
+14 checks (``handoff_9``). Release 1.3 keeps the floorplan of release 1.2
+(commit 0438594, ``make_signoff_7``) and adds a buffer beside the
+``scan_en`` pin, kept out of timing repair, without which the top's view
+read that port's slack 82.9 ps off flat timing (``handoff_8``). Release 1.2
+kept the slices, the RTL and the testbench of release 1.1 (commit 3be47a6)
+and shrank the die from 3,598.56 um to 3,489.12 um square. Release 1.1
+divided the AXI clock at the root, and release 1.0 (commit e54d98c,
+``make_signoff_2``) had the divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The last changes before the
@@ -1660,12 +1669,12 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_9``    SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
-``signoff_bxid_10``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.128 ns, hold +0.131 ns
+``signoff_bxid_slice_10``   SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
+``signoff_bxid_11``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.147 ns, hold +0.145 ns
 ``slice_route_7``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
-``top_route_45``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations; setup +0.387 ns and hold +0.131 ns after extraction
-``flat_timing_9``           both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
-``scan_shift_6``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``top_route_46``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations; setup +0.430 ns and hold +0.154 ns after extraction
+``flat_timing_10``          both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
+``scan_shift_7``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

@@ -578,7 +578,32 @@ scan inputs have. A first try in the working copy marked the port net's
 loads dont_touch instead, which at that stage are the scan flops
 themselves, and the clock tree stage stopped on them; it was taken back.
 The fix was not made in release 1.2, whose layout is signed off as it
-stands, and the miss stands in signoff/pending under ``handoff_scan_en``.
+stands; the miss stood in signoff/pending under ``handoff_scan_en`` until
+release 1.3 passed the check (next section).
+
+Release 1.3 (handoff_9)
+-----------------------
+
+Release 1.3 (62df8af) makes that fix: after the scan flops are swapped in
+and stitched, the flow's placement stage puts a buffer (``sg13g2_buf_8``)
+beside the ``scan_en`` pin, ahead of every load that the pin then has, and
+holds the buffer and the pin's net dont_touch, so that repair builds the
+enable's tree behind the buffer and leaves the pin alone. In the routed DEF
+of ``top_route_46`` the pin drives ``scan_en_buffer18476`` at (3,442.08,
+1,678.32) um, 46 um from the pin, and nothing else. The port net alone is
+held, not its loads, which are the scan flops. In ``make_signoff_8`` (a
+clean clone of 62df8af) ``make handoff`` passed all 14 checks:
+
+::
+
+   largest difference of a port 6.3 ps (scan_out[16] setup), 0 over the tolerance
+   largest difference of a port 3.9 ps (hit0_ready setup), 0 over the tolerance
+   handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 14 passed, 0 failed
+
+``scan_en`` now reads setup 0.675 ns flat against 0.677 ns in the view at
+slow, and hold 0.706 against 0.703 ns, 2 to 3 ps apart (release 1.2: 82.9
+and 67.8 ps). The first line is the slow corner, the second the fast one.
 
 Damaged views
 -------------

@@ -291,3 +291,22 @@ ci9,CI rehearsal at 0438594 (13 passed),,,,,,
 handoff_8,hand-off (13 passed; port check fails on scan_en by 82.9 ps),,,,,,
 release_bxid_slice_4,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_4,release sign-off,0.128,0.000,0.131,0,0,440585
+top_route_46,finish (release 1.3 layout; scan_en buffer beside its pin),0.430,0.000,0.154,0,0,
+antenna_strict_8,antenna strict and kit decks (top_route_46; both pass with no marker),,,,,,
+make_signoff_8,make signoff,,,,,,
+signoff_bxid_slice_10,sign-off,0.166,0.000,0.072,0,0,1178622
+signoff_bxid_11,sign-off,0.147,0.000,0.145,0,0,439107
+scan_shift_7,scan shift,,,,,,
+flat_timing_10,flat timing func,0.042,0.000,0.060,,,
+flat_timing_10,flat timing shift,2.755,0.000,0.060,,,
+flat_timing_10,flat timing capture,2.755,0.000,0.060,,,
+clock_report_10,clock report,,,,,,
+layout_figures_9,layout figures,,,,,,
+ir_share_7,drop of both levels,,,,,,
+rule_spacing_8,rule spacing,,,,,,
+eq_8,equivalence,,,,,,
+envelope_13,RTL simulation (mean-timer on; 17 crossings),,,,,,
+envelope_14,RTL simulation (mean-timer off; 30 crossings),,,,,,
+handoff_9,hand-off (14 passed),,,,,,
+release_bxid_slice_5,release sign-off,0.166,0.000,0.072,0,0,1178622
+release_bxid_5,release sign-off,0.147,0.000,0.145,0,0,439107

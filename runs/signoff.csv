@@ -3,19 +3,19 @@ bxid,bench_fit_interval_cycles,5.69
 bxid,bench_latency_cycles,88
 bxid,bench_pass_interval_cycles,3.98
 bxid,bench_refit_fraction,0.3
-bxid,cell_area_um2,440585
+bxid,cell_area_um2,439107
 bxid,core_area_um2,1.16085e+07
 bxid,die_area_um2,1.2174e+07
 bxid,excepted_endpoints,1052
 bxid,exceptions,9
-bxid,hold_slack_ns,0.130654
+bxid,hold_slack_ns,0.145321
 bxid,max_delays_ns,13
 bxid,period_ns,7.518
-bxid,power_mw,165.994
-bxid,setup_slack_ns,0.127924
+bxid,power_mw,168.674
+bxid,setup_slack_ns,0.147436
 bxid,synth_cells,15260
 bxid,timed_endpoints,17126
-bxid,wire_length_um,3.11068e+06
+bxid,wire_length_um,3.11138e+06
 bxid_slice,bench_fit_interval_cycles,5.69
 bxid_slice,bench_latency_cycles,88
 bxid_slice,bench_pass_interval_cycles,3.98

@@ -481,8 +481,30 @@ and hold +0.131 ns. ``make handoff`` then passed 13 of 14 checks
 (``handoff_8``, the port check open on ``scan_en``, run record Hand-off),
 and ``make release`` ended ``SIGNOFF PASS`` for both levels
 (``release_bxid_slice_4``, 30 checks; ``release_bxid_4``, 31 checks).
-Excerpts stand in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
-runs/release_bxid_slice.txt and runs/release_bxid.txt. Two earlier clean
+Excerpts stood in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
+runs/release_bxid_slice.txt and runs/release_bxid.txt until release 1.3
+(commit a90a7f3 holds them). Two earlier clean
 clone runs were stopped before they ended, ``make_signoff_5`` when the
 ECO's slew margin came and ``make_signoff_6`` when the channel branch's
 antenna fix came.
+
+Release 1.3 pass (make_signoff_8)
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 62df8af took
+66 minutes. It rebuilt the slice byte for byte as in release 1.2
+(``slice_route_7``) and the top as ``top_route_46`` (its GDS equal to the
+working copy's, sha256 b62187b0...), and ended ``SIGNOFF PASS`` for the
+slice (``signoff_bxid_slice_10``, 29 checks) and the top
+(``signoff_bxid_11``, 30 checks), with "all steps passed" for the project's
+own steps. The top's setup reads +0.147 ns at slow, again on the path from
+``axi_rst_n`` to the divider's reset synchroniser at the root, and hold
++0.145 ns at fast, from the divider flop to its lockup latch. The sign-off
+routing check notes again that nets with a non-default rule were held to
+the LEF's spacing (pending row ``clock_rule_spacing``). ``make handoff``
+then passed all 14 checks (``handoff_9``), and ``make release`` ended
+``SIGNOFF PASS`` for both levels (``release_bxid_slice_5``, 30 checks;
+``release_bxid_5``, 31 checks) in 25 minutes. The excerpts in
+runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
+runs/release_bxid_slice.txt and runs/release_bxid.txt are now those of
+release 1.3.

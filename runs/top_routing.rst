@@ -966,6 +966,43 @@ itself was not designed again. The later runs moved the west margin's
 logic, the channel's power feed and the clock tree until the layout routed
 and met every clock and drop target.
 
+Release 1.3: a buffer at the scan enable pin (top_route_46)
+-----------------------------------------------------------
+
+Release 1.2's hand-off port check failed on ``scan_en`` (run record
+Hand-off, section Release 1.2): the setup repair of the repair stage had
+replaced the port buffer with an inverter 2.8 mm from the pin. At the
+placement stage, after the scan flops are swapped in and stitched, the pin
+now drives a buffer (``sg13g2_buf_8``) placed beside it, ahead of all the
+loads that the pin then has (the port buffer from global placement and the
+top's scan flops), and the buffer and the pin's net are held dont_touch.
+The enable's tree is left to the repairs behind the buffer. Nothing else
+changed, so the floorplan, pins, grid, lane and clock tree are built by the
+same scripts as in top_route_45; the placement around the new buffer
+differs, and the layout with it.
+
+::
+
+   scan: scan_en drives 1 pin through scan_en_buffer18476
+   east lane: 210 nets through 1428 repeaters, at most 18 on a net
+   clock: 4 slice pins, 1126 south, 1941 north and 161 channel sinks, 2 divider pins and 1 clock select at the root
+   clock: slice taps at 0.515 ns, top registers aimed at 1.759 ns
+   clock: clock_top_channel mean arrival 1.767 ns for 1.759 at slow, 1 delay cells
+   antenna: 1561 diodes, at 796 block inputs, 699 gates driven by blocks and 66 buffers of far inputs
+
+The first route was 14 tracks over the adjusted capacity (top_route_45: 5),
+printed as before; the route after the repair and the antenna route had no
+overflow, and the detailed route and the ECO's route no violation. After
+extraction the flow reads setup +0.430 ns and hold +0.154 ns. The router
+again gave up the trunk rule on the two branch stubs (GRT-0273) and
+reports the AXI branch off its layers (DRT-9860), but only 21 of its
+1,704 um lie below TopMetal2 now (top_route_45: 1,499 of 1,579 um). The
+whole flow from the floorplan to the GDS took 1.5 minutes at four threads.
+Its channel and margin cuts are in the specification, section Channels;
+the clean clone's sign-off of this layout is ``make_signoff_8``. The kit's
+antenna deck and its stricter copy found no marker on its GDS
+(``antenna_strict_8``, 35 and 39 minutes).
+
 Not run or open
 ---------------
 
