@@ -126,6 +126,16 @@ signoff/pending lists what is open:
   (`rule_spacing_4`). Tapered pin accesses, the rules' widths and the cut
   layers are not checked by it.
 
+- `kit_library_timing` (the project's own row): the slice's worst setup
+  path, a fit lane's moment sum, reads -0.126 ns at the slow corner with the
+  kit's cell library (revision 0.1.4) and sign-off's slow extraction
+  (`slice_path_1`, run record Measurements, section Slice margin at two
+  levels). Sign-off names no corner in the project's configuration and
+  times with the flow platform's copy of the library (revision 0.1.3), with
+  which the slice passes at +0.166 ns (`signoff_bxid_slice_10`). Release
+  1.4 is to time both levels with the kit's library at every corner and
+  close them there.
+
 The project's own die-area target of release 1.2, a square die of at most
 12.2 mm2, is met with 12.17 mm2 (`signoff_bxid_10`, and the same die in
 `signoff_bxid_11`), so its row is gone. The project's row
