@@ -10,6 +10,28 @@ synth = "build/bxid/synth/bxid.v"
 def = "build/bxid/10_finish.def"
 gds = "build/bxid/bxid.gds"
 
+
+# Corners: every corner times the kit's standard-cell library in libs.ref,
+# the one that synthesis and layout use, with sign-off's extraction at that
+# corner's RC (max at slow, min at fast)
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
