@@ -103,6 +103,10 @@ SLICE_SCRIPT_12_finish       := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
 SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 11_1_eco 12_finish
 SLICE_TREE_STAGES := 10_global_route 11_detail_route 11_1_eco 12_finish
+# The ECO reads the detailed route at sign-off's RC corners.
+SLICE_INPUTS_11_1_eco     := scripts/extract_corners.tcl
+SLICE_PARASITICS_11_1_eco := $(SLICE_OUT)/route.txt
+SLICE_ENV_11_1_eco        := ECO_SPEF=$(SLICE_OUT)/route
 
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
@@ -116,10 +120,10 @@ $(SLICE_OUT)/%.odb: override THREADS := $(SLICE_THREADS)
 define slice_stage
 $(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST) $(SLICE_SDC)) \
-	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2),$(SLICE_THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
+	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2) $(SLICE_INPUTS_$2),$(SLICE_THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
 
-$(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
-	$(slice_stage_env) $(if $(filter $2,$(SLICE_FAST_STAGES)),LIBS_FAST='$(LIBS_fast)') \
+$(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum $(SLICE_PARASITICS_$2) | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
+	$(slice_stage_env) $(if $(filter $2,$(SLICE_FAST_STAGES)),LIBS_FAST='$(LIBS_fast)') $(SLICE_ENV_$2) \
 	  $(if $(filter $2,$(SLICE_TREE_STAGES)),CLOCK_TREE_BUILT=1) STAGE=$2 STAGE_SCRIPT=$(SLICE_SCRIPT_$2) \
 	  STAGE_INPUT=$(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST)) \
 	  $$(call run_layout,flow/lib/run_stage.tcl,$(SLICE_OUT)/$2.log)
@@ -138,24 +142,45 @@ $(eval $(call slice_stage,10_global_route,11_detail_route))
 $(eval $(call slice_stage,11_detail_route,11_1_eco))
 $(eval $(call slice_stage,11_1_eco,12_finish))
 
+# Extraction at sign-off's RC corners
+# scripts/extract_corners.tcl runs in openroad, as sign-off's extraction
+# does, on a routed DEF, and writes PREFIX_slow.spef, PREFIX_typ.spef and
+# PREFIX_fast.spef with PREFIX.txt. The slice's ECO reads the detailed
+# route's; views, flat timing and reports read the finished layout's.
+RC_CORNERS := slow typ fast
+# $(call extract_corners,DEF,LEFS,PREFIX)
+extract_corners = DEF=$1 LEFS='$2' RCX_RULES=$(RCX_RULES) OUT=$3 \
+  openroad -no_splash -no_init -threads 1 -exit scripts/extract_corners.tcl > $3.log 2>&1 \
+  || { tail -5 $3.log; exit 1; }
+SLICE_EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+
+$(SLICE_OUT)/route.txt: $(SLICE_OUT)/11_detail_route.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(SLICE_OUT)/11_detail_route.def,$(SLICE_EXTRACT_LEFS),$(SLICE_OUT)/route)
+
+$(SLICE_OUT)/final.txt: $(SLICE_OUT)/12_finish.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(SLICE_OUT)/12_finish.def,$(SLICE_EXTRACT_LEFS),$(SLICE_OUT)/final)
+
+$(foreach corner,$(RC_CORNERS),$(SLICE_OUT)/final_$(corner).spef): $(SLICE_OUT)/final.txt
+
 place-slice: $(SLICE_OUT)/8_detail_place.odb
 clock-slice: $(SLICE_OUT)/9_clock.odb
 route-slice: $(SLICE_OUT)/11_detail_route.odb
-finish-slice: $(SLICE_OUT)/12_finish.odb
+finish-slice: $(SLICE_OUT)/12_finish.odb $(SLICE_OUT)/final.txt
 
 # Timing views and abstract of the slice
 # Each corner is written in a session of its own, from constraints without
 # the driving cells, which name the slow library. Until the slice is routed,
 # the views come from the placed database and are estimates.
 ABSTRACT_STAGE ?= 12_finish
-ABSTRACT_SPEF  := $(if $(filter 12_finish,$(ABSTRACT_STAGE)),$(SLICE_OUT)/final.spef)
+ABSTRACT_SPEF   = $(if $(filter 12_finish,$(ABSTRACT_STAGE)),$(SLICE_OUT)/final_$*.spef)
 SLICE_CORNERS  := slow typ fast
 
 $(SLICE_OUT)/abstract.sdc: $(SLICE_SDC)
 	mkdir -p $(dir $@)
 	grep -v 'set_driving_cell' $< > $@
 
-$(SLICE_OUT)/views/$(SLICE_TOP)_%.lib: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(SLICE_OUT)/abstract.sdc flow/lib/abstract.tcl
+$(SLICE_OUT)/views/$(SLICE_TOP)_%.lib: $(SLICE_OUT)/$(ABSTRACT_STAGE).odb $(SLICE_OUT)/abstract.sdc flow/lib/abstract.tcl \
+  $(if $(filter 12_finish,$(ABSTRACT_STAGE)),$(SLICE_OUT)/final.txt)
 	mkdir -p $(dir $@)
 	$(slice_stage_env) LIBS='$(LIBS_$*)' RCX_RULES=$(RCX_RULES_$*) CORNER=$* STAGE_INPUT=$< SDC=$(SLICE_OUT)/abstract.sdc SPEF=$(ABSTRACT_SPEF) \
 	  $(call run_layout,flow/lib/abstract.tcl,$(SLICE_OUT)/views/abstract_$*.log)
@@ -239,7 +264,7 @@ signoff-function-top:
 # and the proofs of each routed level against its placed netlist run here,
 # since CI builds neither the top nor the routed slice. The envelope runs
 # close it, so that every figure of the README comes out of one run.
-SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS) envelope
+SIGNOFF_STEPS = signoff-slice signoff-top equivalence-top equivalence-slice-route equivalence-top-route $(MEASUREMENTS) path-agreement envelope
 
 # SIGNOFF_FLAGS=--record writes each level's main figures to
 # runs/signoff.csv, which the release run then holds them to.
@@ -306,7 +331,7 @@ MEASUREMENTS := scan-shift-final
 -include flow/reports.mk
 -include flow/handoff.mk
 -include flow/antenna.mk
-MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing
+MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing scan-crossings
 
 FORCE:
 

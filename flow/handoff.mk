@@ -22,8 +22,12 @@ HANDOFF_SLICE_NETLIST       ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v
 HANDOFF_TOP_NETLIST         ?= $(HANDOFF)/$(TOP)/$(TOP).v
 HANDOFF_SLICE_POWER_NETLIST ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v
 HANDOFF_TOP_POWER_NETLIST   ?= $(HANDOFF)/$(TOP)/$(TOP)_power.v
-HANDOFF_SLICE_SPEF          ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef
-HANDOFF_TOP_SPEF            ?= $(HANDOFF)/$(TOP)/$(TOP).spef
+# The netlists are read back with the slow corner's SPEF; the port check
+# reads each corner's own.
+HANDOFF_SLICE_SPEF          ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_slow.spef
+HANDOFF_TOP_SPEF            ?= $(HANDOFF)/$(TOP)/$(TOP)_slow.spef
+$(foreach corner,$(SLICE_CORNERS),$(eval HANDOFF_SLICE_SPEF_$(corner) ?= $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).spef))
+$(foreach corner,$(SLICE_CORNERS),$(eval HANDOFF_TOP_SPEF_$(corner) ?= $(HANDOFF)/$(TOP)/$(TOP)_$(corner).spef))
 HANDOFF_TOP_LIB_slow        ?= $(HANDOFF)/$(TOP)/$(TOP)_slow.lib
 HANDOFF_TOP_LIB_fast        ?= $(HANDOFF)/$(TOP)/$(TOP)_fast.lib
 HANDOFF_MANIFEST_ROOT       ?= $(HANDOFF)
@@ -38,9 +42,10 @@ PORT_TOLERANCE := 0.030
 # stops the hand-off.
 SLICE_SIGNOFF := $(BUILD)/signoff/$(SLICE_TOP)
 TOP_SIGNOFF   := $(BUILD)/signoff/$(TOP)
-HANDOFF_INPUTS := $(SLICE_OUT)/12_finish.odb $(SLICE_OUT)/12_finish.def $(SLICE_OUT)/final.v $(SLICE_OUT)/final.spef \
+HANDOFF_INPUTS := $(SLICE_OUT)/12_finish.odb $(SLICE_OUT)/12_finish.def $(SLICE_OUT)/final.v \
+  $(foreach corner,$(SLICE_CORNERS),$(SLICE_OUT)/final_$(corner).spef $(TOP_OUT)/final_$(corner).spef) \
   $(SLICE_OUT)/$(SLICE_TOP).gds $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
-  $(TOP_OUT)/10_finish.odb $(TOP_OUT)/10_finish.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef $(TOP_OUT)/$(TOP).gds \
+  $(TOP_OUT)/10_finish.odb $(TOP_OUT)/10_finish.def $(TOP_OUT)/final.v $(TOP_OUT)/$(TOP).gds \
   $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
 
 # $(call handoff_copy,SOURCE,TARGET,RUN): copy, and note the file for the manifest
@@ -58,7 +63,7 @@ handoff-files:
 	$(call handoff_copy,$(SLICE_LEF),$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef,$(SLICE_SIGNOFF))
 	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).lib,$(SLICE_SIGNOFF)) && ) true
 	$(call handoff_copy,$(SLICE_OUT)/final.v,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v,$(SLICE_SIGNOFF))
-	$(call handoff_copy,$(SLICE_OUT)/final.spef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef,$(SLICE_SIGNOFF))
+	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(SLICE_OUT)/final_$(corner).spef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).spef,$(SLICE_SIGNOFF)) && ) true
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.odb,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).odb,$(SLICE_SIGNOFF))
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.def,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).def,$(SLICE_SIGNOFF))
 	$(foreach mode,func shift,$(call handoff_copy,constraints/$(SLICE_TOP)_$(mode).sdc,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(mode).sdc,$(SLICE_SIGNOFF)) && ) true
@@ -69,7 +74,7 @@ handoff-files:
 	# Top, as signed off
 	$(call handoff_copy,$(TOP_OUT)/$(TOP).gds,$(HANDOFF)/$(TOP)/$(TOP).gds,$(TOP_SIGNOFF))
 	$(call handoff_copy,$(TOP_OUT)/final.v,$(HANDOFF)/$(TOP)/$(TOP).v,$(TOP_SIGNOFF))
-	$(call handoff_copy,$(TOP_OUT)/final.spef,$(HANDOFF)/$(TOP)/$(TOP).spef,$(TOP_SIGNOFF))
+	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(TOP_OUT)/final_$(corner).spef,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).spef,$(TOP_SIGNOFF)) && ) true
 	$(call handoff_copy,$(TOP_OUT)/10_finish.odb,$(HANDOFF)/$(TOP)/$(TOP).odb,$(TOP_SIGNOFF))
 	$(call handoff_copy,$(TOP_OUT)/10_finish.def,$(HANDOFF)/$(TOP)/$(TOP).def,$(TOP_SIGNOFF))
 	$(foreach mode,func shift capture,$(call handoff_copy,constraints/$(TOP)_$(mode).sdc,$(HANDOFF)/$(TOP)/$(TOP)_$(mode).sdc,$(TOP_SIGNOFF)) && ) true
@@ -82,7 +87,7 @@ handoff-files:
 	$(foreach corner,$(SLICE_CORNERS), \
 	  $(top_stage_env) LIBS='$(CELL_LIB_$(corner)) $(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).lib' RCX_RULES=$(RCX_RULES_$(corner)) \
 	    OUT_DIR=$(HANDOFF_WORK)/$(TOP) CORNER=$(corner) STAGE_INPUT=$(TOP_OUT)/10_finish.odb CLOCK_TREE_BUILT=1 \
-	    SDC=$(HANDOFF_WORK)/$(TOP)_abstract.sdc SPEF=$(TOP_OUT)/final.spef \
+	    SDC=$(HANDOFF_WORK)/$(TOP)_abstract.sdc SPEF=$(HANDOFF)/$(TOP)/$(TOP)_$(corner).spef \
 	    $(call run_layout,flow/lib/abstract.tcl,$(HANDOFF_WORK)/$(TOP)/abstract_$(corner).log) && \
 	  $(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP)_$(corner).lib,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib,make handoff) && ) true
 	$(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP).lef,make handoff)
@@ -90,7 +95,7 @@ handoff-files:
 	# Manifest
 	$(PYTHON_EXE) scripts/handoff.py manifest --root $(HANDOFF) --commit $(HANDOFF_COMMIT) --out $(HANDOFF)/manifest.csv \
 	  --note "Views of $(SLICE_TOP) and $(TOP) at the corners slow, typ and fast; netlists without supply pins (NAME.v) and with them (NAME_power.v)." \
-	  --note "One SPEF a level: the kit's pattern rules are the only extraction rule set and serve every corner." \
+	  --note "Three SPEF files a level, NAME_slow.spef, NAME_typ.spef and NAME_fast.spef: one extraction with the kit's nominal pattern rules, its capacitance scaled by 1.12 at slow (maximum RC), 1 at typ and 0.88 at fast (minimum RC) through C_UNIT, as sign-off extracts; each corner's Liberty view was written from its own corner's SPEF." \
 	  --note "The SDC files source the sign-off command's port budget helper (/opt/signoff/sdc.tcl)." \
 	  --note "The run column names the sign-off run folder that checked a file, or make handoff for files written here." \
 	  --entries $(HANDOFF_WORK)/manifest.in
@@ -142,7 +147,7 @@ handoff-checks: handoff-check-manifest handoff-check-lef
 	$(foreach corner,$(PORT_CORNERS), \
 	  SCAN_EN_FREE=1 TOP=$(TOP) SLICE=$(SLICE_TOP) LIBS='$(LIBS_$(corner))' CORNER=$(corner) \
 	    TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v SLICE_NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).v \
-	    TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef SLICE_SPEF=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).spef \
+	    TOP_SPEF=$(HANDOFF_TOP_SPEF_$(corner)) SLICE_SPEF=$(HANDOFF_SLICE_SPEF_$(corner)) \
 	    SDC=$(TOP_SDC) REPORT=$(HANDOFF_WORK)/ports/flat_$(corner).txt \
 	    $(call run_layout,flow/handoff/flat_ports.tcl,$(HANDOFF_WORK)/ports/flat_$(corner).log) && \
 	  SCAN_EN_FREE=1 LIBS='$(CELL_LIB_$(corner)) $(HANDOFF_TOP_LIB_$(corner))' CORNER=$(corner) \

@@ -42,14 +42,13 @@ $(foreach corner,$(REPORT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) ?= $(ESTIMATE)
 else
 FLAT_SLICE_NETLIST ?= $(SLICE_OUT)/final.v
 FLAT_TOP_NETLIST   ?= $(TOP_OUT)/final.v
-# One extraction serves both corners at each level, since the kit's
-# pattern rules do. A level with extractions per corner names them here.
-FLAT_SLICE_SPEF_slow ?= $(SLICE_OUT)/final.spef
-FLAT_SLICE_SPEF_fast ?= $(SLICE_OUT)/final.spef
-FLAT_TOP_SPEF_slow   ?= $(TOP_OUT)/final.spef
-FLAT_TOP_SPEF_fast   ?= $(TOP_OUT)/final.spef
+# Each corner reads its own level's extraction at sign-off's RC corner:
+# capacitance times 1.12 at slow and 0.88 at fast.
+$(foreach corner,$(REPORT_CORNERS),$(eval FLAT_SLICE_SPEF_$(corner) ?= $(SLICE_OUT)/final_$(corner).spef))
+$(foreach corner,$(REPORT_CORNERS),$(eval FLAT_TOP_SPEF_$(corner) ?= $(TOP_OUT)/final_$(corner).spef))
 endif
-FLAT_INPUTS := $(filter $(ESTIMATE_SLICE) $(ESTIMATE_TOP),$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST))
+FLAT_INPUTS := $(filter $(ESTIMATE_SLICE) $(ESTIMATE_TOP) $(SLICE_OUT)/final_%.spef $(TOP_OUT)/final_%.spef,\
+  $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) $(foreach corner,$(REPORT_CORNERS),$(FLAT_SLICE_SPEF_$(corner)) $(FLAT_TOP_SPEF_$(corner))))
 
 # A level's layout may be a database or a DEF, which then needs the views.
 slice_views = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)'
@@ -144,10 +143,10 @@ layout-figures:
 # Drop of both levels added at each slice copy, at the typical corner
 # that sign-off's power and drop checks use
 IR_SHARE := $(REPORTS)/ir_share
-IR_SLICE_SPEF ?= $(SLICE_OUT)/final.spef
-IR_TOP_SPEF   ?= $(TOP_OUT)/final.spef
+IR_SLICE_SPEF ?= $(SLICE_OUT)/final_typ.spef
+IR_TOP_SPEF   ?= $(TOP_OUT)/final_typ.spef
 
-ir-share:
+ir-share: $(filter %_typ.spef,$(IR_SLICE_SPEF) $(IR_TOP_SPEF))
 	mkdir -p $(IR_SHARE)
 	rm -f $(IR_SHARE)/* $(REPORTS)/ir_share.rpt
 	$(slice_views) PARASITICS=$(PARASITICS) LEVEL=slice LAYOUT=$(SLICE_LAYOUT) LIBS='$(LIBS_typ)' SDC=$(SLICE_SDC) SPEF=$(IR_SLICE_SPEF) \
@@ -189,7 +188,7 @@ rule-spacing:
 .PHONY: path-compare
 PATH_COMPARE    := $(REPORTS)/path_compare
 SIGNOFF_SLICE   ?= $(BUILD)/signoff/$(SLICE_TOP)
-PATH_SLICE_SPEF ?= $(SLICE_OUT)/final.spef
+PATH_SLICE_SPEF ?= $(SLICE_OUT)/final_slow.spef
 PATH_PAIRS      ?= {g_lane[1].u_lane/front_lat[3]$$_DFFE_PP_ g_lane[1].u_lane/u_moments.c13[12]$$_DFF_P_/D} \
   {hit1_data[17] u_front/u_hit_ingest.g_path[1].head_local[5]$$_DFFE_PP_/D}
 
@@ -204,7 +203,7 @@ path-compare: THREADS = $(REPORT_THREADS)
 
 # $(call path_session,NAME,CONTEXT,LIBS,SLICE_SPEF)
 path_session = ( SESSION=$1 CONTEXT=$2 LIBS='$3' SLICE_SPEF=$4 TOP=$(TOP) SLICE=$(SLICE_TOP) \
-    SLICE_NETLIST=$(SLICE_OUT)/final.v TOP_NETLIST=$(TOP_OUT)/final.v TOP_SPEF=$(TOP_OUT)/final.spef \
+    SLICE_NETLIST=$(SLICE_OUT)/final.v TOP_NETLIST=$(TOP_OUT)/final.v TOP_SPEF=$(TOP_OUT)/final_slow.spef \
     VIEW=$(SLICE_VIEWS)/$(SLICE_TOP)_slow.lib \
     SDC=$(if $(filter flat,$2),constraints/$(TOP)_func.sdc,constraints/$(SLICE_TOP)_func.sdc) \
     PATHS='$(PATH_PAIRS)' REPORT=$(PATH_COMPARE)/$1.rpt FIGURES=$(PATH_COMPARE)/$1.tsv \
@@ -230,3 +229,4 @@ path-compare:
 	cat $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).tsv) > $(REPORTS)/path_compare.tsv || status=1; \
 	grep -h '^path compare' $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).log); \
 	exit $$status
+

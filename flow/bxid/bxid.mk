@@ -51,6 +51,10 @@ TOP_SCRIPT_9_1_eco        := eco.tcl
 TOP_SCRIPT_10_finish      := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
 TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 10_finish
+# The ECO reads the detailed route at sign-off's RC corners.
+TOP_INPUTS_9_1_eco     := scripts/extract_corners.tcl
+TOP_PARASITICS_9_1_eco := $(TOP_OUT)/route.txt
+TOP_ENV_9_1_eco        := ECO_SPEF=$(TOP_OUT)/route
 
 top_stage_env = BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) OUT_DIR=$(TOP_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)' \
@@ -70,12 +74,12 @@ $(TOP_OUT)/%.odb: override THREADS := $(TOP_THREADS)
 define top_stage
 $(TOP_OUT)/$2.sum: $(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST)) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_slow)) \
-	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2) \
+	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2) $(TOP_INPUTS_$2) \
 	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(TOP_FLOW)/clock_report.tcl tools/layout_hooks.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast)),$(TOP_THREADS) \
 	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(CELL_LIB_fast)))
 
-$(TOP_OUT)/$2.odb: $(TOP_OUT)/$2.sum | $(if $1,$(TOP_OUT)/$1.odb,$(TOP_NETLIST))
-	$(top_stage_env) $(if $(filter $2,$(TOP_FAST_STAGES)),$(top_fast_env)) STAGE=$2 STAGE_SCRIPT=$(TOP_SCRIPT_$2) \
+$(TOP_OUT)/$2.odb: $(TOP_OUT)/$2.sum $(TOP_PARASITICS_$2) | $(if $1,$(TOP_OUT)/$1.odb,$(TOP_NETLIST))
+	$(top_stage_env) $(if $(filter $2,$(TOP_FAST_STAGES)),$(top_fast_env)) $(TOP_ENV_$2) STAGE=$2 STAGE_SCRIPT=$(TOP_SCRIPT_$2) \
 	  STAGE_INPUT=$(if $1,$(TOP_OUT)/$1.odb,$(TOP_NETLIST)) \
 	  $$(call run_layout,flow/lib/run_stage.tcl,$(TOP_OUT)/$2.log)
 endef
@@ -108,7 +112,18 @@ clock-top: $(TOP_OUT)/6_clock.odb
 
 route-top: $(TOP_OUT)/9_detail_route.odb
 
-finish-top: $(TOP_OUT)/10_finish.odb
+finish-top: $(TOP_OUT)/10_finish.odb $(TOP_OUT)/final.txt
+
+# Extraction at sign-off's RC corners, the slices by their abstract
+TOP_EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SLICE_LEF)
+
+$(TOP_OUT)/route.txt: $(TOP_OUT)/9_detail_route.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(TOP_OUT)/9_detail_route.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/route)
+
+$(TOP_OUT)/final.txt: $(TOP_OUT)/10_finish.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(TOP_OUT)/10_finish.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/final)
+
+$(foreach corner,$(RC_CORNERS),$(TOP_OUT)/final_$(corner).spef): $(TOP_OUT)/final.txt
 
 # GDS: the top's DEF with the cells' layouts and the slice's own GDS. The
 # slice's GDS is read as the slice's flow left it, never rebuilt from here,

@@ -1,19 +1,29 @@
 # Electrical ECO round on a routed block
 #
-# The global route's estimate can read less load than extraction on a long
-# net, and sign-off counts the slow corner's capacitance 12% above the
-# extraction rules' nominal figure. A block's ECO script opens the round,
-# which extracts the routed wires, makes its own repairs on them, and then
-# closes the round, which routes again only the nets whose pins changed.
+# The round times the routed wires as sign-off extracts them: the make
+# flow extracts the routed DEF at sign-off's RC corners before the round
+# (scripts/extract_corners.tcl) and names the files' prefix in ECO_SPEF.
+# A block's ECO script opens the round, which reads each corner's SPEF,
+# makes its own repairs on them, and then closes the round, which routes
+# again only the nets whose pins changed.
 
-# Extraction at every corner, and the cells in place before the repairs
+# Each corner of the session reads the SPEF of its own RC corner
+proc read_corner_parasitics {prefix} {
+  foreach corner [sta::corners] {
+    set file ${prefix}_[$corner name].spef
+    if {![file readable $file]} {
+      error "no parasitics $file for corner [$corner name]"
+    }
+    read_spef -corner [$corner name] $file
+  }
+}
+
+# Parasitics at every corner, and the cells in place before the repairs
 proc open_eco_round {} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OUT_DIR)/eco.spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $::env(OUT_DIR)/eco.spef
-  }
+  read_corner_parasitics $::env(ECO_SPEF)
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
   report_check_types -max_capacitance -max_slew -violators
 
   remove_fillers
