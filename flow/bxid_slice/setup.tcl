@@ -83,6 +83,9 @@ set placement_density 0.68
 # Repair
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 set hold_margin 0.05
+# The routed ECO's setup margin, and the scan flops that it may size up to
+set eco_setup_margin 0.05
+set eco_flop_sizes {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
