@@ -99,9 +99,13 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets, west edge
 # Their input delays count from the clock edge, not from a register's
-# arrival, so that the bound below stays a bound on the route alone.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
+# arrival, so that the bound below stays a bound on the route alone. Both
+# count from clk, whose edge comes straight from its pin: counted from
+# axi_clk, the static timer started axi_rst_n at the divided clock's
+# propagated edge, 1.06 ns late at slow, while the layout tool started it
+# at zero, so the flow's repair did not see the path that sign-off read
+# worst (kit_timing_top_1).
+set_input_delay -clock clk 0.0 [get_ports {rst_n axi_rst_n}]
 # rst_n and axi_rst_n are asynchronous and reach only the reset synchronisers
 # and their retiming flops: the core's and the divider's at the clock root,
 # and the AXI domain's beside the AXI registers. The bound keeps the routes
