@@ -233,8 +233,13 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Placement
 # The bridge stands among the western slices' pins in the horizontal
 # channel, where at 0.55 the routes after repair came out a track over
-# capacity in four gcells.
-set placement_density 0.50
+# capacity in four gcells. With the slices' views at sign-off's RC corners,
+# the hit router's south step in the vertical channel came out 3 tracks
+# over on Metal4 at 0.50 after the repair's hold buffers, in 50 passes and
+# in 150 (top_route_47, top_route_48); at 0.45 the route after repair has
+# no overflow (top_route_49). Wider padding at 0.50 also routed, with
+# 0.15 ns less setup slack at sign-off (top_route_50).
+set placement_density 0.45
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*
