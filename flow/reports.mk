@@ -230,3 +230,59 @@ path-compare:
 	grep -h '^path compare' $(foreach session,$(PATH_SESSIONS),$(PATH_COMPARE)/$(session).log); \
 	exit $$status
 
+# Agreement with sign-off: each level's worst setup and hold path at the
+# slow and fast corners, and the top's worst path from each reset pin, in
+# functional mode, timed by the layout tool on the files that sign-off
+# read (the flow's netlist and SPEF of that corner, the kit's library, the
+# committed constraints), against the sign-off run's own reports. Every
+# path must read within AGREEMENT_TOLERANCE_PS. Port paths whose budgets
+# count from a reference register can differ: the budgets' helper picks
+# that register by its own means in each tool, and the layout tool times
+# the register's clock with the early derate where sign-off takes the late
+# one (run record Measurements, section Release 1.4: agreement with
+# sign-off).
+.PHONY: path-agreement
+PATH_AGREEMENT := $(REPORTS)/path_agreement
+SIGNOFF_TOP    ?= $(BUILD)/signoff/$(TOP)
+AGREEMENT_TOLERANCE_PS ?= 10
+AGREEMENT_CORNERS := slow fast
+signoff_corner_slow := slow_1p08V_125C
+signoff_corner_fast := fast_1p32V_m40C
+
+path-agreement: THREADS = $(REPORT_THREADS)
+
+# $(call agreement_session,LEVEL,CORNER,BLOCK,NETLIST,LIBS,SPEF,SDC,SIGNOFF_RUN,NAMED_FROM)
+agreement_session = ( LABEL=$1/func/$2 BLOCK=$3 NETLIST=$4 LIBS='$5' SPEF=$6 SDC=$7 \
+    SIGNOFF_TIMING=$8/timing/func/$(signoff_corner_$2) NAMED_FROM='$9' \
+    TOLERANCE_PS=$(AGREEMENT_TOLERANCE_PS) REPORT=$(PATH_AGREEMENT)/$1_$2.tsv \
+    $(call run_layout,scripts/path_agreement.tcl,$(PATH_AGREEMENT)/$1_$2.log) ) || status=1;
+
+path-agreement:
+	mkdir -p $(PATH_AGREEMENT)
+	rm -f $(PATH_AGREEMENT)/* $(REPORTS)/path_agreement.tsv
+	@status=0; \
+	$(foreach corner,$(AGREEMENT_CORNERS), \
+	  $(call agreement_session,slice,$(corner),$(SLICE_TOP),$(SLICE_OUT)/final.v,$(LIBS_$(corner)),$(SLICE_OUT)/final_$(corner).spef,$(SLICE_SDC),$(SIGNOFF_SLICE),) \
+	  $(call agreement_session,top,$(corner),$(TOP),$(TOP_OUT)/final.v,$(CELL_LIB_$(corner)) $(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib,$(TOP_OUT)/final_$(corner).spef,$(TOP_SDC),$(SIGNOFF_TOP),$(if $(filter slow,$(corner)),rst_n axi_rst_n))) \
+	cat $(foreach corner,$(AGREEMENT_CORNERS),$(PATH_AGREEMENT)/slice_$(corner).tsv $(PATH_AGREEMENT)/top_$(corner).tsv) \
+	  > $(REPORTS)/path_agreement.tsv || status=1; \
+	grep -h '^path agreement' $(PATH_AGREEMENT)/*.log; \
+	exit $$status
+
+# Hold of the top's scan chains where they pass between clock subtrees
+# without a lockup latch, in shift mode at the fast corner, on the top with
+# the slices by their fast views. A link under SCAN_CROSSING_MIN_NS fails.
+.PHONY: scan-crossings
+SCAN_CROSSINGS := $(REPORTS)/scan_crossings
+SCAN_CROSSING_MIN_NS ?= 0.1
+SCAN_CROSSING_SPEF ?= $(TOP_OUT)/final_fast.spef
+scan-crossings: THREADS = $(REPORT_THREADS)
+
+scan-crossings: $(filter $(TOP_OUT)/final_%.spef,$(SCAN_CROSSING_SPEF))
+	mkdir -p $(SCAN_CROSSINGS)
+	rm -f $(SCAN_CROSSINGS)/*
+	TOP=$(TOP) NETLIST=$(TOP_OUT)/final.v LIBS='$(CELL_LIB_fast) $(SLICE_VIEWS)/$(SLICE_TOP)_fast.lib' \
+	  SPEF=$(SCAN_CROSSING_SPEF) SDC=constraints/$(TOP)_shift.sdc MIN_SLACK=$(SCAN_CROSSING_MIN_NS) \
+	  REPORT=$(SCAN_CROSSINGS)/crossings.tsv \
+	  $(call run_layout,scripts/scan_crossings.tcl,$(SCAN_CROSSINGS)/crossings.log)
+	@grep -h '^scan crossings' $(SCAN_CROSSINGS)/crossings.log
