@@ -335,17 +335,21 @@ MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing sc
 
 FORCE:
 
-# Layout pictures: the routed top for the README, the routed slice for the
-# specification's floorplan, each about 450 pixels across, and the top's
-# clock tree for the specification, 500 pixels across
+# Layout pictures: the routed top for the README, drawn from its merged GDS
+# so that the four slices show alike with their own layouts (the layout
+# tool's picture drew them from the abstract, the mirrored two as solid
+# colour), 500 pixels across; the routed slice for the specification's
+# floorplan, about 450 pixels across; and the top's clock tree for the
+# specification, 500 pixels across
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb
+pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb $(TOP_OUT)/$(TOP).gds
 	mkdir -p doc/images
 	$(picture_env) MACRO_LEFS='$(SRAM_LEFS)' DEF=$(SLICE_OUT)/12_finish.def UM_PER_PIXEL=3.6 \
 	  PNG=doc/images/bxid_slice_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_slice.log 2>&1
-	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/10_finish.def UM_PER_PIXEL=8 \
-	  PNG=doc/images/bxid_routed.png openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/picture_top.log 2>&1
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $(TOP_OUT)/$(TOP).gds --lyp $(LAYER_PROPERTIES) --pixels 500 \
+	  --out doc/images/bxid_routed.png > $(BUILD)/picture_top.log 2>&1 || { tail -5 $(BUILD)/picture_top.log; exit 1; }
 	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' LIBS='$(CELL_LIB_slow)' DEF=$(TOP_OUT)/10_finish.def PIXELS_ACROSS=500 \
 	  PNG=doc/images/bxid_clock_tree.png openroad -no_init -exit scripts/clock_picture.tcl > $(BUILD)/picture_clock.log 2>&1 \
 	  || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
