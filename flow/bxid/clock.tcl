@@ -143,8 +143,12 @@ set entry [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins "[get_ful
 # the AXI registers
 set axi_top [insert_buffer -buffer_cell $subtree_cell -load_pins [get_pins $axi_sinks] \
   -location $axi_point -buffer_name clock_axi_top -net_name clock_axi_top]
+# The branch's driver stands east of the select, so that its climb to
+# TopMetal2 keeps clear of the root net's vertical TopMetal1 line through
+# the centre; west of it the root buffer fills the row.
+set axi_branch_point [list [expr {[lindex $divider_point 0] + $axi_branch_offset}] [lindex $divider_point 1]]
 set axi_branch [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins "[get_full_name $axi_top]/A"] \
-  -location $divider_point -buffer_name clock_axi_branch -net_name clock_axi_branch]
+  -location $axi_branch_point -buffer_name clock_axi_branch -net_name clock_axi_branch]
 
 proc output_net_of {inst} {
   return [[[[block] findInst [get_full_name $inst]] findITerm X] getNet]

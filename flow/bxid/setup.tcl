@@ -118,6 +118,15 @@ set clock_select_cell u_clock_root.u_axi_clock_select.u_cell
 # Distance of the divider's column east of the array's centre, clear of the
 # root buffer
 set divider_offset 8.0
+# Distance of the AXI branch's driver east of the test clock select. Beside
+# the select, the branch climbed to TopMetal2 on the root net's TopMetal1
+# track; the root net stepped round it and came within 2.47 um of it, where
+# the rule asks 3.28 um (rule_spacing_9 on top_route_51). West of the
+# select the root buffer fills the row and the driver stayed where it was
+# (top_route_52). At 10 um the rule spacing passes (rule_spacing_11 on
+# top_route_54), and at 20 um too (rule_spacing_12); at 14 um the route
+# after repair came out a track over (top_route_53).
+set axi_branch_offset 10.0
 # In top_route_36 extraction put the top's registers 0.36 ns and the
 # slices' registers 0.03 ns after the tree stage's aim at slow (2.41 and
 # 2.08 ns against 2.05 ns), which left the skew with both levels at 0.68 ns.
