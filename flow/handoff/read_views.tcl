@@ -50,14 +50,16 @@ if {[info exists ::env(SPEF)]} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
+    # A port's net goes by the port's name; the timer takes no port in
+    # get_nets -of_objects.
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       error "unparsed line of the annotation report: $line"
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads {}
     if {$net ne "" && $net ne "NULL"} {
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
