@@ -78,25 +78,7 @@ proc flow_slack {start end kind} {
   return [get_property [lindex $found 0] slack]
 }
 
-foreach lib [input LIBS] {
-  if {![file readable $lib]} {
-    error "$::report_name: library $lib is not there"
-  }
-  read_liberty $lib
-}
-read_verilog [input_file NETLIST]
-link_design [input BLOCK]
-# The SPEF must be the design's own: the timer reads another design's
-# with warnings only and times the wires as missing
-set channel [open [input_file SPEF]]
-set header [read $channel 2000]
-close $channel
-if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> spef_design] || $spef_design ne [input BLOCK]} {
-  error "$::report_name: [input SPEF] is no SPEF of [input BLOCK]"
-}
-read_spef [input_file SPEF]
-set ::clock_tree_built 1
-read_sdc [input_file SDC]
+read_block_design [input BLOCK]
 
 set folder [input SIGNOFF_TIMING]
 set setup_paths [signoff_paths $folder/setup.rpt]

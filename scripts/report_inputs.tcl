@@ -57,3 +57,26 @@ proc read_flat_design {} {
   read_sdc [input_file SDC]
   return $slices
 }
+
+# One level's netlist, libraries, SPEF and constraints, the tree built. The
+# SPEF must be the design's own: the timer reads another design's with
+# warnings only and times its wires as missing.
+proc read_block_design {block} {
+  foreach lib [input LIBS] {
+    if {![file readable $lib]} {
+      error "$::report_name: library $lib is not there"
+    }
+    read_liberty $lib
+  }
+  read_verilog [input_file NETLIST]
+  link_design $block
+  set channel [open [input_file SPEF]]
+  set header [read $channel 2000]
+  close $channel
+  if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> spef_design] || $spef_design ne $block} {
+    error "$::report_name: [input SPEF] is no SPEF of $block"
+  }
+  read_spef [input_file SPEF]
+  set ::clock_tree_built 1
+  read_sdc [input_file SDC]
+}

@@ -30,25 +30,7 @@ proc net_driver {pin} {
   return ""
 }
 
-foreach lib [input LIBS] {
-  if {![file readable $lib]} {
-    error "$::report_name: library $lib is not there"
-  }
-  read_liberty $lib
-}
-read_verilog [input_file NETLIST]
-link_design [input TOP]
-# The SPEF must be the design's own: the timer reads another design's
-# with warnings only and times the wires as missing
-set channel [open [input_file SPEF]]
-set header [read $channel 2000]
-close $channel
-if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> spef_design] || $spef_design ne [input TOP]} {
-  error "$::report_name: [input SPEF] is no SPEF of [input TOP]"
-}
-read_spef [input_file SPEF]
-set ::clock_tree_built 1
-read_sdc [input_file SDC]
+read_block_design [input TOP]
 set min_slack [input MIN_SLACK]
 
 # The subtree root above a register's clock pin: the first driver on the
