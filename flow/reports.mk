@@ -236,7 +236,7 @@ path-compare:
 # read (the flow's netlist and SPEF of that corner, the kit's library, the
 # committed constraints), against the sign-off run's own reports. Every
 # path must read within AGREEMENT_TOLERANCE_PS. Port paths whose budgets
-# count from a reference register can differ: the budgets' helper picks
+# count from a reference register can differ: the budgets' procedure picks
 # that register by its own means in each tool, and the layout tool times
 # the register's clock with the early derate where sign-off takes the late
 # one (run record Measurements, section Release 1.4: agreement with
