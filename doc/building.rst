@@ -20,7 +20,10 @@ check is listed so.
 The full sign-off is ``make signoff``.
 
 It builds both levels from the netlists to GDS (slice: clock tree, global
-and detailed route, extraction, GDS and one timing view per corner; top:
+and detailed route, extraction of the detailed route at the slow and fast
+RC corners for the ECO stage, the ECO, extraction of the finished layout at
+the slow, typical and fast RC corners with ``scripts/extract_corners.tcl``,
+GDS and one timing view per corner, each from its own corner's SPEF; top:
 the same on the slice's views and GDS), runs the sign-off command on each
 level into build/signoff/bxid_slice and build/signoff/bxid, and then the
 project's own measurements: the scan shift through every chain of both
@@ -31,14 +34,21 @@ clock figures in func and capture with the AXI registers and the divider's
 place (``clock-report``), slice utilization, channel widths and the
 utilization of the top's margins and channels (``layout-figures``), the
 drop of both levels added together (``ir-share``)
-and the spacing of the clock rule nets against their rule
-(``rule-spacing``), which the sign-off routing check leaves out.
+the spacing of the clock rule nets against their rule
+(``rule-spacing``), which the sign-off routing check leaves out, the hold
+at fast in shift mode of every link where the top's scan chains pass
+between clock subtrees (``scan-crossings``), and the agreement of the
+layout tool's timing with sign-off's reports on each level's worst setup
+and hold path at slow and fast and the top's reset paths
+(``path-agreement``, within 10 ps; it reads the sign-off runs of the same
+``make signoff``).
 The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_4`` every step passed,
-with ``SIGNOFF PASS`` at both levels.
+failed steps closes the output. In run ``make_signoff_10`` (release 1.4)
+every step passed but ``path-agreement``, which fails on one of its ten
+paths (README, Pending), with ``SIGNOFF PASS`` at both levels.
 
 At the top, ``layout-figures`` also reports each margin and each channel:
 its depth, its core area, the area left for cells and how much of that

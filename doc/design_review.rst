@@ -244,3 +244,64 @@ that settle it.
      - The hand-off's port check holds every port of the top's Liberty view to flat timing within 30 ps.
      - Not mended in release 1.2: ``scan_en``'s view slack was 82.9 ps off, since repair left the pin driving 2.8 mm of wire. Release 1.3 puts a buffer beside the pin, kept out of repair with the pin's net, as for the scan inputs; every port is then within 6.3 ps, ``scan_en`` within 3 ps, and the pending row is gone.
      - ``handoff_8``; ``top_route_46``, ``handoff_9`` (run record Hand-off, section Release 1.3)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 was read again for what its timing rests on: the sign-off
+command timed both levels with the flow platform's older copy of the cell
+library, and the flow timed its routed layouts with its own extraction at
+the nominal figure for both corners. Release 1.4 times every corner with
+the kit's library at sign-off's RC corners in both places, closes the
+slice there and places and routes the top again on the floorplan of
+release 1.2. The function does not change. Each row gives a finding, what
+changed, and the runs that settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - row
+     - finding
+     - change
+     - covered by
+   * - K1
+     - The sign-off configuration named no corner, so sign-off timed with the flow platform's copy of the cell library (revision 0.1.3), whose input capacitances have no range. With the kit's library the slice's moment sum missed setup by 0.124 ns on two endpoints.
+     - Both configurations name the three corners with the kit's Liberty files in ``libs.ref``, as synthesis and layout use them (specification, section Sign-off corners and parasitics).
+     - ``kit_timing_slice_1``, ``kit_timing_top_1``; the release runs of make signoff
+   * - K2
+     - The flow timed every routed stage at the extraction rules' nominal capacitance at both corners, where sign-off counts 1.12 times it at slow and 0.88 at fast.
+     - The ECO stages, views, flat timing and reports read one SPEF per corner, scaled as sign-off scales it. The estimates before routing stay at the nominal figure (known limit).
+     - ``slice_route_8``, ``top_route_54``, ``flat_timing_12``
+   * - K3
+     - The slice's timing views and the top's hand-off views were written from the single nominal SPEF, so the fast views carried slow-corner wire loads.
+     - Each view is written in its own session from its own corner's SPEF; the hand-off gives three SPEF files a level.
+     - ``slice_route_8`` (views), hand-off of release 1.4
+   * - K4
+     - The top's scan chains pass between clock subtrees without a lockup latch, and only the worst shift hold inside the top (0.155 ns, not on a crossing) had been read.
+     - ``make scan-crossings`` finds every such link and times its hold at fast in shift mode: two links, least +0.233 ns, so no latch was added.
+     - ``scan_crossings_1``, ``scan_crossings_fail_1``
+   * - K5
+     - The top's routed picture drew the slices from their abstract, the two mirrored ones as solid colour.
+     - The picture is drawn from the merged GDS, every cell from its own layout.
+     - ``make pictures`` on ``top_route_54``
+   * - L1
+     - The flow's nominal SPEF put 7.6 fF more than sign-off's on the slice path's drivers: the layout tool's extraction engine is not sign-off's, and read 5% more capacitance over the whole slice (per net from 2% less to 22% more), with or without its coupling, context and resistance options.
+     - The routed layouts are extracted in openroad with sign-off's settings (``scripts/extract_corners.tcl``); its SPEF equals sign-off's but for the date.
+     - ``extract_trace_1``, ``extract_corners_fail_1`` (run record Measurements, section Release 1.4: timing on the kit's library)
+   * - L2
+     - No baseline had been taken with the kit's library and each corner's parasitics.
+     - Sign-off's timing alone and flat timing of func, shift and capture at slow and fast on release 1.3's layouts: one failing group, the slice's moment sum at -0.126 ns flat (-0.124 ns in sign-off).
+     - ``kit_timing_slice_1``, ``kit_timing_top_1``, ``flat_timing_11``
+   * - L3
+     - The top's worst sign-off path, ``axi_rst_n`` to the divider's reset synchroniser, started at the divided clock's propagated edge in the static timer and at zero in the layout tool, so repair did not see it.
+     - The reset pins' input delays count from ``clk``; both tools read the path alike (+0.972 ns in each).
+     - ``kit_timing_top_5``, ``path_agreement_1``
+   * - L4
+     - The hand-off carried one SPEF a level and a manifest note that one extraction served every corner.
+     - Three SPEF files a level, each top view written from its own corner's, the port check reading each corner's own files, the note corrected.
+     - hand-off of release 1.4 (run record Hand-off, section Release 1.4)
+   * - L5
+     - The flow's and sign-off's readings of the same paths had been compared on one path at one corner only.
+     - ``make path-agreement`` compares each level's worst setup and hold path at slow and fast and the top's reset paths, within 10 ps. Nine of ten agree within 0.7 ps; the slice's worst setup at fast, a scan output budgeted from a reference register, reads 66 ps tighter in the layout tool, which takes that register's clock with the early derate and picks another register. Listed as open.
+     - ``path_agreement_1``, ``path_agreement_fail_1``

@@ -6,11 +6,13 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_7`` and ``top_route_46`` and the runs named beside each
-figure. The block is signed off at commit 62df8af, release 1.3. Run
-``make_signoff_8`` rebuilt both layouts from a clean clone and ended SIGNOFF
-PASS at both levels (``signoff_bxid_slice_10``, ``signoff_bxid_11``).
-Release 1.3 has the outline, pins and supplies of release 1.2.
+``slice_route_8`` and ``top_route_56`` and the runs named beside each
+figure. The block is signed off at commit 50821f2, release 1.4, with the
+kit's standard-cell library at the slow, typical and fast corners and
+sign-off's RC corners. Run ``make_signoff_10`` rebuilt both layouts from a
+clean clone and ended SIGNOFF PASS at both levels
+(``signoff_bxid_slice_11``, ``signoff_bxid_12``). Release 1.4 has the
+outline, pins and supplies of release 1.2.
 
 Outline
 -------
@@ -20,7 +22,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_9``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_11``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -32,7 +34,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_46`` (the same as in
+the edge in the routed DEF of ``top_route_56`` (the same as in
 ``top_route_45``), counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
@@ -112,11 +114,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.130% at the top (``signoff_bxid_11``) and 0.050% inside a slice
-(``signoff_bxid_slice_10``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.313 W a slice, far above
-the workload's), the worst cell sees 18.01 mV on ``VSS``, 1.501% of 1.20 V,
-and 15.11 mV (1.259%) on ``VDD`` (``ir_share_7``). The chip's own grid drop comes on top of this and is not
+0.147% at the top (``signoff_bxid_12``) and 0.051% inside a slice
+(``signoff_bxid_slice_11``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.310 W a slice, far above
+the workload's), the worst cell sees 17.91 mV on ``VSS``, 1.492% of 1.20 V,
+and 15.01 mV (1.251%) on ``VDD`` (``ir_share_9``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -133,20 +135,20 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 34.7 (clock 14.6, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_10``
+     - 35.1 (clock 14.9, sequential 18.5, combinational 1.6, SRAMs 0.12)
+     - ``signoff_bxid_slice_11``
    * - the top's own logic
-     - 29.8
-     - ``signoff_bxid_11``
+     - 27.1
+     - ``signoff_bxid_12``
    * - the block, four slices included
-     - 168.7 (138.9 in the four slices)
-     - ``signoff_bxid_11``
+     - 167.6 (140.4 in the four slices)
+     - ``signoff_bxid_12``
 
-That is about 141 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 140 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
 0.015 mW a slice and 0.006 mW at the top. No figure was taken at the slow
 or fast corner. The drop analysis above uses the timer's default activity
-instead (1.330 W for the block, ``ir_share_7``), which is a bound for supply sizing rather than a figure of use.
+instead (1.320 W for the block, ``ir_share_9``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -176,15 +178,16 @@ also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
 tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_46``). The core registers in the horizontal channel have a
+(``top_route_56``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels (``clock_report_10``, one corner a session). The top's registers come
-0.041 ns before the slices' at slow, within the skew limit. The slice's own
-tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
-``clk`` pin (``signoff_bxid_slice_10``), inside the planned 1.5 ns.
+levels, each corner on its own SPEF (``clock_report_12``, one corner a
+session). The top's registers come 0.020 ns after the slices' at slow,
+within the skew limit. The slice's own tree has a mean insertion of
+1.483 ns at slow from its ``clk`` pin (``signoff_bxid_slice_11``),
+inside the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -194,36 +197,40 @@ tree has a mean insertion of 1.483 ns at slow and 0.648 ns at fast from its
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.628 to 0.629
-     - 0.276 to 0.277
+     - 0.560 to 0.561
+     - 0.231
      -
    * - tap spread (ps)
-     - 1.0
      - 1.1
+     - 0.6
      - 60
    * - slice registers, mean (ns)
-     - 2.080 to 2.081
-     - 0.946 to 0.948
+     - 2.028 to 2.029
+     - 0.871 to 0.872
      -
    * - top registers, mean (ns)
-     - 2.040
-     - 0.948
+     - 2.049
+     - 0.884
      -
    * - AXI registers, mean (ns)
-     - 2.112
-     - 0.923
+     - 2.288
+     - 0.986
      -
    * - all registers, mean (ns)
-     - 2.077
-     - 0.947
+     - 2.030
+     - 0.873
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.244
-     - 0.157
+     - 0.420
+     - 0.221
      - 0.6
-   * - insertion delay, latest register (ns)
-     - 2.174
-     - 1.045
+   * - insertion delay, latest register, ``clk`` registers (ns)
+     - 2.176
+     - 0.956
+     - 5.1
+   * - insertion delay, latest AXI register (ns)
+     - 2.318
+     - 0.999
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -234,7 +241,7 @@ AXI clock
 
 ``axi_clk`` is ``clk`` divided by two at the clock root. The divider flop,
 its clock buffer and the test clock select stand beside the root buffer and
-hang on its output. A trunk-size buffer beside the select drives a branch on
+hang on its output. A trunk-size buffer 10 um east of the select drives a branch on
 TopMetal2, with the trunk's rule, 1.7 mm back west along the horizontal
 channel to a subtree buffer among the AXI registers in the west margin, and
 the AXI registers' own tree hangs below it. The AXI subtree is levelled like
@@ -242,10 +249,10 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.035 ns after the mean
-of all registers at slow and 0.024 ns before it at fast, and in capture
-0.018 ns after it at slow and 0.024 ns before it at fast
-(``clock_report_10``).
+AXI arrival there. The AXI registers see their edge 0.258 ns after the mean
+of all registers at slow and 0.113 ns after it at fast, and in capture
+0.249 ns and 0.119 ns after it (``clock_report_12``); the skew with them
+stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of
@@ -286,8 +293,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.063 ns after the pin for ``clk`` and 2.102 ns for ``axi_clk`` at
-slow, and 0.888 ns and 0.869 ns at fast (``signoff_bxid_11``). A chip register
+arrival is 2.047 ns after the pin for ``clk`` and 2.289 ns for ``axi_clk`` at
+slow, and 0.884 ns and 0.986 ns at fast (``signoff_bxid_12``). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -440,9 +447,9 @@ In shift mode every slice input has at least 2.0 ns and every output 4.0 ns.
 A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
-timing of both extracted levels, where every crossing path meets setup by
-0.948 ns or more at slow and hold by 0.221 ns or more at fast, in every mode
-(``flat_timing_10``).
+timing of both extracted levels, each corner on its own SPEF, where every
+crossing path meets setup by 0.703 ns or more at slow and hold by 0.145 ns
+or more at fast, in every mode (``flat_timing_13``).
 
 Test mode and scan
 ------------------
@@ -469,7 +476,7 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the routed DEF of ``top_route_46``, one at each change
+     - five in all in the routed DEF of ``top_route_56``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
@@ -487,7 +494,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_10``, ``signoff_bxid_11``).
+(``signoff_bxid_slice_11``, ``signoff_bxid_12``).
 
 Views and how to rebuild them
 -----------------------------
@@ -516,9 +523,9 @@ databases that ``make signoff`` leaves in ``build/``.
    * - netlist, without and with power pins
      - ``bxid_slice.v``, ``bxid_slice_power.v``
      - ``bxid.v``, ``bxid_power.v``
-   * - parasitics
-     - ``bxid_slice.spef``
-     - ``bxid.spef``
+   * - parasitics, one file per corner
+     - ``bxid_slice_slow.spef``, ``_typ``, ``_fast``
+     - ``bxid_slow.spef``, ``_typ``, ``_fast``
    * - constraints, one per mode
      - ``bxid_slice_func.sdc``, ``bxid_slice_shift.sdc``
      - ``bxid_func.sdc``, ``bxid_shift.sdc``, ``bxid_capture.sdc``
@@ -526,17 +533,31 @@ databases that ``make signoff`` leaves in ``build/``.
      - ``bxid_slice.odb``, ``bxid_slice.def``
      - ``bxid.odb``, ``bxid.def``
 
-In release 1.3 the read-back passes all 14 checks (``handoff_9``). The
-top's views give every port's slack within 6.3 ps of flat timing at slow
-and fast, ``scan_en`` within 3 ps: that pin drives only a buffer beside it
-(``scan_en_buffer18476``), which repair leaves alone. In release 1.2 the
-pin drove a wire of 2.8 mm, and the view read its setup slack 82.9 ps
-below flat timing (``handoff_8``).
+In release 1.4 the read-back passes all 14 checks (``handoff_10``). The
+top's views give every port's slack within 6.4 ps of flat timing at
+slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
+only a buffer beside its pin, which repair leaves alone (release 1.3).
+
+Corners and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each corner reads the kit's standard-cell Liberty in ``libs.ref`` and the
+kit's SRAM views: slow (1.08 V, 125 C, SRAMs at their slow view), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C; SRAMs at their -55 C view). The
+parasitics of each level are one extraction of its routed DEF with the
+kit's pattern rules and the technology LEF's cut resistances, run in
+openroad as the sign-off command runs it; the slow file scales every
+capacitance by 1.12 and the fast one by 0.88 through ``C_UNIT``, the
+typical one is as extracted. Each Liberty view of either level was written
+in a session of its own from its own corner's SPEF, with an input
+transition of 0.15 ns on ``clk`` and no driving cell. The slow view of
+the slice therefore carries sign-off's slow wire loads: the slice's
+sign-off and the views agree (run record Measurements, section Release
+1.4: timing on the kit's library).
 
 The top's netlist instantiates ``bxid_slice``, so a flat timing run reads
-both netlists and both SPEF files. The corners are slow (1.08 V, 125 C),
-typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAM views are the kit's
-and are not copied.
+both netlists and both SPEF files of the corner. The SRAM views are the
+kit's and are not copied.
 
 Two items are handed over for the chip's own work besides the views:
 
@@ -551,18 +572,22 @@ What was run
 ------------
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
-typical and fast corners with extracted parasitics and 5% OCV
-(``signoff_bxid_slice_10``, ``signoff_bxid_11``, both in ``make_signoff_8``).
-Setup has +0.166 ns in the slice and +0.147 ns at the top (func, slow),
-and hold +0.072 ns and +0.145 ns (fast). The flat timing of both levels
-meets func, shift and capture at slow and fast, setup +0.042 ns and hold
-+0.060 ns in func (``flat_timing_10``). DRC and LVS pass at both levels. The
-equivalence of each level's netlists with the RTL is proved with
-``scan_en`` and ``test_mode`` held low (``eq_8``). The kit's antenna deck and
-a stricter copy of it were run on the top's merged GDS (``antenna_strict_8``,
-run record Top routing). The testbench, coverage, mutants, the
-four-state reset check and the scan shift are listed with their runs in the
-specification (section Verification).
+typical and fast corners with the kit's library, sign-off's extraction at
+each corner's RC and 5% OCV (``signoff_bxid_slice_11``, ``signoff_bxid_12``,
+both in ``make_signoff_10``). Setup has +0.067 ns in the slice and
++0.430 ns at the top (func, slow), and hold +0.040 ns and +0.100 ns (fast).
+The flat timing of both levels meets func, shift and capture at slow and
+fast on each corner's SPEF, setup +0.066 ns and hold +0.040 ns in func
+(``flat_timing_13``). The flow's timing agrees with sign-off's within
+1.9 ps on nine of ten named paths; on the slice's worst setup path at fast,
+a scan output budgeted from a reference register, it reads 66 ps tighter
+(``path_agreement_2``). DRC and LVS pass at both levels. The equivalence
+of each level's netlists with the RTL is proved with ``scan_en`` and
+``test_mode`` held low (``eq_9``). The kit's antenna deck and a stricter
+copy of it were run on the top's merged GDS (``antenna_strict_10``). The
+testbench, coverage, mutants, the four-state reset check and the scan
+shift are listed with their runs in the specification (section
+Verification).
 
 Not run: a timing-annotated gate-level simulation, test pattern generation,
 simulation of the capture cycle, power at the slow and fast corners, dynamic
@@ -573,13 +598,13 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_11``).
-* The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
+  against the bound of 88 (``signoff_bxid_12``).
+* The sign-off RTL comparison of the slice passes, but 1,048 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_10``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_11``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_8``).
+  (``eq_9``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

@@ -1434,39 +1434,40 @@ These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
   cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_10``). Any cycle added to the
+  ``bench_latency_cycles`` (``signoff_bxid_12``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
-* The sign-off RTL comparison of the slice passes, but 1,051 of its 26,379
+* The sign-off RTL comparison of the slice passes, but 1,048 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_9``). The project's own proofs are complete
-  (``eq_7``): the synthesized slice against the RTL with 1,012 of 1,012
-  compare points, the placed slice against the synthesized one with 28,923
-  and the routed slice against the placed one with 46,137.
+  (``signoff_bxid_slice_11``). The project's own proofs are complete
+  (``eq_9``).
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_9``, ``signoff_bxid_10``). Fill and its density are
+  (``signoff_bxid_slice_11``, ``signoff_bxid_12``). Fill and its density are
   left to the chip.
-* The slice's sign-off reads +0.166 ns of setup at slow with the flow
-  platform's copy of the cell library (revision 0.1.3) and its own
-  extraction. The flat timing reads +0.042 ns on the same path with the
-  kit's library (revision 0.1.4) and the flow's extraction. With the kit's
-  library and sign-off's extraction together, that path reads -0.126 ns
-  (``slice_path_1``, run record Measurements, section Slice margin at two
-  levels). The slice is kept as frozen in release 1.1.
-* The detailed router reports the AXI branch off the layers that the flow
-  asks for (DRT-9860 in ``top_route_46``): 21 of its 1,704 um, at its ends,
-  lie below TopMetal2 (in ``top_route_45``, 1,499 of 1,579 um). The AXI
-  registers meet every clock target.
+* Release 1.4 signs off both levels with the kit's cell library at every
+  corner (section Sign-off corners and parasitics). The slice holds setup
+  by +0.067 ns and hold by +0.040 ns there (``signoff_bxid_slice_11``).
+  The estimates before routing still read the extraction rules' nominal
+  capacitance at both corners; the slice's ECO stage, on the detailed
+  route's SPEF of each corner, closes what they miss.
+* The flow's timing and sign-off's agree within 1.9 ps on nine of ten named
+  paths; on the slice's worst setup path at fast, an output budgeted from
+  a reference register, the layout tool reads 66 ps tighter
+  (``path_agreement_2``, README section Pending).
+* The detailed router reports two clock rule nets, the channel branch
+  first, off the layers that the flow asks for at their ends (DRT-9860 in
+  ``top_route_56``). Every clock target is met.
 * The core registers in the horizontal channel share scan chains with the
   south and north groups without a lockup latch (section Clocks, resets and
-  modes).
-* In the global route of ``top_route_46`` (as of ``top_route_45``) the router gave up the clock
+  modes). The two links that cross between the top's clock subtrees hold by
+  +0.225 ns at fast in shift mode (``scan_crossings_2``).
+* In the global route of ``top_route_56`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, not to the rule's (``signoff_bxid_11``), so the project's own
+  spacing, not to the rule's (``signoff_bxid_12``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_8``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_14``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
@@ -1551,7 +1552,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
        its activity gives the sign-off power, 34.7 mW a slice and 168.7 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_10``, ``signoff_bxid_11``
+     - ``bench_4``, ``signoff_bxid_slice_11``, ``signoff_bxid_12``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1560,71 +1561,140 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_7``
+     - ``scan_shift_8``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
+     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
+     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
-       ``test_mode`` held low; the sign-off RTL comparison rests 1,051 slice
+       ``test_mode`` held low; the sign-off RTL comparison rests 1,048 slice
        compare points on random cycles
-     - ``eq_8``, ``signoff_bxid_slice_10``
+     - ``eq_9``, ``signoff_bxid_slice_11``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_10``
+     - ``flat_timing_13``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_10``
+     - ``clock_report_12``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_9``
+     - ``layout_figures_11``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``, ``ir_share_7``
+     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``, ``ir_share_9``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_10``, ``signoff_bxid_11``
+     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_8``
+     - ``rule_spacing_14``
      - met; stands in for the sign-off routing check
+   * - hold where the top's scan chains cross between clock subtrees
+     - ``make scan-crossings``: every such link timed in shift mode at fast
+     - ``scan_crossings_2``
+     - met, +0.225 ns at least
+   * - the flow's timing against sign-off's on the same files
+     - ``make path-agreement``: each level's worst setup and hold path at
+       slow and fast and the top's reset paths, within 10 ps
+     - ``path_agreement_2``
+     - 9 of 10 agree; the slice's worst setup at fast differs by 66.4 ps
+       (open)
+
+Sign-off corners and parasitics
+------------------------------
+
+From release 1.4 the sign-off configuration of each level names its three
+corners, and every corner times the kit's standard-cell library in
+``libs.ref``, the library that synthesis, layout, repair, flat timing and
+the slice's timing views read. Without the entries the sign-off command
+timed with the flow platform's copy of the library, an older revision
+whose input capacitances carry no range, and the slice's worst path read
++0.166 ns there against -0.124 ns with the kit's (``kit_timing_slice_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 22 30
+
+   * - corner
+     - cell library
+     - SRAM views
+     - parasitics
+   * - ``slow_1p08V_125C`` (slow, max RC)
+     - ``sg13g2_stdcell_slow_1p08V_125C.lib``, kit
+     - ``slow_1p08V_125C``
+     - the kit's pattern rules, capacitance times 1.12
+   * - ``typ_1p20V_25C`` (typical, nominal RC)
+     - ``sg13g2_stdcell_typ_1p20V_25C.lib``, kit
+     - ``typ_1p20V_25C``
+     - the kit's pattern rules as they stand
+   * - ``fast_1p32V_m40C`` (fast, min RC)
+     - ``sg13g2_stdcell_fast_1p32V_m40C.lib``, kit
+     - ``fast_1p32V_m55C``
+     - the kit's pattern rules, capacitance times 0.88
+
+The kit's pattern rules hold one nominal model, so the maximum and minimum
+RC corners scale its capacitance; each corner's SPEF carries the factor in
+its capacitance unit. The cut resistances are those of the kit's
+technology LEF: Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm and
+TopVia2 2.2 ohm. The top reads each slice through the slice's timing view
+of the same corner.
+
+The flow extracts the same way. ``scripts/extract_corners.tcl`` runs the
+extraction on each level's routed DEF in openroad, the tool that the
+sign-off command extracts with, and writes one SPEF per corner. On the
+same DEF its files equal the sign-off command's but for the date. The
+layout tool's own extraction read 5% more capacitance on the slice (per
+net from 2% less to 22% more) whatever its options, so it no longer times
+a routed layout. The ECO stage of each level repairs on the detailed
+route's SPEF of the slow and the fast corner, and the slice's timing
+views, flat timing, the IR share, the path comparisons and the hand-off
+read the finished layout's SPEF of their own corner. The estimates before
+routing still follow the kit's pattern rules at their nominal value at
+both corners: the layout tool scales no corner of a rule-based estimate,
+and per-corner layer values in its place read the slice 1.1 ns worse at
+the tree stage than the rules do (run record Measurements, section
+Release 1.4: timing on the kit's library).
 
 Status
 ------
 
-The design is signed off at commit 62df8af, release 1.3. Run
-``make_signoff_8`` ran the recorded sign-off (``make signoff
-SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It rebuilt both
-layouts from the committed files, with the same DEF as ``slice_route_7`` and
-``top_route_46`` in the working copy, and gave SIGNOFF PASS for the slice
-(``signoff_bxid_slice_10``) and for the top (``signoff_bxid_11``). The
-project's own checks passed in the same run: ``scan_shift_7``,
-``flat_timing_10``, ``clock_report_10``, ``layout_figures_9``, ``ir_share_7``,
-``rule_spacing_8`` and the proofs ``eq_8``, and ``make handoff`` passed all
-14 checks (``handoff_9``). Release 1.3 keeps the floorplan of release 1.2
-(commit 0438594, ``make_signoff_7``) and adds a buffer beside the
-``scan_en`` pin, kept out of timing repair, without which the top's view
-read that port's slack 82.9 ps off flat timing (``handoff_8``). Release 1.2
-kept the slices, the RTL and the testbench of release 1.1 (commit 3be47a6)
-and shrank the die from 3,598.56 um to 3,489.12 um square. Release 1.1
-divided the AXI clock at the root, and release 1.0 (commit e54d98c,
+The design is signed off at commit 50821f2, release 1.4, with the kit's
+standard-cell library at every corner (section Sign-off corners and
+parasitics). Run ``make_signoff_10`` ran the recorded sign-off (``make
+signoff SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It
+rebuilt both layouts from the committed files, with the same DEF as
+``slice_route_8`` and ``top_route_56`` in the working copy, and gave SIGNOFF
+PASS for the slice (``signoff_bxid_slice_11``) and for the top
+(``signoff_bxid_12``). The project's own checks passed in the same run but
+the agreement check of the flow's timing with sign-off's, which fails on
+one path of ten (``path_agreement_2``): ``scan_shift_8``,
+``flat_timing_13``, ``clock_report_12``, ``layout_figures_11``,
+``ir_share_9``, ``rule_spacing_14``, ``scan_crossings_2`` and the proofs
+``eq_9``, and ``make handoff`` passed all 14 checks (``handoff_10``).
+Release 1.4 keeps the RTL, the slice's outline, pins and layout up to the
+detailed route, and the top's floorplan of release 1.2; the slice's ECO
+repairs on sign-off's parasitics, and the top is placed and routed again.
+Release 1.3 (commit 62df8af, ``make_signoff_8``) was signed off with the
+flow platform's copy of the cell library. Release 1.2 (0438594) shrank the
+die from 3,598.56 um to 3,489.12 um square, release 1.1 (3be47a6) divided
+the AXI clock at the root, and release 1.0 (commit e54d98c,
 ``make_signoff_2``) had the divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
@@ -1658,7 +1728,8 @@ check asks for. Two changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells fill it to 56.91% after routing (``layout_figures_8``). The die
+62,467 cells fill it to 57.01% after routing in release 1.4
+(``layout_figures_11``; 56.91% in release 1.3). The die
 is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
 128.52 um (south and north) around two slices and a 60.00 um channel
 across, and two slices and a 56.70 um channel up (section Die). The east
@@ -1669,12 +1740,12 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_10``   SIGNOFF PASS, 29 checks passed; 62,467 cells from synthesis, 60,548 by the sign-off count (buffers and ties aside)
-``signoff_bxid_11``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.147 ns, hold +0.145 ns
-``slice_route_7``           slice routed with no violations, electrical ECO on two SRAM data pins; setup +0.166 ns and hold +0.072 ns at sign-off
-``top_route_46``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations; setup +0.430 ns and hold +0.154 ns after extraction
-``flat_timing_10``          both levels flat: every mode met at both corners, func setup +0.042 ns at slow, hold +0.060 ns at fast
-``scan_shift_7``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``signoff_bxid_slice_11``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count
+``signoff_bxid_12``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.430 ns, hold +0.100 ns
+``slice_route_8``           slice routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.067 ns and hold +0.040 ns at sign-off
+``top_route_56``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
+``flat_timing_13``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.066 ns at slow, hold +0.040 ns at fast
+``scan_shift_8``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

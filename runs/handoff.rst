@@ -56,7 +56,7 @@ here), its source and the commit (``git describe --always --dirty``).
 
 There is one SPEF a level, because the kit's pattern rules are the only
 extraction rule set and serve every corner. The manifest says so too. The
-SDC files source the sign-off command's port budget helper, so the
+SDC files source the sign-off command's port budget procedure, so the
 integrator needs that helper or must replace ``at_mean_arrival`` by a
 reference pin of their own.
 
@@ -604,6 +604,53 @@ clean clone of 62df8af) ``make handoff`` passed all 14 checks:
 ``scan_en`` now reads setup 0.675 ns flat against 0.677 ns in the view at
 slow, and hold 0.706 against 0.703 ns, 2 to 3 ps apart (release 1.2: 82.9
 and 67.8 ps). The first line is the slow corner, the second the fast one.
+
+Release 1.4 (handoff_10)
+------------------------
+
+Release 1.4 hands over three SPEF files a level, ``NAME_slow.spef``,
+``NAME_typ.spef`` and ``NAME_fast.spef``: one extraction of the routed DEF
+in openroad with the kit's pattern rules and the technology LEF's cut
+resistances, as sign-off extracts, its capacitance scaled by 1.12, 1 and
+0.88 through ``C_UNIT``. Each of the top's Liberty views is written in its
+own session from its own corner's SPEF, the slice's views likewise in the
+slice's flow. The port check reads each corner's SPEF of both levels for
+the flat side and that corner's view for the other. The manifest's note on
+parasitics now says so; release 1.3's said that one extraction served
+every corner.
+
+The read-back of the netlist with its SPEF looked up each unannotated
+driver's net with ``get_nets -of_objects``; sign-off's extraction leaves out
+nets without wires, among them nets of ports, and the timer refuses that
+command on a port, so the first trial printed no SPEF verdict and the
+verdict count failed (12 of 14). The check now looks up a port's net by the
+port's name (commit 89333b6).
+
+In ``make_signoff_10`` (a clean clone of 50821f2, brought to 022a76b for
+the hand-off, which adds that fix and documents) ``make handoff`` passed all
+14 checks::
+
+   handoff spef bxid_slice: PASS, 0 unannotated nets with loads, 75 drivers without a load (bxid_slice_slow.spef)
+   handoff spef bxid: PASS, 0 unannotated nets with loads, 122 drivers without a load (bxid_slow.spef)
+   largest difference of a port 6.4 ps (hit0_ready setup), 0 over the tolerance
+   largest difference of a port 3.6 ps (s_axi_rdata[25] setup), 0 over the tolerance
+   handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 14 passed, 0 failed
+
+The first port line is the slow corner, the second the fast one. The
+changed checks were seen to fail on damaged inputs, in the working copy's
+hand-off of the same layouts (``make handoff-checks`` with one variable
+changed):
+
+- ``handoff_fail_7``: the slow SPEF of both levels given to the port check
+  at the fast corner (``HANDOFF_TOP_SPEF_fast``, ``HANDOFF_SLICE_SPEF_fast``):
+  ``handoff port-slacks bxid: FAIL, 293 ports, corners slow fast,
+  tolerance 30 ps``.
+- ``handoff_fail_8``: the top's slow SPEF given as the slice's
+  (``HANDOFF_SLICE_SPEF``): the read-back stops on 71,156 unannotated
+  drivers counted against 77,555 (``Error: read_views.tcl, 81``), and
+  ``handoff messages netlist_bxid_slice: FAIL, 141686 other warnings or
+  errors``.
 
 Damaged views
 -------------

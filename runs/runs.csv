@@ -310,3 +310,69 @@ envelope_14,RTL simulation (mean-timer off; 30 crossings),,,,,,
 handoff_9,hand-off (14 passed),,,,,,
 release_bxid_slice_5,release sign-off,0.166,0.000,0.072,0,0,1178622
 release_bxid_5,release sign-off,0.147,0.000,0.145,0,0,439107
+kit_timing_slice_1,sign-off timing only (release 1.3 slice; kit library at every corner),-0.124,-0.150,0.072,,,
+kit_timing_top_1,sign-off timing only (release 1.3 top; kit library at every corner),0.079,0.000,0.143,,,
+flat_timing_11,flat timing func (release 1.3 layouts; kit library; each corner's SPEF),-0.126,-0.611,0.058,,,
+flat_timing_11,flat timing shift (release 1.3 layouts; kit library; each corner's SPEF),2.486,0.000,0.058,,,
+flat_timing_11,flat timing capture (release 1.3 layouts; kit library; each corner's SPEF),2.486,0.000,0.058,,,
+extract_trace_1,SPEF comparison (release 1.3 slice; flow extraction 5.05% over sign-off's; 8.1 fF over on the moment-sum path's 27 nets),,,,,,
+extract_corners_fail_1,extraction at corners (DEF without the SRAMs' LEF; stops),,,,,,
+estimate_corners_1,estimates per corner (slice tree stage; rules +0.152; layer values -1.128 at 1.0 and -1.730 at 1.12/0.88),,,,,,
+slice_route_8,ECO (sign-off's SPEF at slow and fast; 4 cells sized; 277 hold buffers),0.066,0.000,0.080,,0,
+kit_timing_slice_2,sign-off timing only (slice_route_8),0.067,0.000,0.040,,,
+top_route_47,global route (density 0.50; route after repair 3 tracks over; stopped),,,,3,,
+top_route_48,global route (density 0.50; 150 passes; 3 tracks over; stopped),,,,3,,
+top_route_49,finish (density 0.45),,,,0,0,
+kit_timing_top_2,sign-off timing only (top_route_49),0.404,0.000,0.149,,,
+top_route_50,finish (density 0.50; padding 2 sites),,,,0,0,
+kit_timing_top_3,sign-off timing only (top_route_50),0.252,0.000,0.141,,,
+top_route_51,finish (density 0.45; 50 passes),,,,0,0,
+kit_timing_top_4,sign-off timing only (top_route_51),0.404,0.000,0.149,,,
+rule_spacing_9,rule spacing (fails on top_route_51; -0.812 um AXI branch to root net),,,,,,
+antenna_strict_9,antenna strict and kit decks (top_route_51; both pass with no marker),,,,,,
+top_route_52,finish (AXI branch driver 7 um west; not moved),,,,0,0,
+rule_spacing_10,rule spacing (fails on top_route_52; as rule_spacing_9),,,,,,
+top_route_53,global route (AXI branch driver 14 um east; 1 track over; stopped),,,,1,,
+top_route_54,finish (AXI branch driver 10 um east),,,,0,0,
+rule_spacing_11,rule spacing (top_route_54; pass),,,,,,
+kit_timing_top_5,sign-off timing only (top_route_54),0.430,0.000,0.100,,,
+top_route_55,finish (AXI branch driver 20 um east),,,,0,0,
+rule_spacing_12,rule spacing (top_route_55; pass),,,,,,
+top_route_56,finish (release 1.4 layout; top_route_54 rebuilt from the committed files),,,,0,0,
+flat_timing_12,flat timing func (release 1.4; each corner's SPEF),0.066,0.000,0.040,,,
+flat_timing_12,flat timing shift (release 1.4; each corner's SPEF),3.121,0.000,0.040,,,
+flat_timing_12,flat timing capture (release 1.4; each corner's SPEF),3.121,0.000,0.040,,,
+clock_report_11,clock report (release 1.4),,,,,,
+layout_figures_10,layout figures (release 1.4),,,,,,
+ir_share_8,drop of both levels (release 1.4),,,,,,
+rule_spacing_13,rule spacing (release 1.4; pass),,,,,,
+scan_crossings_1,scan chain subtree crossings (2 links; least hold +0.225 ns at fast),,,,,,
+scan_crossings_fail_1,scan chain subtree crossings (the slice's SPEF given for the top; stops),,,,,,
+path_agreement_1,path agreement (9 of 10 within 1.9 ps; slice fast setup port path -66.4 ps; fails),,,,,,
+path_agreement_fail_1,path agreement (release 1.3 sign-off reports against release 1.4 files; fails),,,,,,
+antenna_strict_10,antenna strict and kit decks (top_route_56; both pass with no marker; 23 and 25 min),,,,,,
+handoff_fail_7,hand-off (slow SPEF read at the fast corner by the port check; fails),,,,,,
+handoff_fail_8,hand-off (the top's SPEF given as the slice's; read-back fails),,,,,,
+make_signoff_9,make signoff from a clean clone at 47aab06 (slice pass; stopped at the top after rule_spacing_9),,,,,,
+make_signoff_10,make signoff from a clean clone at 50821f2 (all steps but path-agreement passed),,,,,,
+signoff_bxid_slice_11,sign-off (kit library at every corner),0.067,0.000,0.040,0,0,1180603
+signoff_bxid_12,sign-off (kit library at every corner),0.430,0.000,0.100,0,0,445584
+eq_9,equivalence,,,,,,
+scan_shift_8,scan shift,,,,,,
+flat_timing_13,flat timing func,0.066,0.000,0.041,,,
+flat_timing_13,flat timing shift,3.121,0.000,0.041,,,
+flat_timing_13,flat timing capture,3.121,0.000,0.041,,,
+clock_report_12,clock report,,,,,,
+layout_figures_11,layout figures,,,,,,
+ir_share_9,drop of both levels,,,,,,
+rule_spacing_14,rule spacing,,,,,,
+scan_crossings_2,scan chain subtree crossings (2 links; least hold +0.225 ns at fast),,,,,,
+path_agreement_2,path agreement (9 of 10 within 1.9 ps; slice fast setup port path -66.4 ps; fails),,,,,,
+envelope_15,RTL simulation (mean-timer on; 17 crossings),,,,,,
+envelope_16,RTL simulation (mean-timer off; 30 crossings),,,,,,
+handoff_10,hand-off (14 passed; at 022a76b),,,,,,
+path_agreement_3,path agreement (after the shared reading procedure; as path_agreement_2),,,,,,
+scan_crossings_3,scan chain subtree crossings (after the shared reading procedure; as scan_crossings_2),,,,,,
+scan_crossings_fail_2,scan chain subtree crossings (the slice's SPEF given for the top; stops),,,,,,
+release_bxid_slice_6,release sign-off,0.067,0.000,0.040,0,0,1180603
+release_bxid_6,release sign-off,0.430,0.000,0.100,0,0,445584

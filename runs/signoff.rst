@@ -508,3 +508,34 @@ then passed all 14 checks (``handoff_9``), and ``make release`` ended
 runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
 runs/release_bxid_slice.txt and runs/release_bxid.txt are now those of
 release 1.3.
+
+Release 1.4 pass (make_signoff_10)
+----------------------------------
+
+Both configurations now name the slow, typical and fast corners with the
+kit's standard-cell Liberty in libs.ref (specification, section Sign-off
+corners and parasitics). On release 1.3's layouts sign-off's timing alone
+then failed the slice by 0.124 ns at func/slow on two moment-sum endpoints
+and passed the top at +0.079 ns (``kit_timing_slice_1``,
+``kit_timing_top_1``). A first clean clone at 47aab06 (``make_signoff_9``)
+passed the slice and was stopped at the top once the clock rule spacing
+had failed in the working copy (``rule_spacing_9``).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 50821f2 took
+54 minutes. It rebuilt both layouts byte for byte as in the working copy
+(``slice_route_8``, ``top_route_56``; top GDS sha256 37c866d7...) and ended
+``SIGNOFF PASS`` for the slice (``signoff_bxid_slice_11``, 29 checks: setup
++0.067 ns at func/slow, hold +0.040 ns at fast) and the top
+(``signoff_bxid_12``, 30 checks: setup +0.430 ns, hold +0.100 ns). The
+corners check notes that the kit's pattern rules are nominal only and
+that max and min RC are its capacitance times 1.12 and 0.88. The routing
+check notes again that nets with a non-default rule were held to the LEF's
+spacing (pending row ``clock_rule_spacing``). Of the project's own steps
+every one passed but ``path-agreement`` (``path_agreement_2``, one path of
+ten 66.4 ps apart, pending row ``path_agreement_port_budgets``), so the run
+ended "failed: path-agreement". ``make handoff`` then passed all 14 checks
+at 022a76b (``handoff_10``), and ``make release`` ended ``SIGNOFF PASS`` for
+both levels (``release_bxid_slice_6``, 30 checks; ``release_bxid_6``,
+31 checks). The excerpts in runs/signoff_bxid_slice.txt,
+runs/signoff_bxid.txt, runs/release_bxid_slice.txt and
+runs/release_bxid.txt are now those of release 1.4.

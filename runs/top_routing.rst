@@ -1003,6 +1003,36 @@ the clean clone's sign-off of this layout is ``make_signoff_8``. The kit's
 antenna deck and its stricter copy found no marker on its GDS
 (``antenna_strict_8``, 35 and 39 minutes).
 
+Release 1.4: the slices at sign-off's RC corners (top_route_47 to top_route_56)
+-------------------------------------------------------------------------------
+
+Release 1.4 places and routes the top again on the floorplan of release
+1.2, with the slice's views written from its SPEF of each corner, the reset
+pins' input delays counted from ``clk``, and an ECO stage that repairs on
+the detailed route's SPEF at slow and fast, extracted as sign-off extracts.
+The runs are listed, with their results, in the run record Measurements,
+section Release 1.4: timing on the kit's library. In short:
+
+- At a placement density of 0.50 the route after repair ended 3 tracks over
+  the adjusted capacity on Metal4 beside the hit router's south step in the
+  vertical channel, in 50 passes and in 150 (``top_route_47``,
+  ``top_route_48``). At 0.45 it has no overflow; the channel's utilization
+  is 35.8% (``layout_figures_11``).
+- At 0.45 the clock rule spacing failed between the AXI branch and the root
+  net on TopMetal1, 2.47 um against 3.28 um (``rule_spacing_9``): the
+  branch climbed to TopMetal2 on the root net's track beside the select,
+  and the root net stepped round it. The branch's driver now stands 10 um
+  east of the select (``top_route_54``, ``rule_spacing_11``).
+- ``top_route_56`` is ``top_route_54`` rebuilt from the committed files and
+  is the release: its first global route is 13 tracks over the adjusted
+  capacity with real tracks free, the route after repair and the antenna
+  route have no overflow, detailed routing and the ECO route end with no
+  violations. The ECO read setup -0.187 ns and hold +0.116 ns on the
+  detailed route's SPEF, before its repair with 0.4 ns in hand. Sign-off's
+  timing then reads setup +0.430 ns and hold +0.100 ns. The kit's antenna
+  deck and its stricter copy found no marker on its GDS
+  (``antenna_strict_10``, 23 and 25 minutes).
+
 Not run or open
 ---------------
 
