@@ -49,53 +49,77 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets from the mean clock arrival
+# With one corner loaded, as in sign-off and in the project's timing
+# reports, each budget counts from the registers' mean clock arrival as a
+# number. A reference register would be picked by each tool's own copy of
+# the port budget procedure, and the two timers take that register's clock
+# with different derates: on the slice's scan output at fast they read
+# 66 ps apart (path_agreement_2). With several corners loaded, as in the
+# layout stages' repair, one number can't serve both, and the budgets count
+# from the register nearest the mean at every corner. Before the tree both
+# give the clock's ideal edge.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+if {[catch {mean_clock_arrival clk} core_arrival]} {
+  if {![string match "*name one of the corners*" $core_arrival]} {
+    error $core_arrival
+  }
+  set core [at_mean_arrival clk]
+  set core_arrival 0.0
+} else {
+  set core [list -clock clk]
+}
+# axi_clk is divided at the clock root, and the timer counts its port
+# delays from the divider's output, not from the clock's edge, so a mean
+# arrival counted from the edge would hold the divider twice (the AXI
+# outputs' hold read 0.37 ns short at slow, budget_timing_top_1). Its ports
+# keep the register nearest the mean.
 set axi [at_mean_arrival axi_clk]
+set axi_arrival 0.0
+# An input's budget counts from the mean arrival, an output's up to it.
 
 # Hit streams, south edge
 set hit_inputs [get_ports {hit0_valid hit0_data[*] hit1_valid hit1_data[*]}]
-set_input_delay {*}$core -max 4.9 $hit_inputs
-set_input_delay {*}$core -min 0.0 $hit_inputs
+set_input_delay {*}$core -max [expr {4.9 + $core_arrival}] $hit_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $hit_inputs
 set hit_outputs [get_ports {hit0_ready hit1_ready}]
-set_output_delay {*}$core -max 4.9 $hit_outputs
-set_output_delay {*}$core -min 0.0 $hit_outputs
+set_output_delay {*}$core -max [expr {4.9 - $core_arrival}] $hit_outputs
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] $hit_outputs
 
 # Crossing number, west edge
-set_input_delay {*}$core -max 3.4 [get_ports {crossing_number[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {crossing_number[*]}]
+set_input_delay {*}$core -max [expr {3.4 + $core_arrival}] [get_ports {crossing_number[*]}]
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] [get_ports {crossing_number[*]}]
 
 # Segment stream, north edge
-set_input_delay {*}$core -max 3.0 [get_ports seg_ready]
-set_input_delay {*}$core -min 0.0 [get_ports seg_ready]
+set_input_delay {*}$core -max [expr {3.0 + $core_arrival}] [get_ports seg_ready]
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] [get_ports seg_ready]
 set seg_outputs [get_ports {seg_valid seg_data[*]}]
-set_output_delay {*}$core -max 3.0 $seg_outputs
-set_output_delay {*}$core -min 0.0 $seg_outputs
+set_output_delay {*}$core -max [expr {3.0 - $core_arrival}] $seg_outputs
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] $seg_outputs
 
 # AXI phase, west edge
-set_output_delay {*}$core -max 3.0 [get_ports axi_phase]
-set_output_delay {*}$core -min 0.0 [get_ports axi_phase]
+set_output_delay {*}$core -max [expr {3.0 - $core_arrival}] [get_ports axi_phase]
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] [get_ports axi_phase]
 
 # AXI4-Lite slave and interrupt, west edge
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*]
   s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
-set_input_delay {*}$axi -max 6.8 $axi_inputs
-set_input_delay {*}$axi -min 0.0 $axi_inputs
+set_input_delay {*}$axi -max [expr {6.8 + $axi_arrival}] $axi_inputs
+set_input_delay {*}$axi -min [expr {0.0 + $axi_arrival}] $axi_inputs
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
   s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] irq}]
-set_output_delay {*}$axi -max 6.8 $axi_outputs
-set_output_delay {*}$axi -min 0.0 $axi_outputs
+set_output_delay {*}$axi -max [expr {6.8 - $axi_arrival}] $axi_outputs
+set_output_delay {*}$axi -min [expr {0.0 - $axi_arrival}] $axi_outputs
 
 # Test ports, east edge
 # They carry no data in this mode, but keep a loose budget so that the chain
 # ends stay constrained while scan_en is free in the layout flow.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 1.0 $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$core -max [expr {1.0 + $core_arrival}] $test_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $test_inputs
 # The slices' chains end on falling-edge lockup latches, so their scan
 # outputs leave half a period late. The budget allows for that.
-set_output_delay {*}$core -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {1.0 - $core_arrival}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] [get_ports {scan_out[*]}]
 
 # Asynchronous resets, west edge
 # Their input delays count from the clock edge, not from a register's

@@ -41,57 +41,75 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets from the mean clock arrival
+# With one corner loaded, as in sign-off and in the project's timing
+# reports, each budget counts from the registers' mean clock arrival as a
+# number. A reference register would be picked by each tool's own copy of
+# the port budget procedure, and the two timers take that register's clock
+# with different derates: on a scan output at fast they read 66 ps apart
+# (path_agreement_2). With several corners loaded, as in the layout stages'
+# repair, one number can't serve both, and the budgets count from the
+# register nearest the mean at every corner. Before the tree both give the
+# clock's ideal edge.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+if {[catch {mean_clock_arrival clk} core_arrival]} {
+  if {![string match "*name one of the corners*" $core_arrival]} {
+    error $core_arrival
+  }
+  set core [at_mean_arrival clk]
+  set core_arrival 0.0
+} else {
+  set core [list -clock clk]
+}
+# An input's budget counts from the mean arrival, an output's up to it.
 
 # Hit streams from the router
 set hit_inputs [get_ports {hit0_valid hit0_data[*] hit1_valid hit1_data[*]}]
-set_input_delay {*}$core -max 4.5 $hit_inputs
-set_input_delay {*}$core -min 0.0 $hit_inputs
-set_output_delay {*}$core -max 4.0 [get_ports {hit0_ready hit1_ready}]
-set_output_delay {*}$core -min 0.0 [get_ports {hit0_ready hit1_ready}]
+set_input_delay {*}$core -max [expr {4.5 + $core_arrival}] $hit_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $hit_inputs
+set_output_delay {*}$core -max [expr {4.0 - $core_arrival}] [get_ports {hit0_ready hit1_ready}]
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] [get_ports {hit0_ready hit1_ready}]
 
 # Overlap links to both neighbours
 set link_inputs [get_ports {row_in_valid[*] row_in_data[*] col_in_valid[*] col_in_data[*]}]
-set_input_delay {*}$core -max 4.5 $link_inputs
-set_input_delay {*}$core -min 0.0 $link_inputs
+set_input_delay {*}$core -max [expr {4.5 + $core_arrival}] $link_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $link_inputs
 set link_outputs [get_ports {row_out_valid[*] row_out_data[*] col_out_valid[*] col_out_data[*]}]
-set_output_delay {*}$core -max 4.5 $link_outputs
-set_output_delay {*}$core -min 0.0 $link_outputs
+set_output_delay {*}$core -max [expr {4.5 - $core_arrival}] $link_outputs
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] $link_outputs
 
 # Crossing number
-set_input_delay {*}$core -max 4.5 [get_ports {crossing_number[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {crossing_number[*]}]
+set_input_delay {*}$core -max [expr {4.5 + $core_arrival}] [get_ports {crossing_number[*]}]
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] [get_ports {crossing_number[*]}]
 
 # Segment stream
-set_input_delay {*}$core -max 3.5 [get_ports seg_ready]
-set_input_delay {*}$core -min 0.0 [get_ports seg_ready]
+set_input_delay {*}$core -max [expr {3.5 + $core_arrival}] [get_ports seg_ready]
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] [get_ports seg_ready]
 set seg_outputs [get_ports {seg_valid seg_marker seg_data[*]}]
-set_output_delay {*}$core -max 4.0 $seg_outputs
-set_output_delay {*}$core -min 0.0 $seg_outputs
+set_output_delay {*}$core -max [expr {4.0 - $core_arrival}] $seg_outputs
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] $seg_outputs
 
 # Configuration bus
 set cfg_inputs [get_ports {cfg_req_valid cfg_req_write cfg_req_addr[*] cfg_req_wdata[*]}]
-set_input_delay {*}$core -max 4.0 $cfg_inputs
-set_input_delay {*}$core -min 0.0 $cfg_inputs
+set_input_delay {*}$core -max [expr {4.0 + $core_arrival}] $cfg_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $cfg_inputs
 set cfg_outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_error cfg_rsp_rdata[*] alert}]
-set_output_delay {*}$core -max 4.0 $cfg_outputs
-set_output_delay {*}$core -min 0.0 $cfg_outputs
+set_output_delay {*}$core -max [expr {4.0 - $core_arrival}] $cfg_outputs
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] $cfg_outputs
 
 # Retimed reset and strap
 # rst_n comes from a retiming flop of the top and is released on clk, so its
 # recovery and removal are timed like data.
 set static_inputs [get_ports {rst_n slice_index[*]}]
-set_input_delay {*}$core -max 2.0 $static_inputs
-set_input_delay {*}$core -min 0.0 $static_inputs
+set_input_delay {*}$core -max [expr {2.0 + $core_arrival}] $static_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $static_inputs
 
 # Test ports
 # They carry no data in this mode, but keep a loose budget so that the chain
 # ends stay constrained while scan_en is free in the layout flow.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 3.0 $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
+set_input_delay {*}$core -max [expr {3.0 + $core_arrival}] $test_inputs
+set_input_delay {*}$core -min [expr {0.0 + $core_arrival}] $test_inputs
 # Each chain ends on a lockup latch that opens on the falling edge, so a
 # chain end leaves half a period late. The budget allows for that.
-set_output_delay {*}$core -max 1.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {1.5 - $core_arrival}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min [expr {0.0 - $core_arrival}] [get_ports {scan_out[*]}]
