@@ -36,6 +36,21 @@ RCX_RULES_slow := $(RCX_RULES)
 RCX_RULES_typ  := $(RCX_RULES)
 RCX_RULES_fast := $(RCX_RULES)
 
+# Estimates before routing foretell extraction from one rules file for
+# every corner of a session, so the slice's stages read a copy of the rules
+# with the capacitance scaled as sign-off's slow corner scales it. That is
+# the corner of the slice's worst setup, and at fast the larger load reads
+# hold about 8 ps tighter than the nominal rules on release 1.4's tree stage
+# (estimate_corners_2). The top's estimates take layer values, which each
+# corner scales on its own (flow/lib/common.tcl).
+ESTIMATE_RC_SCALE := 1.12
+ESTIMATE_RULES    := $(BUILD)/rules/estimate_slow.rules
+
+$(ESTIMATE_RULES): FORCE
+	@mkdir -p $(dir $@)
+	@python3 scripts/scale_rules.py --factor $(ESTIMATE_RC_SCALE) $(RCX_RULES) $@.new > /dev/null
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Cells that synthesis leaves to the layout flow or never uses. Scan flops
 # come in by swap after the floorplan, and the only clock gate is the one
 # with a test enable.
@@ -109,7 +124,7 @@ SLICE_PARASITICS_11_1_eco := $(SLICE_OUT)/route.txt
 SLICE_ENV_11_1_eco        := ECO_SPEF=$(SLICE_OUT)/route
 
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
-  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(ESTIMATE_RULES) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
 
 # The slice's stages always run on the same number of threads, whatever
 # THREADS a caller gives, because results differ between thread counts.
@@ -118,9 +133,9 @@ $(SLICE_OUT)/%.odb: override THREADS := $(SLICE_THREADS)
 
 # $(call slice_stage,PREVIOUS,STAGE)
 define slice_stage
-$(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) FORCE
+$(SLICE_OUT)/$2.sum: $(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST)) $(ESTIMATE_RULES) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(SLICE_OUT)/$1.sum,$(SLICE_NETLIST) $(SLICE_SDC)) \
-	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2) $(SLICE_INPUTS_$2),$(SLICE_THREADS) $(RCX_RULES_slow) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
+	  $(FLOW_LIB) $(SLICE_FLOW)/setup.tcl $(SLICE_FLOW)/$(SLICE_SCRIPT_$2) $(SLICE_INPUTS_$2) $(ESTIMATE_RULES),$(SLICE_THREADS) $(LIBS_slow) $(if $(filter $2,$(SLICE_FAST_STAGES)),$(LIBS_fast)))
 
 $(SLICE_OUT)/$2.odb: $(SLICE_OUT)/$2.sum $(SLICE_PARASITICS_$2) | $(if $1,$(SLICE_OUT)/$1.odb,$(SLICE_NETLIST))
 	$(slice_stage_env) $(if $(filter $2,$(SLICE_FAST_STAGES)),LIBS_FAST='$(LIBS_fast)') $(SLICE_ENV_$2) \

@@ -257,8 +257,10 @@ set layout_dont_use {
 # Settings read in every stage's session
 proc apply_block_settings {} {
   set_dont_use $::layout_dont_use
-  set_wire_rc -signal -layers $::estimate_layers
-  set_wire_rc -clock -layers $::estimate_layers
+  # The layers' values, their capacitance scaled at each corner as sign-off
+  # scales its extraction
+  set_corner_wire_rc -signal $::estimate_layers
+  set_corner_wire_rc -clock $::estimate_layers
   if {[llength [[block] getTrackGrids]] == 0} {
     return
   }
