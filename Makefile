@@ -41,8 +41,8 @@ RCX_RULES_fast := $(RCX_RULES)
 # with the capacitance scaled as sign-off's slow corner scales it. That is
 # the corner of the slice's worst setup, and at fast the larger load reads
 # hold about 8 ps tighter than the nominal rules on release 1.4's tree stage
-# (estimate_corners_2). The top's estimates take layer values, which each
-# corner scales on its own (flow/lib/common.tcl).
+# (estimate_corners_2). The top's estimates take the layers' own values at
+# both corners (flow/bxid/setup.tcl).
 ESTIMATE_RC_SCALE := 1.12
 ESTIMATE_RULES    := $(BUILD)/rules/estimate_slow.rules
 

@@ -54,10 +54,11 @@ FLAT_INPUTS := $(filter $(ESTIMATE_SLICE) $(ESTIMATE_TOP) $(SLICE_OUT)/final_%.s
 slice_views = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)'
 top_views   = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)'
 
-$(ESTIMATE_SLICE) &: scripts/flat_timing.tcl FORCE
+# The slice's estimates read the layout stages' rules, scaled as at slow.
+$(ESTIMATE_SLICE) &: scripts/flat_timing.tcl $(ESTIMATE_RULES) FORCE
 	mkdir -p $(ESTIMATE)
 	$(slice_views) LIBS='$(LIBS_slow)' LIBS_FAST='$(LIBS_fast)' \
-	  RCX_RULES=$(RCX_RULES_slow) BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) SDC=$(SLICE_SDC) ESTIMATE_LAYOUT=$(SLICE_LAYOUT) \
+	  RCX_RULES=$(ESTIMATE_RULES) BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) SDC=$(SLICE_SDC) ESTIMATE_LAYOUT=$(SLICE_LAYOUT) \
 	  ESTIMATE_SPEF=$(ESTIMATE)/$(SLICE_TOP).spef ESTIMATE_NETLIST=$(ESTIMATE)/$(SLICE_TOP).v \
 	  $(call run_layout,scripts/flat_timing.tcl,$(ESTIMATE)/$(SLICE_TOP).log)
 

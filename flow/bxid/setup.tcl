@@ -257,10 +257,14 @@ set layout_dont_use {
 # Settings read in every stage's session
 proc apply_block_settings {} {
   set_dont_use $::layout_dont_use
-  # The layers' values, their capacitance scaled at each corner as sign-off
-  # scales its extraction
-  set_corner_wire_rc -signal $::estimate_layers
-  set_corner_wire_rc -clock $::estimate_layers
+  # The layers' own values at both corners. Given as numbers and scaled
+  # per corner as sign-off scales its extraction, they ended the layout
+  # tool's own model of the layers and read the top's global route more
+  # hopeful: slow setup +0.297 ns against +0.217 ns, and 1.17 ns of slew on a
+  # 3.2 mm bus net against 1.64 ns, which extraction read at 4.24 ns
+  # (estimate_corners_3, top_route_60).
+  set_wire_rc -signal -layers $::estimate_layers
+  set_wire_rc -clock -layers $::estimate_layers
   if {[llength [[block] getTrackGrids]] == 0} {
     return
   }

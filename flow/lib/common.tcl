@@ -33,66 +33,6 @@ proc read_timing_views {} {
   }
 }
 
-# Sign-off's RC corners are the nominal extraction with its capacitance
-# scaled, and the layer estimates before routing scale it alike (the
-# extraction's scales are in scripts/extract_corners.tcl). A session with
-# one corner reads the slow library and takes the slow corner's scale.
-set ::rc_corner_scales {slow 1.12 typ 1 fast 0.88}
-
-proc rc_corner_scale {scene} {
-  set scenes [sta::scenes]
-  set name [$scene name]
-  if {[llength $scenes] == 1} {
-    set name slow
-  }
-  if {![dict exists $::rc_corner_scales $name]} {
-    error "no RC scale for the corner $name"
-  }
-  return [dict get $::rc_corner_scales $name]
-}
-
-# Layer estimates of one kind of wire (-signal or -clock) from the given
-# layers, horizontal and vertical, at each corner of the session
-proc set_corner_wire_rc {kind layers} {
-  set values {}
-  foreach name $layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL"} {
-      error "no routing layer $name"
-    }
-    set_wire_rc $kind -layer $name
-    set scene [lindex [sta::scenes] 0]
-    if {$kind eq "-clock"} {
-      set r [est::wire_clk_resistance $scene]
-      set c [est::wire_clk_capacitance $scene]
-    } else {
-      set r [est::wire_signal_resistance $scene]
-      set c [est::wire_signal_capacitance $scene]
-    }
-    # Per metre in the timer's own units; the options take the session's
-    # units per micron.
-    set side [expr {[$layer getDirection] eq "HORIZONTAL" ? "h" : "v"}]
-    dict set values $side [list [sta::resistance_sta_ui [expr {$r * 1e-6}]] [sta::capacitance_sta_ui [expr {$c * 1e-6}]]]
-  }
-  if {![dict exists $values h] || ![dict exists $values v]} {
-    error "the estimate layers $layers need a horizontal and a vertical one"
-  }
-  set single [expr {[llength [sta::scenes]] == 1}]
-  foreach scene [sta::scenes] {
-    set scale [rc_corner_scale $scene]
-    set options {}
-    foreach side {h v} {
-      lassign [dict get $values $side] r c
-      lappend options -${side}_resistance $r -${side}_capacitance [expr {$c * $scale}]
-    }
-    if {$single} {
-      set_wire_rc $kind {*}$options
-    } else {
-      set_wire_rc $kind -corner [$scene name] {*}$options
-    }
-  }
-}
-
 # After the tree, the constraints' port budgets follow the clock arrival.
 proc load_design {input} {
   if {[env_or CLOCK_TREE_BUILT 0]} {
