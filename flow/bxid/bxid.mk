@@ -48,17 +48,26 @@ TOP_SCRIPT_7_repair       := repair.tcl
 TOP_SCRIPT_8_global_route := global_route.tcl
 TOP_SCRIPT_9_detail_route := detail_route.tcl
 TOP_SCRIPT_9_1_eco        := eco.tcl
+TOP_SCRIPT_9_2_eco        := eco.tcl
 TOP_SCRIPT_10_finish      := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
-TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 10_finish
+TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 10_finish
 # The ECO reads the detailed route at sign-off's RC corners.
 TOP_INPUTS_9_1_eco     := scripts/extract_corners.tcl
 TOP_PARASITICS_9_1_eco := $(TOP_OUT)/route.txt
 TOP_ENV_9_1_eco        := ECO_SPEF=$(TOP_OUT)/route
+# A second round reads the first round's routes at the same corners. The
+# first round's repair buffers are routed only after its timing, and one of
+# them, driving the configuration bridge's read data from the west margin,
+# went 5 mm round the north edge with the horizontal channel full: 0.905 pF
+# on a size-2 buffer, and setup -0.782 ns in sign-off (top_route_61).
+TOP_INPUTS_9_2_eco     := scripts/extract_corners.tcl
+TOP_PARASITICS_9_2_eco := $(TOP_OUT)/eco1.txt
+TOP_ENV_9_2_eco        := ECO_SPEF=$(TOP_OUT)/eco1
 
 top_stage_env = BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) OUT_DIR=$(TOP_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)' \
-  LIBS='$(CELL_LIB_slow) $(SLICE_LIB_slow)' RCX_RULES=$(RCX_RULES_slow) SDC=$(TOP_SDC) SCAN_EN_FREE=1
+  LIBS='$(CELL_LIB_slow) $(SLICE_LIB_slow)' RCX_RULES=$(ESTIMATE_RULES) SDC=$(TOP_SDC) SCAN_EN_FREE=1
 top_fast_env = LIBS_FAST='$(CELL_LIB_fast) $(SLICE_LIB_fast)'
 
 # $(call top_stage,PREVIOUS,STAGE)
@@ -72,9 +81,9 @@ TOP_THREADS := 4
 $(TOP_OUT)/%.odb: override THREADS := $(TOP_THREADS)
 
 define top_stage
-$(TOP_OUT)/$2.sum: $(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST)) FORCE
+$(TOP_OUT)/$2.sum: $(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST)) $(ESTIMATE_RULES) FORCE
 	@$$(call content_sum,$$@,$(if $1,$(TOP_OUT)/$1.sum,$(TOP_NETLIST) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_slow)) \
-	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2) $(TOP_INPUTS_$2) \
+	  $(FLOW_LIB) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/$(TOP_SCRIPT_$2) $(TOP_INPUTS_$2) $(ESTIMATE_RULES) \
 	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(TOP_FLOW)/clock_report.tcl tools/layout_hooks.tcl $(SLICE_LIB_slow) $(SLICE_LIB_fast)),$(TOP_THREADS) \
 	  $(if $(filter $2,$(TOP_FAST_STAGES)),$(CELL_LIB_fast)))
 
@@ -93,7 +102,8 @@ $(eval $(call top_stage,6_clock,7_repair))
 $(eval $(call top_stage,7_repair,8_global_route))
 $(eval $(call top_stage,8_global_route,9_detail_route))
 $(eval $(call top_stage,9_detail_route,9_1_eco))
-$(eval $(call top_stage,9_1_eco,10_finish))
+$(eval $(call top_stage,9_1_eco,9_2_eco))
+$(eval $(call top_stage,9_2_eco,10_finish))
 
 # Constraints of each mode, slices and supplies on the placed top
 TOP_MODES := func shift
@@ -119,6 +129,9 @@ TOP_EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SLICE_LEF)
 
 $(TOP_OUT)/route.txt: $(TOP_OUT)/9_detail_route.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(TOP_OUT)/9_detail_route.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/route)
+
+$(TOP_OUT)/eco1.txt: $(TOP_OUT)/9_1_eco.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(TOP_OUT)/9_1_eco.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/eco1)
 
 $(TOP_OUT)/final.txt: $(TOP_OUT)/10_finish.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(TOP_OUT)/10_finish.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/final)

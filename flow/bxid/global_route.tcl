@@ -153,6 +153,15 @@ set channel [open $::env(OUT_DIR)/channels.rpt]
 puts [read $channel]
 close $channel
 puts "global route: first route overflows by $first_overflow tracks"
+# The routes' estimates forecast extraction from the rules, at the slow
+# corner's capacitance as the slice's stages read them. The layers' values
+# read the global route +0.333 ns at slow and 0.93 ns of slew on a 3.7 mm
+# read-data net of the configuration bridge, where extraction after
+# detailed routing read -1.493 ns and 146 slew misses (top_route_66); the
+# rules read -0.822 ns (estimate_corners_4), and the repair sees what the
+# ECO would otherwise have to mend, whose reroute sent one such net 5.7 mm
+# round the north edge (top_route_64).
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -global_routing
 
 # Repair against the global route, rerouting only what changes

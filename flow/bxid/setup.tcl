@@ -107,7 +107,7 @@ set centre_length 200.0
 # behind the tree read the constraints with the tree in place. The top's
 # registers, the AXI registers included, are levelled to the slices' own
 # insertion at the slow corner.
-set clock_tree_stages {7_repair 8_global_route 9_detail_route 9_1_eco 10_finish}
+set clock_tree_stages {7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 10_finish}
 if {[info exists ::env(STAGE)] && $::env(STAGE) in $clock_tree_stages} {
   set ::clock_tree_built 1
 }
@@ -257,11 +257,13 @@ set layout_dont_use {
 # Settings read in every stage's session
 proc apply_block_settings {} {
   set_dont_use $::layout_dont_use
-  # The layers' own values at both corners. Given as numbers and scaled
-  # per corner as sign-off scales its extraction, they ended the layout
-  # tool's own model of the layers and read the top's global route more
-  # hopeful: slow setup +0.297 ns against +0.217 ns, and 1.17 ns of slew on a
-  # 3.2 mm bus net against 1.64 ns, which extraction read at 4.24 ns
+  # Estimates at placement take the layers' own values at both corners;
+  # the global route's estimates forecast extraction from the rules (see
+  # global_route.tcl). Given as numbers and scaled per corner as sign-off
+  # scales its extraction, the layers' values ended the layout tool's own
+  # model of the layers and read the top's global route more hopeful: slow
+  # setup +0.297 ns against +0.217 ns, and 1.17 ns of slew on a 3.2 mm bus
+  # net against 1.64 ns, which extraction read at 4.24 ns
   # (estimate_corners_3, top_route_60).
   set_wire_rc -signal -layers $::estimate_layers
   set_wire_rc -clock -layers $::estimate_layers
