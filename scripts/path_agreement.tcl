@@ -2,9 +2,11 @@
 #
 # Reads a sign-off run's path reports of one level, mode and corner
 # (setup.rpt and hold.rpt), takes the worst path of each and the worst
-# path from each port named in NAMED_FROM, and times the same start and
-# end in the layout tool with the same netlist, library, SPEF and
-# constraints. Each path's two slacks must lie within TOLERANCE_PS.
+# path from each port named in NAMED_FROM (from the setup report, or from
+# the run's endpoint table where the report's few paths a group leave the
+# port out), and times the same start and end in the layout tool with the
+# same netlist, library, SPEF and constraints. Each path's two slacks must
+# lie within TOLERANCE_PS.
 #
 # Environment: BLOCK, NETLIST, LIBS, SPEF, SDC, SIGNOFF_TIMING (the run's
 # timing/MODE/CORNER folder), LABEL (level/mode/corner), NAMED_FROM
@@ -84,10 +86,41 @@ set folder [input SIGNOFF_TIMING]
 set setup_paths [signoff_paths $folder/setup.rpt]
 set hold_paths [signoff_paths $folder/hold.rpt]
 set compared [list [list worst_setup max [worst_of $setup_paths]] [list worst_hold min [worst_of $hold_paths]]]
+# Late-side paths from a port in sign-off's table of endpoints (sta.tsv):
+# each row 'slack max CHECK 0 SLACK ENDPOINT STARTPOINT' gives an
+# endpoint's worst slack of one check and where that path starts. The
+# setup report holds only the worst few paths of each group, so a port
+# whose paths all have more slack is found here.
+proc table_paths {file port} {
+  if {![file readable $file]} {
+    error "$::report_name: no sign-off table $file"
+  }
+  set paths {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} {
+      continue
+    }
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]]} {
+      close $channel
+      error "$::report_name: a slack row of $file is not of seven fields: $line"
+    }
+    if {[lindex $fields 6] eq $port} {
+      lappend paths [list $port [lindex $fields 5] [lindex $fields 4]]
+    }
+  }
+  close $channel
+  return $paths
+}
+
 foreach port $named_from {
   set from_port [lsearch -all -inline -index 0 -exact $setup_paths $port]
   if {[llength $from_port] == 0} {
-    error "$::report_name: sign-off's setup report in $folder holds no path from $port"
+    set from_port [table_paths $folder/sta.tsv $port]
+  }
+  if {[llength $from_port] == 0} {
+    error "$::report_name: neither sign-off's setup report nor its endpoint table in $folder holds a path from $port"
   }
   lappend compared [list "from_$port" max [worst_of $from_port]]
 }
