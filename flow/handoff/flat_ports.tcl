@@ -9,9 +9,20 @@ set slices [read_flat_design]
 set report [open [input REPORT] w]
 puts $report "# flat run, corner [input CORNER], [input SDC]"
 
-# The constraints give the port budgets from one register's clock arrival.
-# Those arrivals go into the report, for the session that times the view.
-foreach clock {clk axi_clk} {
+# The constraints count clk's port budgets from the registers' mean clock
+# arrival as a number (core_arrival in the constraints), and axi_clk's
+# from one register's clock arrival (axi_arrival left at 0). The arrival
+# that each clock's budgets count from goes into the report, for the
+# session that times the view.
+foreach {clock number} {clk core_arrival axi_clk axi_arrival} {
+  if {![info exists ::$number]} {
+    error "port slacks: the constraints set no $number"
+  }
+  if {[set ::$number] != 0.0} {
+    puts $report [format "reference %s max %.4f" $clock [set ::$number]]
+    puts $report [format "reference %s min %.4f" $clock [set ::$number]]
+    continue
+  }
   set options [at_mean_arrival $clock]
   set pin [lindex $options [expr {[lsearch -exact $options -reference_pin] + 1}]]
   if {[lsearch -exact $options -reference_pin] < 0 || $pin eq ""} {

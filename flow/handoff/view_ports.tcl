@@ -29,9 +29,14 @@ if {[dict size $reference] != 2} {
   error "port slacks: no reference arrivals in $::env(FLAT_REPORT)"
 }
 
-# Budgets moved by the reference arrival
+# Budgets moved by the reference arrival: the view has no registers, so
+# both of the constraints' ways of counting from the clock arrival give the
+# bare budget here, and the flat run's arrival is added below.
 proc at_mean_arrival {clock} {
   return [list -clock $clock]
+}
+proc mean_clock_arrival {clock args} {
+  return 0.0
 }
 
 proc moved_budget {command sign arguments} {
