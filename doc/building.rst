@@ -46,9 +46,10 @@ The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_10`` (release 1.4)
-every step passed but ``path-agreement``, which fails on one of its ten
-paths (README, Pending), with ``SIGNOFF PASS`` at both levels.
+failed steps closes the output. In run ``make_signoff_13`` (release 1.4)
+every step passed, with ``SIGNOFF PASS`` at both levels; in
+``make_signoff_10`` (release 1.4's first candidate) every step passed but
+``path-agreement``, which failed on one of its ten paths.
 
 At the top, ``layout-figures`` also reports each margin and each channel:
 its depth, its core area, the area left for cells and how much of that

@@ -305,3 +305,55 @@ changed, and the runs that settle it.
      - The flow's and sign-off's readings of the same paths had been compared on one path at one corner only.
      - ``make path-agreement`` compares each level's worst setup and hold path at slow and fast and the top's reset paths, within 10 ps. Nine of ten agree within 0.7 ps; the slice's worst setup at fast, a scan output budgeted from a reference register, reads 66 ps tighter in the layout tool, which takes that register's clock with the early derate and picks another register. Listed as open.
      - ``path_agreement_1``, ``path_agreement_fail_1``
+
+Review of release 1.4's first candidate
+---------------------------------------
+
+Release 1.4's first candidate (commit 50821f2) was signed off with the
+kit's library at every corner, but the flow's timing and sign-off's read
+one named path 66.4 ps apart, and the estimates before routing stayed at
+the rules' nominal capacitance. Release 1.4 as built mends both and is
+rebuilt from synthesis; the function, the outline, the pins and the
+floorplan do not change. Each row gives a finding, what changed, and the
+runs that settle it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - row
+     - finding
+     - change
+     - covered by
+   * - M1
+     - The port budgets counted from a reference register that the sign-off command's budget procedure picks by its own means in each tool, and the two timers took that register's clock with different derates: the slice's scan output at fast read 66.4 ps apart (row L5).
+     - With one corner loaded, the budgets count from the registers' mean clock arrival as a number; with several, from the register nearest the mean, as before. The top's ``axi_clk`` ports keep the register, since the timer counts a divided clock's port delays from the divider.
+     - ``budget_timing_1``, ``budget_timing_top_1`` (numbers on both clocks fail the AXI outputs' hold), ``budget_timing_top_2``, ``path_agreement_5``; ``path_agreement_8`` on the release
+   * - M2
+     - The estimates before routing read the rules' nominal capacitance at both corners, 0.28 ns hopeful on the slice's worst path at slow.
+     - The slice's stages read the rules with capacitance times 1.12, since the layout tool holds one rules file for all corners of a session; at fast this reads hold tighter, on the safe side.
+     - ``estimate_corners_2``, ``slice_route_9``, ``kit_timing_slice_3``
+   * - M3
+     - The top's layer values, scaled per corner as numbers, ended the layout tool's own model of the layers and read the global route more hopeful than the layers' own values.
+     - Not kept: the top's placement estimates keep the layers' own values.
+     - ``estimate_corners_3``, ``top_route_57`` to ``top_route_60``
+   * - M4
+     - With the new slice, extraction after the top's detailed route read -1.493 ns and 146 slew misses where the global route's layer estimates read +0.333 ns; the ECO's reroute then sent one net 5.7 mm round the north edge, and sign-off failed it in every variant of the ECO alone.
+     - The top's global route forecasts extraction from the rules at 1.12 times the capacitance; a second ECO round reads the first one's routes as a guard.
+     - ``top_route_61``, ``top_route_64`` to ``top_route_67``, ``estimate_corners_4``, ``top_route_68``, ``top_timing_68``
+   * - M5
+     - The sign-off command's note that it holds rule nets to the LEF's spacing (pending row ``clock_rule_spacing``) was to be tried again.
+     - Tried again with sign-off 1.6d on this release; see the row's runs.
+     - ``signoff_bxid_13``, ``rule_spacing_15``
+   * - M6
+     - Each timing view must be written in a session of its own corner, or the fast view takes the slow corner's delays and hides hold misses at the top.
+     - Already so since release 1.4's first candidate: each of the slice's three views and each of the top's hand-off views is written in a run of its own from its own corner's SPEF.
+     - ``slice_route_9`` (views), ``handoff_11``
+   * - M7
+     - The kit's antenna deck caps a whole net's metal at 20,000 times its gate area (rule Ant.e), which neither the layout tool's antenna check nor sign-off's counts; a 5.7 mm scan link over the thick top metals read 29,929.
+     - The top's ECO rounds sum each routed net's metal over its gate area; a net over 14,000 keeps to Metal2-Metal5 and is routed again, and the round stops if one stays over.
+     - ``antenna_strict_11``, ``top_route_70``, ``antenna_strict_12``
+   * - M8
+     - The agreement check took the worst path from each reset pin from sign-off's setup report, which keeps five paths a group; with more setup slack at the top, ``axi_rst_n`` left the report and the check stopped.
+     - A port missing from the report is looked up in the run's endpoint table; the check still stops when neither holds a path from the port.
+     - ``make_signoff_12``, ``path_agreement_7``, ``path_agreement_fail_2``

@@ -6,12 +6,12 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_8`` and ``top_route_56`` and the runs named beside each
-figure. The block is signed off at commit 50821f2, release 1.4, with the
+``slice_route_9`` and ``top_route_70`` and the runs named beside each
+figure. The block is signed off at commit 6fb7a49, release 1.4, with the
 kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_10`` rebuilt both layouts from a
+sign-off's RC corners. Run ``make_signoff_13`` rebuilt both layouts from a
 clean clone and ended SIGNOFF PASS at both levels
-(``signoff_bxid_slice_11``, ``signoff_bxid_12``). Release 1.4 has the
+(``signoff_bxid_slice_12``, ``signoff_bxid_13``). Release 1.4 has the
 outline, pins and supplies of release 1.2.
 
 Outline
@@ -22,7 +22,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_11``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_12``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -34,7 +34,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_56`` (the same as in
+the edge in the routed DEF of ``top_route_70`` (the same as in
 ``top_route_45``), counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
@@ -114,11 +114,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.147% at the top (``signoff_bxid_12``) and 0.051% inside a slice
-(``signoff_bxid_slice_11``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.310 W a slice, far above
-the workload's), the worst cell sees 17.91 mV on ``VSS``, 1.492% of 1.20 V,
-and 15.01 mV (1.251%) on ``VDD`` (``ir_share_9``). The chip's own grid drop comes on top of this and is not
+0.142% at the top (``signoff_bxid_13``) and 0.050% inside a slice
+(``signoff_bxid_slice_12``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.280 W a slice, far above
+the workload's), the worst cell sees 18.58 mV on ``VDD``, 1.548% of 1.20 V,
+and 18.08 mV (1.506%) on ``VSS`` (``ir_share_10``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -135,20 +135,20 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 35.1 (clock 14.9, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_11``
+     - 35.3 (clock 15.1, sequential 18.5, combinational 1.6, SRAMs 0.12)
+     - ``signoff_bxid_slice_12``
    * - the top's own logic
-     - 27.1
-     - ``signoff_bxid_12``
+     - 27.3
+     - ``signoff_bxid_13``
    * - the block, four slices included
-     - 167.6 (140.4 in the four slices)
-     - ``signoff_bxid_12``
+     - 168.4 (141.1 in the four slices)
+     - ``signoff_bxid_13``
 
 That is about 140 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
 0.015 mW a slice and 0.006 mW at the top. No figure was taken at the slow
 or fast corner. The drop analysis above uses the timer's default activity
-instead (1.320 W for the block, ``ir_share_9``), which is a bound for supply sizing rather than a figure of use.
+instead (1.200 W for the block, ``ir_share_10``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -178,16 +178,16 @@ also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
 tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_56``). The core registers in the horizontal channel have a
+(``top_route_70``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels, each corner on its own SPEF (``clock_report_12``, one corner a
-session). The top's registers come 0.020 ns after the slices' at slow,
+levels, each corner on its own SPEF (``clock_report_13``, one corner a
+session). The top's registers come 0.065 ns after the slices' at slow,
 within the skew limit. The slice's own tree has a mean insertion of
-1.483 ns at slow from its ``clk`` pin (``signoff_bxid_slice_11``),
-inside the planned 1.5 ns.
+1.588 ns at slow from its ``clk`` pin (``signoff_bxid_slice_12``),
+0.088 ns over the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -197,40 +197,40 @@ inside the planned 1.5 ns.
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.560 to 0.561
-     - 0.231
+     - 0.603 to 0.609
+     - 0.246 to 0.253
      -
    * - tap spread (ps)
-     - 1.1
-     - 0.6
+     - 6.3
+     - 6.6
      - 60
    * - slice registers, mean (ns)
-     - 2.028 to 2.029
-     - 0.871 to 0.872
+     - 2.147 to 2.153
+     - 0.920 to 0.926
      -
    * - top registers, mean (ns)
-     - 2.049
-     - 0.884
+     - 2.215
+     - 0.959
      -
    * - AXI registers, mean (ns)
-     - 2.288
-     - 0.986
+     - 2.247
+     - 0.934
      -
    * - all registers, mean (ns)
-     - 2.030
-     - 0.873
+     - 2.156
+     - 0.927
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.420
-     - 0.221
+     - 0.316
+     - 0.146
      - 0.6
    * - insertion delay, latest register, ``clk`` registers (ns)
-     - 2.176
-     - 0.956
+     - 2.338
+     - 0.997
      - 5.1
    * - insertion delay, latest AXI register (ns)
-     - 2.318
-     - 0.999
+     - 2.266
+     - 0.952
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -249,9 +249,9 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.258 ns after the mean
-of all registers at slow and 0.113 ns after it at fast, and in capture
-0.249 ns and 0.119 ns after it (``clock_report_12``); the skew with them
+AXI arrival there. The AXI registers see their edge 0.091 ns after the mean
+of all registers at slow and 0.008 ns after it at fast, and in capture
+0.064 ns and 0.004 ns after it (``clock_report_13``); the skew with them
 stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
@@ -293,8 +293,11 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.047 ns after the pin for ``clk`` and 2.289 ns for ``axi_clk`` at
-slow, and 0.884 ns and 0.986 ns at fast (``signoff_bxid_12``). A chip register
+arrival is 2.214 ns after the pin for ``clk`` and 2.248 ns for ``axi_clk`` at
+slow, and 0.960 ns and 0.934 ns at fast (``signoff_bxid_13``). The
+constraints take ``clk``'s as a number when one corner is loaded, and
+``axi_clk``'s from the register nearest the mean (specification, section
+Sign-off corners and parasitics). A chip register
 that launches into the block or captures from it must therefore see its own
 edge at about the same time, or the difference comes out of the budget.
 For example, a chip register clocked 0.5 ns earlier than the block's mean
@@ -448,8 +451,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, each corner on its own SPEF, where every
-crossing path meets setup by 0.703 ns or more at slow and hold by 0.145 ns
-or more at fast, in every mode (``flat_timing_13``).
+crossing path meets setup by 0.817 ns or more at slow and hold by 0.275 ns
+or more at fast, in every mode (``flat_timing_14``).
 
 Test mode and scan
 ------------------
@@ -476,7 +479,7 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,788 each
-     - five in all in the routed DEF of ``top_route_56``, one at each change
+     - five in all in the routed DEF of ``top_route_70``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
@@ -494,7 +497,7 @@ The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
 both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_11``, ``signoff_bxid_12``).
+(``signoff_bxid_slice_12``, ``signoff_bxid_13``).
 
 Views and how to rebuild them
 -----------------------------
@@ -533,8 +536,8 @@ databases that ``make signoff`` leaves in ``build/``.
      - ``bxid_slice.odb``, ``bxid_slice.def``
      - ``bxid.odb``, ``bxid.def``
 
-In release 1.4 the read-back passes all 14 checks (``handoff_10``). The
-top's views give every port's slack within 6.4 ps of flat timing at
+In release 1.4 the read-back passes all 14 checks (``handoff_11``). The
+top's views give every port's slack within 6.0 ps of flat timing at
 slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
 only a buffer beside its pin, which repair leaves alone (release 1.3).
 
@@ -573,18 +576,17 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_11``, ``signoff_bxid_12``,
-both in ``make_signoff_10``). Setup has +0.067 ns in the slice and
-+0.430 ns at the top (func, slow), and hold +0.040 ns and +0.100 ns (fast).
+each corner's RC and 5% OCV (``signoff_bxid_slice_12``, ``signoff_bxid_13``,
+both in ``make_signoff_13``). Setup has +0.141 ns in the slice and
++0.579 ns at the top (func, slow), and hold +0.096 ns and +0.132 ns (fast).
 The flat timing of both levels meets func, shift and capture at slow and
-fast on each corner's SPEF, setup +0.066 ns and hold +0.040 ns in func
-(``flat_timing_13``). The flow's timing agrees with sign-off's within
-1.9 ps on nine of ten named paths; on the slice's worst setup path at fast,
-a scan output budgeted from a reference register, it reads 66 ps tighter
-(``path_agreement_2``). DRC and LVS pass at both levels. The equivalence
-of each level's netlists with the RTL is proved with ``scan_en`` and
-``test_mode`` held low (``eq_9``). The kit's antenna deck and a stricter
-copy of it were run on the top's merged GDS (``antenna_strict_10``). The
+fast on each corner's SPEF, setup +0.140 ns and hold +0.096 ns in func
+(``flat_timing_14``). The flow's timing agrees with sign-off's within
+0.8 ps on all ten named paths (``path_agreement_8``). DRC and LVS pass at
+both levels. The equivalence of each level's netlists with the RTL is
+proved with ``scan_en`` and ``test_mode`` held low (``eq_10``). The kit's
+antenna deck and a stricter copy of it were run on the top's merged GDS
+(``antenna_strict_12``). The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -598,13 +600,13 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_12``).
-* The sign-off RTL comparison of the slice passes, but 1,048 of its 26,379
+  against the bound of 88 (``signoff_bxid_13``).
+* The sign-off RTL comparison of the slice passes, but 1,055 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_11``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_12``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_9``).
+  (``eq_10``).
 * Density is not checked at either level (section Fill and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

@@ -1393,6 +1393,13 @@ top's registers stood 0.22 ns after the slices' on average
 (``clock_report_8``). The figures of this section come from
 ``clock_report_10`` on ``top_route_46``, and the flat timing of both levels
 includes them (``flat_timing_10``).
+In release 1.4 as built the slice's tree, built on the slow corner's
+estimates, reads 1.588 ns from its pin at slow, 0.088 ns over the split's
+1.5 ns, with no delay cell at the pin (``signoff_bxid_slice_12``); the
+top's subtrees are levelled to the slice's views, and the flat run reads
+taps within 6.3 ps, skew 0.316 ns and insertion 2.338 ns at slow, 0.146 ns
+and 0.997 ns at fast, with the AXI registers 0.091 ns after the mean at
+slow (``clock_report_13``).
 
 Power grid
 ~~~~~~~~~~
@@ -1434,40 +1441,41 @@ These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
   cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_12``). Any cycle added to the
+  ``bench_latency_cycles`` (``signoff_bxid_13``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
-* The sign-off RTL comparison of the slice passes, but 1,048 of its 26,379
+* The sign-off RTL comparison of the slice passes, but 1,055 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_11``). The project's own proofs are complete
-  (``eq_9``).
+  (``signoff_bxid_slice_12``). The project's own proofs are complete
+  (``eq_10``).
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_11``, ``signoff_bxid_12``). Fill and its density are
+  (``signoff_bxid_slice_12``, ``signoff_bxid_13``). Fill and its density are
   left to the chip.
-* Release 1.4 signs off both levels with the kit's cell library at every
-  corner (section Sign-off corners and parasitics). The slice holds setup
-  by +0.067 ns and hold by +0.040 ns there (``signoff_bxid_slice_11``).
-  The estimates before routing still read the extraction rules' nominal
-  capacitance at both corners; the slice's ECO stage, on the detailed
-  route's SPEF of each corner, closes what they miss.
-* The flow's timing and sign-off's agree within 1.9 ps on nine of ten named
-  paths; on the slice's worst setup path at fast, an output budgeted from
-  a reference register, the layout tool reads 66 ps tighter
-  (``path_agreement_2``, README section Pending).
-* The detailed router reports two clock rule nets, the channel branch
-  first, off the layers that the flow asks for at their ends (DRT-9860 in
-  ``top_route_56``). Every clock target is met.
+* The estimates before routing read one rules file for every corner of a
+  session, at the slow corner's capacitance (section Sign-off corners and
+  parasitics), so at the fast corner they read hold a few picoseconds
+  tighter than the fast extraction will. The top's placement stages keep
+  the upper layers' own values at both corners. The routed stages, views
+  and reports read each corner's own extraction.
+* The top's first ECO round routes its repair buffers only after its
+  timing, and a reroute can go far round a full channel (5.7 mm for pins
+  1.3 mm apart in ``top_route_61``). A second round reads the result and
+  mends what it finds; the reroutes themselves are not bounded. In release
+  1.4 the second round finds nothing to mend (``top_route_68``).
+* The detailed router reports one clock rule net, the AXI branch, off the
+  layers that the flow asks for at its ends (DRT-9860 in ``top_route_70``).
+  Every clock target is met.
 * The core registers in the horizontal channel share scan chains with the
   south and north groups without a lockup latch (section Clocks, resets and
   modes). The two links that cross between the top's clock subtrees hold by
-  +0.225 ns at fast in shift mode (``scan_crossings_2``).
-* In the global route of ``top_route_56`` the router gave up the clock
+  +0.247 ns at fast in shift mode (``scan_crossings_4``).
+* In the global route of ``top_route_70`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, not to the rule's (``signoff_bxid_12``), so the project's own
+  spacing, not to the rule's (``signoff_bxid_13``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_14``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_15``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
@@ -1552,7 +1560,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
        its activity gives the sign-off power, 34.7 mW a slice and 168.7 mW
        for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_11``, ``signoff_bxid_12``
+     - ``bench_4``, ``signoff_bxid_slice_12``, ``signoff_bxid_13``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1561,61 +1569,60 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_8``
+     - ``scan_shift_9``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
+     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
+     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low; the sign-off RTL comparison rests 1,048 slice
        compare points on random cycles
-     - ``eq_9``, ``signoff_bxid_slice_11``
+     - ``eq_10``, ``signoff_bxid_slice_12``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_13``
+     - ``flat_timing_14``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_12``
+     - ``clock_report_13``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_11``
+     - ``layout_figures_12``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``, ``ir_share_9``
+     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``, ``ir_share_10``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_11``, ``signoff_bxid_12``
+     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_14``
+     - ``rule_spacing_15``
      - met; stands in for the sign-off routing check
    * - hold where the top's scan chains cross between clock subtrees
      - ``make scan-crossings``: every such link timed in shift mode at fast
-     - ``scan_crossings_2``
-     - met, +0.225 ns at least
+     - ``scan_crossings_4``
+     - met, +0.247 ns at least
    * - the flow's timing against sign-off's on the same files
      - ``make path-agreement``: each level's worst setup and hold path at
        slow and fast and the top's reset paths, within 10 ps
-     - ``path_agreement_2``
-     - 9 of 10 agree; the slice's worst setup at fast differs by 66.4 ps
-       (open)
+     - ``path_agreement_8``
+     - 10 of 10 agree within 0.8 ps
 
 Sign-off corners and parasitics
 ------------------------------
@@ -1665,37 +1672,53 @@ net from 2% less to 22% more) whatever its options, so it no longer times
 a routed layout. The ECO stage of each level repairs on the detailed
 route's SPEF of the slow and the fast corner, and the slice's timing
 views, flat timing, the IR share, the path comparisons and the hand-off
-read the finished layout's SPEF of their own corner. The estimates before
-routing still follow the kit's pattern rules at their nominal value at
-both corners: the layout tool scales no corner of a rule-based estimate,
-and per-corner layer values in its place read the slice 1.1 ns worse at
-the tree stage than the rules do (run record Measurements, section
-Release 1.4: timing on the kit's library).
+read the finished layout's SPEF of their own corner.
+
+The estimates before routing follow the same rules. The layout tool
+forecasts extraction from one rules file for every corner of a session, so
+the slice's stages and the top's global route read a copy of the kit's
+rules with every capacitance times 1.12, as at the slow corner, where both
+levels' worst setup paths lie; at the fast corner the larger load reads
+hold a few picoseconds tighter, on the safe side. The top's placement
+stages keep the values of the upper layers on which its long nets run.
+Per-corner values given as numbers end the layout tool's own model of the
+layers and read the top's routes more hopeful, not less (run record
+Measurements, section Release 1.4: port budgets and estimates at sign-off's
+corners).
+
+Each level's port budgets count from the mean clock arrival at its
+registers. With one corner loaded, as in sign-off and in the project's
+reports, the constraints take that arrival as a number; with several, as
+in the layout stages' repair, they take the register nearest the mean,
+whose clock the two timers take with different derates. The top's
+``axi_clk`` ports keep the register, because the timer counts a divided
+clock's port delays from the divider's output.
 
 Status
 ------
 
-The design is signed off at commit 50821f2, release 1.4, with the kit's
+The design is signed off at commit 6fb7a49, release 1.4, with the kit's
 standard-cell library at every corner (section Sign-off corners and
-parasitics). Run ``make_signoff_10`` ran the recorded sign-off (``make
+parasitics). Run ``make_signoff_13`` ran the recorded sign-off (``make
 signoff SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It
 rebuilt both layouts from the committed files, with the same DEF as
-``slice_route_8`` and ``top_route_56`` in the working copy, and gave SIGNOFF
-PASS for the slice (``signoff_bxid_slice_11``) and for the top
-(``signoff_bxid_12``). The project's own checks passed in the same run but
-the agreement check of the flow's timing with sign-off's, which fails on
-one path of ten (``path_agreement_2``): ``scan_shift_8``,
-``flat_timing_13``, ``clock_report_12``, ``layout_figures_11``,
-``ir_share_9``, ``rule_spacing_14``, ``scan_crossings_2`` and the proofs
-``eq_9``, and ``make handoff`` passed all 14 checks (``handoff_10``).
-Release 1.4 keeps the RTL, the slice's outline, pins and layout up to the
-detailed route, and the top's floorplan of release 1.2; the slice's ECO
-repairs on sign-off's parasitics, and the top is placed and routed again.
-Release 1.3 (commit 62df8af, ``make_signoff_8``) was signed off with the
-flow platform's copy of the cell library. Release 1.2 (0438594) shrank the
-die from 3,598.56 um to 3,489.12 um square, release 1.1 (3be47a6) divided
-the AXI clock at the root, and release 1.0 (commit e54d98c,
-``make_signoff_2``) had the divider at the west entry.
+``slice_route_9`` and ``top_route_70`` in the working copy, and gave SIGNOFF
+PASS for the slice (``signoff_bxid_slice_12``) and for the top
+(``signoff_bxid_13``). The project's own checks passed in the same run:
+``scan_shift_9``, ``flat_timing_14``, ``clock_report_13``,
+``layout_figures_12``, ``ir_share_10``, ``rule_spacing_15``,
+``scan_crossings_4``, the agreement of the flow's timing with sign-off's
+(``path_agreement_8``) and the proofs ``eq_10``; ``make handoff`` passed all
+14 checks (``handoff_11``). Release 1.4 keeps the RTL, the slice's outline
+and pins, and the top's floorplan of release 1.2; both levels were placed
+and routed again from synthesis with the port budgets and estimates
+described in section Sign-off corners and parasitics. Its first candidate
+(commit 50821f2, ``make_signoff_10``) met every target but the agreement
+of one named path. Release 1.3 (commit 62df8af, ``make_signoff_8``) was
+signed off with the flow platform's copy of the cell library. Release 1.2
+(0438594) shrank the die from 3,598.56 um to 3,489.12 um square, release
+1.1 (3be47a6) divided the AXI clock at the root, and release 1.0 (commit
+e54d98c, ``make_signoff_2``) had the divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The last changes before the
@@ -1728,8 +1751,9 @@ check asks for. Two changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells fill it to 57.01% after routing in release 1.4
-(``layout_figures_11``; 56.91% in release 1.3). The die
+62,467 cells fill it to 56.78% after routing in release 1.4
+(``layout_figures_12``; 57.01% in its first candidate, 56.91% in release
+1.3). The die
 is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
 128.52 um (south and north) around two slices and a 60.00 um channel
 across, and two slices and a 56.70 um channel up (section Die). The east
@@ -1740,12 +1764,12 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_11``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count
-``signoff_bxid_12``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.430 ns, hold +0.100 ns
-``slice_route_8``           slice routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.067 ns and hold +0.040 ns at sign-off
-``top_route_56``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
-``flat_timing_13``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.066 ns at slow, hold +0.040 ns at fast
-``scan_shift_8``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``signoff_bxid_slice_12``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count
+``signoff_bxid_13``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.579 ns, hold +0.132 ns
+``slice_route_9``           slice routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.141 ns and hold +0.096 ns at sign-off
+``top_route_70``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
+``flat_timing_14``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.140 ns at slow, hold +0.096 ns at fast
+``scan_shift_9``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

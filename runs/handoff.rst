@@ -826,3 +826,23 @@ Not checked
   checked for antenna values in the abstracts.
 - The routed databases are copied as the layout tool wrote them, and only
   that tool reads them. The DEF beside each serves the open tools.
+
+Release 1.4 as built (handoff_11)
+---------------------------------
+
+With the port budgets counted from the mean clock arrival as a number
+wherever one corner is loaded, the first ``make handoff`` on the clean
+clone of ``make_signoff_13`` stopped in the port check: the view's session
+reads the constraints command by command, and the unknown procedure for
+the mean arrival stopped it, so the check printed no verdict (13 of 14).
+The flat run now reports, for each clock, the arrival that its budgets
+count from (the mean as a number for ``clk``: 2.156 ns at slow and
+0.927 ns at fast over both levels; the reference register for
+``axi_clk``), and the view's session reads the constraints' number as 0 and
+adds that arrival. At 6e7d9df all 14 checks pass (``handoff_11``); the
+largest difference between a port's slack in the top's view and in flat
+timing is 6.0 ps (``axi_phase`` setup at slow). Given the first
+candidate's constraints, which set no such number, the port check stops
+and the hand-off ends 13 of 14 (``handoff_fail_9``). Each timing view is
+written in a session of its own corner, from that corner's SPEF, as since
+the first candidate.

@@ -376,3 +376,58 @@ scan_crossings_3,scan chain subtree crossings (after the shared reading procedur
 scan_crossings_fail_2,scan chain subtree crossings (the slice's SPEF given for the top; stops),,,,,,
 release_bxid_slice_6,release sign-off,0.067,0.000,0.040,0,0,1180603
 release_bxid_6,release sign-off,0.430,0.000,0.100,0,0,445584
+budget_timing_1,sign-off timing only (release 1.4's slice; port budgets from the mean arrival as a number; scan_out[3] at fast +1.5680),0.067,0.000,0.040,,,
+budget_timing_top_1,sign-off timing only (release 1.4's top; both clocks' budgets as numbers; AXI output hold -0.373 at slow; fails),,,,,,
+budget_timing_top_2,sign-off timing only (release 1.4's top; clk's budgets as numbers; AXI ports from a reference register),0.430,0.000,0.100,,,
+path_agreement_4,path agreement (slice against budget_timing_1: 4 of 4 agree; top against an older sign-off run; not counted),,,,,,
+path_agreement_5,path agreement (budget_timing_1 and budget_timing_top_2: 10 of 10 within 1.9 ps),,,,,,
+estimate_corners_2,estimates at the slice's tree stage (rules nominal +0.152; capacitance x1.12 -0.042; x0.88 +0.207; fast hold 0.0515/0.0432/0.0575),,,,,,
+slice_route_9,slice from synthesis (rules x1.12 before routing; ECO -0.015 to +0.086; 381 hold buffers),0.086,0.000,0.096,,0,
+kit_timing_slice_3,sign-off timing only (slice_route_9),0.141,0.000,0.096,,,
+top_route_57,global route (layer values scaled per corner; 1 track over after repair; stops),,,,1,,
+top_route_58,global route (as top_route_57 with a routed setup margin of 0.9; 3 tracks over; stops),,,,3,,
+top_route_59,global route (as top_route_58 with routability-driven placement; 32 tracks over; stops),,,,32,,
+top_route_60,finish (as top_route_58 at density 0.40; ECO from -2.631 to +0.058; 2 antenna nets left),0.058,,0.131,0,0,
+estimate_corners_3,estimates at top_route_60's global route (layer values +0.217; per-corner wire values +0.297; per-corner layer values x1.0 +0.217 and x1.12 +0.312),,,,,,
+top_route_61,finish (release 1.4's top settings with the new slice; ECO from -0.796 to +0.426),0.426,,0.140,0,0,
+top_route_62,global route (as top_route_61 at density 0.40; 2 tracks over; stops),,,,2,,
+top_timing_61,sign-off timing only (top_route_61; setup -0.782 and 1.02 pF on a rerouted ECO buffer; fails),-0.782,,,,,
+top_route_63,finish (a second ECO round that read the constraints as before the tree: hold -1.470 in its session; not timed by sign-off),,,,0,0,
+top_route_64,finish (second ECO round; from -0.786 to +0.411),0.411,,0.139,0,0,
+top_timing_64,sign-off timing only (top_route_64; setup -0.244; one pin over the slew limit; fails),-0.244,,0.139,,,
+top_route_65,finish (ECO reroutes bounded to 1.5 times their span),0.421,,0.139,0,0,
+top_timing_65,sign-off timing only (top_route_65; setup -1.310; fails),-1.310,,0.139,,,
+top_route_66,finish (slew margin 35 at global route; ECO from -1.493 with 146 slew misses),0.429,,0.151,0,0,
+top_timing_66,sign-off timing only (top_route_66; setup -0.697; fails),-0.697,,0.151,,,
+top_route_67,finish (as top_route_66 with the ECO length bound),0.411,,0.151,0,0,
+top_timing_67,sign-off timing only (top_route_67; setup -0.821; fails),-0.821,,0.151,,,
+estimate_corners_4,estimates at top_route_66's global route (layer values +0.333; rules nominal -0.481; rules x1.12 -0.822; extraction after routing -1.493),,,,,,
+top_route_68,finish (rules x1.12 for the global route's estimates; ECO from -0.133 with 11 slew misses; second round changes nothing),0.404,,0.136,0,0,
+top_timing_68,sign-off timing only (top_route_68),0.579,0.000,0.131,,,
+top_route_69,global route (rules at every stage of the top; 3 tracks over; stops),,,,3,,
+make_signoff_11,make signoff --record on a clean clone of e3873b1 (slice pass; stopped at the top once top_timing_61 had failed),,,,,,
+make_signoff_12,make signoff --record on a clean clone of c44b176 (both levels pass; path-agreement stops: axi_rst_n's paths not in the setup report),,,,,,
+antenna_strict_11,antenna strict and kit decks (top_route_68; strict 0 markers; kit 2 markers on one scan link; Ant.e ratio 29929 against 20000; fails),,,,,,
+path_agreement_7,path agreement (make_signoff_12's sign-off runs; endpoint table for axi_rst_n; 10 of 10 within 0.8 ps),,,,,,
+path_agreement_fail_2,path agreement (sign-off table without axi_rst_n's rows; stops),,,,,,
+top_route_70,finish (nets over 14000 times their gate area rerouted on Metal2-Metal5 in the ECO: 4 in the first round; 0 left),0.570,,0.136,0,0,
+top_timing_70,sign-off timing only (top_route_70),0.579,0.000,0.132,,,
+antenna_strict_12,antenna strict and kit decks (top_route_70; both pass with no marker; 34 and 37 min side by side; GDS sha256 484fa234...),,,,,,
+ci13,CI rehearsal at c44b176 (clean clone; empty HOME; 13 passed; 0 failed; 1133 s),,,,,,
+ci14,CI rehearsal at 6fb7a49 (clean clone; empty HOME; 13 passed; 0 failed; 1124 s),,,,,,
+make_signoff_13,make signoff --record on a clean clone of 6fb7a49 (both levels pass; all steps passed),,,,,,
+signoff_bxid_slice_12,sign-off (make_signoff_13; 29 passed),0.141,0.000,0.096,0,0,1175989
+signoff_bxid_13,sign-off (make_signoff_13; 30 passed),0.579,0.000,0.132,0,0,442106
+scan_shift_9,scan shift (make_signoff_13; slice 4 chains and top 18 chains pass),,,,,,
+eq_10,equivalence proofs (make_signoff_13; all proved),,,,,,
+flat_timing_14,flat timing (make_signoff_13; func setup +0.140 at slow; hold +0.096 at fast; shift and capture setup +2.380),0.140,0.000,0.096,,,
+clock_report_13,clock report (make_signoff_13; insertion 2.338/0.997; skew 0.316/0.146; taps 6.3/6.6 ps; AXI offset +0.091/+0.008),,,,,,
+layout_figures_12,layout figures (make_signoff_13; slice utilization 56.78%; hold buffers 0.761%),,,,,,
+ir_share_10,IR share (make_signoff_13; worst 1.548% VDD; top own 0.393%),,,,,,
+rule_spacing_15,rule spacing (make_signoff_13; pass; least margin 0 um),,,,,,
+scan_crossings_4,scan chain subtree crossings (make_signoff_13; 2 links; least +0.247 at fast),,,,,,
+path_agreement_8,path agreement (make_signoff_13; 10 of 10 within 0.8 ps),,,,,,
+envelope_17,RTL simulation (make_signoff_13; mean-timer on; 17 crossings),,,,,,
+envelope_18,RTL simulation (make_signoff_13; mean-timer off; 30 crossings),,,,,,
+handoff_11,hand-off (14 passed; at 6e7d9df; ports within 6.0 ps),,,,,,
+handoff_fail_9,hand-off (constraints without core_arrival; the port check stops; 13 passed),,,,,,

@@ -539,3 +539,35 @@ both levels (``release_bxid_slice_6``, 30 checks; ``release_bxid_6``,
 31 checks). The excerpts in runs/signoff_bxid_slice.txt,
 runs/signoff_bxid.txt, runs/release_bxid_slice.txt and
 runs/release_bxid.txt are now those of release 1.4.
+
+Release 1.4 as built (make_signoff_13)
+--------------------------------------
+
+Release 1.4's first candidate (commit 50821f2) ended "failed:
+path-agreement". Three clean clones followed. ``make_signoff_11`` (at
+e3873b1) passed the slice and was stopped at the top once
+``top_timing_61`` had failed in the working copy. ``make_signoff_12`` (at
+c44b176) passed both levels, but the kit's antenna deck then marked one
+scan link on its GDS (``antenna_strict_11``), and the agreement check
+stopped because sign-off's setup report no longer held a path from
+``axi_rst_n`` (run record Measurements, section Release 1.4: port budgets
+and estimates at sign-off's corners).
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 6fb7a49 took
+77 minutes, with the antenna decks and a CI rehearsal running beside it.
+It rebuilt both layouts byte for byte as in the working copy
+(``slice_route_9``, ``top_route_70``; top GDS sha256 484fa234...) and ended
+``SIGNOFF PASS`` for the slice (``signoff_bxid_slice_12``, 29 checks: setup
++0.141 ns at func/slow, hold +0.096 ns at fast) and the top
+(``signoff_bxid_13``, 30 checks: setup +0.579 ns, hold +0.132 ns), and
+"all steps passed" for the project's own steps. The routing check notes
+again that nets with a non-default rule were held to the LEF's spacing
+(pending row ``clock_rule_spacing``, tried again as the release's notice
+asked; ``make rule-spacing`` passes, ``rule_spacing_15``). ``make
+handoff`` first stopped in the port check, whose view session did not know
+the constraints' new way of counting budgets; with that read at 6e7d9df
+it passed all 14 checks (``handoff_11``). ``make release`` then ran both
+release runs (``release_bxid_slice_7``, ``release_bxid_7``). The excerpts
+in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
+runs/release_bxid_slice.txt and runs/release_bxid.txt are now those of
+release 1.4 as built.

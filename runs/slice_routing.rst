@@ -278,3 +278,17 @@ sign-off. A plain ``make`` now redoes every stage of the slice, since the
 layout settings and the flow library changed. The moved settings are read
 by no stage before the ECO, so we expect the same layout, but that full
 rebuild has not been run.
+
+Release 1.4 as built (slice_route_9)
+------------------------------------
+
+The slice was rebuilt from synthesis with estimates before routing on the
+kit's rules at 1.12 times the capacitance (run record Measurements, section
+Release 1.4: port budgets and estimates at sign-off's corners). Outline,
+pins and RTL are unchanged. The tree stage read the tree at 1.643 ns on
+the estimate and added no delay cell; the global route read -0.369 ns,
+the detailed route's SPEF -0.015 ns at slow, and the ECO sized one cell and
+added 381 hold buffers, after which the layout tool read +0.086 ns and
++0.096 ns. Sign-off's timing reads setup +0.141 ns and hold +0.096 ns
+(``kit_timing_slice_3``). The routed DEF is identical in the working copy
+and in the clean clones of ``make_signoff_11`` to ``make_signoff_13``.

@@ -1033,6 +1033,37 @@ section Release 1.4: timing on the kit's library. In short:
   deck and its stricter copy found no marker on its GDS
   (``antenna_strict_10``, 23 and 25 minutes).
 
+Release 1.4 as built (top_route_57 to top_route_70)
+---------------------------------------------------
+
+The top was placed and routed again with the slice rebuilt on estimates at
+the slow corner's capacitance. The run record Measurements, section Release
+1.4: port budgets and estimates at sign-off's corners, gives each run's
+figures. In short:
+
+- Per-corner layer values at placement read the routes more hopeful and
+  the global route overflowed at 0.45 by 1 to 3 tracks (``top_route_57``,
+  ``top_route_58``), by 32 with routability-driven placement
+  (``top_route_59``); at 0.40 it routed (``top_route_60``), but the ECO
+  began at -2.631 ns. The layers' own values came back.
+- With release 1.4's top settings and the new slice (``top_route_61``) the
+  ECO began at -0.796 ns with 220 slew and capacitance misses, and its
+  reroute took one read-data net of the configuration bridge 5.7 mm round
+  the north edge; sign-off failed that path (``top_timing_61``). A second
+  ECO round (``top_route_63``, ``top_route_64``), length bounds on rerouted
+  nets (``top_route_65``) and a slew margin at the global route
+  (``top_route_66``, ``top_route_67``) left it failing.
+- The global route's estimates from the rules at 1.12 times the
+  capacitance (``top_route_68``): the ECO begins at -0.133 ns with 11 slew
+  misses, the second round finds nothing to mend, and sign-off's timing
+  passes (``top_timing_68``). The rules at every stage overflowed the
+  global route by 3 tracks (``top_route_69``).
+- The ECO's check of whole-net metal against the kit deck's Ant.e cap
+  (``top_route_70``): four nets rerouted on Metal2-Metal5 in the first
+  round, none left over. It is the release; its first global route is 37
+  tracks over the adjusted capacity with real tracks free, and the routes
+  that detailed routing takes have no overflow.
+
 Not run or open
 ---------------
 
