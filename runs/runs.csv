@@ -431,3 +431,6 @@ envelope_17,RTL simulation (make_signoff_13; mean-timer on; 17 crossings),,,,,,
 envelope_18,RTL simulation (make_signoff_13; mean-timer off; 30 crossings),,,,,,
 handoff_11,hand-off (14 passed; at 6e7d9df; ports within 6.0 ps),,,,,,
 handoff_fail_9,hand-off (constraints without core_arrival; the port check stops; 13 passed),,,,,,
+ci15,CI rehearsal at c354e16 (clean clone; empty HOME; 13 passed; 0 failed; 1046 s),,,,,,
+release_bxid_slice_7,release sign-off,0.141,0.000,0.096,0,0,1175989
+release_bxid_7,release sign-off,0.579,0.000,0.132,0,0,442106
