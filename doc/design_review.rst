@@ -342,8 +342,8 @@ runs that settle it.
      - The top's global route forecasts extraction from the rules at 1.12 times the capacitance; a second ECO round reads the first one's routes as a guard.
      - ``top_route_61``, ``top_route_64`` to ``top_route_67``, ``estimate_corners_4``, ``top_route_68``, ``top_timing_68``
    * - M5
-     - The sign-off command's note that it holds rule nets to the LEF's spacing (pending row ``clock_rule_spacing``) was to be tried again.
-     - Tried again with sign-off 1.6d on this release; see the row's runs.
+     - The sign-off command notes that it holds rule nets to the LEF's spacing (pending row ``clock_rule_spacing``), a fault of the command that may be mended in a later version.
+     - Tried again with sign-off 1.6d on this release: the note stands, so the pending row and ``make rule-spacing`` stand.
      - ``signoff_bxid_13``, ``rule_spacing_15``
    * - M6
      - Each timing view must be written in a session of its own corner, or the fast view takes the slow corner's delays and hides hold misses at the top.

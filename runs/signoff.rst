@@ -562,8 +562,7 @@ It rebuilt both layouts byte for byte as in the working copy
 (``signoff_bxid_13``, 30 checks: setup +0.579 ns, hold +0.132 ns), and
 "all steps passed" for the project's own steps. The routing check notes
 again that nets with a non-default rule were held to the LEF's spacing
-(pending row ``clock_rule_spacing``, tried again as the release's notice
-asked; ``make rule-spacing`` passes, ``rule_spacing_15``). ``make
+(pending row ``clock_rule_spacing``, tried again on this release; ``make rule-spacing`` passes, ``rule_spacing_15``). ``make
 handoff`` first stopped in the port check, whose view session did not know
 the constraints' new way of counting budgets; with that read at 6e7d9df
 it passed all 14 checks (``handoff_11``). ``make release`` then ran both
