@@ -13,4 +13,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 estimate_parasitics -placement
 require_constrained
+write_spare_map $::env(OUT_DIR)/$stage.spares.tsv
 write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $::env(OUT_DIR)/$stage.v

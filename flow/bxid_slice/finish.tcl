@@ -7,4 +7,5 @@ set_propagated_clock [all_clocks]
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
+write_spare_map $::env(OUT_DIR)/final.spares.tsv
 write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $::env(OUT_DIR)/final.v

@@ -1,4 +1,4 @@
-# Global route, antenna repair, repair at the routed estimates, filler cells
+# Global route, antenna repair, repair at the routed estimates, decaps and fill
 
 set_propagated_clock [all_clocks]
 global_route -congestion_iterations 50 -congestion_report_file $::env(OUT_DIR)/congestion.rpt -verbose
@@ -18,8 +18,8 @@ estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -ratio_margin 20
 check_antennas -report_file $::env(OUT_DIR)/antenna_global.rpt
 
-# Filler cells go in before detailed routing, without decaps
-filler_placement $filler_cells
+# Decaps and fill, before the first detailed route
+place_decaps $decap_cells $filler_cells $decap_reserve
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing

@@ -80,6 +80,32 @@ set layer_adjustments {Metal1 0.8 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Placement
 set placement_density 0.68
 
+# Spare islands
+# A 7 by 7 grid over the core leaves every point within half a pitch in x
+# plus half in y of an island centre (223 um), under the 250 um rule with
+# room for legalization. An island whose place is blocked by the SRAM stack
+# moves to the nearest free place within half a pitch, which takes the
+# three of the south row into the pin channel's band of rows between the
+# hit buffers, or else is left out.
+set spare_grid {7 7}
+set spare_rows 4
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 4
+set spare_mix {
+  sg13g2_inv_2 4
+  sg13g2_inv_4 2
+  sg13g2_nand2_2 4
+  sg13g2_nor2_2 4
+  sg13g2_a21oi_2 2
+  sg13g2_o21ai_1 2
+  sg13g2_a22oi_1 2
+  sg13g2_xor2_1 1
+  sg13g2_xnor2_1 1
+  sg13g2_mux2_2 2
+  sg13g2_buf_4 2
+  sg13g2_dlygate4sd3_1 2
+}
+
 # Repair
 # Hold is repaired with some margin, since flat timing reads a few ps worse
 set hold_margin 0.05
@@ -87,6 +113,11 @@ set hold_margin 0.05
 set eco_setup_margin 0.05
 set eco_flop_sizes {sg13g2_sdfrbpq_2 sg13g2_sdfrbp_2}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Decaps
+# One decap in five stays out as the reserve for ECO buffers and diodes.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve 0.2
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*

@@ -210,3 +210,57 @@ proc require_supplies {} {
     error "[llength $open_pins] supply pins unconnected: [lrange $open_pins 0 4]"
   }
 }
+
+# Fill cells out, decaps left in place
+# The tool's own removal takes every spacer, decaps too, and a decap put
+# back after a detailed route meets the router's Metal1 and breaks M1.b.
+proc remove_fill_cells {pattern} {
+  set removed 0
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "fill: $removed fill cells removed"
+}
+
+# Decaps wherever one fits, then fill cells
+# Every gap is first filled widest cell first, with the one- and two-site
+# fill cells for what no decap fits. Then one decap in every 1/reserve is
+# taken out again, spread evenly along every row, so that antenna diodes
+# and ECO buffers find free sites (fill cells) near any place.
+proc place_decaps {decap_cells filler_cells reserve} {
+  set small [lrange [lsort -command compare_master_widths $filler_cells] 0 1]
+  filler_placement [concat $decap_cells $small]
+  set decaps {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+      lassign [$inst getLocation] x y
+      lappend decaps [list $y $x $inst]
+    }
+  }
+  set seen 0.0
+  set kept_out 0.0
+  set kept 0
+  set area 0.0
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $decaps]] {
+    set inst [lindex $entry 2]
+    set master [$inst getMaster]
+    set width [microns [$master getWidth]]
+    set seen [expr {$seen + $width}]
+    if {$kept_out < $reserve * $seen} {
+      set kept_out [expr {$kept_out + $width}]
+      odb::dbInst_destroy $inst
+      continue
+    }
+    incr kept
+    set area [expr {$area + $width * [microns [$master getHeight]]}]
+  }
+  filler_placement $filler_cells
+  puts [format "decaps: %d cells, %.0f um2, %.0f um of row left free as reserve" $kept $area $kept_out]
+}
+
+proc compare_master_widths {a b} {
+  return [expr {[[[ord::get_db] findMaster $a] getWidth] - [[[ord::get_db] findMaster $b] getWidth]}]
+}

@@ -26,7 +26,7 @@ proc open_eco_round {} {
   report_worst_slack -min -digits 3
   report_check_types -max_capacitance -max_slew -violators
 
-  remove_fillers
+  remove_fill_cells sg13g2_fill*
   set standing {}
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

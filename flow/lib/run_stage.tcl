@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 set stage $::env(STAGE)
