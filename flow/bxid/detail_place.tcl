@@ -162,6 +162,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 require_constrained
+write_spare_map $::env(OUT_DIR)/$stage.spares.tsv
 
 report_worst_slack -max -digits 3
 report_tns -digits 3

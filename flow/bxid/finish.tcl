@@ -9,5 +9,6 @@ global_connect
 require_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
+write_spare_map $::env(OUT_DIR)/final.spares.tsv
 
 write_verilog -remove_cells {sg13g2_fill* sg13g2_decap*} $::env(OUT_DIR)/final.v

@@ -227,3 +227,133 @@ estimate_parasitics -placement
 
 report_worst_slack -max -digits 3
 report_tns -digits 3
+
+# Spare islands
+# The strips round and between the slices, each with its length along x
+# or y. Runs of registers along a strip, as global placement left them, get
+# islands at the strip's spacing on its middle line.
+set core [[block] getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set north_west [[block] findInst u_slice3]
+set south_east [[block] findInst u_slice1]
+set west_x1 [microns [[$south_east getBBox] xMax]]
+set channel_x0 [microns [[$south_west getBBox] xMax]]
+set channel_x1 [microns [[$south_east getBBox] xMin]]
+set channel_y0 [microns [[$south_west getBBox] yMax]]
+set channel_y1 [microns [[$north_west getBBox] yMin]]
+set strips [list \
+  south         [list $core_x0 $core_y0 $core_x1 $array_y0 x] \
+  north         [list $core_x0 $array_y1 $core_x1 $core_y1 x] \
+  west          [list $core_x0 $array_y0 $array_x0 $array_y1 y] \
+  east          [list $west_x1 $array_y0 $core_x1 $array_y1 y] \
+  channel_south [list $channel_x0 $array_y0 $channel_x1 $channel_y0 y] \
+  channel_north [list $channel_x0 $channel_y1 $channel_x1 $array_y1 y] \
+  channel_west  [list $array_x0 $channel_y0 $channel_x0 $channel_y1 x] \
+  channel_east  [list $channel_x1 $channel_y0 $west_x1 $channel_y1 x]]
+
+# Registers, and those of the AXI clock, whose net leaves the test clock
+# select and may pass a clock gate
+proc register_cells {} {
+  set registers {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+set axi_net [[[[block] findInst $clock_select_cell] findITerm X] getNet]
+set axi_points {}
+set axi_nets [list $axi_net]
+while {[llength $axi_nets] > 0} {
+  set net [lindex $axi_nets 0]
+  set axi_nets [lrange $axi_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      lappend axi_nets [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^sg13g2_(s?df|dl[hl])} [[$inst getMaster] getName]]} {
+      lappend axi_points [center_of $inst]
+    }
+  }
+}
+
+proc near_axi_registers {x y} {
+  foreach point $::axi_points {
+    lassign $point axi_x axi_y
+    if {abs($axi_x - $x) + abs($axi_y - $y) <= 250.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+collect_island_obstacles
+set registers [register_cells]
+set island_count 0
+foreach {strip box} $strips {
+  lassign $box x0 y0 x1 y1 axis
+  set positions {}
+  foreach inst $registers {
+    lassign [center_of $inst] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend positions [expr {$axis eq "x" ? $x : $y}]
+    }
+  }
+  if {[llength $positions] == 0} {
+    puts "spares: no registers in the strip $strip"
+    continue
+  }
+  set width [expr {$axis eq "x" ? $y1 - $y0 : $x1 - $x0}]
+  set spacing [expr {2 * ($spare_budget - $width / 2)}]
+  set middle [expr {$axis eq "x" ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+
+  # Runs of registers
+  set positions [lsort -real $positions]
+  set runs {}
+  set start [lindex $positions 0]
+  set previous $start
+  foreach position [lrange $positions 1 end] {
+    if {$position - $previous > $spacing} {
+      lappend runs [list $start $previous]
+      set start $position
+    }
+    set previous $position
+  }
+  lappend runs [list $start $previous]
+
+  set index 0
+  foreach run $runs {
+    lassign $run from to
+    set count [expr {max(1, int(ceil(($to - $from) / $spacing)))}]
+    set pitch [expr {($to - $from) / $count}]
+    for {set step 0} {$step < $count} {incr step} {
+      set along [expr {$from + ($step + 0.5) * $pitch}]
+      lassign [expr {$axis eq "x" ? [list $along $middle] : [list $middle $along]}] x y
+      set flops {}
+      for {set flop 0} {$flop < $spare_flops} {incr flop} {
+        if {$flop % 2 == 1 && [near_axi_registers $x $y]} {
+          lappend flops $axi_net
+        } else {
+          lappend flops [port_net $clock_port]
+        }
+      }
+      set placed [place_island $strip$index $x $y $spare_mix $spare_flop $flops [port_net $scan_enable] \
+        $tie_low $tie_high $spare_rows 40.0]
+      if {$placed == 0} {
+        error [format "spares: no place for island %s%d near (%.1f, %.1f)" $strip $index $x $y]
+      }
+      puts [format "spares: island %s%d at (%.1f, %.1f), %d cells%s" $strip $index $x $y $placed \
+        [expr {[lsearch $flops $axi_net] >= 0 ? ", AXI flops" : ""}]]
+      incr index
+      incr island_count
+    }
+  }
+}
+puts "spares: $island_count islands"

@@ -186,8 +186,8 @@ detailed_placement
 checked_global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_antenna.rpt
 check_antennas -report_file $::env(OUT_DIR)/antenna_global.rpt
 
-# Filler cells go in before detailed routing, without decaps
-filler_placement $filler_cells
+# Decaps and fill, before the first detailed route
+place_decaps $decap_cells $filler_cells $decap_reserve
 check_placement -verbose
 global_connect
 require_supplies

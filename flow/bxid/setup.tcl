@@ -249,6 +249,40 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # no overflow (top_route_49). Wider padding at 0.50 also routed, with
 # 0.15 ns less setup slack at sign-off (top_route_50).
 set placement_density 0.45
+
+# Spare islands
+# Islands follow the registers along the margins and channels. In a strip
+# of width w, islands at a spacing s along its middle leave a register at
+# most s/2 + w/2 from one, so each strip's spacing is set from a budget of
+# 225 um, which keeps 25 um of the 250 um rule for the island's own
+# offset and legalization: 330 um in the channels and 321 um in the north
+# and south margins. A gap of more than one spacing between registers
+# along a strip starts a new run of islands. The top's islands carry half
+# the slice's mix, since some 30 islands at the full mix would take about
+# 5% of its cells.
+set spare_budget 225.0
+set spare_rows 3
+set spare_flop sg13g2_sdfrbp_1
+set spare_flops 2
+set spare_mix {
+  sg13g2_inv_2 2
+  sg13g2_inv_4 1
+  sg13g2_nand2_2 2
+  sg13g2_nor2_2 2
+  sg13g2_a21oi_2 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_xor2_1 1
+  sg13g2_mux2_2 1
+  sg13g2_buf_4 1
+  sg13g2_dlygate4sd3_1 1
+}
+set tie_low {sg13g2_tielo L_LO}
+
+# Decaps
+# One decap in five stays out as the reserve for ECO buffers and diodes.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_reserve 0.2
 set layout_dont_use {
   sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*

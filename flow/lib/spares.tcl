@@ -19,7 +19,9 @@ proc spare_master {name} {
 }
 
 # Rows of the core by their lower edge, and the boxes that islands keep
-# out of: placement blockages, placed macros and the islands placed so far
+# out of: placement blockages, fixed instances and the islands placed so far.
+# Cells that global placement has placed are not in the way, since the
+# legalizer moves them off an island.
 proc collect_island_obstacles {} {
   set rows {}
   foreach row [[block] getRows] {
@@ -32,7 +34,7 @@ proc collect_island_obstacles {} {
     lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach inst [[block] getInsts] {
-    if {[$inst isPlaced]} {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} {
       set box [$inst getBBox]
       lappend ::spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
