@@ -101,7 +101,7 @@ synth-slice-trial:
 # a DEF beside it for the open tools.
 SLICE_OUT    := $(BUILD)/bxid_slice
 SLICE_FLOW   := flow/bxid_slice
-FLOW_LIB     := $(filter-out flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB     := $(filter-out flow/lib/abstract.tcl flow/lib/unused_spares.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 SLICE_SCRIPT_1_floorplan     := floorplan.tcl
 SLICE_SCRIPT_2_macros        := macros.tcl
 SLICE_SCRIPT_3_pins          := pins.tcl
@@ -224,15 +224,19 @@ gds-slice: $(SLICE_OUT)/$(SLICE_TOP).gds
 # the RTL against the synthesized netlist, guided by the hints of synthesis,
 # then that netlist against the placed one, whose logic timing repair has
 # rebuilt in places. Both hold scan_en low, and the second drops the scan
-# outputs, which the chains drive and the RTL ties low.
+# outputs, which the chains drive and the RTL ties low. The layout's
+# netlists leave out the spares that nothing uses, read from the spare map
+# written with the same database, and keep any that an ECO has taken.
 SLICE_EQUIVALENCE := $(SLICE_OUT)/equivalence
 
-$(SLICE_EQUIVALENCE)/synthesized.v: $(SLICE_NETLIST) tools/equivalence_netlist.tcl
-$(SLICE_EQUIVALENCE)/placed.v: $(SLICE_OUT)/8_detail_place.odb tools/equivalence_netlist.tcl
-$(SLICE_EQUIVALENCE)/routed.v: $(SLICE_OUT)/12_finish.odb tools/equivalence_netlist.tcl
+$(SLICE_EQUIVALENCE)/synthesized.v: $(SLICE_NETLIST) tools/equivalence_netlist.tcl flow/lib/unused_spares.tcl
+$(SLICE_EQUIVALENCE)/placed.v: $(SLICE_OUT)/8_detail_place.odb tools/equivalence_netlist.tcl flow/lib/unused_spares.tcl
+$(SLICE_EQUIVALENCE)/routed.v: $(SLICE_OUT)/12_finish.odb tools/equivalence_netlist.tcl flow/lib/unused_spares.tcl
+$(SLICE_EQUIVALENCE)/placed.v: SPARE_MAP = $(wildcard $(SLICE_OUT)/8_detail_place.spares.tsv)
+$(SLICE_EQUIVALENCE)/routed.v: SPARE_MAP = $(wildcard $(SLICE_OUT)/final.spares.tsv)
 $(SLICE_EQUIVALENCE)/synthesized.v $(SLICE_EQUIVALENCE)/placed.v $(SLICE_EQUIVALENCE)/routed.v:
 	mkdir -p $(dir $@)
-	$(slice_stage_env) STAGE_INPUT=$< NETLIST=$@ \
+	$(slice_stage_env) STAGE_INPUT=$< NETLIST=$@ SPARE_MAP='$(SPARE_MAP)' \
 	  $(call run_layout,tools/equivalence_netlist.tcl,$(@:.v=.log))
 
 equivalence-slice-rtl: $(SLICE_NETLIST)

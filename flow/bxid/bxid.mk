@@ -156,11 +156,12 @@ gds-top: $(TOP_OUT)/$(TOP).gds
 # divider through the test clock select, so the proof sees several clocks
 # and runs without the control rule. It holds scan_en and test_mode low,
 # and the netlist's copy ties the top's own scan outputs low as the RTL does.
+# Both netlists of the top leave out its unused spares, as the slice's do.
 TOP_EQUIVALENCE := $(TOP_OUT)/equivalence
 
-$(TOP_EQUIVALENCE)/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.tcl
+$(TOP_EQUIVALENCE)/net.v: $(TOP_OUT)/5_detail_place.odb $(TOP_FLOW)/netlist.tcl flow/lib/unused_spares.tcl
 	mkdir -p $(dir $@)
-	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ \
+	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ SPARE_MAP='$(wildcard $(TOP_OUT)/5_detail_place.spares.tsv)' \
 	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_EQUIVALENCE)/netlist.log)
 
 $(TOP_EQUIVALENCE)/reference/ref.v: $(TOP_SYNTH).sum
@@ -172,9 +173,9 @@ equivalence-top: $(TOP_EQUIVALENCE)/net.v $(TOP_EQUIVALENCE)/reference/ref.v
 
 # The routed top against the placed one, the slices compared at their pins
 # through their slow view
-$(TOP_EQUIVALENCE)/routed.v: $(TOP_OUT)/10_finish.odb $(TOP_FLOW)/netlist.tcl
+$(TOP_EQUIVALENCE)/routed.v: $(TOP_OUT)/10_finish.odb $(TOP_FLOW)/netlist.tcl flow/lib/unused_spares.tcl
 	mkdir -p $(dir $@)
-	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ \
+	$(top_stage_env) STAGE_INPUT=$< NETLIST=$@ SPARE_MAP='$(wildcard $(TOP_OUT)/final.spares.tsv)' \
 	  $(call run_layout,$(TOP_FLOW)/netlist.tcl,$(TOP_EQUIVALENCE)/routed.log)
 
 equivalence-top-route: $(TOP_EQUIVALENCE)/net.v $(TOP_EQUIVALENCE)/routed.v

@@ -1,11 +1,14 @@
 # Netlist of a placed or routed top for the equivalence check, without
-# fill, decap and antenna cells
+# fill, decap and antenna cells and without the unused spares of the stage's
+# spare map (SPARE_MAP)
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/unused_spares.tcl
 source $::env(FLOW_DIR)/setup.tcl
 
 load_design $::env(STAGE_INPUT)
+drop_unused_spares [env_or SPARE_MAP ""]
 
 # Top chain ends
 # The RTL ties scan_out[17:16] low and leaves the chains to the layout, so
