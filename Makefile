@@ -350,7 +350,7 @@ MEASUREMENTS := scan-shift-final
 -include flow/reports.mk
 -include flow/handoff.mk
 -include flow/antenna.mk
-MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing scan-crossings
+MEASUREMENTS += flat-timing clock-report layout-figures ir-share rule-spacing scan-crossings spare-report
 
 FORCE:
 

@@ -287,3 +287,32 @@ scan-crossings: $(filter $(TOP_OUT)/final_%.spef,$(SCAN_CROSSING_SPEF))
 	  REPORT=$(SCAN_CROSSINGS)/crossings.tsv \
 	  $(call run_layout,scripts/scan_crossings.tcl,$(SCAN_CROSSINGS)/crossings.log)
 	@grep -h '^scan crossings' $(SCAN_CROSSINGS)/crossings.log
+
+# Spare-cell islands of each level: their count, their share of the
+# standard-cell area and how far the registers lie from them, with each
+# level's spare map for the hand-off. SPARE_SLICE_LAYOUT and
+# SPARE_TOP_LAYOUT can name a placed or a damaged database, and
+# SPARE_SLICE_FLOW_MAP and SPARE_TOP_FLOW_MAP the map that the layout wrote
+# with it, which must agree with the database.
+.PHONY: spare-report
+SPARES := $(REPORTS)/spares
+SPARE_SLICE_LAYOUT   ?= $(SLICE_OUT)/12_finish.odb
+SPARE_TOP_LAYOUT     ?= $(TOP_OUT)/10_finish.odb
+SPARE_SLICE_FLOW_MAP ?= $(SLICE_OUT)/final.spares.tsv
+SPARE_TOP_FLOW_MAP   ?= $(TOP_OUT)/final.spares.tsv
+
+spare-report: THREADS = $(REPORT_THREADS)
+
+spare-report:
+	mkdir -p $(SPARES)
+	rm -f $(SPARES)/* $(REPORTS)/spare_report.rpt
+	@status=0; \
+	( LEVEL=slice LAYOUT=$(SPARE_SLICE_LAYOUT) FLOW_MAP=$(SPARE_SLICE_FLOW_MAP) LIBS='$(LIBS_slow)' SDC=$(SLICE_SDC) \
+	    REPORT=$(SPARES)/slice.rpt MAP=$(SPARES)/$(SLICE_TOP)_spares.tsv \
+	    $(call run_layout,scripts/spare_report.tcl,$(SPARES)/slice.log) ) || status=1; \
+	( LEVEL=top LAYOUT=$(SPARE_TOP_LAYOUT) FLOW_MAP=$(SPARE_TOP_FLOW_MAP) LIBS='$(CELL_LIB_slow) $(SLICE_LIB_slow)' SDC=$(TOP_SDC) \
+	    REPORT=$(SPARES)/top.rpt MAP=$(SPARES)/$(TOP)_spares.tsv \
+	    $(call run_layout,scripts/spare_report.tcl,$(SPARES)/top.log) ) || status=1; \
+	cat $(SPARES)/slice.rpt $(SPARES)/top.rpt > $(REPORTS)/spare_report.rpt || status=1; \
+	grep -h '^spare report' $(SPARES)/slice.log $(SPARES)/top.log; \
+	exit $$status
