@@ -37,7 +37,9 @@ drop of both levels added together (``ir-share``)
 the spacing of the clock rule nets against their rule
 (``rule-spacing``), which the sign-off routing check leaves out, the hold
 at fast in shift mode of every link where the top's scan chains pass
-between clock subtrees (``scan-crossings``), and the agreement of the
+between clock subtrees (``scan-crossings``), the spare-cell islands of
+each level with their share of the cell area and the registers' distance
+to them (``spare-report``), and the agreement of the
 layout tool's timing with sign-off's reports on each level's worst setup
 and hold path at slow and fast and the top's reset paths
 (``path-agreement``, within 10 ps; it reads the sign-off runs of the same
@@ -58,6 +60,79 @@ core area in the database, and the target fails when a part is too full or
 when the geometry cannot be derived (run record Measurements across the
 levels). In release 1.1 the margins are 12% to 24% full
 (``layout_figures_6``).
+
+``spare-report`` finds the islands in each level's finished database by
+the names of their cells (``spare_<island>_<n>``, such as ``spare_r3c4_12``
+in the slice) and centres each island on the bounding box of its cells.
+It holds each level to the limits below, writes build/reports/spare_report.rpt
+with the farthest register from a spare of each cell and, for the spare
+flops, from one on the register's own clock, and writes each level's spare
+map for the hand-off into build/reports/spares. A check that cannot run,
+such as a level with no spares, fails with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - islands
+     - at least one
+   * - spare cell area, in % of the standard-cell area without fill, decap
+       and antenna diode cells, SRAMs and slices
+     - 1 to 3
+   * - Manhattan distance from any register (a sequential cell that is not a
+       spare) to the nearest island centre
+     - 250 um at most
+   * - the spare map that the layout wrote with the database
+     - lists exactly the database's spares, with the same cells, clocks and
+       places
+
+The last check is the one that notices a lost island. With island r5c3
+taken out of the test slice, every register still lay within 224 um of
+another island, and only the map check failed (``spare_report_fail_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice database
+     - islands
+     - share (%)
+     - farthest register (um)
+     - slice verdict
+   * - ``spare_report_1``
+     - test slice, placed
+     - 46
+     - 2.72
+     - 220.7
+     - pass
+   * - ``spare_report_fail_1``
+     - the same without island r5c3
+     - 45
+     - 2.66
+     - 223.7
+     - FAIL, island r5c3 has none of its 41 cells in the database
+
+``SPARE_SLICE_LAYOUT`` and ``SPARE_TOP_LAYOUT`` name another database, such
+as the placed one or a damaged copy, and ``SPARE_SLICE_FLOW_MAP`` and
+``SPARE_TOP_FLOW_MAP`` the map written with it. The top has no spares yet,
+so the target fails there until it gets its islands.
+
+The equivalence proofs of the layout's netlists leave out the spares that
+nothing uses, because the RTL has none: a gate with open outputs and every
+input on a tie cell, a flop with a tied D whose Q feeds only the scan path
+(its chain is closed round it), and the tie cells then left without a load.
+Any other spare, such as one that an ECO has taken, stays in the netlist
+and is proved with the rest. The writer reads the spare map of the same
+database and stops on a map entry that the database lacks, or on a database
+with spares and no map. Without this filter the checker still passed the
+test slice's placed proof, because it leaves registers free and the unused
+spares feed nothing it compares, but it counted 188 more registers in the
+placed netlist than in the synthesized one without naming them
+(``eq_spares_1``). With it the difference is the four lockup latches
+(``eq_spares_2``), a spare wired in by a trial ECO was kept and proved
+(``eq_spares_3``), and the same spare dropped by force left its net
+undriven, so the proof failed (``eq_spares_fail_1``).
 
 The views for chip integration are built by ``make handoff`` after ``make
 signoff``, into build/handoff/bxid_slice and build/handoff/bxid: GDS, abstract
