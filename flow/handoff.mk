@@ -1,6 +1,6 @@
 # Hand-off of both levels as hardened blocks, with every view read back
 
-.PHONY: handoff handoff-files handoff-checks handoff-check-lef handoff-check-manifest
+.PHONY: handoff handoff-files handoff-checks handoff-check-lef handoff-check-manifest handoff-sdc
 
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -66,7 +66,6 @@ handoff-files:
 	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(SLICE_OUT)/final_$(corner).spef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).spef,$(SLICE_SIGNOFF)) && ) true
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.odb,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).odb,$(SLICE_SIGNOFF))
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.def,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).def,$(SLICE_SIGNOFF))
-	$(foreach mode,func shift,$(call handoff_copy,constraints/$(SLICE_TOP)_$(mode).sdc,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(mode).sdc,$(SLICE_SIGNOFF)) && ) true
 	STAGE_INPUT=$(SLICE_OUT)/12_finish.odb NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v \
 	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(SLICE_TOP)_power.log)
 	echo '$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v|make handoff|$(SLICE_OUT)/12_finish.odb' >> $(HANDOFF_WORK)/manifest.in
@@ -77,7 +76,6 @@ handoff-files:
 	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(TOP_OUT)/final_$(corner).spef,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).spef,$(TOP_SIGNOFF)) && ) true
 	$(call handoff_copy,$(TOP_OUT)/10_finish.odb,$(HANDOFF)/$(TOP)/$(TOP).odb,$(TOP_SIGNOFF))
 	$(call handoff_copy,$(TOP_OUT)/10_finish.def,$(HANDOFF)/$(TOP)/$(TOP).def,$(TOP_SIGNOFF))
-	$(foreach mode,func shift capture,$(call handoff_copy,constraints/$(TOP)_$(mode).sdc,$(HANDOFF)/$(TOP)/$(TOP)_$(mode).sdc,$(TOP_SIGNOFF)) && ) true
 	STAGE_INPUT=$(TOP_OUT)/10_finish.odb NETLIST=$(HANDOFF)/$(TOP)/$(TOP)_power.v \
 	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(TOP)_power.log)
 	echo '$(HANDOFF)/$(TOP)/$(TOP)_power.v|make handoff|$(TOP_OUT)/10_finish.odb' >> $(HANDOFF_WORK)/manifest.in
@@ -92,13 +90,47 @@ handoff-files:
 	  $(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP)_$(corner).lib,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).lib,make handoff) && ) true
 	$(call handoff_copy,$(HANDOFF_WORK)/$(TOP)/views/$(TOP).lef,$(HANDOFF)/$(TOP)/$(TOP).lef,make handoff)
 
+	# Standalone constraints of both levels
+	$(MAKE) --no-print-directory -j $(THREADS) handoff-sdc
+	$(foreach level,$(SLICE_TOP) $(TOP),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(SLICE_CORNERS), \
+	  echo '$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc|make handoff|constraints/$(level)_$(mode).sdc' >> $(HANDOFF_WORK)/manifest.in && ))) true
+
 	# Manifest
 	$(PYTHON_EXE) scripts/handoff.py manifest --root $(HANDOFF) --commit $(HANDOFF_COMMIT) --out $(HANDOFF)/manifest.csv \
 	  --note "Views of $(SLICE_TOP) and $(TOP) at the corners slow, typ and fast; netlists without supply pins (NAME.v) and with them (NAME_power.v)." \
 	  --note "Three SPEF files a level, NAME_slow.spef, NAME_typ.spef and NAME_fast.spef: one extraction with the kit's nominal pattern rules, its capacitance scaled by 1.12 at slow (maximum RC), 1 at typ and 0.88 at fast (minimum RC) through C_UNIT, as sign-off extracts; each corner's Liberty view was written from its own corner's SPEF." \
-	  --note "The SDC files source the sign-off command's port budget helper (/opt/signoff/sdc.tcl)." \
+	  --note "Standalone SDC files per level, mode and corner, NAME_MODE_CORNER.sdc: the project's constraints with every port budget written as the number that sign-off works out at that corner, and nothing sourced; the slice has func and shift, the top func, shift and capture." \
 	  --note "The run column names the sign-off run folder that checked a file, or make handoff for files written here." \
 	  --entries $(HANDOFF_WORK)/manifest.in
+
+# Standalone constraints
+# One session a level, mode and corner, in the tool that sign-off times
+# with, loading the level as sign-off does with that corner alone. The
+# corners are named as in signoff/*.toml.
+HANDOFF_MODES_$(SLICE_TOP) := func shift
+HANDOFF_MODES_$(TOP)       := func shift capture
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+HANDOFF_SDC := $(foreach level,$(SLICE_TOP) $(TOP),$(foreach mode,$(HANDOFF_MODES_$(level)),$(foreach corner,$(SLICE_CORNERS), \
+  $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff_mode = $(word 1,$(subst _, ,$*))
+handoff_corner = $(word 2,$(subst _, ,$*))
+# $(call standalone_sdc,LEVEL,EXTRA_LEFS,EXTRA_LIBS): the recipe of one file
+standalone_sdc = mkdir -p $(HANDOFF_WORK)/sdc && \
+  BLOCK=$1 LEFS='$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $2' DEF=$(HANDOFF)/$1/$1.def \
+  LIBS='$(LIBS_$(handoff_corner)) $3' SPEF=$(HANDOFF)/$1/$1_$(handoff_corner).spef \
+  SDC=constraints/$1_$(handoff_mode).sdc CORNER=$(handoff_corner) OUT=$@ \
+  openroad -no_splash -no_init -threads 1 -exit flow/handoff/standalone_sdc.tcl > $(HANDOFF_WORK)/sdc/$1_$*.log 2>&1 \
+  || { tail -5 $(HANDOFF_WORK)/sdc/$1_$*.log; exit 1; }
+
+$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_%.sdc: flow/handoff/standalone_sdc.tcl
+	$(call standalone_sdc,$(SLICE_TOP))
+
+$(HANDOFF)/$(TOP)/$(TOP)_%.sdc: flow/handoff/standalone_sdc.tcl
+	$(call standalone_sdc,$(TOP),$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).lef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(handoff_corner).lib)
+
+handoff-sdc: $(HANDOFF_SDC)
 
 # Read-back of every view, each in a fresh session of the tool that reads it
 # $(call handoff_log,NAME): run into a check's log, which the summary reads
