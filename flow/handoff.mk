@@ -1,6 +1,6 @@
 # Hand-off of both levels as hardened blocks, with every view read back
 
-.PHONY: handoff handoff-files handoff-checks handoff-check-lef handoff-check-manifest handoff-sdc
+.PHONY: handoff handoff-files handoff-checks handoff-check-lef handoff-check-manifest handoff-sdc handoff-check-signoff-ports
 
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -31,11 +31,16 @@ $(foreach corner,$(SLICE_CORNERS),$(eval HANDOFF_TOP_SPEF_$(corner) ?= $(HANDOFF
 HANDOFF_TOP_LIB_slow        ?= $(HANDOFF)/$(TOP)/$(TOP)_slow.lib
 HANDOFF_TOP_LIB_fast        ?= $(HANDOFF)/$(TOP)/$(TOP)_fast.lib
 HANDOFF_MANIFEST_ROOT       ?= $(HANDOFF)
+HANDOFF_SDC_ROOT            ?= $(HANDOFF)
 
 # Port slacks of the top's view against the flat run. The tolerance is
 # derived in the hand-off record.
 PORT_CORNERS   := slow fast
 PORT_TOLERANCE := 0.030
+
+# Port slacks of each level's standalone constraints against sign-off's
+# endpoint tables
+SIGNOFF_PORT_TOLERANCE := 0.010
 
 # Inputs
 # Read as make signoff left them, never rebuilt from here: a missing one
@@ -153,7 +158,40 @@ handoff-check-manifest:
 	mkdir -p $(HANDOFF_CHECKS)
 	$(PYTHON_EXE) scripts/handoff.py check-manifest --root $(HANDOFF_MANIFEST_ROOT) $(call handoff_log,manifest)
 
-handoff-checks: handoff-check-manifest handoff-check-lef
+# Each level's ports timed with its standalone constraints, as a chip team
+# reads them, against sign-off's endpoint table of the same mode and
+# corner. Sign-off has no capture mode, so those files are only read for
+# lines that need the helper.
+ENDPOINTS := $(HANDOFF_WORK)/endpoints
+HANDOFF_ENDPOINTS := $(foreach level,$(SLICE_TOP) $(TOP),$(foreach mode,func shift,$(foreach corner,$(SLICE_CORNERS), \
+  $(ENDPOINTS)/$(level)/$(mode)_$(corner).tsv)))
+# $(call endpoint_slacks,LEVEL,EXTRA_LIBS): the recipe of one report
+endpoint_slacks = mkdir -p $(dir $@) && \
+  BLOCK=$1 LIBS='$(LIBS_$(handoff_corner)) $2' NETLIST=$(HANDOFF)/$1/$1.v SPEF=$(HANDOFF)/$1/$1_$(handoff_corner).spef \
+  SDC=$(HANDOFF_SDC_ROOT)/$1/$1_$*.sdc REPORT=$@ $(STA) flow/handoff/endpoint_slacks.tcl > $(basename $@).log 2>&1 \
+  || { rm -f $@; tail -5 $(basename $@).log; exit 1; }
+
+$(ENDPOINTS)/$(SLICE_TOP)/%.tsv: FORCE
+	$(call endpoint_slacks,$(SLICE_TOP))
+
+$(ENDPOINTS)/$(TOP)/%.tsv: FORCE
+	$(call endpoint_slacks,$(TOP),$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(handoff_corner).lib)
+
+# A session that fails leaves no report, which the comparison fails on.
+handoff-check-signoff-ports:
+	mkdir -p $(HANDOFF_CHECKS)
+	rm -rf $(ENDPOINTS)
+	-@$(MAKE) --no-print-directory -k -j $(THREADS) $(HANDOFF_ENDPOINTS)
+	$(PYTHON_EXE) scripts/handoff.py signoff-ports --block $(SLICE_TOP) --modes func shift --corners $(SLICE_CORNERS) \
+	  --signoff-corners $(foreach corner,$(SLICE_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) --signoff $(SLICE_SIGNOFF)/timing \
+	  --sdc-folder $(HANDOFF_SDC_ROOT)/$(SLICE_TOP) --endpoints $(ENDPOINTS)/$(SLICE_TOP) \
+	  --tolerance $(SIGNOFF_PORT_TOLERANCE) $(call handoff_log,signoff_ports_$(SLICE_TOP))
+	$(PYTHON_EXE) scripts/handoff.py signoff-ports --block $(TOP) --modes func shift --other-modes capture --corners $(SLICE_CORNERS) \
+	  --signoff-corners $(foreach corner,$(SLICE_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) --signoff $(TOP_SIGNOFF)/timing \
+	  --sdc-folder $(HANDOFF_SDC_ROOT)/$(TOP) --endpoints $(ENDPOINTS)/$(TOP) \
+	  --tolerance $(SIGNOFF_PORT_TOLERANCE) $(call handoff_log,signoff_ports_$(TOP))
+
+handoff-checks: handoff-check-manifest handoff-check-lef handoff-check-signoff-ports
 	# Netlists and SPEF
 	BLOCK=$(SLICE_TOP) LIBS='$(LIBS_slow)' NETLIST=$(HANDOFF_SLICE_NETLIST) SPEF=$(HANDOFF_SLICE_SPEF) \
 	  $(STA) flow/handoff/read_views.tcl $(call handoff_log,netlist_$(SLICE_TOP))
@@ -191,7 +229,7 @@ handoff-checks: handoff-check-manifest handoff-check-lef
 
 # Every check must have printed exactly one verdict, and every verdict must be a pass.
 HANDOFF_VERDICTS := manifest lef_gds_$(SLICE_TOP) lef_gds_$(TOP) netlist_$(SLICE_TOP):2 netlist_$(TOP):2 \
-  power_$(SLICE_TOP) power_$(TOP) messages:4 ports_$(TOP)
+  power_$(SLICE_TOP) power_$(TOP) messages:4 ports_$(TOP) signoff_ports_$(SLICE_TOP) signoff_ports_$(TOP)
 
 handoff: handoff-files
 	@$(MAKE) --no-print-directory handoff-checks || true
