@@ -43,22 +43,24 @@ PORT_TOLERANCE := 0.030
 SIGNOFF_PORT_TOLERANCE := 0.010
 
 # Inputs
-# Read as make signoff left them, never rebuilt from here: a missing one
-# stops the hand-off.
+# Read as make signoff and the spare placement left them, never rebuilt
+# from here: a missing one stops the hand-off.
 SLICE_SIGNOFF := $(BUILD)/signoff/$(SLICE_TOP)
 TOP_SIGNOFF   := $(BUILD)/signoff/$(TOP)
+SPARES        := $(BUILD)/reports/spares
 HANDOFF_INPUTS := $(SLICE_OUT)/12_finish.odb $(SLICE_OUT)/12_finish.def $(SLICE_OUT)/final.v \
   $(foreach corner,$(SLICE_CORNERS),$(SLICE_OUT)/final_$(corner).spef $(TOP_OUT)/final_$(corner).spef) \
   $(SLICE_OUT)/$(SLICE_TOP).gds $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/$(SLICE_TOP)_$(corner).lib) \
   $(TOP_OUT)/10_finish.odb $(TOP_OUT)/10_finish.def $(TOP_OUT)/final.v $(TOP_OUT)/$(TOP).gds \
-  $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json
+  $(SLICE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
+  $(SPARES)/$(SLICE_TOP)_spares.tsv $(SPARES)/$(TOP)_spares.tsv
 
 # $(call handoff_copy,SOURCE,TARGET,RUN): copy, and note the file for the manifest
 handoff_copy = cp $1 $2 && echo '$2|$3|$1' >> $(HANDOFF_WORK)/manifest.in
 
 handoff-files:
 	@for file in $(HANDOFF_INPUTS); do \
-	  test -f $$file || { echo "handoff: $$file is not there, make signoff makes it"; exit 1; }; done
+	  test -f $$file || { echo "handoff: $$file is not there, and the hand-off never makes its inputs"; exit 1; }; done
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/$(SLICE_TOP) $(HANDOFF)/$(TOP) $(HANDOFF_WORK)/$(TOP) $(HANDOFF_CHECKS)
 	: > $(HANDOFF_WORK)/manifest.in
@@ -71,6 +73,7 @@ handoff-files:
 	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(SLICE_OUT)/final_$(corner).spef,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_$(corner).spef,$(SLICE_SIGNOFF)) && ) true
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.odb,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).odb,$(SLICE_SIGNOFF))
 	$(call handoff_copy,$(SLICE_OUT)/12_finish.def,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP).def,$(SLICE_SIGNOFF))
+	$(call handoff_copy,$(SPARES)/$(SLICE_TOP)_spares.tsv,$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_spares.tsv,$(SPARES))
 	STAGE_INPUT=$(SLICE_OUT)/12_finish.odb NETLIST=$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v \
 	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(SLICE_TOP)_power.log)
 	echo '$(HANDOFF)/$(SLICE_TOP)/$(SLICE_TOP)_power.v|make handoff|$(SLICE_OUT)/12_finish.odb' >> $(HANDOFF_WORK)/manifest.in
@@ -81,6 +84,7 @@ handoff-files:
 	$(foreach corner,$(SLICE_CORNERS),$(call handoff_copy,$(TOP_OUT)/final_$(corner).spef,$(HANDOFF)/$(TOP)/$(TOP)_$(corner).spef,$(TOP_SIGNOFF)) && ) true
 	$(call handoff_copy,$(TOP_OUT)/10_finish.odb,$(HANDOFF)/$(TOP)/$(TOP).odb,$(TOP_SIGNOFF))
 	$(call handoff_copy,$(TOP_OUT)/10_finish.def,$(HANDOFF)/$(TOP)/$(TOP).def,$(TOP_SIGNOFF))
+	$(call handoff_copy,$(SPARES)/$(TOP)_spares.tsv,$(HANDOFF)/$(TOP)/$(TOP)_spares.tsv,$(SPARES))
 	STAGE_INPUT=$(TOP_OUT)/10_finish.odb NETLIST=$(HANDOFF)/$(TOP)/$(TOP)_power.v \
 	  $(call run_layout,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/$(TOP)_power.log)
 	echo '$(HANDOFF)/$(TOP)/$(TOP)_power.v|make handoff|$(TOP_OUT)/10_finish.odb' >> $(HANDOFF_WORK)/manifest.in
@@ -105,7 +109,8 @@ handoff-files:
 	  --note "Views of $(SLICE_TOP) and $(TOP) at the corners slow, typ and fast; netlists without supply pins (NAME.v) and with them (NAME_power.v)." \
 	  --note "Three SPEF files a level, NAME_slow.spef, NAME_typ.spef and NAME_fast.spef: one extraction with the kit's nominal pattern rules, its capacitance scaled by 1.12 at slow (maximum RC), 1 at typ and 0.88 at fast (minimum RC) through C_UNIT, as sign-off extracts; each corner's Liberty view was written from its own corner's SPEF." \
 	  --note "Standalone SDC files per level, mode and corner, NAME_MODE_CORNER.sdc: the project's constraints with every port budget written as the number that sign-off works out at that corner, and nothing sourced; the slice has func and shift, the top func, shift and capture." \
-	  --note "The run column names the sign-off run folder that checked a file, or make handoff for files written here." \
+	  --note "Spare map per level: instance, cell, island, clock and cell centre in um; see the integration notes, section on metal-only ECOs." \
+	  --note "The run column names the sign-off run folder that checked a file, the folder that wrote a spare map, or make handoff for files written here." \
 	  --entries $(HANDOFF_WORK)/manifest.in
 
 # Standalone constraints
