@@ -137,11 +137,12 @@ undriven, so the proof failed (``eq_spares_fail_1``).
 The views for chip integration are built by ``make handoff`` after ``make
 signoff``, into build/handoff/bxid_slice and build/handoff/bxid: GDS, abstract
 LEF, Liberty at the slow, typical and fast corners, netlists with and without
-supply pins, SPEF, the SDC of each mode and the routed databases, with a
-manifest that gives each file's sum, the run that made it and the commit. The
-target then reads every view back in a fresh session, checks the folder
-against the manifest, and fails unless all 14 checks pass (run record
-Hand-off). Each check's input is a make variable, such as
+supply pins, SPEF, standalone SDC files of each mode and corner, the spare
+map and the routed databases, with a manifest that gives each file's sum, the
+run that made it and the commit. The target then reads every view back in a
+fresh session, checks the folder against the manifest, and fails unless all
+16 checks pass (run record Hand-off). The spare maps are inputs, like the
+routed databases, so the hand-off stops where they have not been written. Each check's input is a make variable, such as
 ``HANDOFF_SLICE_NETLIST``, which can name a damaged copy to see the check
 fail. ``make release`` runs the sign-off command's release
 bars on both levels after ``make signoff``, with nothing open and the main

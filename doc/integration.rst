@@ -529,12 +529,34 @@ databases that ``make signoff`` leaves in ``build/``.
    * - parasitics, one file per corner
      - ``bxid_slice_slow.spef``, ``_typ``, ``_fast``
      - ``bxid_slow.spef``, ``_typ``, ``_fast``
-   * - constraints, one per mode
-     - ``bxid_slice_func.sdc``, ``bxid_slice_shift.sdc``
-     - ``bxid_func.sdc``, ``bxid_shift.sdc``, ``bxid_capture.sdc``
+   * - constraints, one per mode and corner
+     - ``bxid_slice_func_slow.sdc``, ``_typ``, ``_fast``, and the same for
+       ``shift``
+     - ``bxid_func_slow.sdc``, ``_typ``, ``_fast``, and the same for
+       ``shift`` and ``capture``
+   * - spare map
+     - ``bxid_slice_spares.tsv``
+     - ``bxid_spares.tsv``
    * - routed database, and as DEF
      - ``bxid_slice.odb``, ``bxid_slice.def``
      - ``bxid.odb``, ``bxid.def``
+
+The constraints stand alone. Each file is the project's SDC of its mode
+with every port budget written as the number that sign-off works out at
+that corner: ``clk``'s mean register arrival is already added to each
+input delay and taken from each output delay, and the AXI ports keep the
+register that sign-off chose as ``-reference_pin``. Nothing is sourced, so
+any SDC reader takes them. Sign-off also times recovery, removal and the
+clock gates' enables, which are timer settings (in OpenSTA,
+``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled``) and must be set alongside. Timed this
+way, every port of both levels gives sign-off's setup and hold slack in
+func and shift at all three corners, within 0.1 ps
+(``handoff_standalone_1``). Capture is not timed by sign-off, and its
+files carry shift's numbers with ``scan_en`` held low.
+
+The spare map lists each spare cell of a level, one per line with tabs
+between: instance, cell, island, clock and the cell's centre in um.
 
 In release 1.4 the read-back passes all 14 checks (``handoff_11``). The
 top's views give every port's slack within 6.0 ps of flat timing at
@@ -568,8 +590,8 @@ Two items are handed over for the chip's own work besides the views:
   branches, top subtrees and levelling described above from queries on the
   placed database, and
 * the port budgets of both levels, as ``[[timing.port]]`` entries in
-  ``signoff/bxid.toml`` and ``signoff/bxid_slice.toml`` and in the
-  constraints of each mode.
+  ``signoff/bxid.toml`` and ``signoff/bxid_slice.toml`` and as numbers in
+  the standalone constraints of each mode and corner.
 
 What was run
 ------------

@@ -47,18 +47,20 @@ here), its source and the commit (``git describe --always --dirty``).
    * - SPEF
      - one file
      - one file
-   * - SDC
+   * - SDC, one file per mode and corner
      - func, shift
      - func, shift, capture
+   * - spare map
+     - as the spare placement wrote it
+     - as the spare placement wrote it
    * - routed database and DEF
      - stage 12_finish
      - stage 10_finish
 
 There is one SPEF a level, because the kit's pattern rules are the only
 extraction rule set and serve every corner. The manifest says so too. The
-SDC files source the sign-off command's port budget procedure, so the
-integrator needs that helper or must replace ``at_mean_arrival`` by a
-reference pin of their own.
+SDC files stand alone, with every port budget written as sign-off's number
+at their corner (section Standalone constraints).
 
 The top's views are written like the slice's. Its session loads the routed
 top, the standard cells and the slice's Liberty of the same corner, and the
@@ -109,8 +111,14 @@ Checks
      - worst setup and hold slack of each input and output port of the top,
        its Liberty view against the flat run of both levels, at the slow and
        fast corners, and the worst of each port group for the table
+   * - signoff-ports
+     - OpenSTA
+     - each level's netlist, Liberty and SPEF of a corner timed with its
+       standalone constraints of that mode and corner, against sign-off's
+       endpoint table of the same level, mode and corner: every port's worst
+       setup and hold slack within 10 ps, in func and shift at every corner
 
-Every check prints one ``handoff NAME: PASS`` or ``FAIL`` line, 14 in all.
+Every check prints one ``handoff NAME: PASS`` or ``FAIL`` line, 16 in all.
 The target counts them against the list it expects, so a missing report, a
 crash or an unparsed line fails it as well.
 
@@ -146,6 +154,9 @@ reaches only the check it is given to.
    * - ``HANDOFF_TOP_LIB_slow``, ``HANDOFF_TOP_LIB_fast``
      - ``bxid/bxid_slow.lib``, ``bxid/bxid_fast.lib``
      - port-slacks
+   * - ``HANDOFF_SDC_ROOT``
+     - the folder itself, ``NAME/NAME_MODE_CORNER.sdc`` under it
+     - signoff-ports
 
 Port slack comparison
 ~~~~~~~~~~~~~~~~~~~~~
@@ -846,3 +857,155 @@ candidate's constraints, which set no such number, the port check stops
 and the hand-off ends 13 of 14 (``handoff_fail_9``). Each timing view is
 written in a session of its own corner, from that corner's SPEF, as since
 the first candidate.
+
+Standalone constraints (handoff_standalone_1)
+---------------------------------------------
+
+Up to ``handoff_11`` the hand-off copied the project's SDC files, which
+source the sign-off command's port budget helper and call
+``mean_clock_arrival`` and ``at_mean_arrival`` from it. A chip team without
+that helper could not read them. Each level now gets one SDC file per mode
+and corner (``NAME_MODE_CORNER.sdc``), written by
+``flow/handoff/standalone_sdc.tcl``. It runs in openroad, the tool that
+sign-off times with, one session per level, mode and corner. The session
+loads the routed DEF, that corner's Liberty and SPEF alone and reads the
+project's SDC with the tree built, as sign-off does, so the helper works out
+the same arrivals. It then writes a copy of the SDC with the helper's lines
+dropped, every core-clock budget as a number and the AXI budgets with the
+register that sign-off chose as ``-reference_pin``. The conditions on the
+tree and on ``SCAN_EN_FREE`` and ``TIMING_VIEW_SDC`` are decided as in
+sign-off, and ``set_operating_conditions -analysis_type on_chip_variation``
+is added, since sign-off times that way and the CRPR credit needs it. We
+kept the project's lines and comments rather than take ``write_sdc``, which
+gives one line per port and per reset pin and no comments.
+
+The arrivals that the files carry, in ns, with the AXI reference register
+of the top's func files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - slow
+     - typ
+     - fast
+   * - slice, func and shift
+     - 1.588119
+     - 1.017269
+     - 0.691244
+   * - top, func
+     - 2.213624
+     - 1.412976
+     - 0.959535
+   * - top, shift and capture
+     - 2.214357
+     - 1.410667
+     - 0.956632
+   * - top func, ``axi_clk`` reference
+     - ``u_config_bridge/done_rdata[24]$_DFFE_PN0P_/CLK``
+     - ``u_config_bridge/done_rdata[6]$_DFFE_PN0P_/CLK``
+     - ``u_axi_regs/access_wdata[31]$_SDFFE_PP0P_/CLK``
+
+The new check, signoff-ports, times each level in a plain OpenSTA session
+from the handed-off netlist, Liberty, SPEF and standalone file of a mode
+and corner, with recovery, removal and clock-gating checks on as in
+sign-off, and lists the worst path of every endpoint. Sign-off's endpoint
+table (``timing/MODE/CORNER/sta.tsv`` in its run folder) lists the same. A
+port's slack on either side is the least slack among the endpoints whose
+worst path ends at the port (outputs) or starts from it (inputs), and every
+port must agree within 10 ps at setup and at hold. A port on one side
+only, a missing file or report, an unparsed row or a table without its end
+row fails the check, and so does a standalone file (capture's included)
+that sources a file, calls the helper, defines a procedure, reads the
+environment or still works a budget out.
+
+``handoff_standalone_1`` ran at c4c083d in 2 min 48 s on four threads, in a
+build folder whose other inputs are those of the clean clone of
+``make_signoff_13`` and whose two spare maps are one-line placeholders,
+since no spare map has been written yet. All 16 checks passed::
+
+   handoff signoff-ports bxid: PASS, 274 ports, modes func shift, corners slow typ fast, largest difference 0.0 ps (hit1_data[11] setup, shift fast), tolerance 10 ps, 0 problems
+   handoff signoff-ports bxid_slice: PASS, 439 ports, modes func shift, corners slow typ fast, largest difference 0.0 ps (col_out_data[34] setup, shift fast), tolerance 10 ps, 0 problems
+   handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 16 passed, 0 failed
+
+Every port slack equals sign-off's to the sixth decimal, as does each
+endpoint count (8,561 setup rows at the top in func at slow). The ports on
+no endpoint's worst path are the same on both sides: ``clk``, the ports
+held by case analysis and the unread hit bits (23 to 27 at the top, 5 in
+the slice).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - handoff_11
+     - handoff_standalone_1
+   * - SDC files
+     - 5, the project's, sourcing the helper
+     - 15, one per level, mode and corner, standalone
+   * - ports compared with sign-off
+     - none
+     - 274 top, 439 slice, func and shift, three corners
+   * - largest difference
+     - (view against flat only: 6.0 ps)
+     - under 0.1 ps
+   * - checks
+     - 14
+     - 16
+
+Seen to fail
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - damage
+     - verdict
+   * - ``handoff_standalone_fail_1``
+     - ``bxid_func_slow.sdc`` and ``bxid_slice_shift_fast.sdc`` with every
+       ``clk`` budget 20 ps later (``HANDOFF_SDC_ROOT`` on a copy)
+     - ``handoff signoff-ports bxid: FAIL, ..., largest difference 20.0 ps
+       (seg_data[44] hold, func slow), ..., 340 problems`` and the slice's
+       with 877 problems
+   * - ``handoff_standalone_fail_2``
+     - ``bxid_slice_shift_typ.sdc`` replaced by the project's
+       ``bxid_slice_shift.sdc``, ``bxid_capture_fast.sdc`` removed
+     - ``handoff signoff-ports bxid_slice: FAIL, ..., largest difference
+       177.3 ps (hit1_valid setup, shift typ), ..., 898 problems`` and
+       ``handoff signoff-ports bxid: FAIL, ..., 1 problems``
+   * - ``handoff_standalone_fail_3``
+     - the generator given a slice SDC whose ``scan_out`` budget calls
+       ``mean_clock_arrival`` inside its ``expr``
+     - the session stops and writes no file
+   * - ``handoff_standalone_fail_4``
+     - ``make handoff`` on the clean clone, which has no spare maps
+     - the hand-off stops before it removes the last hand-off
+
+From ``handoff_standalone_fail_1`` and ``_2``::
+
+     shift fast: alert hold: sign-off 0.1338, standalone 0.1538, diff 20.0 ps
+     bxid_slice_shift_typ.sdc:50 sources a file: source /opt/signoff/sdc.tcl
+     bxid_slice_shift_typ.sdc:51 calls the port budget helper: if {[catch {mean_clock_arrival clk} core_arrival]} {
+     /var/cache/bxid-h-handoff/damaged_2/bxid/bxid_capture_fast.sdc is not there
+
+From ``handoff_standalone_fail_3`` and ``_4``::
+
+   Error: standalone_sdc.tcl, 224 standalone sdc: the written constraints still hold 'set_output_delay -clock clk -max [expr {1.5 - [mean_clock_arrival clk]}] [get_ports {scan_out[*]}]'
+   handoff: build/reports/spares/bxid_slice_spares.tsv is not there, and the hand-off never makes its inputs
+
+In ``handoff_standalone_fail_2`` the project's file was read in plain
+OpenSTA with the helper on hand, and it ran. Nothing in that session sets
+the flag for a built tree, so the file left the clock ideal and counted the
+budgets from its edge, which put the slice's shift ports up to 177 ps away
+from sign-off at typ. The text check fails such a file whatever it reads.
+With the flag set, the same helper in plain OpenSTA found the slice's mean
+at typ 0.02 ps below sign-off's (1.017247 against 1.017269 ns), because
+without the layout database it takes the six SRAM clock pins into the mean.
+
+Not checked: the capture files against any timing, since sign-off has no
+capture mode (their numbers are shift's, and only their text is checked);
+the spare maps' contents, which were placeholders here; and the top's
+Liberty view against the standalone files, since the view check still
+reads the project's func SDC with the flat run's arrivals.

@@ -431,6 +431,11 @@ envelope_17,RTL simulation (make_signoff_13; mean-timer on; 17 crossings),,,,,,
 envelope_18,RTL simulation (make_signoff_13; mean-timer off; 30 crossings),,,,,,
 handoff_11,hand-off (14 passed; at 6e7d9df; ports within 6.0 ps),,,,,,
 handoff_fail_9,hand-off (constraints without core_arrival; the port check stops; 13 passed),,,,,,
+handoff_standalone_1,hand-off (16 passed; at c4c083d; standalone constraints per level mode and corner; ports against sign-off within 0.1 ps; placeholder spare maps),,,,,,
+handoff_standalone_fail_1,hand-off signoff-ports (clk budgets of two standalone files 20 ps late; both levels fail),,,,,,
+handoff_standalone_fail_2,hand-off signoff-ports (the project's SDC in place of a standalone file and a capture file removed; both levels fail),,,,,,
+handoff_standalone_fail_3,hand-off constraints (a helper call left in a budget; the generator stops),,,,,,
+handoff_standalone_fail_4,hand-off (no spare maps in the build; the hand-off stops),,,,,,
 ci15,CI rehearsal at c354e16 (clean clone; empty HOME; 13 passed; 0 failed; 1046 s),,,,,,
 release_bxid_slice_7,release sign-off,0.141,0.000,0.096,0,0,1175989
 release_bxid_7,release sign-off,0.579,0.000,0.132,0,0,442106

@@ -68,7 +68,7 @@ unless the table names another. The releases are listed below.
 | LVS | clean | slice pass, top pass (the slice as a black box) | signoff_bxid_slice_12, signoff_bxid_13 | closed |
 | full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit; the two links where the top's chains pass between clock subtrees without a lockup latch hold by +0.247 ns at fast | scan_shift_9, scan_crossings_4 | closed |
 | equivalence with the RTL | proved | slice: synthesized against RTL, placed against synthesized (in CI), routed against placed; top: placed against RTL, routed against placed; scan_en and test_mode held low | eq_10 | closed |
-| hand-off views read back | every view loads | 14 of 14 checks pass; three SPEF files a level, each top view written from its own corner's; the top's Liberty gives every port's slack within 6.0 ps of flat timing at both corners (axi_phase setup at slow), each corner on its own files | handoff_11 | closed |
+| hand-off views read back | every view loads | 14 of 14 checks pass; three SPEF files a level, each top view written from its own corner's; the top's Liberty gives every port's slack within 6.0 ps of flat timing at both corners (axi_phase setup at slow), each corner on its own files; since then the constraints stand alone, one file per level, mode and corner, and every port of both levels gives sign-off's slack within 0.1 ps in func and shift at three corners | handoff_11, handoff_standalone_1 | closed |
 
 Run names refer to runs/runs.csv and the records in runs/.
 
