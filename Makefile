@@ -358,8 +358,9 @@ FORCE:
 # so that the four slices show alike with their own layouts (the layout
 # tool's picture drew them from the abstract, the mirrored two as solid
 # colour), 500 pixels across; the routed slice for the specification's
-# floorplan, about 450 pixels across; and the top's clock tree for the
-# specification, 500 pixels across
+# floorplan, about 450 pixels across; the top's clock tree for the
+# specification, 500 pixels across; and each level's placement with its
+# spare islands in red, at the same sizes
 picture_env = QT_QPA_PLATFORM=offscreen TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF)
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
@@ -373,3 +374,10 @@ pictures: $(SLICE_OUT)/12_finish.odb $(TOP_OUT)/10_finish.odb $(TOP_OUT)/$(TOP).
 	  PNG=doc/images/bxid_clock_tree.png openroad -no_init -exit scripts/clock_picture.tcl > $(BUILD)/picture_clock.log 2>&1 \
 	  || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
 	@grep '^clock picture' $(BUILD)/picture_clock.log
+	$(picture_env) MACRO_LEFS='$(SRAM_LEFS)' DEF=$(SLICE_OUT)/8_detail_place.def PIXELS_ACROSS=450 \
+	  PNG=doc/images/bxid_slice_islands.png openroad -no_init -exit scripts/island_picture.tcl > $(BUILD)/picture_slice_islands.log 2>&1 \
+	  || { tail -5 $(BUILD)/picture_slice_islands.log; exit 1; }
+	$(picture_env) MACRO_LEFS='$(SLICE_LEF)' DEF=$(TOP_OUT)/5_detail_place.def PIXELS_ACROSS=500 \
+	  PNG=doc/images/bxid_islands.png openroad -no_init -exit scripts/island_picture.tcl > $(BUILD)/picture_top_islands.log 2>&1 \
+	  || { tail -5 $(BUILD)/picture_top_islands.log; exit 1; }
+	@grep -h '^island picture' $(BUILD)/picture_slice_islands.log $(BUILD)/picture_top_islands.log
