@@ -357,3 +357,74 @@ runs that settle it.
      - The agreement check took the worst path from each reset pin from sign-off's setup report, which keeps five paths a group; with more setup slack at the top, ``axi_rst_n`` left the report and the check stopped.
      - A port missing from the report is looked up in the run's endpoint table; the check still stops when neither holds a path from the port.
      - ``make_signoff_12``, ``path_agreement_7``, ``path_agreement_fail_2``
+
+Review of release 1.4 and of the plan for release 1.5
+-----------------------------------------------------
+
+Release 1.4 (commit 6fb7a49) was read as a hand-off, and three things that a
+chip team expects of a production block were missing: spare cells,
+decoupling capacitance and constraints that can be read without the
+sign-off command. The plan for release 1.5 was then checked against the
+flow's fill and ECO order, the distance rule, the clocks, the hold budget
+and the area shares. Release 1.5 adds spare islands and decaps to both
+levels and standalone constraints to the hand-off; the function, the
+slice's outline and pins, and the top's floorplan, tree plan and grid do
+not change. Rows N come from the reading of release 1.4, rows P from the
+check of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 30 26
+
+   * - row
+     - finding
+     - change
+     - covered by
+   * - N1
+     - Neither level held a spare cell, so a logic fix after tape-out would need new base layers for the whole block.
+     - Spare islands at both levels (section Spare cells and decoupling of the specification), every register within 250 um of one, 1% to 3% of each level's standard-cell area, and a spare map per level in the hand-off.
+     - ``spare_report_2`` (slice 46 islands, 2.56%, 220.7 um; top 35 islands, 2.65%, 214.8 um), ``spare_report_fail_1``, ``signoff_bxid_slice_13``, ``signoff_bxid_14``
+   * - N2
+     - Neither level held decoupling capacitance: every empty site took a filler.
+     - Decap cells in the empty sites before the first detailed route, one in five kept out as a reserve for ECO buffers and diodes.
+     - Decap counts in the integration notes (section Fill, decaps and density); DRC with both rule sets in ``signoff_bxid_slice_13`` and ``signoff_bxid_14``
+   * - N3
+     - The hand-off's constraint files sourced the sign-off command's port budget helper, which a chip team does not have.
+     - One file per level, mode and corner with every budget as the number that sign-off works out, nothing sourced; the hand-off's port check reads them against sign-off's endpoint tables.
+     - ``handoff_standalone_1``, ``handoff_standalone_fail_1`` to ``_4``, ``handoff_12``
+   * - N4
+     - The layout stages' repair, with several corners loaded, counts the port budgets from the register nearest the mean arrival, while sign-off and the reports count from the mean as a number, so the repair reads port paths a little differently.
+     - Recorded; flat timing across both levels stays the judge of the boundary.
+     - ``path_agreement_9``, ``flat_timing_15``
+   * - N5
+     - The slice's tree ran 1.588 ns from pin to registers at slow, 0.088 ns over the plan's 1.5 ns, and the spare flops add sinks to it.
+     - Reported again with the spares in; skew, taps and insertion are timed again.
+     - ``signoff_bxid_slice_13``, ``clock_report_14``
+   * - P1
+     - Decaps placed after a detailed route, as the fill cells are put back in each ECO round, meet the router's Metal1 pin-access jogs with their Metal1 fingers and break rule M1.b, and the kit's DRC takes no waiver.
+     - Decaps go in before the first detailed route, after the antenna repair and the last detailed placement. The ECO and antenna rounds remove fill cells only, the decaps stay locked in place, and only fill goes back after a round's detailed route.
+     - ``slice_route_10``, ``top_route_71``; DRC in ``signoff_bxid_slice_13`` and ``signoff_bxid_14``
+   * - P2
+     - At a 250 um pitch the point between four islands lies exactly 250 um away, and a fit lane's centre registers lie about 400 um from anything outside the lane.
+     - A 7 by 7 grid in the slice (228.3 by 217.6 um, 223 um at worst), placed before global placement with the lanes included, and the rule measured on the legalized database.
+     - ``spare_report_2``
+   * - P3
+     - Every spare flop on the core clock would leave a fix in the AXI registers a flop that samples each AXI value twice.
+     - At the top, one of the two flops of each island within 250 um of an AXI register hangs on ``axi_clk``: 8 such flops, every AXI register within 203.2 um of one.
+     - ``spare_report_2``, ``flat_timing_15``
+   * - P4
+     - The plan's first mix had no hold delay cell, while a buffer gives a tenth of the hold that a new path across the root's split can need.
+     - Two ``dlygate4sd3_1`` in each slice island and one in each top island.
+     - ``spare_report_2``
+   * - P5
+     - The top's share was not derived: some 30 islands at the full mix would take over 3% of its cells.
+     - The top's islands carry about half the slice's mix, and each strip's spacing follows from its width.
+     - ``spare_report_2`` (2.65%)
+   * - P6
+     - Spares left out of the equivalence proofs by name would drop a spare that a later fix takes into use.
+     - The netlists for the proofs leave out only the unused spares of the spare map that the layout wrote with the database; a used spare is kept and proved.
+     - ``eq_spares_2``, ``eq_spares_3``, ``eq_spares_fail_1``, ``eq_11``
+   * - P7
+     - One number per corner leaves out the derate spread of the reference edge against sign-off.
+     - Sign-off itself counts from the mean as a number since release 1.4, so the standalone files carry sign-off's numbers per corner, and the port check holds them to sign-off's port slacks within 10 ps.
+     - ``handoff_standalone_1``, ``handoff_12``

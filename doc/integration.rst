@@ -490,14 +490,112 @@ simulation of the routed netlists (``scan_shift_5``). The chain record of each l
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.
 
-Fill and density
-----------------
+Fill, decaps and density
+------------------------
+
+The empty sites of both levels hold decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``) and fill cells. The decaps go in before the first
+detailed route, after the antenna repair at global route and the last
+detailed placement, because their Metal1 fingers reach from each rail to
+mid-cell and break rule M1.b beside wires that a detailed route has laid.
+One decap in five is taken out again, spread evenly along every row, and
+its sites stay as fill cells: that reserve is where the ECO rounds put
+their buffers and the antenna round its diodes, since those rounds remove
+fill cells only and leave every decap in place. No decap goes in after a
+detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decap cells
+     - decap area (um2)
+     - reserve left as fill (um of row)
+   * - slice
+     - 53,268
+     - 606,650
+     - 40,123
+   * - top
+     - 65,869
+     - 805,721
+     - 53,291
 
 The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
 block's area as over its own. The block's DRC is clean without density, at
-both levels, with 862 rules of the kit's main and extra rule sets
-(``signoff_bxid_slice_12``, ``signoff_bxid_13``).
+both levels, with the kit's main and extra rule sets.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry islands of spare cells, so that a logic fix found after
+tape-out can be made in the metal layers alone. Every register of either
+level lies within 250 um (Manhattan, cell centre to island centre) of an
+island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - cells per island
+     - spare share of the standard-cell area
+     - farthest register from an island
+   * - slice
+     - 46, on a 7 by 7 grid
+     - 41: 4 ``sg13g2_sdfrbp_1``, 28 gates, 9 tie cells
+     - 2.56%
+     - 220.7 um
+   * - top
+     - 35, along the margins and channels
+     - 21: 2 ``sg13g2_sdfrbp_1``, 14 gates, 5 tie cells
+     - 2.65%
+     - 214.8 um
+
+The gates of a slice island are four ``inv_2``, two ``inv_4``, four
+``nand2_2``, four ``nor2_2``, two ``a21oi_2``, two ``o21ai_1``, two
+``a22oi_1``, one ``xor2_1``, one ``xnor2_1``, two ``mux2_2``, two
+``buf_4`` and two ``dlygate4sd3_1`` (a hold delay of 0.24 to 0.30 ns at
+fast); a top island has about half of each. Every gate input is tied to one
+of the island's own tie cells, at most eight pins to a tie cell (the
+library's fanout limit), and every gate output is open. The spare flops
+are on the clock tree from the start: every slice spare flop on ``clk``,
+and at the top one flop of each island within 250 um of an AXI register
+on ``axi_clk``, the other on ``clk``. Their reset is tied inactive to the
+island's ``tiehi``, D to a ``tielo``, and they are stitched into the scan
+chains like every other flop, so a flop that a fix takes into use stays
+testable.
+
+The spare map of each level (``bxid_slice_spares.tsv``, ``bxid_spares.tsv``)
+lists every spare cell with its island, clock and place. A metal-only fix
+goes as follows:
+
+#. Choose spares from the map near the logic to change, with a flop of the
+   right clock where a register is added.
+#. Move each chosen input from its tie net to the new logic, and connect the
+   output. A spare flop keeps its clock, reset and scan connections, so the
+   clock tree gains no sink and no cell; its Q drives the new loads beside
+   the next flop's scan input.
+#. Leave every tie cell in place, even one that loses its last load.
+#. Route the changed nets. Only Metal1 to TopMetal2 and their vias may
+   change, and the cells' own Metal1 stays. No cell is added, moved or
+   removed, fill and decaps included, so an antenna fault can only be
+   mended by moving a wire to another layer.
+
+The fix is a script on the released database, with any RTL change as a
+patch that make applies to a copy, and it has a sign-off configuration of
+its own with the same limits and a ``[frozen]`` table that keeps the base
+layers, for example for the slice:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/handoff/bxid_slice/bxid_slice.odb"
+   keep = ["base_layers", "clock_tree", "pins", "outline"]
+
+The project's equivalence proofs leave out only the spares that are still
+unused, read from the spare map of the database they compare, so a spare
+that a fix takes into use is proved like any other cell.
 
 Views and how to rebuild them
 -----------------------------
@@ -629,7 +727,7 @@ Known limits
   (``signoff_bxid_slice_12``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
   (``eq_10``).
-* Density is not checked at either level (section Fill and density).
+* Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
   (``envelope_1``); closer tracks in one slice are limited by the seeder's

@@ -1434,6 +1434,116 @@ the slice's own grid drops 17.70 mV on VSS (1.475%) and the top's own grid
 2.80 mV on VSS (0.233%), and the worst sum at a slice copy is 18.01 mV on
 VSS, 1.501% (``ir_share_5``).
 
+Spare cells and decoupling
+--------------------------
+
+Both levels carry islands of spare cells for a metal-only fix after
+tape-out, and decap cells in their empty sites. Neither changes the
+function: a spare's inputs are tied and its outputs are open, or it is a
+flop on the scan path whose data input is tied.
+
+Island mix
+~~~~~~~~~~
+
+The mix follows what the netlists use most (cell counts of the slice's and
+the top's routed netlists of release 1.4) and what a small fix needs: an
+added register, gates for an enable or a compare bit, a buffer for a long
+wire and a delay cell for hold.
+
+=================== ===== === =============================================
+cell                slice top reason
+=================== ===== === =============================================
+``sdfrbp_1``        4     2   an added register, with Q and Q_N
+``inv_2``           4     2   7,268 inverters in the slice
+``inv_4``           2     1   a stronger driver
+``nand2_2``         4     2   6,713 in the slice
+``nor2_2``          4     2   5,020 in the slice
+``a21oi_2``         2     1   4,611 in the slice
+``o21ai_1``         2     1   6,474 in the slice
+``a22oi_1``         2     1   5,710 in the slice and 3,422 at the top, the
+                              second most used gate at both levels
+``xor2_1``          1     1   compare bits
+``xnor2_1``         1     0   4,680 in the slice against 2,082 ``xor2``
+``mux2_2``          2     1   a select or a hold path
+``buf_4``           2     1   a long wire
+``dlygate4sd3_1``   2     1   0.24 to 0.30 ns of hold at fast, where a
+                              buffer gives 0.05 to 0.10 ns
+``tielo``           8     4   every gate input and every flop's D
+``tiehi``           1     1   the flops' resets
+cells               41    21
+area (um2)          679   343
+=================== ===== === =============================================
+
+Against the plan's starting mix of 32 cells and 606 um2, the slice's
+islands gain two ``a22oi_1``, trade one ``xor2_1`` for an ``xnor2_1``, and
+carry nine tie cells in place of two: a tie cell may drive no more than
+eight pins (the library's fanout limit, which sign-off holds on every net),
+and an island has 60 inputs to tie low and 4 resets to tie high. The top's
+islands carry about half the slice's mix, because some 35 islands at the
+full mix would take about 5% of the top's cells against the bound of 3%.
+
+Every spare flop is a sink of its clock tree from the start, so a fix that
+takes one into use changes no clock cell, place or sink. Its reset is tied
+inactive and its D tied low, and it sits in the scan chains like every
+other flop: a flop that a fix takes into use then stays testable, and the
+shift test exercises the spare flops' clocks and chains already. At the
+top, one of the two flops of each island within 250 um of an AXI register
+hangs on ``axi_clk``, because a core-clock flop would sample each AXI value
+twice and leave about 0.5 ns for a path from the AXI ports. The spare gates
+and tie cells, with the tie nets, are marked dont_touch, so repair neither
+sizes nor removes them. The flops are left free, since the tree builder must
+take them as sinks.
+
+Pitch and distance
+~~~~~~~~~~~~~~~~~~
+
+Every register must lie within 250 um of an island centre (Manhattan), as
+measured on the legalized database. On a grid of pitch ``px`` by ``py`` the
+point farthest from the islands lies ``px/2 + py/2`` away. The slice's core
+of 1,598.40 by 1,523.34 um takes a 7 by 7 grid, 228.3 by 217.6 um, so
+223 um at worst, and 27 um is left for the islands' own offsets. The
+islands are placed before global placement, fit lanes included, because a
+lane of about 20,000 cells is about 800 um across, so its centre registers
+would lie about 400 um from anything outside it. An island whose place is
+blocked by the SRAM stack or its halos moves to the nearest free place
+within half a pitch: the three of the south row move into the band of
+rows between the two hit buffers, where the ingest and ECC logic lies,
+two of the third row move just above the offset table's halo, and three
+islands inside the stack are left out, which leaves 46.
+
+At the top the registers lie along the margins and channels. In a strip of
+width ``w`` with islands on its middle line at a spacing ``s``, the farthest
+register lies ``s/2 + w/2`` away, so each strip takes the spacing
+``2 (225 - w/2)``, keeping 25 um of the rule in hand for the islands'
+offsets and legalization. Islands run only over the stretches where the
+registers lie after global placement, and a gap of more than one spacing
+starts a new run.
+
+=================== ========= =============== ======= ====================================
+strip               width (um) spacing (um)   islands what lies there
+=================== ========= =============== ======= ====================================
+south margin        128.5     321             9       hit router, crossing pipeline
+north margin        128.5     321             11      merger, pair link, segment output
+west margin         46.6      403             5       AXI slave and registers
+east margin         64.8      385             1       one register of the east lane
+vertical channel    60.0      390             4       hit router's steps
+horizontal channel  56.7      393             5       configuration bridge, AXI registers
+=================== ========= =============== ======= ====================================
+
+Decaps
+~~~~~~
+
+Decap cells (``sg13g2_decap_8``, ``sg13g2_decap_4``) fill every gap where
+one fits, after the antenna repair at global route and the last detailed
+placement, and before the first detailed route. Their Metal1 fingers reach
+from each rail to mid-cell, so a decap placed beside wires that a detailed
+route has laid breaks rule M1.b. One decap in five is then taken out again,
+evenly along every row, and its sites are filled with fill cells. That
+reserve is where the ECO rounds put their repair and hold buffers and the
+top's antenna round its diodes: those rounds remove fill cells only, the
+decaps stay locked in place, and only fill cells go back after the round's
+detailed route.
+
 Known limits
 ------------
 
