@@ -292,3 +292,55 @@ added 381 hold buffers, after which the layout tool read +0.086 ns and
 +0.096 ns. Sign-off's timing reads setup +0.141 ns and hold +0.096 ns
 (``kit_timing_slice_3``). The routed DEF is identical in the working copy
 and in the clean clones of ``make_signoff_11`` to ``make_signoff_13``.
+
+Release 1.5: spare islands and decaps (slice_route_10)
+------------------------------------------------------
+
+The slice was placed and routed again with 46 spare islands, fixed before
+global placement on a 7 by 7 grid, and with decaps in the empty sites before
+the first detailed route (specification, section Spare cells and
+decoupling). Synthesis, outline, pins and the stack are unchanged. We judged
+the islands at global placement and at the tree stage, on the fit lanes'
+worst endpoints and on the placement picture, before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.4 (slice_route_9)
+     - release 1.5 (slice_route_10)
+   * - global placement, worst setup / fit lanes' worst (ns)
+     - -0.288 / +0.290
+     - -0.247 / +0.353
+   * - detailed placement, worst setup (ns)
+     - +0.353
+     - +0.404
+   * - tree stage, worst setup / hold (ns)
+     - +0.098 / +0.050
+     - +0.222 / +0.051
+   * - global route, worst setup (ns), estimates
+     - +0.102
+     - +0.023
+   * - ECO, before and after, on the extracted routes (ns)
+     - -0.015 and +0.086
+     - -0.052 and +0.051
+   * - sign-off setup (slow) / hold (fast) (ns)
+     - +0.141 / +0.096
+     - +0.076 / +0.095
+   * - cells at the tree stage
+     - 71,548
+     - 73,837
+   * - decaps, area (um2)
+     - none
+     - 53,268, 606,650
+
+The islands took 1,886 cells and 31,215 um2. The lanes read better at
+placement than in release 1.4, because the islands stand at fixed places and
+placement flows round them, and the remaining loss came at the global route
+and in the ECO, where the lane's residual path now ends +0.076 ns at
+sign-off. Decaps took every gap of four sites or more, and one in five was
+taken out again, which left 40,123 um of row as fill for the ECO's 810 hold
+buffers and sizing. The ECO removed fill cells only, and all 53,268 decaps
+are in the finished DEF. The router ended with no violation, and sign-off's
+DRC with the kit's main and extra rules and its LVS pass with the decaps in
+(``signoff_bxid_slice_13``).
