@@ -7,6 +7,34 @@
 source flow/lib/slice_antennas.tcl
 place_slice_antennas $antenna_cell $buffer_cells $slice_input_ratio
 
+# TopMetal2 west of the straps
+# The die-wide TopMetal2 straps end about 11 um short of the die's west
+# edge. The clock trunk once routed round their ends through that gap, and
+# its corner came 3.999 um from a strap's corner against its rule's
+# 4.000 um (rule_spacing_16). The gap is closed to signal routing on that
+# layer, so a route north or south past the straps changes layer instead.
+set strap_layer [[ord::get_db_tech] findLayer $strap_layer_die]
+set strap_west {}
+foreach net [[block] getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape getTechLayer] eq $strap_layer && [$shape getDX] > [$shape getDY]} {
+        set strap_west [expr {$strap_west eq "" ? [$shape xMin] : min($strap_west, [$shape xMin])}]
+      }
+    }
+  }
+}
+if {$strap_west eq ""} {
+  error "no $strap_layer_die straps found"
+}
+set core [[block] getCoreArea]
+set die [[block] getDieArea]
+odb::dbObstruction_create [block] $strap_layer [$die xMin] [$core yMin] [expr {$strap_west - [dbu 0.5]}] [$core yMax]
+puts [format "global route: %s closed west of %.2f um" $strap_layer_die [microns $strap_west]]
+
 # Global route
 # The routes that detailed routing takes stop the stage on any overflow in
 # the router's own final count, which detailed routing would only carry
