@@ -126,20 +126,6 @@ proc union_area {boxes} {
 set figures [dict create level $level layout $layout \
   standard_cell_area_um2 [format %.1f $cell_area] hold_buffer_area_um2 [format %.1f $hold_area] \
   hold_buffers $hold_count hold_buffer_share_pct [format %.3f [expr {100.0 * $hold_area / $cell_area}]]]
-set results {}
-set misses 0
-
-proc result {name value limit passed} {
-  if {$passed eq ""} {
-    set verdict ""
-  } elseif {$passed} {
-    set verdict pass
-  } else {
-    set verdict FAIL
-    incr ::misses
-  }
-  lappend ::results [format "%-44s %10s %10s  %s" $name $value $limit $verdict]
-}
 
 # The database keeps no halos, so the flow's own settings are read.
 set setup [input_file SETUP]

@@ -16,6 +16,24 @@ proc input_file {name} {
   return $path
 }
 
+# One row of a figures table, counted in misses when it fails. An empty
+# passed gives a figure that is only reported.
+set results {}
+set misses 0
+set result_widths {44 10}
+proc result {name value limit passed} {
+  if {$passed eq ""} {
+    set verdict ""
+  } elseif {$passed} {
+    set verdict pass
+  } else {
+    set verdict FAIL
+    incr ::misses
+  }
+  lassign $::result_widths name_width value_width
+  lappend ::results [format "%-${name_width}s %${value_width}s %10s  %s" $name $value $limit $verdict]
+}
+
 # A SPEF from the estimate folder holds estimates, not extraction
 proc spef_text {name} {
   set path [input $name]

@@ -219,19 +219,7 @@ if {![file readable $flow_map_file]} {
 }
 
 # Figures and limits
-set results {}
-set misses 0
-proc result {name value limit passed} {
-  if {$passed eq ""} {
-    set verdict ""
-  } elseif {$passed} {
-    set verdict pass
-  } else {
-    set verdict FAIL
-    incr ::misses
-  }
-  lappend ::results [format "%-46s %12s %10s  %s" $name $value $limit $verdict]
-}
+set result_widths {46 12}
 
 set island_count [dict size $island_cells]
 set sizes [lsort -integer [lmap island [dict keys $island_cells] {llength [dict get $island_cells $island]}]]
