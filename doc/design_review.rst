@@ -370,7 +370,7 @@ and the area shares. Release 1.5 adds spare islands and decaps to both
 levels and standalone constraints to the hand-off; the function, the
 slice's outline and pins, and the top's floorplan, tree plan and grid do
 not change. Rows N come from the reading of release 1.4, rows P from the
-check of the plan.
+check of the plan, and row S from the building of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -383,11 +383,11 @@ check of the plan.
    * - N1
      - Neither level held a spare cell, so a logic fix after tape-out would need new base layers for the whole block.
      - Spare islands at both levels (section Spare cells and decoupling of the specification), every register within 250 um of one, 1% to 3% of each level's standard-cell area, and a spare map per level in the hand-off.
-     - ``spare_report_2`` (slice 46 islands, 2.56%, 220.7 um; top 35 islands, 2.65%, 214.8 um), ``spare_report_fail_1``, ``signoff_bxid_slice_13``, ``signoff_bxid_14``
+     - ``spare_report_3`` (slice 46 islands, 2.56%, 220.7 um; top 35 islands, 2.65%, 214.8 um), ``spare_report_fail_1``, ``signoff_bxid_slice_14``, ``signoff_bxid_15``
    * - N2
      - Neither level held decoupling capacitance: every empty site took a filler.
      - Decap cells in the empty sites before the first detailed route, one in five kept out as a reserve for ECO buffers and diodes.
-     - Decap counts in the integration notes (section Fill, decaps and density); DRC with both rule sets in ``signoff_bxid_slice_13`` and ``signoff_bxid_14``
+     - Decap counts in the integration notes (section Fill, decaps and density); DRC with both rule sets in ``signoff_bxid_slice_14`` and ``signoff_bxid_15``
    * - N3
      - The hand-off's constraint files sourced the sign-off command's port budget helper, which a chip team does not have.
      - One file per level, mode and corner with every budget as the number that sign-off works out, nothing sourced; the hand-off's port check reads them against sign-off's endpoint tables.
@@ -395,36 +395,40 @@ check of the plan.
    * - N4
      - The layout stages' repair, with several corners loaded, counts the port budgets from the register nearest the mean arrival, while sign-off and the reports count from the mean as a number, so the repair reads port paths a little differently.
      - Recorded; flat timing across both levels stays the judge of the boundary.
-     - ``path_agreement_9``, ``flat_timing_15``
+     - ``path_agreement_10``, ``flat_timing_16``
    * - N5
      - The slice's tree ran 1.588 ns from pin to registers at slow, 0.088 ns over the plan's 1.5 ns, and the spare flops add sinks to it.
      - Reported again with the spares in; skew, taps and insertion are timed again.
-     - ``signoff_bxid_slice_13``, ``clock_report_14``
+     - ``signoff_bxid_slice_14``, ``clock_report_15``
    * - P1
      - Decaps placed after a detailed route, as the fill cells are put back in each ECO round, meet the router's Metal1 pin-access jogs with their Metal1 fingers and break rule M1.b, and the kit's DRC takes no waiver.
      - Decaps go in before the first detailed route, after the antenna repair and the last detailed placement. The ECO and antenna rounds remove fill cells only, the decaps stay locked in place, and only fill goes back after a round's detailed route.
-     - ``slice_route_10``, ``top_route_71``; DRC in ``signoff_bxid_slice_13`` and ``signoff_bxid_14``
+     - ``slice_route_10``, ``top_route_71``, ``top_route_72``; DRC in ``signoff_bxid_slice_14`` and ``signoff_bxid_15``
    * - P2
      - At a 250 um pitch the point between four islands lies exactly 250 um away, and a fit lane's centre registers lie about 400 um from anything outside the lane.
      - A 7 by 7 grid in the slice (228.3 by 217.6 um, 223 um at worst), placed before global placement with the lanes included, and the rule measured on the legalized database.
-     - ``spare_report_2``
+     - ``spare_report_3``
    * - P3
      - Every spare flop on the core clock would leave a fix in the AXI registers a flop that samples each AXI value twice.
      - At the top, one of the two flops of each island within 250 um of an AXI register hangs on ``axi_clk``: 8 such flops, every AXI register within 203.2 um of one.
-     - ``spare_report_2``, ``flat_timing_15``
+     - ``spare_report_3``, ``flat_timing_16``
    * - P4
      - The plan's first mix had no hold delay cell, while a buffer gives a tenth of the hold that a new path across the root's split can need.
      - Two ``dlygate4sd3_1`` in each slice island and one in each top island.
-     - ``spare_report_2``
+     - ``spare_report_3``
    * - P5
      - The top's share was not derived: some 30 islands at the full mix would take over 3% of its cells.
      - The top's islands carry about half the slice's mix, and each strip's spacing follows from its width.
-     - ``spare_report_2`` (2.65%)
+     - ``spare_report_3`` (2.65%)
    * - P6
      - Spares left out of the equivalence proofs by name would drop a spare that a later fix takes into use.
      - The netlists for the proofs leave out only the unused spares of the spare map that the layout wrote with the database; a used spare is kept and proved.
-     - ``eq_spares_2``, ``eq_spares_3``, ``eq_spares_fail_1``, ``eq_11``
+     - ``eq_spares_2``, ``eq_spares_3``, ``eq_spares_fail_1``, ``eq_12``
    * - P7
      - One number per corner leaves out the derate spread of the reference edge against sign-off.
      - Sign-off itself counts from the mean as a number since release 1.4, so the standalone files carry sign-off's numbers per corner, and the port check holds them to sign-off's port slacks within 10 ps.
      - ``handoff_standalone_1``, ``handoff_12``
+   * - S1
+     - Found in building release 1.5: with the islands in, the clock trunk routed round the west ends of the die-wide TopMetal2 straps, through the 11 um gap at the die's edge, and its corner came 3.999 um from a VDD strap's corner against its rule's 4.000 um; the project's rule spacing check failed the first recorded sign-off.
+     - TopMetal2 is closed to signal routing west of the straps' ends, so a route past the straps changes layer.
+     - ``make_signoff_14`` (``rule_spacing_16``), ``top_route_72``, ``rule_spacing_17``

@@ -479,14 +479,14 @@ flat timing of both levels.
    * - 16 and 17
      - the top
      - 1,823 each
-     - five in all in the routed DEF of ``top_route_71``, one at each change
+     - five in all in the routed DEF of ``top_route_72``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
 Every flop of both levels is on a chain (38,786 scan flops, the 806 spare
 flops included), and all 18 chains shift a full pattern of 4,614 cycles
 without a corrupted bit in the simulation of the routed netlists
-(``scan_shift_10``). The chain record of each level
+(``scan_shift_11``). The chain record of each level
 (``scan_chains.txt`` beside its layout) gives each chain's length and its
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.

@@ -1551,15 +1551,15 @@ These targets are met, each with a caveat:
 
 * The latency is exactly at its bound. The testbench's latency run reads 88
   cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_13``). Any cycle added to the
+  ``bench_latency_cycles`` (``signoff_bxid_15``). Any cycle added to the
   path from the south pins to the north pins misses the bound.
-* The sign-off RTL comparison of the slice passes, but 1,055 of its 26,379
+* The sign-off RTL comparison of the slice passes, but 1,054 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_12``). The project's own proofs are complete
-  (``eq_10``).
+  (``signoff_bxid_slice_14``). The project's own proofs are complete
+  (``eq_12``).
 * The sign-off DRC of both levels does not check density
-  (``signoff_bxid_slice_12``, ``signoff_bxid_13``). Fill and its density are
+  (``signoff_bxid_slice_14``, ``signoff_bxid_15``). Fill and its density are
   left to the chip.
 * The estimates before routing read one rules file for every corner of a
   session, at the slow corner's capacitance (section Sign-off corners and
@@ -1573,20 +1573,26 @@ These targets are met, each with a caveat:
   mends what it finds; the reroutes themselves are not bounded. In release
   1.4 the second round finds nothing to mend (``top_route_68``).
 * The detailed router reports one clock rule net, the AXI branch, off the
-  layers that the flow asks for at its ends (DRT-9860 in ``top_route_70``).
+  layers that the flow asks for at its ends (DRT-9860 in ``top_route_72``).
   Every clock target is met.
 * The core registers in the horizontal channel share scan chains with the
   south and north groups without a lockup latch (section Clocks, resets and
-  modes). The two links that cross between the top's clock subtrees hold by
-  +0.247 ns at fast in shift mode (``scan_crossings_4``).
-* In the global route of ``top_route_70`` the router gave up the clock
+  modes). The one link that crosses between the top's clock subtrees holds
+  by +0.191 ns at fast in shift mode (``scan_crossings_6``).
+* In the global route of ``top_route_72`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
-  spacing, not to the rule's (``signoff_bxid_13``), so the project's own
+  spacing, not to the rule's (``signoff_bxid_15``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_15``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_17``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
+* The spare islands take 2.56% of the slice's standard-cell area and 2.65%
+  of the top's, and the slice's setup margin fell from +0.141 ns to
+  +0.076 ns with them (``signoff_bxid_slice_14``). The slice's tree runs
+  1.606 ns from pin to registers at slow with the spare flops as sinks,
+  0.106 ns over the plan's 1.5 ns, while skew, taps and insertion hold
+  (``clock_report_15``).
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
   hit or a lost segment (``envelope_1``). With it off and ``MIN_LAYERS`` at
@@ -1668,9 +1674,9 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - covered
    * - sustained workload, throughput and activity for power
      - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
-       its activity gives the sign-off power, 34.7 mW a slice and 168.7 mW
-       for the block at typical
-     - ``bench_4``, ``signoff_bxid_slice_12``, ``signoff_bxid_13``
+       its activity gives the sign-off power, 38.2 mW a slice and 180.9 mW
+       for the top level at typical
+     - ``bench_4``, ``signoff_bxid_slice_14``, ``signoff_bxid_15``
      - covered
    * - latency
      - ``latency``: 88 cycles against 88, two refits, no contention
@@ -1678,61 +1684,73 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - met, no margin
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
-       37,980 scan flops, every flop on a chain, no corrupted bit
-     - ``scan_shift_9``
+       38,786 scan flops with the 806 spare flops, every flop on a chain, no
+       corrupted bit
+     - ``scan_shift_11``
      - covered; capture not simulated
    * - coverage, lines and branches
      - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
+     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
        of 30 and 18 of 20
-     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
+     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
      - covered
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
-       ``test_mode`` held low; the sign-off RTL comparison rests 1,048 slice
-       compare points on random cycles
-     - ``eq_10``, ``signoff_bxid_slice_12``
+       ``test_mode`` held low, the unused spares left out; the sign-off RTL
+       comparison rests 1,054 slice compare points on random cycles
+     - ``eq_12``, ``signoff_bxid_slice_14``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_14``
+     - ``flat_timing_16``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_13``
+     - ``clock_report_15``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_12``
+     - ``layout_figures_14``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``, ``ir_share_10``
+     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``, ``ir_share_12``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_12``, ``signoff_bxid_13``
+     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_15``
+     - ``rule_spacing_17``
      - met; stands in for the sign-off routing check
    * - hold where the top's scan chains cross between clock subtrees
      - ``make scan-crossings``: every such link timed in shift mode at fast
-     - ``scan_crossings_4``
-     - met, +0.247 ns at least
+     - ``scan_crossings_6``
+     - met, +0.191 ns at least
    * - the flow's timing against sign-off's on the same files
      - ``make path-agreement``: each level's worst setup and hold path at
        slow and fast and the top's reset paths, within 10 ps
-     - ``path_agreement_8``
-     - 10 of 10 agree within 0.8 ps
+     - ``path_agreement_10``
+     - 10 of 10 agree within 0.5 ps
+   * - spare cells
+     - ``make spare-report``: islands, share of the standard-cell area, the
+       farthest register from an island and from a spare of each kind, and
+       the spare map against the database
+     - ``spare_report_3``
+     - met: slice 2.56% and 220.7 um, top 2.65% and 214.8 um
+   * - hand-off
+     - ``make handoff``: every view read back, and each level's standalone
+       constraints timed against sign-off's port slacks
+     - ``handoff_12``
+     - 16 of 16 pass, ports within 0.1 ps of sign-off
 
 Sign-off corners and parasitics
 ------------------------------
@@ -1807,27 +1825,30 @@ clock's port delays from the divider's output.
 Status
 ------
 
-The design is signed off at commit 6fb7a49, release 1.4, with the kit's
-standard-cell library at every corner (section Sign-off corners and
-parasitics). Run ``make_signoff_13`` ran the recorded sign-off (``make
+The design is signed off at commit fc4dde3, release 1.5, with spare
+islands and decaps at both levels (section Spare cells and decoupling) and
+the kit's standard-cell library at every corner (section Sign-off corners
+and parasitics). Run ``make_signoff_15`` ran the recorded sign-off (``make
 signoff SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It
 rebuilt both layouts from the committed files, with the same DEF as
-``slice_route_9`` and ``top_route_70`` in the working copy, and gave SIGNOFF
-PASS for the slice (``signoff_bxid_slice_12``) and for the top
-(``signoff_bxid_13``). The project's own checks passed in the same run:
-``scan_shift_9``, ``flat_timing_14``, ``clock_report_13``,
-``layout_figures_12``, ``ir_share_10``, ``rule_spacing_15``,
-``scan_crossings_4``, the agreement of the flow's timing with sign-off's
-(``path_agreement_8``) and the proofs ``eq_10``; ``make handoff`` passed all
-14 checks (``handoff_11``). Release 1.4 keeps the RTL, the slice's outline
-and pins, and the top's floorplan of release 1.2; both levels were placed
-and routed again from synthesis with the port budgets and estimates
-described in section Sign-off corners and parasitics. Its first candidate
-(commit 50821f2, ``make_signoff_10``) met every target but the agreement
-of one named path. Release 1.3 (commit 62df8af, ``make_signoff_8``) was
-signed off with the flow platform's copy of the cell library. Release 1.2
-(0438594) shrank the die from 3,598.56 um to 3,489.12 um square, release
-1.1 (3be47a6) divided the AXI clock at the root, and release 1.0 (commit
+``slice_route_10`` and ``top_route_72`` in the working copy, and gave
+SIGNOFF PASS for the slice (``signoff_bxid_slice_14``) and for the top
+(``signoff_bxid_15``). The project's own checks passed in the same run:
+``scan_shift_11``, ``spare_report_3``, ``flat_timing_16``,
+``clock_report_15``, ``layout_figures_14``, ``ir_share_12``,
+``rule_spacing_17``, ``scan_crossings_6``, the agreement of the flow's
+timing with sign-off's (``path_agreement_10``) and the proofs ``eq_12``;
+``make handoff`` passed all 16 checks (``handoff_12``). Release 1.5 keeps
+the RTL, the slice's outline and pins, and the top's floorplan, tree plan
+and grid of release 1.2. Its first recorded run (``make_signoff_14``, at
+2bb4dba) failed only the clock rule spacing check, by 1 nm on the top's
+trunk (``rule_spacing_16``). Release 1.4 (commit 6fb7a49,
+``make_signoff_13``) had no spares or decaps. Its first candidate (commit
+50821f2, ``make_signoff_10``) met every target but the agreement of one
+named path. Release 1.3 (commit 62df8af, ``make_signoff_8``) was signed off
+with the flow platform's copy of the cell library. Release 1.2 (0438594)
+shrank the die from 3,598.56 um to 3,489.12 um square, release 1.1
+(3be47a6) divided the AXI clock at the root, and release 1.0 (commit
 e54d98c, ``make_signoff_2``) had the divider at the west entry.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
@@ -1861,9 +1882,9 @@ check asks for. Two changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells fill it to 56.78% after routing in release 1.4
-(``layout_figures_12``; 57.01% in its first candidate, 56.91% in release
-1.3). The die
+62,467 cells and the 46 spare islands fill it to 58.98% after routing in
+release 1.5 (``layout_figures_14``; 56.78% in release 1.4, without
+spares). The die
 is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
 128.52 um (south and north) around two slices and a 60.00 um channel
 across, and two slices and a 56.70 um channel up (section Die). The east
@@ -1874,12 +1895,12 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_12``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count
-``signoff_bxid_13``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count; setup +0.579 ns, hold +0.132 ns
-``slice_route_9``           slice routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.141 ns and hold +0.096 ns at sign-off
-``top_route_70``            top routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
-``flat_timing_14``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.140 ns at slow, hold +0.096 ns at fast
-``scan_shift_9``            all 18 chains shift without a corrupted bit, 37,980 scan flops, every flop of both levels on a chain
+``signoff_bxid_slice_14``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count, 1,886 spare cells
+``signoff_bxid_15``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count, 735 spare cells; setup +0.329 ns, hold +0.122 ns
+``slice_route_10``          slice with 46 islands and 53,268 decaps routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.076 ns and hold +0.095 ns at sign-off
+``top_route_72``            top with 35 islands and 65,869 decaps routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
+``flat_timing_16``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.076 ns at slow, hold +0.095 ns at fast
+``scan_shift_11``           all 18 chains shift without a corrupted bit, 38,786 scan flops, every flop of both levels on a chain, spares included
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

@@ -1009,3 +1009,23 @@ capture mode (their numbers are shift's, and only their text is checked);
 the spare maps' contents, which were placeholders here; and the top's
 Liberty view against the standalone files, since the view check still
 reads the project's func SDC with the flat run's arrivals.
+
+Release 1.5 (handoff_12)
+------------------------
+
+``make handoff`` on the clean clone of ``make_signoff_15`` (commit
+fc4dde3) passed all 16 checks. The spare maps of both levels came from the
+spare report of the same run (``spare_report_3``), 1,886 rows for the slice
+and 735 for the top, and are listed in the manifest with the other files.
+The standalone constraints of each level, mode and corner give every port
+sign-off's setup and hold slack within 0.1 ps (277 top and 439 slice ports
+in func and shift at slow, typical and fast), and the top's view gives every
+port's slack within 4.8 ps of flat timing at slow and fast (``seg_data[42]``
+setup).
+
+.. code-block:: text
+
+   handoff signoff-ports bxid: PASS, 277 ports, modes func shift, corners slow typ fast, largest difference 0.0 ps (s_axi_wdata[22] setup, shift fast), tolerance 10 ps, 0 problems
+   handoff signoff-ports bxid_slice: PASS, 439 ports, modes func shift, corners slow typ fast, largest difference 0.0 ps (seg_data[19] setup, shift typ), tolerance 10 ps, 0 problems
+   handoff port-slacks bxid: PASS, 293 ports, corners slow fast, tolerance 30 ps
+   handoff: 16 passed, 0 failed

@@ -570,3 +570,37 @@ release runs (``release_bxid_slice_7``, ``release_bxid_7``). The excerpts
 in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
 runs/release_bxid_slice.txt and runs/release_bxid.txt are now those of
 release 1.4 as built.
+
+Release 1.5 (make_signoff_14, make_signoff_15)
+----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 2bb4dba
+(``make_signoff_14``) rebuilt both levels with the spare islands and decaps,
+byte for byte as ``slice_route_10`` and ``top_route_71`` in the working
+copy, and ended ``SIGNOFF PASS`` at both levels (slice setup +0.076 ns,
+hold +0.095 ns; top +0.327 ns and +0.120 ns), with DRC and LVS clean with
+the decaps in. It ended "failed: rule-spacing": the top's clock trunk came
+3.999 um from a strap's corner against its rule's 4.000 um
+(``rule_spacing_16``, run record Top and slice routing, section Release
+1.5: spare islands and decaps). Every other step passed, the spare report
+among them. Three sign-off runs side by side (the clone's and two in the
+working copy) ran the machine out of memory during that run, and the
+kernel ended four DRC and sign-off processes, among them the working
+copy's slice sign-off. The clone's runs ended as above. Only one sign-off
+run has run at a time since.
+
+With TopMetal2 closed west of the straps (b2cd1ef), the clean clone of
+fc4dde3 (``make_signoff_15``) rebuilt the slice as before and the top as
+``top_route_72`` (top GDS sha256 c3c4b4dc...) and ended ``SIGNOFF PASS``
+for the slice (``signoff_bxid_slice_14``, 29 checks: setup +0.076 ns at
+func/slow, hold +0.095 ns at fast) and the top (``signoff_bxid_15``, 30
+checks: setup +0.329 ns, hold +0.122 ns), and "all steps passed". The
+routing check notes again that nets with a non-default rule were held to
+the LEF's spacing (pending row ``clock_rule_spacing``, tried again;
+``make rule-spacing`` passes, ``rule_spacing_17``). Both antenna decks give
+no marker on the same GDS (``antenna_strict_13``, 47 minutes each, run
+side by side on the working copy's byte-identical GDS). ``make handoff``
+passed all 16 checks (``handoff_12``), and ``make release`` @RELEASE15@.
+The excerpts in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
+runs/release_bxid_slice.txt, runs/release_bxid.txt and runs/worst_paths.txt
+are those of release 1.5.

@@ -343,4 +343,4 @@ taken out again, which left 40,123 um of row as fill for the ECO's 810 hold
 buffers and sizing. The ECO removed fill cells only, and all 53,268 decaps
 are in the finished DEF. The router ended with no violation, and sign-off's
 DRC with the kit's main and extra rules and its LVS pass with the decaps in
-(``signoff_bxid_slice_13``).
+(``signoff_bxid_slice_14``).

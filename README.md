@@ -14,61 +14,64 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Signed off at commit 6fb7a49, release 1.4, with the kit's cell library
-at every corner.** One `make signoff` from a clean clone at that commit
-(run `make_signoff_13`) gave `SIGNOFF PASS` for `bxid_slice` (run
-`signoff_bxid_slice_12`) and for `bxid` (run `signoff_bxid_13`), with each
-level's sign-off configuration naming the slow, typical and fast corners
-on the kit's standard-cell Liberty in libs.ref, the library that synthesis
-and layout use, and "all steps passed" for the project's own checks in the
-same run: the scan shift through all 18 chains, flat timing of both levels
-in func, shift and capture at the slow and fast corners on each corner's
-own parasitics, the clock figures, the layout figures, the shared IR drop,
-the clock rule spacing, the hold of the scan chains' subtree crossings, the
-agreement of the flow's timing with sign-off's on ten named paths, the
-three equivalence proofs and the envelope runs. `make handoff` then passed
-all 14 of its view checks (`handoff_11`) and `make release` both release
-runs. Release 1.4 as built counts each level's port budgets from the mean
-clock arrival as a number wherever one corner is loaded, so that the flow
-and sign-off read the same paths alike, and its estimates before routing
-follow sign-off's slow corner; both levels were rebuilt from synthesis on
-the RTL, outline, pins and floorplan of the first candidate of release 1.4
-(commit 50821f2, listed below). Every figure below comes from that run
-unless the table names another. The releases are listed below.
+**Signed off at commit fc4dde3, release 1.5, with spare islands and decaps
+at both levels and constraints in the hand-off that stand alone.** One
+`make signoff` from a clean clone at that commit (run `make_signoff_15`)
+gave `SIGNOFF PASS` for `bxid_slice` (run `signoff_bxid_slice_14`) and for
+`bxid` (run `signoff_bxid_15`), each level timed at the slow, typical and
+fast corners on the kit's standard-cell Liberty, and "all steps passed" for
+the project's own checks in the same run: the scan shift through all 18
+chains, the spare cell report, flat timing of both levels in func, shift
+and capture at the slow and fast corners on each corner's own parasitics,
+the clock figures, the layout figures, the shared IR drop, the clock rule
+spacing, the hold of the scan chains' subtree crossings, the agreement of
+the flow's timing with sign-off's on ten named paths, the three
+equivalence proofs and the envelope runs. `make handoff` then passed all 16
+of its checks (`handoff_12`) and `make release` both release runs.
+Release 1.5 keeps the RTL, the slice's outline and pins, and the top's
+floorplan, tree plan and grid. Both levels were placed and routed again
+with the islands and decaps (specification, section Spare cells and
+decoupling). The first recorded run of release 1.5 (`make_signoff_14`, at
+2bb4dba) passed both levels but failed the project's clock rule spacing
+check by 1 nm on the top's clock trunk, mended at fc4dde3 (listed below).
+Every figure below comes from `make_signoff_15` unless the table names
+another run. The releases are listed below.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.141 ns (func, slow), hold +0.096 ns (fast); top setup +0.579 ns (func, slow), hold +0.132 ns (fast), with the slices as their timing views | signoff_bxid_slice_12, signoff_bxid_13 | closed |
-| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.140 ns (slow), hold +0.096 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.137 and +0.231 ns (fast) | flat_timing_14 | closed |
-| flat timing, shift and capture | met at slow and fast | setup +2.380 ns (slow), hold +0.096 ns (fast); AXI to core and core to AXI hold +0.133 and +0.235 ns (fast) | flat_timing_14 | closed |
-| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 0.8 ps | path_agreement_8 | closed |
-| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_13 (bench) | closed |
-| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_13 (bench) | met, known limit |
-| coverage, lines and branches | 90% each | slice 100% and 99.78%, top 100% and 99.85% | signoff_bxid_slice_12, signoff_bxid_13; in CI | closed |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_12, signoff_bxid_13 | closed |
-| slice cells | about 60,000 planned, 120,000 in the limits | 60,548 by the sign-off count (62,467 from synthesis) | signoff_bxid_slice_12 | closed |
-| top cells | 10,000 planned, 20,000 in the limits | 13,884 by the sign-off count (15,260 from synthesis), 442,106 um2 of cells (release 1.4's first candidate: 445,584 um2) | signoff_bxid_13 | closed |
-| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_12, signoff_bxid_13 (goals) | closed |
-| slice utilization | 54% at RTL freeze | 56.78% of the core less the SRAMs and halos after routing | layout_figures_12 | reported |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_12 | closed |
-| the top's margins | each under 70% (the project's bound) | south 22.9%, north 45.8%, west 24.4%, east 13.0%; channels 34.7% and 21.7% | layout_figures_12 | closed |
-| AXI clock divided at the root | divider at the clock root | divider flop 14.5 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_13 | closed |
-| tap spread | 60 ps | 6.3 ps slow, 6.6 ps fast | clock_report_13 | closed |
-| skew over both levels, AXI registers included | 0.6 ns | 0.316 ns slow, 0.146 ns fast in func and in capture | clock_report_13 | closed |
-| insertion delay | 5.1 ns | 2.338 ns slow, 0.997 ns fast | clock_report_13 | closed |
-| AXI registers against all registers | (within the skew) | mean +0.091 ns slow, +0.008 ns fast in func; +0.064 and +0.004 ns in capture | clock_report_13 | reported |
-| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.588 ns mean, 0.088 ns over the plan: the tree built on the slow corner's estimates needs no delay cell at the pin and comes out longer; the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | signoff_bxid_slice_12 | over the plan, reported |
-| hold buffers | under 8% of cell area | 0.76% over both levels | layout_figures_12, flat_timing_14 | closed |
-| static IR drop, shared between levels | 3% per rail | 1.548% worst (VDD, slice's own drop plus the top's at each copy, at the timer's default activity of 0.280 W a slice); the top's own grid 0.393%; sign-off alone: slice 0.050%, top 0.142% | ir_share_10, signoff_bxid_slice_12, signoff_bxid_13 | closed |
-| routing | no overflow, no DRC | no overflow in the routes that detailed routing takes and no router violations at either level; DRC clean at both levels with the kit's main and extra rule sets; density not checked (left to the chip's fill) | slice_route_9, top_route_70, signoff_bxid_slice_12, signoff_bxid_13 | closed |
-| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_13, antenna_strict_12 | closed |
-| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um (the project's own check, see Pending) | rule_spacing_15 | closed, own check |
-| LVS | clean | slice pass, top pass (the slice as a black box) | signoff_bxid_slice_12, signoff_bxid_13 | closed |
-| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit; the two links where the top's chains pass between clock subtrees without a lockup latch hold by +0.247 ns at fast | scan_shift_9, scan_crossings_4 | closed |
-| equivalence with the RTL | proved | slice: synthesized against RTL, placed against synthesized (in CI), routed against placed; top: placed against RTL, routed against placed; scan_en and test_mode held low | eq_10 | closed |
-| hand-off views read back | every view loads | 14 of 14 checks pass; three SPEF files a level, each top view written from its own corner's; the top's Liberty gives every port's slack within 6.0 ps of flat timing at both corners (axi_phase setup at slow), each corner on its own files; since then the constraints stand alone, one file per level, mode and corner, and every port of both levels gives sign-off's slack within 0.1 ps in func and shift at three corners | handoff_11, handoff_standalone_1 | closed |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.076 ns (func, slow), hold +0.095 ns (fast); top setup +0.329 ns (func, slow), hold +0.122 ns (fast), with the slices as their timing views | signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.076 ns (slow), hold +0.095 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.123 and +0.266 ns (fast) | flat_timing_16 | closed |
+| flat timing, shift and capture | met at slow and fast | setup +2.749 ns (slow), hold +0.095 ns (fast) | flat_timing_16 | closed |
+| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 0.5 ps | path_agreement_10 | closed |
+| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.56%, farthest register 220.7 um; top 35 islands, 2.65%, farthest register 214.8 um; every AXI register within 203.2 um of an `axi_clk` spare flop | spare_report_3 | closed |
+| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 53,268 decaps (606,650 um2), top 65,869 decaps (805,721 um2); one in five left out as fill; DRC clean with the kit's main and extra rules | slice_route_10, top_route_72, signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| throughput | at most 8 cycles per finished candidate per slice | 5.69 (worst slice, 0.30 refits per pass) | signoff_bxid_15 (bench) | closed |
+| latency, two refits, no contention | at most 88 cycles | 88, no margin | signoff_bxid_15 (bench) | met, known limit |
+| coverage, lines and branches | 90% each | slice 100% and 99.78%, top 100% and 99.85% | signoff_bxid_slice_14, signoff_bxid_15; in CI | closed |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 30 of 30 and 18 of 20 | signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| slice cells | about 60,000 planned, 120,000 in the limits | 60,548 by the sign-off count (62,467 from synthesis), with 1,886 spare cells and 75,584 placed cells besides fill and decaps | signoff_bxid_slice_14 | closed |
+| top cells | 10,000 planned, 20,000 in the limits | 13,884 by the sign-off count (15,260 from synthesis), 461,217 um2 of cells with 735 spare cells (release 1.4: 442,106 um2) | signoff_bxid_15 | closed |
+| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_14, signoff_bxid_15 (goals) | closed |
+| slice utilization | 54% at RTL freeze | 58.98% of the core less the SRAMs and halos after routing (56.78% in release 1.4), spares included | layout_figures_14 | reported |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_14 | closed |
+| the top's margins | each under 70% (the project's bound) | south 24.1%, north 46.8%, west 26.6%, east 12.9%; channels 36.8% and 23.9% | layout_figures_14 | closed |
+| AXI clock divided at the root | divider at the clock root | divider flop 12.5 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_15 | closed |
+| tap spread | 60 ps | 3.0 ps slow, 2.7 ps fast | clock_report_15 | closed |
+| skew over both levels, AXI registers included | 0.6 ns | 0.229 ns slow, 0.142 ns fast (0.155 ns at fast in func with the AXI registers) | clock_report_15 | closed |
+| insertion delay | 5.1 ns | 2.236 ns slow, 0.981 ns fast | clock_report_15 | closed |
+| AXI registers against all registers | (within the skew) | mean -0.077 ns slow, -0.076 ns fast in func; -0.064 and -0.063 ns in capture | clock_report_15 | reported |
+| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.606 ns mean with the 184 spare flops as sinks, 0.106 ns over the plan (1.588 ns in release 1.4); the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | signoff_bxid_slice_14 | over the plan, reported |
+| hold buffers | under 8% of cell area | 0.84% over both levels | layout_figures_14, flat_timing_16 | closed |
+| static IR drop, shared between levels | 3% per rail | 1.130% worst (VSS, the slice's own drop plus the top's at each copy, at the timer's default activity of 0.260 W a slice); the top's own grid 0.338%; sign-off alone: slice 0.190%, top 0.162% | ir_share_12, signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| routing | no overflow, no DRC | no overflow in the routes that detailed routing takes and no router violations at either level; DRC clean at both levels with the kit's main and extra rule sets; density not checked (left to the chip's fill) | slice_route_10, top_route_72, signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_15, antenna_strict_13 | closed |
+| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um (the project's own check, see Pending); it failed release 1.5's first top by 1 nm (`rule_spacing_16`, mended in `top_route_72`) | rule_spacing_17 | closed, own check |
+| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_14, signoff_bxid_15 | closed |
+| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, the 806 spare flops on them; the one link where the top's chains pass between clock subtrees without a lockup latch holds by +0.191 ns at fast | scan_shift_11, scan_crossings_6 | closed |
+| equivalence with the RTL | proved | slice: synthesized against RTL, placed against synthesized (in CI), routed against placed; top: placed against RTL, routed against placed; scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_12 | closed |
+| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 4.8 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_12 | closed |
 
 Run names refer to runs/runs.csv and the records in runs/.
 
@@ -77,12 +80,22 @@ Run names refer to runs/runs.csv and the records in runs/.
 These targets are met, each with a caveat:
 
 - Latency: 88 cycles against the bound of 88, with no margin
-  (`bench_latency_cycles` in `signoff_bxid_13`).
-- RTL comparison of the slice: the sign-off comparison passes, but 1,055 of
+  (`bench_latency_cycles` in `signoff_bxid_15`).
+- RTL comparison of the slice: the sign-off comparison passes, but 1,054 of
   its 26,379 compare points (the fit lanes' moment products and the offset
   table's data bit 15) rest on 20,000 random cycles instead of a proof
-  (`signoff_bxid_slice_12`). The project's own proofs of the slice are
-  complete (`eq_10`).
+  (`signoff_bxid_slice_14`). The project's own proofs of the slice are
+  complete (`eq_12`).
+- Spare cells in the proofs: the equivalence checker leaves registers free
+  rather than paired one to one, and a run with the unused spares left in
+  also passed without naming the 188 extra registers (`eq_spares_1`). The
+  proofs' netlists leave out the unused spares of each database's spare map
+  and keep any spare that a fix has taken into use (`eq_spares_3`), but a
+  used spare flop is not flagged by the checker itself.
+- Spare distance: with one island of the slice removed, every register
+  still lay within 223.7 um of another island, so only the report's check
+  of the spare map against the database failed (`spare_report_fail_1`).
+  The top's share is 2.65%, under the bound of 3% (`spare_report_3`).
 - Estimates before routing: the layout tool holds one rules file for every
   corner of a session, so the slice's stages and the top's global route
   forecast extraction at the slow corner's capacitance at both corners,
@@ -95,13 +108,16 @@ These targets are met, each with a caveat:
   reroute went 5.7 mm round a full channel (`top_route_61`); a second
   round reads the result and mends what it finds (nothing in
   `top_route_68`), but the reroutes themselves are not bounded.
-- Slice margin: setup +0.141 ns and hold +0.096 ns at sign-off
-  (`signoff_bxid_slice_12`). Flat timing reads the same inside the top
-  (`flat_timing_14`).
-- Slice tree: 1.588 ns from the clock pin to the registers at slow, 0.088 ns
-  over the plan's 1.5 ns (`signoff_bxid_slice_12`); the top's subtrees are
-  levelled to the slice's views, and skew, taps and insertion hold
-  (`clock_report_13`).
+- Slice margin: setup +0.076 ns and hold +0.095 ns at sign-off
+  (`signoff_bxid_slice_14`; +0.141 ns and +0.096 ns in release 1.4). The
+  islands cost nothing at placement and at the tree stage, where the fit
+  lanes read better than in release 1.4, but the lane's residual path ends
+  65 ps tighter after the global route and the ECO (`slice_route_10`). Flat
+  timing reads the same inside the top (`flat_timing_16`).
+- Slice tree: 1.606 ns from the clock pin to the registers at slow, 0.106 ns
+  over the plan's 1.5 ns, with the spare flops as sinks
+  (`signoff_bxid_slice_14`); the top's subtrees are levelled to the slice's
+  views, and skew, taps and insertion hold (`clock_report_15`).
 - Track spacing: with the mean-timer test on, one slice takes a track every
   17 crossings without a dropped hit or a lost segment (`envelope_17`); with
   it off and `MIN_LAYERS` at 6, every 30 crossings (`envelope_18`). The
@@ -111,12 +127,16 @@ These targets are met, each with a caveat:
 - Clock rule: the global router gives up the trunk rule's double width
   and spacing on the two short stubs from the branch buffers to the slice
   pins, and the detailed router reports one rule net, the AXI branch, off its
-  layers at its ends (DRT-9860, `top_route_70`); the rule spacing check
+  layers at its ends (DRT-9860, `top_route_72`); the rule spacing check
   passes on all of them.
 - The first global route of the top, which serves only the repair's
-  estimates, is over the adjusted capacity by 37 tracks with real tracks
-  free; the routes that detailed routing takes have no overflow
-  (`top_route_70`).
+  estimates, is over the adjusted capacity by 47 tracks with real
+  tracks free; the routes that detailed routing takes have no overflow
+  (`top_route_72`).
+- Decaps raise the leakage: the slice's leakage at sign-off's power corner
+  went from 0.015 to 0.053 mW and its power from 35.27 to 38.25 mW, the
+  rest of the rise from the spare flops on the clock tree and the hold
+  buffers (`signoff_bxid_slice_14`).
 
 ## Pending
 
@@ -127,14 +147,15 @@ signoff/pending lists what is open:
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. It
   notes the same with sign-off 1.6d (`routing_retry_1`, and again on
-  releases 1.3 and 1.4 in `signoff_bxid_11`, `signoff_bxid_12` and, tried
-  again on release 1.4 as built, `signoff_bxid_13`). The project's own
+  releases 1.3 and 1.4 in `signoff_bxid_11` to `signoff_bxid_13` and,
+  tried again on release 1.5, `signoff_bxid_15`). The project's own
   `make rule-spacing` stands in. It holds the top's clock rule nets and the
   slice's upper clock tree to their rules' spacing, and passes at both
-  levels with a least margin of 0 um (`rule_spacing_15`). It was seen to
+  levels with a least margin of 0 um (`rule_spacing_17`). It was seen to
   fail on a damaged DEF (`rule_spacing_fail_1`) and on real faults of
-  working layouts (`rule_spacing_4`, and `rule_spacing_9` on
-  `top_route_51`, mended in release 1.4). Tapered pin accesses, the rules'
+  working layouts (`rule_spacing_4`, `rule_spacing_9` on `top_route_51`,
+  mended in release 1.4, and `rule_spacing_16` on `top_route_71`, mended in
+  release 1.5). Tapered pin accesses, the rules'
   widths and the cut layers are not checked by it.
 
 The project's row `path_agreement_port_budgets`, opened on release 1.4's
@@ -157,12 +178,16 @@ of release 1.2, 12.17 mm2, is kept.
 | 1.3 | 62df8af | make_signoff_8: signoff_bxid_slice_10, signoff_bxid_11, handoff_9, release_bxid_slice_5, release_bxid_5 | a buffer of its own beside the `scan_en` pin, kept out of timing repair with the pin's net, so that the top's view gives that port's slack as flat timing does (the port check failed in release 1.2); the top's layout placed and routed again on the floorplan of release 1.2; the slice unchanged |
 | 1.4, first candidate | 50821f2 | make_signoff_10: signoff_bxid_slice_11, signoff_bxid_12, handoff_10, release_bxid_slice_6, release_bxid_6 | sign-off times every corner with the kit's cell library; the flow extracts every routed layout as sign-off does, one SPEF per corner, for its ECO stages, views, reports and hand-off; the slice's ECO repairs setup and hold on that (outline, pins and layout up to the detailed route unchanged); the reset pins' input delays count from `clk`; the top placed and routed again on the floorplan of release 1.2 at a placement density of 0.45, with the AXI branch's driver 10 um east of the test clock select; the scan crossing and path agreement checks; the top's picture from its merged GDS |
 | 1.4 | 6fb7a49 | make_signoff_13: signoff_bxid_slice_12, signoff_bxid_13, handoff_11 (at 6e7d9df), release_bxid_slice_7, release_bxid_7 | port budgets counted from the mean clock arrival as a number wherever one corner is loaded (the agreement check now passes on all ten paths); the slice's stages and the top's global route estimate from the extraction rules at the slow corner's capacitance; the top's ECO in two rounds, with long nets held under the kit deck's whole-net antenna cap; both levels rebuilt from synthesis on the same RTL, outline, pins and floorplan |
+| 1.5 | fc4dde3 | make_signoff_15: signoff_bxid_slice_14, signoff_bxid_15, handoff_12, release_bxid_slice_8, release_bxid_8 | spare islands at both levels (46 in the slice on a 7 by 7 grid before global placement, 35 at the top along the margins and channels, spare flops on the clock trees and in the scan chains, one flop of each island near the AXI registers on `axi_clk`) and a spare map per level; decaps before the first detailed route with a reserve of fill, which the ECO rounds keep; standalone constraints per level, mode and corner in the hand-off, checked against sign-off's port slacks; the equivalence proofs leave out the unused spares; the spare report; TopMetal2 closed to signal routing west of the die-wide straps; placement pictures with the islands |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
 (add `SIGNOFF_FLAGS=--record` to write runs/signoff.csv again), then
 `make handoff` and `make release`. Each release run holds its level to the
 sign-off command's release bars, with the main figures within 2% of
-runs/signoff.csv: for 1.4, `release_bxid_slice_7` ended `SIGNOFF PASS`
+runs/signoff.csv: for 1.5, `release_bxid_slice_8` and `release_bxid_8`
+@RELEASE15@. Release 1.4 is rebuilt the same way from a checkout of
+6fb7a49, whose runs/signoff.csv holds its own figures, with `make handoff`
+from 6e7d9df; for 1.4, `release_bxid_slice_7` ended `SIGNOFF PASS`
 (30 checks) and `release_bxid_7` ended `SIGNOFF PASS` (31 checks); for
 release 1.4's first candidate, `release_bxid_slice_6` and `release_bxid_6`
 did the same; for 1.3, `release_bxid_slice_5` ended `SIGNOFF PASS` (30 checks)
