@@ -48,8 +48,11 @@ The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_13`` (release 1.4)
+failed steps closes the output. In run ``make_signoff_15`` (release 1.5)
 every step passed, with ``SIGNOFF PASS`` at both levels; in
+``make_signoff_14`` (release 1.5's first recorded run) every step passed but
+``rule-spacing``, which failed by 1 nm on the top's clock trunk; in
+``make_signoff_13`` (release 1.4) every step passed; in
 ``make_signoff_10`` (release 1.4's first candidate) every step passed but
 ``path-agreement``, which failed on one of its ten paths.
 

@@ -6,13 +6,14 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_9`` and ``top_route_70`` and the runs named beside each
-figure. The block is signed off at commit 6fb7a49, release 1.4, with the
+``slice_route_10`` and ``top_route_72`` and the runs named beside each
+figure. The block is signed off at commit fc4dde3, release 1.5, with the
 kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_13`` rebuilt both layouts from a
+sign-off's RC corners. Run ``make_signoff_15`` rebuilt both layouts from a
 clean clone and ended SIGNOFF PASS at both levels
-(``signoff_bxid_slice_12``, ``signoff_bxid_13``). Release 1.4 has the
-outline, pins and supplies of release 1.2.
+(``signoff_bxid_slice_14``, ``signoff_bxid_15``). Release 1.5 has the
+outline, pins and supplies of release 1.2, and adds spare cells and decaps
+(sections Fill, decaps and density and Spare cells and metal-only ECOs).
 
 Outline
 -------
@@ -22,7 +23,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_12``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_14``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -114,11 +115,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.142% at the top (``signoff_bxid_13``) and 0.050% inside a slice
-(``signoff_bxid_slice_12``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.280 W a slice, far above
-the workload's), the worst cell sees 18.58 mV on ``VDD``, 1.548% of 1.20 V,
-and 18.08 mV (1.506%) on ``VSS`` (``ir_share_10``). The chip's own grid drop comes on top of this and is not
+0.162% at the top (``signoff_bxid_15``) and 0.190% inside a slice
+(``signoff_bxid_slice_14``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.260 W a slice, far above
+the workload's), the worst cell sees 13.56 mV on ``VSS``, 1.130% of 1.20 V,
+and 9.78 mV (0.815%) on ``VDD`` (``ir_share_12``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -135,20 +136,21 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 35.3 (clock 15.1, sequential 18.5, combinational 1.6, SRAMs 0.12)
-     - ``signoff_bxid_slice_12``
+     - 38.2 (clock 16.9, sequential 19.5, combinational 1.7, SRAMs 0.12)
+     - ``signoff_bxid_slice_14``
    * - the top's own logic
-     - 27.3
-     - ``signoff_bxid_13``
+     - 28.0
+     - ``signoff_bxid_15``
    * - the block, four slices included
-     - 168.4 (141.1 in the four slices)
-     - ``signoff_bxid_13``
+     - 180.9 (153.0 in the four slices)
+     - ``signoff_bxid_15``
 
-That is about 140 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 151 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.015 mW a slice and 0.006 mW at the top. No figure was taken at the slow
+0.053 mW a slice and 0.057 mW at the top, most of it new with the decaps
+(0.015 and 0.006 mW in release 1.4). No figure was taken at the slow
 or fast corner. The drop analysis above uses the timer's default activity
-instead (1.200 W for the block, ``ir_share_10``), which is a bound for supply sizing rather than a figure of use.
+instead (1.120 W for the block, ``ir_share_12``), which is a bound for supply sizing rather than a figure of use.
 
 Clock
 -----
@@ -178,16 +180,16 @@ also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
 tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_70``). The core registers in the horizontal channel have a
+(``top_route_72``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels, each corner on its own SPEF (``clock_report_13``, one corner a
-session). The top's registers come 0.065 ns after the slices' at slow,
-within the skew limit. The slice's own tree has a mean insertion of
-1.588 ns at slow from its ``clk`` pin (``signoff_bxid_slice_12``),
-0.088 ns over the planned 1.5 ns.
+levels, each corner on its own SPEF (``clock_report_15``, one corner a
+session), with the spare flops among the sinks. The top's registers come
+0.074 ns before the slices' at slow, within the skew limit. The slice's own
+tree has a mean insertion of 1.606 ns at slow from its ``clk`` pin
+(``signoff_bxid_slice_14``), 0.106 ns over the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -197,40 +199,40 @@ within the skew limit. The slice's own tree has a mean insertion of
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.603 to 0.609
-     - 0.246 to 0.253
+     - 0.586 to 0.589
+     - 0.244 to 0.246
      -
    * - tap spread (ps)
-     - 6.3
-     - 6.6
+     - 3.0
+     - 2.7
      - 60
    * - slice registers, mean (ns)
-     - 2.147 to 2.153
-     - 0.920 to 0.926
+     - 2.140 to 2.144
+     - 0.921 to 0.925
      -
    * - top registers, mean (ns)
-     - 2.215
-     - 0.959
+     - 2.068
+     - 0.889
      -
    * - AXI registers, mean (ns)
-     - 2.247
-     - 0.934
+     - 2.059
+     - 0.844
      -
    * - all registers, mean (ns)
-     - 2.156
-     - 0.927
+     - 2.135
+     - 0.920
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.316
-     - 0.146
+     - 0.229
+     - 0.155
      - 0.6
    * - insertion delay, latest register, ``clk`` registers (ns)
-     - 2.338
-     - 0.997
+     - 2.236
+     - 0.981
      - 5.1
    * - insertion delay, latest AXI register (ns)
-     - 2.266
-     - 0.952
+     - 2.102
+     - 0.856
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -249,9 +251,9 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.091 ns after the mean
-of all registers at slow and 0.008 ns after it at fast, and in capture
-0.064 ns and 0.004 ns after it (``clock_report_13``); the skew with them
+AXI arrival there. The AXI registers see their edge 0.077 ns before the mean
+of all registers at slow and 0.076 ns before it at fast, and in capture
+0.064 ns and 0.063 ns before it (``clock_report_15``); the skew with them
 stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
@@ -293,8 +295,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.214 ns after the pin for ``clk`` and 2.248 ns for ``axi_clk`` at
-slow, and 0.960 ns and 0.934 ns at fast (``signoff_bxid_13``). The
+arrival is 2.068 ns after the pin for ``clk`` and 2.059 ns for ``axi_clk`` at
+slow, and 0.889 ns and 0.844 ns at fast (``signoff_bxid_15``). The
 constraints take ``clk``'s as a number when one corner is loaded, and
 ``axi_clk``'s from the register nearest the mean (specification, section
 Sign-off corners and parasitics). A chip register
@@ -451,8 +453,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, each corner on its own SPEF, where every
-crossing path meets setup by 0.817 ns or more at slow and hold by 0.275 ns
-or more at fast, in every mode (``flat_timing_14``).
+crossing path meets setup by 0.634 ns or more at slow and hold by 0.262 ns
+or more at fast, in every mode (``flat_timing_16``).
 
 Test mode and scan
 ------------------
@@ -651,14 +653,14 @@ clock gates' enables, which are timer settings (in OpenSTA,
 ``sta_gated_clock_checks_enabled``) and must be set alongside. Timed this
 way, every port of both levels gives sign-off's setup and hold slack in
 func and shift at all three corners, within 0.1 ps
-(``handoff_standalone_1``). Capture is not timed by sign-off, and its
+(``handoff_12``). Capture is not timed by sign-off, and its
 files carry shift's numbers with ``scan_en`` held low.
 
 The spare map lists each spare cell of a level, one per line with tabs
 between: instance, cell, island, clock and the cell's centre in um.
 
-In release 1.4 the read-back passes all 14 checks (``handoff_11``). The
-top's views give every port's slack within 6.0 ps of flat timing at
+In release 1.5 the read-back passes all 16 checks (``handoff_12``). The
+top's views give every port's slack within 4.8 ps of flat timing at
 slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
 only a buffer beside its pin, which repair leaves alone (release 1.3).
 
@@ -697,17 +699,19 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_12``, ``signoff_bxid_13``,
-both in ``make_signoff_13``). Setup has +0.141 ns in the slice and
-+0.579 ns at the top (func, slow), and hold +0.096 ns and +0.132 ns (fast).
+each corner's RC and 5% OCV (``signoff_bxid_slice_14``, ``signoff_bxid_15``,
+both in ``make_signoff_15``). Setup has +0.076 ns in the slice and
++0.329 ns at the top (func, slow), and hold +0.095 ns and +0.122 ns (fast).
 The flat timing of both levels meets func, shift and capture at slow and
-fast on each corner's SPEF, setup +0.140 ns and hold +0.096 ns in func
-(``flat_timing_14``). The flow's timing agrees with sign-off's within
-0.8 ps on all ten named paths (``path_agreement_8``). DRC and LVS pass at
-both levels. The equivalence of each level's netlists with the RTL is
-proved with ``scan_en`` and ``test_mode`` held low (``eq_10``). The kit's
+fast on each corner's SPEF, setup +0.076 ns and hold +0.095 ns in func
+(``flat_timing_16``). The flow's timing agrees with sign-off's within
+0.5 ps on all ten named paths (``path_agreement_10``). DRC and LVS pass at
+both levels with the spares and decaps in. The equivalence of each level's
+netlists with the RTL is proved with ``scan_en`` and ``test_mode`` held
+low and the unused spares left out (``eq_12``). The spare report holds
+every register within 250 um of an island (``spare_report_3``). The kit's
 antenna deck and a stricter copy of it were run on the top's merged GDS
-(``antenna_strict_12``). The
+(``antenna_strict_13``). The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -721,13 +725,16 @@ Known limits
 ------------
 
 * The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_13``).
-* The sign-off RTL comparison of the slice passes, but 1,055 of its 26,379
+  against the bound of 88 (``signoff_bxid_15``).
+* The sign-off RTL comparison of the slice passes, but 1,054 of its 26,379
   compare points (the fit lanes' moment products and the offset table's
   data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_12``). The project's own proofs of the slice's
+  (``signoff_bxid_slice_14``). The project's own proofs of the slice's
   netlists against the RTL and against each other are complete
-  (``eq_10``).
+  (``eq_12``).
+* A spare flop that a fix takes into use is kept in the project's proofs,
+  but the equivalence checker leaves registers free rather than paired one
+  to one, and it does not name an added register (``eq_spares_1``).
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment

@@ -986,8 +986,8 @@ Slice outline
 .. figure:: images/bxid_slice_routed.png
    :width: 450
 
-   The routed slice of ``slice_route_6``, with the SRAM stack in the outer
-   corner.
+   The routed slice of ``slice_route_10`` (release 1.5), with the SRAM
+   stack in the outer corner.
 
 The slice's core is sized for its standard cells at 54% utilization, with each
 flop counted as its scan flop, plus the SRAM stack with its halos. In run
@@ -1399,7 +1399,13 @@ estimates, reads 1.588 ns from its pin at slow, 0.088 ns over the split's
 top's subtrees are levelled to the slice's views, and the flat run reads
 taps within 6.3 ps, skew 0.316 ns and insertion 2.338 ns at slow, 0.146 ns
 and 0.997 ns at fast, with the AXI registers 0.091 ns after the mean at
-slow (``clock_report_13``).
+slow (``clock_report_13``). In release 1.5 the spare flops join the sinks
+(184 in each slice, 70 at the top, 8 of them on ``axi_clk``). The slice's
+tree reads 1.606 ns from its pin at slow, 0.106 ns over the split
+(``signoff_bxid_slice_14``), and the flat run reads taps within 3.0 ps,
+skew 0.229 ns and insertion 2.236 ns at slow, 0.142 ns and 0.981 ns at
+fast, with the AXI registers 0.077 ns before the mean at slow
+(``clock_report_15``).
 
 Power grid
 ~~~~~~~~~~
@@ -1496,6 +1502,18 @@ take them as sinks.
 
 Pitch and distance
 ~~~~~~~~~~~~~~~~~~
+
+.. figure:: images/bxid_slice_islands.png
+   :width: 450
+   :alt: placed slice with its 46 spare islands in red
+
+   The placed slice (``slice_route_10``) with its spare islands in red.
+
+.. figure:: images/bxid_islands.png
+   :width: 450
+   :alt: placed top level with its 35 spare islands in red along the margins and channels
+
+   The placed top (``top_route_72``) with its spare islands in red.
 
 Every register must lie within 250 um of an island centre (Manhattan), as
 measured on the legalized database. On a grid of pitch ``px`` by ``py`` the

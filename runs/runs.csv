@@ -439,3 +439,39 @@ handoff_standalone_fail_4,hand-off (no spare maps in the build; the hand-off sto
 ci15,CI rehearsal at c354e16 (clean clone; empty HOME; 13 passed; 0 failed; 1046 s),,,,,,
 release_bxid_slice_7,release sign-off,0.141,0.000,0.096,0,0,1175989
 release_bxid_7,release sign-off,0.579,0.000,0.132,0,0,442106
+slice_route_10,slice with 46 spare islands before global placement and decaps before the first detailed route (ECO -0.052 to +0.051; 810 hold buffers; 53268 decaps),0.051,0.000,0.096,,0,
+top_route_71,finish with 35 spare islands after global placement and decaps before the first detailed route (first global route 47 tracks over; ECO +0.178 to +0.228),0.228,,0.121,0,0,
+top_timing_71,sign-off timing only (top_route_71),0.327,0.000,0.120,,,
+spare_report_1,spare report (test slice at placement; pass; 46 islands; 2.72%; 220.7 um),,,,,,
+spare_report_fail_1,spare report (test slice with island r5c3 removed; fails on the spare map check),,,,,,
+spare_report_fail_2,spare report (release 1.4 slice without spares; fails),,,,,,
+eq_spares_1,slice placed against synthesized with the spares left in (equivalent; 188 extra registers not named),,,,,,
+eq_spares_2,slice placed against synthesized with the unused spares left out (1886 dropped; equivalent),,,,,,
+eq_spares_3,scratch ECO taking a spare inverter into use (kept and proved; equivalent),,,,,,
+eq_spares_fail_1,the same ECO with the used spare dropped by force (fails),,,,,,
+make_signoff_14,make signoff --record on a clean clone of 2bb4dba (both levels pass; failed: rule-spacing),,,,,,
+signoff_bxid_slice_13,sign-off (make_signoff_14; 29 passed),0.076,0.000,0.095,0,0,1221501
+signoff_bxid_14,sign-off (make_signoff_14; 30 passed),0.327,0.000,0.120,0,0,461217
+rule_spacing_16,rule spacing (make_signoff_14; FAIL; clock trunk 3.999 against 4.000 um to a strap corner on TopMetal2),,,,,,
+spare_report_2,spare report (make_signoff_14; pass; slice 2.56% 220.7 um; top 2.65% 214.8 um),,,,,,
+ci16,CI rehearsal at 029362c (clean clone; empty HOME; 13 passed; 0 failed; 964 s),,,,,,
+top_route_72,finish with TopMetal2 closed west of the straps (ECO +0.181 to +0.230),0.230,,0.122,0,0,
+top_timing_72,sign-off timing only (top_route_72),0.329,0.000,0.122,,,
+antenna_strict_13,antenna strict and kit decks (top_route_72; both pass with no marker; 47 min each side by side; GDS sha256 c3c4b4dc...),,,,,,
+make_signoff_15,make signoff --record on a clean clone of fc4dde3 (both levels pass; all steps passed),,,,,,
+signoff_bxid_slice_14,sign-off (make_signoff_15; 29 passed),0.076,0.000,0.095,0,0,1221501
+signoff_bxid_15,sign-off (make_signoff_15; 30 passed),0.329,0.000,0.122,0,0,461217
+scan_shift_11,scan shift (make_signoff_15; slice 4 chains and top 18 chains pass; 38786 scan flops),,,,,,
+eq_12,equivalence proofs (make_signoff_15; all proved; unused spares left out),,,,,,
+spare_report_3,spare report (make_signoff_15; pass; slice 46 islands 2.56% 220.7 um; top 35 islands 2.65% 214.8 um),,,,,,
+flat_timing_16,flat timing (make_signoff_15; func setup +0.076 at slow; hold +0.095 at fast; shift and capture setup +2.749),0.076,0.000,0.095,,,
+clock_report_15,clock report (make_signoff_15; insertion 2.236/0.981; skew 0.229/0.142; taps 3.0/2.7 ps; AXI offset -0.077/-0.076),,,,,,
+layout_figures_14,layout figures (make_signoff_15; slice utilization 58.98%; hold buffers 0.840%),,,,,,
+ir_share_12,IR share (make_signoff_15; worst 1.130% VSS; top own 0.338%),,,,,,
+rule_spacing_17,rule spacing (make_signoff_15; pass; least margin 0 um),,,,,,
+scan_crossings_6,scan chain subtree crossings (make_signoff_15; 1 link; least +0.191 at fast),,,,,,
+path_agreement_10,path agreement (make_signoff_15; 10 of 10 within 0.5 ps),,,,,,
+handoff_12,hand-off (16 passed; at fc4dde3 in make_signoff_15's clone; standalone constraints within 0.1 ps of sign-off),,,,,,
+release_bxid_slice_8,release sign-off,0.076,0.000,0.095,0,0,1221501
+release_bxid_8,release sign-off,0.329,0.000,0.122,0,0,461217
+ci17,CI rehearsal at 6937dd2 (clean clone; empty HOME; 13 passed; 0 failed; 857 s),,,,,,

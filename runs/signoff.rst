@@ -600,7 +600,7 @@ the LEF's spacing (pending row ``clock_rule_spacing``, tried again;
 ``make rule-spacing`` passes, ``rule_spacing_17``). Both antenna decks give
 no marker on the same GDS (``antenna_strict_13``, 47 minutes each, run
 side by side on the working copy's byte-identical GDS). ``make handoff``
-passed all 16 checks (``handoff_12``), and ``make release`` @RELEASE15@.
+passed all 16 checks (``handoff_12``), and ``make release`` ended ``SIGNOFF PASS`` at both levels (``release_bxid_slice_8``, 30 checks; ``release_bxid_8``, 31 checks).
 The excerpts in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
 runs/release_bxid_slice.txt, runs/release_bxid.txt and runs/worst_paths.txt
 are those of release 1.5.

@@ -11,6 +11,7 @@ hit router, the segment merger and the AXI4-Lite registers. It is built in
 IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 <img src="doc/images/bxid_routed.png" width="450" alt="routed top level drawn from its merged GDS, four slices around the channels">
+<img src="doc/images/bxid_islands.png" width="300" alt="placed top level with its spare islands in red along the margins and channels">
 
 ## Status
 
@@ -185,7 +186,7 @@ A release is rebuilt from a checkout of its commit with `make signoff`
 `make handoff` and `make release`. Each release run holds its level to the
 sign-off command's release bars, with the main figures within 2% of
 runs/signoff.csv: for 1.5, `release_bxid_slice_8` and `release_bxid_8`
-@RELEASE15@. Release 1.4 is rebuilt the same way from a checkout of
+both ended `SIGNOFF PASS` (30 and 31 checks, record 18 of 18 and 19 of 19). Release 1.4 is rebuilt the same way from a checkout of
 6fb7a49, whose runs/signoff.csv holds its own figures, with `make handoff`
 from 6e7d9df; for 1.4, `release_bxid_slice_7` ended `SIGNOFF PASS`
 (30 checks) and `release_bxid_7` ended `SIGNOFF PASS` (31 checks); for
