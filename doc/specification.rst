@@ -1537,16 +1537,16 @@ offsets and legalization. Islands run only over the stretches where the
 registers lie after global placement, and a gap of more than one spacing
 starts a new run.
 
-=================== ========= =============== ======= ====================================
-strip               width (um) spacing (um)   islands what lies there
-=================== ========= =============== ======= ====================================
-south margin        128.5     321             9       hit router, crossing pipeline
-north margin        128.5     321             11      merger, pair link, segment output
-west margin         46.6      403             5       AXI slave and registers
-east margin         64.8      385             1       one register of the east lane
-vertical channel    60.0      390             4       hit router's steps
-horizontal channel  56.7      393             5       configuration bridge, AXI registers
-=================== ========= =============== ======= ====================================
+=================== ========== =============== ======= ====================================
+strip               width (um) spacing (um)    islands what lies there
+=================== ========== =============== ======= ====================================
+south margin        128.5      321             9       hit router, crossing pipeline
+north margin        128.5      321             11      merger, pair link, segment output
+west margin         46.6       403             5       AXI slave and registers
+east margin         64.8       385             1       one register of the east lane
+vertical channel    60.0       390             4       hit router's steps
+horizontal channel  56.7       393             5       configuration bridge, AXI registers
+=================== ========== =============== ======= ====================================
 
 Decaps
 ~~~~~~
