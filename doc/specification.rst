@@ -1771,7 +1771,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - 16 of 16 pass, ports within 0.1 ps of sign-off
 
 Sign-off corners and parasitics
-------------------------------
+-------------------------------
 
 From release 1.4 the sign-off configuration of each level names its three
 corners, and every corner times the kit's standard-cell library in
