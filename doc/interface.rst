@@ -279,8 +279,8 @@ A request is accepted in a cycle in which ``cfg_req_valid`` and
 slice's reset ends, falls in the cycle after an acceptance, and rises again in
 the cycle after the response. A register access answers in the cycle after
 acceptance, so back-to-back register accesses take two cycles each. A table
-access answers one cycle after the offset table has served it, at most
-``SLOT_INTERVAL + 4`` cycles after it reached the table. A write answers with
+access answers at most ``SLOT_INTERVAL + 5`` cycles after its acceptance,
+outside the clear that follows a reset. A write answers with
 ``cfg_rsp_rdata`` at 0.
 
 Register map
@@ -361,7 +361,16 @@ only when its fine time lies in 0 to 31. The others count in ``REJECTED``.
 
 ``CHI2_MAX`` and ``WINDOW`` must be written only while no candidate is in
 flight. A lane reads them in the middle of a pass, so a write during traffic
-can give a candidate a mix of old and new values.
+can give a candidate a mix of old and new values. A new ``L`` applies from the
+next crossing. A shorter one closes every window that it has passed, in order
+and each with its marker, and a longer one closes no window until the crossing
+number reaches ``k + L`` with the new ``L``, where ``k`` is the next window to
+close.
+
+All four slices must hold the same window length ``L``. The pair link and the
+merge pair the slices' markers in order, and after a reset or a restart of the
+crossing sequence the first marker of a slice depends on its own ``L``.
+``MIN_LAYERS``, ``MEANTIMER`` and ``CHI2_MAX`` may differ.
 
 Slice words 0x09 to 0x0F read 0. Writes to ``SLICE_INFO``, ``TABLE_BAD`` and
 the unused words are ignored and answer OKAY.
@@ -376,7 +385,8 @@ without an access to the table.
 Responses
 ~~~~~~~~~
 
-The AXI slave serves one transaction at a time. It takes a write only when
+The AXI slave serves one transaction at a time, and it takes no address while
+a response waits. It takes a write only when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then raises
 ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. A read address
 is taken while a write address waits without its data.
@@ -429,7 +439,7 @@ Where requests meet
    * - two AXI accesses
      - one at a time, in order of acceptance
    * - register access and table lookup on one table port
-     - both are ordered on that port, and the access waits for the port's reserved slot, at most ``SLOT_INTERVAL + 4`` cycles
+     - both are ordered on that port, and the access waits for the port's next reserved slot
    * - lookup of one entry on both table ports
      - cannot happen: each entry lives on the port of its superlayer
    * - register write between a scrub read and its write-back
@@ -463,7 +473,7 @@ Resets
    * - ``rst_n`` alone
      - Core logic, slices and the core-domain registers return to their reset state. Hit and segment ports accept nothing (``hit*_ready`` and ``seg_valid`` low), and slice and core-domain register accesses answer SLVERR. An access in flight to a slice or a core register answers SLVERR. The AXI domain keeps running, and ``axi_clk`` keeps its phase.
    * - ``axi_rst_n`` alone
-     - The AXI registers (``IRQ_ENABLE``, ``SCRATCH``) and the AXI side of the bridge return to their reset state. ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` are low. An access to a slice that was in progress completes in the slice and its response is discarded. The core keeps running on its last configuration, and ``axi_clk`` keeps running.
+     - The AXI registers (``IRQ_ENABLE``, ``SCRATCH``) and the AXI side of the bridge return to their reset state. ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid`` and ``irq`` are low. An access is in progress once the bridge has passed it to the core. An access to a slice that was in progress completes in the slice and its response is discarded, and one that the reset cuts before then is dropped. The core keeps running on its last configuration, and ``axi_clk`` keeps running.
    * - both
      - All of the above, and the clock divider restarts from a known phase.
 
