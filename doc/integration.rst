@@ -743,5 +743,7 @@ Known limits
   at 6, every window with six of a track's hits is fitted (about 12
   candidates per track), and a slice keeps up with one track every 30
   crossings (``envelope_2``). Below that its backlog grows, and at 17
-  crossings its hit buffers overflow. A lower ``MIN_LAYERS`` raises the
-  spacing (70 crossings at 3, probe ``envelope_5``).
+  crossings its hit buffers overflow. A backlog in one slice holds the
+  other slices' output too, so their buffers fill and drop markers and hits
+  alike. A lower ``MIN_LAYERS`` raises the spacing (70 crossings at 3,
+  probe ``envelope_5``).

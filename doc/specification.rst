@@ -130,7 +130,8 @@ not 0         0             double error, not correctable
 "Inside" means that ``s`` is 0 or names a position of the codeword (1 to 29
 for the hit record, 1 to 15 for the offset). The 24-bit code has 32 syndromes
 for 29 positions, so an odd number of flips can point outside the word, and
-such a read is never "corrected".
+such a read is never "corrected". A record miscorrected from three or more
+flipped bits is used as it reads, and its outcome is not specified.
 
 Data flow
 ---------
@@ -178,10 +179,11 @@ slices that hold its wire. When a window closes, ``window_control`` has a
 marker record written into both hit buffers behind every hit accepted before
 it.
 
-After reset, the first crossing number a slice sees sets its state, and
-windows that would have closed earlier are taken as closed without markers. A
-step of the crossing number by more than 64 crossings restarts the sequence in
-the same way. A smaller step closes every window that it passes, in order.
+After reset, a slice takes its state from the crossing number at its port in
+its first cycle out of reset, and windows that would have closed earlier are
+taken as closed without markers. At the pins that is the value sampled by the
+third rising ``clk`` edge after ``rst_n`` rises. A step of the crossing number
+by more than 64 crossings restarts the sequence in the same way. A smaller step closes every window that it passes, in order.
 
 A hit is late when every window that contains it is closed, that is when its
 crossing ``c`` is not after the last closed window. Late hits are dropped and
@@ -223,15 +225,17 @@ next entry. The scrubber walks the 112 valid entries of its port in order,
 following the self-scrubbing scheme of FPGA Bootstrapping Using Partial
 Reconfiguration, section 5.2 (Device Self-Scrubbing): read, check, and write
 back a corrected word. A single error is written back corrected in the port's
-next slot. A register write to the same entry accepted between the scrub read
+next slot, and a write-back that meets a register access takes the next free
+slot. A register write to the same entry accepted between the scrub read
 and its write-back cancels the write-back, so the register's value stands. A
 double error is counted, raises the alert, and records the address in
-``TABLE_BAD``. It is never written back. A lookup that finds a double error
-drops the hit.
+``TABLE_BAD``. It is never written back. Unlike the reference, the walk goes on
+past a double error, which is counted and recorded again on each pass until
+the entry is written. A lookup that finds a double error drops the hit.
 
-A register access therefore waits at most one slot interval plus four cycles
-for the table: ``N + 4`` cycles, or 20 cycles at the default, under full
-traffic.
+A table access from the registers therefore answers at most ``N + 5`` cycles
+after its acceptance at the slice's configuration port (21 cycles at the
+default), under full traffic and outside the clear that follows a reset.
 
 After a reset the SRAM holds no valid code words, so for the first 128
 cycles each port writes offset 0 with its check bits to one of its 128
@@ -310,7 +314,9 @@ drift distances satisfy ``d_a + 2 d_b + d_c = 1024``, so
 where ``T_0`` is the track's time after ``32k``. The test passes when
 ``0 <= MT < 128``, that is when the track belongs to crossing ``k`` itself. A
 window with no complete triple forms no candidate. This keeps a muon from
-being fitted once in each of the 17 windows that contain its hits.
+being fitted once in each of the 17 windows that contain its hits. With
+``MEANTIMER`` at 1 a window shorter than 9 crossings never forms a candidate,
+because its drift times stay below 256 and ``MT`` below zero.
 
 The initial laterality of each hit puts the track on the side of the wire
 toward the other wires of its superlayer. With ``X`` the sum and ``q`` the
@@ -638,7 +644,7 @@ set.
      - ``SEEDER_OVERFLOW``
      - 5
    * - scrub read, single error
-     - corrected word written back in the next slot
+     - corrected word written back in the next free slot
      - ``TABLE_SINGLE``
      -
    * - scrub read, double error
@@ -1617,6 +1623,9 @@ These targets are met, each with a caveat:
   6, the slice keeps up with a track every 30 crossings (``envelope_2``),
   and its hit buffers overflow at 17. The requirements give no track rate,
   so neither figure misses a target.
+* A backlog in one slice holds the other slices' output too, because the
+  merge takes the markers of all sources together in each round. Their
+  buffers then fill and drop markers and hits alike (``DROPPED_FULL``).
 
 Verification
 ------------
