@@ -43,7 +43,7 @@ row names its latest run.
    * - R5
      - Under full traffic on both superlayers a register access to the table never found a free cycle.
      - moderate
-     - Each table port reserves a slot every ``SLOT_INTERVAL`` cycles, and register requests go first in it. The wait is at most ``SLOT_INTERVAL + 4`` cycles.
+     - Each table port reserves a slot every ``SLOT_INTERVAL`` cycles, and register requests go first in it. A table access answers at most ``SLOT_INTERVAL + 5`` cycles after its acceptance.
      - testbench run ``table_access``
    * - R6
      - Error injection was consumed by whichever write came next, a scrub write-back included, with no stated outcome.
