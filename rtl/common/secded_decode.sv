@@ -40,15 +40,22 @@ module secded_decode #(
 
   assign parity = ^{data, check};
 
-  // A syndrome that points past the last position (three or more flipped
-  // bits) still counts as a single error and leaves the data unchanged.
+  // A syndrome past the last position of the codeword (an odd number of
+  // three or more flips) can't name the flipped bit, so such a read counts
+  // as a double error and no data bit is changed.
+  localparam int LAST_POSITION = DATA_BITS + HAMMING_BITS;
+
+  logic in_codeword;
+
+  assign in_codeword = 32'(syndrome) <= LAST_POSITION;
+
   always_comb begin
     for (int i = 0; i < DATA_BITS; i++) begin
       data_corrected[i] = data[i] ^ (parity && syndrome == data_position(i));
     end
   end
 
-  assign single_error = parity;
-  assign double_error = !parity && syndrome != '0;
+  assign single_error = parity && in_codeword;
+  assign double_error = parity ? !in_codeword : syndrome != '0;
 
 endmodule

@@ -256,12 +256,26 @@ module config_bridge (
   end
 
   // Core-side response
+  // The toggle moves one cycle after the data were loaded, from a flag that
+  // a core reset clears. A core reset that hits the loading edge can leave
+  // the data mixed, but then it clears the flag long before the next edge,
+  // so the toggle only ever announces whole data.
+  logic response_loaded;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      response_loaded <= 1'b0;
+    end else begin
+      response_loaded <= busy && capture_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge root_rst_n) begin
     if (!root_rst_n) begin
       response_toggle <= 1'b0;
     end else if (align) begin
       response_toggle <= request_toggle_core;
-    end else if (busy && capture_valid) begin
+    end else if (response_loaded) begin
       response_toggle <= request_seen;
     end
   end

@@ -37,7 +37,12 @@ module segment_pair_link (
   end
 
   // Serializer
+  // Slice 0's marker carries nothing onto the link, so while it heads slice
+  // 0's arrival register the serializer already serves slice 1 in the same
+  // cycle. Otherwise the marker would cost a link cycle of its own.
   logic        source;
+  logic        skip_marker;
+  logic        serve;
   logic        high_half;
   logic        send_valid;
   logic        send_ready;
@@ -47,9 +52,11 @@ module segment_pair_link (
   logic [63:0] current_segment;
   logic        send_fire;
 
-  assign current_valid   = head_valid[source];
-  assign current_marker  = head_word[source][64];
-  assign current_segment = head_word[source][63:0];
+  assign skip_marker     = !source && head_valid[0] && head_word[0][64];
+  assign serve           = source | skip_marker;
+  assign current_valid   = head_valid[serve];
+  assign current_marker  = head_word[serve][64];
+  assign current_segment = head_word[serve][63:0];
 
   always_comb begin
     send_valid = 1'b0;
@@ -57,7 +64,7 @@ module segment_pair_link (
     if (current_valid && !current_marker) begin
       send_valid = 1'b1;
       send_data  = high_half ? {KindHigh, current_segment[63:32]} : {KindLow, current_segment[31:0]};
-    end else if (current_valid && source) begin
+    end else if (current_valid && serve) begin
       send_valid = 1'b1;
       send_data  = {KindMarker, 20'd0, current_segment[11:0]};
     end
@@ -67,13 +74,8 @@ module segment_pair_link (
 
   // Slice 0's marker is taken at once and slice 1's marker sends the pair marker
   always_comb begin
-    head_ready[0] = 1'b0;
-    head_ready[1] = 1'b0;
-    if (!source) begin
-      head_ready[0] = current_valid & (current_marker | (send_fire & high_half));
-    end else begin
-      head_ready[1] = send_fire & (current_marker | high_half);
-    end
+    head_ready[0] = skip_marker | (!source & send_fire & high_half);
+    head_ready[1] = serve & send_fire & (current_marker | high_half);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,8 +86,10 @@ module segment_pair_link (
       if (send_fire && !current_marker) begin
         high_half <= ~high_half;
       end
-      if (head_ready[source] && current_marker) begin
-        source <= ~source;
+      if (skip_marker) begin
+        source <= !(head_ready[1] && current_marker);
+      end else if (source && head_ready[1] && current_marker) begin
+        source <= 1'b0;
       end
     end
   end
