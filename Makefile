@@ -270,7 +270,7 @@ model-tests:
 	python3 -m pytest -q tests/model
 
 signoff-function-slice:
-	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_slice --only lock,design,bench
+	signoff run signoff/$(SLICE_TOP).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_slice --only lock,design,bench,mutants
 
 signoff-function-top:
 	signoff run signoff/bxid.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function_top --only lock,design,bench,mutants
