@@ -772,6 +772,22 @@ on the same subtree and the release never leads those registers. The
 synchroniser and retiming flops clear directly from their reset pin. The resets' minimum
 lengths and what each does alone are given in the interface document.
 
+A core reset asserts asynchronously at any point of a register access, so
+the bridge's response is built to survive it. The response data and error
+flops load on the edge at which the access completes (``busy`` and
+``capture_valid``), and they have no reset. A flag, cleared by the core reset,
+is set by that same edge, and the response toggle, which only both resets
+clear, moves on the next edge from that flag. If the reset asserts in the
+aperture of the loading edge, the data may be a mix of old and new, but the
+reset clears the flag a full cycle before the next edge, so the toggle keeps
+its old value and the AXI side answers SLVERR once ``core_active`` has passed
+its synchroniser. If the reset asserts in the aperture of the toggle's edge,
+the toggle may take either value, but the data were loaded whole a cycle
+earlier and nothing loads them again, so the AXI side answers with the whole
+response or with SLVERR. A reset that asserts later leaves a whole response
+behind. No simulation can place a reset edge inside a flop's aperture, so
+this ordering is argued here rather than tested.
+
 Modes
 ~~~~~
 
