@@ -144,12 +144,12 @@ module bxid_slice #(
   logic                 entry_valid;
   logic [11:0]          entry_window;
   logic                 entry_candidate;
-  logic [3:0]           entry_tag;
+  logic [4:0]           entry_tag;
   logic                 entry_ready;
   logic                 entry_release;
   logic [FIT_LANES-1:0] cand_valid;
   logic [FIT_LANES-1:0] cand_ready;
-  logic [151:0]         cand_data;
+  logic [152:0]         cand_data;
 
   seeder #(
     .FIT_LANES (FIT_LANES)
@@ -176,7 +176,7 @@ module bxid_slice #(
 
   // Fit lanes
   logic [FIT_LANES-1:0]    res_valid;
-  logic [4*FIT_LANES-1:0]  res_tag;
+  logic [5*FIT_LANES-1:0]  res_tag;
   logic [FIT_LANES-1:0]    res_accept;
   logic [64*FIT_LANES-1:0] res_segment;
   logic [FIT_LANES-1:0]    ev_pass;
@@ -193,7 +193,7 @@ module bxid_slice #(
       .cand_ready  (cand_ready[j]),
       .cand_data   (cand_data),
       .res_valid   (res_valid[j]),
-      .res_tag     (res_tag[4*j +: 4]),
+      .res_tag     (res_tag[5*j +: 5]),
       .res_accept  (res_accept[j]),
       .res_segment (res_segment[64*j +: 64]),
       .ev_pass     (ev_pass[j]),

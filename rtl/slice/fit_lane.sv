@@ -14,9 +14,9 @@ module fit_lane (
   input  logic [15:0]  chi2_max,
   input  logic         cand_valid,
   output logic         cand_ready,
-  input  logic [151:0] cand_data,
+  input  logic [152:0] cand_data,
   output logic         res_valid,
-  output logic [3:0]   res_tag,
+  output logic [4:0]   res_tag,
   output logic         res_accept,
   output logic [63:0]  res_segment,
   output logic         ev_pass,
@@ -62,7 +62,7 @@ module fit_lane (
   logic [7:0][4:0]  front_lw;
   logic [7:0][16:0] front_y;
   logic [11:0]      front_window;
-  logic [3:0]       front_tag;
+  logic [4:0]       front_tag;
   logic [1:0]       front_pass;
 
   logic [7:0]       back_valid;
@@ -70,7 +70,7 @@ module fit_lane (
   logic [7:0][4:0]  back_lw;
   logic [7:0][16:0] back_y;
   logic [11:0]      back_window;
-  logic [3:0]       back_tag;
+  logic [4:0]       back_tag;
   logic [1:0]       back_pass;
 
   // A new candidate's hit positions y = x + s d are formed on capture, so the drift
@@ -112,7 +112,7 @@ module fit_lane (
         front_pass <= refit_pass;
       end else begin
         front_window <= cand_data[15:4];
-        front_tag <= cand_data[3:0];
+        front_tag <= {cand_data[152], cand_data[3:0]};
         front_pass <= 2'd1;
       end
     end

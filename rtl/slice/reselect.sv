@@ -17,7 +17,7 @@ module reselect (
   input  logic [7:0][16:0] hit_y,
   input  logic [3:0]       count,
   input  logic [11:0]      window,
-  input  logic [3:0]       tag,
+  input  logic [4:0]       tag,
   input  logic [15:0]      chi2,
   input  logic [2:0]       worst,
   input  logic [6:0]       fine_time,
@@ -31,7 +31,7 @@ module reselect (
   output logic [16:0]      refit_y,
   output logic [1:0]       refit_pass,
   output logic             res_valid,
-  output logic [3:0]       res_tag,
+  output logic [4:0]       res_tag,
   output logic             res_accept,
   output logic [63:0]      res_segment
 );

@@ -22,12 +22,12 @@ module seeder #(
   output logic                 entry_valid,
   output logic [11:0]          entry_window,
   output logic                 entry_candidate,
-  input  logic [3:0]           entry_tag,
+  input  logic [4:0]           entry_tag,
   input  logic                 entry_release,
 
   output logic [FIT_LANES-1:0] cand_valid,
   input  logic [FIT_LANES-1:0] cand_ready,
-  output logic [151:0]         cand_data,
+  output logic [152:0]         cand_data,
 
   output logic                 ev_window,
   output logic [1:0]           ev_overflow
@@ -37,7 +37,7 @@ module seeder #(
   localparam int DEPTH = 4;
   localparam int CROSSINGS = 3564;
   localparam int HALF_ORBIT = 1782;
-  localparam int QUEUE_SLOTS = 16;
+  localparam int QUEUE_SLOTS = 32;
   localparam int CAND_SLOTS = 4;
 
   // Modular crossing arithmetic
@@ -194,7 +194,7 @@ module seeder #(
   // the queue, and one candidate credit until it leaves the last stage without
   // a candidate or its candidate goes to a lane. Four candidate credits cover
   // the four-cycle loop, so windows without candidates issue every cycle.
-  logic [4:0] queue_credit;
+  logic [5:0] queue_credit;
   logic [2:0] cand_credit;
   logic       stage3_valid;
   logic       stage3_candidate;
@@ -203,16 +203,16 @@ module seeder #(
 
   assign window_without_candidate = stage3_valid & ~stage3_candidate;
 
-  assign issue = plan_valid & (queue_credit != 5'd0) & (cand_credit != 3'd0);
+  assign issue = plan_valid & (queue_credit != 6'd0) & (cand_credit != 3'd0);
   assign plan_done = issue & plan_on_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_credit <= 5'(QUEUE_SLOTS);
+      queue_credit <= 6'(QUEUE_SLOTS);
       cand_credit <= 3'(CAND_SLOTS);
     end
     else begin
-      queue_credit <= queue_credit - 5'(issue) + 5'(entry_release);
+      queue_credit <= queue_credit - 6'(issue) + 6'(entry_release);
       cand_credit <= cand_credit - 3'(issue) + 3'(window_without_candidate) + 3'(cand_pop);
     end
   end
@@ -464,7 +464,7 @@ module seeder #(
   logic [LAYERS-1:0] laterality;
   logic              timer_found;
   logic              timer_pass;
-  logic [151:0]      candidate;
+  logic [152:0]      candidate;
   logic [7:0]        weighted_position [LAYERS];
 
   always_comb begin
@@ -488,13 +488,15 @@ module seeder #(
     end
 
     candidate = '0;
-    candidate[3:0] = entry_tag;
+    candidate[3:0] = entry_tag[3:0];
     candidate[15:4] = stage3_window;
     for (int l = 0; l < LAYERS; l++) begin
       if (stage3_used[l]) begin
         candidate[16 + 17 * l +: 17] = {laterality[l], stage3_delay[l], stage3_wire[l], 1'b1};
       end
     end
+    // Tag bit 4 sits above the hit fields, so those keep their places.
+    candidate[152] = entry_tag[4];
   end
 
   assign entry_valid = stage3_valid;
@@ -503,7 +505,7 @@ module seeder #(
   assign ev_window = stage3_valid;
 
   // Candidate queue
-  logic [151:0] cand_slot [CAND_SLOTS];
+  logic [152:0] cand_slot [CAND_SLOTS];
   logic [1:0]   cand_write;
   logic [1:0]   cand_read;
   logic [2:0]   cand_count;

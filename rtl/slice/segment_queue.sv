@@ -11,12 +11,12 @@ module segment_queue #(
   input  logic                    entry_valid,
   input  logic [11:0]             entry_window,
   input  logic                    entry_candidate,
-  output logic [3:0]              entry_tag,
+  output logic [4:0]              entry_tag,
   output logic                    entry_ready,
   output logic                    entry_release,
 
   input  logic [FIT_LANES-1:0]    res_valid,
-  input  logic [4*FIT_LANES-1:0]  res_tag,
+  input  logic [5*FIT_LANES-1:0]  res_tag,
   input  logic [FIT_LANES-1:0]    res_accept,
   input  logic [64*FIT_LANES-1:0] res_segment,
 
@@ -26,7 +26,7 @@ module segment_queue #(
   output logic [63:0]             seg_data
 );
 
-  localparam int SLOTS = 16;
+  localparam int SLOTS = 32;
 
   // Slot storage
   // Bits 11:0 of a segment repeat the window index, so only bits 63:12 are
@@ -38,31 +38,31 @@ module segment_queue #(
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_accept;
 
-  logic [3:0] write_slot;
-  logic [3:0] read_slot;
-  logic [4:0] count;
+  logic [4:0] write_slot;
+  logic [4:0] read_slot;
+  logic [5:0] count;
   logic       push;
   logic       pop;
 
   assign entry_tag = write_slot;
-  assign entry_ready = count != 5'(SLOTS);
+  assign entry_ready = count != 6'(SLOTS);
   assign push = entry_valid & entry_ready;
   assign entry_release = pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= 4'd0;
-      read_slot <= 4'd0;
-      count <= 5'd0;
+      write_slot <= 5'd0;
+      read_slot <= 5'd0;
+      count <= 6'd0;
     end
     else begin
       if (push) begin
-        write_slot <= write_slot + 4'd1;
+        write_slot <= write_slot + 5'd1;
       end
       if (pop) begin
-        read_slot <= read_slot + 4'd1;
+        read_slot <= read_slot + 5'd1;
       end
-      count <= count + 5'(push) - 5'(pop);
+      count <= count + 6'(push) - 6'(pop);
     end
   end
 
@@ -77,7 +77,7 @@ module segment_queue #(
       result_accept[i] = 1'b0;
       result_segment[i] = '0;
       for (int j = 0; j < FIT_LANES; j++) begin
-        if (res_valid[j] && res_tag[4*j +: 4] == 4'(i)) begin
+        if (res_valid[j] && res_tag[5*j +: 5] == 5'(i)) begin
           result_hit[i] = 1'b1;
           result_accept[i] = res_accept[j];
           result_segment[i] = res_segment[64*j + 12 +: 52];
@@ -94,7 +94,7 @@ module segment_queue #(
     end
     else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (push && write_slot == 4'(i)) begin
+        if (push && write_slot == 5'(i)) begin
           slot_candidate[i] <= entry_candidate;
           slot_done[i] <= 1'b0;
           slot_accept[i] <= 1'b0;
@@ -109,7 +109,7 @@ module segment_queue #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (push && write_slot == 4'(i)) begin
+      if (push && write_slot == 5'(i)) begin
         slot_window[i] <= entry_window;
       end
       if (result_hit[i] && result_accept[i]) begin
@@ -127,7 +127,7 @@ module segment_queue #(
   logic        send_marker;
   logic [11:0] head_window;
 
-  assign head_present = count != 5'd0;
+  assign head_present = count != 6'd0;
   assign head_window = slot_window[read_slot];
   assign head_finished = ~slot_candidate[read_slot] | slot_done[read_slot];
   assign output_free = ~seg_valid | seg_ready;
