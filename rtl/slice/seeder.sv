@@ -114,12 +114,14 @@ module seeder #(
   // Head decode
   logic [1:0]  head_marker;
   logic [1:0]  head_hit;
+  logic [1:0]  marker_epoch;
   logic [11:0] marker_index [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       head_marker[s] = head_valid[s] & (head_record[s][21:17] == 5'd31);
       head_hit[s] = head_valid[s] & (head_record[s][21:17] != 5'd31);
+      marker_epoch[s] = head_record[s][12];
       marker_index[s] = head_record[s][11:0];
     end
   end
@@ -127,19 +129,32 @@ module seeder #(
   // Run planning
   // A run is the list of windows from the expected window up to the earlier
   // head marker. The first marker after reset starts the count with its own
-  // window only, and a marker behind the expected window is popped without a
-  // run. Markers are popped when the run is planned, and hits behind them wait
-  // until the run's last window has been issued.
+  // window only. A marker of our own epoch behind the expected window, which
+  // only a corrupted record can give, is popped without a run. Markers are
+  // popped when the run is planned, and hits behind them wait until the run's
+  // last window has been issued.
+  //
+  // Every marker carries the epoch bit of its crossing sequence, which flips
+  // at each restart. A head marker of our own epoch goes first. Once both
+  // heads carry the other epoch, the earlier one restarts the seeder: the hit
+  // registers are cleared, its window counts as evaluated and we take its
+  // epoch. A marker of the new epoch still restarts where the restart marker
+  // itself was lost.
   logic               plan_valid;
   logic [11:0]        plan_window;
   logic [11:0]        plan_last;
   logic               plan_on_last;
   logic               started;
+  logic               epoch;
   logic [11:0]        expected_window;
   logic               issue;
   logic               plan_done;
   logic               plan_take;
   logic               stream1_earlier;
+  logic [1:0]         own_epoch;
+  logic               stream1_first;
+  logic               run_epoch;
+  logic               restart;
   logic [11:0]        run_end;
   logic signed [12:0] stream0_distance;
   logic signed [12:0] stream1_distance;
@@ -150,15 +165,20 @@ module seeder #(
 
   always_comb begin
     stream1_earlier = crossing_distance(marker_index[0], marker_index[1]) > 0;
+    own_epoch[0] = marker_epoch[0] == epoch;
+    own_epoch[1] = marker_epoch[1] == epoch;
+    stream1_first = own_epoch[0] ? own_epoch[1] & stream1_earlier : own_epoch[1] | stream1_earlier;
     stream0_distance = crossing_distance(marker_index[0], expected_window);
     stream1_distance = crossing_distance(marker_index[1], expected_window);
-    run_end = stream1_earlier ? marker_index[1] : marker_index[0];
-    run_distance = stream1_earlier ? stream1_distance : stream0_distance;
+    run_end = stream1_first ? marker_index[1] : marker_index[0];
+    run_epoch = stream1_first ? marker_epoch[1] : marker_epoch[0];
+    run_distance = stream1_first ? stream1_distance : stream0_distance;
+    restart = ~own_epoch[0] & ~own_epoch[1];
     run_stale = started & (run_distance < 0);
     run_continues = started & (run_distance >= 0);
     plan_take = head_marker[0] & head_marker[1] & (~plan_valid | plan_done);
-    marker_pop[0] = plan_take & (marker_index[0] == run_end);
-    marker_pop[1] = plan_take & (marker_index[1] == run_end);
+    marker_pop[0] = plan_take & (marker_epoch[0] == run_epoch) & (marker_index[0] == run_end);
+    marker_pop[1] = plan_take & (marker_epoch[1] == run_epoch) & (marker_index[1] == run_end);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,6 +188,7 @@ module seeder #(
       plan_last <= 12'd0;
       plan_on_last <= 1'b0;
       started <= 1'b0;
+      epoch <= 1'b0;
       expected_window <= 12'd0;
     end
     else begin
@@ -178,7 +199,12 @@ module seeder #(
       if (plan_done) begin
         plan_valid <= 1'b0;
       end
-      if (plan_take && !run_stale) begin
+      if (plan_take && restart) begin
+        started <= 1'b1;
+        epoch <= run_epoch;
+        expected_window <= crossing_next(run_end);
+      end
+      else if (plan_take && !run_stale) begin
         plan_valid <= 1'b1;
         plan_window <= run_continues ? expected_window : run_end;
         plan_last <= run_end;
@@ -226,8 +252,10 @@ module seeder #(
   logic        insert    [LAYERS];
   logic [LAYERS-1:0] overflow;
   logic        insert_enable;
+  logic        clear_hits;
 
   assign insert_enable = ~plan_valid | plan_done;
+  assign clear_hits = plan_take & restart;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -256,6 +284,13 @@ module seeder #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      for (int l = 0; l < LAYERS; l++) begin
+        for (int e = 0; e < DEPTH; e++) begin
+          hit_valid[l][e] <= 1'b0;
+        end
+      end
+    end
+    else if (clear_hits) begin
       for (int l = 0; l < LAYERS; l++) begin
         for (int e = 0; e < DEPTH; e++) begin
           hit_valid[l][e] <= 1'b0;
