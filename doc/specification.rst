@@ -286,9 +286,26 @@ the marker or markers with that index, so equal indices remove both.
 
 The first marker pair after reset evaluates only the earlier marker's own
 window, because the seeder has no earlier window to continue from. After that
-the run always starts at the last evaluated window plus one. A marker that is
-not after the last evaluated window (for example after a restart of the
-crossing sequence) is removed without evaluating anything.
+the run always starts at the last evaluated window plus one.
+
+Every marker carries the epoch bit of its crossing sequence in bit 12, and
+the seeder keeps the epoch of the sequence it evaluates, 0 after reset. Head
+markers of the seeder's own epoch are taken first by the rule above, while a
+stream whose head has the other epoch waits. When both heads carry the other
+epoch, the earlier index restarts the seeder as after a reset. The hit
+registers are cleared, because every hit read before the marker belongs to
+the old sequence. The marker's window becomes the last evaluated window
+without being evaluated, the seeder takes the new epoch, and the marker or
+markers with that index are removed. For example, when the crossing number
+steps back from 1,000 to 700 with ``L`` at 17, both buffers receive a
+new-epoch marker for window 683, and the seeder goes on from window 684.
+
+A new-epoch marker restarts the seeder in the same way when the restart
+marker before it was lost, at its own index. Note that the hits of the new
+sequence that a stream has already passed on are then cleared as well (for
+example when one buffer dropped the restart marker while full). A marker of
+the seeder's own epoch that is not after the last evaluated window can only
+come from a corrupted record, and it is removed without evaluating anything.
 
 When window ``k`` is issued for evaluation, every entry whose crossing is not
 after ``k`` is cleared in the same cycle, since no later window can use it.
@@ -358,7 +375,7 @@ stage work
 4     laterality and the candidate decision
 ===== ===========================================================
 
-Issue runs on credits, 16 for the segment queue's slots and 4 for the
+Issue runs on credits, 32 for the segment queue's slots and 4 for the
 candidate queue, so a window is issued only when both its queue entry and a
 possible candidate have room. Every evaluated window takes one entry in the
 segment queue, with or without a candidate, so at most one candidate is
@@ -488,15 +505,23 @@ which is what the formula gives for it anyway.
 Segment queue
 -------------
 
-The queue holds 16 window entries in window order. A candidate's tag is its
-entry's slot number (the queue's write pointer when the entry was made), so
-the lanes can return results in any order. The head entry is sent when its
-result, if any, is in: an accepted segment first, then the window's marker.
+The queue holds 32 window entries in window order. A candidate's tag is its
+entry's 5-bit slot number (the queue's write pointer when the entry was
+made), so the lanes can return results in any order. The head entry is sent
+when its result, if any, is in: an accepted segment first, then the window's
+marker.
 Bits 11:0 of a sent segment come from the queue entry. The slot is freed when
 its marker is sent. A result reaches ``seg_valid`` two cycles after the lane's
 ``res_valid`` when the queue is waiting for it. The queue sends a marker for
 every window, with or without a candidate, so the merger can close each
 crossing.
+
+The depth is set by a candidate that needs three passes. It keeps the head
+for some 80 cycles after its issue, and every window issued behind it keeps
+its entry until the head is sent. In those 80 cycles the two lanes take at
+most 20 new candidates, one per pass start, so 32 entries leave room for the
+evaluation stages, the candidate queue and windows without a candidate, and
+issue does not stop while a lane could start.
 
 With ``MEANTIMER`` at 0, a lane-accepted segment whose fine time field lies
 outside 0 to 31 is turned into a rejection here, before it reaches the queue
