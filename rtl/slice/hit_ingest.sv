@@ -1,19 +1,22 @@
 // Hit ingest for both superlayer paths of the slice.
-// Each path takes one word per cycle into a six-stage pipeline: issue with the
-// table lookup, table data register, offset decode, time correction, late
-// check and encoding, and the buffer write. Window tokens go first at issue,
-// then overlap words from the lower and the higher neighbour, then the direct
-// stream, so the pipeline order is the buffer order and no stage ever stalls.
-// A token sets the last closed window as it passes the late check, so every
-// hit ahead of a marker is judged before that window closed.
-module hit_ingest (
+// Each path keeps one queue in arrival order. Direct hits and the neighbours'
+// copies reach it two cycles after their slice port, together with the window
+// token of that cycle's crossing number, and a token goes behind the hit of
+// its own cycle. The write port takes the head into a six-stage pipeline:
+// issue with the table lookup, table data register, offset decode, time
+// correction, late check and encoding, and the buffer write. A token sets the
+// last closed window as it passes the late check.
+module hit_ingest #(
+  parameter int DEPTH = 12,
+  parameter int ROOM = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  slice_index,
 
-  // direct streams
+  // direct streams, taken whenever valid
   input  logic [1:0]  hit_valid,
-  output logic [1:0]  hit_ready,
+  output logic [1:0]  room,
   input  logic [51:0] hit_data,
 
   // overlap arrivals
@@ -25,14 +28,13 @@ module hit_ingest (
   // copies for the overlap links
   output logic [1:0]  copy_lower,
   output logic [1:0]  copy_higher,
-  output logic [1:0]  boundary_lower,
-  output logic [1:0]  boundary_higher,
   output logic [51:0] copy_data,
 
   // windows
   input  logic        window_ready,
   input  logic        token_valid,
   input  logic        token_marker,
+  input  logic        token_epoch,
   input  logic [11:0] token_window,
 
   // offset table, port p serves superlayer p
@@ -60,7 +62,6 @@ module hit_ingest (
 );
 
   localparam logic [17:0] TIME_MODULUS = 18'd114048;
-  localparam int FIFO_DEPTH = 4;
 
   // (a - b) mod 3564 lies in 1..1781, tested on the plain difference
   function automatic logic is_ahead(input logic [11:0] a, input logic [11:0] b);
@@ -73,7 +74,7 @@ module hit_ingest (
   endfunction
 
   // local wire = wire - wire_base, with wire_base = 24s - 2 taken from the strap.
-  // Each word gets {in range, local wire} as it enters the skid or a FIFO.
+  // Each word gets {in range, local wire} before it reaches the queue.
   logic [8:0] wire_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,220 +91,240 @@ module hit_ingest (
     return {local_wire <= 9'd27, local_wire[4:0]};
   endfunction
 
+  // {in range, layer, local wire, time}, the low 24 bits being the hit record
+  function automatic logic [24:0] word_of(input logic [25:0] hit, input logic [8:0] base);
+    logic [5:0] local_wire;
+    local_wire = local_of(hit[23:17], base);
+    return {local_wire[5], hit[25:24], local_wire[4:0], hit[16:0]};
+  endfunction
+
+  assign copy_data = hit_data;
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
+
+  function automatic logic [POINTER_BITS-1:0] next_entry(input logic [POINTER_BITS-1:0] index);
+    return index == LAST_ENTRY ? '0 : index + 1'b1;
+  endfunction
+
   for (genvar p = 0; p < 2; p++) begin : g_path
 
-    // direct input register with a skid entry, so ready comes from a flop
-    logic        head_valid;
-    logic [25:0] head_data;
-    logic        spare_valid;
-    logic [25:0] spare_data;
-    logic [1:0]  head_boundary;
-    logic [1:0]  spare_boundary;
-    logic [1:0]  in_boundary;
-    logic [5:0]  head_local;
-    logic [5:0]  spare_local;
+    // direct hits, two registers to meet the neighbours' copies
     logic [5:0]  in_local;
-    logic        direct_fire;
-    logic        direct_take;
-    logic        spare_next;
+    logic [1:0]  in_boundary;
+    logic [1:0]  direct_valid;
+    logic [24:0] direct_word [2];
 
-    // boundary flags of an arriving hit: [0] wires to the lower neighbour, [1] to the higher
+    // boundary flags: [0] wires to the lower neighbour, [1] to the higher
     assign in_local = local_of(hit_data[26*p+17 +: 7], wire_base);
     assign in_boundary = {in_local[5] && in_local[4:1] == 4'd12, in_local[5] && in_local[4:1] == 4'd1};
-
-    assign direct_fire = hit_valid[p] && hit_ready[p];
-    assign spare_next = direct_take ? 1'b0 : (direct_fire && head_valid) || spare_valid;
+    assign copy_lower[p] = hit_valid[p] && in_boundary[0];
+    assign copy_higher[p] = hit_valid[p] && in_boundary[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_valid <= 1'b0;
-        spare_valid <= 1'b0;
-        hit_ready[p] <= 1'b0;
+        direct_valid <= '0;
       end else begin
-        spare_valid <= spare_next;
-        hit_ready[p] <= !spare_next;
-        if (direct_take) begin
-          head_valid <= spare_valid || direct_fire;
-        end else if (direct_fire) begin
-          head_valid <= 1'b1;
-        end
+        direct_valid <= {direct_valid[0], hit_valid[p]};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (direct_take && spare_valid) begin
-        head_data <= spare_data;
-        head_boundary <= spare_boundary;
-        head_local <= spare_local;
-      end else if (direct_fire && (direct_take || !head_valid)) begin
-        head_data <= hit_data[26*p +: 26];
-        head_boundary <= in_boundary;
-        head_local <= in_local;
+      if (hit_valid[p]) begin
+        direct_word[0] <= {in_local[5], hit_data[26*p+24 +: 2], in_local[4:0], hit_data[26*p +: 17]};
       end
-      if (direct_fire && head_valid && !direct_take) begin
-        spare_data <= hit_data[26*p +: 26];
-        spare_boundary <= in_boundary;
-        spare_local <= in_local;
+      if (direct_valid[0]) begin
+        direct_word[1] <= direct_word[0];
       end
     end
 
-    // overlap FIFOs, [0] from the lower neighbour, [1] from the higher one
-    logic [1:0]  link_valid;
-    logic [25:0] link_word [2];
-    logic [24:0] fifo_entry [2][FIFO_DEPTH];
-    logic [1:0]  fifo_head [2];
-    logic [1:0]  fifo_tail [2];
-    logic [2:0]  fifo_count [2];
-    logic [1:0]  fifo_take;
-    logic [1:0]  fifo_push;
-    logic [1:0]  fifo_overflow;
-    logic [1:0]  overflow_q;
+    // arrivals, lower neighbour first
+    // In operation at most one word a cycle reaches a path, because each input
+    // stream carries one hit a cycle and every route from the pins has the same
+    // delay. Further words of a cycle are dropped and counted as an overflow.
+    logic [2:0]  arrival;
+    logic [24:0] lower_word;
+    logic [24:0] higher_word;
+    logic [24:0] arrival_word;
+    logic        arrival_overlap;
+    logic        arrival_any;
+    logic [1:0]  arrival_extra;
 
-    assign link_valid = {higher_valid[p], lower_valid[p]};
-    assign link_word[0] = lower_data[26*p +: 26];
-    assign link_word[1] = higher_data[26*p +: 26];
+    assign arrival = {direct_valid[1], higher_valid[p], lower_valid[p]};
+    assign lower_word = word_of(lower_data[26*p +: 26], wire_base);
+    assign higher_word = word_of(higher_data[26*p +: 26], wire_base);
+    assign arrival_any = |arrival;
+    assign arrival_extra = {1'b0, arrival[0]} + {1'b0, arrival[1]} + {1'b0, arrival[2]} - {1'b0, arrival_any};
+    assign arrival_overlap = arrival[0] || arrival[1];
 
-    for (genvar l = 0; l < 2; l++) begin : g_fifo
-      logic room;
-
-      assign room = fifo_count[l] != 3'(FIFO_DEPTH) || fifo_take[l];
-      assign fifo_push[l] = link_valid[l] && room;
-      assign fifo_overflow[l] = link_valid[l] && !room;
-
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          fifo_head[l] <= '0;
-          fifo_tail[l] <= '0;
-          fifo_count[l] <= '0;
-        end else begin
-          if (fifo_push[l]) begin
-            fifo_tail[l] <= fifo_tail[l] + 2'd1;
-          end
-          if (fifo_take[l]) begin
-            fifo_head[l] <= fifo_head[l] + 2'd1;
-          end
-          fifo_count[l] <= fifo_count[l] + {2'd0, fifo_push[l]} - {2'd0, fifo_take[l]};
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (fifo_push[l]) begin
-          fifo_entry[l][fifo_tail[l]] <= {local_of(link_word[l][23:17], wire_base), link_word[l][25:24], link_word[l][16:0]};
-        end
+    always_comb begin
+      if (arrival[0]) begin
+        arrival_word = lower_word;
+      end else if (arrival[1]) begin
+        arrival_word = higher_word;
+      end else begin
+        arrival_word = direct_word[1];
       end
     end
+
+    // queue, each entry a hit, a hit and then a token, or a token alone
+    logic                    entry_hit [DEPTH];
+    logic                    entry_token [DEPTH];
+    logic                    entry_overlap [DEPTH];
+    logic [23:0]             entry_record [DEPTH];
+    logic [12:0]             entry_mark [DEPTH];
+    logic [POINTER_BITS-1:0] head;
+    logic [POINTER_BITS-1:0] tail;
+    logic [POINTER_BITS-1:0] last;
+    logic [POINTER_BITS:0]   count;
+    logic [POINTER_BITS:0]   count_next;
+
+    logic issue_hit;
+    logic issue_marker;
+    logic pop_entry;
+    logic clear_head_hit;
+    logic has_room;
+    logic want_hit;
+    logic push_hit;
+    logic token_in;
+    logic last_stays;
+    logic join_last;
+    logic push_token;
+    logic push_entry;
+    logic drop_bad;
+    logic drop_full;
+    logic drop_token;
+
+    assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
+
+    assign issue_hit = count != '0 && entry_hit[head] && window_ready && !slot_busy;
+    assign issue_marker = count != '0 && !entry_hit[head];
+    assign clear_head_hit = issue_hit && entry_token[head];
+    assign pop_entry = issue_marker || (issue_hit && !entry_token[head]);
+    assign has_room = count != (POINTER_BITS+1)'(DEPTH) || pop_entry;
+
+    assign want_hit = arrival_any && arrival_word[24];
+    assign drop_bad = arrival_any && !arrival_word[24];
+    assign push_hit = want_hit && has_room;
+    assign drop_full = want_hit && !has_room;
+
+    // A token joins the last entry unless that entry leaves now or already
+    // holds a token of the other epoch, since a restart marker must follow
+    // the old sequence's last marker.
+    assign token_in = token_valid && token_marker;
+    assign last_stays = count != '0 && !(pop_entry && count == (POINTER_BITS+1)'(1));
+    assign join_last = token_in && !push_hit && last_stays && (!entry_token[last] || entry_mark[last][12] == token_epoch);
+    assign push_token = token_in && !push_hit && !join_last && has_room;
+    assign drop_token = token_in && !push_hit && !join_last && !has_room;
+    assign push_entry = push_hit || push_token;
+
+    assign count_next = count + (POINTER_BITS+1)'(push_entry) - (POINTER_BITS+1)'(pop_entry);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        overflow_q <= '0;
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+        room[p] <= 1'b1;
+        for (int i = 0; i < DEPTH; i++) begin
+          entry_hit[i] <= 1'b0;
+          entry_token[i] <= 1'b0;
+        end
       end else begin
-        overflow_q <= fifo_overflow;
+        if (pop_entry) begin
+          head <= next_entry(head);
+        end
+        if (push_entry) begin
+          tail <= next_entry(tail);
+          entry_hit[tail] <= push_hit;
+          entry_token[tail] <= token_in;
+        end
+        if (join_last) begin
+          entry_token[last] <= 1'b1;
+        end
+        if (clear_head_hit) begin
+          entry_hit[head] <= 1'b0;
+        end
+        count <= count_next;
+        // A low flag stops the pins seven words before the last one reaches
+        // the queue, so DEPTH must leave ROOM those seven and one restart token.
+        room[p] <= count_next <= (POINTER_BITS+1)'(ROOM);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_entry) begin
+        entry_overlap[tail] <= arrival_overlap;
+        entry_record[tail] <= arrival_word[23:0];
+        entry_mark[tail] <= {token_epoch, token_window};
+      end
+      if (join_last) begin
+        entry_mark[last] <= {token_epoch, token_window};
       end
     end
 
     // issue and table lookup
-    logic        hit_open;
-    logic        hit_pick;
-    logic [5:0]  pick_local;
-    logic [1:0]  pick_layer;
-    logic [16:0] pick_time;
-    logic [4:0]  local_wire;
-    logic        wire_ok;
-    logic [24:0] lower_head;
-    logic [24:0] higher_head;
+    logic [23:0] head_record;
 
-    assign lower_head = fifo_entry[0][fifo_head[0]];
-    assign higher_head = fifo_entry[1][fifo_head[1]];
+    assign head_record = entry_record[head];
+    assign lookup_en[p] = issue_hit;
+    assign lookup_addr[8*p +: 8] = {p[0], head_record[23:17]};
 
-    assign hit_open = window_ready && !slot_busy && !token_valid;
-    assign fifo_take[0] = hit_open && fifo_count[0] != 3'd0;
-    assign fifo_take[1] = hit_open && fifo_count[0] == 3'd0 && fifo_count[1] != 3'd0;
-    assign direct_take = hit_open && fifo_count[0] == 3'd0 && fifo_count[1] == 3'd0 && head_valid;
-    assign hit_pick = |fifo_take || direct_take;
+    // drops at the queue, counted with the pipeline's
+    logic [1:0] queue_drops;
+    logic       overflow_q;
 
-    always_comb begin
-      if (fifo_take[0]) begin
-        {pick_local, pick_layer, pick_time} = lower_head;
-      end else if (fifo_take[1]) begin
-        {pick_local, pick_layer, pick_time} = higher_head;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_drops <= '0;
+        overflow_q <= 1'b0;
       end else begin
-        {pick_local, pick_layer, pick_time} = {head_local, head_data[25:24], head_data[16:0]};
+        queue_drops <= arrival_extra + {1'b0, drop_bad || drop_full};
+        overflow_q <= arrival_extra != 2'd0 || drop_full || drop_token;
       end
     end
-
-    assign local_wire = pick_local[4:0];
-    assign wire_ok = pick_local[5];
-
-    assign lookup_en[p] = hit_pick && wire_ok;
-    assign lookup_addr[8*p +: 8] = {p[0], pick_layer, local_wire};
-
-    assign copy_lower[p] = direct_take && head_boundary[0];
-    assign copy_higher[p] = direct_take && head_boundary[1];
-    assign boundary_lower[p] = head_valid && head_boundary[0];
-    assign boundary_higher[p] = head_valid && head_boundary[1];
-    assign copy_data[26*p +: 26] = head_data;
 
     // wait for the table word
     logic        s1_valid;
     logic        s1_token;
-    logic        s1_marker;
     logic        s1_overlap;
-    logic        s1_wire_ok;
-    logic [16:0] s1_time;
-    logic [4:0]  s1_lw;
-    logic [1:0]  s1_layer;
-    logic [11:0] s1_window;
+    logic [23:0] s1_record;
+    logic [12:0] s1_mark;
     logic        s2_valid;
     logic        s2_token;
-    logic        s2_marker;
     logic        s2_overlap;
-    logic        s2_wire_ok;
-    logic [16:0] s2_time;
-    logic [4:0]  s2_lw;
-    logic [1:0]  s2_layer;
-    logic [11:0] s2_window;
+    logic [23:0] s2_record;
+    logic [12:0] s2_mark;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         s1_valid <= 1'b0;
         s2_valid <= 1'b0;
       end else begin
-        s1_valid <= token_valid || hit_pick;
+        s1_valid <= issue_hit || issue_marker;
         s2_valid <= s1_valid;
       end
     end
 
     always_ff @(posedge clk) begin
-      s1_token <= token_valid;
-      s1_marker <= token_marker;
-      s1_overlap <= |fifo_take;
-      s1_wire_ok <= wire_ok;
-      s1_time <= pick_time;
-      s1_lw <= local_wire;
-      s1_layer <= pick_layer;
-      s1_window <= token_window;
+      s1_token <= issue_marker;
+      s1_overlap <= entry_overlap[head];
+      s1_record <= head_record;
+      s1_mark <= entry_mark[head];
       s2_token <= s1_token;
-      s2_marker <= s1_marker;
       s2_overlap <= s1_overlap;
-      s2_wire_ok <= s1_wire_ok;
-      s2_time <= s1_time;
-      s2_lw <= s1_lw;
-      s2_layer <= s1_layer;
-      s2_window <= s1_window;
+      s2_record <= s1_record;
+      s2_mark <= s1_mark;
     end
 
     // offset decode, registered before the subtraction
     logic        s3_valid;
     logic        s3_token;
-    logic        s3_marker;
     logic        s3_overlap;
-    logic        s3_wire_ok;
     logic        s3_table_bad;
     logic [10:0] s3_offset;
-    logic [16:0] s3_time;
-    logic [4:0]  s3_lw;
-    logic [1:0]  s3_layer;
-    logic [11:0] s3_window;
+    logic [23:0] s3_record;
+    logic [12:0] s3_mark;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -315,36 +336,30 @@ module hit_ingest (
 
     always_ff @(posedge clk) begin
       s3_token <= s2_token;
-      s3_marker <= s2_marker;
       s3_overlap <= s2_overlap;
-      s3_wire_ok <= s2_wire_ok;
       s3_table_bad <= lookup_double[p];
       s3_offset <= lookup_offset[11*p +: 11];
-      s3_time <= s2_time;
-      s3_lw <= s2_lw;
-      s3_layer <= s2_layer;
-      s3_window <= s2_window;
+      s3_record <= s2_record;
+      s3_mark <= s2_mark;
     end
 
     // time correction
+    logic [16:0] s3_time;
     logic [17:0] time_difference;
     logic [16:0] time_wrapped;
     logic [16:0] time_corrected;
 
+    assign s3_time = s3_record[16:0];
     assign time_difference = {1'b0, s3_time} - {7'd0, s3_offset};
     assign time_wrapped = s3_time - {6'd0, s3_offset} + 17'(TIME_MODULUS);
     assign time_corrected = time_difference[17] ? time_wrapped : time_difference[16:0];
 
     logic        s4_valid;
     logic        s4_token;
-    logic        s4_marker;
     logic        s4_overlap;
-    logic        s4_wire_ok;
     logic        s4_table_bad;
-    logic [16:0] s4_time;
-    logic [4:0]  s4_lw;
-    logic [1:0]  s4_layer;
-    logic [11:0] s4_window;
+    logic [23:0] s4_hit;
+    logic [12:0] s4_mark;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -356,17 +371,15 @@ module hit_ingest (
 
     always_ff @(posedge clk) begin
       s4_token <= s3_token;
-      s4_marker <= s3_marker;
       s4_overlap <= s3_overlap;
-      s4_wire_ok <= s3_wire_ok;
       s4_table_bad <= s3_table_bad;
-      s4_time <= time_corrected;
-      s4_lw <= s3_lw;
-      s4_layer <= s3_layer;
-      s4_window <= s3_window;
+      s4_hit <= {s3_record[23:17], time_corrected};
+      s4_mark <= s3_mark;
     end
 
     // late check and encoding
+    // The first token after reset is silent and sets the last closed window
+    // directly, before any hit can reach this stage.
     logic [11:0] closed_window;
     logic        late;
     logic [23:0] s4_record;
@@ -375,13 +388,15 @@ module hit_ingest (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         closed_window <= '0;
+      end else if (token_valid && !token_marker) begin
+        closed_window <= token_window;
       end else if (s4_valid && s4_token) begin
-        closed_window <= s4_window;
+        closed_window <= s4_mark[11:0];
       end
     end
 
-    assign late = !is_ahead(s4_time[16:5], closed_window);
-    assign s4_record = s4_token ? {2'b00, 5'd31, 5'd0, s4_window} : {s4_layer, s4_lw, s4_time};
+    assign late = !is_ahead(s4_hit[16:5], closed_window);
+    assign s4_record = s4_token ? {2'b00, 5'd31, 4'd0, s4_mark} : s4_hit;
 
     secded_encode #(
       .DATA_BITS    (24),
@@ -404,9 +419,9 @@ module hit_ingest (
         s5_late <= 1'b0;
         s5_other <= 1'b0;
       end else begin
-        s5_write <= s4_valid && (s4_token ? s4_marker : s4_wire_ok && !s4_table_bad && !late);
-        s5_late <= s4_valid && !s4_token && s4_wire_ok && !s4_table_bad && late;
-        s5_other <= s4_valid && !s4_token && (!s4_wire_ok || s4_table_bad);
+        s5_write <= s4_valid && (s4_token || (!s4_table_bad && !late));
+        s5_late <= s4_valid && !s4_token && !s4_table_bad && late;
+        s5_other <= s4_valid && !s4_token && s4_table_bad;
       end
     end
 
@@ -436,14 +451,18 @@ module hit_ingest (
     end
 
     // events
-    // Both overlap FIFOs and the late stage can drop a word in one cycle, so
-    // the other-drop event is a count of up to three.
+    // Three words can reach a path in one cycle only from a faulty sender, and
+    // with a table double error behind them the other-drop count of that cycle
+    // stops at three.
+    logic [2:0] other_drops;
+
+    assign other_drops = {1'b0, queue_drops} + {2'b00, s5_other};
     assign ev_hit_direct[p] = buffer_write[p] && !s5_token && !s5_overlap;
     assign ev_hit_overlap[p] = buffer_write[p] && !s5_token && s5_overlap;
     assign ev_late[p] = s5_late;
     assign ev_dropped_full[p] = s5_write && buffer_full[p];
-    assign ev_overlap_overflow[p] = |overflow_q;
-    assign ev_dropped_other[2*p +: 2] = {1'b0, overflow_q[0]} + {1'b0, overflow_q[1]} + {1'b0, s5_other};
+    assign ev_overlap_overflow[p] = overflow_q;
+    assign ev_dropped_other[2*p +: 2] = other_drops[2] ? 2'd3 : other_drops[1:0];
   end
 
 endmodule

@@ -1,8 +1,8 @@
 // Overlap links to the neighbouring slices.
-// Direct hits on the two boundary wires of each side are sent from flops on
-// the link that leads to lower or higher wires, and words from the neighbours
-// are registered on arrival. The receiving ingest recomputes the local wire
-// from the wire number.
+// A direct hit on the two boundary wires of a side is sent from flops in the
+// cycle after it reaches the slice port, and words from the neighbours are
+// registered on arrival, so a copy reaches the neighbour's ingest two cycles
+// after the sender's port. The receiving ingest recomputes the local wire.
 module overlap_link (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,8 +11,6 @@ module overlap_link (
   // copies of direct hits, per superlayer
   input  logic [1:0]  copy_lower,
   input  logic [1:0]  copy_higher,
-  input  logic [1:0]  boundary_lower,
-  input  logic [1:0]  boundary_higher,
   input  logic [51:0] copy_data,
 
   // link pins
@@ -46,16 +44,9 @@ module overlap_link (
   // outgoing copies
   logic [1:0] row_send;
   logic [1:0] col_send;
-  logic [1:0] row_load;
-  logic [1:0] col_load;
 
   assign row_send = lower_is_row ? copy_lower : copy_higher;
   assign col_send = lower_is_row ? copy_higher : copy_lower;
-
-  // The data flops follow any boundary hit waiting at the head of the direct
-  // stream, so they already hold the word when its copy is sent.
-  assign row_load = lower_is_row ? boundary_lower : boundary_higher;
-  assign col_load = lower_is_row ? boundary_higher : boundary_lower;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,10 +60,10 @@ module overlap_link (
 
   always_ff @(posedge clk) begin
     for (int sl = 0; sl < 2; sl++) begin
-      if (row_load[sl]) begin
+      if (row_send[sl]) begin
         row_out_data[26*sl +: 26] <= copy_data[26*sl +: 26];
       end
-      if (col_load[sl]) begin
+      if (col_send[sl]) begin
         col_out_data[26*sl +: 26] <= copy_data[26*sl +: 26];
       end
     end

@@ -51,6 +51,7 @@ module slice_front (
   logic        window_ready;
   logic        token_valid;
   logic        token_marker;
+  logic        token_epoch;
   logic [11:0] token_window;
 
   window_control u_window_control (
@@ -61,14 +62,13 @@ module slice_front (
     .window_ready    (window_ready),
     .token_valid     (token_valid),
     .token_marker    (token_marker),
+    .token_epoch     (token_epoch),
     .token_window    (token_window)
   );
 
   // overlap links
   logic [1:0]  copy_lower;
   logic [1:0]  copy_higher;
-  logic [1:0]  boundary_lower;
-  logic [1:0]  boundary_higher;
   logic [51:0] copy_data;
   logic [1:0]  lower_valid;
   logic [51:0] lower_data;
@@ -81,8 +81,6 @@ module slice_front (
     .lower_link_row  (slice_index[0]),
     .copy_lower      (copy_lower),
     .copy_higher     (copy_higher),
-    .boundary_lower  (boundary_lower),
-    .boundary_higher (boundary_higher),
     .copy_data       (copy_data),
     .row_in_valid    (row_in_valid),
     .row_in_data     (row_in_data),
@@ -107,17 +105,17 @@ module slice_front (
   logic [1:0]  buffer_write;
   logic [59:0] buffer_word;
   logic [1:0]  buffer_full;
-  logic [1:0]  hit_ready;
+  logic [1:0]  room;
 
-  assign hit0_ready = hit_ready[0];
-  assign hit1_ready = hit_ready[1];
+  assign hit0_ready = room[0];
+  assign hit1_ready = room[1];
 
   hit_ingest u_hit_ingest (
     .clk                 (clk),
     .rst_n               (rst_n),
     .slice_index         (slice_index),
     .hit_valid           ({hit1_valid, hit0_valid}),
-    .hit_ready           (hit_ready),
+    .room                (room),
     .hit_data            ({hit1_data, hit0_data}),
     .lower_valid         (lower_valid),
     .lower_data          (lower_data),
@@ -125,12 +123,11 @@ module slice_front (
     .higher_data         (higher_data),
     .copy_lower          (copy_lower),
     .copy_higher         (copy_higher),
-    .boundary_lower      (boundary_lower),
-    .boundary_higher     (boundary_higher),
     .copy_data           (copy_data),
     .window_ready        (window_ready),
     .token_valid         (token_valid),
     .token_marker        (token_marker),
+    .token_epoch         (token_epoch),
     .token_window        (token_window),
     .slot_busy           (slot_busy),
     .lookup_en           (lookup_en),
