@@ -63,37 +63,36 @@ module bxid (
 
   // Hit inputs
   logic [1:0]  input_valid;
-  logic [1:0]  input_ready;
   logic [51:0] input_data;
+  logic [3:0]  slice_hit0_ready;
+  logic [3:0]  slice_hit1_ready;
 
   hit_input u_hit_input0 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .hit_valid (hit0_valid),
-    .hit_ready (hit0_ready),
-    .hit_data  (hit0_data[25:0]),
-    .out_valid (input_valid[0]),
-    .out_ready (input_ready[0]),
-    .out_data  (input_data[25:0])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .hit_valid  (hit0_valid),
+    .hit_ready  (hit0_ready),
+    .hit_data   (hit0_data[25:0]),
+    .slice_room (slice_hit0_ready),
+    .out_valid  (input_valid[0]),
+    .out_data   (input_data[25:0])
   );
 
   hit_input u_hit_input1 (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .hit_valid (hit1_valid),
-    .hit_ready (hit1_ready),
-    .hit_data  (hit1_data[25:0]),
-    .out_valid (input_valid[1]),
-    .out_ready (input_ready[1]),
-    .out_data  (input_data[51:26])
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .hit_valid  (hit1_valid),
+    .hit_ready  (hit1_ready),
+    .hit_data   (hit1_data[25:0]),
+    .slice_room (slice_hit1_ready),
+    .out_valid  (input_valid[1]),
+    .out_data   (input_data[51:26])
   );
 
   // Router
   logic [3:0]   slice_hit0_valid;
-  logic [3:0]   slice_hit0_ready;
   logic [103:0] slice_hit0_data;
   logic [3:0]   slice_hit1_valid;
-  logic [3:0]   slice_hit1_ready;
   logic [103:0] slice_hit1_data;
   logic [1:0]   bad_wire;
 
@@ -101,13 +100,10 @@ module bxid (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .in_valid         (input_valid),
-    .in_ready         (input_ready),
     .in_data          (input_data),
     .slice_hit0_valid (slice_hit0_valid),
-    .slice_hit0_ready (slice_hit0_ready),
     .slice_hit0_data  (slice_hit0_data),
     .slice_hit1_valid (slice_hit1_valid),
-    .slice_hit1_ready (slice_hit1_ready),
     .slice_hit1_data  (slice_hit1_data),
     .bad_wire         (bad_wire)
   );
