@@ -107,6 +107,12 @@ module hit_ingest #(
     return index == LAST_ENTRY ? '0 : index + 1'b1;
   endfunction
 
+  // Reads fold the pointer values past the last entry, which never occur,
+  // onto real entries, so that the netlist and the RTL agree on them.
+  function automatic logic [POINTER_BITS-1:0] entry_at(input logic [POINTER_BITS-1:0] index);
+    return index > LAST_ENTRY ? index - POINTER_BITS'(DEPTH) : index;
+  endfunction
+
   for (genvar p = 0; p < 2; p++) begin : g_path
 
     // direct hits, two registers to meet the neighbours' copies
@@ -176,6 +182,8 @@ module hit_ingest #(
     logic [POINTER_BITS-1:0] head;
     logic [POINTER_BITS-1:0] tail;
     logic [POINTER_BITS-1:0] last;
+    logic [POINTER_BITS-1:0] head_entry;
+    logic [POINTER_BITS-1:0] last_entry;
     logic [POINTER_BITS:0]   count;
     logic [POINTER_BITS:0]   count_next;
 
@@ -196,11 +204,13 @@ module hit_ingest #(
     logic drop_token;
 
     assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
+    assign head_entry = entry_at(head);
+    assign last_entry = entry_at(last);
 
-    assign issue_hit = count != '0 && entry_hit[head] && window_ready && !slot_busy;
-    assign issue_marker = count != '0 && !entry_hit[head];
-    assign clear_head_hit = issue_hit && entry_token[head];
-    assign pop_entry = issue_marker || (issue_hit && !entry_token[head]);
+    assign issue_hit = count != '0 && entry_hit[head_entry] && window_ready && !slot_busy;
+    assign issue_marker = count != '0 && !entry_hit[head_entry];
+    assign clear_head_hit = issue_hit && entry_token[head_entry];
+    assign pop_entry = issue_marker || (issue_hit && !entry_token[head_entry]);
     assign has_room = count != (POINTER_BITS+1)'(DEPTH) || pop_entry;
 
     assign want_hit = arrival_any && arrival_word[24];
@@ -213,7 +223,7 @@ module hit_ingest #(
     // the old sequence's last marker.
     assign token_in = token_valid && token_marker;
     assign last_stays = count != '0 && !(pop_entry && count == (POINTER_BITS+1)'(1));
-    assign join_last = token_in && !push_hit && last_stays && (!entry_token[last] || entry_mark[last][12] == token_epoch);
+    assign join_last = token_in && !push_hit && last_stays && (!entry_token[last_entry] || entry_mark[last_entry][12] == token_epoch);
     assign push_token = token_in && !push_hit && !join_last && has_room;
     assign drop_token = token_in && !push_hit && !join_last && !has_room;
     assign push_entry = push_hit || push_token;
@@ -266,7 +276,7 @@ module hit_ingest #(
     // issue and table lookup
     logic [23:0] head_record;
 
-    assign head_record = entry_record[head];
+    assign head_record = entry_record[head_entry];
     assign lookup_en[p] = issue_hit;
     assign lookup_addr[8*p +: 8] = {p[0], head_record[23:17]};
 
@@ -308,9 +318,9 @@ module hit_ingest #(
 
     always_ff @(posedge clk) begin
       s1_token <= issue_marker;
-      s1_overlap <= entry_overlap[head];
+      s1_overlap <= entry_overlap[head_entry];
       s1_record <= head_record;
-      s1_mark <= entry_mark[head];
+      s1_mark <= entry_mark[head_entry];
       s2_token <= s1_token;
       s2_overlap <= s1_overlap;
       s2_record <= s1_record;
