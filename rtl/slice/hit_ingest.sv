@@ -107,10 +107,10 @@ module hit_ingest #(
     return index == LAST_ENTRY ? '0 : index + 1'b1;
   endfunction
 
-  // Reads fold the pointer values past the last entry, which never occur,
-  // onto real entries, so that the netlist and the RTL agree on them.
+  // Reads clear the top bit of the pointer values past the last entry, which
+  // never occur, so that the netlist and the RTL agree on them.
   function automatic logic [POINTER_BITS-1:0] entry_at(input logic [POINTER_BITS-1:0] index);
-    return index > LAST_ENTRY ? index - POINTER_BITS'(DEPTH) : index;
+    return index > LAST_ENTRY ? {1'b0, index[POINTER_BITS-2:0]} : index;
   endfunction
 
   for (genvar p = 0; p < 2; p++) begin : g_path
