@@ -7,8 +7,8 @@
 // correction, late check and encoding, and the buffer write. A token sets the
 // last closed window as it passes the late check.
 module hit_ingest #(
-  parameter int DEPTH = 12,
-  parameter int ROOM = 4
+  parameter int DEPTH = 10,
+  parameter int ROOM = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -107,12 +107,6 @@ module hit_ingest #(
     return index == LAST_ENTRY ? '0 : index + 1'b1;
   endfunction
 
-  // Reads clear the top bit of the pointer values past the last entry, which
-  // never occur, so that the netlist and the RTL agree on them.
-  function automatic logic [POINTER_BITS-1:0] entry_at(input logic [POINTER_BITS-1:0] index);
-    return index > LAST_ENTRY ? {1'b0, index[POINTER_BITS-2:0]} : index;
-  endfunction
-
   for (genvar p = 0; p < 2; p++) begin : g_path
 
     // direct hits, two registers to meet the neighbours' copies
@@ -182,8 +176,8 @@ module hit_ingest #(
     logic [POINTER_BITS-1:0] head;
     logic [POINTER_BITS-1:0] tail;
     logic [POINTER_BITS-1:0] last;
-    logic [POINTER_BITS-1:0] head_entry;
-    logic [POINTER_BITS-1:0] last_entry;
+    logic [39:0]             head_word;
+    logic [39:0]             last_word;
     logic [POINTER_BITS:0]   count;
     logic [POINTER_BITS:0]   count_next;
 
@@ -204,13 +198,26 @@ module hit_ingest #(
     logic drop_token;
 
     assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
-    assign head_entry = entry_at(head);
-    assign last_entry = entry_at(last);
 
-    assign issue_hit = count != '0 && entry_hit[head_entry] && window_ready && !slot_busy;
-    assign issue_marker = count != '0 && !entry_hit[head_entry];
-    assign clear_head_hit = issue_hit && entry_token[head_entry];
-    assign pop_entry = issue_marker || (issue_hit && !entry_token[head_entry]);
+    // Reads compare the pointer with every entry, so that the pointer values
+    // past the last entry, which never occur, read zero in RTL and netlist alike.
+    always_comb begin
+      head_word = '0;
+      last_word = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (head == POINTER_BITS'(i)) begin
+          head_word = {entry_hit[i], entry_token[i], entry_overlap[i], entry_record[i], entry_mark[i]};
+        end
+        if (last == POINTER_BITS'(i)) begin
+          last_word = {entry_hit[i], entry_token[i], entry_overlap[i], entry_record[i], entry_mark[i]};
+        end
+      end
+    end
+
+    assign issue_hit = count != '0 && head_word[39] && window_ready && !slot_busy;
+    assign issue_marker = count != '0 && !head_word[39];
+    assign clear_head_hit = issue_hit && head_word[38];
+    assign pop_entry = issue_marker || (issue_hit && !head_word[38]);
     assign has_room = count != (POINTER_BITS+1)'(DEPTH) || pop_entry;
 
     assign want_hit = arrival_any && arrival_word[24];
@@ -223,7 +230,7 @@ module hit_ingest #(
     // the old sequence's last marker.
     assign token_in = token_valid && token_marker;
     assign last_stays = count != '0 && !(pop_entry && count == (POINTER_BITS+1)'(1));
-    assign join_last = token_in && !push_hit && last_stays && (!entry_token[last_entry] || entry_mark[last_entry][12] == token_epoch);
+    assign join_last = token_in && !push_hit && last_stays && (!last_word[38] || last_word[12] == token_epoch);
     assign push_token = token_in && !push_hit && !join_last && has_room;
     assign drop_token = token_in && !push_hit && !join_last && !has_room;
     assign push_entry = push_hit || push_token;
@@ -257,7 +264,8 @@ module hit_ingest #(
         end
         count <= count_next;
         // A low flag stops the pins seven words before the last one reaches
-        // the queue, so DEPTH must leave ROOM those seven and one restart token.
+        // the queue, so DEPTH must exceed ROOM by those seven and one restart
+        // token.
         room[p] <= count_next <= (POINTER_BITS+1)'(ROOM);
       end
     end
@@ -276,7 +284,7 @@ module hit_ingest #(
     // issue and table lookup
     logic [23:0] head_record;
 
-    assign head_record = entry_record[head_entry];
+    assign head_record = head_word[36:13];
     assign lookup_en[p] = issue_hit;
     assign lookup_addr[8*p +: 8] = {p[0], head_record[23:17]};
 
@@ -318,9 +326,9 @@ module hit_ingest #(
 
     always_ff @(posedge clk) begin
       s1_token <= issue_marker;
-      s1_overlap <= entry_overlap[head_entry];
+      s1_overlap <= head_word[37];
       s1_record <= head_record;
-      s1_mark <= entry_mark[head_entry];
+      s1_mark <= head_word[12:0];
       s2_token <= s1_token;
       s2_overlap <= s1_overlap;
       s2_record <= s1_record;
