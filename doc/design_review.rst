@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. Each row gives a case that
 failed on the plan, its severity, what changed, and the testbench run or flow
 run that shows the fix. Rows R1 to R16 come from that review, rows C1 to C6
-from a second reading of the plan, and rows D1 onwards from later changes of
-the architecture. The testbench runs named below are the twelve runs of the
+from a second reading of the plan, rows D1 onwards from later changes of the
+architecture, and rows F1 onwards from defects seen at the ports of a
+release. The testbench runs named below are the twelve runs of the
 top-level testbench, and all of them passed in the bench check of the
 sign-off runs ``signoff_bxid_slice_5`` and ``signoff_bxid_6``. Every other
 row names its latest run.
@@ -28,7 +29,7 @@ row names its latest run.
    * - R2
      - The overlap copy of a hit on wire 24 presented with the closing crossing number reached slice 0 after its window closed, so the two slices fitted different hit sets.
      - serious
-     - Windows close a fixed allowance after the slice sees the closing crossing number, which covers ingest, the overlap hop and internal stalls. The allowance was 12 cycles and is 10 since D3.
+     - Windows close a fixed allowance after the slice sees the closing crossing number, which covers ingest, the overlap hop and internal stalls. The allowance was 12 cycles, 10 since D3, and gave way to closing in arrival order in F1.
      - testbench run ``overlap`` (boundary hit in the closing cycle in both superlayers at once, one segment, no late count)
    * - R3
      - A register write on table port A while port B looked up the same entry read undefined data from the macro.
@@ -432,3 +433,8 @@ check of the plan, and row S from the building of release 1.5.
      - Found in building release 1.5: with the islands in, the clock trunk routed round the west ends of the die-wide TopMetal2 straps, through the 11 um gap at the die's edge, and its corner came 3.999 um from a VDD strap's corner against its rule's 4.000 um; the project's rule spacing check failed the first recorded sign-off.
      - TopMetal2 is closed to signal routing west of the straps' ends, so a route past the straps changes layer.
      - ``make_signoff_14`` (``rule_spacing_16``), ``top_route_72``, ``rule_spacing_17``
+   * - F1
+     - Release 1.5 closed a window a fixed 10 cycles after the slice saw the closing crossing number, and its marker went ahead of every hit at the write port, which also writes a marker every crossing and stalls in table slots. Hits presented in time but still waiting went behind the marker or were dropped: (a) boundary hits alternating between slice 0's and slice 2's wires, one a cycle, overflowed slice 1's overlap FIFOs (21 to 23 of 74 to 77 words); (b) a step of 8 to 48 crossings queued one marker a cycle ahead of the window's last hit, which gave 7-hit segments; (c) a burst of boundary hits up to the first cycle of ``k + L`` lost about one copy in ten as late (design review row C2).
+     - serious
+     - Each superlayer path keeps one queue in arrival order. Direct hits and neighbours' copies reach it two cycles after their slice port, and the token of each crossing number change follows the hits of its own cycle, carrying the last window it closes. Each slice's ``hit*_ready`` is a room flag, the pins take a hit only while all four are high, and the router never holds a word. A restart flips the markers' epoch bit and writes a marker.
+     - testbench runs for the overlap load, crossing steps and boundary bursts

@@ -97,8 +97,9 @@ Stored records
 
 A hit buffer stores a 24-bit record with six check bits: the corrected time in
 bits 16:0, the local wire in bits 21:17 and the layer within the superlayer in
-bits 23:22. A window marker is a record whose local wire field is 31 and whose
-bits 11:0 hold the window index, other bits zero. The buffer word holds the
+bits 23:22. A window marker is a record whose local wire field is 31, whose
+bits 11:0 hold the window index and whose bit 12 holds the epoch of the
+crossing sequence (section Crossing windows), other bits zero. The buffer word holds the
 record in bits 23:0, the check bits in 29:24 and zero in 31:30.
 
 An offset table entry is an 11-bit offset in counts with five check bits in
@@ -136,13 +137,14 @@ flipped bits is used as it reads, and its outcome is not specified.
 Data flow
 ---------
 
-Hits enter on the south edge. Each ``hit_input`` holds a pin register and a
-two-entry buffer, so that ready leaves from a flop. The ``hit_router`` sends
+Hits enter on the south edge. Each ``hit_input`` is a pin register, and its
+ready is a flop that is high only while every slice has room for the stream's
+hits. The ``hit_router`` sends
 each hit to the slice that owns its wire (``wire / 24``) in two registered
 steps: the first, in the south margin, chooses between slice 0, slice 1 and
 the north pair, and the second, in the vertical channel, splits the north pair.
-A path that is blocked stalls its superlayer's stream, so hits stay in order
-per superlayer. The crossing number takes an equal-delay pipeline, so that a
+Nothing behind the pins stalls, so every hit takes the same number of cycles
+to its slice. The crossing number takes an equal-delay pipeline, so that a
 hit and a crossing number presented together at the pins reach a slice in the
 same cycle, four cycles later.
 
@@ -169,21 +171,26 @@ drift can belong to a muon of crossing ``k``, because the longest drift (512
 counts) spans 16 crossings. Window ``k`` closes when the crossing number
 reaches ``k + L``, so one window closes per crossing.
 
-A slice closes a window a fixed allowance of ``A = 10`` cycles after it sees
-the closing crossing number. The allowance covers the issue into ingest, the
-overlap hop (link flop, arrival flop and FIFO, about five cycles from the
-sender's input) and the stalls that the block itself can cause (a reserved
-table slot and write-port arbitration), so a hit presented at the
-pins in the same cycle as the closing crossing number still reaches both
-slices that hold its wire. When a window closes, ``window_control`` has a
-marker record written into both hit buffers behind every hit accepted before
-it.
+A slice closes windows in the order in which hits and crossing numbers
+arrive. Every change of the crossing number at the slice port gives one token
+that carries the last window the change closes, and the token enters ingest's
+queue behind every hit that reached any slice port no later than the new
+crossing number (section Write-port arbitration). A hit presented at the pins
+no later than the cycle in which its window's closing crossing number is
+first presented therefore reaches that window in both slices that hold its
+wire, however long it then waits. A token at the head of the queue is written
+as a marker record into the hit buffer. A marker closes every window up to
+its own index, so a step of up to 64 crossings gives one marker.
 
 After reset, a slice takes its state from the crossing number at its port in
 its first cycle out of reset, and windows that would have closed earlier are
 taken as closed without markers. At the pins that is the value sampled by the
 third rising ``clk`` edge after ``rst_n`` rises. A step of the crossing number
-by more than 64 crossings restarts the sequence in the same way. A smaller step closes every window that it passes, in order.
+by more than 64 crossings either way restarts the sequence. The slice then
+flips the epoch bit of its markers, which is 0 after reset, and writes a
+marker of the new sequence's last closed window in order like any other, so
+the seeder sees where the old sequence ends. A smaller step closes every
+window that it passes.
 
 A hit is late when every window that contains it is closed, that is when its
 crossing ``c`` is not after the last closed window. Late hits are dropped and
@@ -195,19 +202,56 @@ Slice front end
 Write-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each superlayer path has one write port into its hit buffer. A marker goes
-first, then an overlap hit from the lower neighbour, then one from the higher
-neighbour, and a direct hit last. Overlap hits wait in four-deep FIFOs, one for
-each link and superlayer. Direct hits are held back by ready. The links carry
-no ready, because the sum of direct and overlap hits into one slice and
-superlayer cannot exceed the one hit per cycle of its input stream for longer
-than the hop's skew, so a FIFO of four never overflows in operation. An
-overflow would drop the word and count it.
+Each superlayer path has one queue of 10 entries in front of the write port
+into its hit buffer. A direct hit reaches the queue through two registers
+after the slice port, and a neighbour's copy through the sender's link flop
+and the arrival flop, so both arrive two cycles after their own slice port,
+in the same cycle as the token of the crossing number that came with them.
+Each input stream carries at most one hit a cycle, and every route from the
+pins has the same delay, so at most one word reaches a path in a cycle.
+Further words of one cycle are dropped and counted as an overflow, and a word
+on a wire outside the slice is dropped as it arrives.
+
+An entry holds a hit, a hit followed by a token, or a token alone. A token
+joins the last entry unless that entry leaves in the same cycle or holds a
+token of the other epoch, and then replaces the earlier token, since no hit
+came between them. A token therefore takes an entry of its own only in an
+empty queue or after a restart. The write port issues the hit at the head into
+the pipeline, except in a table slot, and writes a token at the head as a
+marker in any cycle.
+
+The slice takes every valid word. Its ``hit*_ready`` is a room flag, high
+while its queue of that superlayer holds at most ``R = 2`` entries after the
+current cycle, and ``hit_input`` takes a hit at the pins only while the flags
+of all four slices are high. A neighbour's copy comes only from a hit taken
+there, so the flags bound every queue. A flag set in cycle ``c`` lets a hit
+reach the queue in cycle ``c + 7``:
+
+===== ======================================================
+cycle step
+===== ======================================================
+c     at most ``R`` entries after this cycle, flag set
+c+1   ``hit_input`` registers the AND of the flags as ready
+c+2   hit taken at the pins
+c+3   pin register
+c+4   router step 1
+c+5   router step 2, at the slice port
+c+6   slice input register, or the sender's link flop
+c+7   second register, or the arrival flop, into the queue
+===== ======================================================
+
+Up to seven words can thus reach the queue after the last count the flag saw,
+and a restart can add one token entry, so the depth is ``R + 8``. The write
+port takes about 0.6 hits a cycle at the default settings, because every
+crossing takes a cycle for its marker and every 16th cycle is a table slot. A
+heavier load on one path holds its stream at the pins, and no word that was
+taken is lost or put behind its marker.
 
 A direct hit on a boundary wire (local 2 and 3 toward the lower neighbour,
-24 and 25 toward the higher) is copied onto the link as soon as ingest takes
-it, before its own table lookup and late check. The neighbour therefore gets
-the copy even when the sending slice then drops its own record.
+24 and 25 toward the higher) is copied onto the link in the cycle after it
+reaches the slice port, before its own table lookup and late check. The
+neighbour therefore gets the copy even when the sending slice then drops its
+own record.
 
 Offset table
 ~~~~~~~~~~~~
@@ -509,18 +553,15 @@ Hit inputs and router
 ~~~~~~~~~~~~~~~~~~~~~
 
 The ``hit_input`` pin register loads in every cycle without an enable. Bits
-31:26 of the hit word are not registered. Behind the pin register sits a
-two-entry buffer that is passed by while it is empty, so an unblocked stream
-moves one hit per cycle with no added delay. Ready for the next cycle is
-computed one cycle ahead. It is high when the buffer's next count plus the
-word now in the pin register is at most 1, so that the word accepted in a
-cycle always finds room.
+31:26 of the hit word are not registered. Ready is a flop that takes the AND
+of the four slices' room flags for the stream (section Write-port
+arbitration), so a stream is held at the pins and nowhere inside the block.
 
-Each router stage is a two-entry register whose ready comes from a flop. Step
-1 computes a slice-3 flag for the north-bound word, which travels with it, so
-step 2 needs no compare. Step 2 also registers the south pair's paths, so
-that every slice sees its hits three top flops after the pins. A hit with a
-wire above 95 is taken and dropped at step 1 and never blocks the stream.
+Each router stage is a plain register. Step 1 computes a slice-3 flag for the
+north-bound word, which travels with it, so step 2 needs no compare. Step 2
+also registers the south pair's paths, so that every slice sees its hits
+three top flops after the pins. A hit with a wire above 95 is dropped at
+step 1.
 
 Crossing-number pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -627,8 +668,8 @@ set.
      - hit or marker dropped
      - ``DROPPED_FULL``
      - 3
-   * - overlap FIFO overflow
-     - overlap word dropped
+   * - ingest queue full, or a second word reaching a path in one cycle
+     - word dropped
      - ``DROPPED_OTHER``
      - 4
    * - single error on a hit buffer read
@@ -663,10 +704,12 @@ set.
 ``HITS_DIRECT`` and ``HITS_OVERLAP`` count records written into a hit buffer,
 so a hit dropped for any of the reasons above is not among them.
 
-In one cycle a superlayer path can drop a word from each of its two overlap
-FIFOs and a hit at its lookup (a wire out of range or a table double error).
-``DROPPED_OTHER`` counts all of them, up to three a cycle for each
-superlayer, so no drop is ever lost from the count.
+In one cycle a superlayer path can drop words as they reach its queue (a wire
+out of range, a full queue, or every word after the first of the cycle) and a
+hit at its lookup (a table double error). ``DROPPED_OTHER`` counts all of
+them, up to three a cycle for each superlayer. Only three words reaching one
+path in the same cycle, which the block's own routing never sends, can bring
+a fourth drop that the count misses.
 
 Throughput and latency
 ----------------------
@@ -699,7 +742,7 @@ step                                                        cycles
 ========================================================== ========
 hit input, router steps 1 and 2                             3
 slice input register                                        1
-allowance, to the marker token entering ingest              10
+closing crossing number to the marker's issue               3
 ingest: issue, table data, offset, correction, encode,      6
 buffer write
 hit buffer read ahead, decode, seeder input buffer          4
@@ -707,15 +750,13 @@ seeder: planning and four evaluation stages, hand-off       6
 three fit passes                                            48
 segment queue to the slice port                             2
 pair link, merge, duplicate cancel, sort, output register   7
-total (margin included)                                     88
+total, as measured                                          81
 ========================================================== ========
 
-The plan gave the allowance 12 cycles and the seeder 4, with 6 cycles of
-margin. The front end and the seeder as built take 8 cycles more than their
-rows, so the allowance was cut from 12 to 10 cycles, which still covers the
-overlap hop with five cycles to spare. The testbench's latency run measures 88
-cycles, exactly the bound, so there is no margin left (sign-off figure
-``bench_latency_cycles`` in ``signoff_bxid_10``). Rows in this table that the
+The marker follows the window's last hit through the ingest queue, so it is
+issued 3 cycles after the closing crossing number reaches the slice input
+register. The testbench's latency
+run measures 81 cycles, 7 under the bound. Rows in this table that the
 pipeline shares (the hit buffer read ahead overlaps the marker's own write)
 are counted once, as measured.
 
@@ -1932,7 +1973,7 @@ run                         result
 
 The sign-off command's runs of both levels and the project's own
 measurements are listed in the README with their figures. The reference
-model does not simulate overlap FIFO overflow, full hit buffers or the
+model does not simulate ingest queue overflow, full hit buffers or the
 scrubber cycle by cycle. Its cases keep each hit between the first cycle of
 its crossing and the first cycle of the next, start the crossing bus more
 than 64 crossings from 0, and put injected table errors on wires that no hit
