@@ -202,10 +202,11 @@ Slice front end
 Write-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each superlayer path has one queue of 10 entries in front of the write port
-into its hit buffer. A direct hit reaches the queue through two registers
-after the slice port, and a neighbour's copy through the sender's link flop
-and the arrival flop, so both arrive two cycles after their own slice port,
+Each superlayer path has one queue of 11 entries in front of the write port
+into its hit buffer. Every hit first enters the slice input register. A
+direct hit then reaches the queue through two more registers, and a
+neighbour's copy through the sender's link flop and the arrival flop, so both
+arrive three cycles after their own slice port,
 in the same cycle as the token of the crossing number that came with them.
 Each input stream carries at most one hit a cycle, and every route from the
 pins has the same delay, so at most one word reaches a path in a cycle.
@@ -225,7 +226,7 @@ while its queue of that superlayer holds at most ``R = 2`` entries after the
 current cycle, and ``hit_input`` takes a hit at the pins only while the flags
 of all four slices are high. A neighbour's copy comes only from a hit taken
 there, so the flags bound every queue. A flag set in cycle ``c`` lets a hit
-reach the queue in cycle ``c + 7``:
+reach the queue in cycle ``c + 8``:
 
 ===== ======================================================
 cycle step
@@ -236,12 +237,13 @@ c+2   hit taken at the pins
 c+3   pin register
 c+4   router step 1
 c+5   router step 2, at the slice port
-c+6   slice input register, or the sender's link flop
-c+7   second register, or the arrival flop, into the queue
+c+6   slice input register
+c+7   second register, or the sender's link flop
+c+8   third register, or the arrival flop, into the queue
 ===== ======================================================
 
-Up to seven words can thus reach the queue after the last count the flag saw,
-and a restart can add one token entry, so the depth is ``R + 8``. The write
+Up to eight words can thus reach the queue after the last count the flag saw,
+and a restart can add one token entry, so the depth is ``R + 9``. The write
 port takes about 0.6 hits a cycle at the default settings, because every
 crossing takes a cycle for its marker and every 16th cycle is a table slot. A
 heavier load on one path holds its stream at the pins, and no word that was
@@ -593,7 +595,8 @@ Crossing-number pipeline
 
 ``crossing_input`` delays the crossing number by exactly three flops: the pin
 register, one stage and one copy for each slice, placed beside that slice's
-pins. The slice's own input register makes four, the same as the hit path.
+pins. The slice's own input register makes four, the same as the hit path,
+and both take two more registers in the slice before a hit meets its token.
 These flops have no reset.
 
 Pair link

@@ -88,10 +88,10 @@ set unit_regions {
 # pipeline flops, each beside the slice pins that it drives. A pair of
 # slices faces across the channel, so its pins stand at the same height.
 set channel_regions {
-  south_hits {u_slice0 u_slice1} {hit0_* hit1_*} {u_hit_router/*g_south*u_step2/*}
+  south_hits {u_slice0 u_slice1} {hit0_* hit1_*} {u_hit_router/*g_south*step2_*}
   south_middle {u_slice0 u_slice1} {crossing_number* rst_n} {}
   north_middle {u_slice2 u_slice3} {crossing_number* rst_n} {}
-  north_hits {u_slice2 u_slice3} {hit0_* hit1_*} {u_hit_router/*g_north*u_step2/*}
+  north_hits {u_slice2 u_slice3} {hit0_* hit1_*} {u_hit_router/*g_north*step2_*}
 }
 # The AXI slave and the bridge may also use the horizontal channel's west
 # arm, up to this distance from the vertical channel. In the narrow west

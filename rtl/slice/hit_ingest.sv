@@ -1,13 +1,13 @@
 // Hit ingest for both superlayer paths of the slice.
 // Each path keeps one queue in arrival order. Direct hits and the neighbours'
-// copies reach it two cycles after their slice port, together with the window
+// copies reach it three cycles after their slice port, together with the window
 // token of that cycle's crossing number, and a token goes behind the hit of
 // its own cycle. The write port takes the head into a six-stage pipeline:
 // issue with the table lookup, table data register, offset decode, time
 // correction, late check and encoding, and the buffer write. A token sets the
 // last closed window as it passes the late check.
 module hit_ingest #(
-  parameter int DEPTH = 10,
+  parameter int DEPTH = 11,
   parameter int ROOM = 2
 ) (
   input  logic        clk,
@@ -98,8 +98,6 @@ module hit_ingest #(
     return {local_wire[5], hit[25:24], local_wire[4:0], hit[16:0]};
   endfunction
 
-  assign copy_data = hit_data;
-
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
@@ -109,29 +107,50 @@ module hit_ingest #(
 
   for (genvar p = 0; p < 2; p++) begin : g_path
 
-    // direct hits, two registers to meet the neighbours' copies
+    // slice input register
+    // The port goes straight into a flop, because the hit arrives late from
+    // the top and the boundary compare would not fit behind it.
+    logic        port_valid;
+    logic [25:0] port_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        port_valid <= 1'b0;
+      end else begin
+        port_valid <= hit_valid[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit_valid[p]) begin
+        port_data <= hit_data[26*p +: 26];
+      end
+    end
+
+    // direct hits, two more registers to meet the neighbours' copies
     logic [5:0]  in_local;
     logic [1:0]  in_boundary;
     logic [1:0]  direct_valid;
     logic [24:0] direct_word [2];
 
     // boundary flags: [0] wires to the lower neighbour, [1] to the higher
-    assign in_local = local_of(hit_data[26*p+17 +: 7], wire_base);
+    assign in_local = local_of(port_data[23:17], wire_base);
     assign in_boundary = {in_local[5] && in_local[4:1] == 4'd12, in_local[5] && in_local[4:1] == 4'd1};
-    assign copy_lower[p] = hit_valid[p] && in_boundary[0];
-    assign copy_higher[p] = hit_valid[p] && in_boundary[1];
+    assign copy_lower[p] = port_valid && in_boundary[0];
+    assign copy_higher[p] = port_valid && in_boundary[1];
+    assign copy_data[26*p +: 26] = port_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         direct_valid <= '0;
       end else begin
-        direct_valid <= {direct_valid[0], hit_valid[p]};
+        direct_valid <= {direct_valid[0], port_valid};
       end
     end
 
     always_ff @(posedge clk) begin
-      if (hit_valid[p]) begin
-        direct_word[0] <= {in_local[5], hit_data[26*p+24 +: 2], in_local[4:0], hit_data[26*p +: 17]};
+      if (port_valid) begin
+        direct_word[0] <= {in_local[5], port_data[25:24], in_local[4:0], port_data[16:0]};
       end
       if (direct_valid[0]) begin
         direct_word[1] <= direct_word[0];

@@ -1,7 +1,7 @@
 // Overlap links to the neighbouring slices.
-// A direct hit on the two boundary wires of a side is sent from flops in the
-// cycle after it reaches the slice port, and words from the neighbours are
-// registered on arrival, so a copy reaches the neighbour's ingest two cycles
+// A direct hit on the two boundary wires of a side is sent from flops two
+// cycles after it reaches the slice port, and words from the neighbours are
+// registered on arrival, so a copy reaches the neighbour's ingest three cycles
 // after the sender's port. The receiving ingest recomputes the local wire.
 module overlap_link (
   input  logic        clk,

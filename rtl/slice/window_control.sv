@@ -1,6 +1,6 @@
 // Crossing windows of the slice.
 // Every change of the crossing number at the slice port gives at most one
-// token, two cycles later, in the same cycle as the hits that reached the
+// token, three cycles later, in the same cycle as the hits that reached the
 // port together with that crossing number. The token carries the last window
 // that the change closes, so a step of several crossings gives one marker. The
 // first value after reset gives a silent token that only sets the last closed
@@ -46,21 +46,26 @@ module window_control (
     return step > MAX_STEP && step < CROSSINGS - MAX_STEP;
   endfunction
 
-  // slice input register and the value before it
+  // slice input register, a second stage to match the hits, and the value before it
+  logic [11:0] bus_in;
   logic [11:0] bus_now;
   logic [11:0] bus_before;
+  logic        bus_in_known;
   logic        bus_known;
 
   always_ff @(posedge clk) begin
-    bus_now <= crossing_number;
+    bus_in <= crossing_number;
+    bus_now <= bus_in;
     bus_before <= bus_now;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bus_in_known <= 1'b0;
       bus_known <= 1'b0;
     end else begin
-      bus_known <= 1'b1;
+      bus_in_known <= 1'b1;
+      bus_known <= bus_in_known;
     end
   end
 

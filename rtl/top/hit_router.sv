@@ -66,40 +66,53 @@ module hit_router (
     end
 
     // Step 2
+    // The step's flops are named in the generate blocks, where the layout
+    // finds them to place each one in the vertical channel beside its slice.
     for (genvar s = 0; s < 2; s++) begin : g_south
+      logic        step2_valid;
+      logic [25:0] step2_data;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          slice_valid[sl][s] <= 1'b0;
+          step2_valid <= 1'b0;
         end else begin
-          slice_valid[sl][s] <= south_valid[s];
+          step2_valid <= south_valid[s];
         end
       end
 
       always_ff @(posedge clk) begin
         if (south_valid[s]) begin
-          slice_data[sl][26*s +: 26] <= south_data[s];
+          step2_data <= south_data[s];
         end
       end
+
+      assign slice_valid[sl][s] = step2_valid;
+      assign slice_data[sl][26*s +: 26] = step2_data;
     end
 
     for (genvar s = 2; s < 4; s++) begin : g_north
-      logic take;
+      logic        take;
+      logic        step2_valid;
+      logic [25:0] step2_data;
 
       assign take = north_valid & (north_data[26] == (s == 3));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          slice_valid[sl][s] <= 1'b0;
+          step2_valid <= 1'b0;
         end else begin
-          slice_valid[sl][s] <= take;
+          step2_valid <= take;
         end
       end
 
       always_ff @(posedge clk) begin
         if (take) begin
-          slice_data[sl][26*s +: 26] <= north_data[25:0];
+          step2_data <= north_data[25:0];
         end
       end
+
+      assign slice_valid[sl][s] = step2_valid;
+      assign slice_data[sl][26*s +: 26] = step2_data;
     end
   end
 
