@@ -192,7 +192,7 @@ override. In the table, ``hit*`` stands for ``hit0`` and ``hit1``.
    * - ``hit*_ready``
      - out
      - 1
-     - room flag, high while the stream's ingest queue holds at most two entries; the slice takes every valid word
+     - room flag, high while the stream's ingest queue holds at most eight entries; the slice takes every valid word
    * - ``row_in_valid``, ``row_in_data``
      - in
      - 2, 52
@@ -453,7 +453,7 @@ Where requests meet
    * - window token and hit for one write port in one cycle
      - the hit is written first, then the marker
    * - direct hits and overlap copies for one write port
-     - written in the order in which their hits were taken at the pins, at most one a cycle, and a queue of more than two entries holds the stream at the pins (``hit*_ready`` low)
+     - written in the order in which their hits were taken at the pins, at most one a cycle, and a queue of more than eight entries holds the stream at the pins (``hit*_ready`` low)
    * - hit at a full hit buffer
      - dropped and counted, and a marker dropped the same way is covered by the next marker, which closes every window up to its own
    * - counter event in the cycle of a clearing write

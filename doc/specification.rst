@@ -202,7 +202,7 @@ Slice front end
 Write-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each superlayer path has one queue of 11 entries in front of the write port
+Each superlayer path has one queue of 17 entries in front of the write port
 into its hit buffer. Every hit first enters the slice input register. A
 direct hit then reaches the queue through two more registers, and a
 neighbour's copy through the sender's link flop and the arrival flop, so both
@@ -222,7 +222,7 @@ the pipeline, except in a table slot, and writes a token at the head as a
 marker in any cycle.
 
 The slice takes every valid word. Its ``hit*_ready`` is a room flag, high
-while its queue of that superlayer holds at most ``R = 2`` entries after the
+while its queue of that superlayer holds at most ``R = 8`` entries after the
 current cycle, and ``hit_input`` takes a hit at the pins only while the flags
 of all four slices are high. A neighbour's copy comes only from a hit taken
 there, so the flags bound every queue. A flag set in cycle ``c`` lets a hit
@@ -243,7 +243,9 @@ c+8   third register, or the arrival flop, into the queue
 ===== ======================================================
 
 Up to eight words can thus reach the queue after the last count the flag saw,
-and a restart can add one token entry, so the depth is ``R + 9``. The write
+and a restart can add one token entry, so the depth is ``R + 9``. ``R`` is
+set so that a burst of a hit a cycle on both sides of a boundary, with the
+markers and table slots that come with it, finds the stream still open. The write
 port takes about 0.6 hits a cycle at the default settings, because every
 crossing takes a cycle for its marker and every 16th cycle is a table slot. A
 heavier load on one path holds its stream at the pins, and no word that was

@@ -7,8 +7,8 @@
 // correction, late check and encoding, and the buffer write. A token sets the
 // last closed window as it passes the late check.
 module hit_ingest #(
-  parameter int DEPTH = 11,
-  parameter int ROOM = 2
+  parameter int DEPTH = 17,
+  parameter int ROOM = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
