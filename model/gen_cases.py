@@ -29,19 +29,6 @@ ENVELOPE_GAP = 300
 ENVELOPE_READ_AHEAD = 100
 ENVELOPE_SLICE = 1
 
-# Latency budget in core cycles, in pipeline order
-LATENCY_BUDGET = (
-    ("top input, router", 3),
-    ("slice input register", 1),
-    ("ingest", 4),
-    ("window allowance", 12),
-    ("seeder", 4),
-    ("three fit passes", 48),
-    ("segment queue", 2),
-    ("pair link, merge, output", 7),
-)
-
-
 def first_cycle(crossing):
     """First cycle showing a crossing, counted from the case start (steps of 3, 3, 4 cycles)."""
     return 10 * (crossing // 3) + (0, 3, 6)[crossing % 3]
@@ -420,39 +407,52 @@ def case_backpressure(seed):
     return case
 
 
+def latency_track(case, rng, s, crossing):
+    """A track of eight hits in slice s that the lanes accept after exactly two refits.
+
+    Two hits outside the first mean-timer triple are moved by up to 200 counts.
+    The second refit drops the worse one, and the third pass fits when the
+    other one was moved by a few counts only.
+    """
+    for _ in range(20000):
+        fine = rng.randint(4, 27)
+        x0, slope = random_track(rng, 24 * s + 6, 24 * s + 19, 30)
+        hits = case.track_hits(crossing, fine, x0, slope)
+        if len(hits) != 8 or not case.muon_usable(hits, crossing, 500):
+            continue
+        if not all(24 * s + 6 <= wire <= 24 * s + 19 for _, wire, _ in hits):
+            continue
+        for index, least in zip(rng.sample(range(3, 8), 2), (20, 1)):
+            layer, wire, counts = hits[index]
+            hits[index] = (layer, wire, counts + rng.choice((-1, 1)) * rng.randint(least, 200))
+        if any(not 0 <= counts - 32 * crossing <= 500 for _, _, counts in hits):
+            continue
+        outcome = preview_fit(s, crossing, hits)
+        if outcome.passes == 3 and outcome.accepted:
+            return hits
+    raise PlacementError(f"no latency track for slice {s}")
+
+
 def case_latency(seed):
     case = Case("latency", seed, 1200, [
-        "One muon whose candidate needs exactly two refits, with no other traffic.",
+        "One track in each slice, 60 crossings apart, whose candidate needs exactly two",
+        "refits, with no other traffic. Seven hits of each track are presented early and",
+        "the hit with the latest crossing in the first cycle that shows the crossing",
+        "number closing the track's window.",
     ])
     rng = case.rng
-    crossing = 30
-    closing = first_cycle(crossing + WINDOW_LENGTH)
-    for _ in range(5000):
-        fine = rng.randint(4, 27)
-        x0, slope = random_track(rng, 30, 42, 330)
-        hits = case.track_hits(crossing, fine, x0, slope)
-        if len(hits) < 7 or not case.muon_usable(hits, crossing, 520):
-            continue
-        trial = Case("trial", 0, case.start, [])
-        try:
-            trial.place_muon(crossing, fine, x0, slope, exact_last=closing)
-        except PlacementError:
-            continue
-        block = model.run_case(trial.setup_writes(), trial.cycles())
-        fits = [fit for s in block.slices for fit in s.fits]
-        if len(fits) == 1 and fits[0][2].passes == 3 and fits[0][2].accepted and len(block.segments) == 1:
-            case.place_muon(crossing, fine, x0, slope, exact_last=closing)
-            break
-    else:
-        raise PlacementError("no latency track found")
-    budget = sum(cycles for _, cycles in LATENCY_BUDGET)
-    case.latency_budget = budget
-    case.notes += [
-        f"last hit presented in cycle {closing}, together with crossing number "
-        f"{(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}, which closes window "
-        f"{(case.start + crossing) % model.CROSSINGS}",
-        f"budgeted latency {budget} cycles, segment expected at the north pins in cycle {closing + budget}",
-    ]
+    for s in range(model.SLICES):
+        crossing = 30 + 60 * s
+        closing = first_cycle(crossing + WINDOW_LENGTH)
+        hits = sorted(latency_track(case, rng, s, crossing), key=lambda hit: hit[2])
+        for index, (layer, wire, counts) in enumerate(hits[:-1]):
+            case.place_hit(layer, wire, counts, exact=first_cycle(crossing) + index)
+        layer, wire, counts = hits[-1]
+        case.place_hit(layer, wire, counts, exact=closing)
+        case.notes.append(
+            f"slice {s}: last hit (layer {layer}, wire {wire}) presented in cycle {closing} with crossing "
+            f"number {(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}, which closes window "
+            f"{(case.start + crossing) % model.CROSSINGS}")
     return case
 
 
@@ -926,8 +926,6 @@ def main(argv):
         if hasattr(case, "phases"):
             write_phases(case, args.out)
         print(case.summary())
-        if hasattr(case, "latency_budget"):
-            print(f"{name}: {case.notes[-2]}; {case.notes[-1]}")
     return 1 if failures else 0
 
 

@@ -268,6 +268,7 @@ module bxid_tb;
   logic [31:0] queue1 [$];
   int hits_taken = 0;
   longint last_hit_edge = -1;
+  longint hit_edges [$];
   longint bus_first_edge [ORBIT];
 
   initial begin : player
@@ -278,11 +279,13 @@ module bxid_tb;
         void'(queue0.pop_front());
         hits_taken++;
         last_hit_edge = edge_count;
+        hit_edges.push_back(edge_count);
       end
       if (hit1_valid && snap_hit1_ready) begin
         void'(queue1.pop_front());
         hits_taken++;
         last_hit_edge = edge_count;
+        hit_edges.push_back(edge_count);
       end
       #(output_delay);
       if (playing && play_index < stim_groups) begin
@@ -941,25 +944,52 @@ module bxid_tb;
     measure_throughput();
   endtask
 
+  // One track in each slice, each window closing long after the previous
+  // segment left. A segment's latency counts from the later of the cycle that
+  // first showed its closing crossing number and its last hit's handshake.
+  localparam int LATENCY_BOUND = 88;
+
   task automatic run_latency();
     int window;
-    longint start_edge;
+    int slice;
+    int latency;
+    int worst;
+    int slice_latency [4] = '{-1, -1, -1, -1};
     longint close_edge;
+    longint start_edge;
     load_case(case_name);
+    hit_edges.delete();
     run_case();
-    if (expected_count < 1 || seg_edge.size() < 1) begin
-      fail("latency case produced no segment");
+    if (seg_edge.size() != 4) begin
+      fail($sformatf("latency case gave %0d segments, expected one for each slice", seg_edge.size()));
       return;
     end
-    window = int'(seg_words[0][11:0]);
-    close_edge = bus_first_edge[(window + window_length) % ORBIT];
-    start_edge = last_hit_edge > close_edge ? last_hit_edge : close_edge;
-    $display("latency: last hit in cycle %0d, crossing %0d first shown in cycle %0d, segment in cycle %0d",
-             last_hit_edge, (window + window_length) % ORBIT, close_edge, seg_edge[0]);
-    if (close_edge < 0 || last_hit_edge < 0)
-      fail("latency case has no closing crossing number or no hit");
-    else
-      $display("FIGURE latency_cycles %0d", seg_edge[0] - start_edge);
+    worst = 0;
+    foreach (seg_edge[i]) begin
+      window = int'(seg_words[i][11:0]);
+      slice = int'(seg_words[i][34:19]) / 12288;
+      close_edge = bus_first_edge[(window + window_length) % ORBIT];
+      start_edge = close_edge;
+      foreach (hit_edges[j])
+        if (hit_edges[j] > start_edge && hit_edges[j] < seg_edge[i])
+          start_edge = hit_edges[j];
+      if (close_edge < 0 || slice > 3) begin
+        fail($sformatf("segment %s has no closing crossing number or no slice", segment_text(seg_words[i])));
+        continue;
+      end
+      latency = int'(seg_edge[i] - start_edge);
+      slice_latency[slice] = latency;
+      $display("latency slice %0d: crossing %0d first shown in cycle %0d, last hit in cycle %0d, segment in cycle %0d, %0d cycles",
+               slice, (window + window_length) % ORBIT, close_edge, start_edge, seg_edge[i], latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    foreach (slice_latency[i])
+      if (slice_latency[i] < 0)
+        fail($sformatf("latency case gave no segment in slice %0d", i));
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles in the worst slice, bound %0d", worst, LATENCY_BOUND));
   endtask
 
   task automatic run_overlap();
