@@ -1649,13 +1649,15 @@ module bxid_tb;
       fail($sformatf("irq is %b %s", irq, what));
   endtask
 
-  // Injects an error into the first write of a hit buffer or of the table,
-  // sends one six-layer track and checks what became of it.
-  task automatic buffer_error(int slice, int buffer, bit double_error);
+  // Injects an error into the first write of a hit buffer, sends one six-layer
+  // track and checks what became of it. A record that can't be corrected is
+  // discarded, so the track keeps five layers and forms no candidate.
+  task automatic buffer_error(int slice, int buffer, logic [29:0] mask, bit uncorrectable, bit alert_check);
     int segments_before;
     logic [31:0] data;
     clear_counters(slice);
-    slice_write(slice, INJECT_MASK, double_error ? 32'h0000_0810 : 32'h0000_0010);
+    slice_write(slice, ERR_STATUS, 32'h3F);
+    slice_write(slice, INJECT_MASK, 32'(mask));
     slice_write(slice, INJECT_ARM, 32'(1 << buffer));
     slice_expect(slice, INJECT_ARM, 32'(1 << buffer));
     segments_before = seg_count;
@@ -1663,18 +1665,18 @@ module bxid_tb;
     slice_expect(slice, INJECT_ARM, 32'h0);
     close_windows();
     slice_expect(slice, HITS_DIRECT, 32'd6);
-    slice_expect(slice, BUF_SINGLE, double_error ? 32'd0 : 32'd1);
-    slice_expect(slice, BUF_DOUBLE, double_error ? 32'd1 : 32'd0);
-    slice_expect(slice, CANDIDATES, double_error ? 32'd0 : 32'd1);
-    slice_expect(slice, SEGMENTS, double_error ? 32'd0 : 32'd1);
-    if (seg_count - segments_before != (double_error ? 0 : 1))
-      fail($sformatf("buffer %0d error: %0d segments out", buffer, seg_count - segments_before));
-    if (double_error) begin
-      slice_read(slice, ERR_STATUS, data);
-      if (data[0] !== 1'b1)
-        fail($sformatf("ERR_STATUS %h after a buffer double error", data));
+    slice_expect(slice, BUF_SINGLE, uncorrectable ? 32'd0 : 32'd1);
+    slice_expect(slice, BUF_DOUBLE, uncorrectable ? 32'd1 : 32'd0);
+    slice_expect(slice, CANDIDATES, uncorrectable ? 32'd0 : 32'd1);
+    slice_expect(slice, SEGMENTS, uncorrectable ? 32'd0 : 32'd1);
+    if (seg_count - segments_before != (uncorrectable ? 0 : 1))
+      fail($sformatf("buffer %0d mask %h: %0d segments out", buffer, mask, seg_count - segments_before));
+    slice_read(slice, ERR_STATUS, data);
+    if (data[0] !== uncorrectable)
+      fail($sformatf("ERR_STATUS %h after buffer %0d mask %h", data, buffer, mask));
+    if (uncorrectable && alert_check)
       check_alert(slice);
-    end
+    slice_write(slice, ERR_STATUS, 32'h3F);
   endtask
 
   // alert reaches IRQ_STATUS and irq only when enabled, and clears with ERR_STATUS
@@ -1712,6 +1714,9 @@ module bxid_tb;
       slice_expect(slice, TABLE_SINGLE, 32'h0);
   endtask
 
+  // data bits 3, 7, 14; 0, 4, 14; 2, 9, 16; 1, 10, 15; bit 2 with check bits 3 and 4
+  logic [29:0] outside_masks [5] = '{30'h0000_4088, 30'h0000_4011, 30'h0001_0204, 30'h0000_8402, 30'h1800_0004};
+
   task automatic run_ecc();
     int slice;
     int segments_before;
@@ -1731,11 +1736,17 @@ module bxid_tb;
     end
     write_track_offsets(slice);
 
-    // hit buffers
-    buffer_error(slice, 0, 1'b0);
-    buffer_error(slice, 0, 1'b1);
-    buffer_error(slice, 1, 1'b0);
-    buffer_error(slice, 1, 1'b1);
+    // hit buffers: a single error, then a double one
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      buffer_error(slice, buffer, 30'h0000_0010, 1'b0, 1'b0);
+      buffer_error(slice, buffer, 30'h0000_0810, 1'b1, 1'b1);
+    end
+
+    // Three flips whose syndrome is 30 or 31, beyond the 29 positions of the
+    // code, with odd parity. Such a read is uncorrectable.
+    for (int buffer = 0; buffer < 2; buffer++)
+      foreach (outside_masks[i])
+        buffer_error(slice, buffer, outside_masks[i], 1'b1, 1'b0);
 
     // single error in a table entry: corrected on lookup and on a register read
     clear_counters(slice);
