@@ -33,7 +33,9 @@ the result depends on any of them.
 Where the interface leaves a choice open, the model takes these:
 
 * The seeder evaluates only the window of the first marker it sees after
-  reset, and from then on every window up to each new marker.
+  reset, and from then on every window up to each new marker. A step of the
+  crossing number by more than 64 crossings restarts the seeder in the same
+  way, so the windows that the step skipped are never evaluated.
 * A direct hit on a boundary wire is copied to the neighbour as soon as ingest
   takes it, whether or not it is later dropped in its own slice.
 * ``HITS_DIRECT`` and ``HITS_OVERLAP`` count records written to a hit buffer.
@@ -300,6 +302,9 @@ class Seeder:
 
     def push(self, sl, word):
         self.streams[sl].append(word)
+
+    def restart(self):
+        self.next_window = None
 
     def insert(self, layer, lw, time):
         entries = self.registers[layer]
@@ -767,6 +772,8 @@ class Block:
 
     def _close(self, old_bus, new_bus, last_closed, length):
         if abs(wrap_diff(new_bus, old_bus)) > 64:
+            for item in self.slices:
+                item.seeder.restart()
             return (new_bus - length) % CROSSINGS
         target = (new_bus - length) % CROSSINGS
         while wrap_diff(target, last_closed) > 0:

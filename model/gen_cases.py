@@ -83,6 +83,9 @@ class Case:
     def word_time(self, counts):
         return (32 * self.start + counts) % model.M
 
+    def window(self, crossing):
+        return (self.start + crossing) % model.CROSSINGS
+
     # stimulus
 
     def offset(self, layer, wire):
@@ -259,7 +262,7 @@ class Case:
         missing = []
         for crossing, _, x0, _ in self.muons:
             owner = min(3, max(0, int(x0 // (24 * 1024))))
-            if (owner, (self.start + crossing) % model.CROSSINGS) not in accepted:
+            if (owner, self.window(crossing)) not in accepted:
                 missing.append(f"muon at crossing {crossing} not accepted")
         return missing
 
@@ -545,6 +548,74 @@ def case_wrap(seed):
             pass
     case.notes.append(f"{crossed} single hits in crossing 3563 whose raw time lies after the step to 0")
     case.notes.append(f"the bus steps from 3563 to 0 in cycle {first_cycle(wrap)}")
+    return case
+
+
+class SteppedCase(Case):
+    """A case whose crossing bus steps by more than 64 crossings at given crossings.
+
+    Crossings are counted on without a break, as in every case, and the bus
+    shows crossing ``c`` as ``start + c`` plus the steps taken up to ``c``. A
+    step to the bus value ``v`` at crossing ``c`` makes the bus jump from its
+    last value straight to ``v`` in the first cycle of ``c``.
+    """
+
+    def __init__(self, name, seed, start, description):
+        super().__init__(name, seed, start, description)
+        self.steps = []
+
+    def step_to(self, crossing, bus):
+        self.steps.append((crossing, (bus - self.start - crossing - self.shift(crossing - 1)) % model.CROSSINGS))
+
+    def shift(self, crossing):
+        return sum(amount for first, amount in self.steps if first <= crossing)
+
+    def bus(self, cycle):
+        crossing = self.crossing_at(cycle)
+        return (self.start + crossing + self.shift(crossing)) % model.CROSSINGS
+
+    def word_time(self, counts):
+        return (32 * (self.start + self.shift(counts >> 5)) + counts) % model.M
+
+    def window(self, crossing):
+        return (self.start + crossing + self.shift(crossing)) % model.CROSSINGS
+
+
+# Steps of the restart case, from the bus value last shown, in crossings
+RESTART_STEPS = (-250, 1029, -400, 1704, -100, -200, 900, 1750, 1400)
+
+
+def case_restart(seed):
+    case = SteppedCase("restart", seed, 600, [
+        "Restarts of the crossing sequence: the bus steps back by 100 to 400 crossings and",
+        "ahead by 900 to 1750 in one cycle, once each way through the top of the orbit, and",
+        "then advances normally. Six clean tracks follow every step, one every 20 crossings,",
+        "from 20 crossings after a step back and from 25 after a step ahead, in slices 0 to 3",
+        "in turn. Each restart starts the windows and the seeder as after a reset, so the",
+        "skipped windows are not evaluated and every track gives its segment.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for index in range(3):
+        add_muon(case, rng, 10 + 20 * index, 24 * index + 4, 24 * index + 19, 120)
+    crossing = 110
+    for size in RESTART_STEPS:
+        before = case.window(crossing - 1)
+        value = (before + size) % model.CROSSINGS
+        case.step_to(crossing, value)
+        through_top = (value < before) != (size < 0)
+        first = crossing + (20 if size < 0 else 25)
+        for index in range(6):
+            s = index % model.SLICES
+            add_muon(case, rng, first + 20 * index, 24 * s + 4, 24 * s + 19, 120)
+        case.notes.append(f"cycle {case.first_cycle(crossing)}: bus {before} to {value}"
+                          f"{' through the top' if through_top else ''}, tracks in windows "
+                          f"{case.window(first)} to {case.window(first + 100)}")
+        crossing = first + 100 + 60
+    case.last_crossing = max(case.last_crossing, crossing)
     return case
 
 
@@ -893,7 +964,7 @@ def write_phases(case, folder):
 CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
     case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
-    case_envelope_on, case_envelope_off,
+    case_envelope_on, case_envelope_off, case_restart,
 )
 
 

@@ -1204,9 +1204,8 @@ module bxid_tb;
   endtask
 
   // A forward bus step of more than 64 crossings restarts every window control
-  // without markers. The first marker after it makes each seeder evaluate every
-  // window from where it stood, in one run, so WINDOWS counts every crossing
-  // that the bus went through.
+  // and seeder as after reset. The first marker after it is evaluated alone, so
+  // WINDOWS counts only the crossings that the bus advanced after the step.
   task automatic bus_restart(int jump, int crossings);
     current_bus = int'(crossing_number);
     for (int slice = 0; slice < 4; slice++)
@@ -1218,11 +1217,13 @@ module bxid_tb;
     play();
     step(300);
     for (int slice = 0; slice < 4; slice++)
-      slice_expect(slice, WINDOWS, 32'(jump + crossings));
+      slice_expect(slice, WINDOWS, 32'(crossings));
   endtask
 
   task automatic run_wrap();
     load_case(case_name);
+    run_case(1'b1, 1'b0);
+    load_case("restart");
     run_case();
     bus_restart(100, 20);
   endtask

@@ -80,3 +80,27 @@ def test_robust_check_flags_a_hit_near_the_closing():
     moved[last] = (bus, None, None)
     moved[last + 2] = (moved[last + 2][0], hit0, hit1)
     assert model.check_robust(writes, moved, addresses)[1] != []
+
+
+def test_restart_evaluates_only_the_new_sequence():
+    writes = [(model.table_address(s, e), 0) for s in range(4) for e in range(256) if e % 32 < 28]
+
+    def run(step):
+        cycles = [(1000 + i // 3, None, None) for i in range(60)]
+        bus = (cycles[-1][0] + step) % model.CROSSINGS
+        window = (bus + 20) % model.CROSSINGS
+        words = [model.hit_word((32 * window + 5 + 256) % model.M, 36, layer % 4) for layer in range(8)]
+        for i in range(150):
+            crossing = (bus + i // 3) % model.CROSSINGS
+            group = [crossing, None, None]
+            if 3 <= i < 7:
+                group[1], group[2] = words[i - 3], words[i + 1]
+            cycles.append(tuple(group))
+        return model.run_case(writes, cycles), window
+
+    for step in (-300, -100, 900, 1750):
+        block, window = run(step)
+        fields = [model.segment_fields(word) for word in block.segments]
+        assert [(f["k"], f["n"]) for f in fields] == [(window, 8)], step
+        # 19 windows close before the step and one for each advance after it
+        assert block.slices[1].counters["WINDOWS"] == 19 + 149 // 3, step
