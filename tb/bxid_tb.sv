@@ -1220,12 +1220,85 @@ module bxid_tb;
       slice_expect(slice, WINDOWS, 32'(crossings));
   endtask
 
+  // One hit of an eight-layer vertical track 256 x-units right of wire 24s+12,
+  // so that every drift is 256 counts
+  function automatic void gen_full_track_hit(int slice, int window, int layer, int group, int tau);
+    gen_hit(layer / 4, group, hit_word(layer % 4, 24 * slice + 12, (32 * window + tau + 256) % (32 * ORBIT)));
+  endfunction
+
+  // The bus steps ahead by up to 64 crossings, which closes every window it
+  // passes, then advances normally, and window k closes three crossings (10
+  // cycles) after the step. Seven hits of a track of window k come before the
+  // step and the eighth in the first cycle of k + 17. With MIN_LAYERS at 8 the
+  // window forms its candidate only if the eighth hit is in it. The step of one
+  // crossing is the normal advance and gives the reference segment.
+  int step_sizes [10] = '{1, 2, 8, 12, 16, 24, 32, 40, 48, 64};
+
+  task automatic crossing_step(int slice);
+    int bus;
+    int window;
+    int step_group;
+    int first;
+    int found;
+    logic [31:0] late;
+    logic [51:0] reference;
+    current_bus = int'(crossing_number);
+    slice_write(slice, WINDOW, 32'h0000_1811);
+    write_ok(table_address(slice, 3, 14), 32'h0);
+    write_ok(table_address(slice, 7, 14), 32'h0);
+    write_track_offsets(slice);
+    reference = '0;
+    foreach (step_sizes[i]) begin
+      clear_counters(slice);
+      first = seg_words.size();
+      bus = current_bus;
+      window = (bus + step_sizes[i] + 3 - window_length + ORBIT) % ORBIT;
+      gen_begin();
+      gen_hold(10);
+      for (int layer = 0; layer < 7; layer++)
+        gen_full_track_hit(slice, window, layer, 1, 5);
+      step_group = gen_groups;
+      gen_group((bus + step_sizes[i]) % ORBIT);
+      gen_hold(2);
+      gen_advance(1, 3);
+      gen_advance(1, 4);
+      gen_group((current_bus + 1) % ORBIT);
+      gen_full_track_hit(slice, window, 7, step_group + 10, 5);
+      gen_hold(3);
+      gen_advance(30);
+      play_generated();
+      step(100);
+      if (hit_edges.size() == 0 || hit_edges[$] != bus_first_edge[(window + window_length) % ORBIT])
+        fail($sformatf("step of %0d crossings: the eighth hit was not taken in the first cycle of crossing %0d",
+                       step_sizes[i], (window + window_length) % ORBIT));
+      found = 0;
+      for (int j = first; j < seg_words.size(); j++)
+        if (seg_words[j][11:0] == 12'(window)) begin
+          found++;
+          if (i == 0)
+            reference = seg_words[j][63:12];
+          if (seg_words[j][55:52] != 4'd8 || seg_words[j][63:12] !== reference)
+            fail($sformatf("step of %0d crossings in slice %0d: %s", step_sizes[i], slice,
+                           segment_text(seg_words[j])));
+        end
+      slice_read(slice, LATE_HITS, late);
+      $display("step of %0d crossings in slice %0d: %0d segments of window %0d, %0d late hits",
+               step_sizes[i], slice, found, window, late);
+      if (found != 1 || late != 0)
+        fail($sformatf("step of %0d crossings in slice %0d: %0d segments of window %0d, %0d late hits",
+                       step_sizes[i], slice, found, window, late));
+    end
+    slice_write(slice, WINDOW, 32'h0000_1611);
+  endtask
+
   task automatic run_wrap();
     load_case(case_name);
     run_case(1'b1, 1'b0);
     load_case("restart");
     run_case();
     bus_restart(100, 20);
+    for (int slice = 0; slice < 4; slice++)
+      crossing_step(slice);
   endtask
 
   // The output is held until every seeder has stopped behind its full segment
