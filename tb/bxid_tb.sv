@@ -269,6 +269,12 @@ module bxid_tb;
   int hits_taken = 0;
   longint last_hit_edge = -1;
   longint hit_edges [$];
+  longint queue0_edge [$];
+  longint queue1_edge [$];
+  int delayed_hits = 0;
+  int delayed_groups [$];
+  int delayed_taken [$];
+  longint play_first_edge = 0;
   longint bus_first_edge [ORBIT];
 
   initial begin : player
@@ -277,12 +283,24 @@ module bxid_tb;
       @(posedge clk);
       if (hit0_valid && snap_hit0_ready) begin
         void'(queue0.pop_front());
+        if (queue0_edge[0] != edge_count) begin
+          delayed_hits++;
+          delayed_groups.push_back(int'(queue0_edge[0] - play_first_edge));
+          delayed_taken.push_back(int'(edge_count - play_first_edge));
+        end
+        void'(queue0_edge.pop_front());
         hits_taken++;
         last_hit_edge = edge_count;
         hit_edges.push_back(edge_count);
       end
       if (hit1_valid && snap_hit1_ready) begin
         void'(queue1.pop_front());
+        if (queue1_edge[0] != edge_count) begin
+          delayed_hits++;
+          delayed_groups.push_back(int'(queue1_edge[0] - play_first_edge));
+          delayed_taken.push_back(int'(edge_count - play_first_edge));
+        end
+        void'(queue1_edge.pop_front());
         hits_taken++;
         last_hit_edge = edge_count;
         hit_edges.push_back(edge_count);
@@ -290,13 +308,19 @@ module bxid_tb;
       #(output_delay);
       if (playing && play_index < stim_groups) begin
         base = stim_base + 5 * play_index;
+        if (play_index == 0)
+          play_first_edge = edge_count;
         crossing_number = stim[base][11:0];
         if (stim[base][11:0] < ORBIT && bus_first_edge[stim[base][11:0]] < 0)
           bus_first_edge[stim[base][11:0]] = edge_count;
-        if (stim[base + 1][0])
+        if (stim[base + 1][0]) begin
           queue0.push_back(stim[base + 2]);
-        if (stim[base + 3][0])
+          queue0_edge.push_back(edge_count);
+        end
+        if (stim[base + 3][0]) begin
           queue1.push_back(stim[base + 4]);
+          queue1_edge.push_back(edge_count);
+        end
         play_index++;
       end
       hit0_valid = queue0.size() != 0;
@@ -614,7 +638,9 @@ module bxid_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     queue0.delete();
+    queue0_edge.delete();
     queue1.delete();
+    queue1_edge.delete();
     crossing_number = 12'(current_bus);
     step(cycles);
 
@@ -992,12 +1018,135 @@ module bxid_tb;
       fail($sformatf("latency %0d cycles in the worst slice, bound %0d", worst, LATENCY_BOUND));
   endtask
 
+  // Hits on one superlayer, one a cycle, alternate between a boundary wire of
+  // the slice below the target and one of the slice above it, so both links
+  // copy into the target's path together. The stream may be held by ready,
+  // but every copy must be written.
+  task automatic overlap_load(int superlayer, int target, int hits);
+    int wires [2];
+    logic [31:0] overlap;
+    logic [31:0] dropped;
+    logic [31:0] late;
+    logic [31:0] status;
+    wires[0] = 24 * target - 2 + (hits / 16) % 2;
+    wires[1] = 24 * target + 24 + (hits / 16) % 2;
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    gen_begin();
+    gen_advance(40);
+    for (int i = 0; i < hits; i++)
+      gen_hit(superlayer, i, hit_word(i % 4, wires[i % 2], (32 * (current_bus + 10) + i % 32) % (32 * ORBIT)));
+    play_generated();
+    step(50);
+    slice_read(target, HITS_OVERLAP, overlap);
+    slice_read(target, DROPPED_OTHER, dropped);
+    slice_read(target, LATE_HITS, late);
+    slice_read(target, ERR_STATUS, status);
+    $display("overlap load in superlayer %0d on wires %0d and %0d: %0d of %0d copies written in slice %0d, %0d dropped, %0d late",
+             superlayer, wires[0], wires[1], overlap, hits, target, dropped, late);
+    if (overlap != hits || dropped != 0 || late != 0 || status[4] !== 1'b0)
+      fail($sformatf("overlap load in superlayer %0d into slice %0d: %0d of %0d copies written, %0d dropped, %0d late, ERR_STATUS %h",
+                     superlayer, target, overlap, hits, dropped, late, status));
+    slice_expect(target - 1, HITS_DIRECT, 32'((hits + 1) / 2));
+    slice_expect(target + 1, HITS_DIRECT, 32'(hits / 2));
+  endtask
+
+  // Bursts of hits on the two boundary wires of one slice at the very end of a
+  // window: in superlayer 0 eight hits of crossing k, one a cycle from 7 cycles
+  // before the first cycle that shows k + 17 to that cycle, and in superlayer 1
+  // four in the last 4 of those cycles. The copies must reach the neighbour in
+  // time. The bus takes 3 or 4 cycles a crossing at random and the bursts come
+  // 5 to 8 crossings apart, so that each burst meets the table slots and the
+  // markers in another phase. A hit that the design holds back by ready past
+  // its closing cycle may be late, but most bursts must be taken as presented.
+  localparam int MAX_BURSTS = 64;
+
+  int burst_closing [MAX_BURSTS];
+
+  task automatic boundary_bursts(int wire_number, int receiver, int bursts);
+    int sender;
+    int window;
+    int held;
+    int excused;
+    logic [31:0] direct;
+    logic [31:0] overlap;
+    logic [31:0] late;
+    logic [31:0] sender_late;
+    logic [31:0] dropped;
+    sender = wire_number / 24;
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    gen_begin();
+    gen_hold(4);
+    for (int burst = 0; burst < bursts; burst++) begin
+      gen_advance(int'($urandom_range(7, 4)), int'($urandom_range(4, 3)));
+      window = (current_bus + 1 - window_length + ORBIT) % ORBIT;
+      gen_group((current_bus + 1) % ORBIT);
+      burst_closing[burst] = gen_groups - 1;
+      for (int i = 0; i < 8; i++)
+        gen_hit(0, burst_closing[burst] - 7 + i, hit_word(i % 4, wire_number + i / 4, 32 * window + 3 * i + burst % 8));
+      for (int i = 0; i < 4; i++)
+        gen_hit(1, burst_closing[burst] - 3 + i, hit_word(i, wire_number + i % 2, 32 * window + 5 * i + burst % 8));
+    end
+    gen_advance(30);
+    delayed_groups.delete();
+    delayed_taken.delete();
+    play_generated();
+    step(50);
+
+    // Bursts with a hit taken after the cycle in which it was presented, and
+    // the hits taken after their window's closing cycle, which may be late
+    held = 0;
+    excused = 0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      bit held_burst;
+      held_burst = 1'b0;
+      foreach (delayed_groups[i])
+        if (delayed_groups[i] >= burst_closing[burst] - 7 && delayed_groups[i] <= burst_closing[burst]) begin
+          held_burst = 1'b1;
+          if (delayed_taken[i] > burst_closing[burst])
+            excused++;
+        end
+      if (held_burst)
+        held++;
+    end
+
+    slice_read(sender, HITS_DIRECT, direct);
+    slice_read(sender, LATE_HITS, sender_late);
+    slice_read(receiver, HITS_OVERLAP, overlap);
+    slice_read(receiver, LATE_HITS, late);
+    slice_read(receiver, DROPPED_OTHER, dropped);
+    $display("boundary bursts on wires %0d and %0d into slice %0d: %0d bursts, %0d held by ready with %0d hits taken after the closing cycle, %0d direct hits, %0d copies written, %0d late, %0d dropped",
+             wire_number, wire_number + 1, receiver, bursts, held, excused, direct, overlap, late, dropped);
+    if (2 * held > bursts)
+      fail($sformatf("boundary bursts on wire %0d: %0d of %0d bursts held by ready", wire_number, held, bursts));
+    if (direct + sender_late != 12 * bursts || dropped != 0 || overlap + late != 12 * bursts ||
+        late > excused || sender_late > excused)
+      fail($sformatf("boundary bursts on wires %0d and %0d into slice %0d: %0d direct and %0d late in slice %0d, %0d copies, %0d late and %0d dropped, %0d of %0d bursts held",
+                     wire_number, wire_number + 1, receiver, direct, sender_late, sender, overlap, late, dropped,
+                     held, bursts));
+  endtask
+
   task automatic run_overlap();
     load_case(case_name);
     run_case();
     for (int slice = 0; slice < 4; slice++)
       slice_expect(slice, LATE_HITS, 32'd0);
     best_two();
+    for (int boundary = 1; boundary < 4; boundary++) begin
+      boundary_bursts(24 * boundary - 2, boundary, 40);
+      boundary_bursts(24 * boundary, boundary - 1, 40);
+    end
+    for (int superlayer = 0; superlayer < 2; superlayer++)
+      for (int target = 1; target < 3; target++)
+        for (int hits = 48; hits <= 80; hits += 16)
+          overlap_load(superlayer, target, hits);
   endtask
 
   // The fit's reciprocal truncates, so a position may read a unit low
@@ -1157,13 +1306,13 @@ module bxid_tb;
 
   // A slice takes a hit on one of its boundary wires in nearly every cycle
   // and copies each to the neighbour, whose path for that superlayer loses
-  // every fourth cycle to its table slot. The neighbour's overlap queue
-  // overflows, and every copy is either written or dropped and counted.
+  // every fourth cycle to its table slot. The stream may be held by ready,
+  // but every copy must be written.
   //
   // The bus steps every three cycles until well after the source has taken
   // the last hit (about 170 cycles), so window tokens take issue cycles as
   // well. Every hit carries the crossing the bus ends on, so none is late.
-  task automatic overlap_overflow(int superlayer, int source, int target, int wire_number);
+  task automatic overlap_with_slots(int superlayer, int source, int target, int wire_number);
     int hits;
     int crossings;
     int hit_crossing;
@@ -1192,10 +1341,10 @@ module bxid_tb;
     slice_read(target, HITS_OVERLAP, overlap);
     slice_read(target, DROPPED_OTHER, dropped);
     slice_read(target, ERR_STATUS, status);
-    $display("overlap overflow in superlayer %0d on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
+    $display("overlap with a slot every 4 cycles in superlayer %0d on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
              superlayer, wire_number, direct, source, overlap, dropped, target);
-    if (direct != hits || overlap + dropped != hits || dropped == 0 || status[4] !== 1'b1)
-      fail($sformatf("overlap overflow in superlayer %0d on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
+    if (direct != hits || overlap != hits || dropped != 0 || status[4] !== 1'b0)
+      fail($sformatf("overlap with a slot every 4 cycles in superlayer %0d on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
                      superlayer, wire_number, direct, overlap, dropped, status));
     slice_expect(target, LATE_HITS, 32'h0);
     slice_write(target, ERR_STATUS, 32'h3F);
@@ -1432,8 +1581,8 @@ module bxid_tb;
     load_case(case_name);
     run_case();
     for (int superlayer = 0; superlayer < 2; superlayer++) begin
-      overlap_overflow(superlayer, 1, 0, 24);
-      overlap_overflow(superlayer, 0, 1, 22);
+      overlap_with_slots(superlayer, 1, 0, 24);
+      overlap_with_slots(superlayer, 0, 1, 22);
     end
     full_hit_buffer();
   endtask
@@ -2338,7 +2487,9 @@ module bxid_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     queue0.delete();
+    queue0_edge.delete();
     queue1.delete();
+    queue1_edge.delete();
     for (int i = 0; i < length; i++) begin
       @(posedge clk);
       if (i > 0 && snap_axi_phase !== 1'b0)
