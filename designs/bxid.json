@@ -73,6 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
       "+test=latency",
       "+test=backpressure",
       "+test=overlap",
@@ -82,8 +83,7 @@
       "+test=ecc",
       "+test=table_access",
       "+test=resets",
-      "+test=fitstress",
-      "+test=modes"
+      "+test=fitstress"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,6 +78,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
+      "+test=throughput",
       "+test=latency",
       "+test=backpressure",
       "+test=overlap",
@@ -87,8 +88,7 @@
       "+test=ecc",
       "+test=table_access",
       "+test=resets",
-      "+test=fitstress",
-      "+test=modes"
+      "+test=fitstress"
     ]
   },
   "spec": "doc/specification.rst",

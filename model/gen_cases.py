@@ -619,6 +619,120 @@ def case_restart(seed):
     return case
 
 
+# Throughput traffic: tracks per slice, crossings between them, and quiet
+# crossings in which the slice works off its backlog before the next slice
+THROUGHPUT_TRACKS = 10
+THROUGHPUT_SPACING = (17, 19)
+THROUGHPUT_GAP = 420
+THROUGHPUT_CHI2_MAX = 160
+THROUGHPUT_REFITS = 0.95
+
+
+def slice_refits(case, s):
+    """Refits per candidate of slice s in the case as it stands."""
+    block = model.run_case(case.setup_writes(), case.cycles())
+    passes = [outcome.passes for _, _, outcome in block.slices[s].fits]
+    return sum(passes) / len(passes) - 1
+
+
+def throughput_track(case, rng, s, crossing):
+    """Place the clean track that keeps the slice's refits per candidate nearest one.
+
+    Two tracks that their own window fits in one pass and two with a hit whose
+    initial laterality is wrong, which the first refit mends, are drawn, and
+    the one that leaves the slice's candidates nearest the aim is kept.
+    """
+    best = None
+    for wanted in (1, 2, 1, 2):
+        for _ in range(400):
+            fine, x0, slope = find_muon(case, rng, crossing, 24 * s + 4, 24 * s + 19, 60)
+            hits = case.track_hits(crossing, fine, x0, slope)
+            outcome = preview_fit(s, crossing, hits, THROUGHPUT_CHI2_MAX)
+            if outcome.passes == wanted and outcome.accepted:
+                break
+        else:
+            continue
+        slots = [dict(slots) for slots in case.slots]
+        muons, last = list(case.muons), case.last_crossing
+        try:
+            case.place_muon(crossing, fine, x0, slope)
+        except PlacementError:
+            continue
+        distance = abs(slice_refits(case, s) - THROUGHPUT_REFITS)
+        if best is None or distance < best[0]:
+            best = (distance, (fine, x0, slope))
+        case.slots, case.muons, case.last_crossing = slots, muons, last
+    if best is None:
+        raise PlacementError(f"no throughput track for slice {s}")
+    case.place_muon(crossing, *best[1])
+
+
+def case_throughput(seed):
+    low, high = THROUGHPUT_SPACING
+    case = Case("throughput", seed, 2400, [
+        f"Fit lanes under a backlog: with the mean-timer test off, MIN_LAYERS at 6 and",
+        f"CHI2_MAX at {THROUGHPUT_CHI2_MAX} in every slice, each slice in turn takes {THROUGHPUT_TRACKS} clean tracks with",
+        f"slopes within 60, {low} to {high} crossings apart, and nothing else. Every window that holds",
+        "six layers of a track is fitted, so candidates of one, two and three passes pile up behind",
+        "the lanes. Each track is the one of two drawn, one of them with a hit whose initial",
+        "laterality is wrong, that keeps the slice's candidates nearer one refit each on average.",
+        f"{THROUGHPUT_GAP} quiet crossings follow each slice's",
+        "tracks. The windows file lists, for each slice, its candidates in window order with",
+        "the group that first shows the closing crossing number and the passes of each.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for s in range(model.SLICES):
+        case.registers.append((model.slice_address(s, 0x01), 0x0611))
+        case.registers.append((model.slice_address(s, 0x02), THROUGHPUT_CHI2_MAX))
+    phases = []
+    crossing = 4
+    for s in range(model.SLICES):
+        first = crossing
+        for _ in range(THROUGHPUT_TRACKS):
+            throughput_track(case, rng, s, crossing)
+            crossing += rng.randint(low, high)
+        crossing += THROUGHPUT_GAP
+        phases.append((s, first, crossing))
+    case.last_crossing = max(case.last_crossing, crossing)
+    case.throughput_phases = phases
+    return case
+
+
+def throughput_windows(case):
+    """Candidates of each phase's slice, in window order, or the problems that stop the case."""
+    problems = []
+    table = []
+    for s, first, following in case.throughput_phases:
+        fits = case.block.slices[s].fits
+        windows = {case.window(crossing): crossing for crossing in range(first, following)}
+        candidates = []
+        for k, _, outcome in fits:
+            if k in windows:
+                candidates.append((case.first_cycle(windows[k] + WINDOW_LENGTH), outcome.passes))
+        if not candidates:
+            problems.append(f"slice {s} formed no candidate")
+        table.append((s, case.first_cycle(first), min(case.first_cycle(following), len(case.cycle_groups)),
+                      candidates))
+    return table, problems
+
+
+def write_windows(case, folder):
+    lines = case.header("windows")
+    lines.append("// phase count, then per phase: slice, first group, end group and candidate count,")
+    lines.append("// and per candidate the group that first shows its closing crossing and its passes")
+    lines.append(f"{len(case.window_table):08x}")
+    for s, first, end, candidates in case.window_table:
+        lines.append(f"{s:08x} {first:08x} {end:08x} {len(candidates):08x}")
+        for closing, passes in candidates:
+            lines.append(f"{closing:08x} {passes:08x}")
+    with open(os.path.join(folder, f"{case.name}.windows"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def case_ecc_buffer(seed):
     case = Case("ecc_buffer", seed, 700, [
         "Error injection into the hit buffers: slice 0 single data-bit errors in both",
@@ -964,7 +1078,7 @@ def write_phases(case, folder):
 CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
     case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
-    case_envelope_on, case_envelope_off, case_restart,
+    case_envelope_on, case_envelope_off, case_restart, case_throughput,
 )
 
 
@@ -987,6 +1101,9 @@ def main(argv):
             if hasattr(case, "phases"):
                 case.phase_table, problems = envelope_segments(case)
                 differing += problems
+            if hasattr(case, "throughput_phases"):
+                case.window_table, problems = throughput_windows(case)
+                differing += problems
             if not differing:
                 break
         else:
@@ -996,6 +1113,8 @@ def main(argv):
         case.write(args.out)
         if hasattr(case, "phases"):
             write_phases(case, args.out)
+        if hasattr(case, "throughput_phases"):
+            write_windows(case, args.out)
         print(case.summary())
     return 1 if failures else 0
 

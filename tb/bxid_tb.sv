@@ -857,11 +857,13 @@ module bxid_tb;
   //--------------------------------------------------------------------------
   // Runs
 
-  // Throughput: one slice at a time gets a six-layer track every 9 crossings,
-  // with the bus stepping every three cycles and every fourth track spoilt on
-  // layer 6 so that it needs refits. The mean-timer test is off, so every
-  // window with six layers of hits is fitted and candidates keep waiting. The
-  // counters are read twice inside that backlog.
+  // The workload's load phase, whose activity counts for power: one slice at
+  // a time gets a six-layer track every 9 crossings, with the bus stepping
+  // every three cycles and every fourth track spoilt on layer 6. The
+  // mean-timer test is off, so every window with six layers of hits is fitted
+  // and candidates keep waiting. The counters are read twice inside that
+  // backlog. Its candidates need about 0.4 refits each, so the bound on the
+  // fit interval is checked in the throughput run instead.
   task automatic measure_throughput();
     real worst;
     real interval;
@@ -959,7 +961,7 @@ module bxid_tb;
         $display("FIGURE refit_fraction %0.3f", refit_fraction);
       end
     end
-    $display("FIGURE fit_interval_cycles %0.2f", worst);
+    $display("FIGURE workload_fit_interval_cycles %0.2f", worst);
   endtask
 
   task automatic run_workload();
@@ -2590,6 +2592,185 @@ module bxid_tb;
 
 
   //--------------------------------------------------------------------------
+  // Throughput under a backlog
+
+  // A window's candidate reaches the lanes about 30 cycles after its closing
+  // crossing number is shown at the pins (router, slice input, allowance,
+  // ingest, buffer read and seeder rows of the latency budget).
+  localparam int LANE_DELAY = 30;
+  localparam int BACKLOG_LEAST = 6;
+  localparam real FIT_INTERVAL_BOUND = 8.0;
+  localparam int WINDOW_WORDS = 1 << 13;
+  localparam int MAX_SAMPLES = 1024;
+
+  logic [31:0] window_words [WINDOW_WORDS];
+  int window_phases = 0;
+
+  function automatic bit window_word_bad(int index);
+    return index >= WINDOW_WORDS || $isunknown(window_words[index]) || window_words[index] == 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic load_windows(string name);
+    int file;
+    int index;
+    string window_file;
+    window_file = {case_folder, "/", name, ".windows"};
+    file = $fopen(window_file, "r");
+    if (file == 0) begin
+      fail($sformatf("windows file %s is missing", window_file));
+      finish_run();
+    end
+    $fclose(file);
+    foreach (window_words[i])
+      window_words[i] = 32'hFFFF_FFFF;
+    $readmemh(window_file, window_words);
+    if (window_word_bad(0) || window_words[0] == 0 || window_words[0] > 4) begin
+      fail($sformatf("windows file %s could not be read", window_file));
+      finish_run();
+    end
+    window_phases = int'(window_words[0]);
+    index = 1;
+    for (int phase = 0; phase < window_phases; phase++) begin
+      if (window_word_bad(index + 3) || window_word_bad(index + 4 + 2 * int'(window_words[index + 3]) - 1)) begin
+        fail($sformatf("phase %0d of %s is cut short", phase + 1, window_file));
+        finish_run();
+      end
+      index += 4 + 2 * int'(window_words[index + 3]);
+    end
+    if (!window_word_bad(index)) begin
+      fail($sformatf("%s holds more than %0d phases", window_file, window_phases));
+      finish_run();
+    end
+  endtask
+
+  // index of a phase's record in the windows file
+  function automatic int window_phase_index(int phase);
+    int index;
+    index = 1;
+    for (int i = 0; i < phase; i++)
+      index += 4 + 2 * int'(window_words[index + 3]);
+    return index;
+  endfunction
+
+  longint sample_edge [MAX_SAMPLES];
+  int sample_candidates [MAX_SAMPLES];
+  int sample_passes [MAX_SAMPLES];
+
+  // Reads CANDIDATES and PASSES of the phase's slice back to back from the
+  // phase's first group until every candidate of the phase has finished.
+  task automatic sample_phase(int phase, output int samples);
+    int index;
+    int slice;
+    int total;
+    logic [31:0] value;
+    index = window_phase_index(phase);
+    slice = int'(window_words[index]);
+    total = int'(window_words[index + 3]);
+    samples = 0;
+    wait (play_index >= int'(window_words[index + 1]));
+    do begin
+      slice_read(slice, CANDIDATES, value);
+      sample_edge[samples] = edge_count;
+      sample_candidates[samples] = int'(value);
+      slice_read(slice, PASSES, value);
+      sample_passes[samples] = int'(value);
+      samples++;
+    end while (sample_candidates[samples - 1] < total && samples < MAX_SAMPLES &&
+               edge_count < play_first_edge + longint'(window_words[index + 2]) + 4000);
+  endtask
+
+  task automatic run_throughput();
+    int samples [4];
+    real interval [4];
+    real passes [4];
+    int mix [4][3];
+    int span_first [4];
+    int span_last [4];
+    int worst;
+    load_case(case_name);
+    load_windows(case_name);
+    reset_all();
+    apply_case_config();
+    seg_count = 0;
+    seg_edge.delete();
+    expected_index = 0;
+    compare_segments = 1'b1;
+    worst = -1;
+    fork
+      play();
+      for (int phase = 0; phase < window_phases; phase++) begin
+        int index;
+        int formed;
+        int backlog;
+        int run_first;
+        int best_length;
+        int candidates;
+        index = window_phase_index(phase);
+        sample_phase(phase, samples[phase]);
+
+        // longest run of samples in which the slice has a backlog
+        span_first[phase] = -1;
+        span_last[phase] = -1;
+        best_length = 0;
+        run_first = -1;
+        for (int i = 0; i < samples[phase]; i++) begin
+          formed = 0;
+          for (int j = 0; j < int'(window_words[index + 3]); j++)
+            if (play_first_edge + longint'(window_words[index + 4 + 2 * j]) + LANE_DELAY <= sample_edge[i])
+              formed++;
+          backlog = formed - sample_candidates[i];
+          if (backlog < BACKLOG_LEAST) begin
+            run_first = -1;
+            continue;
+          end
+          if (run_first < 0)
+            run_first = i;
+          if (i - run_first > best_length) begin
+            best_length = i - run_first;
+            span_first[phase] = run_first;
+            span_last[phase] = i;
+          end
+        end
+        if (span_first[phase] < 0) begin
+          fail($sformatf("slice %0d never had a backlog of %0d candidates", window_words[index], BACKLOG_LEAST));
+          continue;
+        end
+
+        candidates = sample_candidates[span_last[phase]] - sample_candidates[span_first[phase]];
+        interval[phase] = real'(sample_edge[span_last[phase]] - sample_edge[span_first[phase]]) / real'(candidates);
+        passes[phase] = real'(sample_passes[span_last[phase]] - sample_passes[span_first[phase]]) / real'(candidates);
+
+        // pass counts of the model's candidates, taken in window order
+        mix[phase] = '{0, 0, 0};
+        for (int j = sample_candidates[span_first[phase]]; j < sample_candidates[span_last[phase]]; j++)
+          if (window_words[index + 5 + 2 * j] >= 1 && window_words[index + 5 + 2 * j] <= 3)
+            mix[phase][window_words[index + 5 + 2 * j] - 1]++;
+        $display("throughput slice %0d: backlog from cycle %0d to %0d, %0d candidates in %0d cycles, %0.2f cycles and %0.2f passes per candidate, %0.2f refits per candidate, %0d one-pass, %0d two-pass and %0d three-pass",
+                 window_words[index], sample_edge[span_first[phase]], sample_edge[span_last[phase]], candidates,
+                 sample_edge[span_last[phase]] - sample_edge[span_first[phase]], interval[phase], passes[phase],
+                 passes[phase] - 1.0, mix[phase][0], mix[phase][1], mix[phase][2]);
+        if (worst < 0 || interval[phase] > interval[worst])
+          worst = phase;
+      end
+    join
+    step();
+    wait_hits_taken();
+    wait_segments(expected_count, 20000);
+    step(200);
+    compare_segments = 1'b0;
+    if (expected_index != expected_count)
+      fail($sformatf("%0d segments seen, %0d expected", expected_index, expected_count));
+    check_case_counters();
+    if (worst < 0)
+      return;
+    $display("FIGURE fit_interval_cycles %0.2f", interval[worst]);
+    $display("FIGURE refits_per_candidate %0.2f", passes[worst] - 1.0);
+    if (interval[worst] > FIT_INTERVAL_BOUND)
+      fail($sformatf("slice %0d finished a candidate every %0.2f cycles under a backlog, bound %0.1f",
+                     window_words[window_phase_index(worst)], interval[worst], FIT_INTERVAL_BOUND));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Operating envelope: drops and lost tracks in each phase of track spacing
 
   localparam int PHASE_WORDS = 1 << 12;
@@ -2908,6 +3089,7 @@ module bxid_tb;
     step(2);
     case (test_name)
       "workload": run_workload();
+      "throughput": run_throughput();
       "latency": run_latency();
       "backpressure": run_backpressure();
       "overlap": run_overlap();
@@ -2916,7 +3098,10 @@ module bxid_tb;
       "registers": run_registers();
       "ecc": run_ecc();
       "table_access": run_table_access();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_modes();
+      end
       "fitstress": run_fitstress();
       "modes": run_modes();
       "envelope": run_envelope();
