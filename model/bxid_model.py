@@ -34,8 +34,10 @@ Where the interface leaves a choice open, the model takes these:
 
 * The seeder evaluates only the window of the first marker it sees after
   reset, and from then on every window up to each new marker. A step of the
-  crossing number by more than 64 crossings restarts the seeder in the same
-  way, so the windows that the step skipped are never evaluated.
+  crossing number by more than 64 crossings writes a restart marker for the
+  new sequence's last closed window into both buffers. The seeder then clears
+  its hit registers, takes that window as evaluated without evaluating it and
+  goes on from the next one, so the skipped windows are never evaluated.
 * A direct hit on a boundary wire is copied to the neighbour as soon as ingest
   takes it, whether or not it is later dropped in its own slice.
 * ``HITS_DIRECT`` and ``HITS_OVERLAP`` count records written to a hit buffer.
@@ -303,8 +305,11 @@ class Seeder:
     def push(self, sl, word):
         self.streams[sl].append(word)
 
-    def restart(self):
-        self.next_window = None
+    def restart(self, k):
+        self._read(0)
+        self._read(1)
+        self.registers = [[None] * HITS_PER_LAYER for _ in range(LAYERS)]
+        self.next_window = (k + 1) % CROSSINGS
 
     def insert(self, layer, lw, time):
         entries = self.registers[layer]
@@ -570,15 +575,23 @@ class Slice:
         self.count("HITS_DIRECT" if source == 2 else "HITS_OVERLAP")
         self.pending[sl].append((order, source, cycle, hit_record(time, lw, layer_in_sl)))
 
+    def flush(self, sl):
+        for _, _, _, record in sorted(self.pending[sl], key=lambda item: item[:3]):
+            word = HIT_CODE.encode(record)
+            if self.inject_arm >> sl & 1:
+                word ^= self.inject_mask & 0x3FFFFFFF
+                self.inject_arm &= ~(1 << sl)
+            self.seeder.push(sl, word)
+        self.pending[sl].clear()
+
+    def restart(self, k):
+        for sl in (0, 1):
+            self.flush(sl)
+        self.seeder.restart(k)
+
     def close_window(self, k):
         for sl in (0, 1):
-            for _, _, _, record in sorted(self.pending[sl], key=lambda item: item[:3]):
-                word = HIT_CODE.encode(record)
-                if self.inject_arm >> sl & 1:
-                    word ^= self.inject_mask & 0x3FFFFFFF
-                    self.inject_arm &= ~(1 << sl)
-                self.seeder.push(sl, word)
-            self.pending[sl].clear()
+            self.flush(sl)
             self.seeder.push(sl, HIT_CODE.encode(marker_record(k)))
         self.seeder.run()
 
@@ -773,7 +786,7 @@ class Block:
     def _close(self, old_bus, new_bus, last_closed, length):
         if abs(wrap_diff(new_bus, old_bus)) > 64:
             for item in self.slices:
-                item.seeder.restart()
+                item.restart((new_bus - length) % CROSSINGS)
             return (new_bus - length) % CROSSINGS
         target = (new_bus - length) % CROSSINGS
         while wrap_diff(target, last_closed) > 0:
