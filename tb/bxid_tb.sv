@@ -271,9 +271,11 @@ module bxid_tb;
   longint hit_edges [$];
   longint queue0_edge [$];
   longint queue1_edge [$];
+  longint queue0_shown [$];
+  longint queue1_shown [$];
   int delayed_hits = 0;
   int delayed_groups [$];
-  int delayed_taken [$];
+  int delayed_shown [$];
   longint play_first_edge = 0;
   longint bus_first_edge [ORBIT];
 
@@ -286,9 +288,12 @@ module bxid_tb;
         if (queue0_edge[0] != edge_count) begin
           delayed_hits++;
           delayed_groups.push_back(int'(queue0_edge[0] - play_first_edge));
-          delayed_taken.push_back(int'(edge_count - play_first_edge));
+          delayed_shown.push_back(int'(queue0_shown[0] - play_first_edge));
         end
         void'(queue0_edge.pop_front());
+        void'(queue0_shown.pop_front());
+        if (queue0_shown.size() != 0 && queue0_shown[0] < edge_count)
+          queue0_shown[0] = edge_count;
         hits_taken++;
         last_hit_edge = edge_count;
         hit_edges.push_back(edge_count);
@@ -298,9 +303,12 @@ module bxid_tb;
         if (queue1_edge[0] != edge_count) begin
           delayed_hits++;
           delayed_groups.push_back(int'(queue1_edge[0] - play_first_edge));
-          delayed_taken.push_back(int'(edge_count - play_first_edge));
+          delayed_shown.push_back(int'(queue1_shown[0] - play_first_edge));
         end
         void'(queue1_edge.pop_front());
+        void'(queue1_shown.pop_front());
+        if (queue1_shown.size() != 0 && queue1_shown[0] < edge_count)
+          queue1_shown[0] = edge_count;
         hits_taken++;
         last_hit_edge = edge_count;
         hit_edges.push_back(edge_count);
@@ -316,10 +324,12 @@ module bxid_tb;
         if (stim[base + 1][0]) begin
           queue0.push_back(stim[base + 2]);
           queue0_edge.push_back(edge_count);
+          queue0_shown.push_back(edge_count);
         end
         if (stim[base + 3][0]) begin
           queue1.push_back(stim[base + 4]);
           queue1_edge.push_back(edge_count);
+          queue1_shown.push_back(edge_count);
         end
         play_index++;
       end
@@ -639,8 +649,10 @@ module bxid_tb;
     axi_rst_n = 1'b0;
     queue0.delete();
     queue0_edge.delete();
+    queue0_shown.delete();
     queue1.delete();
     queue1_edge.delete();
+    queue1_shown.delete();
     crossing_number = 12'(current_bus);
     step(cycles);
 
@@ -1062,8 +1074,10 @@ module bxid_tb;
   // four in the last 4 of those cycles. The copies must reach the neighbour in
   // time. The bus takes 3 or 4 cycles a crossing at random and the bursts come
   // 5 to 8 crossings apart, so that each burst meets the table slots and the
-  // markers in another phase. A hit that the design holds back by ready past
-  // its closing cycle may be late, but most bursts must be taken as presented.
+  // markers in another phase. A hit presented in time must never be late, even
+  // when ready holds it. One that waits in the testbench behind a held hit and
+  // reaches the pins after its closing cycle may be, but most bursts must be
+  // taken as presented.
   localparam int MAX_BURSTS = 64;
 
   int burst_closing [MAX_BURSTS];
@@ -1098,12 +1112,13 @@ module bxid_tb;
     end
     gen_advance(30);
     delayed_groups.delete();
-    delayed_taken.delete();
+    delayed_shown.delete();
     play_generated();
     step(50);
 
-    // Bursts with a hit taken after the cycle in which it was presented, and
-    // the hits taken after their window's closing cycle, which may be late
+    // Bursts with a hit that was not taken in its cycle, and the hits that
+    // reached the pins only after their closing cycle, behind a held one. Only
+    // those may be late.
     held = 0;
     excused = 0;
     for (int burst = 0; burst < bursts; burst++) begin
@@ -1112,7 +1127,7 @@ module bxid_tb;
       foreach (delayed_groups[i])
         if (delayed_groups[i] >= burst_closing[burst] - 7 && delayed_groups[i] <= burst_closing[burst]) begin
           held_burst = 1'b1;
-          if (delayed_taken[i] > burst_closing[burst])
+          if (delayed_shown[i] > burst_closing[burst])
             excused++;
         end
       if (held_burst)
@@ -1124,7 +1139,7 @@ module bxid_tb;
     slice_read(receiver, HITS_OVERLAP, overlap);
     slice_read(receiver, LATE_HITS, late);
     slice_read(receiver, DROPPED_OTHER, dropped);
-    $display("boundary bursts on wires %0d and %0d into slice %0d: %0d bursts, %0d held by ready with %0d hits taken after the closing cycle, %0d direct hits, %0d copies written, %0d late, %0d dropped",
+    $display("boundary bursts on wires %0d and %0d into slice %0d: %0d bursts, %0d held by ready with %0d hits presented after the closing cycle, %0d direct hits, %0d copies written, %0d late, %0d dropped",
              wire_number, wire_number + 1, receiver, bursts, held, excused, direct, overlap, late, dropped);
     if (2 * held > bursts)
       fail($sformatf("boundary bursts on wire %0d: %0d of %0d bursts held by ready", wire_number, held, bursts));
@@ -2490,8 +2505,10 @@ module bxid_tb;
     axi_rst_n = 1'b0;
     queue0.delete();
     queue0_edge.delete();
+    queue0_shown.delete();
     queue1.delete();
     queue1_edge.delete();
+    queue1_shown.delete();
     for (int i = 0; i < length; i++) begin
       @(posedge clk);
       if (i > 0 && snap_axi_phase !== 1'b0)
