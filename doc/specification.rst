@@ -1699,16 +1699,25 @@ Verilator and runs it once for each argument. Run records are in runs/.
        assertion on
      - ``reset_check_1``
      - covered
-   * - sustained workload, throughput and activity for power
-     - ``workload``: worst slice 5.69 cycles per finished candidate against 8;
-       its activity gives the sign-off power, 38.2 mW a slice and 180.9 mW
-       for the top level at typical
+   * - sustained workload and activity for power
+     - ``workload``: its activity gives the sign-off power, 38.2 mW a slice
+       and 180.9 mW for the top level at typical; its load phase reads 5.69
+       cycles per finished candidate at about 0.4 refits per candidate
+       (``workload_fit_interval_cycles``)
      - ``bench_4``, ``signoff_bxid_slice_14``, ``signoff_bxid_15``
      - covered
+   * - throughput at one refit per candidate
+     - ``throughput``: each slice in turn under a backlog of one-, two- and
+       three-pass candidates; worst slice 8.07 cycles per finished candidate
+       at 1.00 refits per candidate on release 1.5, and 8.08 at 0.97 on the
+       integration branch at 12d183d, against 8
+     - ``bench_9``, ``bench_8``
+     - missed
    * - latency
-     - ``latency``: 88 cycles against 88, two refits, no contention
-     - ``bench_4``
-     - met, no margin
+     - ``latency``: a two-refit track in every slice, no contention; worst
+       slice 89 cycles on release 1.5 and 82 at 12d183d, against 88
+     - ``bench_9``, ``bench_8``
+     - missed on release 1.5, met at 12d183d
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        38,786 scan flops with the 806 spare flops, every flop on a chain, no

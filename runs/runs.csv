@@ -475,3 +475,11 @@ handoff_12,hand-off (16 passed; at fc4dde3 in make_signoff_15's clone; standalon
 release_bxid_slice_8,release sign-off,0.076,0.000,0.095,0,0,1221501
 release_bxid_8,release sign-off,0.329,0.000,0.122,0,0,461217
 ci17,CI rehearsal at 6937dd2 (clean clone; empty HOME; 13 passed; 0 failed; 857 s),,,,,,
+bench_5,RTL simulation,,,,,,
+bench_5_steps,RTL simulation,,,,,,
+bench_5_bad_windows,RTL simulation,,,,,,
+bench_6,RTL simulation,,,,,,
+coverage_6,RTL simulation,,,,,,
+bench_7,RTL simulation,,,,,,
+bench_8,RTL simulation,,,,,,
+bench_9,RTL simulation,,,,,,
