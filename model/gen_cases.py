@@ -29,19 +29,6 @@ ENVELOPE_GAP = 300
 ENVELOPE_READ_AHEAD = 100
 ENVELOPE_SLICE = 1
 
-# Latency budget in core cycles, in pipeline order
-LATENCY_BUDGET = (
-    ("top input, router", 3),
-    ("slice input register", 1),
-    ("ingest", 4),
-    ("window allowance", 12),
-    ("seeder", 4),
-    ("three fit passes", 48),
-    ("segment queue", 2),
-    ("pair link, merge, output", 7),
-)
-
-
 def first_cycle(crossing):
     """First cycle showing a crossing, counted from the case start (steps of 3, 3, 4 cycles)."""
     return 10 * (crossing // 3) + (0, 3, 6)[crossing % 3]
@@ -95,6 +82,9 @@ class Case:
 
     def word_time(self, counts):
         return (32 * self.start + counts) % model.M
+
+    def window(self, crossing):
+        return (self.start + crossing) % model.CROSSINGS
 
     # stimulus
 
@@ -272,7 +262,7 @@ class Case:
         missing = []
         for crossing, _, x0, _ in self.muons:
             owner = min(3, max(0, int(x0 // (24 * 1024))))
-            if (owner, (self.start + crossing) % model.CROSSINGS) not in accepted:
+            if (owner, self.window(crossing)) not in accepted:
                 missing.append(f"muon at crossing {crossing} not accepted")
         return missing
 
@@ -420,39 +410,52 @@ def case_backpressure(seed):
     return case
 
 
+def latency_track(case, rng, s, crossing):
+    """A track of eight hits in slice s that the lanes accept after exactly two refits.
+
+    Two hits outside the first mean-timer triple are moved by up to 200 counts.
+    The second refit drops the worse one, and the third pass fits when the
+    other one was moved by a few counts only.
+    """
+    for _ in range(20000):
+        fine = rng.randint(4, 27)
+        x0, slope = random_track(rng, 24 * s + 6, 24 * s + 19, 30)
+        hits = case.track_hits(crossing, fine, x0, slope)
+        if len(hits) != 8 or not case.muon_usable(hits, crossing, 500):
+            continue
+        if not all(24 * s + 6 <= wire <= 24 * s + 19 for _, wire, _ in hits):
+            continue
+        for index, least in zip(rng.sample(range(3, 8), 2), (20, 1)):
+            layer, wire, counts = hits[index]
+            hits[index] = (layer, wire, counts + rng.choice((-1, 1)) * rng.randint(least, 200))
+        if any(not 0 <= counts - 32 * crossing <= 500 for _, _, counts in hits):
+            continue
+        outcome = preview_fit(s, crossing, hits)
+        if outcome.passes == 3 and outcome.accepted:
+            return hits
+    raise PlacementError(f"no latency track for slice {s}")
+
+
 def case_latency(seed):
     case = Case("latency", seed, 1200, [
-        "One muon whose candidate needs exactly two refits, with no other traffic.",
+        "One track in each slice, 60 crossings apart, whose candidate needs exactly two",
+        "refits, with no other traffic. Seven hits of each track are presented early and",
+        "the hit with the latest crossing in the first cycle that shows the crossing",
+        "number closing the track's window.",
     ])
     rng = case.rng
-    crossing = 30
-    closing = first_cycle(crossing + WINDOW_LENGTH)
-    for _ in range(5000):
-        fine = rng.randint(4, 27)
-        x0, slope = random_track(rng, 30, 42, 330)
-        hits = case.track_hits(crossing, fine, x0, slope)
-        if len(hits) < 7 or not case.muon_usable(hits, crossing, 520):
-            continue
-        trial = Case("trial", 0, case.start, [])
-        try:
-            trial.place_muon(crossing, fine, x0, slope, exact_last=closing)
-        except PlacementError:
-            continue
-        block = model.run_case(trial.setup_writes(), trial.cycles())
-        fits = [fit for s in block.slices for fit in s.fits]
-        if len(fits) == 1 and fits[0][2].passes == 3 and fits[0][2].accepted and len(block.segments) == 1:
-            case.place_muon(crossing, fine, x0, slope, exact_last=closing)
-            break
-    else:
-        raise PlacementError("no latency track found")
-    budget = sum(cycles for _, cycles in LATENCY_BUDGET)
-    case.latency_budget = budget
-    case.notes += [
-        f"last hit presented in cycle {closing}, together with crossing number "
-        f"{(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}, which closes window "
-        f"{(case.start + crossing) % model.CROSSINGS}",
-        f"budgeted latency {budget} cycles, segment expected at the north pins in cycle {closing + budget}",
-    ]
+    for s in range(model.SLICES):
+        crossing = 30 + 60 * s
+        closing = first_cycle(crossing + WINDOW_LENGTH)
+        hits = sorted(latency_track(case, rng, s, crossing), key=lambda hit: hit[2])
+        for index, (layer, wire, counts) in enumerate(hits[:-1]):
+            case.place_hit(layer, wire, counts, exact=first_cycle(crossing) + index)
+        layer, wire, counts = hits[-1]
+        case.place_hit(layer, wire, counts, exact=closing)
+        case.notes.append(
+            f"slice {s}: last hit (layer {layer}, wire {wire}) presented in cycle {closing} with crossing "
+            f"number {(case.start + crossing + WINDOW_LENGTH) % model.CROSSINGS}, which closes window "
+            f"{(case.start + crossing) % model.CROSSINGS}")
     return case
 
 
@@ -546,6 +549,188 @@ def case_wrap(seed):
     case.notes.append(f"{crossed} single hits in crossing 3563 whose raw time lies after the step to 0")
     case.notes.append(f"the bus steps from 3563 to 0 in cycle {first_cycle(wrap)}")
     return case
+
+
+class SteppedCase(Case):
+    """A case whose crossing bus steps by more than 64 crossings at given crossings.
+
+    Crossings are counted on without a break, as in every case, and the bus
+    shows crossing ``c`` as ``start + c`` plus the steps taken up to ``c``. A
+    step to the bus value ``v`` at crossing ``c`` makes the bus jump from its
+    last value straight to ``v`` in the first cycle of ``c``.
+    """
+
+    def __init__(self, name, seed, start, description):
+        super().__init__(name, seed, start, description)
+        self.steps = []
+
+    def step_to(self, crossing, bus):
+        self.steps.append((crossing, (bus - self.start - crossing - self.shift(crossing - 1)) % model.CROSSINGS))
+
+    def shift(self, crossing):
+        return sum(amount for first, amount in self.steps if first <= crossing)
+
+    def bus(self, cycle):
+        crossing = self.crossing_at(cycle)
+        return (self.start + crossing + self.shift(crossing)) % model.CROSSINGS
+
+    def word_time(self, counts):
+        return (32 * (self.start + self.shift(counts >> 5)) + counts) % model.M
+
+    def window(self, crossing):
+        return (self.start + crossing + self.shift(crossing)) % model.CROSSINGS
+
+
+# Steps of the restart case, from the bus value last shown, in crossings
+RESTART_STEPS = (-250, 1029, -400, 1704, -100, -200, 900, 1750, 1400)
+
+
+def case_restart(seed):
+    case = SteppedCase("restart", seed, 600, [
+        "Restarts of the crossing sequence: the bus steps back by 100 to 400 crossings and",
+        "ahead by 900 to 1750 in one cycle, once each way through the top of the orbit, and",
+        "then advances normally. Six clean tracks follow every step, one every 20 crossings,",
+        "from 20 crossings after a step back and from 25 after a step ahead, in slices 0 to 3",
+        "in turn. Each restart starts the windows and the seeder as after a reset, so the",
+        "skipped windows are not evaluated and every track gives its segment.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for index in range(3):
+        add_muon(case, rng, 10 + 20 * index, 24 * index + 4, 24 * index + 19, 120)
+    crossing = 110
+    for size in RESTART_STEPS:
+        before = case.window(crossing - 1)
+        value = (before + size) % model.CROSSINGS
+        case.step_to(crossing, value)
+        through_top = (value < before) != (size < 0)
+        first = crossing + (20 if size < 0 else 25)
+        for index in range(6):
+            s = index % model.SLICES
+            add_muon(case, rng, first + 20 * index, 24 * s + 4, 24 * s + 19, 120)
+        case.notes.append(f"cycle {case.first_cycle(crossing)}: bus {before} to {value}"
+                          f"{' through the top' if through_top else ''}, tracks in windows "
+                          f"{case.window(first)} to {case.window(first + 100)}")
+        crossing = first + 100 + 60
+    case.last_crossing = max(case.last_crossing, crossing)
+    return case
+
+
+# Throughput traffic: tracks per slice, crossings between them, and quiet
+# crossings in which the slice works off its backlog before the next slice
+THROUGHPUT_TRACKS = 10
+THROUGHPUT_SPACING = (17, 19)
+THROUGHPUT_GAP = 420
+THROUGHPUT_CHI2_MAX = 160
+THROUGHPUT_REFITS = 0.95
+
+
+def slice_refits(case, s):
+    """Refits per candidate of slice s in the case as it stands."""
+    block = model.run_case(case.setup_writes(), case.cycles())
+    passes = [outcome.passes for _, _, outcome in block.slices[s].fits]
+    return sum(passes) / len(passes) - 1
+
+
+def throughput_track(case, rng, s, crossing):
+    """Place the clean track that keeps the slice's refits per candidate nearest one.
+
+    Two tracks that their own window fits in one pass and two with a hit whose
+    initial laterality is wrong, which the first refit mends, are drawn, and
+    the one that leaves the slice's candidates nearest the aim is kept.
+    """
+    best = None
+    for wanted in (1, 2, 1, 2):
+        for _ in range(400):
+            fine, x0, slope = find_muon(case, rng, crossing, 24 * s + 4, 24 * s + 19, 60)
+            hits = case.track_hits(crossing, fine, x0, slope)
+            outcome = preview_fit(s, crossing, hits, THROUGHPUT_CHI2_MAX)
+            if outcome.passes == wanted and outcome.accepted:
+                break
+        else:
+            continue
+        slots = [dict(slots) for slots in case.slots]
+        muons, last = list(case.muons), case.last_crossing
+        try:
+            case.place_muon(crossing, fine, x0, slope)
+        except PlacementError:
+            continue
+        distance = abs(slice_refits(case, s) - THROUGHPUT_REFITS)
+        if best is None or distance < best[0]:
+            best = (distance, (fine, x0, slope))
+        case.slots, case.muons, case.last_crossing = slots, muons, last
+    if best is None:
+        raise PlacementError(f"no throughput track for slice {s}")
+    case.place_muon(crossing, *best[1])
+
+
+def case_throughput(seed):
+    low, high = THROUGHPUT_SPACING
+    case = Case("throughput", seed, 2400, [
+        f"Fit lanes under a backlog: with the mean-timer test off, MIN_LAYERS at 6 and",
+        f"CHI2_MAX at {THROUGHPUT_CHI2_MAX} in every slice, each slice in turn takes {THROUGHPUT_TRACKS} clean tracks with",
+        f"slopes within 60, {low} to {high} crossings apart, and nothing else. Every window that holds",
+        "six layers of a track is fitted, so candidates of one, two and three passes pile up behind",
+        "the lanes. Each track is the one of two drawn, one of them with a hit whose initial",
+        "laterality is wrong, that keeps the slice's candidates nearer one refit each on average.",
+        f"{THROUGHPUT_GAP} quiet crossings follow each slice's",
+        "tracks. The windows file lists, for each slice, its candidates in window order with",
+        "the group that first shows the closing crossing number and the passes of each.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for s in range(model.SLICES):
+        case.registers.append((model.slice_address(s, 0x01), 0x0611))
+        case.registers.append((model.slice_address(s, 0x02), THROUGHPUT_CHI2_MAX))
+    phases = []
+    crossing = 4
+    for s in range(model.SLICES):
+        first = crossing
+        for _ in range(THROUGHPUT_TRACKS):
+            throughput_track(case, rng, s, crossing)
+            crossing += rng.randint(low, high)
+        crossing += THROUGHPUT_GAP
+        phases.append((s, first, crossing))
+    case.last_crossing = max(case.last_crossing, crossing)
+    case.throughput_phases = phases
+    return case
+
+
+def throughput_windows(case):
+    """Candidates of each phase's slice, in window order, or the problems that stop the case."""
+    problems = []
+    table = []
+    for s, first, following in case.throughput_phases:
+        fits = case.block.slices[s].fits
+        windows = {case.window(crossing): crossing for crossing in range(first, following)}
+        candidates = []
+        for k, _, outcome in fits:
+            if k in windows:
+                candidates.append((case.first_cycle(windows[k] + WINDOW_LENGTH), outcome.passes))
+        if not candidates:
+            problems.append(f"slice {s} formed no candidate")
+        table.append((s, case.first_cycle(first), min(case.first_cycle(following), len(case.cycle_groups)),
+                      candidates))
+    return table, problems
+
+
+def write_windows(case, folder):
+    lines = case.header("windows")
+    lines.append("// phase count, then per phase: slice, first group, end group and candidate count,")
+    lines.append("// and per candidate the group that first shows its closing crossing and its passes")
+    lines.append(f"{len(case.window_table):08x}")
+    for s, first, end, candidates in case.window_table:
+        lines.append(f"{s:08x} {first:08x} {end:08x} {len(candidates):08x}")
+        for closing, passes in candidates:
+            lines.append(f"{closing:08x} {passes:08x}")
+    with open(os.path.join(folder, f"{case.name}.windows"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def case_ecc_buffer(seed):
@@ -893,7 +1078,7 @@ def write_phases(case, folder):
 CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
     case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
-    case_envelope_on, case_envelope_off,
+    case_envelope_on, case_envelope_off, case_restart, case_throughput,
 )
 
 
@@ -916,6 +1101,9 @@ def main(argv):
             if hasattr(case, "phases"):
                 case.phase_table, problems = envelope_segments(case)
                 differing += problems
+            if hasattr(case, "throughput_phases"):
+                case.window_table, problems = throughput_windows(case)
+                differing += problems
             if not differing:
                 break
         else:
@@ -925,9 +1113,9 @@ def main(argv):
         case.write(args.out)
         if hasattr(case, "phases"):
             write_phases(case, args.out)
+        if hasattr(case, "throughput_phases"):
+            write_windows(case, args.out)
         print(case.summary())
-        if hasattr(case, "latency_budget"):
-            print(f"{name}: {case.notes[-2]}; {case.notes[-1]}")
     return 1 if failures else 0
 
 

@@ -268,6 +268,15 @@ module bxid_tb;
   logic [31:0] queue1 [$];
   int hits_taken = 0;
   longint last_hit_edge = -1;
+  longint hit_edges [$];
+  longint queue0_edge [$];
+  longint queue1_edge [$];
+  longint queue0_shown [$];
+  longint queue1_shown [$];
+  int delayed_hits = 0;
+  int delayed_groups [$];
+  int delayed_shown [$];
+  longint play_first_edge = 0;
   longint bus_first_edge [ORBIT];
 
   initial begin : player
@@ -276,24 +285,52 @@ module bxid_tb;
       @(posedge clk);
       if (hit0_valid && snap_hit0_ready) begin
         void'(queue0.pop_front());
+        if (queue0_edge[0] != edge_count) begin
+          delayed_hits++;
+          delayed_groups.push_back(int'(queue0_edge[0] - play_first_edge));
+          delayed_shown.push_back(int'(queue0_shown[0] - play_first_edge));
+        end
+        void'(queue0_edge.pop_front());
+        void'(queue0_shown.pop_front());
+        if (queue0_shown.size() != 0 && queue0_shown[0] < edge_count)
+          queue0_shown[0] = edge_count;
         hits_taken++;
         last_hit_edge = edge_count;
+        hit_edges.push_back(edge_count);
       end
       if (hit1_valid && snap_hit1_ready) begin
         void'(queue1.pop_front());
+        if (queue1_edge[0] != edge_count) begin
+          delayed_hits++;
+          delayed_groups.push_back(int'(queue1_edge[0] - play_first_edge));
+          delayed_shown.push_back(int'(queue1_shown[0] - play_first_edge));
+        end
+        void'(queue1_edge.pop_front());
+        void'(queue1_shown.pop_front());
+        if (queue1_shown.size() != 0 && queue1_shown[0] < edge_count)
+          queue1_shown[0] = edge_count;
         hits_taken++;
         last_hit_edge = edge_count;
+        hit_edges.push_back(edge_count);
       end
       #(output_delay);
       if (playing && play_index < stim_groups) begin
         base = stim_base + 5 * play_index;
+        if (play_index == 0)
+          play_first_edge = edge_count;
         crossing_number = stim[base][11:0];
         if (stim[base][11:0] < ORBIT && bus_first_edge[stim[base][11:0]] < 0)
           bus_first_edge[stim[base][11:0]] = edge_count;
-        if (stim[base + 1][0])
+        if (stim[base + 1][0]) begin
           queue0.push_back(stim[base + 2]);
-        if (stim[base + 3][0])
+          queue0_edge.push_back(edge_count);
+          queue0_shown.push_back(edge_count);
+        end
+        if (stim[base + 3][0]) begin
           queue1.push_back(stim[base + 4]);
+          queue1_edge.push_back(edge_count);
+          queue1_shown.push_back(edge_count);
+        end
         play_index++;
       end
       hit0_valid = queue0.size() != 0;
@@ -611,7 +648,11 @@ module bxid_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     queue0.delete();
+    queue0_edge.delete();
+    queue0_shown.delete();
     queue1.delete();
+    queue1_edge.delete();
+    queue1_shown.delete();
     crossing_number = 12'(current_bus);
     step(cycles);
 
@@ -828,11 +869,13 @@ module bxid_tb;
   //--------------------------------------------------------------------------
   // Runs
 
-  // Throughput: one slice at a time gets a six-layer track every 9 crossings,
-  // with the bus stepping every three cycles and every fourth track spoilt on
-  // layer 6 so that it needs refits. The mean-timer test is off, so every
-  // window with six layers of hits is fitted and candidates keep waiting. The
-  // counters are read twice inside that backlog.
+  // The workload's load phase, whose activity counts for power: one slice at
+  // a time gets a six-layer track every 9 crossings, with the bus stepping
+  // every three cycles and every fourth track spoilt on layer 6. The
+  // mean-timer test is off, so every window with six layers of hits is fitted
+  // and candidates keep waiting. The counters are read twice inside that
+  // backlog. Its candidates need about 0.4 refits each, so the bound on the
+  // fit interval is checked in the throughput run instead.
   task automatic measure_throughput();
     real worst;
     real interval;
@@ -930,7 +973,7 @@ module bxid_tb;
         $display("FIGURE refit_fraction %0.3f", refit_fraction);
       end
     end
-    $display("FIGURE fit_interval_cycles %0.2f", worst);
+    $display("FIGURE workload_fit_interval_cycles %0.2f", worst);
   endtask
 
   task automatic run_workload();
@@ -941,25 +984,170 @@ module bxid_tb;
     measure_throughput();
   endtask
 
+  // One track in each slice, each window closing long after the previous
+  // segment left. A segment's latency counts from the later of the cycle that
+  // first showed its closing crossing number and its last hit's handshake.
+  localparam int LATENCY_BOUND = 88;
+
   task automatic run_latency();
     int window;
-    longint start_edge;
+    int slice;
+    int latency;
+    int worst;
+    int slice_latency [4] = '{-1, -1, -1, -1};
     longint close_edge;
+    longint start_edge;
     load_case(case_name);
+    hit_edges.delete();
     run_case();
-    if (expected_count < 1 || seg_edge.size() < 1) begin
-      fail("latency case produced no segment");
+    if (seg_edge.size() != 4) begin
+      fail($sformatf("latency case gave %0d segments, expected one for each slice", seg_edge.size()));
       return;
     end
-    window = int'(seg_words[0][11:0]);
-    close_edge = bus_first_edge[(window + window_length) % ORBIT];
-    start_edge = last_hit_edge > close_edge ? last_hit_edge : close_edge;
-    $display("latency: last hit in cycle %0d, crossing %0d first shown in cycle %0d, segment in cycle %0d",
-             last_hit_edge, (window + window_length) % ORBIT, close_edge, seg_edge[0]);
-    if (close_edge < 0 || last_hit_edge < 0)
-      fail("latency case has no closing crossing number or no hit");
-    else
-      $display("FIGURE latency_cycles %0d", seg_edge[0] - start_edge);
+    worst = 0;
+    foreach (seg_edge[i]) begin
+      window = int'(seg_words[i][11:0]);
+      slice = int'(seg_words[i][34:19]) / 12288;
+      close_edge = bus_first_edge[(window + window_length) % ORBIT];
+      start_edge = close_edge;
+      foreach (hit_edges[j])
+        if (hit_edges[j] > start_edge && hit_edges[j] < seg_edge[i])
+          start_edge = hit_edges[j];
+      if (close_edge < 0 || slice > 3) begin
+        fail($sformatf("segment %s has no closing crossing number or no slice", segment_text(seg_words[i])));
+        continue;
+      end
+      latency = int'(seg_edge[i] - start_edge);
+      slice_latency[slice] = latency;
+      $display("latency slice %0d: crossing %0d first shown in cycle %0d, last hit in cycle %0d, segment in cycle %0d, %0d cycles",
+               slice, (window + window_length) % ORBIT, close_edge, start_edge, seg_edge[i], latency);
+      if (latency > worst)
+        worst = latency;
+    end
+    foreach (slice_latency[i])
+      if (slice_latency[i] < 0)
+        fail($sformatf("latency case gave no segment in slice %0d", i));
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_BOUND)
+      fail($sformatf("latency %0d cycles in the worst slice, bound %0d", worst, LATENCY_BOUND));
+  endtask
+
+  // Hits on one superlayer, one a cycle, alternate between a boundary wire of
+  // the slice below the target and one of the slice above it, so both links
+  // copy into the target's path together. The stream may be held by ready,
+  // but every copy must be written.
+  task automatic overlap_load(int superlayer, int target, int hits);
+    int wires [2];
+    logic [31:0] overlap;
+    logic [31:0] dropped;
+    logic [31:0] late;
+    logic [31:0] status;
+    wires[0] = 24 * target - 2 + (hits / 16) % 2;
+    wires[1] = 24 * target + 24 + (hits / 16) % 2;
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    gen_begin();
+    gen_advance(40);
+    for (int i = 0; i < hits; i++)
+      gen_hit(superlayer, i, hit_word(i % 4, wires[i % 2], (32 * (current_bus + 10) + i % 32) % (32 * ORBIT)));
+    play_generated();
+    step(50);
+    slice_read(target, HITS_OVERLAP, overlap);
+    slice_read(target, DROPPED_OTHER, dropped);
+    slice_read(target, LATE_HITS, late);
+    slice_read(target, ERR_STATUS, status);
+    $display("overlap load in superlayer %0d on wires %0d and %0d: %0d of %0d copies written in slice %0d, %0d dropped, %0d late",
+             superlayer, wires[0], wires[1], overlap, hits, target, dropped, late);
+    if (overlap != hits || dropped != 0 || late != 0 || status[4] !== 1'b0)
+      fail($sformatf("overlap load in superlayer %0d into slice %0d: %0d of %0d copies written, %0d dropped, %0d late, ERR_STATUS %h",
+                     superlayer, target, overlap, hits, dropped, late, status));
+    slice_expect(target - 1, HITS_DIRECT, 32'((hits + 1) / 2));
+    slice_expect(target + 1, HITS_DIRECT, 32'(hits / 2));
+  endtask
+
+  // Bursts of hits on the two boundary wires of one slice at the very end of a
+  // window: in superlayer 0 eight hits of crossing k, one a cycle from 7 cycles
+  // before the first cycle that shows k + 17 to that cycle, and in superlayer 1
+  // four in the last 4 of those cycles. The copies must reach the neighbour in
+  // time. The bus takes 3 or 4 cycles a crossing at random and the bursts come
+  // 5 to 8 crossings apart, so that each burst meets the table slots and the
+  // markers in another phase. A hit presented in time must never be late, even
+  // when ready holds it. One that waits in the testbench behind a held hit and
+  // reaches the pins after its closing cycle may be, but most bursts must be
+  // taken as presented.
+  localparam int MAX_BURSTS = 64;
+
+  int burst_closing [MAX_BURSTS];
+
+  task automatic boundary_bursts(int wire_number, int receiver, int bursts);
+    int sender;
+    int window;
+    int held;
+    int excused;
+    logic [31:0] direct;
+    logic [31:0] overlap;
+    logic [31:0] late;
+    logic [31:0] sender_late;
+    logic [31:0] dropped;
+    sender = wire_number / 24;
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    gen_begin();
+    gen_hold(4);
+    for (int burst = 0; burst < bursts; burst++) begin
+      gen_advance(int'($urandom_range(7, 4)), int'($urandom_range(4, 3)));
+      window = (current_bus + 1 - window_length + ORBIT) % ORBIT;
+      gen_group((current_bus + 1) % ORBIT);
+      burst_closing[burst] = gen_groups - 1;
+      for (int i = 0; i < 8; i++)
+        gen_hit(0, burst_closing[burst] - 7 + i, hit_word(i % 4, wire_number + i / 4, 32 * window + 3 * i + burst % 8));
+      for (int i = 0; i < 4; i++)
+        gen_hit(1, burst_closing[burst] - 3 + i, hit_word(i, wire_number + i % 2, 32 * window + 5 * i + burst % 8));
+    end
+    gen_advance(30);
+    delayed_groups.delete();
+    delayed_shown.delete();
+    play_generated();
+    step(50);
+
+    // Bursts with a hit that was not taken in its cycle, and the hits that
+    // reached the pins only after their closing cycle, behind a held one. Only
+    // those may be late.
+    held = 0;
+    excused = 0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      bit held_burst;
+      held_burst = 1'b0;
+      foreach (delayed_groups[i])
+        if (delayed_groups[i] >= burst_closing[burst] - 7 && delayed_groups[i] <= burst_closing[burst]) begin
+          held_burst = 1'b1;
+          if (delayed_shown[i] > burst_closing[burst])
+            excused++;
+        end
+      if (held_burst)
+        held++;
+    end
+
+    slice_read(sender, HITS_DIRECT, direct);
+    slice_read(sender, LATE_HITS, sender_late);
+    slice_read(receiver, HITS_OVERLAP, overlap);
+    slice_read(receiver, LATE_HITS, late);
+    slice_read(receiver, DROPPED_OTHER, dropped);
+    $display("boundary bursts on wires %0d and %0d into slice %0d: %0d bursts, %0d held by ready with %0d hits presented after the closing cycle, %0d direct hits, %0d copies written, %0d late, %0d dropped",
+             wire_number, wire_number + 1, receiver, bursts, held, excused, direct, overlap, late, dropped);
+    if (2 * held > bursts)
+      fail($sformatf("boundary bursts on wire %0d: %0d of %0d bursts held by ready", wire_number, held, bursts));
+    if (direct + sender_late != 12 * bursts || dropped != 0 || overlap + late != 12 * bursts ||
+        late > excused || sender_late > excused)
+      fail($sformatf("boundary bursts on wires %0d and %0d into slice %0d: %0d direct and %0d late in slice %0d, %0d copies, %0d late and %0d dropped, %0d of %0d bursts held",
+                     wire_number, wire_number + 1, receiver, direct, sender_late, sender, overlap, late, dropped,
+                     held, bursts));
   endtask
 
   task automatic run_overlap();
@@ -968,6 +1156,14 @@ module bxid_tb;
     for (int slice = 0; slice < 4; slice++)
       slice_expect(slice, LATE_HITS, 32'd0);
     best_two();
+    for (int boundary = 1; boundary < 4; boundary++) begin
+      boundary_bursts(24 * boundary - 2, boundary, 40);
+      boundary_bursts(24 * boundary, boundary - 1, 40);
+    end
+    for (int superlayer = 0; superlayer < 2; superlayer++)
+      for (int target = 1; target < 3; target++)
+        for (int hits = 48; hits <= 80; hits += 16)
+          overlap_load(superlayer, target, hits);
   endtask
 
   // The fit's reciprocal truncates, so a position may read a unit low
@@ -1127,13 +1323,13 @@ module bxid_tb;
 
   // A slice takes a hit on one of its boundary wires in nearly every cycle
   // and copies each to the neighbour, whose path for that superlayer loses
-  // every fourth cycle to its table slot. The neighbour's overlap queue
-  // overflows, and every copy is either written or dropped and counted.
+  // every fourth cycle to its table slot. The stream may be held by ready,
+  // but every copy must be written.
   //
   // The bus steps every three cycles until well after the source has taken
   // the last hit (about 170 cycles), so window tokens take issue cycles as
   // well. Every hit carries the crossing the bus ends on, so none is late.
-  task automatic overlap_overflow(int superlayer, int source, int target, int wire_number);
+  task automatic overlap_with_slots(int superlayer, int source, int target, int wire_number);
     int hits;
     int crossings;
     int hit_crossing;
@@ -1162,10 +1358,10 @@ module bxid_tb;
     slice_read(target, HITS_OVERLAP, overlap);
     slice_read(target, DROPPED_OTHER, dropped);
     slice_read(target, ERR_STATUS, status);
-    $display("overlap overflow in superlayer %0d on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
+    $display("overlap with a slot every 4 cycles in superlayer %0d on wire %0d: %0d direct hits in slice %0d, %0d written and %0d dropped in slice %0d",
              superlayer, wire_number, direct, source, overlap, dropped, target);
-    if (direct != hits || overlap + dropped != hits || dropped == 0 || status[4] !== 1'b1)
-      fail($sformatf("overlap overflow in superlayer %0d on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
+    if (direct != hits || overlap != hits || dropped != 0 || status[4] !== 1'b0)
+      fail($sformatf("overlap with a slot every 4 cycles in superlayer %0d on wire %0d: %0d direct, %0d overlap, %0d dropped, ERR_STATUS %h",
                      superlayer, wire_number, direct, overlap, dropped, status));
     slice_expect(target, LATE_HITS, 32'h0);
     slice_write(target, ERR_STATUS, 32'h3F);
@@ -1174,9 +1370,8 @@ module bxid_tb;
   endtask
 
   // A forward bus step of more than 64 crossings restarts every window control
-  // without markers. The first marker after it makes each seeder evaluate every
-  // window from where it stood, in one run, so WINDOWS counts every crossing
-  // that the bus went through.
+  // and seeder as after reset. The first marker after it is evaluated alone, so
+  // WINDOWS counts only the crossings that the bus advanced after the step.
   task automatic bus_restart(int jump, int crossings);
     current_bus = int'(crossing_number);
     for (int slice = 0; slice < 4; slice++)
@@ -1188,13 +1383,88 @@ module bxid_tb;
     play();
     step(300);
     for (int slice = 0; slice < 4; slice++)
-      slice_expect(slice, WINDOWS, 32'(jump + crossings));
+      slice_expect(slice, WINDOWS, 32'(crossings));
+  endtask
+
+  // One hit of an eight-layer vertical track 256 x-units right of wire 24s+12,
+  // so that every drift is 256 counts
+  function automatic void gen_full_track_hit(int slice, int window, int layer, int group, int tau);
+    gen_hit(layer / 4, group, hit_word(layer % 4, 24 * slice + 12, (32 * window + tau + 256) % (32 * ORBIT)));
+  endfunction
+
+  // The bus steps ahead by up to 64 crossings, which closes every window it
+  // passes, then advances normally, and window k closes three crossings (10
+  // cycles) after the step. Seven hits of a track of window k come before the
+  // step and the eighth in the first cycle of k + 17. With MIN_LAYERS at 8 the
+  // window forms its candidate only if the eighth hit is in it. The step of one
+  // crossing is the normal advance and gives the reference segment.
+  int step_sizes [10] = '{1, 2, 8, 12, 16, 24, 32, 40, 48, 64};
+
+  task automatic crossing_step(int slice);
+    int bus;
+    int window;
+    int step_group;
+    int first;
+    int found;
+    logic [31:0] late;
+    logic [51:0] reference;
+    current_bus = int'(crossing_number);
+    slice_write(slice, WINDOW, 32'h0000_1811);
+    write_ok(table_address(slice, 3, 14), 32'h0);
+    write_ok(table_address(slice, 7, 14), 32'h0);
+    write_track_offsets(slice);
+    reference = '0;
+    foreach (step_sizes[i]) begin
+      clear_counters(slice);
+      first = seg_words.size();
+      bus = current_bus;
+      window = (bus + step_sizes[i] + 3 - window_length + ORBIT) % ORBIT;
+      gen_begin();
+      gen_hold(10);
+      for (int layer = 0; layer < 7; layer++)
+        gen_full_track_hit(slice, window, layer, 1, 5);
+      step_group = gen_groups;
+      gen_group((bus + step_sizes[i]) % ORBIT);
+      gen_hold(2);
+      gen_advance(1, 3);
+      gen_advance(1, 4);
+      gen_group((current_bus + 1) % ORBIT);
+      gen_full_track_hit(slice, window, 7, step_group + 10, 5);
+      gen_hold(3);
+      gen_advance(30);
+      play_generated();
+      step(100);
+      if (hit_edges.size() == 0 || hit_edges[$] != bus_first_edge[(window + window_length) % ORBIT])
+        fail($sformatf("step of %0d crossings: the eighth hit was not taken in the first cycle of crossing %0d",
+                       step_sizes[i], (window + window_length) % ORBIT));
+      found = 0;
+      for (int j = first; j < seg_words.size(); j++)
+        if (seg_words[j][11:0] == 12'(window)) begin
+          found++;
+          if (i == 0)
+            reference = seg_words[j][63:12];
+          if (seg_words[j][55:52] != 4'd8 || seg_words[j][63:12] !== reference)
+            fail($sformatf("step of %0d crossings in slice %0d: %s", step_sizes[i], slice,
+                           segment_text(seg_words[j])));
+        end
+      slice_read(slice, LATE_HITS, late);
+      $display("step of %0d crossings in slice %0d: %0d segments of window %0d, %0d late hits",
+               step_sizes[i], slice, found, window, late);
+      if (found != 1 || late != 0)
+        fail($sformatf("step of %0d crossings in slice %0d: %0d segments of window %0d, %0d late hits",
+                       step_sizes[i], slice, found, window, late));
+    end
+    slice_write(slice, WINDOW, 32'h0000_1611);
   endtask
 
   task automatic run_wrap();
     load_case(case_name);
+    run_case(1'b1, 1'b0);
+    load_case("restart");
     run_case();
     bus_restart(100, 20);
+    for (int slice = 0; slice < 4; slice++)
+      crossing_step(slice);
   endtask
 
   // The output is held until every seeder has stopped behind its full segment
@@ -1328,8 +1598,8 @@ module bxid_tb;
     load_case(case_name);
     run_case();
     for (int superlayer = 0; superlayer < 2; superlayer++) begin
-      overlap_overflow(superlayer, 1, 0, 24);
-      overlap_overflow(superlayer, 0, 1, 22);
+      overlap_with_slots(superlayer, 1, 0, 24);
+      overlap_with_slots(superlayer, 0, 1, 22);
     end
     full_hit_buffer();
   endtask
@@ -1619,13 +1889,15 @@ module bxid_tb;
       fail($sformatf("irq is %b %s", irq, what));
   endtask
 
-  // Injects an error into the first write of a hit buffer or of the table,
-  // sends one six-layer track and checks what became of it.
-  task automatic buffer_error(int slice, int buffer, bit double_error);
+  // Injects an error into the first write of a hit buffer, sends one six-layer
+  // track and checks what became of it. A record that can't be corrected is
+  // discarded, so the track keeps five layers and forms no candidate.
+  task automatic buffer_error(int slice, int buffer, logic [29:0] mask, bit uncorrectable, bit alert_check);
     int segments_before;
     logic [31:0] data;
     clear_counters(slice);
-    slice_write(slice, INJECT_MASK, double_error ? 32'h0000_0810 : 32'h0000_0010);
+    slice_write(slice, ERR_STATUS, 32'h3F);
+    slice_write(slice, INJECT_MASK, 32'(mask));
     slice_write(slice, INJECT_ARM, 32'(1 << buffer));
     slice_expect(slice, INJECT_ARM, 32'(1 << buffer));
     segments_before = seg_count;
@@ -1633,18 +1905,18 @@ module bxid_tb;
     slice_expect(slice, INJECT_ARM, 32'h0);
     close_windows();
     slice_expect(slice, HITS_DIRECT, 32'd6);
-    slice_expect(slice, BUF_SINGLE, double_error ? 32'd0 : 32'd1);
-    slice_expect(slice, BUF_DOUBLE, double_error ? 32'd1 : 32'd0);
-    slice_expect(slice, CANDIDATES, double_error ? 32'd0 : 32'd1);
-    slice_expect(slice, SEGMENTS, double_error ? 32'd0 : 32'd1);
-    if (seg_count - segments_before != (double_error ? 0 : 1))
-      fail($sformatf("buffer %0d error: %0d segments out", buffer, seg_count - segments_before));
-    if (double_error) begin
-      slice_read(slice, ERR_STATUS, data);
-      if (data[0] !== 1'b1)
-        fail($sformatf("ERR_STATUS %h after a buffer double error", data));
+    slice_expect(slice, BUF_SINGLE, uncorrectable ? 32'd0 : 32'd1);
+    slice_expect(slice, BUF_DOUBLE, uncorrectable ? 32'd1 : 32'd0);
+    slice_expect(slice, CANDIDATES, uncorrectable ? 32'd0 : 32'd1);
+    slice_expect(slice, SEGMENTS, uncorrectable ? 32'd0 : 32'd1);
+    if (seg_count - segments_before != (uncorrectable ? 0 : 1))
+      fail($sformatf("buffer %0d mask %h: %0d segments out", buffer, mask, seg_count - segments_before));
+    slice_read(slice, ERR_STATUS, data);
+    if (data[0] !== uncorrectable)
+      fail($sformatf("ERR_STATUS %h after buffer %0d mask %h", data, buffer, mask));
+    if (uncorrectable && alert_check)
       check_alert(slice);
-    end
+    slice_write(slice, ERR_STATUS, 32'h3F);
   endtask
 
   // alert reaches IRQ_STATUS and irq only when enabled, and clears with ERR_STATUS
@@ -1682,6 +1954,9 @@ module bxid_tb;
       slice_expect(slice, TABLE_SINGLE, 32'h0);
   endtask
 
+  // data bits 3, 7, 14; 0, 4, 14; 2, 9, 16; 1, 10, 15; bit 2 with check bits 3 and 4
+  logic [29:0] outside_masks [5] = '{30'h0000_4088, 30'h0000_4011, 30'h0001_0204, 30'h0000_8402, 30'h1800_0004};
+
   task automatic run_ecc();
     int slice;
     int segments_before;
@@ -1701,11 +1976,17 @@ module bxid_tb;
     end
     write_track_offsets(slice);
 
-    // hit buffers
-    buffer_error(slice, 0, 1'b0);
-    buffer_error(slice, 0, 1'b1);
-    buffer_error(slice, 1, 1'b0);
-    buffer_error(slice, 1, 1'b1);
+    // hit buffers: a single error, then a double one
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      buffer_error(slice, buffer, 30'h0000_0010, 1'b0, 1'b0);
+      buffer_error(slice, buffer, 30'h0000_0810, 1'b1, 1'b1);
+    end
+
+    // Three flips whose syndrome is 30 or 31, beyond the 29 positions of the
+    // code, with odd parity. Such a read is uncorrectable.
+    for (int buffer = 0; buffer < 2; buffer++)
+      foreach (outside_masks[i])
+        buffer_error(slice, buffer, outside_masks[i], 1'b1, 1'b0);
 
     // single error in a table entry: corrected on lookup and on a register read
     clear_counters(slice);
@@ -2223,7 +2504,11 @@ module bxid_tb;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     queue0.delete();
+    queue0_edge.delete();
+    queue0_shown.delete();
     queue1.delete();
+    queue1_edge.delete();
+    queue1_shown.delete();
     for (int i = 0; i < length; i++) begin
       @(posedge clk);
       if (i > 0 && snap_axi_phase !== 1'b0)
@@ -2322,6 +2607,185 @@ module bxid_tb;
     read_expect(ADDR_ID, 32'h4258_4944, "ID after test mode");
   endtask
 
+
+  //--------------------------------------------------------------------------
+  // Throughput under a backlog
+
+  // A window's candidate reaches the lanes about 30 cycles after its closing
+  // crossing number is shown at the pins (router, slice input, allowance,
+  // ingest, buffer read and seeder rows of the latency budget).
+  localparam int LANE_DELAY = 30;
+  localparam int BACKLOG_LEAST = 6;
+  localparam real FIT_INTERVAL_BOUND = 8.0;
+  localparam int WINDOW_WORDS = 1 << 13;
+  localparam int MAX_SAMPLES = 1024;
+
+  logic [31:0] window_words [WINDOW_WORDS];
+  int window_phases = 0;
+
+  function automatic bit window_word_bad(int index);
+    return index >= WINDOW_WORDS || $isunknown(window_words[index]) || window_words[index] == 32'hFFFF_FFFF;
+  endfunction
+
+  task automatic load_windows(string name);
+    int file;
+    int index;
+    string window_file;
+    window_file = {case_folder, "/", name, ".windows"};
+    file = $fopen(window_file, "r");
+    if (file == 0) begin
+      fail($sformatf("windows file %s is missing", window_file));
+      finish_run();
+    end
+    $fclose(file);
+    foreach (window_words[i])
+      window_words[i] = 32'hFFFF_FFFF;
+    $readmemh(window_file, window_words);
+    if (window_word_bad(0) || window_words[0] == 0 || window_words[0] > 4) begin
+      fail($sformatf("windows file %s could not be read", window_file));
+      finish_run();
+    end
+    window_phases = int'(window_words[0]);
+    index = 1;
+    for (int phase = 0; phase < window_phases; phase++) begin
+      if (window_word_bad(index + 3) || window_word_bad(index + 4 + 2 * int'(window_words[index + 3]) - 1)) begin
+        fail($sformatf("phase %0d of %s is cut short", phase + 1, window_file));
+        finish_run();
+      end
+      index += 4 + 2 * int'(window_words[index + 3]);
+    end
+    if (!window_word_bad(index)) begin
+      fail($sformatf("%s holds more than %0d phases", window_file, window_phases));
+      finish_run();
+    end
+  endtask
+
+  // index of a phase's record in the windows file
+  function automatic int window_phase_index(int phase);
+    int index;
+    index = 1;
+    for (int i = 0; i < phase; i++)
+      index += 4 + 2 * int'(window_words[index + 3]);
+    return index;
+  endfunction
+
+  longint sample_edge [MAX_SAMPLES];
+  int sample_candidates [MAX_SAMPLES];
+  int sample_passes [MAX_SAMPLES];
+
+  // Reads CANDIDATES and PASSES of the phase's slice back to back from the
+  // phase's first group until every candidate of the phase has finished.
+  task automatic sample_phase(int phase, output int samples);
+    int index;
+    int slice;
+    int total;
+    logic [31:0] value;
+    index = window_phase_index(phase);
+    slice = int'(window_words[index]);
+    total = int'(window_words[index + 3]);
+    samples = 0;
+    wait (play_index >= int'(window_words[index + 1]));
+    do begin
+      slice_read(slice, CANDIDATES, value);
+      sample_edge[samples] = edge_count;
+      sample_candidates[samples] = int'(value);
+      slice_read(slice, PASSES, value);
+      sample_passes[samples] = int'(value);
+      samples++;
+    end while (sample_candidates[samples - 1] < total && samples < MAX_SAMPLES &&
+               edge_count < play_first_edge + longint'(window_words[index + 2]) + 4000);
+  endtask
+
+  task automatic run_throughput();
+    int samples [4];
+    real interval [4];
+    real passes [4];
+    int mix [4][3];
+    int span_first [4];
+    int span_last [4];
+    int worst;
+    load_case(case_name);
+    load_windows(case_name);
+    reset_all();
+    apply_case_config();
+    seg_count = 0;
+    seg_edge.delete();
+    expected_index = 0;
+    compare_segments = 1'b1;
+    worst = -1;
+    fork
+      play();
+      for (int phase = 0; phase < window_phases; phase++) begin
+        int index;
+        int formed;
+        int backlog;
+        int run_first;
+        int best_length;
+        int candidates;
+        index = window_phase_index(phase);
+        sample_phase(phase, samples[phase]);
+
+        // longest run of samples in which the slice has a backlog
+        span_first[phase] = -1;
+        span_last[phase] = -1;
+        best_length = 0;
+        run_first = -1;
+        for (int i = 0; i < samples[phase]; i++) begin
+          formed = 0;
+          for (int j = 0; j < int'(window_words[index + 3]); j++)
+            if (play_first_edge + longint'(window_words[index + 4 + 2 * j]) + LANE_DELAY <= sample_edge[i])
+              formed++;
+          backlog = formed - sample_candidates[i];
+          if (backlog < BACKLOG_LEAST) begin
+            run_first = -1;
+            continue;
+          end
+          if (run_first < 0)
+            run_first = i;
+          if (i - run_first > best_length) begin
+            best_length = i - run_first;
+            span_first[phase] = run_first;
+            span_last[phase] = i;
+          end
+        end
+        if (span_first[phase] < 0) begin
+          fail($sformatf("slice %0d never had a backlog of %0d candidates", window_words[index], BACKLOG_LEAST));
+          continue;
+        end
+
+        candidates = sample_candidates[span_last[phase]] - sample_candidates[span_first[phase]];
+        interval[phase] = real'(sample_edge[span_last[phase]] - sample_edge[span_first[phase]]) / real'(candidates);
+        passes[phase] = real'(sample_passes[span_last[phase]] - sample_passes[span_first[phase]]) / real'(candidates);
+
+        // pass counts of the model's candidates, taken in window order
+        mix[phase] = '{0, 0, 0};
+        for (int j = sample_candidates[span_first[phase]]; j < sample_candidates[span_last[phase]]; j++)
+          if (window_words[index + 5 + 2 * j] >= 1 && window_words[index + 5 + 2 * j] <= 3)
+            mix[phase][window_words[index + 5 + 2 * j] - 1]++;
+        $display("throughput slice %0d: backlog from cycle %0d to %0d, %0d candidates in %0d cycles, %0.2f cycles and %0.2f passes per candidate, %0.2f refits per candidate, %0d one-pass, %0d two-pass and %0d three-pass",
+                 window_words[index], sample_edge[span_first[phase]], sample_edge[span_last[phase]], candidates,
+                 sample_edge[span_last[phase]] - sample_edge[span_first[phase]], interval[phase], passes[phase],
+                 passes[phase] - 1.0, mix[phase][0], mix[phase][1], mix[phase][2]);
+        if (worst < 0 || interval[phase] > interval[worst])
+          worst = phase;
+      end
+    join
+    step();
+    wait_hits_taken();
+    wait_segments(expected_count, 20000);
+    step(200);
+    compare_segments = 1'b0;
+    if (expected_index != expected_count)
+      fail($sformatf("%0d segments seen, %0d expected", expected_index, expected_count));
+    check_case_counters();
+    if (worst < 0)
+      return;
+    $display("FIGURE fit_interval_cycles %0.2f", interval[worst]);
+    $display("FIGURE refits_per_candidate %0.2f", passes[worst] - 1.0);
+    if (interval[worst] > FIT_INTERVAL_BOUND)
+      fail($sformatf("slice %0d finished a candidate every %0.2f cycles under a backlog, bound %0.1f",
+                     window_words[window_phase_index(worst)], interval[worst], FIT_INTERVAL_BOUND));
+  endtask
 
   //--------------------------------------------------------------------------
   // Operating envelope: drops and lost tracks in each phase of track spacing
@@ -2642,6 +3106,7 @@ module bxid_tb;
     step(2);
     case (test_name)
       "workload": run_workload();
+      "throughput": run_throughput();
       "latency": run_latency();
       "backpressure": run_backpressure();
       "overlap": run_overlap();
@@ -2650,7 +3115,10 @@ module bxid_tb;
       "registers": run_registers();
       "ecc": run_ecc();
       "table_access": run_table_access();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_modes();
+      end
       "fitstress": run_fitstress();
       "modes": run_modes();
       "envelope": run_envelope();
