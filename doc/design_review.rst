@@ -436,5 +436,30 @@ check of the plan, and row S from the building of release 1.5.
    * - F1
      - Release 1.5 closed a window a fixed 10 cycles after the slice saw the closing crossing number, and its marker went ahead of every hit at the write port, which also writes a marker every crossing and stalls in table slots. Hits presented in time but still waiting went behind the marker or were dropped: (a) boundary hits alternating between slice 0's and slice 2's wires, one a cycle, overflowed slice 1's overlap FIFOs (21 to 23 of 74 to 77 words); (b) a step of 8 to 48 crossings queued one marker a cycle ahead of the window's last hit, which gave 7-hit segments; (c) a burst of boundary hits up to the first cycle of ``k + L`` lost about one copy in ten as late (design review row C2).
      - serious
-     - Each superlayer path keeps one queue in arrival order. Direct hits and neighbours' copies reach it two cycles after their slice port, and the token of each crossing number change follows the hits of its own cycle, carrying the last window it closes. Each slice's ``hit*_ready`` is a room flag, the pins take a hit only while all four are high, and the router never holds a word. A restart flips the markers' epoch bit and writes a marker.
-     - testbench runs for the overlap load, crossing steps and boundary bursts
+     - Each superlayer path keeps one queue in arrival order. Every hit takes a plain register at the slice port, and direct hits and neighbours' copies reach the queue three cycles after their slice port, and the token of each crossing number change follows the hits of its own cycle, carrying the last window it closes. Each slice's ``hit*_ready`` is a room flag, high up to eight queued entries, the pins take a hit only while all four are high, and the router never holds a word. A restart flips the markers' epoch bit and writes a marker.
+     - testbench runs ``overlap`` (boundary bursts at every boundary in both directions, overlap load from both neighbours), ``wrap`` (forward steps of 1 to 64 crossings) and ``drops``
+   * - F2
+     - A step of the crossing number by more than 64 crossings restarted the windows but not the seeder. After a step back of 100 to 400 crossings no window was evaluated until the sequence passed the last evaluated window, and after a step ahead of 900 to 1,750 crossings the seeder evaluated every skipped window, one a cycle, while the buffers overflowed and tracks were lost.
+     - serious
+     - Every marker carries the epoch bit of its crossing sequence, and a restart writes a marker of the new sequence in order. A marker of the other epoch restarts the seeder as after a reset: its hit registers are cleared and its window counts as evaluated.
+     - testbench run ``wrap`` (the restart case, steps back and ahead)
+   * - F3
+     - At one refit per candidate a three-pass candidate at the head of the 16-entry segment queue stopped the seeder for want of a queue credit while the lanes ran dry, so a slice took 8.28 cycles per finished candidate against 8.
+     - serious
+     - The segment queue holds 32 entries, enough for the windows issued while a three-pass head waits.
+     - testbench run ``throughput``
+   * - F4
+     - Slice 0's marker took a pair-link cycle of its own before the link turned to slice 1, so a segment of slice 0 took 89 cycles against the bound of 88.
+     - moderate
+     - Slice 1's head is served in the cycle in which slice 0's marker leaves.
+     - testbench run ``latency`` (a two-refit track in each slice)
+   * - F5
+     - The SEC-DED decoder took a single error from the parity alone, so three flips with a syndrome of 30 or 31 counted as a corrected single error and the altered record went on.
+     - moderate
+     - A syndrome outside the codeword with odd parity is a double error in every memory.
+     - testbench run ``ecc`` (five three-bit masks on both hit buffers)
+   * - F6
+     - A core reset asserted at the edge that loads the bridge's response could let the toggle announce a response whose data flops held a mix of old and new.
+     - moderate
+     - The toggle moves one cycle after the data, from a flag that the core reset clears (specification, section Resets).
+     - none: no simulation can place a reset edge in a flop's aperture, so the ordering is argued in the specification
