@@ -52,17 +52,14 @@ module hit_router (
       end
     end
 
-    // The slice 3 flag rides with the north word, so step 2 needs no compare
+    // The data flops load in every cycle and only the valid flops decide, so
+    // synthesis puts no clock gate on them. Gates here would hang gated clock
+    // nets from the margin into the channel beside the slice pins.
+    // The slice 3 flag rides with the north word, so step 2 needs no compare.
     always_ff @(posedge clk) begin
-      if (in_valid[sl] & to_slice0) begin
-        south_data[0] <= hit;
-      end
-      if (in_valid[sl] & to_slice1) begin
-        south_data[1] <= hit;
-      end
-      if (in_valid[sl] & to_north) begin
-        north_data <= {wire_index >= 7'd72, hit};
-      end
+      south_data[0] <= hit;
+      south_data[1] <= hit;
+      north_data <= {wire_index >= 7'd72, hit};
     end
 
     // Step 2
@@ -81,9 +78,7 @@ module hit_router (
       end
 
       always_ff @(posedge clk) begin
-        if (south_valid[s]) begin
-          step2_data <= south_data[s];
-        end
+        step2_data <= south_data[s];
       end
 
       assign slice_valid[sl][s] = step2_valid;
@@ -106,9 +101,7 @@ module hit_router (
       end
 
       always_ff @(posedge clk) begin
-        if (take) begin
-          step2_data <= north_data[25:0];
-        end
+        step2_data <= north_data[25:0];
       end
 
       assign slice_valid[sl][s] = step2_valid;
