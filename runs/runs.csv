@@ -483,3 +483,12 @@ coverage_6,RTL simulation,,,,,,
 bench_7,RTL simulation,,,,,,
 bench_8,RTL simulation,,,,,,
 bench_9,RTL simulation,,,,,,
+top_route_73,top global route,,,,6552,,
+top_route_74,top global route,,,,47,,
+top_route_75,top global route,,,,25,,
+top_route_76,top global route,,,,31,,
+top_route_77,top global route,,,,7877,,
+top_route_78,top global route,,,,49,,
+top_route_79,top global route,,,,18,,
+top_route_80,top global route,,,,20,,
+top_route_81,top detailed route,0.182,0,0.125,47,0,
