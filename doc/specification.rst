@@ -771,7 +771,7 @@ no contention.
 step                                                        cycles
 ========================================================== ========
 hit input, router steps 1 and 2                             3
-slice input register                                        1
+slice input registers                                       2
 closing crossing number to the marker's issue               3
 ingest: issue, table data, offset, correction, encode,      6
 buffer write
@@ -780,13 +780,14 @@ seeder: planning and four evaluation stages, hand-off       6
 three fit passes                                            48
 segment queue to the slice port                             2
 pair link, merge, duplicate cancel, sort, output register   7
-total, as measured                                          81
+total, as measured                                          82
 ========================================================== ========
 
 The marker follows the window's last hit through the ingest queue, so it is
-issued 3 cycles after the closing crossing number reaches the slice input
-register. The testbench's latency
-run measures 81 cycles, 7 under the bound. Rows in this table that the
+issued 3 cycles after the closing crossing number leaves the slice input
+registers. The testbench's latency run measures every slice: 82 cycles in
+slices 0 and 1 and 79 in slices 2 and 3, whose segments take a shorter way
+to the merge, so the worst slice is 6 cycles under the bound. Rows in this table that the
 pipeline shares (the hit buffer read ahead overlaps the marker's own write)
 are counted once, as measured.
 
