@@ -341,3 +341,36 @@ caught by the drops test's overflow of superlayer 0. It survived the trial
 run ``signoff_bxid_slice_4``, which ran before that test change.
 Mutants 100 and 108 of the slice and 23 and 99 of the top were proved
 equivalent and are left out of the count.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the slice's ingest, window control, seeder and segment
+queue and the top's hit path, pair link and bridge, so the mutants are drawn
+anew. CI now runs the slice's mutants as it runs the top's. In ``ci18`` (a
+clean clone at 94c093c) both levels pass the bars, the slice in 394 s and
+the top in 822 s. The survivors:
+
+::
+
+   slice survivor 6 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted
+   slice survivor 30 (all): rtl/slice/seeder.sv:64: bit 1 of 'raw - 14'(CROSSINGS)' inverted, in the logic of u_seeder.stream1_earlier
+   slice survivor 91 (control): rtl/slice/overlap_link.sv:67: u_front.u_overlap_link.col_send[1] stuck at 1 as the condition of the col_out_data load
+   top survivor 23 (all): rtl/slice/overlap_link.sv:102: u_slice3.u_front.u_overlap_link.lower_is_row stuck at 1, in the logic of u_slice3's higher_data
+   top survivor 91 (control): rtl/top/segment_merge.sv:185: u_segment_merge.stage1_valid is never reset
+   top survivor 95 (control): rtl/top/hit_router.sv:95: the router's step 2 valid flop of slice 3 in superlayer 1 is never reset
+   top survivor 111 (control): rtl/slice/hit_ingest.sv:251: the queue's "last entry leaves now" term stuck at 0, in u_slice3's last_stays
+
+Slice 91 and top 23 change only data flops that no valid flag reads (the
+link's data register loads without a copy to send, and slice 3 has no
+higher neighbour), so no test at the ports can see them. Slice 6 inverts a
+tag bit that the lane carries but never compares while one lane holds the
+slot, as in release 1.5. Slice 30 changes the seeder's crossing distance
+only for marker pairs on both sides of the orbit's end with the two
+streams' markers apart, and top 111 only a token that meets a queue whose
+last entry leaves in the same cycle. Top 91 and 95 drop the reset of a
+valid flop that the first cycles after reset overwrite; the bench starts
+every run from reset, and the four-state reset check (``make
+reset-check``), which would see an unknown valid, is not part of the mutant
+runs. No better test was written for them in this release, and they stay
+listed in the README's known limits.
