@@ -1659,12 +1659,23 @@ detailed route.
 Known limits
 ------------
 
+This target is missed:
+
+* Throughput. The ``throughput`` run reads 8.08 cycles per finished
+  candidate in the worst slice at 0.97 refits per candidate, against at most
+  8.0 (``signoff_bxid_slice_15``). At one refit per candidate two lanes have
+  no margin, and the lanes lose about 2% of their cycles while windows
+  without a candidate pass the seeder.
+
 These targets are met, each with a caveat:
 
-* The latency is exactly at its bound. The testbench's latency run reads 88
-  cycles against 88, and so does the sign-off bench figure
-  ``bench_latency_cycles`` (``signoff_bxid_15``). Any cycle added to the
-  path from the south pins to the north pins misses the bound.
+* A path's write port takes about 0.6 hits a cycle at the default settings,
+  so a heavier load on one path holds its stream at the pins, and a hit
+  held there past its window's closing cycle is late.
+* A hit buffer that is full at a restart can drop the restart marker. The
+  seeder then restarts at the next marker of the new epoch and clears the
+  new sequence's hits read before it, and a slice that loses both restart
+  markers starts its marker sequence later than the others.
 * The sign-off RTL comparison of the slice passes, but 1,054 of its 26,379
   compare points rest on random runs of 20,000 cycles instead of a proof:
   the fit lanes' moment products and the offset table's data bit 15
@@ -1797,15 +1808,15 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - throughput at one refit per candidate
      - ``throughput``: each slice in turn under a backlog of one-, two- and
        three-pass candidates; worst slice 8.07 cycles per finished candidate
-       at 1.00 refits per candidate on release 1.5, and 8.08 at 0.97 on the
-       integration branch at 12d183d, against 8
-     - ``bench_9``, ``bench_8``
+       at 1.00 refits per candidate on release 1.5, and 8.08 at 0.97 on
+       release 1.6, against 8, judged by sign-off's goal
+     - ``bench_9``, ``signoff_bxid_slice_15``
      - missed
    * - latency
      - ``latency``: a two-refit track in every slice, no contention; worst
-       slice 89 cycles on release 1.5 and 82 at 12d183d, against 88
-     - ``bench_9``, ``bench_8``
-     - missed on release 1.5, met at 12d183d
+       slice 89 cycles on release 1.5 and 82 on release 1.6, against 88
+     - ``bench_9``, ``signoff_bxid_slice_15``
+     - met
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
        38,786 scan flops with the 806 spare flops, every flop on a chain, no
@@ -1813,14 +1824,15 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``scan_shift_11``
      - covered; capture not simulated
    * - coverage, lines and branches
-     - sign-off coverage check: slice 100% and 99.78%, top 100% and 99.85%
-     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
+     - sign-off coverage check: slice 100% and 99.57% (release 1.6); top
+       100% and 99.85% (release 1.5)
+     - ``signoff_bxid_slice_15``, ``signoff_bxid_15``
      - covered
    * - testbench mutants
-     - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 30
-       of 30 and 18 of 20
-     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
-     - covered
+     - sign-off mutant check: slice 28 of 30 and 19 of 20 in control, top 29
+       of 30 and 17 of 20, in CI at both levels
+     - ``signoff_bxid_slice_15``, ``ci18``
+     - covered, above the bars; seven survivors listed in the mutant record
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low, the unused spares left out; the sign-off RTL
@@ -1948,6 +1960,22 @@ clock's port delays from the divider's output.
 
 Status
 ------
+
+Release 1.6 (layout built at 94c093c) is not signed off. It changes the
+RTL to mend six defects of release 1.5 seen at the ports: windows close in
+arrival order through one ingest queue per path with room flags (section
+Write-port arbitration), markers carry an epoch bit and a restart restarts
+the seeder (section Seeder), the segment queue holds 32 entries, the pair
+link serves slice 1 in the cycle of slice 0's marker, the decoder counts a
+syndrome outside the codeword as a double error, and the bridge's response
+toggle follows its data by a cycle (section Resets). Both levels were laid
+out again on release 1.5's outline, pins, floorplan, tree plan and grid.
+In ``make_signoff_16`` the slice failed only the sign-off RTL comparison,
+on the ingest queues' registers from unreachable pointer states, which the
+project's own proof proves and which now stand under ``[[retimed]]``
+(``signoff_bxid_slice_15``, ``slice_rtl_1``). The throughput target is
+missed at 8.08 cycles per finished candidate against 8.0 and stays listed
+as open. Release 1.5 is described below as it was signed off.
 
 The design is signed off at commit fc4dde3, release 1.5, with spare
 islands and decaps at both levels (section Spare cells and decoupling) and
