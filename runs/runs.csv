@@ -492,3 +492,9 @@ top_route_78,top global route,,,,49,,
 top_route_79,top global route,,,,18,,
 top_route_80,top global route,,,,20,,
 top_route_81,top detailed route,0.182,0,0.125,47,0,
+function_integ_4,RTL simulation,,,,,,
+function_top_5,RTL simulation,,,,,,
+function_top_6,RTL simulation,,,,,,
+ci18,continuous integration,,,,,,
+signoff_bxid_slice_15,sign-off,0.236,0,0.042,,0,1419037
+slice_rtl_1,sign-off,,,,,,
