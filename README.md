@@ -15,7 +15,7 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Release 1.6 at commit {COMMIT} is not signed off.** It mends six
+**Release 1.6, built at commit 94c093c, is not signed off.** It mends six
 functional defects of release 1.5 seen at the ports, in one RTL change laid
 out again at both levels on the same outline, pins, floorplan, tree plan and
 grid. One `make signoff` from a clean clone at 94c093c (run
@@ -25,7 +25,18 @@ comparison failed on the registers of the new 17-entry ingest queues, whose
 out-of-range pointer states no reset or operation reaches (Known limits).
 Those registers now stand under `[[retimed]]`, and the RTL comparison alone
 then passes (`slice_rtl_1`); a whole run of the slice with it was not made
-in this release. {TOP_STATUS}
+in this release. The top's run (`signoff_bxid_16`, started
+in the same `make signoff`) had passed lock, size, design, structure,
+equiv, crossings, placement, antenna, parasitics, electrical, slack, grid,
+corners, rtl, bench, macros, clocks, constrained, exceptions, sdc, power,
+coverage, gatesim, ir, lvs and routing when this release was written up;
+its DRC, mutants, levels and goals had not ended. Its levels check reads
+the slice's failed run, and its goal `bench_fit_interval_cycles` reads
+8.08 against 8.0, so it cannot end `SIGNOFF PASS`. The project's own steps
+of `make signoff` after the two sign-off runs (equivalence, flat timing,
+clock and layout figures, spare report, IR share, rule spacing, scan, path
+agreement, envelope), `make handoff` and the release runs were not run on
+release 1.6.
 
 The mends:
 
@@ -62,7 +73,7 @@ Rows whose run was not repeated on release 1.6 say so and keep release
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.236 ns (func, slow), hold +0.042 ns (fast); top setup n/a ns, hold n/a ns, with the slices as their timing views | signoff_bxid_slice_15, signoff_bxid_16 | met; see Status for the verdicts |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.236 ns (func, slow), hold +0.042 ns (fast); top: sign-off's slack check passed (`signoff_bxid_16`, its figures not yet written at the write-up), and the flow's ECO read setup +0.182 ns and hold +0.125 ns (`top_route_81`) | signoff_bxid_slice_15, signoff_bxid_16 | met; see Status for the verdicts |
 | flat timing of both levels, func, each corner's own parasitics | met at slow and fast | release 1.5: setup +0.076 ns (slow), hold +0.095 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.123 and +0.266 ns (fast) | flat_timing_16 | not run on release 1.6 |
 | flat timing, shift and capture | met at slow and fast | release 1.5: setup +2.749 ns (slow), hold +0.095 ns (fast) | flat_timing_16 | not run on release 1.6 |
 | the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | release 1.5: 10 of 10 paths within 0.5 ps | path_agreement_10 | not run on release 1.6 |
@@ -70,10 +81,10 @@ Rows whose run was not repeated on release 1.6 say so and keep release
 | decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | release 1.5: slice 53,268 decaps (606,650 um2), top 65,869 decaps (805,721 um2); one in five left out as fill; DRC clean with the kit's main and extra rules | slice_route_10, top_route_72, signoff_bxid_slice_14, signoff_bxid_15 | not run on release 1.6 |
 | throughput | at most 8 cycles per finished candidate per slice | 8.08 cycles per finished candidate in the worst slice at 0.97 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_15 (bench) | missed, pending |
 | latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_15 (bench) | closed |
-| coverage, lines and branches | 90% each | slice 100% and 99.57%; top n/a and n/a | signoff_bxid_slice_15, signoff_bxid_16; in CI | closed |
+| coverage, lines and branches | 90% each | slice 100% and 99.57%; the top's coverage check passed (`signoff_bxid_16`) | signoff_bxid_slice_15, signoff_bxid_16; in CI | closed |
 | testbench mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 in ci18 (survivors listed in Known limits) | signoff_bxid_slice_15, ci18 | closed, survivors listed |
 | slice cells | about 60,000 planned, 120,000 in the limits | 66,835 by the sign-off count (69,539 from synthesis, 10,562 registers), 84,596 placed cells besides fill and decaps | signoff_bxid_slice_15 | closed |
-| top cells | 10,000 planned, 20,000 in the limits | n/a by the sign-off count (n/a from synthesis), n/a um2 of cells | signoff_bxid_16 | closed |
+| top cells | 10,000 planned, 20,000 in the limits | 11,914 standard cells from synthesis, 228,538 um2 before layout (release 1.5: 15,260) | top synthesis in make_signoff_16 | closed |
 | outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_14, signoff_bxid_15 (goals) | closed (release 1.5 floorplan, kept) |
 | slice utilization | 54% at RTL freeze | 64.4% placed by the floorplan check's count (band 50% to 60%, open); 68.5% by sign-off's count of the core | ci18, signoff_bxid_slice_15 | over the check's band, pending |
 | channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_14 | closed (release 1.5 floorplan, kept) |
@@ -196,7 +207,7 @@ signoff/pending lists what is open:
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. Tried
-  again on release 1.6, it notes the same ({ROUTING_NOTE}). The project's
+  again on release 1.6, it notes the same (`signoff_bxid_16`). The project's
   own `make rule-spacing` stands in. It holds the top's clock rule nets and
   the slice's upper clock tree to their rules' spacing. It passed release 1.5 (`rule_spacing_17`) and
   was not run on release 1.6. It
@@ -219,7 +230,7 @@ ceiling; the die of release 1.2, 12.17 mm2, is kept.
 | 1.4, first candidate | 50821f2 | make_signoff_10: signoff_bxid_slice_11, signoff_bxid_12, handoff_10, release_bxid_slice_6, release_bxid_6 | sign-off times every corner with the kit's cell library; the flow extracts every routed layout as sign-off does, one SPEF per corner, for its ECO stages, views, reports and hand-off; the slice's ECO repairs setup and hold on that (outline, pins and layout up to the detailed route unchanged); the reset pins' input delays count from `clk`; the top placed and routed again on the floorplan of release 1.2 at a placement density of 0.45, with the AXI branch's driver 10 um east of the test clock select; the scan crossing and path agreement checks; the top's picture from its merged GDS |
 | 1.4 | 6fb7a49 | make_signoff_13: signoff_bxid_slice_12, signoff_bxid_13, handoff_11 (at 6e7d9df), release_bxid_slice_7, release_bxid_7 | port budgets counted from the mean clock arrival as a number wherever one corner is loaded (the agreement check now passes on all ten paths); the slice's stages and the top's global route estimate from the extraction rules at the slow corner's capacitance; the top's ECO in two rounds, with long nets held under the kit deck's whole-net antenna cap; both levels rebuilt from synthesis on the same RTL, outline, pins and floorplan |
 | 1.5 | fc4dde3 | make_signoff_15: signoff_bxid_slice_14, signoff_bxid_15, handoff_12, release_bxid_slice_8, release_bxid_8 | spare islands at both levels (46 in the slice on a 7 by 7 grid before global placement, 35 at the top along the margins and channels, spare flops on the clock trees and in the scan chains, one flop of each island near the AXI registers on `axi_clk`) and a spare map per level; decaps before the first detailed route with a reserve of fill, which the ECO rounds keep; standalone constraints per level, mode and corner in the hand-off, checked against sign-off's port slacks; the equivalence proofs leave out the unused spares; the spare report; TopMetal2 closed to signal routing west of the die-wide straps; placement pictures with the islands |
-| 1.6, not signed off | {COMMIT} | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 ({TOPV}), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
+| 1.6, not signed off | 94c093c | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 (not ended at the write-up), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
 (add `SIGNOFF_FLAGS=--record` to write runs/signoff.csv again), then
