@@ -604,3 +604,39 @@ passed all 16 checks (``handoff_12``), and ``make release`` ended ``SIGNOFF PASS
 The excerpts in runs/signoff_bxid_slice.txt, runs/signoff_bxid.txt,
 runs/release_bxid_slice.txt, runs/release_bxid.txt and runs/worst_paths.txt
 are those of release 1.5.
+
+Release 1.6 (make_signoff_16)
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 94c093c
+(``make_signoff_16``) rebuilt both levels from release 1.6's RTL. The
+slice's run (``signoff_bxid_slice_15``) passed 28 checks, with setup
++0.236 ns at func/slow, hold +0.042 ns at fast, 38.74 mW, DRC and LVS
+clean, and failed the RTL comparison:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 3728 s
+           fail registers: 1407 of 10424 registers' next states differ from the RTL: u_front.u_hit_ingest.g_path[0].count[0], ...
+           fail macros: 4 of 796 macro inputs differ from the RTL: u_front.u_offset_table.u_sram.u_macro/A_MEN, ...
+
+Every differing register belongs to the two ingest queues or is fed by
+them. A queue has 17 entries behind 5-bit pointers, and the comparison
+starts both designs from the same arbitrary state, so it also compares
+states with a pointer past the last entry, which reset and operation never
+reach and where the RTL's accesses and synthesis's decode differ. The
+project's proof of the synthesized slice against the RTL passes
+(``equivalence-slice-rtl`` in ``ci18``). With the queues' registers under
+``[[retimed]]`` the comparison alone passes, 1,068 of 32,270 compare points
+resting on random cycles (``slice_rtl_1``, 587 s). A whole slice run with
+that configuration was not made, and the run records no figures to
+runs/signoff.csv. A 16-entry queue would avoid the unreachable states, at
+the cost of one entry of the room flag's margin.
+
+The top's run (``signoff_bxid_16``) had passed every check that had ended
+when this record was written (lock to routing, with the routing check's
+note on non-default rules again, pending row ``clock_rule_spacing``). Its
+DRC, mutants, levels and goals had not ended; its levels check reads the
+slice's failed run and its goal reads the throughput figure 8.08 against
+8.0. The project's steps after the two runs, ``make handoff`` and the
+release runs were not run on release 1.6.
