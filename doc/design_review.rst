@@ -463,3 +463,8 @@ check of the plan, and row S from the building of release 1.5.
      - moderate
      - The toggle moves one cycle after the data, from a flag that the core reset clears (specification, section Resets).
      - none: no simulation can place a reset edge in a flop's aperture, so the ordering is argued in the specification
+   * - F7
+     - With the segment queue at 32 entries a slice still took 8.08 cycles per finished candidate at 0.97 refits per candidate. Every issued window held one of four candidate credits through the four evaluation stages, so while the candidate queue was full no window was issued, and the windows without a candidate between two tracks were evaluated only after the lanes had begun to empty it, too late to refill it. A lane that misses its start by a cycle waits eight more.
+     - serious
+     - The candidate credits are gone: the evaluation stages advance together and hold only while stage 4 has a candidate and the candidate queue is full, so windows without a candidate pass while the lanes are busy and the next candidate waits in stage 4.
+     - testbench run ``throughput``

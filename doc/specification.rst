@@ -423,12 +423,17 @@ stage work
 4     laterality and the candidate decision
 ===== ===========================================================
 
-Issue runs on credits, 32 for the segment queue's slots and 4 for the
-candidate queue, so a window is issued only when both its queue entry and a
-possible candidate have room. Every evaluated window takes one entry in the
-segment queue, with or without a candidate, so at most one candidate is
-formed per window in each slice. Candidates wait in a four-deep queue, and
-the head goes to the lowest-numbered lane that is ready.
+Issue runs on 32 credits, one for each of the segment queue's slots, so a
+window is issued only when its queue entry has room. Every evaluated window
+takes one entry in the segment queue, with or without a candidate, so at most
+one candidate is formed per window in each slice. Candidates wait in a
+four-deep queue, and the head goes to the lowest-numbered lane that is ready.
+The four stages advance together. When the window in stage 4 has a candidate
+and the candidate queue is full, all four stages hold and no window is issued
+until the queue has room. Windows without a candidate therefore pass the
+stages while the lanes are busy, and the next candidate waits in stage 4, so
+the lanes are not left without a candidate behind a run of windows that have
+none.
 
 Fit lanes
 ---------

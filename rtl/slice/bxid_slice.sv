@@ -236,7 +236,7 @@ module bxid_slice #(
     .seg_data        (seg_data)
   );
 
-  // The seeder's credits keep the queue from filling, so entry_ready is only
+  // The seeder's queue credits keep the queue from filling, so entry_ready is only
   // checked by the queue's own assertion.
   logic unused_entry_ready;
   assign unused_entry_ready = entry_ready;

@@ -215,31 +215,30 @@ module seeder #(
     end
   end
 
-  // Issue credits
+  // Issue
   // Every issued window holds one segment queue credit until its entry leaves
-  // the queue, and one candidate credit until it leaves the last stage without
-  // a candidate or its candidate goes to a lane. Four candidate credits cover
-  // the four-cycle loop, so windows without candidates issue every cycle.
+  // the queue. The four stages advance together unless the last holds a
+  // candidate that finds the candidate queue full; they then hold, and so
+  // does issue. Windows without a candidate thus pass the stages while the
+  // lanes are busy, and the next candidate waits in the last stage.
   logic [5:0] queue_credit;
-  logic [2:0] cand_credit;
   logic       stage3_valid;
   logic       stage3_candidate;
-  logic       cand_pop;
-  logic       window_without_candidate;
+  logic       stage3_leave;
+  logic       advance;
+  logic       cand_full;
 
-  assign window_without_candidate = stage3_valid & ~stage3_candidate;
-
-  assign issue = plan_valid & (queue_credit != 6'd0) & (cand_credit != 3'd0);
+  assign advance = ~(stage3_valid & stage3_candidate & cand_full);
+  assign stage3_leave = stage3_valid & advance;
+  assign issue = plan_valid & (queue_credit != 6'd0) & advance;
   assign plan_done = issue & plan_on_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_credit <= 6'(QUEUE_SLOTS);
-      cand_credit <= 3'(CAND_SLOTS);
     end
     else begin
       queue_credit <= queue_credit - 6'(issue) + 6'(entry_release);
-      cand_credit <= cand_credit - 3'(issue) + 3'(window_without_candidate) + 3'(cand_pop);
     end
   end
 
@@ -353,18 +352,20 @@ module seeder #(
     if (!rst_n) begin
       stage1_valid <= 1'b0;
     end
-    else begin
+    else if (advance) begin
       stage1_valid <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_window <= plan_window;
-    for (int l = 0; l < LAYERS; l++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        stage1_inside[l][e] <= in_window[l][e];
-        stage1_delay[l][e] <= {offset[l][e][4:0], hit_time[l][e][4:0]};
-        stage1_wire[l][e] <= hit_wire[l][e];
+    if (advance) begin
+      stage1_window <= plan_window;
+      for (int l = 0; l < LAYERS; l++) begin
+        for (int e = 0; e < DEPTH; e++) begin
+          stage1_inside[l][e] <= in_window[l][e];
+          stage1_delay[l][e] <= {offset[l][e][4:0], hit_time[l][e][4:0]};
+          stage1_wire[l][e] <= hit_wire[l][e];
+        end
       end
     end
   end
@@ -409,17 +410,19 @@ module seeder #(
       stage2_valid <= 1'b0;
       stage2_used <= '0;
     end
-    else begin
+    else if (advance) begin
       stage2_valid <= stage1_valid;
       stage2_used <= used;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage2_window <= stage1_window;
-    for (int l = 0; l < LAYERS; l++) begin
-      stage2_delay[l] <= chosen_delay[l];
-      stage2_wire[l] <= chosen_wire[l];
+    if (advance) begin
+      stage2_window <= stage1_window;
+      for (int l = 0; l < LAYERS; l++) begin
+        stage2_delay[l] <= chosen_delay[l];
+        stage2_wire[l] <= chosen_wire[l];
+      end
     end
   end
 
@@ -474,24 +477,26 @@ module seeder #(
     if (!rst_n) begin
       stage3_valid <= 1'b0;
     end
-    else begin
+    else if (advance) begin
       stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage3_window <= stage2_window;
-    stage3_used <= stage2_used;
-    stage3_enough <= layer_count >= min_layers;
-    stage3_triple_full <= triple_full;
-    stage3_triple_pass <= triple_pass;
-    for (int l = 0; l < LAYERS; l++) begin
-      stage3_delay[l] <= stage2_delay[l];
-      stage3_wire[l] <= stage2_wire[l];
-    end
-    for (int s = 0; s < 2; s++) begin
-      stage3_position_sum[s] <= position_sum[s];
-      stage3_layer_count[s] <= sl_count[s];
+    if (advance) begin
+      stage3_window <= stage2_window;
+      stage3_used <= stage2_used;
+      stage3_enough <= layer_count >= min_layers;
+      stage3_triple_full <= triple_full;
+      stage3_triple_pass <= triple_pass;
+      for (int l = 0; l < LAYERS; l++) begin
+        stage3_delay[l] <= stage2_delay[l];
+        stage3_wire[l] <= stage2_wire[l];
+      end
+      for (int s = 0; s < 2; s++) begin
+        stage3_position_sum[s] <= position_sum[s];
+        stage3_layer_count[s] <= sl_count[s];
+      end
     end
   end
 
@@ -534,10 +539,10 @@ module seeder #(
     candidate[152] = entry_tag[4];
   end
 
-  assign entry_valid = stage3_valid;
+  assign entry_valid = stage3_leave;
   assign entry_window = stage3_window;
   assign entry_candidate = stage3_candidate;
-  assign ev_window = stage3_valid;
+  assign ev_window = stage3_leave;
 
   // Candidate queue
   logic [152:0] cand_slot [CAND_SLOTS];
@@ -545,9 +550,11 @@ module seeder #(
   logic [1:0]   cand_read;
   logic [2:0]   cand_count;
   logic         cand_push;
+  logic         cand_pop;
   logic         lower_ready;
 
-  assign cand_push = stage3_valid & stage3_candidate;
+  assign cand_full = cand_count == 3'(CAND_SLOTS);
+  assign cand_push = stage3_leave & stage3_candidate;
   assign cand_pop = (cand_count != 3'd0) & (|cand_ready);
 
   always_ff @(posedge clk) begin
