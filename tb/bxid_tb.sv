@@ -1594,6 +1594,51 @@ module bxid_tb;
     slice_write(0, ERR_STATUS, 32'h3F);
   endtask
 
+  // A lone hit in the last cycle of crossing k is issued from an otherwise
+  // empty ingest queue in the cycle that brings the marker of k + 1, so the
+  // marker cannot join it and takes an entry of its own. A hit of the window
+  // that marker closes follows in the second cycle of k + 1 and must be late.
+  // Each turn takes the next slice with both superlayers, every three
+  // crossings, so that the turns meet the table slots in several phases.
+  task automatic late_behind_leaving_hit(int turns);
+    int slice;
+    int length [4];
+    int closed;
+    logic [31:0] data;
+    logic [31:0] direct;
+    logic [31:0] late;
+    for (slice = 0; slice < 4; slice++) begin
+      slice_read(slice, WINDOW, data);
+      length[slice] = int'(data[4:0]);
+      write_track_offsets(slice);
+      clear_counters(slice);
+    end
+    current_bus = int'(crossing_number);
+    gen_begin();
+    gen_advance(30);
+    for (int turn = 0; turn < turns; turn++) begin
+      slice = turn % 4;
+      for (int stream = 0; stream < 2; stream++)
+        gen_hit(stream, gen_groups - 1, hit_word(0, 24 * slice + 12, 32 * current_bus + 5));
+      gen_advance(1);
+      closed = (current_bus - length[slice] + ORBIT) % ORBIT;
+      for (int stream = 0; stream < 2; stream++)
+        gen_hit(stream, gen_groups - 2, hit_word(1, 24 * slice + 12, 32 * closed + 9));
+      gen_advance(2);
+    end
+    gen_advance(30);
+    play_generated();
+    step(50);
+    for (slice = 0; slice < 4; slice++) begin
+      slice_read(slice, HITS_DIRECT, direct);
+      slice_read(slice, LATE_HITS, late);
+      $display("hits behind a leaving hit in slice %0d: %0d written, %0d late", slice, direct, late);
+      if (direct != 32'(turns / 2) || late != 32'(turns / 2))
+        fail($sformatf("hits behind a leaving hit in slice %0d: %0d written and %0d late, expected %0d of each",
+                       slice, direct, late, turns / 2));
+    end
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
@@ -1602,6 +1647,7 @@ module bxid_tb;
       overlap_with_slots(superlayer, 0, 1, 22);
     end
     full_hit_buffer();
+    late_behind_leaving_hit(16);
   endtask
 
   // An inclined track through all eight layers of slice 0, 5 counts after the
