@@ -6,14 +6,15 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_10`` and ``top_route_72`` and the runs named beside each
-figure. The block is signed off at commit fc4dde3, release 1.5, with the
+``slice_route_11`` and ``top_route_82`` and the runs named beside each
+figure. The block is signed off at commit 29f719a, release 1.7, with the
 kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_15`` rebuilt both layouts from a
+sign-off's RC corners. Run ``make_signoff_17`` rebuilt both layouts from a
 clean clone and ended SIGNOFF PASS at both levels
-(``signoff_bxid_slice_14``, ``signoff_bxid_15``). Release 1.5 has the
-outline, pins and supplies of release 1.2, and adds spare cells and decaps
-(sections Fill, decaps and density and Spare cells and metal-only ECOs).
+(``signoff_bxid_slice_16``, ``signoff_bxid_17``). Release 1.7 has the
+outline, pins and supplies of release 1.2 and the spare cells and decaps
+of release 1.5 (sections Fill, decaps and density and Spare cells and
+metal-only ECOs).
 
 Outline
 -------
@@ -23,7 +24,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_14``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_15``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -35,7 +36,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_70`` (the same as in
+the edge in the routed DEF of ``top_route_82`` (the same as in
 ``top_route_45``), counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
@@ -115,18 +116,18 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.162% at the top (``signoff_bxid_15``) and 0.190% inside a slice
-(``signoff_bxid_slice_14``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.260 W a slice, far above
-the workload's), the worst cell sees 13.56 mV on ``VSS``, 1.130% of 1.20 V,
-and 9.78 mV (0.815%) on ``VDD`` (``ir_share_12``). The chip's own grid drop comes on top of this and is not
+0.126% at the top (``signoff_bxid_17``) and 0.181% inside a slice
+(``signoff_bxid_slice_16``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.294 W a slice, far above
+the workload's), the worst cell sees 19.69 mV on ``VSS``, 1.641% of 1.20 V,
+and 12.19 mV (1.016%) on ``VDD`` (``ir_share_13``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
 -----
 
 The sign-off command's power check reads the activity of the testbench's
-sustained workload run (``test=workload``, 335.6 us of simulated time) at the
+sustained workload run (``test=workload``, 355.0 us of simulated time) at the
 typical corner (1.20 V, 25 C) in functional mode.
 
 .. list-table::
@@ -136,21 +137,22 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 38.2 (clock 16.9, sequential 19.5, combinational 1.7, SRAMs 0.12)
-     - ``signoff_bxid_slice_14``
+     - 42.7 (clock 21.9, sequential 19.2, combinational 1.5, SRAMs 0.11)
+     - ``signoff_bxid_slice_16``
    * - the top's own logic
-     - 28.0
-     - ``signoff_bxid_15``
+     - 24.0
+     - ``signoff_bxid_17``
    * - the block, four slices included
-     - 180.9 (153.0 in the four slices)
-     - ``signoff_bxid_15``
+     - 194.6 (170.6 in the four slices)
+     - ``signoff_bxid_17``
 
-That is about 151 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 162 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.053 mW a slice and 0.057 mW at the top, most of it new with the decaps
-(0.015 and 0.006 mW in release 1.4). No figure was taken at the slow
-or fast corner. The drop analysis above uses the timer's default activity
-instead (1.120 W for the block, ``ir_share_12``), which is a bound for supply sizing rather than a figure of use.
+0.046 mW a slice and 0.060 mW at the top, most of it in the decaps. No
+figure was taken at the slow or fast corner. The drop analysis above uses
+the timer's default activity instead (1.230 W for the block,
+``ir_share_13``), which is a bound for supply sizing rather than a figure of
+use.
 
 Clock
 -----
@@ -178,18 +180,18 @@ path from the pin to a slice tap has the same length and the same buffers.
 Trunk and branches use double width and double spacing. Each branch buffer
 also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
-tree (1.544 ns at slow in its timing view), less 0.3 ns that extraction
+tree (1.613 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_72``). The core registers in the horizontal channel have a
+(``top_route_82``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels, each corner on its own SPEF (``clock_report_15``, one corner a
+levels, each corner on its own SPEF (``clock_report_16``, one corner a
 session), with the spare flops among the sinks. The top's registers come
-0.074 ns before the slices' at slow, within the skew limit. The slice's own
-tree has a mean insertion of 1.606 ns at slow from its ``clk`` pin
-(``signoff_bxid_slice_14``), 0.106 ns over the planned 1.5 ns.
+0.026 ns before the slices' at slow, within the skew limit. The slice's own
+tree has a mean insertion of 1.603 ns at slow from its ``clk`` pin
+(``signoff_bxid_slice_16``), 0.103 ns over the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -199,40 +201,40 @@ tree has a mean insertion of 1.606 ns at slow from its ``clk`` pin
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.586 to 0.589
-     - 0.244 to 0.246
+     - 0.626 to 0.627
+     - 0.266
      -
    * - tap spread (ps)
-     - 3.0
-     - 2.7
+     - 0.9
+     - 0.7
      - 60
    * - slice registers, mean (ns)
-     - 2.140 to 2.144
-     - 0.921 to 0.925
+     - 2.157 to 2.159
+     - 0.943
      -
    * - top registers, mean (ns)
-     - 2.068
-     - 0.889
+     - 2.132
+     - 0.919
      -
    * - AXI registers, mean (ns)
-     - 2.059
-     - 0.844
+     - 2.225
+     - 0.922
      -
    * - all registers, mean (ns)
-     - 2.135
-     - 0.920
+     - 2.156
+     - 0.941
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.229
-     - 0.155
+     - 0.231
+     - 0.134
      - 0.6
    * - insertion delay, latest register, ``clk`` registers (ns)
-     - 2.236
-     - 0.981
+     - 2.246
+     - 0.987
      - 5.1
    * - insertion delay, latest AXI register (ns)
-     - 2.102
-     - 0.856
+     - 2.281
+     - 0.950
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -251,10 +253,10 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.077 ns before the mean
-of all registers at slow and 0.076 ns before it at fast, and in capture
-0.064 ns and 0.063 ns before it (``clock_report_15``); the skew with them
-stays within the 0.6 ns limit.
+AXI arrival there. The AXI registers see their edge 0.068 ns after the mean
+of all registers at slow and 0.019 ns before it at fast, and in capture
+0.017 ns after and 0.041 ns before it (``clock_report_16``). The skew with
+them stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
 pin. It is high in the core cycle that ends with a rising edge of
@@ -295,8 +297,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.068 ns after the pin for ``clk`` and 2.059 ns for ``axi_clk`` at
-slow, and 0.889 ns and 0.844 ns at fast (``signoff_bxid_15``). The
+arrival is 2.134 ns after the pin for ``clk`` and 2.225 ns for ``axi_clk`` at
+slow, and 0.921 ns and 0.922 ns at fast (``signoff_bxid_17``). The
 constraints take ``clk``'s as a number when one corner is loaded, and
 ``axi_clk``'s from the register nearest the mean (specification, section
 Sign-off corners and parasitics). A chip register
@@ -453,8 +455,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, each corner on its own SPEF, where every
-crossing path meets setup by 0.634 ns or more at slow and hold by 0.262 ns
-or more at fast, in every mode (``flat_timing_16``).
+crossing path meets setup by 0.863 ns or more at slow and hold by 0.249 ns
+or more at fast, in every mode (``flat_timing_17``).
 
 Test mode and scan
 ------------------
@@ -475,20 +477,20 @@ flat timing of both levels.
      - lockup latches
    * - 0 to 15 (``4s`` to ``4s+3`` for slice ``s``)
      - the four slices, one chain per vertical strip of the core
-     - 2,196 or 2,197
+     - 2,685 or 2,686
      - one negative-level latch at each chain's end, so ``scan_out``
        changes after the falling edge
    * - 16 and 17
      - the top
-     - 1,823 each
-     - five in all in the routed DEF of ``top_route_72``, one at each change
+     - 1,566 and 1,567
+     - five in all in the routed DEF of ``top_route_82``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
-Every flop of both levels is on a chain (38,786 scan flops, the 806 spare
-flops included), and all 18 chains shift a full pattern of 4,614 cycles
+Every flop of both levels is on a chain (46,105 scan flops, the 798 spare
+flops included), and all 18 chains shift a full pattern of 5,592 cycles
 without a corrupted bit in the simulation of the routed netlists
-(``scan_shift_11``). The chain record of each level
+(``scan_shift_12``). The chain record of each level
 (``scan_chains.txt`` beside its layout) gives each chain's length and its
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.
@@ -515,13 +517,13 @@ detailed route.
      - decap area (um2)
      - reserve left as fill (um of row)
    * - slice
-     - 53,268
-     - 606,650
-     - 40,123
+     - 39,965
+     - 444,218
+     - 29,383
    * - top
-     - 65,869
-     - 805,721
-     - 53,291
+     - 71,177
+     - 874,835
+     - 57,862
 
 The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
@@ -547,13 +549,13 @@ island.
    * - slice
      - 46, on a 7 by 7 grid
      - 41: 4 ``sg13g2_sdfrbp_1``, 28 gates, 9 tie cells
-     - 2.56%
-     - 220.7 um
+     - 2.18%
+     - 222.2 um
    * - top
-     - 35, along the margins and channels
+     - 31, along the margins and channels
      - 21: 2 ``sg13g2_sdfrbp_1``, 14 gates, 5 tie cells
-     - 2.65%
-     - 214.8 um
+     - 2.86%
+     - 212.4 um
 
 The gates of a slice island are four ``inv_2``, two ``inv_4``, four
 ``nand2_2``, four ``nor2_2``, two ``a21oi_2``, two ``o21ai_1``, two
@@ -653,14 +655,14 @@ clock gates' enables, which are timer settings (in OpenSTA,
 ``sta_gated_clock_checks_enabled``) and must be set alongside. Timed this
 way, every port of both levels gives sign-off's setup and hold slack in
 func and shift at all three corners, within 0.1 ps
-(``handoff_12``). Capture is not timed by sign-off, and its
+(``handoff_13``). Capture is not timed by sign-off, and its
 files carry shift's numbers with ``scan_en`` held low.
 
 The spare map lists each spare cell of a level, one per line with tabs
 between: instance, cell, island, clock and the cell's centre in um.
 
-In release 1.5 the read-back passes all 16 checks (``handoff_12``). The
-top's views give every port's slack within 4.8 ps of flat timing at
+In release 1.7 the read-back passes all 16 checks (``handoff_13``). The
+top's views give every port's slack within 8.4 ps of flat timing at
 slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
 only a buffer beside its pin, which repair leaves alone (release 1.3).
 
@@ -699,19 +701,20 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_14``, ``signoff_bxid_15``,
-both in ``make_signoff_15``). Setup has +0.076 ns in the slice and
-+0.329 ns at the top (func, slow), and hold +0.095 ns and +0.122 ns (fast).
+each corner's RC and 5% OCV (``signoff_bxid_slice_16``, ``signoff_bxid_17``,
+both in ``make_signoff_17``). Setup has +0.147 ns in the slice and
++0.399 ns at the top (func, slow), and hold +0.093 ns and +0.138 ns (fast).
 The flat timing of both levels meets func, shift and capture at slow and
-fast on each corner's SPEF, setup +0.076 ns and hold +0.095 ns in func
-(``flat_timing_16``). The flow's timing agrees with sign-off's within
-0.5 ps on all ten named paths (``path_agreement_10``). DRC and LVS pass at
+fast on each corner's SPEF, setup +0.244 ns and hold +0.093 ns in func
+(``flat_timing_17``). The flow's timing agrees with sign-off's within
+0.3 ps on all ten named paths (``path_agreement_11``). DRC and LVS pass at
 both levels with the spares and decaps in. The equivalence of each level's
 netlists with the RTL is proved with ``scan_en`` and ``test_mode`` held
-low and the unused spares left out (``eq_12``). The spare report holds
-every register within 250 um of an island (``spare_report_3``). The kit's
-antenna deck and a stricter copy of it were run on the top's merged GDS
-(``antenna_strict_13``). The
+low and the unused spares left out (``eq_13``, and ``ci19`` for the
+slice's synthesized and placed netlists). The spare report holds every
+register within 250 um of an island (``spare_report_4``). The kit's
+antenna deck and a stricter copy of it were run on the top's merged GDS,
+and neither gives a marker (``antenna_strict_14``). The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -724,25 +727,28 @@ the chip's context (the chip's own clock tree, supply and pads).
 Known limits
 ------------
 
-* The latency bound has no margin. The sign-off bench measures 88 cycles
-  against the bound of 88 (``signoff_bxid_15``).
-* The sign-off RTL comparison of the slice passes, but 1,054 of its 26,379
-  compare points (the fit lanes' moment products and the offset table's
-  data bit 15) rest on 20,000 random cycles instead of a proof
-  (``signoff_bxid_slice_14``). The project's own proofs of the slice's
-  netlists against the RTL and against each other are complete
-  (``eq_12``).
+* The throughput target has no margin at one refit per candidate. The
+  sign-off bench measures 8.00 cycles per finished candidate in the worst
+  slice against the bound of 8.0 (``signoff_bxid_17``). The latency is 82
+  cycles against 88.
+* The sign-off RTL comparison of the slice passes, but 1,091 of its 32,269
+  compare points (mostly the fit lanes' sums, scaled products and
+  residuals and the words decoded from the SRAMs) rest on 20,000 random
+  cycles instead of a proof, and the ingest queues' registers stand under
+  ``[[retimed]]`` (``signoff_bxid_slice_16``). The project's own proofs of
+  the slice's netlists against the RTL and against each other are complete
+  (``eq_13``, ``ci19``).
 * A spare flop that a fix takes into use is kept in the project's proofs,
   but the equivalence checker leaves registers free rather than paired one
   to one, and it does not name an added register (``eq_spares_1``).
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
-  (``envelope_1``); closer tracks in one slice are limited by the seeder's
+  (``envelope_19``); closer tracks in one slice are limited by the seeder's
   per-layer selection, not by the buffers. With it off and ``MIN_LAYERS``
   at 6, every window with six of a track's hits is fitted (about 12
-  candidates per track), and a slice keeps up with one track every 30
-  crossings (``envelope_2``). Below that its backlog grows, and at 17
+  candidates per track), and a slice keeps up with one track every 25
+  crossings (``envelope_20``, 30 on release 1.5). Below that its backlog grows, and at 17
   crossings its hit buffers overflow. A backlog in one slice holds the
   other slices' output too, so their buffers fill and drop markers and hits
   alike. A lower ``MIN_LAYERS`` raises the spacing (70 crossings at 3,

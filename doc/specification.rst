@@ -1664,16 +1664,12 @@ detailed route.
 Known limits
 ------------
 
-This target is missed:
-
-* Throughput. The ``throughput`` run reads 8.08 cycles per finished
-  candidate in the worst slice at 0.97 refits per candidate, against at most
-  8.0 (``signoff_bxid_slice_15``). At one refit per candidate two lanes have
-  no margin, and the lanes lose about 2% of their cycles while windows
-  without a candidate pass the seeder.
-
 These targets are met, each with a caveat:
 
+* Throughput. The ``throughput`` run reads 8.00 cycles per finished
+  candidate in the worst slice at exactly one refit per candidate
+  (``signoff_bxid_slice_16``). Two lanes that lose no start take exactly
+  that, so the target has no margin at one refit per candidate.
 * A path's write port takes about 0.6 hits a cycle at the default settings,
   so a heavier load on one path holds its stream at the pins, and a hit
   held there past its window's closing cycle is late.
@@ -1681,11 +1677,15 @@ These targets are met, each with a caveat:
   seeder then restarts at the next marker of the new epoch and clears the
   new sequence's hits read before it, and a slice that loses both restart
   markers starts its marker sequence later than the others.
-* The sign-off RTL comparison of the slice passes, but 1,054 of its 26,379
-  compare points rest on random runs of 20,000 cycles instead of a proof:
-  the fit lanes' moment products and the offset table's data bit 15
-  (``signoff_bxid_slice_14``). The project's own proofs are complete
-  (``eq_12``).
+* The sign-off RTL comparison of the slice passes, but 1,091 of its 32,269
+  compare points rest on random runs of 20,000 cycles instead of a proof,
+  mostly the fit lanes' sums, scaled products and residuals and the words
+  decoded from the SRAMs, and a few of the seeder's window registers
+  (``signoff_bxid_slice_16``). The registers of the ingest queues stand
+  under ``[[retimed]]``, because each queue has 17 entries behind 5-bit
+  pointers, and from a pointer past the last entry, which neither reset
+  nor operation reaches, the RTL's accesses and synthesis's decode differ.
+  The project's own proof of the synthesized slice covers them.
 * The sign-off DRC of both levels does not check density
   (``signoff_bxid_slice_14``, ``signoff_bxid_15``). Fill and its density are
   left to the chip.
@@ -1804,89 +1804,89 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``reset_check_1``
      - covered
    * - sustained workload and activity for power
-     - ``workload``: its activity gives the sign-off power, 38.2 mW a slice
-       and 180.9 mW for the top level at typical; its load phase reads 5.69
+     - ``workload``: its activity gives the sign-off power, 42.7 mW a slice
+       and 194.6 mW for the top level at typical; its load phase reads 5.69
        cycles per finished candidate at about 0.4 refits per candidate
        (``workload_fit_interval_cycles``)
-     - ``bench_4``, ``signoff_bxid_slice_14``, ``signoff_bxid_15``
+     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
      - covered
    * - throughput at one refit per candidate
      - ``throughput``: each slice in turn under a backlog of one-, two- and
-       three-pass candidates; worst slice 8.07 cycles per finished candidate
-       at 1.00 refits per candidate on release 1.5, and 8.08 at 0.97 on
-       release 1.6, against 8, judged by sign-off's goal
-     - ``bench_9``, ``signoff_bxid_slice_15``
-     - missed
+       three-pass candidates; worst slice 8.00 cycles per finished candidate
+       at 1.00 refits per candidate on release 1.7 (8.08 at 0.97 on release
+       1.6), against 8, judged by sign-off's goal
+     - ``signoff_bxid_slice_16``
+     - covered
    * - latency
      - ``latency``: a two-refit track in every slice, no contention; worst
-       slice 89 cycles on release 1.5 and 82 on release 1.6, against 88
-     - ``bench_9``, ``signoff_bxid_slice_15``
+       slice 89 cycles on release 1.5 and 82 on release 1.7, against 88
+     - ``bench_9``, ``signoff_bxid_slice_16``
      - met
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
-       38,786 scan flops with the 806 spare flops, every flop on a chain, no
+       46,105 scan flops with the spare flops, every flop on a chain, no
        corrupted bit
-     - ``scan_shift_11``
+     - ``scan_shift_12``
      - covered; capture not simulated
    * - coverage, lines and branches
-     - sign-off coverage check: slice 100% and 99.57% (release 1.6); top
-       100% and 99.85% (release 1.5)
-     - ``signoff_bxid_slice_15``, ``signoff_bxid_15``
+     - sign-off coverage check: slice 100% and 99.58%, top 100% and 99.70%
+     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
      - covered
    * - testbench mutants
      - sign-off mutant check: slice 28 of 30 and 19 of 20 in control, top 29
-       of 30 and 17 of 20, in CI at both levels
-     - ``signoff_bxid_slice_15``, ``ci18``
-     - covered, above the bars; seven survivors listed in the mutant record
+       of 30 and 18 of 20, in CI at both levels
+     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
+     - covered, above the bars; six survivors, each argued in the mutant
+       record to change no port
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low, the unused spares left out; the sign-off RTL
-       comparison rests 1,054 slice compare points on random cycles
-     - ``eq_12``, ``signoff_bxid_slice_14``
+       comparison rests 1,091 slice compare points on random cycles
+     - ``eq_13``, ``ci19``, ``signoff_bxid_slice_16``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_16``
+     - ``flat_timing_17``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_15``
+     - ``clock_report_16``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_14``
+     - ``layout_figures_15``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``, ``ir_share_12``
+     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``, ``ir_share_13``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_14``, ``signoff_bxid_15``
+     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_17``
+     - ``rule_spacing_18``
      - met; stands in for the sign-off routing check
    * - hold where the top's scan chains cross between clock subtrees
      - ``make scan-crossings``: every such link timed in shift mode at fast
-     - ``scan_crossings_6``
-     - met, +0.191 ns at least
+     - ``scan_crossings_7``
+     - met, +0.411 ns at least
    * - the flow's timing against sign-off's on the same files
      - ``make path-agreement``: each level's worst setup and hold path at
        slow and fast and the top's reset paths, within 10 ps
-     - ``path_agreement_10``
-     - 10 of 10 agree within 0.5 ps
+     - ``path_agreement_11``
+     - 10 of 10 agree within 0.3 ps
    * - spare cells
      - ``make spare-report``: islands, share of the standard-cell area, the
        farthest register from an island and from a spare of each kind, and
        the spare map against the database
-     - ``spare_report_3``
-     - met: slice 2.56% and 220.7 um, top 2.65% and 214.8 um
+     - ``spare_report_4``
+     - met: slice 2.18% and 222.2 um, top 2.86% and 212.4 um
    * - hand-off
      - ``make handoff``: every view read back, and each level's standalone
        constraints timed against sign-off's port slacks
@@ -1966,23 +1966,31 @@ clock's port delays from the divider's output.
 Status
 ------
 
-Release 1.6 (layout built at 94c093c) is not signed off. It changes the
-RTL to mend six defects of release 1.5 seen at the ports: windows close in
-arrival order through one ingest queue per path with room flags (section
-Write-port arbitration), markers carry an epoch bit and a restart restarts
-the seeder (section Seeder), the segment queue holds 32 entries, the pair
-link serves slice 1 in the cycle of slice 0's marker, the decoder counts a
-syndrome outside the codeword as a double error, and the bridge's response
-toggle follows its data by a cycle (section Resets). Both levels were laid
-out again on release 1.5's outline, pins, floorplan, tree plan and grid.
-In ``make_signoff_16`` the slice failed only the sign-off RTL comparison,
-on the ingest queues' registers from unreachable pointer states, which the
-project's own proof proves and which now stand under ``[[retimed]]``
-(``signoff_bxid_slice_15``, ``slice_rtl_1``). The throughput target is
-missed at 8.08 cycles per finished candidate against 8.0 and stays listed
-as open. Release 1.5 is described below as it was signed off.
+The design is signed off at commit 29f719a, release 1.7. Run
+``make_signoff_17`` ran the recorded sign-off (``make signoff
+SIGNOFF_FLAGS=--record``) from a clean clone of that commit and gave
+SIGNOFF PASS for the slice (``signoff_bxid_slice_16``) and for the top
+(``signoff_bxid_17``), and the project's own steps passed in the same run:
+``scan_shift_12``, ``spare_report_4``, ``flat_timing_17``,
+``clock_report_16``, ``layout_figures_15``, ``ir_share_13``,
+``rule_spacing_18``, ``scan_crossings_7``, ``path_agreement_11``, the
+proofs ``eq_13`` and the envelope runs ``envelope_19`` and ``envelope_20``.
+Release 1.7 mends six defects of release 1.5 seen at the ports: windows
+close in arrival order through one ingest queue per path with room flags
+(section Write-port arbitration), markers carry an epoch bit and a restart
+restarts the seeder (section Seeder), the segment queue holds 32 entries
+and the seeder's stages hold on a full candidate queue (section Pipeline),
+the pair link serves slice 1 in the cycle of slice 0's marker, the decoder
+counts a syndrome outside the codeword as a double error, and the bridge's
+response toggle follows its data by a cycle (section Resets). Both levels
+keep release 1.5's outline, pins, floorplan, tree plan and grid. Release
+1.6 (94c093c) had every mend but the seeder's stages and was not signed
+off: its slice failed the sign-off RTL comparison on the ingest queues'
+unreachable pointer states, which now stand under ``[[retimed]]``, and its
+throughput read 8.08 cycles per finished candidate. Release 1.5 is
+described below as it was signed off.
 
-The design is signed off at commit fc4dde3, release 1.5, with spare
+Release 1.5, at commit fc4dde3, was signed off with spare
 islands and decaps at both levels (section Spare cells and decoupling) and
 the kit's standard-cell library at every corner (section Sign-off corners
 and parasitics). Run ``make_signoff_15`` ran the recorded sign-off (``make
@@ -2013,7 +2021,8 @@ a failing test, and the run that shows it. The last changes before the
 freeze were a zero-based segment store in the segment queue, because the
 sign-off RTL comparison paired its bits wrongly under the old ``[63:12]``
 range, and port buffers on every slice port, which the sign-off electrical
-check asks for. Two changes followed the freeze:
+check asks for. Releases 1.6 and 1.7 change the RTL to mend the defects of
+design review rows F1 to F7. Two changes followed the freeze before them:
 
 .. list-table::
    :header-rows: 1
@@ -2038,10 +2047,9 @@ check asks for. Two changes followed the freeze:
 
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
-flops, beside a stack of 438,842 um2 with its halos). The final RTL's
-62,467 cells and the 46 spare islands fill it to 58.98% after routing in
-release 1.5 (``layout_figures_14``; 56.78% in release 1.4, without
-spares). The die
+flops, beside a stack of 438,842 um2 with its halos). Release 1.7's
+69,532 cells and the 46 spare islands fill it to 69.10% after routing
+(``layout_figures_15``; 58.98% in release 1.5, ``layout_figures_14``). The die
 is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
 128.52 um (south and north) around two slices and a 60.00 um channel
 across, and two slices and a 56.70 um channel up (section Die). The east
@@ -2052,12 +2060,10 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_14``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 62,467 cells from synthesis, 60,548 by the sign-off count, 1,886 spare cells
-``signoff_bxid_15``         SIGNOFF PASS, 30 checks passed; 15,260 cells from synthesis, 13,884 by the sign-off count, 735 spare cells; setup +0.329 ns, hold +0.122 ns
-``slice_route_10``          slice with 46 islands and 53,268 decaps routed with no violations, ECO on sign-off's SPEF at slow and fast; setup +0.076 ns and hold +0.095 ns at sign-off
-``top_route_72``            top with 35 islands and 65,869 decaps routed on a die of 3,489.12 um, no overflow in the routes that detailed routing takes and no violations
-``flat_timing_16``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.076 ns at slow, hold +0.095 ns at fast
-``scan_shift_11``           all 18 chains shift without a corrupted bit, 38,786 scan flops, every flop of both levels on a chain, spares included
+``signoff_bxid_slice_16``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 69,532 cells from synthesis, 67,125 by the sign-off count, 1,886 spare cells; setup +0.147 ns, hold +0.093 ns
+``signoff_bxid_17``         SIGNOFF PASS, 30 checks passed; 11,914 cells from synthesis, 10,903 by the sign-off count, 651 spare cells; setup +0.399 ns, hold +0.138 ns
+``flat_timing_17``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.244 ns at slow, hold +0.093 ns at fast
+``scan_shift_12``           all 18 chains shift without a corrupted bit, 46,105 scan flops, every flop of both levels on a chain, spares included
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

@@ -374,3 +374,59 @@ every run from reset, and the four-state reset check (``make
 reset-check``), which would see an unknown valid, is not part of the mutant
 runs. No better test was written for them in this release, and they stay
 listed in the README's known limits.
+
+Release 1.7
+-----------
+
+Release 1.7 changes only the seeder's issue rule (the evaluation stages
+hold on a full candidate queue). The slice's mutants in
+``signoff_bxid_slice_16`` (``make_signoff_17``) leave the same three
+survivors as in ``ci18``:
+
+::
+
+   survivor 6 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted (Yosys's $dff, pin Q, bit 3 of 5)
+   survivor 30 (all): rtl/slice/seeder.sv:64: bit 1 of 'raw - 14'(CROSSINGS)' inverted, in the logic of u_seeder.stream1_earlier
+   survivor 91 (control): rtl/slice/overlap_link.sv:67: u_front.u_overlap_link.col_send[1] stuck at 1 as the condition of the col_out_data load
+
+Each survivor of ``ci18`` was looked at again, and a test was written for
+the one that a port can see:
+
+* Top 111 (the ingest queue's "last entry leaves now" term stuck at 0) is
+  seen. The ``drops`` run now sends, in each slice and both superlayers, a
+  lone hit in the last cycle of a crossing, which leaves the empty queue in
+  the cycle that brings the next marker, and then a hit of the window that
+  marker closes. The marker must take an entry of its own, so the second
+  hit is late, and ``HITS_DIRECT`` and ``LATE_HITS`` must each read 8 in
+  every slice. With the mutation applied by hand to slice 3's superlayer 1
+  path in a copy of the RTL, the marker joins the leaving entry and is
+  lost, and the run fails::
+
+     ERROR cycle 47965: hits behind a leaving hit in slice 3: 12 written and 4 late, expected 8 of each
+
+  On the RTL every run of the bench passes. The sign-off mutant check has
+  not yet run with this test (it came after ``make_signoff_17`` was
+  started).
+* Slice 30 changes ``crossing_distance`` only where the raw difference is
+  1,782 or more, and there the result lies in -1,782 to -1. Flipping bit 1
+  moves it by 2, never to 0 or above, so ``stream1_earlier``, which reads
+  only the sign, never changes for crossing numbers of 0 to 3,563. A
+  script over every pair of legal indices found 1,588,653 pairs with a
+  changed distance and none with a changed sign. Only indices of 3,564 and
+  more, which the interface forbids and ``window_control`` never builds,
+  change it.
+* Slice 6 inverts the flop's output, and the flop's hold path goes through
+  that output too, so the stored bit toggles while no pass starts and reads
+  right at even distances from its load. Its only reader takes it exactly
+  8 cycles after the load, and no start can come sooner. A copy of the RTL
+  with the inversion on the reader's side only fails ``workload`` at once,
+  and a copy with the mutant's hold path passes ``workload``,
+  ``fitstress`` and ``throughput``.
+* Slice 91 and top 23 change only data registers that no valid flag reads,
+  as argued above. They were checked by reading the RTL and not simulated.
+* Top 91 and 95 drop the reset of a valid flop whose input comes from flops
+  that the same core reset clears, so the flop reads 0 from the first clock
+  edge of any reset. The interface asks for at least 8 clocked cycles of
+  reset, so no legal reset can show the difference. A copy of the RTL with
+  both mutants, probed inside, had both flops at 0 after the first edge of
+  every reset of the ``resets`` run, which passes.

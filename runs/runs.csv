@@ -498,3 +498,21 @@ function_top_6,RTL simulation,,,,,,
 ci18,continuous integration,,,,,,
 signoff_bxid_slice_15,sign-off,0.236,0,0.042,,0,1419037
 slice_rtl_1,sign-off,,,,,,
+slice_route_11,slice detailed route (release 1.7 in make_signoff_17 and the working copy; same DEF; flow ECO setup +0.066 and hold +0.093),0.066,0,0.093,0,0,1431068
+top_route_82,top detailed route (release 1.7 in make_signoff_17 and the working copy; GDS sha256 82ab072b...; routes after the repair 39 tracks over),0.312,0,0.132,39,0,380354
+make_signoff_17,make signoff --record on a clean clone of 29f719a (both levels pass; all steps passed),,,,,,
+signoff_bxid_slice_16,sign-off (make_signoff_17; 29 passed),0.147,0.000,0.093,0,0,1431068
+signoff_bxid_17,sign-off (make_signoff_17; 30 passed),0.399,0.000,0.138,0,0,380354
+eq_13,equivalence proofs (make_signoff_17; top placed against RTL and routed against placed; slice routed against placed; all proved),,,,,,
+scan_shift_12,scan shift (make_signoff_17; slice 4 chains and top 18 chains pass; 46105 scan flops),,,,,,
+flat_timing_17,flat timing (make_signoff_17; func setup +0.244 at slow; hold +0.093 at fast; shift and capture setup +3.525),0.244,0.000,0.093,,,
+clock_report_16,clock report (make_signoff_17; insertion 2.246/0.987; skew 0.196/0.134; taps 0.9/0.7 ps; AXI offset +0.068/-0.019),,,,,,
+layout_figures_15,layout figures (make_signoff_17; slice utilization 69.10%; hold buffers 1.042% over both levels),,,,,,
+ir_share_13,IR share (make_signoff_17; worst 1.641% VSS; top own 0.365%),,,,,,
+rule_spacing_18,rule spacing (make_signoff_17; pass; least margin 0 um in the slice and +0.010 um at the top),,,,,,
+scan_crossings_7,scan chain subtree crossings (make_signoff_17; 1 link; least +0.411 at fast),,,,,,
+spare_report_4,spare report (make_signoff_17; pass; slice 46 islands 2.18% 222.2 um; top 31 islands 2.86% 212.4 um),,,,,,
+path_agreement_11,path agreement (make_signoff_17; 10 of 10 within 0.3 ps),,,,,,
+envelope_19,RTL simulation (make_signoff_17; mean-timer on; 17 crossings),,,,,,
+envelope_20,RTL simulation (make_signoff_17; mean-timer off; 25 crossings),,,,,,
+antenna_strict_14,antenna strict and kit decks (top_route_82; both pass with no marker; 71 and 73 min side by side; GDS sha256 82ab072b...),,,,,,

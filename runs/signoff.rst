@@ -640,3 +640,73 @@ DRC, mutants, levels and goals had not ended; its levels check reads the
 slice's failed run and its goal reads the throughput figure 8.08 against
 8.0. The project's steps after the two runs, ``make handoff`` and the
 release runs were not run on release 1.6.
+
+Release 1.7 (make_signoff_17)
+-----------------------------
+
+Release 1.7 adds one RTL change to release 1.6: the seeder's evaluation
+stages hold on a full candidate queue in place of its candidate credits
+(29f719a, design review row F7). ``make signoff SIGNOFF_FLAGS=--record`` on
+a clean clone of 29f719a (``make_signoff_17``, 3 h) rebuilt both levels
+from synthesis, with the same slice DEF and top GDS (sha256 82ab072b...)
+as the working copy's build, and ended "all steps passed":
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3959 s
+   PASS  drc          3 of 3 items passed, 5637 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS bxid_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 3640 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bxid: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+With the 17-entry ingest queues under ``[[retimed]]`` the slice's RTL
+comparison passes inside the whole run, with 1,091 of 32,269 compare points
+on random cycles. The throughput goal reads 8.00 against at most 8.0 at
+both levels. The routing check of each level notes again that nets with a
+non-default rule were held to the LEF's spacing (pending row
+``clock_rule_spacing``), and ``make rule-spacing`` passes
+(``rule_spacing_18``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (``signoff_bxid_slice_15``, ``signoff_bxid_16``)
+     - release 1.7 (``signoff_bxid_slice_16``, ``signoff_bxid_17``)
+   * - slice setup, func slow (ns)
+     - +0.236
+     - +0.147
+   * - slice hold, fast (ns)
+     - +0.042
+     - +0.093
+   * - top setup, func slow (ns)
+     - not written (the run had not ended)
+     - +0.399
+   * - top hold, fast (ns)
+     - not written
+     - +0.138
+   * - slice cells, synthesis and sign-off count
+     - 69,539 and 66,835
+     - 69,532 and 67,125
+   * - slice clock gates from synthesis
+     - 1,003
+     - 1,109
+   * - slice power at typical, workload (mW)
+     - 38.74 (clock 17.80)
+     - 42.65 (clock 21.86)
+   * - slice IR drop in sign-off
+     - 0.159%
+     - 0.181%
+   * - ``bench_fit_interval_cycles``
+     - 8.08
+     - 8.00
+
+The seeder's four stages now load only while they advance, so synthesis
+gives their registers 106 more clock gates, and the slice's clock power
+rises by 4 mW at typical. The requirements set no power bound. The slice's
+worst setup path moved to a register write's clock gate in the register
+block (``cfg_req_valid`` to ``u_regs/clockgate$_16/GATE``, +0.147 ns), and
+the seeder's paths are not among the worst.
