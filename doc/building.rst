@@ -48,8 +48,10 @@ The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
 the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_15`` (release 1.5)
-every step passed, with ``SIGNOFF PASS`` at both levels; in
+failed steps closes the output. In run ``make_signoff_17`` (release 1.7)
+every step passed, with ``SIGNOFF PASS`` at both levels, in 2 h 56 min; in
+``make_signoff_15`` (release 1.5) every step passed, with ``SIGNOFF PASS``
+at both levels; in
 ``make_signoff_14`` (release 1.5's first recorded run) every step passed but
 ``rule-spacing``, which failed by 1 nm on the top's clock trunk; in
 ``make_signoff_13`` (release 1.4) every step passed; in
@@ -171,8 +173,8 @@ deck runs beside it for that. ``ANTENNA_GDS``, ``ANTENNA_TOP_CELL`` and
 ``antenna strict: N markers ...`` and a line ``antenna kit: N markers ...``,
 and fails on any marker of either deck, on a missing GDS and on a result
 database that it cannot read (run record Top routing). Each deck runs on one
-thread, and on the top the two took 35 and 38 minutes side by side
-(``antenna_strict_5``), so the target is best started in the background with
+thread, and on the top the two took 71 and 73 minutes side by side
+(``antenna_strict_14``), so the target is best started in the background with
 ``make -j 2``. Neither CI nor ``make signoff`` runs it.
 
 Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,

@@ -379,9 +379,11 @@ Release 1.7
 -----------
 
 Release 1.7 changes only the seeder's issue rule (the evaluation stages
-hold on a full candidate queue). The slice's mutants in
-``signoff_bxid_slice_16`` (``make_signoff_17``) leave the same three
-survivors as in ``ci18``:
+hold on a full candidate queue). The top's mutants in
+``signoff_bxid_17`` leave survivors 23, 91 and 95, at 29 of 30 and 18 of
+20 in control. The slice's in ``signoff_bxid_slice_16`` (both in
+``make_signoff_17``) leave the same three survivors as in ``ci18``, at 28
+of 30 and 19 of 20:
 
 ::
 
@@ -404,9 +406,13 @@ the one that a port can see:
 
      ERROR cycle 47965: hits behind a leaving hit in slice 3: 12 written and 4 late, expected 8 of each
 
-  On the RTL every run of the bench passes. The sign-off mutant check has
-  not yet run with this test (it came after ``make_signoff_17`` was
-  started).
+  On the RTL every run of the bench passes. The mutants are drawn anew
+  for every RTL, and release 1.7's draw of the top (``signoff_bxid_17``,
+  survivors 23, 91 and 95) does not hold this mutant (its mutant 111 is an
+  enable of the offset table's SRAM port, caught by ``backpressure``), so
+  the sign-off mutant check has not judged the new test. It came after
+  ``make_signoff_17`` was started, and both release runs, which pass, ran
+  with it (``release_bxid_slice_9``, ``release_bxid_9``).
 * Slice 30 changes ``crossing_distance`` only where the raw difference is
   1,782 or more, and there the result lies in -1,782 to -1. Flipping bit 1
   moves it by 2, never to 0 or above, so ``stream1_earlier``, which reads

@@ -516,3 +516,7 @@ path_agreement_11,path agreement (make_signoff_17; 10 of 10 within 0.3 ps),,,,,,
 envelope_19,RTL simulation (make_signoff_17; mean-timer on; 17 crossings),,,,,,
 envelope_20,RTL simulation (make_signoff_17; mean-timer off; 25 crossings),,,,,,
 antenna_strict_14,antenna strict and kit decks (top_route_82; both pass with no marker; 71 and 73 min side by side; GDS sha256 82ab072b...),,,,,,
+handoff_13,hand-off (16 passed; at 508eea1 in make_signoff_17's clone; standalone constraints within 0.1 ps of sign-off; the top's views within 8.4 ps of flat timing),,,,,,
+release_bxid_9,release sign-off (31 passed; record 21 of 21; at 508eea1 in make_signoff_17's clone),0.399,0.000,0.138,0,0,380354
+ci19,CI rehearsal at f76de7b (clean clone; empty HOME; 12 passed; 0 failed; check-floorplan open; 2232 s),,,,,,
+release_bxid_slice_9,release sign-off (30 passed; record 20 of 20; at 508eea1 in make_signoff_17's clone),0.147,0.000,0.093,0,0,1431068

@@ -710,3 +710,18 @@ rises by 4 mW at typical. The requirements set no power bound. The slice's
 worst setup path moved to a register write's clock gate in the register
 block (``cfg_req_valid`` to ``u_regs/clockgate$_16/GATE``, +0.147 ns), and
 the seeder's paths are not among the worst.
+
+``make handoff`` passed all 16 checks in the same clone, brought to 508eea1
+(``handoff_13``, 7 minutes): every view reads back, each level's standalone
+constraints give every port sign-off's slack within 0.1 ps, and the top's
+views give every port's slack within 8.4 ps of flat timing. The two runs
+of ``make release`` were then started side by side there, each with its
+own output folder, and both ended ``SIGNOFF PASS``
+(``release_bxid_slice_9``, 30 checks, record 20 of 20, 62 minutes;
+``release_bxid_9``, 31 checks, record 21 of 21, 33 minutes). Both ran with
+the ``drops`` run's new test, and their mutants leave the survivors of
+``make_signoff_17``. Both antenna decks give no marker on the top's GDS
+(``antenna_strict_14``, 71 and 73 minutes side by side on the working
+copy's byte-identical GDS). The excerpts in runs/signoff_bxid_slice.txt,
+runs/signoff_bxid.txt, runs/release_bxid_slice.txt, runs/release_bxid.txt
+and runs/worst_paths.txt are those of release 1.7.

@@ -15,30 +15,16 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Release 1.6, built at commit 94c093c, is not signed off.** It mends six
-functional defects of release 1.5 seen at the ports, in one RTL change laid
-out again at both levels on the same outline, pins, floorplan, tree plan and
-grid. One `make signoff` from a clean clone at 94c093c (run
-`make_signoff_16`) gave `SIGNOFF FAIL` for `bxid_slice`
-(`signoff_bxid_slice_15`): 28 checks passed and the sign-off's RTL
-comparison failed on the registers of the new 17-entry ingest queues, whose
-out-of-range pointer states no reset or operation reaches (Known limits).
-Those registers now stand under `[[retimed]]`, and the RTL comparison alone
-then passes (`slice_rtl_1`); a whole run of the slice with it was not made
-in this release. The top's run (`signoff_bxid_16`, started
-in the same `make signoff`) had passed lock, size, design, structure,
-equiv, crossings, placement, antenna, parasitics, electrical, slack, grid,
-corners, rtl, bench, macros, clocks, constrained, exceptions, sdc, power,
-coverage, gatesim, ir, lvs and routing when this release was written up;
-its DRC, mutants, levels and goals had not ended. Its levels check reads
-the slice's failed run, and its goal `bench_fit_interval_cycles` reads
-8.08 against 8.0, so it cannot end `SIGNOFF PASS`. The project's own steps
-of `make signoff` after the two sign-off runs (equivalence, flat timing,
-clock and layout figures, spare report, IR share, rule spacing, scan, path
-agreement, envelope), `make handoff` and the release runs were not run on
-release 1.6.
-
-The mends:
+**Release 1.7, built at commit 29f719a, is signed off.** One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 29f719a (run
+`make_signoff_17`) rebuilt both levels from synthesis and gave `SIGNOFF
+PASS` for `bxid_slice` (`signoff_bxid_slice_16`, 29 checks) and for `bxid`
+(`signoff_bxid_17`, 30 checks), and "all steps passed" for the project's
+own steps after them (equivalence of the routed levels, scan shift, flat
+timing, clock report, layout figures, IR share, rule spacing, scan
+crossings, spare report, path agreement and envelope). Release 1.7 keeps
+release 1.5's outline, pins, floorplan, tree plan and grid, and mends six
+functional defects of release 1.5 seen at the ports:
 
 - A window closes in arrival order. Every hit and the crossing number take
   the same registers into the slice, direct hits and neighbours' copies
@@ -52,8 +38,12 @@ The mends:
   epoch bit, and a marker of the other epoch clears the seeder's hit
   registers and evaluates nothing.
 - The segment queue holds 32 window entries, so a three-pass candidate at
-  its head no longer stops issue while the lanes run dry. The throughput
-  target is still missed by 1% (8.08 cycles against 8.0, Pending).
+  its head no longer stops issue, and the seeder's evaluation stages hold
+  only while a candidate finds the candidate queue full, so windows without
+  a candidate pass while the lanes are busy. The worst slice now finishes a
+  candidate every 8.00 cycles at one refit per candidate in the
+  `throughput` run, which read 8.07 on release 1.5 (`bench_9`) and 8.08 on
+  release 1.6 (`signoff_bxid_slice_15`).
 - The pair link serves slice 1 in the cycle in which slice 0's marker
   leaves. The worst slice's segment now takes 82 cycles against the bound
   of 88.
@@ -63,81 +53,85 @@ The mends:
   reset during a register access leaves a whole response or SLVERR
   (specification, section Resets).
 
-No ECO script or metal patch of an earlier layout stands in the tree: every
-layout is built by the flow from the RTL, and its ECO stages run in every
-build. Figures below come from `make_signoff_16` where the table names it.
-Rows whose run was not repeated on release 1.6 say so and keep release
-1.5's figure with its run.
+Release 1.6 (94c093c) had all of these but the seeder's rule and was not
+signed off. No ECO script or metal patch of an earlier layout stands in the
+tree: every layout is built by the flow from the RTL, and its ECO stages
+run in every build. Figures below come from `make_signoff_17` unless the
+table names another run.
+
+The commits after 29f719a change no RTL, constraint or flow file: they add
+a test to the testbench's `drops` run for a surviving mutant (09541cb), the
+figures that `make_signoff_17` recorded, the pictures and the records.
+`make handoff` passed all 16 checks in the same clone at 508eea1
+(`handoff_13`), and the two release runs of `make release`, started side by
+side there, ended `SIGNOFF PASS` (`release_bxid_slice_9`, 30 checks;
+`release_bxid_9`, 31 checks).
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.236 ns (func, slow), hold +0.042 ns (fast); top: sign-off's slack check passed (`signoff_bxid_16`, its figures not yet written at the write-up), and the flow's ECO read setup +0.182 ns and hold +0.125 ns (`top_route_81`) | signoff_bxid_slice_15, signoff_bxid_16 | met; see Status for the verdicts |
-| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | release 1.5: setup +0.076 ns (slow), hold +0.095 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.123 and +0.266 ns (fast) | flat_timing_16 | not run on release 1.6 |
-| flat timing, shift and capture | met at slow and fast | release 1.5: setup +2.749 ns (slow), hold +0.095 ns (fast) | flat_timing_16 | not run on release 1.6 |
-| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | release 1.5: 10 of 10 paths within 0.5 ps | path_agreement_10 | not run on release 1.6 |
-| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | release 1.5: slice 46 islands, 2.56%, farthest register 220.7 um; top 35 islands, 2.65%, farthest register 214.8 um; every AXI register within 203.2 um of an `axi_clk` spare flop | spare_report_3 | not run on release 1.6 |
-| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | release 1.5: slice 53,268 decaps (606,650 um2), top 65,869 decaps (805,721 um2); one in five left out as fill; DRC clean with the kit's main and extra rules | slice_route_10, top_route_72, signoff_bxid_slice_14, signoff_bxid_15 | not run on release 1.6 |
-| throughput | at most 8 cycles per finished candidate per slice | 8.08 cycles per finished candidate in the worst slice at 0.97 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_15 (bench) | missed, pending |
-| latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_15 (bench) | closed |
-| coverage, lines and branches | 90% each | slice 100% and 99.57%; the top's coverage check passed (`signoff_bxid_16`) | signoff_bxid_slice_15, signoff_bxid_16; in CI | closed |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 29 of 30 and 17 of 20 in ci18 (survivors listed in Known limits) | signoff_bxid_slice_15, ci18 | closed, survivors listed |
-| slice cells | about 60,000 planned, 120,000 in the limits | 66,835 by the sign-off count (69,539 from synthesis, 10,562 registers), 84,596 placed cells besides fill and decaps | signoff_bxid_slice_15 | closed |
-| top cells | 10,000 planned, 20,000 in the limits | 11,914 standard cells from synthesis, 228,538 um2 before layout (release 1.5: 15,260) | top synthesis in make_signoff_16 | closed |
-| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_14, signoff_bxid_15 (goals) | closed (release 1.5 floorplan, kept) |
-| slice utilization | 54% at RTL freeze | 64.4% placed by the floorplan check's count (band 50% to 60%, open); 68.5% by sign-off's count of the core | ci18, signoff_bxid_slice_15 | over the check's band, pending |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_14 | closed (release 1.5 floorplan, kept) |
-| the top's margins | each under 70% (the project's bound) | south 24.1%, north 46.8%, west 26.6%, east 12.9%; channels 36.8% and 23.9% | layout_figures_14 | closed (release 1.5 floorplan, kept) |
-| AXI clock divided at the root | divider at the clock root | divider flop 12.5 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_15 | closed (release 1.5 floorplan, kept) |
-| tap spread | 60 ps | release 1.5: 3.0 ps slow, 2.7 ps fast | clock_report_15 | not run on release 1.6 |
-| skew over both levels, AXI registers included | 0.6 ns | release 1.5: 0.229 ns slow, 0.142 ns fast (0.155 ns at fast in func with the AXI registers) | clock_report_15 | not run on release 1.6 |
-| insertion delay | 5.1 ns | release 1.5: 2.236 ns slow, 0.981 ns fast | clock_report_15 | not run on release 1.6 |
-| AXI registers against all registers | (within the skew) | release 1.5: mean -0.077 ns slow, -0.076 ns fast in func; -0.064 and -0.063 ns in capture | clock_report_15 | not run on release 1.6 |
-| slice tree, pin to registers | 1.5 ns at slow (plan) | release 1.5: 1.606 ns mean with the 184 spare flops as sinks, 0.106 ns over the plan (1.588 ns in release 1.4); the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | signoff_bxid_slice_14 | not run on release 1.6 |
-| hold buffers | under 8% of cell area | release 1.5: 0.84% over both levels | layout_figures_14, flat_timing_16 | not run on release 1.6 |
-| static IR drop, shared between levels | 3% per rail | slice 0.159% in sign-off; the shared figure was not measured on release 1.6 (release 1.5: 1.130% worst, ir_share_12) | signoff_bxid_slice_15 | slice met; shared not run |
-| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, the routes after the repair 47 tracks over the adjusted capacity at the west end of the horizontal channel (Known limits) | signoff_bxid_slice_15, top_route_81, signoff_bxid_16 | closed, with a caveat |
-| antennas | the kit's rules | release 1.5: sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_15, antenna_strict_13 | not run on release 1.6 |
-| clock rule spacing | the rule's double spacing | release 1.5: every rule net of both levels at or above its rule's spacing, least margin 0 um (the project's own check, see Pending); it failed release 1.5's first top by 1 nm (`rule_spacing_16`, mended in `top_route_72`) | rule_spacing_17 | not run on release 1.6 |
-| LVS | clean | release 1.5: slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_14, signoff_bxid_15 | not run on release 1.6 |
-| full scan | four chains per slice, two for the top | release 1.5: 18 chains shift without a corrupted bit, the 806 spare flops on them; the one link where the top's chains pass between clock subtrees without a lockup latch holds by +0.191 ns at fast | scan_shift_11, scan_crossings_6 | not run on release 1.6 |
-| equivalence with the RTL | proved | release 1.5: slice: synthesized against RTL, placed against synthesized (in CI), routed against placed; top: placed against RTL, routed against placed; scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_12 | not run on release 1.6 |
-| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | release 1.5: 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 4.8 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_12 | not run on release 1.6 |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.147 ns (func, slow), hold +0.093 ns (fast); top setup +0.399 ns (func, slow), hold +0.138 ns (fast) | signoff_bxid_slice_16, signoff_bxid_17 | met |
+| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.244 ns (slow), hold +0.093 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.162 and +0.256 ns (fast) | flat_timing_17 | met |
+| flat timing, shift and capture | met at slow and fast | setup +3.525 ns (slow), hold +0.093 ns (fast) | flat_timing_17 | met |
+| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 0.3 ps | path_agreement_11 | met |
+| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.18%, farthest register 222.2 um; top 31 islands, 2.86%, farthest register 212.4 um; every AXI register within 207.0 um of an `axi_clk` spare flop | spare_report_4 | met |
+| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 39,965 decaps (444,218 um2), top 71,177 decaps (874,835 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_16, signoff_bxid_17 | met |
+| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_16 (bench) | met, no margin (Known limits) |
+| latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_16 (bench) | met |
+| coverage, lines and branches | 90% each | slice 100% and 99.58%, top 100% and 99.70% | signoff_bxid_slice_16, signoff_bxid_17; in CI | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 (survivors listed in Known limits) | signoff_bxid_slice_16, signoff_bxid_17 | met, survivors listed |
+| slice cells | about 60,000 planned, 120,000 in the limits | 67,125 by the sign-off count (69,532 from synthesis, 10,559 registers), 85,181 placed cells besides fill and decaps | signoff_bxid_slice_16 | met |
+| top cells | 10,000 planned, 20,000 in the limits | 11,914 standard cells from synthesis (release 1.5: 15,260) | signoff_bxid_17 | met |
+| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_16, signoff_bxid_17 (goals) | met (release 1.5 floorplan, kept) |
+| slice utilization | 54% at RTL freeze | 69.1% of the core by the layout figures (69.0% by sign-off's count); 64.5% placed by the floorplan check's count, over its band of 50% to 60% | layout_figures_15, signoff_bxid_slice_16, ci19 | over the check's band, pending |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_15 | met (release 1.5 floorplan, kept) |
+| the top's margins | each under 70% (the project's bound) | south 14.6%, north 45.8%, west 27.4%, east 12.0%; channels 17.7% and 21.5% | layout_figures_15 | met (release 1.5 floorplan, kept) |
+| AXI clock divided at the root | divider at the clock root | divider flop 21.1 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_16 | met (release 1.5 floorplan, kept) |
+| tap spread | 60 ps | 0.9 ps slow, 0.7 ps fast | clock_report_16 | met |
+| skew over both levels, AXI registers included | 0.6 ns | 0.196 ns slow, 0.134 ns fast (0.231 ns at slow in func with the AXI registers) | clock_report_16 | met |
+| insertion delay | 5.1 ns | 2.246 ns slow, 0.987 ns fast (2.281 ns at slow with the AXI registers) | clock_report_16 | met |
+| AXI registers against all registers | (within the skew) | mean +0.068 ns slow, -0.019 ns fast in func; +0.017 and -0.041 ns in capture | clock_report_16 | reported |
+| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.603 ns mean with the 184 spare flops as sinks, 0.103 ns over the plan; the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | signoff_bxid_slice_16 | over the plan, targets met |
+| hold buffers | under 8% of cell area | 1.04% over both levels (slice 0.84%, top 4.08%) | layout_figures_15, flat_timing_17 | met |
+| static IR drop, shared between levels | 3% per rail | 1.641% worst (VSS of slice 0: 1.617% in the slice and 0.024% from the top) | ir_share_13 | met |
+| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 39 tracks over the adjusted capacity at the west end of the horizontal channel (Known limits) | signoff_bxid_slice_16, signoff_bxid_17 | met, with a caveat |
+| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_17, antenna_strict_14 | met |
+| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um in the slice and +0.010 um at the top (the project's own check, see Pending) | rule_spacing_18 | met |
+| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_16, signoff_bxid_17 | met |
+| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 46,105 scan flops; the one link where the top's chains pass between clock subtrees without a lockup latch holds by +0.411 ns at fast | scan_shift_12, scan_crossings_7 | met |
+| equivalence with the RTL | proved | top: placed against RTL, routed against placed; slice: routed against placed (eq_13), synthesized against RTL and placed against synthesized (in CI, ci19); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_13, ci19 | proved |
+| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 8.4 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_13 | met |
 Run names refer to runs/runs.csv and the records in runs/.
 
 ## Known limits
 
-These targets are missed:
+This target is missed:
 
-- Sign-off of the slice: `signoff_bxid_slice_15` failed the RTL comparison
-  on 1,407 of 10,424 registers, all of the two ingest queues and what they
-  feed (and four inputs of the offset table's SRAM). Each queue has 17
-  entries behind 5-bit pointers, and from a start state with a pointer past
-  the last entry, which neither reset nor operation reaches, the RTL's
-  accesses of that entry and synthesis's decode differ. The project's proof
-  of the synthesized slice against the RTL proves them (in CI, `ci18`). The
-  queues' registers now stand under `[[retimed]]` in the slice's
-  configuration, and the RTL comparison alone then passes, with 1,068 of
-  32,270 compare points on random cycles (`slice_rtl_1`). A whole sign-off
-  run of the slice with it was not made in this release, so the top's
-  levels check reads the slice's failed run.
-- Throughput: the slice reported by the `throughput` run finishes a
-  candidate every 8.08 cycles under a backlog, at 0.97 refits per candidate
-  on a mix of one-, two- and three-pass candidates, against at most 8.0
-  (`bench_fit_interval_cycles` in `signoff_bxid_16`). Two lanes at one refit
-  per candidate have no margin (two passes of eight cycles), and the lanes
-  lose about 2% of their cycles while windows without a candidate pass the
-  seeder. Sign-off's goal judges the figure and signoff/pending lists it.
-  The workload run that gave release 1.5's 5.69 cycles ran at about 0.4
-  refits per candidate, and reads 5.69 again (`workload_fit_interval_cycles`).
 - The slice's floorplan check holds the placed utilization to a band of 50%
-  to 60%, and release 1.6's RTL puts it at 64.4% on the outline frozen at
-  54% (`ci18`). CI prints it as open (signoff/pending). The slice routes
-  with no violation and meets timing at it (`signoff_bxid_slice_15`).
+  to 60%, and the RTL of releases 1.6 and 1.7 puts it above that on the
+  outline frozen at 54%, 64.5% in `ci19`. CI prints it as open
+  (signoff/pending). The slice routes with no violation and meets timing at
+  it (`signoff_bxid_slice_16`).
 
 These targets are met, each with a caveat:
 
+- Throughput: the worst slice of the `throughput` run finishes a candidate
+  every 8.00 cycles under a backlog at exactly one refit per candidate, on a
+  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_16`).
+  Two lanes that lose no start take exactly that, so at one refit per
+  candidate the target has no margin. The workload run, at about 0.4 refits
+  per candidate, reads 5.69 (`workload_fit_interval_cycles`).
+- RTL comparison of the slice: the sign-off comparison passes, but 1,091 of
+  its 32,269 compare points (mostly the fit lanes' sums, scaled products
+  and residuals and the words decoded from the SRAMs) rest on random cycles
+  instead of a proof (`signoff_bxid_slice_16`). The 17-entry ingest queues
+  stand under `[[retimed]]` in the slice's configuration, because each
+  queue has 17 entries behind 5-bit pointers, and from a start state with a
+  pointer past the last entry, which neither reset nor operation reaches,
+  the RTL's accesses of that entry and synthesis's decode differ (the
+  comparison failed on them in release 1.6, `signoff_bxid_slice_15`). The
+  project's own proofs of the slice are complete (`eq_13`, `ci19`).
 - Load at the pins: a path's write port takes about 0.6 hits a cycle at the
   default settings (a cycle for each crossing's marker and one table slot
   in 16), so a heavier load on one path holds its stream at the pins by
@@ -149,19 +143,18 @@ These targets are met, each with a caveat:
   epoch, and the new sequence's hits read before it are cleared. A slice
   that loses both of its restart markers starts its marker sequence later
   than the others, and the merge pairs the slices' markers in order.
-- Surviving mutants: the slice's mutants 6, 30 and 91 and the top's 23,
-  91, 95 and 112 survive the testbench (`ci18`), above the bars
-  (runs/mutants.rst). No better test was written for them in this release.
-- The top's routes after the repair stay 47 tracks over the global router's
+- Surviving mutants: the slice's mutants 6, 30 and 91 and the top's 23, 91
+  and 95 survive the testbench, above the bars (`signoff_bxid_slice_16`,
+  `signoff_bxid_17`). The mutant record (runs/mutants.rst) shows why no
+  port can see any of them. The top's survivor 111 of `ci18` now has a
+  test in the `drops` run, which fails on that mutant applied by hand to a
+  copy of the RTL. Release 1.7's draw of mutants does not hold it, so the
+  sign-off mutant check has not judged that test.
+- The top's routes after the repair stay 39 tracks over the global router's
   adjusted capacity at the west end of the horizontal channel, where the
   bridge and the AXI slave meet the configuration buses. The detailed
   router closes them with no violation and the DRC is clean
-  (`top_route_81`, `signoff_bxid_16`).
-- RTL comparison of the slice: the sign-off comparison passes, but some of
-  its compare points (the fit lanes' moment products and the offset
-  table's data bit 15) rest on random cycles instead of a proof
-  (`signoff_bxid_slice_15`). The project's own proofs of the slice are
-  complete (`eq_13`).
+  (`signoff_bxid_17`).
 - Spare cells in the proofs: the equivalence checker leaves registers free
   rather than paired one to one, and a run with the unused spares left in
   also passed without naming the 188 extra registers (`eq_spares_1`). The
@@ -180,41 +173,38 @@ These targets are met, each with a caveat:
   reroute went 5.7 mm round a full channel (`top_route_61`); a second
   round reads the result and mends what it finds, but the reroutes
   themselves are not bounded.
-- Track spacing: the requirements state no track rate. The envelope runs
-  were not repeated on release 1.6 (release 1.5: a track every 17 crossings
-  with the mean-timer on, every 30 with it off, `envelope_17`,
-  `envelope_18`).
+- Track spacing: the requirements state no track rate. A track every 17
+  crossings in one slice passes with the mean-timer on, and every 25 with
+  it off and `MIN_LAYERS` at 6 (`envelope_19`, `envelope_20`; 30 on
+  release 1.5).
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
 - Clock rule: the detailed router may report a rule net off its layers at
-  its ends (DRT-9860). The project's rule spacing check was not run on
-  release 1.6 (release 1.5: `rule_spacing_17`).
-- CI: with the slice's mutants added to its function check, CI took 35
-  minutes on a clean clone with an empty HOME (`ci18`), past its aim of 20.
+  its ends (DRT-9860). The project's rule spacing check passes
+  (`rule_spacing_18`).
+- CI: with the slice's mutants in its function check, CI took 37 minutes
+  on a clean clone with an empty HOME (`ci19`), past its aim of 20.
 
 ## Pending
 
 signoff/pending lists what is open:
 
-- `bxid:goals:bench_fit_interval_cycles`: the throughput target is missed,
-  8.08 cycles per finished candidate in the worst slice at 0.97 refits per
-  candidate against at most 8.0 (Known limits). The top's sign-off ends
-  `SIGNOFF OPEN` on it, and its release run is not made.
-- `ci:check-floorplan`: the placed slice's utilization of 64.4% is above
-  the floorplan check's band of 50% to 60% (Known limits); CI prints the
-  check as open.
+- `ci:check-floorplan`: the placed slice's utilization is above the
+  floorplan check's band of 50% to 60% (Known limits); CI prints the check
+  as open.
 - `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. Tried
-  again on release 1.6, it notes the same (`signoff_bxid_16`). The project's
-  own `make rule-spacing` stands in. It holds the top's clock rule nets and
-  the slice's upper clock tree to their rules' spacing. It passed release 1.5 (`rule_spacing_17`) and
-  was not run on release 1.6. It
-  was seen to fail on a damaged DEF (`rule_spacing_fail_1`) and on real
-  faults of working layouts (`rule_spacing_4`, `rule_spacing_9` on
-  `top_route_51`, and `rule_spacing_16` on `top_route_71`). Tapered pin
-  accesses, the rules' widths and the cut layers are not checked by it.
+  again on release 1.7, it notes the same at both levels
+  (`signoff_bxid_slice_16`, `signoff_bxid_17`). The project's own `make
+  rule-spacing` stands in. It holds the top's clock rule nets and the
+  slice's upper clock tree to their rules' spacing, and passes on release
+  1.7 (`rule_spacing_18`). It was seen to fail on a damaged DEF
+  (`rule_spacing_fail_1`) and on real faults of working layouts
+  (`rule_spacing_4`, `rule_spacing_9` on `top_route_51`, and
+  `rule_spacing_16` on `top_route_71`). Tapered pin accesses, the rules'
+  widths and the cut layers are not checked by it.
 
 The die-area goal of the limits stays at release 1.1's 12.95 mm2, as a
 ceiling; the die of release 1.2, 12.17 mm2, is kept.
@@ -231,13 +221,18 @@ ceiling; the die of release 1.2, 12.17 mm2, is kept.
 | 1.4 | 6fb7a49 | make_signoff_13: signoff_bxid_slice_12, signoff_bxid_13, handoff_11 (at 6e7d9df), release_bxid_slice_7, release_bxid_7 | port budgets counted from the mean clock arrival as a number wherever one corner is loaded (the agreement check now passes on all ten paths); the slice's stages and the top's global route estimate from the extraction rules at the slow corner's capacitance; the top's ECO in two rounds, with long nets held under the kit deck's whole-net antenna cap; both levels rebuilt from synthesis on the same RTL, outline, pins and floorplan |
 | 1.5 | fc4dde3 | make_signoff_15: signoff_bxid_slice_14, signoff_bxid_15, handoff_12, release_bxid_slice_8, release_bxid_8 | spare islands at both levels (46 in the slice on a 7 by 7 grid before global placement, 35 at the top along the margins and channels, spare flops on the clock trees and in the scan chains, one flop of each island near the AXI registers on `axi_clk`) and a spare map per level; decaps before the first detailed route with a reserve of fill, which the ECO rounds keep; standalone constraints per level, mode and corner in the hand-off, checked against sign-off's port slacks; the equivalence proofs leave out the unused spares; the spare report; TopMetal2 closed to signal routing west of the die-wide straps; placement pictures with the islands |
 | 1.6, not signed off | 94c093c | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 (not ended at the write-up), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
+| 1.7 | 29f719a | make_signoff_17: signoff_bxid_slice_16, signoff_bxid_17; handoff_13, release_bxid_slice_9, release_bxid_9 (at 508eea1) | the seeder's evaluation stages hold on a full candidate queue in place of its candidate credits (throughput met); the ingest queues under `[[retimed]]` in the slice's configuration; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
 (add `SIGNOFF_FLAGS=--record` to write runs/signoff.csv again), then
 `make handoff` and `make release`. Each release run holds its level to the
 sign-off command's release bars, with the main figures within 2% of
-runs/signoff.csv: for 1.5, `release_bxid_slice_8` and `release_bxid_8`
-both ended `SIGNOFF PASS` (30 and 31 checks, record 18 of 18 and 19 of 19). Release 1.4 is rebuilt the same way from a checkout of
+runs/signoff.csv: for 1.7, `release_bxid_slice_9` and `release_bxid_9`
+both ended `SIGNOFF PASS` (30 and 31 checks, record 20 of 20 and 21 of
+21); for 1.5,
+`release_bxid_slice_8` and `release_bxid_8` both ended `SIGNOFF PASS` (30
+and 31 checks, record 18 of 18 and 19 of 19). Release 1.6 (94c093c) was
+not signed off, and no release run was made for it. Release 1.4 is rebuilt the same way from a checkout of
 6fb7a49, whose runs/signoff.csv holds its own figures, with `make handoff`
 from 6e7d9df; for 1.4, `release_bxid_slice_7` ended `SIGNOFF PASS`
 (30 checks) and `release_bxid_7` ended `SIGNOFF PASS` (31 checks); for
@@ -272,8 +267,9 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels and took 35 minutes on a clean
-clone with an empty HOME (`ci18`), past the aim of 20 minutes.
+It runs the testbench mutants of both levels and took 37 minutes on a clean
+clone with an empty HOME (`ci19`: 12 passed, 0 failed, the floorplan check
+open), past the aim of 20 minutes.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
