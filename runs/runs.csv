@@ -520,3 +520,4 @@ handoff_13,hand-off (16 passed; at 508eea1 in make_signoff_17's clone; standalon
 release_bxid_9,release sign-off (31 passed; record 21 of 21; at 508eea1 in make_signoff_17's clone),0.399,0.000,0.138,0,0,380354
 ci19,CI rehearsal at f76de7b (clean clone; empty HOME; 12 passed; 0 failed; check-floorplan open; 2232 s),,,,,,
 release_bxid_slice_9,release sign-off (30 passed; record 20 of 20; at 508eea1 in make_signoff_17's clone),0.147,0.000,0.093,0,0,1431068
+ci20,CI rehearsal at 0b3c4f6 (clean clone; empty HOME; 12 passed; 0 failed; check-floorplan open; 1139 s),,,,,,
