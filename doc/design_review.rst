@@ -468,3 +468,13 @@ check of the plan, and row S from the building of release 1.5.
      - serious
      - The candidate credits are gone: the evaluation stages advance together and hold only while stage 4 has a candidate and the candidate queue is full, so windows without a candidate pass while the lanes are busy and the next candidate waits in stage 4.
      - testbench run ``throughput``
+   * - F8
+     - In release 1.7 a hit presented at the pins by its window's closing cycle but held there by ``hit*_ready`` missed the window. The crossing number went on to the slices while the hit waited, so the closing token entered the ingest queue ahead of it, and the window was evaluated without it (a track's last hit, held 1 to 11 cycles, gave no segment).
+     - serious
+     - The top holds the crossing number that it passes to the slices while a hit waits at the pins on either stream, and passes the current value again with the cycle in which the hit is taken. A restart step is passed on as it came, so that the slices measure the step itself.
+     - testbench run ``backpressure`` (20 rounds of a track's last hit held at the pins past its window's closing cycle)
+   * - F9
+     - In release 1.7 a restart while a slice's ingest queue was long let the next tokens join the restart token's entry and replace its window, so that slice restarted a few windows late. Its marker sequence was then short by those windows, and the merge paired its window ``w + 1`` with the other slices' window ``w`` until a reset, which sent boundary tracks twice. A hit buffer that was full at the restart dropped the restart marker with the same result.
+     - serious
+     - A token never joins an entry that holds a restart token, and the queue has 18 entries for it. A marker that meets a full hit buffer is held at the write port, up to three with a restart kept apart, and written before any later word.
+     - testbench runs ``wrap`` (cases ``restart_load_1`` to ``restart_load_3``, restarts behind long ingest queues) and ``drops`` (four restarts while a slice's hit buffers are full)

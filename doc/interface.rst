@@ -336,7 +336,7 @@ word   name                  access     reset         fields
 0x10   ``HITS_DIRECT``       RC         0             direct hit records written to a hit buffer
 0x11   ``HITS_OVERLAP``      RC         0             overlap hit records written to a hit buffer
 0x12   ``LATE_HITS``         RC         0
-0x13   ``DROPPED_FULL``      RC         0             hits and markers dropped at a full buffer
+0x13   ``DROPPED_FULL``      RC         0             hits dropped at a full buffer or behind held markers, markers lost there
 0x14   ``DROPPED_OTHER``     RC         0             bad wire, table double error on lookup, overlap overflow
 0x15   ``CANDIDATES``        RC         0             finished candidates
 0x16   ``PASSES``            RC         0             every fit pass
@@ -455,7 +455,11 @@ Where requests meet
    * - direct hits and overlap copies for one write port
      - written in the order in which their hits were taken at the pins, at most one a cycle, and a queue of more than eight entries holds the stream at the pins (``hit*_ready`` low)
    * - hit at a full hit buffer
-     - dropped and counted, and a marker dropped the same way is covered by the next marker, which closes every window up to its own
+     - dropped and counted
+   * - marker at a full hit buffer
+     - held and written before any later word once the buffer has room, hits meanwhile dropped and counted (specification, section Hit buffers)
+   * - hit waiting at the pins (``hit*_valid`` high, ``hit*_ready`` low)
+     - the crossing number passed to the slices waits with it, so the hit reaches every window that its presentation cycle leaves open
    * - counter event in the cycle of a clearing write
      - the counter restarts from that cycle's events, so none is lost
    * - ``ERR_STATUS`` set and clear in one cycle

@@ -146,7 +146,8 @@ the north pair, and the second, in the vertical channel, splits the north pair.
 Nothing behind the pins stalls, so every hit takes the same number of cycles
 to its slice. The crossing number takes an equal-delay pipeline, so that a
 hit and a crossing number presented together at the pins reach a slice in the
-same cycle, four cycles later.
+same cycle, four cycles later. While a hit waits at the pins, the pipeline
+holds the value that it passed on last (section Crossing windows).
 
 In a slice, ``hit_ingest`` maps the wire to the local index, looks up the
 wire's time offset, corrects the time, checks that the hit is not late,
@@ -175,12 +176,27 @@ A slice closes windows in the order in which hits and crossing numbers
 arrive. Every change of the crossing number at the slice port gives one token
 that carries the last window the change closes, and the token enters ingest's
 queue behind every hit that reached any slice port no later than the new
-crossing number (section Write-port arbitration). A hit presented at the pins
-no later than the cycle in which its window's closing crossing number is
-first presented therefore reaches that window in both slices that hold its
-wire, however long it then waits. A token at the head of the queue is written
-as a marker record into the hit buffer. A marker closes every window up to
-its own index, so a step of up to 64 crossings gives one marker.
+crossing number (section Write-port arbitration). A token at the head of the
+queue is written as a marker record into the hit buffer. A marker closes every
+window up to its own index, so a step of up to 64 crossings gives one marker.
+
+A hit can wait at the pins while ``hit*_ready`` is low, and the crossing
+number goes on meanwhile. The top therefore holds the crossing number that it
+passes to the slices in every cycle in which a hit waits on either stream
+(``hit*_valid`` high and ``hit*_ready`` low), and passes on the current value
+again with the cycle in which the hit is taken. The change that the slices
+then see closes every window passed during the wait, and its token goes behind
+the hit. A hit presented at the pins no later than the cycle in which its
+window's closing crossing number is first presented therefore reaches that
+window in both slices that hold its wire, however long it then waits. The wait
+only delays markers, and with them segments. It ends when every slice's queue
+of that stream has room again, within a few tens of cycles, which is far less
+than the 64 crossings of a restart. A restart step at the pins is passed on as
+it came even during a wait, the value before it in one cycle and the value
+after it in the next, so the slices measure the step itself and not the step
+plus the wait. A hit that still waits at the pins at a restart step is
+therefore taken into the new sequence, where the late check judges its time by
+the new crossing numbers, and the old sequence's windows do not wait for it.
 
 After reset, a slice takes its state from the crossing number at its port in
 its first cycle out of reset, and windows that would have closed earlier are
@@ -202,7 +218,7 @@ Slice front end
 Write-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each superlayer path has one queue of 17 entries in front of the write port
+Each superlayer path has one queue of 18 entries in front of the write port
 into its hit buffer. Every hit first enters the slice input register. A
 direct hit then reaches the queue through two more registers, and a
 neighbour's copy through the sender's link flop and the arrival flop, so both
@@ -214,12 +230,14 @@ Further words of one cycle are dropped and counted as an overflow, and a word
 on a wire outside the slice is dropped as it arrives.
 
 An entry holds a hit, a hit followed by a token, or a token alone. A token
-joins the last entry unless that entry leaves in the same cycle or holds a
-token of the other epoch, and then replaces the earlier token, since no hit
-came between them. A token therefore takes an entry of its own only in an
-empty queue or after a restart. The write port issues the hit at the head into
-the pipeline, except in a table slot, and writes a token at the head as a
-marker in any cycle.
+joins the last entry and replaces the earlier token, since no hit came between
+them, unless that entry leaves in the same cycle, holds a token of the other
+epoch or holds a restart token. A restart token is the first token of a new
+epoch, and it keeps its window, because the seeder goes on from the window
+after it (section Records and windows). A token therefore takes an entry of
+its own only in an empty queue, at a restart and right after one. The write
+port issues the hit at the head into the pipeline, except in a table slot, and
+writes a token at the head as a marker in any cycle.
 
 The slice takes every valid word. Its ``hit*_ready`` is a room flag, high
 while its queue of that superlayer holds at most ``R = 8`` entries after the
@@ -243,7 +261,8 @@ c+8   third register, or the arrival flop, into the queue
 ===== ======================================================
 
 Up to eight words can thus reach the queue after the last count the flag saw,
-and a restart can add one token entry, so the depth is ``R + 9``. ``R`` is
+and a restart can add two token entries, its own and the next token's, so the
+depth is ``R + 10``. ``R`` is
 set so that a burst of a hit a cycle on both sides of a boundary, with the
 markers and table slots that come with it, finds the stream still open. The write
 port takes about 0.6 hits a cycle at the default settings, because every
@@ -300,11 +319,19 @@ Hit buffers
 Each superlayer's hit buffer is a 256x32 two-port SRAM used as a FIFO. Ingest
 writes on port A and the seeder reads on port B. An entry is freed only when
 the seeder has read it, so a stalled seeder never loses hits it has not yet
-read. When the buffer is full, ingest drops the word and counts it. A dropped
-marker does no harm, because the next marker closes every window up to its
-own index. Read data are registered after the SRAM, decoded in the next
-cycle, corrected and counted on a single error, and discarded and counted on
-a double error. A marker that fails doubly is discarded in the same way, and
+read. When the buffer is full, ingest drops a hit and counts it
+(``DROPPED_FULL``). A marker is not dropped but held at the write port, and
+the held markers are written in order, one a cycle, as soon as the buffer has
+room, before any later word. Hits that reach the write port while markers
+are held are dropped and counted like those that meet a full buffer. Held
+markers join by the queue's rule (section Write-port arbitration), so three
+entries keep the old sequence's last marker, a restart marker and the marker
+after it, and the seeder sees every restart in order. A second restart while
+all three are held is lost and counted in ``DROPPED_FULL``.
+
+Read data are registered after the SRAM, decoded in the next cycle,
+corrected and counted on a single error, and discarded and counted on a
+double error. A marker that fails doubly is discarded in the same way, and
 the next marker covers its windows.
 
 Error injection
@@ -348,10 +375,12 @@ markers with that index are removed. For example, when the crossing number
 steps back from 1,000 to 700 with ``L`` at 17, both buffers receive a
 new-epoch marker for window 683, and the seeder goes on from window 684.
 
-A new-epoch marker restarts the seeder in the same way when the restart
-marker before it was lost, at its own index. Note that the hits of the new
-sequence that a stream has already passed on are then cleared as well (for
-example when one buffer dropped the restart marker while full). A marker of
+A restart marker reaches the seeder unless a read discards it with a double
+error, or a second restart comes while a full buffer holds three markers
+(section Hit buffers). A new-epoch marker then restarts the seeder in the
+same way, at its own index, so that slice skips the windows between the two.
+Note that the hits of the new sequence that a stream has already passed on
+are then cleared as well. A marker of
 the seeder's own epoch that is not after the last evaluated window can only
 come from a corrupted record, and it is removed without evaluating anything.
 
@@ -699,8 +728,8 @@ set.
      - hit dropped
      - ``LATE_HITS``
      - 2
-   * - hit buffer full
-     - hit or marker dropped
+   * - hit buffer full, or markers held at it
+     - hit dropped (a marker is held)
      - ``DROPPED_FULL``
      - 3
    * - ingest queue full, or a second word reaching a path in one cycle
@@ -1671,18 +1700,24 @@ These targets are met, each with a caveat:
   (``signoff_bxid_slice_16``). Two lanes that lose no start take exactly
   that, so the target has no margin at one refit per candidate.
 * A path's write port takes about 0.6 hits a cycle at the default settings,
-  so a heavier load on one path holds its stream at the pins, and a hit
-  held there past its window's closing cycle is late.
-* A hit buffer that is full at a restart can drop the restart marker. The
-  seeder then restarts at the next marker of the new epoch and clears the
-  new sequence's hits read before it, and a slice that loses both restart
-  markers starts its marker sequence later than the others.
+  so a heavier load on one path holds its stream at the pins. The crossing
+  number that the slices see waits with it, so every slice's markers and
+  segments come later by the wait. The latency target is set without
+  contention, where no hit waits.
+* A full hit buffer holds three markers. A second restart within the time
+  that a buffer stays full, with the old sequence's last marker and the
+  first restart's two markers still held, loses the second restart marker,
+  and that slice then skips the windows between the two restarts.
+* A hit that waits at the pins across a restart step is taken into the new
+  sequence, since the step is passed on at once, and the late check judges
+  its time by the new crossing numbers. A hit of the old sequence can then
+  pass as a hit of the new one. Release 1.7 took such a hit in the same way.
 * The sign-off RTL comparison of the slice passes, but 1,091 of its 32,269
   compare points rest on random runs of 20,000 cycles instead of a proof,
   mostly the fit lanes' sums, scaled products and residuals and the words
   decoded from the SRAMs, and a few of the seeder's window registers
   (``signoff_bxid_slice_16``). The registers of the ingest queues stand
-  under ``[[retimed]]``, because each queue has 17 entries behind 5-bit
+  under ``[[retimed]]``, because each queue has 18 entries behind 5-bit
   pointers, and from a pointer past the last entry, which neither reset
   nor operation reaches, the RTL's accesses and synthesis's decode differ.
   The project's own proof of the synthesized slice covers them.
@@ -1729,7 +1764,8 @@ These targets are met, each with a caveat:
   so neither figure misses a target.
 * A backlog in one slice holds the other slices' output too, because the
   merge takes the markers of all sources together in each round. Their
-  buffers then fill and drop markers and hits alike (``DROPPED_FULL``).
+  buffers then fill, and they drop hits (``DROPPED_FULL``) while their
+  markers wait at the write port.
 
 Verification
 ------------

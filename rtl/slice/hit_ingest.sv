@@ -5,9 +5,10 @@
 // its own cycle. The write port takes the head into a six-stage pipeline:
 // issue with the table lookup, table data register, offset decode, time
 // correction, late check and encoding, and the buffer write. A token sets the
-// last closed window as it passes the late check.
+// last closed window as it passes the late check. Markers that meet a full
+// buffer wait at the write port and go first once it has room.
 module hit_ingest #(
-  parameter int DEPTH = 17,
+  parameter int DEPTH = 18,
   parameter int ROOM = 8
 ) (
   input  logic        clk,
@@ -215,6 +216,9 @@ module hit_ingest #(
     logic drop_bad;
     logic drop_full;
     logic drop_token;
+    logic token_restart;
+    logic input_epoch;
+    logic last_restart;
 
     assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
 
@@ -244,12 +248,15 @@ module hit_ingest #(
     assign push_hit = want_hit && has_room;
     assign drop_full = want_hit && !has_room;
 
-    // A token joins the last entry unless that entry leaves now or already
-    // holds a token of the other epoch, since a restart marker must follow
-    // the old sequence's last marker.
+    // A token joins the last entry unless that entry leaves now, holds a
+    // token of the other epoch or holds a restart token. A restart marker
+    // must follow the old sequence's last marker, and its own window must
+    // reach the seeder, since the seeder goes on from the window after it.
     assign token_in = token_valid && token_marker;
+    assign token_restart = token_in && token_epoch != input_epoch;
     assign last_stays = count != '0 && !(pop_entry && count == (POINTER_BITS+1)'(1));
-    assign join_last = token_in && !push_hit && last_stays && (!last_word[38] || last_word[12] == token_epoch);
+    assign join_last = token_in && !push_hit && last_stays && !last_restart &&
+                       (!last_word[38] || last_word[12] == token_epoch);
     assign push_token = token_in && !push_hit && !join_last && has_room;
     assign drop_token = token_in && !push_hit && !join_last && !has_room;
     assign push_entry = push_hit || push_token;
@@ -261,6 +268,8 @@ module hit_ingest #(
         head <= '0;
         tail <= '0;
         count <= '0;
+        input_epoch <= 1'b0;
+        last_restart <= 1'b0;
         room[p] <= 1'b1;
         for (int i = 0; i < DEPTH; i++) begin
           entry_hit[i] <= 1'b0;
@@ -281,10 +290,16 @@ module hit_ingest #(
         if (clear_head_hit) begin
           entry_hit[head] <= 1'b0;
         end
+        if (token_in) begin
+          input_epoch <= token_epoch;
+        end
+        if (push_entry || join_last) begin
+          last_restart <= token_restart;
+        end
         count <= count_next;
-        // A low flag stops the pins seven words before the last one reaches
-        // the queue, so DEPTH must exceed ROOM by those seven and one restart
-        // token.
+        // Eight words can reach the queue after the last count that a high
+        // flag saw, and a restart token and the token after it take an entry
+        // each, so DEPTH must exceed ROOM by ten.
         room[p] <= count_next <= (POINTER_BITS+1)'(ROOM);
       end
     end
@@ -468,14 +483,91 @@ module hit_ingest #(
       s5_word <= {s4_check, s4_record};
     end
 
+    // markers held at a full buffer
+    // A marker that meets a full buffer waits here, and the held markers are
+    // written in order before any later word. Hits are dropped meanwhile, as
+    // at a full buffer. Held markers of one epoch join as in the queue, while
+    // a restart marker keeps its own entry, so an old sequence's last marker,
+    // a restart marker and the marker after it all reach the seeder.
+    localparam int HELD = 3;
+
+    logic [1:0]  held_count;
+    logic [18:0] held_word [HELD];
+    logic        held_restart [HELD];
+    logic        marker_epoch;
+    logic        held_write;
+    logic        s5_direct;
+    logic        s5_marker;
+    logic        s5_restart;
+    logic        s5_hold;
+    logic [1:0]  held_left;
+    logic        tail_restart;
+    logic        hold_join;
+    logic        hold_push;
+    logic        hold_lost;
+    logic [29:0] held_record;
+
+    // the last held entry, which is still the last one after a write
+    always_comb begin
+      tail_restart = 1'b0;
+      for (int i = 0; i < HELD; i++) begin
+        if (held_count == 2'(i + 1)) begin
+          tail_restart = held_restart[i];
+        end
+      end
+    end
+
+    assign held_write = held_count != 2'd0 && !buffer_full[p];
+    assign s5_direct = s5_write && !buffer_full[p] && held_count == 2'd0;
+    assign s5_marker = s5_write && s5_token;
+    assign s5_restart = s5_marker && s5_word[12] != marker_epoch;
+    assign s5_hold = s5_marker && !s5_direct;
+    assign held_left = held_count - 2'(held_write);
+    assign hold_join = s5_hold && held_left != 2'd0 && !tail_restart && !s5_restart;
+    assign hold_push = s5_hold && !hold_join && held_left != 2'(HELD);
+    assign hold_lost = s5_hold && !hold_join && held_left == 2'(HELD);
+    assign held_record = {held_word[0][18:13], 2'b00, 5'd31, 4'd0, held_word[0][12:0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_count <= '0;
+        marker_epoch <= 1'b0;
+        for (int i = 0; i < HELD; i++) begin
+          held_restart[i] <= 1'b0;
+        end
+      end else begin
+        held_count <= held_left + 2'(hold_push);
+        if (s5_marker) begin
+          marker_epoch <= s5_word[12];
+        end
+        for (int i = 0; i < HELD; i++) begin
+          if (hold_push && held_left == 2'(i)) begin
+            held_restart[i] <= s5_restart;
+          end else if (held_write && i < HELD - 1) begin
+            held_restart[i] <= held_restart[i + 1];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < HELD; i++) begin
+        if ((hold_push && held_left == 2'(i)) || (hold_join && held_left == 2'(i + 1))) begin
+          held_word[i] <= {s5_word[29:24], s5_word[12:0]};
+        end else if (held_write && i < HELD - 1) begin
+          held_word[i] <= held_word[i + 1];
+        end
+      end
+    end
+
     // buffer write, injection on the first hit record after arming
     logic inject_used;
     logic inject_now;
 
-    assign buffer_write[p] = s5_write && !buffer_full[p];
-    assign inject_now = buffer_write[p] && !s5_token && inject_arm[p] && !inject_used;
+    assign buffer_write[p] = held_write || s5_direct;
+    assign inject_now = s5_direct && !s5_token && inject_arm[p] && !inject_used;
     assign inject_done[p] = inject_now;
-    assign buffer_word[30*p +: 30] = s5_word ^ (inject_now ? inject_mask : 30'd0);
+    assign buffer_word[30*p +: 30] = held_write ? held_record : s5_word ^ (inject_now ? inject_mask : 30'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -494,10 +586,10 @@ module hit_ingest #(
     logic [2:0] other_drops;
 
     assign other_drops = {1'b0, queue_drops} + {2'b00, s5_other};
-    assign ev_hit_direct[p] = buffer_write[p] && !s5_token && !s5_overlap;
-    assign ev_hit_overlap[p] = buffer_write[p] && !s5_token && s5_overlap;
+    assign ev_hit_direct[p] = s5_direct && !s5_token && !s5_overlap;
+    assign ev_hit_overlap[p] = s5_direct && !s5_token && s5_overlap;
     assign ev_late[p] = s5_late;
-    assign ev_dropped_full[p] = s5_write && buffer_full[p];
+    assign ev_dropped_full[p] = (s5_write && !s5_token && !s5_direct) || hold_lost;
     assign ev_overlap_overflow[p] = overflow_q;
     assign ev_dropped_other[2*p +: 2] = other_drops[2] ? 2'd3 : other_drops[1:0];
   end

@@ -66,27 +66,30 @@ module bxid (
   logic [51:0] input_data;
   logic [3:0]  slice_hit0_ready;
   logic [3:0]  slice_hit1_ready;
+  logic [1:0]  input_waiting;
 
   hit_input u_hit_input0 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .hit_valid  (hit0_valid),
-    .hit_ready  (hit0_ready),
-    .hit_data   (hit0_data[25:0]),
-    .slice_room (slice_hit0_ready),
-    .out_valid  (input_valid[0]),
-    .out_data   (input_data[25:0])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .hit_valid   (hit0_valid),
+    .hit_ready   (hit0_ready),
+    .hit_data    (hit0_data[25:0]),
+    .slice_room  (slice_hit0_ready),
+    .out_valid   (input_valid[0]),
+    .out_data    (input_data[25:0]),
+    .out_waiting (input_waiting[0])
   );
 
   hit_input u_hit_input1 (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .hit_valid  (hit1_valid),
-    .hit_ready  (hit1_ready),
-    .hit_data   (hit1_data[25:0]),
-    .slice_room (slice_hit1_ready),
-    .out_valid  (input_valid[1]),
-    .out_data   (input_data[51:26])
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .hit_valid   (hit1_valid),
+    .hit_ready   (hit1_ready),
+    .hit_data    (hit1_data[25:0]),
+    .slice_room  (slice_hit1_ready),
+    .out_valid   (input_valid[1]),
+    .out_data    (input_data[51:26]),
+    .out_waiting (input_waiting[1])
   );
 
   // Router
@@ -113,7 +116,9 @@ module bxid (
 
   crossing_input u_crossing_input (
     .clk             (clk),
+    .rst_n           (core_rst_n),
     .crossing_number (crossing_number),
+    .hit_waiting     (input_waiting),
     .slice_crossing  (slice_crossing)
   );
 
