@@ -114,14 +114,23 @@ SLICE_SCRIPT_9_clock         := clock.tcl
 SLICE_SCRIPT_10_global_route := global_route.tcl
 SLICE_SCRIPT_11_detail_route := detail_route.tcl
 SLICE_SCRIPT_11_1_eco        := eco.tcl
+SLICE_SCRIPT_11_2_eco        := eco.tcl
 SLICE_SCRIPT_12_finish       := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
-SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 11_1_eco 12_finish
-SLICE_TREE_STAGES := 10_global_route 11_detail_route 11_1_eco 12_finish
+SLICE_FAST_STAGES := 9_clock 10_global_route 11_detail_route 11_1_eco 11_2_eco 12_finish
+SLICE_TREE_STAGES := 10_global_route 11_detail_route 11_1_eco 11_2_eco 12_finish
 # The ECO reads the detailed route at sign-off's RC corners.
 SLICE_INPUTS_11_1_eco     := scripts/extract_corners.tcl
 SLICE_PARASITICS_11_1_eco := $(SLICE_OUT)/route.txt
 SLICE_ENV_11_1_eco        := ECO_SPEF=$(SLICE_OUT)/route
+# A second round reads the first round's routes at the same corners. The
+# first round's hold buffers are routed only after its timing, and on an
+# SRAM's data input from a held marker word its estimate read +0.059 ns of
+# hold at fast where sign-off read -0.040 ns on the routes
+# (slice_eco_1).
+SLICE_INPUTS_11_2_eco     := scripts/extract_corners.tcl
+SLICE_PARASITICS_11_2_eco := $(SLICE_OUT)/eco1.txt
+SLICE_ENV_11_2_eco        := ECO_SPEF=$(SLICE_OUT)/eco1
 
 slice_stage_env = BLOCK=$(SLICE_TOP) FLOW_DIR=$(SLICE_FLOW) OUT_DIR=$(SLICE_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SRAM_LEFS)' LIBS='$(LIBS_slow)' RCX_RULES=$(ESTIMATE_RULES) SDC=$(SLICE_SDC) SCAN_EN_FREE=1
@@ -155,7 +164,8 @@ $(eval $(call slice_stage,8_detail_place,9_clock))
 $(eval $(call slice_stage,9_clock,10_global_route))
 $(eval $(call slice_stage,10_global_route,11_detail_route))
 $(eval $(call slice_stage,11_detail_route,11_1_eco))
-$(eval $(call slice_stage,11_1_eco,12_finish))
+$(eval $(call slice_stage,11_1_eco,11_2_eco))
+$(eval $(call slice_stage,11_2_eco,12_finish))
 
 # Extraction at sign-off's RC corners
 # scripts/extract_corners.tcl runs in openroad, as sign-off's extraction
@@ -171,6 +181,9 @@ SLICE_EXTRACT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
 $(SLICE_OUT)/route.txt: $(SLICE_OUT)/11_detail_route.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(SLICE_OUT)/11_detail_route.def,$(SLICE_EXTRACT_LEFS),$(SLICE_OUT)/route)
+
+$(SLICE_OUT)/eco1.txt: $(SLICE_OUT)/11_1_eco.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(SLICE_OUT)/11_1_eco.def,$(SLICE_EXTRACT_LEFS),$(SLICE_OUT)/eco1)
 
 $(SLICE_OUT)/final.txt: $(SLICE_OUT)/12_finish.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(SLICE_OUT)/12_finish.def,$(SLICE_EXTRACT_LEFS),$(SLICE_OUT)/final)

@@ -21,7 +21,8 @@ The full sign-off is ``make signoff``.
 
 It builds both levels from the netlists to GDS (slice: clock tree, global
 and detailed route, extraction of the detailed route at the slow and fast
-RC corners for the ECO stage, the ECO, extraction of the finished layout at
+RC corners for the ECO stage, the ECO in two rounds, the second on the
+extraction of the first round's routes, extraction of the finished layout at
 the slow, typical and fast RC corners with ``scripts/extract_corners.tcl``,
 GDS and one timing view per corner, each from its own corner's SPEF; top:
 the same on the slice's views and GDS), runs the sign-off command on each
