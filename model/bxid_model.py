@@ -13,6 +13,10 @@ assumptions, which the generated cases are built and checked to satisfy:
 * Every hit is taken in the cycle of its group (no backpressure). A hit that
   is delayed by backpressure gives the same result as long as its window
   membership and the order of hits within one layer are unchanged.
+* A group with the gate flag in its bus word is run like any other. The
+  testbench holds it back, with the bus standing, until every earlier hit
+  has been taken, which only brings forward the closings of the bus changes
+  before it, within the ``close_delay`` range below.
 * A hit joins every open window that contains its crossing. Window ``k``
   closes for hits after the cycle in which the crossing number first shows
   ``k + L`` (``close_delay`` = 1). The hardware closes a few cycles later, so a
@@ -63,6 +67,10 @@ LAYERS = 8
 HITS_PER_LAYER = 4
 FIT_LANES = 2
 MARKER_WIRE = 31
+
+# Flag in a case's bus word: the testbench holds the group, with the bus
+# standing, until every earlier hit has been taken.
+GATE_FLAG = 1 << 16
 
 COUNTER_NAMES = (
     "HITS_DIRECT", "HITS_OVERLAP", "LATE_HITS", "DROPPED_FULL", "DROPPED_OTHER",
@@ -869,6 +877,7 @@ def read_words(path):
 
 
 def read_case(path):
+    """Register writes and cycle groups of a case, without the gate flags."""
     words = read_words(path)
     count = words[0]
     writes = [(words[1 + 2 * i], words[2 + 2 * i]) for i in range(count)]
@@ -878,7 +887,7 @@ def read_case(path):
     cycles = []
     for i in range(cycle_count):
         bus, valid0, data0, valid1, data1 = words[position + 5 * i: position + 5 * i + 5]
-        cycles.append((bus, data0 if valid0 else None, data1 if valid1 else None))
+        cycles.append((bus & ~GATE_FLAG, data0 if valid0 else None, data1 if valid1 else None))
     return writes, cycles
 
 

@@ -67,6 +67,7 @@ class Case:
         self.muons = []
         self.clean_muons = False
         self.steady_bus = False
+        self.gates = set()
 
     # timing
 
@@ -280,6 +281,8 @@ class Case:
             lines.append(f"{address:08x} {data:08x}")
         lines.append(f"{len(self.cycle_groups):08x}")
         for index, (bus, hit0, hit1) in enumerate(self.cycle_groups):
+            if index in self.gates:
+                bus |= model.GATE_FLAG
             lines.append(
                 f"{bus:08x} {int(hit0 is not None):08x} {hit0 or 0:08x} "
                 f"{int(hit1 is not None):08x} {hit1 or 0:08x}"

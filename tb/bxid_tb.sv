@@ -258,6 +258,8 @@ module bxid_tb;
 
   //--------------------------------------------------------------------------
   // Stimulus player: one group of five words per cycle
+  // Bit 16 of a group's first word holds the group back, with the crossing
+  // number standing, until every hit played before it has been taken.
 
   logic [31:0] stim [STIM_WORDS];
   int stim_base = 0;
@@ -278,6 +280,9 @@ module bxid_tb;
   int delayed_shown [$];
   longint play_first_edge = 0;
   longint bus_first_edge [ORBIT];
+  localparam int GATE_BIT = 16;
+  int gate_waits [$];
+  int gate_cycles = 0;
 
   initial begin : player
     int base;
@@ -316,22 +321,30 @@ module bxid_tb;
       #(output_delay);
       if (playing && play_index < stim_groups) begin
         base = stim_base + 5 * play_index;
-        if (play_index == 0)
-          play_first_edge = edge_count;
-        crossing_number = stim[base][11:0];
-        if (stim[base][11:0] < ORBIT && bus_first_edge[stim[base][11:0]] < 0)
-          bus_first_edge[stim[base][11:0]] = edge_count;
-        if (stim[base + 1][0]) begin
-          queue0.push_back(stim[base + 2]);
-          queue0_edge.push_back(edge_count);
-          queue0_shown.push_back(edge_count);
+        if (stim[base][GATE_BIT] && (queue0.size() != 0 || queue1.size() != 0)) begin
+          gate_cycles++;
+        end else begin
+          if (stim[base][GATE_BIT]) begin
+            gate_waits.push_back(gate_cycles);
+            gate_cycles = 0;
+          end
+          if (play_index == 0)
+            play_first_edge = edge_count;
+          crossing_number = stim[base][11:0];
+          if (stim[base][11:0] < ORBIT && bus_first_edge[stim[base][11:0]] < 0)
+            bus_first_edge[stim[base][11:0]] = edge_count;
+          if (stim[base + 1][0]) begin
+            queue0.push_back(stim[base + 2]);
+            queue0_edge.push_back(edge_count);
+            queue0_shown.push_back(edge_count);
+          end
+          if (stim[base + 3][0]) begin
+            queue1.push_back(stim[base + 4]);
+            queue1_edge.push_back(edge_count);
+            queue1_shown.push_back(edge_count);
+          end
+          play_index++;
         end
-        if (stim[base + 3][0]) begin
-          queue1.push_back(stim[base + 4]);
-          queue1_edge.push_back(edge_count);
-          queue1_shown.push_back(edge_count);
-        end
-        play_index++;
       end
       hit0_valid = queue0.size() != 0;
       hit0_data = queue0.size() != 0 ? queue0[0] : 32'h0;
