@@ -622,6 +622,98 @@ def case_restart(seed):
     return case
 
 
+# Restarts under load: the loaded slice, the step from the bus value last
+# shown, the cycles from the last load hit's handshake to the step, and
+# whether a restart without load comes first, so that the loaded one flips
+# the epoch back
+RESTART_LOAD_ROUNDS = (
+    (2, -250, 1, False),
+    (1, 1500, 2, True),
+    (3, -120, 3, False),
+)
+RESTART_LOAD_CYCLES = 45
+RESTART_LOAD_LATE = 40
+
+
+def restart_load_case(number, seed):
+    """Case number (from 1) of the restarts under load."""
+    loaded, size, gap, clean_first = RESTART_LOAD_ROUNDS[number - 1]
+    direction = "back" if size < 0 else "ahead"
+    case = SteppedCase(f"restart_load_{number}", seed, 300 + 700 * number, [
+        f"A restart behind a long ingest queue: for {RESTART_LOAD_CYCLES} cycles both streams carry one hit a",
+        f"cycle for slice {loaded} alone, each {RESTART_LOAD_LATE} crossings late and held until taken, and {gap} "
+        f"cycle{'s' if gap > 1 else ''} after",
+        f"the last of them is taken the bus steps {direction} by {abs(size)} crossings. Tracks near the slice",
+        "boundaries follow, one every 20 crossings, and each is found by both slices that hold it.",
+        "The slices must stay paired, so the merge cancels every second copy.",
+    ])
+    case.clean_muons = True
+    rng = case.rng
+    for layer in range(8):
+        for wire in range(96):
+            case.offsets[(layer, wire)] = rng.randint(0, 24)
+    for index in range(2):
+        add_muon(case, rng, 10 + 20 * index, 24 * (loaded ^ 1) + 4, 24 * (loaded ^ 1) + 19, 120)
+    crossing = 60
+    if clean_first:
+        before = case.window(crossing - 1)
+        case.step_to(crossing, (before + 300) % model.CROSSINGS)
+        case.notes.append(f"cycle {case.first_cycle(crossing)}: bus {before} to {case.window(crossing)} without load")
+        add_muon(case, rng, crossing + 25, 24 * loaded + 4, 24 * loaded + 19, 120)
+        crossing += 60
+
+    # late hits, one a cycle on each stream, on local wires 8 to 23
+    load_first = case.first_cycle(crossing)
+    for index in range(RESTART_LOAD_CYCLES):
+        cycle = load_first + index
+        for sl in (0, 1):
+            counts = 32 * (case.crossing_at(cycle) - RESTART_LOAD_LATE) + rng.randint(0, 31)
+            case.place_hit(4 * sl + index % 4, 24 * loaded + 6 + index % 16, counts, exact=cycle)
+    load_last = load_first + RESTART_LOAD_CYCLES - 1
+
+    # The load backs up at the pins, because a write port takes fewer than one
+    # hit a cycle, while the model takes each hit in its own group. Every one
+    # of them is late wherever it is taken before the step, and the gate holds
+    # the group gap - 1 cycles before the step until the last has been taken.
+    step_crossing = case.crossing_at(load_last + gap) + 1
+    gate = case.first_cycle(step_crossing) - (gap - 1)
+    case.gates.add(gate)
+    before = case.window(step_crossing - 1)
+    case.step_to(step_crossing, (before + size) % model.CROSSINGS)
+    case.notes.append(f"late hits in cycles {load_first} to {load_last}, gate in cycle {gate}, bus {before} to "
+                      f"{case.window(step_crossing)} in cycle {case.first_cycle(step_crossing)}")
+
+    first = step_crossing + (20 if size < 0 else 25)
+    boundaries = [b for b in (loaded, loaded + 1) if 1 <= b <= 3]
+    boundaries += [b for b in (1, 2, 3) if b not in boundaries]
+    for index in range(6):
+        boundary = boundaries[index % len(boundaries)]
+        for _ in range(50):
+            fine, x0, slope, hits = boundary_track(case, rng, first + 20 * index, boundary, 300, 40)
+            try:
+                case.place_muon(first + 20 * index, fine, x0, slope)
+                break
+            except PlacementError:
+                continue
+        else:
+            raise PlacementError("no boundary track fits the streams")
+    case.notes.append(f"boundary tracks in windows {case.window(first)} to {case.window(first + 100)}")
+    case.last_crossing = max(case.last_crossing, first + 100 + 20)
+    return case
+
+
+def case_restart_load_1(seed):
+    return restart_load_case(1, seed)
+
+
+def case_restart_load_2(seed):
+    return restart_load_case(2, seed)
+
+
+def case_restart_load_3(seed):
+    return restart_load_case(3, seed)
+
+
 # Throughput traffic: tracks per slice, crossings between them, and quiet
 # crossings in which the slice works off its backlog before the next slice
 THROUGHPUT_TRACKS = 10
@@ -1082,6 +1174,7 @@ CASES = (
     case_workload, case_backpressure, case_latency, case_overlap, case_wrap,
     case_ecc_buffer, case_ecc_table, case_ecc_scrub, case_drops, case_fitstress,
     case_envelope_on, case_envelope_off, case_restart, case_throughput,
+    case_restart_load_1, case_restart_load_2, case_restart_load_3,
 )
 
 

@@ -104,3 +104,20 @@ def test_restart_evaluates_only_the_new_sequence():
         assert [(f["k"], f["n"]) for f in fields] == [(window, 8)], step
         # 19 windows close before the step and one for each advance after it
         assert block.slices[1].counters["WINDOWS"] == 19 + 149 // 3, step
+
+
+def test_gate_flag_stays_out_of_the_bus():
+    for number in (1, 2, 3):
+        path = os.path.join(CASES, f"restart_load_{number}.hex")
+        words = model.read_words(path)
+        position = 2 + 2 * words[0]
+        raw = [words[position + 5 * i] for i in range(words[position - 1])]
+        gates = [i for i, word in enumerate(raw) if word & model.GATE_FLAG]
+        assert len(gates) == 1, path
+        _, cycles = model.read_case(path)
+        assert all(bus < model.CROSSINGS for bus, _, _ in cycles), path
+        # the gate comes after the last late hit and no later than the step
+        last_hit = max(i for i, group in enumerate(cycles[:gates[0]]) if group[1] or group[2])
+        steps = [i for i in range(1, len(cycles)) if abs(model.wrap_diff(cycles[i][0], cycles[i - 1][0])) > 64]
+        assert last_hit < gates[0] <= steps[-1] <= gates[0] + 2, path
+
