@@ -1470,6 +1470,30 @@ module bxid_tb;
     slice_write(slice, WINDOW, 32'h0000_1611);
   endtask
 
+  // Restarts behind long ingest queues, from the model's cases. Each case
+  // steps the bus a few cycles after a load of late hits for one slice, and
+  // its gate holds the step back until the last of them has been taken. A
+  // gate that found the streams idle means the restart met a short queue, so
+  // the case did not test what it is for.
+  localparam int RESTART_LOAD_CASES = 3;
+
+  task automatic restart_load();
+    string name;
+    for (int number = 1; number <= RESTART_LOAD_CASES; number++) begin
+      name = $sformatf("restart_load_%0d", number);
+      load_case(name);
+      gate_waits.delete();
+      run_case(1'b1, number == RESTART_LOAD_CASES);
+      if (gate_waits.size() != 1) begin
+        fail($sformatf("case %s passed %0d gates, expected 1", name, gate_waits.size()));
+      end else begin
+        $display("case %s: the step waited %0d cycles at its gate for the late hits", name, gate_waits[0]);
+        if (gate_waits[0] == 0)
+          fail($sformatf("case %s: every late hit was taken before the gate", name));
+      end
+    end
+  endtask
+
   task automatic run_wrap();
     load_case(case_name);
     run_case(1'b1, 1'b0);
@@ -1478,6 +1502,7 @@ module bxid_tb;
     bus_restart(100, 20);
     for (int slice = 0; slice < 4; slice++)
       crossing_step(slice);
+    restart_load();
   endtask
 
   // The output is held until every seeder has stopped behind its full segment
