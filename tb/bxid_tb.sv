@@ -1507,15 +1507,17 @@ module bxid_tb;
 
   // The output is held until every seeder has stopped behind its full segment
   // queue, and then superlayer 1 of slice 0 alone takes more hits than its hit
-  // buffer holds, with the bus standing. The windows that close next lose their
-  // markers in hit buffer 1 only, so the seeder meets a pair of unequal markers
-  // and must stop at the earlier one, window by window. A track in slice 0 after
-  // the release needs the hits of both superlayers behind those markers.
+  // buffer holds, with the bus standing. The markers of the windows that close
+  // next wait at the full buffer's write port and reach it late, in hit buffer 1
+  // only, so the seeder meets a pair of unequal markers and must stop at the
+  // earlier one, window by window. A track in slice 0 after the release needs
+  // the hits of both superlayers behind those markers.
   //
   // How many hits are written depends on how deep the stall reached, so the run
-  // checks the sum of written and dropped words. Every written hit sits in layer
-  // 7 and stays there until its window is evaluated, so all but four of them
-  // overflow the seeder's layer registers. The segment of a track from
+  // checks the sum of written and dropped hits. A marker is never dropped, so
+  // it is in neither count. Every written hit sits in layer 7 and stays there
+  // until its window is evaluated, so all but four of them overflow the
+  // seeder's layer registers. The segment of a track from
   // gen_track, bits 63:12, is the reference model's word for slice 0, and each
   // slice up adds 12288 to the position.
   localparam logic [51:0] TRACK_SEGMENT = 52'h7_7600_000C_3F84;
@@ -1523,7 +1525,7 @@ module bxid_tb;
 
   task automatic full_hit_buffer();
     int hits;
-    int lost_markers;
+    int closings;
     int crossings;
     int window;
     int windows [3];
@@ -1532,7 +1534,7 @@ module bxid_tb;
     logic [31:0] overflow;
     logic [63:0] want;
     hits = 300;
-    lost_markers = 10;
+    closings = 10;
 
     // The overlap runs leave hits of the last crossing in layers 0 and 4 of
     // slices 0 and 1. Their windows are closed first, so that the counts below
@@ -1573,19 +1575,19 @@ module bxid_tb;
     play_generated();
     gen_begin();
     gen_hold(20);
-    gen_advance(lost_markers);
+    gen_advance(closings);
     gen_hold(20);
     play();
     step(20);
-    crossings += lost_markers;
+    crossings += closings;
     if (seg_words.size() != 0)
       fail("a segment moved while seg_ready was low");
     slice_read(0, HITS_DIRECT, direct);
     slice_read(0, DROPPED_FULL, dropped);
-    $display("full hit buffer: %0d hits written and %0d words dropped in slice 0", direct, dropped);
-    if (direct + dropped != 32'(18 + hits + lost_markers) || dropped <= 32'(lost_markers))
-      fail($sformatf("full hit buffer: %0d written and %0d dropped, expected %0d in all with more than %0d dropped",
-                     direct, dropped, 18 + hits + lost_markers, lost_markers));
+    $display("full hit buffer: %0d hits written and %0d dropped in slice 0", direct, dropped);
+    if (direct + dropped != 32'(18 + hits) || dropped == 0)
+      fail($sformatf("full hit buffer: %0d written and %0d dropped, expected %0d in all with some dropped",
+                     direct, dropped, 18 + hits));
 
     // The seeder takes the written hits at one a cycle after the release, so
     // the track waits until hit buffer 1 has room again.
@@ -1614,7 +1616,7 @@ module bxid_tb;
     slice_read(0, HITS_DIRECT, direct);
     slice_read(0, DROPPED_FULL, dropped);
     slice_read(0, SEEDER_OVERFLOW, overflow);
-    if (direct + dropped != 32'(24 + hits + lost_markers) || overflow != direct - 32'(24 + 4))
+    if (direct + dropped != 32'(24 + hits) || overflow != direct - 32'(24 + 4))
       fail($sformatf("full hit buffer: %0d written, %0d dropped and %0d overflowed in slice 0", direct, dropped,
                      overflow));
     slice_expect(0, ERR_STATUS, 32'h28);
