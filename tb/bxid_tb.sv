@@ -1679,6 +1679,162 @@ module bxid_tb;
     end
   endtask
 
+  // Every slice evaluates and marks the same windows, so the merge pairs them
+  task automatic expect_equal_windows(string what);
+    logic [31:0] windows [4];
+    for (int slice = 0; slice < 4; slice++)
+      slice_read(slice, WINDOWS, windows[slice]);
+    if (windows[1] != windows[0] || windows[2] != windows[0] || windows[3] != windows[0])
+      fail($sformatf("%s: WINDOWS %0d, %0d, %0d and %0d in slices 0 to 3", what, windows[0], windows[1],
+                     windows[2], windows[3]));
+  endtask
+
+  localparam int FULL_ROUNDS = 4;
+  localparam int FLOOD_HITS = 320;
+
+  int full_flooded [FULL_ROUNDS] = '{2, 0, 3, 1};
+  int full_jump [FULL_ROUNDS] = '{300, -250, 1500, -120};
+  int full_crossings [FULL_ROUNDS] = '{12, 20, 8, 30};
+
+  // The output is held until every seeder stops behind its full segment
+  // queue. Then one slice takes more hits than its hit buffers hold on both
+  // streams, in layers 3 and 7 only, which never form a candidate, and the
+  // crossing number steps by more than 64 and goes on while those buffers
+  // are still full. Once the output runs again and the buffers have drained,
+  // tracks follow in the flooded slice, on both of its boundaries and in
+  // another slice, one every 20 crossings, and each must give one segment.
+  // A boundary track is fitted by both slices, so a slice that lost windows
+  // at the restart shows it as a second segment.
+  task automatic restart_full_round(int round, int flooded, int jump, int crossings);
+    int first;
+    int direct_hits;
+    int wires [4];
+    int windows [4];
+    int stalled [3];
+    int found;
+    string what;
+    logic [31:0] dropped [2];
+    logic [31:0] direct;
+    logic [31:0] dropped_full;
+    logic [31:0] value;
+    current_bus = int'(crossing_number);
+    for (int slice = 0; slice < 4; slice++) begin
+      clear_counters(slice);
+      slice_write(slice, ERR_STATUS, 32'h3F);
+    end
+    first = seg_words.size();
+
+    // stall every seeder behind three windows of tracks
+    hold_output = 1'b1;
+    gen_begin();
+    gen_hold(2);
+    for (int i = 0; i < 3; i++) begin
+      stalled[i] = (current_bus - 8 + ORBIT) % ORBIT;
+      for (int slice = 0; slice < 4; slice++)
+        gen_track(slice, stalled[i], gen_groups, 5, 0);
+      gen_advance(9);
+    end
+    gen_advance(40);
+    play_generated();
+
+    // fill both hit buffers of the flooded slice, one stream at a time
+    for (int stream = 0; stream < 2; stream++) begin
+      gen_begin();
+      gen_hold(4);
+      for (int i = 0; i < FLOOD_HITS; i++)
+        gen_hit(stream, 4 + i, hit_word(3, 24 * flooded + 10, 32 * current_bus + i % 32));
+      gen_hold(20);
+      play_generated();
+      slice_read(flooded, DROPPED_FULL, dropped[stream]);
+      if (dropped[stream] <= (stream == 0 ? 32'd0 : dropped[0]))
+        fail($sformatf("restart at full buffers, round %0d: hit buffer %0d of slice %0d did not fill", round, stream,
+                       flooded));
+    end
+
+    // restart while they are full, then release the output
+    gen_begin();
+    gen_group((current_bus + jump + ORBIT) % ORBIT);
+    gen_hold(2);
+    gen_advance(crossings);
+    play_generated();
+    step(20);
+    hold_output = 1'b0;
+    close_windows();
+    step(1000);
+
+    // tracks after the drain
+    wires = '{24 * flooded + 12, 24 * flooded, 24 * flooded + 24, 24 * ((flooded + 2) % 4) + 12};
+    gen_begin();
+    gen_hold(2);
+    for (int i = 0; i < 4; i++) begin
+      windows[i] = -1;
+      if (wires[i] == 0 || wires[i] == 96)
+        continue;
+      windows[i] = (current_bus - 8 + ORBIT) % ORBIT;
+      gen_track_at(wires[i], windows[i], gen_groups, 5, 0);
+      gen_advance(20);
+    end
+    play_generated();
+    close_windows();
+
+    // counters: equal windows, no late or other drop, and in the flooded
+    // slice every hit either written or dropped at the full buffer
+    what = $sformatf("restart at full buffers, round %0d", round);
+    expect_equal_windows(what);
+    direct_hits = 2 * FLOOD_HITS + 6 * 3 + 6 * 2 - 6 * (windows[1] < 0);
+    slice_read(flooded, HITS_DIRECT, direct);
+    slice_read(flooded, DROPPED_FULL, dropped_full);
+    $display("%s: slice %0d, step of %0d, %0d crossings while full, %0d hits written and %0d dropped", what,
+             flooded, jump, crossings, direct, dropped_full);
+    if (direct + dropped_full != 32'(direct_hits))
+      fail($sformatf("%s: %0d written and %0d dropped in slice %0d, %0d hits sent", what, direct, dropped_full,
+                     flooded, direct_hits));
+    slice_read(flooded, ERR_STATUS, value);
+    if (value[3] !== 1'b1)
+      fail($sformatf("%s: ERR_STATUS %h in slice %0d", what, value, flooded));
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+      if (slice != flooded)
+        slice_expect(slice, DROPPED_FULL, 32'd0);
+    end
+
+    // segments: the stalled windows' best two, then one for each later track
+    for (int i = 0; i < 3; i++) begin
+      found = 0;
+      for (int j = first; j < seg_words.size(); j++)
+        if (seg_words[j][11:0] == 12'(stalled[i]))
+          found++;
+      if (found != 2)
+        fail($sformatf("%s: %0d segments of stalled window %0d, expected 2", what, found, stalled[i]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (windows[i] < 0)
+        continue;
+      found = 0;
+      for (int j = first; j < seg_words.size(); j++)
+        if (seg_words[j][11:0] == 12'(windows[i])) begin
+          found++;
+          if (!near_wire(seg_words[j][34:19], wires[i]) || seg_words[j][55:52] != 4'd6)
+            fail($sformatf("%s: %s for the track on wire %0d", what, segment_text(seg_words[j]), wires[i]));
+        end
+      if (found != 1)
+        fail($sformatf("%s: %0d segments of window %0d for the track on wire %0d", what, found, windows[i],
+                       wires[i]));
+    end
+    if (seg_words.size() - first != 6 + 4 - (windows[1] < 0) - (windows[2] < 0))
+      fail($sformatf("%s: %0d segments", what, seg_words.size() - first));
+  endtask
+
+  task automatic restart_at_full_buffers();
+    reset_all();
+    seg_words.delete();
+    seg_count = 0;
+    current_bus = int'(crossing_number);
+    for (int round = 0; round < FULL_ROUNDS; round++)
+      restart_full_round(round, full_flooded[round], full_jump[round], full_crossings[round]);
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
@@ -1688,6 +1844,7 @@ module bxid_tb;
     end
     full_hit_buffer();
     late_behind_leaving_hit(16);
+    restart_at_full_buffers();
   endtask
 
   // An inclined track through all eight layers of slice 0, 5 counts after the
