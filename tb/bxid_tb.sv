@@ -1903,11 +1903,235 @@ module bxid_tb;
     inclined_track();
   endtask
 
+  // Stimulus that follows the ready flags. A run offers hits itself a moment
+  // after each rising edge, before the player drives the queue heads, and
+  // drives the crossing number while the player stands.
+  task automatic live_cycle();
+    @(posedge clk);
+    #(output_delay / 2.0);
+  endtask
+
+  function automatic void offer_hit(int stream, logic [31:0] word);
+    if (stream == 0) begin
+      queue0.push_back(word);
+      queue0_edge.push_back(edge_count);
+      queue0_shown.push_back(edge_count);
+    end else begin
+      queue1.push_back(word);
+      queue1_edge.push_back(edge_count);
+      queue1_shown.push_back(edge_count);
+    end
+  endfunction
+
+  function automatic bit stream_idle(int stream);
+    return stream == 0 ? queue0.size() == 0 : queue1.size() == 0;
+  endfunction
+
+  function automatic logic ready_now(int stream);
+    return stream == 0 ? hit0_ready : hit1_ready;
+  endfunction
+
+  // An eight-layer track from gen_full_track_hit, bits 63:12 from the
+  // reference model for slice 0
+  localparam logic [51:0] FULL_TRACK_SEGMENT = 52'hF_F800_000C_3F84;
+  localparam int HELD_ROUNDS = 20;
+  localparam int HELD_MIN_LOAD = 24;
+
+  // cycles from the fall of ready to the eighth hit, and from that hit to the
+  // closing crossing number, chosen so that most eighth hits wait past it
+  int held_after_fall [HELD_ROUNDS] = '{0, 1, 2, 3, 4, 5, 6, 7, 6, 0, 2, 4, 6, 1, 3, 5, 7, 0, 3, 6};
+  int held_lead [HELD_ROUNDS] = '{3, 2, 1, 0, 2, 1, 0, 0, 0, 1, 3, 0, 0, 3, 2, 1, 0, 2, 3, 0};
+
+  int held_window [HELD_ROUNDS];
+  int held_slice [HELD_ROUNDS];
+  int held_load [4];
+
+  function automatic logic [31:0] full_track_word(int slice, int window, int layer);
+    return hit_word(layer % 4, 24 * slice + 12, (32 * window + 5 + 256) % (32 * ORBIT));
+  endfunction
+
+  // One round: seven hits of a track of window k in its own crossing k + 8,
+  // then one hit a cycle for another slice on the stream of the eighth, each
+  // held until taken, until the queue of that slice passes eight entries and
+  // the stream stands idle with ready low. The eighth hit follows some cycles
+  // into that wait and the crossing number shows k + 17 lead cycles after it.
+  // Meanwhile the crossing number stands at k + 16, because it must not close
+  // the window early and a standing bus gives the write port time to catch
+  // up. A round counts only when its eighth hit is taken after the closing.
+  localparam int HELD_LOAD = 0;
+  localparam int HELD_WAIT = 1;
+  localparam int HELD_PRESENTED = 2;
+  localparam int HELD_CLOSED = 3;
+  localparam int HELD_DONE = 4;
+
+  task automatic held_round(input int round, input int stream, input int load_slice, input int track_slice,
+                            input int key_layer, input int pace, input int after_fall, input int lead,
+                            output bit counted, output int held);
+    int window;
+    int timer;
+    int loads;
+    int wait_left;
+    int phase;
+    longint presented;
+    longint closing;
+    longint taken;
+    bit key_waiting;
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    held_window[round] = window;
+    held_slice[round] = track_slice;
+    for (int layer = 0; layer < 8; layer++)
+      if (layer != key_layer)
+        offer_hit(layer / 4, full_track_word(track_slice, window, layer));
+    timer = 0;
+    loads = 0;
+    wait_left = 0;
+    phase = HELD_LOAD;
+    key_waiting = 1'b0;
+    presented = -1;
+    closing = -1;
+    taken = -1;
+    while (phase != HELD_DONE) begin
+      live_cycle();
+      if (key_waiting && stream_idle(stream)) begin
+        key_waiting = 1'b0;
+        taken = edge_count - 1;
+      end
+
+      case (phase)
+        HELD_LOAD: if (stream_idle(stream)) begin
+          if (loads >= HELD_MIN_LOAD && current_bus == (window + 16) % ORBIT && !ready_now(stream)) begin
+            phase = HELD_WAIT;
+            wait_left = after_fall;
+          end else begin
+            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
+                                       32 * current_bus + 3 + loads % 25));
+            loads++;
+          end
+        end
+        HELD_WAIT: if (wait_left > 0 && !ready_now(stream)) begin
+          wait_left--;
+        end else begin
+          offer_hit(stream, full_track_word(track_slice, window, key_layer));
+          presented = edge_count;
+          key_waiting = 1'b1;
+          phase = HELD_PRESENTED;
+        end
+        HELD_CLOSED: if (!key_waiting && current_bus == (window + 32) % ORBIT)
+          phase = HELD_DONE;
+        default: ;
+      endcase
+
+      // crossing number
+      timer++;
+      if (phase == HELD_PRESENTED && edge_count == presented + lead) begin
+        current_bus = (window + 17) % ORBIT;
+        closing = edge_count;
+        timer = 0;
+        phase = HELD_CLOSED;
+      end else if (phase < HELD_CLOSED && current_bus == (window + 16) % ORBIT) begin
+        timer = 0;
+      end else if (timer >= pace) begin
+        current_bus = (current_bus + 1) % ORBIT;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+    end
+    held_load[load_slice] += loads;
+    counted = taken > closing;
+    held = int'(taken - presented);
+    $display("held round %0d: stream %0d, %0d hits for slice %0d, track in slice %0d window %0d, eighth hit in layer %0d presented in cycle %0d, closing in cycle %0d, taken after %0d cycles%s",
+             round, stream, loads, load_slice, track_slice, window, key_layer, presented, closing, held,
+             counted ? "" : ", not past its closing");
+  endtask
+
+  task automatic held_at_pins();
+    int load_slice;
+    int track_slice;
+    int counted_rounds;
+    int held;
+    int shortest;
+    int longest;
+    int found;
+    int tracks [4];
+    bit counted;
+    bit known;
+    logic [63:0] want;
+    reset_all();
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, WINDOW, 32'h0000_1811);
+    seg_words.delete();
+    seg_count = 0;
+    tracks = '{0, 0, 0, 0};
+    held_load = '{0, 0, 0, 0};
+    current_bus = int'(crossing_number);
+    gen_begin();
+    gen_advance(20);
+    play();
+
+    counted_rounds = 0;
+    shortest = 1000;
+    longest = 0;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      load_slice = (round / 2) % 4;
+      track_slice = (load_slice + 1 + (round / 8) % 3) % 4;
+      held_round(round, round % 2, load_slice, track_slice, 4 * (round % 2) + (round / 2) % 4,
+                 3 + (round % 3 == 1), held_after_fall[round], held_lead[round], counted, held);
+      tracks[track_slice]++;
+      if (counted) begin
+        counted_rounds++;
+        shortest = held < shortest ? held : shortest;
+        longest = held > longest ? held : longest;
+      end
+    end
+    close_windows();
+    step(200);
+    $display("held rounds: %0d of %0d with the eighth hit taken after its closing cycle, waits of %0d to %0d cycles",
+             counted_rounds, HELD_ROUNDS, shortest, longest);
+    if (2 * counted_rounds < HELD_ROUNDS)
+      fail($sformatf("held rounds: only %0d of %0d held their eighth hit past the closing cycle", counted_rounds,
+                     HELD_ROUNDS));
+
+    // every track gives its segment once, whatever its eighth hit waited
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      want = {FULL_TRACK_SEGMENT + 52'(held_slice[round]) * TRACK_SEGMENT_STEP, 12'(held_window[round])};
+      found = 0;
+      foreach (seg_words[i])
+        if (seg_words[i][11:0] == 12'(held_window[round])) begin
+          found++;
+          if (seg_words[i] !== want)
+            fail($sformatf("held round %0d: segment %h (%s), expected %h", round, seg_words[i],
+                           segment_text(seg_words[i]), want));
+        end
+      if (found != 1)
+        fail($sformatf("held round %0d: %0d segments of window %0d in slice %0d", round, found,
+                       held_window[round], held_slice[round]));
+    end
+    foreach (seg_words[i]) begin
+      known = 1'b0;
+      for (int round = 0; round < HELD_ROUNDS; round++)
+        if (seg_words[i][11:0] == 12'(held_window[round]))
+          known = 1'b1;
+      if (!known)
+        fail($sformatf("held rounds: unexpected segment %s", segment_text(seg_words[i])));
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+      slice_expect(slice, SEGMENTS, 32'(tracks[slice]));
+      slice_expect(slice, HITS_DIRECT, 32'(8 * tracks[slice] + held_load[slice]));
+    end
+    expect_equal_windows("held rounds");
+    for (int slice = 0; slice < 4; slice++)
+      slice_write(slice, WINDOW, 32'h0000_1611);
+  endtask
+
   task automatic run_backpressure();
     load_case(case_name);
     ready_percent = 40;
     run_case();
     ready_percent = 100;
+    held_at_pins();
   endtask
 
   // Register map, reset values, access rules and error responses
