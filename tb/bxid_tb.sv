@@ -1955,9 +1955,11 @@ module bxid_tb;
   // held until taken, until the queue of that slice passes eight entries and
   // the stream stands idle with ready low. The eighth hit follows some cycles
   // into that wait and the crossing number shows k + 17 lead cycles after it.
-  // Meanwhile the crossing number stands at k + 16, because it must not close
-  // the window early and a standing bus gives the write port time to catch
-  // up. A round counts only when its eighth hit is taken after the closing.
+  // Meanwhile the crossing number stands at k + 16, so that only the round
+  // closes the window. A standing bus brings no markers, and the write port
+  // then catches up and keeps ready high once it rises, so an eighth hit whose
+  // wait outlasts ready's low spell is presented at once. A round counts only
+  // when its eighth hit is taken after the closing.
   localparam int HELD_LOAD = 0;
   localparam int HELD_WAIT = 1;
   localparam int HELD_PRESENTED = 2;
