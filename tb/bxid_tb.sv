@@ -1936,6 +1936,8 @@ module bxid_tb;
   localparam logic [51:0] FULL_TRACK_SEGMENT = 52'hF_F800_000C_3F84;
   localparam int HELD_ROUNDS = 20;
   localparam int HELD_MIN_LOAD = 24;
+  localparam int HELD_WRAP_ROUND = 9;
+  localparam int HELD_WRAP_START = 3339 - 20;
 
   // cycles from the fall of ready to the eighth hit, and from that hit to the
   // closing crossing number, chosen so that most eighth hits wait past it
@@ -2058,6 +2060,10 @@ module bxid_tb;
     bit counted;
     bit known;
     logic [63:0] want;
+
+    // Round 9, whose eighth hit waits longest, closes its window with the
+    // crossing number's wrap from 3563 to 0.
+    current_bus = HELD_WRAP_START;
     reset_all();
     for (int slice = 0; slice < 4; slice++)
       slice_write(slice, WINDOW, 32'h0000_1811);
@@ -2124,8 +2130,115 @@ module bxid_tb;
       slice_expect(slice, HITS_DIRECT, 32'(8 * tracks[slice] + held_load[slice]));
     end
     expect_equal_windows("held rounds");
+    if (held_window[HELD_WRAP_ROUND] != ORBIT - 17)
+      fail($sformatf("held rounds: round %0d has window %0d, not the one that closes at the wrap",
+                     HELD_WRAP_ROUND, held_window[HELD_WRAP_ROUND]));
+
+    held_restart_round(0, 1, 3, 500);
+    held_restart_round(1, 2, 0, -300);
     for (int slice = 0; slice < 4; slice++)
       slice_write(slice, WINDOW, 32'h0000_1611);
+  endtask
+
+  // A restart step while a hit waits at the pins. All eight hits of a track
+  // are taken first, then a hit for another slice waits across the track's
+  // closing crossing number and, two cycles later, a step of the crossing
+  // number by more than 64. The top passes the step on as it came, so the
+  // value before it still closes the track's window, and the track gives its
+  // segment. Holding the step until the hit is taken would restart the
+  // windows from the held value and skip that window.
+  task automatic held_restart_round(input int stream, input int load_slice, input int track_slice,
+                                    input int jump);
+    int window;
+    int timer;
+    int loads;
+    int phase;
+    int first;
+    int found;
+    int step_bus;
+    longint presented;
+    longint stepped;
+    longint taken;
+    bit waiting;
+    string what;
+    logic [63:0] want;
+    what = $sformatf("held restart round, step of %0d", jump);
+    first = seg_words.size();
+    window = (current_bus - 8 + ORBIT) % ORBIT;
+    for (int layer = 0; layer < 8; layer++)
+      offer_hit(layer / 4, full_track_word(track_slice, window, layer));
+    timer = 0;
+    loads = 0;
+    phase = HELD_LOAD;
+    waiting = 1'b0;
+    presented = -1;
+    stepped = -1;
+    taken = -1;
+    step_bus = -1;
+    while (phase != HELD_DONE) begin
+      live_cycle();
+      if (waiting && stream_idle(stream)) begin
+        waiting = 1'b0;
+        taken = edge_count - 1;
+      end
+
+      case (phase)
+        HELD_LOAD: if (stream_idle(stream) && stream_idle(1 - stream)) begin
+          if (loads >= HELD_MIN_LOAD && current_bus == (window + 16) % ORBIT && !ready_now(stream)) begin
+            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
+                                       32 * current_bus + 3 + loads % 25));
+            loads++;
+            presented = edge_count;
+            waiting = 1'b1;
+            phase = HELD_PRESENTED;
+          end else begin
+            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
+                                       32 * current_bus + 3 + loads % 25));
+            loads++;
+          end
+        end
+        HELD_CLOSED: if (!waiting && current_bus == (step_bus + 16) % ORBIT)
+          phase = HELD_DONE;
+        default: ;
+      endcase
+
+      // crossing number: the closing value in the cycle after the hit, the
+      // step two cycles later, then a crossing every three cycles
+      timer++;
+      if (phase == HELD_PRESENTED && edge_count == presented + 1) begin
+        current_bus = (window + 17) % ORBIT;
+      end else if (phase == HELD_PRESENTED && edge_count == presented + 3) begin
+        current_bus = (window + 17 + jump + ORBIT) % ORBIT;
+        step_bus = current_bus;
+        stepped = edge_count;
+        timer = 0;
+        phase = HELD_CLOSED;
+      end else if (phase == HELD_LOAD && current_bus == (window + 16) % ORBIT) begin
+        timer = 0;
+      end else if (phase != HELD_PRESENTED && timer >= 3) begin
+        current_bus = (current_bus + 1) % ORBIT;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+    end
+    close_windows();
+    step(200);
+    $display("%s: %0d hits for slice %0d on stream %0d, track in slice %0d window %0d, hit presented in cycle %0d, step in cycle %0d, taken after %0d cycles",
+             what, loads, load_slice, stream, track_slice, window, presented, stepped, taken - presented);
+    if (taken <= stepped)
+      fail($sformatf("%s: the hit was taken in cycle %0d, before the step in cycle %0d", what, taken, stepped));
+
+    want = {FULL_TRACK_SEGMENT + 52'(track_slice) * TRACK_SEGMENT_STEP, 12'(window)};
+    found = 0;
+    for (int i = first; i < seg_words.size(); i++)
+      if (seg_words[i][11:0] == 12'(window)) begin
+        found++;
+        if (seg_words[i] !== want)
+          fail($sformatf("%s: segment %h (%s), expected %h", what, seg_words[i], segment_text(seg_words[i]), want));
+      end
+    if (found != 1)
+      fail($sformatf("%s: %0d segments of window %0d in slice %0d", what, found, window, track_slice));
+    expect_equal_windows(what);
   endtask
 
   task automatic run_backpressure();
