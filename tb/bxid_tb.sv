@@ -2134,21 +2134,32 @@ module bxid_tb;
       fail($sformatf("held rounds: round %0d has window %0d, not the one that closes at the wrap",
                      HELD_WRAP_ROUND, held_window[HELD_WRAP_ROUND]));
 
-    held_restart_round(0, 1, 3, 500);
-    held_restart_round(1, 2, 0, -300);
+    held_restart_round(0, 1, 3, 500, 1'b0, 0);
+    held_restart_round(1, 2, 0, -300, 1'b0, 0);
+
+    // A step back by less than 64 is no restart, and while the track's own
+    // eighth hit waits it must not close the window either. The window
+    // closes at crossing 5, so the step goes back over the orbit's wrap.
+    current_bus = ORBIT - 4;
+    crossing_number = 12'(current_bus);
+    step(40);
+    held_restart_round(1, 3, 2, -30, 1'b1, 5);
     for (int slice = 0; slice < 4; slice++)
       slice_write(slice, WINDOW, 32'h0000_1611);
   endtask
 
-  // A restart step while a hit waits at the pins. All eight hits of a track
-  // are taken first, then a hit for another slice waits across the track's
-  // closing crossing number and, two cycles later, a step of the crossing
-  // number by more than 64. The top passes the step on as it came, so the
-  // value before it still closes the track's window, and the track gives its
-  // segment. Holding the step until the hit is taken would restart the
-  // windows from the held value and skip that window.
+  // A step of the crossing number while a hit waits at the pins. A hit
+  // waits across the track's closing crossing number and, two cycles later,
+  // a step. For a restart step all eight hits of the track are taken first
+  // and a hit for another slice waits. The top passes the step on as it
+  // came, so the value before it still closes the track's window, and the
+  // track gives its segment. Holding the step until the hit is taken would
+  // restart the windows from the held value and skip that window. For a
+  // smaller step the waiting hit is the track's own in key_layer, and the
+  // window must wait for it until the crossing number passes its closing
+  // value again.
   task automatic held_restart_round(input int stream, input int load_slice, input int track_slice,
-                                    input int jump);
+                                    input int jump, input bit key_waits, input int key_layer);
     int window;
     int timer;
     int loads;
@@ -2156,17 +2167,19 @@ module bxid_tb;
     int first;
     int found;
     int step_bus;
+    int end_bus;
     longint presented;
     longint stepped;
     longint taken;
     bit waiting;
     string what;
     logic [63:0] want;
-    what = $sformatf("held restart round, step of %0d", jump);
+    what = $sformatf("held step round, step of %0d", jump);
     first = seg_words.size();
     window = (current_bus - 8 + ORBIT) % ORBIT;
     for (int layer = 0; layer < 8; layer++)
-      offer_hit(layer / 4, full_track_word(track_slice, window, layer));
+      if (!key_waits || layer != key_layer)
+        offer_hit(layer / 4, full_track_word(track_slice, window, layer));
     timer = 0;
     loads = 0;
     phase = HELD_LOAD;
@@ -2175,6 +2188,7 @@ module bxid_tb;
     stepped = -1;
     taken = -1;
     step_bus = -1;
+    end_bus = -1;
     while (phase != HELD_DONE) begin
       live_cycle();
       if (waiting && stream_idle(stream)) begin
@@ -2185,9 +2199,13 @@ module bxid_tb;
       case (phase)
         HELD_LOAD: if (stream_idle(stream) && stream_idle(1 - stream)) begin
           if (loads >= HELD_MIN_LOAD && current_bus == (window + 16) % ORBIT && !ready_now(stream)) begin
-            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
-                                       32 * current_bus + 3 + loads % 25));
-            loads++;
+            if (key_waits) begin
+              offer_hit(stream, full_track_word(track_slice, window, key_layer));
+            end else begin
+              offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
+                                         32 * current_bus + 3 + loads % 25));
+              loads++;
+            end
             presented = edge_count;
             waiting = 1'b1;
             phase = HELD_PRESENTED;
@@ -2197,7 +2215,7 @@ module bxid_tb;
             loads++;
           end
         end
-        HELD_CLOSED: if (!waiting && current_bus == (step_bus + 16) % ORBIT)
+        HELD_CLOSED: if (!waiting && current_bus == end_bus)
           phase = HELD_DONE;
         default: ;
       endcase
@@ -2210,6 +2228,7 @@ module bxid_tb;
       end else if (phase == HELD_PRESENTED && edge_count == presented + 3) begin
         current_bus = (window + 17 + jump + ORBIT) % ORBIT;
         step_bus = current_bus;
+        end_bus = (jump > 64 || jump < -64) ? (step_bus + 16) % ORBIT : (window + 32) % ORBIT;
         stepped = edge_count;
         timer = 0;
         phase = HELD_CLOSED;
