@@ -5,34 +5,34 @@ bxid,bench_pass_interval_cycles,4.02
 bxid,bench_refit_fraction,0.353
 bxid,bench_refits_per_candidate,1
 bxid,bench_workload_fit_interval_cycles,5.69
-bxid,cell_area_um2,380354
+bxid,cell_area_um2,384617
 bxid,core_area_um2,1.16085e+07
 bxid,die_area_um2,1.2174e+07
-bxid,excepted_endpoints,982
+bxid,excepted_endpoints,990
 bxid,exceptions,9
-bxid,hold_slack_ns,0.138428
+bxid,hold_slack_ns,0.107752
 bxid,max_delays_ns,13
 bxid,period_ns,7.518
-bxid,power_mw,194.57
-bxid,setup_slack_ns,0.398913
-bxid,synth_cells,11914
-bxid,timed_endpoints,15160
-bxid,wire_length_um,2.8645e+06
+bxid,power_mw,192.955
+bxid,setup_slack_ns,0.208764
+bxid,synth_cells,12128
+bxid,timed_endpoints,15188
+bxid,wire_length_um,2.98104e+06
 bxid_slice,bench_fit_interval_cycles,8
 bxid_slice,bench_latency_cycles,82
 bxid_slice,bench_pass_interval_cycles,4.02
 bxid_slice,bench_refit_fraction,0.353
 bxid_slice,bench_refits_per_candidate,1
 bxid_slice,bench_workload_fit_interval_cycles,5.69
-bxid_slice,cell_area_um2,1.43107e+06
+bxid_slice,cell_area_um2,1.44997e+06
 bxid_slice,core_area_um2,2.43491e+06
 bxid_slice,die_area_um2,2.50233e+06
 bxid_slice,excepted_endpoints,0
 bxid_slice,exceptions,4
-bxid_slice,hold_slack_ns,0.09272
+bxid_slice,hold_slack_ns,0.0945
 bxid_slice,period_ns,7.518
-bxid_slice,power_mw,42.6527
-bxid_slice,setup_slack_ns,0.147081
-bxid_slice,synth_cells,69532
-bxid_slice,timed_endpoints,48174
-bxid_slice,wire_length_um,4.2617e+06
+bxid_slice,power_mw,42.1653
+bxid_slice,setup_slack_ns,0.186064
+bxid_slice,synth_cells,70094
+bxid_slice,timed_endpoints,49114
+bxid_slice,wire_length_um,4.04346e+06
