@@ -7,11 +7,11 @@ core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
 ``slice_route_11`` and ``top_route_82`` and the runs named beside each
-figure. The block is signed off at commit 29f719a, release 1.7, with the
+figure. The block is signed off at commit 6bba403, release 1.8, with the
 kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_17`` rebuilt both layouts from a
+sign-off's RC corners. Run ``make_signoff_18`` rebuilt both layouts from a
 clean clone and ended SIGNOFF PASS at both levels
-(``signoff_bxid_slice_16``, ``signoff_bxid_17``). Release 1.7 has the
+(``signoff_bxid_slice_17``, ``signoff_bxid_18``). Release 1.8 has the
 outline, pins and supplies of release 1.2 and the spare cells and decaps
 of release 1.5 (sections Fill, decaps and density and Spare cells and
 metal-only ECOs).
@@ -24,7 +24,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_15``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_16``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -116,11 +116,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.126% at the top (``signoff_bxid_17``) and 0.181% inside a slice
-(``signoff_bxid_slice_16``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.294 W a slice, far above
-the workload's), the worst cell sees 19.69 mV on ``VSS``, 1.641% of 1.20 V,
-and 12.19 mV (1.016%) on ``VDD`` (``ir_share_13``). The chip's own grid drop comes on top of this and is not
+0.205% at the top (``signoff_bxid_18``) and 0.182% inside a slice
+(``signoff_bxid_slice_17``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.286 W a slice, far above
+the workload's), the worst cell sees 20.48 mV on ``VSS``, 1.707% of 1.20 V,
+and 12.58 mV (1.049%) on ``VDD`` (``ir_share_14``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -137,21 +137,21 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 42.7 (clock 21.9, sequential 19.2, combinational 1.5, SRAMs 0.11)
-     - ``signoff_bxid_slice_16``
+     - 42.2 (clock 21.2, sequential 19.3, combinational 1.5, SRAMs 0.11)
+     - ``signoff_bxid_slice_17``
    * - the top's own logic
-     - 24.0
-     - ``signoff_bxid_17``
+     - 24.3
+     - ``signoff_bxid_18``
    * - the block, four slices included
-     - 194.6 (170.6 in the four slices)
-     - ``signoff_bxid_17``
+     - 193.0 (168.7 in the four slices)
+     - ``signoff_bxid_18``
 
-That is about 162 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 161 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.046 mW a slice and 0.060 mW at the top, most of it in the decaps. No
+0.045 mW a slice and 0.059 mW at the top, most of it in the decaps. No
 figure was taken at the slow or fast corner. The drop analysis above uses
-the timer's default activity instead (1.230 W for the block,
-``ir_share_13``), which is a bound for supply sizing rather than a figure of
+the timer's default activity instead (1.200 W for the block,
+``ir_share_14``), which is a bound for supply sizing rather than a figure of
 use.
 
 Clock
@@ -187,11 +187,11 @@ subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels, each corner on its own SPEF (``clock_report_16``, one corner a
+levels, each corner on its own SPEF (``clock_report_17``, one corner a
 session), with the spare flops among the sinks. The top's registers come
-0.026 ns before the slices' at slow, within the skew limit. The slice's own
-tree has a mean insertion of 1.603 ns at slow from its ``clk`` pin
-(``signoff_bxid_slice_16``), 0.103 ns over the planned 1.5 ns.
+at the slices' mean at slow and 0.016 ns after it at fast, within the skew
+limit. The slice's own tree has a mean insertion of 1.662 ns at slow from
+its ``clk`` pin, 0.162 ns over the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -201,40 +201,40 @@ tree has a mean insertion of 1.603 ns at slow from its ``clk`` pin
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.626 to 0.627
-     - 0.266
+     - 0.593 to 0.594
+     - 0.247
      -
    * - tap spread (ps)
-     - 0.9
-     - 0.7
+     - 0.6
+     - 0.6
      - 60
    * - slice registers, mean (ns)
-     - 2.157 to 2.159
-     - 0.943
+     - 2.255 to 2.256
+     - 0.951 to 0.952
      -
    * - top registers, mean (ns)
-     - 2.132
-     - 0.919
+     - 2.256
+     - 0.968
      -
    * - AXI registers, mean (ns)
-     - 2.225
-     - 0.922
+     - 2.302
+     - 0.949
      -
    * - all registers, mean (ns)
-     - 2.156
-     - 0.941
+     - 2.256
+     - 0.953
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.231
-     - 0.134
+     - 0.221
+     - 0.115
      - 0.6
    * - insertion delay, latest register, ``clk`` registers (ns)
-     - 2.246
-     - 0.987
+     - 2.347
+     - 1.016
      - 5.1
    * - insertion delay, latest AXI register (ns)
-     - 2.281
-     - 0.950
+     - 2.358
+     - 0.988
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -253,9 +253,9 @@ the others, to the same mean insertion as the core registers at slow. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.068 ns after the mean
-of all registers at slow and 0.019 ns before it at fast, and in capture
-0.017 ns after and 0.041 ns before it (``clock_report_16``). The skew with
+AXI arrival there. The AXI registers see their edge 0.046 ns after the mean
+of all registers at slow and 0.003 ns before it at fast, and in capture
+0.053 ns and 0.006 ns after it (``clock_report_17``). The skew with
 them stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
@@ -297,8 +297,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.134 ns after the pin for ``clk`` and 2.225 ns for ``axi_clk`` at
-slow, and 0.921 ns and 0.922 ns at fast (``signoff_bxid_17``). The
+arrival is 2.256 ns after the pin for ``clk`` and 2.303 ns for ``axi_clk`` at
+slow, and 0.969 ns and 0.949 ns at fast (``signoff_bxid_18``). The
 constraints take ``clk``'s as a number when one corner is loaded, and
 ``axi_clk``'s from the register nearest the mean (specification, section
 Sign-off corners and parasitics). A chip register
@@ -455,8 +455,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, each corner on its own SPEF, where every
-crossing path meets setup by 0.863 ns or more at slow and hold by 0.249 ns
-or more at fast, in every mode (``flat_timing_17``).
+crossing path meets setup by 0.624 ns or more at slow and hold by 0.269 ns
+or more at fast, in every mode (``flat_timing_18``).
 
 Test mode and scan
 ------------------
@@ -655,14 +655,14 @@ clock gates' enables, which are timer settings (in OpenSTA,
 ``sta_gated_clock_checks_enabled``) and must be set alongside. Timed this
 way, every port of both levels gives sign-off's setup and hold slack in
 func and shift at all three corners, within 0.1 ps
-(``handoff_13``). Capture is not timed by sign-off, and its
+(``handoff_14``). Capture is not timed by sign-off, and its
 files carry shift's numbers with ``scan_en`` held low.
 
 The spare map lists each spare cell of a level, one per line with tabs
 between: instance, cell, island, clock and the cell's centre in um.
 
-In release 1.7 the read-back passes all 16 checks (``handoff_13``). The
-top's views give every port's slack within 8.4 ps of flat timing at
+In release 1.8 the read-back passes all 16 checks (``handoff_14``). The
+top's views give every port's slack within 5.7 ps of flat timing at
 slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
 only a buffer beside its pin, which repair leaves alone (release 1.3).
 
@@ -701,20 +701,20 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_16``, ``signoff_bxid_17``,
-both in ``make_signoff_17``). Setup has +0.147 ns in the slice and
-+0.399 ns at the top (func, slow), and hold +0.093 ns and +0.138 ns (fast).
+each corner's RC and 5% OCV (``signoff_bxid_slice_17``, ``signoff_bxid_18``,
+both in ``make_signoff_18``). Setup has +0.186 ns in the slice and
++0.209 ns at the top (func, slow), and hold +0.095 ns and +0.108 ns (fast).
 The flat timing of both levels meets func, shift and capture at slow and
-fast on each corner's SPEF, setup +0.244 ns and hold +0.093 ns in func
-(``flat_timing_17``). The flow's timing agrees with sign-off's within
-0.3 ps on all ten named paths (``path_agreement_11``). DRC and LVS pass at
+fast on each corner's SPEF, setup +0.186 ns and hold +0.094 ns in func
+(``flat_timing_18``). The flow's timing agrees with sign-off's within
+1.5 ps on all ten named paths (``path_agreement_12``). DRC and LVS pass at
 both levels with the spares and decaps in. The equivalence of each level's
 netlists with the RTL is proved with ``scan_en`` and ``test_mode`` held
-low and the unused spares left out (``eq_13``, and ``ci19`` for the
+low and the unused spares left out (``eq_14``, and ``ci21`` for the
 slice's synthesized and placed netlists). The spare report holds every
-register within 250 um of an island (``spare_report_4``). The kit's
+register within 250 um of an island (``spare_report_5``). The kit's
 antenna deck and a stricter copy of it were run on the top's merged GDS,
-and neither gives a marker (``antenna_strict_14``). The
+and neither gives a marker (``antenna_strict_15``). The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -729,27 +729,33 @@ Known limits
 
 * The throughput target has no margin at one refit per candidate. The
   sign-off bench measures 8.00 cycles per finished candidate in the worst
-  slice against the bound of 8.0 (``signoff_bxid_17``). The latency is 82
+  slice against the bound of 8.0 (``signoff_bxid_18``). The latency is 82
   cycles against 88.
-* The sign-off RTL comparison of the slice passes, but 1,091 of its 32,269
+* The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
   compare points (mostly the fit lanes' sums, scaled products and
   residuals and the words decoded from the SRAMs) rest on 20,000 random
   cycles instead of a proof, and the ingest queues' registers stand under
-  ``[[retimed]]`` (``signoff_bxid_slice_16``). The project's own proofs of
+  ``[[retimed]]`` (``signoff_bxid_slice_17``). The project's own proofs of
   the slice's netlists against the RTL and against each other are complete
-  (``eq_13``, ``ci19``).
+  (``eq_14``, ``ci21``).
 * A spare flop that a fix takes into use is kept in the project's proofs,
   but the equivalence checker leaves registers free rather than paired one
   to one, and it does not name an added register (``eq_spares_1``).
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
-  (``envelope_19``); closer tracks in one slice are limited by the seeder's
-  per-layer selection, not by the buffers. With it off and ``MIN_LAYERS``
-  at 6, every window with six of a track's hits is fitted (about 12
-  candidates per track), and a slice keeps up with one track every 25
-  crossings (``envelope_20``, 30 on release 1.5). Below that its backlog grows, and at 17
-  crossings its hit buffers overflow. A backlog in one slice holds the
-  other slices' output too, so their buffers fill and drop markers and hits
-  alike. A lower ``MIN_LAYERS`` raises the spacing (70 crossings at 3,
-  probe ``envelope_5``).
+  (``envelope_21``); closer tracks in one slice are limited by the seeder's
+  per-layer selection, not by the buffers. With it off and ``MIN_LAYERS`` at
+  6, every window with six of a track's hits is fitted (about 12 candidates
+  per track), and a slice keeps up with one track every 25 crossings
+  (``envelope_22``, 30 on release 1.5). Below that its backlog grows, and at
+  17 crossings its hit buffers overflow. A backlog in one slice holds the
+  other slices' output too, so their buffers fill and drop hits while their
+  markers wait at the write port. A lower ``MIN_LAYERS`` raises the spacing
+  (70 crossings at 3, probe ``envelope_5``).
+* A hit load of more than about 0.6 hits a cycle on one superlayer path
+  holds that stream at the pins (``hit*_ready`` low). The crossing number
+  that the slices see waits with a held hit, so no hit presented in time
+  is late, and every slice's markers and segments come later by the wait.
+  A hit still waiting at the pins when the crossing number restarts is
+  taken into the new sequence.

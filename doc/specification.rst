@@ -1697,7 +1697,7 @@ These targets are met, each with a caveat:
 
 * Throughput. The ``throughput`` run reads 8.00 cycles per finished
   candidate in the worst slice at exactly one refit per candidate
-  (``signoff_bxid_slice_16``). Two lanes that lose no start take exactly
+  (``signoff_bxid_slice_17``). Two lanes that lose no start take exactly
   that, so the target has no margin at one refit per candidate.
 * A path's write port takes about 0.6 hits a cycle at the default settings,
   so a heavier load on one path holds its stream at the pins. The crossing
@@ -1712,11 +1712,11 @@ These targets are met, each with a caveat:
   sequence, since the step is passed on at once, and the late check judges
   its time by the new crossing numbers. A hit of the old sequence can then
   pass as a hit of the new one. Release 1.7 took such a hit in the same way.
-* The sign-off RTL comparison of the slice passes, but 1,091 of its 32,269
+* The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
   compare points rest on random runs of 20,000 cycles instead of a proof,
   mostly the fit lanes' sums, scaled products and residuals and the words
   decoded from the SRAMs, and a few of the seeder's window registers
-  (``signoff_bxid_slice_16``). The registers of the ingest queues stand
+  (``signoff_bxid_slice_17``). The registers of the ingest queues stand
   under ``[[retimed]]``, because each queue has 18 entries behind 5-bit
   pointers, and from a pointer past the last entry, which neither reset
   nor operation reaches, the RTL's accesses and synthesis's decode differ.
@@ -1740,22 +1740,22 @@ These targets are met, each with a caveat:
   Every clock target is met.
 * The core registers in the horizontal channel share scan chains with the
   south and north groups without a lockup latch (section Clocks, resets and
-  modes). The one link that crosses between the top's clock subtrees holds
-  by +0.191 ns at fast in shift mode (``scan_crossings_6``).
+  modes). The three links that cross between the top's clock subtrees
+  hold by at least +0.240 ns at fast in shift mode (``scan_crossings_8``).
 * In the global route of ``top_route_72`` the router gave up the clock
   trunk's double-width, double-spacing rule on the two branch stubs
   (``clock_branch_south``, ``clock_branch_north``) to relieve congestion.
   The sign-off routing check holds nets with a non-default rule to the LEF
   spacing, not to the rule's (``signoff_bxid_15``), so the project's own
   ``make rule-spacing`` measures every rule net against its rule. It passes
-  at both levels with a least margin of 0 um (``rule_spacing_17``), but does
+  at both levels with a least margin of 0 um (``rule_spacing_19``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
-* The spare islands take 2.56% of the slice's standard-cell area and 2.65%
-  of the top's, and the slice's setup margin fell from +0.141 ns to
-  +0.076 ns with them (``signoff_bxid_slice_14``). The slice's tree runs
-  1.606 ns from pin to registers at slow with the spare flops as sinks,
-  0.106 ns over the plan's 1.5 ns, while skew, taps and insertion hold
-  (``clock_report_15``).
+* The spare islands take 2.15% of the slice's standard-cell area and 2.92%
+  of the top's (``spare_report_5``). In release 1.5, where they came in, the
+  slice's setup margin fell from +0.141 ns to +0.076 ns with them
+  (``signoff_bxid_slice_14``). The slice's tree runs 1.662 ns from pin to
+  registers at slow with the spare flops as sinks, 0.162 ns over the plan's
+  1.5 ns, while skew, taps and insertion hold (``clock_report_17``).
 * The mean-timer test sets how closely tracks can follow each other in one
   slice. With it on, a track every 17 crossings passes without a dropped
   hit or a lost segment (``envelope_1``). With it off and ``MIN_LAYERS`` at
@@ -1840,93 +1840,95 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``reset_check_1``
      - covered
    * - sustained workload and activity for power
-     - ``workload``: its activity gives the sign-off power, 42.7 mW a slice
-       and 194.6 mW for the top level at typical; its load phase reads 5.69
+     - ``workload``: its activity gives the sign-off power, 42.2 mW a slice
+       and 193.0 mW for the top level at typical; its load phase reads 5.69
        cycles per finished candidate at about 0.4 refits per candidate
        (``workload_fit_interval_cycles``)
-     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
+     - ``signoff_bxid_slice_17``, ``signoff_bxid_18``
      - covered
    * - throughput at one refit per candidate
      - ``throughput``: each slice in turn under a backlog of one-, two- and
        three-pass candidates; worst slice 8.00 cycles per finished candidate
-       at 1.00 refits per candidate on release 1.7 (8.08 at 0.97 on release
-       1.6), against 8, judged by sign-off's goal
-     - ``signoff_bxid_slice_16``
+       at 1.00 refits per candidate on releases 1.7 and 1.8 (8.08 at 0.97 on
+       release 1.6), against 8, judged by sign-off's goal
+     - ``signoff_bxid_slice_17``
      - covered
    * - latency
      - ``latency``: a two-refit track in every slice, no contention; worst
-       slice 89 cycles on release 1.5 and 82 on release 1.7, against 88
-     - ``bench_9``, ``signoff_bxid_slice_16``
+       slice 89 cycles on release 1.5 and 82 on releases 1.7 and 1.8,
+       against 88
+     - ``bench_9``, ``signoff_bxid_slice_17``
      - met
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
-       46,105 scan flops with the spare flops, every flop on a chain, no
+       46,951 scan flops with the spare flops, every flop on a chain, no
        corrupted bit
-     - ``scan_shift_12``
+     - ``scan_shift_13``
      - covered; capture not simulated
    * - coverage, lines and branches
-     - sign-off coverage check: slice 100% and 99.58%, top 100% and 99.70%
-     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
+     - sign-off coverage check: slice 100% and 99.59%, top 100% and 99.71%
+     - ``signoff_bxid_slice_17``, ``signoff_bxid_18``
      - covered
    * - testbench mutants
-     - sign-off mutant check: slice 28 of 30 and 19 of 20 in control, top 29
-       of 30 and 18 of 20, in CI at both levels
-     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
-     - covered, above the bars; six survivors, each argued in the mutant
-       record to change no port
+     - sign-off mutant check: slice 29 of 30 and 19 of 20 in control, top 28
+       of 30 and 16 of 20, in CI at both levels
+     - ``signoff_bxid_slice_17``, ``signoff_bxid_18``
+     - covered, above the bars; of eight survivors, one has a later test
+       and the others are argued in the mutant record
+       (runs/mutants.rst)
    * - equivalence with the RTL
      - project proofs of each netlist stage of both levels, ``scan_en`` and
        ``test_mode`` held low, the unused spares left out; the sign-off RTL
-       comparison rests 1,091 slice compare points on random cycles
-     - ``eq_13``, ``ci19``, ``signoff_bxid_slice_16``
+       comparison rests 1,067 slice compare points on random cycles
+     - ``eq_14``, ``ci21``, ``signoff_bxid_slice_17``
      - proved by the project's proofs
    * - flat timing of both levels
      - func, shift and capture at slow and fast with extracted parasitics,
        and the worst path of each group
-     - ``flat_timing_17``
+     - ``flat_timing_18``
      - met
    * - clock targets (tap spread, skew, insertion)
      - flat clock report at slow and fast, func and capture, AXI registers
        included
-     - ``clock_report_16``
+     - ``clock_report_17``
      - met
    * - utilization, channels, hold buffers
      - layout figures of both routed levels
-     - ``layout_figures_15``
+     - ``layout_figures_16``
      - met; utilization reported
    * - static IR drop shared between the levels
      - each level against its share in sign-off, and both added at each
        slice copy
-     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``, ``ir_share_13``
+     - ``signoff_bxid_slice_17``, ``signoff_bxid_18``, ``ir_share_14``
      - met
    * - setup and hold in every mode and corner, crossings, electrical,
        DRC, LVS, testbench on the netlists
      - the sign-off command's full run of each level
-     - ``signoff_bxid_slice_16``, ``signoff_bxid_17``
+     - ``signoff_bxid_slice_17``, ``signoff_bxid_18``
      - SIGNOFF PASS at both levels
    * - spacing of the clock rule nets
      - ``make rule-spacing`` on both routed levels
-     - ``rule_spacing_18``
+     - ``rule_spacing_19``
      - met; stands in for the sign-off routing check
    * - hold where the top's scan chains cross between clock subtrees
      - ``make scan-crossings``: every such link timed in shift mode at fast
-     - ``scan_crossings_7``
-     - met, +0.411 ns at least
+     - ``scan_crossings_8``
+     - met, +0.240 ns at least
    * - the flow's timing against sign-off's on the same files
      - ``make path-agreement``: each level's worst setup and hold path at
        slow and fast and the top's reset paths, within 10 ps
-     - ``path_agreement_11``
-     - 10 of 10 agree within 0.3 ps
+     - ``path_agreement_12``
+     - 10 of 10 agree within 1.5 ps
    * - spare cells
      - ``make spare-report``: islands, share of the standard-cell area, the
        farthest register from an island and from a spare of each kind, and
        the spare map against the database
-     - ``spare_report_4``
-     - met: slice 2.18% and 222.2 um, top 2.86% and 212.4 um
+     - ``spare_report_5``
+     - met: slice 2.15% and 223.1 um, top 2.92% and 215.2 um
    * - hand-off
      - ``make handoff``: every view read back, and each level's standalone
        constraints timed against sign-off's port slacks
-     - ``handoff_12``
+     - ``handoff_14``
      - 16 of 16 pass, ports within 0.1 ps of sign-off
 
 Sign-off corners and parasitics
@@ -2002,29 +2004,29 @@ clock's port delays from the divider's output.
 Status
 ------
 
-The design is signed off at commit 29f719a, release 1.7. Run
-``make_signoff_17`` ran the recorded sign-off (``make signoff
+The design is signed off at commit 6bba403, release 1.8. Run
+``make_signoff_18`` ran the recorded sign-off (``make signoff
 SIGNOFF_FLAGS=--record``) from a clean clone of that commit and gave
-SIGNOFF PASS for the slice (``signoff_bxid_slice_16``) and for the top
-(``signoff_bxid_17``), and the project's own steps passed in the same run:
-``scan_shift_12``, ``spare_report_4``, ``flat_timing_17``,
-``clock_report_16``, ``layout_figures_15``, ``ir_share_13``,
-``rule_spacing_18``, ``scan_crossings_7``, ``path_agreement_11``, the
-proofs ``eq_13`` and the envelope runs ``envelope_19`` and ``envelope_20``.
-Release 1.7 mends six defects of release 1.5 seen at the ports: windows
-close in arrival order through one ingest queue per path with room flags
-(section Write-port arbitration), markers carry an epoch bit and a restart
-restarts the seeder (section Seeder), the segment queue holds 32 entries
-and the seeder's stages hold on a full candidate queue (section Pipeline),
-the pair link serves slice 1 in the cycle of slice 0's marker, the decoder
-counts a syndrome outside the codeword as a double error, and the bridge's
-response toggle follows its data by a cycle (section Resets). Both levels
-keep release 1.5's outline, pins, floorplan, tree plan and grid. Release
-1.6 (94c093c) had every mend but the seeder's stages and was not signed
-off: its slice failed the sign-off RTL comparison on the ingest queues'
-unreachable pointer states, which now stand under ``[[retimed]]``, and its
-throughput read 8.08 cycles per finished candidate. Release 1.5 is
-described below as it was signed off.
+SIGNOFF PASS for the slice (``signoff_bxid_slice_17``) and for the top
+(``signoff_bxid_18``), and the project's own steps passed in the same run:
+``scan_shift_13``, ``spare_report_5``, ``flat_timing_18``,
+``clock_report_17``, ``layout_figures_16``, ``ir_share_14``,
+``rule_spacing_19``, ``scan_crossings_8``, ``path_agreement_12``, the
+proofs ``eq_14`` and the envelope runs ``envelope_21`` and ``envelope_22``.
+Windows close in arrival order through one ingest queue per path with room
+flags, and the crossing number that the slices see waits while a hit waits
+at the pins (sections Crossing windows and Write-port arbitration).
+Markers carry an epoch bit, a restart restarts the seeder, and the restart
+marker keeps its window behind a long queue and at a full hit buffer
+(sections Hit buffers and Records and windows). The segment queue holds 32
+entries and the seeder's stages hold on a full candidate queue (section
+Pipeline), the pair link serves slice 1 in the cycle of slice 0's marker,
+the decoder counts a syndrome outside the codeword as a double error, and
+the bridge's response toggle follows its data by a cycle (section Resets).
+Both levels keep release 1.5's outline, pins, floorplan, tree plan and
+grid. Releases 1.6 (94c093c, not signed off) and 1.7 (29f719a) brought the
+earlier of these rules, and the design review's rows F1 to F9 give the
+defect behind each. Release 1.5 is described below as it was signed off.
 
 Release 1.5, at commit fc4dde3, was signed off with spare
 islands and decaps at both levels (section Spare cells and decoupling) and
@@ -2057,8 +2059,8 @@ a failing test, and the run that shows it. The last changes before the
 freeze were a zero-based segment store in the segment queue, because the
 sign-off RTL comparison paired its bits wrongly under the old ``[63:12]``
 range, and port buffers on every slice port, which the sign-off electrical
-check asks for. Releases 1.6 and 1.7 change the RTL to mend the defects of
-design review rows F1 to F7. Two changes followed the freeze before them:
+check asks for. Releases 1.6 to 1.8 change the RTL to mend the defects of
+design review rows F1 to F9. Two changes followed the freeze before them:
 
 .. list-table::
    :header-rows: 1
@@ -2083,9 +2085,9 @@ design review rows F1 to F7. Two changes followed the freeze before them:
 
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
-flops, beside a stack of 438,842 um2 with its halos). Release 1.7's
-69,532 cells and the 46 spare islands fill it to 69.10% after routing
-(``layout_figures_15``; 58.98% in release 1.5, ``layout_figures_14``). The die
+flops, beside a stack of 438,842 um2 with its halos). Release 1.8's
+70,094 cells and the 46 spare islands fill it to 70.01% after routing
+(``layout_figures_16``; 58.98% in release 1.5, ``layout_figures_14``). The die
 is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
 128.52 um (south and north) around two slices and a 60.00 um channel
 across, and two slices and a 56.70 um channel up (section Die). The east
@@ -2096,10 +2098,10 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_16``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 69,532 cells from synthesis, 67,125 by the sign-off count, 1,886 spare cells; setup +0.147 ns, hold +0.093 ns
-``signoff_bxid_17``         SIGNOFF PASS, 30 checks passed; 11,914 cells from synthesis, 10,903 by the sign-off count, 651 spare cells; setup +0.399 ns, hold +0.138 ns
-``flat_timing_17``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.244 ns at slow, hold +0.093 ns at fast
-``scan_shift_12``           all 18 chains shift without a corrupted bit, 46,105 scan flops, every flop of both levels on a chain, spares included
+``signoff_bxid_slice_17``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 70,094 cells from synthesis, 67,347 by the sign-off count, 1,886 spare cells; setup +0.186 ns, hold +0.095 ns
+``signoff_bxid_18``         SIGNOFF PASS, 30 checks passed; 12,128 cells from synthesis, 11,121 by the sign-off count, 672 spare cells; setup +0.209 ns, hold +0.108 ns
+``flat_timing_18``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.186 ns at slow, hold +0.094 ns at fast
+``scan_shift_13``           all 18 chains shift without a corrupted bit, 46,951 scan flops, every flop of both levels on a chain, spares included
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

@@ -436,3 +436,72 @@ the one that a port can see:
   reset, so no legal reset can show the difference. A copy of the RTL with
   both mutants, probed inside, had both flops at 0 after the first edge of
   every reset of the ``resets`` run, which passes.
+
+Release 1.8
+-----------
+
+Release 1.8 changes the top's crossing pipeline (it holds while a hit
+waits at the pins and passes a restart step on at once) and the slice's
+ingest (no token joins a restart token's entry, markers held at a full
+buffer), so both levels draw anew. The slice's mutants leave survivors 6
+and 91, the same mutations as in release 1.7 and argued above, at 29 of
+30 and 19 of 20 (``ci21`` at 0d6e00b, ``signoff_bxid_slice_17``). The
+top's left six in ``ci21`` and, with the first new test, four of them and
+one more in ``signoff_bxid_18`` (6bba403), at 28 of 30 and 16 of 20:
+
+::
+
+   survivor 25 (all): rtl/top/crossing_input.sv:16: bit 8 of 'a - b + CROSSINGS' stuck at 1 in 'plain[12] ? a - b + CROSSINGS : plain[11:0]', in the logic of u_crossing_input.jump_next
+   survivor 105 (control): rtl/slice/hit_ingest.sv:514: 'held_count == 2'(i + 1)' inverted, in the logic of u_slice1.u_front.u_hit_ingest.g_path[0].tail_restart
+   survivor 107 (control): rtl/top/crossing_input.sv:51: u_crossing_input.jump_next stuck at 0 in '!stage_waiting || jump_next', in the logic of u_crossing_input.slice_load
+   survivor 111 (control): rtl/slice/hit_ingest.sv:514: 'held_count == 2'(i + 1)' stuck at 0, in the logic of u_slice3.u_front.u_hit_ingest.g_path[0].tail_restart
+
+(107 survived in ``ci21`` only, 111 in ``signoff_bxid_18`` only, and 23, 91
+and 95 in both.)
+
+* Top 25 forces bit 8 of a wrapped difference in the step check, which
+  matters only while a hit waits at the pins. In the check's first
+  comparison it reads the wrap from 3563 to 0 as a restart, and in its
+  second it reads a step back of up to 64 over the wrap as one. Either way
+  the value before it passes ahead of the waiting hit. Top 107 holds a
+  real restart step with the waiting hit, so the windows restart from the
+  held value and the windows closed by the value before the step are
+  skipped. The ``backpressure`` run now closes held round 9's window with
+  the wrap (6bba403), and ends with three held step rounds: a hit for
+  another slice waits across a track's closing value and a restart step
+  of +500 or -300, and a track's own eighth hit waits across its closing
+  value (5) and a step back by 30 to 3539 (0b577ec). Each mutation,
+  applied by hand to a copy of the RTL (25 in either comparison), fails
+  the run::
+
+     ERROR cycle 36388: held round 9: 0 segments of window 3547 in slice 2
+     ERROR cycle 37456: held step round, step of 500: 0 segments of window 277 in slice 3
+     ERROR cycle 38871: held step round, step of -30: 0 segments of window 3552 in slice 2
+
+  ``signoff_bxid_18`` ran with round 9 and the two restart rounds but
+  before the step back, and its survivor 25 is the mutation of the second
+  comparison. The sign-off mutant check of 0b577ec ran in ``ci22``.
+* Top 105 and 111 spoil the restart flag of the last held marker at one
+  write port (slice 1 or 3, superlayer 0): 105 reads another entry's
+  flag, 111 reads 0. A marker after a held restart marker can then join it
+  and replace its window, so that path writes a new-epoch marker of a
+  later window in place of the restart marker. The seeder restarts at the
+  earlier of its two streams' new-epoch heads, and the other stream of the
+  slice carries the restart marker's own window, because its write port is
+  not mutated, so the seeder restarts there, removes that marker and then
+  evaluates every window up to the later one, as without the mutant. Hits
+  that reach a write port with markers held are dropped in both cases, but
+  the mutated port holds one marker fewer, so it writes its held markers a
+  cycle sooner. A hit that reaches that port in the cycle in which the
+  unmutated port would still write its last held marker is written instead
+  of dropped, which moves one count from ``DROPPED_FULL`` to
+  ``HITS_DIRECT`` and leaves their sum as it was. The bench checks the sum,
+  because the split depends on the cycle in which the seeder frees the
+  buffer, and no run pins it. With mutation 105 on slice 1's superlayer 0
+  port in a copy of the RTL, a probe showed the restart marker of the
+  ``drops`` run's round 3 replaced by every later marker, and the run
+  passes. On every port at once the run fails at once (``restart at full
+  buffers, round 0: WINDOWS 219, 219, 207 and 219``). Their segments and
+  windows are therefore those of the RTL, and both stay listed survivors.
+* Slice 6 and 91 and top 23, 91 and 95 are the survivors of release 1.7,
+  argued in the sections above; their RTL is unchanged.

@@ -344,3 +344,46 @@ buffers and sizing. The ECO removed fill cells only, and all 53,268 decaps
 are in the finished DEF. The router ended with no violation, and sign-off's
 DRC with the kit's main and extra rules and its LVS pass with the decaps in
 (``signoff_bxid_slice_14``).
+
+Release 1.8: a second ECO round (slice_eco_1, slice_route_12)
+-------------------------------------------------------------
+
+Release 1.8 adds the held-marker registers at each hit buffer's write port
+and an 18th ingest queue entry per path. On the first build of its RTL,
+laid out with one ECO round as before, the round read +0.041 ns of hold at
+fast before its repair and +0.059 ns after it, but a sign-off run on the
+finished slice in the working copy (``slice_eco_1``) failed hold on one SRAM
+data input:
+
+::
+
+    fail hold/func/fast_1p32V_m40C: -0.040353 ns (at least 0),
+      u_front/u_hit_ingest.g_path[0].held_word[0][7]$_DFFE_PP_/Q to
+      u_front/g_buffer[0].u_hit_buffer.u_sram.u_macro/A_DIN[7]
+
+The path runs from a held-marker flop through the write-data multiplexer
+and two repair buffers to the SRAM's data pin, whose hold time at fast is
+0.309 ns. The round's changes are routed only after its timing, so its own
+figure for the changed nets rests on estimates. A second round now reads
+the extraction of the first round's routes at the same corners, as the
+top's does, and mends what it finds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``slice_route_12``
+     - setup (ns)
+     - hold (ns)
+   * - first ECO round, before and after, on the detailed route's extraction
+     - +0.172, +0.172
+     - +0.041, +0.059 (525 hold buffers)
+   * - second ECO round, before and after, on the first round's extraction
+     - +0.172, +0.172
+     - -0.041, +0.094 (47 hold buffers)
+   * - sign-off, slow / fast (``signoff_bxid_slice_17``)
+     - +0.186
+     - +0.095
+
+The router and the ECO rounds end with no violation, and the finished
+slice has 85,556 cells and 1,449,971 um2 of standard cells (70% of the
+core with the SRAMs, release 1.7: 1,431,068 um2).
