@@ -521,3 +521,31 @@ release_bxid_9,release sign-off (31 passed; record 21 of 21; at 508eea1 in make_
 ci19,CI rehearsal at f76de7b (clean clone; empty HOME; 12 passed; 0 failed; check-floorplan open; 2232 s),,,,,,
 release_bxid_slice_9,release sign-off (30 passed; record 20 of 20; at 508eea1 in make_signoff_17's clone),0.147,0.000,0.093,0,0,1431068
 ci20,CI rehearsal at 0b3c4f6 (clean clone; empty HOME; 12 passed; 0 failed; check-floorplan open; 1139 s),,,,,,
+bench_10,RTL simulation (release 1.7's RTL at 58b2b4d with release 1.8's testbench; backpressure; wrap and drops fail; the other nine pass),,,,,,
+bench_11,RTL simulation (release 1.8's RTL at 0d6e00b; 12 of 12 pass),,,,,,
+slice_eco_1,sign-off of the slice's first release 1.8 layout with one ECO round (working copy; hold -0.040 at fast on an SRAM data input; stopped after the slack check),,,-0.040,,,
+slice_route_12,slice detailed route (release 1.8 in make_signoff_18 and the working copy; same DEF and GDS sha256 c487ecb5...; second ECO round hold -0.041 to +0.094),0.172,0,0.094,0,0,1449971
+top_route_83,top detailed route (release 1.8's first top RTL in the working copy; crossing step check on the pins; setup -0.326 after both ECO rounds),-0.326,,0.064,,,
+top_route_84,top detailed route (release 1.8 in make_signoff_18 and the working copy; GDS sha256 46d2245e...; routes after the repair 46 tracks over),0.162,0,0.120,46,0,384617
+ci21,CI rehearsal at 0d6e00b (clean clone; empty HOME; beside make_signoff_18's first start and the antenna decks; 12 passed; 0 failed; check-floorplan open at 0.656; 1768 s),,,,,,
+make_signoff_18,make signoff --record on a clean clone of 6bba403 (both levels pass; all steps passed; 6335 s),,,,,,
+signoff_bxid_slice_17,sign-off (make_signoff_18; 29 passed),0.186,0.000,0.095,0,0,1449971
+signoff_bxid_18,sign-off (make_signoff_18; 30 passed),0.209,0.000,0.108,0,0,384617
+eq_14,equivalence proofs (make_signoff_18; top placed against RTL 1040 points; slice routed against placed 58282; top routed against placed 16445; all proved),,,,,,
+scan_shift_13,scan shift (make_signoff_18; slice 4 chains and top 18 chains pass; 46951 scan flops),,,,,,
+flat_timing_18,flat timing (make_signoff_18; func setup +0.186 at slow; hold +0.094 at fast; shift and capture setup +3.668),0.186,0.000,0.094,,,
+clock_report_17,clock report (make_signoff_18; insertion 2.347/1.016; skew 0.211/0.115; taps 0.6/0.6 ps; AXI offset +0.046/-0.003),,,,,,
+layout_figures_16,layout figures (make_signoff_18; slice utilization 70.01%; hold buffers 0.732% over both levels),,,,,,
+ir_share_14,IR share (make_signoff_18; worst 1.707% VSS; top own 0.390%),,,,,,
+rule_spacing_19,rule spacing (make_signoff_18; pass; least margin 0 um at both levels),,,,,,
+scan_crossings_8,scan chain subtree crossings (make_signoff_18; 3 links; least +0.240 at fast),,,,,,
+spare_report_5,spare report (make_signoff_18; pass; slice 46 islands 2.15% 223.1 um; top 32 islands 2.92% 215.2 um),,,,,,
+path_agreement_12,path agreement (make_signoff_18; 10 of 10 within 1.5 ps),,,,,,
+envelope_21,RTL simulation (make_signoff_18; mean-timer on; 17 crossings),,,,,,
+envelope_22,RTL simulation (make_signoff_18; mean-timer off; 25 crossings),,,,,,
+bench_12,RTL simulation (release 1.8's RTL with the testbench of 0b577ec; 12 of 12 pass),,,,,,
+antenna_strict_15,antenna strict and kit decks (top_route_84; both pass with no marker; 62 min side by side; GDS sha256 46d2245e...),,,,,,
+handoff_14,hand-off (16 passed; at c599aa9 in make_signoff_18's clone; standalone constraints within 0.1 ps of sign-off; the top's views within 5.7 ps of flat timing; 227 s),,,,,,
+ci22,CI rehearsal at c599aa9 (clean clone; empty HOME; beside the release runs; 12 passed; 0 failed; check-floorplan open at 0.656; top mutants 29 of 30 and 16 of 20; 1729 s),,,,,,
+release_bxid_slice_10,release sign-off (30 passed; record 20 of 20; at c599aa9 in make_signoff_18's clone; 2185 s),0.186,0.000,0.095,0,0,1449971
+release_bxid_10,release sign-off (31 passed; record 21 of 21; at c599aa9 in make_signoff_18's clone; top mutants 29 of 30 and 16 of 20; 1419 s),0.209,0.000,0.108,0,0,384617

@@ -725,3 +725,91 @@ the ``drops`` run's new test, and their mutants leave the survivors of
 copy's byte-identical GDS). The excerpts in runs/signoff_bxid_slice.txt,
 runs/signoff_bxid.txt, runs/release_bxid_slice.txt, runs/release_bxid.txt
 and runs/worst_paths.txt are those of release 1.7.
+
+Release 1.8 (make_signoff_18)
+-----------------------------
+
+Release 1.8 changes the top's crossing pipeline and the slice's ingest
+(design review rows F8 and F9), adds a second ECO round to the slice's
+flow, and extends three testbench runs. ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of 6bba403 (``make_signoff_18``,
+1 h 46 min) rebuilt both levels from synthesis, with the same slice and top
+GDS (sha256 c487ecb5... and 46d2245e...) as the working copy's build, and
+ended "all steps passed":
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 345 s
+   PASS  rtl          7 of 7 items passed, 2863 s
+   PASS  drc          3 of 3 items passed, 3569 s
+   SIGNOFF PASS bxid_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 2512 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bxid: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The slice's RTL comparison passes with the 18-entry ingest queues under
+``[[retimed]]``, with 1,067 of 32,902 compare points on random cycles. The
+routing check of each level notes again that nets with a non-default rule
+were held to the LEF's spacing (pending row ``clock_rule_spacing``), and
+``make rule-spacing`` passes (``rule_spacing_19``). A first start of the
+run at 0d6e00b was stopped in the slice's sign-off when the testbench
+gained the wrap and restart rounds, and the run above began anew on the
+same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7 (``signoff_bxid_slice_16``, ``signoff_bxid_17``)
+     - release 1.8 (``signoff_bxid_slice_17``, ``signoff_bxid_18``)
+   * - slice setup, func slow (ns)
+     - +0.147
+     - +0.186
+   * - slice hold, fast (ns)
+     - +0.093
+     - +0.095
+   * - top setup, func slow (ns)
+     - +0.399
+     - +0.209
+   * - top hold, fast (ns)
+     - +0.138
+     - +0.108
+   * - slice cells, synthesis and sign-off count
+     - 69,532 and 67,125
+     - 70,094 and 67,347
+   * - top cells, synthesis
+     - 11,914
+     - 12,128
+   * - slice power at typical, workload (mW)
+     - 42.65
+     - 42.17
+   * - block power at typical, workload (mW)
+     - 194.57
+     - 192.95
+   * - slice IR drop in sign-off
+     - 0.181%
+     - 0.182%
+   * - ``bench_latency_cycles``, ``bench_fit_interval_cycles``
+     - 82, 8.00
+     - 82, 8.00
+
+The top's worst setup path is now a slice's scan output (``u_slice0`` to
+``scan_out[2]``, +0.209 ns), and the crossing pipeline's hold and step
+check are not among the worst paths. The slice's held-marker registers and
+the 18th queue entry add 562 cells from synthesis.
+
+``make handoff`` passed all 16 checks in the same clone, brought to
+c599aa9, which adds the testbench's step-back round, the pictures and the
+recorded figures (``handoff_14``, 4 minutes): every view reads back, each
+level's standalone constraints give every port sign-off's slack within
+0.1 ps, and the top's views give every port's slack within 5.7 ps of flat
+timing. The two runs of ``make release`` were then started side by side
+there, each with its own output folder, and both ended ``SIGNOFF PASS``
+(``release_bxid_slice_10``, 30 checks, record 20 of 20, 36 minutes;
+``release_bxid_10``, 31 checks, record 21 of 21, 24 minutes). Both ran with
+the testbench's step-back round. The slice's mutants leave survivors 6 and
+91 as before, and the top's leave 23, 91, 95, 105 and 111 (29 of 30 and 16
+of 20), so the step-back round kills mutant 25 in the sign-off mutant check
+as well. Both antenna decks give no marker on the top's merged GDS
+(``antenna_strict_15``, 62 minutes side by side).

@@ -15,93 +15,92 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Release 1.7, built at commit 29f719a, is signed off.** One `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of 29f719a (run
-`make_signoff_17`) rebuilt both levels from synthesis and gave `SIGNOFF
-PASS` for `bxid_slice` (`signoff_bxid_slice_16`, 29 checks) and for `bxid`
-(`signoff_bxid_17`, 30 checks), and "all steps passed" for the project's
-own steps after them (equivalence of the routed levels, scan shift, flat
-timing, clock report, layout figures, IR share, rule spacing, scan
-crossings, spare report, path agreement and envelope). Release 1.7 keeps
-release 1.5's outline, pins, floorplan, tree plan and grid, and mends six
-functional defects of release 1.5 seen at the ports:
+**Release 1.8, built at commit 6bba403, is signed off.** One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of 6bba403 (run
+`make_signoff_18`) rebuilt both levels from synthesis and gave `SIGNOFF
+PASS` for `bxid_slice` (`signoff_bxid_slice_17`, 29 checks) and for
+`bxid` (`signoff_bxid_18`, 30 checks), and "all steps passed" for the
+project's own steps after them (equivalence of the routed levels, scan
+shift, flat timing, clock report, layout figures, IR share, rule spacing,
+scan crossings, spare report, path agreement and envelope). Release 1.8
+keeps release 1.5's outline, pins, floorplan, tree plan and grid. At its
+ports it behaves as follows:
 
-- A window closes in arrival order. Every hit and the crossing number take
+- Windows close in arrival order. Every hit and the crossing number take
   the same registers into the slice, direct hits and neighbours' copies
   reach one queue per superlayer path in the order in which the pins took
   them, and a window's marker follows the hits of its own cycle. The
   slices' `hit*_ready` flags are room flags, the pins take a hit only while
-  all four are high, and nothing inside the block holds a taken hit. Hits
-  presented in time are no longer put behind their marker or dropped at the
-  overlap FIFOs, and a crossing step of up to 64 gives one marker.
-- A restart of the crossing sequence restarts the seeder: markers carry an
-  epoch bit, and a marker of the other epoch clears the seeder's hit
-  registers and evaluates nothing.
-- The segment queue holds 32 window entries, so a three-pass candidate at
-  its head no longer stops issue, and the seeder's evaluation stages hold
-  only while a candidate finds the candidate queue full, so windows without
-  a candidate pass while the lanes are busy. The worst slice now finishes a
-  candidate every 8.00 cycles at one refit per candidate in the
-  `throughput` run, which read 8.07 on release 1.5 (`bench_9`) and 8.08 on
-  release 1.6 (`signoff_bxid_slice_15`).
-- The pair link serves slice 1 in the cycle in which slice 0's marker
-  leaves. The worst slice's segment now takes 82 cycles against the bound
-  of 88.
+  all four are high, and nothing inside the block holds a taken hit. While
+  a hit waits at the pins, the crossing number that the slices see waits
+  with it, so a hit presented by its window's closing cycle reaches that
+  window however long it waits. A crossing step of up to 64 gives one
+  marker.
+- A step of more than 64 crossings restarts the sequence: markers carry an
+  epoch bit, and the restart marker clears the seeder's hit registers and
+  becomes its last evaluated window. The restart marker keeps its own
+  window behind a long ingest queue and at a full hit buffer, so every
+  slice marks every window after it and the merge pairs the same windows.
+- The worst slice finishes a candidate every 8.00 cycles at one refit per
+  candidate in the `throughput` run, and its segment takes 82 cycles
+  against the bound of 88.
 - The SEC-DED decoder counts a syndrome outside the codeword as a double
-  error in every memory.
-- The bridge's response toggle moves one cycle after its data, so a core
-  reset during a register access leaves a whole response or SLVERR
-  (specification, section Resets).
+  error in every memory, and the bridge's response toggle moves one cycle
+  after its data, so a core reset during a register access leaves a whole
+  response or SLVERR (specification, section Resets).
 
-Release 1.6 (94c093c) had all of these but the seeder's rule and was not
-signed off. No ECO script or metal patch of an earlier layout stands in the
-tree: every layout is built by the flow from the RTL, and its ECO stages
-run in every build. Figures below come from `make_signoff_17` unless the
-table names another run.
+The defects that each rule mends, with their tests, are the design
+review's rows F1 to F9. No ECO script or metal patch of an earlier layout
+stands in the tree: every layout is built by the flow from the RTL, and
+its ECO stages run in every build. Figures below come from
+`make_signoff_18` unless the table names another run.
 
-The commits after 29f719a change no RTL, constraint or flow file: they add
-a test to the testbench's `drops` run for a surviving mutant (09541cb), the
-figures that `make_signoff_17` recorded, the pictures and the records.
-`make handoff` passed all 16 checks in the same clone at 508eea1
-(`handoff_13`), and the two release runs of `make release`, started side by
-side there, ended `SIGNOFF PASS` (`release_bxid_slice_9`, 30 checks;
-`release_bxid_9`, 31 checks).
+The commits after 6bba403 change no RTL, constraint or flow file: they add
+a round to the testbench's `backpressure` run for a surviving mutant
+(0b577ec), the figures that `make_signoff_18` recorded, the pictures and
+the records.
+`make handoff` passed all 16 checks in the same clone at c599aa9
+(`handoff_14`), and the two release runs of `make release`, started side
+by side there, ended `SIGNOFF PASS` (`release_bxid_slice_10`, 30 checks;
+`release_bxid_10`, 31 checks). They ran the testbench of 0b577ec, so the
+landed testbench has passed the sign-off command's full run at both
+levels.
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.147 ns (func, slow), hold +0.093 ns (fast); top setup +0.399 ns (func, slow), hold +0.138 ns (fast) | signoff_bxid_slice_16, signoff_bxid_17 | met |
-| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.244 ns (slow), hold +0.093 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.162 and +0.256 ns (fast) | flat_timing_17 | met |
-| flat timing, shift and capture | met at slow and fast | setup +3.525 ns (slow), hold +0.093 ns (fast) | flat_timing_17 | met |
-| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 0.3 ps | path_agreement_11 | met |
-| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.18%, farthest register 222.2 um; top 31 islands, 2.86%, farthest register 212.4 um; every AXI register within 207.0 um of an `axi_clk` spare flop | spare_report_4 | met |
-| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 39,965 decaps (444,218 um2), top 71,177 decaps (874,835 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_16, signoff_bxid_17 | met |
-| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_16 (bench) | met, no margin (Known limits) |
-| latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_16 (bench) | met |
-| coverage, lines and branches | 90% each | slice 100% and 99.58%, top 100% and 99.70% | signoff_bxid_slice_16, signoff_bxid_17; in CI | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 (survivors listed in Known limits) | signoff_bxid_slice_16, signoff_bxid_17 | met, survivors listed |
-| slice cells | about 60,000 planned, 120,000 in the limits | 67,125 by the sign-off count (69,532 from synthesis, 10,559 registers), 85,181 placed cells besides fill and decaps | signoff_bxid_slice_16 | met |
-| top cells | 10,000 planned, 20,000 in the limits | 11,914 standard cells from synthesis (release 1.5: 15,260) | signoff_bxid_17 | met |
-| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_16, signoff_bxid_17 (goals) | met (release 1.5 floorplan, kept) |
-| slice utilization | 54% at RTL freeze | 69.1% of the core by the layout figures (69.0% by sign-off's count); 64.5% placed by the floorplan check's count, over its band of 50% to 60% | layout_figures_15, signoff_bxid_slice_16, ci19 | over the check's band, pending |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_15 | met (release 1.5 floorplan, kept) |
-| the top's margins | each under 70% (the project's bound) | south 14.6%, north 45.8%, west 27.4%, east 12.0%; channels 17.7% and 21.5% | layout_figures_15 | met (release 1.5 floorplan, kept) |
-| AXI clock divided at the root | divider at the clock root | divider flop 21.1 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_16 | met (release 1.5 floorplan, kept) |
-| tap spread | 60 ps | 0.9 ps slow, 0.7 ps fast | clock_report_16 | met |
-| skew over both levels, AXI registers included | 0.6 ns | 0.196 ns slow, 0.134 ns fast (0.231 ns at slow in func with the AXI registers) | clock_report_16 | met |
-| insertion delay | 5.1 ns | 2.246 ns slow, 0.987 ns fast (2.281 ns at slow with the AXI registers) | clock_report_16 | met |
-| AXI registers against all registers | (within the skew) | mean +0.068 ns slow, -0.019 ns fast in func; +0.017 and -0.041 ns in capture | clock_report_16 | reported |
-| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.603 ns mean with the 184 spare flops as sinks, 0.103 ns over the plan; the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | signoff_bxid_slice_16 | over the plan, targets met |
-| hold buffers | under 8% of cell area | 1.04% over both levels (slice 0.84%, top 4.08%) | layout_figures_15, flat_timing_17 | met |
-| static IR drop, shared between levels | 3% per rail | 1.641% worst (VSS of slice 0: 1.617% in the slice and 0.024% from the top) | ir_share_13 | met |
-| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 39 tracks over the adjusted capacity at the west end of the horizontal channel (Known limits) | signoff_bxid_slice_16, signoff_bxid_17 | met, with a caveat |
-| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_17, antenna_strict_14 | met |
-| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um in the slice and +0.010 um at the top (the project's own check, see Pending) | rule_spacing_18 | met |
-| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_16, signoff_bxid_17 | met |
-| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 46,105 scan flops; the one link where the top's chains pass between clock subtrees without a lockup latch holds by +0.411 ns at fast | scan_shift_12, scan_crossings_7 | met |
-| equivalence with the RTL | proved | top: placed against RTL, routed against placed; slice: routed against placed (eq_13), synthesized against RTL and placed against synthesized (in CI, ci19); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_13, ci19 | proved |
-| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 8.4 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_13 | met |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.186 ns (func, slow), hold +0.095 ns (fast); top setup +0.209 ns (func, slow), hold +0.108 ns (fast) | signoff_bxid_slice_17, signoff_bxid_18 | met |
+| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.186 ns (slow), hold +0.094 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.122 and +0.208 ns (fast) | flat_timing_18 | met |
+| flat timing, shift and capture | met at slow and fast | setup +3.668 ns (slow), hold +0.094 ns (fast) | flat_timing_18 | met |
+| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 1.5 ps | path_agreement_12 | met |
+| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.15%, farthest register 223.1 um; top 32 islands, 2.92%, farthest register 215.2 um; every AXI register within 210.8 um of an `axi_clk` spare flop | spare_report_5 | met |
+| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 38,852 decaps (428,792 um2), top 70,800 decaps (869,829 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_17, signoff_bxid_18 | met |
+| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_17 (bench) | met, no margin (Known limits) |
+| latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_17 (bench) | met |
+| coverage, lines and branches | 90% each | slice 100% and 99.59%, top 100% and 99.71% | signoff_bxid_slice_17, signoff_bxid_18; in CI | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 at 6bba403; with the testbench of 0b577ec, slice the same and top 29 of 30 and 16 of 20 (survivors listed in Known limits) | signoff_bxid_slice_17, signoff_bxid_18, ci22 | met, survivors listed |
+| slice cells | about 60,000 planned, 120,000 in the limits | 67,347 by the sign-off count (70,094 from synthesis, 10,769 registers), 85,556 placed cells besides fill and decaps | signoff_bxid_slice_17 | met |
+| top cells | 10,000 planned, 20,000 in the limits | 12,128 standard cells from synthesis (release 1.5: 15,260) | signoff_bxid_18 | met |
+| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_17, signoff_bxid_18 (goals) | met (release 1.5 floorplan, kept) |
+| slice utilization | 54% at RTL freeze | 70.0% of the core by the layout figures (69.8% by sign-off's count); 65.6% placed by the floorplan check's count, over its band of 50% to 60% | layout_figures_16, signoff_bxid_slice_17, ci21 | over the check's band, pending |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_16 | met (release 1.5 floorplan, kept) |
+| the top's margins | each under 70% (the project's bound) | south 14.6%, north 45.6%, west 26.8%, east 11.9%; channels 18.6% and 24.3% | layout_figures_16 | met (release 1.5 floorplan, kept) |
+| AXI clock divided at the root | divider at the clock root | divider flop 14.4 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_17 | met (release 1.5 floorplan, kept) |
+| tap spread | 60 ps | 0.6 ps slow, 0.6 ps fast | clock_report_17 | met |
+| skew over both levels, AXI registers included | 0.6 ns | 0.211 ns slow, 0.115 ns fast (0.221 ns at slow in func with the AXI registers) | clock_report_17 | met |
+| insertion delay | 5.1 ns | 2.347 ns slow, 1.016 ns fast (2.358 ns at slow with the AXI registers) | clock_report_17 | met |
+| AXI registers against all registers | (within the skew) | mean +0.046 ns slow, -0.003 ns fast in func; +0.053 and +0.006 ns in capture | clock_report_17 | reported |
+| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.662 ns from the tap to the registers' mean arrival at slow (0.594 and 2.256 ns), with the 184 spare flops as sinks, 0.162 ns over the plan; the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | clock_report_17 | over the plan, targets met |
+| hold buffers | under 8% of cell area | 0.73% over both levels (slice 0.51%, top 4.04%) | layout_figures_16 | met |
+| static IR drop, shared between levels | 3% per rail | 1.707% worst (VSS of slices 0 and 1: 1.683% in the slice and 0.023% from the top) | ir_share_14 | met |
+| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 46 tracks over the adjusted capacity at the west end of the horizontal channel (Known limits) | signoff_bxid_slice_17, signoff_bxid_18 | met, with a caveat |
+| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_18, antenna_strict_15 | met |
+| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um at both levels (the project's own check, see Pending) | rule_spacing_19 | met |
+| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_17, signoff_bxid_18 | met |
+| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 46,951 scan flops; the three links where the top's chains pass between clock subtrees without a lockup latch hold by at least +0.240 ns at fast | scan_shift_13, scan_crossings_8 | met |
+| equivalence with the RTL | proved | top: placed against RTL, routed against placed; slice: routed against placed (eq_14), synthesized against RTL and placed against synthesized (in CI, ci22); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_14, ci22 | proved |
+| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 5.7 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_14 | met |
 Run names refer to runs/runs.csv and the records in runs/.
 
 ## Known limits
@@ -109,52 +108,59 @@ Run names refer to runs/runs.csv and the records in runs/.
 This target is missed:
 
 - The slice's floorplan check holds the placed utilization to a band of 50%
-  to 60%, and the RTL of releases 1.6 and 1.7 puts it above that on the
-  outline frozen at 54%, 64.5% in `ci19`. CI prints it as open
+  to 60%, and the RTL of releases 1.6 to 1.8 puts it above that on the
+  outline frozen at 54%, 65.6% in `ci21`. CI prints it as open
   (signoff/pending). The slice routes with no violation and meets timing at
-  it (`signoff_bxid_slice_16`).
+  it (`signoff_bxid_slice_17`).
 
 These targets are met, each with a caveat:
 
 - Throughput: the worst slice of the `throughput` run finishes a candidate
   every 8.00 cycles under a backlog at exactly one refit per candidate, on a
-  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_16`).
+  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_17`).
   Two lanes that lose no start take exactly that, so at one refit per
   candidate the target has no margin. The workload run, at about 0.4 refits
   per candidate, reads 5.69 (`workload_fit_interval_cycles`).
-- RTL comparison of the slice: the sign-off comparison passes, but 1,091 of
-  its 32,269 compare points (mostly the fit lanes' sums, scaled products
+- RTL comparison of the slice: the sign-off comparison passes, but 1,067 of
+  its 32,902 compare points (mostly the fit lanes' sums, scaled products
   and residuals and the words decoded from the SRAMs) rest on random cycles
-  instead of a proof (`signoff_bxid_slice_16`). The 17-entry ingest queues
-  stand under `[[retimed]]` in the slice's configuration, because each
-  queue has 17 entries behind 5-bit pointers, and from a start state with a
+  instead of a proof (`signoff_bxid_slice_17`). The ingest queues stand
+  under `[[retimed]]` in the slice's configuration, because each queue has
+  18 entries behind 5-bit pointers, and from a start state with a
   pointer past the last entry, which neither reset nor operation reaches,
   the RTL's accesses of that entry and synthesis's decode differ (the
   comparison failed on them in release 1.6, `signoff_bxid_slice_15`). The
-  project's own proofs of the slice are complete (`eq_13`, `ci19`).
+  project's own proofs of the slice are complete (`eq_14`, ci22).
 - Load at the pins: a path's write port takes about 0.6 hits a cycle at the
   default settings (a cycle for each crossing's marker and one table slot
   in 16), so a heavier load on one path holds its stream at the pins by
-  `hit*_ready`. A hit that waits there past the cycle in which its window's
-  closing crossing number is presented is taken after its window closed,
-  and is late. Nothing taken is lost or put behind its marker.
-- A lost restart marker: when a hit buffer is full at a restart and drops
-  the restart marker, the seeder restarts at the next marker of the new
-  epoch, and the new sequence's hits read before it are cleared. A slice
-  that loses both of its restart markers starts its marker sequence later
-  than the others, and the merge pairs the slices' markers in order.
-- Surviving mutants: the slice's mutants 6, 30 and 91 and the top's 23, 91
-  and 95 survive the testbench, above the bars (`signoff_bxid_slice_16`,
-  `signoff_bxid_17`). The mutant record (runs/mutants.rst) shows why no
-  port can see any of them. The top's survivor 111 of `ci18` now has a
-  test in the `drops` run, which fails on that mutant applied by hand to a
-  copy of the RTL. Release 1.7's draw of mutants does not hold it, so the
-  sign-off mutant check has not judged that test.
-- The top's routes after the repair stay 39 tracks over the global router's
+  `hit*_ready`. The crossing number that the slices see waits with the
+  held hit, so the hit reaches its window, and every slice's markers and
+  segments come later by the wait. The latency target is set without
+  contention, where nothing waits.
+- Markers at a full hit buffer: a full buffer holds up to three markers
+  and writes them first once it has room, which keeps a restart in order.
+  A second restart while all three are held loses its marker, and that
+  slice skips the windows between the two restarts (specification,
+  section Hit buffers).
+- A restart at the pins during a wait: the top passes a restart step on at
+  once, so a hit still waiting at the pins is taken into the new sequence
+  and judged late or not by the new crossing numbers. A hit of the old
+  sequence can then pass as a new one, as in release 1.7.
+- Surviving mutants: the slice's mutants 6 and 91 and the top's 23, 25,
+  91, 95, 105 and 111 survive the testbench of 6bba403, above the bars
+  (`signoff_bxid_slice_17`, `signoff_bxid_18`). The top's 25 now has a test
+  in the `backpressure` run (0b577ec), which fails on that mutant applied
+  by hand to a copy of the RTL, and which the sign-off mutant check of
+  0b577ec counts as killed (`ci22`). The mutant record
+  (runs/mutants.rst) shows why no port can see the others, except that
+  105 and 111 can move one count between `DROPPED_FULL` and `HITS_DIRECT`
+  in a cycle-exact race that no run pins.
+- The top's routes after the repair stay 46 tracks over the global router's
   adjusted capacity at the west end of the horizontal channel, where the
   bridge and the AXI slave meet the configuration buses. The detailed
   router closes them with no violation and the DRC is clean
-  (`signoff_bxid_17`).
+  (`top_route_84`, `signoff_bxid_18`).
 - Spare cells in the proofs: the equivalence checker leaves registers free
   rather than paired one to one, and a run with the unused spares left in
   also passed without naming the 188 extra registers (`eq_spares_1`). The
@@ -175,16 +181,17 @@ These targets are met, each with a caveat:
   themselves are not bounded.
 - Track spacing: the requirements state no track rate. A track every 17
   crossings in one slice passes with the mean-timer on, and every 25 with
-  it off and `MIN_LAYERS` at 6 (`envelope_19`, `envelope_20`; 30 on
+  it off and `MIN_LAYERS` at 6 (`envelope_21`, `envelope_22`; 30 on
   release 1.5).
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
 - Clock rule: the detailed router may report a rule net off its layers at
   its ends (DRT-9860). The project's rule spacing check passes
-  (`rule_spacing_18`).
+  (`rule_spacing_19`).
 - CI: with the slice's mutants in its function check, CI runs close to
-  its aim of 20 minutes: 19 minutes in `ci20` and 37 in `ci19`, each on a
-  clean clone with an empty HOME (`ci19` at f76de7b, on another machine).
+  its aim of 20 minutes on a clean clone with an empty HOME: 19 minutes in
+  `ci20` (release 1.7, alone on this machine), and 29 minutes in `ci21`
+  and `ci22` (release 1.8, each beside sign-off runs on the same machine).
 
 ## Pending
 
@@ -197,11 +204,11 @@ signoff/pending lists what is open:
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. Tried
-  again on release 1.7, it notes the same at both levels
-  (`signoff_bxid_slice_16`, `signoff_bxid_17`). The project's own `make
+  again on release 1.8, it notes the same at both levels
+  (`signoff_bxid_slice_17`, `signoff_bxid_18`). The project's own `make
   rule-spacing` stands in. It holds the top's clock rule nets and the
   slice's upper clock tree to their rules' spacing, and passes on release
-  1.7 (`rule_spacing_18`). It was seen to fail on a damaged DEF
+  1.8 (`rule_spacing_19`). It was seen to fail on a damaged DEF
   (`rule_spacing_fail_1`) and on real faults of working layouts
   (`rule_spacing_4`, `rule_spacing_9` on `top_route_51`, and
   `rule_spacing_16` on `top_route_71`). Tapered pin accesses, the rules'
@@ -223,12 +230,15 @@ ceiling; the die of release 1.2, 12.17 mm2, is kept.
 | 1.5 | fc4dde3 | make_signoff_15: signoff_bxid_slice_14, signoff_bxid_15, handoff_12, release_bxid_slice_8, release_bxid_8 | spare islands at both levels (46 in the slice on a 7 by 7 grid before global placement, 35 at the top along the margins and channels, spare flops on the clock trees and in the scan chains, one flop of each island near the AXI registers on `axi_clk`) and a spare map per level; decaps before the first detailed route with a reserve of fill, which the ECO rounds keep; standalone constraints per level, mode and corner in the hand-off, checked against sign-off's port slacks; the equivalence proofs leave out the unused spares; the spare report; TopMetal2 closed to signal routing west of the die-wide straps; placement pictures with the islands |
 | 1.6, not signed off | 94c093c | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 (not ended at the write-up), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
 | 1.7 | 29f719a | make_signoff_17: signoff_bxid_slice_16, signoff_bxid_17; handoff_13, release_bxid_slice_9, release_bxid_9 (at 508eea1) | the seeder's evaluation stages hold on a full candidate queue in place of its candidate credits (throughput met); the ingest queues under `[[retimed]]` in the slice's configuration; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
+| 1.8 | 6bba403 | make_signoff_18: signoff_bxid_slice_17, signoff_bxid_18; handoff_14, release_bxid_slice_10, release_bxid_10 (at c599aa9) | the crossing number that the slices see waits while a hit waits at the pins, and a restart step passes at once; no token joins a restart token's ingest entry (18 entries), and markers wait at a full hit buffer; a second ECO round in the slice; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
 (add `SIGNOFF_FLAGS=--record` to write runs/signoff.csv again), then
 `make handoff` and `make release`. Each release run holds its level to the
 sign-off command's release bars, with the main figures within 2% of
-runs/signoff.csv: for 1.7, `release_bxid_slice_9` and `release_bxid_9`
+runs/signoff.csv: for 1.8, `release_bxid_slice_10` and `release_bxid_10`
+both ended `SIGNOFF PASS` (30 and 31 checks, record 20 of 20 and 21 of
+21); for 1.7, `release_bxid_slice_9` and `release_bxid_9`
 both ended `SIGNOFF PASS` (30 and 31 checks, record 20 of 20 and 21 of
 21); for 1.5,
 `release_bxid_slice_8` and `release_bxid_8` both ended `SIGNOFF PASS` (30
@@ -268,10 +278,10 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels. On a clean clone of 0b3c4f6
-with an empty HOME it took 19 minutes (`ci20`: 12 passed, 0 failed, the
-floorplan check open), against the aim of 20; `ci19`, at f76de7b on
-another machine, took 37.
+It runs the testbench mutants of both levels. On a clean clone of c599aa9
+with an empty HOME it took 29 minutes beside two release runs (`ci22`: 12
+passed, 0 failed, the floorplan check open), against the aim of 20; `ci20`,
+at 0b3c4f6 with nothing else running, took 19.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
