@@ -549,3 +549,4 @@ handoff_14,hand-off (16 passed; at c599aa9 in make_signoff_18's clone; standalon
 ci22,CI rehearsal at c599aa9 (clean clone; empty HOME; beside the release runs; 12 passed; 0 failed; check-floorplan open at 0.656; top mutants 29 of 30 and 16 of 20; 1729 s),,,,,,
 release_bxid_slice_10,release sign-off (30 passed; record 20 of 20; at c599aa9 in make_signoff_18's clone; 2185 s),0.186,0.000,0.095,0,0,1449971
 release_bxid_10,release sign-off (31 passed; record 21 of 21; at c599aa9 in make_signoff_18's clone; top mutants 29 of 30 and 16 of 20; 1419 s),0.209,0.000,0.108,0,0,384617
+ci23,CI rehearsal at d7eb36b (clean clone; empty HOME; nothing else running; 12 passed; 0 failed; check-floorplan open at 0.656; 1338 s),,,,,,

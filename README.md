@@ -189,9 +189,9 @@ These targets are met, each with a caveat:
   its ends (DRT-9860). The project's rule spacing check passes
   (`rule_spacing_19`).
 - CI: with the slice's mutants in its function check, CI runs close to
-  its aim of 20 minutes on a clean clone with an empty HOME: 19 minutes in
-  `ci20` (release 1.7, alone on this machine), and 29 minutes in `ci21`
-  and `ci22` (release 1.8, each beside sign-off runs on the same machine).
+  its aim of 20 minutes on a clean clone with an empty HOME: 22 minutes in
+  `ci23` (release 1.8, alone on this machine; 19 in `ci20` on release
+  1.7), and 29 minutes in `ci21` and `ci22`, each beside sign-off runs.
 
 ## Pending
 
@@ -278,10 +278,10 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels. On a clean clone of c599aa9
-with an empty HOME it took 29 minutes beside two release runs (`ci22`: 12
-passed, 0 failed, the floorplan check open), against the aim of 20; `ci20`,
-at 0b3c4f6 with nothing else running, took 19.
+It runs the testbench mutants of both levels. On a clean clone of d7eb36b
+with an empty HOME and nothing else running it took 22 minutes (`ci23`: 12
+passed, 0 failed, the floorplan check open), against the aim of 20; `ci22`,
+at c599aa9 beside two release runs, took 29.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
