@@ -67,6 +67,7 @@ module bxid (
   logic [3:0]  slice_hit0_ready;
   logic [3:0]  slice_hit1_ready;
   logic [1:0]  input_waiting;
+  logic [1:0]  take_allow;
 
   hit_input u_hit_input0 (
     .clk         (clk),
@@ -75,6 +76,7 @@ module bxid (
     .hit_ready   (hit0_ready),
     .hit_data    (hit0_data[25:0]),
     .slice_room  (slice_hit0_ready),
+    .take_allow  (take_allow[0]),
     .out_valid   (input_valid[0]),
     .out_data    (input_data[25:0]),
     .out_waiting (input_waiting[0])
@@ -87,6 +89,7 @@ module bxid (
     .hit_ready   (hit1_ready),
     .hit_data    (hit1_data[25:0]),
     .slice_room  (slice_hit1_ready),
+    .take_allow  (take_allow[1]),
     .out_valid   (input_valid[1]),
     .out_data    (input_data[51:26]),
     .out_waiting (input_waiting[1])
@@ -118,7 +121,11 @@ module bxid (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .crossing_number (crossing_number),
+    .hit_valid       ({hit1_valid, hit0_valid}),
+    .hit_ready       ({hit1_ready, hit0_ready}),
     .hit_waiting     (input_waiting),
+    .slice_room      ({slice_hit1_ready, slice_hit0_ready}),
+    .take_allow      (take_allow),
     .slice_crossing  (slice_crossing)
   );
 

@@ -6,20 +6,21 @@ module hit_input (
   output logic        hit_ready,
   input  logic [25:0] hit_data,
   input  logic [3:0]  slice_room,
+  input  logic        take_allow,
   output logic        out_valid,
   output logic [25:0] out_data,
   output logic        out_waiting
 );
 
   // A hit that waits at the pins holds the crossing number passed to the
-  // slices, so no window closes ahead of it.
+  // slices at its place, and crossing_input says when it may go.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_ready <= 1'b0;
       out_valid <= 1'b0;
       out_waiting <= 1'b0;
     end else begin
-      hit_ready <= &slice_room;
+      hit_ready <= &slice_room && take_allow;
       out_valid <= hit_valid & hit_ready;
       out_waiting <= hit_valid & !hit_ready;
     end
