@@ -219,6 +219,9 @@ module hit_ingest #(
     logic token_restart;
     logic input_epoch;
     logic last_restart;
+    logic [2:0] restarts_on_way;
+    logic [2:0] restarts_next;
+    logic       restart_written;
 
     assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
 
@@ -263,6 +266,12 @@ module hit_ingest #(
 
     assign count_next = count + (POINTER_BITS+1)'(push_entry) - (POINTER_BITS+1)'(pop_entry);
 
+    // Restart tokens between the queue's input and the buffer. The room flag
+    // stays low while one is on its way, and the top passes no further
+    // restart until every flag is high again, so the markers held at a full
+    // buffer never meet a second restart.
+    assign restarts_next = restarts_on_way + 3'(token_restart && !drop_token) - 3'(restart_written);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head <= '0;
@@ -270,6 +279,7 @@ module hit_ingest #(
         count <= '0;
         input_epoch <= 1'b0;
         last_restart <= 1'b0;
+        restarts_on_way <= '0;
         room[p] <= 1'b1;
         for (int i = 0; i < DEPTH; i++) begin
           entry_hit[i] <= 1'b0;
@@ -297,10 +307,11 @@ module hit_ingest #(
           last_restart <= token_restart;
         end
         count <= count_next;
+        restarts_on_way <= restarts_next;
         // Eight words can reach the queue after the last count that a high
         // flag saw, and a restart token and the token after it take an entry
         // each, so DEPTH must exceed ROOM by ten.
-        room[p] <= count_next <= (POINTER_BITS+1)'(ROOM);
+        room[p] <= count_next <= (POINTER_BITS+1)'(ROOM) && restarts_next == '0;
       end
     end
 
@@ -527,6 +538,7 @@ module hit_ingest #(
     assign hold_push = s5_hold && !hold_join && held_left != 2'(HELD);
     assign hold_lost = s5_hold && !hold_join && held_left == 2'(HELD);
     assign held_record = {held_word[0][18:13], 2'b00, 5'd31, 4'd0, held_word[0][12:0]};
+    assign restart_written = (held_write && held_restart[0]) || ((s5_direct || hold_lost) && s5_restart);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
