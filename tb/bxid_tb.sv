@@ -1679,22 +1679,25 @@ module bxid_tb;
     end
   endtask
 
-  // Every slice evaluates and marks the same windows, so the merge pairs them
-  task automatic expect_equal_windows(string what);
+  // Every slice evaluates and marks the same windows, so the merge pairs
+  // them. A count of -1 leaves the number itself unchecked.
+  task automatic expect_equal_windows(string what, int count = -1);
     logic [31:0] windows [4];
     for (int slice = 0; slice < 4; slice++)
       slice_read(slice, WINDOWS, windows[slice]);
-    if (windows[1] != windows[0] || windows[2] != windows[0] || windows[3] != windows[0])
-      fail($sformatf("%s: WINDOWS %0d, %0d, %0d and %0d in slices 0 to 3", what, windows[0], windows[1],
-                     windows[2], windows[3]));
+    if (windows[1] != windows[0] || windows[2] != windows[0] || windows[3] != windows[0] ||
+        (count >= 0 && windows[0] != 32'(count)))
+      fail($sformatf("%s: WINDOWS %0d, %0d, %0d and %0d in slices 0 to 3%s", what, windows[0], windows[1],
+                     windows[2], windows[3], count >= 0 ? $sformatf(", expected %0d", count) : ""));
   endtask
 
-  localparam int FULL_ROUNDS = 4;
+  localparam int FULL_ROUNDS = 8;
   localparam int FLOOD_HITS = 320;
 
-  int full_flooded [FULL_ROUNDS] = '{2, 0, 3, 1};
-  int full_jump [FULL_ROUNDS] = '{300, -250, 1500, -120};
-  int full_crossings [FULL_ROUNDS] = '{12, 20, 8, 30};
+  int full_flooded [FULL_ROUNDS] = '{2, 0, 3, 1, 0, 2, 1, 3};
+  int full_jump [FULL_ROUNDS] = '{300, -250, 1500, -120, 232, -150, 700, -400};
+  int full_crossings [FULL_ROUNDS] = '{12, 20, 8, 30, 18, 30, 18, 40};
+  int full_restarts [FULL_ROUNDS] = '{1, 1, 1, 1, 2, 2, 3, 3};
 
   // The output is held until every seeder stops behind its full segment
   // queue. Then one slice takes more hits than its hit buffers hold on both
@@ -1705,7 +1708,19 @@ module bxid_tb;
   // another slice, one every 20 crossings, and each must give one segment.
   // A boundary track is fitted by both slices, so a slice that lost windows
   // at the restart shows it as a second segment.
-  task automatic restart_full_round(int round, int flooded, int jump, int crossings);
+  //
+  // In the later rounds the crossing number restarts two or three times
+  // before the buffers drain, and hits for the flooded slice keep coming
+  // meanwhile, one a cycle on each stream. After the first restart a full
+  // buffer already holds three markers, so every further restart meets that
+  // limit. Each step waits at a gate until the feed's hits have been taken,
+  // because a hit taken with the step or waiting across it would meet the
+  // other sequence's windows and could be late.
+  task automatic restart_full_round(int round, int flooded, int jump, int crossings, int restarts);
+    int errors;
+    int closings;
+    int feed_hits;
+    int feed_start;
     int first;
     int direct_hits;
     int wires [4];
@@ -1717,6 +1732,7 @@ module bxid_tb;
     logic [31:0] direct;
     logic [31:0] dropped_full;
     logic [31:0] value;
+    errors = error_count;
     current_bus = int'(crossing_number);
     for (int slice = 0; slice < 4; slice++) begin
       clear_counters(slice);
@@ -1736,6 +1752,7 @@ module bxid_tb;
     end
     gen_advance(40);
     play_generated();
+    closings = 3 * 9 + 40;
 
     // fill both hit buffers of the flooded slice, one stream at a time
     for (int stream = 0; stream < 2; stream++) begin
@@ -1753,13 +1770,32 @@ module bxid_tb;
 
     // restart while they are full, then release the output
     gen_begin();
-    gen_group((current_bus + jump + ORBIT) % ORBIT);
-    gen_hold(2);
-    gen_advance(crossings);
+    feed_hits = 0;
+    for (int restart = 0; restart < restarts; restart++) begin
+      gen_group((current_bus + jump + ORBIT) % ORBIT);
+      closings += crossings;
+      if (restarts == 1) begin
+        gen_hold(2);
+        gen_advance(crossings);
+        continue;
+      end
+
+      // feed
+      stim[5 * (gen_groups - 1)][GATE_BIT] = 1'b1;
+      feed_start = gen_groups;
+      gen_hold(2);
+      gen_advance(crossings);
+      for (int group = feed_start; group < gen_groups; group++)
+        for (int stream = 0; stream < 2; stream++)
+          gen_hit(stream, group, hit_word(0, 24 * flooded + 10 + stream,
+                                          32 * int'(stim[5 * group][11:0]) + group % 32));
+      feed_hits += gen_groups - feed_start;
+    end
     play_generated();
     step(20);
     hold_output = 1'b0;
     close_windows();
+    closings += 30;
     step(1000);
 
     // tracks after the drain
@@ -1773,19 +1809,21 @@ module bxid_tb;
       windows[i] = (current_bus - 8 + ORBIT) % ORBIT;
       gen_track_at(wires[i], windows[i], gen_groups, 5, 0);
       gen_advance(20);
+      closings += 20;
     end
     play_generated();
     close_windows();
+    closings += 30;
 
-    // counters: equal windows, no late or other drop, and in the flooded
-    // slice every hit either written or dropped at the full buffer
+    // Counters: each restart's own window is not evaluated, so WINDOWS counts
+    // the crossings advanced in every sequence. No hit is late or dropped
+    // otherwise, and in the flooded slice every hit is either written or
+    // dropped at the full buffer.
     what = $sformatf("restart at full buffers, round %0d", round);
-    expect_equal_windows(what);
-    direct_hits = 2 * FLOOD_HITS + 6 * 3 + 6 * 2 - 6 * (windows[1] < 0);
+    expect_equal_windows(what, closings);
+    direct_hits = 2 * FLOOD_HITS + 2 * feed_hits + 6 * 3 + 6 * 2 - 6 * (windows[1] < 0);
     slice_read(flooded, HITS_DIRECT, direct);
     slice_read(flooded, DROPPED_FULL, dropped_full);
-    $display("%s: slice %0d, step of %0d, %0d crossings while full, %0d hits written and %0d dropped", what,
-             flooded, jump, crossings, direct, dropped_full);
     if (direct + dropped_full != 32'(direct_hits))
       fail($sformatf("%s: %0d written and %0d dropped in slice %0d, %0d hits sent", what, direct, dropped_full,
                      flooded, direct_hits));
@@ -1824,6 +1862,9 @@ module bxid_tb;
     end
     if (seg_words.size() - first != 6 + 4 - (windows[1] < 0) - (windows[2] < 0))
       fail($sformatf("%s: %0d segments", what, seg_words.size() - first));
+    $display("%s: slice %0d, step of %0d (%0d times), %0d crossings after each, %0d hits written and %0d dropped, %s",
+             what, flooded, jump, restarts, crossings, direct, dropped_full,
+             error_count == errors ? "passed" : "FAILED");
   endtask
 
   task automatic restart_at_full_buffers();
@@ -1832,7 +1873,7 @@ module bxid_tb;
     seg_count = 0;
     current_bus = int'(crossing_number);
     for (int round = 0; round < FULL_ROUNDS; round++)
-      restart_full_round(round, full_flooded[round], full_jump[round], full_crossings[round]);
+      restart_full_round(round, full_flooded[round], full_jump[round], full_crossings[round], full_restarts[round]);
   endtask
 
   task automatic run_drops();
