@@ -1993,6 +1993,27 @@ module bxid_tb;
     return hit_word(layer % 4, 24 * slice + 12, (32 * window + 5 + 256) % (32 * ORBIT));
   endfunction
 
+  // load hit in the current crossing, clear of the slice's boundary wires
+  function automatic void offer_load(int stream, int slice, int count);
+    offer_hit(stream, hit_word(count % 4, 24 * slice + 4 + count % 16, 32 * current_bus + 3 + count % 25));
+  endfunction
+
+  // the track's segment, exactly once among the segments from first on
+  task automatic expect_track_segment(int first, int window, int slice, string what);
+    logic [63:0] want;
+    int found;
+    want = {FULL_TRACK_SEGMENT + 52'(slice) * TRACK_SEGMENT_STEP, 12'(window)};
+    found = 0;
+    for (int i = first; i < seg_words.size(); i++)
+      if (seg_words[i][11:0] == 12'(window)) begin
+        found++;
+        if (seg_words[i] !== want)
+          fail($sformatf("%s: segment %h (%s), expected %h", what, seg_words[i], segment_text(seg_words[i]), want));
+      end
+    if (found != 1)
+      fail($sformatf("%s: %0d segments of window %0d in slice %0d", what, found, window, slice));
+  endtask
+
   // One round: seven hits of a track of window k in its own crossing k + 8,
   // then one hit a cycle for another slice on the stream of the eighth, each
   // held until taken, until the queue of that slice passes eight entries and
@@ -2048,8 +2069,7 @@ module bxid_tb;
             phase = HELD_WAIT;
             wait_left = after_fall;
           end else begin
-            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
-                                       32 * current_bus + 3 + loads % 25));
+            offer_load(stream, load_slice, loads);
             loads++;
           end
         end
@@ -2088,6 +2108,11 @@ module bxid_tb;
              round, stream, loads, load_slice, track_slice, window, key_layer, presented, closing, held,
              counted ? "" : ", not past its closing");
   endtask
+
+  // restart steps behind a track's own waiting hit
+  int key_jump [4] = '{725, -150, 1600, -400};
+  int key_lead [4] = '{4, 1, 2, 5};
+  int key_delay [4] = '{3, 1, 3, 2};
 
   task automatic held_at_pins();
     int load_slice;
@@ -2177,6 +2202,9 @@ module bxid_tb;
 
     held_restart_round(0, 1, 3, 500, 1'b0, 0);
     held_restart_round(1, 2, 0, -300, 1'b0, 0);
+    foreach (key_jump[i])
+      held_restart_round(i % 2, (i + 2) % 4, (i + 3) % 4, key_jump[i], 1'b1, 4 * (i % 2) + i % 4, key_lead[i],
+                         key_delay[i]);
 
     // A step back by less than 64 is no restart, and while the track's own
     // eighth hit waits it must not close the window either. The window
@@ -2190,32 +2218,39 @@ module bxid_tb;
   endtask
 
   // A step of the crossing number while a hit waits at the pins. A hit
-  // waits across the track's closing crossing number and, two cycles later,
-  // a step. For a restart step all eight hits of the track are taken first
-  // and a hit for another slice waits. The top passes the step on as it
-  // came, so the value before it still closes the track's window, and the
-  // track gives its segment. Holding the step until the hit is taken would
-  // restart the windows from the held value and skip that window. For a
-  // smaller step the waiting hit is the track's own in key_layer, and the
-  // window must wait for it until the crossing number passes its closing
-  // value again.
+  // waits across the track's closing crossing number, shown lead cycles
+  // after the hit, and a step follows delay cycles later. For a restart
+  // step, either all eight hits of the track are taken first and a hit for
+  // another slice waits, or the track's own eighth hit in key_layer waits
+  // across both. The window closes in the old sequence either way: the top
+  // passes the step on as it came, so the value before it still closes the
+  // window, and that closing must wait for a hit presented no later than it.
+  // Holding the step until the hit is taken would restart the windows from
+  // the held value and skip that window. A track in the new sequence must
+  // then give its segment too. For a smaller step the waiting hit is the
+  // track's own, and the window must wait for it until the crossing number
+  // passes its closing value again.
   task automatic held_restart_round(input int stream, input int load_slice, input int track_slice,
-                                    input int jump, input bit key_waits, input int key_layer);
+                                    input int jump, input bit key_waits, input int key_layer,
+                                    input int lead = 1, input int delay = 2);
     int window;
     int timer;
     int loads;
     int phase;
     int first;
-    int found;
+    int errors;
     int step_bus;
     int end_bus;
+    int later_window;
     longint presented;
     longint stepped;
     longint taken;
     bit waiting;
+    bit restart;
     string what;
-    logic [63:0] want;
-    what = $sformatf("held step round, step of %0d", jump);
+    restart = jump > 64 || jump < -64;
+    what = $sformatf("held step round, step of %0d%s", jump, key_waits ? " behind the track's own hit" : "");
+    errors = error_count;
     first = seg_words.size();
     window = (current_bus - 8 + ORBIT) % ORBIT;
     for (int layer = 0; layer < 8; layer++)
@@ -2243,16 +2278,14 @@ module bxid_tb;
             if (key_waits) begin
               offer_hit(stream, full_track_word(track_slice, window, key_layer));
             end else begin
-              offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
-                                         32 * current_bus + 3 + loads % 25));
+              offer_load(stream, load_slice, loads);
               loads++;
             end
             presented = edge_count;
             waiting = 1'b1;
             phase = HELD_PRESENTED;
           end else begin
-            offer_hit(stream, hit_word(loads % 4, 24 * load_slice + 4 + loads % 16,
-                                       32 * current_bus + 3 + loads % 25));
+            offer_load(stream, load_slice, loads);
             loads++;
           end
         end
@@ -2261,15 +2294,15 @@ module bxid_tb;
         default: ;
       endcase
 
-      // crossing number: the closing value in the cycle after the hit, the
-      // step two cycles later, then a crossing every three cycles
+      // crossing number: the closing value, the step, then a crossing every
+      // three cycles
       timer++;
-      if (phase == HELD_PRESENTED && edge_count == presented + 1) begin
+      if (phase == HELD_PRESENTED && edge_count == presented + lead) begin
         current_bus = (window + 17) % ORBIT;
-      end else if (phase == HELD_PRESENTED && edge_count == presented + 3) begin
+      end else if (phase == HELD_PRESENTED && edge_count == presented + lead + delay) begin
         current_bus = (window + 17 + jump + ORBIT) % ORBIT;
         step_bus = current_bus;
-        end_bus = (jump > 64 || jump < -64) ? (step_bus + 16) % ORBIT : (window + 32) % ORBIT;
+        end_bus = restart ? (step_bus + 16) % ORBIT : (window + 32) % ORBIT;
         stepped = edge_count;
         timer = 0;
         phase = HELD_CLOSED;
@@ -2283,22 +2316,26 @@ module bxid_tb;
     end
     close_windows();
     step(200);
-    $display("%s: %0d hits for slice %0d on stream %0d, track in slice %0d window %0d, hit presented in cycle %0d, step in cycle %0d, taken after %0d cycles",
-             what, loads, load_slice, stream, track_slice, window, presented, stepped, taken - presented);
     if (taken <= stepped)
       fail($sformatf("%s: the hit was taken in cycle %0d, before the step in cycle %0d", what, taken, stepped));
+    expect_track_segment(first, window, track_slice, what);
 
-    want = {FULL_TRACK_SEGMENT + 52'(track_slice) * TRACK_SEGMENT_STEP, 12'(window)};
-    found = 0;
-    for (int i = first; i < seg_words.size(); i++)
-      if (seg_words[i][11:0] == 12'(window)) begin
-        found++;
-        if (seg_words[i] !== want)
-          fail($sformatf("%s: segment %h (%s), expected %h", what, seg_words[i], segment_text(seg_words[i]), want));
-      end
-    if (found != 1)
-      fail($sformatf("%s: %0d segments of window %0d in slice %0d", what, found, window, track_slice));
+    // a track in the new sequence
+    if (restart) begin
+      gen_begin();
+      gen_hold(2);
+      later_window = (current_bus - 8 + ORBIT) % ORBIT;
+      for (int layer = 0; layer < 8; layer++)
+        gen_full_track_hit(track_slice, later_window, layer, 0, 5);
+      gen_hold(4);
+      play_generated();
+      close_windows();
+      expect_track_segment(first, later_window, track_slice, {what, ", later track"});
+    end
     expect_equal_windows(what);
+    $display("%s: %0d hits for slice %0d on stream %0d, track in slice %0d window %0d, hit presented in cycle %0d, closing %0d and step %0d cycles later, taken after %0d cycles, %s",
+             what, loads, load_slice, stream, track_slice, window, presented, lead, lead + delay,
+             taken - presented, error_count == errors ? "passed" : "FAILED");
   endtask
 
   task automatic run_backpressure();
