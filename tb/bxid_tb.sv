@@ -2114,6 +2114,10 @@ module bxid_tb;
   int key_lead [4] = '{4, 1, 2, 5};
   int key_delay [4] = '{3, 1, 3, 2};
 
+  // steps of up to 64 while hits wait
+  int small_jump [4] = '{64, 63, 62, 61};
+  int small_lead [4] = '{54, 52, 58, 56};
+
   task automatic held_at_pins();
     int load_slice;
     int track_slice;
@@ -2205,6 +2209,8 @@ module bxid_tb;
     foreach (key_jump[i])
       held_restart_round(i % 2, (i + 2) % 4, (i + 3) % 4, key_jump[i], 1'b1, 4 * (i % 2) + i % 4, key_lead[i],
                          key_delay[i]);
+    foreach (small_jump[i])
+      small_step_round(i % 2, (i + 1) % 4, (i + 3) % 4, small_jump[i], small_lead[i]);
 
     // A step back by less than 64 is no restart, and while the track's own
     // eighth hit waits it must not close the window either. The window
@@ -2336,6 +2342,96 @@ module bxid_tb;
     $display("%s: %0d hits for slice %0d on stream %0d, track in slice %0d window %0d, hit presented in cycle %0d, closing %0d and step %0d cycles later, taken after %0d cycles, %s",
              what, loads, load_slice, stream, track_slice, window, presented, lead, lead + delay,
              taken - presented, error_count == errors ? "passed" : "FAILED");
+  endtask
+
+  // A step of up to 64 crossings while hits wait at the pins, with the
+  // crossing number advancing by 3, 3 and 4 cycles before and after. The
+  // step replaces the advance after crossing X = start + 24. From load_lead
+  // cycles before it, the stream takes one hit a cycle for load_slice, each
+  // held until taken, so that ready falls shortly before the step and hits
+  // wait across it. The eight hits of a track of window X - 16, the first
+  // window the step closes, come in their own crossing, ahead of the wait.
+  // The step plus the crossings passed during the wait is more than 64 for
+  // steps from 62 up, and the slices must still take it as no restart:
+  // every window is evaluated, the track gives its segment, and WINDOWS
+  // grows by exactly the crossings advanced.
+  localparam int SMALL_STEP_AFTER = 24;
+  localparam int SMALL_STEP_TAIL = 20;
+
+  task automatic small_step_round(input int stream, input int load_slice, input int track_slice, input int jump,
+                                  input int load_lead);
+    int start_bus;
+    int window;
+    int step_cycle;
+    int cycle;
+    int timer;
+    int advances;
+    int loads;
+    int first;
+    int errors;
+    int end_bus;
+    int held;
+    bit waited;
+    string what;
+    what = $sformatf("small step round, step of %0d", jump);
+    errors = error_count;
+    first = seg_words.size();
+    start_bus = current_bus;
+    window = (start_bus + SMALL_STEP_AFTER - 16) % ORBIT;
+    end_bus = (start_bus + SMALL_STEP_AFTER + jump + SMALL_STEP_TAIL) % ORBIT;
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_write(slice, WINDOWS, 32'h0);
+      slice_write(slice, LATE_HITS, 32'h0);
+    end
+
+    // cycle of the step, counted from 1
+    step_cycle = 0;
+    for (int i = 0; i <= SMALL_STEP_AFTER; i++)
+      step_cycle += i % 3 == 2 ? 4 : 3;
+
+    cycle = 0;
+    timer = 0;
+    advances = 0;
+    loads = 0;
+    held = 0;
+    waited = 1'b0;
+    while (current_bus != end_bus || !stream_idle(0) || !stream_idle(1)) begin
+      live_cycle();
+      cycle++;
+
+      // crossing number
+      timer++;
+      if (current_bus != end_bus && timer == (advances % 3 == 2 ? 4 : 3)) begin
+        current_bus = (current_bus + (advances == SMALL_STEP_AFTER ? jump : 1)) % ORBIT;
+        advances++;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+
+      // hits
+      if (advances == SMALL_STEP_AFTER - 8 && timer == 0)
+        for (int layer = 0; layer < 8; layer++)
+          offer_hit(layer / 4, full_track_word(track_slice, window, layer));
+      if (cycle >= step_cycle - load_lead && cycle < step_cycle && stream_idle(stream)) begin
+        offer_load(stream, load_slice, loads);
+        loads++;
+      end
+      if (!stream_idle(stream) && !ready_now(stream)) begin
+        held++;
+        waited |= cycle == step_cycle;
+      end
+    end
+    step(200);
+
+    if (!waited)
+      fail($sformatf("%s: no hit waited at the pins in the cycle of the step", what));
+    expect_track_segment(first, window, track_slice, what);
+    expect_equal_windows(what, SMALL_STEP_AFTER + jump + SMALL_STEP_TAIL);
+    for (int slice = 0; slice < 4; slice++)
+      slice_expect(slice, LATE_HITS, 32'd0);
+    $display("%s: %0d hits for slice %0d on stream %0d from %0d cycles before the step, held %0d cycles, track in slice %0d window %0d, %s",
+             what, loads, load_slice, stream, load_lead, held, track_slice, window,
+             error_count == errors ? "passed" : "FAILED");
   endtask
 
   task automatic run_backpressure();
