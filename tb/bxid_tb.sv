@@ -1720,7 +1720,8 @@ module bxid_tb;
     int errors;
     int closings;
     int feed_hits;
-    int feed_start;
+    int timer;
+    int advances;
     int first;
     int direct_hits;
     int wires [4];
@@ -1769,29 +1770,42 @@ module bxid_tb;
     end
 
     // restart while they are full, then release the output
-    gen_begin();
     feed_hits = 0;
-    for (int restart = 0; restart < restarts; restart++) begin
+    if (restarts == 1) begin
+      gen_begin();
       gen_group((current_bus + jump + ORBIT) % ORBIT);
       closings += crossings;
-      if (restarts == 1) begin
-        gen_hold(2);
-        gen_advance(crossings);
-        continue;
-      end
-
-      // feed
-      stim[5 * (gen_groups - 1)][GATE_BIT] = 1'b1;
-      feed_start = gen_groups;
       gen_hold(2);
       gen_advance(crossings);
-      for (int group = feed_start; group < gen_groups; group++)
-        for (int stream = 0; stream < 2; stream++)
-          gen_hit(stream, group, hit_word(0, 24 * flooded + 10 + stream,
-                                          32 * int'(stim[5 * group][11:0]) + group % 32));
-      feed_hits += gen_groups - feed_start;
+      play_generated();
+    end else begin
+      // Both streams are offered a hit of the current crossing whenever they
+      // are idle, and each waits at the pins until it is taken.
+      timer = 0;
+      advances = 0;
+      for (int restart = 0; restart < restarts; restart++) begin
+        live_cycle();
+        current_bus = (current_bus + jump + ORBIT) % ORBIT;
+        crossing_number = 12'(current_bus);
+        closings += crossings;
+        advances = 0;
+        while (advances < crossings) begin
+          live_cycle();
+          timer++;
+          if (timer == (advances % 3 == 2 ? 4 : 3)) begin
+            current_bus = (current_bus + 1) % ORBIT;
+            advances++;
+            timer = 0;
+          end
+          crossing_number = 12'(current_bus);
+          for (int stream = 0; stream < 2; stream++)
+            if (stream_idle(stream)) begin
+              offer_hit(stream, hit_word(0, 24 * flooded + 10 + stream, 32 * current_bus + feed_hits % 32));
+              feed_hits++;
+            end
+        end
+      end
     end
-    play_generated();
     step(20);
     hold_output = 1'b0;
     close_windows();
@@ -1821,7 +1835,7 @@ module bxid_tb;
     // dropped at the full buffer.
     what = $sformatf("restart at full buffers, round %0d", round);
     expect_equal_windows(what, closings);
-    direct_hits = 2 * FLOOD_HITS + 2 * feed_hits + 6 * 3 + 6 * 2 - 6 * (windows[1] < 0);
+    direct_hits = 2 * FLOOD_HITS + feed_hits + 6 * 3 + 6 * 2 - 6 * (windows[1] < 0);
     slice_read(flooded, HITS_DIRECT, direct);
     slice_read(flooded, DROPPED_FULL, dropped_full);
     if (direct + dropped_full != 32'(direct_hits))
