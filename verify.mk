@@ -1,7 +1,7 @@
 # Verification checks: RTL coverage of both levels, the reset checks, the
 # slice's other-drop count and the envelope of the mean-timer setting
 
-.PHONY: coverage coverage-top coverage-slice reset-check reset-start drop-count envelope envelope-on envelope-off
+.PHONY: coverage coverage-top coverage-slice reset-check reset-start drop-count crossing-order envelope envelope-on envelope-off
 
 VERIFY_THREADS ?= 4
 
@@ -38,7 +38,7 @@ reset-check:
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
-CI_CHECKS += coverage reset-check reset-start drop-count
+CI_CHECKS += coverage reset-check reset-start drop-count crossing-order
 
 # Resets of the minimum length from a random start state
 # Each seed draws a new start state and runs three orders: the two resets
@@ -61,6 +61,28 @@ reset-start:
 	    && grep -q '^RESET START PASS' $$run/simulation.log; then echo "pass  $$order seed $$seed"; \
 	  else echo "FAIL  $$order seed $$seed"; failed=$$((failed + 1)); fi; \
 	done; done; \
+	echo "$$failed failed"; test $$failed -eq 0
+
+# Order of hits and crossing numbers at the slice ports
+# Random waits, small steps and restarts at the pins, with the slices' room
+# flags drawn at random. Every hit's place in the crossing sequence at the
+# ports is compared with its place at the pins, and the windows closed
+# between hits and in all must agree. CROSSING_ORDER_RTL may name a copy.
+CROSSING_ORDER_OUT   ?= build/verif/crossing_order
+CROSSING_ORDER_RTL   ?= rtl/top/hit_input.sv rtl/top/crossing_input.sv
+CROSSING_ORDER_SEEDS ?= 1 2 3 4 5 6
+
+crossing-order:
+	rm -rf $(CROSSING_ORDER_OUT)
+	mkdir -p $(CROSSING_ORDER_OUT)
+	printf '%s\n' $(CROSSING_ORDER_RTL) tb/crossing_order_tb.sv > $(CROSSING_ORDER_OUT)/sources.f
+	failed=0; \
+	for seed in $(CROSSING_ORDER_SEEDS); do \
+	  run=$(CROSSING_ORDER_OUT)/seed-$$seed; mkdir -p $$run; \
+	  if ( $(call run_bench,$$run,crossing_order_tb,$(CROSSING_ORDER_OUT)/sources.f,,,+seed=$$seed) ) \
+	    && grep -q '^BENCH PASS' $$run/simulation.log; then echo "pass  seed $$seed: $$(grep '^crossing order' $$run/simulation.log)"; \
+	  else echo "FAIL  seed $$seed"; grep -m5 '^ERROR' $$run/simulation.log; failed=$$((failed + 1)); fi; \
+	done; \
 	echo "$$failed failed"; test $$failed -eq 0
 
 # Other-drop count of the slice under a flood of bad-wire overlap words

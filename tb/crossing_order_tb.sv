@@ -1,0 +1,268 @@
+// Order of hits and crossing numbers at the slice ports against the pins
+`timescale 1ns/1ps
+
+module crossing_order_tb;
+
+  localparam int CROSSINGS = 3564;
+  localparam int LENGTH = 17;
+  localparam int HITS = 1 << 16;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [11:0] crossing_number = 12'd100;
+  logic [1:0]  hit_valid = 2'b00;
+  logic [1:0]  hit_ready;
+  logic [25:0] hit_data [2];
+  logic [7:0]  slice_room = 8'hff;
+  logic [1:0]  out_valid;
+  logic [25:0] out_data [2];
+  logic [1:0]  out_waiting;
+  logic [1:0]  take_allow;
+  logic [47:0] slice_crossing;
+
+  always #5 clk = !clk;
+
+  for (genvar q = 0; q < 2; q++) begin : g_input
+    hit_input u_hit_input (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .hit_valid   (hit_valid[q]),
+      .hit_ready   (hit_ready[q]),
+      .hit_data    (hit_data[q]),
+      .slice_room  (slice_room[4*q +: 4]),
+      .take_allow  (take_allow[q]),
+      .out_valid   (out_valid[q]),
+      .out_data    (out_data[q]),
+      .out_waiting (out_waiting[q])
+    );
+  end
+
+  crossing_input u_crossing_input (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .crossing_number (crossing_number),
+    .hit_valid       (hit_valid),
+    .hit_ready       (hit_ready),
+    .hit_waiting     (out_waiting),
+    .slice_room      (slice_room),
+    .take_allow      (take_allow),
+    .slice_crossing  (slice_crossing)
+  );
+
+  // window closing as a slice does it
+  typedef struct {
+    bit known;
+    int bus;
+    int closed;
+    longint windows;
+    int restarts;
+  } view_t;
+
+  function automatic int sub_mod(int a, int b);
+    return ((a - b) % CROSSINGS + CROSSINGS) % CROSSINGS;
+  endfunction
+
+  function automatic void apply(ref view_t view, input int bus);
+    int step;
+    int target;
+    if (!view.known) begin
+      view.known = 1;
+      view.bus = bus;
+      view.closed = sub_mod(bus, LENGTH);
+      return;
+    end
+    step = sub_mod(bus, view.bus);
+    target = sub_mod(bus, LENGTH);
+    if (step > 64 && step < CROSSINGS - 64) begin
+      view.restarts++;
+      view.closed = target;
+    end else if (sub_mod(target, view.closed) inside {[1:1781]}) begin
+      view.windows += sub_mod(target, view.closed);
+      view.closed = target;
+    end
+    view.bus = bus;
+  endfunction
+
+  view_t pins;
+  view_t ports;
+
+  // each hit's view at the pins when presented, and at the ports when delivered
+  int     pin_closed [HITS];
+  longint pin_windows [HITS];
+  int     pin_restarts [HITS];
+  bit     pin_seen [HITS];
+  int     last_pin_restarts;
+  int     last_port_restarts;
+  int     errors = 0;
+  int     checked = 0;
+  int     next_id = 0;
+  int     presented [2];
+  bit     fresh [2];
+  longint port_windows_at_last;
+  longint pin_windows_at_last;
+  int     hits_taken = 0;
+  int     restarts_passed = 0;
+  int     last_pass_restart = -100;
+  int     cycle = 0;
+  int     seed = 1;
+  int     mode = 0;
+  int     trace_from = 0;
+  logic [1:0]  taken;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // delivery at the ports: hits of a cycle go ahead of that cycle's change
+  task automatic port_cycle();
+    for (int q = 0; q < 2; q++) begin
+      if (out_valid[q]) begin
+        int id;
+        id = out_data[q][15:0];
+        hits_taken++;
+        if (id < 8) begin
+          // presented before both views had a first value
+        end else if (!pin_seen[id]) begin
+          fail($sformatf("hit %0d delivered but never presented", id));
+        end else begin
+          checked++;
+          if (ports.closed != pin_closed[id])
+            fail($sformatf("hit %0d on stream %0d: last closed window %0d at the ports, %0d at the pins",
+                           id, q, ports.closed, pin_closed[id]));
+          if ((ports.restarts != last_port_restarts) != (pin_restarts[id] != last_pin_restarts))
+            fail($sformatf("hit %0d: restart before it at the ports %0d, at the pins %0d",
+                           id, ports.restarts != last_port_restarts, pin_restarts[id] != last_pin_restarts));
+          if (ports.windows - port_windows_at_last != pin_windows[id] - pin_windows_at_last)
+            fail($sformatf("hit %0d: %0d windows closed since the last hit at the ports, %0d at the pins",
+                           id, ports.windows - port_windows_at_last, pin_windows[id] - pin_windows_at_last));
+          last_port_restarts = ports.restarts;
+          last_pin_restarts = pin_restarts[id];
+          port_windows_at_last = ports.windows;
+          pin_windows_at_last = pin_windows[id];
+        end
+      end
+    end
+  endtask
+
+  // stimulus
+  int bus;
+  int since_change;
+  int period;
+
+  function automatic int next_bus(int current);
+    int roll;
+    roll = $urandom_range(0, 99);
+    if (mode == 1 && roll < 30) return (current + $urandom_range(65, CROSSINGS - 65)) % CROSSINGS;
+    if (roll < 4) return (current + $urandom_range(65, CROSSINGS - 65)) % CROSSINGS;
+    if (roll < 10) return (current + $urandom_range(2, 64)) % CROSSINGS;
+    if (roll < 12) return (current + CROSSINGS - $urandom_range(1, 64)) % CROSSINGS;
+    return (current + 1) % CROSSINGS;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($urandom(seed));
+    hit_data[0] = '0;
+    hit_data[1] = '0;
+    bus = 100;
+    period = 3;
+    since_change = 0;
+    repeat (8) @(posedge clk);
+    #1 rst_n = 1'b1;
+
+    for (cycle = 0; cycle < 60000; cycle++) begin
+      // pins of this cycle
+      mode = (cycle / 5000) % 3;
+      since_change++;
+      if (since_change >= period) begin
+        bus = next_bus(bus);
+        since_change = 0;
+        period = $urandom_range(3, 4);
+      end
+      crossing_number = 12'(bus);
+      if (mode == 2) begin
+        slice_room = ($urandom_range(0, 99) < 60) ? 8'hff : 8'($urandom());
+      end else if ($urandom_range(0, 999) < 8) begin
+        slice_room = 8'($urandom()) | 8'h0f;
+      end else if ($urandom_range(0, 99) < 10) begin
+        slice_room = 8'hff;
+      end
+      for (int q = 0; q < 2; q++) begin
+        if (!hit_valid[q] && $urandom_range(0, 99) < 45 && next_id < HITS) begin
+          hit_valid[q] = 1'b1;
+          hit_data[q] = 26'(next_id);
+          presented[q] = next_id;
+          next_id++;
+          fresh[q] = 1'b1;
+        end
+      end
+
+      // the pins' view: a hit presented now goes ahead of this cycle's change
+      for (int q = 0; q < 2; q++) begin
+        if (hit_valid[q] && fresh[q]) begin
+          pin_closed[presented[q]] = pins.closed;
+          pin_windows[presented[q]] = pins.windows;
+          pin_restarts[presented[q]] = pins.restarts;
+          pin_seen[presented[q]] = 1'b1;
+          fresh[q] = 1'b0;
+        end
+      end
+      if (cycle > 2) apply(pins, bus);
+
+      #1;
+      taken = hit_valid & hit_ready;
+      @(posedge clk);
+      #1;
+      hit_valid = hit_valid & ~taken;
+      if ($test$plusargs("trace") && cycle >= trace_from && cycle < trace_from + 120)
+        $display("c%0d bus %0d valid %b ready %b allow %b outv %b wait %b empty %b lock %b pass %0d npass %0d cnt %0d adv %0d jump %b tot %0d tgt %0d reach %0d last %0d hat %0d %0d",
+                 cycle, bus, hit_valid, hit_ready, take_allow, out_valid, out_waiting, u_crossing_input.log_empty,
+                 u_crossing_input.lockstep, u_crossing_input.pass_crossing, u_crossing_input.n_pass,
+                 u_crossing_input.seg_count, u_crossing_input.seg_advance[0], u_crossing_input.seg_jump[0], u_crossing_input.seg_total[0], u_crossing_input.seg_target[0], u_crossing_input.seg_reach[0], u_crossing_input.seg_last[0], u_crossing_input.head_at[0], u_crossing_input.head_at[1]);
+      // the ports' view, aligned to the pin register stage
+      port_cycle();
+      if (cycle > 2) begin
+        if (ports.known && u_crossing_input.n_pass != 12'(ports.bus)) begin
+          int step;
+          step = sub_mod(u_crossing_input.n_pass, ports.bus);
+          if (step > 64 && step < CROSSINGS - 64) begin
+            restarts_passed++;
+            if (cycle - last_pass_restart < 12)
+              fail($sformatf("restarts passed on %0d cycles apart", cycle - last_pass_restart));
+            last_pass_restart = cycle;
+          end
+        end
+        apply(ports, u_crossing_input.n_pass);
+      end
+    end
+
+    // drain: steady bus, full room, no hits
+    hit_valid = 2'b00;
+    slice_room = 8'hff;
+    for (int i = 0; i < 400; i++) begin
+      since_change++;
+      if (since_change >= 3) begin
+        bus = (bus + 1) % CROSSINGS;
+        since_change = 0;
+      end
+      crossing_number = 12'(bus);
+      apply(pins, bus);
+      @(posedge clk);
+      #1;
+      port_cycle();
+      apply(ports, u_crossing_input.n_pass);
+    end
+    if (ports.closed != pins.closed || ports.windows != pins.windows)
+      fail($sformatf("after draining: last closed %0d and %0d windows at the ports, %0d and %0d at the pins",
+                     ports.closed, ports.windows, pins.closed, pins.windows));
+    $display("crossing order: %0d hits presented, %0d taken and checked, %0d restarts at the pins, %0d passed on, %0d windows",
+             next_id, checked, pins.restarts, restarts_passed, pins.windows);
+    if (checked < 1000) fail("too few hits checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
