@@ -1098,12 +1098,12 @@ link, 1,800 in the AXI slave and the bridge, and 640 in the two hit inputs.
 
 The floorplan is sized from the synthesized count with scan flops, never
 from a limit. At 54% utilization the frozen RTL gives a slice of
-1,618.56 x 1,546.02 um, 2,502,327 um2 (`Slice outline`_), and with the
-channels and margins release 1.1's die of 3,598.56 um square,
-12,949,635 um2. These two areas are the goals of the specification's limits
-for the slice and the top. Release 1.2 sizes each margin for what it holds
-(`Die`_), and the routed levels meet the goals with 2,502,326 um2
-(``signoff_bxid_slice_9``) and 12,173,958 um2 (``signoff_bxid_10``).
+1,618.56 x 1,546.02 um, 2,502,327 um2 (`Slice outline`_). The
+specification's limits take this area as the slice's goal and
+12,949,635 um2 (a die of 3,598.56 um square) as the top's. Each margin is
+sized for what it holds (`Die`_), and the routed levels meet the goals with
+2,502,326 um2 (``signoff_bxid_slice_9``) and 12,173,958 um2
+(``signoff_bxid_10``).
 
 Floorplan
 ---------
@@ -1114,8 +1114,8 @@ Slice outline
 .. figure:: images/bxid_slice_routed.png
    :width: 450
 
-   The routed slice of ``slice_route_10`` (release 1.5), with the SRAM
-   stack in the outer corner.
+   The routed slice of ``slice_route_10``, with the SRAM stack in the
+   outer corner.
 
 The slice's core is sized for its standard cells at 54% utilization, with each
 flop counted as its scan flop, plus the SRAM stack with its halos. In run
@@ -1136,8 +1136,8 @@ rounded up to whole sites and rows. The slice is 1.05 times wider than tall,
 which keeps the die square once the top's margins are added. Utilization is
 the standard-cell area over the core minus the stack with its halos. The
 floorplan check accepts 0.50 to 0.60 after repair, and ``slice_place_1``
-read 0.537. The plan's 1,050 um rested on 18,000 cells. After the last RTL
-change the same rules gave 1,618.56 x 1,546.02 um (1,076,230 um2 with scan
+read 0.537. The plan's 1,050 um rested on 18,000 cells. For the frozen RTL
+the same rules give 1,618.56 x 1,546.02 um (1,076,230 um2 with scan
 flops), and that outline is frozen.
 
 SRAM stack
@@ -1204,11 +1204,11 @@ With the frozen slice outline of 1,618.56 x 1,546.02 um the array is
 3,297.12 um wide and 3,148.74 um tall. Each margin is sized for what it
 holds. The north, south and west margins hold their units at 50%
 utilization over the share of the edge that the units use, with each flop
-counted as its scan flop and the area multiplied by what routing added to
-that margin in release 1.1 (repair, hold and lane buffers). The east margin
-holds no unit, only the east lane, so its depth comes from the lane's
-tracks. South and north round up to whole rows, west and east to whole
-sites.
+counted as its scan flop and the area multiplied by the growth that
+routing gave that margin on an earlier, wider layout of the top (repair,
+hold and lane buffers). The east margin holds no unit, only the east lane,
+so its depth comes from the lane's tracks. South and north round up to
+whole rows, west and east to whole sites.
 
 .. list-table::
    :header-rows: 1
@@ -1263,10 +1263,7 @@ The die is square and its side is set by the longer direction, here the
 width: ``40.32 + 46.56 + 3,297.12 + 64.80 + 40.32 = 3,489.12`` um. The
 height then has room for 68 rows of margin, two more than south and north
 need, and the shallower south margin takes both, so the two are equal. The
-die is 3,489.12 um square, 12.17 mm2, against 3,598.56 um (12.95 mm2) in
-release 1.1, where the north margin was sized for 40% of its edge (249.48
-um) and the west and east margins were widened to square the die. The
-array's centre, where the clock root stands, is 9.1 um west of the die's
+die is 3,489.12 um square, 12.17 mm2. The array's centre, where the clock root stands, is 9.1 um west of the die's
 centre and level with it to 0.1 um.
 
 The slices stand as mirrored copies: 0 south-west in R0, 1 south-east in MY,
@@ -1314,12 +1311,7 @@ along the channel are for buses:
 
 The top's global-route adjustments (Metal2 0.2, Metal4 0.1, TopMetal1 0.05)
 leave ``125 x 0.8 + 125 x 0.9 + 18 x 0.95``, about 230 vertical tracks in
-the vertical channel, less what the via stacks of its strap pair take. The
-top's first
-global route counted, at cuts a quarter of the die from each end, 105 nets
-across the south half of the vertical channel and 117 across the north half,
-close to the plan's 110. The horizontal channel's cuts read 155 and 137 nets,
-at most 52% of any layer.
+the vertical channel, less what the via stacks of its strap pair take.
 
 The two mouths of the vertical channel did not fit at first. There the hit,
 segment and configuration nets from the margins met the channel's own
@@ -1330,15 +1322,16 @@ along the south edge under the south-east slice, the nets between the south
 margin and the channel or the north margin run round by the east margin on
 placed repeaters, and the channel carries one narrow strap pair.
 
-Release 1.1 also took the configuration buses of slices 1 and 2 round by
-the north and east margins. With the narrower margins of release 1.2 their
-climb took a third of the west margin's vertical tracks, so the AXI slave
-and the bridge may now use the horizontal channel's west arm, and those
-buses run straight along the channel from the bridge. Legs of the east
-lane into the vertical channel are drawn out over 1.75 times their height
-above the slice's outer edge, so that they spread over TopMetal2 across the
-slice instead of detouring through the south mouth, and a repeater at the
-channel's east side joins each to its cells. Signals route from Metal2 up.
+The configuration buses of all four slices run straight along the
+horizontal channel from the bridge, and the AXI slave and the bridge may use
+the channel's west arm. Taken round by the north and east margins, the buses
+of slices 1 and 2 would climb through a third of the west margin's vertical
+tracks.
+
+Legs of the east lane into the vertical channel are drawn out over 1.75
+times their height above the slice's outer edge, so that they spread over
+TopMetal2 across the slice instead of detouring through the south mouth,
+and a repeater at the channel's east side joins each to its cells. Signals route from Metal2 up.
 Each strap pair drops a via stack to every rail it crosses, which takes
 about a third of the Metal3 and Metal5 tracks under a strap, so the
 horizontal channel's rails are fed at every fourth strap pair only, and in
