@@ -1396,8 +1396,7 @@ branch buffer closer than the rule allows (``top_route_21``).
 The root buffer stands at the centre of the slice array, where the two
 channels cross, at (1,735.4, 1,744.5) um. That is 9.1 um from the die's
 centre, since the east margin is 18 um deeper than the west one for the
-east lane (release 1.1: 67 um, with the north margin far deeper than the
-south). The AXI clock's divider flop, its clock buffer and the test clock
+east lane. The AXI clock's divider flop, its clock buffer and the test clock
 select stand within 8 um of the die's centre, and their clock pins hang
 on the root's output. From the select, a trunk-size buffer drives a branch
 on TopMetal2 with the trunk's rule back west along the horizontal channel,
@@ -1448,14 +1447,11 @@ these cells, so they are marked dont_touch: levelled at slow and unmarked,
 two of three were taken out by timing repair, and the AXI registers came
 0.3 ns early at fast (``top_route_13``).
 
-The plan split the insertion delay as 0.5 ns from the pin to the root,
+The plan splits the insertion delay as 0.5 ns from the pin to the root,
 0.6 ns from the root to a tap and 1.5 ns from a slice's clock pin to its
-registers. The first pass's slice read 1.610 ns for the last share, with ten
-levels and no delay cell (``slice_route_4``), and the split was revised to
-1.6 ns for that pass. The rebuilt slice meets the plan's 1.5 ns with
-1.483 ns (``slice_route_6``), so the split below is the plan's again. The
-flat run of both levels (one corner a session) shows every clock target met, with the AXI registers counted in
-the skew and the insertion delay (``clock_report_10`` on ``top_route_46``):
+registers. The flat run of both levels (one corner a session) shows every
+clock target met, with the AXI registers counted in the skew and the
+insertion delay (``clock_report_10`` on ``top_route_46``):
 
 .. list-table::
    :header-rows: 1
@@ -1508,25 +1504,15 @@ top's registers land 0.041 ns before the slices' registers on average at
 slow (2.040 ns against 2.081 ns), and the AXI registers 0.035 ns after the
 mean of all registers, with 0.046 ns of spread among them; the skew is set
 by the top's earliest register (1.930 ns) against the slices' latest
-(2.174 ns). In release 1.2 the AXI registers stood 0.146 ns after the mean
-and set the skew of 0.306 ns (``clock_report_9``), and in release 1.1 the
-top's registers stood 0.22 ns after the slices' on average
-(``clock_report_8``). The figures of this section come from
-``clock_report_10`` on ``top_route_46``, and the flat timing of both levels
-includes them (``flat_timing_10``).
-In release 1.4 as built the slice's tree, built on the slow corner's
-estimates, reads 1.588 ns from its pin at slow, 0.088 ns over the split's
-1.5 ns, with no delay cell at the pin (``signoff_bxid_slice_12``); the
-top's subtrees are levelled to the slice's views, and the flat run reads
-taps within 6.3 ps, skew 0.316 ns and insertion 2.338 ns at slow, 0.146 ns
-and 0.997 ns at fast, with the AXI registers 0.091 ns after the mean at
-slow (``clock_report_13``). In release 1.5 the spare flops join the sinks
-(184 in each slice, 70 at the top, 8 of them on ``axi_clk``). The slice's
-tree reads 1.606 ns from its pin at slow, 0.106 ns over the split
-(``signoff_bxid_slice_14``), and the flat run reads taps within 3.0 ps,
-skew 0.229 ns and insertion 2.236 ns at slow, 0.142 ns and 0.981 ns at
-fast, with the AXI registers 0.077 ns before the mean at slow
-(``clock_report_15``).
+(2.174 ns). The flat timing of both levels includes these figures
+(``flat_timing_10``).
+
+The spare flops are sinks too, 184 in each slice. With them the slice's
+tree reads 1.662 ns from its pin at slow, 0.162 ns over the split, and the
+top's subtrees are levelled to the slice's timing views. The flat run of
+the signed-off layout reads taps within 0.6 ps, skew 0.211 ns and
+insertion 2.347 ns at slow, 0.115 ns and 1.016 ns at fast, with the AXI
+registers 0.046 ns after the mean at slow (``clock_report_17``).
 
 Power grid
 ~~~~~~~~~~
