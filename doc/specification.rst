@@ -1313,11 +1313,12 @@ The top's global-route adjustments (Metal2 0.2, Metal4 0.1, TopMetal1 0.05)
 leave ``125 x 0.8 + 125 x 0.9 + 18 x 0.95``, about 230 vertical tracks in
 the vertical channel, less what the via stacks of its strap pair take.
 
-The two mouths of the vertical channel did not fit at first. There the hit,
-segment and configuration nets from the margins met the channel's own
-traffic, about 270 nets against the tracks, and the trial global route
-overflowed by 7,132 tracks, worst at the south mouth with 460% of what
-detailed routing can fill (``top_route_trial``). The hit pins therefore stand
+At the two mouths of the vertical channel the hit, segment and
+configuration nets from the margins meet the channel's own traffic, about
+270 nets against the tracks. With all of them through the mouths, the
+trial global route overflowed by 7,132 tracks, worst at the south mouth with
+460% of what detailed routing can fill (``top_route_trial``). The hit pins
+therefore stand
 along the south edge under the south-east slice, the nets between the south
 margin and the channel or the north margin run round by the east margin on
 placed repeaters, and the channel carries one narrow strap pair.
@@ -1559,7 +1560,8 @@ Island mix
 ~~~~~~~~~~
 
 The mix follows what the netlists use most (cell counts of the slice's and
-the top's routed netlists of release 1.4) and what a small fix needs: an
+the top's routed netlists in ``make_signoff_13``) and what a small fix
+needs: an
 added register, gates for an enable or a compare bit, a buffer for a long
 wire and a delay cell for hold.
 
@@ -1828,15 +1830,13 @@ Verilator and runs it once for each argument. Run records are in runs/.
    * - throughput at one refit per candidate
      - ``throughput``: each slice in turn under a backlog of one-, two- and
        three-pass candidates; worst slice 8.00 cycles per finished candidate
-       at 1.00 refits per candidate on releases 1.7 and 1.8 (8.08 at 0.97 on
-       release 1.6), against 8, judged by sign-off's goal
+       at 1.00 refits per candidate, against 8, judged by sign-off's goal
      - ``signoff_bxid_slice_17``
      - covered
    * - latency
      - ``latency``: a two-refit track in every slice, no contention; worst
-       slice 89 cycles on release 1.5 and 82 on releases 1.7 and 1.8,
-       against 88
-     - ``bench_9``, ``signoff_bxid_slice_17``
+       slice 82 cycles, against 88
+     - ``signoff_bxid_slice_17``
      - met
    * - scan shift through every chain
      - ``make scan-shift-final``: all 18 chains of the routed netlists,
@@ -1913,8 +1913,8 @@ Verilator and runs it once for each argument. Run records are in runs/.
 Sign-off corners and parasitics
 -------------------------------
 
-From release 1.4 the sign-off configuration of each level names its three
-corners, and every corner times the kit's standard-cell library in
+The sign-off configuration of each level names its three corners, and
+every corner times the kit's standard-cell library in
 ``libs.ref``, the library that synthesis, layout, repair, flat timing and
 the slice's timing views read. Without the entries the sign-off command
 timed with the flow platform's copy of the library, an older revision
@@ -1954,8 +1954,8 @@ extraction on each level's routed DEF in openroad, the tool that the
 sign-off command extracts with, and writes one SPEF per corner. On the
 same DEF its files equal the sign-off command's but for the date. The
 layout tool's own extraction read 5% more capacitance on the slice (per
-net from 2% less to 22% more) whatever its options, so it no longer times
-a routed layout. The ECO stage of each level repairs on the detailed
+net from 2% less to 22% more) whatever its options, so it does not time a
+routed layout. The ECO stage of each level repairs on the detailed
 route's SPEF of the slow and the fast corner, and the slice's timing
 views, flat timing, the IR share, the path comparisons and the hand-off
 read the finished layout's SPEF of their own corner.
@@ -1969,8 +1969,7 @@ hold a few picoseconds tighter, on the safe side. The top's placement
 stages keep the values of the upper layers on which its long nets run.
 Per-corner values given as numbers end the layout tool's own model of the
 layers and read the top's routes more hopeful, not less (run record
-Measurements, section Release 1.4: port budgets and estimates at sign-off's
-corners).
+Measurements, ``estimate_corners_2`` to ``estimate_corners_4``).
 
 Each level's port budgets count from the mean clock arrival at its
 registers. With one corner loaded, as in sign-off and in the project's
