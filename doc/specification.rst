@@ -2006,39 +2006,13 @@ grid. Releases 1.6 (94c093c, not signed off) and 1.7 (29f719a) brought the
 earlier of these rules, and the design review's rows F1 to F9 give the
 defect behind each. Release 1.5 is described below as it was signed off.
 
-Release 1.5, at commit fc4dde3, was signed off with spare
-islands and decaps at both levels (section Spare cells and decoupling) and
-the kit's standard-cell library at every corner (section Sign-off corners
-and parasitics). Run ``make_signoff_15`` ran the recorded sign-off (``make
-signoff SIGNOFF_FLAGS=--record``) from a clean clone of that commit. It
-rebuilt both layouts from the committed files, with the same DEF as
-``slice_route_10`` and ``top_route_72`` in the working copy, and gave
-SIGNOFF PASS for the slice (``signoff_bxid_slice_14``) and for the top
-(``signoff_bxid_15``). The project's own checks passed in the same run:
-``scan_shift_11``, ``spare_report_3``, ``flat_timing_16``,
-``clock_report_15``, ``layout_figures_14``, ``ir_share_12``,
-``rule_spacing_17``, ``scan_crossings_6``, the agreement of the flow's
-timing with sign-off's (``path_agreement_10``) and the proofs ``eq_12``;
-``make handoff`` passed all 16 checks (``handoff_12``). Release 1.5 keeps
-the RTL, the slice's outline and pins, and the top's floorplan, tree plan
-and grid of release 1.2. Its first recorded run (``make_signoff_14``, at
-2bb4dba) failed only the clock rule spacing check, by 1 nm on the top's
-trunk (``rule_spacing_16``). Release 1.4 (commit 6fb7a49,
-``make_signoff_13``) had no spares or decaps. Its first candidate (commit
-50821f2, ``make_signoff_10``) met every target but the agreement of one
-named path. Release 1.3 (commit 62df8af, ``make_signoff_8``) was signed off
-with the flow platform's copy of the cell library. Release 1.2 (0438594)
-shrank the die from 3,598.56 um to 3,489.12 um square, release 1.1
-(3be47a6) divided the AXI clock at the root, and release 1.0 (commit
-e54d98c, ``make_signoff_2``) had the divider at the west entry.
-
 The RTL is frozen. A later change needs a reason from a report, a review or
-a failing test, and the run that shows it. The last changes before the
-freeze were a zero-based segment store in the segment queue, because the
-sign-off RTL comparison paired its bits wrongly under the old ``[63:12]``
-range, and port buffers on every slice port, which the sign-off electrical
-check asks for. Releases 1.6 to 1.8 change the RTL to mend the defects of
-design review rows F1 to F9. Two changes followed the freeze before them:
+a failing test, and the run that shows it. The segment queue stores its
+segments zero-based, because the sign-off RTL comparison pairs the bits of
+a ``[63:12]`` range wrongly, and every slice port has a port buffer, which
+the sign-off electrical check asks for. The changes that mend the defects
+of design review rows F1 to F9 are given in those rows, and two other
+changes followed the freeze:
 
 .. list-table::
    :header-rows: 1
@@ -2063,12 +2037,12 @@ design review rows F1 to F9. Two changes followed the freeze before them:
 
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
-flops, beside a stack of 438,842 um2 with its halos). Release 1.8's
+flops, beside a stack of 438,842 um2 with its halos). The current RTL's
 70,094 cells and the 46 spare islands fill it to 70.01% after routing
-(``layout_figures_16``; 58.98% in release 1.5, ``layout_figures_14``). The die
-is 3,489.12 um square: core margins of 46.56 um (west), 64.80 um (east) and
-128.52 um (south and north) around two slices and a 60.00 um channel
-across, and two slices and a 56.70 um channel up (section Die). The east
+(``layout_figures_16``). The die is 3,489.12 um square: core margins of
+46.56 um (west), 64.80 um (east) and 128.52 um (south and north) around two
+slices and a 60.00 um channel across, and two slices and a 56.70 um channel
+up (section Die). The east
 margin carries the lane of repeaters between the south margin and the
 north, and the north margin the merger and the output stage along the
 whole edge.
