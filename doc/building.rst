@@ -14,8 +14,9 @@ from a random start state (``make reset-start``), the slice's other-drop
 count under a flood of dropped overlap words (``make drop-count``) and the
 scan shift through the placed slice's chains. It closes with a line
 ``N passed, N failed``. A check that fails while signoff/pending lists it as
-``ci:NAME`` is printed as open and counted in neither number. At present no
-check is listed so.
+``ci:NAME`` is printed as open and counted in neither number. At present
+``check-floorplan`` is listed so, because the placed slice's utilization of
+0.656 lies above the check's band of 0.50 to 0.60 (``ci21``).
 
 The full sign-off is ``make signoff``.
 
@@ -34,10 +35,10 @@ path of each group (``flat-timing``, build/reports/worst_paths.rpt), the
 clock figures in func and capture with the AXI registers and the divider's
 place (``clock-report``), slice utilization, channel widths and the
 utilization of the top's margins and channels (``layout-figures``), the
-drop of both levels added together (``ir-share``)
-the spacing of the clock rule nets against their rule
-(``rule-spacing``), which the sign-off routing check leaves out, the hold
-at fast in shift mode of every link where the top's scan chains pass
+drop of both levels added together (``ir-share``), the spacing of the clock
+rule nets against their rule (``rule-spacing``), which the sign-off routing
+check leaves out, the hold at fast in shift mode of every link where the
+top's scan chains pass
 between clock subtrees (``scan-crossings``), the spare-cell islands of
 each level with their share of the cell area and the registers' distance
 to them (``spare-report``), and the agreement of the
@@ -48,24 +49,16 @@ and hold path at slow and fast and the top's reset paths
 The proof of the placed top against its RTL (``equivalence-top``) and those
 of each routed level against its placed netlist (``equivalence-slice-route``,
 ``equivalence-top-route``) run here too, since CI builds neither the top nor
-the routed slice. Every step runs, and the list of
-failed steps closes the output. In run ``make_signoff_17`` (release 1.7)
-every step passed, with ``SIGNOFF PASS`` at both levels, in 2 h 56 min; in
-``make_signoff_15`` (release 1.5) every step passed, with ``SIGNOFF PASS``
-at both levels; in
-``make_signoff_14`` (release 1.5's first recorded run) every step passed but
-``rule-spacing``, which failed by 1 nm on the top's clock trunk; in
-``make_signoff_13`` (release 1.4) every step passed; in
-``make_signoff_10`` (release 1.4's first candidate) every step passed but
-``path-agreement``, which failed on one of its ten paths.
+the routed slice. Every step runs, and the list of failed steps closes the
+output. In run ``make_signoff_18`` every step passed, with ``SIGNOFF PASS``
+at both levels, in 1 h 46 min.
 
 At the top, ``layout-figures`` also reports each margin and each channel:
 its depth, its core area, the area left for cells and how much of that
 the top's cells fill. The parts are derived from the slices' boxes and the
 core area in the database, and the target fails when a part is too full or
 when the geometry cannot be derived (run record Measurements across the
-levels). In release 1.1 the margins are 12% to 24% full
-(``layout_figures_6``).
+levels).
 
 ``spare-report`` finds the islands in each level's finished database by
 the names of their cells (``spare_<island>_<n>``, such as ``spare_r3c4_12``
@@ -121,8 +114,7 @@ another island, and only the map check failed (``spare_report_fail_1``):
 
 ``SPARE_SLICE_LAYOUT`` and ``SPARE_TOP_LAYOUT`` name another database, such
 as the placed one or a damaged copy, and ``SPARE_SLICE_FLOW_MAP`` and
-``SPARE_TOP_FLOW_MAP`` the map written with it. The top has no spares yet,
-so the target fails there until it gets its islands.
+``SPARE_TOP_FLOW_MAP`` the map written with it.
 
 The equivalence proofs of the layout's netlists leave out the spares that
 nothing uses, because the RTL has none: a gate with open outputs and every
@@ -157,16 +149,14 @@ SIGNOFF_FLAGS=--record`` writes.
 
 ``make envelope`` runs the testbench once for each setting of ``MEANTIMER``
 and prints the closest track spacing in one slice without a dropped hit or a
-lost segment (run record Testbench runs). Since release 1.0,
-``make signoff`` runs it as its last step, and CI does not run it. Run on
-its own after that change, it repeated the figures of ``envelope_1`` and
-``envelope_2`` (17 and 30 crossings).
+lost segment (run record Testbench runs). ``make signoff`` runs it as its
+last step, and CI does not run it.
 
 ``make antenna-strict`` runs the kit's antenna deck and a stricter copy of
 it on the top's merged GDS. The copy is derived from the kit's deck at run
 time and counts a diffusion only from the layer at which it joins a gate's
 net, so it sees nets across a slice's edge that the kit's deck and the
-layout tool pass. It no longer knows which nets have a diode, so it cannot
+layout tool pass. It does not know which nets have a diode, so it cannot
 apply the kit's cap on the metal of a whole net with a diode, and the kit's
 deck runs beside it for that. ``ANTENNA_GDS``, ``ANTENNA_TOP_CELL`` and
 ``ANTENNA_REPORTS`` name another layout, its top cell and the report folder
