@@ -2129,8 +2129,8 @@ module bxid_tb;
   int key_delay [4] = '{3, 1, 3, 2};
 
   // steps of up to 64 while hits wait
-  int small_jump [4] = '{64, 63, 62, 61};
-  int small_lead [4] = '{54, 52, 58, 56};
+  int small_jump [6] = '{64, 63, 62, 61, -30, -64};
+  int small_lead [6] = '{54, 52, 58, 56, 55, 53};
 
   task automatic held_at_pins();
     int load_slice;
@@ -2385,6 +2385,7 @@ module bxid_tb;
     int errors;
     int end_bus;
     int held;
+    int tail;
     bit waited;
     string what;
     what = $sformatf("small step round, step of %0d", jump);
@@ -2392,7 +2393,10 @@ module bxid_tb;
     first = seg_words.size();
     start_bus = current_bus;
     window = (start_bus + SMALL_STEP_AFTER - 16) % ORBIT;
-    end_bus = (start_bus + SMALL_STEP_AFTER + jump + SMALL_STEP_TAIL) % ORBIT;
+
+    // A step back closes nothing, and the tail first climbs back over it.
+    tail = jump < 0 ? SMALL_STEP_TAIL - jump : SMALL_STEP_TAIL;
+    end_bus = (start_bus + SMALL_STEP_AFTER + jump + tail + ORBIT) % ORBIT;
     for (int slice = 0; slice < 4; slice++) begin
       slice_write(slice, WINDOWS, 32'h0);
       slice_write(slice, LATE_HITS, 32'h0);
@@ -2440,7 +2444,7 @@ module bxid_tb;
     if (!waited)
       fail($sformatf("%s: no hit waited at the pins in the cycle of the step", what));
     expect_track_segment(first, window, track_slice, what);
-    expect_equal_windows(what, SMALL_STEP_AFTER + jump + SMALL_STEP_TAIL);
+    expect_equal_windows(what, SMALL_STEP_AFTER + jump + tail);
     for (int slice = 0; slice < 4; slice++)
       slice_expect(slice, LATE_HITS, 32'd0);
     $display("%s: %0d hits for slice %0d on stream %0d from %0d cycles before the step, held %0d cycles, track in slice %0d window %0d, %s",
