@@ -8,7 +8,7 @@
 // last closed window as it passes the late check. Markers that meet a full
 // buffer wait at the write port and go first once it has room.
 module hit_ingest #(
-  parameter int DEPTH = 18,
+  parameter int DEPTH = 19,
   parameter int ROOM = 8
 ) (
   input  logic        clk,
@@ -308,9 +308,9 @@ module hit_ingest #(
         end
         count <= count_next;
         restarts_on_way <= restarts_next;
-        // Eight words can reach the queue after the last count that a high
+        // Nine words can reach the queue after the last count that a high
         // flag saw, and a restart token and the token after it take an entry
-        // each, so DEPTH must exceed ROOM by ten.
+        // each, so DEPTH must exceed ROOM by eleven.
         room[p] <= count_next <= (POINTER_BITS+1)'(ROOM) && restarts_next == '0;
       end
     end

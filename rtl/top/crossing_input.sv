@@ -56,198 +56,272 @@ module crossing_input (
     return step > MAX_STEP && step < CROSSINGS - MAX_STEP;
   endfunction
 
-  // pin register and the value before it
+  function automatic logic [1:0] next_segment(input logic [1:0] index);
+    return index == 2'd2 ? 2'd0 : index + 2'd1;
+  endfunction
+
+  // Pin register and two stages behind it. The log works on the second, one
+  // cycle after the pin register, so that the waiting flags of the same cycle
+  // have come over from the hit pins in a register of their own.
   logic [11:0] pin_crossing;
-  logic [11:0] pin_before;
+  logic [11:0] slot_crossing;
+  logic [11:0] slot_before;
+  logic [1:0]  slot_waiting;
+  logic        rooms_now;
+  logic        rooms_last;
+  logic        rooms_slot;
+
+  assign rooms_now = &slice_room;
 
   always_ff @(posedge clk) begin
     pin_crossing <= crossing_number;
-    pin_before <= pin_crossing;
+    slot_crossing <= pin_crossing;
+    slot_before <= slot_crossing;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_waiting <= 2'b00;
+      rooms_last <= 1'b1;
+      rooms_slot <= 1'b1;
+    end else begin
+      slot_waiting <= hit_waiting;
+      rooms_last <= rooms_now;
+      rooms_slot <= rooms_last;
+    end
   end
 
   logic [1:0] started;
-  logic       rooms_high;
-  logic       rooms_next;
   logic [3:0] gap;
   logic       gate;
-  logic       gate_next;
   logic       change;
   logic       jump_in;
 
-  assign rooms_next = &slice_room;
-  assign gate = !rooms_high || gap != 4'd0;
-  assign change = pin_crossing != pin_before;
-  assign jump_in = change && step_restarts(pin_before, pin_crossing);
+  assign gate = !rooms_slot || gap != 4'd0;
+  assign change = slot_crossing != slot_before;
+  assign jump_in = change && step_restarts(slot_before, slot_crossing);
 
-  // log segments
+  // log segments, kept in a ring
   // A segment holds the changes between two places where hits wait. Before
   // its first restart it counts the crossings that the old sequence advances
   // (advance). After one it counts every window that the restarts leave
-  // behind plus the new sequence's advance (total), and keeps the value to
-  // jump to (target), chosen so that this count ends on the last restart's
-  // own windows. reach is the furthest value, last the latest.
+  // behind plus the new sequence's advance (total), and keeps that count
+  // modulo the orbit (offset), so that the jump goes to reach - offset and
+  // the count ends on the last restart's own windows. reach is the furthest
+  // value, last the latest.
   logic [COUNT_BITS-1:0] seg_advance [SEGMENTS];
   logic                  seg_jump    [SEGMENTS];
   logic [COUNT_BITS-1:0] seg_total   [SEGMENTS];
-  logic [11:0]           seg_target  [SEGMENTS];
+  logic [11:0]           seg_offset  [SEGMENTS];
   logic [11:0]           seg_reach   [SEGMENTS];
   logic [11:0]           seg_last    [SEGMENTS];
+  logic [1:0]            front;
   logic [1:0]            seg_count;
   logic [11:0]           pass_crossing;
 
   // waiting hits, each at the end of a segment
   logic [1:0] head_on;
-  logic [1:0] head_at [2];
+  logic [1:0] head_segment [2];
 
-  logic log_empty;
-  logic front_done;
+  // front and tail segments
+  logic [1:0]            tail;
+  logic [COUNT_BITS-1:0] front_advance;
+  logic                  front_jump;
+  logic [COUNT_BITS-1:0] front_total;
+  logic [11:0]           front_offset;
+  logic [11:0]           front_reach;
+  logic [11:0]           front_last;
+  logic [11:0]           tail_reach;
+  logic [11:0]           tail_last;
+  logic                  front_done;
+  logic                  log_empty;
 
-  assign front_done = seg_advance[0] == '0 && !seg_jump[0] && pass_crossing == seg_last[0];
+  assign tail = seg_count == 2'd1 ? front : seg_count == 2'd2 ? next_segment(front) : next_segment(next_segment(front));
+
+  always_comb begin
+    front_advance = seg_advance[0];
+    front_jump = seg_jump[0];
+    front_total = seg_total[0];
+    front_offset = seg_offset[0];
+    front_reach = seg_reach[0];
+    front_last = seg_last[0];
+    tail_reach = seg_reach[0];
+    tail_last = seg_last[0];
+    for (int k = 1; k < SEGMENTS; k++) begin
+      if (front == 2'(k)) begin
+        front_advance = seg_advance[k];
+        front_jump = seg_jump[k];
+        front_total = seg_total[k];
+        front_offset = seg_offset[k];
+        front_reach = seg_reach[k];
+        front_last = seg_last[k];
+      end
+      if (tail == 2'(k)) begin
+        tail_reach = seg_reach[k];
+        tail_last = seg_last[k];
+      end
+    end
+  end
+
+  assign front_done = front_advance == '0 && !front_jump && pass_crossing == front_last;
   assign log_empty = seg_count == 2'd1 && front_done;
 
-  // this cycle's slot: heads, then the change, then one replay step
+  // this cycle's slot: heads, one replay step, then the change
   logic [1:0] head_new;
-  logic       head_ahead;
+  logic       head_at_front;
+  logic       head_at_tail;
   logic       lockstep;
 
-  assign head_new = hit_waiting & ~head_on;
-  assign lockstep = started[1] ? log_empty && hit_waiting == 2'b00 && !(jump_in && gate) : 1'b1;
+  assign head_new = slot_waiting & ~head_on;
+  assign head_at_front = (slot_waiting[0] && head_on[0] && head_segment[0] == front) ||
+                         (slot_waiting[1] && head_on[1] && head_segment[1] == front);
+  assign head_at_tail = (slot_waiting[0] && (head_new[0] || head_segment[0] == tail)) ||
+                        (slot_waiting[1] && (head_new[1] || head_segment[1] == tail));
+  assign lockstep = started[1] ? log_empty && slot_waiting == 2'b00 && !(jump_in && gate) : 1'b1;
 
-  // the next state, built in steps
+  // replay step on the front segment
+  logic [11:0]           replay_pass;
+  logic [COUNT_BITS-1:0] replay_advance;
+  logic                  replay_jump;
+  logic                  replay_shift;
+  logic                  replay_jumped;
+  logic [11:0]           jump_target;
+  logic [11:0]           step;
+  logic [11:0]           distance;
+
+  assign jump_target = sub_mod(front_reach, front_offset);
+
+  always_comb begin
+    replay_pass = pass_crossing;
+    replay_advance = front_advance;
+    replay_jump = front_jump;
+    replay_shift = 1'b0;
+    replay_jumped = 1'b0;
+    step = '0;
+    distance = '0;
+    if (front_advance != '0) begin
+      step = front_advance > COUNT_BITS'(MAX_STEP) ? MAX_STEP : front_advance[11:0];
+      replay_pass = add_mod(pass_crossing, step);
+      replay_advance = front_advance - COUNT_BITS'(step);
+    end else if (front_jump) begin
+      if (!gate) begin
+        replay_jumped = 1'b1;
+        if (step_restarts(pass_crossing, jump_target)) begin
+          replay_pass = jump_target;
+          replay_jump = 1'b0;
+          replay_advance = front_total;
+        end else begin
+          // too close to the target to be read as a restart: jump half an orbit first
+          replay_pass = add_mod(pass_crossing, HALF_ORBIT);
+        end
+      end
+    end else if (pass_crossing != front_last) begin
+      // back to the latest value, which later small steps can move either way
+      if (is_ahead(front_last, pass_crossing)) begin
+        distance = sub_mod(front_last, pass_crossing);
+        step = distance > MAX_STEP ? MAX_STEP : distance;
+        replay_pass = add_mod(pass_crossing, step);
+      end else begin
+        distance = sub_mod(pass_crossing, front_last);
+        step = distance > MAX_STEP ? MAX_STEP : distance;
+        replay_pass = sub_mod(pass_crossing, step);
+      end
+    end else begin
+      replay_shift = seg_count != 2'd1 && !head_at_front;
+    end
+  end
+
+  // the change, into the tail or into a new segment behind a waiting hit
+  // A new segment starts where the tail ends, at its latest value, and
+  // first climbs back to its furthest one, which closes nothing.
+  logic [1:0]  target;
+  logic [11:0] gain;
+  logic [11:0] climb;
+  logic        ahead;
+
+  assign target = head_at_tail ? next_segment(tail) : tail;
+  assign gain = sub_mod(slot_crossing, tail_reach);
+  assign climb = sub_mod(tail_reach, tail_last);
+  assign ahead = gain != 12'd0 && gain <= 12'd1781;
+
+  // next state
   logic [COUNT_BITS-1:0] n_advance [SEGMENTS];
   logic                  n_jump    [SEGMENTS];
   logic [COUNT_BITS-1:0] n_total   [SEGMENTS];
-  logic [11:0]           n_target  [SEGMENTS];
+  logic [11:0]           n_offset  [SEGMENTS];
   logic [11:0]           n_reach   [SEGMENTS];
   logic [11:0]           n_last    [SEGMENTS];
+  logic [1:0]            n_front;
   logic [1:0]            n_count;
   logic [11:0]           n_pass;
-  logic [1:0]            n_head_on;
-  logic [1:0]            n_head_at [2];
+  logic [1:0]            n_head_segment [2];
   logic                  jump_passed;
 
   always_comb begin
-    logic [11:0] step;
-    logic [11:0] distance;
-    logic        shift;
-    logic [1:0]  tail;
-    logic        head_at_tail;
-    logic [11:0] gain;
-
     for (int k = 0; k < SEGMENTS; k++) begin
       n_advance[k] = seg_advance[k];
       n_jump[k] = seg_jump[k];
       n_total[k] = seg_total[k];
-      n_target[k] = seg_target[k];
+      n_offset[k] = seg_offset[k];
       n_reach[k] = seg_reach[k];
       n_last[k] = seg_last[k];
     end
+    n_front = front;
     n_count = seg_count;
     n_pass = pass_crossing;
-    n_head_on = hit_waiting;
-    n_head_at = head_at;
+    n_head_segment = head_segment;
     jump_passed = 1'b0;
-    shift = 1'b0;
 
     if (lockstep) begin
-      n_pass = pin_crossing;
-      n_reach[0] = pin_crossing;
-      n_last[0] = pin_crossing;
+      n_pass = slot_crossing;
+      n_reach[front] = slot_crossing;
+      n_last[front] = slot_crossing;
       jump_passed = started[1] && jump_in;
     end else begin
-      // one replay step on the front segment
-      if (seg_advance[0] != '0) begin
-        step = seg_advance[0] > COUNT_BITS'(MAX_STEP) ? MAX_STEP : seg_advance[0][11:0];
-        n_pass = add_mod(pass_crossing, step);
-        n_advance[0] = seg_advance[0] - COUNT_BITS'(step);
-      end else if (seg_jump[0]) begin
-        if (!gate) begin
-          jump_passed = 1'b1;
-          if (step_restarts(pass_crossing, seg_target[0])) begin
-            n_pass = seg_target[0];
-            n_jump[0] = 1'b0;
-            n_advance[0] = seg_total[0];
-            n_total[0] = '0;
-          end else begin
-            // too close to the target to be read as a restart: jump half an orbit first
-            n_pass = add_mod(pass_crossing, HALF_ORBIT);
-          end
-        end
-      end else if (pass_crossing != seg_last[0]) begin
-        // back to the latest value, which later small steps can move either way
-        if (is_ahead(seg_last[0], pass_crossing)) begin
-          distance = sub_mod(seg_last[0], pass_crossing);
-          step = distance > MAX_STEP ? MAX_STEP : distance;
-          n_pass = add_mod(pass_crossing, step);
-        end else begin
-          distance = sub_mod(pass_crossing, seg_last[0]);
-          step = distance > MAX_STEP ? MAX_STEP : distance;
-          n_pass = sub_mod(pass_crossing, step);
-        end
-      end else if (seg_count != 2'd1 &&
-                   !(head_on[0] && hit_waiting[0] && head_at[0] == 2'd0) &&
-                   !(head_on[1] && hit_waiting[1] && head_at[1] == 2'd0)) begin
-        shift = 1'b1;
+      n_pass = replay_pass;
+      jump_passed = replay_jumped;
+      n_advance[front] = replay_advance;
+      n_jump[front] = replay_jump;
+      if (front_jump && !replay_jump) begin
+        n_total[front] = '0;
       end
-
-      if (shift) begin
-        for (int k = 0; k < SEGMENTS - 1; k++) begin
-          n_advance[k] = seg_advance[k + 1];
-          n_jump[k] = seg_jump[k + 1];
-          n_total[k] = seg_total[k + 1];
-          n_target[k] = seg_target[k + 1];
-          n_reach[k] = seg_reach[k + 1];
-          n_last[k] = seg_last[k + 1];
-        end
+      if (replay_shift) begin
+        n_front = next_segment(front);
         n_count = seg_count - 2'd1;
-        for (int q = 0; q < 2; q++) begin
-          n_head_at[q] = head_at[q] - 2'(head_at[q] != 2'd0);
-        end
       end
 
-      // new waiting hits stand at the end of the last segment
-      tail = n_count - 2'd1;
       for (int q = 0; q < 2; q++) begin
         if (head_new[q]) begin
-          n_head_at[q] = tail;
+          n_head_segment[q] = tail;
         end
       end
 
-      // the change goes into the last segment, or a new one behind a waiting hit
-      head_ahead = 1'b0;
-      for (int q = 0; q < 2; q++) begin
-        head_at_tail = n_head_on[q] && n_head_at[q] == tail;
-        head_ahead = head_ahead || head_at_tail;
-      end
       if (change) begin
-        if (head_ahead) begin
-          tail = n_count;
+        if (head_at_tail) begin
           n_count = n_count + 2'd1;
-          n_advance[tail] = '0;
-          n_jump[tail] = 1'b0;
-          n_total[tail] = '0;
-          n_reach[tail] = n_last[tail - 2'd1];
-          n_last[tail] = n_last[tail - 2'd1];
+          n_advance[target] = COUNT_BITS'(climb);
+          n_jump[target] = 1'b0;
+          n_total[target] = '0;
+          n_offset[target] = '0;
+          n_reach[target] = tail_reach;
         end
         if (jump_in) begin
-          if (!n_jump[tail]) begin
-            n_jump[tail] = 1'b1;
-            n_total[tail] = '0;
-            n_target[tail] = pin_crossing;
-          end else begin
-            n_target[tail] = add_mod(sub_mod(pin_crossing, n_reach[tail]), n_target[tail]);
+          if (!n_jump[target]) begin
+            n_jump[target] = 1'b1;
+            n_total[target] = '0;
+            n_offset[target] = '0;
           end
-          n_reach[tail] = pin_crossing;
-        end else if (is_ahead(pin_crossing, n_reach[tail])) begin
-          gain = sub_mod(pin_crossing, n_reach[tail]);
-          if (n_jump[tail]) begin
-            n_total[tail] = n_total[tail] + COUNT_BITS'(gain);
+          n_reach[target] = slot_crossing;
+        end else if (ahead) begin
+          if (n_jump[target]) begin
+            n_total[target] = n_total[target] + COUNT_BITS'(gain);
+            n_offset[target] = add_mod(n_offset[target], gain);
           end else begin
-            n_advance[tail] = n_advance[tail] + COUNT_BITS'(gain);
+            n_advance[target] = n_advance[target] + COUNT_BITS'(gain);
           end
-          n_reach[tail] = pin_crossing;
+          n_reach[target] = slot_crossing;
         end
-        n_last[tail] = pin_crossing;
+        n_last[target] = slot_crossing;
       end
     end
   end
@@ -255,33 +329,33 @@ module crossing_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 2'b00;
-      rooms_high <= 1'b1;
       gap <= '0;
+      front <= '0;
       seg_count <= 2'd1;
       head_on <= 2'b00;
       for (int q = 0; q < 2; q++) begin
-        head_at[q] <= 2'd0;
+        head_segment[q] <= '0;
       end
       for (int k = 0; k < SEGMENTS; k++) begin
         seg_advance[k] <= '0;
         seg_jump[k] <= 1'b0;
         seg_total[k] <= '0;
-        seg_target[k] <= '0;
+        seg_offset[k] <= '0;
         seg_reach[k] <= '0;
         seg_last[k] <= '0;
       end
     end else begin
       started <= {started[0], 1'b1};
-      rooms_high <= rooms_next;
       gap <= jump_passed ? RESTART_GAP : gap - 4'(gap != 4'd0);
+      front <= n_front;
       seg_count <= n_count;
-      head_on <= n_head_on;
-      head_at <= n_head_at;
+      head_on <= slot_waiting;
+      head_segment <= n_head_segment;
       for (int k = 0; k < SEGMENTS; k++) begin
         seg_advance[k] <= n_advance[k];
         seg_jump[k] <= n_jump[k];
         seg_total[k] <= n_total[k];
-        seg_target[k] <= n_target[k];
+        seg_offset[k] <= n_offset[k];
         seg_reach[k] <= n_reach[k];
         seg_last[k] <= n_last[k];
       end
@@ -295,25 +369,86 @@ module crossing_input (
   end
 
   // Which pins may take a hit in the next cycle
-  // Decided from the registered log and this cycle's pins: a waiting hit goes
-  // when the value passed on stands at its place, and a new one only while
-  // the log is empty and stays so through the slots still to come.
+  // The log lies far from the hit pins, so it sends its part of the answer
+  // for the pin cycle after next in registers: whether it is empty, the
+  // changes of the two slots it has seen and not yet logged, whether one
+  // can come in the slot after them (the pins change at most once in three
+  // cycles), whether a restart could be held back, and which waiting hit
+  // stands at the front. The pins' side adds the waiting flags of those
+  // slots. A waiting hit may go once the value passed on stands at its
+  // place, and a new one only while the log is empty and stays so.
+  logic       pin_change;
+  logic       slot_change;
+  logic       sent_empty;
+  logic       sent_change_old;
+  logic       sent_change_new;
+  logic       sent_change_next;
+  logic       sent_gate;
+  logic [1:0] sent_front;
+  logic       gate_soon;
+  logic       next_front_done;
+
+  assign next_front_done = n_advance[n_front] == '0 && !n_jump[n_front] && n_pass == n_last[n_front];
+
+  assign pin_change = crossing_number != pin_crossing;
+  assign slot_change = pin_crossing != slot_crossing;
+  assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed ||
+                     (slot_change && step_restarts(slot_crossing, pin_crossing)) ||
+                     (pin_change && step_restarts(pin_crossing, crossing_number));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_empty <= 1'b0;
+      sent_change_old <= 1'b0;
+      sent_change_new <= 1'b0;
+      sent_change_next <= 1'b0;
+      sent_gate <= 1'b1;
+      sent_front <= 2'b00;
+    end else begin
+      sent_empty <= n_count == 2'd1 && next_front_done;
+      sent_change_old <= slot_change;
+      sent_change_new <= pin_change;
+      sent_change_next <= !slot_change && !pin_change;
+      sent_gate <= gate_soon;
+      for (int q = 0; q < 2; q++) begin
+        sent_front[q] <= slot_waiting[q] && n_head_segment[q] == n_front && next_front_done;
+      end
+    end
+  end
+
+  // the pins' side
   logic [1:0] waiting_now;
-  logic       slot_before_kept;
-  logic       slot_now_kept;
+  logic [1:0] waiting_one;
+  logic [1:0] waiting_two;
+  logic [1:0] waiting_three;
+  logic       kept_old;
+  logic       kept_new;
+  logic       kept_next;
   logic       fresh_ok;
   logic [1:0] head_ok;
 
-  assign gate_next = !rooms_next || gap > 4'd1;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_two <= 2'b00;
+      waiting_three <= 2'b00;
+    end else begin
+      waiting_two <= hit_waiting;
+      waiting_three <= waiting_two;
+    end
+  end
+
   assign waiting_now = hit_valid & ~hit_ready;
-  assign slot_before_kept = !(change && (hit_waiting != 2'b00 || (jump_in && gate)));
-  assign slot_now_kept = !(crossing_number != pin_crossing && (waiting_now != 2'b00 || gate_next || jump_passed));
-  assign fresh_ok = log_empty && slot_before_kept && slot_now_kept;
+  assign waiting_one = hit_waiting;
+  assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
+  assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
+  assign kept_next = !(sent_change_next && (waiting_now != 2'b00 || sent_gate || !rooms_now));
+  assign fresh_ok = sent_empty && kept_old && kept_new && kept_next;
 
   for (genvar q = 0; q < 2; q++) begin : g_allow
-    assign head_ok[q] = hit_waiting[q] ?
-                        (head_on[q] ? head_at[q] == 2'd0 && front_done : log_empty) :
-                        log_empty && slot_before_kept;
+    assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
+                        waiting_two[q] && waiting_one[q] ? sent_empty :
+                        waiting_one[q] ? sent_empty && kept_old :
+                        sent_empty && kept_old && kept_new;
     assign take_allow[q] = waiting_now[q] ? head_ok[q] : fresh_ok;
   end
 
