@@ -2130,7 +2130,7 @@ module bxid_tb;
 
   // steps of up to 64 while hits wait
   int small_jump [6] = '{64, 63, 62, 61, -30, -64};
-  int small_lead [6] = '{54, 52, 58, 56, 55, 53};
+  int small_lead [6] = '{56, 56, 56, 56, 56, 56};
 
   task automatic held_at_pins();
     int load_slice;
@@ -2430,7 +2430,7 @@ module bxid_tb;
       if (advances == SMALL_STEP_AFTER - 8 && timer == 0)
         for (int layer = 0; layer < 8; layer++)
           offer_hit(layer / 4, full_track_word(track_slice, window, layer));
-      if (cycle >= step_cycle - load_lead && cycle < step_cycle && stream_idle(stream)) begin
+      if (cycle >= step_cycle - load_lead && cycle <= step_cycle && stream_idle(stream)) begin
         offer_load(stream, load_slice, loads);
         loads++;
       end

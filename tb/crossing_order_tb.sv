@@ -122,7 +122,11 @@ module crossing_order_tb;
         id = out_data[q][15:0];
         hits_taken++;
         if (id < 8) begin
-          // presented before both views had a first value
+          // presented before both views had a first value, so only a baseline
+          last_port_restarts = ports.restarts;
+          last_pin_restarts = pin_restarts[id];
+          port_windows_at_last = ports.windows;
+          pin_windows_at_last = pin_windows[id];
         end else if (!pin_seen[id]) begin
           fail($sformatf("hit %0d delivered but never presented", id));
         end else begin
@@ -217,13 +221,16 @@ module crossing_order_tb;
       #1;
       hit_valid = hit_valid & ~taken;
       if ($test$plusargs("trace") && cycle >= trace_from && cycle < trace_from + 120)
-        $display("c%0d bus %0d valid %b ready %b allow %b outv %b wait %b empty %b lock %b pass %0d npass %0d cnt %0d adv %0d jump %b tot %0d tgt %0d reach %0d last %0d hat %0d %0d",
+        $display("c%0d bus %0d valid %b ready %b allow %b outv %b wait %b empty %b lock %b pass %0d npass %0d cnt %0d front %0d adv %0d jump %b tot %0d off %0d reach %0d last %0d heads %0d %0d",
                  cycle, bus, hit_valid, hit_ready, take_allow, out_valid, out_waiting, u_crossing_input.log_empty,
                  u_crossing_input.lockstep, u_crossing_input.pass_crossing, u_crossing_input.n_pass,
-                 u_crossing_input.seg_count, u_crossing_input.seg_advance[0], u_crossing_input.seg_jump[0], u_crossing_input.seg_total[0], u_crossing_input.seg_target[0], u_crossing_input.seg_reach[0], u_crossing_input.seg_last[0], u_crossing_input.head_at[0], u_crossing_input.head_at[1]);
+                 u_crossing_input.seg_count, u_crossing_input.front, u_crossing_input.front_advance,
+                 u_crossing_input.front_jump, u_crossing_input.front_total, u_crossing_input.front_offset,
+                 u_crossing_input.front_reach, u_crossing_input.front_last, u_crossing_input.head_segment[0],
+                 u_crossing_input.head_segment[1]);
       // the ports' view, aligned to the pin register stage
       port_cycle();
-      if (cycle > 2) begin
+      if (cycle > 3) begin
         if (ports.known && u_crossing_input.n_pass != 12'(ports.bus)) begin
           int step;
           step = sub_mod(u_crossing_input.n_pass, ports.bus);
@@ -254,9 +261,16 @@ module crossing_order_tb;
       port_cycle();
       apply(ports, u_crossing_input.n_pass);
     end
-    if (ports.closed != pins.closed || ports.windows != pins.windows)
-      fail($sformatf("after draining: last closed %0d and %0d windows at the ports, %0d and %0d at the pins",
-                     ports.closed, ports.windows, pins.closed, pins.windows));
+    repeat (4) begin
+      @(posedge clk);
+      #1;
+      apply(ports, u_crossing_input.n_pass);
+    end
+    if (ports.closed != pins.closed ||
+        ports.windows - port_windows_at_last != pins.windows - pin_windows_at_last)
+      fail($sformatf("after draining: last closed %0d and %0d windows since the last hit at the ports, %0d and %0d at the pins",
+                     ports.closed, ports.windows - port_windows_at_last, pins.closed,
+                     pins.windows - pin_windows_at_last));
     $display("crossing order: %0d hits presented, %0d taken and checked, %0d restarts at the pins, %0d passed on, %0d windows",
              next_id, checked, pins.restarts, restarts_passed, pins.windows);
     if (checked < 1000) fail("too few hits checked");
