@@ -43,7 +43,7 @@ sdc = ["constraints/bxid_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/bxid_slice_shift.sdc"]
 
-# The ingest queues have 18 entries behind 5-bit pointers. From a start
+# The ingest queues have 19 entries behind 5-bit pointers. From a start
 # state with a pointer past the last entry, which no reset or operation
 # reaches, the RTL's writes and reads of that entry and synthesis's decode
 # differ, so the RTL comparison fails on the queues' registers and on what
@@ -51,7 +51,7 @@ sdc = ["constraints/bxid_slice_shift.sdc"]
 # (make equivalence-slice-rtl) proves them.
 [[retimed]]
 registers = ["u_front.u_hit_ingest.*"]
-reason = "18-entry ingest queues: out-of-range pointer states, unreachable from reset, differ between the RTL and synthesis's decode; proved by the project's own equivalence proof of the synthesized slice"
+reason = "19-entry ingest queues: out-of-range pointer states, unreachable from reset, differ between the RTL and synthesis's decode; proved by the project's own equivalence proof of the synthesized slice"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
