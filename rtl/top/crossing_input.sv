@@ -180,16 +180,25 @@ module crossing_input (
   assign lockstep = started[1] ? log_empty && slot_waiting == 2'b00 && !(jump_in && gate) : 1'b1;
 
   // replay step on the front segment
+  // A jump takes two cycles: the first works out where it goes into
+  // registers, the second makes it, so that neither cycle holds both the
+  // target's arithmetic and the log's update behind it.
   logic [11:0]           replay_pass;
   logic [COUNT_BITS-1:0] replay_advance;
   logic                  replay_jump;
   logic                  replay_shift;
   logic                  replay_jumped;
+  logic                  replay_ends_jump;
+  logic                  jump_ready;
+  logic                  jump_direct;
+  logic [11:0]           jump_value;
+  logic                  jump_plan;
   logic [11:0]           jump_target;
   logic [11:0]           step;
   logic [11:0]           distance;
 
   assign jump_target = sub_mod(front_reach, front_offset);
+  assign jump_plan = front_advance == '0 && front_jump && !jump_ready;
 
   always_comb begin
     replay_pass = pass_crossing;
@@ -197,6 +206,7 @@ module crossing_input (
     replay_jump = front_jump;
     replay_shift = 1'b0;
     replay_jumped = 1'b0;
+    replay_ends_jump = 1'b0;
     step = '0;
     distance = '0;
     if (front_advance != '0) begin
@@ -204,15 +214,13 @@ module crossing_input (
       replay_pass = add_mod(pass_crossing, step);
       replay_advance = front_advance - COUNT_BITS'(step);
     end else if (front_jump) begin
-      if (!gate) begin
+      if (jump_ready && !gate) begin
         replay_jumped = 1'b1;
-        if (step_restarts(pass_crossing, jump_target)) begin
-          replay_pass = jump_target;
+        replay_pass = jump_value;
+        if (jump_direct) begin
           replay_jump = 1'b0;
           replay_advance = front_total;
-        end else begin
-          // too close to the target to be read as a restart: jump half an orbit first
-          replay_pass = add_mod(pass_crossing, HALF_ORBIT);
+          replay_ends_jump = 1'b1;
         end
       end
     end else if (pass_crossing != front_last) begin
@@ -282,7 +290,7 @@ module crossing_input (
       jump_passed = replay_jumped;
       n_advance[front] = replay_advance;
       n_jump[front] = replay_jump;
-      if (front_jump && !replay_jump) begin
+      if (replay_ends_jump) begin
         n_total[front] = '0;
       end
       if (replay_shift) begin
@@ -323,6 +331,23 @@ module crossing_input (
         end
         n_last[target] = slot_crossing;
       end
+    end
+  end
+
+  // the planned jump, dropped when it is made, when the front moves on and
+  // when a restart joins the front segment, which moves its target
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jump_ready <= 1'b0;
+      jump_direct <= 1'b0;
+      jump_value <= '0;
+    end else if (lockstep || replay_jumped || replay_shift || (change && jump_in && target == front)) begin
+      jump_ready <= 1'b0;
+    end else if (jump_plan) begin
+      // too close to the target to be read as a restart: jump half an orbit first
+      jump_ready <= 1'b1;
+      jump_direct <= step_restarts(pass_crossing, jump_target);
+      jump_value <= step_restarts(pass_crossing, jump_target) ? jump_target : add_mod(pass_crossing, HALF_ORBIT);
     end
   end
 
@@ -386,9 +411,6 @@ module crossing_input (
   logic       sent_gate;
   logic [1:0] sent_front;
   logic       gate_soon;
-  logic       next_front_done;
-
-  assign next_front_done = n_advance[n_front] == '0 && !n_jump[n_front] && n_pass == n_last[n_front];
 
   assign pin_change = crossing_number != pin_crossing;
   assign slot_change = pin_crossing != slot_crossing;
@@ -405,13 +427,13 @@ module crossing_input (
       sent_gate <= 1'b1;
       sent_front <= 2'b00;
     end else begin
-      sent_empty <= n_count == 2'd1 && next_front_done;
+      sent_empty <= log_empty && (lockstep || !change);
       sent_change_old <= slot_change;
       sent_change_new <= pin_change;
       sent_change_next <= !slot_change && !pin_change;
       sent_gate <= gate_soon;
       for (int q = 0; q < 2; q++) begin
-        sent_front[q] <= slot_waiting[q] && n_head_segment[q] == n_front && next_front_done;
+        sent_front[q] <= slot_waiting[q] && (head_on[q] ? head_segment[q] == front && front_done : log_empty);
       end
     end
   end
