@@ -131,8 +131,6 @@ module crossing_input (
   logic [11:0]           front_offset;
   logic [11:0]           front_reach;
   logic [11:0]           front_last;
-  logic [11:0]           tail_reach;
-  logic [11:0]           tail_last;
   logic                  front_done;
   logic                  log_empty;
 
@@ -145,8 +143,6 @@ module crossing_input (
     front_offset = seg_offset[0];
     front_reach = seg_reach[0];
     front_last = seg_last[0];
-    tail_reach = seg_reach[0];
-    tail_last = seg_last[0];
     for (int k = 1; k < SEGMENTS; k++) begin
       if (front == 2'(k)) begin
         front_advance = seg_advance[k];
@@ -155,10 +151,6 @@ module crossing_input (
         front_offset = seg_offset[k];
         front_reach = seg_reach[k];
         front_last = seg_last[k];
-      end
-      if (tail == 2'(k)) begin
-        tail_reach = seg_reach[k];
-        tail_last = seg_last[k];
       end
     end
   end
@@ -190,14 +182,25 @@ module crossing_input (
   logic                  replay_jumped;
   logic                  replay_ends_jump;
   logic                  jump_ready;
+  logic                  settling;
   logic                  jump_direct;
   logic [11:0]           jump_value;
   logic                  jump_plan;
   logic [11:0]           jump_target;
   logic [11:0]           step;
-  logic [11:0]           distance;
 
   assign jump_target = sub_mod(front_reach, front_offset);
+
+  // the steps' values, worked out side by side
+  logic [11:0] pass_ahead;
+  logic [11:0] pass_plus;
+  logic [11:0] pass_back;
+  logic        last_near;
+
+  assign pass_ahead = add_mod(pass_crossing, MAX_STEP);
+  assign pass_plus = add_mod(pass_crossing, {5'd0, front_advance[6:0]});
+  assign pass_back = sub_mod(pass_crossing, MAX_STEP);
+  assign last_near = sub_mod(front_last, pass_crossing) <= MAX_STEP || sub_mod(pass_crossing, front_last) <= MAX_STEP;
   assign jump_plan = front_advance == '0 && front_jump && !jump_ready;
 
   always_comb begin
@@ -208,10 +211,9 @@ module crossing_input (
     replay_jumped = 1'b0;
     replay_ends_jump = 1'b0;
     step = '0;
-    distance = '0;
     if (front_advance != '0) begin
       step = front_advance > COUNT_BITS'(MAX_STEP) ? MAX_STEP : front_advance[11:0];
-      replay_pass = add_mod(pass_crossing, step);
+      replay_pass = front_advance > COUNT_BITS'(MAX_STEP) ? pass_ahead : pass_plus;
       replay_advance = front_advance - COUNT_BITS'(step);
     end else if (front_jump) begin
       if (jump_ready && !gate) begin
@@ -225,32 +227,41 @@ module crossing_input (
       end
     end else if (pass_crossing != front_last) begin
       // back to the latest value, which later small steps can move either way
-      if (is_ahead(front_last, pass_crossing)) begin
-        distance = sub_mod(front_last, pass_crossing);
-        step = distance > MAX_STEP ? MAX_STEP : distance;
-        replay_pass = add_mod(pass_crossing, step);
-      end else begin
-        distance = sub_mod(pass_crossing, front_last);
-        step = distance > MAX_STEP ? MAX_STEP : distance;
-        replay_pass = sub_mod(pass_crossing, step);
-      end
+      replay_pass = last_near ? front_last : pass_back;
     end else begin
       replay_shift = seg_count != 2'd1 && !head_at_front;
     end
   end
 
   // the change, into the tail or into a new segment behind a waiting hit
-  // A new segment starts where the tail ends, at its latest value, and
-  // first climbs back to its furthest one, which closes nothing.
+  // Every change is either followed or logged, so the latest value logged
+  // is the previous slot's and needs no register of its own. The furthest
+  // value of the latest sequence (log_reach) is kept apart from the ring, so
+  // the change's arithmetic starts from registers. A new segment starts at
+  // the latest value and first climbs back to the furthest, which closes
+  // nothing. Each segment works out its own next values in parallel, and
+  // the target is chosen last.
+  logic [11:0] log_reach;
   logic [1:0]  target;
   logic [11:0] gain;
   logic [11:0] climb;
   logic        ahead;
+  logic [13:0] offset_sum [SEGMENTS];
+  logic [11:0] offset_gain [SEGMENTS];
 
   assign target = head_at_tail ? next_segment(tail) : tail;
-  assign gain = sub_mod(slot_crossing, tail_reach);
-  assign climb = sub_mod(tail_reach, tail_last);
+  assign gain = sub_mod(slot_crossing, log_reach);
+  assign climb = sub_mod(log_reach, slot_before);
   assign ahead = gain != 12'd0 && gain <= 12'd1781;
+
+  for (genvar k = 0; k < SEGMENTS; k++) begin : g_offset
+    logic [11:0] base;
+    assign base = head_at_tail ? 12'd0 : seg_offset[k];
+    assign offset_sum[k] = {2'b00, base} + {2'b00, slot_crossing} - {2'b00, log_reach};
+    assign offset_gain[k] = offset_sum[k][13] ? 12'(offset_sum[k] + 14'(CROSSINGS)) :
+                            offset_sum[k] >= 14'(CROSSINGS) ? 12'(offset_sum[k] - 14'(CROSSINGS)) :
+                            offset_sum[k][11:0];
+  end
 
   // next state
   logic [COUNT_BITS-1:0] n_advance [SEGMENTS];
@@ -266,14 +277,10 @@ module crossing_input (
   logic                  jump_passed;
 
   always_comb begin
-    for (int k = 0; k < SEGMENTS; k++) begin
-      n_advance[k] = seg_advance[k];
-      n_jump[k] = seg_jump[k];
-      n_total[k] = seg_total[k];
-      n_offset[k] = seg_offset[k];
-      n_reach[k] = seg_reach[k];
-      n_last[k] = seg_last[k];
-    end
+    logic [COUNT_BITS-1:0] advance;
+    logic                  jumping;
+    logic [COUNT_BITS-1:0] total;
+
     n_front = front;
     n_count = seg_count;
     n_pass = pass_crossing;
@@ -282,55 +289,101 @@ module crossing_input (
 
     if (lockstep) begin
       n_pass = slot_crossing;
-      n_reach[front] = slot_crossing;
-      n_last[front] = slot_crossing;
       jump_passed = started[1] && jump_in;
     end else begin
       n_pass = replay_pass;
       jump_passed = replay_jumped;
-      n_advance[front] = replay_advance;
-      n_jump[front] = replay_jump;
-      if (replay_ends_jump) begin
-        n_total[front] = '0;
-      end
       if (replay_shift) begin
         n_front = next_segment(front);
         n_count = seg_count - 2'd1;
       end
-
+      if (change && head_at_tail) begin
+        n_count = n_count + 2'd1;
+      end
       for (int q = 0; q < 2; q++) begin
         if (head_new[q]) begin
           n_head_segment[q] = tail;
         end
       end
+    end
 
-      if (change) begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      // after the replay step
+      advance = seg_advance[k];
+      jumping = seg_jump[k];
+      total = seg_total[k];
+      if (!lockstep && front == 2'(k)) begin
+        advance = replay_advance;
+        jumping = replay_jump;
+        if (replay_ends_jump) begin
+          total = '0;
+        end
+      end
+
+      n_advance[k] = advance;
+      n_jump[k] = jumping;
+      n_total[k] = total;
+      n_offset[k] = seg_offset[k];
+      n_reach[k] = seg_reach[k];
+      n_last[k] = seg_last[k];
+
+      if (lockstep) begin
+        if (front == 2'(k)) begin
+          n_reach[k] = slot_crossing;
+          n_last[k] = slot_crossing;
+        end
+      end else if (change && target == 2'(k)) begin
         if (head_at_tail) begin
-          n_count = n_count + 2'd1;
-          n_advance[target] = COUNT_BITS'(climb);
-          n_jump[target] = 1'b0;
-          n_total[target] = '0;
-          n_offset[target] = '0;
-          n_reach[target] = tail_reach;
+          advance = COUNT_BITS'(climb);
+          jumping = 1'b0;
+          total = '0;
+          n_reach[k] = log_reach;
+        end
+        n_advance[k] = advance;
+        n_jump[k] = jumping;
+        n_total[k] = total;
+        if (head_at_tail) begin
+          n_offset[k] = '0;
         end
         if (jump_in) begin
-          if (!n_jump[target]) begin
-            n_jump[target] = 1'b1;
-            n_total[target] = '0;
-            n_offset[target] = '0;
+          if (!jumping) begin
+            n_jump[k] = 1'b1;
+            n_total[k] = '0;
+            n_offset[k] = '0;
           end
-          n_reach[target] = slot_crossing;
+          n_reach[k] = slot_crossing;
         end else if (ahead) begin
-          if (n_jump[target]) begin
-            n_total[target] = n_total[target] + COUNT_BITS'(gain);
-            n_offset[target] = add_mod(n_offset[target], gain);
+          if (jumping) begin
+            n_total[k] = total + COUNT_BITS'(gain);
+            n_offset[k] = offset_gain[k];
           end else begin
-            n_advance[target] = n_advance[target] + COUNT_BITS'(gain);
+            n_advance[k] = advance + COUNT_BITS'(gain);
           end
-          n_reach[target] = slot_crossing;
+          n_reach[k] = slot_crossing;
         end
-        n_last[target] = slot_crossing;
+        n_last[k] = slot_crossing;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_reach <= '0;
+    end else if (lockstep || (change && (jump_in || ahead))) begin
+      log_reach <= slot_crossing;
+    end
+  end
+
+  // After a jump the value passed on climbs through the windows that it
+  // carries (settling), and until it is through, a hit presented after the
+  // restart is kept back, since the windows' numbers are not yet its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settling <= 1'b0;
+    end else if (replay_ends_jump) begin
+      settling <= front_total != '0;
+    end else if (lockstep || replay_shift || front_advance == '0) begin
+      settling <= 1'b0;
     end
   end
 
@@ -394,47 +447,76 @@ module crossing_input (
   end
 
   // Which pins may take a hit in the next cycle
-  // The log lies far from the hit pins, so it sends its part of the answer
-  // for the pin cycle after next in registers: whether it is empty, the
-  // changes of the two slots it has seen and not yet logged, whether one
-  // can come in the slot after them (the pins change at most once in three
-  // cycles), whether a restart could be held back, and which waiting hit
-  // stands at the front. The pins' side adds the waiting flags of those
-  // slots. A waiting hit may go once the value passed on stands at its
-  // place, and a new one only while the log is empty and stays so.
+  // A hit must reach the slices after every restart presented before it and
+  // before every one presented after it. A new hit may find plain changes
+  // still in the log, which only keeps its windows open longer, while a
+  // waiting hit goes only once the value passed on stands at its place,
+  // so that no more than two places cut the log. The log lies far from the
+  // hit pins, so it sends its part of the answer for the pin cycle after
+  // next in registers, and the pins' side adds its waiting flags. The log
+  // sends whether a restart waits in it, the changes and restarts of the
+  // two slots that it has seen and not yet logged, whether it is empty,
+  // whether a restart could be held back, and which waiting hit stands at
+  // its front. In the slot after those two, a change can come unseen unless
+  // one came in either (the pins change at most once in three cycles), and
+  // a new hit then needs that slot to follow the pins at once, so that a
+  // restart there passes ahead of it.
   logic       pin_change;
   logic       slot_change;
+  logic       pin_restart;
+  logic       slot_restart;
+  logic [SEGMENTS-1:0] active;
+  logic       log_restart;
+  logic       sent_clear;
+  logic       sent_restart_old;
+  logic       sent_restart_new;
+  logic [1:0] sent_front;
   logic       sent_empty;
   logic       sent_change_old;
   logic       sent_change_new;
   logic       sent_change_next;
   logic       sent_gate;
-  logic [1:0] sent_front;
   logic       gate_soon;
 
   assign pin_change = crossing_number != pin_crossing;
   assign slot_change = pin_crossing != slot_crossing;
-  assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed ||
-                     (slot_change && step_restarts(slot_crossing, pin_crossing)) ||
-                     (pin_change && step_restarts(pin_crossing, crossing_number));
+  assign pin_restart = pin_change && step_restarts(pin_crossing, crossing_number);
+  assign slot_restart = slot_change && step_restarts(slot_crossing, pin_crossing);
+  assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed || slot_restart || pin_restart;
+
+  always_comb begin
+    for (int k = 0; k < SEGMENTS; k++) begin
+      active[k] = 2'(k) == front || (seg_count != 2'd1 && 2'(k) == next_segment(front)) ||
+                  (seg_count == 2'd3);
+    end
+  end
+
+  assign log_restart = jump_ready || settling || (active[0] && seg_jump[0]) || (active[1] && seg_jump[1]) ||
+                       (active[2] && seg_jump[2]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sent_clear <= 1'b0;
+      sent_restart_old <= 1'b0;
+      sent_restart_new <= 1'b0;
+      sent_front <= 2'b00;
       sent_empty <= 1'b0;
       sent_change_old <= 1'b0;
       sent_change_new <= 1'b0;
       sent_change_next <= 1'b0;
       sent_gate <= 1'b1;
-      sent_front <= 2'b00;
     end else begin
+      sent_clear <= !log_restart && !(change && jump_in && !lockstep);
+      sent_restart_old <= slot_restart;
+      sent_restart_new <= pin_restart;
+      for (int q = 0; q < 2; q++) begin
+        sent_front[q] <= slot_waiting[q] && (head_on[q] ? head_segment[q] == front && front_done : log_empty);
+      end
       sent_empty <= log_empty && (lockstep || !change);
       sent_change_old <= slot_change;
       sent_change_new <= pin_change;
       sent_change_next <= !slot_change && !pin_change;
       sent_gate <= gate_soon;
-      for (int q = 0; q < 2; q++) begin
-        sent_front[q] <= slot_waiting[q] && (head_on[q] ? head_segment[q] == front && front_done : log_empty);
-      end
     end
   end
 
@@ -445,7 +527,7 @@ module crossing_input (
   logic [1:0] waiting_three;
   logic       kept_old;
   logic       kept_new;
-  logic       kept_next;
+  logic       follows_next;
   logic       fresh_ok;
   logic [1:0] head_ok;
 
@@ -463,8 +545,8 @@ module crossing_input (
   assign waiting_one = hit_waiting;
   assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
   assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
-  assign kept_next = !(sent_change_next && (waiting_now != 2'b00 || sent_gate || !rooms_now));
-  assign fresh_ok = sent_empty && kept_old && kept_new && kept_next;
+  assign follows_next = sent_empty && kept_old && kept_new && waiting_now == 2'b00 && !sent_gate && rooms_now;
+  assign fresh_ok = sent_clear && !sent_restart_old && !sent_restart_new && (!sent_change_next || follows_next);
 
   for (genvar q = 0; q < 2; q++) begin : g_allow
     assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
