@@ -156,7 +156,6 @@ module crossing_input (
   end
 
   assign front_done = front_advance == '0 && !front_jump && pass_crossing == front_last;
-  assign log_empty = seg_count == 2'd1 && front_done;
 
   // this cycle's slot: heads, one replay step, then the change
   logic [1:0] head_new;
@@ -363,6 +362,17 @@ module crossing_input (
         end
         n_last[k] = slot_crossing;
       end
+    end
+  end
+
+  // whether the log is empty, kept in a register because every choice of
+  // the next slot hangs on it
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_empty <= 1'b1;
+    end else begin
+      log_empty <= n_count == 2'd1 && n_advance[n_front] == '0 && !n_jump[n_front] && n_pass == n_last[n_front];
     end
   end
 
