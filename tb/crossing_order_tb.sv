@@ -102,6 +102,8 @@ module crossing_order_tb;
   longint port_windows_at_last;
   longint port_base;
   longint pin_base;
+  longint pins_before;
+  bit     based = 1'b0;
   longint pin_windows_at_last;
   int     hits_taken = 0;
   int     restarts_passed = 0;
@@ -124,10 +126,8 @@ module crossing_order_tb;
         int id;
         id = out_data[q][15:0];
         hits_taken++;
-        if (pin_seen[id] && pin_cycle[id] < 30) begin
+        if (!based || (pin_seen[id] && pin_cycle[id] < 30)) begin
           // presented before both views had a first value, so only a baseline
-          port_base = ports.windows;
-          pin_base = pin_windows[id];
           last_port_restarts = ports.restarts;
           last_pin_restarts = pin_restarts[id];
           port_windows_at_last = ports.windows;
@@ -249,6 +249,14 @@ module crossing_order_tb;
         end
         apply(ports, u_crossing_input.n_pass);
       end
+      // Both views have taken the same slots once the ports apply the one
+      // the pins applied a cycle before, and their counts' offset then stands.
+      if (!based && cycle >= 25 && u_crossing_input.lockstep) begin
+        based = 1'b1;
+        port_base = ports.windows;
+        pin_base = pins_before;
+      end
+      pins_before = pins.windows;
     end
 
     // drain: steady bus, full room, no hits

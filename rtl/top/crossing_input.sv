@@ -185,6 +185,8 @@ module crossing_input (
   logic                  jump_direct;
   logic [11:0]           jump_value;
   logic                  jump_plan;
+  logic                  target_known;
+  logic [11:0]           target_value;
   logic [11:0]           jump_target;
   logic [11:0]           step;
 
@@ -194,13 +196,15 @@ module crossing_input (
   logic [11:0] pass_ahead;
   logic [11:0] pass_plus;
   logic [11:0] pass_back;
+  logic [11:0] pass_ahead_half;
   logic        last_near;
 
   assign pass_ahead = add_mod(pass_crossing, MAX_STEP);
   assign pass_plus = add_mod(pass_crossing, {5'd0, front_advance[6:0]});
   assign pass_back = sub_mod(pass_crossing, MAX_STEP);
+  assign pass_ahead_half = add_mod(pass_crossing, HALF_ORBIT);
   assign last_near = sub_mod(front_last, pass_crossing) <= MAX_STEP || sub_mod(pass_crossing, front_last) <= MAX_STEP;
-  assign jump_plan = front_advance == '0 && front_jump && !jump_ready;
+  assign jump_plan = front_advance == '0 && front_jump && !jump_ready && target_known;
 
   always_comb begin
     replay_pass = pass_crossing;
@@ -366,13 +370,15 @@ module crossing_input (
   end
 
   // whether the log is empty, kept in a register because every choice of
-  // the next slot hangs on it
+  // the next slot hangs on it. It is worked out from the registered log and
+  // this slot's change, so a log that the replay empties is seen empty a
+  // slot late, which only holds new hits a cycle longer.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       log_empty <= 1'b1;
     end else begin
-      log_empty <= n_count == 2'd1 && n_advance[n_front] == '0 && !n_jump[n_front] && n_pass == n_last[n_front];
+      log_empty <= seg_count == 2'd1 && front_done && (lockstep || !change);
     end
   end
 
@@ -397,20 +403,34 @@ module crossing_input (
     end
   end
 
-  // the planned jump, dropped when it is made, when the front moves on and
-  // when a restart joins the front segment, which moves its target
+  // the planned jump, in two steps (its target, then its value), dropped
+  // when it is made, when the front moves on and when a restart joins the
+  // front segment, which moves its target
+  logic drop_plan;
+
+  assign drop_plan = lockstep || replay_jumped || replay_shift || (change && jump_in && target == front);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      target_known <= 1'b0;
+      target_value <= '0;
       jump_ready <= 1'b0;
       jump_direct <= 1'b0;
       jump_value <= '0;
-    end else if (lockstep || replay_jumped || replay_shift || (change && jump_in && target == front)) begin
+    end else if (drop_plan) begin
+      target_known <= 1'b0;
       jump_ready <= 1'b0;
-    end else if (jump_plan) begin
-      // too close to the target to be read as a restart: jump half an orbit first
-      jump_ready <= 1'b1;
-      jump_direct <= step_restarts(pass_crossing, jump_target);
-      jump_value <= step_restarts(pass_crossing, jump_target) ? jump_target : add_mod(pass_crossing, HALF_ORBIT);
+    end else begin
+      if (front_advance == '0 && front_jump && !target_known) begin
+        target_known <= 1'b1;
+        target_value <= jump_target;
+      end
+      if (jump_plan) begin
+        // too close to the target to be read as a restart: jump half an orbit first
+        jump_ready <= 1'b1;
+        jump_direct <= step_restarts(pass_crossing, target_value);
+        jump_value <= step_restarts(pass_crossing, target_value) ? target_value : pass_ahead_half;
+      end
     end
   end
 
