@@ -49,11 +49,12 @@ module crossing_input (
     return step != 12'd0 && step <= 12'd1781;
   endfunction
 
-  // more than 64 crossings either way, as the slices judge a restart
+  // more than 64 crossings either way, as the slices judge a restart,
+  // read from the plain difference so that no wrap is added first
   function automatic logic step_restarts(input logic [11:0] previous, input logic [11:0] bus);
-    logic [11:0] step;
-    step = sub_mod(bus, previous);
-    return step > MAX_STEP && step < CROSSINGS - MAX_STEP;
+    logic signed [12:0] step;
+    step = $signed({1'b0, bus}) - $signed({1'b0, previous});
+    return (step > 13'sd64 && step < 13'sd3500) || (step < -13'sd64 && step > -13'sd3500);
   endfunction
 
   function automatic logic [1:0] next_segment(input logic [1:0] index);
@@ -98,8 +99,12 @@ module crossing_input (
   logic       jump_in;
 
   assign gate = !rooms_slot || gap != 4'd0;
-  assign change = slot_crossing != slot_before;
-  assign jump_in = change && step_restarts(slot_before, slot_crossing);
+
+  // the slot's change and whether it restarts, worked out a cycle ahead
+  always_ff @(posedge clk) begin
+    change <= pin_crossing != slot_crossing;
+    jump_in <= pin_crossing != slot_crossing && step_restarts(slot_crossing, pin_crossing);
+  end
 
   // log segments, kept in a ring
   // A segment holds the changes between two places where hits wait. Before
