@@ -227,12 +227,12 @@ module crossing_order_tb;
       #1;
       hit_valid = hit_valid & ~taken;
       if ($test$plusargs("trace") && cycle >= trace_from && cycle < trace_from + 120)
-        $display("c%0d bus %0d valid %b ready %b allow %b outv %b wait %b empty %b lock %b pass %0d npass %0d cnt %0d front %0d adv %0d jump %b tot %0d off %0d reach %0d last %0d heads %0d %0d",
+        $display("c%0d bus %0d valid %b ready %b allow %b outv %b wait %b empty %b lock %b pass %0d npass %0d cnt %0d front %0d adv %0d jump %b tot %0d target %0d last %0d heads %0d %0d",
                  cycle, bus, hit_valid, hit_ready, take_allow, out_valid, out_waiting, u_crossing_input.log_empty,
                  u_crossing_input.lockstep, u_crossing_input.pass_crossing, u_crossing_input.n_pass,
                  u_crossing_input.seg_count, u_crossing_input.front, u_crossing_input.front_advance,
-                 u_crossing_input.front_jump, u_crossing_input.front_total, u_crossing_input.front_offset,
-                 u_crossing_input.front_reach, u_crossing_input.front_last, u_crossing_input.head_segment[0],
+                 u_crossing_input.front_jump, u_crossing_input.front_total, u_crossing_input.front_target,
+                 u_crossing_input.front_last, u_crossing_input.head_segment[0],
                  u_crossing_input.head_segment[1]);
       // the ports' view, aligned to the pin register stage
       port_cycle();

@@ -110,15 +110,15 @@ module crossing_input (
   // A segment holds the changes between two places where hits wait. Before
   // its first restart it counts the crossings that the old sequence advances
   // (advance). After one it counts every window that the restarts leave
-  // behind plus the new sequence's advance (total), and keeps that count
-  // modulo the orbit (offset), so that the jump goes to reach - offset and
-  // the count ends on the last restart's own windows. reach is the furthest
-  // value, last the latest.
+  // behind plus the new sequence's advance (total), keeps that count modulo
+  // the orbit (offset) and the value to jump to (target), which is the last
+  // restart's value less the offset, so that the count ends on the last
+  // restart's own windows. last is the latest value.
   logic [COUNT_BITS-1:0] seg_advance [SEGMENTS];
   logic                  seg_jump    [SEGMENTS];
   logic [COUNT_BITS-1:0] seg_total   [SEGMENTS];
   logic [11:0]           seg_offset  [SEGMENTS];
-  logic [11:0]           seg_reach   [SEGMENTS];
+  logic [11:0]           seg_target  [SEGMENTS];
   logic [11:0]           seg_last    [SEGMENTS];
   logic [1:0]            front;
   logic [1:0]            seg_count;
@@ -133,8 +133,7 @@ module crossing_input (
   logic [COUNT_BITS-1:0] front_advance;
   logic                  front_jump;
   logic [COUNT_BITS-1:0] front_total;
-  logic [11:0]           front_offset;
-  logic [11:0]           front_reach;
+  logic [11:0]           front_target;
   logic [11:0]           front_last;
   logic                  front_done;
   logic                  log_empty;
@@ -145,16 +144,14 @@ module crossing_input (
     front_advance = seg_advance[0];
     front_jump = seg_jump[0];
     front_total = seg_total[0];
-    front_offset = seg_offset[0];
-    front_reach = seg_reach[0];
+    front_target = seg_target[0];
     front_last = seg_last[0];
     for (int k = 1; k < SEGMENTS; k++) begin
       if (front == 2'(k)) begin
         front_advance = seg_advance[k];
         front_jump = seg_jump[k];
         front_total = seg_total[k];
-        front_offset = seg_offset[k];
-        front_reach = seg_reach[k];
+        front_target = seg_target[k];
         front_last = seg_last[k];
       end
     end
@@ -190,12 +187,8 @@ module crossing_input (
   logic                  jump_direct;
   logic [11:0]           jump_value;
   logic                  jump_plan;
-  logic                  target_known;
-  logic [11:0]           target_value;
-  logic [11:0]           jump_target;
   logic [11:0]           step;
 
-  assign jump_target = sub_mod(front_reach, front_offset);
 
   // the steps' values, worked out side by side
   logic [11:0] pass_ahead;
@@ -209,7 +202,7 @@ module crossing_input (
   assign pass_back = sub_mod(pass_crossing, MAX_STEP);
   assign pass_ahead_half = add_mod(pass_crossing, HALF_ORBIT);
   assign last_near = sub_mod(front_last, pass_crossing) <= MAX_STEP || sub_mod(pass_crossing, front_last) <= MAX_STEP;
-  assign jump_plan = front_advance == '0 && front_jump && !jump_ready && target_known;
+  assign jump_plan = front_advance == '0 && front_jump && !jump_ready;
 
   always_comb begin
     replay_pass = pass_crossing;
@@ -262,8 +255,13 @@ module crossing_input (
   assign climb = sub_mod(log_reach, slot_before);
   assign ahead = gain != 12'd0 && gain <= 12'd1781;
 
+  // A folded restart jumps to its own value less the windows carried, which
+  // the offset counts, so each segment keeps its jump's value ready.
+  logic [11:0] folded_target [SEGMENTS];
+
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_offset
     logic [11:0] base;
+    assign folded_target[k] = sub_mod(slot_crossing, seg_offset[k]);
     assign base = head_at_tail ? 12'd0 : seg_offset[k];
     assign offset_sum[k] = {2'b00, base} + {2'b00, slot_crossing} - {2'b00, log_reach};
     assign offset_gain[k] = offset_sum[k][13] ? 12'(offset_sum[k] + 14'(CROSSINGS)) :
@@ -276,7 +274,7 @@ module crossing_input (
   logic                  n_jump    [SEGMENTS];
   logic [COUNT_BITS-1:0] n_total   [SEGMENTS];
   logic [11:0]           n_offset  [SEGMENTS];
-  logic [11:0]           n_reach   [SEGMENTS];
+  logic [11:0]           n_target  [SEGMENTS];
   logic [11:0]           n_last    [SEGMENTS];
   logic [1:0]            n_front;
   logic [1:0]            n_count;
@@ -332,12 +330,11 @@ module crossing_input (
       n_jump[k] = jumping;
       n_total[k] = total;
       n_offset[k] = seg_offset[k];
-      n_reach[k] = seg_reach[k];
+      n_target[k] = seg_target[k];
       n_last[k] = seg_last[k];
 
       if (lockstep) begin
         if (front == 2'(k)) begin
-          n_reach[k] = slot_crossing;
           n_last[k] = slot_crossing;
         end
       end else if (change && target == 2'(k)) begin
@@ -345,7 +342,6 @@ module crossing_input (
           advance = COUNT_BITS'(climb);
           jumping = 1'b0;
           total = '0;
-          n_reach[k] = log_reach;
         end
         n_advance[k] = advance;
         n_jump[k] = jumping;
@@ -354,12 +350,12 @@ module crossing_input (
           n_offset[k] = '0;
         end
         if (jump_in) begin
+          n_target[k] = jumping && !head_at_tail ? folded_target[k] : slot_crossing;
           if (!jumping) begin
             n_jump[k] = 1'b1;
             n_total[k] = '0;
             n_offset[k] = '0;
           end
-          n_reach[k] = slot_crossing;
         end else if (ahead) begin
           if (jumping) begin
             n_total[k] = total + COUNT_BITS'(gain);
@@ -367,7 +363,6 @@ module crossing_input (
           end else begin
             n_advance[k] = advance + COUNT_BITS'(gain);
           end
-          n_reach[k] = slot_crossing;
         end
         n_last[k] = slot_crossing;
       end
@@ -408,34 +403,24 @@ module crossing_input (
     end
   end
 
-  // the planned jump, in two steps (its target, then its value), dropped
-  // when it is made, when the front moves on and when a restart joins the
-  // front segment, which moves its target
+  // the planned jump, dropped when it is made, when the front moves on and
+  // when a restart joins the front segment, which moves its target
   logic drop_plan;
 
   assign drop_plan = lockstep || replay_jumped || replay_shift || (change && jump_in && target == front);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_known <= 1'b0;
-      target_value <= '0;
       jump_ready <= 1'b0;
       jump_direct <= 1'b0;
       jump_value <= '0;
     end else if (drop_plan) begin
-      target_known <= 1'b0;
       jump_ready <= 1'b0;
-    end else begin
-      if (front_advance == '0 && front_jump && !target_known) begin
-        target_known <= 1'b1;
-        target_value <= jump_target;
-      end
-      if (jump_plan) begin
-        // too close to the target to be read as a restart: jump half an orbit first
-        jump_ready <= 1'b1;
-        jump_direct <= step_restarts(pass_crossing, target_value);
-        jump_value <= step_restarts(pass_crossing, target_value) ? target_value : pass_ahead_half;
-      end
+    end else if (jump_plan) begin
+      // too close to the target to be read as a restart: jump half an orbit first
+      jump_ready <= 1'b1;
+      jump_direct <= step_restarts(pass_crossing, front_target);
+      jump_value <= step_restarts(pass_crossing, front_target) ? front_target : pass_ahead_half;
     end
   end
 
@@ -454,7 +439,7 @@ module crossing_input (
         seg_jump[k] <= 1'b0;
         seg_total[k] <= '0;
         seg_offset[k] <= '0;
-        seg_reach[k] <= '0;
+        seg_target[k] <= '0;
         seg_last[k] <= '0;
       end
     end else begin
@@ -469,7 +454,7 @@ module crossing_input (
         seg_jump[k] <= n_jump[k];
         seg_total[k] <= n_total[k];
         seg_offset[k] <= n_offset[k];
-        seg_reach[k] <= n_reach[k];
+        seg_target[k] <= n_target[k];
         seg_last[k] <= n_last[k];
       end
     end
@@ -517,7 +502,7 @@ module crossing_input (
   assign slot_change = pin_crossing != slot_crossing;
   assign pin_restart = pin_change && step_restarts(pin_crossing, crossing_number);
   assign slot_restart = slot_change && step_restarts(slot_crossing, pin_crossing);
-  assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed || slot_restart || pin_restart;
+  assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed;
 
   always_comb begin
     for (int k = 0; k < SEGMENTS; k++) begin
