@@ -24,7 +24,7 @@ module crossing_input (
   localparam logic [11:0] MAX_STEP = 12'd64;
   localparam logic [11:0] HALF_ORBIT = 12'd1782;
   localparam int SEGMENTS = 3;
-  localparam int COUNT_BITS = 20;
+  localparam int COUNT_BITS = 13;
 
   // A restart passed on keeps the next one back for this many cycles, which
   // covers the way to the slices' room flags and back.
@@ -251,9 +251,16 @@ module crossing_input (
   logic [11:0] offset_gain [SEGMENTS];
 
   assign target = head_at_tail ? next_segment(tail) : tail;
-  assign gain = sub_mod(slot_crossing, log_reach);
+  // The gain is added to the counts from its plain difference and the wrap,
+  // so that no wrapped value stands in front of the adders.
+  logic signed [12:0] gain_raw;
+  logic               gain_wraps;
+
+  assign gain_raw = $signed({1'b0, slot_crossing}) - $signed({1'b0, log_reach});
+  assign gain_wraps = gain_raw < 0;
+  assign gain = gain_wraps ? 12'(gain_raw + 13'sd3564) : 12'(gain_raw);
   assign climb = sub_mod(log_reach, slot_before);
-  assign ahead = gain != 12'd0 && gain <= 12'd1781;
+  assign ahead = gain_wraps ? gain_raw <= -13'sd1783 : gain_raw != 13'sd0 && gain_raw <= 13'sd1781;
 
   // A folded restart jumps to its own value less the windows carried, which
   // the offset counts, so each segment keeps its jump's value ready.
@@ -358,10 +365,10 @@ module crossing_input (
           end
         end else if (ahead) begin
           if (jumping) begin
-            n_total[k] = total + COUNT_BITS'(gain);
+            n_total[k] = total + COUNT_BITS'(gain_raw) + (gain_wraps ? COUNT_BITS'(CROSSINGS) : '0);
             n_offset[k] = offset_gain[k];
           end else begin
-            n_advance[k] = advance + COUNT_BITS'(gain);
+            n_advance[k] = advance + COUNT_BITS'(gain_raw) + (gain_wraps ? COUNT_BITS'(CROSSINGS) : '0);
           end
         end
         n_last[k] = slot_crossing;
