@@ -262,20 +262,6 @@ foreach {region names pin_patterns patterns} $channel_regions {
   puts [format "floorplan: %-14s %8.0f um2 beside pins at %.1f to %.1f um" $region $area $low $high]
 }
 
-# The crossing-number log's registers stand in the south margin's west
-# half, where there is room and few wires, and their logic follows them.
-# The west margin is full of the AXI slave, the bridge and the
-# configuration chains, and the log's adders spread along it on long wires.
-# This region counts in no margin's size.
-dict set region_boxes log [list [list $core_x0 $core_y0 [expr {$array_x + $slice_width}] $array_y]]
-foreach inst [[block] getInsts] {
-  foreach pattern $log_registers {
-    if {[string match $pattern [$inst getName]] && ![dict exists $region_of $inst]} {
-      dict set region_of $inst log
-    }
-  }
-}
-
 set groups {}
 dict for {region boxes} $region_boxes {
   set record [odb::dbRegion_create [block] $region]

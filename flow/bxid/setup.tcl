@@ -84,14 +84,6 @@ set unit_regions {
   phase {u_clock_root.axi_phase*}
   divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
 }
-# The crossing-number log's registers, placed apart from the west margin
-# (floorplan.tcl)
-set log_registers {
-  u_crossing_input/seg_* u_crossing_input/pass_crossing* u_crossing_input/slot_*
-  u_crossing_input/front* u_crossing_input/head_* u_crossing_input/log_*
-  u_crossing_input/jump_* u_crossing_input/settling* u_crossing_input/gap*
-  u_crossing_input/started* u_crossing_input/change* u_crossing_input/rooms_*
-}
 # The vertical channel holds only the router's second step and the last
 # pipeline flops, each beside the slice pins that it drives. A pair of
 # slices faces across the channel, so its pins stand at the same height.
