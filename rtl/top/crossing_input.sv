@@ -187,6 +187,8 @@ module crossing_input (
   logic                  jump_direct;
   logic [11:0]           jump_value;
   logic                  jump_plan;
+  logic                  target_known;
+  logic [11:0]           target_value;
   logic [11:0]           step;
 
 
@@ -202,7 +204,7 @@ module crossing_input (
   assign pass_back = sub_mod(pass_crossing, MAX_STEP);
   assign pass_ahead_half = add_mod(pass_crossing, HALF_ORBIT);
   assign last_near = sub_mod(front_last, pass_crossing) <= MAX_STEP || sub_mod(pass_crossing, front_last) <= MAX_STEP;
-  assign jump_plan = front_advance == '0 && front_jump && !jump_ready;
+  assign jump_plan = front_advance == '0 && front_jump && !jump_ready && target_known;
 
   always_comb begin
     replay_pass = pass_crossing;
@@ -417,24 +419,34 @@ module crossing_input (
     end
   end
 
-  // the planned jump, dropped when it is made, when the front moves on and
-  // when a restart joins the front segment, which moves its target
+  // the planned jump, in two steps (its target, then its value), dropped
+  // when it is made, when the front moves on and when a restart joins the
+  // front segment, which moves its target
   logic drop_plan;
 
   assign drop_plan = lockstep || replay_jumped || replay_shift || (change && jump_in && target == front);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      target_known <= 1'b0;
+      target_value <= '0;
       jump_ready <= 1'b0;
       jump_direct <= 1'b0;
       jump_value <= '0;
     end else if (drop_plan) begin
+      target_known <= 1'b0;
       jump_ready <= 1'b0;
-    end else if (jump_plan) begin
-      // too close to the target to be read as a restart: jump half an orbit first
-      jump_ready <= 1'b1;
-      jump_direct <= step_restarts(pass_crossing, front_target);
-      jump_value <= step_restarts(pass_crossing, front_target) ? front_target : pass_ahead_half;
+    end else begin
+      if (front_advance == '0 && front_jump && !target_known) begin
+        target_known <= 1'b1;
+        target_value <= front_target;
+      end
+      if (jump_plan) begin
+        // too close to the target to be read as a restart: jump half an orbit first
+        jump_ready <= 1'b1;
+        jump_direct <= step_restarts(pass_crossing, target_value);
+        jump_value <= step_restarts(pass_crossing, target_value) ? target_value : pass_ahead_half;
+      end
     end
   end
 
