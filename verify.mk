@@ -69,7 +69,7 @@ reset-start:
 # ports is compared with its place at the pins, and the windows closed
 # between hits and in all must agree. CROSSING_ORDER_RTL may name a copy.
 CROSSING_ORDER_OUT   ?= build/verif/crossing_order
-CROSSING_ORDER_RTL   ?= rtl/top/hit_input.sv rtl/top/crossing_input.sv
+CROSSING_ORDER_RTL   ?= rtl/top/hit_input.sv rtl/top/hit_gate.sv rtl/top/crossing_pins.sv rtl/top/crossing_input.sv
 CROSSING_ORDER_SEEDS ?= 1 2 3 4 5 6
 
 crossing-order:

@@ -33,7 +33,9 @@
     "rtl/top/clock_root.sv",
     "rtl/top/config_bridge.sv",
     "rtl/top/crossing_input.sv",
+    "rtl/top/crossing_pins.sv",
     "rtl/top/event_counter.sv",
+    "rtl/top/hit_gate.sv",
     "rtl/top/hit_input.sv",
     "rtl/top/hit_router.sv",
     "rtl/top/segment_merge.sv",

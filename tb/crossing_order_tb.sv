@@ -37,16 +37,56 @@ module crossing_order_tb;
     );
   end
 
+  logic [11:0] pin_crossing;
+  logic        sent_clear;
+  logic        sent_restart_old;
+  logic        sent_restart_new;
+  logic [1:0]  sent_front;
+  logic        sent_empty;
+  logic        sent_change_old;
+  logic        sent_change_new;
+  logic        sent_gate;
+
+  crossing_pins u_crossing_pins (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .crossing_number  (crossing_number),
+    .pin_crossing     (pin_crossing),
+    .sent_change_new  (sent_change_new),
+    .sent_restart_new (sent_restart_new)
+  );
+
   crossing_input u_crossing_input (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .crossing_number (crossing_number),
-    .hit_valid       (hit_valid),
-    .hit_ready       (hit_ready),
-    .hit_waiting     (out_waiting),
-    .slice_room      (slice_room),
-    .take_allow      (take_allow),
-    .slice_crossing  (slice_crossing)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pin_crossing     (pin_crossing),
+    .hit_waiting      (out_waiting),
+    .slice_room       (slice_room),
+    .sent_clear       (sent_clear),
+    .sent_restart_old (sent_restart_old),
+    .sent_front       (sent_front),
+    .sent_empty       (sent_empty),
+    .sent_change_old  (sent_change_old),
+    .sent_gate        (sent_gate),
+    .slice_crossing   (slice_crossing)
+  );
+
+  hit_gate u_hit_gate (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .hit_valid        (hit_valid),
+    .hit_ready        (hit_ready),
+    .hit_waiting      (out_waiting),
+    .slice_room       (slice_room),
+    .sent_clear       (sent_clear),
+    .sent_restart_old (sent_restart_old),
+    .sent_restart_new (sent_restart_new),
+    .sent_front       (sent_front),
+    .sent_empty       (sent_empty),
+    .sent_change_old  (sent_change_old),
+    .sent_change_new  (sent_change_new),
+    .sent_gate        (sent_gate),
+    .take_allow       (take_allow)
   );
 
   // window closing as a slice does it

@@ -78,12 +78,17 @@ set unit_regions {
   north {u_segment_merge/* u_segment_output/*}
   centre {u_clock_root.*}
   west {
-    u_axi_regs/* u_config_bridge/* u_crossing_input/pin_crossing*
+    u_axi_regs/* u_config_bridge/* u_crossing_pins/*
     u_clock_root.u_axi_sync.* u_clock_root.axi_retime_n* u_clock_root.u_axi_select.*
   }
   phase {u_clock_root.axi_phase*}
   divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
 }
+# The crossing-number log has a region of its own (floorplan.tcl), this far
+# west of the vertical channel and this long, in um.
+set log_cells {u_crossing_input/*}
+set log_reach 100.0
+set log_length 500.0
 # The vertical channel holds only the router's second step and the last
 # pipeline flops, each beside the slice pins that it drives. A pair of
 # slices faces across the channel, so its pins stand at the same height.

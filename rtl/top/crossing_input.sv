@@ -11,12 +11,15 @@
 module crossing_input (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [11:0] crossing_number,
-  input  logic [1:0]  hit_valid,
-  input  logic [1:0]  hit_ready,
+  input  logic [11:0] pin_crossing,
   input  logic [1:0]  hit_waiting,
   input  logic [7:0]  slice_room,
-  output logic [1:0]  take_allow,
+  output logic        sent_clear,
+  output logic        sent_restart_old,
+  output logic [1:0]  sent_front,
+  output logic        sent_empty,
+  output logic        sent_change_old,
+  output logic        sent_gate,
   output logic [47:0] slice_crossing
 );
 
@@ -61,10 +64,10 @@ module crossing_input (
     return index == 2'd2 ? 2'd0 : index + 2'd1;
   endfunction
 
-  // Pin register and two stages behind it. The log works on the second, one
-  // cycle after the pin register, so that the waiting flags of the same cycle
-  // have come over from the hit pins in a register of their own.
-  logic [11:0] pin_crossing;
+  // Two stages behind the pin register (crossing_pins). The log works on the
+  // second, one cycle after the pin register, so that the waiting flags of
+  // the same cycle have come over from the hit pins in a register of their
+  // own.
   logic [11:0] slot_crossing;
   logic [11:0] slot_before;
   logic [1:0]  slot_waiting;
@@ -75,7 +78,6 @@ module crossing_input (
   assign rooms_now = &slice_room;
 
   always_ff @(posedge clk) begin
-    pin_crossing <= crossing_number;
     slot_crossing <= pin_crossing;
     slot_before <= slot_crossing;
   end
@@ -492,41 +494,19 @@ module crossing_input (
     slice_crossing <= {4{pass_crossing}};
   end
 
-  // Which pins may take a hit in the next cycle
+  // What the pins' side needs to know (hit_gate)
   // A hit must reach the slices after every restart presented before it and
-  // before every one presented after it. A new hit may find plain changes
-  // still in the log, which only keeps its windows open longer, while a
-  // waiting hit goes only once the value passed on stands at its place,
-  // so that no more than two places cut the log. The log lies far from the
-  // hit pins, so it sends its part of the answer for the pin cycle after
-  // next in registers, and the pins' side adds its waiting flags. The log
-  // sends whether a restart waits in it, the changes and restarts of the
-  // two slots that it has seen and not yet logged, whether it is empty,
-  // whether a restart could be held back, and which waiting hit stands at
-  // its front. In the slot after those two, a change can come unseen unless
-  // one came in either (the pins change at most once in three cycles), and
-  // a new hit then needs that slot to follow the pins at once, so that a
-  // restart there passes ahead of it.
-  logic       pin_change;
+  // before every one presented after it. The log sends, for the pin cycle
+  // after next, whether a restart waits in it, the change and restart of the
+  // slot that it has seen and not yet logged, whether it is empty, whether
+  // a restart could be held back, and which waiting hit stands at its front.
   logic       slot_change;
-  logic       pin_restart;
   logic       slot_restart;
   logic [SEGMENTS-1:0] active;
   logic       log_restart;
-  logic       sent_clear;
-  logic       sent_restart_old;
-  logic       sent_restart_new;
-  logic [1:0] sent_front;
-  logic       sent_empty;
-  logic       sent_change_old;
-  logic       sent_change_new;
-  logic       sent_change_next;
-  logic       sent_gate;
   logic       gate_soon;
 
-  assign pin_change = crossing_number != pin_crossing;
   assign slot_change = pin_crossing != slot_crossing;
-  assign pin_restart = pin_change && step_restarts(pin_crossing, crossing_number);
   assign slot_restart = slot_change && step_restarts(slot_crossing, pin_crossing);
   assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed;
 
@@ -544,62 +524,20 @@ module crossing_input (
     if (!rst_n) begin
       sent_clear <= 1'b0;
       sent_restart_old <= 1'b0;
-      sent_restart_new <= 1'b0;
       sent_front <= 2'b00;
       sent_empty <= 1'b0;
       sent_change_old <= 1'b0;
-      sent_change_new <= 1'b0;
-      sent_change_next <= 1'b0;
       sent_gate <= 1'b1;
     end else begin
       sent_clear <= !log_restart && !(change && jump_in && !lockstep);
       sent_restart_old <= slot_restart;
-      sent_restart_new <= pin_restart;
       for (int q = 0; q < 2; q++) begin
         sent_front[q] <= slot_waiting[q] && (head_on[q] ? head_segment[q] == front && front_done : log_empty);
       end
       sent_empty <= log_empty && (lockstep || !change);
       sent_change_old <= slot_change;
-      sent_change_new <= pin_change;
-      sent_change_next <= !slot_change && !pin_change;
       sent_gate <= gate_soon;
     end
-  end
-
-  // the pins' side
-  logic [1:0] waiting_now;
-  logic [1:0] waiting_one;
-  logic [1:0] waiting_two;
-  logic [1:0] waiting_three;
-  logic       kept_old;
-  logic       kept_new;
-  logic       follows_next;
-  logic       fresh_ok;
-  logic [1:0] head_ok;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      waiting_two <= 2'b00;
-      waiting_three <= 2'b00;
-    end else begin
-      waiting_two <= hit_waiting;
-      waiting_three <= waiting_two;
-    end
-  end
-
-  assign waiting_now = hit_valid & ~hit_ready;
-  assign waiting_one = hit_waiting;
-  assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
-  assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
-  assign follows_next = sent_empty && kept_old && kept_new && waiting_now == 2'b00 && !sent_gate && rooms_now;
-  assign fresh_ok = sent_clear && !sent_restart_old && !sent_restart_new && (!sent_change_next || follows_next);
-
-  for (genvar q = 0; q < 2; q++) begin : g_allow
-    assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
-                        waiting_two[q] && waiting_one[q] ? sent_empty :
-                        waiting_one[q] ? sent_empty && kept_old :
-                        sent_empty && kept_old && kept_new;
-    assign take_allow[q] = waiting_now[q] ? head_ok[q] : fresh_ok;
   end
 
 endmodule

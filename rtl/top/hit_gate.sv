@@ -1,0 +1,68 @@
+// Which hit pins may take a hit in the next cycle
+// A waiting hit may go once the crossing number passed to the slices stands
+// at its place, which the log reports (sent_front, sent_empty), so that no
+// more than two places cut the log. A new hit may go while no restart waits
+// in the log or in the two slots that the log and the pins have seen. In the
+// slot after those two, a change can come unseen unless one came in either
+// of them, because the crossing number changes at most once in three
+// cycles. A new hit in such a cycle needs that slot to follow the pins at
+// once, with the log empty, no hit waiting and no restart held back, so that
+// a restart there passes ahead of it. The waiting flags of the slots since
+// the log's report come from the pins.
+module hit_gate (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic [1:0] hit_valid,
+  input  logic [1:0] hit_ready,
+  input  logic [1:0] hit_waiting,
+  input  logic [7:0] slice_room,
+  input  logic       sent_clear,
+  input  logic       sent_restart_old,
+  input  logic       sent_restart_new,
+  input  logic [1:0] sent_front,
+  input  logic       sent_empty,
+  input  logic       sent_change_old,
+  input  logic       sent_change_new,
+  input  logic       sent_gate,
+  output logic [1:0] take_allow
+);
+
+  logic [1:0] waiting_now;
+  logic [1:0] waiting_one;
+  logic [1:0] waiting_two;
+  logic [1:0] waiting_three;
+  logic       change_next;
+  logic       kept_old;
+  logic       kept_new;
+  logic       follows_next;
+  logic       fresh_ok;
+  logic [1:0] head_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_two <= 2'b00;
+      waiting_three <= 2'b00;
+    end else begin
+      waiting_two <= hit_waiting;
+      waiting_three <= waiting_two;
+    end
+  end
+
+  assign waiting_now = hit_valid & ~hit_ready;
+  assign waiting_one = hit_waiting;
+  assign change_next = !sent_change_old && !sent_change_new;
+  assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
+  assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
+  assign follows_next = sent_empty && kept_old && kept_new && waiting_now == 2'b00 && !sent_gate && &slice_room;
+  assign fresh_ok = sent_clear && !sent_restart_old && !sent_restart_new && (!change_next || follows_next);
+
+  // by the cycle in which the waiting hit was presented
+  for (genvar q = 0; q < 2; q++) begin : g_allow
+    assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
+                        waiting_two[q] && waiting_one[q] ? sent_empty :
+                        waiting_one[q] ? sent_empty && kept_old :
+                        sent_empty && kept_old && kept_new;
+    assign take_allow[q] = waiting_now[q] ? head_ok[q] : fresh_ok;
+  end
+
+endmodule
