@@ -8,21 +8,28 @@ module crossing_pins (
   output logic        sent_restart_new
 );
 
-  // more than 64 crossings either way, from the plain difference
-  function automatic logic step_restarts(input logic [11:0] previous, input logic [11:0] bus);
-    logic signed [12:0] step;
-    step = $signed({1'b0, bus}) - $signed({1'b0, previous});
-    return (step > 13'sd64 && step < 13'sd3500) || (step < -13'sd64 && step > -13'sd3500);
-  endfunction
+  localparam logic [12:0] CROSSINGS = 13'd3564;
 
-  logic pin_change;
+  logic        pin_change;
+  logic [11:0] near_low;
+  logic [11:0] near_high;
+  logic        near;
 
   assign pin_change = crossing_number != pin_crossing;
 
-  // The pin register has no reset, as the rest of the crossing number's pipeline.
+  // The pin register has no reset, as the rest of the crossing number's
+  // pipeline. The ends of the window of 64 crossings either way around it,
+  // which is no restart, are registered with it, so that the pins meet only
+  // two comparisons.
   always_ff @(posedge clk) begin
     pin_crossing <= crossing_number;
+    near_low <= crossing_number >= 12'd64 ? crossing_number - 12'd64 : 12'(13'(crossing_number) + CROSSINGS - 13'd64);
+    near_high <= 13'(crossing_number) + 13'd64 >= CROSSINGS ? 12'(13'(crossing_number) + 13'd64 - CROSSINGS) :
+                 crossing_number + 12'd64;
   end
+
+  assign near = near_low <= near_high ? crossing_number >= near_low && crossing_number <= near_high :
+                crossing_number >= near_low || crossing_number <= near_high;
 
   // These two are worked out beside the pins, since they read them.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -31,7 +38,7 @@ module crossing_pins (
       sent_restart_new <= 1'b0;
     end else begin
       sent_change_new <= pin_change;
-      sent_restart_new <= pin_change && step_restarts(pin_crossing, crossing_number);
+      sent_restart_new <= !near;
     end
   end
 

@@ -34,8 +34,6 @@ module hit_gate (
   logic       change_next;
   logic       kept_old;
   logic       kept_new;
-  logic       follows_next;
-  logic       fresh_ok;
   logic [1:0] head_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -48,21 +46,33 @@ module hit_gate (
     end
   end
 
-  assign waiting_now = hit_valid & ~hit_ready;
   assign waiting_one = hit_waiting;
   assign change_next = !sent_change_old && !sent_change_new;
   assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
   assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
-  assign follows_next = sent_empty && kept_old && kept_new && waiting_now == 2'b00 && !sent_gate && &slice_room;
-  assign fresh_ok = sent_clear && !sent_restart_old && !sent_restart_new && (!change_next || follows_next);
 
   // by the cycle in which the waiting hit was presented
-  for (genvar q = 0; q < 2; q++) begin : g_allow
+  for (genvar q = 0; q < 2; q++) begin : g_head
     assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
                         waiting_two[q] && waiting_one[q] ? sent_empty :
                         waiting_one[q] ? sent_empty && kept_old :
                         sent_empty && kept_old && kept_new;
-    assign take_allow[q] = waiting_now[q] ? head_ok[q] : fresh_ok;
   end
+
+  // The hit pins arrive late in the cycle, so the answer is worked out for
+  // each of their four states and they only choose it.
+  logic [1:0] allow_for [4];
+
+  for (genvar w = 0; w < 4; w++) begin : g_state
+    logic follows;
+    logic fresh;
+    assign follows = sent_empty && kept_old && kept_new && w == 0 && !sent_gate && &slice_room;
+    assign fresh = sent_clear && !sent_restart_old && !sent_restart_new && (!change_next || follows);
+    assign allow_for[w][0] = w[0] ? head_ok[0] : fresh;
+    assign allow_for[w][1] = w[1] ? head_ok[1] : fresh;
+  end
+
+  assign waiting_now = hit_valid & ~hit_ready;
+  assign take_allow = allow_for[waiting_now];
 
 endmodule
