@@ -38,6 +38,8 @@ module crossing_order_tb;
   end
 
   logic [11:0] pin_crossing;
+  logic [11:0] near_low;
+  logic [11:0] near_high;
   logic        sent_clear;
   logic        sent_restart_old;
   logic        sent_restart_new;
@@ -52,6 +54,8 @@ module crossing_order_tb;
     .rst_n            (rst_n),
     .crossing_number  (crossing_number),
     .pin_crossing     (pin_crossing),
+    .near_low         (near_low),
+    .near_high        (near_high),
     .sent_change_new  (sent_change_new),
     .sent_restart_new (sent_restart_new)
   );
@@ -60,6 +64,8 @@ module crossing_order_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .pin_crossing     (pin_crossing),
+    .near_low         (near_low),
+    .near_high        (near_high),
     .hit_waiting      (out_waiting),
     .slice_room       (slice_room),
     .sent_clear       (sent_clear),

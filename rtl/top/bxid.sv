@@ -118,6 +118,8 @@ module bxid (
   logic [47:0] slice_crossing;
 
   logic [11:0] pin_crossing;
+  logic [11:0] near_low;
+  logic [11:0] near_high;
   logic        sent_clear;
   logic        sent_restart_old;
   logic        sent_restart_new;
@@ -132,6 +134,8 @@ module bxid (
     .rst_n            (core_rst_n),
     .crossing_number  (crossing_number),
     .pin_crossing     (pin_crossing),
+    .near_low         (near_low),
+    .near_high        (near_high),
     .sent_change_new  (sent_change_new),
     .sent_restart_new (sent_restart_new)
   );
@@ -140,6 +144,8 @@ module bxid (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .pin_crossing     (pin_crossing),
+    .near_low         (near_low),
+    .near_high        (near_high),
     .hit_waiting      (input_waiting),
     .slice_room       ({slice_hit1_ready, slice_hit0_ready}),
     .sent_clear       (sent_clear),

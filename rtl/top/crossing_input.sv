@@ -12,6 +12,8 @@ module crossing_input (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [11:0] pin_crossing,
+  input  logic [11:0] near_low,
+  input  logic [11:0] near_high,
   input  logic [1:0]  hit_waiting,
   input  logic [7:0]  slice_room,
   output logic        sent_clear,
@@ -102,10 +104,29 @@ module crossing_input (
 
   assign gate = !rooms_slot || gap != 4'd0;
 
+  // The pin register's value restarts the sequence when it lies outside the
+  // window of 64 crossings either way around the value before it, whose
+  // ends come registered from crossing_pins, so that no subtraction stands
+  // behind the long way from the pins.
+  logic [11:0] slot_near_low;
+  logic [11:0] slot_near_high;
+  logic        slot_near;
+  logic        slot_restart;
+
+  always_ff @(posedge clk) begin
+    slot_near_low <= near_low;
+    slot_near_high <= near_high;
+  end
+
+  assign slot_near = slot_near_low <= slot_near_high ?
+                     pin_crossing >= slot_near_low && pin_crossing <= slot_near_high :
+                     pin_crossing >= slot_near_low || pin_crossing <= slot_near_high;
+  assign slot_restart = !slot_near;
+
   // the slot's change and whether it restarts, worked out a cycle ahead
   always_ff @(posedge clk) begin
     change <= pin_crossing != slot_crossing;
-    jump_in <= pin_crossing != slot_crossing && step_restarts(slot_crossing, pin_crossing);
+    jump_in <= slot_restart;
   end
 
   // log segments, kept in a ring
@@ -501,13 +522,11 @@ module crossing_input (
   // slot that it has seen and not yet logged, whether it is empty, whether
   // a restart could be held back, and which waiting hit stands at its front.
   logic       slot_change;
-  logic       slot_restart;
   logic [SEGMENTS-1:0] active;
   logic       log_restart;
   logic       gate_soon;
 
   assign slot_change = pin_crossing != slot_crossing;
-  assign slot_restart = slot_change && step_restarts(slot_crossing, pin_crossing);
   assign gate_soon = gate || !rooms_last || !rooms_now || jump_passed;
 
   always_comb begin

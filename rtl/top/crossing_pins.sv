@@ -4,6 +4,8 @@ module crossing_pins (
   input  logic        rst_n,
   input  logic [11:0] crossing_number,
   output logic [11:0] pin_crossing,
+  output logic [11:0] near_low,
+  output logic [11:0] near_high,
   output logic        sent_change_new,
   output logic        sent_restart_new
 );
@@ -11,8 +13,6 @@ module crossing_pins (
   localparam logic [12:0] CROSSINGS = 13'd3564;
 
   logic        pin_change;
-  logic [11:0] near_low;
-  logic [11:0] near_high;
   logic        near;
 
   assign pin_change = crossing_number != pin_crossing;
