@@ -262,13 +262,14 @@ foreach {region names pin_patterns patterns} $channel_regions {
   puts [format "floorplan: %-14s %8.0f um2 beside pins at %.1f to %.1f um" $region $area $low $high]
 }
 
-# The crossing-number log stands in the south margin west of the vertical
-# channel's mouth, where there is room and few wires. Left free, the placer
-# spread it along the channels and the west margin, which are full, and its
-# adders then drove weak cells over long wires. Its copies for the slices
-# keep their channel regions. This region counts in no margin's size.
-dict set region_boxes log [list [list [expr {$channel_x0 - $log_reach - $log_length}] $core_y0 \
-                                      [expr {$channel_x0 - $log_reach}] $array_y]]
+# The crossing-number log stands at the west end of the south margin, where
+# there is room and few wires, as near the crossing pins as that allows.
+# Left free, the placer spread it along the channels and the west margin,
+# which are full, and its adders then drove weak cells over long wires. Its
+# copies for the slices keep their channel regions. This region counts in
+# no margin's size.
+dict set region_boxes log [list [list [expr {$core_x0 + $log_inset}] $core_y0 \
+                                      [expr {$core_x0 + $log_inset + $log_length}] $array_y]]
 foreach inst [[block] getInsts] {
   foreach pattern $log_cells {
     if {[string match $pattern [$inst getName]] && ![dict exists $region_of $inst]} {

@@ -85,9 +85,9 @@ set unit_regions {
   divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
 }
 # The crossing-number log has a region of its own (floorplan.tcl), this far
-# west of the vertical channel and this long, in um.
+# from the core's west edge and this long, in um.
 set log_cells {u_crossing_input/*}
-set log_reach 100.0
+set log_inset 10.0
 set log_length 500.0
 # The vertical channel holds only the router's second step and the last
 # pipeline flops, each beside the slice pins that it drives. A pair of

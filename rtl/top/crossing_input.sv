@@ -276,34 +276,30 @@ module crossing_input (
   logic [11:0] offset_gain [SEGMENTS];
 
   assign target = head_at_tail ? next_segment(tail) : tail;
-  // The gain and the climb of the next slot are worked out a cycle ahead,
-  // from the stage before and the furthest value that this slot leaves, so
-  // that the adders start from registers. The gain is added as its plain
-  // difference, with the orbit added back when it wraps.
+  // The gain is added as its plain difference, with the orbit added back
+  // when it wraps.
   logic signed [12:0] gain_raw;
   logic               gain_wraps;
   logic [11:0]        reach_next;
 
+  assign gain_raw = $signed({1'b0, slot_crossing}) - $signed({1'b0, log_reach});
   assign gain_wraps = gain_raw < 0;
   assign gain = gain_wraps ? 12'(gain_raw + 13'sd3564) : 12'(gain_raw);
   assign ahead = gain_wraps ? gain_raw <= -13'sd1783 : gain_raw != 13'sd0 && gain_raw <= 13'sd1781;
   assign reach_next = lockstep || (change && (jump_in || ahead)) ? slot_crossing : log_reach;
-
-  always_ff @(posedge clk) begin
-    gain_raw <= $signed({1'b0, pin_crossing}) - $signed({1'b0, reach_next});
-    climb <= sub_mod(reach_next, slot_crossing);
-  end
+  assign climb = sub_mod(log_reach, slot_before);
 
   // A folded restart jumps to its own value less the windows carried, which
   // the offset counts, so each segment keeps its jump's value ready.
   logic [11:0] folded_target [SEGMENTS];
 
+  // A new segment's offset starts at the gain alone; both are worked out
+  // and the choice comes last.
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_offset
-    logic [11:0] base;
     assign folded_target[k] = sub_mod(slot_crossing, seg_offset[k]);
-    assign base = head_at_tail ? 12'd0 : seg_offset[k];
-    assign offset_sum[k] = $signed({2'b00, base}) + 14'(gain_raw);
-    assign offset_gain[k] = offset_sum[k][13] ? 12'(offset_sum[k] + 14'(CROSSINGS)) :
+    assign offset_sum[k] = $signed({2'b00, seg_offset[k]}) + 14'(gain_raw);
+    assign offset_gain[k] = head_at_tail ? gain :
+                            offset_sum[k][13] ? 12'(offset_sum[k] + 14'(CROSSINGS)) :
                             offset_sum[k] >= 14'(CROSSINGS) ? 12'(offset_sum[k] - 14'(CROSSINGS)) :
                             offset_sum[k][11:0];
   end
