@@ -277,16 +277,40 @@ module crossing_input (
 
   assign target = head_at_tail ? next_segment(tail) : tail;
   // The gain is added as its plain difference, with the orbit added back
-  // when it wraps.
+  // when it wraps. The difference is registered a cycle ahead, from the pin
+  // register's value against each of the two values that the furthest one
+  // can take, so that the log's counts and offsets start from a register.
+  // While the pipeline is starting, the log follows the pins and no count
+  // reads the gain; from the second cycle after reset on, gain_raw equals
+  // slot_crossing - log_reach.
   logic signed [12:0] gain_raw;
   logic               gain_wraps;
   logic [11:0]        reach_next;
+  logic               reach_follows;
+  logic signed [12:0] gain_from_slot;
+  logic signed [12:0] gain_from_reach;
 
-  assign gain_raw = $signed({1'b0, slot_crossing}) - $signed({1'b0, log_reach});
+  assign gain_from_slot = $signed({1'b0, pin_crossing}) - $signed({1'b0, slot_crossing});
+  assign gain_from_reach = $signed({1'b0, pin_crossing}) - $signed({1'b0, log_reach});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_raw <= '0;
+    end else begin
+      gain_raw <= reach_follows ? gain_from_slot : gain_from_reach;
+    end
+  end
+
+  // the registered gain against the difference that it stands for
+  gain_register : assert property (@(posedge clk) disable iff (!rst_n)
+    started[1] |-> gain_raw == $signed({1'b0, slot_crossing}) - $signed({1'b0, log_reach}))
+    else $error("registered gain differs from the log's difference");
+
   assign gain_wraps = gain_raw < 0;
   assign gain = gain_wraps ? 12'(gain_raw + 13'sd3564) : 12'(gain_raw);
   assign ahead = gain_wraps ? gain_raw <= -13'sd1783 : gain_raw != 13'sd0 && gain_raw <= 13'sd1781;
-  assign reach_next = lockstep || (change && (jump_in || ahead)) ? slot_crossing : log_reach;
+  assign reach_follows = lockstep || (change && (jump_in || ahead));
+  assign reach_next = reach_follows ? slot_crossing : log_reach;
   assign climb = sub_mod(log_reach, slot_before);
 
   // A folded restart jumps to its own value less the windows carried, which
