@@ -10,8 +10,8 @@ TOP_SDC ?= constraints/bxid_func.sdc
 # Units kept as modules, so that every cell carries its unit's name for the
 # placement regions. The clock root is flattened, because the constraints
 # name pins inside it.
-TOP_KEEP ?= hit_input hit_router stream_skid crossing_input segment_pair_link \
-            segment_merge segment_output axi_regs config_bridge
+TOP_KEEP ?= hit_input hit_gate hit_router stream_skid crossing_pins crossing_input \
+            segment_pair_link segment_merge segment_output axi_regs config_bridge
 
 # Slice views from the slice's abstract, which make abstract-slice writes.
 # They are read here, never rebuilt.

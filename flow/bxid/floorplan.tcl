@@ -1,7 +1,10 @@
 # Top outline, slice array, rows, tracks and unit regions
 
-# Units by region, with each flop counted as its scan flop
+# Units by region, with each flop counted as its scan flop. A pattern that
+# names no instance stops the stage, since its unit would then stand
+# wherever the placer puts it.
 set region_of {}
+set pattern_hits {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -11,6 +14,7 @@ foreach inst [[block] getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         dict set region_of $inst $region
+        dict incr pattern_hits $pattern
       }
     }
   }
@@ -18,7 +22,22 @@ foreach inst [[block] getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         dict set region_of $inst $region
+        dict incr pattern_hits $pattern
       }
+    }
+  }
+}
+foreach {region patterns} $unit_regions {
+  foreach pattern $patterns {
+    if {![dict exists $pattern_hits $pattern]} {
+      error "region $region: pattern $pattern names no instance"
+    }
+  }
+}
+foreach {region names pin_patterns patterns} $channel_regions {
+  foreach pattern $patterns {
+    if {![dict exists $pattern_hits $pattern]} {
+      error "region $region: pattern $pattern names no instance"
     }
   }
 }

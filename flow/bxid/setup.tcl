@@ -74,7 +74,7 @@ set track_pitches {
 # the last region whose pattern it matches.
 set unit_regions {
   south {u_pair_link/*}
-  hits {u_hit_input0/* u_hit_input1/* u_hit_router/*}
+  hits {u_hit_input0/* u_hit_input1/* u_hit_gate/* u_hit_router/*}
   north {u_segment_merge/* u_segment_output/*}
   centre {u_clock_root.*}
   west {
