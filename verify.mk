@@ -38,7 +38,7 @@ reset-check:
 	$(call run_four_state,$(RESET_CHECK_OUT),bxid_reset_tb,$(RESET_CHECK_OUT)/sources.f,$(RESET_CHECK_CELLS),FUNCTIONAL)
 	grep -q '^RESET CHECK PASS' $(RESET_CHECK_OUT)/simulation.log
 
-CI_CHECKS += coverage reset-check reset-start drop-count crossing-order
+CI_CHECKS += coverage reset-check reset-start drop-count crossing-order crossing-window
 
 # Resets of the minimum length from a random start state
 # Each seed draws a new start state and runs three orders: the two resets
@@ -84,6 +84,23 @@ crossing-order:
 	  else echo "FAIL  seed $$seed"; grep -m5 '^ERROR' $$run/simulation.log; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$failed failed"; test $$failed -eq 0
+
+# The crossing pins' restart flag against the specification's rule
+# A proof over every pair of crossing numbers in the orbit, in the states
+# reached after two clock edges. CROSSING_WINDOW_RTL may name a copy.
+CROSSING_WINDOW_OUT ?= build/verif/crossing_window
+CROSSING_WINDOW_RTL ?= rtl/top/crossing_pins.sv
+
+crossing-window:
+	rm -rf $(CROSSING_WINDOW_OUT)
+	mkdir -p $(CROSSING_WINDOW_OUT)
+	printf '%s\n' $(CROSSING_WINDOW_RTL) tb/crossing_window_check.sv > $(CROSSING_WINDOW_OUT)/sources.f
+	printf '%s\n' 'read_slang -f $(CROSSING_WINDOW_OUT)/sources.f --top crossing_window_check' \
+	  'proc' 'flatten' 'opt' 'sat -verify -seq 3 -prove-skip 2 -prove ok 1 crossing_window_check' \
+	  > $(CROSSING_WINDOW_OUT)/proof.ys
+	yosys -q -l $(CROSSING_WINDOW_OUT)/proof.log $(CROSSING_WINDOW_OUT)/proof.ys > /dev/null
+	grep -q 'no model found: SUCCESS' $(CROSSING_WINDOW_OUT)/proof.log
+	@echo "crossing window: proved for every pair of crossing numbers"
 
 # Other-drop count of the slice under a flood of bad-wire overlap words
 # Same models as the reset check. DROP_COUNT_RTL may name another copy of the
