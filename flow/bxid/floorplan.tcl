@@ -125,6 +125,7 @@ set core_width [expr {$margin_west + $array_width + $margin_east}]
 set core_height [expr {$margin_south + $array_height + $margin_north}]
 set die_side [expr {max($core_width + 2 * $core_margin_x, $core_height + 2 * $core_margin_y)}]
 set die_side [expr {ceil($die_side / $site_width - 1e-9) * $site_width}]
+set die_side [expr {max($die_side, $die_least)}]
 set height_left [expr {floor(($die_side - 2 * $core_margin_y - $array_height) / $row_height + 1e-9) * $row_height}]
 set width_left [expr {floor(($die_side - 2 * $core_margin_x - $array_width) / $site_width + 1e-9) * $site_width}]
 lassign [share_margins $margin_south $margin_north $height_left $row_height] margin_south margin_north
@@ -293,6 +294,26 @@ foreach inst [[block] getInsts] {
   foreach pattern $log_cells {
     if {[string match $pattern [$inst getName]] && ![dict exists $region_of $inst]} {
       dict set region_of $inst log
+    }
+  }
+}
+
+# Units that join their region after the margins are sized
+set late_hits {}
+foreach inst [[block] getInsts] {
+  foreach {region patterns} $unsized_regions {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && ![dict exists $region_of $inst]} {
+        dict set region_of $inst $region
+        dict incr late_hits $pattern
+      }
+    }
+  }
+}
+foreach {region patterns} $unsized_regions {
+  foreach pattern $patterns {
+    if {![dict exists $late_hits $pattern]} {
+      error "region $region: pattern $pattern names no instance"
     }
   }
 }

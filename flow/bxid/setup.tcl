@@ -32,6 +32,10 @@ set lane_spare 0.2
 set core_margin_x 40.32
 set core_margin_y 41.58
 set die_size {}
+# The die keeps the side of the outline that the chip has (3,489.12 um)
+# while the margins that its units need fit in it; the margins then share
+# what is left, as above.
+set die_least 3489.12
 
 set site CoreSite
 set row_height 3.78
@@ -78,11 +82,19 @@ set unit_regions {
   north {u_segment_merge/* u_segment_output/*}
   centre {u_clock_root.*}
   west {
-    u_axi_regs/* u_config_bridge/* u_crossing_pins/*
+    u_axi_regs/* u_config_bridge/*
     u_clock_root.u_axi_sync.* u_clock_root.axi_retime_n* u_clock_root.u_axi_select.*
   }
   phase {u_clock_root.axi_phase*}
   divider {u_clock_root.divider_out* u_clock_root.u_divider_buffer.* u_clock_root.u_axi_clock_select.*}
+}
+# Units that join a region only once the margins are sized. The crossing
+# pins' registers and comparisons (3,086 um2 with scan flops in the
+# floorplan of top_route_87) would widen the west margin by seven sites and
+# the die with it, while the west margin's units fill 26.8% of it after
+# routing (layout_figures_16).
+set unsized_regions {
+  west {u_crossing_pins/*}
 }
 # The crossing-number log has a region of its own (floorplan.tcl), this far
 # from the core's west edge and this long, in um.
