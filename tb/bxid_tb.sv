@@ -2452,12 +2452,130 @@ module bxid_tb;
              error_count == errors ? "passed" : "FAILED");
   endtask
 
+  // Steps of up to 64 crossings with nothing waiting at the pins, QUIET_GAP
+  // crossings apart. The second goes forward over the orbit's wrap from
+  // crossing 3520 to 5, and the third back over it from 20 to 3520.
+  localparam int QUIET_STEPS = 8;
+  localparam int QUIET_LEAD = 40;
+  localparam int QUIET_GAP = 16;
+  localparam int QUIET_FIRST_FROM = 3441;
+  localparam int QUIET_BEFORE = 10;
+  localparam int QUIET_AFTER = 30;
+
+  int quiet_jump [QUIET_STEPS] = '{64, 49, -64, -64, -63, -56, -49, 64};
+
+  // Both readies must stay high from QUIET_BEFORE cycles ahead of each step
+  // to QUIET_AFTER cycles behind it, because no slice is short of room and
+  // no hit or restart waits. The crossing number advances every 3, 3 and 4
+  // cycles. Every seventh cycle one stream gets a hit on layer 3 or 7, which
+  // never forms a candidate. Its time lies in the furthest crossing reached
+  // so far, so that a step back cannot make it late.
+  task automatic quiet_step_round();
+    int step_cycle [QUIET_STEPS];
+    int step_from [QUIET_STEPS];
+    int step_to [QUIET_STEPS];
+    bit reported [2];
+    int bus;
+    int cycle;
+    int timer;
+    int advances;
+    int next;
+    int offset;
+    int front;
+    int stream;
+    int hits;
+    int delayed;
+    int errors;
+    string what;
+    errors = error_count;
+
+    // cycle and crossing numbers of every step, cycles counted from 1
+    bus = QUIET_FIRST_FROM;
+    for (int i = 0; i < QUIET_STEPS; i++) begin
+      step_cycle[i] = 0;
+      for (int j = 0; j <= QUIET_LEAD + i * QUIET_GAP; j++)
+        step_cycle[i] += j % 3 == 2 ? 4 : 3;
+      step_from[i] = bus;
+      step_to[i] = (bus + quiet_jump[i] + ORBIT) % ORBIT;
+      bus = (step_to[i] + QUIET_GAP - 1) % ORBIT;
+    end
+
+    // A reset leaves no restart behind in the top.
+    current_bus = QUIET_FIRST_FROM - QUIET_LEAD;
+    reset_all();
+    front = current_bus;
+    delayed = delayed_hits;
+
+    cycle = 0;
+    timer = 0;
+    advances = 0;
+    next = 0;
+    hits = 0;
+    reported = '{1'b0, 1'b0};
+    while (advances < QUIET_LEAD + QUIET_STEPS * QUIET_GAP) begin
+      live_cycle();
+      cycle++;
+
+      // crossing number
+      timer++;
+      if (timer == (advances % 3 == 2 ? 4 : 3)) begin
+        if (next < QUIET_STEPS && cycle == step_cycle[next])
+          current_bus = step_to[next];
+        else
+          current_bus = (current_bus + 1) % ORBIT;
+        advances++;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+      if ((current_bus - front + ORBIT) % ORBIT < ORBIT / 2)
+        front = current_bus;
+
+      // hits
+      stream = (cycle / 7) % 2;
+      if (cycle % 7 == 0 && stream_idle(stream)) begin
+        offer_hit(stream, hit_word(3, 24 * (hits % 4) + 4 + hits % 16, 32 * front + 3 + hits % 25));
+        hits++;
+      end
+
+      // readies around the step
+      if (next < QUIET_STEPS && cycle >= step_cycle[next] - QUIET_BEFORE) begin
+        offset = cycle - step_cycle[next];
+        what = $sformatf("quiet step round, step of %0d from %0d to %0d", quiet_jump[next], step_from[next],
+                         step_to[next]);
+        for (int i = 0; i < 2; i++)
+          if (!ready_now(i) && !reported[i]) begin
+            reported[i] = 1'b1;
+            fail($sformatf("%s: hit%0d_ready low %s", what, i,
+                           offset == 0 ? "in the cycle of the step" :
+                           $sformatf("%0d cycles %s the step", offset < 0 ? -offset : offset,
+                                     offset < 0 ? "before" : "after")));
+          end
+        if (offset == QUIET_AFTER) begin
+          next++;
+          reported = '{1'b0, 1'b0};
+        end
+      end
+    end
+    wait_hits_taken();
+    step(100);
+
+    if (next != QUIET_STEPS)
+      fail($sformatf("quiet step round: only %0d of %0d steps were checked", next, QUIET_STEPS));
+    if (delayed_hits != delayed)
+      fail($sformatf("quiet step round: %0d of %0d hits waited at the pins", delayed_hits - delayed, hits));
+    for (int slice = 0; slice < 4; slice++)
+      slice_expect(slice, LATE_HITS, 32'd0);
+    $display("quiet step round: %0d steps of up to 64 crossings, %0d hits, %s", QUIET_STEPS, hits,
+             error_count == errors ? "passed" : "FAILED");
+  endtask
+
   task automatic run_backpressure();
     load_case(case_name);
     ready_percent = 40;
     run_case();
     ready_percent = 100;
     held_at_pins();
+    quiet_step_round();
   endtask
 
   // Register map, reset values, access rules and error responses
