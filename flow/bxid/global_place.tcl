@@ -230,8 +230,9 @@ report_tns -digits 3
 
 # Spare islands
 # The strips round and between the slices, each with its length along x
-# or y. Runs of registers along a strip, as global placement left them, get
-# islands at the strip's spacing on its middle line.
+# or y, and the square where the channels cross, which holds the clock
+# root's registers. Runs of registers along a strip, as global placement
+# left them, get islands at the strip's spacing on its middle line.
 set core [[block] getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -252,7 +253,8 @@ set strips [list \
   channel_south [list $channel_x0 $array_y0 $channel_x1 $channel_y0 y] \
   channel_north [list $channel_x0 $channel_y1 $channel_x1 $array_y1 y] \
   channel_west  [list $array_x0 $channel_y0 $channel_x0 $channel_y1 x] \
-  channel_east  [list $channel_x1 $channel_y0 $west_x1 $channel_y1 x]]
+  channel_east  [list $channel_x1 $channel_y0 $west_x1 $channel_y1 x] \
+  crossing      [list $channel_x0 $channel_y0 $channel_x1 $channel_y1 x]]
 
 # Registers, and those of the AXI clock, whose net leaves the test clock
 # select and may pass a clock gate
