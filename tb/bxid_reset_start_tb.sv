@@ -8,7 +8,7 @@ module bxid_reset_start_tb;
 
   localparam real PERIOD_NS = 7.518;
   localparam int MINIMUM_CYCLES = 8;
-  localparam int CORE_RELEASE_EDGES = 8;
+  localparam int CORE_RELEASE_EDGES = 7;
   localparam int AXI_TIMEOUT = 400;
   localparam int STIM_WORDS = 1 << 16;
   localparam int EXPECT_WORDS = 1 << 12;
@@ -141,11 +141,9 @@ module bxid_reset_start_tb;
     axi_rst_n = 1'b1;
   endtask
 
-  // The core leaves reset at the fifth clk edge after rst_n rises. The log's
-  // flags to hit_gate leave reset as if a restart were held back and follow
-  // the log from the sixth edge, so the hit input's ready flop is set at the
-  // seventh. Outputs are sampled before an edge, so the testbench sees it at
-  // the eighth.
+  // The core leaves reset at the fifth clk edge after rst_n rises and the hit
+  // input's ready flop is set at the sixth. Outputs are sampled before an
+  // edge, so the testbench sees it at the seventh.
   task automatic core_release(string what);
     int edges;
     edges = 0;
