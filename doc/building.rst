@@ -11,8 +11,12 @@ the top), the floorplan and scan check, the two equivalence proofs of the
 placed slice, the sign-off command's early constraint check on both levels,
 its coverage check on both levels, the four-state reset check, the resets
 from a random start state (``make reset-start``), the slice's other-drop
-count under a flood of dropped overlap words (``make drop-count``) and the
-scan shift through the placed slice's chains. It closes with a line
+count under a flood of dropped overlap words (``make drop-count``), the
+order of hits and crossing numbers from the pins to the slice ports under
+random waits, steps, restarts and room flags (``make crossing-order``), the
+proof of the crossing pins' restart flag against the specification's rule
+(``make crossing-window``) and the scan shift through the placed slice's
+chains. It closes with a line
 ``N passed, N failed``. A check that fails while signoff/pending lists it as
 ``ci:NAME`` is printed as open and counted in neither number. At present
 ``check-floorplan`` is listed so, because the placed slice's utilization of
@@ -172,7 +176,7 @@ Other targets: ``make synth-slice``, ``make place-slice``, ``make clock-slice``,
 ``make route-slice``, ``make finish-slice``, ``make gds-slice``,
 ``make abstract-slice``, ``make synth-top``, ``make place-top``, ``make clock-top``,
 ``make route-top``, ``make finish-top``, ``make gds-top``, ``make equivalence-slice``, ``make equivalence-slice-route``, ``make equivalence-top``, ``make equivalence-top-route``,
-``make check-floorplan``, ``make coverage``, ``make reset-check``, ``make reset-start``, ``make drop-count``,
+``make check-floorplan``, ``make coverage``, ``make reset-check``, ``make reset-start``, ``make drop-count``, ``make crossing-order``, ``make crossing-window``,
 ``make scan-shift-slice``, ``make scan-shift-top``, ``make pictures``
 (the routed top and slice, and the top's clock tree) and ``make
 path-compare``, which times slice paths in the slice alone, in the flat

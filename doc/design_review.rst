@@ -469,12 +469,27 @@ check of the plan, and row S from the building of release 1.5.
      - The candidate credits are gone: the evaluation stages advance together and hold only while stage 4 has a candidate and the candidate queue is full, so windows without a candidate pass while the lanes are busy and the next candidate waits in stage 4.
      - testbench run ``throughput``
    * - F8
-     - In release 1.7 a hit presented at the pins by its window's closing cycle but held there by ``hit*_ready`` missed the window. The crossing number went on to the slices while the hit waited, so the closing token entered the ingest queue ahead of it, and the window was evaluated without it (a track's last hit, held 1 to 11 cycles, gave no segment).
+     - A hit presented at the pins by its window's closing cycle but held there by ``hit*_ready`` missed the window, because the crossing number went on to the slices while the hit waited, so the closing token entered the ingest queue ahead of it, and the window was evaluated without it (a track's last hit, held 1 to 11 cycles, gave no segment).
      - serious
-     - The top holds the crossing number that it passes to the slices while a hit waits at the pins on either stream, and passes the current value again with the cycle in which the hit is taken. A restart step is passed on as it came, so that the slices measure the step itself.
+     - The top holds the crossing number that it passes to the slices while a hit waits at the pins on either stream, and passes the current value again with the cycle in which the hit is taken. A restart step is passed on as it came, so that the slices measure the step itself. Rows F10 and F11 replace both rules with the log of ``crossing_input``.
      - testbench run ``backpressure`` (20 rounds of a track's last hit held at the pins past its window's closing cycle)
    * - F9
-     - In release 1.7 a restart while a slice's ingest queue was long let the next tokens join the restart token's entry and replace its window, so that slice restarted a few windows late. Its marker sequence was then short by those windows, and the merge paired its window ``w + 1`` with the other slices' window ``w`` until a reset, which sent boundary tracks twice. A hit buffer that was full at the restart dropped the restart marker with the same result.
+     - A restart while a slice's ingest queue was long let the next tokens join the restart token's entry and replace its window, so that slice restarted a few windows late. Its marker sequence was then short by those windows, and the merge paired its window ``w + 1`` with the other slices' window ``w`` until a reset, which sent boundary tracks twice. A hit buffer that was full at the restart dropped the restart marker with the same result.
      - serious
-     - A token never joins an entry that holds a restart token, and the queue has 18 entries for it. A marker that meets a full hit buffer is held at the write port, up to three with a restart kept apart, and written before any later word.
+     - A token never joins an entry that holds a restart token, and the queue has entries for it (19 in all, section Write-port arbitration). A marker that meets a full hit buffer is held at the write port, up to three with a restart kept apart, and written before any later word.
      - testbench runs ``wrap`` (cases ``restart_load_1`` to ``restart_load_3``, restarts behind long ingest queues) and ``drops`` (four restarts while a slice's hit buffers are full)
+   * - F10
+     - A small crossing step during a wait at the pins reached the slices as a restart. The top held the value that it passed on while a hit waited and then loaded the current one, so the slices measured the pin step plus every crossing passed during the wait (a step of 61 to 64 with a wait across it restarted every slice and lost the windows after the step).
+     - serious
+     - Changes that come while a hit waits go into a log in ``crossing_input`` and are replayed after the hit in steps of at most 64 crossings, so the slices read each step as the pins gave it.
+     - testbench run ``backpressure`` (steps of 61 to 64 while hits wait); the ``crossing-order`` check
+   * - F11
+     - A restart during a wait at the pins still closed windows ahead of the waiting hit. The top passed the restart step on at once, and the value before it closed every window passed during the wait, so a track's last hit presented before its window's closing lost that window.
+     - serious
+     - A restart in the log is replayed only after every hit presented before it, so a hit presented before a restart stays in the old sequence, and a new hit is taken only while no restart waits in the log or in the two slots that it has not yet logged, so a hit presented after a restart is taken once the restart has been passed on.
+     - testbench run ``backpressure`` (four restarts of +725 to -400 behind a track's own waiting hit); the ``crossing-order`` check
+   * - F12
+     - A second restart while a full hit buffer held three markers lost its marker. The marker that followed then joined a held marker of the first sequence, that slice skipped the windows of both restarts, and the merge paired different windows until a reset.
+     - serious
+     - A path keeps its room flag low while a restart token is on its way to its hit buffer, and the top passes a restart only while every flag is high and none came in the 12 cycles before. Restarts that come meanwhile are folded into one jump and the windows that they close, so every slice evaluates every window and no buffer holds two restarts.
+     - testbench run ``drops`` (two and three restarts while a slice's hit buffers are full)

@@ -153,7 +153,8 @@ are the rising edges of ``axi_clk``. All AXI outputs come from flops.
 
 The crossing number must advance by one crossing every 25 ns (3 or 4 core
 cycles) and wrap from 3563 to 0. A larger step is handled as described in the
-specification (section Crossing windows). Values 3564 to 4095 must not be
+specification (section Crossing windows). It takes the place of an advance,
+so every change comes at least three cycles after the one before. Values 3564 to 4095 must not be
 presented.
 
 In the RTL, ``scan_out`` is tied to 0 and ``scan_in`` is unused. The chains
@@ -192,7 +193,7 @@ override. In the table, ``hit*`` stands for ``hit0`` and ``hit1``.
    * - ``hit*_ready``
      - out
      - 1
-     - room flag, high while the stream's ingest queue holds at most eight entries; the slice takes every valid word
+     - room flag, high while the stream's ingest queue holds at most eight entries and no restart token is on its way to the hit buffer; the slice takes every valid word
    * - ``row_in_valid``, ``row_in_data``
      - in
      - 2, 52
@@ -458,8 +459,16 @@ Where requests meet
      - dropped and counted
    * - marker at a full hit buffer
      - held and written before any later word once the buffer has room, hits meanwhile dropped and counted (specification, section Hit buffers)
+   * - restart marker at a full hit buffer
+     - held as above, and the path's ``hit*_ready`` stays low until it is written, so both streams wait at the pins
    * - hit waiting at the pins (``hit*_valid`` high, ``hit*_ready`` low)
-     - the crossing number passed to the slices waits with it, so the hit reaches every window that its presentation cycle leaves open
+     - the crossing number passed to the slices stays at the hit's place, so the hit reaches every window that its presentation cycle leaves open
+   * - new hit on one stream while the other stream's hit waits
+     - taken unless a restart waits to be passed on, or a change of the crossing number can fall unseen in the cycle before it (then the stream is held for that cycle)
+   * - crossing-number step while a hit waits
+     - kept in order behind the hit and passed on after it, a step of up to 64 crossings as a small step and a larger one as a restart, so a hit presented before a restart stays in the old sequence
+   * - restarts less than 12 cycles apart, or while a room flag is low
+     - passed on later, several folded into one, with every window that the sequences between them close evaluated empty (specification, section Crossing windows)
    * - counter event in the cycle of a clearing write
      - the counter restarts from that cycle's events, so none is lost
    * - ``ERR_STATUS`` set and clear in one cycle
