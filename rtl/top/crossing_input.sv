@@ -559,17 +559,14 @@ module crossing_input (
   assign log_restart = jump_ready || settling || (active[0] && seg_jump[0]) || (active[1] && seg_jump[1]) ||
                        (active[2] && seg_jump[2]);
 
-  // Out of reset the log is empty and follows the pins, so the flags start
-  // as an empty log sets them and the hit pins may take a hit at once. The
-  // slices' room flags reach the gate directly.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_clear <= 1'b1;
+      sent_clear <= 1'b0;
       sent_restart_old <= 1'b0;
       sent_front <= 2'b00;
-      sent_empty <= 1'b1;
+      sent_empty <= 1'b0;
       sent_change_old <= 1'b0;
-      sent_gate <= 1'b0;
+      sent_gate <= 1'b1;
     end else begin
       sent_clear <= !log_restart && !(change && jump_in && !lockstep);
       sent_restart_old <= slot_restart;
