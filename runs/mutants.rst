@@ -505,3 +505,47 @@ and 95 in both.)
   windows are therefore those of the RTL, and both stay listed survivors.
 * Slice 6 and 91 and top 23, 91 and 95 are the survivors of release 1.7,
   argued in the sections above; their RTL is unchanged.
+
+Release 1.9
+-----------
+
+Release 1.9 changes the top's crossing pipeline (the log in
+``crossing_input``, the pin register and restart flag in ``crossing_pins``
+and the admission of hits in ``hit_gate``) and the slice's room flag, so
+the mutants are drawn anew. In ``ci24`` (a clean clone at 6163c18) both
+levels pass the bars. The slice leaves survivors 6 and 91, the same
+mutations as in release 1.8. The top leaves six:
+
+::
+
+   top survivor 25 (all): rtl/slice/overlap_link.sv:102: u_slice3.u_front.u_overlap_link.lower_is_row stuck at 1, in the logic of u_slice3's higher_data
+   top survivor 28 (all): rtl/top/crossing_pins.sv:42: 'equal[1] && (above[0] || equal[0])' stuck at 0, in the logic of u_crossing_pins.from_low
+   top survivor 91 (control): rtl/top/segment_merge.sv:185: u_segment_merge.stage1_valid is never reset
+   top survivor 95 (control): rtl/top/hit_router.sv:95: u_hit_router.g_superlayer[1].g_north[3].step2_valid is never reset
+   top survivor 105 (control): rtl/slice/hit_ingest.sv:525: 'held_count == 2'(i + 1)' inverted, in u_slice1's tail_restart
+   top survivor 111 (control): rtl/slice/hit_ingest.sv:525: 'held_count == 2'(i + 1)' stuck at 0, in u_slice3's tail_restart
+
+Top 25 is release 1.6's top 23 (slice 3 has no higher neighbour), and 91,
+95, 105 and 111 are the survivors argued above; their RTL is unchanged.
+
+Top 28 drops the lowest 4-bit group from the comparison of the pins'
+crossing number with the low end of the window of 64 crossings. A step
+back to within the low end's 16-crossing group, which every step back by
+64 is, then reads as a restart where ``hit_gate`` admits new hits, and
+both readies fall for a cycle. The log and the slices judge the step from
+their own comparison, so windows and segments are unchanged, and the
+rounds that step while a hit waits cannot see a ready that would be low
+anyway. The ``backpressure`` run now ends with a quiet step round (ef74edb):
+after a reset, with one hit every seventh cycle and nothing waiting, the
+crossing number steps by 64, 49, -64, -64, -63, -56, -49 and 64, and both
+readies must stay high from 10 cycles before each step to 30 after it. The
+mutation, applied by hand to a copy of the RTL in the low end's comparison
+alone (``bench_19``) and in both comparisons (``bench_18``), fails the run::
+
+   ERROR cycle 48372: quiet step round, step of -64 from 20 to 3520: hit0_ready low 2 cycles after the step
+   ERROR cycle 48425: quiet step round, step of -64 from 3535 to 3471: hit0_ready low 2 cycles after the step
+
+The project's ``make crossing-window`` proof also fails on such a copy
+(``crossing_window_2``). The sign-off mutant checks of ef74edb, dcccc8a and
+73a6ef1 count it as killed (``ci25``, ``ci26``, ``ci27``): the top keeps
+29 of 30 and 16 of 20.

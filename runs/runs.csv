@@ -550,3 +550,56 @@ ci22,CI rehearsal at c599aa9 (clean clone; empty HOME; beside the release runs; 
 release_bxid_slice_10,release sign-off (30 passed; record 20 of 20; at c599aa9 in make_signoff_18's clone; 2185 s),0.186,0.000,0.095,0,0,1449971
 release_bxid_10,release sign-off (31 passed; record 21 of 21; at c599aa9 in make_signoff_18's clone; top mutants 29 of 30 and 16 of 20; 1419 s),0.209,0.000,0.108,0,0,384617
 ci23,CI rehearsal at d7eb36b (clean clone; empty HOME; nothing else running; 12 passed; 0 failed; check-floorplan open at 0.656; 1338 s),,,,,,
+bench_13,RTL simulation (release 1.8's RTL at 0901bfe with the testbench of f52873b; backpressure and drops fail; the other ten pass),,,,,,
+bench_14,RTL simulation (RTL and testbench at f52873b; 12 of 12 pass),,,,,,
+crossing_order_1,crossing order (f52873b; six seeds pass),,,,,,
+crossing_order_2,crossing order (a copy of crossing_input whose replay steps ahead instead of back; fails),,,,,,
+crossing_order_3,crossing order (a copy of crossing_input that passes restarts 4 cycles apart; fails),,,,,,
+make_signoff_19,make signoff --record on a clean clone of an earlier release 1.9 RTL (stopped when the top's global route missed setup by 3.4 ns on the log; no sign-off figure),,,,,,
+make_signoff_20,make signoff --record on a clean clone of a later release 1.9 RTL (stopped; its clone served the top trials that followed; no sign-off figure),,,,,,
+make_signoff_21,make signoff --record (stopped when the RTL changed; no sign-off figure),,,,,,
+make_signoff_22,make signoff --record (stopped when the RTL changed; no sign-off figure),,,,,,
+make_signoff_23,make signoff --record (stopped when the RTL changed; no sign-off figure),,,,,,
+make_signoff_24,make signoff --record on a clean clone of acde62b (stopped in the slice's sign-off after its slack check passed; the top trial top_route_85 had missed setup),,,,,,
+bench_15,RTL simulation (RTL at acde62b; the 12 runs of sign-off and modes pass),,,,,,
+top_route_85,top detailed route (acde62b in a working copy; the hit gate flattened and placed 1.6 mm from the hit pins; setup -0.049 on hit_ready after both ECO rounds),-0.049,-0.062,0.102,,,
+region_check_1,top floorplan with the region pattern check on the netlist of top_route_85 (stops: pattern u_hit_gate/* names no instance),,,,,,
+top_route_86,top detailed route (acde62b's RTL; hit gate and crossing pins kept and placed by their regions; setup -0.086 on the log's offset path and -0.036 on the pins' restart flag after both ECO rounds; hold -0.015 on a bridge read-data flop),-0.086,-0.122,-0.015,10,,
+top_route_87,top detailed route (RTL of a9e3497 and flow of df77c7d in a working copy; after both ECO rounds),0.249,0.000,0.077,11,,
+bench_16,RTL simulation (RTL of a9e3497; the 12 runs of sign-off and modes pass; no gain assertion fires),,,,,,
+crossing_order_4,crossing order (RTL of a9e3497; six seeds pass),,,,,,
+crossing_order_5,crossing order (a copy of crossing_input whose gain register follows the wrong value; the gain assertion fires at all six seeds),,,,,,
+crossing_window_1,crossing window proof (RTL of a9e3497; proved),,,,,,
+crossing_window_2,crossing window proof (a copy of crossing_pins whose lowest group drops its equal case; fails),,,,,,
+crossing_window_3,crossing window proof (a copy of crossing_pins whose window's low end is 63 crossings back; fails),,,,,,
+make_signoff_25,make signoff --record on a clean clone of 6163c18 (stopped in the slice's sign-off after its slack check passed; that top's die came out at 3492.48 um),,,,,,
+top_route_88,top detailed route (flow of 4dfea3e in a working copy; die 3489.12 um kept; after both ECO rounds; routes after the repair 64 tracks over; no router violation),0.269,0.000,0.142,64,0,
+ci24,CI rehearsal at 6163c18 (clean clone; empty HOME; beside make_signoff_25 and make_signoff_26; 13 passed; 1 failed: reset-start; check-floorplan open; top mutants 28 of 30 and 16 of 20; 1604 s),,,,,,
+reset_start_2,reset check from a random start state (in ci24 at 6163c18 and on acde62b's RTL; every run fails: hit0_ready rose 8 clk edges after the release; the check expects 7),,,,,,
+reset_start_3,reset check from a random start state (a copy of the check expecting the eighth sample on the RTL of 6163c18; 24 of 24 pass; the copy was not kept),,,,,,
+reset_start_4,reset check from a random start state (the same copy with the release count set to 9; 24 of 24 fail),,,,,,
+bench_17,RTL simulation (RTL and testbench at ef74edb; the 12 runs of sign-off and modes pass),,,,,,
+bench_18,RTL simulation (ef74edb's backpressure run with the top's mutant 28 applied by hand to both window comparisons of crossing_pins; fails),,,,,,
+bench_19,RTL simulation (ef74edb's backpressure run with the top's mutant 28 applied by hand to the low end's comparison alone; fails),,,,,,
+ci25,CI rehearsal at ef74edb (clean clone; empty HOME; beside make_signoff_26; 14 passed; 0 failed; check-floorplan open; top mutants 29 of 30 and 16 of 20; slice 29 of 30 and 19 of 20; 1624 s),,,,,,
+make_signoff_26,make signoff --record on a clean clone of 4dfea3e (the slice signed off; the top's steps failed because a second make in the same clone wrote the top's ECO files at the same time),,,,,,
+signoff_bxid_slice_18,sign-off (make_signoff_26 at 4dfea3e; 29 passed),0.169,0.000,0.060,0,0,1455071
+make_signoff_27,make signoff --record of the steps after the slice's sign-off in make_signoff_26's clone with the top's build removed (top SIGNOFF PASS in signoff_bxid_19; every other step passed but the spare report: a register 791.5 um from an island),,,,,,
+signoff_bxid_19,sign-off (make_signoff_27 at 4dfea3e; 30 passed; the layout without an island at the clock root),0.392,0.000,0.132,64,0,445892
+top_route_89,top detailed route (make_signoff_27 at 4dfea3e; same as top_route_88),0.269,0.000,0.142,64,0,
+spare_report_6,spare report (make_signoff_27; top fails: u_clock_root.core_retime3_n[4] 791.5 um from island channel_west2; slice pass),,,,,,
+top_route_90,top detailed route (flow of dcccc8a in a working copy; an island where the channels cross; after both ECO rounds; routes after the repair 53 tracks over; no router violation),0.262,0.000,0.113,53,0,
+spare_report_7,spare report (top_route_90 in a working copy; pass; top 33 islands 2.58% 214.7 um; slice 46 islands 2.15% 219.8 um),,,,,,
+ci26,CI rehearsal at dcccc8a (clean clone; empty HOME; beside make_signoff_28; 14 passed; 0 failed; check-floorplan open at 0.658; top mutants 29 of 30 and 16 of 20; slice 29 of 30 and 19 of 20; 1668 s),,,,,,
+make_signoff_28,make signoff --record of the steps after the slice's sign-off in make_signoff_26's clone at dcccc8a with the top's build removed (top SIGNOFF FAIL on lock: the reset check from a random start state had been changed; every other step passed),,,,,,
+signoff_bxid_20,sign-off (make_signoff_28 at dcccc8a; 29 passed; lock failed),0.328,0.000,0.129,53,0,446630
+bench_20,RTL simulation (RTL of 73a6ef1; the 12 runs of sign-off and modes pass; the four-state reset check passes),,,,,,
+reset_start_5,reset check from a random start state (RTL of 73a6ef1; 24 of 24 pass),,,,,,
+crossing_order_6,crossing order (RTL of 73a6ef1; six seeds pass),,,,,,
+crossing_window_4,crossing window proof (RTL of 73a6ef1; proved),,,,,,
+ci27,CI rehearsal at 73a6ef1 (clean clone; empty HOME; beside make_signoff_29; 14 passed; 0 failed; check-floorplan open at 0.658; top mutants 29 of 30 and 16 of 20; slice 29 of 30 and 19 of 20; 1719 s),,,,,,
+make_signoff_29,make signoff --record of the steps after the slice's sign-off in make_signoff_26's clone at 73a6ef1 with the top's build removed (top SIGNOFF FAIL: setup -0.454 ns on the pair link into the merge; levels: the slice's sign-off predates the change of crossing_input.sv; stopped in flat timing),,,,,,
+top_route_91,top detailed route (make_signoff_29 at 73a6ef1; the pair link's valid into the merge's arrival skid misses setup after both ECO rounds),-0.455,,0.158,0,0,
+signoff_bxid_21,sign-off (make_signoff_29 at 73a6ef1; 28 passed; failed: slack and levels),-0.454,,,0,0,
+make_signoff_30,make signoff --record of the steps after the slice's sign-off in make_signoff_26's clone at 6a7e791 with the top's build and reports removed,,,,,,
+ci28,CI rehearsal at 0e57d28 (clean clone; empty HOME; beside make_signoff_30; 13 passed; 0 failed; check-floorplan and reset-start open; top mutants 29 of 30 and 16 of 20; slice 29 of 30 and 19 of 20; 1755 s),,,,,,
