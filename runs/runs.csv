@@ -603,3 +603,6 @@ top_route_91,top detailed route (make_signoff_29 at 73a6ef1; the pair link's val
 signoff_bxid_21,sign-off (make_signoff_29 at 73a6ef1; 28 passed; failed: slack and levels),-0.454,,,0,0,
 make_signoff_30,make signoff --record of the steps after the slice's sign-off in make_signoff_26's clone at 6a7e791 with the top's build and reports removed,,,,,,
 ci28,CI rehearsal at 0e57d28 (clean clone; empty HOME; beside make_signoff_30; 13 passed; 0 failed; check-floorplan and reset-start open; top mutants 29 of 30 and 16 of 20; slice 29 of 30 and 19 of 20; 1755 s),,,,,,
+signoff_bxid_22,sign-off (make_signoff_30 at 6a7e791; 30 passed),0.328,0.000,0.129,53,0,446630
+top_route_92,top detailed route (make_signoff_30 at 6a7e791; same as top_route_90),0.262,0.000,0.113,53,0,
+slice_route_13,slice detailed route (make_signoff_26 at 4dfea3e; the slice of release 1.9),0.169,0,0.060,0,0,1455071
