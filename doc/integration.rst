@@ -748,7 +748,7 @@ Known limits
   per-layer selection, not by the buffers. With it off and ``MIN_LAYERS`` at
   6, every window with six of a track's hits is fitted (about 12 candidates
   per track), and a slice keeps up with one track every 25 crossings
-  (``envelope_22``, 30 on release 1.5). Below that its backlog grows, and at
+  (``envelope_22``). Below that its backlog grows, and at
   17 crossings its hit buffers overflow. A backlog in one slice holds the
   other slices' output too, so their buffers fill and drop hits while their
   markers wait at the write port. A lower ``MIN_LAYERS`` raises the spacing
@@ -757,5 +757,5 @@ Known limits
   holds that stream at the pins (``hit*_ready`` low). The crossing number
   that the slices see waits with a held hit, so no hit presented in time
   is late, and every slice's markers and segments come later by the wait.
-  A hit still waiting at the pins when the crossing number restarts is
-  taken into the new sequence.
+  A restart marker that meets a full hit buffer holds both streams at the
+  pins until the output has drained enough for the marker to be written.

@@ -137,17 +137,18 @@ flipped bits is used as it reads, and its outcome is not specified.
 Data flow
 ---------
 
-Hits enter on the south edge. Each ``hit_input`` is a pin register, and its
-ready is a flop that is high only while every slice has room for the stream's
-hits. The ``hit_router`` sends
+Hits enter on the south edge. Each ``hit_input`` is a pin register and a
+second stage, and its ready is a flop that is high only while every slice has
+room for the stream's hits and the hit's place in the crossing sequence
+allows it. The ``hit_router`` sends
 each hit to the slice that owns its wire (``wire / 24``) in two registered
 steps: the first, in the south margin, chooses between slice 0, slice 1 and
 the north pair, and the second, in the vertical channel, splits the north pair.
 Nothing behind the pins stalls, so every hit takes the same number of cycles
 to its slice. The crossing number takes an equal-delay pipeline, so that a
 hit and a crossing number presented together at the pins reach a slice in the
-same cycle, four cycles later. While a hit waits at the pins, the pipeline
-holds the value that it passed on last (section Crossing windows).
+same cycle, five cycles later. While a hit waits at the pins, the pipeline
+keeps the hit's place in the crossing sequence (section Crossing windows).
 
 In a slice, ``hit_ingest`` maps the wire to the local index, looks up the
 wire's time offset, corrects the time, checks that the hit is not late,
@@ -180,23 +181,46 @@ crossing number (section Write-port arbitration). A token at the head of the
 queue is written as a marker record into the hit buffer. A marker closes every
 window up to its own index, so a step of up to 64 crossings gives one marker.
 
-A hit can wait at the pins while ``hit*_ready`` is low, and the crossing
-number goes on meanwhile. The top therefore holds the crossing number that it
-passes to the slices in every cycle in which a hit waits on either stream
-(``hit*_valid`` high and ``hit*_ready`` low), and passes on the current value
-again with the cycle in which the hit is taken. The change that the slices
-then see closes every window passed during the wait, and its token goes behind
-the hit. A hit presented at the pins no later than the cycle in which its
-window's closing crossing number is first presented therefore reaches that
-window in both slices that hold its wire, however long it then waits. The wait
-only delays markers, and with them segments. It ends when every slice's queue
-of that stream has room again, within a few tens of cycles, which is far less
-than the 64 crossings of a restart. A restart step at the pins is passed on as
-it came even during a wait, the value before it in one cycle and the value
-after it in the next, so the slices measure the step itself and not the step
-plus the wait. A hit that still waits at the pins at a restart step is
-therefore taken into the new sequence, where the late check judges its time by
-the new crossing numbers, and the old sequence's windows do not wait for it.
+A hit presented at the pins belongs ahead of the crossing number presented
+in the same cycle, however long it then waits while ``hit*_ready`` is low.
+The top keeps that order. While a hit waits, the crossing number passed to
+the slices stays at the hit's place, and the changes that come meanwhile
+wait in a log in ``crossing_input``. Once the hit is taken, the log is
+replayed at one step a cycle, a run of small steps in steps of at most 64
+crossings and a restart as one jump, so the slices see the windows and
+restarts of the pins in the same order, only later. A hit presented at the
+pins no later than the cycle in which its window's closing crossing number
+is first presented therefore reaches that window in both slices that hold
+its wire, however long it then waits. A hit presented before a restart step
+stays in the old sequence when it is taken after the step, and a hit
+presented after a restart step is taken only once the restart has been
+passed on. A new hit may meet plain changes still in the log, which keeps
+its windows open a few cycles longer, as the slices' own closing does. The
+wait delays markers, and with them segments, but it closes no window
+early.
+
+For example, with ``L`` at 17, a hit of crossing 1,700 is presented when the
+crossing number first shows 1,716 and waits for 12 cycles, while the
+crossing number steps by 64 to 1,780 and then advances to 1,781. The slices
+see 1,716 with the hit, and 1,780 and 1,781 in the two cycles after it is
+taken, which is one step of 64 that closes windows 1,700 to 1,763 behind
+the hit and one that closes window 1,764. Passed on in one step from 1,716
+to 1,781, the change would have read as a restart.
+
+A restart is passed on only while the room flags of every slice path are
+high and no restart has been passed on in the 12 cycles before. A path keeps
+its room flag low while a restart token is on its way from its queue to its
+hit buffer (section Write-port arbitration), so no slice ever holds two
+restart markers. Restarts that reach the log meanwhile are folded into one.
+The log counts the windows that the sequences between them close, and
+replays a jump to a value that many crossings before the last restart's
+value, followed by small steps up to it. Every slice then evaluates as many
+windows as the pins closed, and the last sequence's windows keep their
+numbers. The sequences in between hold no hit, because no hit is taken
+while a restart waits in the log, so their windows are evaluated empty under
+other numbers. A jump that would land within 64 crossings of the value
+before it goes half an orbit (1,782 crossings) first, so that the slices
+still read it as a restart.
 
 After reset, a slice takes its state from the crossing number at its port in
 its first cycle out of reset, and windows that would have closed earlier are
@@ -218,7 +242,7 @@ Slice front end
 Write-port arbitration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each superlayer path has one queue of 18 entries in front of the write port
+Each superlayer path has one queue of 19 entries in front of the write port
 into its hit buffer. Every hit first enters the slice input register. A
 direct hit then reaches the queue through two more registers, and a
 neighbour's copy through the sender's link flop and the arrival flop, so both
@@ -241,10 +265,12 @@ writes a token at the head as a marker in any cycle.
 
 The slice takes every valid word. Its ``hit*_ready`` is a room flag, high
 while its queue of that superlayer holds at most ``R = 8`` entries after the
-current cycle, and ``hit_input`` takes a hit at the pins only while the flags
-of all four slices are high. A neighbour's copy comes only from a hit taken
-there, so the flags bound every queue. A flag set in cycle ``c`` lets a hit
-reach the queue in cycle ``c + 8``:
+current cycle and no restart token is on its way from the queue to the hit
+buffer. ``hit_input`` takes a hit at the pins only while the flags of all four
+slices are high and ``hit_gate`` allows it (section Crossing-number
+pipeline). A neighbour's copy comes only from a hit taken there, so the
+flags bound every queue. A flag set in cycle ``c`` lets a hit reach the queue
+in cycle ``c + 9``:
 
 ===== ======================================================
 cycle step
@@ -253,16 +279,17 @@ c     at most ``R`` entries after this cycle, flag set
 c+1   ``hit_input`` registers the AND of the flags as ready
 c+2   hit taken at the pins
 c+3   pin register
-c+4   router step 1
-c+5   router step 2, at the slice port
-c+6   slice input register
-c+7   second register, or the sender's link flop
-c+8   third register, or the arrival flop, into the queue
+c+4   second pin stage
+c+5   router step 1
+c+6   router step 2, at the slice port
+c+7   slice input register
+c+8   second register, or the sender's link flop
+c+9   third register, or the arrival flop, into the queue
 ===== ======================================================
 
-Up to eight words can thus reach the queue after the last count the flag saw,
+Up to nine words can thus reach the queue after the last count the flag saw,
 and a restart can add two token entries, its own and the next token's, so the
-depth is ``R + 10``. ``R`` is
+depth is ``R + 11``. ``R`` is
 set so that a burst of a hit a cycle on both sides of a boundary, with the
 markers and table slots that come with it, finds the stream still open. The write
 port takes about 0.6 hits a cycle at the default settings, because every
@@ -326,8 +353,11 @@ room, before any later word. Hits that reach the write port while markers
 are held are dropped and counted like those that meet a full buffer. Held
 markers join by the queue's rule (section Write-port arbitration), so three
 entries keep the old sequence's last marker, a restart marker and the marker
-after it, and the seeder sees every restart in order. A second restart while
-all three are held is lost and counted in ``DROPPED_FULL``.
+after it. A second restart cannot come while a restart marker is held,
+because the path's room flag stays low until the marker is written and the
+top passes no restart before then (section Crossing windows). The seeder
+therefore sees every restart in order. Note that hits wait at the pins
+meanwhile, on both streams, until the buffer has room.
 
 Read data are registered after the SRAM, decoded in the next cycle,
 corrected and counted on a single error, and discarded and counted on a
@@ -376,9 +406,8 @@ steps back from 1,000 to 700 with ``L`` at 17, both buffers receive a
 new-epoch marker for window 683, and the seeder goes on from window 684.
 
 A restart marker reaches the seeder unless a read discards it with a double
-error, or a second restart comes while a full buffer holds three markers
-(section Hit buffers). A new-epoch marker then restarts the seeder in the
-same way, at its own index, so that slice skips the windows between the two.
+error. The next new-epoch marker then restarts the seeder in the same way, at
+its own index, so that slice skips the windows between the two.
 Note that the hits of the new sequence that a stream has already passed on
 are then cleared as well. A marker of
 the seeder's own epoch that is not after the last evaluated window can only
@@ -615,25 +644,75 @@ Top level
 Hit inputs and router
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``hit_input`` pin register loads in every cycle without an enable. Bits
-31:26 of the hit word are not registered. Ready is a flop that takes the AND
+The ``hit_input`` pin register and the second stage behind it load in every
+cycle without an enable. Bits 31:26 of the hit word are not registered. Ready is a flop that takes the AND
 of the four slices' room flags for the stream (section Write-port
-arbitration), so a stream is held at the pins and nowhere inside the block.
+arbitration) and ``hit_gate``'s permission, so a stream is held at the
+pins and nowhere inside the block.
 
 Each router stage is a plain register. Step 1 computes a slice-3 flag for the
 north-bound word, which travels with it, so step 2 needs no compare. Step 2
 also registers the south pair's paths, so that every slice sees its hits
-three top flops after the pins. A hit with a wire above 95 is dropped at
+four top flops after the pins. A hit with a wire above 95 is dropped at
 step 1.
 
 Crossing-number pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``crossing_input`` delays the crossing number by exactly three flops: the pin
-register, one stage and one copy for each slice, placed beside that slice's
-pins. The slice's own input register makes four, the same as the hit path,
-and both take two more registers in the slice before a hit meets its token.
-These flops have no reset.
+The crossing number takes exactly four flops while no hit waits: the pin
+register in ``crossing_pins``, and a second stage, the value passed on and
+one copy for each slice in ``crossing_input``, each copy placed beside that
+slice's pins. The slice's own input register makes five, the same as the
+hit path, and both take two more registers in the slice before a hit meets
+its token. The log works on the second stage, because the waiting flags of
+the same cycle come from the hit pins in the die's far corner and take a
+register of their own on the way. The pin register, the second stage and
+the copies have no reset.
+
+``crossing_pins`` stands beside the crossing pins with the west units. It
+registers the ends of the window of 64 crossings either way around the pins'
+value, and compares the next value with them in three 4-bit groups side by
+side, so that no 12-bit carry chain stands between the pins and the
+register that tells ``hit_gate`` of a restart (``make crossing-window``
+proves that register against the rule of section Crossing windows for
+every pair of crossing numbers). ``crossing_input`` holds the log and reads
+no pin, and its cells stand in a
+region of the south margin west of the vertical channel's mouth, where few
+cells and wires are. ``hit_gate`` stands beside the hit pins.
+
+The log behind the value passed on holds up to three segments in a ring,
+cut where a hit waits, since each stream has at most one waiting hit. A
+segment keeps the crossings that the old sequence still has to advance,
+whether a restart follows, the count of windows after it, that count modulo
+the orbit, the value to jump to and its latest value. The furthest value of
+the latest sequence is kept once for the whole log. A new segment starts at
+the latest value and first climbs back to the furthest, which closes
+nothing. The counts have 13 bits. The difference between the newest value
+and the furthest, which every count and offset adds, is registered a cycle
+ahead from the pin register's value, and an assertion holds it to that
+difference from the second cycle after reset on. The value passed on replays
+the front segment one step a cycle, and a waiting hit at its end holds it
+there until the hit is taken. A jump takes two cycles, one to work out its
+value into registers and one to make it.
+
+The log lies far from the hit pins, so which pins may take a hit is decided
+beside them in ``hit_gate``, from bits that the log and ``crossing_pins``
+send a cycle ahead and from the pins' own waiting flags of the cycles since.
+They send whether a restart waits in the log, whether it is empty, the
+changes and restarts of the two slots seen and not yet logged, whether a
+restart could be held back, and which waiting hit stands at the log's
+front. Out of reset these bits read as if a restart were held back, so the
+hit pins take no hit in the first cycle. A waiting hit may go once the value
+passed on stands at its place, so that no more than two places cut the log.
+A new hit may go while no restart waits in the log or in the two slots seen.
+In the slot after those two a change can come unseen, unless one came in
+either of them, because the crossing number changes at most once in three
+cycles (interface, Top-level ports). A new hit in such a cycle also needs
+that slot to follow the pins at once, with the log empty, no hit waiting
+and no restart held back, so that a restart there passes ahead of it. After
+a replayed jump, hits of the new sequence wait until the value passed on has
+climbed through the windows that the jump carries, whose numbers are not
+their own.
 
 Pair link
 ~~~~~~~~~
@@ -804,7 +883,7 @@ no contention.
 ========================================================== ========
 step                                                        cycles
 ========================================================== ========
-hit input, router steps 1 and 2                             3
+hit input, second pin stage, router steps 1 and 2           4
 slice input registers                                       2
 closing crossing number to the marker's issue               3
 ingest: issue, table data, offset, correction, encode,      6
@@ -814,14 +893,14 @@ seeder: planning and four evaluation stages, hand-off       6
 three fit passes                                            48
 segment queue to the slice port                             2
 pair link, merge, duplicate cancel, sort, output register   7
-total, as measured                                          82
+total, as measured                                          83
 ========================================================== ========
 
 The marker follows the window's last hit through the ingest queue, so it is
 issued 3 cycles after the closing crossing number leaves the slice input
-registers. The testbench's latency run measures every slice: 82 cycles in
-slices 0 and 1 and 79 in slices 2 and 3, whose segments take a shorter way
-to the merge, so the worst slice is 6 cycles under the bound. Rows in this table that the
+registers. The testbench's latency run measures every slice: 83 cycles in
+slices 0 and 1 and 80 in slices 2 and 3, whose segments take a shorter way
+to the merge, so the worst slice is 5 cycles under the bound. Rows in this table that the
 pipeline shares (the hit buffer read ahead overlaps the marker's own write)
 are counted once, as measured.
 
@@ -871,6 +950,9 @@ two-flop synchroniser at the root (asynchronous assertion, synchronous
 release). The core reset is then retimed through three flops, with one copy of
 the last stage for each slice and one for the top's core logic, so the whole
 core leaves reset in the same cycle, five ``clk`` edges after ``rst_n`` rises.
+The bits that the crossing-number log sends to ``hit_gate`` leave reset as if
+a restart were held back, so ``hit*_ready`` is first set at the seventh
+``clk`` edge after ``rst_n`` rises.
 The AXI reset gets one retiming flop on ``axi_clk``. The AXI reset's
 synchroniser, its retiming flop and its test-mode select stand in the west
 margin beside the AXI registers whose reset they release, so that they sit
@@ -1683,22 +1765,37 @@ These targets are met, each with a caveat:
 * A path's write port takes about 0.6 hits a cycle at the default settings,
   so a heavier load on one path holds its stream at the pins. The crossing
   number that the slices see waits with it, so every slice's markers and
-  segments come later by the wait. The latency target is set without
-  contention, where no hit waits.
-* A full hit buffer holds three markers. A second restart within the time
-  that a buffer stays full, with the old sequence's last marker and the
-  first restart's two markers still held, loses the second restart marker,
-  and that slice then skips the windows between the two restarts.
-* A hit that waits at the pins across a restart step is taken into the new
-  sequence, since the step is passed on at once, and the late check judges
-  its time by the new crossing numbers. A hit of the old sequence can then
-  pass as a hit of the new one. Release 1.7 took such a hit in the same way.
+  segments come later by the wait and by the replay after it. The latency
+  target is set without contention, where no hit waits.
+* While one stream's hit waits at the pins, the other stream takes a new
+  hit only in cycles in which no change of the crossing number can come
+  unseen (section Crossing-number pipeline), about two cycles in three,
+  until the wait ends.
+* The hit inputs' ready flops are first set at the seventh ``clk`` edge
+  after ``rst_n`` rises, one edge after the sixth that the reset check from
+  a random start state expects, so that check fails every run
+  (``reset_start_2``). A copy that expects the eighth sample passes all of
+  its runs (``reset_start_3``). Flags that leave reset open
+  meet it (``reset_start_5``), but the top's layout of that RTL missed setup
+  by 0.454 ns on the pair link's path into the merge (``signoff_bxid_21``),
+  and no layout of it closed in time for this release.
+* A restart marker at a full hit buffer holds the room flag of its path low
+  until the buffer has room, so under a stalled output both streams wait at
+  the pins from the restart until the output drains.
+* The log counts up to 8,191 crossings (about 205 us at the nominal rate)
+  in each of a segment's counts. A wait or a held restart that lasts longer
+  loses the excess windows at every slice alike. No run covers this.
+* A full hit buffer that holds its markers for more than 1,781 crossings of
+  advance (about 45 us at the nominal rate, only under an output stall that
+  long) joins them into one marker whose index the seeder reads as behind
+  its last window, and that slice then skips those windows. No run covers
+  this.
 * The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
   compare points rest on random runs of 20,000 cycles instead of a proof,
   mostly the fit lanes' sums, scaled products and residuals and the words
   decoded from the SRAMs, and a few of the seeder's window registers
   (``signoff_bxid_slice_17``). The registers of the ingest queues stand
-  under ``[[retimed]]``, because each queue has 18 entries behind 5-bit
+  under ``[[retimed]]``, because each queue has 19 entries behind 5-bit
   pointers, and from a pointer past the last entry, which neither reset
   nor operation reaches, the RTL's accesses and synthesis's decode differ.
   The project's own proof of the synthesized slice covers them.
@@ -1714,8 +1811,7 @@ These targets are met, each with a caveat:
 * The top's first ECO round routes its repair buffers only after its
   timing, and a reroute can go far round a full channel (5.7 mm for pins
   1.3 mm apart in ``top_route_61``). A second round reads the result and
-  mends what it finds; the reroutes themselves are not bounded. In release
-  1.4 the second round finds nothing to mend (``top_route_68``).
+  mends what it finds; the reroutes themselves are not bounded.
 * The detailed router reports one clock rule net, the AXI branch, off the
   layers that the flow asks for at its ends (DRT-9860 in ``top_route_72``).
   Every clock target is met.
@@ -1732,9 +1828,7 @@ These targets are met, each with a caveat:
   at both levels with a least margin of 0 um (``rule_spacing_19``), but does
   not check tapered pin accesses, the rules' widths or the cut layers.
 * The spare islands take 2.15% of the slice's standard-cell area and 2.92%
-  of the top's (``spare_report_5``). In release 1.5, where they came in, the
-  slice's setup margin fell from +0.141 ns to +0.076 ns with them
-  (``signoff_bxid_slice_14``). The slice's tree runs 1.662 ns from pin to
+  of the top's (``spare_report_5``). The slice's tree runs 1.662 ns from pin to
   registers at slow with the spare flops as sinks, 0.162 ns over the plan's
   1.5 ns, while skew, taps and insertion hold (``clock_report_17``).
 * The mean-timer test sets how closely tracks can follow each other in one
@@ -1791,13 +1885,13 @@ Verilator and runs it once for each argument. Run records are in runs/.
        ``clk`` edge after the release, every top and slice register at its
        reset value, then case ``overlap`` giving the model's segments and
        counters without writing the table entries of offset 0
-     - ``reset_start_1``
-     - covered
+     - ``reset_start_1``, ``reset_start_2``
+     - fails on release 1.9: the ready flop is set at the seventh edge (Known limits)
    * - resets at the minimum length, alone, from a random start state
      - ``reset-start``: from the same drawn states, each reset alone for 8
        cycles, then the other alone, in both orders, with the same checks
-     - ``reset_start_1``
-     - covered
+     - ``reset_start_1``, ``reset_start_2``
+     - fails on release 1.9 as above
    * - resets at the minimum length together, mid-traffic
      - ``resets``: both resets for 8 cycles at a random point of the traffic,
        then every slice comes back, and ``SCRATCH`` and a slice register read
@@ -1835,7 +1929,7 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - covered
    * - latency
      - ``latency``: a two-refit track in every slice, no contention; worst
-       slice 82 cycles, against 88
+       slice 83 cycles, against 88
      - ``signoff_bxid_slice_17``
      - met
    * - scan shift through every chain
@@ -1982,36 +2076,40 @@ clock's port delays from the divider's output.
 Status
 ------
 
-The design is signed off at commit 6bba403, release 1.8. Run
-``make_signoff_18`` ran the recorded sign-off (``make signoff
-SIGNOFF_FLAGS=--record``) from a clean clone of that commit and gave
-SIGNOFF PASS for the slice (``signoff_bxid_slice_17``) and for the top
-(``signoff_bxid_18``), and the project's own steps passed in the same run:
-``scan_shift_13``, ``spare_report_5``, ``flat_timing_18``,
-``clock_report_17``, ``layout_figures_16``, ``ir_share_14``,
-``rule_spacing_19``, ``scan_crossings_8``, ``path_agreement_12``, the
-proofs ``eq_14`` and the envelope runs ``envelope_21`` and ``envelope_22``.
+The design is signed off at commit 6a7e791, release 1.9. The slice gave
+SIGNOFF PASS in ``make_signoff_26``, the recorded sign-off (``make signoff
+SIGNOFF_FLAGS=--record``) from a clean clone of 4dfea3e, whose slice inputs
+are those of 6a7e791 (``signoff_bxid_slice_18``). In the same clone,
+brought to 6a7e791 with the top's build removed, ``make_signoff_30``
+rebuilt the top from synthesis and gave SIGNOFF PASS for it
+(``signoff_bxid_22``), and the project's own steps passed in that run:
+``scan_shift_14``, ``spare_report_8``, ``flat_timing_19``,
+``clock_report_18``, ``layout_figures_17``, ``ir_share_15``,
+``rule_spacing_20``, ``scan_crossings_9``, ``path_agreement_13``, the
+proofs ``eq_15`` and the envelope runs ``envelope_23`` and ``envelope_24``.
 Windows close in arrival order through one ingest queue per path with room
-flags, and the crossing number that the slices see waits while a hit waits
-at the pins (sections Crossing windows and Write-port arbitration).
-Markers carry an epoch bit, a restart restarts the seeder, and the restart
-marker keeps its window behind a long queue and at a full hit buffer
-(sections Hit buffers and Records and windows). The segment queue holds 32
-entries and the seeder's stages hold on a full candidate queue (section
-Pipeline), the pair link serves slice 1 in the cycle of slice 0's marker,
-the decoder counts a syndrome outside the codeword as a double error, and
-the bridge's response toggle follows its data by a cycle (section Resets).
-Both levels keep release 1.5's outline, pins, floorplan, tree plan and
-grid. Releases 1.6 (94c093c, not signed off) and 1.7 (29f719a) brought the
-earlier of these rules, and the design review's rows F1 to F9 give the
-defect behind each. Release 1.5 is described below as it was signed off.
+flags. The crossing number that the slices see stays at a waiting hit's
+place, and the changes that come meanwhile are logged and replayed after
+it in the order of the pins, small steps as small steps and restarts as
+restarts, with restarts passed on only while every path has room (sections
+Crossing windows and Crossing-number pipeline). Markers carry an epoch bit,
+a restart restarts the seeder, and the restart marker keeps its window
+behind a long queue and at a full hit buffer (sections Hit buffers and
+Records and windows). The segment queue holds 32 entries and the seeder's
+stages hold on a full candidate queue (section Pipeline), the pair link
+serves slice 1 in the cycle of slice 0's marker, the decoder counts a
+syndrome outside the codeword as a double error, and the bridge's response
+toggle follows its data by a cycle (section Resets). The design review's
+rows F1 to F12 give the defect behind each of these rules. The reset check
+from a random start state fails on its release edge, which comes one cycle
+later than it expects (section Known limits).
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The segment queue stores its
 segments zero-based, because the sign-off RTL comparison pairs the bits of
 a ``[63:12]`` range wrongly, and every slice port has a port buffer, which
 the sign-off electrical check asks for. The changes that mend the defects
-of design review rows F1 to F9 are given in those rows, and two other
+of design review rows F1 to F12 are given in those rows, and two other
 changes followed the freeze:
 
 .. list-table::
@@ -2038,8 +2136,8 @@ changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The current RTL's
-70,094 cells and the 46 spare islands fill it to 70.01% after routing
-(``layout_figures_16``). The die is 3,489.12 um square: core margins of
+70,395 cells and the 46 spare islands fill it to 70.26% after routing
+(``layout_figures_17``). The die is 3,489.12 um square: core margins of
 46.56 um (west), 64.80 um (east) and 128.52 um (south and north) around two
 slices and a 60.00 um channel across, and two slices and a 56.70 um channel
 up (section Die). The east
@@ -2050,10 +2148,10 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_17``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 70,094 cells from synthesis, 67,347 by the sign-off count, 1,886 spare cells; setup +0.186 ns, hold +0.095 ns
-``signoff_bxid_18``         SIGNOFF PASS, 30 checks passed; 12,128 cells from synthesis, 11,121 by the sign-off count, 672 spare cells; setup +0.209 ns, hold +0.108 ns
-``flat_timing_18``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.186 ns at slow, hold +0.094 ns at fast
-``scan_shift_13``           all 18 chains shift without a corrupted bit, 46,951 scan flops, every flop of both levels on a chain, spares included
+``signoff_bxid_slice_18``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 70,395 cells from synthesis, 67,587 by the sign-off count, 1,886 spare cells; setup +0.169 ns, hold +0.060 ns
+``signoff_bxid_22``         SIGNOFF PASS, 30 checks passed; 15,305 cells from synthesis, 693 spare cells; setup +0.328 ns, hold +0.129 ns
+``flat_timing_19``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.169 ns at slow, hold +0.060 ns at fast
+``scan_shift_14``           all 18 chains shift without a corrupted bit, 47,700 scan flops, every flop of both levels on a chain, spares included
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

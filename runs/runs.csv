@@ -606,3 +606,15 @@ ci28,CI rehearsal at 0e57d28 (clean clone; empty HOME; beside make_signoff_30; 1
 signoff_bxid_22,sign-off (make_signoff_30 at 6a7e791; 30 passed),0.328,0.000,0.129,53,0,446630
 top_route_92,top detailed route (make_signoff_30 at 6a7e791; same as top_route_90),0.262,0.000,0.113,53,0,
 slice_route_13,slice detailed route (make_signoff_26 at 4dfea3e; the slice of release 1.9),0.169,0,0.060,0,0,1455071
+eq_15,equivalence proofs (make_signoff_30; top placed against RTL 1040 points; slice routed against placed 58742; top routed against placed 18455; all proved),,,,,,
+scan_shift_14,scan shift (make_signoff_30; slice 4 chains and top 18 chains pass; 47700 scan flops; 5740 cycles),,,,,,
+flat_timing_19,flat timing (make_signoff_30; func setup +0.169 at slow; hold +0.060 at fast; shift and capture setup +3.934),0.169,0.000,0.060,,,
+clock_report_18,clock report (make_signoff_30; insertion 2.211/0.997; skew 0.226/0.163; taps 7.3/6.8 ps; AXI offset +0.191/+0.057),,,,,,
+layout_figures_17,layout figures (make_signoff_30; slice utilization 70.26%; margins south 28.76% north 46.25% west 29.55% east 11.91%),,,,,,
+ir_share_15,IR share (make_signoff_30; worst 1.568% VSS of slices 0 and 1),,,,,,
+rule_spacing_20,rule spacing (make_signoff_30; pass; least margin 0 um),,,,,,
+scan_crossings_9,scan chain subtree crossings (make_signoff_30; 2 links; least +0.195 at fast),,,,,,
+spare_report_8,spare report (make_signoff_30; pass; slice 46 islands 2.15% 219.8 um; top 33 islands 2.58% 214.7 um),,,,,,
+path_agreement_13,path agreement (make_signoff_30; 10 of 10 within 0.7 ps),,,,,,
+envelope_23,RTL simulation (make_signoff_30; mean-timer on; 17 crossings),,,,,,
+envelope_24,RTL simulation (make_signoff_30; mean-timer off; 25 crossings),,,,,,

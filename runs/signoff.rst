@@ -813,3 +813,96 @@ the testbench's step-back round. The slice's mutants leave survivors 6 and
 of 20), so the step-back round kills mutant 25 in the sign-off mutant check
 as well. Both antenna decks give no marker on the top's merged GDS
 (``antenna_strict_15``, 62 minutes side by side).
+
+Release 1.9 (make_signoff_26 and make_signoff_30)
+-------------------------------------------------
+
+Release 1.9 logs the crossing numbers that come while a hit waits and
+replays them after it, holds restarts back while a path lacks room, and
+keeps a path's room flag low while a restart token is on its way (design
+review rows F10 to F12). ``make signoff SIGNOFF_FLAGS=--record`` on a
+clean clone of 4dfea3e (``make_signoff_26``) rebuilt both levels from
+synthesis, and the slice ended ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2726 s
+   PASS  drc          3 of 3 items passed, 3242 s
+   SIGNOFF PASS bxid_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its top steps failed, because a second ``make`` started by hand in the same
+clone built the top's layout at the same time and cut an ECO round's SPEF
+short (``eco1_fast.spef line 1082527, syntax error at the end of the
+file``). With the top's build removed, the steps after the slice's sign-off
+ran again in that clone three times, each on a later commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - top sign-off
+     - what failed
+   * - ``make_signoff_27``
+     - 4dfea3e
+     - ``signoff_bxid_19``, PASS, setup +0.392 ns, hold +0.132 ns
+     - the spare report: the core reset's retiming flop at the clock root 791.5 um from an island (``spare_report_6``)
+   * - ``make_signoff_28``
+     - dcccc8a
+     - ``signoff_bxid_20``, FAIL on the lock check, setup +0.328 ns, hold +0.129 ns
+     - the reset check from a random start state had been changed, and it is locked
+   * - ``make_signoff_29``
+     - 73a6ef1
+     - ``signoff_bxid_21``, FAIL, setup -0.454 ns
+     - the pair link's valid through the east lane into the merge's arrival skid (``top_route_91``), and the level check, since crossing_input.sv had changed after the slice's sign-off
+   * - ``make_signoff_30``
+     - 6a7e791
+     - ``signoff_bxid_22``, PASS, setup +0.328 ns, hold +0.129 ns
+     - nothing: "all steps passed"
+
+6a7e791 has the RTL and flow of dcccc8a, so ``make_signoff_30`` rebuilt the
+top layout of ``make_signoff_28`` (``top_route_92``, the same as
+``top_route_90``), and its level check holds the slice's sign-off of
+4dfea3e to the current sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.8 (``signoff_bxid_slice_17``, ``signoff_bxid_18``)
+     - release 1.9 (``signoff_bxid_slice_18``, ``signoff_bxid_22``)
+   * - slice setup, func slow (ns)
+     - +0.186
+     - +0.169
+   * - slice hold, fast (ns)
+     - +0.095
+     - +0.060
+   * - top setup, func slow (ns)
+     - +0.209
+     - +0.328
+   * - top hold, fast (ns)
+     - +0.108
+     - +0.129
+   * - slice cells, synthesis and sign-off count
+     - 70,094 and 67,347
+     - 70,395 and 67,587
+   * - top cells, synthesis
+     - 12,128
+     - 15,305
+   * - slice power at typical, workload (mW)
+     - 42.17
+     - 41.96
+   * - block power at typical, workload (mW)
+     - 192.95
+     - 195.4
+   * - slice IR drop in sign-off
+     - 0.182%
+     - 0.179%
+   * - ``bench_latency_cycles``, ``bench_fit_interval_cycles``
+     - 82, 8.00
+     - 83, 8.00
+
+The hit path has a second pin stage, which makes the latency 83 cycles. The
+top's cells grow by the log (3,162 cells), the crossing pins (174) and the
+hit gate (38), and the die keeps its side. The slice's 19th queue entry and the
+room flag's restart count add 301 cells from synthesis.

@@ -15,34 +15,41 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Release 1.8, built at commit 6bba403, is signed off.** One `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone of 6bba403 (run
-`make_signoff_18`) rebuilt both levels from synthesis and gave `SIGNOFF
-PASS` for `bxid_slice` (`signoff_bxid_slice_17`, 29 checks) and for
-`bxid` (`signoff_bxid_18`, 30 checks), and "all steps passed" for the
-project's own steps after them (equivalence of the routed levels, scan
-shift, flat timing, clock report, layout figures, IR share, rule spacing,
-scan crossings, spare report, path agreement and envelope). Release 1.8
-keeps release 1.5's outline, pins, floorplan, tree plan and grid. At its
-ports it behaves as follows:
+**Release 1.9, built at commit 6a7e791, is signed off.** `bxid_slice` ended
+`SIGNOFF PASS` in `make_signoff_26` (`signoff_bxid_slice_18`, 29 checks),
+a `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 4dfea3e,
+whose slice inputs are those of 6a7e791 (the later commits change only the
+top's flow, a testbench round and documents). In the same clone, brought to
+6a7e791 with the top's build removed, `make_signoff_30` rebuilt the top from
+synthesis and gave `SIGNOFF PASS` for `bxid` (`signoff_bxid_22`, 30
+checks), whose level check holds the slice's sign-off to the current
+sources, and "all steps passed" for the project's own steps after it
+(equivalence of the routed levels, scan shift, flat timing, clock report,
+layout figures, IR share, rule spacing, scan crossings, spare report, path
+agreement and envelope). At its ports the block behaves as follows:
 
 - Windows close in arrival order. Every hit and the crossing number take
   the same registers into the slice, direct hits and neighbours' copies
   reach one queue per superlayer path in the order in which the pins took
   them, and a window's marker follows the hits of its own cycle. The
   slices' `hit*_ready` flags are room flags, the pins take a hit only while
-  all four are high, and nothing inside the block holds a taken hit. While
-  a hit waits at the pins, the crossing number that the slices see waits
-  with it, so a hit presented by its window's closing cycle reaches that
-  window however long it waits. A crossing step of up to 64 gives one
-  marker.
+  all four are high, and nothing inside the block holds a taken hit.
+- While a hit waits at the pins, the crossing number that the slices see
+  stays at the hit's place. The changes that come meanwhile are logged and
+  replayed after the hit in the order of the pins, a step of up to 64
+  crossings as a small step and a larger one as a restart. So a hit
+  presented by its window's closing cycle reaches that window however long
+  it waits, also across a restart, and a small step during a wait closes
+  the windows that it passes.
 - A step of more than 64 crossings restarts the sequence: markers carry an
   epoch bit, and the restart marker clears the seeder's hit registers and
-  becomes its last evaluated window. The restart marker keeps its own
-  window behind a long ingest queue and at a full hit buffer, so every
-  slice marks every window after it and the merge pairs the same windows.
+  becomes its last evaluated window. A restart is passed on only while
+  every slice path has room for its marker and none came in the 12 cycles
+  before, and restarts that come meanwhile are folded into one, so every
+  slice marks every window that the pins close and the merge pairs the
+  same windows.
 - The worst slice finishes a candidate every 8.00 cycles at one refit per
-  candidate in the `throughput` run, and its segment takes 82 cycles
+  candidate in the `throughput` run, and its segment takes 83 cycles
   against the bound of 88.
 - The SEC-DED decoder counts a syndrome outside the codeword as a double
   error in every memory, and the bridge's response toggle moves one cycle
@@ -50,117 +57,133 @@ ports it behaves as follows:
   response or SLVERR (specification, section Resets).
 
 The defects that each rule mends, with their tests, are the design
-review's rows F1 to F9. No ECO script or metal patch of an earlier layout
+review's rows F1 to F12. No ECO script or metal patch of an earlier layout
 stands in the tree: every layout is built by the flow from the RTL, and
-its ECO stages run in every build. Figures below come from
-`make_signoff_18` unless the table names another run.
+its ECO stages are the flow's own, run in every build. Figures below come
+from `make_signoff_26` (the slice) and `make_signoff_30` (the top and the
+project's steps) unless the table names another run. One check misses: the
+reset check from a random start state sees `hit0_ready` rise an edge later
+than it expects (Known limits, signoff/pending).
 
-The commits after 6bba403 change no RTL, constraint or flow file: they add
-a round to the testbench's `backpressure` run for a surviving mutant
-(0b577ec), the figures that `make_signoff_18` recorded, the pictures and
-the records.
-`make handoff` passed all 16 checks in the same clone at c599aa9
-(`handoff_14`), and the two release runs of `make release`, started side
-by side there, ended `SIGNOFF PASS` (`release_bxid_slice_10`, 30 checks;
-`release_bxid_10`, 31 checks). They ran the testbench of 0b577ec, so the
-landed testbench has passed the sign-off command's full run at both
-levels.
+The commits after 6a7e791 change only the pending list, records and
+documents. CI passed at 0e57d28, which adds the pending list to 6a7e791, on
+a clean clone with an empty HOME: 13 checks passed, none failed, and the
+floorplan check and the reset check from a random start state are printed
+as open (`ci28`, 29 minutes beside the top's sign-off).
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.186 ns (func, slow), hold +0.095 ns (fast); top setup +0.209 ns (func, slow), hold +0.108 ns (fast) | signoff_bxid_slice_17, signoff_bxid_18 | met |
-| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.186 ns (slow), hold +0.094 ns (fast), both inside a slice; AXI to core and core to AXI hold +0.122 and +0.208 ns (fast) | flat_timing_18 | met |
-| flat timing, shift and capture | met at slow and fast | setup +3.668 ns (slow), hold +0.094 ns (fast) | flat_timing_18 | met |
-| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths (the project's release 1.4 target) | 10 of 10 paths within 1.5 ps | path_agreement_12 | met |
-| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.15%, farthest register 223.1 um; top 32 islands, 2.92%, farthest register 215.2 um; every AXI register within 210.8 um of an `axi_clk` spare flop | spare_report_5 | met |
-| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 38,852 decaps (428,792 um2), top 70,800 decaps (869,829 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_17, signoff_bxid_18 | met |
-| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.69 at about 0.4 refits per candidate) | signoff_bxid_slice_17 (bench) | met, no margin (Known limits) |
-| latency, two refits, no contention | at most 88 cycles | 82 in the worst slice (82, 82, 79, 79 in slices 0 to 3) | signoff_bxid_slice_17 (bench) | met |
-| coverage, lines and branches | 90% each | slice 100% and 99.59%, top 100% and 99.71% | signoff_bxid_slice_17, signoff_bxid_18; in CI | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 28 of 30 and 16 of 20 at 6bba403; with the testbench of 0b577ec, slice the same and top 29 of 30 and 16 of 20 (survivors listed in Known limits) | signoff_bxid_slice_17, signoff_bxid_18, ci22 | met, survivors listed |
-| slice cells | about 60,000 planned, 120,000 in the limits | 67,347 by the sign-off count (70,094 from synthesis, 10,769 registers), 85,556 placed cells besides fill and decaps | signoff_bxid_slice_17 | met |
-| top cells | 10,000 planned, 20,000 in the limits | 12,128 standard cells from synthesis (release 1.5: 15,260) | signoff_bxid_18 | met |
-| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's release 1.2 target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_17, signoff_bxid_18 (goals) | met (release 1.5 floorplan, kept) |
-| slice utilization | 54% at RTL freeze | 70.0% of the core by the layout figures (69.8% by sign-off's count); 65.6% placed by the floorplan check's count, over its band of 50% to 60% | layout_figures_16, signoff_bxid_slice_17, ci21 | over the check's band, pending |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_16 | met (release 1.5 floorplan, kept) |
-| the top's margins | each under 70% (the project's bound) | south 14.6%, north 45.6%, west 26.8%, east 11.9%; channels 18.6% and 24.3% | layout_figures_16 | met (release 1.5 floorplan, kept) |
-| AXI clock divided at the root | divider at the clock root | divider flop 14.4 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_17 | met (release 1.5 floorplan, kept) |
-| tap spread | 60 ps | 0.6 ps slow, 0.6 ps fast | clock_report_17 | met |
-| skew over both levels, AXI registers included | 0.6 ns | 0.211 ns slow, 0.115 ns fast (0.221 ns at slow in func with the AXI registers) | clock_report_17 | met |
-| insertion delay | 5.1 ns | 2.347 ns slow, 1.016 ns fast (2.358 ns at slow with the AXI registers) | clock_report_17 | met |
-| AXI registers against all registers | (within the skew) | mean +0.046 ns slow, -0.003 ns fast in func; +0.053 and +0.006 ns in capture | clock_report_17 | reported |
-| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.662 ns from the tap to the registers' mean arrival at slow (0.594 and 2.256 ns), with the 184 spare flops as sinks, 0.162 ns over the plan; the top's subtrees are levelled to the slice's views, and the skew and insertion targets hold | clock_report_17 | over the plan, targets met |
-| hold buffers | under 8% of cell area | 0.73% over both levels (slice 0.51%, top 4.04%) | layout_figures_16 | met |
-| static IR drop, shared between levels | 3% per rail | 1.707% worst (VSS of slices 0 and 1: 1.683% in the slice and 0.023% from the top) | ir_share_14 | met |
-| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 46 tracks over the adjusted capacity at the west end of the horizontal channel (Known limits) | signoff_bxid_slice_17, signoff_bxid_18 | met, with a caveat |
-| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and a stricter copy on the top's merged GDS: no marker from either | signoff_bxid_18, antenna_strict_15 | met |
-| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um at both levels (the project's own check, see Pending) | rule_spacing_19 | met |
-| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_17, signoff_bxid_18 | met |
-| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 46,951 scan flops; the three links where the top's chains pass between clock subtrees without a lockup latch hold by at least +0.240 ns at fast | scan_shift_13, scan_crossings_8 | met |
-| equivalence with the RTL | proved | top: placed against RTL, routed against placed; slice: routed against placed (eq_14), synthesized against RTL and placed against synthesized (in CI, ci22); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_14, ci22 | proved |
-| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | 16 of 16 checks pass; each level's standalone constraints, one file per mode and corner with nothing sourced, give every port sign-off's setup and hold slack within 0.1 ps in func and shift at slow, typical and fast; the top's Liberty gives every port's slack within 5.7 ps of flat timing at slow and fast; the spare map of each level is handed over | handoff_14 | met |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.169 ns (func, slow), hold +0.060 ns (fast); top setup +0.328 ns (func, slow), hold +0.129 ns (fast) | signoff_bxid_slice_18, signoff_bxid_22 | met |
+| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.169 ns (slow), hold +0.060 ns (fast), both inside a slice | flat_timing_19 | met |
+| flat timing, shift and capture | met at slow and fast | setup +3.934 ns (slow), hold +0.060 ns (fast) | flat_timing_19 | met |
+| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths | 10 of 10 paths within 0.7 ps | path_agreement_13 | met |
+| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.15%, farthest register 219.8 um; top 33 islands, 2.58%, farthest register 214.7 um | spare_report_8 | met |
+| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 38,331 decaps (421,048 um2), top 66,849 decaps (817,487 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_18, signoff_bxid_22 | met |
+| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.62 at about 0.4 refits per candidate) | signoff_bxid_slice_18 (bench) | met, no margin (Known limits) |
+| latency, two refits, no contention | at most 88 cycles | 83 in the worst slice (83, 83, 80, 80 in slices 0 to 3) | signoff_bxid_slice_18 (bench) | met |
+| coverage, lines and branches | 90% each | slice 100% and 99.59%, top 100% and 99.50% | signoff_bxid_slice_18, signoff_bxid_22; in CI | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 29 of 30 and 16 of 20 (survivors listed in Known limits) | signoff_bxid_slice_18, signoff_bxid_22, ci28 | met, survivors listed |
+| slice cells | about 60,000 planned, 120,000 in the limits | 67,587 by the sign-off count (70,395 from synthesis, 10,855 registers), 85,872 placed cells besides fill and decaps | signoff_bxid_slice_18 | met |
+| top cells | 10,000 planned, 20,000 in the limits | 15,305 standard cells from synthesis | signoff_bxid_22 | met |
+| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_18, signoff_bxid_22 (goals) | met |
+| slice utilization | 54% at RTL freeze | 70.0% of the core by sign-off's count; 65.8% placed by the floorplan check's count, over its band of 50% to 60% | signoff_bxid_slice_18, ci27 | over the check's band, pending |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_17 | met |
+| the top's margins | each under 70% (the project's bound) | south 28.8%, north 46.3%, west 29.6%, east 11.9%; channels 18.3% and 21.7% | layout_figures_17 | met |
+| AXI clock divided at the root | divider at the clock root | divider flop 8.2 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_18 | met |
+| tap spread | 60 ps | 7.3 ps slow, 6.8 ps fast | clock_report_18 | met |
+| skew over both levels, AXI registers included | 0.6 ns | 0.226 ns slow, 0.163 ns fast (0.374 ns at slow in func with the AXI registers) | clock_report_18 | met |
+| insertion delay | 5.1 ns | 2.211 ns slow, 0.997 ns fast (2.359 ns at slow with the AXI registers) | clock_report_18 | met |
+| AXI registers against all registers | (within the skew) | mean +0.191 ns slow, +0.057 ns fast in func; +0.177 and +0.059 ns in capture | clock_report_18 | reported |
+| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.526 ns from the tap to the registers' mean arrival at slow (1.399 and 1.603 ns), 0.026 ns over the plan; the skew and insertion targets hold | clock_report_18 | over the plan, targets met |
+| hold buffers | under 8% of cell area | 0.86% over both levels | flat_timing_19 | met |
+| static IR drop, shared between levels | 3% per rail | 1.568% worst (VSS of slices 0 and 1: 1.542% in the slice and 0.027% from the top) | ir_share_15 | met |
+| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 53 tracks over the adjusted capacity at the south mouth of the vertical channel (Known limits) | signoff_bxid_slice_18, signoff_bxid_22 | met, with a caveat |
+| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and its stricter copy were not run on release 1.9's GDS | signoff_bxid_slice_18, signoff_bxid_22 | met by sign-off |
+| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um at the top (the project's own check, see Pending) | rule_spacing_20 | met |
+| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_18, signoff_bxid_22 | met |
+| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 47,700 scan flops; the two links where the top's chains pass between clock subtrees without a lockup latch hold by at least +0.195 ns at fast | scan_shift_14, scan_crossings_9 | met |
+| equivalence with the RTL | proved | top: placed against RTL (1,040 points), routed against placed (18,455); slice: routed against placed (58,742) (eq_15), synthesized against RTL and placed against synthesized (in CI, ci28); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_15, ci28 | proved |
+| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | not run on release 1.9's layouts (release 1.8: 16 of 16 checks, handoff_14) | handoff_14 | not run |
 Run names refer to runs/runs.csv and the records in runs/.
 
 ## Known limits
 
-This target is missed:
+These targets are missed:
 
 - The slice's floorplan check holds the placed utilization to a band of 50%
-  to 60%, and the RTL of releases 1.6 to 1.8 puts it above that on the
-  outline frozen at 54%, 65.6% in `ci21`. CI prints it as open
-  (signoff/pending). The slice routes with no violation and meets timing at
-  it (`signoff_bxid_slice_17`).
+  to 60%, and the RTL puts it above that on the outline frozen at 54%,
+  65.8% in `ci27`. CI prints it as open (signoff/pending). The slice routes
+  with no violation and meets timing at it (`signoff_bxid_slice_18`).
+- The reset check from a random start state expects `hit0_ready` at its
+  seventh sample after the release. The crossing-number log leaves reset
+  holding new hits for a cycle, so the ready flop is set at the seventh
+  `clk` edge after `rst_n` rises and seen at the eighth, and the check
+  fails every run (`reset_start_2`). A copy that expects the eighth sample
+  passes all 24 runs (`reset_start_3`). Flags that leave reset open meet
+  the check (`reset_start_5`), but the top's layout of that RTL missed
+  setup by 0.454 ns on the pair link's path into the merge
+  (`signoff_bxid_21`), so the change was taken back (6a7e791). CI prints the
+  check as open (signoff/pending).
 
 These targets are met, each with a caveat:
 
 - Throughput: the worst slice of the `throughput` run finishes a candidate
   every 8.00 cycles under a backlog at exactly one refit per candidate, on a
-  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_17`).
+  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_18`).
   Two lanes that lose no start take exactly that, so at one refit per
   candidate the target has no margin. The workload run, at about 0.4 refits
-  per candidate, reads 5.69 (`workload_fit_interval_cycles`).
-- RTL comparison of the slice: the sign-off comparison passes, but 1,067 of
-  its 32,902 compare points (mostly the fit lanes' sums, scaled products
+  per candidate, reads 5.62 (`workload_fit_interval_cycles`).
+- RTL comparison of the slice: the sign-off comparison passes, but 1,055 of
+  its 33,160 compare points (mostly the fit lanes' sums, scaled products
   and residuals and the words decoded from the SRAMs) rest on random cycles
-  instead of a proof (`signoff_bxid_slice_17`). The ingest queues stand
+  instead of a proof (`signoff_bxid_slice_18`). The ingest queues stand
   under `[[retimed]]` in the slice's configuration, because each queue has
-  18 entries behind 5-bit pointers, and from a start state with a
+  19 entries behind 5-bit pointers, and from a start state with a
   pointer past the last entry, which neither reset nor operation reaches,
   the RTL's accesses of that entry and synthesis's decode differ (the
-  comparison failed on them in release 1.6, `signoff_bxid_slice_15`). The
-  project's own proofs of the slice are complete (`eq_14`, ci22).
+  comparison fails on them without it, `signoff_bxid_slice_15`). The
+  project's own proofs of the slice are complete (`eq_15`, `ci27`).
 - Load at the pins: a path's write port takes about 0.6 hits a cycle at the
   default settings (a cycle for each crossing's marker and one table slot
   in 16), so a heavier load on one path holds its stream at the pins by
-  `hit*_ready`. The crossing number that the slices see waits with the
-  held hit, so the hit reaches its window, and every slice's markers and
-  segments come later by the wait. The latency target is set without
-  contention, where nothing waits.
-- Markers at a full hit buffer: a full buffer holds up to three markers
-  and writes them first once it has room, which keeps a restart in order.
-  A second restart while all three are held loses its marker, and that
-  slice skips the windows between the two restarts (specification,
-  section Hit buffers).
-- A restart at the pins during a wait: the top passes a restart step on at
-  once, so a hit still waiting at the pins is taken into the new sequence
-  and judged late or not by the new crossing numbers. A hit of the old
-  sequence can then pass as a new one, as in release 1.7.
-- Surviving mutants: the slice's mutants 6 and 91 and the top's 23, 25,
-  91, 95, 105 and 111 survive the testbench of 6bba403, above the bars
-  (`signoff_bxid_slice_17`, `signoff_bxid_18`). The top's 25 now has a test
-  in the `backpressure` run (0b577ec), which fails on that mutant applied
-  by hand to a copy of the RTL, and which the sign-off mutant check of
-  0b577ec counts as killed (`ci22`). The mutant record
-  (runs/mutants.rst) shows why no port can see the others, except that
-  105 and 111 can move one count between `DROPPED_FULL` and `HITS_DIRECT`
-  in a cycle-exact race that no run pins.
-- The top's routes after the repair stay 46 tracks over the global router's
-  adjusted capacity at the west end of the horizontal channel, where the
-  bridge and the AXI slave meet the configuration buses. The detailed
+  `hit*_ready`. The crossing number that the slices see stays at the held
+  hit's place, so the hit reaches its window, and every slice's markers and
+  segments come later by the wait and by the replay of the crossing numbers
+  logged meanwhile. The latency target is set without contention, where
+  nothing waits.
+- A restart at a full hit buffer: the restart's marker waits at the write
+  port until the buffer has room, and its path's room flag stays low
+  meanwhile, so under a stalled output both streams wait at the pins from
+  the restart until the output drains. Restarts that come meanwhile are
+  folded into one, and every slice evaluates every window that they close
+  (specification, section Crossing windows).
+- The crossing-number log counts up to 8,191 crossings (about 205 us at the
+  nominal rate) in each of its counts. A wait or a held restart that lasts
+  longer loses the excess windows at every slice alike. A full hit buffer
+  that holds its markers for more than 1,781 crossings of advance (about
+  45 us, only under an output stall that long) joins them into one marker
+  that its seeder reads as behind, and that slice skips those windows. No
+  run covers either case.
+- While one stream's hit waits at the pins, the other stream takes a new
+  hit only in cycles where no change of the crossing number can come unseen
+  (one change was seen in the two cycles before), so it runs at about two
+  hits in three cycles until the wait ends.
+- Surviving mutants: the slice's mutants 6 and 91 and the top's 25, 91,
+  95, 105 and 111 survive the testbench, above the bars (`ci27`,
+  `signoff_bxid_22`). The top's 28 survived the testbench of 4dfea3e
+  (`ci24`); the `backpressure` run's quiet step round (ef74edb) fails on
+  that mutant applied by hand to a copy of the RTL (`bench_18`,
+  `bench_19`), and the sign-off mutant check counts it as killed since.
+  The mutant record (runs/mutants.rst) shows why no port can see the
+  others, except that 105 and 111 can move one count between
+  `DROPPED_FULL` and `HITS_DIRECT` in a cycle-exact race that no run pins.
+- The top's routes after the repair stay 53 tracks over the global router's
+  adjusted capacity at the south mouth of the vertical channel, where the
+  hit router's lane nets and other nets of the top enter it. The detailed
   router closes them with no violation and the DRC is clean
-  (`top_route_84`, `signoff_bxid_18`).
+  (`top_route_92`, `signoff_bxid_22`).
 - Spare cells in the proofs: the equivalence checker leaves registers free
   rather than paired one to one, and a run with the unused spares left in
   also passed without naming the 188 extra registers (`eq_spares_1`). The
@@ -181,17 +204,16 @@ These targets are met, each with a caveat:
   themselves are not bounded.
 - Track spacing: the requirements state no track rate. A track every 17
   crossings in one slice passes with the mean-timer on, and every 25 with
-  it off and `MIN_LAYERS` at 6 (`envelope_21`, `envelope_22`; 30 on
-  release 1.5).
+  it off and `MIN_LAYERS` at 6 (`envelope_23`, `envelope_24`).
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
 - Clock rule: the detailed router may report a rule net off its layers at
   its ends (DRT-9860). The project's rule spacing check passes
-  (`rule_spacing_19`).
-- CI: with the slice's mutants in its function check, CI runs close to
-  its aim of 20 minutes on a clean clone with an empty HOME: 22 minutes in
-  `ci23` (release 1.8, alone on this machine; 19 in `ci20` on release
-  1.7), and 29 minutes in `ci21` and `ci22`, each beside sign-off runs.
+  (`rule_spacing_20`).
+- CI: with the slice's mutants in its function check, CI runs over its
+  aim of 20 minutes on a clean clone with an empty HOME: 27 to 29 minutes
+  in `ci25`, `ci26` and `ci27`, each beside sign-off runs (22 minutes alone
+  in `ci23` on release 1.8).
 
 ## Pending
 
@@ -200,22 +222,25 @@ signoff/pending lists what is open:
 - `ci:check-floorplan`: the placed slice's utilization is above the
   floorplan check's band of 50% to 60% (Known limits); CI prints the check
   as open.
+- `ci:reset-start`: the reset check from a random start state sees
+  `hit0_ready` rise an edge later than it expects (Known limits); CI prints
+  the check as open.
 - `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. Tried
-  again on release 1.8, it notes the same at both levels
-  (`signoff_bxid_slice_17`, `signoff_bxid_18`). The project's own `make
+  again on release 1.9, it notes the same at both levels
+  (`signoff_bxid_slice_18`, `signoff_bxid_22`). The project's own `make
   rule-spacing` stands in. It holds the top's clock rule nets and the
   slice's upper clock tree to their rules' spacing, and passes on release
-  1.8 (`rule_spacing_19`). It was seen to fail on a damaged DEF
+  1.9 (`rule_spacing_20`). It was seen to fail on a damaged DEF
   (`rule_spacing_fail_1`) and on real faults of working layouts
   (`rule_spacing_4`, `rule_spacing_9` on `top_route_51`, and
   `rule_spacing_16` on `top_route_71`). Tapered pin accesses, the rules'
   widths and the cut layers are not checked by it.
 
-The die-area goal of the limits stays at release 1.1's 12.95 mm2, as a
-ceiling; the die of release 1.2, 12.17 mm2, is kept.
+The die-area goal of the limits is 12.95 mm2, a ceiling over the die's
+12.17 mm2.
 
 ## Releases
 
@@ -231,46 +256,27 @@ ceiling; the die of release 1.2, 12.17 mm2, is kept.
 | 1.6, not signed off | 94c093c | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 (not ended at the write-up), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
 | 1.7 | 29f719a | make_signoff_17: signoff_bxid_slice_16, signoff_bxid_17; handoff_13, release_bxid_slice_9, release_bxid_9 (at 508eea1) | the seeder's evaluation stages hold on a full candidate queue in place of its candidate credits (throughput met); the ingest queues under `[[retimed]]` in the slice's configuration; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
 | 1.8 | 6bba403 | make_signoff_18: signoff_bxid_slice_17, signoff_bxid_18; handoff_14, release_bxid_slice_10, release_bxid_10 (at c599aa9) | the crossing number that the slices see waits while a hit waits at the pins, and a restart step passes at once; no token joins a restart token's ingest entry (18 entries), and markers wait at a full hit buffer; a second ECO round in the slice; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
+| 1.9 | 6a7e791 | make_signoff_26: signoff_bxid_slice_18 (at 4dfea3e); make_signoff_30: signoff_bxid_22; no hand-off or release run | crossing-number changes that come while a hit waits are logged and replayed after it, small steps as small steps and restarts as restarts; restarts are passed only while every path has room and 12 cycles apart, and folded meanwhile; a path's room flag is low while a restart token is on its way (19 ingest entries); the hit gate beside the hit pins and the crossing pins' register at the west edge; the die's 3,489.12 um side kept by the floorplan; a spare island where the channels cross; both levels rebuilt from synthesis |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
 (add `SIGNOFF_FLAGS=--record` to write runs/signoff.csv again), then
-`make handoff` and `make release`. Each release run holds its level to the
-sign-off command's release bars, with the main figures within 2% of
-runs/signoff.csv: for 1.8, `release_bxid_slice_10` and `release_bxid_10`
-both ended `SIGNOFF PASS` (30 and 31 checks, record 20 of 20 and 21 of
-21); for 1.7, `release_bxid_slice_9` and `release_bxid_9`
-both ended `SIGNOFF PASS` (30 and 31 checks, record 20 of 20 and 21 of
-21); for 1.5,
-`release_bxid_slice_8` and `release_bxid_8` both ended `SIGNOFF PASS` (30
-and 31 checks, record 18 of 18 and 19 of 19). Release 1.6 (94c093c) was
-not signed off, and no release run was made for it. Release 1.4 is rebuilt the same way from a checkout of
-6fb7a49, whose runs/signoff.csv holds its own figures, with `make handoff`
-from 6e7d9df; for 1.4, `release_bxid_slice_7` ended `SIGNOFF PASS`
-(30 checks) and `release_bxid_7` ended `SIGNOFF PASS` (31 checks); for
-release 1.4's first candidate, `release_bxid_slice_6` and `release_bxid_6`
-did the same; for 1.3, `release_bxid_slice_5` ended `SIGNOFF PASS` (30 checks)
-and `release_bxid_5` ended `SIGNOFF PASS` (31 checks); for 1.2,
-`release_bxid_slice_4` and `release_bxid_4` did the same. For 1.4,
-`make handoff` ran at 6e7d9df, which adds to 6fb7a49 only the hand-off
-port check's reading of budgets counted from a number (layouts unchanged).
-Release 1.4's first candidate is rebuilt the same way from a checkout of
-50821f2, whose runs/signoff.csv holds its own figures; its `make signoff`
-ends "failed: path-agreement" (`make_signoff_10`), and its `make handoff`
-ran at 022a76b. Release 1.3 is rebuilt the same way from a checkout
-of 62df8af, whose configurations name no corner, so that sign-off times it
-with the flow platform's copy of the cell library, as it was signed off;
-its runs/signoff.csv holds its own figures. Release 1.2 is
-rebuilt the same way from a checkout of 0438594, whose runs/signoff.csv
-holds its own figures. Release 1.1 is rebuilt the same way from a checkout of 3be47a6, whose
-runs/signoff.csv holds its own figures. A checkout of 0c3d44d (3be47a6 plus
-documents) rebuilt its slice and top with `make gds-slice abstract-slice
-gds-top`, and the top's GDS came out byte for byte as released (sha256
-8f2a41e1..., `rebuild_1_1`). Excerpts
-stand in runs/release_bxid_slice.txt and runs/release_bxid.txt. Release 1.0
-was rebuilt on the current tools from a clean clone at 4ade42d, which adds
-only documents and the envelope step of `make signoff` to e54d98c: both
-levels came out byte for byte as before and ended `SIGNOFF PASS` again
-(`rebuild_1_0`).
+`make handoff` and `make release`, which holds each level to the sign-off
+command's release bars with the main figures within 2% of that commit's
+runs/signoff.csv. Every release run named in the table ended `SIGNOFF
+PASS`. Release 1.6 was not signed off, and no release run was made for
+release 1.9. Three older
+releases need a note. Release 1.4's hand-off ran at 6e7d9df, which adds to
+6fb7a49 only the hand-off port check's reading of budgets counted from a
+number, and the `make signoff` of its first candidate (50821f2) ends
+"failed: path-agreement" (`make_signoff_10`). The configurations of release
+1.3 (62df8af) name no corner, so sign-off times it with the flow
+platform's copy of the cell library, as it was signed off. Release 1.0,
+rebuilt on the current tools from 4ade42d (e54d98c with documents and the
+envelope step), came out byte for byte as released and ended `SIGNOFF PASS`
+again (`rebuild_1_0`), and release 1.1's top GDS came out byte for byte
+from 0c3d44d (3be47a6 with documents, `rebuild_1_1`). Excerpts of the
+release runs stand in runs/release_bxid_slice.txt and
+runs/release_bxid.txt.
 
 ## Building and checking
 
