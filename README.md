@@ -284,10 +284,10 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels. On a clean clone of d7eb36b
-with an empty HOME and nothing else running it took 22 minutes (`ci23`: 12
-passed, 0 failed, the floorplan check open), against the aim of 20; `ci22`,
-at c599aa9 beside two release runs, took 29.
+It runs the testbench mutants of both levels. On a clean clone of 0e57d28
+with an empty HOME it took 29 minutes beside the top's sign-off (`ci28`: 13
+passed, 0 failed, the floorplan check and the reset check from a random
+start state open), against the aim of 20.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
