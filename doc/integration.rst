@@ -6,15 +6,14 @@ four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
 reset, time and test the block. The figures come from the routed layouts of
-``slice_route_11`` and ``top_route_82`` and the runs named beside each
-figure. The block is signed off at commit 6bba403, release 1.8, with the
+``slice_route_13`` and ``top_route_92`` and the runs named beside each
+figure. The block is signed off at commit 6a7e791, release 1.9, with the
 kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_18`` rebuilt both layouts from a
-clean clone and ended SIGNOFF PASS at both levels
-(``signoff_bxid_slice_17``, ``signoff_bxid_18``). Release 1.8 has the
-outline, pins and supplies of release 1.2 and the spare cells and decaps
-of release 1.5 (sections Fill, decaps and density and Spare cells and
-metal-only ECOs).
+sign-off's RC corners. Run ``make_signoff_26`` built the slice from a clean
+clone of 4dfea3e, whose slice inputs are those of 6a7e791, and ended
+SIGNOFF PASS (``signoff_bxid_slice_18``). Run ``make_signoff_30``, in the
+same clone brought to 6a7e791, built the top on that slice, ended SIGNOFF
+PASS (``signoff_bxid_22``) and passed all the project's own steps.
 
 Outline
 -------
@@ -24,7 +23,7 @@ south-west corner.
 It uses every metal layer from Metal1 to TopMetal2, so the chip routes no
 wire across it. The four slices (1,618.56 x 1,546.02 um each) stand as
 mirrored copies around a vertical channel of 60.00 um and a horizontal
-channel of 56.70 um (``layout_figures_16``). The top's own logic fills the
+channel of 56.70 um (``layout_figures_17``). The top's own logic fills the
 margins around them and part of the horizontal channel's west arm. The
 margins are 128.52 um deep on the south and north, 46.56 um on the west and
 64.80 um on the east, measured from the core's edge. The supply ring takes 40.32 um (west and east) and
@@ -36,8 +35,7 @@ Pins
 Signal pins are 0.3 um wide and 1.0 um deep, at the die edge, on Metal3 on
 the west and east edges and on Metal2 on the south and north edges. They are
 placed (FIXED) on a pitch of 3.36 um. Positions below are pin centres along
-the edge in the routed DEF of ``top_route_82`` (the same as in
-``top_route_45``), counted from the west end
+the edge in the routed DEF of ``top_route_92``, counted from the west end
 (south and north edges) or from the south end (west and east edges).
 
 .. list-table::
@@ -116,11 +114,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.205% at the top (``signoff_bxid_18``) and 0.182% inside a slice
-(``signoff_bxid_slice_17``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.286 W a slice, far above
-the workload's), the worst cell sees 20.48 mV on ``VSS``, 1.707% of 1.20 V,
-and 12.58 mV (1.049%) on ``VDD`` (``ir_share_14``). The chip's own grid drop comes on top of this and is not
+0.110% at the top (``signoff_bxid_22``) and 0.179% inside a slice
+(``signoff_bxid_slice_18``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.320 W a slice, far above
+the workload's), the worst cell sees 18.82 mV on ``VSS``, 1.568% of 1.20 V,
+and 13.32 mV (1.110%) on ``VDD`` (``ir_share_15``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -137,21 +135,21 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 42.2 (clock 21.2, sequential 19.3, combinational 1.5, SRAMs 0.11)
-     - ``signoff_bxid_slice_17``
+     - 42.0 (clock 20.9, sequential 19.4, combinational 1.5, SRAMs 0.11)
+     - ``signoff_bxid_slice_18``
    * - the top's own logic
-     - 24.3
-     - ``signoff_bxid_18``
+     - 27.6
+     - ``signoff_bxid_22``
    * - the block, four slices included
-     - 193.0 (168.7 in the four slices)
-     - ``signoff_bxid_18``
+     - 195.4 (167.8 in the four slices)
+     - ``signoff_bxid_22``
 
-That is about 161 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 163 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.045 mW a slice and 0.059 mW at the top, most of it in the decaps. No
+0.045 mW a slice and 0.057 mW at the top, most of it in the decaps. No
 figure was taken at the slow or fast corner. The drop analysis above uses
-the timer's default activity instead (1.200 W for the block,
-``ir_share_14``), which is a bound for supply sizing rather than a figure of
+the timer's default activity instead (1.350 W for the block,
+``ir_share_15``), which is a bound for supply sizing rather than a figure of
 use.
 
 Clock
@@ -180,18 +178,19 @@ path from the pin to a slice tap has the same length and the same buffers.
 Trunk and branches use double width and double spacing. Each branch buffer
 also drives the subtree of the top's registers on its side, behind delay
 cells that bring their mean arrival to the taps' arrival plus the slice's own
-tree (1.613 ns at slow in its timing view), less 0.3 ns that extraction
+tree (1.600 ns at slow in its timing view), less 0.3 ns that extraction
 adds to the top's subtrees against the placement's estimate
-(``top_route_82``). The core registers in the horizontal channel have a
+(``top_route_92``). The core registers in the horizontal channel have a
 subtree of their own on a branch from the root along the channel, and the
 AXI clock has a branch of its own from the root (section AXI clock).
 
 The figures below are from the flat clock report over both extracted
-levels, each corner on its own SPEF (``clock_report_17``, one corner a
+levels, each corner on its own SPEF (``clock_report_18``, one corner a
 session), with the spare flops among the sinks. The top's registers come
-at the slices' mean at slow and 0.016 ns after it at fast, within the skew
-limit. The slice's own tree has a mean insertion of 1.662 ns at slow from
-its ``clk`` pin, 0.162 ns over the planned 1.5 ns.
+0.016 to 0.024 ns after the slices' means at slow and 0.009 to 0.016 ns
+before them at fast, within the skew limit. The slice's own tree has a mean
+insertion of 1.525 to 1.526 ns at slow from its ``clk`` pin, 0.026 ns over
+the planned 1.5 ns.
 
 .. list-table::
    :header-rows: 1
@@ -201,40 +200,40 @@ its ``clk`` pin, 0.162 ns over the planned 1.5 ns.
      - fast
      - limit
    * - slice taps, from the ``clk`` pin (ns)
-     - 0.593 to 0.594
-     - 0.247
+     - 0.585 to 0.593
+     - 0.240 to 0.246
      -
    * - tap spread (ps)
-     - 0.6
-     - 0.6
+     - 7.3
+     - 6.8
      - 60
    * - slice registers, mean (ns)
-     - 2.255 to 2.256
-     - 0.951 to 0.952
+     - 2.111 to 2.119
+     - 0.931 to 0.938
      -
    * - top registers, mean (ns)
-     - 2.256
-     - 0.968
+     - 2.135
+     - 0.922
      -
    * - AXI registers, mean (ns)
-     - 2.302
-     - 0.949
+     - 2.308
+     - 0.991
      -
    * - all registers, mean (ns)
-     - 2.256
-     - 0.953
+     - 2.116
+     - 0.934
      -
    * - skew over both levels, AXI registers included (ns)
-     - 0.221
-     - 0.115
+     - 0.374
+     - 0.176
      - 0.6
    * - insertion delay, latest register, ``clk`` registers (ns)
-     - 2.347
-     - 1.016
+     - 2.211
+     - 0.997
      - 5.1
    * - insertion delay, latest AXI register (ns)
-     - 2.358
-     - 0.988
+     - 2.359
+     - 1.010
      - 5.1
 
 The port budgets count from the mean arrival at the top's own registers
@@ -245,17 +244,20 @@ AXI clock
 
 ``axi_clk`` is ``clk`` divided by two at the clock root. The divider flop,
 its clock buffer and the test clock select stand beside the root buffer and
-hang on its output. A trunk-size buffer 10 um east of the select drives a branch on
-TopMetal2, with the trunk's rule, 1.7 mm back west along the horizontal
-channel to a subtree buffer among the AXI registers in the west margin, and
-the AXI registers' own tree hangs below it. The AXI subtree is levelled like
-the others, to the same mean insertion as the core registers at slow. The two
+hang on its output. A trunk-size buffer 10 um east of the select drives a
+branch with the trunk's rule, 1.6 mm back west along the horizontal channel
+to a subtree buffer among the AXI registers in the west margin, and the AXI
+registers' own tree hangs below it. The branch is set to TopMetal2, but the
+router laid 1,487 um of its 1,585 um on Metal5 (``top_route_92``). The AXI
+subtree is levelled like the others toward the core registers' mean
+insertion at slow, but its path through the divider is longer than that
+even without a delay cell, so its registers see their edge later. The two
 clocks keep a fixed phase and are timed together, so no path between them is
 a crossing. In test mode the select passes ``clk`` to the AXI registers
 through delay cells that are levelled at the fast corner to the functional
-AXI arrival there. The AXI registers see their edge 0.046 ns after the mean
-of all registers at slow and 0.003 ns before it at fast, and in capture
-0.053 ns and 0.006 ns after it (``clock_report_17``). The skew with
+AXI arrival there. The AXI registers see their edge 0.191 ns after the mean
+of all registers at slow and 0.057 ns after it at fast, and in capture
+0.177 ns and 0.059 ns after it (``clock_report_18``). The skew with
 them stays within the 0.6 ns limit.
 
 ``axi_phase`` is an output on the west edge, from a flop placed beside its
@@ -297,8 +299,8 @@ Port budgets
 
 Every budget is an input or output delay against the mean clock arrival at
 the registers of its level, not against the ``clk`` pin. At the top that
-arrival is 2.256 ns after the pin for ``clk`` and 2.303 ns for ``axi_clk`` at
-slow, and 0.969 ns and 0.949 ns at fast (``signoff_bxid_18``). The
+arrival is 2.135 ns after the pin for ``clk`` and 2.309 ns for ``axi_clk`` at
+slow, and 0.923 ns and 0.991 ns at fast (``signoff_bxid_22``). The
 constraints take ``clk``'s as a number when one corner is loaded, and
 ``axi_clk``'s from the register nearest the mean (specification, section
 Sign-off corners and parasitics). A chip register
@@ -455,8 +457,8 @@ A link between two slices uses one slice's output share and the other's
 input share, 2.82 + 2.82 = 5.64 ns, which leaves 1.68 ns for the 60 um
 channel and the clock between two slices. The budgets are judged by the flat
 timing of both extracted levels, each corner on its own SPEF, where every
-crossing path meets setup by 0.624 ns or more at slow and hold by 0.269 ns
-or more at fast, in every mode (``flat_timing_18``).
+crossing path meets setup by 0.870 ns or more at slow and hold by 0.184 ns
+or more at fast, in every mode (``flat_timing_19``).
 
 Test mode and scan
 ------------------
@@ -477,20 +479,20 @@ flat timing of both levels.
      - lockup latches
    * - 0 to 15 (``4s`` to ``4s+3`` for slice ``s``)
      - the four slices, one chain per vertical strip of the core
-     - 2,685 or 2,686
+     - 2,759 or 2,760
      - one negative-level latch at each chain's end, so ``scan_out``
        changes after the falling edge
    * - 16 and 17
      - the top
-     - 1,566 and 1,567
-     - five in all in the routed DEF of ``top_route_82``, one at each change
+     - 1,772 each
+     - five in all in the routed DEF of ``top_route_92``, one at each change
        of clock branch and chain end on the clock of the flop before it; the
        divider flop's latch hangs on the divider's own clock
 
-Every flop of both levels is on a chain (46,105 scan flops, the 798 spare
-flops included), and all 18 chains shift a full pattern of 5,592 cycles
+Every flop of both levels is on a chain (47,700 scan flops, the 802 spare
+flops included), and all 18 chains shift a full pattern of 5,740 cycles
 without a corrupted bit in the simulation of the routed netlists
-(``scan_shift_12``). The chain record of each level
+(``scan_shift_14``). The chain record of each level
 (``scan_chains.txt`` beside its layout) gives each chain's length and its
 first and last flops. No test patterns were generated; the capture cycle was
 not simulated.
@@ -517,13 +519,13 @@ detailed route.
      - decap area (um2)
      - reserve left as fill (um of row)
    * - slice
-     - 39,965
-     - 444,218
-     - 29,383
+     - 38,331
+     - 421,048
+     - 27,848
    * - top
-     - 71,177
-     - 874,835
-     - 57,862
+     - 66,849
+     - 817,487
+     - 54,068
 
 The block carries no metal fill, and the sign-off command checks density at
 neither level. Fill and the density rules are left to the chip, over the
@@ -549,13 +551,13 @@ island.
    * - slice
      - 46, on a 7 by 7 grid
      - 41: 4 ``sg13g2_sdfrbp_1``, 28 gates, 9 tie cells
-     - 2.18%
-     - 222.2 um
+     - 2.15%
+     - 219.8 um
    * - top
-     - 31, along the margins and channels
+     - 33, along the margins and channels
      - 21: 2 ``sg13g2_sdfrbp_1``, 14 gates, 5 tie cells
-     - 2.86%
-     - 212.4 um
+     - 2.58%
+     - 214.7 um
 
 The gates of a slice island are four ``inv_2``, two ``inv_4``, four
 ``nand2_2``, four ``nor2_2``, two ``a21oi_2``, two ``o21ai_1``, two
@@ -652,19 +654,21 @@ register that sign-off chose as ``-reference_pin``. Nothing is sourced, so
 any SDC reader takes them. Sign-off also times recovery, removal and the
 clock gates' enables, which are timer settings (in OpenSTA,
 ``sta_recovery_removal_checks_enabled`` and
-``sta_gated_clock_checks_enabled``) and must be set alongside. Timed this
-way, every port of both levels gives sign-off's setup and hold slack in
-func and shift at all three corners, within 0.1 ps
-(``handoff_14``). Capture is not timed by sign-off, and its
-files carry shift's numbers with ``scan_en`` held low.
+``sta_gated_clock_checks_enabled``) and must be set alongside. Capture is
+not timed by sign-off, and its files carry shift's numbers with ``scan_en``
+held low.
 
 The spare map lists each spare cell of a level, one per line with tabs
 between: instance, cell, island, clock and the cell's centre in um.
 
-In release 1.8 the read-back passes all 16 checks (``handoff_14``). The
-top's views give every port's slack within 5.7 ps of flat timing at
-slow and fast, each corner read on its own SPEF files. ``scan_en`` drives
-only a buffer beside its pin, which repair leaves alone (release 1.3).
+The hand-off checks ran on release 1.8's layouts (``handoff_14``) and have
+not been run on release 1.9's. On release 1.8's layouts the read-back
+passed all 16 checks, the standalone constraints gave every port of both
+levels sign-off's setup and hold slack in func and shift at all three
+corners within 0.1 ps, and the top's views gave every port's slack within
+5.7 ps of flat timing at slow and fast, each corner read on its own SPEF
+files. In ``top_route_92``, ``scan_en`` drives only a buffer beside its
+pin, which repair leaves alone.
 
 Corners and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -701,20 +705,27 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_17``, ``signoff_bxid_18``,
-both in ``make_signoff_18``). Setup has +0.186 ns in the slice and
-+0.209 ns at the top (func, slow), and hold +0.095 ns and +0.108 ns (fast).
-The flat timing of both levels meets func, shift and capture at slow and
-fast on each corner's SPEF, setup +0.186 ns and hold +0.094 ns in func
-(``flat_timing_18``). The flow's timing agrees with sign-off's within
-1.5 ps on all ten named paths (``path_agreement_12``). DRC and LVS pass at
-both levels with the spares and decaps in. The equivalence of each level's
-netlists with the RTL is proved with ``scan_en`` and ``test_mode`` held
-low and the unused spares left out (``eq_14``, and ``ci21`` for the
-slice's synthesized and placed netlists). The spare report holds every
-register within 250 um of an island (``spare_report_5``). The kit's
-antenna deck and a stricter copy of it were run on the top's merged GDS,
-and neither gives a marker (``antenna_strict_15``). The
+each corner's RC and 5% OCV (``signoff_bxid_slice_18`` in
+``make_signoff_26``, ``signoff_bxid_22`` in ``make_signoff_30``). Setup has
++0.169 ns in the slice and +0.328 ns at the top (func, slow), and hold
++0.060 ns and +0.129 ns (fast). The flat timing of both levels meets func,
+shift and capture at slow and fast on each corner's SPEF, setup +0.169 ns
+and hold +0.060 ns in func (``flat_timing_19``). The flow's timing agrees
+with sign-off's within 0.7 ps on all ten named paths
+(``path_agreement_13``). DRC, LVS and sign-off's antenna check pass at both
+levels with the spares and decaps in. The clock-rule nets keep their
+doubled spacing at both levels, which sign-off's routing check leaves out
+(``rule_spacing_20``), and the two scan links that cross between the top's
+clock subtrees hold by 0.195 ns or more at fast in shift
+(``scan_crossings_9``). The equivalence of each level's netlists with the
+RTL is proved with ``scan_en`` and ``test_mode`` held low and the unused
+spares left out. The placed top is proved against the RTL, and each routed
+level against its placed netlist (``eq_15``). The proofs of the slice's
+synthesized and placed netlists against the RTL run in CI, and passed on
+release 1.9's slice (``ci28``). The spare report holds every register within 250 um
+of an island (``spare_report_8``). The kit's antenna deck and a stricter
+copy of it ran on release 1.8's merged top GDS without a marker
+(``antenna_strict_15``) and have not been run on release 1.9's layouts. The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -729,26 +740,32 @@ Known limits
 
 * The throughput target has no margin at one refit per candidate. The
   sign-off bench measures 8.00 cycles per finished candidate in the worst
-  slice against the bound of 8.0 (``signoff_bxid_18``). The latency is 82
-  cycles against 88.
-* The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
+  slice against the bound of 8.0 (``signoff_bxid_22``). The latency is 83
+  cycles against 88 (83 in slices 0 and 1, 80 in slices 2 and 3).
+* The sign-off RTL comparison of the slice passes, but 1,055 of its 33,160
   compare points (mostly the fit lanes' sums, scaled products and
   residuals and the words decoded from the SRAMs) rest on 20,000 random
   cycles instead of a proof, and the ingest queues' registers stand under
-  ``[[retimed]]`` (``signoff_bxid_slice_17``). The project's own proofs of
-  the slice's netlists against the RTL and against each other are complete
-  (``eq_14``, ``ci21``).
+  ``[[retimed]]`` (``signoff_bxid_slice_18``). The project's proof of the
+  routed slice against the placed one is complete (``eq_15``), but its
+  proof of the synthesized slice against the RTL, which covers those
+  points, has no recorded result on release 1.9 (section What was run).
 * A spare flop that a fix takes into use is kept in the project's proofs,
   but the equivalence checker leaves registers free rather than paired one
   to one, and it does not name an added register (``eq_spares_1``).
+* The reset check from a random start state fails and is listed as a miss.
+  The hit inputs' ready flops are first set at the seventh rising ``clk``
+  edge after ``rst_n`` rises, one edge later than the check expects,
+  because the crossing-number log holds new hits for the first cycle out of
+  reset.
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
-  (``envelope_21``); closer tracks in one slice are limited by the seeder's
+  (``envelope_23``); closer tracks in one slice are limited by the seeder's
   per-layer selection, not by the buffers. With it off and ``MIN_LAYERS`` at
   6, every window with six of a track's hits is fitted (about 12 candidates
   per track), and a slice keeps up with one track every 25 crossings
-  (``envelope_22``). Below that its backlog grows, and at
+  (``envelope_24``). Below that its backlog grows, and at
   17 crossings its hit buffers overflow. A backlog in one slice holds the
   other slices' output too, so their buffers fill and drop hits while their
   markers wait at the write port. A lower ``MIN_LAYERS`` raises the spacing
@@ -759,3 +776,9 @@ Known limits
   is late, and every slice's markers and segments come later by the wait.
   A restart marker that meets a full hit buffer holds both streams at the
   pins until the output has drained enough for the marker to be written.
+* While a hit waits at the pins on one stream, the other stream takes new
+  hits only in about two cycles in three. It is held for a cycle whenever a
+  change of the crossing number could fall unseen in the cycle before.
+* The log that keeps crossing-number changes back while a hit waits counts
+  up to 8,191 crossings in each of its counts (13 bits), so a wait at the
+  pins must end before that many crossings have passed.
