@@ -67,6 +67,7 @@ module bxid (
   logic [3:0]  slice_hit0_ready;
   logic [3:0]  slice_hit1_ready;
   logic [1:0]  input_waiting;
+  logic [1:0]  input_leaving;
   logic [1:0]  take_allow;
 
   hit_input u_hit_input0 (
@@ -128,6 +129,10 @@ module bxid (
   logic        sent_change_old;
   logic        sent_change_new;
   logic        sent_gate;
+  logic [1:0]  sent_cut;
+
+  // a waiting hit taken in this cycle
+  assign input_leaving = input_waiting & {hit1_ready, hit0_ready};
 
   crossing_pins u_crossing_pins (
     .clk              (clk),
@@ -147,10 +152,12 @@ module bxid (
     .near_low         (near_low),
     .near_high        (near_high),
     .hit_waiting      (input_waiting),
+    .hit_leaving      (input_leaving),
     .slice_room       ({slice_hit1_ready, slice_hit0_ready}),
     .sent_clear       (sent_clear),
     .sent_restart_old (sent_restart_old),
     .sent_front       (sent_front),
+    .sent_cut         (sent_cut),
     .sent_empty       (sent_empty),
     .sent_change_old  (sent_change_old),
     .sent_gate        (sent_gate),
@@ -168,6 +175,7 @@ module bxid (
     .sent_restart_old (sent_restart_old),
     .sent_restart_new (sent_restart_new),
     .sent_front       (sent_front),
+    .sent_cut         (sent_cut),
     .sent_empty       (sent_empty),
     .sent_change_old  (sent_change_old),
     .sent_change_new  (sent_change_new),

@@ -15,10 +15,12 @@ module crossing_input (
   input  logic [11:0] near_low,
   input  logic [11:0] near_high,
   input  logic [1:0]  hit_waiting,
+  input  logic [1:0]  hit_leaving,
   input  logic [7:0]  slice_room,
   output logic        sent_clear,
   output logic        sent_restart_old,
   output logic [1:0]  sent_front,
+  output logic [1:0]  sent_cut,
   output logic        sent_empty,
   output logic        sent_change_old,
   output logic        sent_gate,
@@ -73,6 +75,7 @@ module crossing_input (
   logic [11:0] slot_crossing;
   logic [11:0] slot_before;
   logic [1:0]  slot_waiting;
+  logic [1:0]  slot_leaving;
   logic        rooms_now;
   logic        rooms_last;
   logic        rooms_slot;
@@ -87,10 +90,12 @@ module crossing_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_waiting <= 2'b00;
+      slot_leaving <= 2'b00;
       rooms_last <= 1'b1;
       rooms_slot <= 1'b1;
     end else begin
       slot_waiting <= hit_waiting;
+      slot_leaving <= hit_leaving;
       rooms_last <= rooms_now;
       rooms_slot <= rooms_last;
     end
@@ -184,15 +189,20 @@ module crossing_input (
 
   // this cycle's slot: heads, one replay step, then the change
   logic [1:0] head_new;
+  logic [1:0] staying;
   logic       head_at_front;
   logic       head_at_tail;
   logic       lockstep;
 
+  // A hit that waits in this slot and is taken in the next needs no cut,
+  // since a change logged now is replayed no earlier than the next slot,
+  // which reaches the slices with the hit and behind it.
+  assign staying = slot_waiting & ~slot_leaving;
   assign head_new = slot_waiting & ~head_on;
   assign head_at_front = (slot_waiting[0] && head_on[0] && head_segment[0] == front) ||
                          (slot_waiting[1] && head_on[1] && head_segment[1] == front);
-  assign head_at_tail = (slot_waiting[0] && (head_new[0] || head_segment[0] == tail)) ||
-                        (slot_waiting[1] && (head_new[1] || head_segment[1] == tail));
+  assign head_at_tail = (staying[0] && (head_new[0] || head_segment[0] == tail)) ||
+                        (staying[1] && (head_new[1] || head_segment[1] == tail));
   assign lockstep = started[1] ? log_empty && slot_waiting == 2'b00 && !(jump_in && gate) : 1'b1;
 
   // replay step on the front segment
@@ -299,6 +309,19 @@ module crossing_input (
     end else begin
       gain_raw <= reach_follows ? gain_from_slot : gain_from_reach;
     end
+  end
+
+  // three segments: two cuts, one for each stream's waiting hit
+  ring_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !(!lockstep && change && head_at_tail && seg_count == 2'd3))
+    else $error("a change found no free log segment");
+
+  // A hit leaves either with no change logged behind it or from the front,
+  // so the log never keeps a cut whose hit has gone.
+  for (genvar q = 0; q < 2; q++) begin : g_leave
+    leave_cut : assert property (@(posedge clk) disable iff (!rst_n)
+      slot_waiting[q] && slot_leaving[q] && head_on[q] |-> head_segment[q] == tail || head_segment[q] == front)
+      else $error("hit %0d left with a cut behind the log's front", q);
   end
 
   // the registered gain against the difference that it stands for
@@ -431,7 +454,8 @@ module crossing_input (
   // whether the log is empty, kept in a register because every choice of
   // the next slot hangs on it. It is worked out from the registered log and
   // this slot's change, so a log that the replay empties is seen empty a
-  // slot late, which only holds new hits a cycle longer.
+  // slot late. A new hit held for that waits at the pins with no cut and
+  // is taken in the cycle after, unless a restart comes.
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -540,7 +564,8 @@ module crossing_input (
   // before every one presented after it. The log sends, for the pin cycle
   // after next, whether a restart waits in it, the change and restart of the
   // slot that it has seen and not yet logged, whether it is empty, whether
-  // a restart could be held back, and which waiting hit stands at its front.
+  // a restart could be held back, which waiting hit stands at its front and
+  // which has changes logged behind it (a cut).
   logic       slot_change;
   logic [SEGMENTS-1:0] active;
   logic       log_restart;
@@ -564,6 +589,7 @@ module crossing_input (
       sent_clear <= 1'b0;
       sent_restart_old <= 1'b0;
       sent_front <= 2'b00;
+      sent_cut <= 2'b00;
       sent_empty <= 1'b0;
       sent_change_old <= 1'b0;
       sent_gate <= 1'b1;
@@ -572,6 +598,8 @@ module crossing_input (
       sent_restart_old <= slot_restart;
       for (int q = 0; q < 2; q++) begin
         sent_front[q] <= slot_waiting[q] && (head_on[q] ? head_segment[q] == front && front_done : log_empty);
+        sent_cut[q] <= slot_waiting[q] && ((head_on[q] && head_segment[q] != tail) ||
+                                           (!lockstep && change && head_at_tail && staying[q]));
       end
       sent_empty <= log_empty && (lockstep || !change);
       sent_change_old <= slot_change;

@@ -1,7 +1,10 @@
 // Which hit pins may take a hit in the next cycle
-// A waiting hit may go once the crossing number passed to the slices stands
-// at its place, which the log reports (sent_front, sent_empty), so that no
-// more than two places cut the log. A new hit may go while no restart waits
+// A waiting hit may go while no restart waits in the log or in the two
+// slots seen, as long as no change is logged behind it, since it only
+// passes plain changes that came before it. One with changes behind it (a
+// cut) goes once the crossing number passed to the slices stands at its
+// place, which the log reports (sent_front, sent_empty), so that no more
+// than two places cut the log. A new hit may go while no restart waits
 // in the log or in the two slots that the log and the pins have seen. In the
 // slot after those two, a change can come unseen unless one came in either
 // of them, because the crossing number changes at most once in three
@@ -20,6 +23,7 @@ module hit_gate (
   input  logic       sent_restart_old,
   input  logic       sent_restart_new,
   input  logic [1:0] sent_front,
+  input  logic [1:0] sent_cut,
   input  logic       sent_empty,
   input  logic       sent_change_old,
   input  logic       sent_change_new,
@@ -35,6 +39,7 @@ module hit_gate (
   logic       kept_old;
   logic       kept_new;
   logic [1:0] head_ok;
+  logic [1:0] uncut;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,12 +56,19 @@ module hit_gate (
   assign kept_old = !(sent_change_old && (waiting_two != 2'b00 || sent_gate));
   assign kept_new = !(sent_change_new && (waiting_one != 2'b00 || sent_gate));
 
+  // A change in the slot just before the hit is taken is logged without a
+  // cut (crossing_input), so only the slots before that one count here.
+  for (genvar q = 0; q < 2; q++) begin : g_uncut
+    assign uncut[q] = !sent_cut[q] && !(waiting_two[q] && sent_change_old) && !(waiting_one[q] && sent_change_new);
+  end
+
   // by the cycle in which the waiting hit was presented
   for (genvar q = 0; q < 2; q++) begin : g_head
-    assign head_ok[q] = waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
-                        waiting_two[q] && waiting_one[q] ? sent_empty :
-                        waiting_one[q] ? sent_empty && kept_old :
-                        sent_empty && kept_old && kept_new;
+    assign head_ok[q] = (sent_clear && !sent_restart_old && !sent_restart_new && uncut[q]) ||
+                        (waiting_three[q] && waiting_two[q] && waiting_one[q] ? sent_front[q] :
+                         waiting_two[q] && waiting_one[q] ? sent_empty :
+                         waiting_one[q] ? sent_empty && kept_old :
+                         sent_empty && kept_old && kept_new);
   end
 
   // The hit pins arrive late in the cycle, so the answer is worked out for
