@@ -48,6 +48,10 @@ module crossing_order_tb;
   logic        sent_change_old;
   logic        sent_change_new;
   logic        sent_gate;
+  logic [1:0]  sent_cut;
+  logic [1:0]  hit_leaving;
+
+  assign hit_leaving = out_waiting & hit_ready;
 
   crossing_pins u_crossing_pins (
     .clk              (clk),
@@ -67,10 +71,12 @@ module crossing_order_tb;
     .near_low         (near_low),
     .near_high        (near_high),
     .hit_waiting      (out_waiting),
+    .hit_leaving      (hit_leaving),
     .slice_room       (slice_room),
     .sent_clear       (sent_clear),
     .sent_restart_old (sent_restart_old),
     .sent_front       (sent_front),
+    .sent_cut         (sent_cut),
     .sent_empty       (sent_empty),
     .sent_change_old  (sent_change_old),
     .sent_gate        (sent_gate),
@@ -88,6 +94,7 @@ module crossing_order_tb;
     .sent_restart_old (sent_restart_old),
     .sent_restart_new (sent_restart_new),
     .sent_front       (sent_front),
+    .sent_cut         (sent_cut),
     .sent_empty       (sent_empty),
     .sent_change_old  (sent_change_old),
     .sent_change_new  (sent_change_new),
@@ -160,6 +167,30 @@ module crossing_order_tb;
   int     trace_from = 0;
   logic [1:0]  taken;
 
+  // Rate phases after the random part: a short wait of stream 0 at the
+  // pins, then both streams offering a hit every cycle, stream 0 alone,
+  // stream 0 one hit in four cycles, and a long wait of stream 0 with
+  // stream 1 offering throughout.
+  localparam int RANDOM_CYCLES = 60000;
+  localparam int PHASE_CYCLES = 1500;
+  localparam int PHASES = 4;
+  localparam int SETTLE = 300;
+  localparam int LONG_WAIT = 300;
+  int phase = 0;
+  int phase_cycle = 0;
+  int rate_taken [PHASES + 1][2];
+  int rate_offered [PHASES + 1][2];
+  int during_wait = 0;
+
+  function automatic bit offer(int q);
+    case (phase)
+      1: return 1'b1;
+      2: return q == 0;
+      3: return q == 1 || phase_cycle % 4 == 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
   function automatic void fail(string message);
     errors++;
     if (errors <= 20) $display("ERROR cycle %0d: %s", cycle, message);
@@ -227,17 +258,21 @@ module crossing_order_tb;
     repeat (8) @(posedge clk);
     #1 rst_n = 1'b1;
 
-    for (cycle = 0; cycle < 60000; cycle++) begin
+    for (cycle = 0; cycle < RANDOM_CYCLES + PHASES * PHASE_CYCLES; cycle++) begin
       // pins of this cycle
       mode = (cycle / 5000) % 3;
+      phase = cycle < RANDOM_CYCLES ? 0 : (cycle - RANDOM_CYCLES) / PHASE_CYCLES + 1;
+      phase_cycle = (cycle - RANDOM_CYCLES) % PHASE_CYCLES;
       since_change++;
       if (since_change >= period) begin
-        bus = next_bus(bus);
+        bus = phase > 0 ? (bus + 1) % CROSSINGS : next_bus(bus);
         since_change = 0;
         period = $urandom_range(3, 4);
       end
       crossing_number = 12'(bus);
-      if (mode == 2) begin
+      if (phase > 0) begin
+        slice_room = phase_cycle < (phase == 4 ? LONG_WAIT : 12) ? 8'hfd : 8'hff;
+      end else if (mode == 2) begin
         slice_room = ($urandom_range(0, 99) < 60) ? 8'hff : 8'($urandom());
       end else if ($urandom_range(0, 999) < 8) begin
         slice_room = 8'($urandom()) | 8'h0f;
@@ -245,7 +280,7 @@ module crossing_order_tb;
         slice_room = 8'hff;
       end
       for (int q = 0; q < 2; q++) begin
-        if (!hit_valid[q] && $urandom_range(0, 99) < 45 && next_id < HITS) begin
+        if (!hit_valid[q] && next_id < HITS && (phase > 0 ? offer(q) : $urandom_range(0, 99) < 45)) begin
           hit_valid[q] = 1'b1;
           hit_data[q] = 26'(next_id);
           presented[q] = next_id;
@@ -269,6 +304,13 @@ module crossing_order_tb;
 
       #1;
       taken = hit_valid & hit_ready;
+      if (phase > 0 && phase_cycle >= (phase == 4 ? LONG_WAIT : 0) + SETTLE) begin
+        for (int q = 0; q < 2; q++) begin
+          rate_taken[phase][q] += taken[q];
+          rate_offered[phase][q] += hit_valid[q];
+        end
+      end
+      if (phase == 4 && phase_cycle >= 50 && phase_cycle < LONG_WAIT - 50) during_wait += taken[1];
       @(posedge clk);
       #1;
       hit_valid = hit_valid & ~taken;
@@ -331,6 +373,25 @@ module crossing_order_tb;
                      ports.closed, ports.windows - port_base, pins.closed, pins.windows - pin_base));
     $display("crossing order: %0d hits presented, %0d taken and checked, %0d restarts at the pins, %0d passed on, %0d windows",
              next_id, checked, pins.restarts, restarts_passed, pins.windows);
+    // After a wait has passed, a stream takes a hit in every cycle in which
+    // it offers one, so the count of offered cycles can only fall short by
+    // a refusal now and then. While stream 0 waits, stream 1 is refused
+    // only in the cycle after a crossing-number change that the gate has
+    // not seen yet, about one cycle in three or four.
+    for (int p = 1; p <= PHASES; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        if (rate_offered[p][q] != 0) begin
+          $display("crossing order: rate phase %0d stream %0d took %0d hits in %0d cycles with a hit offered",
+                   p, q, rate_taken[p][q], rate_offered[p][q]);
+          if (rate_taken[p][q] * 100 < rate_offered[p][q] * 98)
+            fail($sformatf("rate phase %0d: stream %0d took %0d hits in %0d cycles with a hit offered",
+                           p, q, rate_taken[p][q], rate_offered[p][q]));
+        end
+      end
+    end
+    $display("crossing order: stream 1 took %0d hits in %0d cycles while stream 0 waited", during_wait, LONG_WAIT - 100);
+    if (during_wait * 100 < (LONG_WAIT - 100) * 60)
+      fail($sformatf("stream 1 took %0d hits in %0d cycles while stream 0 waited", during_wait, LONG_WAIT - 100));
     if (checked < 1000) fail("too few hits checked");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
