@@ -1914,6 +1914,17 @@ Verilator and runs it once for each argument. Run records are in runs/.
        assertion on
      - ``reset_check_1``
      - covered
+   * - hit stream rate after a wait at the pins
+     - ``backpressure``: a burst of 36 hits, one a cycle, for slice 1 holds
+       ``hit0`` at the pins, then hits spread over the four slices come on
+       both streams as fast as they are taken, on ``hit0`` alone, and one
+       every 4 cycles on both. From 300 cycles after the burst a busy stream
+       must be taken in at least 540 of 600 cycles and a paced stream must
+       stay within 2 hits of its offer, with every hit written and none late
+       or dropped
+     -
+     - fails on release 1.9: 89 and 90 of 600 with both streams, 149 with
+       ``hit0`` alone, and the paced streams fall 91 hits behind
    * - sustained workload and activity for power
      - ``workload``: its activity gives the sign-off power, 42.2 mW a slice
        and 193.0 mW for the top level at typical; its load phase reads 5.69

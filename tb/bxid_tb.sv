@@ -2569,6 +2569,171 @@ module bxid_tb;
              error_count == errors ? "passed" : "FAILED");
   endtask
 
+  // Hit streams after a wait at the pins, at the default registers, where
+  // each path's write port takes about 0.6 hits a cycle. A burst of one hit
+  // a cycle on hit0 for slice 1's wires 30 to 41 fills that path's queue, and
+  // its room flag holds hit0 for a few cycles from just after the burst.
+  // After the burst hit i of a stream goes to slice i mod 4, so every path
+  // gets a quarter of a hit a cycle and no slice is short of room. Mode 0
+  // offers a new hit on both streams in the cycle after each one is taken,
+  // mode 1 on hit0 alone, and mode 2 one hit every RATE_PACE cycles on each
+  // stream, whose backlog must not grow.
+  //
+  // Once the burst's wait has ended every room flag stays high, and a
+  // stream can then be held only while a hit of the other stream waits. We
+  // allow for a few such cycles and expect a busy stream to be taken in at
+  // least 90% of the cycles of the measured window.
+  localparam int RATE_LEAD = 60;
+  localparam int RATE_BURST = 36;
+  localparam int RATE_BURST_FALL = 20;
+  localparam int RATE_SETTLE = 300;
+  localparam int RATE_WINDOW = 600;
+  localparam int RATE_PACE = 4;
+  localparam int RATE_MIN_PERCENT = 90;
+  localparam int RATE_MAX_BACKLOG = 2;
+
+  int stream_takes [2] = '{0, 0};
+
+  always @(posedge clk) begin : take_counter
+    if (hit0_valid && snap_hit0_ready)
+      stream_takes[0]++;
+    if (hit1_valid && snap_hit1_ready)
+      stream_takes[1]++;
+  end
+
+  task automatic stream_rate_round(int mode);
+    int cycle;
+    int timer;
+    int advances;
+    int errors;
+    int slice;
+    int window_start;
+    int window_end;
+    int sent [2];
+    int pending [2];
+    int offered [2];
+    int first_takes [2];
+    int taken [2];
+    int backlog [2];
+    int longest_backlog [2];
+    int slice_hits [4];
+    int burst_held;
+    bit busy [2];
+    string what;
+    string rates;
+    logic [31:0] direct;
+    errors = error_count;
+    case (mode)
+      0: what = "stream rate round, both streams";
+      1: what = "stream rate round, hit0 alone";
+      default: what = $sformatf("stream rate round, a hit every %0d cycles on both streams", RATE_PACE);
+    endcase
+    busy[0] = 1'b1;
+    busy[1] = mode != 1;
+    current_bus = 600;
+    reset_all();
+
+    window_start = RATE_LEAD + RATE_BURST + RATE_SETTLE;
+    window_end = window_start + RATE_WINDOW;
+    sent = '{0, 0};
+    pending = '{0, 0};
+    offered = '{0, 0};
+    first_takes = '{0, 0};
+    backlog = '{0, 0};
+    longest_backlog = '{0, 0};
+    slice_hits = '{0, 0, 0, 0};
+    burst_held = 0;
+    cycle = 0;
+    timer = 0;
+    advances = 0;
+    while (cycle < window_end) begin
+      live_cycle();
+      cycle++;
+
+      // crossing number
+      timer++;
+      if (timer == (advances % 3 == 2 ? 4 : 3)) begin
+        current_bus = (current_bus + 1) % ORBIT;
+        advances++;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+
+      // measured window
+      if (cycle == window_start + 1) begin
+        first_takes = stream_takes;
+        offered = '{0, 0};
+      end
+
+      // hits
+      if (cycle > RATE_LEAD && cycle <= RATE_LEAD + RATE_BURST) begin
+        offer_hit(0, hit_word(0, 30 + sent[0] % 12, 32 * current_bus + sent[0] % 32));
+        sent[0]++;
+        slice_hits[1]++;
+      end else if (cycle > RATE_LEAD + RATE_BURST) begin
+        for (int stream = 0; stream < 2; stream++) begin
+          if (!busy[stream])
+            continue;
+          if (mode != 2) begin
+            pending[stream] = 1;
+          end else if (cycle % RATE_PACE == 0) begin
+            pending[stream]++;
+            offered[stream]++;
+          end
+          if (stream_idle(stream) && pending[stream] > 0) begin
+            slice = sent[stream] % 4;
+            offer_hit(stream, hit_word(0, 24 * slice + 6 + (sent[stream] / 4) % 12, 32 * current_bus + sent[stream] % 32));
+            sent[stream]++;
+            slice_hits[slice]++;
+            pending[stream]--;
+          end
+          backlog[stream] = pending[stream] + !stream_idle(stream);
+          if (cycle > window_start && backlog[stream] > longest_backlog[stream])
+            longest_backlog[stream] = backlog[stream];
+        end
+      end
+      if (cycle > RATE_LEAD && cycle <= RATE_LEAD + RATE_BURST + RATE_BURST_FALL && !stream_idle(0) && !ready_now(0))
+        burst_held++;
+    end
+    for (int stream = 0; stream < 2; stream++)
+      taken[stream] = stream_takes[stream] - first_takes[stream];
+    wait_hits_taken();
+    close_windows();
+
+    // rate over the window
+    if (burst_held == 0)
+      fail($sformatf("%s: the burst did not hold hit0 at the pins", what));
+    rates = "";
+    for (int stream = 0; stream < 2; stream++) begin
+      if (!busy[stream])
+        continue;
+      rates = {rates, $sformatf(", hit%0d took %0d in %0d cycles", stream, taken[stream], RATE_WINDOW)};
+      if (mode == 2) begin
+        rates = {rates, $sformatf(" (%0d offered, backlog up to %0d)", offered[stream], longest_backlog[stream])};
+        if (taken[stream] < offered[stream] - RATE_MAX_BACKLOG || backlog[stream] > RATE_MAX_BACKLOG)
+          fail($sformatf("%s: hit%0d took %0d of %0d hits offered in cycles %0d to %0d after the burst and ended %0d behind, expected to keep up within %0d",
+                         what, stream, taken[stream], offered[stream], window_start - RATE_LEAD - RATE_BURST,
+                         window_end - RATE_LEAD - RATE_BURST, backlog[stream], RATE_MAX_BACKLOG));
+      end else if (100 * taken[stream] < RATE_MIN_PERCENT * RATE_WINDOW) begin
+        fail($sformatf("%s: hit%0d took %0d hits in the %0d cycles from cycle %0d after the burst, expected at least %0d",
+                       what, stream, taken[stream], RATE_WINDOW, window_start - RATE_LEAD - RATE_BURST,
+                       RATE_MIN_PERCENT * RATE_WINDOW / 100));
+      end
+    end
+
+    // every hit taken is written, none late
+    for (slice = 0; slice < 4; slice++) begin
+      slice_read(slice, HITS_DIRECT, direct);
+      if (direct != 32'(slice_hits[slice]))
+        fail($sformatf("%s: HITS_DIRECT %0d in slice %0d, %0d hits sent", what, direct, slice, slice_hits[slice]));
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_FULL, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+    end
+    $display("%s: hit0 held in %0d cycles by the burst for slice 1%s, %s", what, burst_held, rates,
+             error_count == errors ? "passed" : "FAILED");
+  endtask
+
   task automatic run_backpressure();
     load_case(case_name);
     ready_percent = 40;
@@ -2576,6 +2741,8 @@ module bxid_tb;
     ready_percent = 100;
     held_at_pins();
     quiet_step_round();
+    for (int mode = 0; mode < 3; mode++)
+      stream_rate_round(mode);
   endtask
 
   // Register map, reset values, access rules and error responses
