@@ -1890,6 +1890,156 @@ module bxid_tb;
       restart_full_round(round, full_flooded[round], full_jump[round], full_crossings[round], full_restarts[round]);
   endtask
 
+  // An output stall far longer than the hit buffers hold. Early in the
+  // stall eight eight-layer tracks in slices 2, 3 and 0 fill the output
+  // register and the merge with their segments, and for the first
+  // STALL_LOAD_CYCLES cycles both streams carry a hit a cycle for slice 1 in
+  // layers 0 and 4, which form no candidate. Every slice's hit buffers then
+  // fill, with markers where no hit comes, and the markers of the rest of
+  // the stall are held at the write port, more than half an orbit of
+  // windows in all. Once the output runs again, every slice must evaluate
+  // and mark every window in order, so WINDOWS counts each crossing
+  // advanced since the reset. Every track before the stall and each of the
+  // six after it must give its segment exactly once.
+  //
+  // The later tracks start soon after the release on purpose. The seeders
+  // then work through the held windows at about one a cycle, and meanwhile
+  // the new markers fill the buffers again, so hits that came more than
+  // about 200 crossings after the release would meet full buffers and be
+  // dropped.
+  localparam int STALL_CYCLES = 7500;
+  localparam int STALL_LEAD = 40;
+  localparam int STALL_TRACKS = 8;
+  localparam int STALL_TRACK_GAP = 6;
+  localparam int STALL_LOAD_CYCLES = 600;
+  localparam int STALL_DRAIN = 30;
+  localparam int STALL_LATER_TRACKS = 6;
+  localparam int STALL_LATER_GAP = 25;
+  localparam int STALL_TAIL = 30;
+
+  int stall_track_slice [STALL_TRACKS] = '{2, 3, 0, 2, 3, 0, 2, 3};
+  int later_track_slice [STALL_LATER_TRACKS] = '{1, 2, 3, 0, 1, 2};
+
+  task automatic long_stall_round();
+    int cycle;
+    int timer;
+    int advances;
+    int errors;
+    int stall_start;
+    int release_advance;
+    int end_advance;
+    int track;
+    int later;
+    int loads;
+    int waited;
+    int stall_window [STALL_TRACKS];
+    int later_window [STALL_LATER_TRACKS];
+    int sent [4];
+    string what;
+    logic [31:0] direct;
+    logic [31:0] dropped;
+    errors = error_count;
+    what = $sformatf("long stall round, seg_ready low for %0d cycles", STALL_CYCLES);
+    current_bus = 1200;
+    reset_all();
+    seg_words.delete();
+    seg_count = 0;
+    sent = '{0, 0, 0, 0};
+
+    cycle = 0;
+    timer = 0;
+    advances = 0;
+    track = 0;
+    later = 0;
+    loads = 0;
+    stall_start = -1;
+    release_advance = -1;
+    end_advance = -1;
+    while (end_advance < 0 || advances < end_advance) begin
+      live_cycle();
+      cycle++;
+
+      // crossing number
+      timer++;
+      if (timer == (advances % 3 == 2 ? 4 : 3)) begin
+        current_bus = (current_bus + 1) % ORBIT;
+        advances++;
+        timer = 0;
+      end
+      crossing_number = 12'(current_bus);
+
+      // output
+      if (stall_start < 0 && advances == STALL_LEAD) begin
+        stall_start = cycle;
+        hold_output = 1'b1;
+      end else if (stall_start >= 0 && cycle == stall_start + STALL_CYCLES) begin
+        hold_output = 1'b0;
+        release_advance = advances;
+        end_advance = advances + STALL_DRAIN + STALL_LATER_TRACKS * STALL_LATER_GAP + STALL_TAIL;
+      end
+
+      // tracks early in the stall, each in its own crossing k + 8
+      if (track < STALL_TRACKS && timer == 0 && advances == STALL_LEAD + 1 + STALL_TRACK_GAP * track) begin
+        stall_window[track] = (current_bus - 8 + ORBIT) % ORBIT;
+        for (int layer = 0; layer < 8; layer++)
+          offer_hit(layer / 4, full_track_word(stall_track_slice[track], stall_window[track], layer));
+        sent[stall_track_slice[track]] += 8;
+        track++;
+      end
+
+      // load for slice 1
+      if (stall_start >= 0 && cycle < stall_start + STALL_LOAD_CYCLES)
+        for (int stream = 0; stream < 2; stream++)
+          if (stream_idle(stream)) begin
+            offer_hit(stream, hit_word(0, 28 + loads % 16, 32 * current_bus + loads % 32));
+            sent[1]++;
+            loads++;
+          end
+
+      // tracks after the stall
+      if (release_advance >= 0 && later < STALL_LATER_TRACKS && timer == 0 &&
+          advances == release_advance + STALL_DRAIN + STALL_LATER_GAP * later) begin
+        later_window[later] = (current_bus - 8 + ORBIT) % ORBIT;
+        for (int layer = 0; layer < 8; layer++)
+          offer_hit(layer / 4, full_track_word(later_track_slice[later], later_window[later], layer));
+        sent[later_track_slice[later]] += 8;
+        later++;
+      end
+    end
+    wait_hits_taken();
+
+    // the seeders catch up with the held windows
+    waited = 0;
+    while (seg_count < STALL_TRACKS + STALL_LATER_TRACKS && waited < 12000) begin
+      step();
+      waited++;
+    end
+    step(500);
+
+    // windows and segments
+    expect_equal_windows(what, advances);
+    for (int i = 0; i < STALL_TRACKS; i++)
+      expect_track_segment(0, stall_window[i], stall_track_slice[i], {what, ", track before the release"});
+    for (int i = 0; i < STALL_LATER_TRACKS; i++)
+      expect_track_segment(0, later_window[i], later_track_slice[i], {what, ", track after the release"});
+    if (seg_words.size() != STALL_TRACKS + STALL_LATER_TRACKS)
+      fail($sformatf("%s: %0d segments, expected %0d", what, seg_words.size(), STALL_TRACKS + STALL_LATER_TRACKS));
+
+    // counters
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_read(slice, HITS_DIRECT, direct);
+      slice_read(slice, DROPPED_FULL, dropped);
+      if (direct + dropped != 32'(sent[slice]))
+        fail($sformatf("%s: %0d written and %0d dropped in slice %0d, %0d hits sent", what, direct, dropped, slice,
+                       sent[slice]));
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+    end
+    $display("%s (%0d crossings), %0d hits for slice 1, tracks after it in windows %0d to %0d, %0d windows closed, %0d segments, %s",
+             what, release_advance - STALL_LEAD, loads, later_window[0], later_window[STALL_LATER_TRACKS - 1],
+             advances, seg_words.size(), error_count == errors ? "passed" : "FAILED");
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
@@ -1900,6 +2050,7 @@ module bxid_tb;
     full_hit_buffer();
     late_behind_leaving_hit(16);
     restart_at_full_buffers();
+    long_stall_round();
   endtask
 
   // An inclined track through all eight layers of slice 0, 5 counts after the
