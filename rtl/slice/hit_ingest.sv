@@ -6,7 +6,10 @@
 // issue with the table lookup, table data register, offset decode, time
 // correction, late check and encoding, and the buffer write. A token sets the
 // last closed window as it passes the late check. Markers that meet a full
-// buffer wait at the write port and go first once it has room.
+// buffer wait at the write port and go first once it has room. Every marker
+// written lies at most 512 windows past the one before it in its sequence,
+// so that the seeder never reads a marker as behind its last window, however
+// long the buffer stays full.
 module hit_ingest #(
   parameter int DEPTH = 19,
   parameter int ROOM = 8
@@ -63,6 +66,36 @@ module hit_ingest #(
 );
 
   localparam logic [17:0] TIME_MODULUS = 18'd114048;
+  localparam logic [11:0] CROSSINGS = 12'd3564;
+
+  // A queue entry takes at most seven tokens of up to 64 crossings each, and
+  // a held marker is written in strides of 512 windows, so every marker
+  // written lies at most 512 windows past the one before it.
+  localparam logic [2:0]  ENTRY_TOKENS = 3'd7;
+  localparam logic [11:0] MARKER_STRIDE = 12'd512;
+
+  // (a - b) mod 3564, both sums side by side
+  function automatic logic [11:0] window_distance(input logic [11:0] a, input logic [11:0] b);
+    logic [12:0] difference;
+    logic [11:0] wrapped;
+    difference = {1'b0, a} - {1'b0, b};
+    wrapped = a - b + CROSSINGS;
+    return difference[12] ? wrapped : difference[11:0];
+  endfunction
+
+  // (a - b) mod 3564 lies past 512, read from the plain difference
+  function automatic logic past_stride(input logic [11:0] a, input logic [11:0] b);
+    logic signed [12:0] difference;
+    difference = $signed({1'b0, a}) - $signed({1'b0, b});
+    return difference > 13'sd512 || (difference < 13'sd0 && difference > -13'sd3052);
+  endfunction
+
+  // (a + 512) mod 3564
+  function automatic logic [11:0] stride_after(input logic [11:0] window);
+    logic [12:0] sum;
+    sum = {1'b0, window} + {1'b0, MARKER_STRIDE};
+    return sum >= {1'b0, CROSSINGS} ? 12'(sum - {1'b0, CROSSINGS}) : sum[11:0];
+  endfunction
 
   // (a - b) mod 3564 lies in 1..1781, tested on the plain difference
   function automatic logic is_ahead(input logic [11:0] a, input logic [11:0] b);
@@ -222,6 +255,7 @@ module hit_ingest #(
     logic [2:0] restarts_on_way;
     logic [2:0] restarts_next;
     logic       restart_written;
+    logic [2:0] last_tokens;
 
     assign last = tail == '0 ? LAST_ENTRY : tail - 1'b1;
 
@@ -252,14 +286,15 @@ module hit_ingest #(
     assign drop_full = want_hit && !has_room;
 
     // A token joins the last entry unless that entry leaves now, holds a
-    // token of the other epoch or holds a restart token. A restart marker
-    // must follow the old sequence's last marker, and its own window must
-    // reach the seeder, since the seeder goes on from the window after it.
+    // token of the other epoch, holds a restart token or has taken seven
+    // tokens. A restart marker must follow the old sequence's last marker,
+    // and its own window must reach the seeder, since the seeder goes on from
+    // the window after it.
     assign token_in = token_valid && token_marker;
     assign token_restart = token_in && token_epoch != input_epoch;
     assign last_stays = count != '0 && !(pop_entry && count == (POINTER_BITS+1)'(1));
     assign join_last = token_in && !push_hit && last_stays && !last_restart &&
-                       (!last_word[38] || last_word[12] == token_epoch);
+                       (!last_word[38] || last_word[12] == token_epoch) && last_tokens != ENTRY_TOKENS;
     assign push_token = token_in && !push_hit && !join_last && has_room;
     assign drop_token = token_in && !push_hit && !join_last && !has_room;
     assign push_entry = push_hit || push_token;
@@ -279,6 +314,7 @@ module hit_ingest #(
         count <= '0;
         input_epoch <= 1'b0;
         last_restart <= 1'b0;
+        last_tokens <= '0;
         restarts_on_way <= '0;
         room[p] <= 1'b1;
         for (int i = 0; i < DEPTH; i++) begin
@@ -305,6 +341,11 @@ module hit_ingest #(
         end
         if (push_entry || join_last) begin
           last_restart <= token_restart;
+        end
+        if (push_entry) begin
+          last_tokens <= 3'(token_in);
+        end else if (join_last) begin
+          last_tokens <= last_tokens + 3'd1;
         end
         count <= count_next;
         restarts_on_way <= restarts_next;
@@ -500,23 +541,45 @@ module hit_ingest #(
     // at a full buffer. Held markers of one epoch join as in the queue, while
     // a restart marker keeps its own entry, so an old sequence's last marker,
     // a restart marker and the marker after it all reach the seeder.
+    //
+    // Each entry keeps its span, the windows from the marker before it to its
+    // own. An entry more than 512 windows past the last marker written goes
+    // out as markers 512 windows apart, one a write, and then as its own. The
+    // last entry's span has a register of its own, so that a join adds to it
+    // straight from flops.
     localparam int HELD = 3;
+    localparam int SPAN_BITS = 15;
 
-    logic [1:0]  held_count;
-    logic [18:0] held_word [HELD];
-    logic        held_restart [HELD];
-    logic        marker_epoch;
-    logic        held_write;
-    logic        s5_direct;
-    logic        s5_marker;
-    logic        s5_restart;
-    logic        s5_hold;
-    logic [1:0]  held_left;
-    logic        tail_restart;
-    logic        hold_join;
-    logic        hold_push;
-    logic        hold_lost;
-    logic [29:0] held_record;
+    logic [1:0]           held_count;
+    logic [18:0]          held_word [HELD];
+    logic                 held_restart [HELD];
+    logic [SPAN_BITS-1:0] held_span [HELD-1];
+    logic                 held_far [HELD-1];
+    logic [SPAN_BITS-1:0] tail_span;
+    logic                 tail_far;
+    logic                 marker_epoch;
+    logic                 lost_carry;
+    logic [12:0]          written_mark;
+    logic                 head_far;
+    logic                 head_stride;
+    logic                 held_ready;
+    logic                 head_joined;
+    logic                 stride_write;
+    logic                 stride_tail;
+    logic                 held_pop;
+    logic                 held_write;
+    logic                 s5_direct;
+    logic                 s5_marker;
+    logic                 s5_restart;
+    logic                 s5_hold;
+    logic [11:0]          s5_step;
+    logic                 s5_far;
+    logic [1:0]           held_left;
+    logic                 tail_restart;
+    logic                 hold_join;
+    logic                 hold_push;
+    logic                 hold_lost;
+    logic [29:0]          held_record;
 
     // the last held entry, which is still the last one after a write
     always_comb begin
@@ -528,35 +591,128 @@ module hit_ingest #(
       end
     end
 
-    assign held_write = held_count != 2'd0 && !buffer_full[p];
-    assign s5_direct = s5_write && !buffer_full[p] && held_count == 2'd0;
+    // A head entry of another epoch than the last marker written follows a
+    // lost restart marker. It goes out whole, and the seeder restarts at it.
+    // A stride waits in a cycle in which a marker joins the head entry, so
+    // that no span is added to and cut in the same cycle.
+    assign head_far = held_count == 2'd1 ? tail_far : held_far[0];
+    assign head_stride = head_far && held_word[0][12] == written_mark[12];
+    assign held_ready = held_count != 2'd0 && !buffer_full[p];
     assign s5_marker = s5_write && s5_token;
     assign s5_restart = s5_marker && s5_word[12] != marker_epoch;
+    assign head_joined = s5_marker && held_count == 2'd1 && !s5_restart;
+    assign stride_write = held_ready && head_stride && !head_joined;
+    assign stride_tail = stride_write && held_count == 2'd1;
+    assign held_pop = held_ready && !head_stride;
+    assign held_write = stride_write || held_pop;
+    assign s5_direct = s5_write && !buffer_full[p] && held_count == 2'd0 && !(s5_token && (s5_far || lost_carry));
     assign s5_hold = s5_marker && !s5_direct;
-    assign held_left = held_count - 2'(held_write);
+    assign held_left = held_count - 2'(held_pop);
     assign hold_join = s5_hold && held_left != 2'd0 && !tail_restart && !s5_restart;
     assign hold_push = s5_hold && !hold_join && held_left != 2'(HELD);
     assign hold_lost = s5_hold && !hold_join && held_left == 2'(HELD);
     assign held_record = {held_word[0][18:13], 2'b00, 5'd31, 4'd0, held_word[0][12:0]};
-    assign restart_written = (held_write && held_restart[0]) || ((s5_direct || hold_lost) && s5_restart);
+
+    assign restart_written = (held_pop && held_restart[0]) || ((s5_direct || hold_lost) && s5_restart);
+
+    // next stride marker
+    logic [12:0] stride_mark;
+    logic [23:0] stride_record;
+    logic [5:0]  stride_check;
+
+    assign stride_mark = {written_mark[12], stride_after(written_mark[11:0])};
+    assign stride_record = {2'b00, 5'd31, 4'd0, stride_mark};
+
+    secded_encode #(
+      .DATA_BITS    (24),
+      .HAMMING_BITS (5)
+    ) u_stride_encode (
+      .data  (stride_record),
+      .check (stride_check)
+    );
+
+    // spans
+    // A span counts up to 32,767 windows. A join past that takes off one
+    // orbit, so the marker still ends on its own window and only whole
+    // orbits of empty windows are left out.
+    logic [SPAN_BITS:0]   join_sum;
+    logic [SPAN_BITS-1:0] join_less;
+    logic [SPAN_BITS-1:0] join_span;
+    logic                 join_far;
+    logic [SPAN_BITS-1:0] tail_stride;
+    logic                 tail_stride_far;
+
+    assign join_sum = {1'b0, tail_span} + (SPAN_BITS+1)'(s5_step);
+    assign join_less = tail_span + SPAN_BITS'(s5_step) - SPAN_BITS'(CROSSINGS);
+    assign join_span = join_sum[SPAN_BITS] ? join_less : join_sum[SPAN_BITS-1:0];
+    assign join_far = join_sum > (SPAN_BITS+1)'(MARKER_STRIDE);
+    assign tail_stride = stride_tail ? tail_span - SPAN_BITS'(MARKER_STRIDE) : tail_span;
+    assign tail_stride_far = stride_tail ? tail_span > SPAN_BITS'(2 * MARKER_STRIDE) : tail_far;
+
+    // span of each marker from the marker before it, worked out in the stage
+    // before
+    logic s5_far_step;
+
+    always_ff @(posedge clk) begin
+      s5_step <= window_distance(s4_mark[11:0], closed_window);
+      s5_far_step <= past_stride(s4_mark[11:0], closed_window);
+    end
+
+    assign s5_far = s5_far_step && !s5_restart;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held_count <= '0;
         marker_epoch <= 1'b0;
+        lost_carry <= 1'b0;
+        written_mark <= '0;
+        tail_far <= 1'b0;
         for (int i = 0; i < HELD; i++) begin
           held_restart[i] <= 1'b0;
+        end
+        for (int i = 0; i < HELD - 1; i++) begin
+          held_far[i] <= 1'b0;
         end
       end else begin
         held_count <= held_left + 2'(hold_push);
         if (s5_marker) begin
           marker_epoch <= s5_word[12];
+          lost_carry <= hold_lost && tail_restart && !s5_restart;
         end
+
+        // The first token after reset sets the mark before any marker.
+        if (token_valid && !token_marker) begin
+          written_mark <= {token_epoch, token_window};
+        end else if (s5_direct && s5_token) begin
+          written_mark <= s5_word[12:0];
+        end else if (held_pop) begin
+          written_mark <= held_word[0][12:0];
+        end else if (stride_write) begin
+          written_mark <= stride_mark;
+        end
+
         for (int i = 0; i < HELD; i++) begin
           if (hold_push && held_left == 2'(i)) begin
             held_restart[i] <= s5_restart;
-          end else if (held_write && i < HELD - 1) begin
+          end else if (held_pop && i < HELD - 1) begin
             held_restart[i] <= held_restart[i + 1];
+          end
+        end
+
+        if (hold_push) begin
+          tail_far <= lost_carry ? join_far : s5_far;
+        end else if (hold_join) begin
+          tail_far <= join_far;
+        end else if (stride_tail) begin
+          tail_far <= tail_stride_far;
+        end
+        for (int i = 0; i < HELD - 1; i++) begin
+          if (hold_push && held_left == 2'(i + 1)) begin
+            held_far[i] <= tail_stride_far;
+          end else if (held_pop && i < HELD - 2) begin
+            held_far[i] <= held_far[i + 1];
+          end else if (stride_write && !stride_tail && i == 0) begin
+            held_far[i] <= held_span[i] > SPAN_BITS'(2 * MARKER_STRIDE);
           end
         end
       end
@@ -566,8 +722,27 @@ module hit_ingest #(
       for (int i = 0; i < HELD; i++) begin
         if ((hold_push && held_left == 2'(i)) || (hold_join && held_left == 2'(i + 1))) begin
           held_word[i] <= {s5_word[29:24], s5_word[12:0]};
-        end else if (held_write && i < HELD - 1) begin
+        end else if (held_pop && i < HELD - 1) begin
           held_word[i] <= held_word[i + 1];
+        end
+      end
+
+      // A marker lost behind a held restart leaves its span with that entry,
+      // whose own span is never used, and the next marker held takes it on.
+      if (hold_push) begin
+        tail_span <= s5_restart ? '0 : lost_carry ? join_span : SPAN_BITS'(s5_step);
+      end else if (hold_join || (hold_lost && tail_restart && !s5_restart)) begin
+        tail_span <= join_span;
+      end else if (stride_tail) begin
+        tail_span <= tail_stride;
+      end
+      for (int i = 0; i < HELD - 1; i++) begin
+        if (hold_push && held_left == 2'(i + 1)) begin
+          held_span[i] <= tail_stride;
+        end else if (held_pop && i < HELD - 2) begin
+          held_span[i] <= held_span[i + 1];
+        end else if (stride_write && !stride_tail && i == 0) begin
+          held_span[i] <= held_span[i] - SPAN_BITS'(MARKER_STRIDE);
         end
       end
     end
@@ -579,7 +754,8 @@ module hit_ingest #(
     assign buffer_write[p] = held_write || s5_direct;
     assign inject_now = s5_direct && !s5_token && inject_arm[p] && !inject_used;
     assign inject_done[p] = inject_now;
-    assign buffer_word[30*p +: 30] = held_write ? held_record : s5_word ^ (inject_now ? inject_mask : 30'd0);
+    assign buffer_word[30*p +: 30] = !held_write ? s5_word ^ (inject_now ? inject_mask : 30'd0) :
+                                     head_stride ? {stride_check, stride_record} : held_record;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
