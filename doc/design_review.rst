@@ -493,3 +493,8 @@ check of the plan, and row S from the building of release 1.5.
      - serious
      - A path keeps its room flag low while a restart token is on its way to its hit buffer, and the top passes a restart only while every flag is high and none came in the 12 cycles before. Restarts that come meanwhile are folded into one jump and the windows that they close, so every slice evaluates every window and no buffer holds two restarts.
      - testbench run ``drops`` (two and three restarts while a slice's hit buffers are full)
+   * - F13
+     - After any wait at the pins each hit stream took about one hit in six cycles for as long as hits kept coming. A new hit refused in a cycle whose crossing-number slot the gate had not seen became a waiting hit, a waiting hit went only once the value passed on stood at its place, and the changes logged meanwhile kept the log from emptying, so each stream's wait held the other's next hit in turn.
+     - serious
+     - A waiting hit with no change logged behind it goes while no restart waits in the log or in the two slots seen, since it may pass plain changes that came before it. A change in a hit's last waiting slot is logged without a cut, so a hit held for one cycle leaves none, and a hit with a cut still goes from the log's front (section Crossing-number pipeline).
+     - testbench run ``backpressure`` (both streams, one stream and one hit in four cycles after a burst has held ``hit0``); the ``crossing-order`` check's rate phases

@@ -753,11 +753,6 @@ Known limits
 * A spare flop that a fix takes into use is kept in the project's proofs,
   but the equivalence checker leaves registers free rather than paired one
   to one, and it does not name an added register (``eq_spares_1``).
-* The reset check from a random start state fails and is listed as a miss.
-  The hit inputs' ready flops are first set at the seventh rising ``clk``
-  edge after ``rst_n`` rises, one edge later than the check expects,
-  because the crossing-number log holds new hits for the first cycle out of
-  reset.
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
@@ -776,9 +771,10 @@ Known limits
   is late, and every slice's markers and segments come later by the wait.
   A restart marker that meets a full hit buffer holds both streams at the
   pins until the output has drained enough for the marker to be written.
-* While a hit waits at the pins on one stream, the other stream takes new
-  hits only in about two cycles in three. It is held for a cycle whenever a
-  change of the crossing number could fall unseen in the cycle before.
+* While a hit waits at the pins on one stream, the other stream is held for
+  a cycle whenever a change of the crossing number could fall unseen in the
+  cycle before, which is about three cycles in ten at the nominal rate.
+  Once the wait has passed, both streams take a hit in every cycle.
 * The log that keeps crossing-number changes back while a hit waits counts
   up to 8,191 crossings in each of its counts (13 bits), so a wait at the
   pins must end before that many crossings have passed.

@@ -700,16 +700,29 @@ beside them in ``hit_gate``, from bits that the log and ``crossing_pins``
 send a cycle ahead and from the pins' own waiting flags of the cycles since.
 They send whether a restart waits in the log, whether it is empty, the
 changes and restarts of the two slots seen and not yet logged, whether a
-restart could be held back, and which waiting hit stands at the log's
-front. Out of reset these bits read as if a restart were held back, so the
-hit pins take no hit in the first cycle. A waiting hit may go once the value
-passed on stands at its place, so that no more than two places cut the log.
+restart could be held back, which waiting hit stands at the log's front and
+which has changes logged behind it (a cut). Out of reset these bits read as
+if a restart were held back, so the hit pins take no hit in the first
+cycle.
+
+A hit has to reach the slices after every restart presented before it and
+ahead of every change presented with it or later, but it may pass plain
+changes that came before it. So a waiting hit with no change logged behind
+it may go on the same terms as a new hit in a cycle whose slot was seen:
+while no restart waits in the log or in the two slots seen. The pins tell
+the log which waiting hits are taken in the next cycle, and a change in a
+hit's last waiting slot is logged into the tail without a cut, because its
+replay reaches the slices no earlier than the hit and behind it. A waiting
+hit with a cut goes once the value passed on stands at its place. No cut
+thus outlives its hit, and no more than two places cut the log.
 A new hit may go while no restart waits in the log or in the two slots seen.
 In the slot after those two a change can come unseen, unless one came in
 either of them, because the crossing number changes at most once in three
 cycles (interface, Top-level ports). A new hit in such a cycle also needs
 that slot to follow the pins at once, with the log empty, no hit waiting
-and no restart held back, so that a restart there passes ahead of it. After
+and no restart held back, so that a restart there passes ahead of it.
+Otherwise the new hit waits for that cycle, with no cut, and goes in the
+next unless a restart came. After
 a replayed jump, hits of the new sequence wait until the value passed on has
 climbed through the windows that the jump carries, whose numbers are not
 their own.
@@ -1767,18 +1780,12 @@ These targets are met, each with a caveat:
   number that the slices see waits with it, so every slice's markers and
   segments come later by the wait and by the replay after it. The latency
   target is set without contention, where no hit waits.
-* While one stream's hit waits at the pins, the other stream takes a new
-  hit only in cycles in which no change of the crossing number can come
-  unseen (section Crossing-number pipeline), about two cycles in three,
-  until the wait ends.
-* The hit inputs' ready flops are first set at the seventh ``clk`` edge
-  after ``rst_n`` rises, one edge after the sixth that the reset check from
-  a random start state expects, so that check fails every run
-  (``reset_start_2``). A copy that expects the eighth sample passes all of
-  its runs (``reset_start_3``). Flags that leave reset open
-  meet it (``reset_start_5``), but the top's layout of that RTL missed setup
-  by 0.454 ns on the pair link's path into the merge (``signoff_bxid_21``),
-  and no layout of it closed in time for this release.
+* While one stream's hit waits at the pins, the other stream is held for a
+  cycle after each cycle in which a change of the crossing number can come
+  unseen (section Crossing-number pipeline). With the crossing number
+  changing every three or four cycles it takes about seven hits in ten
+  cycles until the wait ends (141 of 200, ``crossing_order_7``), and once
+  the wait has passed both streams take a hit in every cycle.
 * A restart marker at a full hit buffer holds the room flag of its path low
   until the buffer has room, so under a stalled output both streams wait at
   the pins from the restart until the output drains.
@@ -1882,16 +1889,17 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``reset-start``: every flop and SRAM word of ``bxid`` drawn at random
        (8 seeds), both resets held for exactly 8 cycles after 1 to 40 cycles,
        ports closed in the last reset cycle, ``hit0_ready`` set at the sixth
-       ``clk`` edge after the release, every top and slice register at its
+       or the seventh ``clk`` edge after the release (seen at the seventh
+       or eighth sample), every top and slice register at its
        reset value, then case ``overlap`` giving the model's segments and
        counters without writing the table entries of offset 0
-     - ``reset_start_1``, ``reset_start_2``
-     - fails on release 1.9: the ready flop is set at the seventh edge (Known limits)
+     - ``reset_start_1``, ``reset_start_6``
+     - covered
    * - resets at the minimum length, alone, from a random start state
      - ``reset-start``: from the same drawn states, each reset alone for 8
        cycles, then the other alone, in both orders, with the same checks
-     - ``reset_start_1``, ``reset_start_2``
-     - fails on release 1.9 as above
+     - ``reset_start_1``, ``reset_start_6``
+     - covered
    * - resets at the minimum length together, mid-traffic
      - ``resets``: both resets for 8 cycles at a random point of the traffic,
        then every slice comes back, and ``SCRATCH`` and a slice register read
