@@ -256,12 +256,16 @@ on a wire outside the slice is dropped as it arrives.
 An entry holds a hit, a hit followed by a token, or a token alone. A token
 joins the last entry and replaces the earlier token, since no hit came between
 them, unless that entry leaves in the same cycle, holds a token of the other
-epoch or holds a restart token. A restart token is the first token of a new
-epoch, and it keeps its window, because the seeder goes on from the window
-after it (section Records and windows). A token therefore takes an entry of
-its own only in an empty queue, at a restart and right after one. The write
-port issues the hit at the head into the pipeline, except in a table slot, and
-writes a token at the head as a marker in any cycle.
+epoch, holds a restart token or has already taken seven tokens. A restart
+token is the first token of a new epoch, and it keeps its window, because the
+seeder goes on from the window after it (section Records and windows). The
+limit of seven keeps every marker at most 7 x 64 = 448 windows past the one
+before it, which matters while the crossing number is replayed at a step of 64
+a cycle behind a long queue (section Hit buffers). A token therefore takes an
+entry of its own only in an empty queue, at a restart, right after one and
+after seven tokens without a hit. The write port issues the hit at the head
+into the pipeline, except in a table slot, and writes a token at the head as
+a marker in any cycle.
 
 The slice takes every valid word. Its ``hit*_ready`` is a room flag, high
 while its queue of that superlayer holds at most ``R = 8`` entries after the
@@ -289,7 +293,9 @@ c+9   third register, or the arrival flop, into the queue
 
 Up to nine words can thus reach the queue after the last count the flag saw,
 and a restart can add two token entries, its own and the next token's, so the
-depth is ``R + 11``. ``R`` is
+depth is ``R + 11``. An entry opened after seven tokens does not add to that,
+because it comes only after six cycles in which no word reached the queue,
+and the write port sends on at least two entries in that time. ``R`` is
 set so that a burst of a hit a cycle on both sides of a boundary, with the
 markers and table slots that come with it, finds the stream still open. The write
 port takes about 0.6 hits a cycle at the default settings, because every
@@ -351,13 +357,38 @@ read. When the buffer is full, ingest drops a hit and counts it
 the held markers are written in order, one a cycle, as soon as the buffer has
 room, before any later word. Hits that reach the write port while markers
 are held are dropped and counted like those that meet a full buffer. Held
-markers join by the queue's rule (section Write-port arbitration), so three
-entries keep the old sequence's last marker, a restart marker and the marker
-after it. A second restart cannot come while a restart marker is held,
-because the path's room flag stays low until the marker is written and the
-top passes no restart before then (section Crossing windows). The seeder
-therefore sees every restart in order. Note that hits wait at the pins
-meanwhile, on both streams, until the buffer has room.
+markers join by the queue's rule (section Write-port arbitration), without
+its limit of seven tokens, so three entries keep the old sequence's last
+marker, a restart marker and the marker after it. A second restart cannot
+come while a restart marker is held, because the path's room flag stays low
+until the marker is written and the top passes no restart before then
+(section Crossing windows). The seeder therefore sees every restart in order.
+Note that hits wait at the pins meanwhile, on both streams, until the buffer
+has room.
+
+Every marker that ingest writes lies at most 512 windows past the marker
+written before it in the same sequence, however long the buffer stays full.
+Each held entry keeps its span, the number of windows from the marker before
+it to its own. An entry that lies more than 512 windows past the last marker
+written goes out in strides. Each write then puts a marker 512 windows past
+the last one, until the rest is 512 windows or less, and the entry's own
+marker follows, one write for each buffer entry that the seeder frees. A
+stride waits in a cycle in which a new marker joins that entry. For example,
+when a path's buffer fills after the marker of window 391 and the held entry
+has reached window 2,287 when the output runs again, the path writes markers
+903, 1,415 and 1,927 and then 2,287. A restart marker keeps its window, and the
+spans of the new sequence count from it.
+
+A span counts up to 32,767 windows, about nine orbits. A join past that takes
+off one orbit, so the entry still ends on its own window and only whole
+orbits of empty windows are left out (section Known limits).
+
+A marker that finds all three entries taken is lost and counted
+(``DROPPED_FULL``). That can happen only when a second restart comes against
+the rule above. The span of a marker lost behind a held restart goes to the
+next marker, which covers its windows. After a lost restart marker, the next
+marker of the new sequence is written without strides, and the seeder
+restarts at it (section Records and windows).
 
 Read data are registered after the SRAM, decoded in the next cycle,
 corrected and counted on a single error, and discarded and counted on a
@@ -392,6 +423,14 @@ the marker or markers with that index, so equal indices remove both.
 The first marker pair after reset evaluates only the earlier marker's own
 window, because the seeder has no earlier window to continue from. After that
 the run always starts at the last evaluated window plus one.
+
+The seeder takes the distance of a marker from its next window in the range
+-1782 to 1781 (section Crossing windows). A head marker never lies more than
+512 windows past the last evaluated window, because every marker lies at most
+512 windows past the one before it in its stream (section Hit buffers) and
+the seeder removes markers in order. When a double error has discarded the
+marker before it, the head lies at most 1,024 windows ahead, and two
+discarded in a row leave it 1,536 ahead, still within reach.
 
 Every marker carries the epoch bit of its crossing sequence in bit 12, and
 the seeder keeps the epoch of the sequence it evaluates, 0 after reset. Head
@@ -1792,11 +1831,20 @@ These targets are met, each with a caveat:
 * The log counts up to 8,191 crossings (about 205 us at the nominal rate)
   in each of a segment's counts. A wait or a held restart that lasts longer
   loses the excess windows at every slice alike. No run covers this.
-* A full hit buffer that holds its markers for more than 1,781 crossings of
-  advance (about 45 us at the nominal rate, only under an output stall that
-  long) joins them into one marker whose index the seeder reads as behind
-  its last window, and that slice then skips those windows. No run covers
-  this.
+* After an output stall every slice evaluates the windows that closed
+  meanwhile at about one a cycle, since the merge takes each window of all
+  four slices together. Windows go on closing every 3.3 cycles, so a slice
+  that is ``D`` windows behind catches up in about ``1.4 D`` cycles. While it
+  evaluates the strides of a held marker it reads no record, so its hit
+  buffers can fill again and drop the hits that come meanwhile
+  (``DROPPED_FULL``). Each stride also takes a buffer entry before any later
+  hit, so the first hits after a stall of thousands of crossings find the
+  buffer full for a few cycles longer. No run covers this.
+* A held marker's span counts up to 32,767 windows (about 820 us at the
+  nominal rate). A stall that holds a marker longer leaves out whole orbits
+  of empty windows in that slice. Slices whose buffers filled at different
+  times can then differ by an orbit, and the merge pairs their windows one
+  orbit apart until a reset. No run covers this.
 * The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
   compare points rest on random runs of 20,000 cycles instead of a proof,
   mostly the fit lanes' sums, scaled products and residuals and the words

@@ -161,11 +161,16 @@ These targets are met, each with a caveat:
   (specification, section Crossing windows).
 - The crossing-number log counts up to 8,191 crossings (about 205 us at the
   nominal rate) in each of its counts. A wait or a held restart that lasts
-  longer loses the excess windows at every slice alike. A full hit buffer
-  that holds its markers for more than 1,781 crossings of advance (about
-  45 us, only under an output stall that long) joins them into one marker
-  that its seeder reads as behind, and that slice skips those windows. No
+  longer loses the excess windows at every slice alike. A marker held at a
+  full hit buffer counts up to 32,767 windows (about 820 us), and a longer
+  output stall leaves out whole orbits of empty windows in that slice. No
   run covers either case.
+- After an output stall each slice evaluates the windows that closed
+  meanwhile at about one a cycle and catches up in about 1.4 cycles per
+  window behind. Meanwhile its hit buffers can fill again and drop hits
+  (`DROPPED_FULL`), and the markers written in strides of 512 windows take
+  buffer entries ahead of the first hits after the stall (specification,
+  sections Hit buffers and Known limits). No run covers this.
 - While one stream's hit waits at the pins, the other stream takes a new
   hit only in cycles where no change of the crossing number can come unseen
   (one change was seen in the two cycles before), so it runs at about two
