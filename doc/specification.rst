@@ -379,7 +379,7 @@ has reached window 2,287 when the output runs again, the path writes markers
 903, 1,415 and 1,927 and then 2,287. A restart marker keeps its window, and the
 spans of the new sequence count from it.
 
-A span counts up to 32,767 windows, about nine orbits. A join past that takes
+A span counts up to 1,048,575 windows, about 294 orbits. A join past that takes
 off one orbit, so the entry still ends on its own window and only whole
 orbits of empty windows are left out (section Known limits).
 
@@ -1840,7 +1840,7 @@ These targets are met, each with a caveat:
   (``DROPPED_FULL``). Each stride also takes a buffer entry before any later
   hit, so the first hits after a stall of thousands of crossings find the
   buffer full for a few cycles longer. No run covers this.
-* A held marker's span counts up to 32,767 windows (about 820 us at the
+* A held marker's span counts up to 1,048,575 windows (about 26 ms at the
   nominal rate). A stall that holds a marker longer leaves out whole orbits
   of empty windows in that slice. Slices whose buffers filled at different
   times can then differ by an orbit, and the merge pairs their windows one

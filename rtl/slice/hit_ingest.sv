@@ -548,7 +548,7 @@ module hit_ingest #(
     // last entry's span has a register of its own, so that a join adds to it
     // straight from flops.
     localparam int HELD = 3;
-    localparam int SPAN_BITS = 15;
+    localparam int SPAN_BITS = 20;
 
     logic [1:0]           held_count;
     logic [18:0]          held_word [HELD];
@@ -632,7 +632,7 @@ module hit_ingest #(
     );
 
     // spans
-    // A span counts up to 32,767 windows. A join past that takes off one
+    // A span counts up to 1,048,575 windows. A join past that takes off one
     // orbit, so the marker still ends on its own window and only whole
     // orbits of empty windows are left out.
     logic [SPAN_BITS:0]   join_sum;

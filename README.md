@@ -162,7 +162,7 @@ These targets are met, each with a caveat:
 - The crossing-number log counts up to 8,191 crossings (about 205 us at the
   nominal rate) in each of its counts. A wait or a held restart that lasts
   longer loses the excess windows at every slice alike. A marker held at a
-  full hit buffer counts up to 32,767 windows (about 820 us), and a longer
+  full hit buffer counts up to 1,048,575 windows (about 26 ms), and a longer
   output stall leaves out whole orbits of empty windows in that slice. No
   run covers either case.
 - After an output stall each slice evaluates the windows that closed
