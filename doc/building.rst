@@ -13,7 +13,8 @@ its coverage check on both levels, the four-state reset check, the resets
 from a random start state (``make reset-start``), the slice's other-drop
 count under a flood of dropped overlap words (``make drop-count``), the
 order of hits and crossing numbers from the pins to the slice ports under
-random waits, steps, restarts and room flags (``make crossing-order``), the
+random waits, steps, restarts and room flags, with the hit streams' rate
+after a wait at the pins (``make crossing-order``), the
 proof of the crossing pins' restart flag against the specification's rule
 (``make crossing-window``) and the scan shift through the placed slice's
 chains. It closes with a line

@@ -498,3 +498,8 @@ check of the plan, and row S from the building of release 1.5.
      - serious
      - A waiting hit with no change logged behind it goes while no restart waits in the log or in the two slots seen, since it may pass plain changes that came before it. A change in a hit's last waiting slot is logged without a cut, so a hit held for one cycle leaves none, and a hit with a cut still goes from the log's front (section Crossing-number pipeline).
      - testbench run ``backpressure`` (both streams, one stream and one hit in four cycles after a burst has held ``hit0``); the ``crossing-order`` check's rate phases
+   * - F14
+     - After an output stall of about 2,050 crossings or more every slice skipped about 2,700 windows and lost the tracks presented once the output ran again. A full hit buffer joined its held markers without bound, so the held marker came to lie more than half an orbit past the seeder's last window, and the seeder read it and every later marker as behind and removed them without a run.
+     - serious
+     - Every marker that ingest writes lies at most 512 windows past the one before it: a queue entry takes at most seven tokens, and a held entry keeps its span and goes out in strides of 512 windows. The seeder's head marker thus stays within 512 windows of its last evaluated window, or 1,536 after two markers lost to double errors (section Hit buffers).
+     - testbench run ``drops`` (``seg_ready`` low for 7,500 cycles, with tracks before and after the stall)

@@ -458,7 +458,7 @@ Where requests meet
    * - hit at a full hit buffer
      - dropped and counted
    * - marker at a full hit buffer
-     - held and written before any later word once the buffer has room, hits meanwhile dropped and counted (specification, section Hit buffers)
+     - held and written before any later word once the buffer has room, in markers at most 512 windows apart, hits meanwhile dropped and counted (specification, section Hit buffers)
    * - restart marker at a full hit buffer
      - held as above, and the path's ``hit*_ready`` stays low until it is written, so both streams wait at the pins
    * - hit waiting at the pins (``hit*_valid`` high, ``hit*_ready`` low)

@@ -1978,18 +1978,18 @@ Verilator and runs it once for each argument. Run records are in runs/.
        must be taken in at least 540 of 600 cycles and a paced stream must
        stay within 2 hits of its offer, with every hit written and none late
        or dropped
-     -
-     - fails on release 1.9: 89 and 90 of 600 with both streams, 149 with
-       ``hit0`` alone, and the paced streams fall 91 hits behind
+     - ``bench_21``, ``bench_23``
+     - covered (release 1.9 takes 89 and 90 of 600 with both streams, 149
+       with ``hit0`` alone, and its paced streams fall 91 hits behind)
    * - an output stall longer than the hit buffers hold
      - ``drops``: ``seg_ready`` low for 7,500 cycles (2,250 crossings), with
        eight tracks early in the stall and a hit a cycle on both streams for
        slice 1 in its first 600 cycles, then six tracks 25 crossings apart.
        Every slice's ``WINDOWS`` must equal the 2,500 windows closed at the
        pins, and each of the 14 tracks must give its segment once
-     -
-     - fails on release 1.9: ``WINDOWS`` reads 323 to 359, and none of the
-       six later tracks gives a segment
+     - ``bench_21``, ``bench_23``
+     - covered (on release 1.9 ``WINDOWS`` reads 323 to 359, and none of the
+       six later tracks gives a segment)
    * - sustained workload and activity for power
      - ``workload``: its activity gives the sign-off power, 42.2 mW a slice
        and 193.0 mW for the top level at typical; its load phase reads 5.69
