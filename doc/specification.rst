@@ -1839,7 +1839,9 @@ These targets are met, each with a caveat:
   buffers can fill again and drop the hits that come meanwhile
   (``DROPPED_FULL``). Each stride also takes a buffer entry before any later
   hit, so the first hits after a stall of thousands of crossings find the
-  buffer full for a few cycles longer. No run covers this.
+  buffer full for a few cycles longer. The ``drops`` run's stall of 2,250
+  crossings loses no hit of the tracks that follow it from 30 crossings
+  after the release, and no run covers hits during a longer catch-up.
 * A held marker's span counts up to 1,048,575 windows (about 26 ms at the
   nominal rate). A stall that holds a marker longer leaves out whole orbits
   of empty windows in that slice. Slices whose buffers filled at different

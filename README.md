@@ -116,16 +116,6 @@ These targets are missed:
   to 60%, and the RTL puts it above that on the outline frozen at 54%,
   65.8% in `ci27`. CI prints it as open (signoff/pending). The slice routes
   with no violation and meets timing at it (`signoff_bxid_slice_18`).
-- The reset check from a random start state expects `hit0_ready` at its
-  seventh sample after the release. The crossing-number log leaves reset
-  holding new hits for a cycle, so the ready flop is set at the seventh
-  `clk` edge after `rst_n` rises and seen at the eighth, and the check
-  fails every run (`reset_start_2`). A copy that expects the eighth sample
-  passes all 24 runs (`reset_start_3`). Flags that leave reset open meet
-  the check (`reset_start_5`), but the top's layout of that RTL missed
-  setup by 0.454 ns on the pair link's path into the merge
-  (`signoff_bxid_21`), so the change was taken back (6a7e791). CI prints the
-  check as open (signoff/pending).
 
 These targets are met, each with a caveat:
 
@@ -170,11 +160,16 @@ These targets are met, each with a caveat:
   window behind. Meanwhile its hit buffers can fill again and drop hits
   (`DROPPED_FULL`), and the markers written in strides of 512 windows take
   buffer entries ahead of the first hits after the stall (specification,
-  sections Hit buffers and Known limits). No run covers this.
-- While one stream's hit waits at the pins, the other stream takes a new
-  hit only in cycles where no change of the crossing number can come unseen
-  (one change was seen in the two cycles before), so it runs at about two
-  hits in three cycles until the wait ends.
+  sections Hit buffers and Known limits). The `drops` run's stall of 2,250
+  crossings loses no hit of the tracks that follow it from 30 crossings
+  after the release; no run covers hits during a longer catch-up.
+- While one stream's hit waits at the pins, the other stream is held for a
+  cycle after each cycle in which a change of the crossing number can come
+  unseen, so with the crossing number changing every three or four cycles
+  it takes about seven hits in ten cycles until the wait ends (141 of 200
+  in `crossing_order_7`). Once the wait has passed, both streams take a hit
+  in every cycle (599 of 600 in the `backpressure` run's stream rate
+  rounds, `bench_23`).
 - Surviving mutants: the slice's mutants 6 and 91 and the top's 25, 91,
   95, 105 and 111 survive the testbench, above the bars (`ci27`,
   `signoff_bxid_22`). The top's 28 survived the testbench of 4dfea3e
@@ -227,9 +222,6 @@ signoff/pending lists what is open:
 - `ci:check-floorplan`: the placed slice's utilization is above the
   floorplan check's band of 50% to 60% (Known limits); CI prints the check
   as open.
-- `ci:reset-start`: the reset check from a random start state sees
-  `hit0_ready` rise an edge later than it expects (Known limits); CI prints
-  the check as open.
 - `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
