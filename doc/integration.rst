@@ -775,6 +775,13 @@ Known limits
   a cycle whenever a change of the crossing number could fall unseen in the
   cycle before, which is about three cycles in ten at the nominal rate.
   Once the wait has passed, both streams take a hit in every cycle.
+* ``seg_ready`` may stay low for any time. The slices keep marking every
+  window that closes meanwhile, and after the stall each slice evaluates
+  the held windows at about one a cycle, catching up in about 1.4 cycles
+  per window behind. Hits that meet a full hit buffer in that time are
+  dropped and counted (``DROPPED_FULL``). A stall of more than about 26 ms
+  leaves out whole orbits of empty windows, and slices whose buffers filled
+  at different times can then be paired an orbit apart until a reset.
 * The log that keeps crossing-number changes back while a hit waits counts
   up to 8,191 crossings in each of its counts (13 bits), so a wait at the
   pins must end before that many crossings have passed.
