@@ -1992,6 +1992,15 @@ Verilator and runs it once for each argument. Run records are in runs/.
      - ``bench_21``, ``bench_23``
      - covered (on release 1.9 ``WINDOWS`` reads 323 to 359, and none of the
        six later tracks gives a segment)
+   * - held markers written in strides, also across a restart
+     - ``drops``: ``seg_ready`` low for 3,300 crossings, and for 4,700 with a
+       step of +1,000 after 1,500 of them, each with three tracks early in
+       the stall and a hit a cycle on one stream for slice 1, then six
+       tracks once the seeders have caught up. ``WINDOWS`` must equal the
+       windows closed at the pins, each track must give its segment once,
+       and ``BUF_SINGLE`` and ``BUF_DOUBLE`` must stay 0 in every slice
+     -
+     - covered
    * - sustained workload and activity for power
      - ``workload``: its activity gives the sign-off power, 42.2 mW a slice
        and 193.0 mW for the top level at typical; its load phase reads 5.69

@@ -2040,6 +2040,164 @@ module bxid_tb;
              advances, seg_words.size(), error_count == errors ? "passed" : "FAILED");
   endtask
 
+  // Output stalls of several thousand crossings, so that a held entry still
+  // lies more than 1,781 windows past its first stride. In the first round
+  // the sequence runs on through the whole stall, from near the end of the
+  // orbit so that the strides cross it. In the second the crossing number
+  // restarts when every hit buffer has been full for over 1,100 windows, so
+  // the old sequence's held entry strides ahead of the restart marker, and
+  // the new sequence runs for over 3,000 windows before the release.
+  //
+  // Three tracks come early in the stall, and slice 1 takes a hit a cycle
+  // on one stream in the stall's first 600 cycles, so that its two buffers
+  // fill at different windows. No hit is offered between the restart and
+  // the release, because a hit waiting at the pins would keep the new
+  // sequence's windows in the crossing-number log instead of at the write
+  // port. The later tracks wait for the seeders to catch up, which takes
+  // about 1.4 cycles a window, so they start half the stall's crossings
+  // after the release. Every slice must evaluate every window closed at
+  // the pins, the tracks before and after the stall must give their
+  // segments once, and no stride marker may read back with an error.
+  localparam int STRIDE_ROUNDS = 2;
+  localparam int STRIDE_TRACKS = 3;
+
+  int stride_start_bus [STRIDE_ROUNDS] = '{2100, 400};
+  int stride_crossings [STRIDE_ROUNDS] = '{3300, 4700};
+  int stride_restart [STRIDE_ROUNDS] = '{-1, 1500};
+  int stride_jump [STRIDE_ROUNDS] = '{0, 1000};
+  int stride_load_stream [STRIDE_ROUNDS] = '{1, 0};
+  int stride_track_slice [STRIDE_TRACKS] = '{2, 0, 3};
+
+  task automatic stride_stall_round(int round);
+    int cycle;
+    int timer;
+    int steps;
+    int closed;
+    int errors;
+    int stall_cycle;
+    int release_step;
+    int end_step;
+    int track;
+    int later;
+    int loads;
+    int waited;
+    int drain;
+    int stall_window [STRIDE_TRACKS];
+    int later_window [STALL_LATER_TRACKS];
+    int sent [4];
+    string what;
+    logic [31:0] direct;
+    logic [31:0] dropped;
+    errors = error_count;
+    what = $sformatf("stride round %0d, seg_ready low for %0d crossings", round, stride_crossings[round]);
+    if (stride_restart[round] >= 0)
+      what = {what, $sformatf(", step of %0d after %0d", stride_jump[round], stride_restart[round])};
+    current_bus = stride_start_bus[round];
+    reset_all();
+    seg_words.delete();
+    seg_count = 0;
+    sent = '{0, 0, 0, 0};
+    drain = stride_crossings[round] / 2;
+
+    cycle = 0;
+    timer = 0;
+    steps = 0;
+    closed = 0;
+    track = 0;
+    later = 0;
+    loads = 0;
+    stall_cycle = -1;
+    release_step = -1;
+    end_step = -1;
+    while (end_step < 0 || steps < end_step) begin
+      live_cycle();
+      cycle++;
+
+      // crossing number, with the restart in place of one advance
+      timer++;
+      if (timer == (steps % 3 == 2 ? 4 : 3)) begin
+        steps++;
+        timer = 0;
+        if (stride_restart[round] >= 0 && steps == STALL_LEAD + stride_restart[round]) begin
+          current_bus = (current_bus + stride_jump[round]) % ORBIT;
+        end else begin
+          current_bus = (current_bus + 1) % ORBIT;
+          closed++;
+        end
+      end
+      crossing_number = 12'(current_bus);
+
+      // output
+      if (stall_cycle < 0 && steps == STALL_LEAD) begin
+        stall_cycle = cycle;
+        hold_output = 1'b1;
+      end else if (release_step < 0 && steps == STALL_LEAD + stride_crossings[round]) begin
+        hold_output = 1'b0;
+        release_step = steps;
+        end_step = steps + drain + STALL_LATER_TRACKS * STALL_LATER_GAP + STALL_TAIL;
+      end
+
+      // tracks early in the stall
+      if (track < STRIDE_TRACKS && timer == 0 && steps == STALL_LEAD + 1 + STALL_TRACK_GAP * track) begin
+        stall_window[track] = (current_bus - 8 + ORBIT) % ORBIT;
+        for (int layer = 0; layer < 8; layer++)
+          offer_hit(layer / 4, full_track_word(stride_track_slice[track], stall_window[track], layer));
+        sent[stride_track_slice[track]] += 8;
+        track++;
+      end
+
+      // load for slice 1 on one stream
+      if (stall_cycle >= 0 && cycle < stall_cycle + STALL_LOAD_CYCLES && stream_idle(stride_load_stream[round])) begin
+        offer_hit(stride_load_stream[round], hit_word(0, 28 + loads % 16, 32 * current_bus + loads % 32));
+        sent[1]++;
+        loads++;
+      end
+
+      // tracks after the release
+      if (release_step >= 0 && later < STALL_LATER_TRACKS && timer == 0 &&
+          steps == release_step + drain + STALL_LATER_GAP * later) begin
+        later_window[later] = (current_bus - 8 + ORBIT) % ORBIT;
+        for (int layer = 0; layer < 8; layer++)
+          offer_hit(layer / 4, full_track_word(later_track_slice[later], later_window[later], layer));
+        sent[later_track_slice[later]] += 8;
+        later++;
+      end
+    end
+    wait_hits_taken();
+
+    waited = 0;
+    while (seg_count < STRIDE_TRACKS + STALL_LATER_TRACKS && waited < 20000) begin
+      step();
+      waited++;
+    end
+    step(500);
+
+    // windows and segments
+    expect_equal_windows(what, closed);
+    for (int i = 0; i < STRIDE_TRACKS; i++)
+      expect_track_segment(0, stall_window[i], stride_track_slice[i], {what, ", track before the release"});
+    for (int i = 0; i < STALL_LATER_TRACKS; i++)
+      expect_track_segment(0, later_window[i], later_track_slice[i], {what, ", track after the release"});
+    if (seg_words.size() != STRIDE_TRACKS + STALL_LATER_TRACKS)
+      fail($sformatf("%s: %0d segments, expected %0d", what, seg_words.size(), STRIDE_TRACKS + STALL_LATER_TRACKS));
+
+    // counters
+    for (int slice = 0; slice < 4; slice++) begin
+      slice_read(slice, HITS_DIRECT, direct);
+      slice_read(slice, DROPPED_FULL, dropped);
+      if (direct + dropped != 32'(sent[slice]))
+        fail($sformatf("%s: %0d written and %0d dropped in slice %0d, %0d hits sent", what, direct, dropped, slice,
+                       sent[slice]));
+      slice_expect(slice, LATE_HITS, 32'd0);
+      slice_expect(slice, DROPPED_OTHER, 32'd0);
+      slice_expect(slice, BUF_SINGLE, 32'd0);
+      slice_expect(slice, BUF_DOUBLE, 32'd0);
+    end
+    $display("%s, %0d hits for slice 1, tracks after it in windows %0d to %0d, %0d windows closed, %0d segments, %0d cycles, %s",
+             what, loads, later_window[0], later_window[STALL_LATER_TRACKS - 1], closed, seg_words.size(), cycle,
+             error_count == errors ? "passed" : "FAILED");
+  endtask
+
   task automatic run_drops();
     load_case(case_name);
     run_case();
@@ -2051,6 +2209,8 @@ module bxid_tb;
     late_behind_leaving_hit(16);
     restart_at_full_buffers();
     long_stall_round();
+    for (int round = 0; round < STRIDE_ROUNDS; round++)
+      stride_stall_round(round);
   endtask
 
   // An inclined track through all eight layers of slice 0, 5 counts after the
