@@ -49,9 +49,10 @@ TOP_SCRIPT_8_global_route := global_route.tcl
 TOP_SCRIPT_9_detail_route := detail_route.tcl
 TOP_SCRIPT_9_1_eco        := eco.tcl
 TOP_SCRIPT_9_2_eco        := eco.tcl
+TOP_SCRIPT_9_3_eco        := eco.tcl
 TOP_SCRIPT_10_finish      := finish.tcl
 # From the clock tree on, hold is repaired, so the fast corner is loaded too.
-TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 10_finish
+TOP_FAST_STAGES := 6_clock 7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 9_3_eco 10_finish
 # The ECO reads the detailed route at sign-off's RC corners.
 TOP_INPUTS_9_1_eco     := scripts/extract_corners.tcl
 TOP_PARASITICS_9_1_eco := $(TOP_OUT)/route.txt
@@ -64,6 +65,14 @@ TOP_ENV_9_1_eco        := ECO_SPEF=$(TOP_OUT)/route
 TOP_INPUTS_9_2_eco     := scripts/extract_corners.tcl
 TOP_PARASITICS_9_2_eco := $(TOP_OUT)/eco1.txt
 TOP_ENV_9_2_eco        := ECO_SPEF=$(TOP_OUT)/eco1
+# A third round reads the second's routes. The second round can leave such
+# a net of the first as it found it: a buffer in the west margin again
+# drove the bridge's read data round the north edge, 1.09 pF on a size-4
+# buffer, a slew of 4.4 ns and setup -0.612 ns in sign-off
+# (signoff_bxid_23), which the second round's own timing did not see.
+TOP_INPUTS_9_3_eco     := scripts/extract_corners.tcl
+TOP_PARASITICS_9_3_eco := $(TOP_OUT)/eco2.txt
+TOP_ENV_9_3_eco        := ECO_SPEF=$(TOP_OUT)/eco2
 
 top_stage_env = BLOCK=$(TOP) FLOW_DIR=$(TOP_FLOW) OUT_DIR=$(TOP_OUT) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS='$(SLICE_LEF)' \
@@ -103,7 +112,8 @@ $(eval $(call top_stage,7_repair,8_global_route))
 $(eval $(call top_stage,8_global_route,9_detail_route))
 $(eval $(call top_stage,9_detail_route,9_1_eco))
 $(eval $(call top_stage,9_1_eco,9_2_eco))
-$(eval $(call top_stage,9_2_eco,10_finish))
+$(eval $(call top_stage,9_2_eco,9_3_eco))
+$(eval $(call top_stage,9_3_eco,10_finish))
 
 # Constraints of each mode, slices and supplies on the placed top
 TOP_MODES := func shift
@@ -132,6 +142,9 @@ $(TOP_OUT)/route.txt: $(TOP_OUT)/9_detail_route.odb scripts/extract_corners.tcl
 
 $(TOP_OUT)/eco1.txt: $(TOP_OUT)/9_1_eco.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(TOP_OUT)/9_1_eco.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/eco1)
+
+$(TOP_OUT)/eco2.txt: $(TOP_OUT)/9_2_eco.odb scripts/extract_corners.tcl
+	$(call extract_corners,$(TOP_OUT)/9_2_eco.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/eco2)
 
 $(TOP_OUT)/final.txt: $(TOP_OUT)/10_finish.odb scripts/extract_corners.tcl
 	$(call extract_corners,$(TOP_OUT)/10_finish.def,$(TOP_EXTRACT_LEFS),$(TOP_OUT)/final)

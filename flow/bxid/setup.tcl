@@ -124,7 +124,7 @@ set centre_length 200.0
 # behind the tree read the constraints with the tree in place. The top's
 # registers, the AXI registers included, are levelled to the slices' own
 # insertion at the slow corner.
-set clock_tree_stages {7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 10_finish}
+set clock_tree_stages {7_repair 8_global_route 9_detail_route 9_1_eco 9_2_eco 9_3_eco 10_finish}
 if {[info exists ::env(STAGE)] && $::env(STAGE) in $clock_tree_stages} {
   set ::clock_tree_built 1
 }
