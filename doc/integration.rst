@@ -5,15 +5,22 @@ Sambre-BXID is handed to the chip as one hard block, ``bxid``, which holds
 four copies of the hardened slice ``bxid_slice`` and 12 SRAMs. It runs on one
 core clock of 7.518 ns (133 MHz) and takes its AXI4-Lite clock from that
 clock inside. These notes give what the chip needs to place, supply, clock,
-reset, time and test the block. The figures come from the routed layouts of
-``slice_route_13`` and ``top_route_92`` and the runs named beside each
-figure. The block is signed off at commit 6a7e791, release 1.9, with the
-kit's standard-cell library at the slow, typical and fast corners and
-sign-off's RC corners. Run ``make_signoff_26`` built the slice from a clean
-clone of 4dfea3e, whose slice inputs are those of 6a7e791, and ended
-SIGNOFF PASS (``signoff_bxid_slice_18``). Run ``make_signoff_30``, in the
-same clone brought to 6a7e791, built the top on that slice, ended SIGNOFF
-PASS (``signoff_bxid_22``) and passed all the project's own steps.
+reset, time and test the block. The block is signed off at commit 81ea03e,
+release 1.10, with the kit's standard-cell library at the slow, typical and
+fast corners and sign-off's RC corners. Run ``make_signoff_31`` built the
+slice from a clean clone of 9bfe4c4, whose slice inputs are those of
+81ea03e, and ended SIGNOFF PASS (``signoff_bxid_slice_19``). Run
+``make_signoff_32``, in the same clone brought to 81ea03e, built the top
+on that slice, ended SIGNOFF PASS (``signoff_bxid_24``) and passed the
+project's own steps but the path agreement (section What was run). Each
+figure names the run that gave it. The supply, power and sign-off figures
+are release 1.10's (``slice_route_14``, ``top_route_94``). The figures of
+the clock tree, the port budgets' clock arrivals, the scan chains and pin
+and route positions name release 1.9's runs (``clock_report_18``,
+``signoff_bxid_22``, ``flat_timing_19``, ``scan_shift_14``,
+``top_route_92``) and were not taken again here. Release 1.10's clock,
+flat timing and scan figures stand in the README's targets table
+(``clock_report_19``, ``flat_timing_20``, ``scan_shift_15``).
 
 Outline
 -------
@@ -114,11 +121,11 @@ pitches inside the block are tabled in the specification (section Power
 grid).
 
 The static drop inside the block, with ideal supplies at these pins, is
-0.110% at the top (``signoff_bxid_22``) and 0.179% inside a slice
-(``signoff_bxid_slice_18``). With the top's drop at each slice copy added to
-the slice's own, at the timer's default activity (0.320 W a slice, far above
-the workload's), the worst cell sees 18.82 mV on ``VSS``, 1.568% of 1.20 V,
-and 13.32 mV (1.110%) on ``VDD`` (``ir_share_15``). The chip's own grid drop comes on top of this and is not
+0.100% at the top (``signoff_bxid_24``) and 0.101% inside a slice
+(``signoff_bxid_slice_19``). With the top's drop at each slice copy added to
+the slice's own, at the timer's default activity (0.333 W a slice, far above
+the workload's), the worst cell sees 18.13 mV on ``VSS``, 1.511% of 1.20 V,
+and 16.33 mV (1.361%) on ``VDD`` (``ir_share_16``). The chip's own grid drop comes on top of this and is not
 part of the block's 3% budget.
 
 Power
@@ -135,21 +142,21 @@ typical corner (1.20 V, 25 C) in functional mode.
      - power (mW)
      - run
    * - one slice
-     - 42.0 (clock 20.9, sequential 19.4, combinational 1.5, SRAMs 0.11)
-     - ``signoff_bxid_slice_18``
+     - 43.0 (clock 21.7, sequential 19.7, combinational 1.6, SRAMs 0.11)
+     - ``signoff_bxid_slice_19``
    * - the top's own logic
-     - 27.6
-     - ``signoff_bxid_22``
+     - 27.7
+     - ``signoff_bxid_24``
    * - the block, four slices included
-     - 195.4 (167.8 in the four slices)
-     - ``signoff_bxid_22``
+     - 199.8 (172.1 in the four slices)
+     - ``signoff_bxid_24``
 
-That is about 163 mA from a 1.20 V supply. The SRAM figure is an estimate,
+That is about 167 mA from a 1.20 V supply. The SRAM figure is an estimate,
 since it comes from the kit's Liberty models of the memories. Leakage is
-0.045 mW a slice and 0.057 mW at the top, most of it in the decaps. No
+0.044 mW a slice and 0.057 mW at the top, most of it in the decaps. No
 figure was taken at the slow or fast corner. The drop analysis above uses
-the timer's default activity instead (1.350 W for the block,
-``ir_share_15``), which is a bound for supply sizing rather than a figure of
+the timer's default activity instead (1.410 W for the block,
+``ir_share_16``), which is a bound for supply sizing rather than a figure of
 use.
 
 Clock
@@ -705,27 +712,29 @@ What was run
 
 Both levels ran the sign-off command in full, in func and shift at the slow,
 typical and fast corners with the kit's library, sign-off's extraction at
-each corner's RC and 5% OCV (``signoff_bxid_slice_18`` in
-``make_signoff_26``, ``signoff_bxid_22`` in ``make_signoff_30``). Setup has
-+0.169 ns in the slice and +0.328 ns at the top (func, slow), and hold
-+0.060 ns and +0.129 ns (fast). The flat timing of both levels meets func,
-shift and capture at slow and fast on each corner's SPEF, setup +0.169 ns
-and hold +0.060 ns in func (``flat_timing_19``). The flow's timing agrees
-with sign-off's within 0.7 ps on all ten named paths
-(``path_agreement_13``). DRC, LVS and sign-off's antenna check pass at both
-levels with the spares and decaps in. The clock-rule nets keep their
-doubled spacing at both levels, which sign-off's routing check leaves out
-(``rule_spacing_20``), and the two scan links that cross between the top's
-clock subtrees hold by 0.195 ns or more at fast in shift
-(``scan_crossings_9``). The equivalence of each level's netlists with the
+each corner's RC and 5% OCV (``signoff_bxid_slice_19`` in
+``make_signoff_31``, ``signoff_bxid_24`` in ``make_signoff_32``). Setup has
++0.351 ns in the slice and +0.320 ns at the top (func, slow), and hold
++0.069 ns and +0.141 ns (fast). The flat timing of both levels meets func,
+shift and capture at slow and fast on each corner's SPEF, setup +0.339 ns
+and hold +0.069 ns in func (``flat_timing_20``). The flow's timing agrees
+with sign-off's within 1.2 ps on nine of the ten named paths, and reads the
+slice's worst setup path at slow 12.1 ps slower than sign-off, over the
+check's 10 ps (``path_agreement_14``, a listed miss). DRC, LVS and
+sign-off's antenna check pass at both levels with the spares and decaps
+in. The clock-rule nets keep their doubled spacing at both levels, which
+sign-off's routing check leaves out (``rule_spacing_21``), and the two scan
+links that cross between the top's clock subtrees hold by 0.213 ns or more
+at fast in shift (``scan_crossings_10``). The equivalence of each level's netlists with the
 RTL is proved with ``scan_en`` and ``test_mode`` held low and the unused
 spares left out. The placed top is proved against the RTL, and each routed
-level against its placed netlist (``eq_15``). The proofs of the slice's
+level against its placed netlist (``eq_16``). The proofs of the slice's
 synthesized and placed netlists against the RTL run in CI, and passed on
-release 1.9's slice (``ci28``). The spare report holds every register within 250 um
-of an island (``spare_report_8``). The kit's antenna deck and a stricter
-copy of it ran on release 1.8's merged top GDS without a marker
-(``antenna_strict_15``) and have not been run on release 1.9's layouts. The
+release 1.10's slice (``ci30``). The spare report holds every register
+within 250 um of an island (``spare_report_9``). The kit's antenna deck and
+a stricter copy of it ran on release 1.8's merged top GDS without a marker
+(``antenna_strict_15``) and have not been run on release 1.9's or 1.10's
+layouts. The
 testbench, coverage, mutants, the four-state reset check and the scan
 shift are listed with their runs in the specification (section
 Verification).
@@ -740,27 +749,31 @@ Known limits
 
 * The throughput target has no margin at one refit per candidate. The
   sign-off bench measures 8.00 cycles per finished candidate in the worst
-  slice against the bound of 8.0 (``signoff_bxid_22``). The latency is 83
+  slice against the bound of 8.0 (``signoff_bxid_24``). The latency is 83
   cycles against 88 (83 in slices 0 and 1, 80 in slices 2 and 3).
-* The sign-off RTL comparison of the slice passes, but 1,055 of its 33,160
+* The sign-off RTL comparison of the slice passes, but 1,083 of its 33,718
   compare points (mostly the fit lanes' sums, scaled products and
   residuals and the words decoded from the SRAMs) rest on 20,000 random
   cycles instead of a proof, and the ingest queues' registers stand under
-  ``[[retimed]]`` (``signoff_bxid_slice_18``). The project's proof of the
-  routed slice against the placed one is complete (``eq_15``), but its
-  proof of the synthesized slice against the RTL, which covers those
-  points, has no recorded result on release 1.9 (section What was run).
+  ``[[retimed]]`` (``signoff_bxid_slice_19``). The project's proofs of the
+  routed slice against the placed one (``eq_16``) and of the synthesized
+  slice against the RTL, which covers those points (``ci30``), are
+  complete.
+* The flow's timing reads the slice's worst setup path 12.1 ps slower than
+  sign-off, over the path agreement's bound of 10 ps, at a size-1 repair
+  buffer with a slew of 0.79 ns (``path_agreement_14``). Sign-off's slack
+  on the path is +0.351 ns.
 * A spare flop that a fix takes into use is kept in the project's proofs,
   but the equivalence checker leaves registers free rather than paired one
   to one, and it does not name an added register (``eq_spares_1``).
 * Density is not checked at either level (section Fill, decaps and density).
 * Keep the mean-timer test on in operation. With it on, a slice takes a
   track every 17 crossings without a dropped hit or a lost segment
-  (``envelope_23``); closer tracks in one slice are limited by the seeder's
+  (``envelope_25``); closer tracks in one slice are limited by the seeder's
   per-layer selection, not by the buffers. With it off and ``MIN_LAYERS`` at
   6, every window with six of a track's hits is fitted (about 12 candidates
   per track), and a slice keeps up with one track every 25 crossings
-  (``envelope_24``). Below that its backlog grows, and at
+  (``envelope_26``). Below that its backlog grows, and at
   17 crossings its hit buffers overflow. A backlog in one slice holds the
   other slices' output too, so their buffers fill and drop hits while their
   markers wait at the write port. A lower ``MIN_LAYERS`` raises the spacing

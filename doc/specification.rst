@@ -1812,7 +1812,7 @@ These targets are met, each with a caveat:
 
 * Throughput. The ``throughput`` run reads 8.00 cycles per finished
   candidate in the worst slice at exactly one refit per candidate
-  (``signoff_bxid_slice_17``). Two lanes that lose no start take exactly
+  (``signoff_bxid_slice_19``). Two lanes that lose no start take exactly
   that, so the target has no margin at one refit per candidate.
 * A path's write port takes about 0.6 hits a cycle at the default settings,
   so a heavier load on one path holds its stream at the pins. The crossing
@@ -1847,11 +1847,11 @@ These targets are met, each with a caveat:
   of empty windows in that slice. Slices whose buffers filled at different
   times can then differ by an orbit, and the merge pairs their windows one
   orbit apart until a reset. No run covers this.
-* The sign-off RTL comparison of the slice passes, but 1,067 of its 32,902
+* The sign-off RTL comparison of the slice passes, but 1,083 of its 33,718
   compare points rest on random runs of 20,000 cycles instead of a proof,
   mostly the fit lanes' sums, scaled products and residuals and the words
   decoded from the SRAMs, and a few of the seeder's window registers
-  (``signoff_bxid_slice_17``). The registers of the ingest queues stand
+  (``signoff_bxid_slice_19``). The registers of the ingest queues stand
   under ``[[retimed]]``, because each queue has 19 entries behind 5-bit
   pointers, and from a pointer past the last entry, which neither reset
   nor operation reaches, the RTL's accesses and synthesis's decode differ.
@@ -2163,40 +2163,42 @@ clock's port delays from the divider's output.
 Status
 ------
 
-The design is signed off at commit 6a7e791, release 1.9. The slice gave
-SIGNOFF PASS in ``make_signoff_26``, the recorded sign-off (``make signoff
-SIGNOFF_FLAGS=--record``) from a clean clone of 4dfea3e, whose slice inputs
-are those of 6a7e791 (``signoff_bxid_slice_18``). In the same clone,
-brought to 6a7e791 with the top's build removed, ``make_signoff_30``
+The design is signed off at commit 81ea03e, release 1.10. The slice gave
+SIGNOFF PASS in ``make_signoff_31``, the recorded sign-off (``make signoff
+SIGNOFF_FLAGS=--record``) from a clean clone of 9bfe4c4, whose slice inputs
+are those of 81ea03e (``signoff_bxid_slice_19``). In the same clone,
+brought to 81ea03e with the top's build removed, ``make_signoff_32``
 rebuilt the top from synthesis and gave SIGNOFF PASS for it
-(``signoff_bxid_22``), and the project's own steps passed in that run:
-``scan_shift_14``, ``spare_report_8``, ``flat_timing_19``,
-``clock_report_18``, ``layout_figures_17``, ``ir_share_15``,
-``rule_spacing_20``, ``scan_crossings_9``, ``path_agreement_13``, the
-proofs ``eq_15`` and the envelope runs ``envelope_23`` and ``envelope_24``.
+(``signoff_bxid_24``), and the project's own steps passed in that run but
+the path agreement (``path_agreement_14``, 12.1 ps apart on the slice's
+worst setup path against a bound of 10 ps): ``scan_shift_15``,
+``spare_report_9``, ``flat_timing_20``, ``clock_report_19``,
+``layout_figures_18``, ``ir_share_16``, ``rule_spacing_21``,
+``scan_crossings_10``, the proofs ``eq_16`` and the envelope runs
+``envelope_25`` and ``envelope_26``.
 Windows close in arrival order through one ingest queue per path with room
 flags. The crossing number that the slices see stays at a waiting hit's
 place, and the changes that come meanwhile are logged and replayed after
 it in the order of the pins, small steps as small steps and restarts as
-restarts, with restarts passed on only while every path has room (sections
-Crossing windows and Crossing-number pipeline). Markers carry an epoch bit,
+restarts, with restarts passed on only while every path has room, and a
+waiting hit with no change logged behind it may pass plain changes that
+came before it (sections Crossing windows and Crossing-number pipeline). Markers carry an epoch bit,
 a restart restarts the seeder, and the restart marker keeps its window
-behind a long queue and at a full hit buffer (sections Hit buffers and
+behind a long queue and at a full hit buffer, where held markers are
+written in strides of at most 512 windows (sections Hit buffers and
 Records and windows). The segment queue holds 32 entries and the seeder's
 stages hold on a full candidate queue (section Pipeline), the pair link
 serves slice 1 in the cycle of slice 0's marker, the decoder counts a
 syndrome outside the codeword as a double error, and the bridge's response
 toggle follows its data by a cycle (section Resets). The design review's
-rows F1 to F12 give the defect behind each of these rules. The reset check
-from a random start state fails on its release edge, which comes one cycle
-later than it expects (section Known limits).
+rows F1 to F14 give the defect behind each of these rules.
 
 The RTL is frozen. A later change needs a reason from a report, a review or
 a failing test, and the run that shows it. The segment queue stores its
 segments zero-based, because the sign-off RTL comparison pairs the bits of
 a ``[63:12]`` range wrongly, and every slice port has a port buffer, which
 the sign-off electrical check asks for. The changes that mend the defects
-of design review rows F1 to F12 are given in those rows, and two other
+of design review rows F1 to F14 are given in those rows, and two other
 changes followed the freeze:
 
 .. list-table::
@@ -2223,8 +2225,8 @@ changes followed the freeze:
 The slice outline is frozen at 1,618.56 x 1,546.02 um, the size that the
 frozen RTL gives at 54% utilization (62,469 cells, 1,076,230 um2 with scan
 flops, beside a stack of 438,842 um2 with its halos). The current RTL's
-70,395 cells and the 46 spare islands fill it to 70.26% after routing
-(``layout_figures_17``). The die is 3,489.12 um square: core margins of
+71,599 cells and the 46 spare islands fill it to 71.59% after routing
+(``layout_figures_18``). The die is 3,489.12 um square: core margins of
 46.56 um (west), 64.80 um (east) and 128.52 um (south and north) around two
 slices and a 60.00 um channel across, and two slices and a 56.70 um channel
 up (section Die). The east
@@ -2235,10 +2237,10 @@ whole edge.
 =========================== ===================================================================================
 run                         result
 =========================== ===================================================================================
-``signoff_bxid_slice_18``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 70,395 cells from synthesis, 67,587 by the sign-off count, 1,886 spare cells; setup +0.169 ns, hold +0.060 ns
-``signoff_bxid_22``         SIGNOFF PASS, 30 checks passed; 15,305 cells from synthesis, 693 spare cells; setup +0.328 ns, hold +0.129 ns
-``flat_timing_19``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.169 ns at slow, hold +0.060 ns at fast
-``scan_shift_14``           all 18 chains shift without a corrupted bit, 47,700 scan flops, every flop of both levels on a chain, spares included
+``signoff_bxid_slice_19``   SIGNOFF PASS, 29 checks passed, the kit's library at every corner; 71,599 cells from synthesis, 68,917 by the sign-off count, 1,886 spare cells; setup +0.351 ns, hold +0.069 ns
+``signoff_bxid_24``         SIGNOFF PASS, 30 checks passed; 15,320 cells from synthesis, 756 spare cells; setup +0.320 ns, hold +0.141 ns
+``flat_timing_20``          both levels flat, each corner on its own SPEF: every mode met at both corners, func setup +0.339 ns at slow, hold +0.069 ns at fast
+``scan_shift_15``           all 18 chains shift without a corrupted bit, 48,454 scan flops, every flop of both levels on a chain, spares included
 =========================== ===================================================================================
 
 The sign-off command's runs of both levels and the project's own

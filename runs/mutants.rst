@@ -549,3 +549,57 @@ The project's ``make crossing-window`` proof also fails on such a copy
 (``crossing_window_2``). The sign-off mutant checks of ef74edb, dcccc8a and
 73a6ef1 count it as killed (``ci25``, ``ci26``, ``ci27``): the top keeps
 29 of 30 and 16 of 20.
+
+Release 1.10
+------------
+
+Release 1.10 changes the top's hit gate and log (waiting hits with no cut,
+a hit's last waiting slot logged without a cut) and the slice's ingest
+(strides and spans of held markers, seven tokens an entry), so both levels
+draw anew. With the testbench of 9bfe4c4 the slice kept 28 of 30 and 16 of
+20 and the top 28 of 30 and 15 of 20, above the bars (``ci29``,
+``signoff_bxid_slice_19``). Most survivors were in the held markers'
+strides, which the ``drops`` run's long stall of 2,250 crossings could not
+see: its held entries span under 2,300 windows, so a marker written after
+one stride too soon still lay within the seeder's reach, no held entry
+other than the last one ever strode, and no check read the ECC counters
+after the strides. Two stride rounds now end the ``drops`` run (333bd91),
+one with ``seg_ready`` low for 3,300 crossings across the orbit's wrap and
+one for 4,700 crossings with a restart of +1,000 after 1,500 of them, and
+they check every slice's ``WINDOWS``, every segment, the hits written and
+dropped and ``BUF_SINGLE`` and ``BUF_DOUBLE``. Applied by hand to a copy of
+the RTL, these mutations fail them:
+
+::
+
+   slice 0, 109 (tail_stride_far inverted, stuck at 0): stride round 0, seg_ready low for 3300 crossings: WINDOWS 1606, 1606, 1606 and 1606 in slices 0 to 3, expected 5170
+   slice 106 (held_far stuck at 1): stride round 1, ...: WINDOWS 33873, 33872, 33923 and 33949 in slices 0 to 3, expected 7269
+   top 20 (a check bit of slice 1's stride markers): WINDOWS 1642, 1606, 1641 and 1641 ... expected 5170, and BUF_DOUBLE 6 in slice 1
+   top 107 (tail_restart inverted): stride round 1, ... step of 1000 after 1500: WINDOWS 4106, 4070, 4105 and 4105 in slices 0 to 3, expected 7269
+
+With them the slice keeps 29 of 30 and 18 of 20 and the top 29 of 30 and
+17 of 20 (``ci30`` at 81ea03e):
+
+::
+
+   slice survivor 6 (all): rtl/slice/fit_lane.sv:94: g_lane[0].u_lane.front_tag[3] inverted
+   slice survivor 91 (control): rtl/slice/overlap_link.sv:67: u_front.u_overlap_link.col_send[1] stuck at 1
+   slice survivor 95 (control): rtl/slice/hit_ingest.sv:680: '!s5_restart' stuck at 1, in g_path[0].lost_carry
+   top survivor 26 (all): rtl/slice/overlap_link.sv:102: u_slice3.u_front.u_overlap_link.lower_is_row stuck at 1
+   top survivor 91 (control): rtl/top/segment_merge.sv:185: u_segment_merge.stage1_valid is never reset
+   top survivor 96 (control): rtl/top/hit_router.sv:95: u_hit_router.g_superlayer[1].g_north[3].step2_valid is never reset
+   top survivor 108 (control): rtl/slice/hit_ingest.sv:733: u_slice3 g_path[1].join_span[7] inverted in 'lost_carry ? join_span : SPAN_BITS'(s5_step)'
+
+Slice 6 and 91 are the survivors of every release since 1.7, and top 26,
+91 and 96 are release 1.9's top 25, 91 and 95; their RTL is unchanged and
+they are argued above. Slice 95 and top 108 spoil only the span that a
+marker lost behind a held restart passes on (``lost_carry``). A marker is
+lost only when all three held entries are taken and it can join none of
+them, which needs a second restart while a restart marker is held. The
+path's room flag stays low while a restart token is on its way to its hit
+buffer and until the marker is written, and the top passes no restart
+while a flag is low (specification, section Crossing windows), so no
+input at the ports sets ``lost_carry``, and both stay listed survivors.
+Top 98, which leaves a non-last held entry's span unwritten, fails the
+stride rounds in the four-state simulator (``hit_buffer: write to a full
+buffer``) and is caught by the sign-off mutant check.

@@ -906,3 +906,82 @@ The hit path has a second pin stage, which makes the latency 83 cycles. The
 top's cells grow by the log (3,162 cells), the crossing pins (174) and the
 hit gate (38), and the die keeps its side. The slice's 19th queue entry and the
 room flag's restart count add 301 cells from synthesis.
+
+Release 1.10 (make_signoff_31 and make_signoff_32)
+--------------------------------------------------
+
+Release 1.10 lets a waiting hit with no change logged behind it go on a
+new hit's terms, logs a hit's last waiting slot without a cut, and writes
+held markers in strides of at most 512 windows (design review rows F13 and
+F14). ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 9bfe4c4
+(``make_signoff_31``) rebuilt both levels from synthesis, and the slice
+ended ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 694 s
+   PASS  drc          3 of 3 items passed, 3911 s
+   SIGNOFF PASS bxid_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top failed its slack and electrical checks on the bridge's read data,
+whose second ECO buffer hung on a net round the north edge
+(``signoff_bxid_23``, run record Top routing, section Release 1.10), and
+the run was stopped. With a third ECO round in the top's flow (81ea03e)
+and the top's build removed, the steps after the slice's sign-off ran
+again in that clone (``make_signoff_32``). The top ended ``SIGNOFF PASS``
+(``signoff_bxid_24``) and every project step passed but the path
+agreement, which ends ``failed: path-agreement``:
+
+.. code-block:: text
+
+   path agreement: slice/func/slow worst_setup u_front/g_buffer[1].u_hit_buffer.u_sram.u_macro -> u_front/g_buffer[1].u_hit_buffer.word_decode[20]$_DFFE_PP_/D: sign-off 0.3513 ns, flow 0.3392 ns, -12.1 ps, differs
+
+Both timers read the same SPEF there (the net after the path's repair
+buffer is 0.109277 pF in the flow's extraction and in sign-off's). The
+path's one weak stage is that buffer, a size-1 cell driving the wire to
+the decoder's register at a slew of 0.79 ns, and on such a wire the two
+timers' wire delays part by about 12 ps. The flow reads the path slower,
+which errs on the safe side, and the other nine paths agree within 1.2 ps
+(``path_agreement_14``). The miss is listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.9 (``signoff_bxid_slice_18``, ``signoff_bxid_22``)
+     - release 1.10 (``signoff_bxid_slice_19``, ``signoff_bxid_24``)
+   * - slice setup, func slow (ns)
+     - +0.169
+     - +0.351
+   * - slice hold, fast (ns)
+     - +0.060
+     - +0.069
+   * - top setup, func slow (ns)
+     - +0.328
+     - +0.320
+   * - top hold, fast (ns)
+     - +0.129
+     - +0.141
+   * - slice cells, synthesis and sign-off count
+     - 70,395 and 67,587
+     - 71,599 and 68,917
+   * - top cells, synthesis
+     - 15,305
+     - 15,320
+   * - slice power at typical, workload (mW)
+     - 41.96
+     - 43.03
+   * - block power at typical, workload (mW)
+     - 195.4
+     - 199.8
+   * - slice IR drop in sign-off
+     - 0.179%
+     - 0.101%
+   * - mutants, slice / top
+     - 29 of 30, 19 of 20 / 29 of 30, 16 of 20
+     - 28 of 30, 16 of 20 / 29 of 30, 17 of 20
+
+The slice's mutants of ``signoff_bxid_slice_19`` ran on the testbench of
+9bfe4c4. The stride rounds of 333bd91 kill three of its survivors, and on
+that testbench the slice keeps 29 of 30 and 18 of 20 (``ci30``, run record
+Mutants, section Release 1.10).

@@ -15,18 +15,19 @@ IHP SG13G2 for a 133 MHz core clock, on a die of 3,489.12 um square.
 
 ## Status
 
-**Release 1.9, built at commit 6a7e791, is signed off.** `bxid_slice` ended
-`SIGNOFF PASS` in `make_signoff_26` (`signoff_bxid_slice_18`, 29 checks),
-a `make signoff SIGNOFF_FLAGS=--record` from a clean clone of 4dfea3e,
-whose slice inputs are those of 6a7e791 (the later commits change only the
-top's flow, a testbench round and documents). In the same clone, brought to
-6a7e791 with the top's build removed, `make_signoff_30` rebuilt the top from
-synthesis and gave `SIGNOFF PASS` for `bxid` (`signoff_bxid_22`, 30
-checks), whose level check holds the slice's sign-off to the current
-sources, and "all steps passed" for the project's own steps after it
-(equivalence of the routed levels, scan shift, flat timing, clock report,
-layout figures, IR share, rule spacing, scan crossings, spare report, path
-agreement and envelope). At its ports the block behaves as follows:
+**Release 1.10, built at commit 81ea03e, is signed off.** `bxid_slice`
+ended `SIGNOFF PASS` in `make_signoff_31` (`signoff_bxid_slice_19`, 29
+checks), a `make signoff SIGNOFF_FLAGS=--record` from a clean clone of
+9bfe4c4, whose slice inputs are those of 81ea03e (the later commits change
+only the top's flow, the testbench's stride rounds and documents). In the
+same clone, brought to 81ea03e with the top's build removed,
+`make_signoff_32` rebuilt the top from synthesis and gave `SIGNOFF PASS`
+for `bxid` (`signoff_bxid_24`, 30 checks), whose level check holds the
+slice's sign-off to the current sources. The project's own steps after it
+passed (equivalence of the routed levels, scan shift, flat timing, clock
+report, layout figures, IR share, rule spacing, scan crossings, spare
+report and envelope) except the path agreement, which is a listed miss
+(Known limits). At its ports the block behaves as follows:
 
 - Windows close in arrival order. Every hit and the crossing number take
   the same registers into the slice, direct hits and neighbours' copies
@@ -40,7 +41,9 @@ agreement and envelope). At its ports the block behaves as follows:
   crossings as a small step and a larger one as a restart. So a hit
   presented by its window's closing cycle reaches that window however long
   it waits, also across a restart, and a small step during a wait closes
-  the windows that it passes.
+  the windows that it passes. A waiting hit with no change logged behind
+  it may pass plain changes that came before it, so once a wait's cause
+  has passed both streams take a hit in every cycle.
 - A step of more than 64 crossings restarts the sequence: markers carry an
   epoch bit, and the restart marker clears the seeder's hit registers and
   becomes its last evaluated window. A restart is passed on only while
@@ -48,6 +51,9 @@ agreement and envelope). At its ports the block behaves as follows:
   before, and restarts that come meanwhile are folded into one, so every
   slice marks every window that the pins close and the merge pairs the
   same windows.
+- A full hit buffer holds its markers at the write port for as long as the
+  output stalls and writes them in strides of at most 512 windows, so
+  every slice evaluates every window that closed during the stall.
 - The worst slice finishes a candidate every 8.00 cycles at one refit per
   candidate in the `throughput` run, and its segment takes 83 cycles
   against the bound of 88.
@@ -57,55 +63,54 @@ agreement and envelope). At its ports the block behaves as follows:
   response or SLVERR (specification, section Resets).
 
 The defects that each rule mends, with their tests, are the design
-review's rows F1 to F12. No ECO script or metal patch of an earlier layout
+review's rows F1 to F14. No ECO script or metal patch of an earlier layout
 stands in the tree: every layout is built by the flow from the RTL, and
 its ECO stages are the flow's own, run in every build. Figures below come
-from `make_signoff_26` (the slice) and `make_signoff_30` (the top and the
-project's steps) unless the table names another run. One check misses: the
-reset check from a random start state sees `hit0_ready` rise an edge later
-than it expects (Known limits, signoff/pending).
+from `make_signoff_31` (the slice) and `make_signoff_32` (the top and the
+project's steps) unless the table names another run. One of the project's
+checks misses: the path agreement, by 2.1 ps over its bound on the slice's
+worst setup path (Known limits, signoff/pending).
 
-The commits after 6a7e791 change only the pending list, records and
-documents. CI passed at 0e57d28, which adds the pending list to 6a7e791, on
-a clean clone with an empty HOME: 13 checks passed, none failed, and the
-floorplan check and the reset check from a random start state are printed
-as open (`ci28`, 29 minutes beside the top's sign-off).
+The commits after 81ea03e change only the pending list, records, pictures
+and documents. CI passed at 81ea03e on a clean clone with an empty HOME: 14
+checks passed, none failed, and the floorplan check is printed as open
+(`ci30`, 29 minutes beside the top's sign-off).
 
 ## Targets and results
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.169 ns (func, slow), hold +0.060 ns (fast); top setup +0.328 ns (func, slow), hold +0.129 ns (fast) | signoff_bxid_slice_18, signoff_bxid_22 | met |
-| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.169 ns (slow), hold +0.060 ns (fast), both inside a slice | flat_timing_19 | met |
-| flat timing, shift and capture | met at slow and fast | setup +3.934 ns (slow), hold +0.060 ns (fast) | flat_timing_19 | met |
-| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths | 10 of 10 paths within 0.7 ps | path_agreement_13 | met |
-| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.15%, farthest register 219.8 um; top 33 islands, 2.58%, farthest register 214.7 um | spare_report_8 | met |
-| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 38,331 decaps (421,048 um2), top 66,849 decaps (817,487 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_18, signoff_bxid_22 | met |
-| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.62 at about 0.4 refits per candidate) | signoff_bxid_slice_18 (bench) | met, no margin (Known limits) |
-| latency, two refits, no contention | at most 88 cycles | 83 in the worst slice (83, 83, 80, 80 in slices 0 to 3) | signoff_bxid_slice_18 (bench) | met |
-| coverage, lines and branches | 90% each | slice 100% and 99.59%, top 100% and 99.50% | signoff_bxid_slice_18, signoff_bxid_22; in CI | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 29 of 30 and 16 of 20 (survivors listed in Known limits) | signoff_bxid_slice_18, signoff_bxid_22, ci28 | met, survivors listed |
-| slice cells | about 60,000 planned, 120,000 in the limits | 67,587 by the sign-off count (70,395 from synthesis, 10,855 registers), 85,872 placed cells besides fill and decaps | signoff_bxid_slice_18 | met |
-| top cells | 10,000 planned, 20,000 in the limits | 15,305 standard cells from synthesis | signoff_bxid_22 | met |
-| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_18, signoff_bxid_22 (goals) | met |
-| slice utilization | 54% at RTL freeze | 70.0% of the core by sign-off's count; 65.8% placed by the floorplan check's count, over its band of 50% to 60% | signoff_bxid_slice_18, ci27 | over the check's band, pending |
-| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_17 | met |
-| the top's margins | each under 70% (the project's bound) | south 28.8%, north 46.3%, west 29.6%, east 11.9%; channels 18.3% and 21.7% | layout_figures_17 | met |
-| AXI clock divided at the root | divider at the clock root | divider flop 8.2 um and test clock select 4.0 um from the die's centre, beside the root buffer | clock_report_18 | met |
-| tap spread | 60 ps | 7.3 ps slow, 6.8 ps fast | clock_report_18 | met |
-| skew over both levels, AXI registers included | 0.6 ns | 0.226 ns slow, 0.163 ns fast (0.374 ns at slow in func with the AXI registers) | clock_report_18 | met |
-| insertion delay | 5.1 ns | 2.211 ns slow, 0.997 ns fast (2.359 ns at slow with the AXI registers) | clock_report_18 | met |
-| AXI registers against all registers | (within the skew) | mean +0.191 ns slow, +0.057 ns fast in func; +0.177 and +0.059 ns in capture | clock_report_18 | reported |
-| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.526 ns from the tap to the registers' mean arrival at slow (1.399 and 1.603 ns), 0.026 ns over the plan; the skew and insertion targets hold | clock_report_18 | over the plan, targets met |
-| hold buffers | under 8% of cell area | 0.86% over both levels | flat_timing_19 | met |
-| static IR drop, shared between levels | 3% per rail | 1.568% worst (VSS of slices 0 and 1: 1.542% in the slice and 0.027% from the top) | ir_share_15 | met |
-| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 53 tracks over the adjusted capacity at the south mouth of the vertical channel (Known limits) | signoff_bxid_slice_18, signoff_bxid_22 | met, with a caveat |
-| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and its stricter copy were not run on release 1.9's GDS | signoff_bxid_slice_18, signoff_bxid_22 | met by sign-off |
-| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um at the top (the project's own check, see Pending) | rule_spacing_20 | met |
-| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_18, signoff_bxid_22 | met |
-| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 47,700 scan flops; the two links where the top's chains pass between clock subtrees without a lockup latch hold by at least +0.195 ns at fast | scan_shift_14, scan_crossings_9 | met |
-| equivalence with the RTL | proved | top: placed against RTL (1,040 points), routed against placed (18,455); slice: routed against placed (58,742) (eq_15), synthesized against RTL and placed against synthesized (in CI, ci28); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_15, ci28 | proved |
-| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | not run on release 1.9's layouts (release 1.8: 16 of 16 checks, handoff_14) | handoff_14 | not run |
+| core clock, every corner and mode, 5% OCV, 0.2 ns uncertainty, the kit's cell library at sign-off's RC corners | 7.518 ns | slice setup +0.351 ns (func, slow), hold +0.069 ns (fast); top setup +0.320 ns (func, slow), hold +0.141 ns (fast) | signoff_bxid_slice_19, signoff_bxid_24 | met |
+| flat timing of both levels, func, each corner's own parasitics | met at slow and fast | setup +0.339 ns (slow), hold +0.069 ns (fast), both inside a slice | flat_timing_20 | met |
+| flat timing, shift and capture | met at slow and fast | setup +3.352 ns (slow), hold +0.069 ns (fast) | flat_timing_20 | met |
+| the flow's timing against sign-off's on the same files | within 10 ps on each level's worst setup and hold path at slow and fast and the top's reset paths | 9 of 10 paths within 1.2 ps; the slice's worst setup path at slow 12.1 ps apart, the flow slower | path_agreement_14 | missed by 2.1 ps, pending |
+| spare cells | every register within 250 um of an island, 1% to 3% of each level's standard-cell area | slice 46 islands, 2.11%, farthest register 222.2 um; top 36 islands, 2.80%, farthest register 213.8 um | spare_report_9 | met |
+| decoupling capacitance | decaps in the empty sites before the first detailed route, with a reserve | slice 36,470 decaps (403,688 um2), top 66,805 decaps (817,053 um2), with free row left as the ECO rounds' reserve; DRC clean with the kit's main and extra rules | signoff_bxid_slice_19, signoff_bxid_24 | met |
+| throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.62 at about 0.4 refits per candidate) | signoff_bxid_slice_19 (bench) | met, no margin (Known limits) |
+| latency, two refits, no contention | at most 88 cycles | 83 in the worst slice (83, 83, 80, 80 in slices 0 to 3) | signoff_bxid_slice_19 (bench) | met |
+| coverage, lines and branches | 90% each | slice 99.70% and 98.69% on the testbench of 9bfe4c4, top 100% and 99.17% | signoff_bxid_slice_19, signoff_bxid_24; in CI | met |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 (survivors listed in Known limits) | ci30, signoff_bxid_24 | met, survivors listed |
+| slice cells | about 60,000 planned, 120,000 in the limits | 68,917 by the sign-off count (71,599 from synthesis, 11,041 registers), 86,378 placed cells besides fill and decaps | signoff_bxid_slice_19 | met |
+| top cells | 10,000 planned, 20,000 in the limits | 15,320 standard cells from synthesis | signoff_bxid_24 | met |
+| outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_19, signoff_bxid_24 (goals) | met |
+| slice utilization | 54% at RTL freeze | 71.2% of the core by sign-off's count; 66.8% placed by the floorplan check's count, over its band of 50% to 60% | signoff_bxid_slice_19, ci30 | over the check's band, pending |
+| channels between slices | at most 60 um | 60.00 um vertical, 56.70 um horizontal | layout_figures_18 | met |
+| the top's margins | each under 70% (the project's bound) | south 29.4%, north 45.1%, west 29.9%, east 12.2%; channels 18.9% and 21.7% | layout_figures_18 | met |
+| AXI clock divided at the root | divider at the clock root | divider flop 21.0 um and test clock select 1.4 um from the die's centre, beside the root buffer | clock_report_19 | met |
+| tap spread | 60 ps | 2.2 ps slow, 2.0 ps fast | clock_report_19 | met |
+| skew over both levels, AXI registers included | 0.6 ns | 0.270 ns slow, 0.190 ns fast (0.327 ns at slow in func with the AXI registers) | clock_report_19 | met |
+| insertion delay | 5.1 ns | 2.208 ns slow, 1.001 ns fast (2.265 ns at slow with the AXI registers) | clock_report_19 | met |
+| AXI registers against all registers | (within the skew) | mean +0.227 ns slow, +0.070 ns fast in func; +0.172 and +0.053 ns in capture | clock_report_19 | reported |
+| slice tree, pin to registers | 1.5 ns at slow (plan) | 1.403 ns from the tap to the registers' mean arrival at slow (1.338 and 1.525 ns) | clock_report_19 | met |
+| hold buffers | under 8% of cell area | 0.72% over both levels | flat_timing_20 | met |
+| static IR drop, shared between levels | 3% per rail | 1.511% worst (VSS of slices 0 and 1: 1.483% in the slice and 0.028% from the top) | ir_share_16 | met |
+| routing | no overflow, no DRC | slice: no router violation, DRC clean; top: no router violation, DRC clean, the routes after the repair 310 tracks over the adjusted capacity at the south mouth of the vertical channel (Known limits) | signoff_bxid_slice_19, signoff_bxid_24 | met, with a caveat |
+| antennas | the kit's rules | sign-off antenna check passes at both levels; the kit's deck and its stricter copy were not run on release 1.10's GDS | signoff_bxid_slice_19, signoff_bxid_24 | met by sign-off |
+| clock rule spacing | the rule's double spacing | every rule net of both levels at or above its rule's spacing, least margin 0 um at the top (the project's own check, see Pending) | rule_spacing_21 | met |
+| LVS | clean | slice pass, top pass (the slice as a black box), decaps and spares in | signoff_bxid_slice_19, signoff_bxid_24 | met |
+| full scan | four chains per slice, two for the top | 18 chains shift without a corrupted bit, 48,454 scan flops; the two links where the top's chains pass between clock subtrees without a lockup latch hold by at least +0.213 ns at fast | scan_shift_15, scan_crossings_10 | met |
+| equivalence with the RTL | proved | top: placed against RTL (1,040 points), routed against placed (18,475); slice: routed against placed (59,750) (eq_16), synthesized against RTL and placed against synthesized (in CI, ci30); scan_en and test_mode held low; the unused spares left out, read from each database's spare map | eq_16, ci30 | proved |
+| hand-off | every view loads; standalone constraints within 10 ps of sign-off's port slacks | not run on release 1.10's layouts (release 1.8: 16 of 16 checks, handoff_14) | handoff_14 | not run |
 Run names refer to runs/runs.csv and the records in runs/.
 
 ## Known limits
@@ -114,27 +119,35 @@ These targets are missed:
 
 - The slice's floorplan check holds the placed utilization to a band of 50%
   to 60%, and the RTL puts it above that on the outline frozen at 54%,
-  65.8% in `ci27`. CI prints it as open (signoff/pending). The slice routes
-  with no violation and meets timing at it (`signoff_bxid_slice_18`).
+  66.8% in `ci30`. CI prints it as open (signoff/pending). The slice routes
+  with no violation and meets timing at it (`signoff_bxid_slice_19`).
+- The path agreement holds the flow's timing to sign-off's within 10 ps on
+  each level's worst paths. On the slice's worst setup path at slow the
+  flow reads 12.1 ps less slack than sign-off (`path_agreement_14`). Both
+  read the same SPEF, and the path's one weak stage is a size-1 repair
+  buffer driving 0.109 pF at a slew of 0.79 ns, where the two timers' wire
+  delays part. The flow errs on the safe side, sign-off gives the path
+  +0.351 ns, and the other nine paths agree within 1.2 ps. The miss is
+  listed in signoff/pending.
 
 These targets are met, each with a caveat:
 
 - Throughput: the worst slice of the `throughput` run finishes a candidate
   every 8.00 cycles under a backlog at exactly one refit per candidate, on a
-  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_18`).
+  mix of one-, two- and three-pass candidates (`signoff_bxid_slice_19`).
   Two lanes that lose no start take exactly that, so at one refit per
   candidate the target has no margin. The workload run, at about 0.4 refits
   per candidate, reads 5.62 (`workload_fit_interval_cycles`).
-- RTL comparison of the slice: the sign-off comparison passes, but 1,055 of
-  its 33,160 compare points (mostly the fit lanes' sums, scaled products
+- RTL comparison of the slice: the sign-off comparison passes, but 1,083 of
+  its 33,718 compare points (mostly the fit lanes' sums, scaled products
   and residuals and the words decoded from the SRAMs) rest on random cycles
-  instead of a proof (`signoff_bxid_slice_18`). The ingest queues stand
+  instead of a proof (`signoff_bxid_slice_19`). The ingest queues stand
   under `[[retimed]]` in the slice's configuration, because each queue has
   19 entries behind 5-bit pointers, and from a start state with a
   pointer past the last entry, which neither reset nor operation reaches,
   the RTL's accesses of that entry and synthesis's decode differ (the
   comparison fails on them without it, `signoff_bxid_slice_15`). The
-  project's own proofs of the slice are complete (`eq_15`, `ci27`).
+  project's own proofs of the slice are complete (`eq_16`, `ci30`).
 - Load at the pins: a path's write port takes about 0.6 hits a cycle at the
   default settings (a cycle for each crossing's marker and one table slot
   in 16), so a heavier load on one path holds its stream at the pins by
@@ -170,20 +183,20 @@ These targets are met, each with a caveat:
   in `crossing_order_7`). Once the wait has passed, both streams take a hit
   in every cycle (599 of 600 in the `backpressure` run's stream rate
   rounds, `bench_23`).
-- Surviving mutants: the slice's mutants 6 and 91 and the top's 25, 91,
-  95, 105 and 111 survive the testbench, above the bars (`ci27`,
-  `signoff_bxid_22`). The top's 28 survived the testbench of 4dfea3e
-  (`ci24`); the `backpressure` run's quiet step round (ef74edb) fails on
-  that mutant applied by hand to a copy of the RTL (`bench_18`,
-  `bench_19`), and the sign-off mutant check counts it as killed since.
-  The mutant record (runs/mutants.rst) shows why no port can see the
-  others, except that 105 and 111 can move one count between
-  `DROPPED_FULL` and `HITS_DIRECT` in a cycle-exact race that no run pins.
-- The top's routes after the repair stay 53 tracks over the global router's
-  adjusted capacity at the south mouth of the vertical channel, where the
-  hit router's lane nets and other nets of the top enter it. The detailed
-  router closes them with no violation and the DRC is clean
-  (`top_route_92`, `signoff_bxid_22`).
+- Surviving mutants: the slice's mutants 6, 91 and 95 and the top's 26,
+  91, 96 and 108 survive the testbench, above the bars (`ci30`,
+  `signoff_bxid_24`). The stride rounds of the `drops` run (333bd91) fail
+  on the slice's 0, 106 and 109 and the top's 20 and 107 of `ci29`,
+  applied by hand to a copy of the RTL, and the sign-off mutant check
+  counts them as killed since. The mutant record (runs/mutants.rst) shows
+  why no port can see the survivors: slice 95 and top 108 touch only the
+  span that a marker lost behind a held restart passes on, and no input at
+  the ports loses such a marker.
+- The top's routes after the repair stay 310 tracks over the global
+  router's adjusted capacity at the south mouth of the vertical channel,
+  where the hit router's lane nets and other nets of the top enter it. The
+  detailed router closes them with no violation and the DRC is clean
+  (`top_route_94`, `signoff_bxid_24`).
 - Spare cells in the proofs: the equivalence checker leaves registers free
   rather than paired one to one, and a run with the unused spares left in
   also passed without naming the 188 extra registers (`eq_spares_1`). The
@@ -198,22 +211,24 @@ These targets are met, each with a caveat:
   forecast extraction at the slow corner's capacitance at both corners,
   which reads hold at fast a few picoseconds tighter (`estimate_corners_2`).
   The routed stages, views and reports read each corner's own extraction.
-- The top's ECO routes its repair buffers only after its timing, and one
-  reroute went 5.7 mm round a full channel (`top_route_61`); a second
-  round reads the result and mends what it finds, but the reroutes
-  themselves are not bounded.
+- The top's ECO routes its repair buffers only after its timing, and such
+  reroutes went round a full channel and the north edge (`top_route_61`,
+  `signoff_bxid_23`). A second and a third round each read the routes of
+  the round before and mend what they find (`top_route_93`), but the
+  reroutes themselves are not bounded, and the third round's own routes
+  are judged only by sign-off.
 - Track spacing: the requirements state no track rate. A track every 17
   crossings in one slice passes with the mean-timer on, and every 25 with
-  it off and `MIN_LAYERS` at 6 (`envelope_23`, `envelope_24`).
+  it off and `MIN_LAYERS` at 6 (`envelope_25`, `envelope_26`).
 - Density is not checked by the sign-off DRC at either level, and fill is
   left to the chip.
 - Clock rule: the detailed router may report a rule net off its layers at
   its ends (DRT-9860). The project's rule spacing check passes
-  (`rule_spacing_20`).
+  (`rule_spacing_21`).
 - CI: with the slice's mutants in its function check, CI runs over its
-  aim of 20 minutes on a clean clone with an empty HOME: 27 to 29 minutes
-  in `ci25`, `ci26` and `ci27`, each beside sign-off runs (22 minutes alone
-  in `ci23` on release 1.8).
+  aim of 20 minutes on a clean clone with an empty HOME: 34 and 29 minutes
+  in `ci29` and `ci30`, each beside sign-off runs (22 minutes alone in
+  `ci23` on release 1.8).
 
 ## Pending
 
@@ -222,15 +237,18 @@ signoff/pending lists what is open:
 - `ci:check-floorplan`: the placed slice's utilization is above the
   floorplan check's band of 50% to 60% (Known limits); CI prints the check
   as open.
+- `path-agreement`: the flow's timing of the slice's worst setup path at
+  slow lies 12.1 ps from sign-off's, over the check's 10 ps (Known limits).
+  `make signoff` ends with "failed: path-agreement".
 - `clock_rule_spacing` (a fault of the sign-off command, so its reason starts
   with `tool:`): the sign-off routing check notes that "nets with a
   non-default rule were held to the LEF's spacing, not to that rule's", so
   it checks nothing of the clock trunk's and branches' double spacing. Tried
-  again on release 1.9, it notes the same at both levels
-  (`signoff_bxid_slice_18`, `signoff_bxid_22`). The project's own `make
+  again on release 1.10, it notes the same at both levels
+  (`signoff_bxid_slice_19`, `signoff_bxid_24`). The project's own `make
   rule-spacing` stands in. It holds the top's clock rule nets and the
   slice's upper clock tree to their rules' spacing, and passes on release
-  1.9 (`rule_spacing_20`). It was seen to fail on a damaged DEF
+  1.10 (`rule_spacing_21`). It was seen to fail on a damaged DEF
   (`rule_spacing_fail_1`) and on real faults of working layouts
   (`rule_spacing_4`, `rule_spacing_9` on `top_route_51`, and
   `rule_spacing_16` on `top_route_71`). Tapered pin accesses, the rules'
@@ -253,6 +271,7 @@ The die-area goal of the limits is 12.95 mm2, a ceiling over the die's
 | 1.6, not signed off | 94c093c | make_signoff_16 (at 94c093c): signoff_bxid_slice_15 (FAIL, RTL comparison), signoff_bxid_16 (not ended at the write-up), slice_rtl_1 | windows closed in arrival order through one ingest queue per path, with room flags in place of the slices' hit ready and the pins as the only place that holds a hit; an epoch bit on the markers and the seeder's restart; 32 segment queue entries; the pair link's marker cycle; the decoder's outside syndrome; the bridge's response order; the router's data flops without clock gates; the top's routes after the repair allowed to carry the channel's overflow into the detailed route |
 | 1.7 | 29f719a | make_signoff_17: signoff_bxid_slice_16, signoff_bxid_17; handoff_13, release_bxid_slice_9, release_bxid_9 (at 508eea1) | the seeder's evaluation stages hold on a full candidate queue in place of its candidate credits (throughput met); the ingest queues under `[[retimed]]` in the slice's configuration; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
 | 1.8 | 6bba403 | make_signoff_18: signoff_bxid_slice_17, signoff_bxid_18; handoff_14, release_bxid_slice_10, release_bxid_10 (at c599aa9) | the crossing number that the slices see waits while a hit waits at the pins, and a restart step passes at once; no token joins a restart token's ingest entry (18 entries), and markers wait at a full hit buffer; a second ECO round in the slice; both levels rebuilt from synthesis on release 1.5's outline, pins, floorplan, tree plan and grid |
+| 1.10 | 81ea03e | make_signoff_31: signoff_bxid_slice_19 (at 9bfe4c4); make_signoff_32: signoff_bxid_24; no hand-off or release run | a waiting hit with no change logged behind it goes on a new hit's terms, and a hit's last waiting slot is logged without a cut, so both streams run at a hit a cycle once a wait has passed; held markers written in strides of at most 512 windows with spans of up to 1,048,575 windows, and seven tokens at most in an ingest entry; a third ECO round at the top; the reset check from a random start state takes the sixth or seventh edge; both levels rebuilt from synthesis |
 | 1.9 | 6a7e791 | make_signoff_26: signoff_bxid_slice_18 (at 4dfea3e); make_signoff_30: signoff_bxid_22; no hand-off or release run | crossing-number changes that come while a hit waits are logged and replayed after it, small steps as small steps and restarts as restarts; restarts are passed only while every path has room and 12 cycles apart, and folded meanwhile; a path's room flag is low while a restart token is on its way (19 ingest entries); the hit gate beside the hit pins and the crossing pins' register at the west edge; the die's 3,489.12 um side kept by the floorplan; a spare island where the channels cross; both levels rebuilt from synthesis |
 
 A release is rebuilt from a checkout of its commit with `make signoff`
@@ -261,7 +280,7 @@ A release is rebuilt from a checkout of its commit with `make signoff`
 command's release bars with the main figures within 2% of that commit's
 runs/signoff.csv. Every release run named in the table ended `SIGNOFF
 PASS`. Release 1.6 was not signed off, and no release run was made for
-release 1.9. Three older
+releases 1.9 and 1.10. Three older
 releases need a note. Release 1.4's hand-off ran at 6e7d9df, which adds to
 6fb7a49 only the hand-off port check's reading of budgets counted from a
 number, and the `make signoff` of its first candidate (50821f2) ends
@@ -281,10 +300,9 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels. On a clean clone of 0e57d28
-with an empty HOME it took 29 minutes beside the top's sign-off (`ci28`: 13
-passed, 0 failed, the floorplan check and the reset check from a random
-start state open), against the aim of 20.
+It runs the testbench mutants of both levels. On a clean clone of 81ea03e
+with an empty HOME it took 29 minutes beside the top's sign-off (`ci30`: 14
+passed, 0 failed, the floorplan check open), against the aim of 20.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
