@@ -31,7 +31,8 @@ RC corners for the ECO stage, the ECO in two rounds, the second on the
 extraction of the first round's routes, extraction of the finished layout at
 the slow, typical and fast RC corners with ``scripts/extract_corners.tcl``,
 GDS and one timing view per corner, each from its own corner's SPEF; top:
-the same on the slice's views and GDS), runs the sign-off command on each
+the same on the slice's views and GDS, with a third ECO round on the
+extraction of the second round's routes), runs the sign-off command on each
 level into build/signoff/bxid_slice and build/signoff/bxid, and then the
 project's own measurements: the scan shift through every chain of both
 routed netlists (``scan-shift-final``), flat timing of both levels in func,

@@ -1867,8 +1867,10 @@ These targets are met, each with a caveat:
   and reports read each corner's own extraction.
 * The top's first ECO round routes its repair buffers only after its
   timing, and a reroute can go far round a full channel (5.7 mm for pins
-  1.3 mm apart in ``top_route_61``). A second round reads the result and
-  mends what it finds; the reroutes themselves are not bounded.
+  1.3 mm apart in ``top_route_61``, 4.5 mm round the north edge in
+  ``signoff_bxid_23``). A second and a third round each read the routes of
+  the round before and mend what they find; the reroutes themselves are not
+  bounded, and the third round's own routes are judged by sign-off alone.
 * The detailed router reports one clock rule net, the AXI branch, off the
   layers that the flow asks for at its ends (DRT-9860 in ``top_route_72``).
   Every clock target is met.
