@@ -74,7 +74,8 @@ worst setup path (Known limits, signoff/pending).
 The commits after 81ea03e change only the pending list, records, pictures
 and documents. CI passed at 81ea03e on a clean clone with an empty HOME: 14
 checks passed, none failed, and the floorplan check is printed as open
-(`ci30`, 29 minutes beside the top's sign-off).
+(`ci30`, 29 minutes beside the top's sign-off), and again at a2cd76a, which
+adds the sign-off records and documents (`ci31`, 30 minutes alone).
 
 ## Targets and results
 
@@ -227,8 +228,8 @@ These targets are met, each with a caveat:
   (`rule_spacing_21`).
 - CI: with the slice's mutants in its function check, CI runs over its
   aim of 20 minutes on a clean clone with an empty HOME: 34 and 29 minutes
-  in `ci29` and `ci30`, each beside sign-off runs (22 minutes alone in
-  `ci23` on release 1.8).
+  in `ci29` and `ci30`, each beside sign-off runs, and 30 minutes alone
+  in `ci31` (22 minutes alone in `ci23` on release 1.8).
 
 ## Pending
 
