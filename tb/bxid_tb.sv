@@ -1920,27 +1920,32 @@ module bxid_tb;
   int stall_track_slice [STALL_TRACKS] = '{2, 3, 0, 2, 3, 0, 2, 3};
   int later_track_slice [STALL_LATER_TRACKS] = '{1, 2, 3, 0, 1, 2};
 
-  task automatic long_stall_round();
+  // One output stall. Both kinds of round run through it: the long stall
+  // round with both streams loaded for slice 1 and eight early tracks, and
+  // the stride rounds with one stream loaded, three early tracks, an
+  // optional restart and the ECC counters checked.
+  task automatic stall_round(string what, int start_bus, int crossings, int restart_after, int jump,
+                             logic [1:0] load_streams, int track_slices [$], int drain, int wait_limit,
+                             bit check_ecc);
     int cycle;
     int timer;
-    int advances;
+    int steps;
+    int closed;
     int errors;
-    int stall_start;
-    int release_advance;
-    int end_advance;
+    int stall_cycle;
+    int release_step;
+    int end_step;
     int track;
     int later;
     int loads;
     int waited;
-    int stall_window [STALL_TRACKS];
+    int stall_window [$];
     int later_window [STALL_LATER_TRACKS];
     int sent [4];
-    string what;
     logic [31:0] direct;
     logic [31:0] dropped;
     errors = error_count;
-    what = $sformatf("long stall round, seg_ready low for %0d cycles", STALL_CYCLES);
-    current_bus = 1200;
+    current_bus = start_bus;
     reset_all();
     seg_words.delete();
     seg_count = 0;
@@ -1948,57 +1953,63 @@ module bxid_tb;
 
     cycle = 0;
     timer = 0;
-    advances = 0;
+    steps = 0;
+    closed = 0;
     track = 0;
     later = 0;
     loads = 0;
-    stall_start = -1;
-    release_advance = -1;
-    end_advance = -1;
-    while (end_advance < 0 || advances < end_advance) begin
+    stall_cycle = -1;
+    release_step = -1;
+    end_step = -1;
+    while (end_step < 0 || steps < end_step) begin
       live_cycle();
       cycle++;
 
-      // crossing number
+      // crossing number, with the restart in place of one advance
       timer++;
-      if (timer == (advances % 3 == 2 ? 4 : 3)) begin
-        current_bus = (current_bus + 1) % ORBIT;
-        advances++;
+      if (timer == (steps % 3 == 2 ? 4 : 3)) begin
+        steps++;
         timer = 0;
+        if (restart_after >= 0 && steps == STALL_LEAD + restart_after) begin
+          current_bus = (current_bus + jump) % ORBIT;
+        end else begin
+          current_bus = (current_bus + 1) % ORBIT;
+          closed++;
+        end
       end
       crossing_number = 12'(current_bus);
 
       // output
-      if (stall_start < 0 && advances == STALL_LEAD) begin
-        stall_start = cycle;
+      if (stall_cycle < 0 && steps == STALL_LEAD) begin
+        stall_cycle = cycle;
         hold_output = 1'b1;
-      end else if (stall_start >= 0 && cycle == stall_start + STALL_CYCLES) begin
+      end else if (release_step < 0 && steps == STALL_LEAD + crossings) begin
         hold_output = 1'b0;
-        release_advance = advances;
-        end_advance = advances + STALL_DRAIN + STALL_LATER_TRACKS * STALL_LATER_GAP + STALL_TAIL;
+        release_step = steps;
+        end_step = steps + drain + STALL_LATER_TRACKS * STALL_LATER_GAP + STALL_TAIL;
       end
 
       // tracks early in the stall, each in its own crossing k + 8
-      if (track < STALL_TRACKS && timer == 0 && advances == STALL_LEAD + 1 + STALL_TRACK_GAP * track) begin
-        stall_window[track] = (current_bus - 8 + ORBIT) % ORBIT;
+      if (track < track_slices.size() && timer == 0 && steps == STALL_LEAD + 1 + STALL_TRACK_GAP * track) begin
+        stall_window.push_back((current_bus - 8 + ORBIT) % ORBIT);
         for (int layer = 0; layer < 8; layer++)
-          offer_hit(layer / 4, full_track_word(stall_track_slice[track], stall_window[track], layer));
-        sent[stall_track_slice[track]] += 8;
+          offer_hit(layer / 4, full_track_word(track_slices[track], stall_window[track], layer));
+        sent[track_slices[track]] += 8;
         track++;
       end
 
       // load for slice 1
-      if (stall_start >= 0 && cycle < stall_start + STALL_LOAD_CYCLES)
+      if (stall_cycle >= 0 && cycle < stall_cycle + STALL_LOAD_CYCLES)
         for (int stream = 0; stream < 2; stream++)
-          if (stream_idle(stream)) begin
+          if (load_streams[stream] && stream_idle(stream)) begin
             offer_hit(stream, hit_word(0, 28 + loads % 16, 32 * current_bus + loads % 32));
             sent[1]++;
             loads++;
           end
 
-      // tracks after the stall
-      if (release_advance >= 0 && later < STALL_LATER_TRACKS && timer == 0 &&
-          advances == release_advance + STALL_DRAIN + STALL_LATER_GAP * later) begin
+      // tracks after the release
+      if (release_step >= 0 && later < STALL_LATER_TRACKS && timer == 0 &&
+          steps == release_step + drain + STALL_LATER_GAP * later) begin
         later_window[later] = (current_bus - 8 + ORBIT) % ORBIT;
         for (int layer = 0; layer < 8; layer++)
           offer_hit(layer / 4, full_track_word(later_track_slice[later], later_window[later], layer));
@@ -2010,20 +2021,20 @@ module bxid_tb;
 
     // the seeders catch up with the held windows
     waited = 0;
-    while (seg_count < STALL_TRACKS + STALL_LATER_TRACKS && waited < 12000) begin
+    while (seg_count < track_slices.size() + STALL_LATER_TRACKS && waited < wait_limit) begin
       step();
       waited++;
     end
     step(500);
 
     // windows and segments
-    expect_equal_windows(what, advances);
-    for (int i = 0; i < STALL_TRACKS; i++)
-      expect_track_segment(0, stall_window[i], stall_track_slice[i], {what, ", track before the release"});
+    expect_equal_windows(what, closed);
+    for (int i = 0; i < track_slices.size(); i++)
+      expect_track_segment(0, stall_window[i], track_slices[i], {what, ", track before the release"});
     for (int i = 0; i < STALL_LATER_TRACKS; i++)
       expect_track_segment(0, later_window[i], later_track_slice[i], {what, ", track after the release"});
-    if (seg_words.size() != STALL_TRACKS + STALL_LATER_TRACKS)
-      fail($sformatf("%s: %0d segments, expected %0d", what, seg_words.size(), STALL_TRACKS + STALL_LATER_TRACKS));
+    if (seg_words.size() != track_slices.size() + STALL_LATER_TRACKS)
+      fail($sformatf("%s: %0d segments, expected %0d", what, seg_words.size(), track_slices.size() + STALL_LATER_TRACKS));
 
     // counters
     for (int slice = 0; slice < 4; slice++) begin
@@ -2034,10 +2045,22 @@ module bxid_tb;
                        sent[slice]));
       slice_expect(slice, LATE_HITS, 32'd0);
       slice_expect(slice, DROPPED_OTHER, 32'd0);
+      if (check_ecc) begin
+        slice_expect(slice, BUF_SINGLE, 32'd0);
+        slice_expect(slice, BUF_DOUBLE, 32'd0);
+      end
     end
-    $display("%s (%0d crossings), %0d hits for slice 1, tracks after it in windows %0d to %0d, %0d windows closed, %0d segments, %s",
-             what, release_advance - STALL_LEAD, loads, later_window[0], later_window[STALL_LATER_TRACKS - 1],
-             advances, seg_words.size(), error_count == errors ? "passed" : "FAILED");
+    $display("%s, %0d hits for slice 1, tracks after it in windows %0d to %0d, %0d windows closed, %0d segments, %0d cycles, %s",
+             what, loads, later_window[0], later_window[STALL_LATER_TRACKS - 1], closed, seg_words.size(),
+             cycle, error_count == errors ? "passed" : "FAILED");
+  endtask
+
+  task automatic long_stall_round();
+    int slices [$];
+    slices = stall_track_slice;
+    stall_round($sformatf("long stall round, seg_ready low for %0d cycles (%0d crossings)", STALL_CYCLES, STALL_CYCLES * 3 / 10),
+                1200, STALL_CYCLES * 3 / 10,
+                -1, 0, 2'b11, slices, STALL_DRAIN, 12000, 1'b0);
   endtask
 
   // Output stalls of several thousand crossings, so that a held entry still
@@ -2069,133 +2092,14 @@ module bxid_tb;
   int stride_track_slice [STRIDE_TRACKS] = '{2, 0, 3};
 
   task automatic stride_stall_round(int round);
-    int cycle;
-    int timer;
-    int steps;
-    int closed;
-    int errors;
-    int stall_cycle;
-    int release_step;
-    int end_step;
-    int track;
-    int later;
-    int loads;
-    int waited;
-    int drain;
-    int stall_window [STRIDE_TRACKS];
-    int later_window [STALL_LATER_TRACKS];
-    int sent [4];
     string what;
-    logic [31:0] direct;
-    logic [31:0] dropped;
-    errors = error_count;
+    int slices [$];
+    slices = stride_track_slice;
     what = $sformatf("stride round %0d, seg_ready low for %0d crossings", round, stride_crossings[round]);
     if (stride_restart[round] >= 0)
       what = {what, $sformatf(", step of %0d after %0d", stride_jump[round], stride_restart[round])};
-    current_bus = stride_start_bus[round];
-    reset_all();
-    seg_words.delete();
-    seg_count = 0;
-    sent = '{0, 0, 0, 0};
-    drain = stride_crossings[round] / 2;
-
-    cycle = 0;
-    timer = 0;
-    steps = 0;
-    closed = 0;
-    track = 0;
-    later = 0;
-    loads = 0;
-    stall_cycle = -1;
-    release_step = -1;
-    end_step = -1;
-    while (end_step < 0 || steps < end_step) begin
-      live_cycle();
-      cycle++;
-
-      // crossing number, with the restart in place of one advance
-      timer++;
-      if (timer == (steps % 3 == 2 ? 4 : 3)) begin
-        steps++;
-        timer = 0;
-        if (stride_restart[round] >= 0 && steps == STALL_LEAD + stride_restart[round]) begin
-          current_bus = (current_bus + stride_jump[round]) % ORBIT;
-        end else begin
-          current_bus = (current_bus + 1) % ORBIT;
-          closed++;
-        end
-      end
-      crossing_number = 12'(current_bus);
-
-      // output
-      if (stall_cycle < 0 && steps == STALL_LEAD) begin
-        stall_cycle = cycle;
-        hold_output = 1'b1;
-      end else if (release_step < 0 && steps == STALL_LEAD + stride_crossings[round]) begin
-        hold_output = 1'b0;
-        release_step = steps;
-        end_step = steps + drain + STALL_LATER_TRACKS * STALL_LATER_GAP + STALL_TAIL;
-      end
-
-      // tracks early in the stall
-      if (track < STRIDE_TRACKS && timer == 0 && steps == STALL_LEAD + 1 + STALL_TRACK_GAP * track) begin
-        stall_window[track] = (current_bus - 8 + ORBIT) % ORBIT;
-        for (int layer = 0; layer < 8; layer++)
-          offer_hit(layer / 4, full_track_word(stride_track_slice[track], stall_window[track], layer));
-        sent[stride_track_slice[track]] += 8;
-        track++;
-      end
-
-      // load for slice 1 on one stream
-      if (stall_cycle >= 0 && cycle < stall_cycle + STALL_LOAD_CYCLES && stream_idle(stride_load_stream[round])) begin
-        offer_hit(stride_load_stream[round], hit_word(0, 28 + loads % 16, 32 * current_bus + loads % 32));
-        sent[1]++;
-        loads++;
-      end
-
-      // tracks after the release
-      if (release_step >= 0 && later < STALL_LATER_TRACKS && timer == 0 &&
-          steps == release_step + drain + STALL_LATER_GAP * later) begin
-        later_window[later] = (current_bus - 8 + ORBIT) % ORBIT;
-        for (int layer = 0; layer < 8; layer++)
-          offer_hit(layer / 4, full_track_word(later_track_slice[later], later_window[later], layer));
-        sent[later_track_slice[later]] += 8;
-        later++;
-      end
-    end
-    wait_hits_taken();
-
-    waited = 0;
-    while (seg_count < STRIDE_TRACKS + STALL_LATER_TRACKS && waited < 20000) begin
-      step();
-      waited++;
-    end
-    step(500);
-
-    // windows and segments
-    expect_equal_windows(what, closed);
-    for (int i = 0; i < STRIDE_TRACKS; i++)
-      expect_track_segment(0, stall_window[i], stride_track_slice[i], {what, ", track before the release"});
-    for (int i = 0; i < STALL_LATER_TRACKS; i++)
-      expect_track_segment(0, later_window[i], later_track_slice[i], {what, ", track after the release"});
-    if (seg_words.size() != STRIDE_TRACKS + STALL_LATER_TRACKS)
-      fail($sformatf("%s: %0d segments, expected %0d", what, seg_words.size(), STRIDE_TRACKS + STALL_LATER_TRACKS));
-
-    // counters
-    for (int slice = 0; slice < 4; slice++) begin
-      slice_read(slice, HITS_DIRECT, direct);
-      slice_read(slice, DROPPED_FULL, dropped);
-      if (direct + dropped != 32'(sent[slice]))
-        fail($sformatf("%s: %0d written and %0d dropped in slice %0d, %0d hits sent", what, direct, dropped, slice,
-                       sent[slice]));
-      slice_expect(slice, LATE_HITS, 32'd0);
-      slice_expect(slice, DROPPED_OTHER, 32'd0);
-      slice_expect(slice, BUF_SINGLE, 32'd0);
-      slice_expect(slice, BUF_DOUBLE, 32'd0);
-    end
-    $display("%s, %0d hits for slice 1, tracks after it in windows %0d to %0d, %0d windows closed, %0d segments, %0d cycles, %s",
-             what, loads, later_window[0], later_window[STALL_LATER_TRACKS - 1], closed, seg_words.size(), cycle,
-             error_count == errors ? "passed" : "FAILED");
+    stall_round(what, stride_start_bus[round], stride_crossings[round], stride_restart[round], stride_jump[round],
+                2'b01 << stride_load_stream[round], slices, stride_crossings[round] / 2, 20000, 1'b1);
   endtask
 
   task automatic run_drops();
