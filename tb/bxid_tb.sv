@@ -2057,7 +2057,7 @@ module bxid_tb;
 
   task automatic long_stall_round();
     int slices [$];
-    slices = stall_track_slice;
+    foreach (stall_track_slice[i]) slices.push_back(stall_track_slice[i]);
     stall_round($sformatf("long stall round, seg_ready low for %0d cycles (%0d crossings)", STALL_CYCLES, STALL_CYCLES * 3 / 10),
                 1200, STALL_CYCLES * 3 / 10,
                 -1, 0, 2'b11, slices, STALL_DRAIN, 12000, 1'b0);
@@ -2094,7 +2094,7 @@ module bxid_tb;
   task automatic stride_stall_round(int round);
     string what;
     int slices [$];
-    slices = stride_track_slice;
+    foreach (stride_track_slice[i]) slices.push_back(stride_track_slice[i]);
     what = $sformatf("stride round %0d, seg_ready low for %0d crossings", round, stride_crossings[round]);
     if (stride_restart[round] >= 0)
       what = {what, $sformatf(", step of %0d after %0d", stride_jump[round], stride_restart[round])};
