@@ -71,11 +71,14 @@ project's steps) unless the table names another run. One of the project's
 checks misses: the path agreement, by 2.1 ps over its bound on the slice's
 worst setup path (Known limits, signoff/pending).
 
-The commits after 81ea03e change only the pending list, records, pictures
-and documents. CI passed at 81ea03e on a clean clone with an empty HOME: 14
-checks passed, none failed, and the floorplan check is printed as open
-(`ci30`, 29 minutes beside the top's sign-off), and again at a2cd76a, which
-adds the sign-off records and documents (`ci31`, 30 minutes alone).
+The commits after 81ea03e change only the testbench's stall rounds, which
+now run through one task with the same checks (ef71da5, 9e8a372), the
+pending list, records, pictures and documents. CI passed at 81ea03e on a
+clean clone with an empty HOME: 14 checks passed, none failed, and the
+floorplan check is printed as open (`ci30`, 29 minutes beside the top's
+sign-off). It passed again at a2cd76a (`ci31`, 30 minutes alone) and at
+de87087, with the stall task (`ci33`, 28 minutes alone, the same mutant
+counts).
 
 ## Targets and results
 
@@ -90,7 +93,7 @@ adds the sign-off records and documents (`ci31`, 30 minutes alone).
 | throughput | at most 8 cycles per finished candidate per slice | 8.00 cycles per finished candidate in the worst slice at 1.00 refits per candidate, a mix of one-, two- and three-pass candidates under a backlog (the workload run: 5.62 at about 0.4 refits per candidate) | signoff_bxid_slice_19 (bench) | met, no margin (Known limits) |
 | latency, two refits, no contention | at most 88 cycles | 83 in the worst slice (83, 83, 80, 80 in slices 0 to 3) | signoff_bxid_slice_19 (bench) | met |
 | coverage, lines and branches | 90% each | slice 99.70% and 98.69% on the testbench of 9bfe4c4, top 100% and 99.17% | signoff_bxid_slice_19, signoff_bxid_24; in CI | met |
-| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 (survivors listed in Known limits) | ci30, signoff_bxid_24 | met, survivors listed |
+| testbench mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, top 29 of 30 and 17 of 20 (survivors listed in Known limits) | ci30, ci33, signoff_bxid_24 | met, survivors listed |
 | slice cells | about 60,000 planned, 120,000 in the limits | 68,917 by the sign-off count (71,599 from synthesis, 11,041 registers), 86,378 placed cells besides fill and decaps | signoff_bxid_slice_19 | met |
 | top cells | 10,000 planned, 20,000 in the limits | 15,320 standard cells from synthesis | signoff_bxid_24 | met |
 | outline | slice at most 2,502,327 um2, die at most 12,949,635 um2; the project's target 12.2 mm2 | slice 1,618.56 x 1,546.02 um, die 3,489.12 um square, 12,173,958 um2 | signoff_bxid_slice_19, signoff_bxid_24 (goals) | met |
@@ -228,8 +231,8 @@ These targets are met, each with a caveat:
   (`rule_spacing_21`).
 - CI: with the slice's mutants in its function check, CI runs over its
   aim of 20 minutes on a clean clone with an empty HOME: 34 and 29 minutes
-  in `ci29` and `ci30`, each beside sign-off runs, and 30 minutes alone
-  in `ci31` (22 minutes alone in `ci23` on release 1.8).
+  in `ci29` and `ci30`, each beside sign-off runs, and 28 to 30 minutes
+  alone in `ci31` and `ci33` (22 minutes alone in `ci23` on release 1.8).
 
 ## Pending
 
@@ -301,9 +304,9 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench mutants of both levels. On a clean clone of 81ea03e
-with an empty HOME it took 29 minutes beside the top's sign-off (`ci30`: 14
-passed, 0 failed, the floorplan check open), against the aim of 20.
+It runs the testbench mutants of both levels. On a clean clone of de87087
+with an empty HOME it took 28 minutes (`ci33`: 14 passed, 0 failed, the
+floorplan check open), against the aim of 20.
 
 The full sign-off is `make signoff`, the views for chip integration are
 built and read back by `make handoff`, and `make release` runs the release
